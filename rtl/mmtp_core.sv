@@ -15,6 +15,8 @@ module mmtp_core
     input  wire          rst,
     input  wire          strobe,
     input  wire          ttc_bcr,
+    input  wire          ttc_ecr,
+    input  wire          ttc_l1a,
 
     // Receive sides
     input  wire  [31:0]  link_rx,
@@ -34,6 +36,11 @@ module mmtp_core
     input  logic [3:0]   mask_bad,
     input  logic [7:0]   unmask_good,
     input  table_wr_t    table_wr,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  table_rd_t    table_rd,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [31:0]  table_rdata,
+    output logic         table_rvalid,
 
     // Crossing clock state, asynchronous
     input  wire          clock_lost,
@@ -48,7 +55,45 @@ module mmtp_core
 
     // Status
     output logic         trigger_running,
-    output logic         datapath_live
+    output logic         datapath_live,
+
+    // Timing inputs, sampled with BCR
+    output logic         tap_ttc_stb,
+    output logic         tap_bcr,
+    output logic         tap_ecr,
+    output logic         tap_l1a,
+    output logic [11:0]  tap_bc,
+    output logic         tap_running,
+
+    // Accepted frames, once per crossing
+    output logic                        tap_frame_stb,
+    output logic [11:0]                 tap_frame_bc,
+    output logic [NPLANE-1:0]           tap_frame_ok,
+    output logic [NPLANE*FRAME_W-1:0]   tap_frames,
+
+    // Output words as written to the transmit buffer, once per crossing
+    output logic         tap_word_stb,
+    output logic [11:0]  tap_word_bc,
+    output logic [111:0] tap_words,
+
+    // Monitoring
+    output logic [NPLANE*32-1:0]        mon_good,
+    output logic [NPLANE*32-1:0]        mon_bad,
+    output logic [NPLANE*32-1:0]        mon_tags,
+    output logic [NPLANE*32-1:0]        mon_realigns,
+    output logic [NPLANE*32-1:0]        mon_parity,
+    output logic [NPLANE*32-1:0]        mon_range,
+    output logic [NPLANE-1:0]           mon_masked,
+    output logic [NPLANE-1:0]           mon_aligned,
+    output logic [NQUARTER*8-1:0]       mon_overflow,
+    output logic [1:0]                  mon_fit_phase,
+    output logic [NQUARTER*$bits(fit_t)-1:0] mon_fits,
+    output logic [NQUARTER-1:0]         mon_fit_cut,
+    output logic                        mon_lost,
+
+    // Receiver alignment, receive domains
+    output logic [NPLANE*NLANE*7-1:0]   rx_delay_tap,
+    output logic [NPLANE*NLANE*4-1:0]   rx_word_offset
 );
 
     // ------------------------------------------------------------------------
@@ -152,10 +197,14 @@ module mmtp_core
     // ------------------------------------------------------------------------
     (* async_reg = "true" *) logic bcr_meta;
     (* async_reg = "true" *) logic bcr_sync;
+    (* async_reg = "true" *) logic [1:0] ttc_meta;
+    (* async_reg = "true" *) logic [1:0] ttc_sync;
 
     always_ff @(posedge clk) begin
         bcr_meta <= ttc_bcr;
         bcr_sync <= bcr_meta;
+        ttc_meta <= {ttc_l1a, ttc_ecr};
+        ttc_sync <= ttc_meta;
     end
 
     // ------------------------------------------------------------------------
@@ -230,22 +279,29 @@ module mmtp_core
 
     assign read_bc = number_line[RX_READ_CROSSINGS - 1];
 
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [NPLANE-1:0]  plane_aligned;
     logic [NPLANE-1:0]  plane_masked;
     logic [31:0]        plane_good     [NPLANE];
     logic [31:0]        plane_bad      [NPLANE];
     logic [31:0]        plane_tags     [NPLANE];
     logic [31:0]        plane_realigns [NPLANE];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // The per-plane arrays are declared in the generate blocks because Icarus
     // cannot connect a slice of a two-dimensional array to a port
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        /* verilator lint_off UNUSEDSIGNAL */
         logic [6:0] tap    [NLANE];
         logic [3:0] offset [NLANE];
-        /* verilator lint_on UNUSEDSIGNAL */
+
+        for (genvar l = 0; l < NLANE; l++) begin : g_lane
+            assign rx_delay_tap[7 * (NLANE * p + l) +: 7]   = tap[l];
+            assign rx_word_offset[4 * (NLANE * p + l) +: 4] = offset[l];
+        end
+
+        assign tap_frames[FRAME_W * p +: FRAME_W] = plane_frame[p];
+        assign mon_good[32 * p +: 32]     = plane_good[p];
+        assign mon_bad[32 * p +: 32]      = plane_bad[p];
+        assign mon_tags[32 * p +: 32]     = plane_tags[p];
+        assign mon_realigns[32 * p +: 32] = plane_realigns[p];
 
         mmtp_plane_rx #(
             .IO_CELLS   (IO_CELLS),
@@ -298,14 +354,17 @@ module mmtp_core
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0] hit_bc       [NPLANE];
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [31:0] parity_count [NPLANE];
     logic [31:0] range_count  [NPLANE];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar p = 0; p < NPLANE; p++) begin : g_translate
         localparam logic [7:0] DIGIT = 8'h31 + 8'(p);
 
         hit_t plane_hits [2];
+
+        assign mon_parity[32 * p +: 32] = parity_count[p];
+        assign mon_range[32 * p +: 32]  = range_count[p];
 
         assign hits[p][0] = plane_hits[0];
         assign hits[p][1] = plane_hits[1];
@@ -338,9 +397,7 @@ module mmtp_core
     hit_t               prev        [NPLANE][NSLOT];
     logic [SLOPE_W-1:0] prev2_slope [NPLANE][NSLOT];
 
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]         overflow_count [NQUARTER];
-    /* verilator lint_on UNUSEDSIGNAL */
 
     mmtp_road_finder u_finder (
         .clk            (clk),
@@ -397,9 +454,7 @@ module mmtp_core
     logic [1:0]         word_phase;
     logic [FRAME_W-1:0] words [2];
 
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [11:0]        word_bc;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     mmtp_cand_select u_select (
         .clk       (clk),
@@ -427,6 +482,42 @@ module mmtp_core
         out_addr  <= count + 3'(PAD_CROSSINGS);
         out_words <= written_run ? {words[1], words[0]} : {IDLE_WORD, IDLE_WORD};
     end
+
+    // ------------------------------------------------------------------------
+    // Readout and monitoring taps
+    // ------------------------------------------------------------------------
+    // The timing inputs go out in the tick where the counter takes BCR, the
+    // frames in the tick where the translators take them, and the words with
+    // their write into the transmit buffer.
+    always_ff @(posedge clk) begin
+        tap_ttc_stb <= !live_rst && phase == 2'd2;
+        tap_bcr     <= bcr_sync;
+        {tap_l1a, tap_ecr} <= ttc_sync;
+        tap_bc      <= bcr_sync ? bcr_offset : number_line[0] + 12'd1;
+        tap_running <= run_now;
+        tap_word_bc <= word_bc;
+    end
+
+    assign tap_frame_stb = probe_present_stb;
+    assign tap_frame_bc  = plane_bc[0];
+    assign tap_frame_ok  = plane_ok;
+    assign tap_word_stb  = out_we;
+    assign tap_words     = out_words;
+
+    for (genvar q = 0; q < NQUARTER; q++) begin : g_mon_quarter
+        assign mon_overflow[8 * q +: 8]                    = overflow_count[q];
+        assign mon_fits[$bits(fit_t) * q +: $bits(fit_t)] = fits[q];
+    end
+
+    assign mon_masked    = plane_masked;
+    assign mon_aligned   = plane_aligned;
+    assign mon_fit_phase = fit_phase[0];
+    assign mon_fit_cut   = '0;
+    assign mon_lost      = lost_seen;
+
+    // Table reads
+    assign table_rdata  = '0;
+    assign table_rvalid = 1'b0;
 
     // ------------------------------------------------------------------------
     // Latency check against the units

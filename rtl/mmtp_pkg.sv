@@ -89,4 +89,39 @@ package mmtp_pkg;
     logic [31:0]          data;
   } table_wr_t;
 
+  typedef struct packed {
+    logic                 re;
+    logic [23:0]          addr;
+  } table_rd_t;
+
+  // ------------------------------------------------------------------------
+  // Register bus
+  // ------------------------------------------------------------------------
+  // A request is a one-cycle strobe and is answered by exactly one done
+  // strobe, with err and rdata, one or more cycles later. A master keeps one
+  // request outstanding.
+  typedef struct packed {
+    logic                 req;
+    logic                 write;
+    logic [23:0]          addr;
+    logic [31:0]          wdata;
+  } bus_req_t;
+
+  typedef struct packed {
+    logic                 done;
+    logic                 err;
+    logic [31:0]          rdata;
+  } bus_rsp_t;
+
+  // ------------------------------------------------------------------------
+  // UDP datagram description, stable from the first byte to the last
+  // ------------------------------------------------------------------------
+  typedef struct packed {
+    logic [47:0]          remote_mac;
+    logic [31:0]          remote_ip;
+    logic [15:0]          remote_port;
+    logic [15:0]          local_port;
+    logic [15:0]          length;
+  } udp_meta_t;
+
 endpackage

@@ -211,6 +211,29 @@ module mmtp_top
     logic [111:0] out_words;
     logic         datapath_live;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0]  table_rdata;
+    logic         table_rvalid;
+    logic         tap_ttc_stb, tap_bcr, tap_ecr, tap_l1a, tap_running;
+    logic [11:0]  tap_bc;
+    logic         tap_frame_stb;
+    logic [11:0]  tap_frame_bc;
+    logic [7:0]   tap_frame_ok;
+    logic [447:0] tap_frames;
+    logic         tap_word_stb;
+    logic [11:0]  tap_word_bc;
+    logic [111:0] tap_words;
+    logic [255:0] mon_good, mon_bad, mon_tags, mon_realigns, mon_parity, mon_range;
+    logic [7:0]   mon_masked, mon_aligned;
+    logic [31:0]  mon_overflow;
+    logic [1:0]   mon_fit_phase;
+    logic [NQUARTER*$bits(fit_t)-1:0] mon_fits;
+    logic [3:0]   mon_fit_cut;
+    logic         mon_lost;
+    logic [223:0] rx_delay_tap;
+    logic [127:0] rx_word_offset;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     mmtp_core #(
         .TABLE_DIR     (TABLE_DIR),
         .RX_ORBIT_WAIT (RX_ORBIT_WAIT)
@@ -219,6 +242,8 @@ module mmtp_top
         .rst             (core_rst),
         .strobe          (core_strobe),
         .ttc_bcr         (ttc_bcr),
+        .ttc_ecr         (ttc_ecr),
+        .ttc_l1a         (ttc_l1a),
         .link_rx         (link_rx),
         .rxl_eclk        (rxl_eclk),
         .rxl_sclk        (rxl_sclk),
@@ -234,6 +259,9 @@ module mmtp_top
         .mask_bad        (mask_bad),
         .unmask_good     (unmask_good),
         .table_wr        (table_wr),
+        .table_rd        ('0),
+        .table_rdata     (table_rdata),
+        .table_rvalid    (table_rvalid),
         .clock_lost      (clock_lost),
         .ref_local       (ref_local),
         .tx_marker       (tx_marker),
@@ -242,7 +270,35 @@ module mmtp_top
         .out_addr        (out_addr),
         .out_words       (out_words),
         .trigger_running (trigger_running),
-        .datapath_live   (datapath_live)
+        .datapath_live   (datapath_live),
+        .tap_ttc_stb     (tap_ttc_stb),
+        .tap_bcr         (tap_bcr),
+        .tap_ecr         (tap_ecr),
+        .tap_l1a         (tap_l1a),
+        .tap_bc          (tap_bc),
+        .tap_running     (tap_running),
+        .tap_frame_stb   (tap_frame_stb),
+        .tap_frame_bc    (tap_frame_bc),
+        .tap_frame_ok    (tap_frame_ok),
+        .tap_frames      (tap_frames),
+        .tap_word_stb    (tap_word_stb),
+        .tap_word_bc     (tap_word_bc),
+        .tap_words       (tap_words),
+        .mon_good        (mon_good),
+        .mon_bad         (mon_bad),
+        .mon_tags        (mon_tags),
+        .mon_realigns    (mon_realigns),
+        .mon_parity      (mon_parity),
+        .mon_range       (mon_range),
+        .mon_masked      (mon_masked),
+        .mon_aligned     (mon_aligned),
+        .mon_overflow    (mon_overflow),
+        .mon_fit_phase   (mon_fit_phase),
+        .mon_fits        (mon_fits),
+        .mon_fit_cut     (mon_fit_cut),
+        .mon_lost        (mon_lost),
+        .rx_delay_tap    (rx_delay_tap),
+        .rx_word_offset  (rx_word_offset)
     );
 
     // ------------------------------------------------------------------------
@@ -269,15 +325,6 @@ module mmtp_top
     // ------------------------------------------------------------------------
     // Readout stub
     // ------------------------------------------------------------------------
-    // ECR and L1A are taken into the core domain for the readout, which does
-    // not exist yet, and BUSY stays low.
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [1:0] ttc_seen;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge core_clk)
-        ttc_seen <= {ttc_l1a, ttc_ecr};
-
     assign busy = 1'b0;
 
     // ------------------------------------------------------------------------
