@@ -298,6 +298,19 @@ are not used again at N. A set of hits at N + 1 that satisfies the
 coincidence on its own fires again, because it is indistinguishable from
 a new track.
 
+A plane whose concentrator reports a track one crossing late puts the
+track's hits of that plane in crossing N + 1. When the on-time planes
+satisfy the coincidence at N, the road fires at N and is fitted without
+the late plane, because the fitter of crossing N sees only crossings N
+and N - 1. The late hits are then withheld at N + 1 by the carry mask, so
+the track fires once. When the on-time planes do not satisfy the
+coincidence, the road fires at N + 1 on the merged map and is fitted
+with every plane. Fitting a road of crossing N with the hits of N + 1
+would move the fit one crossing later, and the schedule of section 9 has
+no crossing to spare, so the trigger does not do it. The model's
+efficiency in each coincidence mode with late planes is recorded with the
+accuracy record.
+
 6.4 Run Reduction
 -----------------
 

@@ -8,7 +8,7 @@ import sys
 from . import frames
 from .stimulus import (StimulusError, build_case, expected_words, offsets_from_header,
                        read_present, read_stim, write_expect, write_stim, CASES)
-from .studies import run_accuracy, run_efficiency
+from .studies import run_accuracy, run_efficiency, run_late_study
 from .tables import parse_offsets, write_images
 
 
@@ -49,6 +49,11 @@ def command_accuracy(args):
 def command_efficiency(args):
     ok = run_efficiency(args.tracks, args.seed, int(args.coinc_mode, 0), int(args.road_window, 0),
                         args.dtheta / 1e3)
+    return 0 if ok else 1
+
+
+def command_late(args):
+    ok = run_late_study(args.tracks, args.seed, args.background, args.jobs)
     return 0 if ok else 1
 
 
@@ -108,6 +113,13 @@ def parser():
     sub.add_argument("--road-window", default="0x072")
     sub.add_argument("--dtheta", type=float, default=15.0, help="largest delta-theta, mrad")
     sub.set_defaults(run=command_efficiency)
+
+    sub = commands.add_parser("late", help="trigger efficiency per mode with late planes")
+    sub.add_argument("--tracks", type=int, default=1000)
+    sub.add_argument("--seed", type=int, required=True)
+    sub.add_argument("--background", type=float, default=1.0, help="hits per plane and crossing")
+    sub.add_argument("--jobs", type=int, default=4)
+    sub.set_defaults(run=command_late)
 
     sub = commands.add_parser("selftest", help="idle word and training frame")
     sub.set_defaults(run=command_selftest)

@@ -5,6 +5,7 @@
 import math
 from collections import Counter
 
+from . import frames
 from . import geometry as geo
 from .config import TriggerConfig
 from .fitter import double_fit
@@ -185,4 +186,91 @@ def run_efficiency(tracks, seed, coinc_mode=0x044, road_window=0x072,
         % (passed, fired, cfg.DT_LIMIT, inner_passed, inner, (dtheta_max - CUT_MARGIN) * MRAD))
     ok = accepted > 0 and fired == accepted
     out("result     %s" % ("PASS" if ok else "FAIL"))
+    return ok
+
+
+# ----------------------------------------------------------------------------
+# Trigger efficiency per coincidence mode, on time and with late planes
+# ----------------------------------------------------------------------------
+
+LATE_CASES = (
+    ("on time", ()),
+    ("plane 1 late", (0,)),
+    ("plane 8 late", (7,)),
+    ("plane 3 late", (2,)),
+    ("planes 7, 8 late", (6, 7)),
+    ("planes 5, 6 late", (4, 5)),
+)
+
+LATE_MODES = tuple((thr_x, thr_uv, both_uv)
+                   for thr_x in (2, 3, 4) for thr_uv in (1, 2, 3, 4) for both_uv in (0, 1)
+                   if not (both_uv and thr_uv < 2))
+
+
+def candidate_roads(words):
+    roads = []
+    for word in words:
+        if frames.is_candidate(word):
+            roads.append((word >> 42) & 0x1FF)
+    return roads
+
+
+def late_trial(model, generator, track, late_planes, reach):
+    """Candidates near the track from five crossings: two of background, the
+    track's crossing N, N + 1 with the late planes' hits, and one more."""
+    rng = generator.rng
+    found = False
+    for crossing in range(5):
+        hits = [[] for _ in range(geo.N_PLANES)]
+        for p, strips in enumerate(generator.background_hits()):
+            hits[p] += [(rng.random(), strip) for strip in strips]
+        for p, strip in enumerate(track.strips):
+            due = 3 if p in late_planes else 2
+            if strip is not None and crossing == due:
+                hits[p].append((rng.random(), strip))
+        words = [concentrate(hits[p], crossing, rng) for p in range(geo.N_PLANES)]
+        output = model.process(words, bcr=crossing == 0)
+        if crossing >= 2 and any(abs(road - track.road) <= reach for road in candidate_roads(output)):
+            found = True
+    return found
+
+
+def late_mode_row(args):
+    tracks, seed, background, mode = args
+    thr_x, thr_uv, both_uv = mode
+    offsets = random_offsets(Generator(seed ^ 0x1A7E).rng)
+    tables = TableSet(offsets)
+    coinc = thr_x | (thr_uv << 4) | (both_uv << 8)
+    row = []
+    for _, late_planes in LATE_CASES:
+        generator = Generator(seed, offsets, 1.0, background)
+        cfg = TriggerConfig.from_registers(COINC_MODE=coinc)
+        model = TriggerModel(cfg, tables)
+        reach = 2 * cfg.W_PREC + 1
+        given = tried = 0
+        while tried < tracks:
+            track = generator.track(0, dtheta_max=0.015 - CUT_MARGIN, fiducial=True)
+            tried += 1
+            model.finder.reset()
+            model.prev_hits = [[] for _ in range(geo.N_PLANES)]
+            model.counter = None
+            given += late_trial(model, generator, track, late_planes, reach)
+        row.append(given / tried)
+    return mode, row
+
+
+def run_late_study(tracks, seed, background=1.0, jobs=4, out=print):
+    from multiprocessing import Pool
+
+    out("late planes  tracks %d per entry  seed %d  background %.2f hits per plane and crossing  "
+        "plane efficiency 1.00  |delta-theta| <= %.1f mrad  ROAD_WINDOW and DT_LIMIT at reset"
+        % (tracks, seed, background, (0.015 - CUT_MARGIN) * MRAD))
+    out("mode          " + "  ".join("%16s" % name for name, _ in LATE_CASES))
+    with Pool(jobs) as pool:
+        rows = pool.map(late_mode_row, [(tracks, seed, background, mode) for mode in LATE_MODES])
+    ok = True
+    for (thr_x, thr_uv, both_uv), row in rows:
+        name = "%dX+%dUV%s" % (thr_x, thr_uv, " both" if both_uv else "")
+        out("%-13s " % name + "  ".join("%15.1f%%" % (100 * value) for value in row))
+        ok = ok and all(0.0 <= value <= 1.0 for value in row)
     return ok
