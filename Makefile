@@ -15,14 +15,14 @@ RTL_FILES   := $(shell cat rtl/files.f)
 SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
-.PHONY: test lint model-test pins-test prims-test unit-test tb smoke synth pack \
+.PHONY: test lint model-test pins-test eclk-test prims-test unit-test tb smoke synth pack \
         planted bugcheck-rtl bugcheck-constraint flow-check model pnr release
 
 # ----------------------------------------------------------------------------
 # CI test set
 # ----------------------------------------------------------------------------
 # Run as make -j3 test: synthesis then runs beside the simulations.
-test: flow-check lint model-test pins-test prims-test unit-test tb pack planted
+test: flow-check lint model-test pins-test eclk-test prims-test unit-test tb pack planted
 	@echo "make test: all stages passed"
 
 # ----------------------------------------------------------------------------
@@ -41,6 +41,9 @@ model-test:
 
 pins-test:
 	tests/pins/run_pin_tests.sh
+
+eclk-test:
+	tests/eclk/run_eclk_tests.sh
 
 prims-test:
 	sim/ecp5/tests/run.sh
@@ -82,7 +85,7 @@ TB_QUICK    := r1_three_roads r3_split trains r5_orbit_924
 bugcheck-rtl: lint unit-test
 	TB_BUILD=$(BUILD)/tb tb/top/run_all.sh $(TB_QUICK)
 
-bugcheck-constraint: flow-check pins-test
+bugcheck-constraint: flow-check pins-test eclk-test
 
 # ----------------------------------------------------------------------------
 # Outside CI

@@ -28,8 +28,8 @@ core_strobe     40 MHz      Core PLL CLKOS                                  Tick
 rxl_eclk        280 MHz     Left link PLL CLKOP, bank 6 ECLK0               IDDRX2F of planes 1 to 4
 rxl_sclk        140 MHz     CLKDIVF of rxl_eclk                             Left receive logic
 rxr_eclk        280 MHz     Right link PLL CLKOP, bank 3 ECLK0              IDDRX2F of planes 5 to 8
-rxr_sclk        140 MHz     CLKDIVF of bank 3 ECLK1 (section 1.4)           Right receive logic
-tx_eclk         280 MHz     Right link PLL CLKOS, bank 2 ECLK0              ODDRX2F of the candidate link
+rxr_sclk        140 MHz     CLKDIVF of rxr_eclk                             Right receive logic
+tx_eclk         280 MHz     Left link PLL CLKOP, bridge, bank 2 ECLK1       ODDRX2F of the candidate link
 tx_sclk         140 MHz     CLKDIVF of tx_eclk                              Transmit gearbox (txs)
 eth_clk         125 MHz     Ethernet PLL CLKOP                              Registers, RGMII transmit data
 eth_clk90       125 MHz     Ethernet PLL CLKOS, 90 degrees                  RGMII transmit clock
@@ -51,7 +51,6 @@ Core        X1/Y4/EHXPLL_UL     Crossing    3          480 MHz    CLKOP   4    3
                                                                   CLKOS   12   13      0       40 MHz     4.17 ns late
 Left link   X2/Y94/EHXPLL_LL    Crossing    7          560 MHz    CLKOP   2    1       0       280 MHz    0
 Right link  X124/Y94/EHXPLL_LR  Crossing    7          560 MHz    CLKOP   2    1       0       280 MHz    0
-                                                                  CLKOS   2    1       0       280 MHz    0
 Ethernet    X125/Y4/EHXPLL_UR   osc25_clk   5          625 MHz    CLKOP   5    4       0       125 MHz    0
                                                                   CLKOS   5    5       2       125 MHz    2.0 ns, 90 deg
 ==========  ==================  ==========  =========  =========  ======  ===  ======  ======  =========  ================
@@ -96,42 +95,37 @@ passes through one LUT, so it carries some fabric jitter into the PLLs.
 1.4 Edge clocks and dividers
 ----------------------------
 
-The transmitter has its own ECLKSYNCB, CLKDIVF and reset, fed from CLKOS of
-the right link PLL. nextpnr-ecp5 0.11.1 gives the I/O logic of each bank
-edge clock 0 first, whatever site its ECLKSYNCB is given, and places each
-CLKDIVF on the side divider of the same index. With edge-clocked I/O in
-banks 2 and 3 both take ECLK0, and two dividers on CLKDIV0 stop the packer
-with ``failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI``. In the
-packer source only an edge clock fed through an ECLKBRIDGECS gets a
-preferred index. The bridge of the right side gives ECLK0, and the bridge of
-the left side, which gives ECLK1, is reached from the right link PLL only
-through general routing. No attribute or placement of the ECLKSYNCB changes
-the index.
+The transmitter has its own ECLKSYNCB, CLKDIVF and reset. Every IDDRX2F
+and ODDRX2F runs on the edge clock that feeds its own divider, so the
+gearing of each I/O cell and the reset alignment of its divider see one
+edge clock tree.
 
-A CLKDIVF whose input is not an edge clock of any I/O logic keeps the site
-given in the design, and an ECLKSYNCB that drives no I/O logic keeps its
-site too. The right receive divider therefore runs from a second ECLKSYNCB
-on bank 3 ECLK1, fed from the same PLL output as the synchronizer of the
-receive I/O, and CLKDIV0 stays with the transmitter. The assignment is given
-in the following table.
+nextpnr-ecp5 0.11.1 gives the I/O logic of each bank the first free edge
+clock index, 0 unless the clock enters through an ECLKBRIDGECS, and places
+each CLKDIVF on the side divider of that index. Edge-clocked I/O in banks 2
+and 3 would therefore both take ECLK0, and two dividers on CLKDIV0 stop the
+packer with ``failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI``. A
+clock that enters through the bridge of the left side (ECLKBRIDGECS1) is
+given index 1. The transmit edge clock is therefore taken from the left link
+PLL, whose CLKOP reaches the left bridge on dedicated routing, through the
+bridge and BRGECLKSYNC1 onto ECLK1 of bank 2. The right link PLL drives
+only the right receive edge clock. Both link PLLs run at 280 MHz with the
+same settings from the same reference. The assignment is given in the
+following table.
 
 =====  ====  ===========================  =======================  ==========  ================  ======================
 Side   Bank  Use                          ECLKSYNCB                Edge clock  CLKDIVF           Divider reset
 =====  ====  ===========================  =======================  ==========  ================  ======================
 Left   6     IDDRX2F and divider          X0/Y47/ECLKSYNC0_BK6     ECLK0       X0/Y46/CLKDIV0    Left receive hold
-Right  3     IDDRX2F                      X126/Y47/ECLKSYNC0_BK3   ECLK0       None
-Right  3     Right receive divider        X126/Y47/ECLKSYNC1_BK3   ECLK1       X126/Y46/CLKDIV1  Right receive hold
-Right  2     ODDRX2F and divider          X126/Y46/ECLKSYNC0_BK2   ECLK0       X126/Y46/CLKDIV0  Transmit hold, restart
+Right  3     IDDRX2F and divider          X126/Y47/ECLKSYNC0_BK3   ECLK0       X126/Y46/CLKDIV0  Right receive hold
+Right  2     ODDRX2F and divider          X0/Y46/BRGECLKSYNC1      ECLK1       X126/Y46/CLKDIV1  Transmit hold, restart
 =====  ====  ===========================  =======================  ==========  ================  ======================
 
-The pack of the whole design reports the transmit divider on CLKDIV0 and the
-right receive divider on CLKDIV1, with the three edge clocks promoted as
-listed.
-
-Note that the right receive IDDRX2F take ECLK0 while their SCLK is divided
-from ECLK1 of the same bank. Both synchronizers have the same source and the
-same kind of path, but nextpnr does not time the skew between the two edge
-clock trees, so this pairing has not been timed.
+The transmitter now depends on the left link PLL, so its hold waits for the
+left lock, and a relock of the right link PLL no longer touches it.
+flow/pack.sh writes the packed netlist, and scripts/check_eclk.py fails
+when any I/O logic cell runs on another edge clock net than the one its
+SCLK divider divides.
 
 2 Resets
 ========

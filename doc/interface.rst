@@ -615,14 +615,28 @@ candidate has left the pins within 100 ns of the withdrawal. A restart
 therefore cuts only idle words, whose valid bit is clear, and no receiver
 can take a cut word for a candidate.
 
-A transmit hold acts at once. CONTROL bit 4, a reference switch or a loss of
-lock of the right link PLL resets the divider and the ODDRX2F cells, and the
-pairs go low in the middle of any word that is leaving. A candidate cut after
-its first bit keeps its valid bit. For random word contents, the bits left
-match the check field in about one cut in 256 (one in 128 when two bits per
-lane have left, none when twelve or more have). To avoid a cut candidate,
-CONTROL bit 0 is cleared and a transmit reset is made no earlier than 20
-crossings after STATUS bit 7 has cleared.
+A transmit reset (CONTROL bit 4) and a reference switch first stop the
+transmitter. The transmitter loads idle words from the next crossing that
+has not started, ends the output at the next two-crossing boundary after
+two idle words, holds the pairs low and reports stopped. Only then is the
+divider held or the reference moved, so neither cuts a word. The reset
+sequencer and the monitor wait at most 16 osc40_clk cycles (400 ns) for the
+report, which a transmitter whose clock has stopped cannot give.
+
+A loss of lock of the left link PLL, which clocks the transmitter, holds the
+divider at once, and the pairs go low in the middle of any word that is
+leaving. A candidate cut after its first bit keeps its valid bit. For random
+word contents, the bits left match the check field in about one cut in 256
+(one in 128 when two bits per lane have left, none when twelve or more
+have). Such a loss happens only when the PLL loses lock by itself, with the
+reference present, and its rate is not known.
+
+When the crossing clock stops, the PLLs keep their frequency with LOCK low
+until the monitor has switched the reference (Specification, section 10.3),
+so the words in flight are sent whole. The behavioural PLL model holds its
+frequency for 200 reference periods (5 us), which covers the monitor's two
+windows (3.2 us) and the stop. The free-running time of the device PLL is
+not given in the documents this design was built from.
 
 8.9 Repeated Reset Commands
 ---------------------------

@@ -191,7 +191,8 @@ EHXPLL_LR   W25 (LRC_GPLL0T), H24 (PCLKT3_1), H25 (PCLKT3_0)
 
 The edge clock synchronizers of banks 6 and 7 accept CLKOP and CLKOS of the
 LLC and ULC PLLs only, and those of banks 2 and 3 accept CLKOP and CLKOS of
-the LRC and URC PLLs only. Every PLL can also take its reference from the
+the LRC and URC PLLs only, except through an edge clock bridge, which the
+transmitter uses. Every PLL can also take its reference from the
 primary clock network.
 
 The crossing reference is bc_clk or, while it is lost, osc40_clk
@@ -236,11 +237,10 @@ of banks 2, 3, 6 and 7 has two edge clocks (ECLK0 and ECLK1) with their own
 ECLKSYNCB, and each side has two CLKDIVF. CLKDIV0 of a side divides ECLK0 of
 either bank on that side and CLKDIV1 divides ECLK1.
 
-nextpnr-ecp5 0.11.1 gives the I/O logic of every bank ECLK0 first, so the
-receive IDDRX2F of bank 3 and the transmit ODDRX2F of bank 2 both run on
-ECLK0 of their bank, and CLKDIV0 of the right side goes to the transmitter.
-The right receive divider is CLKDIV1, fed by a second synchronizer on ECLK1
-of bank 3 from the same PLL output as the receive I/O logic.
+Every IDDRX2F and ODDRX2F runs on the edge clock of its own divider. The
+transmit edge clock enters bank 2 as ECLK1 through the left edge clock
+bridge from the left link PLL, so that the transmitter can take CLKDIV1 and
+the right receive side CLKDIV0 (Clocks and Resets, section 1.4).
 
 The edge clock resources are assigned as follows.
 
@@ -248,22 +248,12 @@ The edge clock resources are assigned as follows.
 Side   Bank  Use                                 ECLKSYNCB                 Edge clock  CLKDIVF
 =====  ====  ==================================  ========================  ==========  ===================
 Left   6     Planes 1 to 4, IDDRX2F and divider  X0/Y47/ECLKSYNC0_BK6      ECLK0       X0/Y46/CLKDIV0
-Right  3     Planes 5 to 8, IDDRX2F              X126/Y47/ECLKSYNC0_BK3    ECLK0       None
-Right  3     Planes 5 to 8, divider              X126/Y47/ECLKSYNC1_BK3    ECLK1       X126/Y46/CLKDIV1
-Right  2     Candidate transmit                  X126/Y46/ECLKSYNC0_BK2    ECLK0       X126/Y46/CLKDIV0
+Right  3     Planes 5 to 8, IDDRX2F and divider  X126/Y47/ECLKSYNC0_BK3    ECLK0       X126/Y46/CLKDIV0
+Right  2     Candidate transmit                  X0/Y46/BRGECLKSYNC1       ECLK1       X126/Y46/CLKDIV1
 =====  ====  ==================================  ========================  ==========  ===================
 
-Bank 7 and its edge clocks, ECLK1 of banks 2 and 6, the second CLKDIVF of the
-left side and the ECLKBRIDGECS cells are not used.
-
-Note that the packer places each CLKDIVF on the index of the edge clock that
-drives it, whatever site its ECLKSYNCB is constrained to, and two dividers on
-CLKDIV0 of one side stop it with ``failed to route bank 3 ECLK0 to
-X126/Y46/CLKDIV0.CLKI``. A CLKDIVF whose input clocks no I/O logic, and an
-ECLKSYNCB that drives none, keep the sites given in the design, which is why
-the right receive divider has a synchronizer of its own. The Clocks and Resets document (section 1.4) gives
-the packer's behaviour in full and notes that the skew between the two bank 3
-edge clocks has not been timed.
+Bank 7 and its edge clocks, ECLK1 of banks 3 and 6, the second CLKDIVF of the
+left side and the right ECLKBRIDGECS are not used.
 
 7. Free clock and PLL inputs
 ----------------------------

@@ -565,9 +565,10 @@ rxl or rxr     That side's planes are masked and realign (section 11). The
 core           The datapath is flushed. The output sends idle words until the
                trigger is enabled again at the next BCR. The transmit phase is
                checked again (section 10.4).
-txs            The transmitter restarts its divider and phase procedure and
-               holds the pairs low until its phase is accepted, then sends
-               idle words until the next BCR.
+txs            The transmitter first ends its output at a word boundary
+               after two idle words, then restarts its divider and phase
+               procedure and holds the pairs low until its phase is
+               accepted, then sends idle words until the next BCR.
 eth            Registers, readout transfer and monitoring access restart.
                Trigger, output link, reference select and counters of the
                other domains are untouched.
@@ -577,13 +578,14 @@ eth            Registers, readout transfer and monitoring access restart.
 ------------------------
 
 The monitor counts bc_clk edges in windows of 1.6 us of osc40_clk
-(64 cycles). A window with fewer than 60 edges is a loss. On loss the
-reference is switched to osc40_clk, all planes are masked, the trigger is
-disabled and the output pairs are held low until the crossing PLLs have
-relocked. The output then sends idle words at 560 Mb/s within the
+(64 cycles). A window with fewer than 60 edges is a loss. On loss all
+planes are masked and the trigger is disabled at once. The transmitter then
+ends its output at a word boundary after two idle words, the reference is
+switched to osc40_clk, and the output pairs are held low until the crossing
+PLLs have relocked. The output then sends idle words at 560 Mb/s within the
 oscillator's tolerance. Ethernet and the register bus keep running. After
 bc_clk has been present for 1,024 consecutive windows (1.6 ms), the
-reference is switched back, the crossing PLLs relock, the crossing
+transmitter is stopped in the same way and the reference is switched back, the crossing PLLs relock, the crossing
 domains are reset in turn (transmit, core, receive sides), and the
 trigger is enabled again at the next BCR.
 

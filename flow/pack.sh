@@ -25,6 +25,7 @@ for fault in faults:
 sys.exit(1 if faults else 0)
 EOP
 nextpnr-ecp5 $DEVICE_FLAGS --json "$synth/mmtp_top.json" --lpf constr/mmtp.lpf \
-    --pack-only --log "$synth/pack.log" --quiet
+    --pack-only --write "$synth/packed.json" --log "$synth/pack.log" --quiet
 grep -q "Info: Packing" "$synth/pack.log" || { echo "pack.sh: no packing in the log"; exit 1; }
+python3 scripts/check_eclk.py "$synth/packed.json"
 echo "pack.sh: packed with every port placed"

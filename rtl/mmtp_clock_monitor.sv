@@ -8,7 +8,8 @@ module mmtp_clock_monitor #(
     parameter int WINDOW_CYCLES  = 64,
     parameter int LOSS_EDGES     = 60,
     parameter int RETURN_WINDOWS = 1024,
-    parameter int SWITCH_HOLD    = 256
+    parameter int SWITCH_HOLD    = 256,
+    parameter int STOP_WAIT      = 16
 ) (
     input  wire  osc40_clk,
     input  wire  bc_clk,
@@ -17,7 +18,11 @@ module mmtp_clock_monitor #(
     output logic ref_local,
     output logic clock_lost,
     output logic bc_present,
-    output logic switching
+    output logic switching,
+
+    // Transmitter stop before a switch
+    input  wire  tx_stopped,
+    output logic tx_stop
 );
 
     localparam int WINDOW_W = $clog2(WINDOW_CYCLES);
@@ -94,9 +99,27 @@ module mmtp_clock_monitor #(
     // ------------------------------------------------------------------------
     // Reference select
     // ------------------------------------------------------------------------
+    // A switch is decided at the end of a window and made once the
+    // transmitter has stopped at a word boundary, or after STOP_WAIT cycles
+    // when its clock has gone with the reference.
+    localparam int STOP_W = $clog2(STOP_WAIT + 1);
+
     logic [RETURN_W-1:0] good_run;
     logic [HOLD_W-1:0]   hold_count;
     logic                switch_now;
+    logic                pending;
+    logic [STOP_W-1:0]   stop_age;
+    logic                stopped_seen;
+    logic                stop_done;
+
+    mmtp_sync_bit #(.WIDTH(1), .STAGES(2)) stopped_sync (
+        .clk (osc40_clk),
+        .rst (por),
+        .d   (tx_stopped),
+        .q   (stopped_seen)
+    );
+
+    assign stop_done = pending && (stopped_seen || stop_age == STOP_W'(STOP_WAIT));
 
     always_ff @(posedge osc40_clk) begin
         switch_now <= 1'b0;
@@ -105,24 +128,39 @@ module mmtp_clock_monitor #(
             clock_lost <= 1'b0;
             bc_present <= 1'b0;
             good_run   <= '0;
-        end else if (window_end) begin
-            bc_present <= window_good;
-            if (!ref_local) begin
-                if (!window_good) begin
-                    ref_local  <= 1'b1;
-                    clock_lost <= 1'b1;
-                    good_run   <= '0;
-                    switch_now <= 1'b1;
-                end
-            end else if (!window_good) begin
-                good_run <= '0;
-            end else if (good_run == RETURN_W'(RETURN_WINDOWS - 1)) begin
-                ref_local  <= 1'b0;
-                clock_lost <= 1'b0;
-                good_run   <= '0;
+            pending    <= 1'b0;
+            stop_age   <= '0;
+        end else begin
+            if (stop_done) begin
+                pending    <= 1'b0;
+                ref_local  <= !ref_local;
                 switch_now <= 1'b1;
-            end else begin
-                good_run <= good_run + 1'b1;
+                if (ref_local)
+                    clock_lost <= 1'b0;
+            end else if (pending) begin
+                stop_age <= stop_age + 1'b1;
+            end
+
+            if (window_end) begin
+                bc_present <= window_good;
+                if (pending) begin
+                    good_run <= '0;
+                end else if (!ref_local) begin
+                    if (!window_good) begin
+                        clock_lost <= 1'b1;
+                        good_run   <= '0;
+                        pending    <= 1'b1;
+                        stop_age   <= '0;
+                    end
+                end else if (!window_good) begin
+                    good_run <= '0;
+                end else if (good_run == RETURN_W'(RETURN_WINDOWS - 1)) begin
+                    good_run <= '0;
+                    pending  <= 1'b1;
+                    stop_age <= '0;
+                end else begin
+                    good_run <= good_run + 1'b1;
+                end
             end
         end
     end
@@ -139,6 +177,9 @@ module mmtp_clock_monitor #(
     end
 
     assign switching = hold_count != '0;
+
+    always_ff @(posedge osc40_clk)
+        tx_stop <= por || pending || switching;
 
 endmodule
 

@@ -135,10 +135,9 @@ module mmtp_clocking (
     );
 
     // ------------------------------------------------------------------------
-    // Right link PLL: 280 MHz edge clocks of bank 3 (CLKOP) and bank 2 (CLKOS)
+    // Right link PLL: VCO 560 MHz, 280 MHz edge clock of bank 3
     // ------------------------------------------------------------------------
     wire right_fast;
-    wire tx_fast;
 
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     EHXPLLL #(
@@ -148,11 +147,7 @@ module mmtp_clocking (
         .CLKOP_ENABLE ("ENABLED"),
         .CLKOP_DIV    (2),
         .CLKOP_CPHASE (1),
-        .CLKOP_FPHASE (0),
-        .CLKOS_ENABLE ("ENABLED"),
-        .CLKOS_DIV    (2),
-        .CLKOS_CPHASE (1),
-        .CLKOS_FPHASE (0)
+        .CLKOP_FPHASE (0)
     ) right_pll (
         .CLKI         (crossing_ref),
         .CLKFB        (right_fast),
@@ -169,7 +164,7 @@ module mmtp_clocking (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (right_fast),
-        .CLKOS        (tx_fast),
+        .CLKOS        (),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (right_lock),
@@ -243,13 +238,6 @@ module mmtp_clocking (
     // ------------------------------------------------------------------------
     // Right receive, bank 3
     // ------------------------------------------------------------------------
-    // The packer gives the I/O logic of both right banks edge clock 0 and
-    // ties each CLKDIVF to the edge clock of its own index. The receive
-    // divider therefore runs from a second synchronizer on edge clock 1 of
-    // bank 3, fed from the same PLL output, and CLKDIV0 stays with the
-    // transmitter.
-    wire rxr_div_eclk;
-
     (* BEL = "X126/Y47/ECLKSYNC0_BK3" *)
     ECLKSYNCB rxr_sync (
         .ECLKI (right_fast),
@@ -257,34 +245,42 @@ module mmtp_clocking (
         .ECLKO (rxr_eclk)
     );
 
-    (* BEL = "X126/Y47/ECLKSYNC1_BK3" *)
-    ECLKSYNCB rxr_div_sync (
-        .ECLKI (right_fast),
-        .STOP  (1'b0),
-        .ECLKO (rxr_div_eclk)
-    );
-
-    (* BEL = "X126/Y46/CLKDIV1" *)
+    (* BEL = "X126/Y46/CLKDIV0" *)
     CLKDIVF #(
         .DIV ("2.0")
     ) rxr_div (
-        .CLKI    (rxr_div_eclk),
+        .CLKI    (rxr_eclk),
         .RST     (rxr_div_rst),
         .ALIGNWD (1'b0),
         .CDIVX   (rxr_sclk)
     );
 
     // ------------------------------------------------------------------------
-    // Transmit, bank 2
+    // Transmit, bank 2, on edge clock 1 through the edge clock bridge
     // ------------------------------------------------------------------------
-    (* BEL = "X126/Y46/ECLKSYNC0_BK2" *)
+    // nextpnr gives each bank's first edge clock index 0 and ties a divider
+    // to the index of its edge clock, so banks 2 and 3 would both claim
+    // CLKDIV0. A clock that enters through the left bridge is given index 1,
+    // so the transmitter takes it from the left link PLL, which runs at the
+    // same frequency and phase as the right one.
+    wire tx_bridged;
+
+    (* BEL = "X0/Y46/ECLKBRIDGECS1" *)
+    ECLKBRIDGECS tx_bridge (
+        .CLK0   (left_fast),
+        .CLK1   (left_fast),
+        .SEL    (1'b0),
+        .ECSOUT (tx_bridged)
+    );
+
+    (* BEL = "X0/Y46/BRGECLKSYNC1" *)
     ECLKSYNCB tx_sync (
-        .ECLKI (tx_fast),
+        .ECLKI (tx_bridged),
         .STOP  (1'b0),
         .ECLKO (tx_eclk)
     );
 
-    (* BEL = "X126/Y46/CLKDIV0" *)
+    (* BEL = "X126/Y46/CLKDIV1" *)
     CLKDIVF #(
         .DIV ("2.0")
     ) tx_div (

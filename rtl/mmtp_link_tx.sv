@@ -16,6 +16,8 @@ module mmtp_link_tx
     input  wire          clk,
     input  wire          rst,
     input  wire          tx_hold,
+    input  wire          stop_req,
+    output logic         stopped,
     input  logic         marker,
     input  logic [2:0]   marker_count,
     input  logic [1:0]   marker_tick,
@@ -69,6 +71,7 @@ module mmtp_link_tx
     logic tx_rst;
     logic accepted_tx;
     logic want_tx;
+    logic stop_tx;
     logic [1:0] tick_tx;
 
     mmtp_sync_reset tx_reset_sync (
@@ -77,11 +80,11 @@ module mmtp_link_tx
         .rst_out (tx_rst)
     );
 
-    mmtp_sync_bit #(.WIDTH(4), .STAGES(2)) tx_settings (
+    mmtp_sync_bit #(.WIDTH(5), .STAGES(2)) tx_settings (
         .clk (sclk),
         .rst (tx_rst),
-        .d   ({accepted, phase_want, marker_tick}),
-        .q   ({accepted_tx, want_tx, tick_tx})
+        .d   ({stop_req, accepted, phase_want, marker_tick}),
+        .q   ({stop_tx, accepted_tx, want_tx, tick_tx})
     );
 
     // ------------------------------------------------------------------------
@@ -153,7 +156,7 @@ module mmtp_link_tx
     logic [2:0]   read_addr;
     logic [111:0] entry;
 
-    assign entry = accepted_tx ? buffer[read_addr] : {IDLE_WORD, IDLE_WORD};
+    assign entry = accepted_tx && !stop_tx ? buffer[read_addr] : {IDLE_WORD, IDLE_WORD};
 
     always_ff @(posedge sclk) begin
         if (tx_rst) begin
@@ -215,17 +218,32 @@ module mmtp_link_tx
     // crossing of a cycle. It stops on the lock before its register, so a
     // detection that moves the cycle sends no torn word, and on the reset,
     // which asserts with the divider stopped while this state is stale.
-    logic grid_ok;
-    logic on_grid;
+    //
+    // A stop request turns the next two loads into idle words and then ends
+    // the output at the cycle boundary after them, so a reset or a reference
+    // switch that waits for stopped never cuts a word.
+    logic       grid_ok;
+    logic       on_grid;
+    logic [1:0] idle_loads;
 
     assign grid_ok = !tx_rst && agreed == 2'd2 && phase_held == want_tx;
+
+    always_ff @(posedge sclk) begin
+        if (tx_rst || !stop_tx)
+            idle_loads <= '0;
+        else if ((slot == 3'd6 || slot == 3'd2) && idle_loads != 2'd2)
+            idle_loads <= idle_loads + 2'd1;
+    end
 
     always_ff @(posedge sclk) begin
         if (!grid_ok)
             on_grid <= 1'b0;
         else if (slot == 3'd6)
-            on_grid <= 1'b1;
+            on_grid <= stop_tx ? on_grid && idle_loads != 2'd2 : 1'b1;
     end
+
+    always_ff @(posedge sclk)
+        stopped <= tx_rst || (stop_tx && !on_grid);
 
     // ------------------------------------------------------------------------
     // Serializers

@@ -7,7 +7,8 @@
 module mmtp_reset_seq #(
     parameter int LOCK_SETTLE = 32,
     parameter int STAGGER     = 16,
-    parameter int PULSE       = 16
+    parameter int PULSE       = 16,
+    parameter int STOP_WAIT   = 16
 ) (
     input  wire  clk,
     input  wire  por,
@@ -23,6 +24,11 @@ module mmtp_reset_seq #(
     input  wire  rxr_toggle,
     input  wire  tx_toggle,
 
+    // Transmitter stop before its reset or a reference switch
+    input  wire  switch_stop,
+    input  wire  tx_stopped,
+    output logic tx_stop,
+
     // Holds, nets so that a testbench can force them in Icarus
     output wire  tx_hold,
     output wire  core_hold,
@@ -34,6 +40,7 @@ module mmtp_reset_seq #(
     localparam int SETTLE_W  = $clog2(LOCK_SETTLE + 1);
     localparam int STAGGER_W = $clog2(STAGGER + 1);
     localparam int PULSE_W   = $clog2(PULSE + 1);
+    localparam int STOP_W    = $clog2(STOP_WAIT + 1);
 
     // Domain order of release
     localparam int TX   = 0;
@@ -98,10 +105,44 @@ module mmtp_reset_seq #(
     logic [3:0] after_ok;
     logic [3:0] released_long;
 
-    assign clock_ok[TX]   = right_lock_ok;
+    assign clock_ok[TX]   = left_lock_ok;
     assign clock_ok[CORE] = core_lock_ok;
     assign clock_ok[RXL]  = left_lock_ok;
     assign clock_ok[RXR]  = right_lock_ok;
+
+    // A transmit reset command first stops the transmitter at a word
+    // boundary. A transmitter without a clock never answers, so the wait
+    // ends after STOP_WAIT cycles.
+    logic               stopped_seen;
+    logic               stopping;
+    logic [STOP_W-1:0]  stop_age;
+    logic [3:0]         start;
+
+    mmtp_sync_bit #(.WIDTH(1), .STAGES(2)) stopped_sync (
+        .clk (clk),
+        .rst (por),
+        .d   (tx_stopped),
+        .q   (stopped_seen)
+    );
+
+    always_ff @(posedge clk) begin
+        if (por) begin
+            stopping <= 1'b0;
+            stop_age <= '0;
+        end else if (command[TX]) begin
+            stopping <= 1'b1;
+            stop_age <= '0;
+        end else if (stopping && (stopped_seen || stop_age == STOP_W'(STOP_WAIT))) begin
+            stopping <= 1'b0;
+        end else if (stopping) begin
+            stop_age <= stop_age + 1'b1;
+        end
+    end
+
+    assign start[TX]   = stopping && (stopped_seen || stop_age == STOP_W'(STOP_WAIT)) && !command[TX];
+    assign start[CORE] = command[CORE];
+    assign start[RXL]  = command[RXL];
+    assign start[RXR]  = command[RXR];
 
     for (genvar d = 0; d < 4; d++) begin : g_domain
         logic [PULSE_W-1:0]   pulse_left;
@@ -110,7 +151,7 @@ module mmtp_reset_seq #(
         always_ff @(posedge clk) begin
             if (por)
                 pulse_left <= '0;
-            else if (command[d])
+            else if (start[d])
                 pulse_left <= PULSE_W'(PULSE);
             else if (pulse_left != '0)
                 pulse_left <= pulse_left - 1'b1;
@@ -137,6 +178,11 @@ module mmtp_reset_seq #(
     assign after_ok[CORE] = released_long[TX];
     assign after_ok[RXL]  = released_long[CORE];
     assign after_ok[RXR]  = released_long[CORE];
+
+    // The stop is held until the hold is released, so the transmitter never
+    // starts a word that the hold would cut
+    always_ff @(posedge clk)
+        tx_stop <= por || switch_stop || stopping || start[TX] || request[TX] || hold[TX];
 
     assign tx_hold   = hold[TX];
     assign core_hold = hold[CORE];

@@ -49,6 +49,9 @@ module mmtp_top
     logic clock_lost;
     logic bc_present;
     logic switching;
+    logic switch_stop;
+    logic tx_stop;
+    logic tx_stopped;
 
     mmtp_clock_monitor #(
         .WINDOW_CYCLES  (MONITOR_WINDOW),
@@ -62,7 +65,9 @@ module mmtp_top
         .ref_local  (ref_local),
         .clock_lost (clock_lost),
         .bc_present (bc_present),
-        .switching  (switching)
+        .switching  (switching),
+        .tx_stopped (tx_stopped),
+        .tx_stop    (switch_stop)
     );
 
     // ------------------------------------------------------------------------
@@ -121,6 +126,9 @@ module mmtp_top
         .rxl_toggle  (rxl_toggle),
         .rxr_toggle  (rxr_toggle),
         .tx_toggle   (tx_toggle),
+        .switch_stop (switch_stop),
+        .tx_stopped  (tx_stopped),
+        .tx_stop     (tx_stop),
         .tx_hold     (tx_hold),
         .core_hold   (core_hold),
         .rxl_hold    (rxl_hold),
@@ -308,6 +316,8 @@ module mmtp_top
         .clk          (core_clk),
         .rst          (!datapath_live),
         .tx_hold      (tx_hold),
+        .stop_req     (tx_stop),
+        .stopped      (tx_stopped),
         .marker       (tx_marker),
         .marker_count (tx_count),
         .marker_tick  (tx_marker_tick),

@@ -78,6 +78,7 @@ module EHXPLLL (
     // Model only
     parameter integer SIM_LOCK_NS      = 15000000;
     parameter real    SIM_PHASE_TOL    = 0.02;
+    parameter integer SIM_FREE_RUN     = 200;
 
     // ------------------------------------------------------------------------
     // Configuration
@@ -235,12 +236,13 @@ module EHXPLLL (
                 if (held || !running) begin
                     in_step = 1'b0;
                 end else if (ref_count == seen) begin
-                    // Missing edge: free-run for one period, stop at the second
+                    // Missing edge: the loop holds its frequency with LOCK low
+                    // for SIM_FREE_RUN reference periods, then the outputs stop
                     locked = 1'b0;
                     misses = misses + 1;
                     anchor_time = expected;
                     anchor_position = anchor_position + vco_per_ref;
-                    if (misses >= 2)
+                    if (misses >= SIM_FREE_RUN)
                         in_step = 1'b0;
                 end else if (ref_count != seen + 1 ||
                              ref_time - expected > SIM_PHASE_TOL * ref_period ||

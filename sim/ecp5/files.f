@@ -1,6 +1,7 @@
 sim/ecp5/CLKDIVF.v
 sim/ecp5/DCCA.v
 sim/ecp5/DCSC.v
+sim/ecp5/ECLKBRIDGECS.v
 sim/ecp5/DELAYF.v
 sim/ecp5/DP16KD.v
 sim/ecp5/ECLKSYNCB.v

@@ -220,19 +220,22 @@ module tb_pll_crossing;
         check_near(strobe_offset, 2 * VCO_CORE, 1.0, "strobe two VCO periods late");
         check_near(half_offset, 0.0, 1.0, "140 MHz on the start edge grid");
 
-        // Loss of reference: lock drops within two periods, the clocks stop
-        // within three
+        // Loss of reference: lock drops within two periods, the clocks run on
+        // at their frequency for the free-run time and then stop
         @(posedge ref_clk);
         #5000 ref_on = 1'b0;
         stop_time = $realtime;
         #(2 * REF_PERIOD);
         check(!core_lock && !link_lock, "lock dropped after loss");
         check(core_lock_time < stop_time, "no relock while lost");
-        #REF_PERIOD;
+        edges_at_stop = core_edges;
+        #(100 * REF_PERIOD);
+        check(core_edges - edges_at_stop == 300, "core clock runs on while lost");
+        #(101 * REF_PERIOD);
         edges_at_stop = core_edges + link_edges + half_edges + strobe_edges;
         #(20 * REF_PERIOD);
         check(core_edges + link_edges + half_edges + strobe_edges == edges_at_stop,
-              "clocks stopped while lost");
+              "clocks stopped after the free-run time");
         check(core_clk == 1'b0 && link_clk == 1'b0, "clocks held low");
 
         // Return of reference: relock and the same phases as before

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------------
+// ECLKBRIDGECS.v  Behavioural model of the edge clock bridge select
+// ----------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+`default_nettype none
+
+module ECLKBRIDGECS (
+    input  wire CLK0,
+    input  wire CLK1,
+    input  wire SEL,
+    output wire ECSOUT
+);
+
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule
+
+`default_nettype wire
