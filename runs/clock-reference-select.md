@@ -31,9 +31,8 @@ routed delay goes into the output timing budget of the whole-design run.
 nextpnr-ecp5 0.11.1 gives the I/O logic of a bank the first free edge clock
 index and ties each CLKDIVF to the index of its edge clock (packer source,
 make_eclk and the CLKDIVF constraint loop). With the receive I/O of bank 3
-and the transmit I/O of bank 2 on one PLL each, both take index 0, and the
-pack of tests/cases/eclk/second_sync.v without its second synchronizer
-stops with
+and the transmit I/O of bank 2 on one synchronizer and divider each, both
+take index 0, and the pack of such a test design stops with
 
     ERROR: failed to route bank 3 ECLK0 to X126/Y46/CLKDIV0.CLKI
 
