@@ -106,8 +106,10 @@ module DP16KD (
     wire pseudo = (DATA_WIDTH_A == 36);
 
     initial begin
-        if (!((DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) &&
-              (DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)) &&
+        if (!((DATA_WIDTH_A == 1 || DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 ||
+               DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18) &&
+              (DATA_WIDTH_B == 1 || DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 ||
+               DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18)) &&
             !(DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)) begin
             $display("DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A,
                      DATA_WIDTH_B);
@@ -218,18 +220,48 @@ module DP16KD (
         end
     endtask
 
-    // Port geometry: first byte and byte count of an access
+    // Port geometry: first byte and byte count of an access. Ports of 1, 2
+    // and 4 bits use the eight data bits of a byte from bit 0 up, in address
+    // order, and never the ninth.
     function integer first_byte(input integer width, input [13:0] addr);
         case (width)
+            1:       first_byte = addr[13:3];
+            2:       first_byte = addr[13:3];
+            4:       first_byte = addr[13:3];
             9:       first_byte = addr[13:3];
             18:      first_byte = 2 * addr[13:4];
             default: first_byte = 4 * addr[13:5];
         endcase
     endfunction
 
+    function integer byte_count(input integer width);
+        byte_count = width < 9 ? 1 : width / 9;
+    endfunction
+
+    // Bits of the byte that a narrow access covers, as a mask at bit 0 and
+    // its shift
+    function [8:0] narrow_mask(input integer width);
+        case (width)
+            1:       narrow_mask = 9'h001;
+            2:       narrow_mask = 9'h003;
+            4:       narrow_mask = 9'h00F;
+            default: narrow_mask = 9'h1FF;
+        endcase
+    endfunction
+
+    function integer narrow_shift(input integer width, input [13:0] addr);
+        case (width)
+            1:       narrow_shift = addr[2:0];
+            2:       narrow_shift = 2 * addr[2:1];
+            4:       narrow_shift = 4 * addr[2];
+            default: narrow_shift = 0;
+        endcase
+    endfunction
+
     // Write byte enables: address bits 1 and 0 at 18 bits, 3 to 0 at 36 bits
     function [3:0] byte_enables(input integer width, input [13:0] addr);
         case (width)
+            1, 2, 4,
             9:       byte_enables = 4'b0001;
             18:      byte_enables = {2'b00, level(addr[1], 1'b0), level(addr[0], 1'b0)};
             default: byte_enables = {level(addr[3], 1'b0), level(addr[2], 1'b0),
@@ -245,6 +277,7 @@ module DP16KD (
     reg [35:0] read_b = 36'h0, out_reg_b = 36'h0;
     reg [35:0] old_a, new_a;
     reg [3:0]  enables_a;
+    reg [8:0]  mask_a;
     integer    first_a, count_a, index_a;
     reg        clash_a;
 
@@ -262,7 +295,8 @@ module DP16KD (
             out_reg_a <= 36'h0;
         end else if (ce_a && cs_a) begin
             first_a = first_byte(DATA_WIDTH_A, addr_a);
-            count_a = DATA_WIDTH_A / 9;
+            count_a = byte_count(DATA_WIDTH_A);
+            mask_a = narrow_mask(DATA_WIDTH_A) << narrow_shift(DATA_WIDTH_A, addr_a);
             enables_a = byte_enables(DATA_WIDTH_A, addr_a);
             old_a = 36'h0;
             new_a = 36'h0;
@@ -271,6 +305,11 @@ module DP16KD (
                 old_a[9 * index_a +: 9] = bytes[first_a + index_a];
                 new_a[9 * index_a +: 9] = enables_a[index_a] ? data_a[9 * index_a +: 9]
                                                              : bytes[first_a + index_a];
+                if (DATA_WIDTH_A < 9) begin
+                    new_a[8:0] = (bytes[first_a] & ~mask_a) |
+                                ((data_a[8:0] << narrow_shift(DATA_WIDTH_A, addr_a)) & mask_a);
+                    old_a[8:0] = (old_a[8:0] & mask_a) >> narrow_shift(DATA_WIDTH_A, addr_a);
+                end
                 if (write_time_b[first_a + index_a] == $realtime)
                     clash_a = 1'b1;
             end
@@ -278,7 +317,7 @@ module DP16KD (
             if (we_a) begin
                 for (index_a = 0; index_a < count_a; index_a = index_a + 1)
                     if (enables_a[index_a]) begin
-                        bytes[first_a + index_a] = data_a[9 * index_a +: 9];
+                        bytes[first_a + index_a] = new_a[9 * index_a +: 9];
                         write_time_a[first_a + index_a] = $realtime;
                     end
                 // A read of the other port in this instant gets an unknown word
@@ -299,7 +338,8 @@ module DP16KD (
                 end else if (!we_a || WRITEMODE_A == "READBEFOREWRITE")
                     read_a <= old_a;
                 else if (WRITEMODE_A == "WRITETHROUGH")
-                    read_a <= new_a;
+                    read_a <= DATA_WIDTH_A < 9 ? {27'h0, data_a[8:0] & narrow_mask(DATA_WIDTH_A)}
+                                              : new_a;
             end
         end
         if (!rst_a && oce_a && REGMODE_A == "OUTREG")
@@ -312,6 +352,7 @@ module DP16KD (
 
     reg [35:0] old_b, new_b;
     reg [3:0]  enables_b;
+    reg [8:0]  mask_b;
     integer    first_b, count_b, index_b;
     reg        clash_b;
     reg        writes_b;
@@ -328,7 +369,8 @@ module DP16KD (
             out_reg_b <= 36'h0;
         end else if (ce_b && cs_b) begin
             first_b = first_byte(DATA_WIDTH_B, addr_b);
-            count_b = DATA_WIDTH_B / 9;
+            count_b = byte_count(DATA_WIDTH_B);
+            mask_b = narrow_mask(DATA_WIDTH_B) << narrow_shift(DATA_WIDTH_B, addr_b);
             enables_b = byte_enables(DATA_WIDTH_B, addr_b);
             writes_b = we_b && !pseudo;
             old_b = 36'h0;
@@ -338,6 +380,11 @@ module DP16KD (
                 old_b[9 * index_b +: 9] = bytes[first_b + index_b];
                 new_b[9 * index_b +: 9] = enables_b[index_b] ? data_b[9 * index_b +: 9]
                                                              : bytes[first_b + index_b];
+                if (DATA_WIDTH_B < 9) begin
+                    new_b[8:0] = (bytes[first_b] & ~mask_b) |
+                                ((data_b[8:0] << narrow_shift(DATA_WIDTH_B, addr_b)) & mask_b);
+                    old_b[8:0] = (old_b[8:0] & mask_b) >> narrow_shift(DATA_WIDTH_B, addr_b);
+                end
                 if (write_time_a[first_b + index_b] == $realtime)
                     clash_b = 1'b1;
             end
@@ -345,7 +392,7 @@ module DP16KD (
             if (writes_b) begin
                 for (index_b = 0; index_b < count_b; index_b = index_b + 1)
                     if (enables_b[index_b]) begin
-                        bytes[first_b + index_b] = data_b[9 * index_b +: 9];
+                        bytes[first_b + index_b] = new_b[9 * index_b +: 9];
                         write_time_b[first_b + index_b] = $realtime;
                     end
                 if (read_time_a == $realtime && first_b <= read_last_a &&
@@ -364,7 +411,8 @@ module DP16KD (
             end else if (!writes_b || WRITEMODE_B == "READBEFOREWRITE")
                 read_b <= old_b;
             else if (WRITEMODE_B == "WRITETHROUGH")
-                read_b <= new_b;
+                read_b <= DATA_WIDTH_B < 9 ? {27'h0, data_b[8:0] & narrow_mask(DATA_WIDTH_B)}
+                                              : new_b;
         end
         if (!rst_b && oce_b && REGMODE_B == "OUTREG")
             out_reg_b <= read_b;

@@ -384,6 +384,38 @@ def check_words(run, expected, classes, checks):
     return mismatches
 
 
+def check_netlist(args, run, rows, checks, report):
+    """The netlist keeps no probes, so every plane is taken as present, and
+    the words are compared from the crossing where every plane has been
+    unmasked after the first BCR, plus four crossings of finder history."""
+    checks.add("every crossing captured", all(row in run.words for row in range(run.rows)),
+               "%d of %d" % (len(run.words), run.rows))
+    first_bcr = next((i for i, row in enumerate(rows) if row[1]), None)
+    if first_bcr is None:
+        checks.add("BCR in the stimulus", False, "none")
+        return checks, report
+    start = first_bcr + UNMASK_GOOD + 8
+    present_path = os.path.join(args.run, "present.txt")
+    with open(present_path, "w") as handle:
+        for row in range(run.rows):
+            handle.write("P %d %s\n" % (row, present_string(0xFF)))
+    try:
+        expected, model_line = run_model(os.path.join(args.run, "stim.txt"), present_path,
+                                         os.path.join(args.run, "expect.txt"))
+    except RunError as error:
+        checks.add("model expectation", False, str(error))
+        return checks, report
+    checks.add("model expectation", len(expected) == run.rows, model_line)
+    if "expect-bit" in args.inject:
+        row = next(r for r in range(start, run.rows) if is_candidate(expected[r][0]))
+        expected[row] = (expected[row][0] ^ (1 << 40), expected[row][1])
+        print("  injected: bit 40 of word 0 of crossing %d flipped in the expectation" % row)
+    classes = ["model" if row >= start else "skip" for row in range(run.rows)]
+    check_words(run, expected, classes, checks)
+    check_no_bad_candidates(run, checks)
+    return checks, report
+
+
 def check_windows(case, run, expected, checks):
     for low, high in case.idle:
         bad = [row for row in range(low, min(high, run.rows))
@@ -894,6 +926,9 @@ def check_case(args):
     if len(rows) != run.rows:
         checks.add("stimulus rows", False, "%d in the stimulus, %d in slots.txt" % (len(rows), run.rows))
         return checks, report
+
+    if args.netlist:
+        return check_netlist(args, run, rows, checks, report)
     checks.add("every crossing captured", all(row in run.words for row in range(run.rows)),
                "%d of %d" % (len(run.words), run.rows))
     first_bcr = next(i for i, row in enumerate(rows) if row[1])
@@ -992,6 +1027,8 @@ def main():
     parser.add_argument("case")
     parser.add_argument("--run", required=True)
     parser.add_argument("--smoke", action="store_true")
+    parser.add_argument("--netlist", action="store_true",
+                        help="no probes: all planes present, words compared after unmasking")
     parser.add_argument("--inject", action="append", default=[], choices=sorted(INJECTIONS))
     args = parser.parse_args()
     print("check_top: case %s, run %s" % (args.case, args.run))

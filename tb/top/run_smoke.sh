@@ -6,7 +6,7 @@
 #   Without an argument only the RTL run; with one also the netlist run of
 #   SYNTH_DIR/mmtp_top_netlist.v. An empty argument counts as a failure.
 #   TB_BUILD       build folder, default build/tb
-#   SMOKE_TIMEOUT  time-out per tool run in seconds, default 3600
+#   SMOKE_TIMEOUT  time-out per tool run in seconds, default 7200
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 root=$PWD
@@ -15,7 +15,7 @@ export PYTHONPATH=$root/model
 netlist_wanted=$#
 synth=${1:-}
 out=${TB_BUILD:-build/tb}/smoke
-timeout_s=${SMOKE_TIMEOUT:-3600}
+timeout_s=${SMOKE_TIMEOUT:-7200}
 crossings=300
 preroll=400
 idle_pair="000000000000af 000000000000af"
@@ -29,11 +29,12 @@ fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 # ----------------------------------------------------------------------------
 # Steps of one run, in RUN=build folder of the run
 # ----------------------------------------------------------------------------
+# prepare CROSSINGS PREROLL
 prepare() {
     rm -rf "$run/sim"
     mkdir -p "$run/sim"
-    python3 tb/top/prepare_case.py tracks --out "$run/sim" --crossings $crossings \
-        --preroll $preroll > "$run/prepare.log" 2>&1
+    python3 tb/top/prepare_case.py tracks --out "$run/sim" --crossings "$1" \
+        --preroll "$2" > "$run/prepare.log" 2>&1
 }
 
 # simulate NAME COMMAND...: runs in the case folder, then judges the result.
@@ -72,6 +73,29 @@ simulate() {
     pass "$name: $line, $(grep 'control outputs' "$run/check.log" | sed 's/^PASS //'), $words idle word pairs, build ${built} s, simulation ${simulated} s"
 }
 
+# simulate_netlist BINARY: runs the netlist and compares its words with the
+# model once every plane is unmasked
+simulate_netlist() {
+    local start=$SECONDS
+    ( cd "$run/sim" && timeout "$timeout_s" "$1" "${plusargs[@]}" ) > "$run/sim.log" 2>&1
+    local status=$?
+    local simulated=$((SECONDS - start))
+    if [ $status -ne 0 ]; then
+        fail "netlist: simulation exit $status, see $run/sim.log"
+        tail -n3 "$run/sim.log" | sed 's/^/    /'
+        return
+    fi
+    python3 tb/top/check_top.py tracks --run "$run/sim" --netlist > "$run/check.log" 2>&1
+    local line
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$run/check.log")
+    if [ -z "$line" ] || ! echo "$line" | grep -q ' 0 failed$'; then
+        fail "netlist: ${line:-no checker summary}, see $run/check.log"
+        grep '^FAIL' "$run/check.log" | sed 's/^/    /'
+        return
+    fi
+    pass "netlist (two-state): $line, $(grep 'words equal the model' "$run/check.log" | sed 's/^PASS //'), build ${built} s, simulation ${simulated} s"
+}
+
 mkdir -p "$out"
 
 # ----------------------------------------------------------------------------
@@ -87,7 +111,7 @@ rtl_run() {
             return
         fi
     done
-    if ! prepare; then
+    if ! prepare $crossings $preroll; then
         fail "rtl: preparation, see $run/prepare.log"
         return
     fi
@@ -111,16 +135,14 @@ rtl_run() {
 # Netlist in Verilator, with Yosys's ECP5 cell models in place
 # ----------------------------------------------------------------------------
 # Icarus needs more than half an hour to build the netlist, so it runs in
-# Verilator, two-state. The run therefore shows that the netlist starts,
-# locks its transmitter and sends idle words on every pair at the RTL's
-# timing, and cannot show unknown values.
-#
-# The logic cells come from Yosys's library without its I/O wrappers, and
-# the I/O and clock primitives from sim/ecp5 as in the RTL run. The block
-# RAMs stay the library's black boxes, because the netlist uses 4-bit
-# ports that the DP16KD model does not cover. No hit reaches the tables in
-# this run. The multipliers stay MULT18X18D cells, which have no model among
-# the primitives, so a combinational one is written into the build folder.
+# Verilator, two-state, and cannot show unknown values. The logic cells come
+# from Yosys's library without its I/O wrappers, and the I/O, clock and
+# block RAM primitives from sim/ecp5 as in the RTL run. The planes train for
+# netlist_preroll crossings, enough for every receiver to align, and then
+# carry tracks on background, whose candidates are compared with the model.
+netlist_crossings=${SMOKE_NETLIST_CROSSINGS:-600}
+netlist_preroll=${SMOKE_NETLIST_PREROLL:-3600}
+
 netlist_run() {
     run=$out/netlist
     rm -rf "$run"
@@ -138,7 +160,7 @@ netlist_run() {
             return
         fi
     done
-    if ! prepare; then
+    if ! prepare $netlist_crossings $netlist_preroll; then
         fail "netlist: preparation, see $run/prepare.log"
         return
     fi
@@ -157,7 +179,7 @@ netlist_run() {
     local start=$SECONDS
     timeout "$timeout_s" verilator --binary --timing --timescale 1ps/1ps -j "$(nproc)" \
         -DNETLIST -DNO_INCLUDES -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -fno-dfg \
-        -CFLAGS -O0 -Itb/top -I"$library/ecp5" $(grep -v '/DP16KD\.v$' sim/ecp5/files.f) \
+        -CFLAGS -O0 -Itb/top -I"$library/ecp5" $(cat sim/ecp5/files.f) \
         "$run/MULT18X18D.v" "$library/ecp5/cells_sim.v" "${generic[@]}" "$synth/mmtp_top_netlist.v" \
         tb/top/tb_top.sv --top-module tb_top -Mdir "$run/obj" -o tb_top > "$run/build.log" 2>&1
     local status=$?
@@ -168,7 +190,7 @@ netlist_run() {
         return
     fi
 
-    simulate "netlist (two-state)" "$root/$run/obj/tb_top"
+    simulate_netlist "$root/$run/obj/tb_top"
 }
 
 if ! command -v python3 >/dev/null 2>&1 || ! command -v timeout >/dev/null 2>&1; then
