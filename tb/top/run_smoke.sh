@@ -164,6 +164,13 @@ netlist_run() {
         fail "netlist: preparation, see $run/prepare.log"
         return
     fi
+    # The netlist holds the table images it was synthesized with, which have
+    # no alignment constants, so the model takes the same tables
+    if ! grep -q '^# offsets ' "$run/sim/stim.txt"; then
+        fail "netlist: no offsets line in the stimulus"
+        return
+    fi
+    sed -i 's/^# offsets .*/# offsets 0.0,0.0,0.0,0.0,0.0,0.0,0.0,0.0/' "$run/sim/stim.txt"
     if ! python3 tb/top/mult_model.py "$run/MULT18X18D.v" > /dev/null; then
         fail "netlist: no MULT18X18D model"
         return
