@@ -358,6 +358,21 @@ module mmtp_core
     logic [31:0] parity_count [NPLANE];
     logic [31:0] range_count  [NPLANE];
 
+    // Table read-back, each plane answers its own page
+    logic [31:0] trans_rdata;
+    logic        trans_rvalid;
+    logic [31:0] plane_rdata  [NPLANE];
+    logic        plane_rvalid [NPLANE];
+
+    always_comb begin
+        trans_rdata  = '0;
+        trans_rvalid = 1'b0;
+        for (int p = 0; p < NPLANE; p++) begin
+            trans_rdata  = trans_rdata | plane_rdata[p];
+            trans_rvalid = trans_rvalid || plane_rvalid[p];
+        end
+    end
+
     for (genvar p = 0; p < NPLANE; p++) begin : g_translate
         localparam logic [7:0] DIGIT = 8'h31 + 8'(p);
 
@@ -380,6 +395,9 @@ module mmtp_core
             .frame         (plane_frame[p]),
             .frame_ok      (plane_ok[p]),
             .table_wr      (table_wr),
+            .table_rd      (table_rd),
+            .rdata         (plane_rdata[p]),
+            .rvalid        (plane_rvalid[p]),
             .out_phase     (hit_phase[p]),
             .out_bc        (hit_bc[p]),
             .hit           (plane_hits),
@@ -516,8 +534,8 @@ module mmtp_core
     assign mon_lost      = lost_seen;
 
     // Table reads
-    assign table_rdata  = '0;
-    assign table_rvalid = 1'b0;
+    assign table_rdata  = trans_rdata;
+    assign table_rvalid = trans_rvalid;
 
     // ------------------------------------------------------------------------
     // Latency check against the units

@@ -17,6 +17,9 @@ module mmtp_hit_translator
     input  logic [FRAME_W-1:0] frame,
     input  logic               frame_ok,
     input  table_wr_t          table_wr,
+    input  table_rd_t          table_rd,
+    output logic [31:0]        rdata,
+    output logic               rvalid,
 
     output logic [1:0]         out_phase,
     output logic [11:0]        out_bc,
@@ -66,7 +69,8 @@ module mmtp_hit_translator
     // Table: two blocks as 1024 x 18, both ports read
     // ------------------------------------------------------------------------
     // Port A reads slots 0 and 2 and writes in phase 2, port B reads slots
-    // 1 and 3. A lookup in the crossing of a write may return either entry,
+    // 1 and 3 and serves the bus read in phase 2, whose data no lookup
+    // takes. A lookup in the crossing of a write may return either entry,
     // so read-during-write is left undefined, which keeps the table in two
     // blocks instead of a copy per read port.
     (* no_rw_check *) logic [ENTRY_W-1:0] table_mem [1024];
@@ -99,11 +103,30 @@ module mmtp_hit_translator
 
     assign write_now = phase == 2'd2 && write_pending && !rst;
 
+    // Bus read
+    logic       read_pending;
+    logic [9:0] read_addr;
+    logic       read_now;
+    logic       read_done;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_pending <= 1'b0;
+        end else if (table_rd.re && table_rd.addr[23:10] == TABLE_PAGE) begin
+            read_pending <= 1'b1;
+            read_addr    <= table_rd.addr[9:0];
+        end else if (phase == 2'd2) begin
+            read_pending <= 1'b0;
+        end
+    end
+
+    assign read_now = phase == 2'd2 && read_pending && !rst;
+
     always_comb begin
         case (phase)
             2'd0:    begin addr_a = field[0][10:1];     addr_b = field[1][10:1];     end
             2'd1:    begin addr_a = late_addr[0];       addr_b = late_addr[1];       end
-            default: begin addr_a = write_addr;         addr_b = late_addr[1];       end
+            default: begin addr_a = write_addr;         addr_b = read_addr;          end
         endcase
     end
 
@@ -115,6 +138,13 @@ module mmtp_hit_translator
 
     always_ff @(posedge clk)
         data_b <= table_mem[addr_b];
+
+    // The answer is zero outside its strobe, so the core can OR the planes
+    always_ff @(posedge clk) begin
+        read_done <= read_now;
+        rvalid    <= read_done;
+        rdata     <= read_done ? 32'(data_b) : '0;
+    end
 
     // ------------------------------------------------------------------------
     // Hit stream: slots 0 and 1 at phase 0, slots 2 and 3 at phase 1

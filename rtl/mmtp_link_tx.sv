@@ -29,6 +29,7 @@ module mmtp_link_tx
     input  wire          eclk,
     input  wire          sclk,
     output logic         div_rst,
+    output logic [4:0]   tx_status,
 
     output wire  [7:0]   link_tx
 );
@@ -205,6 +206,9 @@ module mmtp_link_tx
 
     always_ff @(posedge sclk)
         locked_tx <= !tx_rst && agreed == 2'd2;
+
+    // Status for the bus, transmit domain
+    assign tx_status = {tx_rst, locked_tx, phase_held, want_tx, accepted_tx};
 
     // ------------------------------------------------------------------------
     // Output enable

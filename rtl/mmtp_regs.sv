@@ -12,13 +12,8 @@ module mmtp_regs
     // Register bus, Ethernet domain
     input  wire         clk,
     input  wire         rst,
-    input  logic [23:0] addr,
-    input  logic [31:0] wdata,
-    input  logic        we,
-    input  logic        re,
-    output logic [31:0] rdata,
-    output logic        ack,
-    output logic        err,
+    input  bus_req_t    req,
+    output bus_rsp_t    rsp,
 
     // Status, asynchronous
     input  wire  [3:0]  pll_lock,
@@ -26,7 +21,6 @@ module mmtp_regs
     input  wire         ref_local,
     input  wire         tx_accepted,
     input  wire         trigger_running,
-    input  wire         core_in_reset,
 
     // Commands, one toggle per request
     output logic        core_reset_toggle,
@@ -35,11 +29,20 @@ module mmtp_regs
     output logic        tx_reset_toggle,
     output logic        readout_reset_toggle,
     output logic        snapshot_toggle,
+    output logic        clear_toggle,
+
+    // Board addresses, Ethernet domain
+    output logic [47:0] board_mac,
+    output logic [31:0] board_ip,
 
     // Readout settings, Ethernet domain
     output logic [8:0]  l1a_latency,
     output logic [5:0]  busy_high,
     output logic [5:0]  busy_low,
+    output logic [47:0] readout_mac,
+    output logic [31:0] readout_ip,
+    output logic [15:0] readout_dst_port,
+    output logic [15:0] readout_src_port,
 
     // Core domain
     input  wire         core_clk,
@@ -51,29 +54,41 @@ module mmtp_regs
     output logic [1:0]  tx_marker_tick,
     output logic        tx_phase,
     output logic [3:0]  mask_bad,
-    output logic [7:0]  unmask_good,
-    output table_wr_t   table_wr
+    output logic [7:0]  unmask_good
 );
 
     // ------------------------------------------------------------------------
     // Addresses
     // ------------------------------------------------------------------------
-    localparam logic [23:0] A_ID           = 24'h000000;
-    localparam logic [23:0] A_VERSION      = 24'h000001;
-    localparam logic [23:0] A_CONTROL      = 24'h000002;
-    localparam logic [23:0] A_STATUS       = 24'h000003;
-    localparam logic [23:0] A_COINC_MODE   = 24'h000010;
-    localparam logic [23:0] A_ROAD_WINDOW  = 24'h000011;
-    localparam logic [23:0] A_DT_LIMIT     = 24'h000012;
-    localparam logic [23:0] A_PLANE_ENABLE = 24'h000013;
-    localparam logic [23:0] A_BCR_OFFSET   = 24'h000014;
-    localparam logic [23:0] A_L1A_LATENCY  = 24'h000015;
-    localparam logic [23:0] A_TX_TIMING    = 24'h000016;
-    localparam logic [23:0] A_BUSY_MARKS   = 24'h000017;
-    localparam logic [23:0] A_LINK_LIMITS  = 24'h000018;
+    localparam logic [23:0] A_ID             = 24'h000000;
+    localparam logic [23:0] A_VERSION        = 24'h000001;
+    localparam logic [23:0] A_CONTROL        = 24'h000002;
+    localparam logic [23:0] A_STATUS         = 24'h000003;
+    localparam logic [23:0] A_COINC_MODE     = 24'h000010;
+    localparam logic [23:0] A_ROAD_WINDOW    = 24'h000011;
+    localparam logic [23:0] A_DT_LIMIT       = 24'h000012;
+    localparam logic [23:0] A_PLANE_ENABLE   = 24'h000013;
+    localparam logic [23:0] A_BCR_OFFSET     = 24'h000014;
+    localparam logic [23:0] A_L1A_LATENCY    = 24'h000015;
+    localparam logic [23:0] A_TX_TIMING      = 24'h000016;
+    localparam logic [23:0] A_BUSY_MARKS     = 24'h000017;
+    localparam logic [23:0] A_LINK_LIMITS    = 24'h000018;
+    localparam logic [23:0] A_MAC_ADDR_HI    = 24'h000020;
+    localparam logic [23:0] A_MAC_ADDR_LO    = 24'h000021;
+    localparam logic [23:0] A_IP_ADDR        = 24'h000022;
+    localparam logic [23:0] A_READOUT_MAC_HI = 24'h000028;
+    localparam logic [23:0] A_READOUT_MAC_LO = 24'h000029;
+    localparam logic [23:0] A_READOUT_IP     = 24'h00002A;
+    localparam logic [23:0] A_READOUT_PORTS  = 24'h00002B;
 
-    localparam logic [31:0] ID_VALUE       = 32'h4D4D5450;
-    localparam logic [11:0] DT_LIMIT_MAX   = 12'd3932;
+    localparam logic [31:0] ID_VALUE         = 32'h4D4D5450;
+    localparam logic [11:0] DT_LIMIT_MAX     = 12'd3932;
+    localparam logic [31:0] ERR_UNMAPPED     = 32'h0000_0006;
+
+    // Configuration and reset commands travel on toggles, which take one
+    // change per three cycles of the slowest receiver (osc40_clk, 75 ns),
+    // so a write is answered only after WRITE_GAP cycles.
+    localparam int          WRITE_GAP        = 12;
 
     function automatic logic [2:0] clamp3(input logic [2:0] value, input logic [2:0] low,
                                           input logic [2:0] high);
@@ -86,17 +101,23 @@ module mmtp_regs
     // The values start from the configuration image and no reset touches
     // them, so an Ethernet reset leaves the trigger settings as they were.
     /* verilator lint_off PROCASSINIT */
-    trig_cfg_t   trig_cfg_q       = TRIG_CFG_RESET;
-    logic [7:0]  plane_enable_q   = 8'hFF;
-    logic [11:0] bcr_offset_q     = 12'd0;
-    logic [8:0]  l1a_latency_q    = 9'd400;
-    logic [1:0]  marker_tick_q    = 2'd1;
-    logic        tx_phase_q       = 1'b0;
-    logic [5:0]  busy_high_q      = 6'd24;
-    logic [5:0]  busy_low_q       = 6'd16;
-    logic [3:0]  mask_bad_q       = 4'd4;
-    logic [7:0]  unmask_good_q    = 8'd64;
-    logic        trigger_enable_q = 1'b1;
+    trig_cfg_t   trig_cfg_q        = TRIG_CFG_RESET;
+    logic [7:0]  plane_enable_q    = 8'hFF;
+    logic [11:0] bcr_offset_q      = 12'd0;
+    logic [8:0]  l1a_latency_q     = 9'd400;
+    logic [1:0]  marker_tick_q     = 2'd1;
+    logic        tx_phase_q        = 1'b0;
+    logic [5:0]  busy_high_q       = 6'd24;
+    logic [5:0]  busy_low_q        = 6'd16;
+    logic [3:0]  mask_bad_q        = 4'd4;
+    logic [7:0]  unmask_good_q     = 8'd64;
+    logic        trigger_enable_q  = 1'b1;
+    logic [47:0] board_mac_q       = 48'h02_4D_4D_54_50_01;
+    logic [31:0] board_ip_q        = {8'd192, 8'd168, 8'd1, 8'd10};
+    logic [47:0] readout_mac_q     = 48'hFF_FF_FF_FF_FF_FF;
+    logic [31:0] readout_ip_q      = {8'd192, 8'd168, 8'd1, 8'd1};
+    logic [15:0] readout_dst_q     = 16'd50002;
+    logic [15:0] readout_src_q     = 16'd50002;
 
     logic        config_toggle     = 1'b0;
     logic        core_toggle_q     = 1'b0;
@@ -105,8 +126,7 @@ module mmtp_regs
     logic        tx_toggle_q       = 1'b0;
     logic        readout_toggle_q  = 1'b0;
     logic        snapshot_toggle_q = 1'b0;
-    logic        table_toggle      = 1'b0;
-    logic        core_ack_q        = 1'b0;
+    logic        clear_toggle_q    = 1'b0;
     /* verilator lint_on PROCASSINIT */
 
     assign core_reset_toggle    = core_toggle_q;
@@ -115,148 +135,140 @@ module mmtp_regs
     assign tx_reset_toggle      = tx_toggle_q;
     assign readout_reset_toggle = readout_toggle_q;
     assign snapshot_toggle      = snapshot_toggle_q;
+    assign clear_toggle         = clear_toggle_q;
+    assign board_mac            = board_mac_q;
+    assign board_ip             = board_ip_q;
     assign l1a_latency          = l1a_latency_q;
     assign busy_high            = busy_high_q;
     assign busy_low             = busy_low_q;
+    assign readout_mac          = readout_mac_q;
+    assign readout_ip           = readout_ip_q;
+    assign readout_dst_port     = readout_dst_q;
+    assign readout_src_port     = readout_src_q;
 
     // ------------------------------------------------------------------------
     // Status
     // ------------------------------------------------------------------------
-    logic [8:0] status_seen;
+    logic [7:0] status_seen;
 
-    mmtp_sync_bit #(.WIDTH(9), .STAGES(2)) status_sync (
+    mmtp_sync_bit #(.WIDTH(8), .STAGES(2)) status_sync (
         .clk (clk),
         .rst (rst),
-        .d   ({core_in_reset, trigger_running, tx_accepted, ref_local, bc_present, pll_lock}),
+        .d   ({trigger_running, tx_accepted, ref_local, bc_present, pll_lock}),
         .q   (status_seen)
-    );
-
-    logic core_down;
-
-    assign core_down = status_seen[8];
-
-    // ------------------------------------------------------------------------
-    // Decode
-    // ------------------------------------------------------------------------
-    logic in_config;
-    logic in_table;
-
-    assign in_config = addr[23:8] == 16'h0000;
-    assign in_table  = addr[23:13] == 11'h008                          // translation
-                    || addr[23:7]  == 17'h00400                        // coefficients
-                    || addr[23:6]  == 18'h00804                        // KT
-                    || addr[23:12] == 12'h021;                         // region
-
-    // ------------------------------------------------------------------------
-    // Table writes, handed to the core with a toggle handshake
-    // ------------------------------------------------------------------------
-    // A write that meets a core reset may never be acknowledged, so the bus
-    // gives up after TABLE_TIMEOUT cycles with an error.
-    localparam int TABLE_TIMEOUT = 255;
-
-    logic        core_table_ack;
-    logic        table_done;
-    logic        table_busy;
-    logic [7:0]  table_wait;
-    logic [23:0] table_addr;
-    logic [31:0] table_data;
-
-    mmtp_sync_toggle table_return (
-        .clk    (clk),
-        .rst    (rst),
-        .toggle (core_table_ack),
-        .pulse  (table_done)
     );
 
     // ------------------------------------------------------------------------
     // Bus
     // ------------------------------------------------------------------------
+    logic       mapped;
+    logic       writing;
+    logic [3:0] gap;
+
+    always_comb begin
+        case (req.addr)
+            A_ID, A_VERSION, A_CONTROL, A_STATUS, A_COINC_MODE, A_ROAD_WINDOW,
+            A_DT_LIMIT, A_PLANE_ENABLE, A_BCR_OFFSET, A_L1A_LATENCY, A_TX_TIMING,
+            A_BUSY_MARKS, A_LINK_LIMITS, A_MAC_ADDR_HI, A_MAC_ADDR_LO, A_IP_ADDR,
+            A_READOUT_MAC_HI, A_READOUT_MAC_LO, A_READOUT_IP, A_READOUT_PORTS:
+                mapped = 1'b1;
+            default:
+                mapped = 1'b0;
+        endcase
+    end
+
     always_ff @(posedge clk) begin
-        ack   <= 1'b0;
-        err   <= 1'b0;
-        rdata <= '0;
+        rsp <= '0;
 
         if (rst) begin
-            table_busy <= 1'b0;
-        end else if (table_busy) begin
-            table_wait <= table_wait + 8'd1;
-            if (table_done) begin
-                table_busy <= 1'b0;
-                ack        <= 1'b1;
-            end else if (table_wait == 8'(TABLE_TIMEOUT)) begin
-                table_busy <= 1'b0;
-                err        <= 1'b1;
+            writing <= 1'b0;
+        end else if (writing) begin
+            gap <= gap - 4'd1;
+            if (gap == 4'd0) begin
+                writing  <= 1'b0;
+                rsp.done <= 1'b1;
             end
-        end else if (we && in_table) begin
-            if (core_down) begin
-                err <= 1'b1;
-            end else begin
-                table_addr   <= addr;
-                table_data   <= wdata;
-                table_toggle <= !table_toggle;
-                table_busy   <= 1'b1;
-                table_wait   <= '0;
-            end
-        end else if (we && in_config) begin
-            ack <= 1'b1;
-            case (addr)
+        end else if (req.req && !mapped) begin
+            rsp.done  <= 1'b1;
+            rsp.err   <= 1'b1;
+            rsp.rdata <= ERR_UNMAPPED;
+        end else if (req.req && req.write) begin
+            writing <= 1'b1;
+            gap     <= 4'(WRITE_GAP - 2);
+            case (req.addr)
                 A_CONTROL: begin
-                    trigger_enable_q <= wdata[0];
-                    if (wdata[1]) core_toggle_q     <= !core_toggle_q;
-                    if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
-                    if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
-                    if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
-                    if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
-                    if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
+                    trigger_enable_q <= req.wdata[0];
+                    if (req.wdata[1]) core_toggle_q     <= !core_toggle_q;
+                    if (req.wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
+                    if (req.wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
+                    if (req.wdata[4]) tx_toggle_q       <= !tx_toggle_q;
+                    if (req.wdata[5]) readout_toggle_q  <= !readout_toggle_q;
+                    if (req.wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
+                    if (req.wdata[9]) clear_toggle_q    <= !clear_toggle_q;
                 end
                 A_COINC_MODE: begin
-                    trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
-                    trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
-                    trig_cfg_q.both_uv <= wdata[8];
+                    trig_cfg_q.thr_x   <= clamp3(req.wdata[2:0], 3'd2, 3'd4);
+                    trig_cfg_q.thr_uv  <= clamp3(req.wdata[6:4], 3'd1, 3'd4);
+                    trig_cfg_q.both_uv <= req.wdata[8];
                 end
                 A_ROAD_WINDOW: begin
-                    trig_cfg_q.w_prec   <= wdata[1:0];
-                    trig_cfg_q.w_stereo <= wdata[7:4];
+                    trig_cfg_q.w_prec   <= req.wdata[1:0];
+                    trig_cfg_q.w_stereo <= req.wdata[7:4];
                 end
-                A_DT_LIMIT:     trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
-                A_PLANE_ENABLE: plane_enable_q <= wdata[7:0];
-                A_BCR_OFFSET:   bcr_offset_q   <= wdata[11:0];
-                A_L1A_LATENCY:  l1a_latency_q  <= wdata[8:0];
+                A_DT_LIMIT:       trig_cfg_q.dt_limit <= req.wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : req.wdata[11:0];
+                A_PLANE_ENABLE:   plane_enable_q <= req.wdata[7:0];
+                A_BCR_OFFSET:     bcr_offset_q   <= req.wdata[11:0];
+                A_L1A_LATENCY:    l1a_latency_q  <= req.wdata[8:0];
                 A_TX_TIMING: begin
-                    marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
-                    tx_phase_q    <= wdata[4];
+                    marker_tick_q <= req.wdata[1:0] == 2'd3 ? 2'd2 : req.wdata[1:0];
+                    tx_phase_q    <= req.wdata[4];
                 end
                 A_BUSY_MARKS: begin
-                    busy_high_q <= wdata[5:0];
-                    busy_low_q  <= wdata[13:8];
+                    busy_high_q <= req.wdata[5:0];
+                    busy_low_q  <= req.wdata[13:8];
                 end
                 A_LINK_LIMITS: begin
-                    mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
-                    unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
+                    mask_bad_q    <= req.wdata[3:0] == 4'd0 ? 4'd1 : req.wdata[3:0];
+                    unmask_good_q <= req.wdata[15:8] == 8'd0 ? 8'd1 : req.wdata[15:8];
+                end
+                A_MAC_ADDR_HI:    board_mac_q[47:32]   <= req.wdata[15:0];
+                A_MAC_ADDR_LO:    board_mac_q[31:0]    <= req.wdata;
+                A_IP_ADDR:        board_ip_q           <= req.wdata;
+                A_READOUT_MAC_HI: readout_mac_q[47:32] <= req.wdata[15:0];
+                A_READOUT_MAC_LO: readout_mac_q[31:0]  <= req.wdata;
+                A_READOUT_IP:     readout_ip_q         <= req.wdata;
+                A_READOUT_PORTS: begin
+                    readout_dst_q <= req.wdata[31:16];
+                    readout_src_q <= req.wdata[15:0];
                 end
                 default: ;
             endcase
             config_toggle <= !config_toggle;
-        end else if (re && in_config) begin
-            ack <= 1'b1;
-            case (addr)
-                A_ID:           rdata <= ID_VALUE;
-                A_VERSION:      rdata <= VERSION;
-                A_CONTROL:      rdata <= {31'd0, trigger_enable_q};
-                A_STATUS:       rdata <= {24'd0, status_seen[7:0]};
-                A_COINC_MODE:   rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
-                A_ROAD_WINDOW:  rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
-                A_DT_LIMIT:     rdata <= {20'd0, trig_cfg_q.dt_limit};
-                A_PLANE_ENABLE: rdata <= {24'd0, plane_enable_q};
-                A_BCR_OFFSET:   rdata <= {20'd0, bcr_offset_q};
-                A_L1A_LATENCY:  rdata <= {23'd0, l1a_latency_q};
-                A_TX_TIMING:    rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
-                A_BUSY_MARKS:   rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
-                A_LINK_LIMITS:  rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
-                default:        rdata <= '0;
+        end else if (req.req) begin
+            rsp.done <= 1'b1;
+            case (req.addr)
+                A_ID:             rsp.rdata <= ID_VALUE;
+                A_VERSION:        rsp.rdata <= VERSION;
+                A_CONTROL:        rsp.rdata <= {31'd0, trigger_enable_q};
+                A_STATUS:         rsp.rdata <= {24'd0, status_seen};
+                A_COINC_MODE:     rsp.rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
+                A_ROAD_WINDOW:    rsp.rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
+                A_DT_LIMIT:       rsp.rdata <= {20'd0, trig_cfg_q.dt_limit};
+                A_PLANE_ENABLE:   rsp.rdata <= {24'd0, plane_enable_q};
+                A_BCR_OFFSET:     rsp.rdata <= {20'd0, bcr_offset_q};
+                A_L1A_LATENCY:    rsp.rdata <= {23'd0, l1a_latency_q};
+                A_TX_TIMING:      rsp.rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
+                A_BUSY_MARKS:     rsp.rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
+                A_LINK_LIMITS:    rsp.rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
+                A_MAC_ADDR_HI:    rsp.rdata <= {16'd0, board_mac_q[47:32]};
+                A_MAC_ADDR_LO:    rsp.rdata <= board_mac_q[31:0];
+                A_IP_ADDR:        rsp.rdata <= board_ip_q;
+                A_READOUT_MAC_HI: rsp.rdata <= {16'd0, readout_mac_q[47:32]};
+                A_READOUT_MAC_LO: rsp.rdata <= readout_mac_q[31:0];
+                A_READOUT_IP:     rsp.rdata <= readout_ip_q;
+                A_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
+                default:          rsp.rdata <= '0;
             endcase
-        end else if (we || re) begin
-            err <= 1'b1;
         end
     end
 
@@ -267,20 +279,12 @@ module mmtp_regs
     // each write has reached it through the toggle, and follows them freely
     // while it is in reset.
     logic config_now;
-    logic table_now;
 
     mmtp_sync_toggle config_arrival (
         .clk    (core_clk),
         .rst    (core_rst),
         .toggle (config_toggle),
         .pulse  (config_now)
-    );
-
-    mmtp_sync_toggle table_arrival (
-        .clk    (core_clk),
-        .rst    (core_rst),
-        .toggle (table_toggle),
-        .pulse  (table_now)
     );
 
     always_ff @(posedge core_clk) begin
@@ -295,20 +299,6 @@ module mmtp_regs
             unmask_good    <= unmask_good_q;
         end
     end
-
-    // The acknowledge toggle has no reset, so a core reset cannot make an
-    // acknowledge of its own
-    always_ff @(posedge core_clk) begin
-        table_wr.we <= 1'b0;
-        if (table_now) begin
-            table_wr.we   <= !core_rst;
-            table_wr.addr <= table_addr;
-            table_wr.data <= table_data;
-            core_ack_q    <= !core_ack_q;
-        end
-    end
-
-    assign core_table_ack = core_ack_q;
 
 endmodule
 
