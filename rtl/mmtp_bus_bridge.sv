@@ -115,7 +115,7 @@ module mmtp_bus_bridge
             // nothing owed and is dropped
             rsp.done  <= 1'b1;
             rsp.err   <= 1'b1;
-            rsp.rdata <= ERR_DOWN;
+            rsp.rdata <= ERR_MET;
             owed      <= 1'b0;
         end
     end

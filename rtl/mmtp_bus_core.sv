@@ -32,6 +32,7 @@ module mmtp_core_bus
     input  bus_rsp_t    monitor_rsp
 );
 
+    localparam logic [31:0] ERR_MET      = 32'h0000_0005;
     localparam logic [31:0] ERR_UNMAPPED = 32'h0000_0006;
     localparam logic [31:0] ERR_HELD     = 32'h0000_0007;
     localparam logic [31:0] ERR_NO_READ  = 32'h0000_0008;
@@ -119,7 +120,7 @@ module mmtp_core_bus
                     if (wait_count == 5'(WRITE_TICKS - 1)) begin
                         rsp.done  <= 1'b1;
                         rsp.err   <= lost || !datapath_live;
-                        rsp.rdata <= lost || !datapath_live ? ERR_HELD : '0;
+                        rsp.rdata <= lost || !datapath_live ? ERR_MET : '0;
                         state     <= S_IDLE;
                     end
                 end
