@@ -45,16 +45,22 @@ module mmtp_core_bus
         return addr >= low && addr <= high;
     endfunction
 
-    logic to_table;
-    logic to_monitor;
+    bus_req_t taken;
+    logic     to_table;
+    logic     to_monitor;
 
-    assign to_table   = in_range(req.addr, 24'h010000, 24'h011FFF)
-                     || in_range(req.addr, 24'h020000, 24'h02007F)
-                     || in_range(req.addr, 24'h020100, 24'h02013F)
-                     || in_range(req.addr, 24'h021000, 24'h021FFF);
-    assign to_monitor = in_range(req.addr, 24'h000100, 24'h00017F)
-                     || in_range(req.addr, 24'h000200, 24'h00025F)
-                     || in_range(req.addr, 24'h030000, 24'h0320FF);
+    always_ff @(posedge clk) begin
+        taken      <= req;
+        to_table   <= in_range(req.addr, 24'h010000, 24'h011FFF)
+                   || in_range(req.addr, 24'h020000, 24'h02007F)
+                   || in_range(req.addr, 24'h020100, 24'h02013F)
+                   || in_range(req.addr, 24'h021000, 24'h021FFF);
+        to_monitor <= in_range(req.addr, 24'h000100, 24'h00017F)
+                   || in_range(req.addr, 24'h000200, 24'h00025F)
+                   || in_range(req.addr, 24'h030000, 24'h0320FF);
+        if (rst)
+            taken.req <= 1'b0;
+    end
 
     // ------------------------------------------------------------------------
     // Transfer
@@ -88,22 +94,22 @@ module mmtp_core_bus
                 S_IDLE: begin
                     wait_count <= '0;
                     lost       <= 1'b0;
-                    if (req.req) begin
+                    if (taken.req) begin
                         if (to_table && !datapath_live) begin
                             rsp.done  <= 1'b1;
                             rsp.err   <= 1'b1;
                             rsp.rdata <= ERR_HELD;
-                        end else if (to_table && req.write) begin
+                        end else if (to_table && taken.write) begin
                             table_wr.we   <= 1'b1;
-                            table_wr.addr <= req.addr;
-                            table_wr.data <= req.wdata;
+                            table_wr.addr <= taken.addr;
+                            table_wr.data <= taken.wdata;
                             state         <= S_WRITE;
                         end else if (to_table) begin
                             table_rd.re   <= 1'b1;
-                            table_rd.addr <= req.addr;
+                            table_rd.addr <= taken.addr;
                             state         <= S_READ;
                         end else if (to_monitor) begin
-                            monitor_req <= req;
+                            monitor_req <= taken;
                             state       <= S_MONITOR;
                         end else begin
                             rsp.done  <= 1'b1;

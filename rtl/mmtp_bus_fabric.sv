@@ -130,41 +130,48 @@ module mmtp_bus_fabric
     // cycles without a new one is dropped, because a target reset of its own
     // may have lost the request for good.
     logic                busy;
-    logic [2:0]          selected;
+    logic [TARGETS-1:0]  selected;
     logic [TIMER_W-1:0]  timer;
+    logic                answered;
+    bus_rsp_t            answer;
     logic                expired;
     logic [TARGETS-1:0]  stale;
     logic [TARGETS-1:0]  stale_set;
     logic [STALE_W-1:0]  stale_age;
     logic [TARGETS-1:0]  late;
-    logic [2:0]          chosen;
+    logic [TARGETS-1:0]  forward;
 
-    assign expired = busy && !target_rsp[selected].done && timer == TIMER_W'(TIMEOUT - 1);
-
+    // The ranges do not overlap, so the decode is one-hot and the answer of
+    // the selected target is taken with an AND-OR
     always_comb begin
-        chosen = '0;
-        for (int t = TARGETS - 1; t >= 0; t--)
-            if (taken_hit[t])
-                chosen = 3'(t);
+        answer = '0;
         for (int t = 0; t < TARGETS; t++) begin
-            late[t]      = target_rsp[t].done && stale[t];
-            stale_set[t] = expired && selected == 3'(t);
+            if (selected[t])
+                answer = answer | target_rsp[t];
+            late[t] = target_rsp[t].done && stale[t];
         end
     end
+
+    assign answered  = busy && answer.done;
+    assign expired   = busy && !answer.done && timer == TIMER_W'(TIMEOUT - 1);
+    assign stale_set = expired ? selected : '0;
+    assign forward   = taken.req && !busy ? taken_hit & ~stale : '0;
 
     // The master keeps one request outstanding, so a request while busy is
     // not expected and is dropped
     always_ff @(posedge clk) begin
         rsp <= '0;
-        for (int t = 0; t < TARGETS; t++)
-            target_req[t] <= '0;
+        for (int t = 0; t < TARGETS; t++) begin
+            target_req[t]     <= taken;
+            target_req[t].req <= forward[t] && !rst;
+        end
 
         if (rst) begin
             busy <= 1'b0;
         end else if (busy) begin
             timer <= timer + 1'b1;
-            if (target_rsp[selected].done) begin
-                rsp  <= target_rsp[selected];
+            if (answered) begin
+                rsp  <= answer;
                 busy <= 1'b0;
             end else if (expired) begin
                 rsp.done  <= 1'b1;
@@ -177,15 +184,14 @@ module mmtp_bus_fabric
                 rsp.done  <= 1'b1;
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_NONE;
-            end else if (stale[chosen]) begin
+            end else if ((taken_hit & stale) != '0) begin
                 rsp.done  <= 1'b1;
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_STALE;
             end else begin
-                target_req[chosen] <= taken;
-                busy               <= 1'b1;
-                selected           <= chosen;
-                timer              <= '0;
+                busy     <= 1'b1;
+                selected <= taken_hit;
+                timer    <= '0;
             end
         end
     end

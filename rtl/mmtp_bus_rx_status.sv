@@ -32,9 +32,16 @@ module mmtp_bus_rx_status
     // The values change only when a plane aligns or its status is cleared.
     // Each bit passes two stages, and a sample is kept only when it equals
     // the one before, so a read never returns a mix of old and new bits.
-    logic [STATUS_W-1:0] seen;
-    logic [STATUS_W-1:0] seen_last;
-    logic [STATUS_W-1:0] kept;
+    // The comparison is made in chunks a cycle ahead of the capture.
+    localparam int CHUNKS = (STATUS_W + 15) / 16;
+
+    logic [STATUS_W-1:0]   seen;
+    logic [STATUS_W-1:0]   seen_last;
+    logic [STATUS_W-1:0]   seen_before;
+    logic [16*CHUNKS-1:0]  now_wide;
+    logic [16*CHUNKS-1:0]  last_wide;
+    logic [CHUNKS-1:0]     same;
+    logic [STATUS_W-1:0]   kept;
 
     mmtp_sync_bit #(.WIDTH(STATUS_W), .STAGES(2)) status_sync (
         .clk (clk),
@@ -43,12 +50,18 @@ module mmtp_bus_rx_status
         .q   (seen)
     );
 
+    assign now_wide  = (16*CHUNKS)'(seen);
+    assign last_wide = (16*CHUNKS)'(seen_last);
+
     always_ff @(posedge clk) begin
-        seen_last <= seen;
+        seen_last   <= seen;
+        seen_before <= seen_last;
+        for (int c = 0; c < CHUNKS; c++)
+            same[c] <= now_wide[16 * c +: 16] == last_wide[16 * c +: 16];
         if (rst)
             kept <= '0;
-        else if (seen == seen_last)
-            kept <= seen;
+        else if (&same)
+            kept <= seen_before;
     end
 
     logic [3:0]           kept_aligned;
@@ -62,33 +75,42 @@ module mmtp_bus_rx_status
     // ------------------------------------------------------------------------
     // Word 0 holds the aligned flag, word 1 the delay taps and word 2 the
     // word offsets, lane l in byte l
-    logic [1:0]  plane;
-    logic [3:0]  word;
-    logic [31:0] taps;
-    logic [31:0] offsets;
+    logic [31:0] taps    [4];
+    logic [31:0] offsets [4];
 
-    assign plane = req.addr[5:4];
-    assign word  = req.addr[3:0];
-
-    always_comb begin
-        for (int l = 0; l < NLANE; l++) begin
-            taps[8 * l +: 8]    = {1'b0, kept_tap[7 * (NLANE * plane + l) +: 7]};
-            offsets[8 * l +: 8] = {4'd0, kept_offset[4 * (NLANE * plane + l) +: 4]};
+    for (genvar p = 0; p < 4; p++) begin : g_plane
+        for (genvar l = 0; l < NLANE; l++) begin : g_lane
+            assign taps[p][8 * l +: 8]    = {1'b0, kept_tap[7 * (NLANE * p + l) +: 7]};
+            assign offsets[p][8 * l +: 8] = {4'd0, kept_offset[4 * (NLANE * p + l) +: 4]};
         end
+    end
+
+    // The request is registered first, which keeps the decode and the word
+    // select in separate cycles
+    logic       taken;
+    logic       mapped;
+    logic [1:0] plane;
+    logic [1:0] word;
+
+    always_ff @(posedge clk) begin
+        taken  <= req.req && !rst;
+        mapped <= req.addr[23:6] == BASE[23:6] && !req.write && req.addr[3:0] <= 4'd2;
+        plane  <= req.addr[5:4];
+        word   <= req.addr[1:0];
     end
 
     always_ff @(posedge clk) begin
         rsp <= '0;
-        if (!rst && req.req) begin
+        if (!rst && taken) begin
             rsp.done <= 1'b1;
-            if (req.addr[23:6] != BASE[23:6] || req.write || word > 4'd2) begin
+            if (!mapped) begin
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_UNMAPPED;
             end else begin
                 case (word)
-                    4'd0:    rsp.rdata <= {31'd0, kept_aligned[plane]};
-                    4'd1:    rsp.rdata <= taps;
-                    default: rsp.rdata <= offsets;
+                    2'd0:    rsp.rdata <= {31'd0, kept_aligned[plane]};
+                    2'd1:    rsp.rdata <= taps[plane];
+                    default: rsp.rdata <= offsets[plane];
                 endcase
             end
         end

@@ -48,14 +48,24 @@ module mmtp_bus_tx_status
     // ------------------------------------------------------------------------
     // Words
     // ------------------------------------------------------------------------
+    logic taken;
+    logic mapped;
+    logic second;
+
+    always_ff @(posedge clk) begin
+        taken  <= req.req && !rst;
+        mapped <= req.addr[23:4] == BASE[23:4] && !req.write && req.addr[3:1] == 3'd0;
+        second <= req.addr[0];
+    end
+
     always_ff @(posedge clk) begin
         rsp <= '0;
-        if (!rst && req.req) begin
+        if (!rst && taken) begin
             rsp.done <= 1'b1;
-            if (req.addr[23:4] != BASE[23:4] || req.write || req.addr[3:1] != 3'd0) begin
+            if (!mapped) begin
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_UNMAPPED;
-            end else if (req.addr[0] == 1'b0) begin
+            end else if (!second) begin
                 rsp.rdata <= {28'd0, tx_status[3:0]};
             end else begin
                 rsp.rdata <= {16'd0, restarts};

@@ -161,20 +161,53 @@ module mmtp_regs
     // ------------------------------------------------------------------------
     // Bus
     // ------------------------------------------------------------------------
-    logic       mapped;
-    logic       writing;
-    logic [3:0] gap;
+    // The address is decoded to a register index in the cycle the request
+    // arrives, and the register is read or written in the next.
+    typedef enum logic [4:0] {
+        R_NONE, R_ID, R_VERSION, R_CONTROL, R_STATUS, R_COINC_MODE, R_ROAD_WINDOW,
+        R_DT_LIMIT, R_PLANE_ENABLE, R_BCR_OFFSET, R_L1A_LATENCY, R_TX_TIMING,
+        R_BUSY_MARKS, R_LINK_LIMITS, R_MAC_ADDR_HI, R_MAC_ADDR_LO, R_IP_ADDR,
+        R_READOUT_MAC_HI, R_READOUT_MAC_LO, R_READOUT_IP, R_READOUT_PORTS
+    } register_t;
 
-    always_comb begin
-        case (req.addr)
-            A_ID, A_VERSION, A_CONTROL, A_STATUS, A_COINC_MODE, A_ROAD_WINDOW,
-            A_DT_LIMIT, A_PLANE_ENABLE, A_BCR_OFFSET, A_L1A_LATENCY, A_TX_TIMING,
-            A_BUSY_MARKS, A_LINK_LIMITS, A_MAC_ADDR_HI, A_MAC_ADDR_LO, A_IP_ADDR,
-            A_READOUT_MAC_HI, A_READOUT_MAC_LO, A_READOUT_IP, A_READOUT_PORTS:
-                mapped = 1'b1;
-            default:
-                mapped = 1'b0;
+    function automatic register_t register_of(input logic [23:0] addr);
+        case (addr)
+            A_ID:             return R_ID;
+            A_VERSION:        return R_VERSION;
+            A_CONTROL:        return R_CONTROL;
+            A_STATUS:         return R_STATUS;
+            A_COINC_MODE:     return R_COINC_MODE;
+            A_ROAD_WINDOW:    return R_ROAD_WINDOW;
+            A_DT_LIMIT:       return R_DT_LIMIT;
+            A_PLANE_ENABLE:   return R_PLANE_ENABLE;
+            A_BCR_OFFSET:     return R_BCR_OFFSET;
+            A_L1A_LATENCY:    return R_L1A_LATENCY;
+            A_TX_TIMING:      return R_TX_TIMING;
+            A_BUSY_MARKS:     return R_BUSY_MARKS;
+            A_LINK_LIMITS:    return R_LINK_LIMITS;
+            A_MAC_ADDR_HI:    return R_MAC_ADDR_HI;
+            A_MAC_ADDR_LO:    return R_MAC_ADDR_LO;
+            A_IP_ADDR:        return R_IP_ADDR;
+            A_READOUT_MAC_HI: return R_READOUT_MAC_HI;
+            A_READOUT_MAC_LO: return R_READOUT_MAC_LO;
+            A_READOUT_IP:     return R_READOUT_IP;
+            A_READOUT_PORTS:  return R_READOUT_PORTS;
+            default:          return R_NONE;
         endcase
+    endfunction
+
+    logic        taken;
+    logic        taken_write;
+    logic [31:0] wdata;
+    register_t   target;
+    logic        writing;
+    logic [3:0]  gap;
+
+    always_ff @(posedge clk) begin
+        taken       <= req.req && !rst;
+        taken_write <= req.write;
+        wdata       <= req.wdata;
+        target      <= register_of(req.addr);
     end
 
     always_ff @(posedge clk) begin
@@ -188,85 +221,85 @@ module mmtp_regs
                 writing  <= 1'b0;
                 rsp.done <= 1'b1;
             end
-        end else if (req.req && !mapped) begin
+        end else if (taken && target == R_NONE) begin
             rsp.done  <= 1'b1;
             rsp.err   <= 1'b1;
             rsp.rdata <= ERR_UNMAPPED;
-        end else if (req.req && req.write) begin
+        end else if (taken && taken_write) begin
             writing <= 1'b1;
-            gap     <= 4'(WRITE_GAP - 2);
-            case (req.addr)
-                A_CONTROL: begin
-                    trigger_enable_q <= req.wdata[0];
-                    if (req.wdata[1]) core_toggle_q     <= !core_toggle_q;
-                    if (req.wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
-                    if (req.wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
-                    if (req.wdata[4]) tx_toggle_q       <= !tx_toggle_q;
-                    if (req.wdata[5]) readout_toggle_q  <= !readout_toggle_q;
-                    if (req.wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
-                    if (req.wdata[9]) clear_toggle_q    <= !clear_toggle_q;
+            gap     <= 4'(WRITE_GAP - 3);
+            case (target)
+                R_CONTROL: begin
+                    trigger_enable_q <= wdata[0];
+                    if (wdata[1]) core_toggle_q     <= !core_toggle_q;
+                    if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
+                    if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
+                    if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
+                    if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
+                    if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
+                    if (wdata[9]) clear_toggle_q    <= !clear_toggle_q;
                 end
-                A_COINC_MODE: begin
-                    trig_cfg_q.thr_x   <= clamp3(req.wdata[2:0], 3'd2, 3'd4);
-                    trig_cfg_q.thr_uv  <= clamp3(req.wdata[6:4], 3'd1, 3'd4);
-                    trig_cfg_q.both_uv <= req.wdata[8];
+                R_COINC_MODE: begin
+                    trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
+                    trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
+                    trig_cfg_q.both_uv <= wdata[8];
                 end
-                A_ROAD_WINDOW: begin
-                    trig_cfg_q.w_prec   <= req.wdata[1:0];
-                    trig_cfg_q.w_stereo <= req.wdata[7:4];
+                R_ROAD_WINDOW: begin
+                    trig_cfg_q.w_prec   <= wdata[1:0];
+                    trig_cfg_q.w_stereo <= wdata[7:4];
                 end
-                A_DT_LIMIT:       trig_cfg_q.dt_limit <= req.wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : req.wdata[11:0];
-                A_PLANE_ENABLE:   plane_enable_q <= req.wdata[7:0];
-                A_BCR_OFFSET:     bcr_offset_q   <= req.wdata[11:0];
-                A_L1A_LATENCY:    l1a_latency_q  <= req.wdata[8:0];
-                A_TX_TIMING: begin
-                    marker_tick_q <= req.wdata[1:0] == 2'd3 ? 2'd2 : req.wdata[1:0];
-                    tx_phase_q    <= req.wdata[4];
+                R_DT_LIMIT:       trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
+                R_PLANE_ENABLE:   plane_enable_q <= wdata[7:0];
+                R_BCR_OFFSET:     bcr_offset_q   <= wdata[11:0];
+                R_L1A_LATENCY:    l1a_latency_q  <= wdata[8:0];
+                R_TX_TIMING: begin
+                    marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
+                    tx_phase_q    <= wdata[4];
                 end
-                A_BUSY_MARKS: begin
-                    busy_high_q <= req.wdata[5:0];
-                    busy_low_q  <= req.wdata[13:8];
+                R_BUSY_MARKS: begin
+                    busy_high_q <= wdata[5:0];
+                    busy_low_q  <= wdata[13:8];
                 end
-                A_LINK_LIMITS: begin
-                    mask_bad_q    <= req.wdata[3:0] == 4'd0 ? 4'd1 : req.wdata[3:0];
-                    unmask_good_q <= req.wdata[15:8] == 8'd0 ? 8'd1 : req.wdata[15:8];
+                R_LINK_LIMITS: begin
+                    mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
+                    unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
                 end
-                A_MAC_ADDR_HI:    board_mac_q[47:32]   <= req.wdata[15:0];
-                A_MAC_ADDR_LO:    board_mac_q[31:0]    <= req.wdata;
-                A_IP_ADDR:        board_ip_q           <= req.wdata;
-                A_READOUT_MAC_HI: readout_mac_q[47:32] <= req.wdata[15:0];
-                A_READOUT_MAC_LO: readout_mac_q[31:0]  <= req.wdata;
-                A_READOUT_IP:     readout_ip_q         <= req.wdata;
-                A_READOUT_PORTS: begin
-                    readout_dst_q <= req.wdata[31:16];
-                    readout_src_q <= req.wdata[15:0];
+                R_MAC_ADDR_HI:    board_mac_q[47:32]   <= wdata[15:0];
+                R_MAC_ADDR_LO:    board_mac_q[31:0]    <= wdata;
+                R_IP_ADDR:        board_ip_q           <= wdata;
+                R_READOUT_MAC_HI: readout_mac_q[47:32] <= wdata[15:0];
+                R_READOUT_MAC_LO: readout_mac_q[31:0]  <= wdata;
+                R_READOUT_IP:     readout_ip_q         <= wdata;
+                R_READOUT_PORTS: begin
+                    readout_dst_q <= wdata[31:16];
+                    readout_src_q <= wdata[15:0];
                 end
                 default: ;
             endcase
             config_toggle <= !config_toggle;
-        end else if (req.req) begin
+        end else if (taken) begin
             rsp.done <= 1'b1;
-            case (req.addr)
-                A_ID:             rsp.rdata <= ID_VALUE;
-                A_VERSION:        rsp.rdata <= VERSION;
-                A_CONTROL:        rsp.rdata <= {31'd0, trigger_enable_q};
-                A_STATUS:         rsp.rdata <= {24'd0, status_seen};
-                A_COINC_MODE:     rsp.rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
-                A_ROAD_WINDOW:    rsp.rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
-                A_DT_LIMIT:       rsp.rdata <= {20'd0, trig_cfg_q.dt_limit};
-                A_PLANE_ENABLE:   rsp.rdata <= {24'd0, plane_enable_q};
-                A_BCR_OFFSET:     rsp.rdata <= {20'd0, bcr_offset_q};
-                A_L1A_LATENCY:    rsp.rdata <= {23'd0, l1a_latency_q};
-                A_TX_TIMING:      rsp.rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
-                A_BUSY_MARKS:     rsp.rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
-                A_LINK_LIMITS:    rsp.rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
-                A_MAC_ADDR_HI:    rsp.rdata <= {16'd0, board_mac_q[47:32]};
-                A_MAC_ADDR_LO:    rsp.rdata <= board_mac_q[31:0];
-                A_IP_ADDR:        rsp.rdata <= board_ip_q;
-                A_READOUT_MAC_HI: rsp.rdata <= {16'd0, readout_mac_q[47:32]};
-                A_READOUT_MAC_LO: rsp.rdata <= readout_mac_q[31:0];
-                A_READOUT_IP:     rsp.rdata <= readout_ip_q;
-                A_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
+            case (target)
+                R_ID:             rsp.rdata <= ID_VALUE;
+                R_VERSION:        rsp.rdata <= VERSION;
+                R_CONTROL:        rsp.rdata <= {31'd0, trigger_enable_q};
+                R_STATUS:         rsp.rdata <= {24'd0, status_seen};
+                R_COINC_MODE:     rsp.rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
+                R_ROAD_WINDOW:    rsp.rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
+                R_DT_LIMIT:       rsp.rdata <= {20'd0, trig_cfg_q.dt_limit};
+                R_PLANE_ENABLE:   rsp.rdata <= {24'd0, plane_enable_q};
+                R_BCR_OFFSET:     rsp.rdata <= {20'd0, bcr_offset_q};
+                R_L1A_LATENCY:    rsp.rdata <= {23'd0, l1a_latency_q};
+                R_TX_TIMING:      rsp.rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
+                R_BUSY_MARKS:     rsp.rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
+                R_LINK_LIMITS:    rsp.rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
+                R_MAC_ADDR_HI:    rsp.rdata <= {16'd0, board_mac_q[47:32]};
+                R_MAC_ADDR_LO:    rsp.rdata <= board_mac_q[31:0];
+                R_IP_ADDR:        rsp.rdata <= board_ip_q;
+                R_READOUT_MAC_HI: rsp.rdata <= {16'd0, readout_mac_q[47:32]};
+                R_READOUT_MAC_LO: rsp.rdata <= readout_mac_q[31:0];
+                R_READOUT_IP:     rsp.rdata <= readout_ip_q;
+                R_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
                 default:          rsp.rdata <= '0;
             endcase
         end
