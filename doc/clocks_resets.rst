@@ -234,9 +234,15 @@ osc40          core           clock_lost, ref_local               Two stages    
 osc40          PLL reference  ref_local                           Select of the LUT multiplexer     Followed by a hold of all crossing domains
 pin            core           ttc_bcr                             Two stages, taken at tick 1       Steady around t(N) + 8.3 ns
 eth            core           Configuration values                Toggle, capture of all values     One write per three core ticks
-eth            core           Table write address and data        Toggle handshake                  One write outstanding, error after 255 cycles
-core           eth            Table write acknowledge             Toggle, two stages                One per write
-several        eth            STATUS bits, core in reset          Two stages                        Quasi-static
+eth            far domain     Bus request level                   Two stages, no reset              One request open per bridge
+eth            far domain     Bus request write, addr, wdata      Held while the request is open    Taken two far cycles after the level changes
+far domain     eth            Bus answer level                    Two stages, no reset              One per request
+far domain     eth            Bus answer err, rdata               Held until the next request       Taken two eth cycles after the level changes
+far domain     eth            Far logic out of reset (ready)      Two stages                        Quasi-static
+osc40, PLLs    eth            Hold or unlock of the far domain    Two stages, reset value down      Quasi-static
+core           rxl, rxr       Aligned, taps, word offsets         Two stages, kept when two         Change at one instant, then hold
+                                                                  samples agree
+several        eth            STATUS bits                         Two stages                        Quasi-static
 rxl, rxr       core           Frames                              Crossing-addressed buffer         Four entries, age at most 10 ticks
 core           rxl, rxr       Tick count, realign request         Gray code, toggle                 In mmtp_plane_rx and mmtp_rx_buffer
 rxl, rxr       core           Aligned, taps, word offsets         Two stages, capture on rise       In mmtp_link_monitor
@@ -254,6 +260,31 @@ The marker crossing is timed rather than synchronized: the core and
 transmit clocks come from PLLs locked to the same reference, so the sample
 points are fixed once both are locked, and the procedure of section 5 makes
 the sampled phase the specified one.
+
+The bus rows hold for each of the four bridges of ``mmtp_bus_bridge``, whose
+far domains are core, rxl, rxr and txs. The synchronizers of one bridge are
+given in the following table.
+
+================  ==========  ==========  =======================================================
+Instance          Clock       Reset       Carries
+================  ==========  ==========  =======================================================
+down_sync         eth_clk     eth         far_down (hold of the far domain or its PLL unlocked)
+ready_sync        eth_clk     eth         far_ready, set one far cycle after the far reset ends
+answer_sync       eth_clk     None        answer_level, flipped once per answer
+request_sync      far clock   None        request_level, flipped once per request
+================  ==========  ==========  =======================================================
+
+Neither level has a reset, so no reset of either side makes or loses a
+change. The far side returns the level of any request it sees while its
+reset is asserted, with an error, instead of forwarding it, and the
+Ethernet side drops an answer that nothing waits for. The held fields
+(write, addr and wdata one way, err and rdata the other) change only while
+no request is open, and are taken at least one full destination period
+after the level that announces them. Their routed delay must stay below
+one period of the destination clock (6.0 ns at 167 MHz out of context),
+which no constraint checks yet. The transmit divider stops tx_sclk during
+a restart, and a request that reaches the transmit status then waits for
+it, well inside the time-out.
 
 4 Core timing
 =============
@@ -411,13 +442,14 @@ in the following table.
 ==========================  ======================================================================
 Part                        State
 ==========================  ======================================================================
-Register bus                Tied off at mmtp_top, so every configuration register keeps its reset
-                            value and no table is written after configuration
-Register map                Configuration block only. Reads of other blocks and of the tables
-                            end with an error, table writes are passed to the core
+Register bus                Fabric, bridges, core bus and status targets built, but not instanced
+                            in mmtp_top, so every configuration register keeps its reset value and
+                            no table is written after configuration
+Register map                Monitor, readout, Ethernet and protocol ranges end at target ports
+                            whose units are not built
 Readout                     Not built. ttc_ecr and ttc_l1a end in core registers, busy is low,
                             L1A_LATENCY and BUSY_MARKS are stored only
-Counter snapshot            CONTROL bit 8 toggles a signal that nothing uses
+Counter snapshot and clear  CONTROL bits 8 and 9 toggle signals that nothing uses
 Readout reset               CONTROL bit 5 toggles a signal that nothing uses
 Status and counter blocks   The counters of the units exist but are not readable
 RGMII receive               IDDRX1F on rgmii_rx_ctl and rgmii_rxd, ending in registers

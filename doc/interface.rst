@@ -21,12 +21,14 @@ Times at the pins are given from t(N), the rising edge of bc_clk at its pin
 that starts crossing N (Specification, section 9.1). One bit on a link lasts
 one unit interval, UI = 25 ns / 14 = 1.786 ns.
 
-The register bus is tied off at the top level until the Ethernet unit is
-built. In the present image no register can be read or written, the
-configuration registers keep their reset values and the tables keep the
-images loaded at configuration. Section 7 gives each register as specified together
-with what the RTL holds now, and section 9 lists where the RTL differs from
-the Specification.
+The register bus units (fabric, domain bridges, core-domain decoder and
+configuration registers) are built and tested on their own, but
+``mmtp_top`` does not instance them yet and the Ethernet unit that masters
+the bus is not built. In the present image no register can therefore be
+read or written, the configuration registers keep their reset values and
+the tables keep the images loaded at configuration. Section 7 gives the
+bus and each register as specified together with what the RTL holds now,
+and section 9 lists where the RTL differs from the Specification.
 
 2 Ports
 =======
@@ -383,59 +385,114 @@ phy_int_n                Registered, not used
 7.1 Register Bus
 ----------------
 
-The registers are served by ``mmtp_regs`` on a word-addressed bus in the
-Ethernet domain (eth_clk, 125 MHz), which the Ethernet unit will drive. At
-present the top level holds we and re low. The responses of the bus are given
-in the following table.
+The register map is served by a bus in the Ethernet domain (eth_clk,
+125 MHz). Its master is the register protocol engine, which keeps one
+request outstanding. The fabric (``mmtp_bus_fabric``) decodes each request
+to one target, and each target answers with exactly one done strobe that
+carries err and rdata. The targets in other clock domains are reached
+through bridges (``mmtp_bus_bridge``), each of which passes one request and
+its answer by a toggle handshake. In the core domain ``mmtp_core_bus``
+hands table ranges to the tables and the monitor ranges to the monitor.
+The targets are given in the following table.
 
-==========================================  ====================================
-Request                                     Response
-==========================================  ====================================
-Read or write in 0x000000 to 0x0000FF       ack in the next cycle, with rdata
-                                            for a read
-Table write, core not in reset              ack once the core has taken the
-                                            write, several cycles later
-Table write, core in reset                  err in the next cycle
-Table write that the core never takes       err 256 cycles after the request
-Any other address, or a read of a table     err in the next cycle
-Any request while a table write is open     None, the request is lost
-Any request during an Ethernet reset        None
-==========================================  ====================================
+=====================================  ==========  =================================
+Range                                  Domain      Target
+=====================================  ==========  =================================
+0x000000 to 0x0000FF                   eth         ``mmtp_regs``
+0x000100 to 0x00017F,                  core        Monitor, through the core bridge
+0x000200 to 0x00025F,
+0x030000 to 0x0320FF
+0x010000 to 0x011FFF, 0x020000 to      core        Translators and fitter 0, through
+0x02007F, 0x020100 to 0x02013F,                    the core bridge
+0x021000 to 0x021FFF
+0x000180 to 0x0001BF                   rxl         Alignment of planes 1 to 4
+0x0001C0 to 0x0001FF                   rxr         Alignment of planes 5 to 8
+0x000300 to 0x00031F                   eth         Readout
+0x000320 to 0x00033F                   eth         Ethernet unit
+0x000340 to 0x00035F                   eth         Register protocol engine
+0x000360 to 0x00036F                   txs         Transmit status
+=====================================  ==========  =================================
 
-The bus takes one request at a time, and the master must wait for ack or err
-before the next. Configuration values and reset commands reach their domains
-through toggles, each of which carries one change per three cycles of the
-receiving clock. Configuration writes must therefore be at least three core
-ticks (25 ns) apart, and reset commands for one domain at least three
-osc40_clk cycles (75 ns) apart. ``mmtp_regs`` does not enforce either limit,
-so the Ethernet unit must.
+A read of the configuration block is answered two cycles after the target
+takes it. A write to the configuration block is answered 12 cycles
+(96 ns) after the target takes it, so that configuration values and reset
+commands, which reach their domains through toggles, are never closer than
+three cycles of the slowest receiving clock (osc40_clk, 75 ns). A table
+write is answered only after it has been performed. Through a bridge an
+access takes about four cycles of each domain more.
+
+Every error answer carries a code in rdata. The cases are given in the
+following table, with the state of the addressed word after a write.
+
+====  ==================================================  ============  ===============
+Code  Cause                                               Answered by   Write performed
+====  ==================================================  ============  ===============
+1     No target at the address                            Fabric        No
+2     No done within 1,024 eth_clk cycles (8.19 us)       Fabric        Unknown
+3     Target still owes the answer to an earlier request  Fabric,       No
+                                                          bridge
+4     Domain of the target held or its PLL unlocked       Bridge        No
+5     A reset of the target's domain met the request      Bridge, core  Unknown
+                                                          bus
+6     Address inside the target's range not mapped, or a  Target        No
+      write to a read-only status word
+7     Core datapath not running (table access)            Core bus      No
+8     Table read not answered within 16 core cycles       Core bus      --
+====  ==================================================  ============  ===============
+
+A target that misses the time-out is marked stale, and every request to it
+is answered with code 3 until its late done has arrived and been dropped,
+so a late done never answers a later request. A stale mark is also dropped
+after 16,384 cycles (131 us) without a new time-out, because a target that
+was reset on its own may never answer. A bridge whose answer was given
+early (codes 4 and 5) refuses new requests with code 3 until the far side
+has returned its level, and the far side returns it at the latest while
+its reset is asserted. A target that never answers and is never reset
+therefore blocks its bridge.
+
+The writes to ID, VERSION and STATUS are acknowledged and have no effect.
+During an Ethernet reset the bus gives no answer. Its master and the
+fabric are reset with it, and a bridge that still waits for its far side
+then answers code 3 until the far side has returned its level.
 
 7.2 Register Blocks
 -------------------
 
-The blocks of the register map are given in the following table. Access is R
-for read only, W for write only and RW for read and write.
+The blocks of the register map are those of the Specification (section
+13). Their access types and state in the RTL are given in the following
+table, where R is read only, W write only and RW read and write.
 
-=====================  ===============================  ======  ==============================
+=====================  ===============================  ======  ==================================
 Word address           Block                            Access  Built now
-=====================  ===============================  ======  ==============================
+=====================  ===============================  ======  ==================================
 0x000000 to 0x0000FF   Identification, control and      RW      Yes, section 7.3
                        configuration
-0x000100 to 0x00017F   Plane link status and counters   R       No, read gives err
-0x000200 to 0x00023F   Quarter and fitter counters      R       No, read gives err
-0x000300 to 0x00031F   Readout counters                 R       No, read gives err
-0x010000 to 0x011FFF   Translation tables               W       Write only, section 7.4
-0x020000 to 0x02007F   Fit coefficient table            W       Write only, section 7.4
-0x020100 to 0x02013F   Delta-theta correction table KT  W       Write only, section 7.4
-0x021000 to 0x021FFF   Region-of-interest table         W       Write only, section 7.4
-0x030000 to 0x031FFF   Strip occupancy histograms       R       No, read gives err
-0x032000 to 0x0320FF   Delta-theta histogram            R       No, read gives err
-=====================  ===============================  ======  ==============================
+0x000100 to 0x00017F   Plane link counters              R       Forwarded to the monitor port of
+                                                                ``mmtp_core_bus``, monitor not
+                                                                built
+0x000180 to 0x0001FF   Receiver alignment               R       Yes
+0x000200 to 0x00025F   Quarter, fitter and output       R       As 0x000100
+                       counters
+0x000300 to 0x00035F   Readout, Ethernet and protocol   R       Fabric ports only, units not built
+                       counters
+0x000360 to 0x00036F   Transmit link status             R       Yes
+0x010000 to 0x011FFF   Translation tables               RW      Yes, section 7.4
+0x020000 to 0x02007F   Fit coefficient table            RW      Write. A read ends with code 8
+                                                                until the fitter has its read port
+0x020100 to 0x02013F   Delta-theta correction table KT  RW      As the coefficient table
+0x021000 to 0x021FFF   Region-of-interest table         RW      As the coefficient table
+0x030000 to 0x0320FF   Histograms                       R       As 0x000100
+=====================  ===============================  ======  ==================================
 
-The Specification lays out neither the words of the status, counter and
-histogram blocks nor whether the tables can be read back. The counters of the
-plane receivers, link monitors, translators and quarter selection exist in
-the RTL but cannot be read.
+The receiver alignment words are taken from the delay taps, word offsets
+and aligned flags that ``mmtp_core`` exports (rx_delay_tap,
+rx_word_offset, mon_aligned). These are core-domain copies made by the
+link monitors, which capture them once after each alignment and clear
+them with the datapath reset, so the words read zero while the core is in
+reset and until the first capture after it. The status target passes them
+through two flip-flops of the receive clock and keeps only a sample equal
+to the one before, which is safe for values that change at one instant
+and then hold.
 
 7.3 Configuration Registers
 ---------------------------
@@ -451,10 +508,12 @@ Address     Name          Access       Built now
 0x000000    ID            R            Reads 0x4D4D5450
 0x000001    VERSION       R            Reads the VERSION parameter of mmtp_top,
                                        0x00010000 by default
-0x000002    CONTROL       RW (bit 0),  Bits 0 to 4 act as specified. Bits 5 and 8
-                          W1 (others)  toggle signals that nothing uses. Every
-                                       write also writes bit 0, so a reset
-                                       command must carry the trigger enable.
+0x000002    CONTROL       RW (bit 0),  Bits 0 to 4 act as specified. Bits 5, 8
+                          W1 (others)  and 9 toggle readout_reset_toggle,
+                                       snapshot_toggle and clear_toggle for
+                                       units not yet built. Every write also
+                                       writes bit 0, so a reset command must
+                                       carry the trigger enable.
 0x000003    STATUS        R            As specified. Bits 3:0 are the LOCK
                                        outputs of the PLLs, and all bits pass
                                        two flip-flops of eth_clk
@@ -470,27 +529,31 @@ Address     Name          Access       Built now
                                        be used (Clocks and Resets, section 5)
 0x000017    BUSY_MARKS    RW           Stored only
 0x000018    LINK_LIMITS   RW           As specified, 0 in either field written as 1
+0x000020    MAC_ADDR_HI   RW           As specified, outputs board_mac and
+0x000021    MAC_ADDR_LO                board_ip for the Ethernet unit
+0x000022    IP_ADDR
+0x000028    READOUT_*     RW           As specified, outputs readout_mac,
+to                                     readout_ip, readout_dst_port and
+0x00002B                               readout_src_port for the readout
 ==========  ============  ===========  ===========================================
 
-The other addresses of the block read as zero, and writes to them or to ID,
-VERSION and STATUS are acknowledged and have no effect. The reset values hold
-after configuration. No domain reset returns a register to them, so an
+The other addresses of the block are not mapped and end with code 6. The
+reset values hold after configuration. No domain reset returns a register to them, so an
 Ethernet reset leaves the trigger settings as they were. The core takes all
 configuration values while it is in reset and again after each write.
 
 7.4 Tables
 ----------
 
-The tables are written one word per request, and only the low bits of each
-word are used. The word addresses and the bits taken are given in the
-following table.
+The tables are written and read one word per request. A write uses only
+the low bits of the word, and a read returns them with zero above. The
+word addresses and the bits taken are given in the following table.
 
 =================  ===============================  ===========  ===========================
 Table              Word address                     Bits taken   Content
 =================  ===============================  ===========  ===========================
-Translation        0x010000 + 0x400 (p - 1)         26:0         Entry of strip 64 chip +
+Translation        0x010000 + 0x400 (p - 1)         28:0         Entry of strip 64 chip +
                    + 64 chip + address                           address of plane p
-                                                                 (see section 9)
 Fit coefficients   0x020000 + 8 m + i, i = 0 to 3   17:0         K(m, i)
 Fit shift          0x020000 + 8 m + 4               4:0          F(m)
 KT                 0x020100 + IDX                   16:0         KT(IDX)
@@ -511,10 +574,10 @@ A table word is written in tick 2 of a crossing. A lookup in the crossing of
 the write returns the old or the new word, and the order is free. Every
 lookup in a later crossing returns the new word. As built, the translators
 look up in ticks 0 and 1 and so return the old entry, while the fitters may
-return either. The write is acknowledged when the core takes it, up to three
-ticks before it is performed. The handshake keeps table writes at least
-five core ticks apart at the core, which is longer than a write is held
-before it is performed.
+return either. The write is acknowledged only after it has been performed,
+four core ticks after ``mmtp_core_bus`` hands it to the tables, so a read
+or lookup that starts after the acknowledge returns the new word. The bus
+has one request outstanding, so a table read never meets a table write.
 
 A table load of many words takes many crossings, and lookups made during it
 see old and new words side by side. A load that must take effect at once is
@@ -560,32 +623,43 @@ one executed later wins. The order between requests of different clients is
 free, while the requests of one client keep their order. As built, the
 Ethernet unit and its engine are not present.
 
+The bus keeps that order on every address. A request starts only after the
+one before it has been answered, and a target that was answered for by a
+time-out is refused (code 3) until its late done has come, so a write that
+is performed late can never be overtaken by a later request to the same
+target. A write answered with code 2 or 5 may or may not have been
+performed, and a read of the word settles it.
+
 8.6 Reset and Register Access
 -----------------------------
 
-An access to a domain in reset completes with an error response. The
-configuration registers and CONTROL belong to the Ethernet domain, so their
-accesses complete normally whatever the state of the other domains. During
-an Ethernet reset the bus gives no response, and its master is reset with
-it. The outcome of a table write, by the state of the core when the write
-arrives, is given in the following table.
+An access to a domain in reset completes with an error response and never
+reaches the logic in reset. The configuration registers and CONTROL belong
+to the Ethernet domain, so their accesses complete normally whatever the
+state of the other domains. During an Ethernet reset the bus gives no
+response, and its master is reset with it.
 
-==================================================  ================  ====================
-Core state                                          Response          Table
-==================================================  ================  ====================
-In reset as seen from the Ethernet domain           err at once       Unchanged
-In reset when the write reaches it                  err after 256     Unchanged
-                                                    cycles (2.05 us)
-Out of reset, datapath not yet running              ack               Unchanged
-                                                                      (deviation)
-Running, and a reset starts before the next tick 2  ack               Unchanged
-                                                                      (deviation)
-Running                                             ack               Written in the next
-                                                                      tick 2
-==================================================  ================  ====================
+A bridge takes its far domain as down while the hold of that domain or the
+loss of lock of its PLL is seen through two eth_clk flip-flops, and until a
+ready flag set by the far logic one cycle after its reset ends has passed
+two more. A request in the first cycles after a hold ends is therefore
+refused with code 4. The outcome of a table write, by the state of the core
+when the write arrives, is given in the following table.
+
+==================================================  ==================  ====================
+Core state                                          Response            Table
+==================================================  ==================  ====================
+Held, PLL unlocked, or its reset not yet ended as   err code 4 at once  Unchanged
+seen from the Ethernet domain
+Out of reset, datapath not yet running              err code 7          Unchanged
+Running                                             ack after the write Written in the next
+                                                    is performed        tick 2
+A core reset starts while the write is in flight    err code 5          Written or unchanged
+==================================================  ==================  ====================
 
 The datapath starts running at the first or second crossing edge after the
-core reset ends, once the tick phase has been found.
+core reset ends, once the tick phase has been found. A table read in the
+same states ends with code 4, code 7, the word, or code 5.
 
 A core reset also resets the link monitors, and all planes are masked until
 a training frame in a crossing numbered 0 and UNMASK_GOOD good frames have
@@ -652,8 +726,6 @@ Slope code and table entry  19-bit code S = round(s 2^20), entry   17-bit code S
                                                                    meaning and units.
 Frame flags                 Overflow and error flags counted       Not counted, and no counter exists
                             (section 5.2)
-Table write near a reset    An access to a domain in reset ends    Acknowledged and discarded in the cases
-                            with an error (section 10.2)           of section 8.6
 Core reset                  Effects listed in section 10.2         Also realigns a plane whose monitor has
                                                                    asked for an odd number of realignments
 ==========================  =====================================  ========================================

@@ -674,68 +674,113 @@ sent.
 ===============
 
 Registers are 32-bit words at word addresses. The register blocks are
-given in the following table.
+given in the following table. An address outside every block, and an
+address inside a block that holds no word, is answered with an error.
 
-=====================  =========================================
+=====================  ==================================================
 Word address           Block
-=====================  =========================================
+=====================  ==================================================
 0x000000 to 0x0000FF   Identification, control and configuration
-0x000100 to 0x00017F   Plane link status and counters, 16 words per plane
+0x000100 to 0x00017F   Plane link counters, 16 words per plane
+0x000180 to 0x0001FF   Receiver alignment, 16 words per plane
 0x000200 to 0x00023F   Quarter and fitter counters, 16 words per quarter
-0x000300 to 0x00031F   Readout counters
+0x000240 to 0x00025F   Candidates sent, clock losses, histogram overflow
+0x000300 to 0x00031F   Readout counters and status
+0x000320 to 0x00033F   MAC counters, PHY link status, MDIO access
+0x000340 to 0x00035F   Register protocol counters
+0x000360 to 0x00036F   Transmit link status
 0x010000 to 0x011FFF   Translation tables, 0x400 words per plane
 0x020000 to 0x02007F   Fit coefficient table
 0x020100 to 0x02013F   Delta-theta slope correction table KT
 0x021000 to 0x021FFF   Region-of-interest table
 0x030000 to 0x031FFF   Strip occupancy histograms, 0x400 words per plane
 0x032000 to 0x0320FF   Delta-theta histogram
-=====================  =========================================
+=====================  ==================================================
 
 The configuration registers are given in the following table. Every
 field not listed reads as zero.
 
-==========  ==============  =======  ========  ===============================
-Address     Name            Bits     Reset     Meaning
-==========  ==============  =======  ========  ===============================
+==========  ==============  =======  ==========  ==========================================
+Address     Name            Bits     Reset       Meaning
+==========  ==============  =======  ==========  ==========================================
 0x000000    ID              31:0     0x4D4D5450  Reads "MMTP"
-0x000001    VERSION         31:0     --        Image version
-0x000002    CONTROL         0        1         Trigger enable (takes effect at BCR)
-                            1        0         Core reset, self-clearing
-                            2        0         Left receive reset, self-clearing
-                            3        0         Right receive reset, self-clearing
-                            4        0         Transmit reset, self-clearing
-                            5        0         Readout reset, self-clearing
-                            8        0         Counter snapshot, self-clearing
-0x000003    STATUS          3:0      --        PLL lock: core, left, right, Ethernet
-                            4        --        Crossing clock present
-                            5        --        Reference on local oscillator
-                            6        --        Transmit phase accepted
-                            7        --        Trigger running
-0x000010    COINC_MODE      2:0      2         THR_X, 2 to 4
-                            6:4      2         THR_UV, 1 to 4
-                            8        0         BOTH_UV
-0x000011    ROAD_WINDOW     1:0      2         W_PREC, 0 to 3
-                            7:4      7         W_STEREO, 0 to 15
-0x000012    DT_LIMIT        11:0     3932      Delta-theta cut, 2^-18 rad
-0x000013    PLANE_ENABLE    7:0      0xFF      Plane p enabled at bit p - 1
-0x000014    BCR_OFFSET      11:0     0         Counter value loaded at BCR
-0x000015    L1A_LATENCY     8:0      400       Accept latency in crossings
-0x000016    TX_TIMING       1:0      1         TX_MARKER_TICK
-                            4        0         TX_PHASE
-0x000017    BUSY_MARKS      5:0      24        BUSY_HIGH, events
-                            13:8     16        BUSY_LOW, events
-0x000018    LINK_LIMITS     3:0      4         MASK_BAD, 1 to 15
-                            15:8     64        UNMASK_GOOD, 1 to 255
-==========  ==============  =======  ========  ===============================
+0x000001    VERSION         31:0     --          Image version
+0x000002    CONTROL         0        1           Trigger enable (takes effect at BCR)
+                            1        0           Core reset, self-clearing
+                            2        0           Left receive reset, self-clearing
+                            3        0           Right receive reset, self-clearing
+                            4        0           Transmit reset, self-clearing
+                            5        0           Readout reset, self-clearing
+                            8        0           Counter snapshot, self-clearing
+                            9        0           Counter and histogram clear, self-clearing
+0x000003    STATUS          3:0      --          PLL lock: core, left, right, Ethernet
+                            4        --          Crossing clock present
+                            5        --          Reference on local oscillator
+                            6        --          Transmit phase accepted
+                            7        --          Trigger running
+0x000010    COINC_MODE      2:0      2           THR_X, 2 to 4
+                            6:4      2           THR_UV, 1 to 4
+                            8        0           BOTH_UV
+0x000011    ROAD_WINDOW     1:0      2           W_PREC, 0 to 3
+                            7:4      7           W_STEREO, 0 to 15
+0x000012    DT_LIMIT        11:0     3932        Delta-theta cut, 2^-18 rad
+0x000013    PLANE_ENABLE    7:0      0xFF        Plane p enabled at bit p - 1
+0x000014    BCR_OFFSET      11:0     0           Counter value loaded at BCR
+0x000015    L1A_LATENCY     8:0      400         Accept latency in crossings
+0x000016    TX_TIMING       1:0      1           TX_MARKER_TICK
+                            4        0           TX_PHASE
+0x000017    BUSY_MARKS      5:0      24          BUSY_HIGH, events
+                            13:8     16          BUSY_LOW, events
+0x000018    LINK_LIMITS     3:0      4           MASK_BAD, 1 to 15
+                            15:8     64          UNMASK_GOOD, 1 to 255
+0x000020    MAC_ADDR_HI     15:0     0x024D      Board MAC address bits 47:32
+0x000021    MAC_ADDR_LO     31:0     0x4D545001  Board MAC address bits 31:0
+0x000022    IP_ADDR         31:0     0xC0A8010A  Board IPv4 address
+0x000028    READOUT_MAC_HI  15:0     0xFFFF      Readout destination MAC bits 47:32
+0x000029    READOUT_MAC_LO  31:0     0xFFFFFFFF  Readout destination MAC bits 31:0
+0x00002A    READOUT_IP      31:0     0xC0A80101  Readout destination IPv4 address
+0x00002B    READOUT_PORTS   31:16    50002       Readout destination UDP port
+                            15:0     50002       Readout source UDP port
+==========  ==============  =======  ==========  ==========================================
 
 A write outside a field's range is clamped to the nearest legal value,
-and DT_LIMIT above 3,932 is written as 3,932.
+and DT_LIMIT above 3,932 is written as 3,932. The board answers at
+02:4D:4D:54:50:01 and 192.168.1.10 until these registers are written, and
+sends readout packets to the broadcast MAC address and 192.168.1.1.
+
+The receiver alignment block holds three words for plane p at
+0x000180 + 16 (p - 1), given in the following table. The words are read
+only and the other twelve words of each plane are not mapped.
+
+======  =======  ==================================================
+Offset  Bits     Content
+======  =======  ==================================================
+0       0        Receiver aligned
+1       8l+6:8l  Delay tap of lane l, 0 to 127
+2       8l+3:8l  Word offset of lane l
+======  =======  ==================================================
+
+The transmit link status block holds the two read-only words given in
+the following table.
+
+==========  ==============  =====  ================================================
+Address     Name            Bits   Content
+==========  ==============  =====  ================================================
+0x000360    TX_STATE        0      Transmit phase accepted
+                            1      TX_PHASE in use by the transmitter
+                            2      Phase measurement locked
+                            3      Measured phase
+0x000361    TX_RESTARTS     15:0   Divider restarts since the last transmit reset,
+                                   held at 65,535
+==========  ==============  =====  ================================================
 
 The fit coefficient table holds, at word 8 m + i for mask m and
 i = 0 to 3, the coefficient K(m, i) sign-extended, and at word 8 m + 4
 the shift F(m). The KT table holds KT(IDX) at word IDX. The region table
 holds the region of interest of bin 64 YI + XI in bits 7:0.
 
-The translation, coefficient, KT and region tables are written in tick 2
-of a crossing, and a lookup in the crossing of the write returns the old
-or the new value.
+The translation, coefficient, KT and region tables are written and read
+in tick 2 of a crossing, and a lookup in the crossing of the write returns
+the old or the new value. A read returns the stored bits of the word,
+bits 28:0 of a translation entry for example, and zero above them. A
+table write is acknowledged only after it has been performed.
