@@ -395,23 +395,22 @@ its answer by a toggle handshake. In the core domain ``mmtp_core_bus``
 hands table ranges to the tables and the monitor ranges to the monitor.
 The targets are given in the following table.
 
-=====================================  ==========  =================================
-Range                                  Domain      Target
-=====================================  ==========  =================================
-0x000000 to 0x0000FF                   eth         ``mmtp_regs``
-0x000100 to 0x00017F,                  core        Monitor, through the core bridge
-0x000200 to 0x00025F,
-0x030000 to 0x0320FF
-0x010000 to 0x011FFF, 0x020000 to      core        Translators and fitter 0, through
-0x02007F, 0x020100 to 0x02013F,                    the core bridge
-0x021000 to 0x021FFF
-0x000180 to 0x0001BF                   rxl         Alignment of planes 1 to 4
-0x0001C0 to 0x0001FF                   rxr         Alignment of planes 5 to 8
-0x000300 to 0x00031F                   eth         Readout
-0x000320 to 0x00033F                   eth         Ethernet unit
-0x000340 to 0x00035F                   eth         Register protocol engine
-0x000360 to 0x00036F                   txs         Transmit status
-=====================================  ==========  =================================
+=================  ======  ==============================================================
+Target             Domain  Ranges
+=================  ======  ==============================================================
+``mmtp_regs``      eth     0x000000 to 0x0000FF
+Monitor            core    0x000100 to 0x00017F, 0x000200 to 0x00025F, 0x030000 to
+                           0x0320FF, through the core bridge
+Tables             core    0x010000 to 0x011FFF (translators), 0x020000 to 0x02007F,
+                           0x020100 to 0x02013F and 0x021000 to 0x021FFF (fitter 0),
+                           through the core bridge
+Alignment status   rxl     0x000180 to 0x0001BF, planes 1 to 4
+Alignment status   rxr     0x0001C0 to 0x0001FF, planes 5 to 8
+Readout            eth     0x000300 to 0x00031F
+Ethernet unit      eth     0x000320 to 0x00033F
+Protocol engine    eth     0x000340 to 0x00035F
+Transmit status    txs     0x000360 to 0x00036F
+=================  ======  ==============================================================
 
 A read of the configuration block is answered two cycles after the target
 takes it. A write to the configuration block is answered 12 cycles
@@ -502,44 +501,46 @@ Specification (section 13). Their access types and state in the RTL are given
 in the following table, where W1 marks a bit that starts an action when
 written as 1 and reads as 0.
 
-==========  ============  ===========  ===========================================
-Address     Name          Access       Built now
-==========  ============  ===========  ===========================================
-0x000000    ID            R            Reads 0x4D4D5450
-0x000001    VERSION       R            Reads the VERSION parameter of mmtp_top,
-                                       0x00010000 by default
-0x000002    CONTROL       RW (bit 0),  Bits 0 to 4 act as specified. Bits 5, 8
-                          W1 (others)  and 9 toggle readout_reset_toggle,
-                                       snapshot_toggle and clear_toggle for
-                                       units not yet built. Every write also
-                                       writes bit 0, so a reset command must
-                                       carry the trigger enable.
-0x000003    STATUS        R            As specified. Bits 3:0 are the LOCK
-                                       outputs of the PLLs, and all bits pass
-                                       two flip-flops of eth_clk
-0x000010    COINC_MODE    RW           As specified, with THR_X clamped to 2 to 4
-                                       and THR_UV to 1 to 4
-0x000011    ROAD_WINDOW   RW           As specified, all values legal
-0x000012    DT_LIMIT      RW           As specified, above 3,932 written as 3,932
-0x000013    PLANE_ENABLE  RW           As specified
-0x000014    BCR_OFFSET    RW           As specified, loaded at the next BCR
-0x000015    L1A_LATENCY   RW           Stored only
-0x000016    TX_TIMING     RW           As specified. TX_MARKER_TICK 3 is written
-                                       as 2, and 0 is stored although it must not
-                                       be used (Clocks and Resets, section 5)
-0x000017    BUSY_MARKS    RW           Stored only
-0x000018    LINK_LIMITS   RW           As specified, 0 in either field written as 1
-0x000020    MAC_ADDR_HI   RW           As specified, outputs board_mac and
-0x000021    MAC_ADDR_LO                board_ip for the Ethernet unit
-0x000022    IP_ADDR
-0x000028    READOUT_*     RW           As specified, outputs readout_mac,
-to                                     readout_ip, readout_dst_port and
-0x00002B                               readout_src_port for the readout
-==========  ============  ===========  ===========================================
+==========  ==============  ===========  ===========================================
+Address     Name            Access       Built now
+==========  ==============  ===========  ===========================================
+0x000000    ID              R            Reads 0x4D4D5450
+0x000001    VERSION         R            Reads the VERSION parameter of mmtp_top,
+                                         0x00010000 by default
+0x000002    CONTROL         RW (bit 0),  Bits 0 to 4 act as specified. Bits 5, 8
+                            W1 (others)  and 9 toggle readout_reset_toggle,
+                                         snapshot_toggle and clear_toggle for
+                                         units not yet built. Every write also
+                                         writes bit 0, so a reset command must
+                                         carry the trigger enable.
+0x000003    STATUS          R            As specified. Bits 3:0 are the LOCK
+                                         outputs of the PLLs, and all bits pass
+                                         two flip-flops of eth_clk
+0x000010    COINC_MODE      RW           As specified, with THR_X clamped to 2 to 4
+                                         and THR_UV to 1 to 4
+0x000011    ROAD_WINDOW     RW           As specified, all values legal
+0x000012    DT_LIMIT        RW           As specified, above 3,932 written as 3,932
+0x000013    PLANE_ENABLE    RW           As specified
+0x000014    BCR_OFFSET      RW           As specified, loaded at the next BCR
+0x000015    L1A_LATENCY     RW           Stored only
+0x000016    TX_TIMING       RW           As specified. TX_MARKER_TICK 3 is written
+                                         as 2, and 0 is stored although it must not
+                                         be used (Clocks and Resets, section 5)
+0x000017    BUSY_MARKS      RW           Stored only
+0x000018    LINK_LIMITS     RW           As specified, 0 in either field written as 1
+0x000020    MAC_ADDR_HI     RW           As specified, output board_mac
+0x000021    MAC_ADDR_LO     RW           As specified, output board_mac
+0x000022    IP_ADDR         RW           As specified, output board_ip
+0x000028    READOUT_MAC_HI  RW           As specified, output readout_mac
+0x000029    READOUT_MAC_LO  RW           As specified, output readout_mac
+0x00002A    READOUT_IP      RW           As specified, output readout_ip
+0x00002B    READOUT_PORTS   RW           As specified, outputs readout_dst_port
+                                         and readout_src_port
+==========  ==============  ===========  ===========================================
 
 The other addresses of the block are not mapped and end with code 6. The
-reset values hold after configuration. No domain reset returns a register to them, so an
-Ethernet reset leaves the trigger settings as they were. The core takes all
+reset values hold after configuration. No domain reset returns a register
+to them, so an Ethernet reset leaves the trigger settings as they were. The core takes all
 configuration values while it is in reset and again after each write.
 
 7.4 Tables
@@ -646,16 +647,16 @@ two more. A request in the first cycles after a hold ends is therefore
 refused with code 4. The outcome of a table write, by the state of the core
 when the write arrives, is given in the following table.
 
-==================================================  ==================  ====================
-Core state                                          Response            Table
-==================================================  ==================  ====================
-Held, PLL unlocked, or its reset not yet ended as   err code 4 at once  Unchanged
+==================================================  ======================  ====================
+Core state                                          Response                Table
+==================================================  ======================  ====================
+Held, PLL unlocked, or its reset not yet ended as   err code 4 at once      Unchanged
 seen from the Ethernet domain
-Out of reset, datapath not yet running              err code 7          Unchanged
-Running                                             ack after the write Written in the next
-                                                    is performed        tick 2
-A core reset starts while the write is in flight    err code 5          Written or unchanged
-==================================================  ==================  ====================
+Out of reset, datapath not yet running              err code 7              Unchanged
+Running                                             ack after the write is  Written in the next
+                                                    performed               tick 2
+A core reset starts while the write is in flight    err code 5              Written or unchanged
+==================================================  ======================  ====================
 
 The datapath starts running at the first or second crossing edge after the
 core reset ends, once the tick phase has been found. A table read in the

@@ -704,7 +704,7 @@ field not listed reads as zero.
 Address     Name            Bits     Reset       Meaning
 ==========  ==============  =======  ==========  ==========================================
 0x000000    ID              31:0     0x4D4D5450  Reads "MMTP"
-0x000001    VERSION         31:0     --          Image version
+0x000001    VERSION         31:0     n/a         Image version
 0x000002    CONTROL         0        1           Trigger enable (takes effect at BCR)
                             1        0           Core reset, self-clearing
                             2        0           Left receive reset, self-clearing
@@ -713,11 +713,11 @@ Address     Name            Bits     Reset       Meaning
                             5        0           Readout reset, self-clearing
                             8        0           Counter snapshot, self-clearing
                             9        0           Counter and histogram clear, self-clearing
-0x000003    STATUS          3:0      --          PLL lock: core, left, right, Ethernet
-                            4        --          Crossing clock present
-                            5        --          Reference on local oscillator
-                            6        --          Transmit phase accepted
-                            7        --          Trigger running
+0x000003    STATUS          3:0      n/a         PLL lock: core, left, right, Ethernet
+                            4        n/a         Crossing clock present
+                            5        n/a         Reference on local oscillator
+                            6        n/a         Transmit phase accepted
+                            7        n/a         Trigger running
 0x000010    COINC_MODE      2:0      2           THR_X, 2 to 4
                             6:4      2           THR_UV, 1 to 4
                             8        0           BOTH_UV
