@@ -436,18 +436,18 @@ Code  Cause                                               Answered by   Write pe
 6     Address inside the target's range not mapped, or a  Target        No
       write to a read-only status word
 7     Core datapath not running (table access)            Core bus      No
-8     Table read not answered within 16 core cycles       Core bus      --
+8     Table read not answered within 16 core cycles       Core bus      n/a
 ====  ==================================================  ============  ===============
 
 A target that misses the time-out is marked stale, and every request to it
 is answered with code 3 until its late done has arrived and been dropped,
 so a late done never answers a later request. A stale mark is also dropped
 after 16,384 cycles (131 us) without a new time-out, because a target that
-was reset on its own may never answer. A bridge whose answer was given
-early (codes 4 and 5) refuses new requests with code 3 until the far side
-has returned its level, and the far side returns it at the latest while
-its reset is asserted. A target that never answers and is never reset
-therefore blocks its bridge.
+was reset on its own may never answer. A bridge that has answered code 5
+while its far side still held the request refuses new requests with
+code 3 until the far side has returned its level, which the far side does
+at the latest while its reset is asserted. A target that never answers and
+is never reset therefore blocks its bridge.
 
 The writes to ID, VERSION and STATUS are acknowledged and have no effect.
 During an Ethernet reset the bus gives no answer. Its master and the

@@ -100,26 +100,39 @@ module mmtp_bus_fabric
     // ------------------------------------------------------------------------
     // Target ports
     // ------------------------------------------------------------------------
-    bus_req_t target_req [TARGETS];
-    bus_rsp_t target_rsp [TARGETS];
+    // Plain vectors rather than arrays of structures, which Icarus cannot
+    // elaborate. The request fields are shared and only the strobe is per
+    // target.
+    logic               forward_write;
+    logic [23:0]        forward_addr;
+    logic [31:0]        forward_wdata;
+    logic [TARGETS-1:0] strobe;
+    logic [TARGETS-1:0] done_of;
+    logic [TARGETS-1:0] err_of;
+    logic [31:0]        rdata_of [TARGETS];
 
-    assign regs_req    = target_req[T_REGS];
-    assign readout_req = target_req[T_READOUT];
-    assign eth_req     = target_req[T_ETH];
-    assign proto_req   = target_req[T_PROTO];
-    assign core_req    = target_req[T_CORE];
-    assign rxl_req     = target_req[T_RXL];
-    assign rxr_req     = target_req[T_RXR];
-    assign tx_req      = target_req[T_TX];
+    assign regs_req    = {strobe[T_REGS],    forward_write, forward_addr, forward_wdata};
+    assign readout_req = {strobe[T_READOUT], forward_write, forward_addr, forward_wdata};
+    assign eth_req     = {strobe[T_ETH],     forward_write, forward_addr, forward_wdata};
+    assign proto_req   = {strobe[T_PROTO],   forward_write, forward_addr, forward_wdata};
+    assign core_req    = {strobe[T_CORE],    forward_write, forward_addr, forward_wdata};
+    assign rxl_req     = {strobe[T_RXL],     forward_write, forward_addr, forward_wdata};
+    assign rxr_req     = {strobe[T_RXR],     forward_write, forward_addr, forward_wdata};
+    assign tx_req      = {strobe[T_TX],      forward_write, forward_addr, forward_wdata};
 
-    assign target_rsp[T_REGS]    = regs_rsp;
-    assign target_rsp[T_READOUT] = readout_rsp;
-    assign target_rsp[T_ETH]     = eth_rsp;
-    assign target_rsp[T_PROTO]   = proto_rsp;
-    assign target_rsp[T_CORE]    = core_rsp;
-    assign target_rsp[T_RXL]     = rxl_rsp;
-    assign target_rsp[T_RXR]     = rxr_rsp;
-    assign target_rsp[T_TX]      = tx_rsp;
+    assign done_of = {tx_rsp.done, rxr_rsp.done, rxl_rsp.done, core_rsp.done,
+                      proto_rsp.done, eth_rsp.done, readout_rsp.done, regs_rsp.done};
+    assign err_of  = {tx_rsp.err, rxr_rsp.err, rxl_rsp.err, core_rsp.err,
+                      proto_rsp.err, eth_rsp.err, readout_rsp.err, regs_rsp.err};
+
+    assign rdata_of[T_REGS]    = regs_rsp.rdata;
+    assign rdata_of[T_READOUT] = readout_rsp.rdata;
+    assign rdata_of[T_ETH]     = eth_rsp.rdata;
+    assign rdata_of[T_PROTO]   = proto_rsp.rdata;
+    assign rdata_of[T_CORE]    = core_rsp.rdata;
+    assign rdata_of[T_RXL]     = rxl_rsp.rdata;
+    assign rdata_of[T_RXR]     = rxr_rsp.rdata;
+    assign rdata_of[T_TX]      = tx_rsp.rdata;
 
     // ------------------------------------------------------------------------
     // Transfer
@@ -132,8 +145,9 @@ module mmtp_bus_fabric
     logic                busy;
     logic [TARGETS-1:0]  selected;
     logic [TIMER_W-1:0]  timer;
-    logic                answered;
-    bus_rsp_t            answer;
+    logic                answer_done;
+    logic                answer_err;
+    logic [31:0]         answer_data;
     logic                expired;
     logic [TARGETS-1:0]  stale;
     logic [TARGETS-1:0]  stale_set;
@@ -144,35 +158,36 @@ module mmtp_bus_fabric
     // The ranges do not overlap, so the decode is one-hot and the answer of
     // the selected target is taken with an AND-OR
     always_comb begin
-        answer = '0;
-        for (int t = 0; t < TARGETS; t++) begin
-            if (selected[t])
-                answer = answer | target_rsp[t];
-            late[t] = target_rsp[t].done && stale[t];
-        end
+        answer_data = '0;
+        for (int t = 0; t < TARGETS; t++)
+            answer_data = answer_data | (selected[t] ? rdata_of[t] : 32'd0);
     end
 
-    assign answered  = busy && answer.done;
-    assign expired   = busy && !answer.done && timer == TIMER_W'(TIMEOUT - 1);
-    assign stale_set = expired ? selected : '0;
-    assign forward   = taken.req && !busy ? taken_hit & ~stale : '0;
+    assign answer_done = busy && (done_of & selected) != '0;
+    assign answer_err  = (err_of & selected) != '0;
+    assign late        = done_of & stale;
+    assign expired     = busy && !answer_done && timer == TIMER_W'(TIMEOUT - 1);
+    assign stale_set   = expired ? selected : '0;
+    assign forward     = taken.req && !busy ? taken_hit & ~stale : '0;
 
     // The master keeps one request outstanding, so a request while busy is
     // not expected and is dropped
     always_ff @(posedge clk) begin
-        rsp <= '0;
-        for (int t = 0; t < TARGETS; t++) begin
-            target_req[t]     <= taken;
-            target_req[t].req <= forward[t] && !rst;
-        end
+        rsp           <= '0;
+        forward_write <= taken.write;
+        forward_addr  <= taken.addr;
+        forward_wdata <= taken.wdata;
+        strobe        <= rst ? '0 : forward;
 
         if (rst) begin
             busy <= 1'b0;
         end else if (busy) begin
             timer <= timer + 1'b1;
-            if (answered) begin
-                rsp  <= answer;
-                busy <= 1'b0;
+            if (answer_done) begin
+                rsp.done  <= 1'b1;
+                rsp.err   <= answer_err;
+                rsp.rdata <= answer_data;
+                busy      <= 1'b0;
             end else if (expired) begin
                 rsp.done  <= 1'b1;
                 rsp.err   <= 1'b1;
