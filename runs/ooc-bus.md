@@ -14,43 +14,43 @@ The routed maximum frequency of every clock for the final RTL is given in the fo
 
 | Clock    | Target (MHz) | Seed 1 | Seed 2 |
 |----------|-------------:|-------:|-------:|
-| eth_clk  | 167.0        | 171.88 | 170.77 |
-| core_clk | 160.0        | 203.75 | 226.86 |
-| rxl_clk  | 187.0        | 232.02 | 244.56 |
-| rxr_clk  | 187.0        | 263.85 | 239.29 |
-| tx_clk   | 187.0        | 281.29 | 279.72 |
+| eth_clk  | 167.0        | 175.99 | 183.59 |
+| core_clk | 160.0        | 213.86 | 197.12 |
+| rxl_clk  | 187.0        | 240.96 | 242.78 |
+| rxr_clk  | 187.0        | 235.63 | 260.01 |
+| tx_clk   | 187.0        | 278.78 | 262.81 |
 
-Every clock passes on both seeds. The packed design of seed 1 uses 1,760 LUT4 (1,412 logic, 348 carry) and 3,364 flip-flops, with no block RAM and no multiplier. About 1,100 of the flip-flops are the two-stage synchronizers and the compared copies of the 180 alignment bits in each receive status target.
+Every clock passes on both seeds. The packed design of seed 1 uses 1,689 LUT4 (1,405 logic, 284 carry) and 3,364 flip-flops, with no block RAM and no multiplier. About 1,100 of the flip-flops are the two-stage synchronizers and the compared copies of the 180 alignment bits in each receive status target.
 
 The worst routed paths on seed 1 are as follows.
 
 ```
-eth_clk   regs.taken -> regs.board_ip_q                     5.82 ns (4.52 routing)
-core_clk  core_bridge.far_req -> core_bus.to_monitor        4.91 ns (3.12 routing)
-rxl_clk   rxl_status.status_sync.stage[0] -> rxl_status.same 4.31 ns (3.02 routing)
+eth_clk   regs.target -> regs.mask_bad_q                     5.68 ns (4.10 routing)
+core_clk  core_bridge.far_req -> core_bus.to_monitor         4.68 ns (2.50 routing)
+rxl_clk   rxl_status.status_sync.stage[0] -> rxl_status.same 4.15 ns (3.03 routing)
 ```
 
-The eth_clk path is the write enable of a 32-bit register from the decoded register index, and it is mostly routing. On seed 2 the worst eth_clk path runs from `regs.rsp` to the stale counter of the fabric (5.86 ns). The margin of eth_clk is 2.9% on seed 1 and 2.3% on seed 2, the smallest of the five clocks.
+The eth_clk path is the write enable of a register from the decoded register index, and it is mostly routing. The margin of eth_clk is 5.4% on seed 1 and 9.9% on seed 2, the smallest of the five clocks.
 
-nextpnr reports the cross-domain paths without a constraint. Their routed maxima on seed 1 are given in the following table. Each bridge path carries held data, which must settle within one period of the destination clock (section 3 of the Clocks and Resets document), so the largest, 2.34 ns on seed 2, leaves more than 3.6 ns.
+nextpnr reports the cross-domain paths without a constraint. Their routed maxima are given in the following table. Each bridge path carries held data, which must settle within one period of the destination clock (Clocks and Resets, section 3), so the largest, 2.26 ns, leaves more than 3.7 ns.
 
 | From     | To       | Seed 1 (ns) | Seed 2 (ns) |
 |----------|----------|------------:|------------:|
-| core_clk | eth_clk  | 2.14        | 2.34        |
-| eth_clk  | core_clk | 1.41        | 1.31        |
-| eth_clk  | rxl_clk  | 1.22        | 1.34        |
-| eth_clk  | rxr_clk  | 1.12        | 1.27        |
-| eth_clk  | tx_clk   | 1.13        | 1.12        |
-| rxl_clk  | eth_clk  | 2.21        | 2.02        |
-| rxr_clk  | eth_clk  | 2.28        | 2.06        |
-| tx_clk   | eth_clk  | 1.76        | 1.85        |
+| core_clk | eth_clk  | 2.17        | 2.20        |
+| eth_clk  | core_clk | 1.33        | 1.60        |
+| eth_clk  | rxl_clk  | 1.16        | 1.14        |
+| eth_clk  | rxr_clk  | 1.42        | 1.18        |
+| eth_clk  | tx_clk   | 1.12        | 1.18        |
+| rxl_clk  | eth_clk  | 2.26        | 1.70        |
+| rxr_clk  | eth_clk  | 1.93        | 1.91        |
+| tx_clk   | eth_clk  | 1.83        | 1.73        |
 
 The hit translator with its new read port was timed alone as in the record of the receiver (one nextpnr run per seed with `tb/unit/rx/ooc_translator_clocks.py`, clk at 160 MHz). The results are given in the following table.
 
-| Translator          | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 | DFF | DP16KD |
-|---------------------|-------------:|-------------:|-----:|----:|-------:|
-| Before the read port | 190.88      | 193.76       | 197  | 330 | 2      |
-| With the read port   | 189.18      | 186.29       | 220  | 386 | 2      |
+| Translator           | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 | DFF | DP16KD |
+|----------------------|-------------:|-------------:|-----:|----:|-------:|
+| Before the read port | 190.88       | 193.76       | 197  | 330 | 2      |
+| With the read port   | 189.18       | 186.29       | 220  | 386 | 2      |
 
 The table stays in two blocks, because the read uses port B in tick 2, whose data no lookup takes.
 
@@ -58,7 +58,7 @@ The table stays in two blocks, because the read uses port B in tick 2, whose dat
 
 The first run missed every clock but one. The receive status targets selected the taps of a plane with a variable part-select, `kept_tap[7 * (NLANE * plane + l) +: 7]`, which synthesis built with six MULT18X18D and a shifter, and their decode, select and answer sat in one cycle (rxl_clk 86.30 MHz). The fabric encoded the decoded target to an index and forwarded through it (eth_clk 125.11 MHz), and the core bus decoded the address ranges of the request in the cycle it acted on them (core_clk 151.68 MHz).
 
-The words of each plane are now wired with constant indices and the request is registered before the word is chosen. The fabric keeps the decode one-hot, takes the answer with an AND-OR, and the core bus decodes in a cycle of its own. The second run then met the core and transmit clocks and was limited by the 180-bit equality of the alignment samples and by the address decode of `mmtp_regs`, which fed the write enables of every register in the same cycle. The comparison is now made in 16-bit chunks a cycle ahead of the capture, and `mmtp_regs` decodes the address to a register index in the cycle the request arrives. The last limit was the forward strobe of the fabric, which depended on the hits and stale flags of all eight targets. Each strobe now depends on its own hit and stale flag only, and the bus answers are unchanged.
+The words of each plane are now wired with constant indices and the request is registered before the word is chosen. The fabric keeps the decode one-hot, takes the answer with an AND-OR, and the core bus decodes in a cycle of its own. The second run then met the core and transmit clocks and was limited by the 180-bit equality of the alignment samples and by the address decode of `mmtp_regs`, which fed the write enables of every register in the same cycle. The comparison is now made in 16-bit chunks a cycle ahead of the capture, and `mmtp_regs` decodes the address to a register index in the cycle the request arrives. The next limit was the forward strobe of the fabric, which depended on the hits and stale flags of all eight targets. Each strobe now depends on its own hit and stale flag only, and the bus answers are unchanged. Run 5 followed a change made for Icarus, which could not elaborate the arrays of structures in the fabric. Its target ports are now driven from one shared request register and a strobe per target.
 
 The effect of each change is given in the following table (routed Fmax in MHz, seed 1 and seed 2).
 
@@ -68,6 +68,7 @@ The effect of each change is given in the following table (routed Fmax in MHz, s
 | 2   | Constant word select, registered decode, one-hot fabric answer | 148.83/145.20 | 216.03/188.25 | 134.14/162.10 | 147.97/151.86 | 277.70/293.08 | 1,832 |
 | 3   | Chunked compare, register index in `mmtp_regs`                 | 152.39/186.39 | 220.85/203.46 | 225.63/253.23 | 250.44/269.61 | 300.12/292.65 | 1,719 |
 | 4   | Forward strobe from its own target only                        | 171.88/170.77 | 203.75/226.86 | 232.02/244.56 | 263.85/239.29 | 281.29/279.72 | 1,760 |
+| 5   | Fabric ports as plain vectors, one shared request register     | 175.99/183.59 | 213.86/197.12 | 240.96/242.78 | 235.63/260.01 | 278.78/262.81 | 1,689 |
 
 The registered decode stages add one cycle to a read of the configuration block (two cycles after the target takes it) and one core cycle to each access through the core bus. The unit testbench (`tb/unit/bus/run.sh`) passed after each change.
 
