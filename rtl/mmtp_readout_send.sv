@@ -1,0 +1,372 @@
+// ----------------------------------------------------------------------------
+// mmtp_readout_send.sv  Event packets, readout reset and readout registers
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module mmtp_readout_send
+    import mmtp_pkg::*;
+#(
+    parameter int SLOT_W   = 7,
+    parameter int RECORD_W = 592,
+    parameter int SPARE_W  = 20
+) (
+    input  wire                          clk,
+    input  wire                          rst,
+
+    // Derandomizer, pointers from the core domain in Gray code
+    input  wire  [SLOT_W:0]              commit_gray,
+    output logic [SLOT_W:0]              read_gray,
+    output logic [SLOT_W+1:0]            queue_read_addr,
+    input  wire  [RECORD_W+SPARE_W-1:0]  queue_read_data,
+
+    // Commands and their answers from the core domain
+    input  wire                          flush_toggle,
+    input  wire                          flush_done,
+    input  wire  [SLOT_W:0]              flush_mark,
+    input  wire                          snapshot_toggle,
+    input  wire                          snapshot_done,
+    input  wire                          clear_toggle,
+    input  wire                          busy,
+    input  wire  [7*32-1:0]              snap_core,
+
+    // Destination
+    input  wire  [47:0]                  readout_mac,
+    input  wire  [31:0]                  readout_ip,
+    input  wire  [15:0]                  readout_dst_port,
+    input  wire  [15:0]                  readout_src_port,
+
+    // UDP transmit port
+    output logic                         utx_valid,
+    output logic [7:0]                   utx_data,
+    output logic                         utx_last,
+    output udp_meta_t                    utx_meta,
+    input  wire                          utx_ready,
+
+    // Register target
+    input  bus_req_t                     bus_req,
+    output bus_rsp_t                     bus_rsp
+);
+
+    /* verilator lint_off PROCASSINIT */
+
+    localparam int          RECORD_BYTES = RECORD_W / 8;
+    localparam logic [15:0] EVENT_BYTES  = 16'(8 + 3 * RECORD_BYTES);
+
+    // ------------------------------------------------------------------------
+    // Synchronizers
+    // ------------------------------------------------------------------------
+    logic [SLOT_W:0] commit_seen;
+    logic            flush_seen;
+    logic            snapshot_seen;
+    logic            busy_seen;
+
+    mmtp_sync_bit #(.WIDTH(SLOT_W + 4), .STAGES(2)) core_sync (
+        .clk (clk),
+        .rst (1'b0),
+        .d   ({commit_gray, flush_done, snapshot_done, busy}),
+        .q   ({commit_seen, flush_seen, snapshot_seen, busy_seen})
+    );
+
+    logic [SLOT_W:0] commit_bin;
+
+    always_comb begin
+        commit_bin[SLOT_W] = commit_seen[SLOT_W];
+        for (int i = SLOT_W - 1; i >= 0; i--)
+            commit_bin[i] = commit_bin[i + 1] ^ commit_seen[i];
+    end
+
+    // ------------------------------------------------------------------------
+    // Readout reset
+    // ------------------------------------------------------------------------
+    // A request stops new packets until the core has answered with the slot
+    // where the new numbering starts. Older slots are then skipped. The state
+    // has no reset, so an Ethernet reset never loses a request.
+    logic [SLOT_W:0] read_ptr     = '0;
+    logic [SLOT_W:0] read_code    = '0;
+    logic            flush_last   = 1'b0;
+    logic            flush_active = 1'b0;
+    logic [SLOT_W:0] flush_target = '0;
+    logic            flush_wait;
+    logic            flush_step;
+
+    logic            flush_new;
+
+    assign flush_new  = flush_toggle != flush_seen;
+    assign flush_wait = flush_new || flush_active;
+
+    // ------------------------------------------------------------------------
+    // Packet sender
+    // ------------------------------------------------------------------------
+    typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
+
+    state_t                state;
+    logic [2:0]            fetch_step;
+    logic [1:0]            part;
+    logic [6:0]            index;
+    logic [SLOT_W-1:0]     slot;
+    logic [RECORD_W-1:0]   record;
+    logic [SPARE_W-1:0]    spare [3];
+    logic [2:0]            running;
+    logic [11:0]           center_bc;
+    logic                  advance;
+    logic                  start;
+    logic [63:0]           head_group;
+    logic [63:0]           group;
+    logic [3:0]            next_group;
+    logic [31:0]           count_sent    = '0;
+    logic [31:0]           count_flushed = '0;
+
+    assign advance    = !utx_valid || utx_ready;
+    assign start      = state == IDLE && !flush_wait && read_ptr != commit_bin;
+    assign flush_step = state == IDLE && flush_active && read_ptr != flush_target
+                        && read_ptr != commit_bin;
+
+    // Header fields from the spare bits of the three rows
+    logic [23:0] head_number;
+    logic [7:0]  head_ecr;
+    logic [7:0]  head_flags;
+    logic [7:0]  head_drops;
+
+    assign head_number = {spare[0], spare[1][19:16]};
+    assign head_ecr    = spare[1][15:8];
+    assign head_flags  = {4'd0, spare[2][17], !(&running), spare[2][18], spare[2][19]};
+    assign head_drops  = spare[2][15:8];
+
+    assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
+
+    // Bytes leave from a group of eight taken from the record, so the wide
+    // multiplexer sits in front of the group register and not the output
+    localparam int GROUPS = (RECORD_BYTES + 7) / 8;
+
+    function automatic logic [63:0] group_of(input logic [RECORD_W-1:0] bytes,
+                                             input logic [3:0] number);
+        logic [64*GROUPS-1:0] padded;
+        padded = {bytes, (64 * GROUPS - RECORD_W)'(0)};
+        return padded[64 * GROUPS - 1 - 64 * number -: 64];
+    endfunction
+
+    // Row r of the queue read holds record bits on top of its spare bits
+    logic [RECORD_W-1:0] row_record;
+    logic [SPARE_W-1:0]  row_spare;
+
+    assign {row_record, row_spare} = {queue_read_data[RECORD_W+SPARE_W-1 -: RECORD_W],
+                                      queue_read_data[SPARE_W-1:0]};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state      <= IDLE;
+            utx_valid  <= 1'b0;
+            utx_last   <= 1'b0;
+            fetch_step <= '0;
+        end else begin
+            if (utx_valid && utx_ready)
+                utx_valid <= 1'b0;
+
+            case (state)
+                IDLE: begin
+                    fetch_step      <= '0;
+                    slot            <= read_ptr[SLOT_W-1:0];
+                    queue_read_addr <= {read_ptr[SLOT_W-1:0], 2'd0};
+                    if (start) begin
+                        state    <= FETCH;
+                        utx_meta <= {readout_mac, readout_ip, readout_dst_port,
+                                     readout_src_port, EVENT_BYTES};
+                    end
+                end
+
+                // Rows 0, 1 and 2 for their spare bits, then row 0 again to
+                // send and row 1 waiting in the RAM output
+                FETCH: begin
+                    fetch_step <= fetch_step + 3'd1;
+                    if (flush_new)
+                        state <= IDLE;
+                    case (fetch_step)
+                        3'd0: queue_read_addr <= {slot, 2'd1};
+                        3'd1: begin
+                            queue_read_addr <= {slot, 2'd2};
+                            spare[0]        <= row_spare;
+                            running[0]      <= row_record[RECORD_W - 24];
+                        end
+                        3'd2: begin
+                            queue_read_addr <= {slot, 2'd0};
+                            spare[1]        <= row_spare;
+                            running[1]      <= row_record[RECORD_W - 24];
+                            center_bc       <= row_record[RECORD_W - 5 -: 12];
+                        end
+                        3'd3: begin
+                            spare[2]        <= row_spare;
+                            running[2]      <= row_record[RECORD_W - 24];
+                        end
+                        default: begin
+                            queue_read_addr <= {slot, 2'd1};
+                            record          <= row_record;
+                            group           <= head_group;
+                            part            <= 2'd0;
+                            index           <= '0;
+                            if (!flush_new)
+                                state <= SEND;
+                        end
+                    endcase
+                end
+
+                // A readout reset still stops a packet whose first byte is
+                // not out
+                SEND: begin
+                    if (flush_new && part == 2'd0 && index == '0) begin
+                        state <= IDLE;
+                    end else if (advance) begin
+                        utx_valid <= 1'b1;
+                        utx_data  <= group[63 - 8 * index[2:0] -: 8];
+                        utx_last  <= part == 2'd3 && index == 7'(RECORD_BYTES - 1);
+                        index     <= index + 7'd1;
+                        if (part == 2'd0 && index == 7'd7) begin
+                            part       <= 2'd1;
+                            index      <= '0;
+                            group      <= group_of(record, 4'd0);
+                            next_group <= 4'd1;
+                        end else if (part != 2'd0 && index == 7'(RECORD_BYTES - 1)) begin
+                            part            <= part + 2'd1;
+                            index           <= '0;
+                            record          <= row_record;
+                            group           <= group_of(row_record, 4'd0);
+                            next_group      <= 4'd1;
+                            queue_read_addr <= {slot, 2'd2};
+                            if (part == 2'd3)
+                                state <= FINISH;
+                        end else if (index[2:0] == 3'd7) begin
+                            group      <= group_of(record, next_group);
+                            next_group <= next_group + 4'd1;
+                        end
+                    end
+                end
+
+                default: begin
+                    if (utx_valid && utx_ready) begin
+                        utx_last <= 1'b0;
+                        state    <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read pointer
+    // ------------------------------------------------------------------------
+    logic sent;
+
+    assign sent = !rst && state == FINISH && utx_valid && utx_ready;
+
+    always_ff @(posedge clk) begin
+        if (sent || flush_step) begin
+            read_ptr  <= read_ptr + 1'd1;
+            read_code <= (read_ptr + 1'd1) ^ ((read_ptr + 1'd1) >> 1);
+        end
+
+        flush_last <= flush_seen;
+        if (flush_seen != flush_last) begin
+            flush_active <= 1'b1;
+            flush_target <= flush_mark;
+        end else if (state == IDLE && read_ptr == flush_target) begin
+            flush_active <= 1'b0;
+        end
+    end
+
+    assign read_gray = read_code;
+
+    // ------------------------------------------------------------------------
+    // Counters and snapshot
+    // ------------------------------------------------------------------------
+    logic        snapshot_last = 1'b0;
+    logic        clear_last    = 1'b0;
+    logic [31:0] snap_sent     = '0;
+    logic [31:0] snap_flushed  = '0;
+    logic        snapshot_wait;
+
+    assign snapshot_wait = snapshot_toggle != snapshot_seen;
+
+    always_ff @(posedge clk) begin
+        snapshot_last <= snapshot_toggle;
+        clear_last    <= clear_toggle;
+
+        if (snapshot_toggle != snapshot_last) begin
+            snap_sent    <= count_sent;
+            snap_flushed <= count_flushed;
+        end
+
+        if (clear_toggle != clear_last) begin
+            count_sent    <= '0;
+            count_flushed <= '0;
+        end else begin
+            count_sent    <= count_sent + 32'(sent);
+            count_flushed <= count_flushed + 32'(flush_step);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register target
+    // ------------------------------------------------------------------------
+    // The core-domain copies are read only once the core has answered the
+    // last snapshot, when they no longer change. A core that does not answer
+    // within 48 cycles gets err.
+    localparam logic [18:0] BLOCK      = 19'h000018;
+    localparam int          REGS       = 10;
+    localparam int          WAIT_LIMIT = 48;
+
+    logic        waiting;
+    logic [3:0]  wait_reg;
+    logic [5:0]  wait_count;
+    logic [31:0] status;
+    logic [31:0] reg_value [REGS];
+
+    assign status = {16'd0, 8'(commit_bin - read_ptr), 5'd0, state != IDLE, flush_wait, busy_seen};
+
+    assign reg_value[0] = status;
+    assign reg_value[1] = snap_core[0 +: 32];
+    assign reg_value[2] = snap_sent;
+    assign reg_value[3] = snap_core[32 +: 32];
+    assign reg_value[4] = snap_flushed;
+    assign reg_value[5] = snap_core[64 +: 32];
+    assign reg_value[6] = snap_core[96 +: 32];
+    assign reg_value[7] = snap_core[128 +: 32];
+    assign reg_value[8] = snap_core[160 +: 32];
+    assign reg_value[9] = snap_core[192 +: 32];
+
+    always_ff @(posedge clk) begin
+        bus_rsp <= '0;
+        if (rst) begin
+            waiting <= 1'b0;
+        end else if (waiting) begin
+            wait_count <= wait_count + 6'd1;
+            if (!snapshot_wait) begin
+                waiting       <= 1'b0;
+                bus_rsp.done  <= 1'b1;
+                bus_rsp.rdata <= reg_value[wait_reg];
+            end else if (wait_count == 6'(WAIT_LIMIT - 1)) begin
+                waiting      <= 1'b0;
+                bus_rsp.done <= 1'b1;
+                bus_rsp.err  <= 1'b1;
+            end
+        end else if (bus_req.req) begin
+            if (bus_req.write || bus_req.addr[23:5] != BLOCK || bus_req.addr[4:0] >= 5'(REGS)) begin
+                bus_rsp.done <= 1'b1;
+                bus_rsp.err  <= 1'b1;
+            end else begin
+                waiting    <= 1'b1;
+                wait_reg   <= bus_req.addr[3:0];
+                wait_count <= '0;
+            end
+        end
+    end
+
+    /* verilator lint_on PROCASSINIT */
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused;
+    assign unused = ^{bus_req.wdata, spare[2][16], spare[2][7:0], spare[1][7:0]};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule
+
+`default_nettype wire

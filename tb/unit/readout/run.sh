@@ -1,0 +1,104 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh  Readout unit testbench
+# ----------------------------------------------------------------------------
+# Usage: tb/unit/readout/run.sh
+#   BUILD  build folder, default build/readout
+# The last run expects a wrong crossing number and must fail.
+set -u
+cd "$(dirname "$0")/../../.."
+
+build=${BUILD:-build/readout}
+here=tb/unit/readout
+rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_readout_ram.sv rtl/mmtp_readout_send.sv rtl/mmtp_readout.sv"
+mkdir -p "$build/logs"
+
+passed=0
+failed=0
+
+fail() {
+    echo "FAIL $1"
+    failed=$((failed + 1))
+}
+
+for tool in verilator timeout; do
+    command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
+done
+if [ "$failed" -ne 0 ]; then
+    echo "readout: $passed passed, $failed failed"
+    exit 1
+fi
+
+# ----------------------------------------------------------------------------
+# Lint and build
+# ----------------------------------------------------------------------------
+if verilator --lint-only -Wall $here/lint.vlt $rtl --top-module mmtp_readout \
+        > "$build/logs/lint.log" 2>&1; then
+    passed=$((passed + 1))
+else
+    fail "lint, see $build/logs/lint.log"
+fi
+
+if verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -CFLAGS -O1 --Mdir "$build/sim" --top-module tb_readout -o tb_readout \
+        $here/lint.vlt $rtl $here/tb_readout.sv > "$build/logs/build.log" 2>&1; then
+    passed=$((passed + 1))
+else
+    fail "build, see $build/logs/build.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# A run passes on its closing line with no failed check; a missing binary,
+# a crash, a time-out or a missing closing line fails it
+run() {
+    local name=$1
+    shift
+    local log="$build/logs/$name.log"
+    if [ ! -x "$build/sim/tb_readout" ]; then
+        fail "$name: no binary"
+        return 1
+    fi
+    timeout 900 "$build/sim/tb_readout" "$@" > "$log" 2>&1
+    local status=$?
+    local line
+    line=$(grep -E '^tb_readout: [0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
+    if [ $status -ne 0 ] || [ -z "$line" ]; then
+        echo "$name: exit $status, see $log"
+        return 1
+    elif echo "$line" | grep -qE ' [1-9][0-9]* failed$' || echo "$line" | grep -qE ': 0 passed'; then
+        echo "$name: $line"
+        return 1
+    fi
+    echo "$name: $line"
+    return 0
+}
+
+expect_pass() {
+    if run "$@"; then
+        passed=$((passed + 1))
+    else
+        fail "$1"
+    fi
+}
+
+expect_pass random_s1        +scenario=random +seed=1
+expect_pass random_s2_eth77  +scenario=random +seed=2 +eth_half=3850
+expect_pass random_s3_eth86  +scenario=random +seed=3 +eth_half=4300 +orbit=3564
+expect_pass full             +scenario=full +seed=4
+expect_pass full_marks_5_2   +scenario=full +seed=5 +high=5 +low=2
+expect_pass full_marks_equal +scenario=full +seed=6 +high=10 +low=10
+expect_pass reset            +scenario=reset +seed=7
+expect_pass resets           +scenario=resets +seed=8
+
+# Wrong expectation of the crossing number in every header
+if run break_header +scenario=full +seed=4 +break=1; then
+    fail "break_header passed with a wrong expectation"
+else
+    echo "PASS break_header failed as it must"
+    passed=$((passed + 1))
+fi
+
+echo "readout: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

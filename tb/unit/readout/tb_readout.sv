@@ -1,0 +1,770 @@
+// ----------------------------------------------------------------------------
+// tb_readout.sv  Readout unit testbench with packet and register checks
+// ----------------------------------------------------------------------------
+
+`timescale 1ps/1ps
+`default_nettype none
+
+module tb_readout;
+    import mmtp_pkg::*;
+
+    // ------------------------------------------------------------------------
+    // Settings
+    // ------------------------------------------------------------------------
+    localparam int QMAX        = 60000;
+    localparam int EVENT_BYTES = 230;
+    localparam int SLOTS       = 128;
+
+    string scenario;
+    int    seed;
+    int    breaking;
+    int    eth_half;
+    int    ready_pct;
+    int    orbit;
+    int    mark_high_set;
+    int    mark_low_set;
+
+    initial begin
+        if (!$value$plusargs("scenario=%s", scenario))
+            scenario = "random";
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("break=%d", breaking))
+            breaking = 0;
+        if (!$value$plusargs("eth_half=%d", eth_half))
+            eth_half = 4000;
+        if (!$value$plusargs("orbit=%d", orbit))
+            orbit = 300;
+        if (!$value$plusargs("high=%d", mark_high_set))
+            mark_high_set = 24;
+        if (!$value$plusargs("low=%d", mark_low_set))
+            mark_low_set = 16;
+        ready_pct = 70;
+        void'($urandom(seed));
+    end
+
+    // ------------------------------------------------------------------------
+    // Clocks and resets
+    // ------------------------------------------------------------------------
+    logic core_clk = 1'b0;
+    logic eth_clk  = 1'b0;
+    logic core_rst = 1'b1;
+    logic eth_rst  = 1'b1;
+
+    always #4167 core_clk = !core_clk;
+
+    initial begin
+        #1000;
+        forever #(eth_half) eth_clk = !eth_clk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+    logic          tap_ttc_stb = 1'b0;
+    logic          tap_bcr     = 1'b0;
+    logic          tap_ecr     = 1'b0;
+    logic          tap_l1a     = 1'b0;
+    logic [11:0]   tap_bc      = '0;
+    logic          tap_running = 1'b0;
+    logic          tap_frame_stb = 1'b0;
+    logic [11:0]   tap_frame_bc  = '0;
+    logic [7:0]    tap_frame_ok  = '0;
+    logic [447:0]  tap_frames    = '0;
+    logic          tap_word_stb  = 1'b0;
+    logic [11:0]   tap_word_bc   = '0;
+    logic [111:0]  tap_words     = '0;
+    logic          mon_lost      = 1'b0;
+    logic          busy;
+
+    logic [8:0]    l1a_latency   = 9'd400;
+    logic [5:0]    busy_high     = 6'd24;
+    logic [5:0]    busy_low      = 6'd16;
+    logic [47:0]   readout_mac   = 48'h02_11_22_33_44_55;
+    logic [31:0]   readout_ip    = 32'hC0A8_0164;
+    logic [15:0]   readout_dst_port = 16'd50100;
+    logic [15:0]   readout_src_port = 16'd50002;
+    logic          readout_reset_toggle = 1'b0;
+    logic          snapshot_toggle      = 1'b0;
+    logic          clear_toggle         = 1'b0;
+
+    logic          utx_valid;
+    logic [7:0]    utx_data;
+    logic          utx_last;
+    udp_meta_t     utx_meta;
+    logic          utx_ready = 1'b0;
+    bus_req_t      bus_req   = '0;
+    bus_rsp_t      bus_rsp;
+
+    mmtp_readout dut (
+        .core_clk             (core_clk),
+        .core_rst             (core_rst),
+        .core_live            (!core_rst),
+        .tap_ttc_stb          (tap_ttc_stb),
+        .tap_bcr              (tap_bcr),
+        .tap_ecr              (tap_ecr),
+        .tap_l1a              (tap_l1a),
+        .tap_bc               (tap_bc),
+        .tap_running          (tap_running),
+        .tap_frame_stb        (tap_frame_stb),
+        .tap_frame_bc         (tap_frame_bc),
+        .tap_frame_ok         (tap_frame_ok),
+        .tap_frames           (tap_frames),
+        .tap_word_stb         (tap_word_stb),
+        .tap_word_bc          (tap_word_bc),
+        .tap_words            (tap_words),
+        .mon_lost             (mon_lost),
+        .busy                 (busy),
+        .eth_clk              (eth_clk),
+        .eth_rst              (eth_rst),
+        .l1a_latency          (l1a_latency),
+        .busy_high            (busy_high),
+        .busy_low             (busy_low),
+        .readout_mac          (readout_mac),
+        .readout_ip           (readout_ip),
+        .readout_dst_port     (readout_dst_port),
+        .readout_src_port     (readout_src_port),
+        .readout_reset_toggle (readout_reset_toggle),
+        .snapshot_toggle      (snapshot_toggle),
+        .clear_toggle         (clear_toggle),
+        .utx_valid            (utx_valid),
+        .utx_data             (utx_data),
+        .utx_last             (utx_last),
+        .utx_meta             (utx_meta),
+        .utx_ready            (utx_ready),
+        .bus_req              (bus_req),
+        .bus_rsp              (bus_rsp)
+    );
+
+    // ------------------------------------------------------------------------
+    // Results
+    // ------------------------------------------------------------------------
+    int passed = 0;
+    int failed = 0;
+
+    function automatic void check(input bit ok, input string what);
+        if (ok) begin
+            passed++;
+        end else begin
+            failed++;
+            if (failed <= 20)
+                $display("FAIL %s", what);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Crossing contents
+    // ------------------------------------------------------------------------
+    function automatic logic [63:0] mix(input logic [63:0] value);
+        logic [63:0] x;
+        x = value + 64'h9E37_79B9_7F4A_7C15;
+        x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+        x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+        return x ^ (x >> 31);
+    endfunction
+
+    function automatic logic [55:0] frame_of(input int q, input int plane);
+        return mix({16'(seed), 32'(q), 8'(plane), 8'h1})[55:0];
+    endfunction
+
+    function automatic logic [7:0] ok_of(input int q);
+        return mix({16'(seed), 32'(q), 16'h2})[7:0];
+    endfunction
+
+    function automatic logic [55:0] word_of(input int q, input int slot);
+        return mix({16'(seed), 32'(q), 8'(slot), 8'h3})[55:0];
+    endfunction
+
+    int  bc_of  [QMAX];
+    bit  bcr_at [QMAX];
+    bit  run_at [QMAX];
+    bit  l1a_at [QMAX];
+    bit  ecr_at [QMAX];
+
+    // ------------------------------------------------------------------------
+    // Model
+    // ------------------------------------------------------------------------
+    typedef struct {
+        int       number;
+        byte      bytes [EVENT_BYTES];
+        bit       busy_known;
+    } event_t;
+
+    event_t expected [$];
+    int     latency_now   = 400;
+    int     model_number  = 0;
+    int     model_ecr     = 0;
+    int     model_drops   = 0;
+    bit     model_lost    = 1'b0;
+    int     model_level   = 0;
+    int     model_high    = 0;
+    bit     model_busy    = 1'b0;
+    longint free_changed  = 0;
+    longint core_cycle    = 0;
+    int     accepts       = 0;
+    int     drops         = 0;
+    int     ecrs          = 0;
+    int     flushed       = 0;
+    int     sent          = 0;
+    int     flush_waiting = 0;
+
+    always @(posedge core_clk)
+        core_cycle++;
+
+    function automatic void level_change(input int delta);
+        model_level += delta;
+        if (model_level > model_high)
+            model_high = model_level;
+        if (model_level > mark_high_set)
+            model_busy = 1'b1;
+        else if (model_level <= mark_low_set)
+            model_busy = 1'b0;
+        if (delta < 0)
+            free_changed = core_cycle;
+    endfunction
+
+    function automatic void build_event(input int c, output event_t e);
+        int  n;
+        int  q;
+        bit  all_running;
+        n = c - latency_now;
+        all_running = 1'b1;
+        e.number = model_number;
+        e.bytes[0] = byte'(model_ecr);
+        e.bytes[1] = byte'(model_number >> 16);
+        e.bytes[2] = byte'(model_number >> 8);
+        e.bytes[3] = byte'(model_number);
+        e.bytes[4] = byte'(bc_of[n] >> 8);
+        e.bytes[5] = byte'(bc_of[n]);
+        e.bytes[7] = byte'(model_drops);
+        for (int r = 0; r < 3; r++) begin
+            int base;
+            q = n - 1 + r;
+            base = 8 + 74 * r;
+            all_running &= run_at[q];
+            e.bytes[base]     = byte'(bc_of[q] >> 8);
+            e.bytes[base + 1] = byte'(bc_of[q]);
+            e.bytes[base + 2] = byte'(run_at[q]);
+            e.bytes[base + 3] = byte'(ok_of(q));
+            for (int p = 0; p < 8; p++)
+                for (int b = 0; b < 7; b++)
+                    e.bytes[base + 4 + 7 * p + b] = byte'(frame_of(q, p) >> (48 - 8 * b));
+            for (int w = 0; w < 2; w++)
+                for (int b = 0; b < 7; b++)
+                    e.bytes[base + 60 + 7 * w + b] = byte'(word_of(q, w) >> (48 - 8 * b));
+        end
+        e.busy_known = core_cycle - free_changed > 24;
+        e.bytes[6] = byte'({model_busy, !all_running, model_lost, model_drops != 0});
+        if (breaking != 0)
+            e.bytes[5] = e.bytes[5] ^ 8'h01;
+    endfunction
+
+    // Called as the TTC tap of crossing q is driven
+    function automatic void model_crossing(input int q);
+        event_t e;
+        if (ecr_at[q]) begin
+            model_number = 0;
+            model_ecr = (model_ecr + 1) % 256;
+            ecrs++;
+        end
+        if (l1a_at[q]) begin
+            accepts++;
+            if (model_level < SLOTS) begin
+                build_event(q, e);
+                expected.push_back(e);
+                model_drops = 0;
+                model_lost  = 1'b0;
+                level_change(1);
+            end else begin
+                drops++;
+                if (model_drops < 255)
+                    model_drops++;
+            end
+            model_number = (model_number + 1) % (1 << 24);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Core-side stream
+    // ------------------------------------------------------------------------
+    // The taps follow the core schedule: the TTC tap of crossing k in tick 0
+    // of crossing k + 1 with the frames of crossing k - 4, and the words of
+    // crossing k - 16 in tick 1. A core reset pauses the stream at the next
+    // crossing boundary.
+    int phase      = 0;
+    int next_ttc   = 0;
+    int last_ttc   = -1;
+    int busy_seen_crossings = 0;
+    int busy_rises = 0;
+    bit ttc_late   = 1'b0;
+    bit busy_last  = 1'b0;
+    bit busy_before_prev = 1'b0;
+    longint prev_tap_cycle = 0;
+    int busy_checks = 0;
+
+    always @(posedge core_clk) begin
+        tap_ttc_stb   <= 1'b0;
+        tap_frame_stb <= 1'b0;
+        tap_word_stb  <= 1'b0;
+        if (!(core_rst && phase == 0)) begin
+            phase <= phase == 2 ? 0 : phase + 1;
+            if (phase == 0 && next_ttc < QMAX) begin
+                // BUSY as the unit must show it now: the model before the
+                // previous tap when taps run back to back, as BUSY follows
+                // an accept three cycles later. Slots freed by the Ethernet
+                // side reach the core through a synchronizer, so 24 cycles
+                // are left after each.
+                if (core_cycle - free_changed > 24 && next_ttc > 0) begin
+                    bit want;
+                    want = core_cycle - prev_tap_cycle == 3 ? busy_before_prev : model_busy;
+                    busy_checks++;
+                    check(busy == want, $sformatf("BUSY %0d at crossing %0d with %0d queued",
+                                                  busy, next_ttc, model_level));
+                end
+                busy_before_prev = model_busy;
+                prev_tap_cycle   = core_cycle;
+                tap_ttc_stb <= 1'b1;
+                tap_bc      <= 12'(bc_of[next_ttc]);
+                tap_bcr     <= bcr_at[next_ttc];
+                tap_ecr     <= ecr_at[next_ttc];
+                tap_l1a     <= l1a_at[next_ttc];
+                tap_running <= run_at[next_ttc];
+                model_crossing(next_ttc);
+                if (next_ttc >= 4) begin
+                    tap_frame_stb <= 1'b1;
+                    tap_frame_bc  <= 12'(bc_of[next_ttc - 4]);
+                    tap_frame_ok  <= ok_of(next_ttc - 4);
+                    for (int p = 0; p < 8; p++)
+                        tap_frames[56 * p +: 56] <= frame_of(next_ttc - 4, p);
+                end
+                last_ttc <= next_ttc;
+                next_ttc <= next_ttc + 1;
+            end
+            if (phase == 1 && last_ttc >= 16) begin
+                tap_word_stb <= 1'b1;
+                tap_word_bc  <= 12'(bc_of[last_ttc - 16]);
+                tap_words    <= {word_of(last_ttc - 16, 1), word_of(last_ttc - 16, 0)};
+            end
+        end
+
+        // BUSY as the unit counts it, in the cycle it takes the TTC tap
+        ttc_late  <= tap_ttc_stb;
+        if (ttc_late && busy)
+            busy_seen_crossings++;
+        busy_last <= busy;
+        if (busy && !busy_last)
+            busy_rises++;
+    end
+
+    // ------------------------------------------------------------------------
+    // UDP sink
+    // ------------------------------------------------------------------------
+    byte       packet [$];
+    udp_meta_t packet_meta;
+    int        packets_checked = 0;
+    int        ready_hold = 0;
+    int        flags_seen [4] = '{0, 0, 0, 0};
+    int        bcr_records = 0;
+    int        cut_packets = 0;
+
+    task automatic check_packet();
+        event_t e;
+        int     differences;
+        if (expected.size() == 0) begin
+            check(1'b0, $sformatf("packet of %0d bytes with no event expected", packet.size()));
+            return;
+        end
+        e = expected.pop_front();
+        check(packet.size() == EVENT_BYTES,
+              $sformatf("event %0d has %0d bytes", e.number, packet.size()));
+        check(packet_meta == {readout_mac, readout_ip, readout_dst_port, readout_src_port,
+                              16'(EVENT_BYTES)}, $sformatf("event %0d meta", e.number));
+        differences = 0;
+        for (int b = 0; b < EVENT_BYTES && b < packet.size(); b++) begin
+            byte want;
+            byte got;
+            want = e.bytes[b];
+            got  = packet[b];
+            if (b == 6 && !e.busy_known) begin
+                want[3] = 1'b0;
+                got[3]  = 1'b0;
+            end
+            if (want != got) begin
+                differences++;
+                if (differences <= 4)
+                    $display("event %0d byte %0d: got %02x, expected %02x", e.number, b, packet[b],
+                             e.bytes[b]);
+            end
+        end
+        check(differences == 0, $sformatf("event %0d content, %0d bytes differ", e.number,
+                                          differences));
+        packets_checked++;
+        for (int f = 0; f < 4; f++)
+            if (packet[6][f])
+                flags_seen[f]++;
+        for (int r = 0; r < 3; r++)
+            if ({packet[8 + 74 * r], packet[9 + 74 * r]} == 16'd0)
+                bcr_records++;
+        sent++;
+        level_change(-1);
+        apply_flush();
+    endtask
+
+    always @(posedge eth_clk) begin
+        if (ready_hold > 0)
+            utx_ready <= 1'b0;
+        else
+            utx_ready <= $urandom_range(99) < ready_pct;
+        if (eth_rst) begin
+            if (packet.size() > 0)
+                cut_packets++;
+            packet.delete();
+        end else if (utx_valid && utx_ready) begin
+            if (packet.size() == 0)
+                packet_meta = utx_meta;
+            else
+                check(utx_meta == packet_meta, "meta held through the packet");
+            packet.push_back(utx_data);
+            if (utx_last) begin
+                check_packet();
+                packet.delete();
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register bus
+    // ------------------------------------------------------------------------
+    task automatic bus_access(input logic write, input logic [23:0] addr,
+                              output logic [31:0] data, output logic err);
+        int cycles;
+        @(posedge eth_clk);
+        bus_req <= '{req: 1'b1, write: write, addr: addr, wdata: 32'h0};
+        @(posedge eth_clk);
+        bus_req <= '0;
+        cycles = 1;
+        while (!bus_rsp.done && cycles < 200) begin
+            @(posedge eth_clk);
+            cycles++;
+        end
+        check(bus_rsp.done && cycles <= 64, $sformatf("answer to %06x within 64 cycles", addr));
+        data = bus_rsp.rdata;
+        err  = bus_rsp.err;
+    endtask
+
+    task automatic read_expect(input logic [23:0] addr, input logic [31:0] want,
+                               input string name);
+        logic [31:0] data;
+        logic        err;
+        bus_access(1'b0, addr, data, err);
+        check(!err && data == want, $sformatf("%s reads %0d (err %0d), expected %0d", name, data,
+                                             err, want));
+    endtask
+
+    task automatic snapshot();
+        @(posedge eth_clk);
+        snapshot_toggle <= !snapshot_toggle;
+        @(posedge eth_clk);
+    endtask
+
+    task automatic check_registers();
+        logic [31:0] data;
+        logic        err;
+        snapshot();
+        read_expect(24'h000301, 32'(accepts), "ACCEPTS");
+        read_expect(24'h000302, 32'(sent), "EVENTS_SENT");
+        read_expect(24'h000303, 32'(drops), "EVENTS_DROPPED");
+        read_expect(24'h000304, 32'(flushed), "EVENTS_FLUSHED");
+        read_expect(24'h000305, 32'(ecrs), "ECR_COUNT");
+        read_expect(24'h000306, 32'(busy_seen_crossings), "BUSY_CROSSINGS");
+        read_expect(24'h000307, 32'(busy_rises), "BUSY_ASSERTIONS");
+        bus_access(1'b0, 24'h000308, data, err);
+        check(!err && data[7:0] == 8'(model_level), $sformatf("LEVEL %0d, expected %0d", data[7:0],
+                                                             model_level));
+        check(data[23:16] >= 8'(model_high) && data[23:16] <= 8'(model_high + 2),
+              $sformatf("high-water mark %0d, expected %0d", data[23:16], model_high));
+        read_expect(24'h000309, {8'(model_ecr), 24'(model_number)}, "EVENT_ID");
+        bus_access(1'b0, 24'h000300, data, err);
+        check(!err && data[15:8] == 8'd0 && data[2:0] == 3'd0, $sformatf("STATUS %08x when idle",
+                                                                         data));
+        bus_access(1'b0, 24'h00030A, data, err);
+        check(err, "err from an unmapped word of the block");
+        bus_access(1'b1, 24'h000301, data, err);
+        check(err, "err from a write");
+
+        // Clear, then every counter reads zero
+        @(posedge eth_clk);
+        clear_toggle <= !clear_toggle;
+        repeat (20) @(posedge eth_clk);
+        snapshot();
+        for (int a = 1; a <= 7; a++)
+            read_expect(24'h000300 + 24'(a), 32'd0, $sformatf("counter %0d after clear", a));
+        accepts = 0;
+        sent = 0;
+        drops = 0;
+        flushed = 0;
+        ecrs = 0;
+        busy_seen_crossings = 0;
+        busy_rises = 0;
+        model_high = model_level;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Actions
+    // ------------------------------------------------------------------------
+    task automatic wait_crossing(input int q);
+        while (next_ttc < q)
+            @(posedge core_clk);
+    endtask
+
+    task automatic set_latency(input int value);
+        @(posedge eth_clk);
+        l1a_latency <= 9'(value);
+        latency_now = value < 17 ? 17 : value;
+    endtask
+
+    // The request meets a packet whose first byte is out or none. That
+    // packet is completed and every other queued event is discarded.
+    task automatic readout_reset();
+        int keep_first;
+        @(posedge eth_clk);
+        readout_reset_toggle <= !readout_reset_toggle;
+        #1;
+        keep_first = utx_valid || packet.size() > 0 ? 1 : 0;
+        while (expected.size() > keep_first) begin
+            void'(expected.pop_back());
+            flushed++;
+            flush_waiting++;
+        end
+        if (keep_first == 0)
+            apply_flush();
+        model_number = 0;
+        model_ecr    = 0;
+        model_drops  = 0;
+        model_lost   = 1'b0;
+    endtask
+
+    // Discarded slots are skipped after the packet in progress, one per
+    // cycle, and reach the core through the pointer synchronizer
+    task automatic apply_flush();
+        if (flush_waiting > 0) begin
+            level_change(-flush_waiting);
+            free_changed = core_cycle + 2 * flush_waiting;
+            flush_waiting = 0;
+        end
+    endtask
+
+    task automatic lost_pulse();
+        @(posedge core_clk);
+        mon_lost <= 1'b1;
+        repeat (6) @(posedge core_clk);
+        mon_lost <= 1'b0;
+        model_lost = 1'b1;
+    endtask
+
+    task automatic drain(input int limit_us);
+        int waited;
+        waited = 0;
+        while ((expected.size() > 0 || utx_valid) && waited < limit_us) begin
+            #1us;
+            waited++;
+        end
+        check(expected.size() == 0, $sformatf("%0d events never arrived", expected.size()));
+        #2us;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Crossing plans
+    // ------------------------------------------------------------------------
+    int last_q;
+    int bcr;
+
+    function automatic void plan_base(input int length);
+        last_q = length;
+        for (int q = 0; q < QMAX; q++) begin
+            bcr_at[q] = q % orbit == 0;
+            bc_of[q]  = bcr_at[q] ? 0 : q == 0 ? 0 : (bc_of[q - 1] + 1) % 4096;
+            run_at[q] = 1'b1;
+            l1a_at[q] = 1'b0;
+            ecr_at[q] = 1'b0;
+        end
+    endfunction
+
+    function automatic void burst(input int q, input int count);
+        for (int i = 0; i < count; i++)
+            l1a_at[q + i] = 1'b1;
+    endfunction
+
+    // Random accepts at one in 150 crossings, keeping 6 crossings clear of
+    // the marked actions
+    function automatic void sprinkle(input int from, input int to, input int rate);
+        for (int q = from; q < to; q++)
+            if ($urandom_range(rate - 1) == 0)
+                l1a_at[q] = 1'b1;
+    endfunction
+
+    function automatic void clear_around(input int q);
+        for (int i = q - 8; i <= q + 8; i++)
+            l1a_at[i] = 1'b0;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Scenarios
+    // ------------------------------------------------------------------------
+    initial begin
+        #1;
+        busy_high = 6'(mark_high_set);
+        busy_low  = 6'(mark_low_set);
+        repeat (10) @(posedge core_clk);
+        core_rst = 1'b0;
+        repeat (5) @(posedge eth_clk);
+        eth_rst = 1'b0;
+
+        case (scenario)
+            // Random accepts with bursts, accepts around BCR, ECR, a stretch
+            // without trigger, a clock loss and latency changes
+            "random": begin
+                plan_base(40000);
+                sprinkle(600, 39000, 150);
+                burst(1000, 8);
+                burst(15000, 8);
+                // Accepts within three crossings of a BCR, then accepts
+                // whose windows hold a BCR crossing in each position
+                bcr = orbit * ((1200 + orbit - 1) / orbit);
+                burst(bcr - 3, 1);
+                burst(bcr, 2);
+                burst(bcr + 3, 1);
+                burst(bcr + orbit + 400 - 2, 4);
+                ecr_at[3000] = 1'b1;
+                ecr_at[6000] = 1'b1;
+                l1a_at[6000] = 1'b1;
+                for (int q = 5000; q < 5040; q++)
+                    run_at[q] = 1'b0;
+                burst(5000 + 400 - 2, 2);
+                burst(5000 + 400 + 20, 1);
+                burst(5040 + 400, 2);
+                clear_around(8000);
+                clear_around(10000);
+                clear_around(14000);
+                clear_around(18000);
+                clear_around(22000);
+                clear_around(26000);
+                fork
+                    begin
+                        wait_crossing(8000);
+                        lost_pulse();
+                    end
+                    begin
+                        wait_crossing(10000);
+                        set_latency(17);
+                        wait_crossing(14000);
+                        set_latency(5);
+                        wait_crossing(18000);
+                        set_latency(511);
+                        wait_crossing(22000);
+                        set_latency(18);
+                        wait_crossing(26000);
+                        set_latency(400);
+                    end
+                join
+                wait_crossing(last_q);
+                drain(2000);
+                check(flags_seen[1] == 1, "one event flags the clock loss");
+                check(flags_seen[2] >= 3, "events flag crossings without trigger");
+                check(bcr_records >= 3, "records of BCR crossings");
+                check_registers();
+            end
+
+            // Ready held low until 140 events have arrived, so 128 are
+            // queued and 12 dropped, then drained; the next event carries
+            // the drop flag and count
+            "full": begin
+                plan_base(12000);
+                for (int i = 0; i < 140; i++)
+                    l1a_at[600 + 5 * i] = 1'b1;
+                l1a_at[11000] = 1'b1;
+                ready_hold = 1;
+                wait_crossing(600 + 5 * 140 + 20);
+                ready_hold = 0;
+                ready_pct  = 100;
+                wait_crossing(last_q);
+                drain(2000);
+                check(drops == 12 && flags_seen[0] == 1, "12 events dropped and flagged once");
+                check(busy_rises >= 1 && flags_seen[3] > 0, "BUSY asserted and flagged");
+                check_registers();
+            end
+
+            // Readout reset with events queued and ready held low, then a
+            // second one in mid-traffic
+            "reset": begin
+                plan_base(9000);
+                ecr_at[650] = 1'b1;
+                for (int i = 0; i < 10; i++)
+                    l1a_at[600 + 7 * i] = 1'b1;
+                for (int i = 0; i < 30; i++)
+                    l1a_at[1000 + 3 * i] = 1'b1;
+                for (int i = 0; i < 20; i++)
+                    l1a_at[2000 + 20 * i] = 1'b1;
+                sprinkle(4000, 8500, 40);
+                clear_around(5000);
+                ready_hold = 1;
+                wait_crossing(800);
+                readout_reset();
+                wait_crossing(900);
+                ready_hold = 0;
+                wait_crossing(1200);
+                readout_reset();
+                wait_crossing(5000);
+                readout_reset();
+                wait_crossing(last_q);
+                drain(2000);
+                check(flushed >= 9, "queued events discarded by the readout resets");
+                check_registers();
+            end
+
+            // Ethernet reset in mid-packet and a core reset with events
+            // queued
+            "resets": begin
+                plan_base(9000);
+                sprinkle(600, 8500, 60);
+                burst(2000, 8);
+                clear_around(3000);
+                clear_around(3010);
+                burst(3000 - 30, 8);
+                wait_crossing(2005);
+                while (!(utx_valid && packet.size() > 20))
+                    @(posedge eth_clk);
+                eth_rst <= 1'b1;
+                repeat (20) @(posedge eth_clk);
+                eth_rst <= 1'b0;
+                wait_crossing(3000);
+                core_rst <= 1'b1;
+                repeat (60) @(posedge core_clk);
+                core_rst <= 1'b0;
+                wait_crossing(last_q);
+                drain(2000);
+                check(cut_packets == 1, "one packet cut by the Ethernet reset");
+                check_registers();
+            end
+
+            default: begin
+                check(1'b0, {"unknown scenario ", scenario});
+            end
+        endcase
+
+        $display("packets %0d, BUSY checks %0d, flags %0d %0d %0d %0d, BCR records %0d",
+                 packets_checked, busy_checks, flags_seen[0], flags_seen[1], flags_seen[2],
+                 flags_seen[3], bcr_records);
+        $display("tb_readout: %0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #20ms;
+        $display("tb_readout: time-out");
+        $finish;
+    end
+
+endmodule
+
+`default_nettype wire
