@@ -248,6 +248,19 @@ core           txs            Phase accepted, TX_MARKER_TICK,     Two stages    
 txs            core           Measurement locked, phase           Two stages                        Quasi-static, judged after 48 ticks
 core           txs            Divider restart                     Reset of CLKDIVF, ODDRX2F and     Released at the marker
                                                                   gearbox register
+core           eth            Readout derandomizer rows           Dual-clock block RAM              Read after the slot's pointer has passed
+                                                                                                    two stages
+core           eth            Derandomizer write pointer          8-bit Gray code, two stages       One step per crossing at most
+eth            core           Derandomizer read pointer           8-bit Gray code, two stages       One step per Ethernet cycle at most
+eth            core           L1A_LATENCY, BUSY_HIGH, BUSY_LOW    Two stages, taken when two        Quasi-static
+                                                                  samples agree
+eth            core           Readout reset, snapshot, clear      Toggle, two stages, compared      One change per three core ticks
+                                                                  by level
+core           eth            Readout reset answer, first slot    Level, two stages, slot           Slot steady before the answer changes
+                                                                  quasi-static
+core           eth            Snapshot answer, counter copies     Level, two stages, copies         Read only while the answer matches
+                                                                  quasi-static                      the request
+core           eth            BUSY                                Two stages                        Status only
 =============  =============  ==================================  ================================  ===============================================
 
 The marker crossing is timed rather than synchronized: the core and

@@ -674,3 +674,77 @@ The ball tables were compared with the LPF and with the Pinout document by
 script. The register, frame and timing statements were taken from the RTL
 by reading it, and the check-field figures for cut words come from a count
 over random words.
+
+11 Readout
+==========
+
+11.1 Event Stream
+-----------------
+
+Each level-1 accept leaves the board as one UDP datagram of 230 bytes, in
+the format of the Specification (section 12.6), sent to READOUT_MAC,
+READOUT_IP and the destination port of READOUT_PORTS from its source port.
+Events leave in the order of their accepts, at most one every 2.37 us, and
+register replies are sent first between frames. The destination registers
+are read when a packet starts, so a change applies from the next packet.
+
+11.2 BUSY
+---------
+
+busy follows the level of the derandomizer as given in the Specification
+(section 12.5), from a flip-flop of the core clock with no combinational
+path to the pin. The trigger system should stop sending accepts while it
+is high. BUSY holds its value while the core clock is stopped during a
+relock of the core PLL.
+
+11.3 Registers
+--------------
+
+The readout registers at 0x000300 to 0x000309 belong to the Ethernet
+domain and answer during a core reset. Their fields are those of the
+Specification (section 12.9). A counter snapshot (CONTROL bit 8) must be
+written before the counters are read.
+
+11.4 Concurrent Requests
+------------------------
+
+The outcome where requests meet on the readout is given in the following
+table.
+
+======================================  ==================================================
+Requests                                Outcome
+======================================  ==================================================
+An accept while BUSY is asserted        Taken as any other accept, with flag bit 3 set.
+                                        It is dropped only when all 128 slots are taken.
+Accepts in consecutive crossings        Each makes its own event and none waits. A
+                                        crossing in the windows of several accepts is
+                                        copied into each event.
+An accept within three crossings of a   Taken as in any other crossing. The records carry
+BCR                                     the counter's numbers, so a window that holds the
+                                        BCR crossing shows the jump to BCR_OFFSET (for
+                                        example 3563, 0, 1).
+An accept in the crossing of an ECR     The ECR acts first, and the accept is event 0
+                                        with the new ECR count.
+L1A_LATENCY written while running       The new value is used from six core ticks after
+                                        the write. An accept in the crossing of the write
+                                        or the next one uses the old or the new value,
+                                        and the order is free. Every event uses one value
+                                        for its three crossings.
+BUSY_HIGH or BUSY_LOW written           Used from six core ticks after the write.
+Readout reset while a packet is sent    The packet is completed. Every other queued event
+                                        is discarded and counted in EVENTS_FLUSHED.
+Readout reset and an accept within one  The accept is discarded with the old numbering or
+crossing of it                          kept as event 0 of the new one, and the order is
+                                        free.
+Snapshot and clear in one write         The snapshot holds the counts from before or after
+                                        the clear, and the order is free.
+Register read during a snapshot         Answered once the core domain has made its copies,
+                                        or with an error after 48 Ethernet cycles.
+Loss of the crossing clock              Queued events are still sent, and the next event
+                                        not dropped sets flag bit 1.
+Core reset                              Queued events are sent and the numbering goes on.
+                                        Crossings taken after the reset are marked as not
+                                        running until the trigger runs.
+Ethernet reset during a packet          The packet is cut and sent again in full after the
+                                        reset. EVENTS_SENT counts it once.
+======================================  ==================================================

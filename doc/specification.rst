@@ -659,16 +659,201 @@ plane and never move the core latency.
 12 Readout
 ==========
 
-Every crossing, the eight accepted plane frames and the two output words
-(560 bits) are written into a 512-crossing latency buffer with a
-free-running pointer. A level-1 accept reads crossings N - 1, N and N + 1,
-where N is the crossing L1A_LATENCY crossings before the accept. An event
-holds a header (event number, crossing number, flags) and the three
-crossings, about 250 bytes. Events pass a derandomizer of 32 events to
-the Ethernet domain and leave as UDP packets. BUSY is asserted while more
-than BUSY_HIGH events are queued and released at BUSY_LOW. An event that
-does not fit is dropped whole, counted, and flagged in the next event
+12.1 Latency Buffer
+-------------------
+
+Every crossing the readout writes one row of a 512-row latency buffer. A
+row holds the eight accepted plane frames of the crossing with their
+accept mask and crossing number, and the two output words of the same
+crossing with the trigger state in which they were made. The rows are
+addressed by a 9-bit pointer that advances once per crossing and is never
+loaded, so BCR and the orbit length do not move it. The contents of a row
+are given in the following table.
+
+===========  =====  ======================================  ======
+Field        Bits   Source                                  Memory
+===========  =====  ======================================  ======
+Frames       448    tap_frames, plane 1 in the low bits     Frame
+Accept mask  8      tap_frame_ok, bit p - 1 for plane p     Frame
+Crossing     12     tap_frame_bc                            Frame
+Words        112    tap_words, candidate 0 in the low bits  Word
+Running      1      tap_running of the same crossing        Word
+===========  =====  ======================================  ======
+
+The frame memory is 468 bits wide (13 DP16KD of 512 x 36) and the word
+memory 113 bits (4 DP16KD). The frames of crossing N reach the readout with
+the TTC tap of crossing N + 4 and are written in tick 1 of crossing N + 5.
+The words of crossing N are written in tick 2 of crossing N + 17. A frame
+whose accept bit is clear is stored as the receiver read it and carries no
+meaning.
+
+12.2 Level-1 Accept
+-------------------
+
+ttc_l1a and ttc_ecr are sampled exactly as ttc_bcr (section 9.4). An
+accept sampled in crossing C selects crossing N = C - L1A_LATENCY, counted
+in crossings and not in crossing numbers, and its event holds crossings
+N - 1, N and N + 1. The three rows are read in tick 2 of crossing C + 1 and
+in ticks 0 and 1 of crossing C + 2.
+
+L1A_LATENCY takes values from 17 to 511, and a value from 0 to 16 acts as
+17. The lower limit comes from the words of crossing N + 1, which are
+written in tick 2 of crossing N + 18 and must precede the read in tick 1 of
+crossing C + 2. The upper limit of the buffer is 514, because row N - 1 is
+overwritten by the frames of crossing N + 511 in tick 1 of crossing N + 516,
+after its read in tick 2 of crossing C + 1. A new value takes effect within
+six core ticks of its write.
+
+Every accept makes one event, also while BUSY is asserted and in
+consecutive crossings. A crossing that lies in the windows of several
+accepts is copied into each of their events.
+
+12.3 Derandomizer
+-----------------
+
+The three rows of an accept are copied at once into a derandomizer of 128
+event slots, written in the core domain and read in the Ethernet domain. A
+slot holds four rows of 612 bits, of which three are used, in 17 DP16KD. A
+slot is taken at the accept and handed to the Ethernet side once its third
+row is written.
+
+The rows cannot wait in the latency buffer until their event is sent. At
+L1A_LATENCY 400, row N - 1 is overwritten 115 crossings (2.9 us) after the
+accept. One event occupies the link for 296 byte times (230 bytes of
+payload, 42 bytes of UDP, IPv4 and Ethernet headers with the FCS, 8 bytes
+of preamble and a gap of 12), which is 2.37 us at 1 Gb/s. A burst of eight
+accepts therefore takes 18.9 us to send, and the last event of the burst
+would find its rows overwritten. With one accept every 400 crossings on
+average, the events fill 24% of the link.
+
+12.4 Event Numbers
+------------------
+
+The event number is 24 bits wide and counts the accepts since the last
+ECR or readout reset, the first of which is event 0. A dropped event uses
+its number. An ECR acts before an accept of the same crossing, which
+becomes event 0. The ECR count is 8 bits wide, counts ECRs since the last
+readout reset and wraps at 256.
+
+12.5 BUSY and Dropped Events
+----------------------------
+
+The level is the number of slots taken and not yet sent or discarded, as
+seen from the core domain. BUSY is asserted while the level is above
+BUSY_HIGH and released when it falls to BUSY_LOW or below. When BUSY_LOW is
+not below BUSY_HIGH, BUSY is asserted exactly while the level is above
+BUSY_HIGH. BUSY comes from a flip-flop of the core clock and changes in
+tick 1 of crossing C + 2 for the accept of crossing C that raises the level
+above BUSY_HIGH. A slot freed by the Ethernet side reaches the level within
+five core ticks and BUSY one tick later.
+
+An accept that finds all 128 slots taken is dropped whole. It is counted,
+and the next event sent sets flag bit 0 and carries the number of events
+dropped since the previous event sent, which saturates at 255.
+
+12.6 Event Packet
+-----------------
+
+Each event leaves as one UDP datagram of 230 bytes on transmit port 1, to
+READOUT_MAC, READOUT_IP and the destination port of READOUT_PORTS, from
+its source port. Fields of more than one byte are sent most significant
+byte first. The header is given in the following table.
+
+======  ======================================================
+Byte    Content
+======  ======================================================
+0       ECR count
+1 to 3  Event number, bits 23:0
+4 to 5  Crossing number of crossing N in bits 11:0, bits 15:12 zero
+6       Flags, see below
+7       Events dropped since the previous event sent, 0 to 255
+======  ======================================================
+
+The flags are given in the following table. Bits 7:4 are zero.
+
+===  ===========================================================================
+Bit  Set when
+===  ===========================================================================
+0    An event was dropped since the previous event sent
+1    The crossing clock was lost since the previous event not dropped, or is lost
+2    The trigger was not running in at least one of the three crossings
+3    BUSY was asserted when the accept was taken
+===  ===========================================================================
+
+Three crossing records follow the header, for crossings N - 1, N and N + 1
+at bytes 8, 82 and 156. The bytes of a record, counted from its start, are
+given in the following table.
+
+========  ============================================================
+Byte      Content
+========  ============================================================
+0 to 1    Crossing number in bits 11:0, bits 15:12 zero
+2         Bit 0 set when the trigger was running, bits 7:1 zero
+3         Accept mask, bit p - 1 for plane p
+4 to 59   Frames of planes 1 to 8, 7 bytes each, bits 55:48 first
+60 to 66  Candidate word 0 as sent on the output link, bits 55:48 first
+67 to 73  Candidate word 1 as sent on the output link, bits 55:48 first
+========  ============================================================
+
+The candidate words are those of section 4.1, idle words included.
+
+12.7 Readout Reset
+------------------
+
+CONTROL bit 5 empties the derandomizer and restarts the numbering. A
+packet whose first byte has been handed to the UDP stack is completed, and
+every other event queued when the request arrives is discarded and
+counted. The first accept taken by the core after the request is event 0
+with ECR count 0. The dropped count and the clock-loss flag start again
+from zero, and the counters of section 12.9 are kept. Until the
+discarded slots have been skipped, no new packet starts, and BUSY and the
+level fall only then.
+
+12.8 Domain Resets and Clock Loss
+---------------------------------
+
+The derandomizer pointers, the numbering and the counters have no reset
+and start from their configuration values, because each side of the
+derandomizer must keep running while the other is held. A core reset
+stops the taps. Events already queued are sent, a copy under way is
+completed and the numbering continues. Rows written before the reset stay
+in the latency buffer, and a crossing after the reset is marked as not
+running until the trigger runs again. An Ethernet reset cuts the packet
+being sent, which is sent again in full after the reset, and loses no
+event. A loss of the crossing clock sets flag bit 1 in the next event
 sent.
+
+12.9 Readout Registers
+----------------------
+
+The readout registers are given in the following table. Counters are 32
+bits wide and wrap. They are read from the copy made by the last counter
+snapshot (CONTROL bit 8) and cleared by CONTROL bit 9.
+
+==========  ==============  =====  ==========================================
+Address     Name            Bits   Meaning
+==========  ==============  =====  ==========================================
+0x000300    READOUT_STATUS  0      BUSY, read live
+                            1      Readout reset in progress
+                            2      Packet being fetched or sent
+                            15:8   Events waiting, as seen by the sender
+0x000301    L1A_ACCEPTS     31:0   Accepts taken
+0x000302    EVENTS_SENT     31:0   Events whose last byte the stack took
+0x000303    EVENTS_DROPPED  31:0   Events dropped because no slot was free
+0x000304    EVENTS_FLUSHED  31:0   Events discarded by readout resets
+0x000305    ECR_COUNT       31:0   ECRs taken
+0x000306    BUSY_CROSSINGS  31:0   Crossings with BUSY asserted
+0x000307    BUSY_ASSERTS    31:0   Times BUSY was asserted
+0x000308    QUEUE_LEVEL     7:0    Level at the snapshot
+                            23:16  Highest level since the last clear
+0x000309    NEXT_EVENT      23:0   Number of the next event
+                            31:24  ECR count
+==========  ==============  =====  ==========================================
+
+Every other address of the block and every write answers with an error. A
+read of words 0x000301 to 0x000309 waits until the core domain has
+answered the last snapshot, and answers with an error when it has not done
+so within 48 Ethernet cycles.
 
 13 Register Map
 ===============

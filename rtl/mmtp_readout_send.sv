@@ -68,13 +68,17 @@ module mmtp_readout_send
         .q   ({commit_seen, flush_seen, snapshot_seen, busy_seen})
     );
 
-    logic [SLOT_W:0] commit_bin;
+    logic [SLOT_W:0] commit_code;
+    logic [SLOT_W:0] commit_bin = '0;
 
     always_comb begin
-        commit_bin[SLOT_W] = commit_seen[SLOT_W];
+        commit_code[SLOT_W] = commit_seen[SLOT_W];
         for (int i = SLOT_W - 1; i >= 0; i--)
-            commit_bin[i] = commit_bin[i + 1] ^ commit_seen[i];
+            commit_code[i] = commit_code[i + 1] ^ commit_seen[i];
     end
+
+    always_ff @(posedge clk)
+        commit_bin <= commit_code;
 
     // ------------------------------------------------------------------------
     // Readout reset
@@ -89,11 +93,13 @@ module mmtp_readout_send
     logic [SLOT_W:0] flush_target = '0;
     logic            flush_wait;
     logic            flush_step;
+    logic            flush_reached  = 1'b1;
+    logic            waiting_events = 1'b0;
 
     logic            flush_new;
 
     assign flush_new  = flush_toggle != flush_seen;
-    assign flush_wait = flush_new || flush_active;
+    assign flush_wait = flush_new || flush_seen != flush_last || flush_active;
 
     // ------------------------------------------------------------------------
     // Packet sender
@@ -112,15 +118,13 @@ module mmtp_readout_send
     logic                  advance;
     logic                  start;
     logic [63:0]           head_group;
-    logic [63:0]           group;
-    logic [3:0]            next_group;
+    logic [63:0]           head;
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
 
     assign advance    = !utx_valid || utx_ready;
-    assign start      = state == IDLE && !flush_wait && read_ptr != commit_bin;
-    assign flush_step = state == IDLE && flush_active && read_ptr != flush_target
-                        && read_ptr != commit_bin;
+    assign start      = state == IDLE && !flush_wait && waiting_events;
+    assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events;
 
     // Header fields from the spare bits of the three rows
     logic [23:0] head_number;
@@ -135,16 +139,8 @@ module mmtp_readout_send
 
     assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
 
-    // Bytes leave from a group of eight taken from the record, so the wide
-    // multiplexer sits in front of the group register and not the output
-    localparam int GROUPS = (RECORD_BYTES + 7) / 8;
-
-    function automatic logic [63:0] group_of(input logic [RECORD_W-1:0] bytes,
-                                             input logic [3:0] number);
-        logic [64*GROUPS-1:0] padded;
-        padded = {bytes, (64 * GROUPS - RECORD_W)'(0)};
-        return padded[64 * GROUPS - 1 - 64 * number -: 64];
-    endfunction
+    // Header and record shift out a byte at a time from their top, which
+    // keeps a wide multiplexer out of the byte path
 
     // Row r of the queue read holds record bits on top of its spare bits
     logic [RECORD_W-1:0] row_record;
@@ -201,7 +197,7 @@ module mmtp_readout_send
                         default: begin
                             queue_read_addr <= {slot, 2'd1};
                             record          <= row_record;
-                            group           <= head_group;
+                            head            <= head_group;
                             part            <= 2'd0;
                             index           <= '0;
                             if (!flush_new)
@@ -217,26 +213,24 @@ module mmtp_readout_send
                         state <= IDLE;
                     end else if (advance) begin
                         utx_valid <= 1'b1;
-                        utx_data  <= group[63 - 8 * index[2:0] -: 8];
+                        utx_data  <= part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
                         utx_last  <= part == 2'd3 && index == 7'(RECORD_BYTES - 1);
                         index     <= index + 7'd1;
-                        if (part == 2'd0 && index == 7'd7) begin
-                            part       <= 2'd1;
-                            index      <= '0;
-                            group      <= group_of(record, 4'd0);
-                            next_group <= 4'd1;
-                        end else if (part != 2'd0 && index == 7'(RECORD_BYTES - 1)) begin
+                        if (part == 2'd0) begin
+                            head <= head << 8;
+                            if (index == 7'd7) begin
+                                part  <= 2'd1;
+                                index <= '0;
+                            end
+                        end else if (index == 7'(RECORD_BYTES - 1)) begin
                             part            <= part + 2'd1;
                             index           <= '0;
                             record          <= row_record;
-                            group           <= group_of(row_record, 4'd0);
-                            next_group      <= 4'd1;
                             queue_read_addr <= {slot, 2'd2};
                             if (part == 2'd3)
                                 state <= FINISH;
-                        end else if (index[2:0] == 3'd7) begin
-                            group      <= group_of(record, next_group);
-                            next_group <= next_group + 4'd1;
+                        end else begin
+                            record <= record << 8;
                         end
                     end
                 end
@@ -254,23 +248,28 @@ module mmtp_readout_send
     // ------------------------------------------------------------------------
     // Read pointer
     // ------------------------------------------------------------------------
-    logic sent;
+    // Comparisons are made on the next pointer values and registered, so the
+    // decisions of the idle state come straight from flip-flops
+    logic            sent;
+    logic [SLOT_W:0] read_next;
+    logic [SLOT_W:0] target_next;
 
-    assign sent = !rst && state == FINISH && utx_valid && utx_ready;
+    assign sent        = !rst && state == FINISH && utx_valid && utx_ready;
+    assign read_next   = read_ptr + (SLOT_W + 1)'(sent || flush_step);
+    assign target_next = flush_seen != flush_last ? flush_mark : flush_target;
 
     always_ff @(posedge clk) begin
-        if (sent || flush_step) begin
-            read_ptr  <= read_ptr + 1'd1;
-            read_code <= (read_ptr + 1'd1) ^ ((read_ptr + 1'd1) >> 1);
-        end
+        read_ptr       <= read_next;
+        read_code      <= read_next ^ (read_next >> 1);
+        flush_target   <= target_next;
+        waiting_events <= commit_bin != read_next;
+        flush_reached  <= target_next == read_next;
 
         flush_last <= flush_seen;
-        if (flush_seen != flush_last) begin
+        if (flush_seen != flush_last)
             flush_active <= 1'b1;
-            flush_target <= flush_mark;
-        end else if (state == IDLE && read_ptr == flush_target) begin
+        else if (state == IDLE && flush_reached)
             flush_active <= 1'b0;
-        end
     end
 
     assign read_gray = read_code;
