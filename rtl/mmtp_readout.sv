@@ -276,7 +276,10 @@ module mmtp_readout
     logic        head_busy   = 1'b0;
 
     always_ff @(posedge core_clk) begin
-        event_number <= accept ? number_now + 24'd1 : number_now;
+        if (flush_request || ecr)
+            event_number <= 24'(accept);
+        else if (accept)
+            event_number <= event_number + 24'd1;
         ecr_count    <= ecr_now;
 
         if (keep) begin

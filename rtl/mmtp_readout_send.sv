@@ -110,6 +110,7 @@ module mmtp_readout_send
     logic [2:0]            fetch_step;
     logic [1:0]            part;
     logic [6:0]            index;
+    logic                  byte_last;
     logic [SLOT_W-1:0]     slot;
     logic [RECORD_W-1:0]   record;
     logic [SPARE_W-1:0]    spare [3];
@@ -139,10 +140,7 @@ module mmtp_readout_send
 
     assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
 
-    // Header and record shift out a byte at a time from their top, which
-    // keeps a wide multiplexer out of the byte path
-
-    // Row r of the queue read holds record bits on top of its spare bits
+    // A queue row holds its record on top of its spare bits
     logic [RECORD_W-1:0] row_record;
     logic [SPARE_W-1:0]  row_spare;
 
@@ -172,7 +170,9 @@ module mmtp_readout_send
                 end
 
                 // Rows 0, 1 and 2 for their spare bits, then row 0 again to
-                // send and row 1 waiting in the RAM output
+                // send and row 1 waiting in the RAM output. A readout reset
+                // stops the fetch, so only a packet whose first byte is out
+                // is completed.
                 FETCH: begin
                     fetch_step <= fetch_step + 3'd1;
                     if (flush_new)
@@ -197,40 +197,44 @@ module mmtp_readout_send
                         default: begin
                             queue_read_addr <= {slot, 2'd1};
                             record          <= row_record;
-                            head            <= head_group;
+                            head            <= {head_group[55:0], 8'd0};
                             part            <= 2'd0;
-                            index           <= '0;
-                            if (!flush_new)
-                                state <= SEND;
+                            index           <= 7'd1;
+                            byte_last       <= 1'b0;
+                            if (!flush_new) begin
+                                state     <= SEND;
+                                utx_valid <= 1'b1;
+                                utx_data  <= head_group[63:56];
+                                utx_last  <= 1'b0;
+                            end
                         end
                     endcase
                 end
 
-                // A readout reset still stops a packet whose first byte is
-                // not out
+                // Header and record shift out a byte at a time from their
+                // top, which keeps a wide multiplexer out of the byte path
                 SEND: begin
-                    if (flush_new && part == 2'd0 && index == '0) begin
-                        state <= IDLE;
-                    end else if (advance) begin
+                    if (advance) begin
                         utx_valid <= 1'b1;
                         utx_data  <= part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
-                        utx_last  <= part == 2'd3 && index == 7'(RECORD_BYTES - 1);
-                        index     <= index + 7'd1;
-                        if (part == 2'd0) begin
-                            head <= head << 8;
-                            if (index == 7'd7) begin
-                                part  <= 2'd1;
-                                index <= '0;
+                        utx_last  <= part == 2'd3 && byte_last;
+                        if (byte_last) begin
+                            part      <= part + 2'd1;
+                            index     <= '0;
+                            byte_last <= 1'b0;
+                            if (part != 2'd0) begin
+                                record          <= row_record;
+                                queue_read_addr <= {slot, 2'd2};
                             end
-                        end else if (index == 7'(RECORD_BYTES - 1)) begin
-                            part            <= part + 2'd1;
-                            index           <= '0;
-                            record          <= row_record;
-                            queue_read_addr <= {slot, 2'd2};
                             if (part == 2'd3)
                                 state <= FINISH;
                         end else begin
-                            record <= record << 8;
+                            index     <= index + 7'd1;
+                            byte_last <= index + 7'd1 == (part == 2'd0 ? 7'd7 : 7'(RECORD_BYTES - 1));
+                            if (part == 2'd0)
+                                head <= head << 8;
+                            else
+                                record <= record << 8;
                         end
                     end
                 end
