@@ -130,7 +130,8 @@ module mmtp_readout
         settings_sync <= settings_meta;
         settings_last <= settings_sync;
         if (settings_sync == settings_last) begin
-            latency   <= settings_sync[20:12] < 9'(LATENCY_MIN) ? 9'(LATENCY_MIN) : settings_sync[20:12];
+            latency   <= settings_sync[20:12] < 9'(LATENCY_MIN) ? 9'(LATENCY_MIN)
+                                                                : settings_sync[20:12];
             mark_high <= settings_sync[11:6];
             mark_low  <= settings_sync[5:0];
         end
@@ -510,6 +511,7 @@ module mmtp_readout
 `ifndef SYNTHESIS
     logic [11:0] row_bc [1 << ROW_W];
     int          settled;
+    int          rows_checked = 0;
 
     always_ff @(posedge core_clk) begin
         if (core_rst || !core_live)
@@ -526,7 +528,12 @@ module mmtp_readout
         if (settled == 32 && word_stb_q && row_bc[row_top - ROW_W'(WORD_LAG)] != word_bc_q)
             $error("mmtp_readout: words of crossing %0d written to the row of crossing %0d",
                    word_bc_q, row_bc[row_top - ROW_W'(WORD_LAG)]);
+        if (settled == 32 && word_stb_q)
+            rows_checked <= rows_checked + 1;
     end
+
+    final
+        $display("mmtp_readout: %0d rows checked against the tap schedule", rows_checked);
 `else
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_bc;

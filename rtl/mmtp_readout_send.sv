@@ -116,14 +116,12 @@ module mmtp_readout_send
     logic [SPARE_W-1:0]    spare [3];
     logic [2:0]            running;
     logic [11:0]           center_bc;
-    logic                  advance;
     logic                  start;
     logic [63:0]           head_group;
     logic [63:0]           head;
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
 
-    assign advance    = !utx_valid || utx_ready;
     assign start      = state == IDLE && !flush_wait && waiting_events;
     assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events;
 
@@ -140,23 +138,59 @@ module mmtp_readout_send
 
     assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
 
-    // A queue row holds its record on top of its spare bits
+    // A queue row holds its record on top of its spare bits. The RAM output
+    // passes one register before any logic, because its clock-to-output
+    // time leaves too little of the cycle for a multiplexer.
     logic [RECORD_W-1:0] row_record;
     logic [SPARE_W-1:0]  row_spare;
 
-    assign {row_record, row_spare} = {queue_read_data[RECORD_W+SPARE_W-1 -: RECORD_W],
-                                      queue_read_data[SPARE_W-1:0]};
+    always_ff @(posedge clk)
+        {row_record, row_spare} <= queue_read_data;
+
+    // Bytes pass an output register with a skid register behind it, so the
+    // serializer steps on a registered condition and utx_ready reaches only
+    // the two registers
+    logic       push;
+    logic [7:0] push_data;
+    logic       push_last;
+    logic       skid_valid;
+    logic [7:0] skid_data;
+    logic       skid_last;
+
+    always_comb begin
+        push      = 1'b0;
+        push_data = part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
+        push_last = part == 2'd3 && byte_last;
+        if (state == FETCH && fetch_step == 3'd5 && !flush_new) begin
+            push      = 1'b1;
+            push_data = head_group[63:56];
+            push_last = 1'b0;
+        end else if (state == SEND) begin
+            push = !skid_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            utx_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (!utx_valid || utx_ready) begin
+            utx_valid  <= skid_valid || push;
+            utx_data   <= skid_valid ? skid_data : push_data;
+            utx_last   <= skid_valid ? skid_last : push_last;
+            skid_valid <= 1'b0;
+        end else if (push) begin
+            skid_valid <= 1'b1;
+            skid_data  <= push_data;
+            skid_last  <= push_last;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
             state      <= IDLE;
-            utx_valid  <= 1'b0;
-            utx_last   <= 1'b0;
             fetch_step <= '0;
         end else begin
-            if (utx_valid && utx_ready)
-                utx_valid <= 1'b0;
-
             case (state)
                 IDLE: begin
                     fetch_step      <= '0;
@@ -170,27 +204,26 @@ module mmtp_readout_send
                 end
 
                 // Rows 0, 1 and 2 for their spare bits, then row 0 again to
-                // send and row 1 waiting in the RAM output. A readout reset
-                // stops the fetch, so only a packet whose first byte is out
-                // is completed.
+                // send and row 1 behind it. A readout reset stops the fetch,
+                // so only a packet whose first byte is out is completed.
                 FETCH: begin
                     fetch_step <= fetch_step + 3'd1;
                     if (flush_new)
                         state <= IDLE;
                     case (fetch_step)
                         3'd0: queue_read_addr <= {slot, 2'd1};
-                        3'd1: begin
-                            queue_read_addr <= {slot, 2'd2};
+                        3'd1: queue_read_addr <= {slot, 2'd2};
+                        3'd2: begin
+                            queue_read_addr <= {slot, 2'd0};
                             spare[0]        <= row_spare;
                             running[0]      <= row_record[RECORD_W - 24];
                         end
-                        3'd2: begin
-                            queue_read_addr <= {slot, 2'd0};
+                        3'd3: begin
                             spare[1]        <= row_spare;
                             running[1]      <= row_record[RECORD_W - 24];
                             center_bc       <= row_record[RECORD_W - 5 -: 12];
                         end
-                        3'd3: begin
+                        3'd4: begin
                             spare[2]        <= row_spare;
                             running[2]      <= row_record[RECORD_W - 24];
                         end
@@ -201,12 +234,8 @@ module mmtp_readout_send
                             part            <= 2'd0;
                             index           <= 7'd1;
                             byte_last       <= 1'b0;
-                            if (!flush_new) begin
-                                state     <= SEND;
-                                utx_valid <= 1'b1;
-                                utx_data  <= head_group[63:56];
-                                utx_last  <= 1'b0;
-                            end
+                            if (!flush_new)
+                                state <= SEND;
                         end
                     endcase
                 end
@@ -214,10 +243,7 @@ module mmtp_readout_send
                 // Header and record shift out a byte at a time from their
                 // top, which keeps a wide multiplexer out of the byte path
                 SEND: begin
-                    if (advance) begin
-                        utx_valid <= 1'b1;
-                        utx_data  <= part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
-                        utx_last  <= part == 2'd3 && byte_last;
+                    if (push) begin
                         if (byte_last) begin
                             part      <= part + 2'd1;
                             index     <= '0;
@@ -230,7 +256,8 @@ module mmtp_readout_send
                                 state <= FINISH;
                         end else begin
                             index     <= index + 7'd1;
-                            byte_last <= index + 7'd1 == (part == 2'd0 ? 7'd7 : 7'(RECORD_BYTES - 1));
+                            byte_last <= index + 7'd1 == (part == 2'd0 ? 7'd7
+                                                                       : 7'(RECORD_BYTES - 1));
                             if (part == 2'd0)
                                 head <= head << 8;
                             else
@@ -240,10 +267,8 @@ module mmtp_readout_send
                 end
 
                 default: begin
-                    if (utx_valid && utx_ready) begin
-                        utx_last <= 1'b0;
-                        state    <= IDLE;
-                    end
+                    if (utx_valid && utx_ready && utx_last)
+                        state <= IDLE;
                 end
             endcase
         end
@@ -256,18 +281,22 @@ module mmtp_readout_send
     // decisions of the idle state come straight from flip-flops
     logic            sent;
     logic [SLOT_W:0] read_next;
+    logic [SLOT_W:0] read_plus;
+    logic            read_step;
     logic [SLOT_W:0] target_next;
 
-    assign sent        = !rst && state == FINISH && utx_valid && utx_ready;
-    assign read_next   = read_ptr + (SLOT_W + 1)'(sent || flush_step);
+    assign sent        = !rst && state == FINISH && utx_valid && utx_ready && utx_last;
+    assign read_plus   = read_ptr + 1'd1;
+    assign read_step   = sent || flush_step;
+    assign read_next   = read_step ? read_plus : read_ptr;
     assign target_next = flush_seen != flush_last ? flush_mark : flush_target;
 
     always_ff @(posedge clk) begin
         read_ptr       <= read_next;
         read_code      <= read_next ^ (read_next >> 1);
         flush_target   <= target_next;
-        waiting_events <= commit_bin != read_next;
-        flush_reached  <= target_next == read_next;
+        waiting_events <= read_step ? commit_bin != read_plus : commit_bin != read_ptr;
+        flush_reached  <= read_step ? target_next == read_plus : target_next == read_ptr;
 
         flush_last <= flush_seen;
         if (flush_seen != flush_last)
@@ -313,7 +342,7 @@ module mmtp_readout_send
     // The core-domain copies are read only once the core has answered the
     // last snapshot, when they no longer change. A core that does not answer
     // within 48 cycles gets err.
-    localparam logic [18:0] BLOCK      = 19'h000018;
+    localparam logic [18:0] BLOCK      = 19'h18;
     localparam int          REGS       = 10;
     localparam int          WAIT_LIMIT = 48;
 

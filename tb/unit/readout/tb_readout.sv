@@ -471,22 +471,22 @@ module tb_readout;
         logic [31:0] data;
         logic        err;
         snapshot();
-        read_expect(24'h000301, 32'(accepts), "ACCEPTS");
+        read_expect(24'h000301, 32'(accepts), "L1A_ACCEPTS");
         read_expect(24'h000302, 32'(sent), "EVENTS_SENT");
         read_expect(24'h000303, 32'(drops), "EVENTS_DROPPED");
         read_expect(24'h000304, 32'(flushed), "EVENTS_FLUSHED");
         read_expect(24'h000305, 32'(ecrs), "ECR_COUNT");
         read_expect(24'h000306, 32'(busy_seen_crossings), "BUSY_CROSSINGS");
-        read_expect(24'h000307, 32'(busy_rises), "BUSY_ASSERTIONS");
+        read_expect(24'h000307, 32'(busy_rises), "BUSY_ASSERTS");
         bus_access(1'b0, 24'h000308, data, err);
-        check(!err && data[7:0] == 8'(model_level), $sformatf("LEVEL %0d, expected %0d", data[7:0],
-                                                             model_level));
+        check(!err && data[7:0] == 8'(model_level),
+              $sformatf("QUEUE_LEVEL %0d, expected %0d", data[7:0], model_level));
         check(data[23:16] >= 8'(model_high) && data[23:16] <= 8'(model_high + 2),
               $sformatf("high-water mark %0d, expected %0d", data[23:16], model_high));
-        read_expect(24'h000309, {8'(model_ecr), 24'(model_number)}, "EVENT_ID");
+        read_expect(24'h000309, {8'(model_ecr), 24'(model_number)}, "NEXT_EVENT");
         bus_access(1'b0, 24'h000300, data, err);
-        check(!err && data[15:8] == 8'd0 && data[2:0] == 3'd0, $sformatf("STATUS %08x when idle",
-                                                                         data));
+        check(!err && data[15:8] == 8'd0 && data[2:0] == 3'd0,
+              $sformatf("READOUT_STATUS %08x when idle", data));
         bus_access(1'b0, 24'h00030A, data, err);
         check(err, "err from an unmapped word of the block");
         bus_access(1'b1, 24'h000301, data, err);

@@ -1,0 +1,43 @@
+// ----------------------------------------------------------------------------
+// bind_top.sv  Readout bound into the top level for its schedule check
+// ----------------------------------------------------------------------------
+
+bind mmtp_top mmtp_readout readout_probe (
+    .core_clk             (core_clk),
+    .core_rst             (core_rst),
+    .core_live            (datapath_live),
+    .tap_ttc_stb          (tap_ttc_stb),
+    .tap_bcr              (tap_bcr),
+    .tap_ecr              (tap_ecr),
+    .tap_l1a              (tap_l1a),
+    .tap_bc               (tap_bc),
+    .tap_running          (tap_running),
+    .tap_frame_stb        (tap_frame_stb),
+    .tap_frame_bc         (tap_frame_bc),
+    .tap_frame_ok         (tap_frame_ok),
+    .tap_frames           (tap_frames),
+    .tap_word_stb         (tap_word_stb),
+    .tap_word_bc          (tap_word_bc),
+    .tap_words            (tap_words),
+    .mon_lost             (mon_lost),
+    .busy                 (),
+    .eth_clk              (eth_clk),
+    .eth_rst              (eth_rst),
+    .l1a_latency          (9'd400),
+    .busy_high            (6'd24),
+    .busy_low             (6'd16),
+    .readout_mac          (48'h02_00_00_00_00_02),
+    .readout_ip           (32'hC0A8_0102),
+    .readout_dst_port     (16'd50100),
+    .readout_src_port     (16'd50002),
+    .readout_reset_toggle (1'b0),
+    .snapshot_toggle      (1'b0),
+    .clear_toggle         (1'b0),
+    .utx_valid            (),
+    .utx_data             (),
+    .utx_last             (),
+    .utx_meta             (),
+    .utx_ready            (1'b1),
+    .bus_req              ('0),
+    .bus_rsp              ()
+);
