@@ -718,7 +718,7 @@ slot is taken at the accept and handed to the Ethernet side once its third
 row is written.
 
 The rows cannot wait in the latency buffer until their event is sent. At
-L1A_LATENCY 400, row N - 1 is overwritten 115 crossings (2.9 us) after the
+L1A_LATENCY 400, row N - 1 is overwritten 116 crossings (2.9 us) after the
 accept. One event occupies the link for 296 byte times (230 bytes of
 payload, 42 bytes of UDP, IPv4 and Ethernet headers with the FCS, 8 bytes
 of preamble and a gap of 12), which is 2.37 us at 1 Gb/s. A burst of eight
@@ -801,9 +801,9 @@ The candidate words are those of section 4.1, idle words included.
 ------------------
 
 CONTROL bit 5 empties the derandomizer and restarts the numbering. A
-packet whose first byte has been handed to the UDP stack is completed, and
-every other event queued when the request arrives is discarded and
-counted. The first accept taken by the core after the request is event 0
+packet whose first byte has been presented on the UDP port (utx_valid) is
+completed, and every other event queued when the request arrives is
+discarded and counted. The first accept taken by the core after the request is event 0
 with ECR count 0. The dropped count and the clock-loss flag start again
 from zero, and the counters of section 12.9 are kept. Until the
 discarded slots have been skipped, no new packet starts, and BUSY and the

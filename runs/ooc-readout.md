@@ -1,0 +1,57 @@
+# Out-of-Context Timing of the Readout
+
+## 1 Setup
+
+`mmtp_readout` with its sender and its three block memories was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, with `--out-of-context --placer static`. The core clock is constrained to 160 MHz and the Ethernet clock to 167 MHz, a third above 120 and 125 MHz (`tb/unit/readout/ooc_clocks.py`).
+
+    tb/unit/readout/ooc.sh 1 2
+
+## 2 Results
+
+The routed maximum frequencies of the final RTL (commit fdd55b3) are given in the following table.
+
+| Seed | core_clk (MHz) | eth_clk (MHz) | Result |
+|-----:|---------------:|--------------:|--------|
+|    1 |         178.13 |        177.71 | Pass   |
+|    2 |         179.95 |        181.98 | Pass   |
+
+The utilization is given in the following table. The LUT4 total counts both halves of every CCU2C.
+
+| LUT4 total | Logic | Carry | TRELLIS_COMB after packing |    FF | DP16KD |
+|-----------:|------:|------:|---------------------------:|------:|-------:|
+|      2,184 | 1,790 |   394 |                      2,290 | 4,773 |     34 |
+
+The 34 blocks are the frame memory of the latency buffer (13), its word memory (4) and the derandomizer (17). About 1,800 of the flip-flops are staging registers without logic: the tap inputs, the row copied into the derandomizer and the RAM output register of the sender.
+
+## 3 Worst Paths
+
+On seed 1 the worst core path starts at the latency buffer output, whose clock-to-output time without the block's own output register is 4.26 ns.
+
+    clk-to-q  4.26  frame_buffer.mem.0.4   DOB11
+    routing   1.05  -> LUT4
+    logic     0.18
+    routing   0.12  -> queue_row           DI
+    total     5.61 ns (178.1 MHz)
+
+The worst Ethernet path is the enable of the 592-bit record register, one LUT level from the fetch counter with 2.28 ns of routing to its farthest bit (5.63 ns). The worst crossing path reported is 3.99 ns from a core snapshot copy to the bus response register, which is quasi-static and not timed as a constraint.
+
+## 4 Changes
+
+The first run reached 112.56 MHz on the core clock and 122.46 MHz on the Ethernet clock. The core path ran from the read pointer synchronizer through the level subtraction and the BUSY comparison into the incrementer of the BUSY counter. The level is now a register, which the three cycles between accepts allow, and the counter counts rising edges of the BUSY register. The Ethernet path was a 74-to-1 byte multiplexer over the record. The header and the record now shift out a byte at a time from their top.
+
+After that the sender decisions were the limit. The comparisons of the read pointer with the write pointer and the flush target are made on the next pointer values and registered, and the first byte of a packet now leaves from the fetch, which removed the readout-reset check from the byte path. On two seeds the Ethernet clock then missed by 2.2 to 2.8 MHz, on paths from the block RAM output through the record multiplexer. A register behind the RAM output fixed them and moved the limit to the enable of the record register, which depended on utx_ready through three LUT levels. A skid register on the UDP port lets the sender step on a registered condition, and utx_ready now reaches only the two output registers. The steps are given in the following table.
+
+| Step                                   | core_clk (MHz)   | eth_clk (MHz)    | Seeds |
+|----------------------------------------|------------------|------------------|------:|
+| First version                          | 112.56           | 122.46           |     1 |
+| Registered level, 8-byte output group  | 164.12           | 132.19           |     1 |
+| Bytes shifted out of header and record | 168.86           | 138.77           |     1 |
+| Registered pointer comparisons         | 173.25           | 154.85           |     1 |
+| First byte from the fetch              | 162.68           | 167.67           |     1 |
+| Event number restart off the adder     | 175.01 to 176.06 | 164.18 to 164.83 |  1, 2 |
+| RAM output register in the sender      | 177.59 to 178.51 | 134.81 to 150.78 |  1, 2 |
+| Skid register on the UDP port (final)  | 178.13 to 179.95 | 177.71 to 181.98 |  1, 2 |
+
+## 5 Not Checked
+
+Hold is not reported by nextpnr-ecp5 0.11.1 and was not checked. The crossing paths between the two clocks are reported but not constrained, and the derandomizer data crosses inside the block RAM. Only seeds 1 and 2 were run. The readout has not been placed inside the whole design, where its tap inputs come from the plane receivers at both die edges and from the candidate selection, so the routed delays of the tap registers are unknown.
