@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/readout/run.sh
 #   BUILD  build folder, default build/readout
-# The last run expects a wrong crossing number and must fail.
+# The last two runs drive a wrong expectation and a late word tap, and each
+# must fail.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -25,7 +26,17 @@ for tool in verilator timeout; do
     command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
 done
 if [ "$failed" -ne 0 ]; then
-    echo "readout: $passed passed, $failed failed"
+    # Words of each crossing one crossing late, which the unit's own schedule
+# check must report
+run break_schedule +scenario=full +seed=4 +word_late=1 > /dev/null
+if grep -q "words of crossing .* written to the row of crossing" "$build/logs/break_schedule.log"; then
+    echo "PASS break_schedule reported by the schedule check"
+    passed=$((passed + 1))
+else
+    fail "break_schedule not reported"
+fi
+
+echo "readout: $passed passed, $failed failed"
     exit 1
 fi
 
@@ -98,6 +109,16 @@ if run break_header +scenario=full +seed=4 +break=1; then
 else
     echo "PASS break_header failed as it must"
     passed=$((passed + 1))
+fi
+
+# Words of each crossing one crossing late, which the unit's own schedule
+# check must report
+run break_schedule +scenario=full +seed=4 +word_late=1 > /dev/null
+if grep -q "words of crossing .* written to the row of crossing" "$build/logs/break_schedule.log"; then
+    echo "PASS break_schedule reported by the schedule check"
+    passed=$((passed + 1))
+else
+    fail "break_schedule not reported"
 fi
 
 echo "readout: $passed passed, $failed failed"

@@ -23,6 +23,7 @@ module tb_readout;
     int    orbit;
     int    mark_high_set;
     int    mark_low_set;
+    int    word_late;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -39,6 +40,8 @@ module tb_readout;
             mark_high_set = 24;
         if (!$value$plusargs("low=%d", mark_low_set))
             mark_low_set = 16;
+        if (!$value$plusargs("word_late=%d", word_late))
+            word_late = 0;
         ready_pct = 70;
         void'($urandom(seed));
     end
@@ -340,10 +343,11 @@ module tb_readout;
                 last_ttc <= next_ttc;
                 next_ttc <= next_ttc + 1;
             end
-            if (phase == 1 && last_ttc >= 16) begin
+            if (phase == 1 && last_ttc >= 16 + word_late) begin
                 tap_word_stb <= 1'b1;
-                tap_word_bc  <= 12'(bc_of[last_ttc - 16]);
-                tap_words    <= {word_of(last_ttc - 16, 1), word_of(last_ttc - 16, 0)};
+                tap_word_bc  <= 12'(bc_of[last_ttc - 16 - word_late]);
+                tap_words    <= {word_of(last_ttc - 16 - word_late, 1),
+                                 word_of(last_ttc - 16 - word_late, 0)};
             end
         end
 
@@ -415,6 +419,8 @@ module tb_readout;
             utx_ready <= 1'b0;
         else
             utx_ready <= $urandom_range(99) < ready_pct;
+        if (!eth_rst && packet.size() > 0)
+            check(utx_valid, "utx_valid held from the first byte to the last");
         if (eth_rst) begin
             if (packet.size() > 0)
                 cut_packets++;
