@@ -690,11 +690,13 @@ meaning.
 12.2 Level-1 Accept
 -------------------
 
-ttc_l1a and ttc_ecr are sampled exactly as ttc_bcr (section 9.4). An
-accept sampled in crossing C selects crossing N = C - L1A_LATENCY, counted
-in crossings and not in crossing numbers, and its event holds crossings
-N - 1, N and N + 1. The three rows are read in tick 2 of crossing C + 1 and
-in ticks 0 and 1 of crossing C + 2.
+ttc_l1a and ttc_ecr are sampled exactly as ttc_bcr. Crossing C of an
+accept is the crossing in which ttc_l1a was sampled high, whose number the
+core gives with it (tap_bc). The accept selects crossing N = C -
+L1A_LATENCY, counted in crossings and not in crossing numbers, so a BCR
+between N and C does not move it. Its event holds crossings N - 1, N and
+N + 1. The three rows are read in tick 2 of crossing C + 1 and in ticks 0
+and 1 of crossing C + 2.
 
 L1A_LATENCY takes values from 17 to 511, and a value from 0 to 16 acts as
 17. The lower limit comes from the words of crossing N + 1, which are
