@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_all.sh  Unit testbenches of the finder, fitter chain and receiver
+# run_all.sh  Unit testbenches of the finder, fitter, receiver, Ethernet
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/unit
 mkdir -p "$out"
 
-units=(finder fitter rx)
+units=(finder fitter rx eth)
 export FINDER_BUILD=$out/finder FITTER_BUILD=$out/fitter
 for unit in "${units[@]}"; do
     ( BUILD=$out/$unit tb/unit/$unit/run.sh > "$out/$unit.log" 2>&1; echo $? > "$out/$unit.exit" ) &

@@ -1,0 +1,349 @@
+// ----------------------------------------------------------------------------
+// mmtp_eth.sv  Ethernet unit with its counters and registers
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module mmtp_eth
+    import mmtp_pkg::*;
+    import mmtp_eth_pkg::*;
+#(
+    parameter int          PHY_RESET_CYCLES = 1_250_000,
+    parameter int          PHY_WAKE_CYCLES  = 6_250_000,
+    parameter int          MDC_HALF         = 32,
+    parameter logic [15:0] LOCAL_PORT       = 16'd50001
+) (
+    input  wire         eth_clk,
+    input  wire         eth_clk90,
+    input  wire         eth_rst,
+
+    // RGMII
+    input  wire         rgmii_rxc,
+    input  wire         rgmii_rx_ctl,
+    input  wire  [3:0]  rgmii_rxd,
+    output wire         rgmii_txc,
+    output wire         rgmii_tx_ctl,
+    output wire  [3:0]  rgmii_txd,
+
+    // PHY management
+    output logic        phy_mdc,
+    inout  wire         phy_mdio,
+    output logic        phy_reset_n,
+    input  wire         phy_int_n,
+
+    // Board addresses
+    input  logic [47:0] board_mac,
+    input  logic [31:0] board_ip,
+
+    // Datagrams received
+    output logic        urx_valid,
+    output logic [7:0]  urx_data,
+    output logic        urx_last,
+    output udp_meta_t   urx_meta,
+    input  logic        urx_ready,
+
+    // Datagrams to send
+    input  logic        utx0_valid,
+    input  logic [7:0]  utx0_data,
+    input  logic        utx0_last,
+    input  udp_meta_t   utx0_meta,
+    output logic        utx0_ready,
+    input  logic        utx1_valid,
+    input  logic [7:0]  utx1_data,
+    input  logic        utx1_last,
+    input  udp_meta_t   utx1_meta,
+    output logic        utx1_ready,
+
+    // Register target
+    input  bus_req_t    bus_req,
+    output bus_rsp_t    bus_rsp,
+    input  logic        snapshot_toggle,
+    input  logic        clear_toggle
+);
+
+    localparam int ADDR_W = 12;
+
+    // ------------------------------------------------------------------------
+    // Link state
+    // ------------------------------------------------------------------------
+    logic        link_up;
+    logic        configured;
+    logic [15:0] basic_status;
+    logic        partner_1000;
+    logic        interrupt;
+    logic        mdio_drive;
+    logic        mdio_out;
+    logic [4:0]  phy_addr;
+    logic        restart;
+    logic        access_start;
+    logic        access_write;
+    logic [4:0]  access_reg;
+    logic [15:0] access_data;
+    logic        access_busy;
+    logic [15:0] access_result;
+
+    mmtp_eth_mdio #(
+        .RESET_CYCLES (PHY_RESET_CYCLES),
+        .WAKE_CYCLES  (PHY_WAKE_CYCLES),
+        .MDC_HALF     (MDC_HALF)
+    ) u_mdio (
+        .clk           (eth_clk),
+        .rst           (eth_rst),
+        .phy_reset_n   (phy_reset_n),
+        .phy_mdc       (phy_mdc),
+        .mdio_drive    (mdio_drive),
+        .mdio_out      (mdio_out),
+        .mdio_in       (phy_mdio),
+        .phy_int_n     (phy_int_n),
+        .phy_addr      (phy_addr),
+        .restart       (restart),
+        .access_start  (access_start),
+        .access_write  (access_write),
+        .access_reg    (access_reg),
+        .access_data   (access_data),
+        .access_busy   (access_busy),
+        .access_result (access_result),
+        .configured    (configured),
+        .basic_status  (basic_status),
+        .partner_1000  (partner_1000),
+        .link_1000     (link_up),
+        .interrupt     (interrupt)
+    );
+
+    assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
+
+    // ------------------------------------------------------------------------
+    // Receive path
+    // ------------------------------------------------------------------------
+    logic [ADDR_W-1:0] read_addr;
+    logic [7:0]        read_data;
+    logic [3:0]        frame_count;
+    logic [ADDR_W-1:0] release_ptr;
+    logic              fcs_error;
+    logic              length_error;
+    logic              overflow;
+
+    mmtp_eth_rx #(.ADDR_W(ADDR_W)) u_rx (
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .clk          (eth_clk),
+        .rst          (eth_rst),
+        .link_up      (link_up),
+        .read_addr    (read_addr),
+        .read_data    (read_data),
+        .frame_count  (frame_count),
+        .release_ptr  (release_ptr),
+        .fcs_error    (fcs_error),
+        .length_error (length_error),
+        .overflow     (overflow)
+    );
+
+    logic        reply_valid;
+    logic        reply_arp;
+    logic [47:0] reply_mac;
+    logic [31:0] reply_ip;
+    logic [15:0] reply_length;
+    logic [15:0] reply_checksum;
+    logic [7:0]  reply_data;
+    logic        reply_take;
+    logic        reply_done;
+    logic        frame_good;
+    logic        frame_dropped;
+    logic        udp_delivered;
+    logic        udp_dropped;
+    logic        ip_dropped;
+
+    mmtp_eth_parse #(
+        .ADDR_W     (ADDR_W),
+        .LOCAL_PORT (LOCAL_PORT)
+    ) u_parse (
+        .clk            (eth_clk),
+        .rst            (eth_rst),
+        .board_mac      (board_mac),
+        .board_ip       (board_ip),
+        .read_addr      (read_addr),
+        .read_data      (read_data),
+        .frame_count    (frame_count),
+        .release_ptr    (release_ptr),
+        .urx_valid      (urx_valid),
+        .urx_data       (urx_data),
+        .urx_last       (urx_last),
+        .urx_meta       (urx_meta),
+        .urx_ready      (urx_ready),
+        .reply_valid    (reply_valid),
+        .reply_arp      (reply_arp),
+        .reply_mac      (reply_mac),
+        .reply_ip       (reply_ip),
+        .reply_length   (reply_length),
+        .reply_checksum (reply_checksum),
+        .reply_data     (reply_data),
+        .reply_take     (reply_take),
+        .reply_done     (reply_done),
+        .frame_good     (frame_good),
+        .frame_dropped  (frame_dropped),
+        .udp_delivered  (udp_delivered),
+        .udp_dropped    (udp_dropped),
+        .ip_dropped     (ip_dropped)
+    );
+
+    // ------------------------------------------------------------------------
+    // Transmit path
+    // ------------------------------------------------------------------------
+    logic frame_sent;
+    logic arp_sent;
+    logic icmp_sent;
+
+    mmtp_eth_tx u_tx (
+        .clk            (eth_clk),
+        .clk90          (eth_clk90),
+        .rst            (eth_rst),
+        .link_up        (link_up),
+        .board_mac      (board_mac),
+        .board_ip       (board_ip),
+        .utx0_valid     (utx0_valid),
+        .utx0_data      (utx0_data),
+        .utx0_last      (utx0_last),
+        .utx0_meta      (utx0_meta),
+        .utx0_ready     (utx0_ready),
+        .utx1_valid     (utx1_valid),
+        .utx1_data      (utx1_data),
+        .utx1_last      (utx1_last),
+        .utx1_meta      (utx1_meta),
+        .utx1_ready     (utx1_ready),
+        .reply_valid    (reply_valid),
+        .reply_arp      (reply_arp),
+        .reply_mac      (reply_mac),
+        .reply_ip       (reply_ip),
+        .reply_length   (reply_length),
+        .reply_checksum (reply_checksum),
+        .reply_data     (reply_data),
+        .reply_take     (reply_take),
+        .reply_done     (reply_done),
+        .rgmii_txc      (rgmii_txc),
+        .rgmii_tx_ctl   (rgmii_tx_ctl),
+        .rgmii_txd      (rgmii_txd),
+        .frame_sent     (frame_sent),
+        .arp_sent       (arp_sent),
+        .icmp_sent      (icmp_sent)
+    );
+
+    // ------------------------------------------------------------------------
+    // Counters and snapshot copies
+    // ------------------------------------------------------------------------
+    logic                snapshot;
+    logic                clear;
+    logic [NCOUNTER-1:0] counter_event;
+    logic [31:0]         counter  [NCOUNTER];
+    logic [31:0]         snap     [NCOUNTER];
+
+    mmtp_sync_toggle snapshot_sync (
+        .clk    (eth_clk),
+        .rst    (eth_rst),
+        .toggle (snapshot_toggle),
+        .pulse  (snapshot)
+    );
+
+    mmtp_sync_toggle clear_sync (
+        .clk    (eth_clk),
+        .rst    (eth_rst),
+        .toggle (clear_toggle),
+        .pulse  (clear)
+    );
+
+    always_comb begin
+        counter_event                  = '0;
+        counter_event[CNT_RX_GOOD]     = frame_good;
+        counter_event[CNT_RX_FCS]      = fcs_error;
+        counter_event[CNT_RX_LENGTH]   = length_error;
+        counter_event[CNT_RX_DROPPED]  = frame_dropped;
+        counter_event[CNT_ARP]         = arp_sent;
+        counter_event[CNT_ICMP]        = icmp_sent;
+        counter_event[CNT_UDP]         = udp_delivered;
+        counter_event[CNT_UDP_DROPPED] = udp_dropped;
+        counter_event[CNT_IP_DROPPED]  = ip_dropped;
+        counter_event[CNT_TX_FRAMES]   = frame_sent;
+        counter_event[CNT_RX_OVERFLOW] = overflow;
+    end
+
+    always_ff @(posedge eth_clk) begin
+        for (int i = 0; i < NCOUNTER; i++) begin
+            if (eth_rst || clear) begin
+                counter[i] <= '0;
+                snap[i]    <= '0;
+            end else begin
+                if (counter_event[i])
+                    counter[i] <= counter[i] + 1'b1;
+                if (snapshot)
+                    snap[i] <= counter[i];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Register target, 0x000320 to 0x00033F
+    // ------------------------------------------------------------------------
+    localparam logic [4:0] A_PHY_STATUS  = 5'h10;
+    localparam logic [4:0] A_MDIO_CONFIG = 5'h11;
+    localparam logic [4:0] A_MDIO_ACCESS = 5'h12;
+
+    logic [4:0] word;
+    logic       in_range;
+
+    assign word     = bus_req.addr[4:0];
+    assign in_range = bus_req.addr[23:5] == 19'(24'h000320 >> 5);
+
+    always_ff @(posedge eth_clk) begin
+        bus_rsp.done <= 1'b0;
+        restart      <= 1'b0;
+        access_start <= 1'b0;
+
+        if (eth_rst) begin
+            bus_rsp.err   <= 1'b0;
+            bus_rsp.rdata <= '0;
+            phy_addr      <= 5'd1;
+        end else if (bus_req.req) begin
+            bus_rsp.done  <= 1'b1;
+            bus_rsp.err   <= 1'b0;
+            bus_rsp.rdata <= '0;
+
+            if (!in_range)
+                bus_rsp.err <= 1'b1;
+            else if (word < 5'(NCOUNTER)) begin
+                if (bus_req.write)
+                    bus_rsp.err <= 1'b1;
+                else
+                    bus_rsp.rdata <= snap[word[3:0]];
+            end else if (word == A_PHY_STATUS) begin
+                if (bus_req.write)
+                    bus_rsp.err <= 1'b1;
+                else
+                    bus_rsp.rdata <= {basic_status, 6'd0, link_up ? 2'b10 : 2'b00,
+                                      2'd0, interrupt, configured, link_up, partner_1000,
+                                      basic_status[5], basic_status[2]};
+            end else if (word == A_MDIO_CONFIG) begin
+                if (bus_req.write) begin
+                    phy_addr <= bus_req.wdata[4:0];
+                    restart  <= bus_req.wdata[8];
+                end
+                bus_rsp.rdata <= {27'd0, phy_addr};
+            end else if (word == A_MDIO_ACCESS) begin
+                if (bus_req.write) begin
+                    if (access_busy)
+                        bus_rsp.err <= 1'b1;
+                    else begin
+                        access_start <= 1'b1;
+                        access_write <= bus_req.wdata[24];
+                        access_reg   <= bus_req.wdata[20:16];
+                        access_data  <= bus_req.wdata[15:0];
+                    end
+                end
+                bus_rsp.rdata <= {access_busy, 15'd0, access_result};
+            end else
+                bus_rsp.err <= 1'b1;
+        end
+    end
+
+endmodule
+
+`default_nettype wire

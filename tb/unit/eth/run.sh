@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh  Ethernet unit lint, testbench and checker self-test
+# ----------------------------------------------------------------------------
+# Usage: tb/unit/eth/run.sh
+#   BUILD  build folder, default build/eth
+set -u
+cd "$(dirname "$0")/../../.."
+
+here=tb/unit/eth
+build=${BUILD:-build/eth}
+passed=0
+failed=0
+
+fail() {
+    echo "FAIL $1"
+    failed=$((failed + 1))
+}
+
+for tool in verilator python3 timeout; do
+    command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
+done
+if [ "$failed" -ne 0 ]; then
+    echo "eth: $passed passed, $failed failed"
+    exit 1
+fi
+
+mkdir -p "$build/logs" "$build/sim"
+rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_eth_pkg.sv rtl/mmtp_eth_cross.sv rtl/mmtp_eth_rx.sv
+     rtl/mmtp_eth_parse.sv rtl/mmtp_eth_tx.sv rtl/mmtp_eth_mdio.sv rtl/mmtp_eth.sv"
+models="sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v"
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+if verilator --lint-only -Wall --timescale 1ps/1ps $here/lint.vlt $rtl $models \
+        --top-module mmtp_eth > "$build/logs/lint.log" 2>&1; then
+    passed=$((passed + 1))
+else
+    fail "lint, see $build/logs/lint.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Testbench build
+# ----------------------------------------------------------------------------
+binary=$build/sim/tb_eth/tb_eth
+rm -f "$binary"
+if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+        -CFLAGS -O1 --Mdir "$build/sim/tb_eth" --top-module tb_eth -o tb_eth \
+        $here/lint.vlt $rtl $models $here/tb_eth.sv > "$build/logs/build.log" 2>&1; then
+    fail "testbench build, see $build/logs/build.log"
+fi
+
+# ----------------------------------------------------------------------------
+# Cases
+# ----------------------------------------------------------------------------
+# A case passes on the checker's closing line with no failed check; a missing
+# binary, a crash, a time-out or a missing closing line fails it
+run_case() {
+    local name=$1 seed=$2
+    local stim=$build/$name.stim expect=$build/$name.json log=$build/$name.log
+    if ! python3 $here/eth_cases.py gen --seed "$seed" --reset-cycles 200 \
+            --stim "$stim" --expect "$expect" > "$build/logs/$name.gen" 2>&1; then
+        fail "$name: case generation"
+        return
+    fi
+    if [ ! -x "$binary" ]; then
+        fail "$name: no binary"
+        return
+    fi
+    rm -f "$log"
+    timeout 600 "$binary" +stim="$stim" +log="$log" +verilator+seed+"$seed" > "$build/logs/$name.sim" 2>&1
+    local status=$?
+    python3 $here/eth_cases.py check --expect "$expect" --log "$log" > "$build/logs/$name.check" 2>&1
+    local line
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/$name.check" | tail -n 1)
+    if [ $status -ne 0 ] || [ -z "$line" ] || ! echo "$line" | grep -q ' 0 failed$'; then
+        grep '^FAIL' "$build/logs/$name.check" | head -n 10
+        fail "$name: exit $status, ${line:-no closing line}"
+    else
+        echo "PASS $name: $line"
+        passed=$((passed + 1))
+    fi
+}
+
+run_case seed1 1
+run_case seed2 2
+
+# ----------------------------------------------------------------------------
+# Checker self-test
+# ----------------------------------------------------------------------------
+# One byte of the first frame sent is changed in a copy of the log, and the
+# checker must then fail
+log=$build/seed1.log
+broken=$build/seed1-broken.log
+if [ -f "$log" ]; then
+    python3 - "$log" "$broken" <<'PYTHON'
+import sys
+lines = open(sys.argv[1]).read().splitlines()
+for index, line in enumerate(lines):
+    if line.startswith("T "):
+        fields = line.split()
+        data = bytearray.fromhex(fields[2])
+        data[20] ^= 0x40
+        lines[index] = "T %s %s" % (fields[1], data.hex())
+        break
+open(sys.argv[2], "w").write("\n".join(lines) + "\n")
+PYTHON
+    if python3 $here/eth_cases.py check --expect "$build/seed1.json" --log "$broken" \
+            > "$build/logs/broken.check" 2>&1; then
+        fail "checker passed a log with a changed frame byte"
+    else
+        echo "PASS checker self-test: $(grep -m1 '^FAIL' "$build/logs/broken.check")"
+        passed=$((passed + 1))
+    fi
+else
+    fail "checker self-test: no log"
+fi
+
+echo "eth: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
