@@ -8,6 +8,7 @@ module mmtp_eth
     import mmtp_pkg::*;
     import mmtp_eth_pkg::*;
 #(
+    parameter bit          IO_CELLS         = 1'b1,
     parameter int          PHY_RESET_CYCLES = 1_250_000,
     parameter int          PHY_WAKE_CYCLES  = 6_250_000,
     parameter int          MDC_HALF         = 32,
@@ -110,7 +111,12 @@ module mmtp_eth
         .interrupt     (interrupt)
     );
 
-    assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
+    if (IO_CELLS) begin : io_mdio
+        assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
+    end else begin : fabric_mdio
+        // Out-of-context builds have no tristate pad
+        assign phy_mdio = mdio_out;
+    end
 
     // ------------------------------------------------------------------------
     // Receive path
@@ -123,7 +129,10 @@ module mmtp_eth
     logic              length_error;
     logic              overflow;
 
-    mmtp_eth_rx #(.ADDR_W(ADDR_W)) u_rx (
+    mmtp_eth_rx #(
+        .IO_CELLS (IO_CELLS),
+        .ADDR_W   (ADDR_W)
+    ) u_rx (
         .rgmii_rxc    (rgmii_rxc),
         .rgmii_rx_ctl (rgmii_rx_ctl),
         .rgmii_rxd    (rgmii_rxd),
@@ -194,7 +203,9 @@ module mmtp_eth
     logic arp_sent;
     logic icmp_sent;
 
-    mmtp_eth_tx u_tx (
+    mmtp_eth_tx #(
+        .IO_CELLS (IO_CELLS)
+    ) u_tx (
         .clk            (eth_clk),
         .clk90          (eth_clk90),
         .rst            (eth_rst),
@@ -229,13 +240,11 @@ module mmtp_eth
     );
 
     // ------------------------------------------------------------------------
-    // Counters and snapshot copies
+    // Counter events
     // ------------------------------------------------------------------------
     logic                snapshot;
     logic                clear;
     logic [NCOUNTER-1:0] counter_event;
-    logic [31:0]         counter  [NCOUNTER];
-    logic [31:0]         snap     [NCOUNTER];
 
     mmtp_sync_toggle snapshot_sync (
         .clk    (eth_clk),
@@ -266,29 +275,136 @@ module mmtp_eth
         counter_event[CNT_RX_OVERFLOW] = overflow;
     end
 
+    // ------------------------------------------------------------------------
+    // Counter store
+    // ------------------------------------------------------------------------
+    // Running counts sit in words 0 to 15 of a block RAM and snapshot copies
+    // in words 16 to 31. One adder visits the counters in turn, one every
+    // two cycles, and adds the events held for each. A snapshot or clear
+    // applies to the next NCOUNTER visits, so it is complete 27 cycles after
+    // its pulse, and a counter read waits until then. A reset starts with a
+    // clear, because the RAM has no reset.
+    logic        second;
+    logic [3:0]  index;
+    logic [3:0]  index_add;
+    logic [3:0]  index_copy;
+    logic [1:0]  held  [NCOUNTER];
+    logic [1:0]  taken;
+    logic [31:0] loaded;
+    logic [31:0] total;
+    logic [3:0]  snap_left;
+    logic [3:0]  clear_left;
+    logic        snap_load;
+    logic        clear_load;
+    logic        snap_add;
+    logic        snap_copy;
+    logic        load_valid;
+    logic        add_valid;
+    logic        copy_busy;
+
+    (* ram_style = "block" *) logic [31:0] counter_ram [32];
+
+    logic        ram_write;
+    logic [4:0]  ram_write_addr;
+    logic [31:0] ram_write_data;
+    logic [4:0]  ram_read_addr;
+    logic [31:0] ram_q;
+    logic        read_waiting;
+    logic [3:0]  read_word;
+
+    assign ram_read_addr = second ? {1'b1, read_word} : {1'b0, index};
+    assign copy_busy     = snap_left != '0 || clear_left != '0 || snap_load || snap_add || snap_copy;
+
+    always_ff @(posedge eth_clk) begin
+        if (ram_write)
+            counter_ram[ram_write_addr] <= ram_write_data;
+        ram_q <= counter_ram[ram_read_addr];
+    end
+
+    // Events wait in a two-bit count until their counter comes round
     always_ff @(posedge eth_clk) begin
         for (int i = 0; i < NCOUNTER; i++) begin
-            if (eth_rst || clear) begin
-                counter[i] <= '0;
-                snap[i]    <= '0;
+            if (eth_rst)
+                held[i] <= '0;
+            else if (second && index == 4'(i))
+                held[i] <= {1'b0, counter_event[i]};
+            else if (counter_event[i] && held[i] != '1)
+                held[i] <= held[i] + 1'b1;
+        end
+    end
+
+    always_ff @(posedge eth_clk) begin
+        ram_write <= 1'b0;
+
+        if (eth_rst) begin
+            second     <= 1'b0;
+            index      <= '0;
+            snap_left  <= '0;
+            clear_left <= 4'(NCOUNTER);
+            load_valid <= 1'b0;
+            add_valid  <= 1'b0;
+            snap_load  <= 1'b0;
+            clear_load <= 1'b0;
+            snap_add   <= 1'b0;
+            snap_copy  <= 1'b0;
+        end else begin
+            second <= !second;
+
+            if (!second) begin
+                // Read slot: flags of this counter, sum of the one before,
+                // snapshot copy of the one before that
+                snap_load  <= snap_left != '0 || clear_left != '0;
+                clear_load <= clear_left != '0;
+                if (snap_left != '0)
+                    snap_left <= snap_left - 1'b1;
+                if (clear_left != '0)
+                    clear_left <= clear_left - 1'b1;
+
+                total     <= clear_load ? '0 : loaded + {30'd0, taken};
+                index_add <= index_copy;
+                add_valid <= load_valid;
+                snap_add  <= snap_load;
+
+                if (snap_copy) begin
+                    ram_write      <= 1'b1;
+                    ram_write_addr <= {1'b1, index_add};
+                    ram_write_data <= total;
+                end
             end else begin
-                if (counter_event[i])
-                    counter[i] <= counter[i] + 1'b1;
-                if (snapshot)
-                    snap[i] <= counter[i];
+                // Write slot: take this counter, store the sum of the one before
+                loaded     <= ram_q;
+                taken      <= held[index];
+                index_copy <= index;
+                load_valid <= 1'b1;
+                index      <= index == 4'(NCOUNTER - 1) ? '0 : index + 1'b1;
+                snap_copy  <= snap_add;
+
+                if (add_valid) begin
+                    ram_write      <= 1'b1;
+                    ram_write_addr <= {1'b0, index_add};
+                    ram_write_data <= total;
+                end
             end
+
+            if (snapshot)
+                snap_left <= 4'(NCOUNTER);
+            if (clear)
+                clear_left <= 4'(NCOUNTER);
         end
     end
 
     // ------------------------------------------------------------------------
     // Register target, 0x000320 to 0x00033F
     // ------------------------------------------------------------------------
+    // A counter read waits for a cycle in which the update round leaves the
+    // RAM read port free, at most two cycles
     localparam logic [4:0] A_PHY_STATUS  = 5'h10;
     localparam logic [4:0] A_MDIO_CONFIG = 5'h11;
     localparam logic [4:0] A_MDIO_ACCESS = 5'h12;
 
     logic [4:0] word;
     logic       in_range;
+    logic       read_issued;
 
     assign word     = bus_req.addr[4:0];
     assign in_range = bus_req.addr[23:5] == 19'(24'h000320 >> 5);
@@ -297,50 +413,68 @@ module mmtp_eth
         bus_rsp.done <= 1'b0;
         restart      <= 1'b0;
         access_start <= 1'b0;
+        read_issued  <= 1'b0;
 
         if (eth_rst) begin
             bus_rsp.err   <= 1'b0;
             bus_rsp.rdata <= '0;
             phy_addr      <= 5'd1;
-        end else if (bus_req.req) begin
-            bus_rsp.done  <= 1'b1;
-            bus_rsp.err   <= 1'b0;
-            bus_rsp.rdata <= '0;
+            read_waiting  <= 1'b0;
+        end else begin
+            if (read_waiting && second && !copy_busy) begin
+                read_waiting <= 1'b0;
+                read_issued  <= 1'b1;
+            end
 
-            if (!in_range)
-                bus_rsp.err <= 1'b1;
-            else if (word < 5'(NCOUNTER)) begin
-                if (bus_req.write)
+            if (read_issued) begin
+                bus_rsp.done  <= 1'b1;
+                bus_rsp.err   <= 1'b0;
+                bus_rsp.rdata <= ram_q;
+            end
+
+            if (bus_req.req) begin
+                bus_rsp.done  <= 1'b1;
+                bus_rsp.err   <= 1'b0;
+                bus_rsp.rdata <= '0;
+
+                if (!in_range)
                     bus_rsp.err <= 1'b1;
-                else
-                    bus_rsp.rdata <= snap[word[3:0]];
-            end else if (word == A_PHY_STATUS) begin
-                if (bus_req.write)
-                    bus_rsp.err <= 1'b1;
-                else
-                    bus_rsp.rdata <= {basic_status, 6'd0, link_up ? 2'b10 : 2'b00,
-                                      2'd0, interrupt, configured, link_up, partner_1000,
-                                      basic_status[5], basic_status[2]};
-            end else if (word == A_MDIO_CONFIG) begin
-                if (bus_req.write) begin
-                    phy_addr <= bus_req.wdata[4:0];
-                    restart  <= bus_req.wdata[8];
-                end
-                bus_rsp.rdata <= {27'd0, phy_addr};
-            end else if (word == A_MDIO_ACCESS) begin
-                if (bus_req.write) begin
-                    if (access_busy)
+                else if (word < 5'(NCOUNTER)) begin
+                    if (bus_req.write)
                         bus_rsp.err <= 1'b1;
                     else begin
-                        access_start <= 1'b1;
-                        access_write <= bus_req.wdata[24];
-                        access_reg   <= bus_req.wdata[20:16];
-                        access_data  <= bus_req.wdata[15:0];
+                        bus_rsp.done <= 1'b0;
+                        read_waiting <= 1'b1;
+                        read_word    <= word[3:0];
                     end
-                end
-                bus_rsp.rdata <= {access_busy, 15'd0, access_result};
-            end else
-                bus_rsp.err <= 1'b1;
+                end else if (word == A_PHY_STATUS) begin
+                    if (bus_req.write)
+                        bus_rsp.err <= 1'b1;
+                    else
+                        bus_rsp.rdata <= {basic_status, 6'd0, link_up ? 2'b10 : 2'b00,
+                                          2'd0, interrupt, configured, link_up, partner_1000,
+                                          basic_status[5], basic_status[2]};
+                end else if (word == A_MDIO_CONFIG) begin
+                    if (bus_req.write) begin
+                        phy_addr <= bus_req.wdata[4:0];
+                        restart  <= bus_req.wdata[8];
+                    end
+                    bus_rsp.rdata <= {27'd0, phy_addr};
+                end else if (word == A_MDIO_ACCESS) begin
+                    if (bus_req.write) begin
+                        if (access_busy)
+                            bus_rsp.err <= 1'b1;
+                        else begin
+                            access_start <= 1'b1;
+                            access_write <= bus_req.wdata[24];
+                            access_reg   <= bus_req.wdata[20:16];
+                            access_data  <= bus_req.wdata[15:0];
+                        end
+                    end
+                    bus_rsp.rdata <= {access_busy, 15'd0, access_result};
+                end else
+                    bus_rsp.err <= 1'b1;
+            end
         end
     end
 

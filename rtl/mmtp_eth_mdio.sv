@@ -121,7 +121,7 @@ module mmtp_eth_mdio #(
                 high_half  <= !high_half;
                 phy_mdc    <= !high_half;
                 if (!high_half) begin
-                    if (reading && bit_index >= 6'd48)
+                    if (reading && bit_index[5:4] == 2'b11)
                         frame_result <= {frame_result[14:0], mdio_sync};
                 end else begin
                     bit_index <= bit_index + 1'b1;

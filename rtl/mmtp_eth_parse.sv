@@ -120,6 +120,26 @@ module mmtp_eth_parse
     logic [5:0]        offset;
     logic [7:0]        last_byte;
     logic [7:0]        expect_byte;
+
+    // Header fields by offset, as masks so that no offset needs a comparator
+    function automatic logic [63:0] span(input int first, input int last);
+        logic [63:0] mask;
+        mask = '0;
+        for (int i = first; i <= last; i++)
+            mask[i] = 1'b1;
+        return mask;
+    endfunction
+
+    localparam logic [63:0] AT_DESTINATION = span(0, 5);
+    localparam logic [63:0] AT_SOURCE      = span(6, 11);
+    localparam logic [63:0] AT_ARP_FIXED   = span(14, 21);
+    localparam logic [63:0] AT_ARP_SENDER  = span(22, 27);
+    localparam logic [63:0] AT_IP_SOURCE   = span(26, 29);
+    localparam logic [63:0] AT_ARP_SOURCE  = span(28, 31);
+    localparam logic [63:0] AT_IP_TARGET   = span(30, 33);
+    localparam logic [63:0] AT_TRANSPORT   = span(34, 39);
+    localparam logic [63:0] AT_ARP_TARGET  = span(38, 41);
+    localparam logic [63:0] AT_IP_HEADER   = span(14, 33);
     logic [7:0]        arp_byte;
     logic              byte_match;
 
@@ -262,11 +282,11 @@ module mmtp_eth_parse
                             next_start <= start + ADDR_W'(length) + ADDR_W'(6);
 
                         // Destination and source
-                        if (offset < 6'd6) begin
+                        if (AT_DESTINATION[offset]) begin
                             mac_match     <= mac_match && byte_match;
                             mac_broadcast <= mac_broadcast && head == 8'hFF;
                         end
-                        if ((offset >= 6'd6 && offset < 6'd12) || (is_arp && offset >= 6'd22 && offset < 6'd28))
+                        if (AT_SOURCE[offset] || (is_arp && AT_ARP_SENDER[offset]))
                             remote_mac <= {remote_mac[39:0], head};
                         if (offset == 6'd12)
                             type_high <= head == 8'h08;
@@ -276,7 +296,7 @@ module mmtp_eth_parse
                         end
 
                         // ARP fixed fields
-                        if (offset >= 6'd14 && offset < 6'd22 && head != arp_byte)
+                        if (AT_ARP_FIXED[offset] && head != arp_byte)
                             arp_fixed <= 1'b0;
 
                         // IPv4 header
@@ -290,17 +310,17 @@ module mmtp_eth_parse
                             is_udp  <= head == 8'd17;
                             is_icmp <= head == 8'd1;
                         end
-                        if (offset >= 6'd14 && offset < 6'd34 && offset[0])
+                        if (AT_IP_HEADER[offset] && offset[0])
                             sum <= sum + {4'd0, last_byte, head};
-                        if ((!is_arp && offset >= 6'd26 && offset < 6'd30) || (is_arp && offset >= 6'd28 && offset < 6'd32))
+                        if (is_arp ? AT_ARP_SOURCE[offset] : AT_IP_SOURCE[offset])
                             remote_ip <= {remote_ip[23:0], head};
 
                         // Target address, IPv4 destination or ARP target
-                        if (((!is_arp && offset >= 6'd30 && offset < 6'd34) || (is_arp && offset >= 6'd38)) && !byte_match)
+                        if ((is_arp ? AT_ARP_TARGET[offset] : AT_IP_TARGET[offset]) && !byte_match)
                             ip_match <= 1'b0;
 
                         // UDP ports and length, ICMP type and checksum
-                        if (offset >= 6'd34 && offset < 6'd40)
+                        if (AT_TRANSPORT[offset])
                             transport <= {transport[39:0], head};
 
                         if (offset == 6'd41)

@@ -7,7 +7,8 @@
 module mmtp_eth_rx
     import mmtp_eth_pkg::*;
 #(
-    parameter int ADDR_W = 12
+    parameter bit IO_CELLS = 1'b1,
+    parameter int ADDR_W   = 12
 ) (
     // PHY side
     input  wire               rgmii_rxc,
@@ -56,22 +57,38 @@ module mmtp_eth_rx
     logic       ctl_rise;
     logic       ctl_fall;
 
-    IDDRX1F rx_ctl_ddr (
-        .D    (rgmii_rx_ctl),
-        .SCLK (rgmii_rxc),
-        .RST  (1'b0),
-        .Q0   (ctl_rise),
-        .Q1   (ctl_fall)
-    );
-
-    for (genvar i = 0; i < 4; i++) begin : g_rxd
-        IDDRX1F rxd_ddr (
-            .D    (rgmii_rxd[i]),
+    if (IO_CELLS) begin : io
+        IDDRX1F rx_ctl_ddr (
+            .D    (rgmii_rx_ctl),
             .SCLK (rgmii_rxc),
             .RST  (1'b0),
-            .Q0   (rxd_rise[i]),
-            .Q1   (rxd_fall[i])
+            .Q0   (ctl_rise),
+            .Q1   (ctl_fall)
         );
+
+        for (genvar i = 0; i < 4; i++) begin : g_rxd
+            IDDRX1F rxd_ddr (
+                .D    (rgmii_rxd[i]),
+                .SCLK (rgmii_rxc),
+                .RST  (1'b0),
+                .Q0   (rxd_rise[i]),
+                .Q1   (rxd_fall[i])
+            );
+        end
+    end else begin : fabric
+        // Out-of-context builds cannot place IOLOGIC, so fabric registers
+        // on both edges stand in for the input cells
+        logic [4:0] rise_bits;
+        logic [4:0] fall_bits;
+
+        always_ff @(posedge rgmii_rxc)
+            rise_bits <= {rgmii_rx_ctl, rgmii_rxd};
+
+        always_ff @(negedge rgmii_rxc)
+            fall_bits <= {rgmii_rx_ctl, rgmii_rxd};
+
+        always_ff @(posedge rgmii_rxc)
+            {ctl_rise, rxd_rise, ctl_fall, rxd_fall} <= {rise_bits, fall_bits};
     end
 
     logic [7:0] rx_byte;
@@ -113,6 +130,9 @@ module mmtp_eth_rx
     logic [31:0]       crc;
     logic              saw_error;
     logic              full;
+    logic              reached_min;
+    logic              reached_max;
+    logic              over_max;
     logic [10:0]       data_length;
     logic              write_en;
     logic [ADDR_W-1:0] write_addr;
@@ -125,7 +145,7 @@ module mmtp_eth_rx
     logic              frame_length_bad;
 
     assign frame_fcs_bad    = saw_error || crc != FCS_RESIDUE;
-    assign frame_length_bad = count < 11'(FRAME_MIN) || count > 11'(FRAME_MAX);
+    assign frame_length_bad = !reached_min || over_max;
     assign data_length      = count - 11'd4;
 
     always_ff @(posedge rgmii_rxc) begin
@@ -152,13 +172,16 @@ module mmtp_eth_rx
                     else if (!link_rx)
                         state <= R_DISCARD;
                     else if (rx_byte == 8'hD5) begin
-                        state     <= R_DATA;
-                        write_ptr <= start + ADDR_W'(2);
-                        room      <= {1'b0, release_rx - start - 1'b1} - (ADDR_W + 1)'(2);
-                        count     <= '0;
-                        crc       <= '1;
-                        saw_error <= 1'b0;
-                        full      <= 1'b0;
+                        state       <= R_DATA;
+                        write_ptr   <= start + ADDR_W'(2);
+                        room        <= {1'b0, release_rx - start - 1'b1} - (ADDR_W + 1)'(2);
+                        count       <= '0;
+                        crc         <= '1;
+                        saw_error   <= 1'b0;
+                        full        <= 1'b0;
+                        reached_min <= 1'b0;
+                        reached_max <= 1'b0;
+                        over_max    <= 1'b0;
                     end else if (rx_byte == 8'h55)
                         state <= R_PREAMBLE;
                     else
@@ -171,7 +194,13 @@ module mmtp_eth_rx
                         saw_error <= saw_error || rx_er;
                         if (count != '1)
                             count <= count + 1'b1;
-                        if (count < 11'(FRAME_MAX) && !full) begin
+                        if (count == 11'(FRAME_MIN - 1))
+                            reached_min <= 1'b1;
+                        if (count == 11'(FRAME_MAX - 1))
+                            reached_max <= 1'b1;
+                        if (count == 11'(FRAME_MAX))
+                            over_max <= 1'b1;
+                        if (!reached_max && !full) begin
                             if (room == '0 || room[ADDR_W])
                                 full <= 1'b1;
                             else begin

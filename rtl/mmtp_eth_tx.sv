@@ -7,7 +7,9 @@
 module mmtp_eth_tx
     import mmtp_pkg::*;
     import mmtp_eth_pkg::*;
-(
+#(
+    parameter bit IO_CELLS = 1'b1
+) (
     input  wire         clk,
     input  wire         clk90,
     input  wire         rst,
@@ -165,6 +167,7 @@ module mmtp_eth_tx
     logic [10:0] payload_count;
     logic [5:0]  header_last;
     logic [10:0] offset;
+    logic        padded;
     logic [3:0]  step;
     logic [19:0] sum;
     logic [15:0] ip_checksum;
@@ -274,6 +277,7 @@ module mmtp_eth_tx
                 T_IDLE: begin
                     step         <= '0;
                     offset       <= '0;
+                    padded       <= 1'b0;
                     payload_addr <= '0;
                     if (reply_valid && !link_up) begin
                         reply_done <= 1'b1;
@@ -327,7 +331,7 @@ module mmtp_eth_tx
                     build_crc  <= 1'b1;
                     build_byte <= header_byte;
                     offset     <= offset + 1'b1;
-                    if (offset >= 11'd40)
+                    if (offset[5:0] == 6'd40 || offset[5:0] == 6'd41)
                         payload_addr <= payload_addr + 1'b1;
                     if (offset[5:0] == header_last)
                         state <= payload_count != '0 ? T_PAYLOAD : T_PAD;
@@ -340,15 +344,19 @@ module mmtp_eth_tx
                     offset        <= offset + 1'b1;
                     payload_addr  <= payload_addr + 1'b1;
                     payload_count <= payload_count - 1'b1;
+                    if (offset == 11'd58)
+                        padded <= 1'b1;
                     if (payload_count == 11'd1)
-                        state <= offset < 11'd59 ? T_PAD : T_FCS;
+                        state <= padded ? T_FCS : T_PAD;
                 end
 
                 T_PAD: begin
                     build_en   <= 1'b1;
                     build_crc  <= 1'b1;
                     offset     <= offset + 1'b1;
-                    if (offset >= 11'd59)
+                    if (offset == 11'd58)
+                        padded <= 1'b1;
+                    if (padded)
                         state <= T_FCS;
                 end
 
@@ -408,30 +416,43 @@ module mmtp_eth_tx
     // ------------------------------------------------------------------------
     // TXC comes from the 90-degree clock, so its edges sit 2 ns into the
     // data eye and the PHY needs no delay of its own on the transmit side.
-    ODDRX1F txc_ddr (
-        .SCLK (clk90),
-        .RST  (rst),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (rgmii_txc)
-    );
+    if (IO_CELLS) begin : io
+        ODDRX1F txc_ddr (
+            .SCLK (clk90),
+            .RST  (rst),
+            .D0   (1'b1),
+            .D1   (1'b0),
+            .Q    (rgmii_txc)
+        );
 
-    ODDRX1F tx_ctl_ddr (
-        .SCLK (clk),
-        .RST  (rst),
-        .D0   (out_en),
-        .D1   (out_en),
-        .Q    (rgmii_tx_ctl)
-    );
-
-    for (genvar i = 0; i < 4; i++) begin : g_txd
-        ODDRX1F txd_ddr (
+        ODDRX1F tx_ctl_ddr (
             .SCLK (clk),
             .RST  (rst),
-            .D0   (out_byte[i]),
-            .D1   (out_byte[i + 4]),
-            .Q    (rgmii_txd[i])
+            .D0   (out_en),
+            .D1   (out_en),
+            .Q    (rgmii_tx_ctl)
         );
+
+        for (genvar i = 0; i < 4; i++) begin : g_txd
+            ODDRX1F txd_ddr (
+                .SCLK (clk),
+                .RST  (rst),
+                .D0   (out_byte[i]),
+                .D1   (out_byte[i + 4]),
+                .Q    (rgmii_txd[i])
+            );
+        end
+    end else begin : fabric
+        // Out-of-context builds cannot place IOLOGIC, so registers stand in
+        // for the output cells and keep the byte path alive
+        logic [4:0] stand_in;
+
+        always_ff @(posedge clk)
+            stand_in <= {out_en, out_byte[3:0] ^ out_byte[7:4]};
+
+        assign rgmii_tx_ctl = stand_in[4];
+        assign rgmii_txd    = stand_in[3:0];
+        assign rgmii_txc    = clk90;
     end
 
 endmodule
