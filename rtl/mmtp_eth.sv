@@ -405,6 +405,8 @@ module mmtp_eth
     logic [4:0] word;
     logic       in_range;
     logic       read_issued;
+    logic       read_loaded;
+    logic [31:0] read_value;
 
     assign word     = bus_req.addr[4:0];
     assign in_range = bus_req.addr[23:5] == 19'(24'h000320 >> 5);
@@ -416,6 +418,7 @@ module mmtp_eth
         read_issued  <= 1'b0;
 
         if (eth_rst) begin
+            read_loaded   <= 1'b0;
             bus_rsp.err   <= 1'b0;
             bus_rsp.rdata <= '0;
             phy_addr      <= 5'd1;
@@ -426,10 +429,12 @@ module mmtp_eth
                 read_issued  <= 1'b1;
             end
 
-            if (read_issued) begin
+            read_loaded <= read_issued;
+            read_value  <= ram_q;
+            if (read_loaded) begin
                 bus_rsp.done  <= 1'b1;
                 bus_rsp.err   <= 1'b0;
-                bus_rsp.rdata <= ram_q;
+                bus_rsp.rdata <= read_value;
             end
 
             if (bus_req.req) begin

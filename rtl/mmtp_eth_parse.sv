@@ -118,7 +118,6 @@ module mmtp_eth_parse
     logic [3:0]        taken;
     logic [10:0]       length;
     logic [5:0]        offset;
-    logic [7:0]        last_byte;
     logic [7:0]        expect_byte;
 
     // Header fields by offset, as masks so that no offset needs a comparator
@@ -141,7 +140,6 @@ module mmtp_eth_parse
     localparam logic [63:0] AT_ARP_TARGET  = span(38, 41);
     localparam logic [63:0] AT_IP_HEADER   = span(14, 33);
     logic [7:0]        arp_byte;
-    logic              byte_match;
 
     logic              mac_match;
     logic              mac_broadcast;
@@ -185,7 +183,85 @@ module mmtp_eth_parse
         endcase
     end
 
-    assign byte_match = head == expect_byte;
+
+    // ------------------------------------------------------------------------
+    // Header fields, one cycle behind the queue
+    // ------------------------------------------------------------------------
+    logic       field_valid;
+    logic [5:0] field_offset;
+    logic [7:0] field_byte;
+    logic [7:0] field_expect;
+    logic [7:0] field_arp;
+    logic [7:0] field_last;
+    logic       field_match;
+
+    assign field_match = field_byte == field_expect;
+
+    always_ff @(posedge clk) begin
+        field_valid  <= state == P_HEADER && head_valid;
+        field_offset <= offset;
+        field_byte   <= head;
+        field_expect <= expect_byte;
+        field_arp    <= arp_byte;
+        if (field_valid)
+            field_last <= field_byte;
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == P_LENGTH_HI) begin
+            mac_match     <= 1'b1;
+            mac_broadcast <= 1'b1;
+            arp_fixed     <= 1'b1;
+            ip_match      <= 1'b1;
+            fragment      <= 1'b0;
+            sum           <= '0;
+        end else if (field_valid) begin
+            // Destination and source
+            if (AT_DESTINATION[field_offset]) begin
+                mac_match     <= mac_match && field_match;
+                mac_broadcast <= mac_broadcast && field_byte == 8'hFF;
+            end
+            if (AT_SOURCE[field_offset] || (is_arp && AT_ARP_SENDER[field_offset]))
+                remote_mac <= {remote_mac[39:0], field_byte};
+            if (field_offset == 6'd12)
+                type_high <= field_byte == 8'h08;
+            if (field_offset == 6'd13) begin
+                is_ip  <= type_high && field_byte == 8'h00;
+                is_arp <= type_high && field_byte == 8'h06;
+            end
+
+            // ARP fixed fields
+            if (AT_ARP_FIXED[field_offset] && field_byte != field_arp)
+                arp_fixed <= 1'b0;
+
+            // IPv4 header
+            if (field_offset == 6'd14)
+                header_5 <= field_byte == 8'h45;
+            if (field_offset == 6'd16 || field_offset == 6'd17)
+                total_length <= {total_length[7:0], field_byte};
+            if ((field_offset == 6'd20 && field_byte[5:0] != '0) || (field_offset == 6'd21 && field_byte != '0))
+                fragment <= 1'b1;
+            if (field_offset == 6'd23) begin
+                is_udp  <= field_byte == 8'd17;
+                is_icmp <= field_byte == 8'd1;
+            end
+            if (AT_IP_HEADER[field_offset] && field_offset[0])
+                sum <= sum + {4'd0, field_last, field_byte};
+            if (is_arp ? AT_ARP_SOURCE[field_offset] : AT_IP_SOURCE[field_offset])
+                remote_ip <= {remote_ip[23:0], field_byte};
+
+            // Target address, IPv4 destination or ARP target
+            if ((is_arp ? AT_ARP_TARGET[field_offset] : AT_IP_TARGET[field_offset]) && !field_match)
+                ip_match <= 1'b0;
+
+            // UDP ports and length, ICMP type and checksum
+            if (AT_TRANSPORT[field_offset])
+                transport <= {transport[39:0], field_byte};
+
+            if (field_offset == 6'd18)
+                udp_room <= total_length - 16'd20;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Frame sequence
@@ -198,6 +274,9 @@ module mmtp_eth_parse
     logic        echo_request;
     logic [16:0] icmp_sum;
     logic [10:0] remaining;
+    logic [10:0] payload_length;
+    logic [10:0] ip_room;
+    logic [15:0] udp_room;
     logic        stream_valid;
     logic        stream_ready;
     logic        stream_ready_n;
@@ -239,9 +318,6 @@ module mmtp_eth_parse
         udp_dropped   <= 1'b0;
         ip_dropped    <= 1'b0;
 
-        if (pop)
-            last_byte <= head;
-
         if (rst) begin
             state       <= P_IDLE;
             start       <= '0;
@@ -264,64 +340,18 @@ module mmtp_eth_parse
 
                 P_LENGTH_HI:
                     if (head_valid) begin
-                        length[10:8]  <= head[2:0];
-                        offset        <= '0;
-                        mac_match     <= 1'b1;
-                        mac_broadcast <= 1'b1;
-                        arp_fixed     <= 1'b1;
-                        ip_match      <= 1'b1;
-                        fragment      <= 1'b0;
-                        sum           <= '0;
-                        state         <= P_HEADER;
+                        length[10:8] <= head[2:0];
+                        offset       <= '0;
+                        state        <= P_HEADER;
                     end
 
                 P_HEADER:
                     if (head_valid) begin
                         offset <= offset + 1'b1;
-                        if (offset == 6'd0)
+                        if (offset == 6'd0) begin
                             next_start <= start + ADDR_W'(length) + ADDR_W'(6);
-
-                        // Destination and source
-                        if (AT_DESTINATION[offset]) begin
-                            mac_match     <= mac_match && byte_match;
-                            mac_broadcast <= mac_broadcast && head == 8'hFF;
+                            ip_room    <= length - 11'd14;
                         end
-                        if (AT_SOURCE[offset] || (is_arp && AT_ARP_SENDER[offset]))
-                            remote_mac <= {remote_mac[39:0], head};
-                        if (offset == 6'd12)
-                            type_high <= head == 8'h08;
-                        if (offset == 6'd13) begin
-                            is_ip  <= type_high && head == 8'h00;
-                            is_arp <= type_high && head == 8'h06;
-                        end
-
-                        // ARP fixed fields
-                        if (AT_ARP_FIXED[offset] && head != arp_byte)
-                            arp_fixed <= 1'b0;
-
-                        // IPv4 header
-                        if (offset == 6'd14)
-                            header_5 <= head == 8'h45;
-                        if (offset == 6'd16 || offset == 6'd17)
-                            total_length <= {total_length[7:0], head};
-                        if ((offset == 6'd20 && head[5:0] != '0) || (offset == 6'd21 && head != '0))
-                            fragment <= 1'b1;
-                        if (offset == 6'd23) begin
-                            is_udp  <= head == 8'd17;
-                            is_icmp <= head == 8'd1;
-                        end
-                        if (AT_IP_HEADER[offset] && offset[0])
-                            sum <= sum + {4'd0, last_byte, head};
-                        if (is_arp ? AT_ARP_SOURCE[offset] : AT_IP_SOURCE[offset])
-                            remote_ip <= {remote_ip[23:0], head};
-
-                        // Target address, IPv4 destination or ARP target
-                        if ((is_arp ? AT_ARP_TARGET[offset] : AT_IP_TARGET[offset]) && !byte_match)
-                            ip_match <= 1'b0;
-
-                        // UDP ports and length, ICMP type and checksum
-                        if (AT_TRANSPORT[offset])
-                            transport <= {transport[39:0], head};
 
                         if (offset == 6'd41)
                             state <= P_FOLD;
@@ -330,8 +360,9 @@ module mmtp_eth_parse
                 P_FOLD: begin
                     sum_fold      <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
                     icmp_sum      <= {1'b0, ~transport[31:16]} + 17'h0F7FF;
-                    total_ok      <= total_length >= 16'd28 && {5'd0, length} >= total_length + 16'd14;
-                    udp_length_ok <= transport[15:0] >= 16'd8 && transport[15:0] <= total_length - 16'd20;
+                    total_ok      <= (total_length[10:5] != '0 || total_length[4:2] == 3'b111)
+                                     && total_length[15:11] == '0 && ip_room >= total_length[10:0];
+                    udp_length_ok <= transport[15:3] != '0 && transport[15:0] <= udp_room;
                     udp_empty     <= transport[15:0] == 16'd8;
                     port_match    <= transport[31:16] == LOCAL_PORT;
                     echo_request  <= transport[47:32] == 16'h0800;
@@ -341,14 +372,15 @@ module mmtp_eth_parse
                 P_CHECK: begin
                     checksum_ok    <= sum_fold[15:0] + {15'd0, sum_fold[16]} == 16'hFFFF;
                     reply_checksum <= ~(icmp_sum[15:0] + icmp_sum[16]);
-                    remaining      <= transport[10:0] - 11'd8;
+                    payload_length <= transport[10:0] - 11'd8;
                     state          <= P_DECIDE;
                 end
 
                 // The queue restarts at the UDP payload (offset 42) or at the
                 // echo identifier (offset 38), behind the two length bytes
                 P_DECIDE: begin
-                    state <= P_RELEASE;
+                    remaining <= payload_length;
+                    state     <= P_RELEASE;
                     if (!(mac_match || (mac_broadcast && is_arp)) || !(is_ip || is_arp))
                         frame_dropped <= 1'b1;
                     else if (is_arp) begin
@@ -453,7 +485,7 @@ module mmtp_eth_parse
         remote_ip:   remote_ip,
         remote_port: transport[47:32],
         local_port:  LOCAL_PORT,
-        length:      transport[15:0] - 16'd8
+        length:      {5'd0, payload_length}
     };
 
 endmodule

@@ -130,6 +130,9 @@ module mmtp_eth_rx
     logic [31:0]       crc;
     logic              saw_error;
     logic              full;
+    logic              crc_match;
+    logic [ADDR_W:0]   free_space;
+    logic              room_zero;
     logic              reached_min;
     logic              reached_max;
     logic              over_max;
@@ -144,9 +147,16 @@ module mmtp_eth_rx
     logic              frame_fcs_bad;
     logic              frame_length_bad;
 
-    assign frame_fcs_bad    = saw_error || crc != FCS_RESIDUE;
+    assign frame_fcs_bad    = saw_error || !crc_match;
     assign frame_length_bad = !reached_min || over_max;
     assign data_length      = count - 11'd4;
+
+    // Free space ahead of the frame start, less the two length bytes, and the
+    // FCS residue test, both one cycle behind their inputs
+    always_ff @(posedge rgmii_rxc) begin
+        free_space <= {1'b0, release_rx - start - 1'b1} - (ADDR_W + 1)'(2);
+        crc_match  <= crc == FCS_RESIDUE;
+    end
 
     always_ff @(posedge rgmii_rxc) begin
         write_en       <= 1'b0;
@@ -174,7 +184,8 @@ module mmtp_eth_rx
                     else if (rx_byte == 8'hD5) begin
                         state       <= R_DATA;
                         write_ptr   <= start + ADDR_W'(2);
-                        room        <= {1'b0, release_rx - start - 1'b1} - (ADDR_W + 1)'(2);
+                        room        <= free_space;
+                        room_zero   <= free_space == '0 || free_space[ADDR_W];
                         count       <= '0;
                         crc         <= '1;
                         saw_error   <= 1'b0;
@@ -201,7 +212,7 @@ module mmtp_eth_rx
                         if (count == 11'(FRAME_MAX))
                             over_max <= 1'b1;
                         if (!reached_max && !full) begin
-                            if (room == '0 || room[ADDR_W])
+                            if (room_zero)
                                 full <= 1'b1;
                             else begin
                                 write_en   <= 1'b1;
@@ -209,6 +220,7 @@ module mmtp_eth_rx
                                 write_data <= rx_byte;
                                 write_ptr  <= write_ptr + 1'b1;
                                 room       <= room - 1'b1;
+                                room_zero  <= room == (ADDR_W + 1)'(1);
                             end
                         end
                     end else

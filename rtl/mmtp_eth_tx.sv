@@ -163,7 +163,7 @@ module mmtp_eth_tx
     logic [47:0] dst_mac;
     logic [31:0] dst_ip;
     logic [15:0] ip_total;
-    logic [47:0] transport;
+    logic [15:0] udp_length;
     logic [10:0] payload_count;
     logic [5:0]  header_last;
     logic [10:0] offset;
@@ -177,6 +177,11 @@ module mmtp_eth_tx
     logic        build_en;
     logic        build_crc;
     logic        build_fcs;
+
+    // Addresses come straight from the parser or the datagram buffer, which
+    // both hold them until the frame is sent
+    assign dst_mac = kind == K_UDP ? fill_meta.remote_mac : reply_mac;
+    assign dst_ip  = kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
 
     always_comb begin
         case (offset[5:0])
@@ -244,14 +249,25 @@ module mmtp_eth_tx
                 6'd31: header_byte = dst_ip[23:16];
                 6'd32: header_byte = dst_ip[15:8];
                 6'd33: header_byte = dst_ip[7:0];
-                6'd34: header_byte = transport[47:40];
-                6'd35: header_byte = transport[39:32];
-                6'd36: header_byte = transport[31:24];
-                6'd37: header_byte = transport[23:16];
-                6'd38: header_byte = transport[15:8];
-                6'd39: header_byte = transport[7:0];
                 default: ;
             endcase
+            if (kind == K_UDP) begin
+                case (offset[5:0])
+                    6'd34: header_byte = fill_meta.local_port[15:8];
+                    6'd35: header_byte = fill_meta.local_port[7:0];
+                    6'd36: header_byte = fill_meta.remote_port[15:8];
+                    6'd37: header_byte = fill_meta.remote_port[7:0];
+                    6'd38: header_byte = udp_length[15:8];
+                    6'd39: header_byte = udp_length[7:0];
+                    default: ;
+                endcase
+            end else begin
+                case (offset[5:0])
+                    6'd36: header_byte = reply_checksum[15:8];
+                    6'd37: header_byte = reply_checksum[7:0];
+                    default: ;
+                endcase
+            end
         end
     end
 
@@ -284,20 +300,15 @@ module mmtp_eth_tx
                         state      <= T_GAP;
                     end else if (reply_valid) begin
                         kind          <= reply_arp ? K_ARP : K_ICMP;
-                        dst_mac       <= reply_mac;
-                        dst_ip        <= reply_ip;
                         ip_total      <= reply_length;
-                        transport     <= {16'h0000, reply_checksum, 16'h0000};
                         payload_count <= reply_arp ? 11'd0 : reply_length[10:0] - 11'd24;
                         header_last   <= reply_arp ? 6'd41 : 6'd37;
                         sum           <= 20'h0C501;
                         state         <= T_PREAMBLE;
                     end else if (send_start) begin
                         kind          <= K_UDP;
-                        dst_mac       <= fill_meta.remote_mac;
-                        dst_ip        <= fill_meta.remote_ip;
                         ip_total      <= {5'd0, fill_count} + 16'd28;
-                        transport     <= {fill_meta.local_port, fill_meta.remote_port, {5'd0, fill_count} + 16'd8};
+                        udp_length    <= {5'd0, fill_count} + 16'd8;
                         payload_count <= fill_count;
                         header_last   <= 6'd41;
                         sum           <= 20'h0C511;
