@@ -158,6 +158,8 @@ module mmtp_eth_parse
     logic [47:0]       transport;
     logic [19:0]       sum;
     logic [16:0]       sum_fold;
+    logic [10:0]       ip_room;
+    logic [15:0]       udp_room;
 
     always_comb begin
         case (offset)
@@ -275,8 +277,6 @@ module mmtp_eth_parse
     logic [16:0] icmp_sum;
     logic [10:0] remaining;
     logic [10:0] payload_length;
-    logic [10:0] ip_room;
-    logic [15:0] udp_room;
     logic        stream_valid;
     logic        stream_ready;
     logic        stream_ready_n;
