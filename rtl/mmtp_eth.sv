@@ -302,7 +302,7 @@ module mmtp_eth
     logic        add_valid;
     logic        copy_busy;
 
-    (* ram_style = "block" *) logic [31:0] counter_ram [32];
+    (* ram_style = "block", no_rw_check *) logic [31:0] counter_ram [32];
 
     logic        ram_write;
     logic [4:0]  ram_write_addr;

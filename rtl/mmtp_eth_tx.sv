@@ -137,7 +137,7 @@ module mmtp_eth_tx
         end
     end
 
-    logic [7:0]  buffer [2048];
+    (* no_rw_check *) logic [7:0] buffer [2048];
     logic [10:0] payload_addr;
     logic [7:0]  buffer_q;
     logic [7:0]  payload_q;
@@ -171,7 +171,8 @@ module mmtp_eth_tx
     logic [3:0]  step;
     logic [19:0] sum;
     logic [15:0] ip_checksum;
-    logic [7:0]  header_byte;
+    logic [5:0]  ahead;
+    logic [7:0]  header_next;
 
     logic [7:0]  build_byte;
     logic        build_en;
@@ -183,8 +184,9 @@ module mmtp_eth_tx
     assign dst_mac = kind == K_UDP ? fill_meta.remote_mac : reply_mac;
     assign dst_ip  = kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
 
-    always_comb begin
-        case (offset[5:0])
+    function automatic logic [7:0] header_at(input logic [5:0] index);
+        logic [7:0] header_byte;
+        case (index)
             6'd0:  header_byte = dst_mac[47:40];
             6'd1:  header_byte = dst_mac[39:32];
             6'd2:  header_byte = dst_mac[31:24];
@@ -203,7 +205,7 @@ module mmtp_eth_tx
         endcase
 
         if (kind == K_ARP) begin
-            case (offset[5:0])
+            case (index)
                 6'd15: header_byte = 8'h01;
                 6'd16: header_byte = 8'h08;
                 6'd18: header_byte = 8'h06;
@@ -232,7 +234,7 @@ module mmtp_eth_tx
                 default: ;
             endcase
         end else begin
-            case (offset[5:0])
+            case (index)
                 6'd14: header_byte = 8'h45;
                 6'd16: header_byte = ip_total[15:8];
                 6'd17: header_byte = ip_total[7:0];
@@ -252,7 +254,7 @@ module mmtp_eth_tx
                 default: ;
             endcase
             if (kind == K_UDP) begin
-                case (offset[5:0])
+                case (index)
                     6'd34: header_byte = fill_meta.local_port[15:8];
                     6'd35: header_byte = fill_meta.local_port[7:0];
                     6'd36: header_byte = fill_meta.remote_port[15:8];
@@ -262,13 +264,27 @@ module mmtp_eth_tx
                     default: ;
                 endcase
             end else begin
-                case (offset[5:0])
+                case (index)
                     6'd36: header_byte = reply_checksum[15:8];
                     6'd37: header_byte = reply_checksum[7:0];
                     default: ;
                 endcase
             end
         end
+        return header_byte;
+    endfunction
+
+    // The header is looked up two cycles ahead of its use, in two halves so
+    // that each multiplexer stays shallow
+    logic [7:0] header_low;
+    logic [7:0] header_high;
+    logic       header_upper;
+
+    always_ff @(posedge clk) begin
+        header_low   <= header_at({1'b0, ahead[4:0]});
+        header_high  <= header_at({1'b1, ahead[4:0]});
+        header_upper <= ahead[5];
+        header_next  <= header_upper ? header_high : header_low;
     end
 
     assign send_start = state == T_IDLE && link_up && !reply_valid && fill_state == F_FULL;
@@ -318,6 +334,7 @@ module mmtp_eth_tx
 
                 // The IPv4 header checksum is summed while the preamble goes out
                 T_PREAMBLE: begin
+                    ahead      <= step == 4'd6 ? 6'd1 : step == 4'd7 ? 6'd2 : 6'd0;
                     build_en   <= 1'b1;
                     build_byte <= step == 4'd7 ? 8'hD5 : 8'h55;
                     step       <= step + 1'b1;
@@ -340,8 +357,9 @@ module mmtp_eth_tx
                 T_HEADER: begin
                     build_en   <= 1'b1;
                     build_crc  <= 1'b1;
-                    build_byte <= header_byte;
+                    build_byte <= header_next;
                     offset     <= offset + 1'b1;
+                    ahead      <= ahead + 1'b1;
                     if (offset[5:0] == 6'd40 || offset[5:0] == 6'd41)
                         payload_addr <= payload_addr + 1'b1;
                     if (offset[5:0] == header_last)
