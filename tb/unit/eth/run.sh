@@ -44,7 +44,7 @@ fi
 # Testbench build
 # ----------------------------------------------------------------------------
 binary=$build/sim/tb_eth/tb_eth
-rm -f "$binary"
+rm -rf "$build/sim/tb_eth"
 if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
         -CFLAGS -O1 --Mdir "$build/sim/tb_eth" --top-module tb_eth -o tb_eth \
         $here/lint.vlt $rtl $models $here/tb_eth.sv > "$build/logs/build.log" 2>&1; then
