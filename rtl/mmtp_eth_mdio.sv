@@ -248,7 +248,9 @@ module mmtp_eth_mdio #(
                     end
             endcase
 
-            link_1000 <= polled && basic_status[2] && basic_status[5] && partner_1000;
+            // All ones is what a bus without a PHY reads, so it never counts as a link
+            link_1000 <= polled && basic_status[2] && basic_status[5] && partner_1000
+                         && basic_status != 16'hFFFF;
         end
     end
 

@@ -27,6 +27,7 @@ COUNTERS = ["rx_good", "rx_fcs", "rx_length", "rx_dropped", "arp", "icmp",
             "udp", "udp_dropped", "ip_dropped", "tx_frames", "rx_overflow"]
 BASE = 0x320
 PHY_STATUS = 0x330
+MDIO_CONFIG = 0x331
 MDIO_ACCESS = 0x332
 
 
@@ -260,7 +261,7 @@ def build(seed):
 
     # Link down: frames ignored, datagrams discarded
     c.append("L 0")
-    c.append("D")
+    c.append("D f 0")
     cases.reads.append({"address": PHY_STATUS, "error": 0, "value": 0x79490010})
     frame, _ = cases.udp_in(cases.data(20), deliver=False)
     cases.ignored(frame)
@@ -274,6 +275,17 @@ def build(seed):
     cases.receive(frame, outcome=outcome)
     c.append("Q")
     cases.counters()
+
+    # PHY address moved to an empty one and back, each with a restart: the
+    # all-ones status of the empty address is no link
+    cases.write(MDIO_CONFIG, (1 << 8) | 2)
+    c.append("D 1f 17")
+    cases.reads.append({"address": PHY_STATUS, "error": 0, "value": 0xFFFF0017})
+    cases.read(MDIO_CONFIG, 2)
+    cases.mdio.append({"op": "W", "phy": 2, "reg": 9, "data": 0x0200})
+    cases.write(MDIO_CONFIG, (1 << 8) | 1)
+    c.append("K")
+    cases.reads.append({"address": PHY_STATUS, "error": 0, "value": 0x796D021F})
 
     # Clear
     c.append("C")

@@ -218,55 +218,71 @@ module tb_eth;
         mdc_last = int'($time);
     end
 
-    initial begin
-        int          ones;
-        logic [13:0] head;
-        logic [15:0] value;
-        logic        sample;
-        logic        found;
-        forever begin
-            ones = 0;
-            found = 1'b0;
-            while (!found) begin
-                @(posedge phy_mdc);
-                sample = phy_mdio;
-                found = !sample && ones >= 32;
-                ones = sample ? ones + 1 : 0;
-            end
-            head = '0;
-            for (int i = 0; i < 13; i++) begin
-                @(posedge phy_mdc);
-                head = {head[12:0], phy_mdio};
-            end
-            // head: ST low bit, OP, PHYAD, REGAD
-            if (head[12] != 1'b1)
-                $fdisplay(log_file, "! management frame with a bad start field");
-            if (head[11:10] == 2'b10) begin
-                value = head[9:5] == 5'd1 ? phy_read(int'(head[4:0])) : 16'hFFFF;
-                @(posedge phy_mdc);
-                #100000;
-                mdio_drive = head[9:5] == 5'd1;
-                mdio_out   = 1'b0;
-                for (int i = 15; i >= 0; i--) begin
-                    @(posedge phy_mdc);
-                    #100000;
-                    mdio_out = value[i];
+    // Frames are decoded on the rising MDC edges and read data is driven
+    // from the falling ones. A PHY reset drops any frame in progress.
+    int          mdio_phase = 0;
+    int          mdio_ones  = 0;
+    int          mdio_count = 0;
+    logic [12:0] mdio_head;
+    logic [15:0] mdio_value;
+
+    always @(posedge phy_mdc or negedge phy_reset_n) begin
+        if (!phy_reset_n) begin
+            mdio_phase = 0;
+            mdio_ones  = 0;
+        end else begin
+            case (mdio_phase)
+                0: begin
+                    if (!phy_mdio && mdio_ones >= 32) begin
+                        mdio_phase = 1;
+                        mdio_count = 0;
+                    end
+                    mdio_ones = phy_mdio ? mdio_ones + 1 : 0;
                 end
-                @(posedge phy_mdc);
-                #100000;
-                mdio_drive = 1'b0;
-                $fdisplay(log_file, "M R %0d %0d %04x", head[9:5], head[4:0], value);
-            end else begin
-                value = '0;
-                for (int i = 0; i < 18; i++) begin
-                    @(posedge phy_mdc);
-                    value = {value[14:0], phy_mdio};
+
+                // Start bit 1, opcode, PHY and register addresses
+                1: begin
+                    mdio_head = {mdio_head[11:0], phy_mdio};
+                    mdio_count++;
+                    if (mdio_count == 13) begin
+                        if (mdio_head[12] != 1'b1)
+                            $fdisplay(log_file, "! management frame with a bad start field");
+                        mdio_count = 0;
+                        mdio_value = '0;
+                        if (mdio_head[11:10] == 2'b10) begin
+                            mdio_phase = 2;
+                            mdio_value = mdio_head[9:5] == 5'd1 ? phy_read(int'(mdio_head[4:0])) : 16'hFFFF;
+                        end else
+                            mdio_phase = 3;
+                    end
                 end
-                if (head[9:5] == 5'd1)
-                    phy_regs[head[4:0]] = value;
-                $fdisplay(log_file, "M W %0d %0d %04x", head[9:5], head[4:0], value);
-            end
+
+                // Turnaround and data
+                default: begin
+                    mdio_count++;
+                    if (mdio_phase == 3)
+                        mdio_value = {mdio_value[14:0], phy_mdio};
+                    if (mdio_count == 18) begin
+                        if (mdio_phase == 3 && mdio_head[9:5] == 5'd1)
+                            phy_regs[mdio_head[4:0]] = mdio_value;
+                        $fdisplay(log_file, "M %s %0d %0d %04x", mdio_phase == 2 ? "R" : "W",
+                                  mdio_head[9:5], mdio_head[4:0], mdio_value);
+                        mdio_phase = 0;
+                        mdio_ones  = 0;
+                    end
+                end
+            endcase
         end
+    end
+
+    always @(negedge phy_mdc or negedge phy_reset_n) begin
+        if (!phy_reset_n || mdio_phase != 2 || mdio_head[9:5] != 5'd1)
+            mdio_drive = 1'b0;
+        else if (mdio_count == 1) begin
+            mdio_drive = 1'b1;
+            mdio_out   = 1'b0;
+        end else if (mdio_count >= 2 && mdio_count < 18)
+            mdio_out = mdio_value[17 - mdio_count];
     end
 
     // PHY reset width
@@ -386,7 +402,7 @@ module tb_eth;
     endtask
 
     // Reads PHY_STATUS until its low bits are as wanted and logs that read
-    task automatic wait_status(input logic [3:0] mask, input logic [3:0] want);
+    task automatic wait_status(input logic [7:0] mask, input logic [7:0] want);
         logic        error;
         logic [31:0] rdata;
         int          tries;
@@ -395,7 +411,7 @@ module tb_eth;
             repeat (200) @(posedge eth_clk);
             bus_access(1'b0, 24'h000330, '0, error, rdata);
             tries++;
-        end while ((rdata[3:0] & mask) != want && tries < 1000);
+        end while ((rdata[7:0] & mask) != want && tries < 1000);
         $fdisplay(log_file, "B %06x %0d %08x", 24'h000330, error, rdata);
     endtask
 
@@ -483,8 +499,11 @@ module tb_eth;
                     phy_link = value != 0;
                 end
 
-                "K": wait_status(4'b1000, 4'b1000);
-                "D": wait_status(4'b1111, 4'b0000);
+                "K": wait_status(8'h08, 8'h08);
+                "D": begin
+                    void'($fscanf(stim, "%h %h", address, wdata));
+                    wait_status(address[7:0], wdata[7:0]);
+                end
 
                 "R": begin
                     void'($fscanf(stim, "%h", address));
