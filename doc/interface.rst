@@ -674,3 +674,85 @@ The ball tables were compared with the LPF and with the Pinout document by
 script. The register, frame and timing statements were taken from the RTL
 by reading it, and the check-field figures for cut words come from a count
 over random words.
+
+11 Ethernet
+===========
+
+11.1 Design
+-----------
+
+The Ethernet unit ``mmtp_eth`` drives the RGMII and management pins at
+1000 Mb/s (Specification, section 14). Once it replaces the idle pin logic
+of section 6, the pins behave as described here. The receive pins are
+taken by IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input,
+with no delay in the FPGA. The transmit pins come from ODDRX1F cells on
+eth_clk and rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies
+2.0 ns after the data edges. The PHY must therefore be strapped to delay
+its own receive clock (RGMII internal delay on RXC) and to add no delay on
+the transmit clock. Its management address is expected at 1, which
+MDIO_CONFIG can change.
+
+11.2 Receive Timing
+-------------------
+
+At 125 MHz with data on both edges each bit lasts 4.0 ns. The receive
+budget is given in the following table. The PHY, board and FPGA figures
+are assumed and must be checked against the chosen PHY, the board layout
+and the device data sheet.
+
+=========================================================  ========  ========
+Item                                                       Setup     Hold
+=========================================================  ========  ========
+PHY data valid before and after its delayed RXC (assumed)  1.2 ns    1.2 ns
+Board skew between rgmii_rxc and data (assumed)            -0.1 ns   -0.1 ns
+IDDRX1F window at the pins, clock on PCLKT1_0 (assumed)    -0.6 ns   -0.6 ns
+Margin                                                     0.5 ns    0.5 ns
+=========================================================  ========  ========
+
+11.3 Transmit Timing
+--------------------
+
+The transmit budget is given in the following table. The data edges leave
+with eth_clk and the TXC edges with eth_clk90, 2.0 ns later, so the setup
+window is 2.0 ns and the hold window the remaining 2.0 ns of the bit.
+
+=========================================================  ========  ========
+Item                                                       Setup     Hold
+=========================================================  ========  ========
+TXC edge after data edge, and data edge after TXC edge     2.0 ns    2.0 ns
+Skew of the two ODDRX1F clocks and output pads (assumed)   -0.3 ns   -0.3 ns
+PLL phase error of eth_clk90 (assumed)                     -0.1 ns   -0.1 ns
+Board skew between rgmii_txc and data (assumed)            -0.1 ns   -0.1 ns
+PHY setup and hold with no internal delay (assumed)        -1.0 ns   -1.0 ns
+Margin                                                     0.5 ns    0.5 ns
+=========================================================  ========  ========
+
+11.4 Management Timing
+----------------------
+
+MDC runs at 1.95 MHz (512 ns period) from eth_clk. The management timing
+is given in the following table, against the limits of IEEE 802.3
+clause 22.
+
+====================================================  ===========  ===========
+Item                                                  Unit         Limit
+====================================================  ===========  ===========
+MDC period                                            512 ns       400 ns min
+MDC high and low time                                 256 ns       160 ns min
+MDIO setup to MDC rising, written bits                248 ns       10 ns min
+MDIO hold after MDC rising, written bits              264 ns       10 ns min
+Read data taken after the MDC rising edge before it   480 ns       300 ns max
+                                                                   PHY delay
+====================================================  ===========  ===========
+
+phy_reset_n is held low for 10 ms after the Ethernet domain leaves reset,
+and the first management frame follows 50 ms after its release. phy_int_n
+is only reported, in PHY_STATUS bit 5.
+
+11.5 Limits
+-----------
+
+The budgets above were not checked by a timing tool, because the
+out-of-context runs of the unit replace the DDR cells with fabric
+registers and no constraint file covers the RGMII pins yet. No figure in
+this section has been measured on hardware.

@@ -739,3 +739,338 @@ holds the region of interest of bin 64 YI + XI in bits 7:0.
 The translation, coefficient, KT and region tables are written in tick 2
 of a crossing, and a lookup in the crossing of the write returns the old
 or the new value.
+
+14 Ethernet
+===========
+
+14.1 Design
+-----------
+
+The Ethernet unit (``mmtp_eth``) terminates the gigabit port. It runs at
+1000 Mb/s only, with the RGMII receive side in the rgmii_rxc domain and
+everything else in the eth domain (eth_clk, 125 MHz). A received frame is
+written into a 4,096-byte receive buffer in block RAM and is only passed
+on once its FCS, length and RX_ER have been checked, so a bad frame never
+reaches a client. A parser then reads each stored frame, answers ARP
+requests and ICMP echo requests itself, hands UDP datagrams for port
+50001 to the register protocol engine, and drops and counts everything
+else. Two client ports send UDP datagrams: port 0 carries register
+replies and port 1 readout events. A management master resets and
+configures the PHY over MDIO and polls its link state.
+
+The board addresses come from board_mac and board_ip, which the register
+block holds (reset values 02:4D:4D:54:50:01 and 192.168.1.10). The unit
+answers only to these addresses. It sends no ICMP destination-unreachable
+message, checks no UDP or ICMP checksum on receive, and handles no IPv4
+options, fragments, VLAN tags or pause frames.
+
+14.2 Ports
+----------
+
+The ports of ``mmtp_eth`` are given in the following table. All ports
+except the RGMII and management pins are in the eth domain.
+
+=================  ==========  =====  ===============================================
+Port               Type        Dir    Function
+=================  ==========  =====  ===============================================
+eth_clk            1           in     125 MHz
+eth_clk90          1           in     125 MHz, 90 degrees after eth_clk, for TXC
+eth_rst            1           in     Reset, synchronous to eth_clk
+rgmii_rxc          1           in     Receive clock from the PHY
+rgmii_rx_ctl       1           in     RX_DV on the rising edge, RX_DV xor RX_ER on
+                                      the falling edge
+rgmii_rxd          4           in     Data bits 3:0 on the rising edge, 7:4 on the
+                                      falling edge
+rgmii_txc          1           out    Transmit clock
+rgmii_tx_ctl       1           out    TX_EN on both edges
+rgmii_txd          4           out    As rgmii_rxd
+phy_mdc            1           out    Management clock
+phy_mdio           1           inout  Management data
+phy_reset_n        1           out    PHY reset, active low
+phy_int_n          1           in     PHY interrupt, active low, status only
+board_mac          48          in     Board MAC address, quasi-static
+board_ip           32          in     Board IPv4 address, quasi-static
+urx_*              udp_meta_t  out    Datagrams received for port 50001
+utx0_*, utx1_*     udp_meta_t  in     Datagrams to send, ports 0 and 1
+bus_req, bus_rsp   bus_req_t   in,    Register target for 0x000320 to 0x00033F
+                   bus_rsp_t   out
+snapshot_toggle    1           in     Counter snapshot, one change per snapshot
+clear_toggle       1           in     Counter clear, one change per clear
+=================  ==========  =====  ===============================================
+
+The parameters are given in the following table. Simulation may shorten
+the two PHY waits.
+
+================  ==========  ===============================================
+Parameter         Default     Meaning
+================  ==========  ===============================================
+PHY_RESET_CYCLES  1,250,000   eth_clk cycles of phy_reset_n low (10 ms)
+PHY_WAKE_CYCLES   6,250,000   eth_clk cycles from PHY reset release to the
+                              first management frame (50 ms)
+MDC_HALF          32          eth_clk cycles per MDC half period
+LOCAL_PORT        50001       UDP port of the register protocol
+IO_CELLS          1           0 replaces the DDR cells and the MDIO pad with
+                              fabric stand-ins for out-of-context builds
+================  ==========  ===============================================
+
+14.3 Receive
+------------
+
+A frame starts when RX_DV rises on a run of zero or more 0x55 bytes
+followed by 0xD5. A carrier whose first byte other than 0x55 is not 0xD5
+is ignored without a count. The frame is every byte after 0xD5 up to the
+fall of RX_DV, so its length n includes the FCS. At the end of the frame
+the checks are made in the order given in the following table, and the
+first that applies decides the outcome.
+
+=====  =================================================  ===================
+Order  Condition                                          Outcome
+=====  =================================================  ===================
+1      RX_ER asserted on any byte, or the last four       Dropped, RX_FCS
+       bytes are not the CRC-32 of the bytes before them
+2      n below 64 or above 1,518                          Dropped, RX_LENGTH
+3      n + 2 above the free space of the buffer           Dropped, RX_OVERFLOW
+4      None of the above                                  Stored
+=====  =================================================  ===================
+
+A stored frame occupies n + 2 bytes of the buffer (a two-byte length and
+the frame with its FCS). The free space is 4,095 bytes less the space of
+the frames stored and not yet released by the parser. A frame is released
+once it has been dropped, delivered or answered. When the parser is held
+up, by a consumer that keeps urx_ready low, the buffer fills and later
+frames are counted in RX_OVERFLOW.
+
+A frame whose preamble arrives while the link is not up at 1000 Mb/s
+(section 14.7) is ignored and not counted. Frames already stored are
+still parsed and delivered.
+
+14.4 Classification
+-------------------
+
+The parser takes the stored frames in order and counts each in RX_GOOD.
+It applies the rules of the following table in order, and the first rule
+that applies decides the outcome. The offsets and fields are those of the
+Ethernet, ARP, IPv4 and UDP headers, and d = n - 4 is the frame length
+without its FCS.
+
+=====  =========================================================  ====================
+Rule   Condition                                                  Outcome
+=====  =========================================================  ====================
+1      Destination MAC is neither board_mac nor, for EtherType    Dropped, RX_DROPPED
+       0x0806, ff:ff:ff:ff:ff:ff
+2      EtherType is neither 0x0800 nor 0x0806                     Dropped, RX_DROPPED
+3      ARP with hardware type 1, protocol 0x0800, lengths 6 and   ARP reply, ARP
+       4, operation 1 and target protocol address board_ip
+4      Any other ARP packet                                       Dropped, RX_DROPPED
+5      IPv4 whose first byte is not 0x45 (version 4, IHL 5),      Dropped, IPV4_DROPPED
+       whose header checksum is wrong, whose MF flag is set or
+       fragment offset is not zero, or whose total length T is
+       below 28 or above d - 14
+6      IPv4 destination address is not board_ip                   Dropped, RX_DROPPED
+7      Protocol 1 with ICMP type 8 and code 0                     Echo reply, ICMP
+8      Protocol 17 with UDP length L below 8 or above T - 20      Dropped, IPV4_DROPPED
+9      Protocol 17 with destination port other than 50001, or     Dropped, UDP_DROPPED
+       with L = 8
+10     Protocol 17, any other                                     Delivered, UDP
+11     Any other protocol or ICMP message                         Dropped, RX_DROPPED
+=====  =========================================================  ====================
+
+The DF flag, the TTL and the type of service are not checked. Bytes after
+the end given by T or L, such as Ethernet padding, are never delivered or
+echoed.
+
+14.5 Replies
+------------
+
+Every reply and datagram is sent with the IPv4 header and padding given
+in this section. The ARP reply carries the fields given in the following
+table.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination              Sender hardware address of the request
+Ethernet source                   board_mac
+EtherType                         0x0806
+Hardware and protocol type        1, 0x0800, lengths 6 and 4
+Operation                         2
+Sender hardware, protocol         board_mac, board_ip
+Target hardware, protocol         Sender hardware and protocol addresses of
+                                  the request
+================================  ==========================================
+
+The echo reply carries the fields given in the following table. The
+request's own ICMP checksum is not checked, and the reply checksum is the
+request checksum updated for the changed type word as in RFC 1624.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination              Ethernet source of the request
+Ethernet source                   board_mac
+IPv4 total length                 T of the request
+IPv4 source, destination          board_ip, source address of the request
+ICMP type, code                   0, 0
+ICMP checksum                     ~(~C + 0xF7FF) in ones' complement, C the
+                                  request checksum
+Identifier, sequence, data        T - 24 bytes copied from the request
+================================  ==========================================
+
+Every IPv4 header sent has version and IHL 0x45, type of service 0,
+identification 0, flags DF (0x4000), TTL 64 and a computed header
+checksum. A frame shorter than 60 bytes is padded with zeros to 60 bytes
+before the FCS.
+
+14.6 UDP Datagrams
+------------------
+
+A delivered datagram is presented on urx_data with urx_valid, one byte per
+handshake (urx_valid and urx_ready high at a rising edge of eth_clk), with
+urx_last on the last byte. urx_valid can fall between bytes of a datagram.
+urx_meta is stable from the first byte to the last, and its fields are
+given in the following table.
+
+===========  ======================================
+Field        Value
+===========  ======================================
+remote_mac   Ethernet source address
+remote_ip    IPv4 source address
+remote_port  UDP source port
+local_port   50001
+length       L - 8, the payload bytes, 1 to 1,472
+===========  ======================================
+
+A client sends a datagram by raising utx_valid with the first payload
+byte and utx_meta, and holding utx_meta until its last byte, marked by
+utx_last, has been taken. The datagram is taken whole into a 2,048-byte
+transmit buffer (utx_ready high) before its frame starts, so a client may
+pause between bytes. The buffer holds one datagram. When it is free and
+both utx0_valid and utx1_valid are high, port 0 is taken first. The
+buffer is free again once the frame of the datagram has been sent.
+
+The payload length m is the number of bytes taken, from the first to the
+one marked last, and utx_meta.length is not used. A datagram with m above
+1,472 is taken and discarded without a count. The datagram frame carries
+the fields given in the following table.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination, source      utx_meta.remote_mac, board_mac
+IPv4 total length                 m + 28
+IPv4 protocol                     17
+IPv4 source, destination          board_ip, utx_meta.remote_ip
+UDP source, destination port      utx_meta.local_port, utx_meta.remote_port
+UDP length, checksum              m + 8, 0
+================================  ==========================================
+
+Frames leave one at a time. After the gap that ends each frame the next
+one is chosen, an ARP or echo reply ahead of a datagram in the transmit
+buffer, so a frame is never interrupted. Each frame starts with seven 0x55 bytes
+and 0xD5, ends with its FCS, and is followed by at least 12 idle byte
+times (13 in the RTL).
+
+14.7 PHY Management
+-------------------
+
+phy_reset_n is low while eth_rst is asserted and for PHY_RESET_CYCLES
+after eth_rst falls, at least 10 ms. PHY_WAKE_CYCLES later the master
+writes the three registers given in the following table to the PHY at the
+address in MDIO_CONFIG (default 1), using IEEE 802.3 clause 22 frames
+with a 32-bit preamble.
+
+========  ========  ====================================================
+Register  Value     Effect
+========  ========  ====================================================
+9         0x0200    Advertise 1000BASE-T full duplex only
+4         0x0001    Advertise no 10 or 100 Mb/s ability and no pause
+0         0x1340    Enable and restart auto-negotiation, full duplex
+========  ========  ====================================================
+
+The master then reads register 1 (basic status) and register 10
+(1000BASE-T status) in turn, and a generic access from MDIO_ACCESS is
+made between two such pairs. A frame lasts 64 MDC periods, so each status
+register is read every 65.5 us. MDC runs at eth_clk / (2 MDC_HALF),
+1.95 MHz. MDIO changes one eth_clk cycle after MDC falls, and read data
+is taken through a two-stage synchronizer in the last eth_clk cycle
+before MDC rises.
+
+The link is up at 1000 Mb/s when the last basic status read has bits 2
+(link) and 5 (auto-negotiation complete) set and is not 0xFFFF, and the
+last 1000BASE-T status read has bit 11 (partner 1000BASE-T full duplex)
+set. Until the first such pair of reads after a PHY reset, and whenever
+the condition fails, the link counts as not up. A partner that links at
+10 or 100 Mb/s, through parallel detection or otherwise, leaves the link
+not up. While the link is not up:
+
+- frames arriving on RGMII are ignored and not counted,
+- an ARP or echo reply that is due is discarded,
+- datagrams on both client ports are taken and discarded, so the clients
+  never stall,
+- the transmitter sends nothing.
+
+Writing 1 to MDIO_CONFIG bit 8 runs the PHY reset and the configuration
+again, with the PHY address then in the register.
+
+14.8 Registers
+--------------
+
+The registers of the unit are given in the following table. The counters
+are 32 bits and wrap. Any other word from 0x000320 to 0x00033F, and a
+write to a read-only word, ends with err.
+
+==========  ================  ======  ==============================================
+Address     Name              Access  Content
+==========  ================  ======  ==============================================
+0x000320    RX_GOOD           R       Frames stored and taken by the parser
+0x000321    RX_FCS            R       Frames with a bad FCS or RX_ER
+0x000322    RX_LENGTH         R       Runt and overlong frames
+0x000323    RX_DROPPED        R       Frames dropped for address, type or protocol
+0x000324    ARP               R       ARP replies sent
+0x000325    ICMP              R       Echo replies sent
+0x000326    UDP               R       Datagrams delivered on urx
+0x000327    UDP_DROPPED       R       Datagrams for another port or empty
+0x000328    IPV4_DROPPED      R       IPv4 frames with a bad header or length
+0x000329    TX_FRAMES         R       Frames sent
+0x00032A    RX_OVERFLOW       R       Frames dropped for a full receive buffer
+0x000330    PHY_STATUS        R       Link state, below
+0x000331    MDIO_CONFIG       RW      4:0 PHY address (reset 1), 8 restart (reads 0)
+0x000332    MDIO_ACCESS       RW      Generic management access, below
+==========  ================  ======  ==============================================
+
+The fields of PHY_STATUS are given in the following table.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+0        Link, bit 2 of the last basic status read
+1        Auto-negotiation complete, bit 5 of the last basic status read
+2        Partner 1000BASE-T full duplex, bit 11 of the last register 10 read
+3        Link up at 1000 Mb/s (section 14.7)
+4        Configuration writes done since the last PHY reset
+5        phy_int_n low
+9:8      Speed, 2 for 1000 Mb/s while bit 3 is set, else 0 (not known)
+31:16    Last basic status read
+=======  ==================================================================
+
+A write to MDIO_ACCESS starts one management frame: bits 15:0 are the
+data, 20:16 the register and bit 24 selects a write (1) or a read (0), at
+the PHY address of MDIO_CONFIG. A read of MDIO_ACCESS returns the busy
+flag in bit 31 and the data of the last read access in bits 15:0. A write
+while busy ends with err and is not made. An access waits for the status
+poll in progress, so it ends within four frames (131 us).
+
+Every register answers in the cycle after the request, except the
+counters, which answer within six cycles, or within 40 cycles of a
+snapshot or clear toggle.
+
+14.9 Counter Snapshot and Clear
+-------------------------------
+
+The counters read their snapshot copy. A change of snapshot_toggle
+copies every running counter to its snapshot, one counter after another,
+all within 32 eth_clk cycles of the change. A change of clear_toggle sets
+every running counter and every snapshot copy to zero in the same way.
+A counter read that arrives while a copy or clear is in progress waits
+for its end. The counters are also cleared after eth_rst. One counter
+can take three events every 22 cycles, which frames never exceed.
