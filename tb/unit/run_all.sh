@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_all.sh  Unit testbenches of the finder, fitter, receiver, Ethernet
+# run_all.sh  Unit testbenches of the finder, fitter chain and receiver
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/../.."
