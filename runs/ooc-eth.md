@@ -1,0 +1,59 @@
+# Out-of-Context Timing of the Ethernet Unit
+
+## 1 Setup
+
+The Ethernet unit (`mmtp_eth` with its receive buffer, parser, transmitter, management master and counter store) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9` as in `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static`. Both 125 MHz clocks are constrained a third faster, eth_clk and rgmii_rxc each to 167 MHz (`tb/unit/eth/ooc_clocks.py`). Seeds 1 and 2 were run side by side with `tb/unit/eth/ooc.sh 1 2`, which also writes the summary to `build/eth/ooc/summary.txt`.
+
+nextpnr cannot place IOLOGIC or a tristate pad without pins, so the unit is built with `IO_CELLS = 0`. Fabric registers on both edges of rgmii_rxc then stand in for the IDDRX1F cells, one register per output stands in for the ODDRX1F cells, and phy_mdio is driven as a plain output. The pad paths and eth_clk90 are therefore not part of these figures.
+
+## 2 Results
+
+The cells after synthesis are given in the following table.
+
+| LUT4  | CCU2C | FF    | DP16KD |
+|------:|------:|------:|-------:|
+| 1,952 | 291   | 1,566 | 4      |
+
+After packing this is 2,534 LUT4 in total (1,952 logic and 582 carry), against the aim of about 2,500. The four DP16KD are the receive buffer (two), the transmit buffer and the counter store.
+
+The routed maximum frequency of each clock on each seed is given in the following table.
+
+| Clock     | Target (MHz) | Seed 1 | Seed 2 |
+|-----------|-------------:|-------:|-------:|
+| eth_clk   | 167.0        | 182.35 | 169.61 |
+| rgmii_rxc | 167.0        | 213.17 | 228.57 |
+
+Both clocks pass on both seeds. The worst routed path is the eth_clk path of seed 2, the header look-up of the transmitter, from the look-ahead offset to one half of the header byte.
+
+```
+u_tx.ahead.Q -> u_tx.header_low.DI     5.90 ns (1.48 logic, 4.42 routing)
+```
+
+The worst rgmii_rxc path on both seeds is the free-space subtraction of the receive buffer (`u_rx.start` to `u_rx.free_space`, 4.69 ns on seed 1).
+
+## 3 Changes
+
+The first synthesis gave 3,132 LUT4 after packing, 984 of them in carry chains, and placement stopped on the MDIO tristate, for which no pad exists out of context. Eleven 32-bit counters with their own incrementers took 352 carry LUT4, and every header offset range of the parser and transmitter had been written as a pair of magnitude comparisons, each a short carry chain. The counters moved into one block RAM with a single adder that visits a counter every two cycles, and the offset ranges became constant masks indexed by the offset. The MDIO pad got a fabric stand-in for `IO_CELLS = 0`.
+
+The first routed run missed both clocks. On rgmii_rxc the 32-bit FCS residue compare and the buffer-room test fed the write enables of the frame buffer in the same cycle. Both are now registered a cycle ahead. On eth_clk the path ran from the counter RAM output through the register read multiplexer. A counter read now passes through a register, and the RAMs are marked `no_rw_check`, because Yosys had added a read-during-write bypass to the counter RAM output although the unit never reads and writes one word in the same cycle.
+
+The remaining eth_clk limits were the header field logic of the parser, where the queue head, the offset decode and the address compare met in one cycle, and the header multiplexer of the transmitter. The parser now works on a copy of the header byte one cycle behind the queue. The transmitter looks its header bytes up two cycles ahead, in two halves of 32 offsets each, and a register picks between them. The effect of each step on seed 1 is given in the following table.
+
+| Run | Change                                              | LUT4  | eth_clk (MHz) | rgmii_rxc (MHz) |
+|-----|-----------------------------------------------------|------:|--------------:|----------------:|
+| 1   | First version                                       | 3,132 | no placement  | no placement    |
+| 2   | Counters in block RAM, offset masks, MDIO stand-in  | 2,607 | 138.41        | 158.28          |
+| 3   | FCS residue and buffer room registered              | 2,595 | 142.82        | 227.53          |
+| 4   | Parser fields a cycle behind the queue              | 2,634 | 146.52        | 207.60          |
+| 5   | Header looked up a cycle ahead                      | 2,690 | 162.97        | 168.98          |
+| 6   | RAMs without read-during-write bypass               | 2,659 | 163.48        | 187.72          |
+| 7   | Header two cycles ahead in two halves               | 2,530 | 176.62        | 215.05          |
+| 8   | All-ones PHY status is no link (final RTL)          | 2,534 | 182.35        | 213.17          |
+
+Run 3 also took the transmit header fields straight from the parser and datagram buffer registers instead of copies and put the counter read through a register, and run 8 is the committed RTL on seeds 1 and 2 (section 2).
+
+## 4 Not Covered
+
+nextpnr-ecp5 printed no hold analysis, so hold is unchecked. The paths between eth_clk and rgmii_rxc are reported but not constrained (at most 1.37 ns routed). They are the Gray-coded frame count, release pointer and event counts, and the link flag, each taken through a two-stage synchronizer. The block RAM path from the receive-domain write to the eth_clk read is not in the report. Its safety rests on the frame count, which steps only after the frame and its length are written. The RGMII pad timing is budgeted in section 11 of the Interface document with assumed figures and was not checked by a tool.
+
+The transmitter alone synthesizes to about 1,170 LUT4 of the 2,534, most of them in the header multiplexer and the capture of the two client ports' metadata, and the unit sits 34 LUT4 above the aim. The eth_clk margin of seed 2 is 2.6 MHz.
