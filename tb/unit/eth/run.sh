@@ -58,6 +58,7 @@ fi
 # binary, a crash, a time-out or a missing closing line fails it
 run_case() {
     local name=$1 seed=$2
+    shift 2
     local stim=$build/$name.stim expect=$build/$name.json log=$build/$name.log
     if ! python3 $here/eth_cases.py gen --seed "$seed" --reset-cycles 200 \
             --stim "$stim" --expect "$expect" > "$build/logs/$name.gen" 2>&1; then
@@ -69,7 +70,7 @@ run_case() {
         return
     fi
     rm -f "$log"
-    timeout 600 "$binary" +stim="$stim" +log="$log" +verilator+seed+"$seed" > "$build/logs/$name.sim" 2>&1
+    timeout 600 "$binary" +stim="$stim" +log="$log" +verilator+seed+"$seed" "$@" > "$build/logs/$name.sim" 2>&1
     local status=$?
     python3 $here/eth_cases.py check --expect "$expect" --log "$log" > "$build/logs/$name.check" 2>&1
     local line
@@ -83,8 +84,10 @@ run_case() {
     fi
 }
 
+# The receive clock is 0.1 % fast on seeds 1 and 2 and 0.1 % slow on seed 3
 run_case seed1 1
 run_case seed2 2
+run_case seed3 3 +rxc_half=4004
 
 # ----------------------------------------------------------------------------
 # Checker self-test

@@ -24,8 +24,10 @@ module tb_eth;
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
-    // The receive clock runs 0.1 % fast against eth_clk, and the PHY model
-    // delays it by 2 ns against its own data
+    // The receive clock runs 0.1 % fast against eth_clk unless +rxc_half
+    // sets its half period in ps, and the PHY model delays it by 2 ns
+    // against its own data
+    int   rxc_half  = RXC_HALF;
     logic eth_clk   = 1'b0;
     logic eth_clk90 = 1'b0;
     logic phy_clk   = 1'b0;
@@ -33,7 +35,10 @@ module tb_eth;
     logic eth_rst   = 1'b1;
 
     always #ETH_HALF eth_clk = !eth_clk;
-    always #RXC_HALF phy_clk = !phy_clk;
+    initial begin
+        void'($value$plusargs("rxc_half=%d", rxc_half));
+        forever #(rxc_half) phy_clk = !phy_clk;
+    end
 
     initial begin
         #2000;
@@ -42,7 +47,7 @@ module tb_eth;
 
     initial begin
         #2000;
-        forever #RXC_HALF rgmii_rxc = !rgmii_rxc;
+        forever #(rxc_half) rgmii_rxc = !rgmii_rxc;
     end
 
     // ------------------------------------------------------------------------
@@ -541,6 +546,7 @@ module tb_eth;
                     $fdisplay(log_file, "GAP %0d", tx_gap_min);
                     $fdisplay(log_file, "MDC %0d", mdc_min);
                     $fdisplay(log_file, "RESET %0d", reset_low);
+                    $fdisplay(log_file, "RXC %0d", 2 * rxc_half);
                     $fdisplay(log_file, "END");
                     $fclose(log_file);
                     $finish;
