@@ -282,7 +282,7 @@ module mmtp_eth
     // in words 16 to 31. One adder visits the counters in turn, one every
     // two cycles, and adds the events held for each. A snapshot or clear
     // applies to the next NCOUNTER visits, so it is complete 27 cycles after
-    // its pulse, and a counter read waits until then. A reset starts with a
+    // its pulse. A reset starts with a
     // clear, because the RAM has no reset.
     logic        second;
     logic [3:0]  index;
@@ -397,15 +397,15 @@ module mmtp_eth
     // Register target, 0x000320 to 0x00033F
     // ------------------------------------------------------------------------
     // A counter read waits for a cycle in which the update round leaves the
-    // RAM read port free, at most two cycles
+    // RAM read port free, and for the end of a snapshot or clear
     localparam logic [4:0] A_PHY_STATUS  = 5'h10;
     localparam logic [4:0] A_MDIO_CONFIG = 5'h11;
     localparam logic [4:0] A_MDIO_ACCESS = 5'h12;
 
-    logic [4:0] word;
-    logic       in_range;
-    logic       read_issued;
-    logic       read_loaded;
+    logic [4:0]  word;
+    logic        in_range;
+    logic        read_issued;
+    logic        read_loaded;
     logic [31:0] read_value;
 
     assign word     = bus_req.addr[4:0];

@@ -116,7 +116,7 @@ module mmtp_eth_parse
     logic [ADDR_W-1:0] start;
     logic [ADDR_W-1:0] next_start;
     logic [3:0]        taken;
-    logic [10:0]       length;
+    logic [10:0]       slot_length;
     logic [5:0]        offset;
     logic [7:0]        expect_byte;
 
@@ -159,7 +159,7 @@ module mmtp_eth_parse
     logic [19:0]       sum;
     logic [16:0]       sum_fold;
     logic [10:0]       ip_room;
-    logic [15:0]       udp_room;
+    logic [10:0]       udp_room;
 
     always_comb begin
         case (offset)
@@ -261,7 +261,7 @@ module mmtp_eth_parse
                 transport <= {transport[39:0], field_byte};
 
             if (field_offset == 6'd18)
-                udp_room <= total_length - 16'd20;
+                udp_room <= total_length[10:0] - 11'd20;
         end
     end
 
@@ -333,24 +333,24 @@ module mmtp_eth_parse
 
                 P_LENGTH_LO:
                     if (head_valid) begin
-                        length[7:0] <= head;
-                        frame_good  <= 1'b1;
-                        state       <= P_LENGTH_HI;
+                        slot_length[7:0] <= head;
+                        frame_good       <= 1'b1;
+                        state            <= P_LENGTH_HI;
                     end
 
                 P_LENGTH_HI:
                     if (head_valid) begin
-                        length[10:8] <= head[2:0];
-                        offset       <= '0;
-                        state        <= P_HEADER;
+                        slot_length[10:8] <= head[2:0];
+                        offset            <= '0;
+                        state             <= P_HEADER;
                     end
 
                 P_HEADER:
                     if (head_valid) begin
                         offset <= offset + 1'b1;
                         if (offset == 6'd0) begin
-                            next_start <= start + ADDR_W'(length) + ADDR_W'(6);
-                            ip_room    <= length - 11'd14;
+                            next_start <= start + ADDR_W'(slot_length);
+                            ip_room    <= slot_length - 11'd20;
                         end
 
                         if (offset == 6'd41)
@@ -362,7 +362,8 @@ module mmtp_eth_parse
                     icmp_sum      <= {1'b0, ~transport[31:16]} + 17'h0F7FF;
                     total_ok      <= (total_length[10:5] != '0 || total_length[4:2] == 3'b111)
                                      && total_length[15:11] == '0 && ip_room >= total_length[10:0];
-                    udp_length_ok <= transport[15:3] != '0 && transport[15:0] <= udp_room;
+                    udp_length_ok <= transport[15:3] != '0 && transport[15:11] == '0
+                                     && transport[10:0] <= udp_room;
                     udp_empty     <= transport[15:0] == 16'd8;
                     port_match    <= transport[31:16] == LOCAL_PORT;
                     echo_request  <= transport[47:32] == 16'h0800;

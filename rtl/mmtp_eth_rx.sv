@@ -136,7 +136,7 @@ module mmtp_eth_rx
     logic              reached_min;
     logic              reached_max;
     logic              over_max;
-    logic [10:0]       data_length;
+    logic [10:0]       slot_length;
     logic              write_en;
     logic [ADDR_W-1:0] write_addr;
     logic [7:0]        write_data;
@@ -149,7 +149,7 @@ module mmtp_eth_rx
 
     assign frame_fcs_bad    = saw_error || !crc_match;
     assign frame_length_bad = !reached_min || over_max;
-    assign data_length      = count - 11'd4;
+    assign slot_length      = count + 11'd2;
 
     // Free space ahead of the frame start, less the two length bytes, and the
     // FCS residue test, both one cycle behind their inputs
@@ -236,18 +236,18 @@ module mmtp_eth_rx
                     end else begin
                         write_en   <= 1'b1;
                         write_addr <= start;
-                        write_data <= data_length[7:0];
+                        write_data <= slot_length[7:0];
                         state      <= R_LENGTH;
                     end
                 end
 
                 R_LENGTH: begin
-                    write_en      <= 1'b1;
-                    write_addr    <= start + 1'b1;
-                    write_data    <= {5'd0, data_length[10:8]};
-                    start         <= write_ptr;
-                    stored        <= stored + 1'b1;
-                    state         <= R_IDLE;
+                    write_en   <= 1'b1;
+                    write_addr <= start + 1'b1;
+                    write_data <= {5'd0, slot_length[10:8]};
+                    start      <= write_ptr;
+                    stored     <= stored + 1'b1;
+                    state      <= R_IDLE;
                 end
 
                 default: begin

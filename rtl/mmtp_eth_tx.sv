@@ -323,8 +323,8 @@ module mmtp_eth_tx
                         state         <= T_PREAMBLE;
                     end else if (send_start) begin
                         kind          <= K_UDP;
-                        ip_total      <= {5'd0, fill_count} + 16'd28;
-                        udp_length    <= {5'd0, fill_count} + 16'd8;
+                        ip_total      <= {5'd0, fill_count + 11'd28};
+                        udp_length    <= {5'd0, fill_count + 11'd8};
                         payload_count <= fill_count;
                         header_last   <= 6'd41;
                         sum           <= 20'h0C511;
