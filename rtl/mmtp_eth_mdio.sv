@@ -201,6 +201,7 @@ module mmtp_eth_mdio #(
             access_pending <= 1'b0;
             configured     <= 1'b0;
             polled         <= 1'b0;
+            access_result  <= '0;
             basic_status   <= '0;
             partner_1000   <= 1'b0;
             link_1000      <= 1'b0;
@@ -236,7 +237,10 @@ module mmtp_eth_mdio #(
                             S_POLL_1000: begin
                                 partner_1000 <= frame_result[11];
                                 polled       <= 1'b1;
-                                step         <= access_pending ? S_ACCESS : S_POLL_STATUS;
+                                if (access_pending)
+                                    step <= S_ACCESS;
+                                else
+                                    step <= S_POLL_STATUS;
                             end
                             default: begin
                                 access_pending <= 1'b0;

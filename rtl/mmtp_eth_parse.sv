@@ -481,13 +481,11 @@ module mmtp_eth_parse
         end
     end
 
-    assign urx_meta = '{
-        remote_mac:  remote_mac,
-        remote_ip:   remote_ip,
-        remote_port: transport[47:32],
-        local_port:  LOCAL_PORT,
-        length:      {5'd0, payload_length}
-    };
+    assign urx_meta.remote_mac  = remote_mac;
+    assign urx_meta.remote_ip   = remote_ip;
+    assign urx_meta.remote_port = transport[47:32];
+    assign urx_meta.local_port  = LOCAL_PORT;
+    assign urx_meta.length      = {5'd0, payload_length};
 
 endmodule
 

@@ -315,7 +315,7 @@ module mmtp_eth_tx
                         reply_done <= 1'b1;
                         state      <= T_GAP;
                     end else if (reply_valid) begin
-                        kind          <= reply_arp ? K_ARP : K_ICMP;
+                        kind          <= kind_t'(reply_arp ? K_ARP : K_ICMP);
                         ip_total      <= reply_length;
                         payload_count <= reply_arp ? 11'd0 : reply_length[10:0] - 11'd24;
                         header_last   <= reply_arp ? 6'd41 : 6'd37;
@@ -363,7 +363,7 @@ module mmtp_eth_tx
                     if (offset[5:0] == 6'd40 || offset[5:0] == 6'd41)
                         payload_addr <= payload_addr + 1'b1;
                     if (offset[5:0] == header_last)
-                        state <= payload_count != '0 ? T_PAYLOAD : T_PAD;
+                        state <= tx_state_t'(payload_count != '0 ? T_PAYLOAD : T_PAD);
                 end
 
                 T_PAYLOAD: begin
@@ -376,7 +376,7 @@ module mmtp_eth_tx
                     if (offset == 11'd58)
                         padded <= 1'b1;
                     if (payload_count == 11'd1)
-                        state <= padded ? T_FCS : T_PAD;
+                        state <= tx_state_t'(padded ? T_FCS : T_PAD);
                 end
 
                 T_PAD: begin

@@ -346,7 +346,11 @@ def check(expect, log_lines):
     for index, want in enumerate(expect["reads"]):
         if index >= len(reads):
             break
-        address, error, value = int(reads[index][1], 16), int(reads[index][2]), int(reads[index][3], 16)
+        try:
+            address, error, value = int(reads[index][1], 16), int(reads[index][2]), int(reads[index][3], 16)
+        except ValueError:
+            result(False, "register access %d: unknown bits in %s" % (index, " ".join(reads[index][1:])))
+            continue
         ok = address == want["address"] and error == want["error"]
         if want["value"] is not None:
             ok = ok and value == want["value"]
@@ -355,7 +359,8 @@ def check(expect, log_lines):
                   "any" if want["value"] is None else "0x%08x" % want["value"]))
 
     # Management frames: configuration first, then the generic accesses
-    writes = [(m[1], int(m[2]), int(m[3]), int(m[4], 16)) for m in mdio if m[1] == "W"]
+    writes = [(m[1], int(m[2]), int(m[3]), int(m[4], 16) if all(c in "0123456789abcdef" for c in m[4]) else -1)
+              for m in mdio if m[1] == "W"]
     config = [("W", 1, 9, 0x0200), ("W", 1, 4, 0x0001), ("W", 1, 0, 0x1340)]
     result(writes[:3] == config, "first management writes %s, expected %s" % (writes[:3], config))
     for want in expect["mdio"]:
@@ -366,7 +371,8 @@ def check(expect, log_lines):
 
     # Timing figures from the testbench
     figures = {line.split()[0]: int(line.split()[1]) for line in log_lines
-               if line.split() and line.split()[0] in ("GAP", "MDC", "RESET")}
+               if len(line.split()) == 2 and line.split()[0] in ("GAP", "MDC", "RESET")
+               and line.split()[1].isdigit()}
     result(figures.get("GAP", 0) >= 12, "smallest gap between frames %s bytes" % figures.get("GAP"))
     result(figures.get("MDC", 0) >= 400000, "shortest MDC period %s ps" % figures.get("MDC"))
     result(figures.get("RESET", 0) >= expect["reset_cycles"],
@@ -407,7 +413,12 @@ def main():
         print("FAIL no log: %s" % error)
         print("0 passed, 1 failed")
         return 1
-    return 0 if check(expect, lines) else 1
+    try:
+        return 0 if check(expect, lines) else 1
+    except (ValueError, IndexError) as error:
+        print("FAIL unreadable log line: %s" % error)
+        print("0 passed, 1 failed")
+        return 1
 
 
 if __name__ == "__main__":

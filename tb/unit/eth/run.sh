@@ -17,7 +17,7 @@ fail() {
     failed=$((failed + 1))
 }
 
-for tool in verilator python3 timeout; do
+for tool in verilator iverilog vvp python3 timeout; do
     command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
 done
 if [ "$failed" -ne 0 ]; then
@@ -88,6 +88,34 @@ run_case() {
 run_case seed1 1
 run_case seed2 2
 run_case seed3 3 +rxc_half=4004
+
+# ----------------------------------------------------------------------------
+# Four-state run under Icarus
+# ----------------------------------------------------------------------------
+# Registers without a reset start unknown here, so an unknown that reaches a
+# frame, a datagram or a register read fails the check
+mkdir -p "$build/icarus"
+if iverilog -g2012 -s tb_eth -o "$build/icarus/tb.vvp" $rtl $models $here/tb_eth.sv \
+        > "$build/logs/icarus_build.log" 2>&1; then
+    python3 $here/eth_cases.py gen --seed 4 --reset-cycles 200 \
+        --stim "$build/icarus.stim" --expect "$build/icarus.json" > /dev/null 2>&1
+    rm -f "$build/icarus.log"
+    timeout 900 vvp -n "$build/icarus/tb.vvp" +stim="$build/icarus.stim" +log="$build/icarus.log" \
+        > "$build/logs/icarus.sim" 2>&1
+    status=$?
+    python3 $here/eth_cases.py check --expect "$build/icarus.json" --log "$build/icarus.log" \
+        > "$build/logs/icarus.check" 2>&1
+    line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/icarus.check" | tail -n 1)
+    if [ $status -ne 0 ] || [ -z "$line" ] || ! echo "$line" | grep -q ' 0 failed$'; then
+        grep '^FAIL' "$build/logs/icarus.check" | head -n 10
+        fail "icarus: exit $status, ${line:-no closing line}"
+    else
+        echo "PASS icarus: $line"
+        passed=$((passed + 1))
+    fi
+else
+    fail "icarus build, see $build/logs/icarus_build.log"
+fi
 
 # ----------------------------------------------------------------------------
 # Checker self-test

@@ -343,8 +343,32 @@ module tb_eth;
     // ------------------------------------------------------------------------
     // Datagram senders, one process per port
     // ------------------------------------------------------------------------
-    udp_meta_t  send_meta  [2][$];
-    logic [8:0] send_bytes [2][$];
+    // One queue per port of plain vectors, because Icarus takes neither
+    // arrays of queues nor queues of structures
+    localparam int META_W = $bits(udp_meta_t);
+
+    logic [META_W-1:0] send_meta_0  [$];
+    logic [META_W-1:0] send_meta_1  [$];
+    logic [8:0]        send_bytes_0 [$];
+    logic [8:0]        send_bytes_1 [$];
+
+    function automatic int meta_waiting(input int port);
+        return port == 0 ? send_meta_0.size() : send_meta_1.size();
+    endfunction
+
+    // Each pop is a statement of its own, since a conditional operator may
+    // evaluate both of its arms
+    function automatic udp_meta_t meta_next(input int port);
+        if (port == 0)
+            return send_meta_0.pop_front();
+        return send_meta_1.pop_front();
+    endfunction
+
+    function automatic logic [8:0] byte_next(input int port);
+        if (port == 0)
+            return send_bytes_0.pop_front();
+        return send_bytes_1.pop_front();
+    endfunction
 
     for (genvar p = 0; p < 2; p++) begin : g_sender
         initial begin
@@ -355,10 +379,10 @@ module tb_eth;
             utx_meta[p]  = '0;
             forever begin
                 @(negedge eth_clk);
-                if (send_meta[p].size() != 0) begin
-                    utx_meta[p] = send_meta[p].pop_front();
+                if (meta_waiting(p) != 0) begin
+                    utx_meta[p] = meta_next(p);
                     do begin
-                        entry = send_bytes[p].pop_front();
+                        entry = byte_next(p);
                         utx_valid[p] = 1'b1;
                         utx_data[p]  = entry[7:0];
                         utx_last[p]  = entry[8];
@@ -385,7 +409,10 @@ module tb_eth;
                               output logic error, output logic [31:0] rdata);
         int waited;
         @(negedge eth_clk);
-        bus_req = '{req: 1'b1, write: write, addr: address, wdata: wdata};
+        bus_req.req   = 1'b1;
+        bus_req.write = write;
+        bus_req.addr  = address;
+        bus_req.wdata = wdata;
         @(negedge eth_clk);
         bus_req.req = 1'b0;
         waited = 0;
@@ -440,6 +467,7 @@ module tb_eth;
         logic [31:0] rdata;
         logic [23:0] address;
         logic [31:0] wdata;
+        udp_meta_t   meta;
 
         bus_req = '0;
         if (!$value$plusargs("stim=%s", stim_name) || !$value$plusargs("log=%s", log_name)) begin
@@ -476,19 +504,28 @@ module tb_eth;
 
                 "S": begin
                     void'($fscanf(stim, "%d %h %h %d %d %d", port, mac, ip, remote_port, local_port, count));
-                    send_meta[port].push_back('{remote_mac: mac, remote_ip: ip,
-                                                remote_port: 16'(remote_port), local_port: 16'(local_port),
-                                                length: 16'(count)});
+                    meta.remote_mac  = mac;
+                    meta.remote_ip   = ip;
+                    meta.remote_port = 16'(remote_port);
+                    meta.local_port  = 16'(local_port);
+                    meta.length      = 16'(count);
+                    if (port == 0)
+                        send_meta_0.push_back(meta);
+                    else
+                        send_meta_1.push_back(meta);
                     for (int i = 0; i < count; i++) begin
                         void'($fscanf(stim, "%h", value));
-                        send_bytes[port].push_back({i == count - 1, 8'(value)});
+                        if (port == 0)
+                            send_bytes_0.push_back({i == count - 1, 8'(value)});
+                        else
+                            send_bytes_1.push_back({i == count - 1, 8'(value)});
                     end
                 end
 
                 "Q": begin
                     last_activity = cycle;
-                    while (cycle - last_activity < QUIET_CYCLES || send_meta[0].size() != 0
-                           || send_meta[1].size() != 0)
+                    while (cycle - last_activity < QUIET_CYCLES || meta_waiting(0) != 0
+                           || meta_waiting(1) != 0)
                         @(posedge eth_clk);
                 end
 
