@@ -282,8 +282,7 @@ module mmtp_eth
     // in words 16 to 31. One adder visits the counters in turn, one every
     // two cycles, and adds the events held for each. A snapshot or clear
     // applies to the next NCOUNTER visits, so it is complete 27 cycles after
-    // its pulse. A reset starts with a
-    // clear, because the RAM has no reset.
+    // its pulse. A reset starts with a clear, because the RAM has no reset.
     logic        second;
     logic [3:0]  index;
     logic [3:0]  index_add;
