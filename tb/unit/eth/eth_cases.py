@@ -287,6 +287,20 @@ def build(seed):
     c.append("K")
     cases.reads.append({"address": PHY_STATUS, "error": 0, "value": 0x796D021F})
 
+    # Ethernet reset in the middle of a received frame: the frame is lost,
+    # the PHY is reset and configured again, and counting starts afresh
+    frame, _ = cases.udp_in(cases.data(1472), deliver=False)
+    c.append("G -1 %d %s" % (len(frame), spaced(frame)))
+    c.append("W 400")
+    c.append("Z")
+    c.append("K")
+    cases.reads.append({"address": PHY_STATUS, "error": 0, "value": 0x796D021F})
+    cases.count = dict.fromkeys(COUNTERS, 0)
+    frame, outcome = cases.udp_in(cases.data(30))
+    cases.receive(frame, outcome=outcome)
+    c.append("Q")
+    cases.counters()
+
     # Clear
     c.append("C")
     cases.count = dict.fromkeys(COUNTERS, 0)

@@ -486,7 +486,8 @@ module tb_eth;
 
         while ($fscanf(stim, " %c", command) == 1) begin
             case (command)
-                "F": begin
+                // F waits until the frame has gone out, G returns at once
+                "F", "G": begin
                     void'($fscanf(stim, "%d %d", error_at, count));
                     for (int i = 0; i < 7; i++)
                         rx_symbols.push_back(10'h255);
@@ -497,9 +498,16 @@ module tb_eth;
                     end
                     for (int i = 0; i < 12; i++)
                         rx_symbols.push_back(10'h000);
-                    while (rx_symbols.size() != 0)
+                    while (command == "F" && rx_symbols.size() != 0)
                         @(posedge phy_clk);
                     last_activity = cycle;
+                end
+
+                "Z": begin
+                    @(negedge eth_clk);
+                    eth_rst = 1'b1;
+                    repeat (20) @(negedge eth_clk);
+                    eth_rst = 1'b0;
                 end
 
                 "S": begin
