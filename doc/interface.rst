@@ -687,7 +687,9 @@ of section 6, the pins behave as described here. The receive pins are
 taken by IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input,
 with no delay in the FPGA. The transmit pins come from ODDRX1F cells on
 eth_clk and rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies
-2.0 ns after the data edges. The PHY must therefore be strapped to delay
+2.0 ns after the data edges. The output cells take no reset, so rgmii_txc
+runs whenever eth_clk90 runs, and rgmii_tx_ctl is low within two cycles
+cycle of an Ethernet reset. The PHY must therefore be strapped to delay
 its own receive clock (RGMII internal delay on RXC) and to add no delay on
 the transmit clock. Its management address is expected at 1, which
 MDIO_CONFIG can change.

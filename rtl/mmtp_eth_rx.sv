@@ -31,12 +31,18 @@ module mmtp_eth_rx
     // ------------------------------------------------------------------------
     // Receive domain reset and link state
     // ------------------------------------------------------------------------
+    logic rx_hold;
     logic rx_rst;
     logic link_rx;
 
+    // The reset crosses from its own register, so that rst itself is only
+    // ever taken synchronously
+    always_ff @(posedge clk)
+        rx_hold <= rst;
+
     mmtp_sync_reset rx_reset_sync (
         .clk     (rgmii_rxc),
-        .rst_in  (rst),
+        .rst_in  (rx_hold),
         .rst_out (rx_rst)
     );
 

@@ -445,10 +445,12 @@ module mmtp_eth_tx
     // ------------------------------------------------------------------------
     // TXC comes from the 90-degree clock, so its edges sit 2 ns into the
     // data eye and the PHY needs no delay of its own on the transmit side.
+    // The cells take no reset, so TXC runs whenever clk90 does, and TX_CTL
+    // falls through its register within two cycles of a reset.
     if (IO_CELLS) begin : io
         ODDRX1F txc_ddr (
             .SCLK (clk90),
-            .RST  (rst),
+            .RST  (1'b0),
             .D0   (1'b1),
             .D1   (1'b0),
             .Q    (rgmii_txc)
@@ -456,7 +458,7 @@ module mmtp_eth_tx
 
         ODDRX1F tx_ctl_ddr (
             .SCLK (clk),
-            .RST  (rst),
+            .RST  (1'b0),
             .D0   (out_en),
             .D1   (out_en),
             .Q    (rgmii_tx_ctl)
@@ -465,7 +467,7 @@ module mmtp_eth_tx
         for (genvar i = 0; i < 4; i++) begin : g_txd
             ODDRX1F txd_ddr (
                 .SCLK (clk),
-                .RST  (rst),
+                .RST  (1'b0),
                 .D0   (out_byte[i]),
                 .D1   (out_byte[i + 4]),
                 .Q    (rgmii_txd[i])
