@@ -12,27 +12,27 @@ The cells after synthesis are given in the following table.
 
 | LUT4  | CCU2C | FF    | DP16KD |
 |------:|------:|------:|-------:|
-| 1,926 | 285   | 1,560 | 4      |
+| 1,935 | 285   | 1,561 | 4      |
 
-After packing this is 2,496 LUT4 in total (1,926 logic and 570 carry), against the aim of about 2,500. The four DP16KD are the receive buffer (two), the transmit buffer and the counter store.
+After packing this is 2,505 LUT4 in total (1,935 logic and 570 carry), against the aim of about 2,500. The four DP16KD are the receive buffer (two), the transmit buffer and the counter store.
 
 The routed maximum frequency of each clock on each seed is given in the following table.
 
 | Clock     | Target (MHz) | Seed 1 | Seed 2 |
 |-----------|-------------:|-------:|-------:|
-| eth_clk   | 167.0        | 174.95 | 181.00 |
-| rgmii_rxc | 167.0        | 222.97 | 217.72 |
+| eth_clk   | 167.0        | 174.46 | 175.99 |
+| rgmii_rxc | 167.0        | 226.40 | 214.04 |
 
 Both clocks pass on both seeds. The worst routed path of each clock and seed is as follows.
 
 ```
-seed 1  eth_clk    u_tx.ahead.Q -> u_tx.header_low.DI            5.72 ns
-seed 2  eth_clk    u_tx.ahead.Q -> u_tx.header_low.DI            5.53 ns
-seed 1  rgmii_rxc  u_rx.start.Q -> u_rx.free_space.DI            4.49 ns
-seed 2  rgmii_rxc  u_rx.rx_byte.Q -> u_rx.room.CE                4.59 ns
+seed 1  eth_clk    u_tx.kind.Q -> u_tx.sum.DI                    5.73 ns
+seed 2  eth_clk    u_rx.buffer DOB1 -> u_parse.queue[0].DI       5.68 ns (4.26 block RAM clock to out)
+seed 1  rgmii_rxc  u_rx.start.Q -> u_rx.free_space.DI            4.42 ns
+seed 2  rgmii_rxc  u_rx.rx_byte.Q -> u_rx.write_ptr.CE           4.67 ns
 ```
 
-The eth_clk path is the header look-up of the transmitter, from the look-ahead offset to one half of the header byte. The rgmii_rxc paths are the free-space subtraction of the receive buffer and the room count enable behind the preamble decode.
+The first eth_clk path is the IPv4 header checksum of the transmitter, summed through the choice between the parser's and the datagram buffer's destination address. The second is the receive buffer read into the parser's read-ahead queue. The rgmii_rxc paths are the free-space subtraction of the receive buffer and the write enable behind the preamble decode.
 
 ## 3 Changes
 
@@ -54,11 +54,12 @@ The remaining eth_clk limits were the header field logic of the parser, where th
 | 8   | All-ones PHY status is no link                      | 2,534 | 182.35        | 213.17          |
 | 9   | Buffer slot length stored, narrower length adders   | 2,499 | 177.40        | 218.01          |
 | 10  | Icarus-compatible coding, management result reset   | 2,496 | 174.95        | 222.97          |
+| 11  | Ethernet reset taken only synchronously             | 2,505 | 174.46        | 226.40          |
 
-Run 3 also took the transmit header fields straight from the parser and datagram buffer registers instead of copies and put the counter read through a register. Runs 8 and 9 met both clocks on seed 2 as well (169.61 and 228.57 MHz, 172.18 and 215.75 MHz). In run 9 the receive side stores the length of the whole buffer slot in place of the frame length, so the parser finds the next frame with one adder, and the transmit and parser length arithmetic is 11 bits wide. Run 10 is the committed RTL (section 2).
+Run 3 also took the transmit header fields straight from the parser and datagram buffer registers instead of copies and put the counter read through a register. Runs 8 and 9 met both clocks on seed 2 as well (169.61 and 228.57 MHz, 172.18 and 215.75 MHz). In run 9 the receive side stores the length of the whole buffer slot in place of the frame length, so the parser finds the next frame with one adder, and the transmit and parser length arithmetic is 11 bits wide. Run 10 met seed 2 at 181.00 and 217.72 MHz. In run 11 the receive-domain reset crosses from a register of its own and the DDR output cells take no reset. Run 11 is the committed RTL (section 2).
 
 ## 4 Not Covered
 
-nextpnr-ecp5 printed no hold analysis, so hold is unchecked. The paths between eth_clk and rgmii_rxc are reported but not constrained (at most 1.21 ns routed). They are the Gray-coded frame count, release pointer and event counts, and the link flag, each taken through a two-stage synchronizer. The block RAM path from the receive-domain write to the eth_clk read is not in the report. Its safety rests on the frame count, which steps only after the frame and its length are written. The RGMII pad timing is budgeted in section 11 of the Interface document with assumed figures and was not checked by a tool.
+nextpnr-ecp5 printed no hold analysis, so hold is unchecked. The paths between eth_clk and rgmii_rxc are reported but not constrained (at most 1.20 ns routed). They are the Gray-coded frame count, release pointer and event counts, and the link flag, each taken through a two-stage synchronizer. The block RAM path from the receive-domain write to the eth_clk read is not in the report. Its safety rests on the frame count, which steps only after the frame and its length are written. The RGMII pad timing is budgeted in section 11 of the Interface document with assumed figures and was not checked by a tool.
 
-The transmitter alone synthesizes to about 1,170 LUT4 of the 2,496, most of them in the header multiplexer and the capture of the two client ports' metadata. The smallest margin is 7.95 MHz, eth_clk on seed 1.
+The transmitter alone synthesizes to about 1,170 LUT4 of the 2,505, most of them in the header multiplexer and the capture of the two client ports' metadata. The smallest margin is 7.46 MHz, eth_clk on seed 1.
