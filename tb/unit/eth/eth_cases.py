@@ -171,8 +171,21 @@ def build(seed):
     other = ethernet(b"\xff" * 6, HOST_MAC, 0x0806, arp(1, HOST_MAC, HOST_IP, bytes(6), OTHER_IP))
     cases.receive(other, outcome="rx_dropped")
 
-    # ICMP echo, short and at the MTU
-    for length, sequence in ((56, 1), (1472, 2)):
+    # ARP request sent to the board's own address, ARP reply, other protocols
+    unicast = ethernet(BOARD_MAC, HOST_MAC, 0x0806, arp(1, HOST_MAC, HOST_IP, bytes(6), BOARD_IP))
+    cases.receive(unicast)
+    cases.expect_tx("arp reply to a unicast request", ethernet(HOST_MAC, BOARD_MAC, 0x0806,
+                    arp(2, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP)), "arp")
+    c.append("Q")
+    cases.receive(ethernet(b"\xff" * 6, HOST_MAC, 0x0806, arp(2, HOST_MAC, HOST_IP, BOARD_MAC, BOARD_IP)),
+                  outcome="rx_dropped")
+    cases.receive(ethernet(BOARD_MAC, HOST_MAC, 0x0800,
+                           ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(13, 1, 1, bytes(12)))), outcome="rx_dropped")
+    cases.receive(ethernet(BOARD_MAC, HOST_MAC, 0x0800, ipv4(HOST_IP, BOARD_IP, 6, cases.data(20))),
+                  outcome="rx_dropped")
+
+    # ICMP echo: short and padded, odd, and at the MTU
+    for length, sequence in ((0, 3), (57, 4), (56, 1), (1472, 2)):
         data = cases.data(length)
         ping = ethernet(BOARD_MAC, HOST_MAC, 0x0800,
                         ipv4(HOST_IP, BOARD_IP, 1, icmp_echo(8, 0x4242, sequence, data), ttl=128))
