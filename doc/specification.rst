@@ -790,8 +790,16 @@ phy_reset_n        1           out    PHY reset, active low
 phy_int_n          1           in     PHY interrupt, active low, status only
 board_mac          48          in     Board MAC address, quasi-static
 board_ip           32          in     Board IPv4 address, quasi-static
-urx_*              udp_meta_t  out    Datagrams received for port 50001
-utx0_*, utx1_*     udp_meta_t  in     Datagrams to send, ports 0 and 1
+urx_valid          1           out    Received datagram byte valid (section 14.6)
+urx_data           8           out    Received datagram byte
+urx_last           1           out    Last byte of the datagram
+urx_meta           udp_meta_t  out    Addresses, ports and length of the datagram
+urx_ready          1           in     Byte taken
+utxP_valid         1           in     Datagram byte to send on port P (0 or 1)
+utxP_data          8           in     Datagram byte
+utxP_last          1           in     Last byte of the datagram
+utxP_meta          udp_meta_t  in     Destination and ports of the datagram
+utxP_ready         1           out    Byte taken
 bus_req, bus_rsp   bus_req_t   in,    Register target for 0x000320 to 0x00033F
                    bus_rsp_t   out
 snapshot_toggle    1           in     Counter snapshot, one change per snapshot
