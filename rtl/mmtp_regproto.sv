@@ -1,0 +1,686 @@
+// ----------------------------------------------------------------------------
+// mmtp_regproto.sv  Register protocol engine over UDP
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module mmtp_regproto
+    import mmtp_pkg::*;
+(
+    input  wire logic       clk,
+    input  wire logic       rst,
+
+    // UDP receive
+    input  wire logic       urx_valid,
+    input  wire logic [7:0] urx_data,
+    input  wire logic       urx_last,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire udp_meta_t  urx_meta,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic            urx_ready,
+
+    // UDP transmit, port 0
+    output logic            utx_valid,
+    output logic [7:0]      utx_data,
+    output logic            utx_last,
+    output udp_meta_t       utx_meta,
+    input  wire logic       utx_ready,
+
+    // Register bus master
+    output bus_req_t        bus_req,
+    input  wire bus_rsp_t   bus_rsp,
+
+    // Own counters
+    input  wire bus_req_t   cnt_req,
+    output bus_rsp_t        cnt_rsp,
+    input  wire logic       snapshot_toggle,
+    input  wire logic       clear_toggle
+);
+
+    // ------------------------------------------------------------------------
+    // Constants
+    // ------------------------------------------------------------------------
+    localparam logic [15:0] MAGIC       = 16'h4D54;
+    localparam logic [15:0] LOCAL_PORT  = 16'd50001;
+    localparam int          MAX_BYTES   = 1472;
+    localparam int          MAX_WORDS   = MAX_BYTES / 4;
+    localparam int          SLOTS       = 4;
+
+    // Word offsets inside a slot's 512-word reply area
+    localparam logic [8:0]  START_AREA  = 9'd400;
+    localparam logic [8:0]  FIELD_AREA  = 9'd404;
+
+    // The fabric answers a lost access with err after 1,024 cycles, and a
+    // target within 64, so no response of an access made before a reset can
+    // arrive after this wait.
+    localparam int          RESET_WAIT_CYCLES = 1088;
+
+    // Next access no earlier than 80 ns after a configuration write
+    localparam int          CONFIG_GAP  = 10;
+
+    localparam logic [1:0]  STATUS_OK        = 2'd0;
+    localparam logic [1:0]  STATUS_BUS_ERROR = 2'd1;
+    localparam logic [1:0]  STATUS_SKIPPED   = 2'd2;
+
+    // Counter events, in the order of the counter addresses
+    localparam int EV_STARTS         = 0;
+    localparam int EV_REQUESTS       = 1;
+    localparam int EV_EXECUTED       = 2;
+    localparam int EV_RESENT         = 3;
+    localparam int EV_DROP_MALFORMED = 4;
+    localparam int EV_DROP_CLIENT    = 5;
+    localparam int EV_DROP_SESSION   = 6;
+    localparam int EV_DROP_SEQUENCE  = 7;
+    localparam int EV_EVICTIONS      = 8;
+    localparam int EV_BUS_ERRORS     = 9;
+    localparam int EV_RESETS         = 10;
+    localparam int EV_REPLIES        = 11;
+    localparam int COUNTERS          = 12;
+
+    function automatic logic [15:0] successor(input logic [15:0] value);
+        return value == 16'hFFFF ? 16'd1 : value + 16'd1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+    typedef enum logic [4:0] {
+        S_RESET_WAIT,
+        S_FINISH,
+        S_RECEIVE,
+        S_CHECK,
+        S_FETCH0,
+        S_FETCH1,
+        S_CHECK_OP,
+        S_LOAD,
+        S_DECIDE,
+        S_START_REPLY,
+        S_EXECUTE_OP,
+        S_PREPARE,
+        S_ISSUE,
+        S_WAIT,
+        S_RESULT,
+        S_HEADER,
+        S_COMMIT,
+        S_SEND_PREPARE,
+        S_SEND
+    } state_t;
+
+    logic [1:0]           step;
+    logic [10:0]          wait_count;
+    logic                 counters_busy;
+
+    // Start-up values. The session counter, the slot valid bits and the
+    // engine state start from configuration, and an Ethernet reset keeps the
+    // session counter.
+    /* verilator lint_off PROCASSINIT */
+    state_t               state           = S_RESET_WAIT;
+    logic                 rst_seen        = 1'b0;
+    logic [COUNTERS-1:0]  count_event     = '0;
+    logic                 req_we          = 1'b0;
+    logic                 reply_we        = 1'b0;
+    logic [3:0]           slot_valid      = '0;
+    logic [15:0]          session_counter = '0;
+    logic [3:0]           gap             = '0;
+    logic                 sending         = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    // ------------------------------------------------------------------------
+    // Request memory
+    // ------------------------------------------------------------------------
+    logic [31:0] request_ram [512];
+    logic [8:0]  req_waddr;
+    logic [31:0] req_wdata;
+    logic [8:0]  req_raddr;
+    logic [31:0] req_rdata;
+
+    always_ff @(posedge clk) begin
+        if (req_we)
+            request_ram[req_waddr] <= req_wdata;
+        req_rdata <= request_ram[req_raddr];
+    end
+
+    // ------------------------------------------------------------------------
+    // Reply memory
+    // ------------------------------------------------------------------------
+    // One 512-word area per slot: the stored reply from word 0, the START
+    // reply at START_AREA and the slot's session fields at FIELD_AREA.
+    logic [31:0] reply_ram [2048];
+    logic [10:0] reply_waddr;
+    logic [31:0] reply_wdata;
+    logic [10:0] reply_raddr;
+    logic [31:0] reply_rdata;
+
+    always_ff @(posedge clk) begin
+        if (reply_we)
+            reply_ram[reply_waddr] <= reply_wdata;
+        reply_rdata <= reply_ram[reply_raddr];
+    end
+
+    // ------------------------------------------------------------------------
+    // Received request
+    // ------------------------------------------------------------------------
+    logic [10:0] rx_bytes;
+    logic        rx_long;
+    logic [23:0] rx_word;
+    logic [31:0] head0;
+    logic [31:0] head1;
+    logic [47:0] client_mac;
+    logic [31:0] client_ip;
+    logic [15:0] client_port;
+
+    wire  [31:0] rx_assembled  = {rx_word, urx_data};
+    wire  [8:0]  payload_words = rx_bytes[10:2];
+    wire  [7:0]  op_count      = head0[7:0];
+    wire         head_start    = head0[8];
+    wire  [15:0] head_session  = head1[31:16];
+    wire  [15:0] head_sequence = head1[15:0];
+
+    wire length_ok = !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8;
+    wire head_ok   = head0[31:16] == MAGIC && head0[15:9] == '0;
+    wire start_ok  = op_count == '0 && head_session == '0 && payload_words == 9'd2;
+    wire normal_ok = op_count != '0 && head_session != '0 && head_sequence != '0;
+
+    assign urx_ready = state == S_RECEIVE;
+
+    // ------------------------------------------------------------------------
+    // Operation walk
+    // ------------------------------------------------------------------------
+    // The request is walked twice: once to check it, then to execute it.
+    // The second descriptor word is taken straight from the RAM output.
+    logic [8:0]  position;
+    logic [7:0]  ops_left;
+    logic [8:0]  reply_words;
+    logic [31:0] desc0;
+    logic        executing;
+
+    wire  [7:0]  opcode       = desc0[31:24];
+    wire  [15:0] op_length    = desc0[15:0];
+    wire  [23:0] op_address   = req_rdata[23:0];
+    wire         op_read      = opcode == 8'd1 || opcode == 8'd3;
+    wire         op_write     = opcode == 8'd2 || opcode == 8'd4;
+    wire         op_increment = opcode == 8'd3 || opcode == 8'd4;
+
+    wire  [16:0] next_position = 17'(position) + 17'd2 + (op_write ? 17'(op_length) : 17'd0);
+    wire  [16:0] next_reply    = 17'(reply_words) + 17'd1 + (op_read ? 17'(op_length) : 17'd0);
+    wire  [24:0] op_end        = 25'(op_address) + 25'(op_length);
+
+    wire op_ok = (op_read || op_write) && desc0[23:16] == '0 && op_length != '0
+                 && req_rdata[31:24] == '0
+                 && (!op_increment || op_end <= 25'h1000000)
+                 && next_position <= 17'(payload_words)
+                 && next_reply <= 17'(MAX_WORDS)
+                 && (ops_left != 8'd1 || next_position == 17'(payload_words));
+
+    // ------------------------------------------------------------------------
+    // Client slots
+    // ------------------------------------------------------------------------
+    // Addresses, ports and ages are registers for the parallel lookup. The
+    // session fields live in the slot's reply area and are loaded into the
+    // working copy below for one request.
+    logic [31:0]      slot_ip   [SLOTS];
+    logic [15:0]      slot_port [SLOTS];
+    logic [1:0]       slot_age  [SLOTS];
+    logic [SLOTS-1:0] match;
+    logic [1:0]       match_index;
+    logic [1:0]       free_index;
+    logic [1:0]       victim_index;
+    logic             any_free;
+
+    always_comb begin
+        match_index  = '0;
+        free_index   = '0;
+        victim_index = '0;
+        any_free     = 1'b0;
+        for (int s = SLOTS - 1; s >= 0; s--) begin
+            match[s] = slot_valid[s] && slot_ip[s] == client_ip && slot_port[s] == client_port;
+            if (match[s])
+                match_index = 2'(s);
+            if (!slot_valid[s]) begin
+                free_index = 2'(s);
+                any_free   = 1'b1;
+            end
+            if (slot_age[s] == 2'd3)
+                victim_index = 2'(s);
+        end
+    end
+
+    logic [1:0]  slot;
+    logic        slot_found;
+    logic        slot_new;
+    logic        slot_evict;
+    logic        touch;
+
+    logic [15:0] work_session;
+    logic [15:0] work_nonce;
+    logic [15:0] work_last;
+    logic        work_reply_valid;
+    logic [8:0]  work_reply_words;
+    logic [15:0] work_pending;
+    logic [15:0] work_pending_nonce;
+
+    // Promotion of the pending session, seen by the sequence checks
+    wire         promote         = head_session == work_pending;
+    wire  [15:0] current_session = promote ? work_pending : work_session;
+    wire  [15:0] current_last    = promote ? 16'd0 : work_last;
+    wire         current_stored  = promote ? 1'b0 : work_reply_valid;
+    wire  [15:0] nonce           = head_sequence;
+
+    // ------------------------------------------------------------------------
+    // Execution
+    // ------------------------------------------------------------------------
+    logic [7:0]  op_code_held;
+    logic        op_read_held;
+    logic        op_write_held;
+    logic        op_increment_held;
+    logic [15:0] op_length_held;
+    logic [15:0] op_done;
+    logic [23:0] access_address;
+    logic [8:0]  data_position;
+    logic [8:0]  data_pointer;
+    logic [1:0]  status;
+    logic        failed;
+
+    // ------------------------------------------------------------------------
+    // Transmit
+    // ------------------------------------------------------------------------
+    logic        reply_wanted;
+    logic [10:0] send_address;
+    logic [8:0]  send_words;
+    logic [10:0] bytes_left;
+    logic [1:0]  byte_phase;
+    logic [31:0] send_hold;
+
+    assign reply_raddr = state == S_LOAD ? {slot, FIELD_AREA + 9'(step)} : send_address;
+
+    assign utx_valid = sending;
+    assign utx_data  = send_hold[31:24];
+    assign utx_last  = bytes_left == 11'd1;
+    assign utx_meta  = '{remote_mac:  client_mac,
+                         remote_ip:   client_ip,
+                         remote_port: client_port,
+                         local_port:  LOCAL_PORT,
+                         length:      {5'd0, send_words, 2'b00}};
+
+    // ------------------------------------------------------------------------
+    // Engine
+    // ------------------------------------------------------------------------
+    always_ff @(posedge clk) begin
+        count_event <= '0;
+        req_we      <= 1'b0;
+        reply_we    <= 1'b0;
+        bus_req.req <= 1'b0;
+        rst_seen    <= rst;
+
+        if (gap != '0)
+            gap <= gap - 1'b1;
+
+        if (rst) begin
+            state      <= S_RESET_WAIT;
+            wait_count <= '0;
+            slot_valid <= '0;
+            sending    <= 1'b0;
+            if (!rst_seen)
+                count_event[EV_RESETS] <= 1'b1;
+        end else begin
+            case (state)
+
+                // Drain of accesses made before the reset
+                S_RESET_WAIT: begin
+                    wait_count <= wait_count + 1'b1;
+                    if (wait_count == 11'(RESET_WAIT_CYCLES - 1))
+                        state <= S_FINISH;
+                end
+
+                // Counters settle before the next request
+                S_FINISH: begin
+                    rx_bytes <= '0;
+                    rx_long  <= 1'b0;
+                    gap      <= '0;
+                    if (!counters_busy)
+                        state <= S_RECEIVE;
+                end
+
+                // Receive
+                S_RECEIVE:
+                    if (urx_valid) begin
+                        if (rx_bytes == '0) begin
+                            client_mac  <= urx_meta.remote_mac;
+                            client_ip   <= urx_meta.remote_ip;
+                            client_port <= urx_meta.remote_port;
+                        end
+                        rx_word <= rx_assembled[23:0];
+                        if (rx_bytes[1:0] == 2'd3 && !rx_long) begin
+                            req_we    <= 1'b1;
+                            req_waddr <= payload_words;
+                            req_wdata <= rx_assembled;
+                            if (payload_words == 9'd0)
+                                head0 <= rx_assembled;
+                            if (payload_words == 9'd1)
+                                head1 <= rx_assembled;
+                        end
+                        if (rx_bytes == 11'(MAX_BYTES))
+                            rx_long <= 1'b1;
+                        else
+                            rx_bytes <= rx_bytes + 1'b1;
+                        if (urx_last)
+                            state <= S_CHECK;
+                    end
+
+                // Header
+                S_CHECK: begin
+                    slot_found <= match != '0;
+                    slot_new   <= match == '0;
+                    slot_evict <= match == '0 && !any_free;
+                    slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
+
+                    position    <= 9'd2;
+                    req_raddr   <= 9'd2;
+                    ops_left    <= op_count;
+                    reply_words <= 9'd2;
+                    executing   <= 1'b0;
+                    step        <= '0;
+
+                    if (!length_ok || !head_ok || (head_start ? !start_ok : !normal_ok)) begin
+                        count_event[EV_REQUESTS]       <= 1'b1;
+                        count_event[EV_DROP_MALFORMED] <= 1'b1;
+                        state <= S_FINISH;
+                    end else if (head_start) begin
+                        state <= S_LOAD;
+                    end else begin
+                        state <= S_FETCH0;
+                    end
+                end
+
+                // Descriptor fetch, shared by both walks
+                S_FETCH0: begin
+                    req_raddr <= position + 1'b1;
+                    state     <= S_FETCH1;
+                end
+
+                S_FETCH1: begin
+                    desc0 <= req_rdata;
+                    state <= executing ? S_EXECUTE_OP : S_CHECK_OP;
+                end
+
+                // Check walk
+                S_CHECK_OP:
+                    if (!op_ok) begin
+                        count_event[EV_REQUESTS]       <= 1'b1;
+                        count_event[EV_DROP_MALFORMED] <= 1'b1;
+                        state <= S_FINISH;
+                    end else begin
+                        position    <= next_position[8:0];
+                        req_raddr   <= next_position[8:0];
+                        reply_words <= next_reply[8:0];
+                        ops_left    <= ops_left - 1'b1;
+                        state       <= ops_left == 8'd1 ? S_LOAD : S_FETCH0;
+                    end
+
+                // Slot fields into the working copy
+                S_LOAD: begin
+                    step <= step + 1'b1;
+                    case (step)
+                        2'd1: {work_session, work_last} <= slot_new ? '0 : reply_rdata;
+                        2'd2: {work_nonce, work_pending} <= slot_new ? '0 : reply_rdata;
+                        2'd3: begin
+                            work_pending_nonce <= slot_new ? '0 : reply_rdata[31:16];
+                            work_reply_valid   <= slot_new ? '0 : reply_rdata[9];
+                            work_reply_words   <= slot_new ? '0 : reply_rdata[8:0];
+                            state              <= S_DECIDE;
+                        end
+                        default: ;
+                    endcase
+                end
+
+                // Session rules
+                S_DECIDE: begin
+                    step         <= '0;
+                    reply_wanted <= 1'b0;
+                    touch        <= 1'b0;
+
+                    if (head_start) begin
+                        count_event[EV_STARTS]    <= 1'b1;
+                        count_event[EV_EVICTIONS] <= slot_evict;
+                        touch <= 1'b1;
+                        if (work_pending != '0 && nonce == work_pending_nonce) begin
+                            head1[31:16] <= work_pending;
+                        end else if (work_session != '0 && nonce == work_nonce) begin
+                            head1[31:16] <= work_session;
+                        end else begin
+                            session_counter    <= successor(session_counter);
+                            head1[31:16]       <= successor(session_counter);
+                            work_pending       <= successor(session_counter);
+                            work_pending_nonce <= nonce;
+                        end
+                        state <= S_START_REPLY;
+
+                    end else begin
+                        count_event[EV_REQUESTS] <= 1'b1;
+
+                        if (slot_found && promote) begin
+                            work_session       <= work_pending;
+                            work_nonce         <= work_pending_nonce;
+                            work_last          <= '0;
+                            work_reply_valid   <= 1'b0;
+                            work_pending       <= '0;
+                            work_pending_nonce <= '0;
+                        end
+
+                        if (!slot_found) begin
+                            count_event[EV_DROP_CLIENT] <= 1'b1;
+                            state <= S_FINISH;
+                        end else if (head_session != current_session) begin
+                            count_event[EV_DROP_SESSION] <= 1'b1;
+                            state <= S_FINISH;
+                        end else if (head_sequence == successor(current_last)) begin
+                            count_event[EV_EXECUTED] <= 1'b1;
+                            position  <= 9'd2;
+                            req_raddr <= 9'd2;
+                            ops_left  <= op_count;
+                            reply_words <= 9'd2;
+                            executing <= 1'b1;
+                            failed    <= 1'b0;
+                            state     <= S_FETCH0;
+                        end else if (head_sequence == current_last && current_stored) begin
+                            count_event[EV_RESENT] <= 1'b1;
+                            touch        <= 1'b1;
+                            reply_wanted <= 1'b1;
+                            send_address <= {slot, 9'd0};
+                            send_words   <= work_reply_words;
+                            state        <= S_COMMIT;
+                        end else begin
+                            count_event[EV_DROP_SEQUENCE] <= 1'b1;
+                            state <= promote ? S_COMMIT : S_FINISH;
+                        end
+                    end
+                end
+
+                // START reply, kept apart from the stored reply
+                S_START_REPLY: begin
+                    step        <= step + 1'b1;
+                    reply_we    <= 1'b1;
+                    reply_waddr <= {slot, START_AREA + 9'(step)};
+                    if (step == 2'd0) begin
+                        reply_wdata <= {MAGIC, 6'd0, 2'b11, 8'd0};
+                    end else begin
+                        reply_wdata  <= head1;
+                        reply_wanted <= 1'b1;
+                        send_address <= {slot, START_AREA};
+                        send_words   <= 9'd2;
+                        step         <= '0;
+                        state        <= S_COMMIT;
+                    end
+                end
+
+                // Execution walk
+                S_EXECUTE_OP: begin
+                    op_code_held      <= opcode;
+                    op_read_held      <= op_read;
+                    op_write_held     <= op_write;
+                    op_increment_held <= op_increment;
+                    op_length_held    <= op_length;
+                    access_address    <= op_address;
+                    op_done           <= '0;
+                    data_pointer      <= reply_words + 1'b1;
+                    data_position     <= position + 9'd2;
+                    req_raddr         <= position + 9'd2;
+                    position          <= next_position[8:0];
+                    if (failed) begin
+                        status <= STATUS_SKIPPED;
+                        state  <= S_RESULT;
+                    end else begin
+                        state  <= S_PREPARE;
+                    end
+                end
+
+                S_PREPARE:
+                    state <= S_ISSUE;
+
+                S_ISSUE:
+                    if (gap == '0) begin
+                        bus_req.req   <= 1'b1;
+                        bus_req.write <= op_write_held;
+                        bus_req.addr  <= access_address;
+                        bus_req.wdata <= req_rdata;
+                        state         <= S_WAIT;
+                    end
+
+                S_WAIT:
+                    if (bus_rsp.done) begin
+                        if (bus_rsp.err) begin
+                            count_event[EV_BUS_ERRORS] <= 1'b1;
+                            status <= STATUS_BUS_ERROR;
+                            failed <= 1'b1;
+                            state  <= S_RESULT;
+                        end else begin
+                            if (op_read_held) begin
+                                reply_we     <= 1'b1;
+                                reply_waddr  <= {slot, data_pointer};
+                                reply_wdata  <= bus_rsp.rdata;
+                                data_pointer <= data_pointer + 1'b1;
+                            end
+                            if (op_write_held && access_address[23:8] == '0)
+                                gap <= 4'(CONFIG_GAP);
+                            if (op_increment_held)
+                                access_address <= access_address + 1'b1;
+                            op_done       <= op_done + 1'b1;
+                            data_position <= data_position + 1'b1;
+                            req_raddr     <= data_position + 1'b1;
+                            if (op_done + 1'b1 == op_length_held) begin
+                                status <= STATUS_OK;
+                                state  <= S_RESULT;
+                            end else begin
+                                state  <= S_PREPARE;
+                            end
+                        end
+                    end
+
+                S_RESULT: begin
+                    reply_we    <= 1'b1;
+                    reply_waddr <= {slot, reply_words};
+                    reply_wdata <= {op_code_held, 6'd0, status, op_done};
+                    reply_words <= data_pointer;
+                    req_raddr   <= position;
+                    ops_left    <= ops_left - 1'b1;
+                    state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH0;
+                end
+
+                S_HEADER: begin
+                    step        <= step + 1'b1;
+                    reply_we    <= 1'b1;
+                    reply_waddr <= {slot, 9'(step)};
+                    if (step == 2'd0) begin
+                        reply_wdata <= {MAGIC, 6'd0, 2'b10, op_count};
+                    end else begin
+                        reply_wdata      <= head1;
+                        work_last        <= head_sequence;
+                        work_reply_valid <= 1'b1;
+                        work_reply_words <= reply_words;
+                        touch            <= 1'b1;
+                        reply_wanted     <= 1'b1;
+                        send_address     <= {slot, 9'd0};
+                        send_words       <= reply_words;
+                        step             <= '0;
+                        state            <= S_COMMIT;
+                    end
+                end
+
+                // Slot write-back
+                S_COMMIT: begin
+                    step        <= step + 1'b1;
+                    reply_we    <= 1'b1;
+                    reply_waddr <= {slot, FIELD_AREA + 9'(step)};
+                    case (step)
+                        2'd0:    reply_wdata <= {work_session, work_last};
+                        2'd1:    reply_wdata <= {work_nonce, work_pending};
+                        default: reply_wdata <= {work_pending_nonce, 6'd0, work_reply_valid, work_reply_words};
+                    endcase
+                    if (step == 2'd2) begin
+                        slot_valid[slot] <= 1'b1;
+                        slot_ip[slot]    <= client_ip;
+                        slot_port[slot]  <= client_port;
+                        if (touch)
+                            for (int s = 0; s < SLOTS; s++)
+                                if (2'(s) == slot)
+                                    slot_age[s] <= '0;
+                                else if (slot_valid[s] && (slot_new || slot_age[s] < slot_age[slot]))
+                                    slot_age[s] <= slot_age[s] + 1'b1;
+                        step  <= '0;
+                        state <= reply_wanted ? S_SEND_PREPARE : S_FINISH;
+                    end
+                end
+
+                // Transmit from the reply memory
+                S_SEND_PREPARE: begin
+                    step <= step + 1'b1;
+                    if (step == 2'd1) begin
+                        send_hold  <= reply_rdata;
+                        bytes_left <= {send_words, 2'b00};
+                        byte_phase <= '0;
+                        sending    <= 1'b1;
+                        state      <= S_SEND;
+                    end else begin
+                        send_address <= send_address + 1'b1;
+                    end
+                end
+
+                S_SEND:
+                    if (utx_ready) begin
+                        bytes_left <= bytes_left - 1'b1;
+                        byte_phase <= byte_phase + 1'b1;
+                        if (byte_phase == 2'd3) begin
+                            send_hold    <= reply_rdata;
+                            send_address <= send_address + 1'b1;
+                        end else begin
+                            send_hold <= send_hold << 8;
+                        end
+                        if (bytes_left == 11'd1) begin
+                            count_event[EV_REPLIES] <= 1'b1;
+                            sending <= 1'b0;
+                            state   <= S_FINISH;
+                        end
+                    end
+
+                default:
+                    state <= S_RESET_WAIT;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    mmtp_regproto_counters #(
+        .COUNTERS        (COUNTERS)
+    ) u_counters (
+        .clk             (clk),
+        .count_event     (count_event),
+        .busy            (counters_busy),
+        .snapshot_toggle (snapshot_toggle),
+        .clear_toggle    (clear_toggle),
+        .cnt_req         (cnt_req),
+        .cnt_rsp         (cnt_rsp)
+    );
+
+endmodule
