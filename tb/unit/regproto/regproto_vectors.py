@@ -172,6 +172,7 @@ class Bench:
         self.expect = []
         self.last_seq = {}
         self.last_nonce = {}
+        self.replies = {}
 
     def packet(self, name, payload):
         mac, ip, port = client_address(name)
@@ -186,6 +187,7 @@ class Bench:
         else:
             reply = self.engine.request(client, 0, 0, [])
         if reply is not None:
+            self.replies.setdefault(name, []).append(reply)
             self.engine.counters["replies"] += 1
             data = encode_reply(reply)
             self.expect.append(f"reply {mac:012x} {ip:08x} {port:04x} {LOCAL_PORT:04x} {len(data)} "
@@ -237,16 +239,30 @@ def parse_fields(tokens):
     return dict(token.split("=", 1) for token in tokens)
 
 
+def parse_data(text):
+    if ".." in text:
+        first, last = text.split("..")
+        return tuple(range(number(first), number(last) + 1))
+    return tuple(number(item) for item in text.split(",") if item)
+
+
 def parse_ops(text):
+    """Operations as in the case files, and in this bench also N*OP for N
+    copies of one operation and data=FIRST..LAST for a run of values."""
     ops = []
     for part in text.split(";"):
         tokens = part.split()
+        copies = 1
+        if tokens and "*" in tokens[0]:
+            copies, tokens[0] = tokens[0].split("*")
+            copies = number(copies)
         if not tokens or tokens[0] not in OP_KINDS:
             raise ValueError(f"bad operation '{part.strip()}'")
         values = parse_fields(tokens[1:])
-        data = tuple(number(item) for item in values.get("data", "").split(",") if item)
+        data = parse_data(values.get("data", ""))
         default = str(len(data)) if tokens[0] in (OP_WRITE, OP_WRITE_INC) else "1"
-        ops.append(Op(tokens[0], number(values["addr"]), number(values.get("count", default)), data))
+        op = Op(tokens[0], number(values["addr"]), number(values.get("count", default)), data)
+        ops += [op] * copies
     return ops
 
 
@@ -277,9 +293,12 @@ def run_case_line(bench, line):
             raise ValueError(f"unknown request kind '{kind}'")
     elif words[0] == "expect":
         if words[1] in ("counter", "dropped"):
+            expect_counter(bench, words[1:])
             bench.counters()
         elif words[1] == "reg":
             bench.register(number(words[2]))
+        else:
+            expect_reply(bench, words[1], words[2], words[3:])
     elif words[0] == "reset":
         bench.reset()
     elif words[0] == "error":
@@ -293,6 +312,49 @@ def run_case_line(bench, line):
         raise ValueError(f"unknown directive '{words[0]}'")
 
 
+def expect_counter(bench, words):
+    counters = bench.engine.counters
+    if words[0] == "dropped":
+        name, actual, wanted = "dropped", bench.engine.dropped, number(words[1])
+    else:
+        name, actual, wanted = words[1], counters[words[1]], number(words[3])
+    if actual != wanted:
+        raise ValueError(f"reference: {name} is {actual}, the case expects {wanted}")
+
+
+def expect_reply(bench, name, kind, tokens):
+    """The case file's own expectations, held against the reference."""
+    queue = bench.replies.setdefault(name, [])
+    if kind == "none":
+        if queue:
+            raise ValueError(f"reference: {name} has an unexpected reply {queue[0]}")
+        return
+    if kind == "replies":
+        count = number(tokens[0])
+        if len(queue) < count or any(isinstance(reply, Reply) and set(reply.statuses) != {STATUS_OK}
+                                     for reply in queue[:count]):
+            raise ValueError(f"reference: {name} lacks {count} good replies")
+        del queue[:count]
+        return
+    if not queue:
+        raise ValueError(f"reference: {name} has no reply")
+    reply = queue.pop(0)
+    values = parse_fields(tokens)
+    if kind == "start":
+        if not isinstance(reply, StartReply):
+            raise ValueError(f"reference: {name} got {reply}, not a START reply")
+        actual = {"session": reply.session, "nonce": reply.nonce}
+    else:
+        if not isinstance(reply, Reply):
+            raise ValueError(f"reference: {name} got {reply}, not a normal reply")
+        actual = {"session": reply.session, "seq": reply.seq,
+                  "status": ",".join(reply.statuses), "data": reply.data}
+    for key, value in values.items():
+        wanted = value if key == "status" else parse_data(value) if key == "data" else number(value)
+        if actual[key] != wanted:
+            raise ValueError(f"reference: {name} {kind} {key} is {actual[key]}, the case expects {wanted}")
+
+
 def run_case(bench, path):
     for index, raw in enumerate(Path(path).read_text().splitlines(), start=1):
         line = raw.split("#", 1)[0].strip()
@@ -301,6 +363,9 @@ def run_case(bench, path):
                 run_case_line(bench, line)
             except (ValueError, KeyError) as problem:
                 raise SystemExit(f"{path}:{index}: {problem}")
+    left = {name: len(queue) for name, queue in bench.replies.items() if queue}
+    if left:
+        raise SystemExit(f"{path}: replies never expected {left}")
     bench.counters()
 
 
