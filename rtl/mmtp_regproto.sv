@@ -50,9 +50,9 @@ module mmtp_regproto
     localparam logic [8:0]  START_AREA  = 9'd400;
     localparam logic [8:0]  FIELD_AREA  = 9'd404;
 
-    // The fabric answers a lost access with err after 1,024 cycles, and a
-    // target within 64, so no response of an access made before a reset can
-    // arrive after this wait.
+    // The fabric ends a lost access with err after 1,024 cycles and a target
+    // answers within 64, so no response to an access made before a reset
+    // arrives after this wait.
     localparam int          RESET_WAIT_CYCLES = 1088;
 
     // Next access no earlier than 80 ns after a configuration write
@@ -77,10 +77,6 @@ module mmtp_regproto
     localparam int EV_REPLIES        = 11;
     localparam int COUNTERS          = 12;
 
-    function automatic logic [15:0] successor(input logic [15:0] value);
-        return value == 16'hFFFF ? 16'd1 : value + 16'd1;
-    endfunction
-
     // ------------------------------------------------------------------------
     // State
     // ------------------------------------------------------------------------
@@ -89,8 +85,7 @@ module mmtp_regproto
         S_FINISH,
         S_RECEIVE,
         S_CHECK,
-        S_FETCH0,
-        S_FETCH1,
+        S_FETCH,
         S_CHECK_OP,
         S_LOAD,
         S_DECIDE,
@@ -106,7 +101,7 @@ module mmtp_regproto
         S_SEND
     } state_t;
 
-    logic [1:0]           step;
+    logic [2:0]           step;
     logic [10:0]          wait_count;
     logic                 counters_busy;
 
@@ -119,7 +114,7 @@ module mmtp_regproto
     logic [COUNTERS-1:0]  count_event     = '0;
     logic                 req_we          = 1'b0;
     logic                 reply_we        = 1'b0;
-    logic [3:0]           slot_valid      = '0;
+    logic [SLOTS-1:0]     slot_valid      = '0;
     logic [15:0]          session_counter = '0;
     logic [3:0]           gap             = '0;
     logic                 sending         = 1'b0;
@@ -128,16 +123,20 @@ module mmtp_regproto
     // ------------------------------------------------------------------------
     // Request memory
     // ------------------------------------------------------------------------
+    // Both memories have a fabric register after the block output, so a word
+    // is in req_data or reply_data two cycles after its address.
     logic [31:0] request_ram [512];
     logic [8:0]  req_waddr;
     logic [31:0] req_wdata;
     logic [8:0]  req_raddr;
     logic [31:0] req_rdata;
+    logic [31:0] req_data;
 
     always_ff @(posedge clk) begin
         if (req_we)
             request_ram[req_waddr] <= req_wdata;
         req_rdata <= request_ram[req_raddr];
+        req_data  <= req_rdata;
     end
 
     // ------------------------------------------------------------------------
@@ -150,11 +149,13 @@ module mmtp_regproto
     logic [31:0] reply_wdata;
     logic [10:0] reply_raddr;
     logic [31:0] reply_rdata;
+    logic [31:0] reply_data;
 
     always_ff @(posedge clk) begin
         if (reply_we)
             reply_ram[reply_waddr] <= reply_wdata;
         reply_rdata <= reply_ram[reply_raddr];
+        reply_data  <= reply_rdata;
     end
 
     // ------------------------------------------------------------------------
@@ -175,42 +176,37 @@ module mmtp_regproto
     wire         head_start    = head0[8];
     wire  [15:0] head_session  = head1[31:16];
     wire  [15:0] head_sequence = head1[15:0];
+    wire  [15:0] nonce         = head1[15:0];
 
-    wire length_ok = !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8;
-    wire head_ok   = head0[31:16] == MAGIC && head0[15:9] == '0;
-    wire start_ok  = op_count == '0 && head_session == '0 && payload_words == 9'd2;
-    wire normal_ok = op_count != '0 && head_session != '0 && head_sequence != '0;
+    logic        header_ok;
+    logic        start_ok;
+    logic        normal_ok;
+    logic [15:0] sequence_before;
 
     assign urx_ready = state == S_RECEIVE;
 
     // ------------------------------------------------------------------------
     // Operation walk
     // ------------------------------------------------------------------------
-    // The request is walked twice: once to check it, then to execute it.
-    // The second descriptor word is taken straight from the RAM output.
+    // The request is walked twice, once to check it and once to execute it.
     logic [8:0]  position;
     logic [7:0]  ops_left;
     logic [8:0]  reply_words;
     logic [31:0] desc0;
+    logic [31:0] desc1;
     logic        executing;
+    logic        op_read;
+    logic        op_write;
+    logic        op_increment;
+    logic [16:0] next_position;
+    logic [16:0] next_reply;
+    logic [24:0] op_end;
+    logic        op_ok;
 
-    wire  [7:0]  opcode       = desc0[31:24];
-    wire  [15:0] op_length    = desc0[15:0];
-    wire  [23:0] op_address   = req_rdata[23:0];
-    wire         op_read      = opcode == 8'd1 || opcode == 8'd3;
-    wire         op_write     = opcode == 8'd2 || opcode == 8'd4;
-    wire         op_increment = opcode == 8'd3 || opcode == 8'd4;
-
-    wire  [16:0] next_position = 17'(position) + 17'd2 + (op_write ? 17'(op_length) : 17'd0);
-    wire  [16:0] next_reply    = 17'(reply_words) + 17'd1 + (op_read ? 17'(op_length) : 17'd0);
-    wire  [24:0] op_end        = 25'(op_address) + 25'(op_length);
-
-    wire op_ok = (op_read || op_write) && desc0[23:16] == '0 && op_length != '0
-                 && req_rdata[31:24] == '0
-                 && (!op_increment || op_end <= 25'h1000000)
-                 && next_position <= 17'(payload_words)
-                 && next_reply <= 17'(MAX_WORDS)
-                 && (ops_left != 8'd1 || next_position == 17'(payload_words));
+    wire  [7:0]  opcode     = desc0[31:24];
+    wire  [15:0] op_length  = desc0[15:0];
+    wire         code_read  = desc0[31:24] == 8'd1 || desc0[31:24] == 8'd3;
+    wire         code_write = desc0[31:24] == 8'd2 || desc0[31:24] == 8'd4;
 
     // ------------------------------------------------------------------------
     // Client slots
@@ -227,13 +223,18 @@ module mmtp_regproto
     logic [1:0]       victim_index;
     logic             any_free;
 
+    // The client address is stable from the first byte, so the match is
+    // registered every cycle and read long after.
+    always_ff @(posedge clk)
+        for (int s = 0; s < SLOTS; s++)
+            match[s] <= slot_valid[s] && slot_ip[s] == client_ip && slot_port[s] == client_port;
+
     always_comb begin
         match_index  = '0;
         free_index   = '0;
         victim_index = '0;
         any_free     = 1'b0;
         for (int s = SLOTS - 1; s >= 0; s--) begin
-            match[s] = slot_valid[s] && slot_ip[s] == client_ip && slot_port[s] == client_port;
             if (match[s])
                 match_index = 2'(s);
             if (!slot_valid[s]) begin
@@ -259,12 +260,17 @@ module mmtp_regproto
     logic [15:0] work_pending;
     logic [15:0] work_pending_nonce;
 
-    // Promotion of the pending session, seen by the sequence checks
-    wire         promote         = head_session == work_pending;
-    wire  [15:0] current_session = promote ? work_pending : work_session;
-    wire  [15:0] current_last    = promote ? 16'd0 : work_last;
-    wire         current_stored  = promote ? 1'b0 : work_reply_valid;
-    wire  [15:0] nonce           = head_sequence;
+    logic [15:0] session_next;
+    logic        pending_hit;
+    logic        current_hit;
+    logic        promote;
+    logic        session_equal;
+    logic        sequence_next;
+    logic        sequence_equal;
+    logic        sequence_one;
+
+    always_ff @(posedge clk)
+        session_next <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 16'd1;
 
     // ------------------------------------------------------------------------
     // Execution
@@ -273,7 +279,7 @@ module mmtp_regproto
     logic        op_read_held;
     logic        op_write_held;
     logic        op_increment_held;
-    logic [15:0] op_length_held;
+    logic [15:0] op_left;
     logic [15:0] op_done;
     logic [23:0] access_address;
     logic [8:0]  data_position;
@@ -285,13 +291,10 @@ module mmtp_regproto
     // Transmit
     // ------------------------------------------------------------------------
     logic        reply_wanted;
-    logic [10:0] send_address;
     logic [8:0]  send_words;
     logic [10:0] bytes_left;
     logic [1:0]  byte_phase;
     logic [31:0] send_hold;
-
-    assign reply_raddr = state == S_LOAD ? {slot, FIELD_AREA + 9'(step)} : send_address;
 
     assign utx_valid = sending;
     assign utx_data  = send_hold[31:24];
@@ -341,7 +344,9 @@ module mmtp_regproto
                         state <= S_RECEIVE;
                 end
 
+                // ------------------------------------------------------------
                 // Receive
+                // ------------------------------------------------------------
                 S_RECEIVE:
                     if (urx_valid) begin
                         if (rx_bytes == '0) begin
@@ -363,169 +368,229 @@ module mmtp_regproto
                             rx_long <= 1'b1;
                         else
                             rx_bytes <= rx_bytes + 1'b1;
+                        step <= '0;
                         if (urx_last)
                             state <= S_CHECK;
                     end
 
-                // Header
+                // ------------------------------------------------------------
+                // Header and slot choice
+                // ------------------------------------------------------------
                 S_CHECK: begin
-                    slot_found <= match != '0;
-                    slot_new   <= match == '0;
-                    slot_evict <= match == '0 && !any_free;
-                    slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
+                    step <= step + 1'b1;
+                    if (step == 3'd0) begin
+                        header_ok <= !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8
+                                     && head0[31:16] == MAGIC && head0[15:9] == '0;
+                        start_ok  <= op_count == '0 && head_session == '0 && payload_words == 9'd2;
+                        normal_ok <= op_count != '0 && head_session != '0 && head_sequence != '0;
+                        sequence_before <= head_sequence - 1'b1;
 
-                    position    <= 9'd2;
-                    req_raddr   <= 9'd2;
-                    ops_left    <= op_count;
-                    reply_words <= 9'd2;
-                    executing   <= 1'b0;
-                    step        <= '0;
-
-                    if (!length_ok || !head_ok || (head_start ? !start_ok : !normal_ok)) begin
-                        count_event[EV_REQUESTS]       <= 1'b1;
-                        count_event[EV_DROP_MALFORMED] <= 1'b1;
-                        state <= S_FINISH;
-                    end else if (head_start) begin
-                        state <= S_LOAD;
+                        slot_found <= match != '0;
+                        slot_new   <= match == '0;
+                        slot_evict <= match == '0 && !any_free;
+                        slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
                     end else begin
-                        state <= S_FETCH0;
+                        position    <= 9'd2;
+                        req_raddr   <= 9'd2;
+                        reply_raddr <= {slot, FIELD_AREA};
+                        ops_left    <= op_count;
+                        reply_words <= 9'd2;
+                        executing   <= 1'b0;
+                        step        <= '0;
+                        if (!header_ok || (head_start ? !start_ok : !normal_ok)) begin
+                            count_event[EV_REQUESTS]       <= 1'b1;
+                            count_event[EV_DROP_MALFORMED] <= 1'b1;
+                            state <= S_FINISH;
+                        end else begin
+                            state <= head_start ? S_LOAD : S_FETCH;
+                        end
                     end
                 end
 
+                // ------------------------------------------------------------
                 // Descriptor fetch, shared by both walks
-                S_FETCH0: begin
-                    req_raddr <= position + 1'b1;
-                    state     <= S_FETCH1;
-                end
-
-                S_FETCH1: begin
-                    desc0 <= req_rdata;
-                    state <= executing ? S_EXECUTE_OP : S_CHECK_OP;
-                end
-
-                // Check walk
-                S_CHECK_OP:
-                    if (!op_ok) begin
-                        count_event[EV_REQUESTS]       <= 1'b1;
-                        count_event[EV_DROP_MALFORMED] <= 1'b1;
-                        state <= S_FINISH;
-                    end else begin
-                        position    <= next_position[8:0];
-                        req_raddr   <= next_position[8:0];
-                        reply_words <= next_reply[8:0];
-                        ops_left    <= ops_left - 1'b1;
-                        state       <= ops_left == 8'd1 ? S_LOAD : S_FETCH0;
-                    end
-
-                // Slot fields into the working copy
-                S_LOAD: begin
+                // ------------------------------------------------------------
+                S_FETCH: begin
                     step <= step + 1'b1;
                     case (step)
-                        2'd1: {work_session, work_last} <= slot_new ? '0 : reply_rdata;
-                        2'd2: {work_nonce, work_pending} <= slot_new ? '0 : reply_rdata;
-                        2'd3: begin
-                            work_pending_nonce <= slot_new ? '0 : reply_rdata[31:16];
-                            work_reply_valid   <= slot_new ? '0 : reply_rdata[9];
-                            work_reply_words   <= slot_new ? '0 : reply_rdata[8:0];
+                        3'd0:
+                            req_raddr <= req_raddr + 1'b1;
+                        3'd2:
+                            desc0 <= req_data;
+                        3'd3: begin
+                            desc1         <= req_data;
+                            op_read       <= code_read;
+                            op_write      <= code_write;
+                            op_increment  <= opcode == 8'd3 || opcode == 8'd4;
+                            next_position <= 17'(position) + 17'd2 + (code_write ? 17'(op_length) : 17'd0);
+                            next_reply    <= 17'(reply_words) + 17'd1 + (code_read ? 17'(op_length) : 17'd0);
+                            op_end        <= 25'(req_data[23:0]) + 25'(op_length);
+                            step          <= '0;
+                            state         <= executing ? S_EXECUTE_OP : S_CHECK_OP;
+                        end
+                        default: ;
+                    endcase
+                end
+
+                // ------------------------------------------------------------
+                // Check walk
+                // ------------------------------------------------------------
+                S_CHECK_OP: begin
+                    step <= step + 1'b1;
+                    if (step == 3'd0) begin
+                        op_ok <= (op_read || op_write) && desc0[23:16] == '0 && op_length != '0
+                                 && desc1[31:24] == '0
+                                 && (!op_increment || !op_end[24] || op_end[23:0] == '0)
+                                 && next_position <= 17'(payload_words)
+                                 && next_reply <= 17'(MAX_WORDS)
+                                 && (ops_left != 8'd1 || next_position == 17'(payload_words));
+                    end else begin
+                        step <= '0;
+                        if (!op_ok) begin
+                            count_event[EV_REQUESTS]       <= 1'b1;
+                            count_event[EV_DROP_MALFORMED] <= 1'b1;
+                            state <= S_FINISH;
+                        end else begin
+                            position    <= next_position[8:0];
+                            req_raddr   <= next_position[8:0];
+                            reply_words <= next_reply[8:0];
+                            ops_left    <= ops_left - 1'b1;
+                            state       <= ops_left == 8'd1 ? S_LOAD : S_FETCH;
+                        end
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Slot fields into the working copy
+                // ------------------------------------------------------------
+                S_LOAD: begin
+                    step <= step + 1'b1;
+                    if (step < 3'd2)
+                        reply_raddr <= reply_raddr + 1'b1;
+                    case (step)
+                        3'd2: {work_session, work_last} <= slot_new ? '0 : reply_data;
+                        3'd3: {work_nonce, work_pending} <= slot_new ? '0 : reply_data;
+                        3'd4: begin
+                            work_pending_nonce <= slot_new ? '0 : reply_data[31:16];
+                            work_reply_valid   <= slot_new ? '0 : reply_data[9];
+                            work_reply_words   <= slot_new ? '0 : reply_data[8:0];
+                            step               <= '0;
                             state              <= S_DECIDE;
                         end
                         default: ;
                     endcase
                 end
 
+                // ------------------------------------------------------------
                 // Session rules
-                S_DECIDE: begin
-                    step         <= '0;
-                    reply_wanted <= 1'b0;
-                    touch        <= 1'b0;
-
-                    if (head_start) begin
-                        count_event[EV_STARTS]    <= 1'b1;
-                        count_event[EV_EVICTIONS] <= slot_evict;
-                        touch <= 1'b1;
-                        if (work_pending != '0 && nonce == work_pending_nonce) begin
-                            head1[31:16] <= work_pending;
-                        end else if (work_session != '0 && nonce == work_nonce) begin
-                            head1[31:16] <= work_session;
-                        end else begin
-                            session_counter    <= successor(session_counter);
-                            head1[31:16]       <= successor(session_counter);
-                            work_pending       <= successor(session_counter);
-                            work_pending_nonce <= nonce;
-                        end
-                        state <= S_START_REPLY;
-
+                // ------------------------------------------------------------
+                S_DECIDE:
+                    if (step == 3'd0) begin
+                        step           <= 3'd1;
+                        pending_hit    <= work_pending != '0 && nonce == work_pending_nonce;
+                        current_hit    <= work_session != '0 && nonce == work_nonce;
+                        promote        <= head_session == work_pending;
+                        session_equal  <= head_session == work_session;
+                        sequence_next  <= head_sequence == 16'd1
+                                          ? work_last == 16'd0 || work_last == 16'hFFFF
+                                          : work_last == sequence_before;
+                        sequence_equal <= head_sequence == work_last;
+                        sequence_one   <= head_sequence == 16'd1;
                     end else begin
-                        count_event[EV_REQUESTS] <= 1'b1;
+                        step         <= '0;
+                        reply_wanted <= 1'b0;
+                        touch        <= 1'b0;
 
-                        if (slot_found && promote) begin
-                            work_session       <= work_pending;
-                            work_nonce         <= work_pending_nonce;
-                            work_last          <= '0;
-                            work_reply_valid   <= 1'b0;
-                            work_pending       <= '0;
-                            work_pending_nonce <= '0;
-                        end
+                        if (head_start) begin
+                            count_event[EV_STARTS]    <= 1'b1;
+                            count_event[EV_EVICTIONS] <= slot_evict;
+                            touch <= 1'b1;
+                            if (pending_hit) begin
+                                head1[31:16] <= work_pending;
+                            end else if (current_hit) begin
+                                head1[31:16] <= work_session;
+                            end else begin
+                                session_counter    <= session_next;
+                                head1[31:16]       <= session_next;
+                                work_pending       <= session_next;
+                                work_pending_nonce <= nonce;
+                            end
+                            reply_raddr <= {slot, START_AREA};
+                            state       <= S_START_REPLY;
 
-                        if (!slot_found) begin
-                            count_event[EV_DROP_CLIENT] <= 1'b1;
-                            state <= S_FINISH;
-                        end else if (head_session != current_session) begin
-                            count_event[EV_DROP_SESSION] <= 1'b1;
-                            state <= S_FINISH;
-                        end else if (head_sequence == successor(current_last)) begin
-                            count_event[EV_EXECUTED] <= 1'b1;
-                            position  <= 9'd2;
-                            req_raddr <= 9'd2;
-                            ops_left  <= op_count;
-                            reply_words <= 9'd2;
-                            executing <= 1'b1;
-                            failed    <= 1'b0;
-                            state     <= S_FETCH0;
-                        end else if (head_sequence == current_last && current_stored) begin
-                            count_event[EV_RESENT] <= 1'b1;
-                            touch        <= 1'b1;
-                            reply_wanted <= 1'b1;
-                            send_address <= {slot, 9'd0};
-                            send_words   <= work_reply_words;
-                            state        <= S_COMMIT;
                         end else begin
-                            count_event[EV_DROP_SEQUENCE] <= 1'b1;
-                            state <= promote ? S_COMMIT : S_FINISH;
+                            count_event[EV_REQUESTS] <= 1'b1;
+                            reply_raddr <= {slot, 9'd0};
+
+                            if (slot_found && promote) begin
+                                work_session       <= work_pending;
+                                work_nonce         <= work_pending_nonce;
+                                work_last          <= '0;
+                                work_reply_valid   <= 1'b0;
+                                work_pending       <= '0;
+                                work_pending_nonce <= '0;
+                            end
+
+                            if (!slot_found) begin
+                                count_event[EV_DROP_CLIENT] <= 1'b1;
+                                state <= S_FINISH;
+                            end else if (!promote && !session_equal) begin
+                                count_event[EV_DROP_SESSION] <= 1'b1;
+                                state <= S_FINISH;
+                            end else if (promote ? sequence_one : sequence_next) begin
+                                count_event[EV_EXECUTED] <= 1'b1;
+                                position    <= 9'd2;
+                                req_raddr   <= 9'd2;
+                                ops_left    <= op_count;
+                                reply_words <= 9'd2;
+                                executing   <= 1'b1;
+                                failed      <= 1'b0;
+                                state       <= S_FETCH;
+                            end else if (!promote && sequence_equal && work_reply_valid) begin
+                                count_event[EV_RESENT] <= 1'b1;
+                                touch        <= 1'b1;
+                                reply_wanted <= 1'b1;
+                                send_words   <= work_reply_words;
+                                state        <= S_COMMIT;
+                            end else begin
+                                count_event[EV_DROP_SEQUENCE] <= 1'b1;
+                                state <= promote ? S_COMMIT : S_FINISH;
+                            end
                         end
                     end
-                end
 
                 // START reply, kept apart from the stored reply
                 S_START_REPLY: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
-                    reply_waddr <= {slot, START_AREA + 9'(step)};
-                    if (step == 2'd0) begin
+                    reply_waddr <= {slot, START_AREA + 9'(step[0])};
+                    if (step == 3'd0) begin
                         reply_wdata <= {MAGIC, 6'd0, 2'b11, 8'd0};
                     end else begin
                         reply_wdata  <= head1;
                         reply_wanted <= 1'b1;
-                        send_address <= {slot, START_AREA};
                         send_words   <= 9'd2;
                         step         <= '0;
                         state        <= S_COMMIT;
                     end
                 end
 
+                // ------------------------------------------------------------
                 // Execution walk
+                // ------------------------------------------------------------
                 S_EXECUTE_OP: begin
                     op_code_held      <= opcode;
                     op_read_held      <= op_read;
                     op_write_held     <= op_write;
                     op_increment_held <= op_increment;
-                    op_length_held    <= op_length;
-                    access_address    <= op_address;
+                    op_left           <= op_length;
+                    access_address    <= desc1[23:0];
                     op_done           <= '0;
                     data_pointer      <= reply_words + 1'b1;
                     data_position     <= position + 9'd2;
                     req_raddr         <= position + 9'd2;
                     position          <= next_position[8:0];
+                    step              <= '0;
                     if (failed) begin
                         status <= STATUS_SKIPPED;
                         state  <= S_RESULT;
@@ -534,15 +599,20 @@ module mmtp_regproto
                     end
                 end
 
-                S_PREPARE:
-                    state <= S_ISSUE;
+                // Write data reaches req_data two cycles after its address
+                S_PREPARE: begin
+                    step <= step + 1'b1;
+                    if (step == 3'd1)
+                        state <= S_ISSUE;
+                end
 
                 S_ISSUE:
                     if (gap == '0) begin
                         bus_req.req   <= 1'b1;
                         bus_req.write <= op_write_held;
                         bus_req.addr  <= access_address;
-                        bus_req.wdata <= req_rdata;
+                        bus_req.wdata <= req_data;
+                        step          <= '0;
                         state         <= S_WAIT;
                     end
 
@@ -565,9 +635,10 @@ module mmtp_regproto
                             if (op_increment_held)
                                 access_address <= access_address + 1'b1;
                             op_done       <= op_done + 1'b1;
+                            op_left       <= op_left - 1'b1;
                             data_position <= data_position + 1'b1;
                             req_raddr     <= data_position + 1'b1;
-                            if (op_done + 1'b1 == op_length_held) begin
+                            if (op_left == 16'd1) begin
                                 status <= STATUS_OK;
                                 state  <= S_RESULT;
                             end else begin
@@ -583,14 +654,15 @@ module mmtp_regproto
                     reply_words <= data_pointer;
                     req_raddr   <= position;
                     ops_left    <= ops_left - 1'b1;
-                    state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH0;
+                    step        <= '0;
+                    state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH;
                 end
 
                 S_HEADER: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
-                    reply_waddr <= {slot, 9'(step)};
-                    if (step == 2'd0) begin
+                    reply_waddr <= {slot, 8'd0, step[0]};
+                    if (step == 3'd0) begin
                         reply_wdata <= {MAGIC, 6'd0, 2'b10, op_count};
                     end else begin
                         reply_wdata      <= head1;
@@ -599,24 +671,25 @@ module mmtp_regproto
                         work_reply_words <= reply_words;
                         touch            <= 1'b1;
                         reply_wanted     <= 1'b1;
-                        send_address     <= {slot, 9'd0};
                         send_words       <= reply_words;
                         step             <= '0;
                         state            <= S_COMMIT;
                     end
                 end
 
+                // ------------------------------------------------------------
                 // Slot write-back
+                // ------------------------------------------------------------
                 S_COMMIT: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
-                    reply_waddr <= {slot, FIELD_AREA + 9'(step)};
+                    reply_waddr <= {slot, FIELD_AREA + 9'(step[1:0])};
                     case (step)
-                        2'd0:    reply_wdata <= {work_session, work_last};
-                        2'd1:    reply_wdata <= {work_nonce, work_pending};
+                        3'd0:    reply_wdata <= {work_session, work_last};
+                        3'd1:    reply_wdata <= {work_nonce, work_pending};
                         default: reply_wdata <= {work_pending_nonce, 6'd0, work_reply_valid, work_reply_words};
                     endcase
-                    if (step == 2'd2) begin
+                    if (step == 3'd2) begin
                         slot_valid[slot] <= 1'b1;
                         slot_ip[slot]    <= client_ip;
                         slot_port[slot]  <= client_port;
@@ -631,17 +704,19 @@ module mmtp_regproto
                     end
                 end
 
+                // ------------------------------------------------------------
                 // Transmit from the reply memory
+                // ------------------------------------------------------------
                 S_SEND_PREPARE: begin
                     step <= step + 1'b1;
-                    if (step == 2'd1) begin
-                        send_hold  <= reply_rdata;
+                    if (step == 3'd0)
+                        reply_raddr <= reply_raddr + 1'b1;
+                    if (step == 3'd2) begin
+                        send_hold  <= reply_data;
                         bytes_left <= {send_words, 2'b00};
                         byte_phase <= '0;
                         sending    <= 1'b1;
                         state      <= S_SEND;
-                    end else begin
-                        send_address <= send_address + 1'b1;
                     end
                 end
 
@@ -650,8 +725,8 @@ module mmtp_regproto
                         bytes_left <= bytes_left - 1'b1;
                         byte_phase <= byte_phase + 1'b1;
                         if (byte_phase == 2'd3) begin
-                            send_hold    <= reply_rdata;
-                            send_address <= send_address + 1'b1;
+                            send_hold   <= reply_data;
+                            reply_raddr <= reply_raddr + 1'b1;
                         end else begin
                             send_hold <= send_hold << 8;
                         end

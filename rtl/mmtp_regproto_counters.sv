@@ -41,17 +41,16 @@ module mmtp_regproto_counters
     // ------------------------------------------------------------------------
     // One write port and one read port, so the memory fits one block in its
     // 36-bit mode. The target port borrows the read port for a cycle and the
-    // sequencer waits. A zero read (output register reset) feeds the clear.
+    // sequencer waits. Read data passes a fabric register before the adder.
     (* ram_style = "block" *)
     logic [31:0]        counter_ram [32];
     logic               ram_we;
     logic [INDEX_W-1:0] ram_waddr;
-    logic [31:0]        ram_wdata;
     logic [INDEX_W-1:0] ram_raddr;
-    logic [INDEX_W-1:0] sequence_raddr;
-    logic               zero_read;
     logic [31:0]        ram_rdata;
+    logic [31:0]        read_data;
     logic               increment;
+    logic               zero_data;
 
     initial
         for (int i = 0; i < 32; i++)
@@ -59,14 +58,13 @@ module mmtp_regproto_counters
 
     always_ff @(posedge clk) begin
         if (ram_we)
-            counter_ram[ram_waddr] <= ram_wdata;
-        if (zero_read)
-            ram_rdata <= '0;
+            counter_ram[ram_waddr] <= read_data + {31'd0, increment};
+        ram_rdata <= counter_ram[ram_raddr];
+        if (zero_data)
+            read_data <= '0;
         else
-            ram_rdata <= counter_ram[ram_raddr];
+            read_data <= ram_rdata;
     end
-
-    assign ram_wdata = ram_rdata + {31'd0, increment};
 
     // ------------------------------------------------------------------------
     // Requests
@@ -78,13 +76,16 @@ module mmtp_regproto_counters
     logic                clear_wanted    = 1'b0;
     logic [COUNTERS-1:0] pending         = '0;
     logic                target_wanted   = 1'b0;
+    logic                target_read     = 1'b0;
     logic                answer          = 1'b0;
     /* verilator lint_on PROCASSINIT */
     logic [COUNTERS-1:0] taken;
     logic [3:0]          first_pending;
     logic [3:0]          target_index;
     logic                target_err;
+    logic                target_read_err;
     logic                answer_err;
+    logic [31:0]         target_data;
 
     always_comb begin
         first_pending = '0;
@@ -96,16 +97,18 @@ module mmtp_regproto_counters
     // ------------------------------------------------------------------------
     // Sequencer
     // ------------------------------------------------------------------------
-    // An increment reads in one cycle and writes in the next. A snapshot
-    // copies every counter before any pending increment is applied, so the
-    // copy shows one instant.
+    // An increment reads, waits for the registered data and writes. A
+    // snapshot copies every counter before any pending increment is applied,
+    // so the copy shows one instant.
     typedef enum logic [2:0] {
         C_IDLE,
+        C_INCREMENT_WAIT,
         C_INCREMENT,
         C_COPY_READ,
+        C_COPY_WAIT,
         C_COPY_WRITE,
-        C_CLEAR_READ,
-        C_CLEAR_WRITE
+        C_CLEAR_START,
+        C_CLEAR
     } counter_state_t;
 
     /* verilator lint_off PROCASSINIT */
@@ -121,12 +124,17 @@ module mmtp_regproto_counters
         if (start_increment)
             taken[first_pending] = 1'b1;
 
-        sequence_raddr = state == C_IDLE ? {1'b0, first_pending} : step;
-        ram_raddr      = target_wanted ? {1'b1, target_index} : sequence_raddr;
-        zero_read      = state == C_CLEAR_READ && !target_wanted;
-        ram_we         = state == C_INCREMENT || state == C_COPY_WRITE || state == C_CLEAR_WRITE;
-        ram_waddr      = state == C_COPY_WRITE ? {1'b1, step[3:0]} : step;
-        increment      = state == C_INCREMENT;
+        if (target_wanted)
+            ram_raddr = {1'b1, target_index};
+        else if (state == C_IDLE)
+            ram_raddr = {1'b0, first_pending};
+        else
+            ram_raddr = step;
+
+        ram_we    = state == C_INCREMENT || state == C_COPY_WRITE || state == C_CLEAR;
+        ram_waddr = state == C_COPY_WRITE ? {1'b1, step[3:0]} : step;
+        increment = state == C_INCREMENT;
+        zero_data = state == C_CLEAR_START || state == C_CLEAR;
     end
 
     always_ff @(posedge clk) begin
@@ -141,35 +149,37 @@ module mmtp_regproto_counters
 
         case (state)
             C_IDLE:
-                if (!target_wanted) begin
-                    if (clear_wanted) begin
-                        clear_wanted <= 1'b0;
-                        step         <= '0;
-                        state        <= C_CLEAR_READ;
-                    end else if (snapshot_wanted) begin
-                        snapshot_wanted <= 1'b0;
-                        step            <= '0;
-                        state           <= C_COPY_READ;
-                    end else if (pending != '0) begin
-                        step  <= {1'b0, first_pending};
-                        state <= C_INCREMENT;
-                    end
+                if (clear_wanted) begin
+                    clear_wanted <= 1'b0;
+                    step         <= '0;
+                    state        <= C_CLEAR_START;
+                end else if (snapshot_wanted) begin
+                    snapshot_wanted <= 1'b0;
+                    step            <= '0;
+                    state           <= C_COPY_READ;
+                end else if (start_increment) begin
+                    step  <= {1'b0, first_pending};
+                    state <= C_INCREMENT_WAIT;
                 end
+            C_INCREMENT_WAIT:
+                state <= C_INCREMENT;
             C_INCREMENT:
                 state <= C_IDLE;
             C_COPY_READ:
                 if (!target_wanted)
-                    state <= C_COPY_WRITE;
+                    state <= C_COPY_WAIT;
+            C_COPY_WAIT:
+                state <= C_COPY_WRITE;
             C_COPY_WRITE: begin
                 step  <= step + 1'b1;
                 state <= step == INDEX_W'(COUNTERS - 1) ? C_IDLE : C_COPY_READ;
             end
-            C_CLEAR_READ:
-                if (!target_wanted)
-                    state <= C_CLEAR_WRITE;
-            C_CLEAR_WRITE: begin
-                step  <= step + 1'b1;
-                state <= step == '1 ? C_IDLE : C_CLEAR_READ;
+            C_CLEAR_START:
+                state <= C_CLEAR;
+            C_CLEAR: begin
+                step <= step + 1'b1;
+                if (step == '1)
+                    state <= C_IDLE;
             end
             default:
                 state <= C_IDLE;
@@ -184,18 +194,21 @@ module mmtp_regproto_counters
     // ------------------------------------------------------------------------
     // Reads of the snapshot copies only. Writes and unused addresses answer
     // err, with rdata left as it comes. The answer follows the request by
-    // two cycles, also while the engine's own master waits for it.
+    // three cycles, also while the engine's own master waits for it.
     always_ff @(posedge clk) begin
-        target_wanted <= cnt_req.req;
-        target_index  <= cnt_req.addr[3:0];
-        target_err    <= cnt_req.write || cnt_req.addr[23:5] != CNT_BASE[23:5]
-                         || cnt_req.addr[4:0] >= INDEX_W'(COUNTERS);
-        answer        <= target_wanted;
-        answer_err    <= target_err;
+        target_wanted   <= cnt_req.req;
+        target_index    <= cnt_req.addr[3:0];
+        target_err      <= cnt_req.write || cnt_req.addr[23:5] != CNT_BASE[23:5]
+                           || cnt_req.addr[4:0] >= INDEX_W'(COUNTERS);
+        target_read     <= target_wanted;
+        target_read_err <= target_err;
+        answer          <= target_read;
+        answer_err      <= target_read_err;
+        target_data     <= ram_rdata;
     end
 
     assign cnt_rsp.done  = answer;
     assign cnt_rsp.err   = answer_err;
-    assign cnt_rsp.rdata = ram_rdata;
+    assign cnt_rsp.rdata = target_data;
 
 endmodule

@@ -9,9 +9,9 @@ module tb_regproto;
     import mmtp_pkg::*;
 
     localparam int          TIMEOUT_CYCLES = 1024;
-    localparam int          CONFIG_GAP     = 10;
+    localparam longint      CONFIG_GAP     = 10;
     localparam int          TARGET_LIMIT   = 64;
-    localparam int          STUCK_CYCLES   = 2_000_000;
+    localparam longint      STUCK_CYCLES   = 2_000_000;
     localparam logic [15:0] LOCAL_PORT     = 16'd50001;
     localparam logic [23:0] COUNTER_BASE   = 24'h000340;
     localparam logic [23:0] ERROR_BASE     = 24'hE00000;
