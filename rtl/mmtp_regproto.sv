@@ -48,7 +48,19 @@ module mmtp_regproto
 
     // Word offsets inside a slot's 512-word reply area
     localparam logic [8:0]  START_AREA  = 9'd400;
-    localparam logic [8:0]  FIELD_AREA  = 9'd404;
+    localparam logic [8:0]  FIELD_AREA  = 9'd408;
+
+    // Slot field words at FIELD_AREA + n
+    //   0 pending   {valid, PENDING_SESSION, PENDING_NONCE}
+    //   1 current   {valid, SESSION, NONCE}
+    //   2 last      {REPLY_VALID, CLIENT_PORT, LAST}
+    //   3 next      {reply words in 24:16, LAST + 1}
+    //   4 address   {CLIENT_IP}
+    localparam logic [2:0]  F_PENDING   = 3'd0;
+    localparam logic [2:0]  F_CURRENT   = 3'd1;
+    localparam logic [2:0]  F_LAST      = 3'd2;
+    localparam logic [2:0]  F_NEXT      = 3'd3;
+    localparam logic [2:0]  F_ADDRESS   = 3'd4;
 
     // The fabric ends a lost access with err after 1,024 cycles and a target
     // answers within 64, so no response to an access made before a reset
@@ -87,6 +99,7 @@ module mmtp_regproto
         S_CHECK,
         S_FETCH,
         S_CHECK_OP,
+        S_LOOKUP,
         S_LOAD,
         S_DECIDE,
         S_START_REPLY,
@@ -101,7 +114,7 @@ module mmtp_regproto
         S_SEND
     } state_t;
 
-    logic [2:0]           step;
+    logic [3:0]           step;
     logic [10:0]          wait_count;
     logic                 counters_busy;
 
@@ -143,13 +156,17 @@ module mmtp_regproto
     // Reply memory
     // ------------------------------------------------------------------------
     // One 512-word area per slot: the stored reply from word 0, the START
-    // reply at START_AREA and the slot's session fields at FIELD_AREA.
-    logic [31:0] reply_ram [2048];
+    // reply at START_AREA and the slot fields at FIELD_AREA. The words are
+    // 36 bits wide, as the four blocks are, and bit 32 of a field word is
+    // its valid flag.
+    logic [35:0] reply_ram [2048];
     logic [10:0] reply_waddr;
-    logic [31:0] reply_wdata;
+    logic [35:0] reply_wdata;
     logic [10:0] reply_raddr;
-    logic [31:0] reply_rdata;
-    logic [31:0] reply_data;
+    logic [35:0] reply_rdata;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [35:0] reply_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
         if (reply_we)
@@ -176,12 +193,12 @@ module mmtp_regproto
     wire         head_start    = head0[8];
     wire  [15:0] head_session  = head1[31:16];
     wire  [15:0] head_sequence = head1[15:0];
-    wire  [15:0] nonce         = head1[15:0];
 
     logic        header_ok;
     logic        start_ok;
     logic        normal_ok;
-    logic [15:0] sequence_before;
+    logic        sequence_one;
+    logic [15:0] sequence_after;
 
     assign urx_ready = state == S_RECEIVE;
 
@@ -211,23 +228,17 @@ module mmtp_regproto
     // ------------------------------------------------------------------------
     // Client slots
     // ------------------------------------------------------------------------
-    // Addresses, ports and ages are registers for the parallel lookup. The
-    // session fields live in the slot's reply area and are loaded into the
-    // working copy below for one request.
-    logic [31:0]      slot_ip   [SLOTS];
-    logic [15:0]      slot_port [SLOTS];
-    logic [1:0]       slot_age  [SLOTS];
+    // Valid bits and ages are registers, every other slot field is a word in
+    // the slot's reply area. The lookup reads the address and port words of
+    // the four slots through one comparator, and the load compares each
+    // session word with the request header as it passes.
+    logic [1:0]       slot_age [SLOTS];
     logic [SLOTS-1:0] match;
+    logic             address_equal;
     logic [1:0]       match_index;
     logic [1:0]       free_index;
     logic [1:0]       victim_index;
     logic             any_free;
-
-    // The client address is stable from the first byte, so the match is
-    // registered every cycle and read long after.
-    always_ff @(posedge clk)
-        for (int s = 0; s < SLOTS; s++)
-            match[s] <= slot_valid[s] && slot_ip[s] == client_ip && slot_port[s] == client_port;
 
     always_comb begin
         match_index  = '0;
@@ -251,26 +262,36 @@ module mmtp_regproto
     logic        slot_new;
     logic        slot_evict;
     logic        touch;
+    logic [2:0]  lookup_address;
+    wire  [1:0]  lookup_slot = 2'(step[3:1] - 3'd1);
 
-    logic [15:0] work_session;
-    logic [15:0] work_nonce;
-    logic [15:0] work_last;
-    logic        work_reply_valid;
-    logic [8:0]  work_reply_words;
-    logic [15:0] work_pending;
-    logic [15:0] work_pending_nonce;
-
-    logic [15:0] session_next;
+    logic [32:0] pending_word;
     logic        pending_hit;
     logic        current_hit;
     logic        promote;
     logic        session_equal;
-    logic        sequence_next;
     logic        sequence_equal;
-    logic        sequence_one;
+    logic        sequence_next;
+    logic        stored_valid;
+    logic [8:0]  stored_words;
+    logic [15:0] session_next;
+
+    wire ip_equal    = reply_data[31:0] == client_ip;
+    wire port_equal  = reply_data[31:16] == client_port;
+    wire high_equal  = reply_data[31:16] == head1[31:16];
+    wire low_equal   = reply_data[15:0] == head1[15:0];
+    wire field_valid = reply_data[32] && !slot_new;
+
+    // Field writes of the commit, one flag per word
+    logic [4:0]  field_write;
+    logic        executed;
 
     always_ff @(posedge clk)
         session_next <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 16'd1;
+
+    function automatic logic [10:0] lookup_read(input logic [2:0] index);
+        return {index[2:1], FIELD_AREA + (index[0] ? 9'(F_LAST) : 9'(F_ADDRESS))};
+    endfunction
 
     // ------------------------------------------------------------------------
     // Execution
@@ -378,21 +399,16 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 S_CHECK: begin
                     step <= step + 1'b1;
-                    if (step == 3'd0) begin
+                    if (step == 4'd0) begin
                         header_ok <= !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8
                                      && head0[31:16] == MAGIC && head0[15:9] == '0;
                         start_ok  <= op_count == '0 && head_session == '0 && payload_words == 9'd2;
                         normal_ok <= op_count != '0 && head_session != '0 && head_sequence != '0;
-                        sequence_before <= head_sequence - 1'b1;
-
-                        slot_found <= match != '0;
-                        slot_new   <= match == '0;
-                        slot_evict <= match == '0 && !any_free;
-                        slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
+                        sequence_one   <= head_sequence == 16'd1;
+                        sequence_after <= head_sequence == 16'hFFFF ? 16'd1 : head_sequence + 16'd1;
                     end else begin
                         position    <= 9'd2;
                         req_raddr   <= 9'd2;
-                        reply_raddr <= {slot, FIELD_AREA};
                         ops_left    <= op_count;
                         reply_words <= 9'd2;
                         executing   <= 1'b0;
@@ -402,7 +418,9 @@ module mmtp_regproto
                             count_event[EV_DROP_MALFORMED] <= 1'b1;
                             state <= S_FINISH;
                         end else begin
-                            state <= head_start ? S_LOAD : S_FETCH;
+                            reply_raddr    <= lookup_read(3'd0);
+                            lookup_address <= 3'd1;
+                            state          <= head_start ? S_LOOKUP : S_FETCH;
                         end
                     end
                 end
@@ -413,11 +431,11 @@ module mmtp_regproto
                 S_FETCH: begin
                     step <= step + 1'b1;
                     case (step)
-                        3'd0:
+                        4'd0:
                             req_raddr <= req_raddr + 1'b1;
-                        3'd2:
+                        4'd2:
                             desc0 <= req_data;
-                        3'd3: begin
+                        4'd3: begin
                             desc1         <= req_data;
                             op_read       <= code_read;
                             op_write      <= code_write;
@@ -437,7 +455,7 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 S_CHECK_OP: begin
                     step <= step + 1'b1;
-                    if (step == 3'd0) begin
+                    if (step == 4'd0) begin
                         op_ok <= (op_read || op_write) && desc0[23:16] == '0 && op_length != '0
                                  && desc1[31:24] == '0
                                  && (!op_increment || !op_end[24] || op_end[23:0] == '0)
@@ -455,27 +473,69 @@ module mmtp_regproto
                             req_raddr   <= next_position[8:0];
                             reply_words <= next_reply[8:0];
                             ops_left    <= ops_left - 1'b1;
-                            state       <= ops_left == 8'd1 ? S_LOAD : S_FETCH;
+                            reply_raddr    <= lookup_read(3'd0);
+                            lookup_address <= 3'd1;
+                            state       <= ops_left == 8'd1 ? S_LOOKUP : S_FETCH;
                         end
                     end
                 end
 
                 // ------------------------------------------------------------
-                // Slot fields into the working copy
+                // Client lookup
+                // ------------------------------------------------------------
+                // Reads address and last words of slots 0 to 3 in turn. The
+                // data of read n is in reply_data at step n + 2.
+                S_LOOKUP: begin
+                    step           <= step + 1'b1;
+                    lookup_address <= lookup_address + 1'b1;
+                    reply_raddr    <= lookup_read(lookup_address);
+                    if (step >= 4'd2 && step < 4'd10) begin
+                        if (!step[0])
+                            address_equal <= ip_equal;
+                        else
+                            match[lookup_slot] <= slot_valid[lookup_slot] && address_equal && port_equal;
+                    end
+                    if (step == 4'd10) begin
+                        slot_found <= match != '0;
+                        slot_new   <= match == '0;
+                        slot_evict <= match == '0 && !any_free;
+                        slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
+                    end
+                    if (step == 4'd11) begin
+                        reply_raddr <= {slot, FIELD_AREA};
+                        step        <= '0;
+                        state       <= S_LOAD;
+                    end
+                end
+
+                // ------------------------------------------------------------
+                // Slot fields against the header
                 // ------------------------------------------------------------
                 S_LOAD: begin
                     step <= step + 1'b1;
-                    if (step < 3'd2)
+                    if (step < 4'd3)
                         reply_raddr <= reply_raddr + 1'b1;
                     case (step)
-                        3'd2: {work_session, work_last} <= slot_new ? '0 : reply_data;
-                        3'd3: {work_nonce, work_pending} <= slot_new ? '0 : reply_data;
-                        3'd4: begin
-                            work_pending_nonce <= slot_new ? '0 : reply_data[31:16];
-                            work_reply_valid   <= slot_new ? '0 : reply_data[9];
-                            work_reply_words   <= slot_new ? '0 : reply_data[8:0];
-                            step               <= '0;
-                            state              <= S_DECIDE;
+                        4'd2: begin
+                            pending_word <= reply_data[32:0];
+                            promote      <= field_valid && high_equal;
+                            pending_hit  <= field_valid && low_equal;
+                        end
+                        4'd3: begin
+                            session_equal <= field_valid && high_equal;
+                            current_hit   <= field_valid && low_equal;
+                            if (head_start && field_valid && low_equal)
+                                head1 <= reply_data[31:0];
+                        end
+                        4'd4: begin
+                            stored_valid   <= field_valid;
+                            sequence_equal <= low_equal;
+                        end
+                        4'd5: begin
+                            stored_words  <= reply_data[24:16];
+                            sequence_next <= low_equal;
+                            step          <= '0;
+                            state         <= S_DECIDE;
                         end
                         default: ;
                     endcase
@@ -484,90 +544,81 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 // Session rules
                 // ------------------------------------------------------------
-                S_DECIDE:
-                    if (step == 3'd0) begin
-                        step           <= 3'd1;
-                        pending_hit    <= work_pending != '0 && nonce == work_pending_nonce;
-                        current_hit    <= work_session != '0 && nonce == work_nonce;
-                        promote        <= head_session == work_pending;
-                        session_equal  <= head_session == work_session;
-                        sequence_next  <= head_sequence == 16'd1
-                                          ? work_last == 16'd0 || work_last == 16'hFFFF
-                                          : work_last == sequence_before;
-                        sequence_equal <= head_sequence == work_last;
-                        sequence_one   <= head_sequence == 16'd1;
+                S_DECIDE: begin
+                    step         <= '0;
+                    reply_wanted <= 1'b0;
+                    touch        <= 1'b0;
+                    executed     <= 1'b0;
+                    field_write  <= '0;
+
+                    if (head_start) begin
+                        count_event[EV_STARTS]    <= 1'b1;
+                        count_event[EV_EVICTIONS] <= slot_evict;
+                        touch <= 1'b1;
+                        if (pending_hit) begin
+                            head1 <= pending_word[31:0];
+                        end else if (!current_hit) begin
+                            session_counter <= session_next;
+                            head1[31:16]    <= session_next;
+                            field_write[F_PENDING] <= 1'b1;
+                        end
+                        if (slot_new) begin
+                            field_write[F_CURRENT] <= 1'b1;
+                            field_write[F_LAST]    <= 1'b1;
+                            field_write[F_ADDRESS] <= 1'b1;
+                        end
+                        reply_raddr <= {slot, START_AREA};
+                        state       <= S_START_REPLY;
+
                     end else begin
-                        step         <= '0;
-                        reply_wanted <= 1'b0;
-                        touch        <= 1'b0;
+                        count_event[EV_REQUESTS] <= 1'b1;
+                        reply_raddr <= {slot, 9'd0};
 
-                        if (head_start) begin
-                            count_event[EV_STARTS]    <= 1'b1;
-                            count_event[EV_EVICTIONS] <= slot_evict;
-                            touch <= 1'b1;
-                            if (pending_hit) begin
-                                head1[31:16] <= work_pending;
-                            end else if (current_hit) begin
-                                head1[31:16] <= work_session;
-                            end else begin
-                                session_counter    <= session_next;
-                                head1[31:16]       <= session_next;
-                                work_pending       <= session_next;
-                                work_pending_nonce <= nonce;
-                            end
-                            reply_raddr <= {slot, START_AREA};
-                            state       <= S_START_REPLY;
+                        // Promotion: current from pending, LAST = 0, no stored reply
+                        if (promote) begin
+                            field_write[F_PENDING] <= 1'b1;
+                            field_write[F_CURRENT] <= 1'b1;
+                            field_write[F_LAST]    <= 1'b1;
+                            field_write[F_NEXT]    <= 1'b1;
+                        end
 
+                        if (!slot_found) begin
+                            count_event[EV_DROP_CLIENT] <= 1'b1;
+                            state <= S_FINISH;
+                        end else if (!promote && !session_equal) begin
+                            count_event[EV_DROP_SESSION] <= 1'b1;
+                            state <= S_FINISH;
+                        end else if (promote ? sequence_one : sequence_next) begin
+                            count_event[EV_EXECUTED] <= 1'b1;
+                            position    <= 9'd2;
+                            req_raddr   <= 9'd2;
+                            ops_left    <= op_count;
+                            reply_words <= 9'd2;
+                            executing   <= 1'b1;
+                            failed      <= 1'b0;
+                            state       <= S_FETCH;
+                        end else if (!promote && sequence_equal && stored_valid) begin
+                            count_event[EV_RESENT] <= 1'b1;
+                            touch        <= 1'b1;
+                            reply_wanted <= 1'b1;
+                            send_words   <= stored_words;
+                            state        <= S_COMMIT;
                         end else begin
-                            count_event[EV_REQUESTS] <= 1'b1;
-                            reply_raddr <= {slot, 9'd0};
-
-                            if (slot_found && promote) begin
-                                work_session       <= work_pending;
-                                work_nonce         <= work_pending_nonce;
-                                work_last          <= '0;
-                                work_reply_valid   <= 1'b0;
-                                work_pending       <= '0;
-                                work_pending_nonce <= '0;
-                            end
-
-                            if (!slot_found) begin
-                                count_event[EV_DROP_CLIENT] <= 1'b1;
-                                state <= S_FINISH;
-                            end else if (!promote && !session_equal) begin
-                                count_event[EV_DROP_SESSION] <= 1'b1;
-                                state <= S_FINISH;
-                            end else if (promote ? sequence_one : sequence_next) begin
-                                count_event[EV_EXECUTED] <= 1'b1;
-                                position    <= 9'd2;
-                                req_raddr   <= 9'd2;
-                                ops_left    <= op_count;
-                                reply_words <= 9'd2;
-                                executing   <= 1'b1;
-                                failed      <= 1'b0;
-                                state       <= S_FETCH;
-                            end else if (!promote && sequence_equal && work_reply_valid) begin
-                                count_event[EV_RESENT] <= 1'b1;
-                                touch        <= 1'b1;
-                                reply_wanted <= 1'b1;
-                                send_words   <= work_reply_words;
-                                state        <= S_COMMIT;
-                            end else begin
-                                count_event[EV_DROP_SEQUENCE] <= 1'b1;
-                                state <= promote ? S_COMMIT : S_FINISH;
-                            end
+                            count_event[EV_DROP_SEQUENCE] <= 1'b1;
+                            state <= promote ? S_COMMIT : S_FINISH;
                         end
                     end
+                end
 
                 // START reply, kept apart from the stored reply
                 S_START_REPLY: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
                     reply_waddr <= {slot, START_AREA + 9'(step[0])};
-                    if (step == 3'd0) begin
-                        reply_wdata <= {MAGIC, 6'd0, 2'b11, 8'd0};
+                    if (step == 4'd0) begin
+                        reply_wdata <= {4'd0, MAGIC, 6'd0, 2'b11, 8'd0};
                     end else begin
-                        reply_wdata  <= head1;
+                        reply_wdata  <= {4'd0, head1};
                         reply_wanted <= 1'b1;
                         send_words   <= 9'd2;
                         step         <= '0;
@@ -602,7 +653,7 @@ module mmtp_regproto
                 // Write data reaches req_data two cycles after its address
                 S_PREPARE: begin
                     step <= step + 1'b1;
-                    if (step == 3'd1)
+                    if (step == 4'd1)
                         state <= S_ISSUE;
                 end
 
@@ -627,7 +678,7 @@ module mmtp_regproto
                             if (op_read_held) begin
                                 reply_we     <= 1'b1;
                                 reply_waddr  <= {slot, data_pointer};
-                                reply_wdata  <= bus_rsp.rdata;
+                                reply_wdata  <= {4'd0, bus_rsp.rdata};
                                 data_pointer <= data_pointer + 1'b1;
                             end
                             if (op_write_held && access_address[23:8] == '0)
@@ -650,7 +701,7 @@ module mmtp_regproto
                 S_RESULT: begin
                     reply_we    <= 1'b1;
                     reply_waddr <= {slot, reply_words};
-                    reply_wdata <= {op_code_held, 6'd0, status, op_done};
+                    reply_wdata <= {4'd0, op_code_held, 6'd0, status, op_done};
                     reply_words <= data_pointer;
                     req_raddr   <= position;
                     ops_left    <= ops_left - 1'b1;
@@ -662,13 +713,13 @@ module mmtp_regproto
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
                     reply_waddr <= {slot, 8'd0, step[0]};
-                    if (step == 3'd0) begin
-                        reply_wdata <= {MAGIC, 6'd0, 2'b10, op_count};
+                    if (step == 4'd0) begin
+                        reply_wdata <= {4'd0, MAGIC, 6'd0, 2'b10, op_count};
                     end else begin
-                        reply_wdata      <= head1;
-                        work_last        <= head_sequence;
-                        work_reply_valid <= 1'b1;
-                        work_reply_words <= reply_words;
+                        reply_wdata <= {4'd0, head1};
+                        executed    <= 1'b1;
+                        field_write[F_LAST] <= 1'b1;
+                        field_write[F_NEXT] <= 1'b1;
                         touch            <= 1'b1;
                         reply_wanted     <= 1'b1;
                         send_words       <= reply_words;
@@ -680,19 +731,22 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 // Slot write-back
                 // ------------------------------------------------------------
+                // Only the words that change are written. A new slot gets
+                // zero session words, its address and the pending session.
                 S_COMMIT: begin
                     step        <= step + 1'b1;
-                    reply_we    <= 1'b1;
-                    reply_waddr <= {slot, FIELD_AREA + 9'(step[1:0])};
-                    case (step)
-                        3'd0:    reply_wdata <= {work_session, work_last};
-                        3'd1:    reply_wdata <= {work_nonce, work_pending};
-                        default: reply_wdata <= {work_pending_nonce, 6'd0, work_reply_valid, work_reply_words};
+                    reply_we    <= field_write[step[2:0]];
+                    reply_waddr <= {slot, FIELD_AREA + 9'(step[2:0])};
+                    case (step[2:0])
+                        F_PENDING: reply_wdata <= head_start ? {4'd1, head1} : '0;
+                        F_CURRENT: reply_wdata <= head_start ? '0 : {3'd0, pending_word};
+                        F_LAST:    reply_wdata <= {3'd0, executed, client_port, executed ? head_sequence : 16'd0};
+                        F_NEXT:    reply_wdata <= {11'd0, executed ? reply_words : 9'd0,
+                                                   executed ? sequence_after : 16'd1};
+                        default:   reply_wdata <= {4'd0, client_ip};
                     endcase
-                    if (step == 3'd2) begin
+                    if (step == 4'd4) begin
                         slot_valid[slot] <= 1'b1;
-                        slot_ip[slot]    <= client_ip;
-                        slot_port[slot]  <= client_port;
                         if (touch)
                             for (int s = 0; s < SLOTS; s++)
                                 if (2'(s) == slot)
@@ -709,10 +763,10 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 S_SEND_PREPARE: begin
                     step <= step + 1'b1;
-                    if (step == 3'd0)
+                    if (step == 4'd0)
                         reply_raddr <= reply_raddr + 1'b1;
-                    if (step == 3'd2) begin
-                        send_hold  <= reply_data;
+                    if (step == 4'd2) begin
+                        send_hold  <= reply_data[31:0];
                         bytes_left <= {send_words, 2'b00};
                         byte_phase <= '0;
                         sending    <= 1'b1;
@@ -725,7 +779,7 @@ module mmtp_regproto
                         bytes_left <= bytes_left - 1'b1;
                         byte_phase <= byte_phase + 1'b1;
                         if (byte_phase == 2'd3) begin
-                            send_hold   <= reply_data;
+                            send_hold   <= reply_data[31:0];
                             reply_raddr <= reply_raddr + 1'b1;
                         end else begin
                             send_hold <= send_hold << 8;

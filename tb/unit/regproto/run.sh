@@ -16,7 +16,7 @@ rtl="rtl/mmtp_pkg.sv rtl/mmtp_regproto_counters.sv rtl/mmtp_regproto.sv"
 verilator --lint-only -Wall $here/lint.vlt $rtl --top-module mmtp_regproto
 
 # Testbench
-verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
+verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
     $here/lint.vlt $rtl $here/tb_regproto.sv --top-module tb_regproto \
     -Mdir "$out/obj" -o tb_regproto > "$out/verilate.log"
 
@@ -28,7 +28,7 @@ run_case() {
     local name=$1
     shift
     python3 $here/regproto_vectors.py gen --stim "$out/$name.stim" --expect "$out/$name.expect" "$@"
-    "$out/obj/tb_regproto" +stim="$out/$name.stim" +log="$out/$name.log" > "$out/$name.sim"
+    "$out/obj/tb_regproto" +verilator+rand+reset+2 +verilator+seed+7 +stim="$out/$name.stim" +log="$out/$name.log" > "$out/$name.sim"
     python3 $here/regproto_vectors.py check --expect "$out/$name.expect" --log "$out/$name.log" \
         > "$out/$name.check" || status=1
     local line
