@@ -215,13 +215,13 @@ module mmtp_regproto
     logic        op_read;
     logic        op_write;
     logic        op_increment;
-    logic [16:0] next_position;
-    logic [16:0] next_reply;
+    logic [9:0]  next_position;
+    logic [9:0]  next_reply;
     logic [24:0] op_end;
     logic        op_ok;
 
     wire  [7:0]  opcode     = desc0[31:24];
-    wire  [15:0] op_length  = desc0[15:0];
+    wire  [8:0]  op_length  = desc0[8:0];
     wire         code_read  = desc0[31:24] == 8'd1 || desc0[31:24] == 8'd3;
     wire         code_write = desc0[31:24] == 8'd2 || desc0[31:24] == 8'd4;
 
@@ -300,10 +300,9 @@ module mmtp_regproto
     logic        op_read_held;
     logic        op_write_held;
     logic        op_increment_held;
-    logic [15:0] op_left;
-    logic [15:0] op_done;
+    logic [8:0]  op_left;
+    logic [8:0]  op_done;
     logic [23:0] access_address;
-    logic [8:0]  data_position;
     logic [8:0]  data_pointer;
     logic [1:0]  status;
     logic        failed;
@@ -440,8 +439,8 @@ module mmtp_regproto
                             op_read       <= code_read;
                             op_write      <= code_write;
                             op_increment  <= opcode == 8'd3 || opcode == 8'd4;
-                            next_position <= 17'(position) + 17'd2 + (code_write ? 17'(op_length) : 17'd0);
-                            next_reply    <= 17'(reply_words) + 17'd1 + (code_read ? 17'(op_length) : 17'd0);
+                            next_position <= 10'(position) + 10'd2 + (code_write ? 10'(op_length) : 10'd0);
+                            next_reply    <= 10'(reply_words) + 10'd1 + (code_read ? 10'(op_length) : 10'd0);
                             op_end        <= 25'(req_data[23:0]) + 25'(op_length);
                             step          <= '0;
                             state         <= executing ? S_EXECUTE_OP : S_CHECK_OP;
@@ -456,12 +455,13 @@ module mmtp_regproto
                 S_CHECK_OP: begin
                     step <= step + 1'b1;
                     if (step == 4'd0) begin
-                        op_ok <= (op_read || op_write) && desc0[23:16] == '0 && op_length != '0
+                        // A count of 512 or more never fits, so nine bits are kept
+                        op_ok <= (op_read || op_write) && desc0[23:9] == '0 && op_length != '0
                                  && desc1[31:24] == '0
                                  && (!op_increment || !op_end[24] || op_end[23:0] == '0)
-                                 && next_position <= 17'(payload_words)
-                                 && next_reply <= 17'(MAX_WORDS)
-                                 && (ops_left != 8'd1 || next_position == 17'(payload_words));
+                                 && next_position <= 10'(payload_words)
+                                 && next_reply <= 10'(MAX_WORDS)
+                                 && (ops_left != 8'd1 || next_position == 10'(payload_words));
                     end else begin
                         step <= '0;
                         if (!op_ok) begin
@@ -605,6 +605,7 @@ module mmtp_regproto
                             state        <= S_COMMIT;
                         end else begin
                             count_event[EV_DROP_SEQUENCE] <= 1'b1;
+                            sequence_after <= 16'd1;
                             state <= promote ? S_COMMIT : S_FINISH;
                         end
                     end
@@ -638,8 +639,7 @@ module mmtp_regproto
                     access_address    <= desc1[23:0];
                     op_done           <= '0;
                     data_pointer      <= reply_words + 1'b1;
-                    data_position     <= position + 9'd2;
-                    req_raddr         <= position + 9'd2;
+                    req_raddr         <= req_raddr + 1'b1;
                     position          <= next_position[8:0];
                     step              <= '0;
                     if (failed) begin
@@ -687,9 +687,9 @@ module mmtp_regproto
                                 access_address <= access_address + 1'b1;
                             op_done       <= op_done + 1'b1;
                             op_left       <= op_left - 1'b1;
-                            data_position <= data_position + 1'b1;
-                            req_raddr     <= data_position + 1'b1;
-                            if (op_left == 16'd1) begin
+                            if (op_write_held)
+                                req_raddr <= req_raddr + 1'b1;
+                            if (op_left == 9'd1) begin
                                 status <= STATUS_OK;
                                 state  <= S_RESULT;
                             end else begin
@@ -701,9 +701,9 @@ module mmtp_regproto
                 S_RESULT: begin
                     reply_we    <= 1'b1;
                     reply_waddr <= {slot, reply_words};
-                    reply_wdata <= {4'd0, op_code_held, 6'd0, status, op_done};
+                    reply_wdata <= {4'd0, op_code_held, 6'd0, status, 7'd0, op_done};
                     reply_words <= data_pointer;
-                    req_raddr   <= position;
+                    req_raddr   <= next_position[8:0];
                     ops_left    <= ops_left - 1'b1;
                     step        <= '0;
                     state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH;
@@ -731,18 +731,18 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 // Slot write-back
                 // ------------------------------------------------------------
-                // Only the words that change are written. A new slot gets
-                // zero session words, its address and the pending session.
+                // Only the words that change are written. LAST is read only
+                // with a stored reply, and a word whose valid bit is clear
+                // may hold anything in its other bits.
                 S_COMMIT: begin
                     step        <= step + 1'b1;
                     reply_we    <= field_write[step[2:0]];
                     reply_waddr <= {slot, FIELD_AREA + 9'(step[2:0])};
                     case (step[2:0])
-                        F_PENDING: reply_wdata <= head_start ? {4'd1, head1} : '0;
-                        F_CURRENT: reply_wdata <= head_start ? '0 : {3'd0, pending_word};
-                        F_LAST:    reply_wdata <= {3'd0, executed, client_port, executed ? head_sequence : 16'd0};
-                        F_NEXT:    reply_wdata <= {11'd0, executed ? reply_words : 9'd0,
-                                                   executed ? sequence_after : 16'd1};
+                        F_PENDING: reply_wdata <= {3'd0, head_start, head1};
+                        F_CURRENT: reply_wdata <= {3'd0, pending_word[32] && !head_start, pending_word[31:0]};
+                        F_LAST:    reply_wdata <= {3'd0, executed, client_port, head_sequence};
+                        F_NEXT:    reply_wdata <= {11'd0, reply_words, sequence_after};
                         default:   reply_wdata <= {4'd0, client_ip};
                     endcase
                     if (step == 4'd4) begin
