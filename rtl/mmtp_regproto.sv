@@ -50,12 +50,13 @@ module mmtp_regproto
     localparam logic [8:0]  START_AREA  = 9'd400;
     localparam logic [8:0]  FIELD_AREA  = 9'd408;
 
-    // Slot field words at FIELD_AREA + n
-    //   0 pending   {valid, PENDING_SESSION, PENDING_NONCE}
-    //   1 current   {valid, SESSION, NONCE}
-    //   2 last      {REPLY_VALID, CLIENT_PORT, LAST}
-    //   3 next      {reply words in 24:16, LAST + 1}
-    //   4 address   {CLIENT_IP}
+    // Slot field words at FIELD_AREA + n. Words 0 and 1 hold the pending
+    // and the current session, in the order given by the slot's flip bit,
+    // so a promotion swaps them instead of copying.
+    //   0, 1 session {valid, session number, nonce}
+    //   2    last    {REPLY_VALID, CLIENT_PORT, LAST}
+    //   3    next    {reply words in 24:16, LAST + 1}
+    //   4    address {CLIENT_IP}
     localparam logic [2:0]  F_PENDING   = 3'd0;
     localparam logic [2:0]  F_CURRENT   = 3'd1;
     localparam logic [2:0]  F_LAST      = 3'd2;
@@ -265,7 +266,8 @@ module mmtp_regproto
     logic [2:0]  lookup_address;
     wire  [1:0]  lookup_slot = 2'(step[3:1] - 3'd1);
 
-    logic [32:0] pending_word;
+    logic [SLOTS-1:0] slot_flip;
+    logic        pending_index;
     logic        pending_hit;
     logic        current_hit;
     logic        promote;
@@ -502,9 +504,10 @@ module mmtp_regproto
                         slot       <= match != '0 ? match_index : any_free ? free_index : victim_index;
                     end
                     if (step == 4'd11) begin
-                        reply_raddr <= {slot, FIELD_AREA};
-                        step        <= '0;
-                        state       <= S_LOAD;
+                        pending_index <= slot_flip[slot] && !slot_new;
+                        reply_raddr   <= {slot, FIELD_AREA + 9'(slot_flip[slot])};
+                        step          <= '0;
+                        state         <= S_LOAD;
                     end
                 end
 
@@ -513,18 +516,25 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 S_LOAD: begin
                     step <= step + 1'b1;
-                    if (step < 4'd3)
-                        reply_raddr <= reply_raddr + 1'b1;
+                    case (step)
+                        4'd0: reply_raddr <= {slot, FIELD_AREA + 9'(!pending_index)};
+                        4'd1: reply_raddr <= {slot, FIELD_AREA + 9'(F_LAST)};
+                        4'd2: reply_raddr <= {slot, FIELD_AREA + 9'(F_NEXT)};
+                        default: ;
+                    endcase
+
+                    // The START reply takes a matching session word as it is
                     case (step)
                         4'd2: begin
-                            pending_word <= reply_data[32:0];
-                            promote      <= field_valid && high_equal;
-                            pending_hit  <= field_valid && low_equal;
+                            promote     <= field_valid && high_equal && !head_start;
+                            pending_hit <= field_valid && low_equal;
+                            if (head_start && field_valid && low_equal)
+                                head1 <= reply_data[31:0];
                         end
                         4'd3: begin
                             session_equal <= field_valid && high_equal;
                             current_hit   <= field_valid && low_equal;
-                            if (head_start && field_valid && low_equal)
+                            if (head_start && field_valid && low_equal && !pending_hit)
                                 head1 <= reply_data[31:0];
                         end
                         4'd4: begin
@@ -555,9 +565,7 @@ module mmtp_regproto
                         count_event[EV_STARTS]    <= 1'b1;
                         count_event[EV_EVICTIONS] <= slot_evict;
                         touch <= 1'b1;
-                        if (pending_hit) begin
-                            head1 <= pending_word[31:0];
-                        end else if (!current_hit) begin
+                        if (!pending_hit && !current_hit) begin
                             session_counter <= session_next;
                             head1[31:16]    <= session_next;
                             field_write[F_PENDING] <= 1'b1;
@@ -574,10 +582,11 @@ module mmtp_regproto
                         count_event[EV_REQUESTS] <= 1'b1;
                         reply_raddr <= {slot, 9'd0};
 
-                        // Promotion: current from pending, LAST = 0, no stored reply
+                        // Promotion: the pending word becomes the current one
+                        // and the old current word is cleared as the pending
                         if (promote) begin
+                            pending_index <= !pending_index;
                             field_write[F_PENDING] <= 1'b1;
-                            field_write[F_CURRENT] <= 1'b1;
                             field_write[F_LAST]    <= 1'b1;
                             field_write[F_NEXT]    <= 1'b1;
                         end
@@ -737,16 +746,17 @@ module mmtp_regproto
                 S_COMMIT: begin
                     step        <= step + 1'b1;
                     reply_we    <= field_write[step[2:0]];
-                    reply_waddr <= {slot, FIELD_AREA + 9'(step[2:0])};
+                    reply_waddr <= {slot, FIELD_AREA + 9'({step[2:1], step[0] ^ (step[2:1] == 2'd0 && pending_index)})};
                     case (step[2:0])
                         F_PENDING: reply_wdata <= {3'd0, head_start, head1};
-                        F_CURRENT: reply_wdata <= {3'd0, pending_word[32] && !head_start, pending_word[31:0]};
+                        F_CURRENT: reply_wdata <= {4'd0, head1};
                         F_LAST:    reply_wdata <= {3'd0, executed, client_port, head_sequence};
                         F_NEXT:    reply_wdata <= {11'd0, reply_words, sequence_after};
                         default:   reply_wdata <= {4'd0, client_ip};
                     endcase
                     if (step == 4'd4) begin
                         slot_valid[slot] <= 1'b1;
+                        slot_flip[slot]  <= pending_index;
                         if (touch)
                             for (int s = 0; s < SLOTS; s++)
                                 if (2'(s) == slot)
