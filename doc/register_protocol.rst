@@ -52,9 +52,10 @@ Word    Bits    Field        Meaning
                              reply
 ======  ======  ===========  ==================================================
 
-A reply repeats SESSION and SEQUENCE of the request it answers and sets
-REPLY. The reply to a START carries the session number in SESSION and
-echoes the nonce in SEQUENCE.
+A reply repeats SESSION, SEQUENCE and OP_COUNT of the request it answers,
+and its FLAGS hold REPLY alone. The reply to a START has START and REPLY
+set and OP_COUNT 0, carries the session number in SESSION and echoes the
+nonce in SEQUENCE.
 
 2.3 Operations
 --------------
@@ -84,10 +85,7 @@ Code    Name            Accesses
                         data words follow
 ======  ==============  ====================================================
 
-The operations of a request are executed in order. A request is malformed
-when its payload ends inside an operation or carries words beyond its
-operations, when a code, a count or a reserved field is not as given
-above, or when an auto-increment would run past word address 0xFFFFFF.
+The operations of a request are executed in order.
 
 2.4 Reply
 ---------
@@ -108,7 +106,34 @@ A read operation is followed by DONE data words. When an access ends in a
 bus error, the rest of that operation and all later operations of the
 request are skipped. The request still counts as executed, because the
 accesses before the error took effect, and a repeat of it gets the stored
-reply.
+reply. A reply to a normal request is therefore 4 (2 + OP_COUNT + R) bytes
+long, where R is the number of words read.
+
+2.5 Malformed Requests
+----------------------
+
+A request is malformed when any condition of the following table holds.
+The whole payload is checked before the client's slot is looked up, and a
+malformed request is dropped without a reply and without any access.
+
+=====================================================================  ================================
+Condition                                                              Example
+=====================================================================  ================================
+Payload not a whole number of words, or shorter than 8 bytes, or       9 bytes, 1,476 bytes
+longer than 1,472 bytes
+MAGIC is not 0x4D54                                                    0x4D55
+REPLY set, or any of FLAGS bits 15:10 set                              Word 0 = 0x4D540201
+START with OP_COUNT or SESSION not 0, or with more than the two        START of 12 bytes
+header words
+Normal request with OP_COUNT, SESSION or SEQUENCE 0                    SEQUENCE 0
+OPCODE other than 1 to 4, COUNT 0, or a RESERVED field not zero        Descriptor 0x05000001
+Auto-increment that runs past 0xFFFFFF (ADDRESS + COUNT > 0x1000000)   write-inc of 2 at 0xFFFFFF
+Payload ends inside an operation, or words follow the last operation   OP_COUNT 2 with one operation
+Reply longer than 368 words (2 + OP_COUNT + words read > 368)          read-inc of 366
+=====================================================================  ================================
+
+Because of the size limits a write carries at most 364 data words, a read
+returns at most 365 words, and a request holds at most 183 operations.
 
 3 Sessions
 ==========
@@ -172,26 +197,32 @@ access. It is handled as follows.
 
 A normal request carries a session and a sequence number. It is handled in
 the order of the following table, and the first row that applies decides.
+The last column names the counters of section 4.5 that the row increments,
+besides REQUESTS, which counts every normal request.
 
-==================================================  ===========================
-Condition                                           Action
-==================================================  ===========================
-Malformed                                           Dropped, DROP_MALFORMED
-No slot for the client                              Dropped, DROP_CLIENT
-Session equals PENDING_SESSION                      The pending session becomes
-                                                    current with LAST = 0 and no
-                                                    stored reply, then the rows
-                                                    below apply
-Session differs from SESSION, or no session         Dropped, DROP_SESSION
-Sequence equals LAST + 1                            Executed, the reply is
-                                                    stored and sent, LAST takes
-                                                    the sequence number
-Sequence equals LAST and a reply is stored          Stored reply sent again,
-                                                    nothing executed, RESENT
-Any other sequence                                  Dropped, DROP_SEQUENCE
-==================================================  ===========================
+=============================================  ===========================  ==============================
+Condition                                      Action                       Counters
+=============================================  ===========================  ==============================
+Malformed (section 2.5)                        Dropped                      DROP_MALFORMED (0x000344)
+No slot for the client                         Dropped                      DROP_CLIENT (0x000345)
+Session equals PENDING_SESSION                 The pending session becomes  None
+                                               current with LAST = 0 and
+                                               no stored reply, then the
+                                               rows below apply
+Session differs from SESSION, or no session    Dropped                      DROP_SESSION (0x000346)
+Sequence equals LAST + 1                       Executed, the reply is       EXECUTED (0x000342),
+                                               stored and sent, LAST takes  BUS_ERRORS (0x000349) for an
+                                               the sequence number          access that ends in err,
+                                                                            REPLIES (0x00034B)
+Sequence equals LAST and a reply is stored     Stored reply sent again,     RESENT (0x000343),
+                                               nothing executed             REPLIES (0x00034B)
+Any other sequence                             Dropped                      DROP_SEQUENCE (0x000347)
+=============================================  ===========================  ==============================
 
-Dropped requests get no reply.
+Dropped requests get no reply. A malformed packet counts in REQUESTS and
+DROP_MALFORMED whether or not its START flag is set, and a START that is
+well formed counts in STARTS, in REPLIES once its reply is sent, and in
+EVICTIONS when it takes a slot from another client.
 
 3.5 Client Rules
 ----------------
@@ -234,87 +265,168 @@ cannot check.
 4 Engine
 ========
 
-4.1 Request Handling
+4.1 Ports
+---------
+
+The engine is the module mmtp_regproto in the Ethernet domain. Its ports
+are given in the following table, with the types of the package mmtp_pkg.
+
+===================  =============  =====  ==============================================
+Port                 Type           Dir    Function
+===================  =============  =====  ==============================================
+clk                  1              in     eth_clk, 125 MHz
+rst                  1              in     Ethernet reset, synchronous, active high
+urx_valid            1              in     Request byte valid
+urx_data             8              in     Request byte, network order
+urx_last             1              in     Last byte of the datagram
+urx_meta             udp_meta_t     in     Source MAC, IPv4 address and port of the
+                                           request, held from the first byte to the last
+urx_ready            1              out    Byte taken, high only while the engine waits
+                                           for or receives a request
+utx_valid            1              out    Reply byte valid
+utx_data             8              out    Reply byte
+utx_last             1              out    Last byte of the reply
+utx_meta             udp_meta_t     out    Request's MAC, address and port,
+                                           local_port 50001, length in bytes, held from
+                                           the first byte to the last
+utx_ready            1              in     Reply byte taken
+bus_req              bus_req_t      out    Register bus master request
+bus_rsp              bus_rsp_t      in     Register bus master response
+cnt_req              bus_req_t      in     Counter target request, 0x000340 to 0x00035F
+cnt_rsp              bus_rsp_t      out    Counter target response
+snapshot_toggle      1              in     Counter snapshot, one change per request
+clear_toggle         1              in     Counter clear, one change per request
+===================  =============  =====  ==============================================
+
+4.2 Request Handling
 --------------------
 
-The receive path writes every UDP packet for port 50001 with its source
-address into the input FIFO, which holds two requests of the largest size.
-A packet that finds the FIFO full is dropped and counted. The engine takes
-one request at a time and passes through the states given in the following
-table.
+The engine handles one request at a time and passes through the states
+given in the following table.
 
-==========  ===================================================================
-State       Action
-==========  ===================================================================
-WAIT        Takes the next request from the input FIFO
-LOOKUP      Reads the client's slot, or picks a slot for a START
-DECIDE      Checks the packet and applies sections 3.3 and 3.4
-ACCESS      Runs the register accesses, writing the results into the slot's
-            reply memory as they complete
-COMMIT      Writes the whole slot in one cycle
-SEND        Hands the reply to the transmit path
-RESET_WAIT  Waits after an Ethernet reset, section 4.4
-==========  ===================================================================
+==============  ===============================================================
+State           Action
+==============  ===============================================================
+RECEIVE         Takes the request byte by byte into the request buffer
+CHECK           Checks the header, then walks the operations and applies
+                section 2.5
+LOOKUP          Reads the address and port words of the four slots and picks
+                the client's slot, a free one or the least recently used one
+LOAD            Reads the slot's field words and compares them with the header
+DECIDE          Applies sections 3.3 and 3.4
+ACCESS          Runs the register accesses, writing each result into the slot's
+                reply area as it completes
+COMMIT          Writes the changed slot fields, the valid bit and the ages
+SEND            Sends the reply from the reply memory
+FINISH          Waits until the counters have taken their events
+RESET_WAIT      Waits after an Ethernet reset, section 4.6
+==============  ===============================================================
 
-The slot write is registered once, so it reaches the slot table at the end
-of the cycle after COMMIT. The next LOOKUP comes two cycles after COMMIT at
-the earliest and therefore reads the updated slot. No request bypasses
-another, and a request is never started before the previous one has left
-SEND.
+urx_ready is high in RECEIVE only. It falls after the last byte of a
+request and rises again once the reply has been sent, or the request
+dropped, and the counters updated. A request that arrives in the meantime
+waits in the Ethernet unit, which holds whole frames, and is taken next.
+No request bypasses another, and the engine has no input FIFO of its own,
+so it drops no datagram for lack of space.
+
+A normal request takes its lookup, about 10 cycles, and 6 cycles per
+operation for the check before the first access. A START reply leaves
+about 40 cycles after the last request byte.
 
 The reply of the request in progress overwrites the stored reply of the
 same slot before COMMIT. This is safe because no other request is handled
-in between, and a reset in between clears the slot.
+in between, and a reset in between clears the slot. The slot fields of one
+request are written in COMMIT and read by the next request in LOOKUP and
+LOAD, which start only after the reply has left, so every read sees the
+previous write.
 
-4.2 Register Bus Access
+4.3 Memories
+------------
+
+The engine holds its data in six DP16KD blocks. The request buffer has 512
+words of 32 bits, of which a request uses at most 368. The reply memory has
+2,048 words of 36 bits in four blocks, one 512-word area per slot, whose
+layout is given in the following table.
+
+===========  ===============================================================
+Word         Content
+===========  ===============================================================
+0 to 367     Stored reply, header included
+400, 401     Reply to the last START of the slot's client
+408, 409     Session words, bit 32 valid, bits 31:16 session number, bits
+             15:0 nonce. The slot's flip bit tells which one is pending.
+410          Bit 32 REPLY_VALID, bits 31:16 CLIENT_PORT, bits 15:0 LAST
+411          Bits 24:16 length of the stored reply in words, bits 15:0
+             LAST + 1
+412          CLIENT_IP
+===========  ===============================================================
+
+A promotion swaps the roles of words 408 and 409 and clears the valid bit
+of the old current session. VALID, AGE and the flip bit of each slot are
+registers. The counters use the sixth block, section 4.5.
+
+4.4 Register Bus Access
 -----------------------
 
-The engine is the master of the register bus of the Interface document
-(section 7.1). It starts one access at a time and waits for ack or err.
-The bus answers every access, a table write that the core never takes
-after 256 cycles, so the engine has no timeout of its own. An err is
-reported as BUS_ERROR, section 2.4. After a write into 0x000000 to
-0x0000FF the next access starts no earlier than 10 cycles (80 ns) later,
-which keeps configuration writes 25 ns and reset commands 75 ns apart as
-the bus requires.
+The engine is a master of the register bus (bus_req_t and bus_rsp_t of the
+package). It makes one access at a time and waits for done. An access
+that ends in err is reported as BUS_ERROR, section 2.4. The bus fabric
+ends an access that gets no answer with err after 1,024 cycles, so the
+engine has no time-out of its own. After the done of a write into 0x000000
+to 0x0000FF the next request follows no earlier than 10 cycles (80 ns)
+later, which keeps configuration writes 25 ns and reset commands 75 ns
+apart as the register block requires.
 
-4.3 Counters
+A request may read the engine's own counters, which the fabric passes to
+the counter target of section 4.5. The target has its own read port and
+answers in three cycles while the engine waits for it.
+
+4.5 Counters
 ------------
 
 The engine counts the events given in the following table. The counters
-have 32 bits and wrap. They and the session counter start from zero at
-configuration and are not touched by an Ethernet reset.
+have 32 bits and wrap. They are read as words of the counter target, which
+answers from the snapshot copy. A change of snapshot_toggle (CONTROL bit 8)
+copies all twelve at one instant within 40 cycles, and a count made while
+the copy is in progress appears in the next snapshot. A change of
+clear_toggle (CONTROL bit 9) sets the counters and their snapshot copies to
+zero within 40 cycles. The counters and the session counter start from zero
+at configuration and are not touched by an Ethernet reset. Writes, and
+reads of 0x00034C to 0x00035F, answer err.
 
-================  ==============================================================
-Counter           Event
-================  ==============================================================
-STARTS            START requests
-REQUESTS          Normal requests, including dropped ones
-EXECUTED          Requests executed
-RESENT            Stored replies sent again
-DROP_OVERFLOW     Packets lost at a full input FIFO
-DROP_MALFORMED    Malformed requests
-DROP_CLIENT       Requests from a client without a slot
-DROP_SESSION      Requests with neither the current nor the pending session
-DROP_SEQUENCE     Requests with a sequence other than LAST or LAST + 1
-EVICTIONS         Slots taken from another client
-BUS_ERRORS        Accesses that ended in err
-RESETS            Ethernet resets
-================  ==============================================================
+==========  ================  ==========================================================
+Address     Counter           Event
+==========  ================  ==========================================================
+0x000340    STARTS            START requests that are well formed
+0x000341    REQUESTS          Normal requests, including dropped ones, and malformed
+                              packets
+0x000342    EXECUTED          Requests executed
+0x000343    RESENT            Stored replies sent again
+0x000344    DROP_MALFORMED    Malformed packets, section 2.5
+0x000345    DROP_CLIENT       Requests from a client without a slot
+0x000346    DROP_SESSION      Requests with neither the current nor the pending session
+0x000347    DROP_SEQUENCE     Requests with a sequence other than LAST or LAST + 1
+0x000348    EVICTIONS         Slots taken from another client
+0x000349    BUS_ERRORS        Accesses that ended in err, time-outs included
+0x00034A    RESETS            Rising edges of rst, the one at start-up included
+0x00034B    REPLIES           Replies sent to their last byte
+==========  ================  ==========================================================
 
-4.4 Ethernet Reset
+4.6 Ethernet Reset
 ------------------
 
-An Ethernet reset, whatever its cause, has the following effects.
+The rst input of the engine is the Ethernet reset, which also resets the
+Ethernet unit. It has the following effects.
 
 * Every slot becomes free, and every client must send START again.
-* The input FIFO, the request in progress, a slot write in flight and the
-  reply being sent are discarded.
-* The session counter and the counters of section 4.3 keep their values.
-* The engine stays in RESET_WAIT for 512 cycles (4.1 us) before its first
-  access. A table write handed to the core before the reset can still be
-  acknowledged within the bus's 256-cycle limit, and that acknowledge must
-  not be taken for the answer to a new access.
+* The request being received or executed is discarded. A reply being sent
+  stops at once, with utx_valid falling before utx_last.
+* The session counter and the counters of section 4.5 keep their values.
+* The engine stays in RESET_WAIT for 1,088 cycles (8.7 us) after rst falls
+  before it raises urx_ready. This is longer than the fabric's time-out of
+  1,024 cycles plus the 64 cycles in which a target answers, so a response
+  to an access made before the reset cannot be taken for the answer to a
+  new one.
 
 A request that was in progress is executed at most once. The client learns
 of the reset from its next START (section 3.5) and treats the outcome of
@@ -414,7 +526,7 @@ The first Ethernet reset of the message model cleared the session counter
 with the slots. The checker then found a client whose reply to request 1
 was lost before a reset. Its START after the reset was given session 1
 again, so the client took its session for alive and request 1 ran a second
-time. The session counter now survives the Ethernet reset (section 4.4).
+time. The session counter now survives the Ethernet reset (section 4.6).
 The case file reset_keeps_counter replays this trace against the fixed
 rules.
 
@@ -489,7 +601,7 @@ Directive                                           Meaning
 ``expect A replies 100``                            Takes 100 queued replies, none with an error
 ``expect reg 0x100 = 5``                            Register contents
 ``expect dropped 1``                                Sum of the four DROP counters
-``expect counter executed = 5``                     One counter of section 4.3, in lower case
+``expect counter executed = 5``                     One counter of section 4.5, in lower case
 ``reset``                                           Ethernet reset
 ``error 0x402``                                     Accesses to this address end in err
 ``repeat 10 LINE``                                  The directive LINE ten times

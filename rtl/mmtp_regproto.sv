@@ -115,15 +115,16 @@ module mmtp_regproto
         S_SEND
     } state_t;
 
+    // The state has no start-up value, so that synthesis can recode it one
+    // hot. rst must therefore be asserted once after configuration.
+    state_t               state;
     logic [3:0]           step;
     logic [10:0]          wait_count;
     logic                 counters_busy;
 
-    // Start-up values. The session counter, the slot valid bits and the
-    // engine state start from configuration, and an Ethernet reset keeps the
-    // session counter.
+    // Start-up values. The session counter and the slot valid bits start
+    // from configuration, and an Ethernet reset keeps the session counter.
     /* verilator lint_off PROCASSINIT */
-    state_t               state           = S_RESET_WAIT;
     logic                 rst_seen        = 1'b0;
     logic [COUNTERS-1:0]  count_event     = '0;
     logic                 req_we          = 1'b0;
@@ -180,6 +181,8 @@ module mmtp_regproto
     // Received request
     // ------------------------------------------------------------------------
     logic [10:0] rx_bytes;
+    logic        rx_first;
+    logic        rx_full;
     logic        rx_long;
     logic [23:0] rx_word;
     logic [31:0] head0;
@@ -360,6 +363,8 @@ module mmtp_regproto
                 // Counters settle before the next request
                 S_FINISH: begin
                     rx_bytes <= '0;
+                    rx_first <= 1'b1;
+                    rx_full  <= 1'b0;
                     rx_long  <= 1'b0;
                     gap      <= '0;
                     if (!counters_busy)
@@ -371,26 +376,24 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 S_RECEIVE:
                     if (urx_valid) begin
-                        if (rx_bytes == '0) begin
+                        rx_first <= 1'b0;
+                        if (rx_first) begin
                             client_mac  <= urx_meta.remote_mac;
                             client_ip   <= urx_meta.remote_ip;
                             client_port <= urx_meta.remote_port;
                         end
-                        rx_word <= rx_assembled[23:0];
-                        if (rx_bytes[1:0] == 2'd3 && !rx_long) begin
-                            req_we    <= 1'b1;
-                            req_waddr <= payload_words;
-                            req_wdata <= rx_assembled;
-                            if (payload_words == 9'd0)
-                                head0 <= rx_assembled;
-                            if (payload_words == 9'd1)
-                                head1 <= rx_assembled;
-                        end
-                        if (rx_bytes == 11'(MAX_BYTES))
+                        rx_word     <= rx_assembled[23:0];
+                        req_we      <= rx_bytes[1:0] == 2'd3 && !rx_long;
+                        req_waddr   <= payload_words;
+                        req_wdata   <= rx_assembled;
+                        if (rx_full) begin
                             rx_long <= 1'b1;
-                        else
+                        end else begin
                             rx_bytes <= rx_bytes + 1'b1;
-                        step <= '0;
+                            rx_full  <= rx_bytes == 11'(MAX_BYTES - 1);
+                        end
+                        req_raddr <= '0;
+                        step      <= '0;
                         if (urx_last)
                             state <= S_CHECK;
                     end
@@ -398,16 +401,23 @@ module mmtp_regproto
                 // ------------------------------------------------------------
                 // Header and slot choice
                 // ------------------------------------------------------------
+                // The header words are read back from the request buffer
                 S_CHECK: begin
                     step <= step + 1'b1;
-                    if (step == 4'd0) begin
+                    if (step == 4'd1)
+                        req_raddr <= 9'd1;
+                    if (step == 4'd3)
+                        head0 <= req_data;
+                    if (step == 4'd4)
+                        head1 <= req_data;
+                    if (step == 4'd5) begin
                         header_ok <= !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8
                                      && head0[31:16] == MAGIC && head0[15:9] == '0;
                         start_ok  <= op_count == '0 && head_session == '0 && payload_words == 9'd2;
                         normal_ok <= op_count != '0 && head_session != '0 && head_sequence != '0;
                         sequence_one   <= head_sequence == 16'd1;
                         sequence_after <= head_sequence == 16'hFFFF ? 16'd1 : head_sequence + 16'd1;
-                    end else begin
+                    end else if (step == 4'd6) begin
                         position    <= 9'd2;
                         req_raddr   <= 9'd2;
                         ops_left    <= op_count;
