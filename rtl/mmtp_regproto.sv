@@ -103,7 +103,6 @@ module mmtp_regproto
         S_LOOKUP,
         S_LOAD,
         S_DECIDE,
-        S_START_REPLY,
         S_EXECUTE_OP,
         S_PREPARE,
         S_ISSUE,
@@ -329,6 +328,27 @@ module mmtp_regproto
                          remote_port: client_port,
                          local_port:  LOCAL_PORT,
                          length:      {5'd0, send_words, 2'b00}};
+
+    // ------------------------------------------------------------------------
+    // Reply memory write data
+    // ------------------------------------------------------------------------
+    // One multiplexer for every word the engine writes, so that a source used
+    // by several states enters it once.
+    always_ff @(posedge clk)
+        if (state == S_WAIT)
+            reply_wdata <= {4'd0, bus_rsp.rdata};
+        else if (state == S_RESULT)
+            reply_wdata <= {4'd0, op_code_held, 6'd0, status, 7'd0, op_done};
+        else if (state == S_HEADER && !step[0])
+            reply_wdata <= {4'd0, MAGIC, 6'd0, 1'b1, head_start, op_count};
+        else if (state == S_HEADER || step[2:1] == 2'd0)
+            reply_wdata <= {3'd0, state == S_COMMIT && head_start && !step[0], head1};
+        else if (step[2:0] == {1'b0, F_LAST[1:0]})
+            reply_wdata <= {3'd0, executed, client_port, head_sequence};
+        else if (step[2:0] == {1'b0, F_NEXT[1:0]})
+            reply_wdata <= {11'd0, reply_words, sequence_after};
+        else
+            reply_wdata <= {4'd0, client_ip};
 
     // ------------------------------------------------------------------------
     // Engine
@@ -586,7 +606,8 @@ module mmtp_regproto
                             field_write[F_ADDRESS] <= 1'b1;
                         end
                         reply_raddr <= {slot, START_AREA};
-                        state       <= S_START_REPLY;
+                        reply_words <= 9'd2;
+                        state       <= S_HEADER;
 
                     end else begin
                         count_event[EV_REQUESTS] <= 1'b1;
@@ -627,22 +648,6 @@ module mmtp_regproto
                             sequence_after <= 16'd1;
                             state <= promote ? S_COMMIT : S_FINISH;
                         end
-                    end
-                end
-
-                // START reply, kept apart from the stored reply
-                S_START_REPLY: begin
-                    step        <= step + 1'b1;
-                    reply_we    <= 1'b1;
-                    reply_waddr <= {slot, START_AREA + 9'(step[0])};
-                    if (step == 4'd0) begin
-                        reply_wdata <= {4'd0, MAGIC, 6'd0, 2'b11, 8'd0};
-                    end else begin
-                        reply_wdata  <= {4'd0, head1};
-                        reply_wanted <= 1'b1;
-                        send_words   <= 9'd2;
-                        step         <= '0;
-                        state        <= S_COMMIT;
                     end
                 end
 
@@ -697,7 +702,6 @@ module mmtp_regproto
                             if (op_read_held) begin
                                 reply_we     <= 1'b1;
                                 reply_waddr  <= {slot, data_pointer};
-                                reply_wdata  <= {4'd0, bus_rsp.rdata};
                                 data_pointer <= data_pointer + 1'b1;
                             end
                             if (op_write_held && access_address[23:8] == '0)
@@ -720,7 +724,6 @@ module mmtp_regproto
                 S_RESULT: begin
                     reply_we    <= 1'b1;
                     reply_waddr <= {slot, reply_words};
-                    reply_wdata <= {4'd0, op_code_held, 6'd0, status, 7'd0, op_done};
                     reply_words <= data_pointer;
                     req_raddr   <= next_position[8:0];
                     ops_left    <= ops_left - 1'b1;
@@ -728,22 +731,23 @@ module mmtp_regproto
                     state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH;
                 end
 
+                // Reply header. A START reply is kept apart from the stored
+                // reply, and its OP_COUNT is the request's, zero.
                 S_HEADER: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
-                    reply_waddr <= {slot, 8'd0, step[0]};
-                    if (step == 4'd0) begin
-                        reply_wdata <= {4'd0, MAGIC, 6'd0, 2'b10, op_count};
-                    end else begin
-                        reply_wdata <= {4'd0, head1};
-                        executed    <= 1'b1;
-                        field_write[F_LAST] <= 1'b1;
-                        field_write[F_NEXT] <= 1'b1;
-                        touch            <= 1'b1;
-                        reply_wanted     <= 1'b1;
-                        send_words       <= reply_words;
-                        step             <= '0;
-                        state            <= S_COMMIT;
+                    reply_waddr <= {slot, (head_start ? START_AREA : 9'd0) + 9'(step[0])};
+                    if (step == 4'd1) begin
+                        if (!head_start) begin
+                            executed <= 1'b1;
+                            field_write[F_LAST] <= 1'b1;
+                            field_write[F_NEXT] <= 1'b1;
+                        end
+                        touch        <= 1'b1;
+                        reply_wanted <= 1'b1;
+                        send_words   <= reply_words;
+                        step         <= '0;
+                        state        <= S_COMMIT;
                     end
                 end
 
@@ -757,13 +761,6 @@ module mmtp_regproto
                     step        <= step + 1'b1;
                     reply_we    <= field_write[step[2:0]];
                     reply_waddr <= {slot, FIELD_AREA + 9'({step[2:1], step[0] ^ (step[2:1] == 2'd0 && pending_index)})};
-                    case (step[2:0])
-                        F_PENDING: reply_wdata <= {3'd0, head_start, head1};
-                        F_CURRENT: reply_wdata <= {4'd0, head1};
-                        F_LAST:    reply_wdata <= {3'd0, executed, client_port, head_sequence};
-                        F_NEXT:    reply_wdata <= {11'd0, reply_words, sequence_after};
-                        default:   reply_wdata <= {4'd0, client_ip};
-                    endcase
                     if (step == 4'd4) begin
                         slot_valid[slot] <= 1'b1;
                         slot_flip[slot]  <= pending_index;
