@@ -611,5 +611,56 @@ OPS is a list of operations separated by ``;``, each written as the
 operation name of section 2.3 followed by ``addr=``, and ``count=`` for
 reads or ``data=`` for writes (``write-inc addr=0x100 data=1,2,3``). Fields
 left out of an ``expect`` are not checked. A reply still queued at the end
-of a file is an error. The reference has no input FIFO, so DROP_OVERFLOW
-does not appear in it.
+of a file is an error. The reference has no REPLIES counter, and the unit
+testbench counts it itself.
+
+5.5 Unit Testbench of the Engine
+--------------------------------
+
+The RTL is compared with the reference in Verilator. A Python bench turns
+every case file of tests/cases/regproto and tests/cases/regproto_rtl, and two
+random runs of 3,000 packets each, into UDP payloads. It feeds each payload
+to the engine on urx and to the reference with the same bus model, encodes
+the reference's reply on the wire, and compares it byte for byte with the
+reply taken from utx, together with utx_meta. At every ``expect counter``,
+``expect dropped`` and ``expect reg`` line, and at the end of each run, it
+takes a snapshot and compares all twelve counters and the named register.
+The bus model of the testbench is given in the following table.
+
+=====================  ===========================================================
+Address                Response
+=====================  ===========================================================
+0x000340 to 0x00035F   The engine's own counter target
+0xE00000 to 0xEFFFFF   err after 1 to 5 cycles, or 20 to 64 cycles
+0xF00000 to 0xFFFFFF   No answer, err from the emulated fabric after 1,024 cycles
+An ``error`` address   err
+Any other address      Memory, done after 1 to 5 cycles, or 20 to 64 cycles
+=====================  ===========================================================
+
+The testbench stalls urx_valid and utx_ready at random, and starts every
+memory and register without an explicit start-up value from random contents.
+It fails a run when a second access is requested before done, when an
+access follows the done of a write into 0x000000 to 0x0000FF by less than 10
+cycles, when utx_meta changes inside a reply or its length differs from the
+bytes sent, or when the counter target takes more than 64 cycles. The
+comparison is shown to fail on every run, because a copy of one expected
+reply with one bit changed must be rejected.
+
+The case files of tests/cases/regproto_rtl use four more forms, given in
+the following table.
+
+==========================================  ====================================================
+Form                                        Meaning
+==========================================  ====================================================
+``send A raw 0x4D540001 0x00010001 ...``    Payload of the given 32-bit words
+``send A bytes 0x4D 0x54 0x00``             Payload of the given bytes
+``snapshot`` and ``clear``                  Counter snapshot and clear
+``255*read addr=0x10``, ``data=1..364``     Operation repeated, data words 1 to 364
+==========================================  ====================================================
+
+The random runs mix the clients of six address and port pairs, among which
+two share an address and three share a port, so that slots are evicted.
+They send STARTs, requests in and out of sequence and in other sessions,
+repeats, every kind of malformed request, requests of the largest size,
+accesses to the err and no-answer ranges, to 0x000000 to 0x0000FF and to the
+counters, and resets, snapshots and clears between packets.

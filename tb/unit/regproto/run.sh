@@ -66,5 +66,25 @@ else
     echo "corrupted expectation: rejected as it must be"
 fi
 
+# The spacing check must see a planted engine that spaces too little
+sed 's/localparam int          CONFIG_GAP  = 10;/localparam int          CONFIG_GAP  = 1;/' \
+    rtl/mmtp_regproto.sv > "$out/mmtp_regproto_planted.sv"
+if cmp -s rtl/mmtp_regproto.sv "$out/mmtp_regproto_planted.sv"; then
+    echo "regproto: planted spacing change did not apply"
+    status=1
+else
+    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
+        $here/lint.vlt rtl/mmtp_pkg.sv rtl/mmtp_regproto_counters.sv "$out/mmtp_regproto_planted.sv" \
+        $here/tb_regproto.sv --top-module tb_regproto \
+        -Mdir "$out/obj-planted" -o tb_regproto > "$out/verilate-planted.log"
+    "$out/obj-planted/tb_regproto" +stim="$out/config_spacing.stim" +log="$out/planted.log" > "$out/planted.sim"
+    if grep -q "after a configuration write" "$out/planted.log"; then
+        echo "planted spacing: $(grep -c 'after a configuration write' "$out/planted.log") accesses flagged as they must be"
+    else
+        echo "regproto: the spacing check missed the planted engine"
+        status=1
+    fi
+fi
+
 echo "regproto: $passed passed, $failed failed"
 exit $status
