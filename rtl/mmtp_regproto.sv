@@ -139,6 +139,11 @@ module mmtp_regproto
     // ------------------------------------------------------------------------
     // Both memories have a fabric register after the block output, so a word
     // is in req_data or reply_data two cycles after its address.
+    //
+    // No read that is used ever meets a write to the same word in the same
+    // cycle, so synthesis is told not to add collision logic after the block
+    // outputs (no_rw_check). It would cost a LUT level on these paths.
+    (* no_rw_check *)
     logic [31:0] request_ram [512];
     logic [8:0]  req_waddr;
     logic [31:0] req_wdata;
@@ -160,6 +165,7 @@ module mmtp_regproto
     // reply at START_AREA and the slot fields at FIELD_AREA. The words are
     // 36 bits wide, as the four blocks are, and bit 32 of a field word is
     // its valid flag.
+    (* no_rw_check *)
     logic [35:0] reply_ram [2048];
     logic [10:0] reply_waddr;
     logic [35:0] reply_wdata;

@@ -42,7 +42,12 @@ module mmtp_regproto_counters
     // One write port and one read port, so the memory fits one block in its
     // 36-bit mode. The target port borrows the read port for a cycle and the
     // sequencer waits. Read data passes a fabric register before the adder.
-    (* ram_style = "block" *)
+    //
+    // A snapshot word is never written in the cycle the target reads it,
+    // because the copy and the clear hold their write for that cycle. The
+    // other collisions return data that is not used, so synthesis adds no
+    // collision logic (no_rw_check).
+    (* ram_style = "block", no_rw_check *)
     logic [31:0]        counter_ram [32];
     logic               ram_we;
     logic [INDEX_W-1:0] ram_waddr;
@@ -131,7 +136,8 @@ module mmtp_regproto_counters
         else
             ram_raddr = step;
 
-        ram_we    = state == C_INCREMENT || state == C_COPY_WRITE || state == C_CLEAR;
+        ram_we    = state == C_INCREMENT
+                    || (state == C_COPY_WRITE || state == C_CLEAR) && !target_wanted;
         ram_waddr = state == C_COPY_WRITE ? {1'b1, step[3:0]} : step;
         increment = state == C_INCREMENT;
         zero_data = state == C_CLEAR_START || state == C_CLEAR;
@@ -170,17 +176,19 @@ module mmtp_regproto_counters
                     state <= C_COPY_WAIT;
             C_COPY_WAIT:
                 state <= C_COPY_WRITE;
-            C_COPY_WRITE: begin
-                step  <= step + 1'b1;
-                state <= step == INDEX_W'(COUNTERS - 1) ? C_IDLE : C_COPY_READ;
-            end
+            C_COPY_WRITE:
+                if (!target_wanted) begin
+                    step  <= step + 1'b1;
+                    state <= step == INDEX_W'(COUNTERS - 1) ? C_IDLE : C_COPY_READ;
+                end
             C_CLEAR_START:
                 state <= C_CLEAR;
-            C_CLEAR: begin
-                step <= step + 1'b1;
-                if (step == '1)
-                    state <= C_IDLE;
-            end
+            C_CLEAR:
+                if (!target_wanted) begin
+                    step <= step + 1'b1;
+                    if (step == '1)
+                        state <= C_IDLE;
+                end
             default:
                 state <= C_IDLE;
         endcase
