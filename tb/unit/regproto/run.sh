@@ -66,25 +66,49 @@ else
     echo "corrupted expectation: rejected as it must be"
 fi
 
-# The spacing check must see a planted engine that spaces too little
-sed 's/localparam int          CONFIG_GAP  = 10;/localparam int          CONFIG_GAP  = 1;/' \
-    rtl/mmtp_regproto.sv > "$out/mmtp_regproto_planted.sv"
-if cmp -s rtl/mmtp_regproto.sv "$out/mmtp_regproto_planted.sv"; then
-    echo "regproto: planted spacing change did not apply"
-    status=1
-else
+# Each bench check must see a planted fault: NAME FILE FIND REPLACE STIM PATTERN
+planted() {
+    local name=$1 file=$2 find=$3 replace=$4 stim=$5 pattern=$6
+    local dir="$out/planted-$name"
+    mkdir -p "$dir"
+    cp rtl/mmtp_pkg.sv rtl/mmtp_regproto_counters.sv rtl/mmtp_regproto.sv "$dir/"
+    python3 - "$dir/$file" "$find" "$replace" <<'PY' || { echo "regproto: planted $name did not apply"; status=1; return; }
+import sys
+path, find, replace = sys.argv[1:]
+text = open(path).read()
+if text.count(find) != 1:
+    sys.exit(1)
+open(path, "w").write(text.replace(find, replace))
+PY
     verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
-        $here/lint.vlt rtl/mmtp_pkg.sv rtl/mmtp_regproto_counters.sv "$out/mmtp_regproto_planted.sv" \
-        $here/tb_regproto.sv --top-module tb_regproto \
-        -Mdir "$out/obj-planted" -o tb_regproto > "$out/verilate-planted.log"
-    "$out/obj-planted/tb_regproto" +stim="$out/config_spacing.stim" +log="$out/planted.log" > "$out/planted.sim"
-    if grep -q "after a configuration write" "$out/planted.log"; then
-        echo "planted spacing: $(grep -c 'after a configuration write' "$out/planted.log") accesses flagged as they must be"
+        $here/lint.vlt "$dir/mmtp_pkg.sv" "$dir/mmtp_regproto_counters.sv" "$dir/mmtp_regproto.sv" \
+        $here/tb_regproto.sv --top-module tb_regproto -Mdir "$dir/obj" -o tb_regproto > "$dir/verilate.log"
+    "$dir/obj/tb_regproto" +stim="$stim" +log="$dir/run.log" > "$dir/run.sim"
+    if grep -q "$pattern" "$dir/run.log"; then
+        echo "planted $name: $(grep -c "$pattern" "$dir/run.log") faults flagged as they must be"
     else
-        echo "regproto: the spacing check missed the planted engine"
+        echo "regproto: the bench missed the planted $name"
         status=1
     fi
+}
+
+for delay in $(seq 0 15); do echo "Z $delay"; done > "$out/snapshot_reads.stim"
+echo Q >> "$out/snapshot_reads.stim"
+"$out/obj/tb_regproto" +stim="$out/snapshot_reads.stim" +log="$out/snapshot_reads.log" > "$out/snapshot_reads.sim"
+if grep -q "^fail" "$out/snapshot_reads.log"; then
+    echo "regproto: reads during a snapshot failed"
+    status=1
 fi
+
+planted spacing mmtp_regproto.sv "CONFIG_GAP  = 10;" "CONFIG_GAP  = 1;" \
+    "$out/config_spacing.stim" "after a configuration write"
+planted counter_collision mmtp_regproto_counters.sv \
+    "|| (state == C_COPY_WRITE || state == C_CLEAR) && !target_wanted;" \
+    "|| state == C_COPY_WRITE || state == C_CLEAR;" \
+    "$out/snapshot_reads.stim" "counter memory"
+planted reply_collision mmtp_regproto.sv \
+    "reply_raddr <= {slot, START_AREA};" "reply_raddr <= {slot, FIELD_AREA + 9'd4};" \
+    "$out/eviction.stim" "reply memory"
 
 echo "regproto: $passed passed, $failed failed"
 exit $status

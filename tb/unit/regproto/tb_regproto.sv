@@ -156,6 +156,23 @@ module tb_regproto;
     end
 
     // ------------------------------------------------------------------------
+    // Block memory collisions
+    // ------------------------------------------------------------------------
+    // The memories are built without collision logic, so a read whose data is
+    // used must never meet a write to the same word. Reads are used in the
+    // states below and by the counter target.
+    always @(posedge clk) begin
+        string name;
+        name = dut.state.name();
+        if (dut.reply_we && dut.reply_waddr == dut.reply_raddr
+                && (name == "S_LOOKUP" || name == "S_LOAD" || name == "S_SEND_PREPARE" || name == "S_SEND"))
+            fail($sformatf("reply memory: read of %03x meets a write in %s", dut.reply_raddr, name));
+        if (dut.u_counters.ram_we && dut.u_counters.ram_waddr == dut.u_counters.ram_raddr
+                && dut.u_counters.target_wanted)
+            fail($sformatf("counter memory: target read of %0d meets a write", dut.u_counters.ram_raddr));
+    end
+
+    // ------------------------------------------------------------------------
     // Transmit capture
     // ------------------------------------------------------------------------
     logic [7:0] reply_bytes [$];
@@ -316,6 +333,18 @@ module tb_regproto;
                     @(negedge clk);
                     snapshot_toggle = !snapshot_toggle;
                     repeat (100) @(negedge clk);
+                end
+
+                // Snapshot with reads after a given delay, for the collision
+                // check only
+                "Z": begin
+                    void'($fscanf(stim_fd, "%d", value));
+                    @(negedge clk);
+                    snapshot_toggle = !snapshot_toggle;
+                    repeat (value) @(negedge clk);
+                    for (int i = 0; i < 24; i++)
+                        target_access(1'b0, COUNTER_BASE + 24'(i % 12), word, err);
+                    repeat (50) @(negedge clk);
                 end
 
                 "C": begin
