@@ -57,11 +57,11 @@ module mmtp_regproto
     //   2    last    {REPLY_VALID, CLIENT_PORT, LAST}
     //   3    next    {reply words in 24:16, LAST + 1}
     //   4    address {CLIENT_IP}
-    localparam logic [2:0]  F_PENDING   = 3'd0;
-    localparam logic [2:0]  F_CURRENT   = 3'd1;
-    localparam logic [2:0]  F_LAST      = 3'd2;
-    localparam logic [2:0]  F_NEXT      = 3'd3;
-    localparam logic [2:0]  F_ADDRESS   = 3'd4;
+    localparam logic [2:0]  WORD_PENDING = 3'd0;
+    localparam logic [2:0]  WORD_CURRENT = 3'd1;
+    localparam logic [2:0]  WORD_LAST    = 3'd2;
+    localparam logic [2:0]  WORD_NEXT    = 3'd3;
+    localparam logic [2:0]  WORD_ADDRESS = 3'd4;
 
     // The fabric ends a lost access with err after 1,024 cycles and a target
     // answers within 64, so no response to an access made before a reset
@@ -76,19 +76,19 @@ module mmtp_regproto
     localparam logic [1:0]  STATUS_SKIPPED   = 2'd2;
 
     // Counter events, in the order of the counter addresses
-    localparam int EV_STARTS         = 0;
-    localparam int EV_REQUESTS       = 1;
-    localparam int EV_EXECUTED       = 2;
-    localparam int EV_RESENT         = 3;
-    localparam int EV_DROP_MALFORMED = 4;
-    localparam int EV_DROP_CLIENT    = 5;
-    localparam int EV_DROP_SESSION   = 6;
-    localparam int EV_DROP_SEQUENCE  = 7;
-    localparam int EV_EVICTIONS      = 8;
-    localparam int EV_BUS_ERRORS     = 9;
-    localparam int EV_RESETS         = 10;
-    localparam int EV_REPLIES        = 11;
-    localparam int COUNTERS          = 12;
+    localparam int EVENT_STARTS         = 0;
+    localparam int EVENT_REQUESTS       = 1;
+    localparam int EVENT_EXECUTED       = 2;
+    localparam int EVENT_RESENT         = 3;
+    localparam int EVENT_DROP_MALFORMED = 4;
+    localparam int EVENT_DROP_CLIENT    = 5;
+    localparam int EVENT_DROP_SESSION   = 6;
+    localparam int EVENT_DROP_SEQUENCE  = 7;
+    localparam int EVENT_EVICTIONS      = 8;
+    localparam int EVENT_BUS_ERRORS     = 9;
+    localparam int EVENT_RESETS         = 10;
+    localparam int EVENT_REPLIES        = 11;
+    localparam int COUNTERS             = 12;
 
     // ------------------------------------------------------------------------
     // State
@@ -190,18 +190,18 @@ module mmtp_regproto
     logic        rx_full;
     logic        rx_long;
     logic [23:0] rx_word;
-    logic [31:0] head0;
-    logic [31:0] head1;
+    logic [31:0] header0;
+    logic [31:0] header1;
     logic [47:0] client_mac;
     logic [31:0] client_ip;
     logic [15:0] client_port;
 
-    wire  [31:0] rx_assembled  = {rx_word, urx_data};
-    wire  [8:0]  payload_words = rx_bytes[10:2];
-    wire  [7:0]  op_count      = head0[7:0];
-    wire         head_start    = head0[8];
-    wire  [15:0] head_session  = head1[31:16];
-    wire  [15:0] head_sequence = head1[15:0];
+    wire  [31:0] rx_assembled    = {rx_word, urx_data};
+    wire  [8:0]  payload_words   = rx_bytes[10:2];
+    wire  [7:0]  op_count        = header0[7:0];
+    wire         header_start    = header0[8];
+    wire  [15:0] header_session  = header1[31:16];
+    wire  [15:0] header_sequence = header1[15:0];
 
     logic        header_ok;
     logic        start_ok;
@@ -218,8 +218,8 @@ module mmtp_regproto
     logic [8:0]  position;
     logic [7:0]  ops_left;
     logic [8:0]  reply_words;
-    logic [31:0] desc0;
-    logic [31:0] desc1;
+    logic [31:0] descriptor0;
+    logic [31:0] descriptor1;
     logic        executing;
     logic        op_read;
     logic        op_write;
@@ -229,10 +229,10 @@ module mmtp_regproto
     logic [24:0] op_end;
     logic        op_ok;
 
-    wire  [7:0]  opcode     = desc0[31:24];
-    wire  [8:0]  op_length  = desc0[8:0];
-    wire         code_read  = desc0[31:24] == 8'd1 || desc0[31:24] == 8'd3;
-    wire         code_write = desc0[31:24] == 8'd2 || desc0[31:24] == 8'd4;
+    wire  [7:0]  opcode     = descriptor0[31:24];
+    wire  [8:0]  op_length  = descriptor0[8:0];
+    wire         code_read  = opcode == 8'd1 || opcode == 8'd3;
+    wire         code_write = opcode == 8'd2 || opcode == 8'd4;
 
     // ------------------------------------------------------------------------
     // Client slots
@@ -288,8 +288,8 @@ module mmtp_regproto
 
     wire ip_equal    = reply_data[31:0] == client_ip;
     wire port_equal  = reply_data[31:16] == client_port;
-    wire high_equal  = reply_data[31:16] == head1[31:16];
-    wire low_equal   = reply_data[15:0] == head1[15:0];
+    wire high_equal  = reply_data[31:16] == header1[31:16];
+    wire low_equal   = reply_data[15:0] == header1[15:0];
     wire field_valid = reply_data[32] && !slot_new;
 
     // Field writes of the commit, one flag per word
@@ -300,7 +300,7 @@ module mmtp_regproto
         session_next <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 16'd1;
 
     function automatic logic [10:0] lookup_read(input logic [2:0] index);
-        return {index[2:1], FIELD_AREA + (index[0] ? 9'(F_LAST) : 9'(F_ADDRESS))};
+        return {index[2:1], FIELD_AREA + (index[0] ? 9'(WORD_LAST) : 9'(WORD_ADDRESS))};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -346,12 +346,12 @@ module mmtp_regproto
         else if (state == S_RESULT)
             reply_wdata <= {4'd0, op_code_held, 6'd0, status, 7'd0, op_done};
         else if (state == S_HEADER && !step[0])
-            reply_wdata <= {4'd0, MAGIC, 6'd0, 1'b1, head_start, op_count};
+            reply_wdata <= {4'd0, MAGIC, 6'd0, 1'b1, header_start, op_count};
         else if (state == S_HEADER || step[2:1] == 2'd0)
-            reply_wdata <= {3'd0, state == S_COMMIT && head_start && !step[0], head1};
-        else if (step[2:0] == {1'b0, F_LAST[1:0]})
-            reply_wdata <= {3'd0, executed, client_port, head_sequence};
-        else if (step[2:0] == {1'b0, F_NEXT[1:0]})
+            reply_wdata <= {3'd0, state == S_COMMIT && header_start && !step[0], header1};
+        else if (step[2:0] == {1'b0, WORD_LAST[1:0]})
+            reply_wdata <= {3'd0, executed, client_port, header_sequence};
+        else if (step[2:0] == {1'b0, WORD_NEXT[1:0]})
             reply_wdata <= {11'd0, reply_words, sequence_after};
         else
             reply_wdata <= {4'd0, client_ip};
@@ -375,7 +375,7 @@ module mmtp_regproto
             slot_valid <= '0;
             sending    <= 1'b0;
             if (!rst_seen)
-                count_event[EV_RESETS] <= 1'b1;
+                count_event[EVENT_RESETS] <= 1'b1;
         end else begin
             case (state)
 
@@ -433,16 +433,16 @@ module mmtp_regproto
                     if (step == 4'd1)
                         req_raddr <= 9'd1;
                     if (step == 4'd3)
-                        head0 <= req_data;
+                        header0 <= req_data;
                     if (step == 4'd4)
-                        head1 <= req_data;
+                        header1 <= req_data;
                     if (step == 4'd5) begin
-                        header_ok <= !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8
-                                     && head0[31:16] == MAGIC && head0[15:9] == '0;
-                        start_ok  <= op_count == '0 && head_session == '0 && payload_words == 9'd2;
-                        normal_ok <= op_count != '0 && head_session != '0 && head_sequence != '0;
-                        sequence_one   <= head_sequence == 16'd1;
-                        sequence_after <= head_sequence == 16'hFFFF ? 16'd1 : head_sequence + 16'd1;
+                        header_ok      <= !rx_long && rx_bytes[1:0] == 2'd0 && rx_bytes >= 11'd8
+                                          && header0[31:16] == MAGIC && header0[15:9] == '0;
+                        start_ok       <= op_count == '0 && header_session == '0 && payload_words == 9'd2;
+                        normal_ok      <= op_count != '0 && header_session != '0 && header_sequence != '0;
+                        sequence_one   <= header_sequence == 16'd1;
+                        sequence_after <= header_sequence == 16'hFFFF ? 16'd1 : header_sequence + 16'd1;
                     end else if (step == 4'd6) begin
                         position    <= 9'd2;
                         req_raddr   <= 9'd2;
@@ -450,14 +450,14 @@ module mmtp_regproto
                         reply_words <= 9'd2;
                         executing   <= 1'b0;
                         step        <= '0;
-                        if (!header_ok || (head_start ? !start_ok : !normal_ok)) begin
-                            count_event[EV_REQUESTS]       <= 1'b1;
-                            count_event[EV_DROP_MALFORMED] <= 1'b1;
+                        if (!header_ok || (header_start ? !start_ok : !normal_ok)) begin
+                            count_event[EVENT_REQUESTS]       <= 1'b1;
+                            count_event[EVENT_DROP_MALFORMED] <= 1'b1;
                             state <= S_FINISH;
                         end else begin
                             reply_raddr    <= lookup_read(3'd0);
                             lookup_address <= 3'd1;
-                            state          <= head_start ? S_LOOKUP : S_FETCH;
+                            state          <= header_start ? S_LOOKUP : S_FETCH;
                         end
                     end
                 end
@@ -471,9 +471,9 @@ module mmtp_regproto
                         4'd0:
                             req_raddr <= req_raddr + 1'b1;
                         4'd2:
-                            desc0 <= req_data;
+                            descriptor0 <= req_data;
                         4'd3: begin
-                            desc1         <= req_data;
+                            descriptor1   <= req_data;
                             op_read       <= code_read;
                             op_write      <= code_write;
                             op_increment  <= opcode == 8'd3 || opcode == 8'd4;
@@ -494,8 +494,8 @@ module mmtp_regproto
                     step <= step + 1'b1;
                     if (step == 4'd0) begin
                         // A count of 512 or more never fits, so nine bits are kept
-                        op_ok <= (op_read || op_write) && desc0[23:9] == '0 && op_length != '0
-                                 && desc1[31:24] == '0
+                        op_ok <= (op_read || op_write) && descriptor0[23:9] == '0 && op_length != '0
+                                 && descriptor1[31:24] == '0
                                  && (!op_increment || !op_end[24] || op_end[23:0] == '0)
                                  && next_position <= 10'(payload_words)
                                  && next_reply <= 10'(MAX_WORDS)
@@ -503,17 +503,17 @@ module mmtp_regproto
                     end else begin
                         step <= '0;
                         if (!op_ok) begin
-                            count_event[EV_REQUESTS]       <= 1'b1;
-                            count_event[EV_DROP_MALFORMED] <= 1'b1;
+                            count_event[EVENT_REQUESTS]       <= 1'b1;
+                            count_event[EVENT_DROP_MALFORMED] <= 1'b1;
                             state <= S_FINISH;
                         end else begin
-                            position    <= next_position[8:0];
-                            req_raddr   <= next_position[8:0];
-                            reply_words <= next_reply[8:0];
-                            ops_left    <= ops_left - 1'b1;
+                            position       <= next_position[8:0];
+                            req_raddr      <= next_position[8:0];
+                            reply_words    <= next_reply[8:0];
+                            ops_left       <= ops_left - 1'b1;
                             reply_raddr    <= lookup_read(3'd0);
                             lookup_address <= 3'd1;
-                            state       <= ops_left == 8'd1 ? S_LOOKUP : S_FETCH;
+                            state          <= ops_left == 8'd1 ? S_LOOKUP : S_FETCH;
                         end
                     end
                 end
@@ -554,24 +554,24 @@ module mmtp_regproto
                     step <= step + 1'b1;
                     case (step)
                         4'd0: reply_raddr <= {slot, FIELD_AREA + 9'(!pending_index)};
-                        4'd1: reply_raddr <= {slot, FIELD_AREA + 9'(F_LAST)};
-                        4'd2: reply_raddr <= {slot, FIELD_AREA + 9'(F_NEXT)};
+                        4'd1: reply_raddr <= {slot, FIELD_AREA + 9'(WORD_LAST)};
+                        4'd2: reply_raddr <= {slot, FIELD_AREA + 9'(WORD_NEXT)};
                         default: ;
                     endcase
 
                     // The START reply takes a matching session word as it is
                     case (step)
                         4'd2: begin
-                            promote     <= field_valid && high_equal && !head_start;
+                            promote     <= field_valid && high_equal && !header_start;
                             pending_hit <= field_valid && low_equal;
-                            if (head_start && field_valid && low_equal)
-                                head1 <= reply_data[31:0];
+                            if (header_start && field_valid && low_equal)
+                                header1 <= reply_data[31:0];
                         end
                         4'd3: begin
                             session_equal <= field_valid && high_equal;
                             current_hit   <= field_valid && low_equal;
-                            if (head_start && field_valid && low_equal && !pending_hit)
-                                head1 <= reply_data[31:0];
+                            if (header_start && field_valid && low_equal && !pending_hit)
+                                header1 <= reply_data[31:0];
                         end
                         4'd4: begin
                             stored_valid   <= field_valid;
@@ -597,45 +597,45 @@ module mmtp_regproto
                     executed     <= 1'b0;
                     field_write  <= '0;
 
-                    if (head_start) begin
-                        count_event[EV_STARTS]    <= 1'b1;
-                        count_event[EV_EVICTIONS] <= slot_evict;
+                    if (header_start) begin
+                        count_event[EVENT_STARTS]    <= 1'b1;
+                        count_event[EVENT_EVICTIONS] <= slot_evict;
                         touch <= 1'b1;
                         if (!pending_hit && !current_hit) begin
-                            session_counter <= session_next;
-                            head1[31:16]    <= session_next;
-                            field_write[F_PENDING] <= 1'b1;
+                            session_counter           <= session_next;
+                            header1[31:16]            <= session_next;
+                            field_write[WORD_PENDING] <= 1'b1;
                         end
                         if (slot_new) begin
-                            field_write[F_CURRENT] <= 1'b1;
-                            field_write[F_LAST]    <= 1'b1;
-                            field_write[F_ADDRESS] <= 1'b1;
+                            field_write[WORD_CURRENT] <= 1'b1;
+                            field_write[WORD_LAST]    <= 1'b1;
+                            field_write[WORD_ADDRESS] <= 1'b1;
                         end
                         reply_raddr <= {slot, START_AREA};
                         reply_words <= 9'd2;
                         state       <= S_HEADER;
 
                     end else begin
-                        count_event[EV_REQUESTS] <= 1'b1;
+                        count_event[EVENT_REQUESTS] <= 1'b1;
                         reply_raddr <= {slot, 9'd0};
 
                         // Promotion: the pending word becomes the current one
                         // and the old current word is cleared as the pending
                         if (promote) begin
                             pending_index <= !pending_index;
-                            field_write[F_PENDING] <= 1'b1;
-                            field_write[F_LAST]    <= 1'b1;
-                            field_write[F_NEXT]    <= 1'b1;
+                            field_write[WORD_PENDING] <= 1'b1;
+                            field_write[WORD_LAST]    <= 1'b1;
+                            field_write[WORD_NEXT]    <= 1'b1;
                         end
 
                         if (!slot_found) begin
-                            count_event[EV_DROP_CLIENT] <= 1'b1;
+                            count_event[EVENT_DROP_CLIENT] <= 1'b1;
                             state <= S_FINISH;
                         end else if (!promote && !session_equal) begin
-                            count_event[EV_DROP_SESSION] <= 1'b1;
+                            count_event[EVENT_DROP_SESSION] <= 1'b1;
                             state <= S_FINISH;
                         end else if (promote ? sequence_one : sequence_next) begin
-                            count_event[EV_EXECUTED] <= 1'b1;
+                            count_event[EVENT_EXECUTED] <= 1'b1;
                             position    <= 9'd2;
                             req_raddr   <= 9'd2;
                             ops_left    <= op_count;
@@ -644,13 +644,13 @@ module mmtp_regproto
                             failed      <= 1'b0;
                             state       <= S_FETCH;
                         end else if (!promote && sequence_equal && stored_valid) begin
-                            count_event[EV_RESENT] <= 1'b1;
+                            count_event[EVENT_RESENT] <= 1'b1;
                             touch        <= 1'b1;
                             reply_wanted <= 1'b1;
                             send_words   <= stored_words;
                             state        <= S_COMMIT;
                         end else begin
-                            count_event[EV_DROP_SEQUENCE] <= 1'b1;
+                            count_event[EVENT_DROP_SEQUENCE] <= 1'b1;
                             sequence_after <= 16'd1;
                             state <= promote ? S_COMMIT : S_FINISH;
                         end
@@ -666,7 +666,7 @@ module mmtp_regproto
                     op_write_held     <= op_write;
                     op_increment_held <= op_increment;
                     op_left           <= op_length;
-                    access_address    <= desc1[23:0];
+                    access_address    <= descriptor1[23:0];
                     op_done           <= '0;
                     data_pointer      <= reply_words + 1'b1;
                     req_raddr         <= req_raddr + 1'b1;
@@ -700,7 +700,7 @@ module mmtp_regproto
                 S_WAIT:
                     if (bus_rsp.done) begin
                         if (bus_rsp.err) begin
-                            count_event[EV_BUS_ERRORS] <= 1'b1;
+                            count_event[EVENT_BUS_ERRORS] <= 1'b1;
                             status <= STATUS_BUS_ERROR;
                             failed <= 1'b1;
                             state  <= S_RESULT;
@@ -742,12 +742,12 @@ module mmtp_regproto
                 S_HEADER: begin
                     step        <= step + 1'b1;
                     reply_we    <= 1'b1;
-                    reply_waddr <= {slot, (head_start ? START_AREA : 9'd0) + 9'(step[0])};
+                    reply_waddr <= {slot, (header_start ? START_AREA : 9'd0) + 9'(step[0])};
                     if (step == 4'd1) begin
-                        if (!head_start) begin
+                        if (!header_start) begin
                             executed <= 1'b1;
-                            field_write[F_LAST] <= 1'b1;
-                            field_write[F_NEXT] <= 1'b1;
+                            field_write[WORD_LAST] <= 1'b1;
+                            field_write[WORD_NEXT] <= 1'b1;
                         end
                         touch        <= 1'b1;
                         reply_wanted <= 1'b1;
@@ -808,7 +808,7 @@ module mmtp_regproto
                             send_hold <= send_hold << 8;
                         end
                         if (bytes_left == 11'd1) begin
-                            count_event[EV_REPLIES] <= 1'b1;
+                            count_event[EVENT_REPLIES] <= 1'b1;
                             sending <= 1'b0;
                             state   <= S_FINISH;
                         end

@@ -29,8 +29,8 @@ module mmtp_regproto_counters
     // Live counters sit in words 0 to 15 and their snapshot copies in words
     // 16 to 31. Nothing here is reset, because the counters must keep their
     // values through an Ethernet reset. Configuration loads zeros.
-    localparam int          INDEX_W  = 5;
-    localparam logic [23:0] CNT_BASE = 24'h000340;
+    localparam int          INDEX_W      = 5;
+    localparam logic [23:0] COUNTER_BASE = 24'h000340;
 
     if (COUNTERS > 16) begin : g_bad_count
         $error("mmtp_regproto_counters: at most 16 counters");
@@ -206,7 +206,7 @@ module mmtp_regproto_counters
     always_ff @(posedge clk) begin
         target_wanted   <= cnt_req.req;
         target_index    <= cnt_req.addr[3:0];
-        target_err      <= cnt_req.write || cnt_req.addr[23:5] != CNT_BASE[23:5]
+        target_err      <= cnt_req.write || cnt_req.addr[23:5] != COUNTER_BASE[23:5]
                            || cnt_req.addr[4:0] >= INDEX_W'(COUNTERS);
         target_read     <= target_wanted;
         target_read_err <= target_err;
