@@ -275,7 +275,8 @@ are given in the following table, with the types of the package mmtp_pkg.
 Port                 Type           Dir    Function
 ===================  =============  =====  ==============================================
 clk                  1              in     eth_clk, 125 MHz
-rst                  1              in     Ethernet reset, synchronous, active high
+rst                  1              in     Ethernet reset, synchronous, active high,
+                                           asserted at least once after configuration
 urx_valid            1              in     Request byte valid
 urx_data             8              in     Request byte, network order
 urx_last             1              in     Last byte of the datagram
@@ -329,9 +330,10 @@ waits in the Ethernet unit, which holds whole frames, and is taken next.
 No request bypasses another, and the engine has no input FIFO of its own,
 so it drops no datagram for lack of space.
 
-A normal request takes its lookup, about 10 cycles, and 6 cycles per
-operation for the check before the first access. A START reply leaves
-about 40 cycles after the last request byte.
+Before its first access a normal request takes 7 cycles for the header, 6
+cycles per operation for the check, and 19 cycles for the lookup, the load
+and the decision. The first byte of a START reply leaves about 40 cycles
+after the last byte of the request.
 
 The reply of the request in progress overwrites the stored reply of the
 same slot before COMMIT. This is safe because no other request is handled
@@ -387,10 +389,11 @@ answers in three cycles while the engine waits for it.
 The engine counts the events given in the following table. The counters
 have 32 bits and wrap. They are read as words of the counter target, which
 answers from the snapshot copy. A change of snapshot_toggle (CONTROL bit 8)
-copies all twelve at one instant within 40 cycles, and a count made while
+copies all twelve at one instant within 50 cycles, and a count made while
 the copy is in progress appears in the next snapshot. A change of
 clear_toggle (CONTROL bit 9) sets the counters and their snapshot copies to
-zero within 40 cycles. The counters and the session counter start from zero
+zero within 50 cycles. A read during the copy returns the old or the new
+value of each counter. The counters and the session counter start from zero
 at configuration and are not touched by an Ethernet reset. Writes, and
 reads of 0x00034C to 0x00035F, answer err.
 
@@ -573,7 +576,14 @@ A client times out only when no copy of its outstanding packet is in
 flight, so the models have no premature timeouts beyond the duplicates of
 the network. Client B is kept light. The engine model has late copies of
 the current run's packets only, and the late packets of earlier runs are
-left to the message model. The LRU order of four slots is not modelled, the
+left to the message model.
+
+The engine model has an input FIFO of two requests, writes a slot in one
+step and leaves RESET_WAIT once the bus bridge is idle. The RTL of section
+4 takes no request while one is in progress, so its request orders are a
+subset of the model's, and it starts the next lookup only after the slot
+words have been written. It leaves RESET_WAIT after a fixed 1,088 cycles,
+which bounds any response that was still due. The LRU order of four slots is not modelled, the
 model evicts its only slot, and the case file eviction checks the order.
 Packet formats, malformed requests, operations with several accesses and
 the spacing of configuration writes are not in the models.

@@ -1,0 +1,85 @@
+# Out-of-Context Timing of the Register Protocol Engine
+
+## 1 Setup
+
+The protocol engine (`mmtp_regproto` with `mmtp_regproto_counters`) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 167`. The engine runs on eth_clk at 125 MHz, and 167 MHz is that clock with a third of margin. The figures below are from the RTL at commit 49e7b35.
+
+    tb/unit/regproto/ooc.sh 1 2
+
+The script runs one nextpnr process per seed side by side, prints the Fmax and the worst path of each report, and fails when a seed misses 167 MHz or a log has no Fmax line.
+
+## 2 Results
+
+The routed maximum frequency of eth_clk, constrained to 167 MHz, is given in the following table.
+
+| Seed | Fmax (MHz) | Worst path                               | Logic (ns) | Routing (ns) |
+|-----:|-----------:|------------------------------------------|-----------:|-------------:|
+| 1    | 173.58     | `promote` to the `position` reset        | 1.76       | 4.00         |
+| 2    | 176.99     | `reply_data` to the `header1` enable     | 1.29       | 4.36         |
+
+Both seeds pass. The utilization after synthesis and after packing is given in the following table.
+
+| Figure                       | Count |
+|------------------------------|------:|
+| LUT4 (logic, without carry)  |   972 |
+| CCU2C                        |   135 |
+| TRELLIS_FF                   |   919 |
+| DP16KD                       |     6 |
+| TRELLIS_COMB after packing   | 1,328 |
+
+The six blocks are the request buffer (512 x 32), the reply memory (2,048 x 36 in four blocks, one byte lane each) and the counters with their snapshot copies (32 x 32).
+
+## 3 Worst Paths
+
+Both worst paths are control decisions of one cycle, and most of their delay is routing. On seed 2 the low half of a slot word is compared with the header and the result enables the START reply word.
+
+    clk-to-q  0.40  reply_data[7]                 Q
+    routing   1.03  (59,44) -> (58,42)
+    logic     0.18  low_equal, first level
+    routing   0.60
+    logic     0.18  low_equal, second level
+    routing   0.79
+    logic     0.18  low_equal
+    routing   0.34
+    logic     0.18  field hit
+    routing   0.88
+    logic     0.18  header1 enable
+    routing   0.71  -> header1[23]            CE
+    total     5.65 ns (176.99 MHz)
+
+The block outputs no longer set the limit. A DP16KD needs 4.26 ns from clock to data, and every block output goes straight into a fabric register, so these paths have about 1 ns of slack at 167 MHz.
+
+## 4 Changes
+
+The first RTL evaluated each operation descriptor, the slot fields and the session rules straight from the block outputs and reached 73.42 and 75.84 MHz. The worst path ran from the request buffer through the operation decode and the reply-length sum into `reply_words` (13.62 ns, 6.75 ns routing). Every block output now passes a fabric register first, so a word is ready two cycles after its address, and the operation check, the header check and the session rules each take two steps, the first registering the comparisons and the second acting on them.
+
+The engine then met 167 MHz but used 1,458 LUT4. Four parallel 48-bit address comparisons cost about 240 LUT4, and the comparisons of the working copy of the slot fields about 160. The slot fields moved into their own words of the reply memory. The lookup reads the address and port words of the four slots through one comparator, the load compares every session word with the request header as it passes, and the commit writes only the words that change. A promotion swaps the pending and current session words by a flip bit per slot instead of copying one into the other. Operation counts were cut to nine bits, since a count of 512 or more never fits.
+
+These steps moved the worst path into the receive path and the state decode, 162.39 MHz on seed 2, with `state` driving the header capture through 4.86 ns of routing. The header words are now read back from the request buffer after the last byte, and the engine state has no start-up value, so Yosys recodes it one hot. Yosys cannot do so for a register with an initial value, and rst is asserted by the reset sequencer at power-on.
+
+Yosys had added collision logic behind all three memories to return the old word when a read meets a write to the same address, because the blocks do not guarantee it across ports. That logic cost 137 LUT4, 225 FF and one LUT level on every block output. No read whose data is used meets such a write, so the memories carry `no_rw_check`. The counter copy and clear hold their write in the cycle the counter target reads, and the unit testbench fails any read in a using state that meets a write.
+
+The steps are given in the following table.
+
+| Step                                            | LUT4  | CCU2C | FF    | Seed 1 (MHz) | Seed 2 (MHz) |
+|-------------------------------------------------|------:|------:|------:|-------------:|-------------:|
+| First RTL, logic behind the block outputs       | 1,475 |   154 | 1,171 |        73.42 |        75.84 |
+| Block outputs registered, two-step decisions    | 1,458 |   164 | 1,443 |       167.25 |       167.06 |
+| Slot fields in the reply memory, flip bit       | 1,095 |   135 | 1,153 |       165.07 |       162.39 |
+| One-hot state, header read back                 | 1,100 |   135 | 1,145 |       168.52 |       167.31 |
+| START reply written by the header state         | 1,109 |   135 | 1,144 |       172.29 |       169.43 |
+| No collision logic (final)                      |   972 |   135 |   919 |       173.58 |       176.99 |
+
+The same netlist before the last renaming of signals reached 178.13 and 174.49 MHz, so the placement moves the result by a few MHz.
+
+## 5 Unit Testbench
+
+`tb/unit/regproto/run.sh` passes at the same commit. It compares 135,740 lines (replies byte for byte, counters and registers) over the 11 case files of tests/cases/regproto, the 6 of tests/cases/regproto_rtl and two random runs of 3,000 packets, with no difference. The comparison rejected the expectation with one reply bit changed, and the bench flagged three planted faults: configuration writes spaced by 1 cycle (10 accesses), a counter copy that does not hold its write for the target (23 collisions), and a START reply read from a word being written (6 collisions).
+
+## 6 Not Checked
+
+- Hold time, which nextpnr-ecp5 0.11.1 does not report.
+- The engine inside the whole design. It is not yet in `rtl/files.f` or `rtl/mmtp_top.sv`, so no whole-design run includes it.
+- Seeds other than 1 and 2.
+- The output registers of the DP16KD, which Yosys does not infer and which would cut the 4.26 ns from clock to data.
+- Collisions in the request buffer. The only write that can meet a used read is the last word of a payload shorter than 8 bytes, which is malformed by its length, and the bench does not check it.
