@@ -106,8 +106,8 @@ A read operation is followed by DONE data words. When an access ends in a
 bus error, the rest of that operation and all later operations of the
 request are skipped. The request still counts as executed, because the
 accesses before the error took effect, and a repeat of it gets the stored
-reply. A reply to a normal request is therefore 4 (2 + OP_COUNT + R) bytes
-long, where R is the number of words read.
+reply. A reply to a normal request therefore holds 2 + OP_COUNT + R words,
+where R is the number of words read.
 
 2.5 Malformed Requests
 ----------------------
@@ -339,8 +339,8 @@ The reply of the request in progress overwrites the stored reply of the
 same slot before COMMIT. This is safe because no other request is handled
 in between, and a reset in between clears the slot. The slot fields of one
 request are written in COMMIT and read by the next request in LOOKUP and
-LOAD, which start only after the reply has left, so every read sees the
-previous write.
+LOAD, which start only after COMMIT and SEND have ended, so every read sees
+the previous write.
 
 4.3 Memories
 ------------
@@ -652,9 +652,14 @@ memory and register without an explicit start-up value from random contents.
 It fails a run when a second access is requested before done, when an
 access follows the done of a write into 0x000000 to 0x0000FF by less than 10
 cycles, when utx_meta changes inside a reply or its length differs from the
-bytes sent, or when the counter target takes more than 64 cycles. The
-comparison is shown to fail on every run, because a copy of one expected
-reply with one bit changed must be rejected.
+bytes sent, or when the counter target takes more than 64 cycles. Because
+the memories are built without collision logic, it also fails a run when a
+read of the reply memory in LOOKUP, LOAD or SEND, or a read of the counter
+target, meets a write to the same word. Every run shows each check failing
+once: a copy of one expected reply with one bit changed must be rejected,
+and three planted engines must be flagged, one spacing configuration writes
+by a single cycle, one writing a snapshot word in the cycle the target
+reads it, and one reading a START reply from a slot word being written.
 
 The case files of tests/cases/regproto_rtl use four more forms, given in
 the following table.
@@ -665,11 +670,11 @@ Form                                        Meaning
 ``send A raw 0x4D540001 0x00010001 ...``    Payload of the given 32-bit words
 ``send A bytes 0x4D 0x54 0x00``             Payload of the given bytes
 ``snapshot`` and ``clear``                  Counter snapshot and clear
-``255*read addr=0x10``, ``data=1..364``     Operation repeated, data words 1 to 364
+``183*read addr=0x10``, ``data=1..364``     Operation repeated, data words 1 to 364
 ==========================================  ====================================================
 
-The random runs mix the clients of six address and port pairs, among which
-two share an address and three share a port, so that slots are evicted.
+The random runs mix six clients on three addresses and two ports, so that
+clients differ by address or by port alone and slots are evicted.
 They send STARTs, requests in and out of sequence and in other sessions,
 repeats, every kind of malformed request, requests of the largest size,
 accesses to the err and no-answer ranges, to 0x000000 to 0x0000FF and to the
