@@ -329,11 +329,8 @@ module mmtp_regproto
     assign utx_valid = sending;
     assign utx_data  = send_hold[31:24];
     assign utx_last  = bytes_left == 11'd1;
-    assign utx_meta  = '{remote_mac:  client_mac,
-                         remote_ip:   client_ip,
-                         remote_port: client_port,
-                         local_port:  LOCAL_PORT,
-                         length:      {5'd0, send_words, 2'b00}};
+    // Fields in declaration order, since Icarus takes no named pattern
+    assign utx_meta  = {client_mac, client_ip, client_port, LOCAL_PORT, 5'd0, send_words, 2'b00};
 
     // ------------------------------------------------------------------------
     // Reply memory write data
@@ -374,6 +371,7 @@ module mmtp_regproto
             wait_count <= '0;
             slot_valid <= '0;
             sending    <= 1'b0;
+            bytes_left <= '0;
             if (!rst_seen)
                 count_event[EVENT_RESETS] <= 1'b1;
         end else begin
@@ -457,7 +455,10 @@ module mmtp_regproto
                         end else begin
                             reply_raddr    <= lookup_read(3'd0);
                             lookup_address <= 3'd1;
-                            state          <= header_start ? S_LOOKUP : S_FETCH;
+                            if (header_start)
+                                state <= S_LOOKUP;
+                            else
+                                state <= S_FETCH;
                         end
                     end
                 end
@@ -481,7 +482,10 @@ module mmtp_regproto
                             next_reply    <= 10'(reply_words) + 10'd1 + (code_read ? 10'(op_length) : 10'd0);
                             op_end        <= 25'(req_data[23:0]) + 25'(op_length);
                             step          <= '0;
-                            state         <= executing ? S_EXECUTE_OP : S_CHECK_OP;
+                            if (executing)
+                                state <= S_EXECUTE_OP;
+                            else
+                                state <= S_CHECK_OP;
                         end
                         default: ;
                     endcase
@@ -513,7 +517,10 @@ module mmtp_regproto
                             ops_left       <= ops_left - 1'b1;
                             reply_raddr    <= lookup_read(3'd0);
                             lookup_address <= 3'd1;
-                            state          <= ops_left == 8'd1 ? S_LOOKUP : S_FETCH;
+                            if (ops_left == 8'd1)
+                                state <= S_LOOKUP;
+                            else
+                                state <= S_FETCH;
                         end
                     end
                 end
@@ -652,7 +659,10 @@ module mmtp_regproto
                         end else begin
                             count_event[EVENT_DROP_SEQUENCE] <= 1'b1;
                             sequence_after <= 16'd1;
-                            state <= promote ? S_COMMIT : S_FINISH;
+                            if (promote)
+                                state <= S_COMMIT;
+                            else
+                                state <= S_FINISH;
                         end
                     end
                 end
@@ -734,7 +744,10 @@ module mmtp_regproto
                     req_raddr   <= next_position[8:0];
                     ops_left    <= ops_left - 1'b1;
                     step        <= '0;
-                    state       <= ops_left == 8'd1 ? S_HEADER : S_FETCH;
+                    if (ops_left == 8'd1)
+                        state <= S_HEADER;
+                    else
+                        state <= S_FETCH;
                 end
 
                 // Reply header. A START reply is kept apart from the stored
@@ -777,7 +790,10 @@ module mmtp_regproto
                                 else if (slot_valid[s] && (slot_new || slot_age[s] < slot_age[slot]))
                                     slot_age[s] <= slot_age[s] + 1'b1;
                         step  <= '0;
-                        state <= reply_wanted ? S_SEND_PREPARE : S_FINISH;
+                        if (reply_wanted)
+                            state <= S_SEND_PREPARE;
+                        else
+                            state <= S_FINISH;
                     end
                 end
 

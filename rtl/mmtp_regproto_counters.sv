@@ -179,7 +179,10 @@ module mmtp_regproto_counters
             C_COPY_WRITE:
                 if (!target_wanted) begin
                     step  <= step + 1'b1;
-                    state <= step == INDEX_W'(COUNTERS - 1) ? C_IDLE : C_COPY_READ;
+                    if (step == INDEX_W'(COUNTERS - 1))
+                        state <= C_IDLE;
+                    else
+                        state <= C_COPY_READ;
                 end
             C_CLEAR_START:
                 state <= C_CLEAR;
