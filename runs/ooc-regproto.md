@@ -2,7 +2,7 @@
 
 ## 1 Setup
 
-The protocol engine (`mmtp_regproto` with `mmtp_regproto_counters`) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 167`. The engine runs on eth_clk at 125 MHz, and 167 MHz is that clock with a third of margin. The figures below are from the RTL at commit 49e7b35.
+The protocol engine (`mmtp_regproto` with `mmtp_regproto_counters`) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 167`. The engine runs on eth_clk at 125 MHz, and 167 MHz is that clock with a third of margin. The figures below are from the RTL at commit 715eeba.
 
     tb/unit/regproto/ooc.sh 1 2
 
@@ -12,40 +12,42 @@ The script runs one nextpnr process per seed side by side, prints the Fmax and t
 
 The routed maximum frequency of eth_clk, constrained to 167 MHz, is given in the following table.
 
-| Seed | Fmax (MHz) | Worst path                               | Logic (ns) | Routing (ns) |
-|-----:|-----------:|------------------------------------------|-----------:|-------------:|
-| 1    | 173.58     | `promote` to the `position` reset        | 1.76       | 4.00         |
-| 2    | 176.99     | `reply_data` to the `header1` enable     | 1.29       | 4.36         |
+| Seed | Fmax (MHz) | Worst path                                             | Logic (ns) | Routing (ns) |
+|-----:|-----------:|--------------------------------------------------------|-----------:|-------------:|
+| 1    |     186.78 | counter `pending` to the counter memory read address   |       1.47 |         3.88 |
+| 2    |     179.73 | `header1` through the header comparison to its enable  |       1.29 |         4.27 |
 
 Both seeds pass. The utilization after synthesis and after packing is given in the following table.
 
 | Figure                       | Count |
 |------------------------------|------:|
-| LUT4 (logic, without carry)  |   972 |
+| LUT4 (logic, without carry)  |   979 |
 | CCU2C                        |   135 |
 | TRELLIS_FF                   |   919 |
 | DP16KD                       |     6 |
-| TRELLIS_COMB after packing   | 1,328 |
+| TRELLIS_COMB after packing   | 1,335 |
 
 The six blocks are the request buffer (512 x 32), the reply memory (2,048 x 36 in four blocks, one byte lane each) and the counters with their snapshot copies (32 x 32).
 
 ## 3 Worst Paths
 
-Both worst paths are control decisions of one cycle, and most of their delay is routing. On seed 2 the low half of a slot word is compared with the header and the result enables the START reply word.
+Both worst paths are decisions of one cycle, and most of their delay is routing. On seed 2 the low half of a slot word is compared with the header, and the result enables the START reply word.
 
-    clk-to-q  0.40  reply_data[7]                 Q
-    routing   1.03  (59,44) -> (58,42)
+    clk-to-q  0.40  header1[10]                   Q
+    routing   0.70  (60,49) -> (59,49)
     logic     0.18  low_equal, first level
-    routing   0.60
+    routing   0.46
     logic     0.18  low_equal, second level
-    routing   0.79
+    routing   0.60
     logic     0.18  low_equal
-    routing   0.34
+    routing   0.96
     logic     0.18  field hit
-    routing   0.88
+    routing   0.84
     logic     0.18  header1 enable
-    routing   0.71  -> header1[23]            CE
-    total     5.65 ns (176.99 MHz)
+    routing   0.70  -> header1[30]            CE
+    total     5.56 ns (179.73 MHz)
+
+On seed 1 the counter block picks the first pending event and its index passes four LUT levels into the read address of the counter memory (5.35 ns).
 
 The block outputs no longer set the limit. A DP16KD needs 4.26 ns from clock to data, and every block output goes straight into a fabric register, so these paths have about 1 ns of slack at 167 MHz.
 
@@ -59,7 +61,7 @@ These steps moved the worst path into the receive path and the state decode, 162
 
 Yosys had added collision logic behind all three memories to return the old word when a read meets a write to the same address, because the blocks do not guarantee it across ports. That logic cost 137 LUT4, 225 FF and one LUT level on every block output. No read whose data is used meets such a write, so the memories carry `no_rw_check`. The counter copy and clear hold their write in the cycle the counter target reads, and the unit testbench fails any read in a using state that meets a write.
 
-The steps are given in the following table.
+The steps are given in the following table, with seeds 1 and 2 at every step.
 
 | Step                                            | LUT4  | CCU2C | FF    | Seed 1 (MHz) | Seed 2 (MHz) |
 |-------------------------------------------------|------:|------:|------:|-------------:|-------------:|
@@ -68,9 +70,10 @@ The steps are given in the following table.
 | Slot fields in the reply memory, flip bit       | 1,095 |   135 | 1,153 |       165.07 |       162.39 |
 | One-hot state, header read back                 | 1,100 |   135 | 1,145 |       168.52 |       167.31 |
 | START reply written by the header state         | 1,109 |   135 | 1,144 |       172.29 |       169.43 |
-| No collision logic (final)                      |   972 |   135 |   919 |       173.58 |       176.99 |
+| No collision logic                              |   972 |   135 |   919 |       173.58 |       176.99 |
+| No enum ternaries for Icarus (final)            |   979 |   135 |   919 |       186.78 |       179.73 |
 
-The same netlist before the last renaming of signals reached 178.13 and 174.49 MHz, so the placement moves the result by a few MHz.
+The no-collision step was placed twice, at 178.13 and 174.49 MHz and, after signals were renamed, at 173.58 and 176.99 MHz, so the placement alone moves the result by about 5 MHz.
 
 ## 5 Unit Testbench
 
