@@ -393,7 +393,9 @@ copies all twelve at one instant within 50 cycles, and a count made while
 the copy is in progress appears in the next snapshot. A change of
 clear_toggle (CONTROL bit 9) sets the counters and their snapshot copies to
 zero within 50 cycles. A read during the copy returns the old or the new
-value of each counter. The counters and the session counter start from zero
+value of each counter. A toggle that changes while rst is asserted is
+ignored, so a source that returns its toggle to zero in the Ethernet reset
+neither clears nor copies the counters. The counters and the session counter start from zero
 at configuration and are not touched by an Ethernet reset. Writes, and
 reads of 0x00034C to 0x00035F, answer err.
 
@@ -657,9 +659,11 @@ the memories are built without collision logic, it also fails a run when a
 read of the reply memory in LOOKUP, LOAD or SEND, or a read of the counter
 target, meets a write to the same word. Every run shows each check failing
 once: a copy of one expected reply with one bit changed must be rejected,
-and three planted engines must be flagged, one spacing configuration writes
+and four planted engines must be flagged, one spacing configuration writes
 by a single cycle, one writing a snapshot word in the cycle the target
-reads it, and one reading a START reply from a slot word being written.
+reads it, one reading a START reply from a slot word being written, and one
+taking a clear toggle that changes during a reset. The testbench changes
+the clear toggle in every reset for that purpose.
 
 The case files of tests/cases/regproto_rtl use four more forms, given in
 the following table.

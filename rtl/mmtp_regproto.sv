@@ -843,6 +843,7 @@ module mmtp_regproto
         .COUNTERS        (COUNTERS)
     ) u_counters (
         .clk             (clk),
+        .rst             (rst),
         .count_event     (count_event),
         .busy            (counters_busy),
         .snapshot_toggle (snapshot_toggle),

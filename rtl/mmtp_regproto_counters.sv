@@ -10,6 +10,7 @@ module mmtp_regproto_counters
     parameter int COUNTERS = 12
 ) (
     input  wire logic                clk,
+    input  wire logic                rst,
 
     input  wire logic [COUNTERS-1:0] count_event,
     output logic                     busy,
@@ -148,9 +149,12 @@ module mmtp_regproto_counters
         clear_seen    <= clear_toggle;
         pending       <= (pending & ~taken) | count_event;
 
-        if (snapshot_toggle != snapshot_seen)
+        // A toggle that its source returns to zero during the Ethernet reset
+        // must not count as a request, so changes are ignored while rst is
+        // asserted.
+        if (snapshot_toggle != snapshot_seen && !rst)
             snapshot_wanted <= 1'b1;
-        if (clear_toggle != clear_seen)
+        if (clear_toggle != clear_seen && !rst)
             clear_wanted <= 1'b1;
 
         case (state)

@@ -66,7 +66,8 @@ else
     echo "corrupted expectation: rejected as it must be"
 fi
 
-# Each bench check must see a planted fault: NAME FILE FIND REPLACE STIM PATTERN
+# Each bench check must see a planted fault: NAME FILE FIND REPLACE STIM PATTERN,
+# where PATTERN is a log line to find or an expectation the log must miss
 planted() {
     local name=$1 file=$2 find=$3 replace=$4 stim=$5 pattern=$6
     local dir="$out/planted-$name"
@@ -84,7 +85,14 @@ PY
         $here/lint.vlt "$dir/mmtp_pkg.sv" "$dir/mmtp_regproto_counters.sv" "$dir/mmtp_regproto.sv" \
         $here/tb_regproto.sv --top-module tb_regproto -Mdir "$dir/obj" -o tb_regproto > "$dir/verilate.log"
     "$dir/obj/tb_regproto" +stim="$stim" +log="$dir/run.log" > "$dir/run.sim"
-    if grep -q "$pattern" "$dir/run.log"; then
+    if [ -f "$pattern" ]; then
+        if python3 $here/regproto_vectors.py check --expect "$pattern" --log "$dir/run.log" > "$dir/run.check"; then
+            echo "regproto: the comparison missed the planted $name"
+            status=1
+        else
+            echo "planted $name: $(grep -E '^[0-9]+ passed' "$dir/run.check"), as it must fail"
+        fi
+    elif grep -q "$pattern" "$dir/run.log"; then
         echo "planted $name: $(grep -c "$pattern" "$dir/run.log") faults flagged as they must be"
     else
         echo "regproto: the bench missed the planted $name"
@@ -109,6 +117,9 @@ planted counter_collision mmtp_regproto_counters.sv \
 planted reply_collision mmtp_regproto.sv \
     "reply_raddr <= {slot, START_AREA};" "reply_raddr <= {slot, FIELD_AREA + 9'd4};" \
     "$out/eviction.stim" "reply memory"
+planted reset_clear mmtp_regproto_counters.sv \
+    "if (clear_toggle != clear_seen && !rst)" "if (clear_toggle != clear_seen)" \
+    "$out/reset_keeps_counter.stim" "$out/reset_keeps_counter.expect"
 
 echo "regproto: $passed passed, $failed failed"
 exit $status

@@ -315,10 +315,14 @@ module tb_regproto;
                     send_packet(meta, bytes);
                 end
 
+                // The clear toggle changes during the reset, as from a source
+                // that returns it to zero, and must not clear the counters
                 "R": begin
                     @(negedge clk);
                     rst = 1'b1;
-                    repeat (4) @(negedge clk);
+                    @(negedge clk);
+                    clear_toggle = !clear_toggle;
+                    repeat (3) @(negedge clk);
                     rst = 1'b0;
                     @(negedge clk);
                     wait_ready();

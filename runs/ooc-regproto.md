@@ -77,7 +77,7 @@ The no-collision step was placed twice, at 178.13 and 174.49 MHz and, after sign
 
 ## 5 Unit Testbench
 
-`tb/unit/regproto/run.sh` passes at the same commit. It compares 135,740 lines (replies byte for byte, counters and registers) over the 11 case files of tests/cases/regproto, the 6 of tests/cases/regproto_rtl and two random runs of 3,000 packets, with no difference. The comparison rejected the expectation with one reply bit changed, and the bench flagged three planted faults: configuration writes spaced by 1 cycle (10 accesses), a counter copy that does not hold its write for the target (23 collisions), and a START reply read from a word being written (6 collisions).
+`tb/unit/regproto/run.sh` passes at the same commit. It compares 135,740 lines (replies byte for byte, counters and registers) over the 11 case files of tests/cases/regproto, the 6 of tests/cases/regproto_rtl and two random runs of 3,000 packets, with no difference. The comparison rejected the expectation with one reply bit changed, and the bench flagged four planted faults: configuration writes spaced by 1 cycle (10 accesses), a counter copy that does not hold its write for the target (23 collisions), a START reply read from a word being written (6 collisions), and a clear toggle taken during a reset (25 of 70 lines differ).
 
 ## 6 Not Checked
 
