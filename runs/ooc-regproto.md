@@ -2,7 +2,7 @@
 
 ## 1 Setup
 
-The protocol engine (`mmtp_regproto` with `mmtp_regproto_counters`) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 167`. The engine runs on eth_clk at 125 MHz, and 167 MHz is that clock with a third of margin. The figures below are from the RTL at commit 715eeba.
+The protocol engine (`mmtp_regproto` with `mmtp_regproto_counters`) was synthesized alone with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 167`. The engine runs on eth_clk at 125 MHz, and 167 MHz is that clock with a third of margin. The figures below are from the RTL at commit 73a0018.
 
     tb/unit/regproto/ooc.sh 1 2
 
@@ -14,42 +14,30 @@ The routed maximum frequency of eth_clk, constrained to 167 MHz, is given in the
 
 | Seed | Fmax (MHz) | Worst path                                             | Logic (ns) | Routing (ns) |
 |-----:|-----------:|--------------------------------------------------------|-----------:|-------------:|
-| 1    |     186.78 | counter `pending` to the counter memory read address   |       1.47 |         3.88 |
-| 2    |     179.73 | `header1` through the header comparison to its enable  |       1.29 |         4.27 |
+| 1    |     189.65 | request buffer output to its fabric register           |       4.26 |         1.01 |
+| 2    |     188.04 | `step` through the state decode to `reply_raddr`       |       1.58 |         3.74 |
 
 Both seeds pass. The utilization after synthesis and after packing is given in the following table.
 
 | Figure                       | Count |
 |------------------------------|------:|
-| LUT4 (logic, without carry)  |   979 |
+| LUT4 (logic, without carry)  |   977 |
 | CCU2C                        |   135 |
 | TRELLIS_FF                   |   919 |
 | DP16KD                       |     6 |
-| TRELLIS_COMB after packing   | 1,335 |
+| TRELLIS_COMB after packing   | 1,333 |
 
 The six blocks are the request buffer (512 x 32), the reply memory (2,048 x 36 in four blocks, one byte lane each) and the counters with their snapshot copies (32 x 32).
 
 ## 3 Worst Paths
 
-Both worst paths are decisions of one cycle, and most of their delay is routing. On seed 2 the low half of a slot word is compared with the header, and the result enables the START reply word.
+On seed 1 the worst path is a block output, which goes straight into its fabric register.
 
-    clk-to-q  0.40  header1[10]                   Q
-    routing   0.70  (60,49) -> (59,49)
-    logic     0.18  low_equal, first level
-    routing   0.46
-    logic     0.18  low_equal, second level
-    routing   0.60
-    logic     0.18  low_equal
-    routing   0.96
-    logic     0.18  field hit
-    routing   0.84
-    logic     0.18  header1 enable
-    routing   0.70  -> header1[30]            CE
-    total     5.56 ns (179.73 MHz)
+    clk-to-q  4.26  request_ram DOB13
+    routing   1.01  (64,46) -> req_data[31]   M
+    total     5.27 ns (189.65 MHz)
 
-On seed 1 the counter block picks the first pending event and its index passes four LUT levels into the read address of the counter memory (5.35 ns).
-
-The block outputs no longer set the limit. A DP16KD needs 4.26 ns from clock to data, and every block output goes straight into a fabric register, so these paths have about 1 ns of slack at 167 MHz.
+A DP16KD needs 4.26 ns from clock to data, so every block output path has about 0.7 to 1.5 ns of slack at 167 MHz, depending on the route. On seed 2 the worst path is a decision of one cycle, most of it routing, from the step counter through four LUT levels of the state decode into the synchronous reset of `reply_raddr` (5.32 ns, 3.74 ns routing). The earlier runs of the final structure had the same kinds of worst path, the header comparison into the `header1` enable (5.56 ns) and the choice of the first pending counter event into the counter memory address (5.35 ns).
 
 ## 4 Changes
 
@@ -71,7 +59,8 @@ The steps are given in the following table, with seeds 1 and 2 at every step.
 | One-hot state, header read back                 | 1,100 |   135 | 1,145 |       168.52 |       167.31 |
 | START reply written by the header state         | 1,109 |   135 | 1,144 |       172.29 |       169.43 |
 | No collision logic                              |   972 |   135 |   919 |       173.58 |       176.99 |
-| No enum ternaries for Icarus (final)            |   979 |   135 |   919 |       186.78 |       179.73 |
+| No enum ternaries for Icarus                    |   979 |   135 |   919 |       186.78 |       179.73 |
+| Toggles ignored during reset (final)            |   977 |   135 |   919 |       189.65 |       188.04 |
 
 The no-collision step was placed twice, at 178.13 and 174.49 MHz and, after signals were renamed, at 173.58 and 176.99 MHz, so the placement alone moves the result by about 5 MHz.
 
