@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/unit
 mkdir -p "$out"
 
-units=(finder fitter rx)
+units=(finder fitter rx monitor)
 export FINDER_BUILD=$out/finder FITTER_BUILD=$out/fitter
 for unit in "${units[@]}"; do
     ( BUILD=$out/$unit tb/unit/$unit/run.sh > "$out/$unit.log" 2>&1; echo $? > "$out/$unit.exit" ) &

@@ -1,0 +1,584 @@
+// ----------------------------------------------------------------------------
+// mmtp_monitor.sv  Monitoring counters and histograms of the core
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module mmtp_monitor
+    import mmtp_pkg::*;
+(
+    input  wire                              clk,
+    input  wire                              rst,
+
+    // Commands from the Ethernet domain
+    input  wire                              snapshot_toggle,
+    input  wire                              clear_toggle,
+
+    // Accepted frames and output words
+    input  logic                             tap_frame_stb,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [11:0]                      tap_frame_bc,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [NPLANE-1:0]                tap_frame_ok,
+    input  logic [NPLANE*FRAME_W-1:0]        tap_frames,
+    input  logic                             tap_word_stb,
+    input  logic [111:0]                     tap_words,
+
+    // Unit counters and status
+    input  logic [NPLANE*32-1:0]             mon_good,
+    input  logic [NPLANE*32-1:0]             mon_bad,
+    input  logic [NPLANE*32-1:0]             mon_tags,
+    input  logic [NPLANE*32-1:0]             mon_realigns,
+    input  logic [NPLANE*32-1:0]             mon_parity,
+    input  logic [NPLANE*32-1:0]             mon_range,
+    input  logic [NPLANE-1:0]                mon_masked,
+    input  logic [NPLANE-1:0]                mon_aligned,
+    input  logic [NQUARTER*8-1:0]            mon_overflow,
+    input  logic [1:0]                       mon_fit_phase,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [NQUARTER*$bits(fit_t)-1:0] mon_fits,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [NQUARTER-1:0]              mon_fit_cut,
+    input  logic                             mon_lost,
+
+    // Register target
+    input  bus_req_t                         bus_req,
+    output bus_rsp_t                         bus_rsp
+);
+
+    // ------------------------------------------------------------------------
+    // Counter slots
+    // ------------------------------------------------------------------------
+    // Slot 16 (p - 1) + k holds word k of plane p, slot 16 q + 12 + k word k
+    // of quarter q, and slot 76 the candidate count
+    localparam int K_GOOD          = 0;
+    localparam int K_BAD           = 1;
+    localparam int K_STALE         = 2;
+    localparam int K_REALIGNS      = 3;
+    localparam int K_PARITY        = 4;
+    localparam int K_RANGE         = 5;
+    localparam int K_HIT_OVER      = 6;
+    localparam int K_ERROR         = 7;
+    localparam int K_MASKS         = 8;
+    localparam int K_HITS          = 9;
+    localparam int K_STATUS        = 10;
+    localparam int K_QUARTER       = 12;
+    localparam int SLOT_CANDIDATES = 76;
+
+    // Road overflows take 16 pending bits, events of at most one per
+    // crossing take 8
+    function automatic logic [127:0] wide_slots();
+        logic [127:0] mask;
+        mask = '0;
+        for (int q = 0; q < NQUARTER; q++)
+            mask[16 * q + K_QUARTER] = 1'b1;
+        return mask;
+    endfunction
+
+    function automatic logic [127:0] short_slots();
+        logic [127:0] mask;
+        mask = '0;
+        for (int p = 0; p < NPLANE; p++)
+            for (int k = K_GOOD; k <= K_MASKS; k++)
+                if (k != K_PARITY && k != K_RANGE)
+                    mask[16 * p + k] = 1'b1;
+        return mask;
+    endfunction
+
+    localparam logic [127:0] WIDE  = wide_slots();
+    localparam logic [127:0] SHORT = short_slots();
+
+    // ------------------------------------------------------------------------
+    // Commands
+    // ------------------------------------------------------------------------
+    logic snapshot_cmd;
+    logic clear_cmd;
+
+    mmtp_sync_toggle snapshot_sync (.clk(clk), .rst(rst), .toggle(snapshot_toggle), .pulse(snapshot_cmd));
+    mmtp_sync_toggle clear_sync    (.clk(clk), .rst(rst), .toggle(clear_toggle),    .pulse(clear_cmd));
+
+    // ------------------------------------------------------------------------
+    // Frame decode
+    // ------------------------------------------------------------------------
+    // A hit counts when its slot is below the hit count and its parity is
+    // even, the hits that the translator passes on
+    logic             frame_stb;
+    logic [3:0]       present  [NPLANE];
+    logic [9:0]       strip    [NPLANE][NSLOT];
+    logic [NPLANE-1:0] hit_over;
+    logic [NPLANE-1:0] error_flag;
+
+    always_ff @(posedge clk) begin
+        frame_stb <= tap_frame_stb && !rst;
+        for (int p = 0; p < NPLANE; p++) begin
+            logic [FRAME_W-1:0] frame;
+            logic               ok;
+            frame = tap_frames[FRAME_W * p +: FRAME_W];
+            ok    = tap_frame_stb && tap_frame_ok[p];
+            hit_over[p]   <= ok && frame[52];
+            error_flag[p] <= ok && frame[51];
+            for (int i = 0; i < NSLOT; i++) begin
+                logic [10:0] field;
+                field = frame[43 - 11 * i -: 11];
+                present[p][i] <= ok && 3'(i) < frame[55:53] && !(^field[6:0]);
+                strip[p][i]   <= field[10:1];
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output words
+    // ------------------------------------------------------------------------
+    logic       word_stb;
+    logic [1:0] word_valid;
+    logic [9:0] word_bin [2];
+
+    always_ff @(posedge clk) begin
+        word_stb <= tap_word_stb && !rst;
+        for (int c = 0; c < 2; c++) begin
+            word_valid[c] <= tap_word_stb && tap_words[56 * c + 55];
+            word_bin[c]   <= {2'b00, !tap_words[56 * c + 23], tap_words[56 * c + 16 +: 7]};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Quarter events
+    // ------------------------------------------------------------------------
+    // The road overflow input is the count of one crossing, held for its
+    // three ticks, and is taken in the tick of fit phase 0
+    logic [NQUARTER-1:0] fit_pass;
+    logic [NQUARTER-1:0] fit_cut;
+    logic [7:0]          road_over [NQUARTER];
+
+    always_ff @(posedge clk) begin
+        for (int q = 0; q < NQUARTER; q++) begin
+            fit_pass[q]  <= mon_fits[$bits(fit_t) * q + $bits(fit_t) - 1];
+            fit_cut[q]   <= mon_fit_cut[q];
+            road_over[q] <= mon_fit_phase == 2'd0 ? mon_overflow[8 * q +: 8] : 8'd0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pending counts
+    // ------------------------------------------------------------------------
+    // Own events count in free-running counters, unit counters give their
+    // low bits. The counter block adds the difference since its last visit.
+    logic [NPLANE-1:0] masked_last;
+    logic [7:0]        own_hit_over [NPLANE];
+    logic [7:0]        own_error    [NPLANE];
+    logic [7:0]        own_masks    [NPLANE];
+    logic [9:0]        own_hits     [NPLANE];
+    logic [15:0]       own_roads    [NQUARTER];
+    logic [9:0]        own_pass     [NQUARTER];
+    logic [9:0]        own_cut      [NQUARTER];
+    logic [9:0]        own_words;
+    logic [9:0]        unit_low     [NPLANE][6];
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            masked_last <= '1;
+            own_words   <= '0;
+            for (int p = 0; p < NPLANE; p++) begin
+                own_hit_over[p] <= '0;
+                own_error[p]    <= '0;
+                own_masks[p]    <= '0;
+                own_hits[p]     <= '0;
+            end
+            for (int q = 0; q < NQUARTER; q++) begin
+                own_roads[q] <= '0;
+                own_pass[q]  <= '0;
+                own_cut[q]   <= '0;
+            end
+        end else begin
+            masked_last <= mon_masked;
+            own_words   <= own_words + 10'(word_valid[0]) + 10'(word_valid[1]);
+            for (int p = 0; p < NPLANE; p++) begin
+                own_hit_over[p] <= own_hit_over[p] + 8'(hit_over[p]);
+                own_error[p]    <= own_error[p] + 8'(error_flag[p]);
+                own_masks[p]    <= own_masks[p] + 8'(mon_masked[p] && !masked_last[p]);
+                own_hits[p]     <= own_hits[p] + 10'($countones(present[p]));
+            end
+            for (int q = 0; q < NQUARTER; q++) begin
+                own_roads[q] <= own_roads[q] + 16'(road_over[q]);
+                own_pass[q]  <= own_pass[q] + 10'(fit_pass[q]);
+                own_cut[q]   <= own_cut[q] + 10'(fit_cut[q]);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int p = 0; p < NPLANE; p++) begin
+            unit_low[p][0] <= 10'(mon_good[32 * p +: 8]);
+            unit_low[p][1] <= 10'(mon_bad[32 * p +: 8]);
+            unit_low[p][2] <= 10'(mon_tags[32 * p +: 8]);
+            unit_low[p][3] <= 10'(mon_realigns[32 * p +: 8]);
+            unit_low[p][4] <= mon_parity[32 * p +: 10];
+            unit_low[p][5] <= mon_range[32 * p +: 10];
+        end
+    end
+
+    logic [15:0] pending [128];
+
+    always_comb begin
+        for (int i = 0; i < 128; i++)
+            pending[i] = '0;
+        for (int p = 0; p < NPLANE; p++) begin
+            pending[16 * p + K_GOOD]     = 16'(unit_low[p][0]);
+            pending[16 * p + K_BAD]      = 16'(unit_low[p][1]);
+            pending[16 * p + K_STALE]    = 16'(unit_low[p][2]);
+            pending[16 * p + K_REALIGNS] = 16'(unit_low[p][3]);
+            pending[16 * p + K_PARITY]   = 16'(unit_low[p][4]);
+            pending[16 * p + K_RANGE]    = 16'(unit_low[p][5]);
+            pending[16 * p + K_HIT_OVER] = 16'(own_hit_over[p]);
+            pending[16 * p + K_ERROR]    = 16'(own_error[p]);
+            pending[16 * p + K_MASKS]    = 16'(own_masks[p]);
+            pending[16 * p + K_HITS]     = 16'(own_hits[p]);
+        end
+        for (int q = 0; q < NQUARTER; q++) begin
+            pending[16 * q + K_QUARTER]     = own_roads[q];
+            pending[16 * q + K_QUARTER + 1] = 16'(own_pass[q]);
+            pending[16 * q + K_QUARTER + 2] = 16'(own_cut[q]);
+        end
+        pending[SLOT_CANDIDATES] = 16'(own_words);
+    end
+
+    // ------------------------------------------------------------------------
+    // Counter block
+    // ------------------------------------------------------------------------
+    logic        capture;
+    logic        capture_clear;
+    logic        snapshot_busy;
+    logic        clear_busy;
+    logic [7:0]  snapshots_done;
+    logic [7:0]  clears_done;
+    logic        count_req;
+    logic [6:0]  count_slot;
+    logic        count_valid;
+    logic [31:0] count_data;
+
+    mmtp_monitor_count #(.WIDE(WIDE), .SHORT(SHORT)) counters (
+        .clk            (clk),
+        .rst            (rst),
+        .pending        (pending),
+        .snapshot       (snapshot_cmd),
+        .clear          (clear_cmd),
+        .capture        (capture),
+        .capture_clear  (capture_clear),
+        .snapshot_busy  (snapshot_busy),
+        .clear_busy     (clear_busy),
+        .snapshots_done (snapshots_done),
+        .clears_done    (clears_done),
+        .read_req       (count_req),
+        .read_slot      (count_slot),
+        .read_valid     (count_valid),
+        .read_data      (count_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Clock losses
+    // ------------------------------------------------------------------------
+    // The count lives through a core reset, which follows every loss, and
+    // only a clear command empties it. The input is held high during a core
+    // reset, so an edge counts only outside one.
+    /* verilator lint_off PROCASSINIT */
+    logic        lost_last = 1'b0;
+    logic [31:0] losses    = '0;
+    logic [31:0] losses_shown = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        lost_last <= mon_lost;
+        if (capture_clear)
+            losses <= 32'(!rst && mon_lost && !lost_last);
+        else if (!rst && mon_lost && !lost_last)
+            losses <= losses + 32'd1;
+        if (capture_clear)
+            losses_shown <= '0;
+        else if (capture)
+            losses_shown <= losses;
+    end
+
+    // ------------------------------------------------------------------------
+    // Histogram control
+    // ------------------------------------------------------------------------
+    // A clear stops counting at once and starts writing zeros six cycles
+    // later, when the last increments in flight have been written. One bin
+    // is cleared every three cycles, in tick 1 of every block.
+    logic       hist_enable;
+    logic       hist_clear_req;
+    logic       hist_clearing;
+    logic [2:0] clear_wait;
+    logic [1:0] clear_step;
+    logic [9:0] clear_bin;
+    logic       clear_we;
+    logic       clear_done;
+
+    assign clear_done = clear_we && clear_step == 2'd2 && clear_bin == '1;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            hist_clearing <= 1'b1;
+            clear_wait    <= '0;
+            clear_step    <= '0;
+            clear_bin     <= '0;
+            clear_we      <= 1'b0;
+        end else if (hist_clear_req || capture_clear) begin
+            hist_clearing <= 1'b1;
+            clear_wait    <= '0;
+            clear_step    <= '0;
+            clear_bin     <= '0;
+            clear_we      <= 1'b0;
+        end else if (hist_clearing) begin
+            if (!clear_we) begin
+                clear_wait <= clear_wait + 3'd1;
+                clear_we   <= clear_wait == 3'd5;
+            end else begin
+                clear_step <= clear_step == 2'd2 ? 2'd0 : clear_step + 2'd1;
+                if (clear_step == 2'd2)
+                    clear_bin <= clear_bin + 10'd1;
+                if (clear_done) begin
+                    hist_clearing <= 1'b0;
+                    clear_we      <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Histograms
+    // ------------------------------------------------------------------------
+    logic [9:0]        read_bin;
+    logic [17:0]       half_a [NPLANE];
+    logic [17:0]       half_b [NPLANE];
+    logic [17:0]       dt_data;
+    logic [NPLANE-1:0] lost_a;
+    logic [NPLANE-1:0] lost_b;
+    logic              dt_lost;
+    logic              counting;
+
+    assign counting = hist_enable && !hist_clearing;
+
+    for (genvar p = 0; p < NPLANE; p++) begin : g_plane
+        logic [9:0] strips_a [2];
+        logic [9:0] strips_b [2];
+
+        assign strips_a[0] = strip[p][0];
+        assign strips_a[1] = strip[p][1];
+        assign strips_b[0] = strip[p][2];
+        assign strips_b[1] = strip[p][3];
+
+        mmtp_monitor_hist slots_01 (
+            .clk       (clk),
+            .rst       (rst),
+            .start     (frame_stb),
+            .hit_valid (counting ? present[p][1:0] : 2'b00),
+            .hit_bin   (strips_a),
+            .clear_we  (clear_we),
+            .clear_bin (clear_bin),
+            .read_bin  (read_bin),
+            .read_data (half_a[p]),
+            .lost      (lost_a[p])
+        );
+
+        mmtp_monitor_hist slots_23 (
+            .clk       (clk),
+            .rst       (rst),
+            .start     (frame_stb),
+            .hit_valid (counting ? present[p][3:2] : 2'b00),
+            .hit_bin   (strips_b),
+            .clear_we  (clear_we),
+            .clear_bin (clear_bin),
+            .read_bin  (read_bin),
+            .read_data (half_b[p]),
+            .lost      (lost_b[p])
+        );
+    end
+
+    mmtp_monitor_hist dt_hist (
+        .clk       (clk),
+        .rst       (rst),
+        .start     (word_stb),
+        .hit_valid (counting ? word_valid : 2'b00),
+        .hit_bin   (word_bin),
+        .clear_we  (clear_we),
+        .clear_bin (clear_bin),
+        .read_bin  (read_bin),
+        .read_data (dt_data),
+        .lost      (dt_lost)
+    );
+
+    logic [8:0] hist_over;
+
+    // Flags of increments still in flight when a clear starts are dropped
+    always_ff @(posedge clk) begin
+        if (rst || hist_clear_req || capture_clear || (hist_clearing && !clear_we))
+            hist_over <= '0;
+        else
+            hist_over <= hist_over | {dt_lost, lost_a | lost_b};
+    end
+
+    // ------------------------------------------------------------------------
+    // Register target
+    // ------------------------------------------------------------------------
+    typedef enum logic [2:0] {
+        B_IDLE,
+        B_COUNT,
+        B_HIST,
+        B_DONE
+    } bus_state_t;
+
+    localparam logic [31:0] SATURATED = 32'h8000_0000;
+    localparam int          HIST_WAIT = 8;
+
+    bus_state_t  state;
+    logic [23:0] addr;
+    logic        write;
+    logic [1:0]  wdata;
+    logic [3:0]  wait_count;
+    logic [2:0]  plane;
+    logic        dt_read;
+
+    // Address decode of the request
+    typedef enum logic [3:0] {
+        A_NONE,
+        A_COUNT,
+        A_STATUS,
+        A_LOSSES,
+        A_OVERFLOW,
+        A_CONTROL,
+        A_MON_STATUS,
+        A_STRIP,
+        A_DT
+    } target_t;
+
+    target_t    target;
+    logic [6:0] target_slot;
+
+    always_comb begin
+        target      = A_NONE;
+        target_slot = addr[6:0];
+        if (addr[23:7] == 17'(24'h000100 >> 7)) begin
+            if (addr[3:0] <= 4'(K_HITS))
+                target = A_COUNT;
+            else if (addr[3:0] == 4'(K_STATUS))
+                target = A_STATUS;
+        end else if (addr[23:6] == 18'(24'h000200 >> 6)) begin
+            target_slot = {1'b0, addr[5:4], 4'(K_QUARTER) + addr[3:0]};
+            if (addr[3:0] <= 4'd2)
+                target = A_COUNT;
+        end else if (addr[23:5] == 19'(24'h000240 >> 5)) begin
+            target_slot = 7'(SLOT_CANDIDATES);
+            case (addr[4:0])
+                5'd0:    target = A_COUNT;
+                5'd1:    target = A_LOSSES;
+                5'd2:    target = A_OVERFLOW;
+                5'd3:    target = A_CONTROL;
+                5'd4:    target = A_MON_STATUS;
+                default: target = A_NONE;
+            endcase
+        end else if (addr[23:13] == 11'(24'h030000 >> 13)) begin
+            target = A_STRIP;
+        end else if (addr[23:8] == 16'(24'h032000 >> 8)) begin
+            target = A_DT;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            state          <= B_IDLE;
+            bus_rsp        <= '0;
+            count_req      <= 1'b0;
+            hist_enable    <= 1'b1;
+            hist_clear_req <= 1'b0;
+            read_bin       <= '0;
+        end else begin
+            bus_rsp.done   <= 1'b0;
+            count_req      <= 1'b0;
+            hist_clear_req <= 1'b0;
+
+            case (state)
+                B_IDLE: begin
+                    if (bus_req.req) begin
+                        addr  <= bus_req.addr;
+                        write <= bus_req.write;
+                        wdata <= bus_req.wdata[1:0];
+                        state <= B_DONE;
+                    end
+                end
+
+                B_DONE: begin
+                    state <= B_IDLE;
+                    if (write) begin
+                        if (target == A_CONTROL) begin
+                            hist_enable    <= wdata[0];
+                            hist_clear_req <= wdata[1];
+                        end
+                        bus_rsp.done  <= 1'b1;
+                        bus_rsp.err   <= target == A_NONE;
+                        bus_rsp.rdata <= '0;
+                    end else begin
+                        case (target)
+                            A_COUNT: begin
+                                count_req  <= 1'b1;
+                                count_slot <= target_slot;
+                                state      <= B_COUNT;
+                            end
+                            A_STRIP, A_DT: begin
+                                read_bin   <= target == A_DT ? {2'b00, addr[7:0]} : addr[9:0];
+                                plane      <= addr[12:10];
+                                dt_read    <= target == A_DT;
+                                wait_count <= '0;
+                                state      <= B_HIST;
+                            end
+                            default: begin
+                                bus_rsp.done  <= 1'b1;
+                                bus_rsp.err   <= target == A_NONE;
+                                bus_rsp.rdata <= register_word(target);
+                            end
+                        endcase
+                    end
+                end
+
+                B_COUNT: begin
+                    if (count_valid) begin
+                        bus_rsp.done  <= 1'b1;
+                        bus_rsp.err   <= 1'b0;
+                        bus_rsp.rdata <= clear_busy ? '0 : count_data;
+                        state         <= B_IDLE;
+                    end
+                end
+
+                B_HIST: begin
+                    wait_count <= wait_count + 4'd1;
+                    if (wait_count == 4'(HIST_WAIT)) begin
+                        logic [17:0] a;
+                        logic [17:0] b;
+                        a = dt_read ? dt_data : half_a[plane];
+                        b = dt_read ? 18'd0 : half_b[plane];
+                        bus_rsp.done  <= 1'b1;
+                        bus_rsp.err   <= 1'b0;
+                        bus_rsp.rdata <= hist_clearing ? '0
+                                       : (a == '1 || b == '1 ? SATURATED : '0) | 32'(19'(a) + 19'(b));
+                        state         <= B_IDLE;
+                    end
+                end
+
+                default: state <= B_IDLE;
+            endcase
+        end
+    end
+
+    function automatic logic [31:0] register_word(input target_t which);
+        case (which)
+            A_STATUS:     return {30'd0, mon_aligned[addr[6:4]], mon_masked[addr[6:4]]};
+            A_LOSSES:     return losses_shown;
+            A_OVERFLOW:   return {23'd0, hist_over};
+            A_CONTROL:    return {29'd0, hist_clearing, 1'b0, hist_enable};
+            A_MON_STATUS: return {8'd0, clears_done, snapshots_done, 6'd0, clear_busy, snapshot_busy};
+            default:      return '0;
+        endcase
+    endfunction
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,300 @@
+// ----------------------------------------------------------------------------
+// mmtp_monitor_count.sv  Counter block with snapshot and clear passes
+// ----------------------------------------------------------------------------
+
+`default_nettype none
+
+module mmtp_monitor_count #(
+    parameter logic [127:0] WIDE  = '0,
+    parameter logic [127:0] SHORT = '0
+) (
+    input  wire         clk,
+    input  wire         rst,
+
+    // Running pending counts, 10 bits, 16 where WIDE and 8 where SHORT is set
+    input  logic [15:0] pending [128],
+
+    input  logic        snapshot,
+    input  logic        clear,
+    output logic        capture,
+    output logic        capture_clear,
+    output logic        snapshot_busy,
+    output logic        clear_busy,
+    output logic [7:0]  snapshots_done,
+    output logic [7:0]  clears_done,
+
+    input  logic        read_req,
+    input  logic [6:0]  read_slot,
+    output logic        read_valid,
+    output logic [31:0] read_data
+);
+
+    typedef enum logic [1:0] {
+        V_COUNT,
+        V_SNAPSHOT,
+        V_CLEAR
+    } visit_t;
+
+    // ------------------------------------------------------------------------
+    // Block regions
+    // ------------------------------------------------------------------------
+    // Words 0 to 127 hold the counts, 128 to 255 the pending value last
+    // taken, and 256 to 511 the two snapshot copies
+    localparam logic [1:0] R_COUNT = 2'd0;
+    localparam logic [1:0] R_TAKEN = 2'd1;
+    localparam logic [1:0] R_SHOT0 = 2'd2;
+    localparam logic [1:0] R_SHOT1 = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // Sweep, four cycles per slot
+    // ------------------------------------------------------------------------
+    logic [1:0] ph;
+    logic [6:0] slot;
+    logic [6:0] last_slot;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ph   <= '0;
+            slot <= '0;
+        end else begin
+            ph <= ph + 2'd1;
+            if (ph == 2'd3)
+                slot <= slot + 7'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            last_slot <= '0;
+        else if (ph == 2'd3)
+            last_slot <= slot;
+    end
+
+    // ------------------------------------------------------------------------
+    // Passes
+    // ------------------------------------------------------------------------
+    // A pass starts in the last cycle of a slot, where the pending counts
+    // are copied, and visits every slot once from the next. A core reset
+    // runs a clear pass against zero, since every source restarts from zero.
+    visit_t      pass;
+    visit_t      visit;
+    logic [7:0]  pass_left;
+    logic        last_visit;
+    logic        last_q;
+    visit_t      visit_q;
+    logic        want_snapshot;
+    logic        want_clear;
+    logic        from_reset;
+    logic        start_pass;
+    logic        shown;
+    logic [15:0] copy [128];
+
+    assign start_pass = ph == 2'd3 && pass == V_COUNT && (want_clear || want_snapshot);
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            pass           <= V_COUNT;
+            visit          <= V_COUNT;
+            pass_left      <= '0;
+            last_visit     <= 1'b0;
+            last_q         <= 1'b0;
+            visit_q        <= V_COUNT;
+            want_snapshot  <= 1'b0;
+            want_clear     <= 1'b1;
+            from_reset     <= 1'b1;
+            shown          <= 1'b0;
+            snapshots_done <= '0;
+            clears_done    <= '0;
+        end else begin
+            if (snapshot)
+                want_snapshot <= 1'b1;
+            if (clear)
+                want_clear <= 1'b1;
+
+            if (start_pass) begin
+                pass      <= want_clear ? V_CLEAR : V_SNAPSHOT;
+                pass_left <= 8'd128;
+                if (want_clear)
+                    want_clear <= clear;
+                else
+                    want_snapshot <= snapshot;
+            end
+
+            if (ph == 2'd0) begin
+                visit      <= pass_left != '0 ? pass : V_COUNT;
+                last_visit <= pass_left == 8'd1;
+                if (pass_left != '0)
+                    pass_left <= pass_left - 8'd1;
+            end
+
+            // The copies of a visit are written in the next slot
+            if (ph == 2'd3) begin
+                visit_q <= visit;
+                last_q  <= last_visit;
+            end
+            if (last_q && ph == 2'd3) begin
+                pass <= V_COUNT;
+                if (pass == V_SNAPSHOT) begin
+                    shown          <= !shown;
+                    snapshots_done <= snapshots_done + 8'd1;
+                end else if (from_reset) begin
+                    from_reset <= 1'b0;
+                end else begin
+                    clears_done <= clears_done + 8'd1;
+                end
+            end
+        end
+    end
+
+    // Pending counts at the start of the pass, kept at zero for the reset pass
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            for (int i = 0; i < 128; i++)
+                copy[i] <= '0;
+        end else if (start_pass && !from_reset) begin
+            for (int i = 0; i < 128; i++)
+                copy[i] <= pending[i];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        capture       <= start_pass && !from_reset;
+        capture_clear <= start_pass && !from_reset && want_clear;
+    end
+
+    assign snapshot_busy = pass == V_SNAPSHOT;
+    assign clear_busy    = pass == V_CLEAR;
+
+    // ------------------------------------------------------------------------
+    // Pending count of the slot, in two steps of eight groups
+    // ------------------------------------------------------------------------
+    logic [15:0] group_now  [8];
+    logic [15:0] group_copy [8];
+    logic [15:0] taken_now;
+    logic [15:0] taken_copy;
+    logic        wide;
+    logic        short;
+
+    always_ff @(posedge clk) begin
+        if (ph == 2'd0) begin
+            for (int g = 0; g < 8; g++) begin
+                group_now[g]  <= pending[16 * g + int'(slot[3:0])];
+                group_copy[g] <= copy[16 * g + int'(slot[3:0])];
+            end
+        end
+        if (ph == 2'd1) begin
+            taken_now  <= group_now[slot[6:4]];
+            taken_copy <= group_copy[slot[6:4]];
+            wide       <= WIDE[slot];
+            short      <= SHORT[slot];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Block, 512 x 32, one read and one write port
+    // ------------------------------------------------------------------------
+    // A slot reads its count in phase 0 and its last taken value in phase 1.
+    // Its results are written in the next slot: count, taken value, copy and
+    // the second copy of a clear in phases 0 to 3.
+    (* no_rw_check *) logic [31:0] words [512];
+
+    logic [8:0]  read_addr;
+    logic [8:0]  write_addr;
+    logic        write_en;
+    logic [31:0] write_data;
+    logic [31:0] data;
+    logic [31:0] count_new;
+    logic [31:0] shot_new;
+    logic        reading;
+
+    always_comb begin
+        case (ph)
+            2'd0:    read_addr = {R_COUNT, slot};
+            2'd1:    read_addr = {R_TAKEN, slot};
+            default: read_addr = {shown ? R_SHOT1 : R_SHOT0, read_slot};
+        endcase
+    end
+
+    always_comb begin
+        write_addr = {R_COUNT, last_slot};
+        write_en   = 1'b1;
+        write_data = count_new;
+        case (ph)
+            2'd1: begin
+                write_addr = {R_TAKEN, last_slot};
+                write_data = {16'd0, taken_now};
+            end
+            2'd2: begin
+                write_addr = {visit_q == V_CLEAR || shown ? R_SHOT0 : R_SHOT1, last_slot};
+                write_en   = visit_q != V_COUNT;
+                write_data = shot_new;
+            end
+            2'd3: begin
+                write_addr = {R_SHOT1, last_slot};
+                write_en   = visit_q == V_CLEAR;
+                write_data = '0;
+            end
+            default: ;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_en)
+            words[write_addr] <= write_data;
+        data <= words[read_addr];
+    end
+
+    // ------------------------------------------------------------------------
+    // Update of one slot
+    // ------------------------------------------------------------------------
+    logic [31:0] count_old;
+    logic [15:0] taken_old;
+    logic [15:0] delta_now;
+    logic [15:0] delta_copy;
+    logic [15:0] delta_clear;
+    logic [15:0] keep;
+
+    always_ff @(posedge clk) begin
+        if (ph == 2'd1)
+            count_old <= data;
+        if (ph == 2'd2)
+            taken_old <= data[15:0];
+    end
+
+    assign keep        = wide ? 16'hFFFF : short ? 16'h00FF : 16'h03FF;
+    assign delta_now   = (taken_now - taken_old) & keep;
+    assign delta_copy  = (taken_copy - taken_old) & keep;
+    assign delta_clear = (taken_now - taken_copy) & keep;
+
+    always_ff @(posedge clk) begin
+        if (ph == 2'd3) begin
+            count_new <= visit == V_CLEAR ? {16'd0, delta_clear} : count_old + {16'd0, delta_now};
+            shot_new  <= visit == V_CLEAR ? '0 : count_old + {16'd0, delta_copy};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Bus read of the shown copy, served in phase 2
+    // ------------------------------------------------------------------------
+    logic served;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            reading    <= 1'b0;
+            served     <= 1'b0;
+            read_valid <= 1'b0;
+        end else begin
+            if (read_req)
+                reading <= 1'b1;
+            else if (ph == 2'd2)
+                reading <= 1'b0;
+            served     <= reading && ph == 2'd2;
+            read_valid <= served;
+        end
+        if (served)
+            read_data <= data;
+    end
+
+endmodule
+
+`default_nettype wire
