@@ -348,6 +348,8 @@ module mmtp_monitor
     // Histograms
     // ------------------------------------------------------------------------
     logic [9:0]        read_bin;
+    logic [NPLANE-1:0] read_plane;
+    logic              dt_read;
     logic [17:0]       half_a [NPLANE];
     logic [17:0]       half_b [NPLANE];
     logic [17:0]       dt_data;
@@ -376,6 +378,7 @@ module mmtp_monitor
             .clear_we  (clear_we),
             .clear_bin (clear_bin),
             .read_bin  (read_bin),
+            .read_en   (read_plane[p]),
             .read_data (half_a[p]),
             .lost      (lost_a[p])
         );
@@ -389,6 +392,7 @@ module mmtp_monitor
             .clear_we  (clear_we),
             .clear_bin (clear_bin),
             .read_bin  (read_bin),
+            .read_en   (read_plane[p]),
             .read_data (half_b[p]),
             .lost      (lost_b[p])
         );
@@ -403,6 +407,7 @@ module mmtp_monitor
         .clear_we  (clear_we),
         .clear_bin (clear_bin),
         .read_bin  (read_bin),
+        .read_en   (dt_read),
         .read_data (dt_data),
         .lost      (dt_lost)
     );
@@ -435,8 +440,6 @@ module mmtp_monitor
     logic        write;
     logic [1:0]  wdata;
     logic [3:0]  wait_count;
-    logic [2:0]  plane;
-    logic        dt_read;
 
     // Address decode of the request
     typedef enum logic [3:0] {
@@ -491,6 +494,8 @@ module mmtp_monitor
             hist_enable    <= 1'b1;
             hist_clear_req <= 1'b0;
             read_bin       <= '0;
+            read_plane     <= '0;
+            dt_read        <= 1'b0;
         end else begin
             bus_rsp.done   <= 1'b0;
             count_req      <= 1'b0;
@@ -525,7 +530,7 @@ module mmtp_monitor
                             end
                             A_STRIP, A_DT: begin
                                 read_bin   <= target == A_DT ? {2'b00, addr[7:0]} : addr[9:0];
-                                plane      <= addr[12:10];
+                                read_plane <= target == A_DT ? '0 : NPLANE'(1) << addr[12:10];
                                 dt_read    <= target == A_DT;
                                 wait_count <= '0;
                                 state      <= B_HIST;
@@ -553,8 +558,12 @@ module mmtp_monitor
                     if (wait_count == 4'(HIST_WAIT)) begin
                         logic [17:0] a;
                         logic [17:0] b;
-                        a = dt_read ? dt_data : half_a[plane];
-                        b = dt_read ? 18'd0 : half_b[plane];
+                        a = dt_data;
+                        b = '0;
+                        for (int p = 0; p < NPLANE; p++) begin
+                            a |= half_a[p];
+                            b |= half_b[p];
+                        end
                         bus_rsp.done  <= 1'b1;
                         bus_rsp.err   <= 1'b0;
                         bus_rsp.rdata <= hist_clearing ? '0

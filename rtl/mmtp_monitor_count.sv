@@ -166,25 +166,51 @@ module mmtp_monitor_count #(
     assign clear_busy    = pass == V_CLEAR;
 
     // ------------------------------------------------------------------------
-    // Pending count of the slot, in two steps of eight groups
+    // Pending count of the slot
     // ------------------------------------------------------------------------
-    logic [15:0] group_now  [8];
-    logic [15:0] group_copy [8];
-    logic [15:0] taken_now;
-    logic [15:0] taken_copy;
-    logic        wide;
-    logic        short;
+    // Every slot has tap registers that are held at zero unless the slot is
+    // the one of the sweep, so an OR of all taps selects the slot. The taps
+    // reset through the flip-flop reset and cost no logic, where a
+    // multiplexer would cost a LUT4 per input bit.
+    logic [127:0] hot;
+    logic [15:0]  tap_now  [128];
+    logic [15:0]  tap_copy [128];
+    logic [15:0]  taken_now;
+    logic [15:0]  taken_copy;
+    logic         wide;
+    logic         short;
 
     always_ff @(posedge clk) begin
-        if (ph == 2'd0) begin
-            for (int g = 0; g < 8; g++) begin
-                group_now[g]  <= pending[16 * g + int'(slot[3:0])];
-                group_copy[g] <= copy[16 * g + int'(slot[3:0])];
+        if (rst)
+            hot <= 128'd1;
+        else if (ph == 2'd3)
+            hot <= {hot[126:0], hot[127]};
+    end
+
+    always_ff @(posedge clk) begin
+        for (int i = 0; i < 128; i++) begin
+            if (!hot[i]) begin
+                tap_now[i]  <= '0;
+                tap_copy[i] <= '0;
+            end else if (ph == 2'd0) begin
+                tap_now[i]  <= pending[i];
+                tap_copy[i] <= copy[i];
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
         if (ph == 2'd1) begin
-            taken_now  <= group_now[slot[6:4]];
-            taken_copy <= group_copy[slot[6:4]];
+            logic [15:0] any_now;
+            logic [15:0] any_copy;
+            any_now  = '0;
+            any_copy = '0;
+            for (int i = 0; i < 128; i++) begin
+                any_now  |= tap_now[i];
+                any_copy |= tap_copy[i];
+            end
+            taken_now  <= any_now;
+            taken_copy <= any_copy;
             wide       <= WIDE[slot];
             short      <= SHORT[slot];
         end

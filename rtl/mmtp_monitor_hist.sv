@@ -20,6 +20,7 @@ module mmtp_monitor_hist #(
     input  logic               clear_we,
     input  logic [BIN_W-1:0]   clear_bin,
     input  logic [BIN_W-1:0]   read_bin,
+    input  logic               read_en,
     output logic [COUNT_W-1:0] read_data,
 
     output logic               lost
@@ -48,7 +49,8 @@ module mmtp_monitor_hist #(
     // ------------------------------------------------------------------------
     // Hits of the crossing
     // ------------------------------------------------------------------------
-    // Two hits on one bin go through port A as one increment of 2
+    // Hit 0 goes to port A and hit 1 to port B. Two hits on one bin go
+    // through port A as one increment of 2.
     logic [BIN_W-1:0] bin_a;
     logic [BIN_W-1:0] bin_b;
     logic [1:0]       step_a;
@@ -59,17 +61,14 @@ module mmtp_monitor_hist #(
             step_a <= '0;
             use_b  <= 1'b0;
         end else if (start) begin
-            bin_a <= hit_valid[0] ? hit_bin[0] : hit_bin[1];
+            bin_a <= hit_bin[0];
             bin_b <= hit_bin[1];
             if (hit_valid == 2'b11 && hit_bin[0] == hit_bin[1]) begin
                 step_a <= 2'd2;
                 use_b  <= 1'b0;
-            end else if (hit_valid == 2'b11) begin
-                step_a <= 2'd1;
-                use_b  <= 1'b1;
             end else begin
-                step_a <= {1'b0, |hit_valid};
-                use_b  <= 1'b0;
+                step_a <= {1'b0, hit_valid[0]};
+                use_b  <= hit_valid[1];
             end
         end else if (tick == 2'd2) begin
             step_a <= '0;
@@ -134,7 +133,13 @@ module mmtp_monitor_hist #(
             held_b   <= clear_we ? '0 : data_b;
             clear_at <= clear_bin;
         end
-        if (tick == 2'd2)
+    end
+
+    // Zero unless enabled, so that the reads of all blocks can be ORed
+    always_ff @(posedge clk) begin
+        if (!read_en)
+            read_data <= '0;
+        else if (tick == 2'd2)
             read_data <= data_a;
     end
 
