@@ -247,6 +247,7 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     logic        capture;
     logic        capture_clear;
+    logic        shown_new;
     logic        snapshot_busy;
     logic        clear_busy;
     logic [7:0]  snapshots_done;
@@ -264,6 +265,7 @@ module mmtp_monitor
         .clear          (clear_cmd),
         .capture        (capture),
         .capture_clear  (capture_clear),
+        .shown_new      (shown_new),
         .snapshot_busy  (snapshot_busy),
         .clear_busy     (clear_busy),
         .snapshots_done (snapshots_done),
@@ -281,8 +283,9 @@ module mmtp_monitor
     // only a clear command empties it. The input is held high during a core
     // reset, so an edge counts only outside one.
     /* verilator lint_off PROCASSINIT */
-    logic        lost_last = 1'b0;
-    logic [31:0] losses    = '0;
+    logic        lost_last    = 1'b0;
+    logic [31:0] losses       = '0;
+    logic [31:0] losses_copy  = '0;
     logic [31:0] losses_shown = '0;
     /* verilator lint_on PROCASSINIT */
 
@@ -292,10 +295,12 @@ module mmtp_monitor
             losses <= 32'(!rst && mon_lost && !lost_last);
         else if (!rst && mon_lost && !lost_last)
             losses <= losses + 32'd1;
+        if (capture)
+            losses_copy <= losses;
         if (capture_clear)
             losses_shown <= '0;
-        else if (capture)
-            losses_shown <= losses;
+        else if (shown_new)
+            losses_shown <= losses_copy;
     end
 
     // ------------------------------------------------------------------------

@@ -18,6 +18,7 @@ module mmtp_monitor_count #(
     input  logic        clear,
     output logic        capture,
     output logic        capture_clear,
+    output logic        shown_new,
     output logic        snapshot_busy,
     output logic        clear_busy,
     output logic [7:0]  snapshots_done,
@@ -89,7 +90,19 @@ module mmtp_monitor_count #(
     logic        shown;
     logic [15:0] copy [128];
 
-    assign start_pass = ph == 2'd3 && pass == V_COUNT && (want_clear || want_snapshot);
+    // The start is decided a cycle ahead, so that the copy enable of every
+    // slot comes straight from a register
+    logic copy_now;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            start_pass <= 1'b0;
+            copy_now   <= 1'b0;
+        end else begin
+            start_pass <= ph == 2'd2 && pass == V_COUNT && (want_clear || want_snapshot);
+            copy_now   <= ph == 2'd2 && pass == V_COUNT && (want_clear || want_snapshot) && !from_reset;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -105,7 +118,9 @@ module mmtp_monitor_count #(
             shown          <= 1'b0;
             snapshots_done <= '0;
             clears_done    <= '0;
+            shown_new      <= 1'b0;
         end else begin
+            shown_new <= 1'b0;
             if (snapshot)
                 want_snapshot <= 1'b1;
             if (clear)
@@ -136,6 +151,7 @@ module mmtp_monitor_count #(
                 pass <= V_COUNT;
                 if (pass == V_SNAPSHOT) begin
                     shown          <= !shown;
+                    shown_new      <= 1'b1;
                     snapshots_done <= snapshots_done + 8'd1;
                 end else if (from_reset) begin
                     from_reset <= 1'b0;
@@ -151,15 +167,15 @@ module mmtp_monitor_count #(
         if (rst) begin
             for (int i = 0; i < 128; i++)
                 copy[i] <= '0;
-        end else if (start_pass && !from_reset) begin
+        end else if (copy_now) begin
             for (int i = 0; i < 128; i++)
                 copy[i] <= pending[i];
         end
     end
 
     always_ff @(posedge clk) begin
-        capture       <= start_pass && !from_reset;
-        capture_clear <= start_pass && !from_reset && want_clear;
+        capture       <= copy_now;
+        capture_clear <= copy_now && want_clear;
     end
 
     assign snapshot_busy = pass == V_SNAPSHOT;

@@ -26,8 +26,6 @@ module mmtp_monitor_hist #(
     output logic               lost
 );
 
-    localparam logic [COUNT_W-1:0] FULL = '1;
-
     // ------------------------------------------------------------------------
     // Schedule
     // ------------------------------------------------------------------------
@@ -76,41 +74,6 @@ module mmtp_monitor_hist #(
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Block, both ports read and write
-    // ------------------------------------------------------------------------
-    // The ports never touch one bin in the same cycle, so read-during-write
-    // is left undefined
-    (* no_rw_check *) logic [COUNT_W-1:0] counts [2**BIN_W];
-
-    logic [BIN_W-1:0]   addr_a;
-    logic [BIN_W-1:0]   addr_b;
-    logic               write_a;
-    logic               write_b;
-    logic [COUNT_W-1:0] data_a;
-    logic [COUNT_W-1:0] data_b;
-    logic [COUNT_W-1:0] result_a;
-    logic [COUNT_W-1:0] result_b;
-    logic               clearing;
-    logic [BIN_W-1:0]   clear_at;
-
-    assign addr_a  = tick == 2'd1 ? read_bin : bin_a;
-    assign addr_b  = clearing ? clear_at : bin_b;
-    assign write_a = tick == 2'd2 && step_a != '0;
-    assign write_b = tick == 2'd2 && (use_b || clearing);
-
-    always_ff @(posedge clk) begin
-        if (write_a)
-            counts[addr_a] <= result_a;
-        data_a <= counts[addr_a];
-    end
-
-    always_ff @(posedge clk) begin
-        if (write_b)
-            counts[addr_b] <= result_b;
-        data_b <= counts[addr_b];
-    end
-
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
         if (!rst && start && tick != 2'd2 && (step_a != '0 || use_b))
@@ -119,13 +82,49 @@ module mmtp_monitor_hist #(
 `endif
 
     // ------------------------------------------------------------------------
+    // Block, both ports read and write
+    // ------------------------------------------------------------------------
+    // The ports never write one bin in the same cycle, and no bin is read in
+    // the cycle of its write, so read-during-write is left undefined
+    (* no_rw_check *) logic [COUNT_W-1:0] counts [2**BIN_W];
+
+    logic [BIN_W-1:0]   addr_a;
+    logic [BIN_W-1:0]   addr_b;
+    logic               write_a;
+    logic               write_b;
+    logic [COUNT_W-1:0] data_a;
+    logic [COUNT_W-1:0] data_b;
+    logic [COUNT_W:0]   sum_a;
+    logic [COUNT_W:0]   sum_b;
+    logic               clearing;
+    logic [BIN_W-1:0]   clear_at;
+
+    assign addr_a = tick == 2'd1 ? read_bin : bin_a;
+    assign addr_b = clearing ? clear_at : bin_b;
+
+    always_ff @(posedge clk) begin
+        if (write_a)
+            counts[addr_a] <= sum_a[COUNT_W-1:0];
+        data_a <= counts[addr_a];
+    end
+
+    always_ff @(posedge clk) begin
+        if (write_b)
+            counts[addr_b] <= sum_b[COUNT_W-1:0];
+        data_b <= counts[addr_b];
+    end
+
+    // ------------------------------------------------------------------------
     // Saturating increments
     // ------------------------------------------------------------------------
+    // The bins go straight into registers, because the block output takes
+    // 4.1 ns. A sum that carries out of the bin is not written, which keeps
+    // a bin at full scale without a compare before the adder. Two hits on
+    // one bin read it on both ports, and when 2 does not fit, port B writes
+    // the bin plus one instead, which reaches full scale or is not written.
     logic [COUNT_W-1:0] held_a;
     logic [COUNT_W-1:0] held_b;
-    logic [1:0]         room_a;
-    logic               room_b;
-    logic [1:0]         add_a;
+    logic [COUNT_W-1:0] read_raw;
 
     always_ff @(posedge clk) begin
         if (tick == 2'd1) begin
@@ -133,23 +132,9 @@ module mmtp_monitor_hist #(
             held_b   <= clear_we ? '0 : data_b;
             clear_at <= clear_bin;
         end
+        if (tick == 2'd2)
+            read_raw <= data_a;
     end
-
-    // Zero unless enabled, so that the reads of all blocks can be ORed
-    always_ff @(posedge clk) begin
-        if (!read_en)
-            read_data <= '0;
-        else if (tick == 2'd2)
-            read_data <= data_a;
-    end
-
-    // Room left below full scale, 0, 1 or 2 and more
-    assign room_a = held_a == FULL ? 2'd0 : held_a == FULL - 1'b1 ? 2'd1 : 2'd2;
-    assign room_b = held_b != FULL;
-    assign add_a  = step_a > room_a ? room_a : step_a;
-
-    assign result_a = held_a + COUNT_W'(add_a);
-    assign result_b = held_b + COUNT_W'(use_b && room_b);
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -158,11 +143,25 @@ module mmtp_monitor_hist #(
             clearing <= clear_we;
     end
 
+    assign sum_a   = {1'b0, held_a} + (COUNT_W + 1)'(step_a);
+    assign sum_b   = {1'b0, held_b} + (COUNT_W + 1)'(!clearing);
+    assign write_a = tick == 2'd2 && step_a != '0 && !sum_a[COUNT_W];
+    assign write_b = tick == 2'd2
+                  && (clearing || ((use_b || (step_a == 2'd2 && sum_a[COUNT_W])) && !sum_b[COUNT_W]));
+
     always_ff @(posedge clk) begin
         if (rst)
             lost <= 1'b0;
         else
-            lost <= tick == 2'd2 && (step_a > room_a || (use_b && !room_b));
+            lost <= tick == 2'd2 && ((step_a != '0 && sum_a[COUNT_W]) || (use_b && sum_b[COUNT_W]));
+    end
+
+    // Zero unless enabled, so that the reads of all blocks can be ORed
+    always_ff @(posedge clk) begin
+        if (!read_en)
+            read_data <= '0;
+        else
+            read_data <= read_raw;
     end
 
 endmodule

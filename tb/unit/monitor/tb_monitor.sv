@@ -96,7 +96,7 @@ module tb_monitor;
     // Stimulus
     // ------------------------------------------------------------------------
     // Modes: quiet sends empty crossings, traffic sends random frames and
-    // events, saturate sends one strip and one delta-theta bin every crossing
+    // events, saturate sends fixed strips and one delta-theta bin
     typedef enum int { M_QUIET, M_TRAFFIC, M_SATURATE } mode_t;
 
     mode_t       mode = M_QUIET;
@@ -149,12 +149,13 @@ module tb_monitor;
                 logic [FRAME_W-1:0] frame;
                 logic               ok;
                 if (mode == M_SATURATE) begin
+                    // Plane 1 hits one strip in slots 0 to 2, plane 2 four
+                    // strips, one per port
                     frame = '0;
-                    frame[55:53] = 3'd3;
-                    frame[43:33] = hit_field(hot_strip, 1'b1);
-                    frame[32:22] = hit_field(hot_strip, 1'b1);
-                    frame[21:11] = hit_field(hot_strip, 1'b1);
-                    ok = p == 0;
+                    frame[55:53] = p == 0 ? 3'd3 : 3'd4;
+                    for (int i = 0; i < NSLOT; i++)
+                        frame[43 - 11 * i -: 11] = hit_field(p == 0 ? hot_strip : hot_strip + 10'(i + 1), 1'b1);
+                    ok = p < 2;
                 end else begin
                     frame = random_frame(mode == M_QUIET);
                     ok    = mode == M_TRAFFIC && $urandom_range(0, 9) != 0;
@@ -655,29 +656,54 @@ module tb_monitor;
         wait_hist_clear();
         check_bins("histogram clear");
 
-        // One strip of plane 1 and one delta-theta bin up to full scale.
-        // Slots 0 and 1 hit the strip together and slot 2 alone, so the first
-        // block gains 2 and the second 1 per crossing.
+        // Plane 1 and the delta-theta histogram reach full scale through
+        // increments of 2, plane 2 through single hits on both ports
         if (saturate != 0) begin
             set_mode(M_SATURATE);
             wait_crossings(FULL / 2);
             set_mode(M_QUIET);
             wait_crossings(4);
-            check_bin("below full scale", 1, int'(hot_strip), FULL - 1, FULL / 2);
+            check_bin("plane 1 below full scale", 1, int'(hot_strip), FULL - 1, FULL / 2);
             read_word(24'h000242, data);
             check("no overflow flag below full scale", data, 0);
+
             set_mode(M_SATURATE);
             wait_crossings(1);
             set_mode(M_QUIET);
             wait_crossings(4);
-            check_bin("at full scale", 1, int'(hot_strip), FULL, FULL / 2 + 1);
+            check_bin("plane 1 at full scale", 1, int'(hot_strip), FULL, FULL / 2 + 1);
             read_word(24'h000242, data);
-            check("overflow flags at full scale", data, 32'h101);
+            check("overflow flags of plane 1 and delta-theta", data, 32'h101);
+
+            set_mode(M_SATURATE);
+            wait_crossings(FULL - FULL / 2 - 2);
+            set_mode(M_QUIET);
+            wait_crossings(4);
+            check_bin("plane 2 port A below full scale", 2, int'(hot_strip) + 1, FULL - 1, 0);
+            check_bin("plane 2 port B below full scale", 2, int'(hot_strip) + 2, FULL - 1, 0);
+
+            set_mode(M_SATURATE);
+            wait_crossings(1);
+            set_mode(M_QUIET);
+            wait_crossings(4);
+            check_bin("plane 2 port A at full scale", 2, int'(hot_strip) + 1, FULL, 0);
+            check_bin("plane 2 port B at full scale", 2, int'(hot_strip) + 2, FULL, 0);
+            check_bin("plane 2 second block at full scale", 2, int'(hot_strip) + 4, 0, FULL);
+            read_word(24'h000242, data);
+            check("no plane 2 flag at full scale", data, 32'h101);
+
+            set_mode(M_SATURATE);
+            wait_crossings(1);
+            set_mode(M_QUIET);
+            wait_crossings(4);
+            read_word(24'h000242, data);
+            check("plane 2 flag past full scale", data, 32'h103);
+
             set_mode(M_SATURATE);
             wait_crossings(1000);
             set_mode(M_QUIET);
             wait_crossings(4);
-            check_bin("past full scale", 1, int'(hot_strip), FULL, FULL / 2 + 1001);
+            check_bin("plane 1 past full scale", 1, int'(hot_strip), FULL, FULL);
             check_bins("saturated");
             snapshot();
             check_counters("saturated");
