@@ -434,6 +434,7 @@ module mmtp_monitor
         B_IDLE,
         B_COUNT,
         B_HIST,
+        B_SUM,
         B_DONE
     } bus_state_t;
 
@@ -441,7 +442,7 @@ module mmtp_monitor
     localparam int          HIST_WAIT = 8;
 
     bus_state_t  state;
-    logic [23:0] addr;
+    logic [12:0] addr;
     logic        write;
     logic [1:0]  wdata;
     logic [3:0]  wait_count;
@@ -459,35 +460,54 @@ module mmtp_monitor
         A_DT
     } target_t;
 
-    target_t    target;
-    logic [6:0] target_slot;
+    target_t     target;
+    target_t     target_next;
+    logic [6:0]  target_slot;
+    logic [6:0]  slot_next;
+    logic [23:0] req_addr;
+    logic [17:0] bin_a;
+    logic [17:0] bin_b;
+    logic [17:0] bin_a_now;
+    logic [17:0] bin_b_now;
+
+    assign req_addr = bus_req.addr;
+
+    // Every block but the one read holds zero
+    always_comb begin
+        bin_a_now = dt_data;
+        bin_b_now = '0;
+        for (int p = 0; p < NPLANE; p++) begin
+            bin_a_now |= half_a[p];
+            bin_b_now |= half_b[p];
+        end
+    end
 
     always_comb begin
-        target      = A_NONE;
-        target_slot = addr[6:0];
-        if (addr[23:7] == 17'(24'h000100 >> 7)) begin
-            if (addr[3:0] <= 4'(K_HITS))
-                target = A_COUNT;
-            else if (addr[3:0] == 4'(K_STATUS))
-                target = A_STATUS;
-        end else if (addr[23:6] == 18'(24'h000200 >> 6)) begin
-            target_slot = {1'b0, addr[5:4], 4'(K_QUARTER) + addr[3:0]};
-            if (addr[3:0] <= 4'd2)
-                target = A_COUNT;
-        end else if (addr[23:5] == 19'(24'h000240 >> 5)) begin
-            target_slot = 7'(SLOT_CANDIDATES);
-            case (addr[4:0])
-                5'd0:    target = A_COUNT;
-                5'd1:    target = A_LOSSES;
-                5'd2:    target = A_OVERFLOW;
-                5'd3:    target = A_CONTROL;
-                5'd4:    target = A_MON_STATUS;
-                default: target = A_NONE;
+        target_next = A_NONE;
+        slot_next   = req_addr[6:0];
+        if (req_addr[23:7] == 17'(24'h000100 >> 7)) begin
+            if (req_addr[3:0] <= 4'(K_HITS))
+                target_next = A_COUNT;
+            else if (req_addr[3:0] == 4'(K_STATUS))
+                target_next = A_STATUS;
+        end else if (req_addr[23:6] == 18'(24'h000200 >> 6)) begin
+            slot_next = {1'b0, req_addr[5:4], 4'(K_QUARTER) + req_addr[3:0]};
+            if (req_addr[3:0] <= 4'd2)
+                target_next = A_COUNT;
+        end else if (req_addr[23:5] == 19'(24'h000240 >> 5)) begin
+            slot_next = 7'(SLOT_CANDIDATES);
+            case (req_addr[4:0])
+                5'd0:    target_next = A_COUNT;
+                5'd1:    target_next = A_LOSSES;
+                5'd2:    target_next = A_OVERFLOW;
+                5'd3:    target_next = A_CONTROL;
+                5'd4:    target_next = A_MON_STATUS;
+                default: target_next = A_NONE;
             endcase
-        end else if (addr[23:13] == 11'(24'h030000 >> 13)) begin
-            target = A_STRIP;
-        end else if (addr[23:8] == 16'(24'h032000 >> 8)) begin
-            target = A_DT;
+        end else if (req_addr[23:13] == 11'(24'h030000 >> 13)) begin
+            target_next = A_STRIP;
+        end else if (req_addr[23:8] == 16'(24'h032000 >> 8)) begin
+            target_next = A_DT;
         end
     end
 
@@ -509,10 +529,12 @@ module mmtp_monitor
             case (state)
                 B_IDLE: begin
                     if (bus_req.req) begin
-                        addr  <= bus_req.addr;
-                        write <= bus_req.write;
-                        wdata <= bus_req.wdata[1:0];
-                        state <= B_DONE;
+                        addr        <= bus_req.addr[12:0];
+                        write       <= bus_req.write;
+                        wdata       <= bus_req.wdata[1:0];
+                        target      <= target_next;
+                        target_slot <= slot_next;
+                        state       <= B_DONE;
                     end
                 end
 
@@ -561,20 +583,18 @@ module mmtp_monitor
                 B_HIST: begin
                     wait_count <= wait_count + 4'd1;
                     if (wait_count == 4'(HIST_WAIT)) begin
-                        logic [17:0] a;
-                        logic [17:0] b;
-                        a = dt_data;
-                        b = '0;
-                        for (int p = 0; p < NPLANE; p++) begin
-                            a |= half_a[p];
-                            b |= half_b[p];
-                        end
-                        bus_rsp.done  <= 1'b1;
-                        bus_rsp.err   <= 1'b0;
-                        bus_rsp.rdata <= hist_clearing ? '0
-                                       : (a == '1 || b == '1 ? SATURATED : '0) | 32'(19'(a) + 19'(b));
-                        state         <= B_IDLE;
+                        bin_a <= bin_a_now;
+                        bin_b <= bin_b_now;
+                        state <= B_SUM;
                     end
+                end
+
+                B_SUM: begin
+                    bus_rsp.done  <= 1'b1;
+                    bus_rsp.err   <= 1'b0;
+                    bus_rsp.rdata <= hist_clearing ? '0
+                                   : (bin_a == '1 || bin_b == '1 ? SATURATED : '0) | 32'(19'(bin_a) + 19'(bin_b));
+                    state         <= B_IDLE;
                 end
 
                 default: state <= B_IDLE;
