@@ -127,16 +127,21 @@ module mmtp_monitor_count #(
                 want_clear <= 1'b1;
 
             if (start_pass) begin
-                pass      <= want_clear ? V_CLEAR : V_SNAPSHOT;
                 pass_left <= 8'd128;
-                if (want_clear)
+                if (want_clear) begin
+                    pass       <= V_CLEAR;
                     want_clear <= clear;
-                else
+                end else begin
+                    pass          <= V_SNAPSHOT;
                     want_snapshot <= snapshot;
+                end
             end
 
             if (ph == 2'd0) begin
-                visit      <= pass_left != '0 ? pass : V_COUNT;
+                if (pass_left != '0)
+                    visit <= pass;
+                else
+                    visit <= V_COUNT;
                 last_visit <= pass_left == 8'd1;
                 if (pass_left != '0)
                     pass_left <= pass_left - 8'd1;
@@ -235,7 +240,7 @@ module mmtp_monitor_count #(
     // ------------------------------------------------------------------------
     // Block, 512 x 32, one read and one write port
     // ------------------------------------------------------------------------
-    // A slot reads its count in phase 0 and its last taken value in phase 1.
+    // A slot reads its last taken value in phase 0 and its count in phase 1.
     // Its results are written in the next slot: count, taken value, copy and
     // the second copy of a clear in phases 0 to 3.
     (* no_rw_check *) logic [31:0] words [512];
@@ -251,8 +256,8 @@ module mmtp_monitor_count #(
 
     always_comb begin
         case (ph)
-            2'd0:    read_addr = {R_COUNT, slot};
-            2'd1:    read_addr = {R_TAKEN, slot};
+            2'd0:    read_addr = {R_TAKEN, slot};
+            2'd1:    read_addr = {R_COUNT, slot};
             default: read_addr = {shown ? R_SHOT1 : R_SHOT0, read_slot};
         endcase
     end
@@ -298,15 +303,16 @@ module mmtp_monitor_count #(
 
     always_ff @(posedge clk) begin
         if (ph == 2'd1)
-            count_old <= data;
-        if (ph == 2'd2)
             taken_old <= data[15:0];
+        if (ph == 2'd2) begin
+            count_old   <= data;
+            delta_now   <= (taken_now - taken_old) & keep;
+            delta_copy  <= (taken_copy - taken_old) & keep;
+            delta_clear <= (taken_now - taken_copy) & keep;
+        end
     end
 
-    assign keep        = wide ? 16'hFFFF : short ? 16'h00FF : 16'h03FF;
-    assign delta_now   = (taken_now - taken_old) & keep;
-    assign delta_copy  = (taken_copy - taken_old) & keep;
-    assign delta_clear = (taken_now - taken_copy) & keep;
+    assign keep = wide ? 16'hFFFF : short ? 16'h00FF : 16'h03FF;
 
     always_ff @(posedge clk) begin
         if (ph == 2'd3) begin

@@ -75,7 +75,7 @@ module mmtp_monitor_hist #(
     end
 
 `ifndef SYNTHESIS
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
         if (!rst && start && tick != 2'd2 && (step_a != '0 || use_b))
             $error("mmtp_monitor_hist: start with hits in flight");
     end
@@ -84,56 +84,53 @@ module mmtp_monitor_hist #(
     // ------------------------------------------------------------------------
     // Block, both ports read and write
     // ------------------------------------------------------------------------
-    // The ports never write one bin in the same cycle, and no bin is read in
-    // the cycle of its write, so read-during-write is left undefined
-    (* no_rw_check *) logic [COUNT_W-1:0] counts [2**BIN_W];
-
+    // A read in tick 0 leaves the output registers in tick 2. A port reads
+    // in tick 2 only when it writes, because the other port may write the
+    // same bin then. The reset of port B in tick 1 zeroes its output for
+    // the clear.
     logic [BIN_W-1:0]   addr_a;
     logic [BIN_W-1:0]   addr_b;
     logic               write_a;
     logic               write_b;
-    logic [COUNT_W-1:0] data_a;
-    logic [COUNT_W-1:0] data_b;
+    logic [COUNT_W-1:0] held_a;
+    logic [COUNT_W-1:0] held_b;
     logic [COUNT_W:0]   sum_a;
     logic [COUNT_W:0]   sum_b;
     logic               clearing;
     logic [BIN_W-1:0]   clear_at;
+    logic [COUNT_W-1:0] read_raw;
 
     assign addr_a = tick == 2'd1 ? read_bin : bin_a;
     assign addr_b = clearing ? clear_at : bin_b;
 
-    always_ff @(posedge clk) begin
-        if (write_a)
-            counts[addr_a] <= sum_a[COUNT_W-1:0];
-        data_a <= counts[addr_a];
-    end
-
-    always_ff @(posedge clk) begin
-        if (write_b)
-            counts[addr_b] <= sum_b[COUNT_W-1:0];
-        data_b <= counts[addr_b];
-    end
+    mmtp_monitor_ram counts (
+        .clk    (clk),
+        .ce_a   (tick != 2'd2 || write_a),
+        .we_a   (write_a),
+        .rst_a  (1'b0),
+        .addr_a (addr_a),
+        .din_a  (sum_a[COUNT_W-1:0]),
+        .dout_a (held_a),
+        .ce_b   (tick == 2'd0 || write_b),
+        .we_b   (write_b),
+        .rst_b  (tick == 2'd1 && clear_we),
+        .addr_b (addr_b),
+        .din_b  (sum_b[COUNT_W-1:0]),
+        .dout_b (held_b)
+    );
 
     // ------------------------------------------------------------------------
     // Saturating increments
     // ------------------------------------------------------------------------
-    // The bins go straight into registers, because the block output takes
-    // 4.1 ns. A sum that carries out of the bin is not written, which keeps
-    // a bin at full scale without a compare before the adder. Two hits on
-    // one bin read it on both ports, and when 2 does not fit, port B writes
-    // the bin plus one instead, which reaches full scale or is not written.
-    logic [COUNT_W-1:0] held_a;
-    logic [COUNT_W-1:0] held_b;
-    logic [COUNT_W-1:0] read_raw;
-
+    // A sum that carries out of the bin is not written, which keeps a bin at
+    // full scale without a compare before the adder. Two hits on one bin
+    // read it on both ports, and when 2 does not fit, port B writes the bin
+    // plus one instead, which reaches full scale or is not written.
     always_ff @(posedge clk) begin
-        if (tick == 2'd1) begin
-            held_a   <= data_a;
-            held_b   <= clear_we ? '0 : data_b;
+        if (tick == 2'd1)
             clear_at <= clear_bin;
-        end
-        if (tick == 2'd2)
-            read_raw <= data_a;
+        if (tick == 2'd0)
+            read_raw <= held_a;
     end
 
     always_ff @(posedge clk) begin

@@ -6,3 +6,6 @@
 
 // The package is linted with the whole design
 lint_off -rule UNUSEDPARAM -file "*rtl/mmtp_pkg.sv"
+
+// The block model keeps its declaration initializers
+lint_off -rule PROCASSINIT -file "*sim/ecp5/DP16KD.v"

@@ -8,14 +8,15 @@ here=tb/unit/monitor
 out=${BUILD:-build/unit/monitor}
 mkdir -p "$out"
 
-rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
+rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_ram.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
+model=sim/ecp5/DP16KD.v
 
 # Lint
-verilator --lint-only -Wall $here/lint.vlt $rtl --top-module mmtp_monitor
+verilator --lint-only -Wall --timescale 1ns/1ps $here/lint.vlt $model $rtl --top-module mmtp_monitor
 
 # Testbench
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal \
-    $here/lint.vlt $rtl $here/tb_monitor.sv --top-module tb_monitor \
+    $here/lint.vlt $model $rtl $here/tb_monitor.sv --top-module tb_monitor \
     -Mdir "$out/obj" -o tb_monitor > "$out/verilate.log"
 
 # Cases, each ending in one summary line
