@@ -636,6 +636,52 @@ for 32 cycles and the domain before it in the release order has been out of
 reset for 16 cycles (Clocks and Resets, section 2.1). Commands to one domain
 less than three osc40_clk cycles apart may cancel each other (section 7.1).
 
+8.10 Monitoring Reads, Snapshot and Clear
+-----------------------------------------
+
+The monitor of the Specification (section 15) serves its counter and
+histogram words from the core domain. The outcome where a read or a command
+meets counting is given in the following table.
+
+=====================================  ========================================
+Case                                   Outcome
+=====================================  ========================================
+Counter read while events are counted  The read returns the last completed
+                                       snapshot copy, which does not change
+                                       with counting
+Counter read during a snapshot pass    The previous copy. MON_STATUS bits 15:8
+                                       change when the new copy is shown, and
+                                       every read after that returns it
+Counter read during a clear pass       Zero, and the cleared copy after it
+Snapshot while events are counted      All counts are taken in one core cycle,
+                                       4.3 us before the copy is shown.
+                                       Counting continues, and no event is lost
+                                       or counted twice.
+Clear while events are counted         Every count restarts from zero in one
+                                       core cycle, and an event after that
+                                       cycle counts after the clear
+Snapshot or clear during a pass        Waits for the end of the pass, at most
+                                       4.34 us. A waiting clear goes before a
+                                       waiting snapshot, and a second command
+                                       of one kind merges with the waiting one
+Bin read while hits arrive             The bin with the hits of every crossing
+                                       written before the read, the two halves
+                                       of a strip bin at one crossing boundary
+Hits during a histogram clear          Not counted. The clear takes 25.7 us,
+                                       and a bin read during it returns zero
+ENABLE cleared while hits arrive       Hits that reach the histograms after
+                                       the write are not counted
+Core reset                             Counters, histograms and flags restart
+                                       from zero and ENABLE is set, except
+                                       CLOCK_LOSSES, which only a clear resets
+=====================================  ========================================
+
+A crossing whose hits are in the histogram pipeline when a clear starts is
+counted and then cleared, and its overflow flags are dropped. HITS and the
+sum of a plane's bins agree only while no frames of the plane are accepted
+(for example with the plane disabled), because the copy and the bins are
+read at different times.
+
 9 Deviations
 ============
 

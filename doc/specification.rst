@@ -739,3 +739,194 @@ holds the region of interest of bin 64 YI + XI in bits 7:0.
 The translation, coefficient, KT and region tables are written in tick 2
 of a crossing, and a lookup in the crossing of the write returns the old
 or the new value.
+
+15 Monitoring
+=============
+
+15.1 Design
+-----------
+
+The monitor runs in the core domain. It counts the events of the planes,
+the quarters and the output link, and it keeps a strip occupancy histogram
+for every plane and a delta-theta histogram of the candidates sent. All
+its words are read through one register target in the core domain.
+
+Every counter is 32 bits wide and wraps at 2^32. The counts live in one
+block RAM. Each source has a short pending counter in the fabric (for the
+link monitor and translator counters, the low bits of their own running
+counters), and a sweep visits every one of 128 slots once per 512 core
+cycles and adds what was pending since its last visit. A counter word is
+never read live. It is read from a snapshot copy, which holds all counts
+as they stood in one core cycle.
+
+15.2 Plane Counters
+-------------------
+
+Plane p (1 to 8) has 16 words from 0x000100 + 16 (p - 1). The words are
+given in the following table, where offsets 11 to 15 are unmapped.
+
+======  ==============  ======================================================
+Offset  Name            Count or content
+======  ==============  ======================================================
+0       GOOD_FRAMES     Frames classed good by the link monitor, which includes
+                        the training frame of the BCR crossing
+1       BAD_FRAMES      Frames classed bad by the link monitor
+2       STALE_FRAMES    Frames whose crossing number did not match
+3       REALIGNS        Alignments completed by the receiver
+4       PARITY_ERRORS   Hits dropped for odd parity (section 5.2)
+5       OUT_OF_RANGE    Hits dropped for an invalid table entry (section 5.2)
+6       HIT_OVERFLOWS   Accepted frames with the overflow flag (bit 52) set
+7       ERROR_FLAGS     Accepted frames with the error flag (bit 51) set
+8       MASKS           Changes of the plane from unmasked to masked
+9       HITS            Hits of accepted frames with a slot index below the
+                        hit count and even parity
+10      LINK_STATUS     Bit 0 plane masked, bit 1 receiver aligned, read live
+======  ==============  ======================================================
+
+An accepted frame is a frame passed to translation, a good data frame of an
+unmasked, enabled plane. Offsets 0 to 5 follow the counters of the link
+monitor and the translator, so they count as those do. A plane is
+masked after a core reset, and that state is not counted as a mask. HITS
+counts the same hits as the strip occupancy histogram (section 15.5), also
+while the histograms are disabled.
+
+15.3 Quarter and Link Counters
+------------------------------
+
+Quarter q (0 to 3) has 16 words from 0x000200 + 16 q, and the link words
+follow at 0x000240. They are given in the following table. Offsets 3 to 15
+of a quarter and addresses 0x000245 to 0x00025F are unmapped.
+
+==========  ==============  ==================================================
+Address     Name            Count or content
+==========  ==============  ==================================================
++0          ROAD_OVERFLOWS  Selected roads beyond the third of a crossing,
+                            summed over crossings (section 6.5)
++1          FITS_PASSED     Fits of the quarter that passed the cut
++2          FITS_CUT        Fits of the quarter computed and cut
+0x000240    CANDIDATES      Candidate words sent with their valid bit set,
+                            both slots
+0x000241    CLOCK_LOSSES    Losses of the crossing clock (section 10.3)
+0x000242    HIST_OVERFLOW   Bit p - 1 plane p histogram, bit 8 delta-theta
+                            histogram, set when a hit was not counted
+0x000243    HIST_CONTROL    Histogram control, section 15.6
+0x000244    MON_STATUS      Snapshot and clear state, section 15.4
+==========  ==============  ==================================================
+
+CLOCK_LOSSES counts the losses that the core sees outside a core reset.
+Every loss is followed by a core reset, which clears the other counters, so
+this count is kept through a core reset and is cleared only by the clear
+command. It counts from zero after configuration.
+
+15.4 Snapshot and Clear
+-----------------------
+
+A snapshot (CONTROL bit 8) and a clear (CONTROL bit 9) reach the core
+through toggle synchronizers. Each starts a pass of the sweep, and the
+pending counts of all slots are copied in the core cycle where the pass
+starts. This cycle is the instant of the command. A snapshot pass writes the
+counts at that instant into the snapshot copy. A clear pass restarts every
+count from zero at that instant and sets every word of the copy to zero.
+A core reset runs a clear pass of its own.
+
+The register MON_STATUS is given in the following table.
+
+======  ==============  ===================================================
+Bits    Name            Meaning
+======  ==============  ===================================================
+0       SNAPSHOT_BUSY   A snapshot pass runs
+1       CLEAR_BUSY      A clear pass runs, including the pass after reset
+15:8    SNAPSHOTS       Snapshot passes completed, wrapping at 256
+23:16   CLEARS          Clear passes completed, wrapping at 256
+======  ==============  ===================================================
+
+The timing of a command in core cycles (8.33 ns) is given in the following
+table.
+
+=============================================  ============  =========
+Step                                           Cycles        Time
+=============================================  ============  =========
+Toggle synchronizer to the pending command     3             25 ns
+Command to the instant, no pass running        at most 5     42 ns
+Instant to the end of the pass                 516           4.30 us
+Command to the instant, behind a running pass  at most 521   4.34 us
+=============================================  ============  =========
+
+Counter words read the copy of the last completed snapshot pass. A read
+during a snapshot pass returns the previous copy, and the new copy is shown
+at once for every word when MON_STATUS bits 15:8 change. A read during a
+clear pass returns zero. Only one pass runs at a time. A command that
+arrives during a pass waits for its end, a clear before a snapshot, and a
+second command of one kind that arrives while the first still waits is
+merged with it. A clear also clears CLOCK_LOSSES and the histograms
+(section 15.6).
+
+An event reaches its pending counter one or two core cycles after it enters
+the monitor. An event in those cycles around the instant therefore falls in
+this snapshot or only in the next one, and no event is lost or counted
+twice.
+
+15.5 Strip Occupancy Histograms
+-------------------------------
+
+Plane p has a histogram of 1,024 bins at 0x030000 + 0x400 (p - 1) + k,
+where k = 64 chip + address is the strip of a hit. Every hit counted by
+HITS adds one to its bin, also two hits of one frame on one strip. The bins
+of a plane are kept in two blocks, one for hit slots 0 and 1 and one for
+slots 2 and 3, and a read returns their sum. Each half of a bin is an
+18-bit count that stops at its full scale of 262,143. A hit that finds its
+half at full scale is not counted and sets bit p - 1 of HIST_OVERFLOW. The bin word is given in the following table.
+
+======  =========  ======================================================
+Bits    Name       Meaning
+======  =========  ======================================================
+18:0    COUNT      Sum of the two halves, at most 524,286
+31      SATURATED  At least one half stands at full scale
+======  =========  ======================================================
+
+Both halves take two hits of every crossing, so the histograms follow the
+full input rate of four hits per plane per crossing. A strip hit in slots 0
+and 1 of every crossing brings its first half to full scale after 131,072
+crossings (3.3 ms).
+
+15.6 Delta-Theta Histogram and Histogram Control
+------------------------------------------------
+
+The delta-theta histogram counts every candidate word sent with its valid
+bit set, in both slots. Bin b (0 to 255) at 0x032000 + b counts the words
+whose delta-theta field (bits 23:16, signed, LSB 2^-13 rad) equals
+b - 128. The cut at DT_LIMIT of at most 3,932 keeps every
+candidate in bins 5 to 251. A bin is an 18-bit count with the full scale,
+the word format (bit 31 at full scale) and the overflow rule of one half
+of a strip bin, and its flag is bit 8 of HIST_OVERFLOW.
+
+The register HIST_CONTROL is given in the following table.
+
+======  ========  ======  ======  ============================================
+Bits    Name      Access  Reset   Meaning
+======  ========  ======  ======  ============================================
+0       ENABLE    RW      1       Histograms count. When clear, they hold.
+1       CLEAR     W1      0       Clears all bins and HIST_OVERFLOW
+2       CLEARING  R       1       A histogram clear runs
+======  ========  ======  ======  ============================================
+
+A histogram clear starts with a CLEAR write, a clear command or a core
+reset. Counting stops at once, zeros are written from six cycles later at
+one bin of every block per three cycles, and the clear ends after 3,078
+cycles (25.7 us). Hits that reach the histograms during the clear are not
+counted, and a bin read during the clear returns zero. The counters and
+HITS are not affected by ENABLE or CLEAR. A bin read returns the live
+count (section 15.7).
+
+15.7 Register Access
+--------------------
+
+The monitor answers a read of a counter or histogram word within 12 core
+cycles. A read or write of an unmapped address in its ranges ends with
+err. A write to a mapped word other than HIST_CONTROL is acknowledged and
+has no effect.
+
+A bin is read in the tick of its blocks that neither reads nor writes a
+hit, so the read returns the count of all crossings whose hits were
+written before that tick. The two halves of a strip bin are updated in the
+same ticks, so their sum always belongs to one crossing boundary.
