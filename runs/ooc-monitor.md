@@ -1,0 +1,84 @@
+# Out-of-Context Timing of the Monitor
+
+## 1 Setup
+
+The monitor (`mmtp_monitor` with its counter block, 17 histogram blocks and the sync cells) was synthesized with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed alone with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 160`, seeds 1 and 2.
+
+    tb/unit/monitor/ooc_timing.sh 1 2
+
+The script runs one nextpnr process per seed side by side and prints the Fmax and the worst path of each report with the fitter's summary script. All ports of the monitor are ports of the placed design, so the paths from the taps and the register bus start at pins.
+
+## 2 Results
+
+The routed maximum frequency of the core clock, constrained to 160 MHz, is given in the following table for the final RTL (commit cb63dba).
+
+| Unit    | Seed 1 | Seed 2 |
+|---------|-------:|-------:|
+| Monitor | 166.72 | 172.62 |
+
+Both seeds pass. The report lines of seed 1 are as follows.
+
+    Info: Max frequency for clock 'clk': 166.72 MHz (PASS at 160.00 MHz)
+    Info:               DP16KD:      18/    208     8%
+    Info:           TRELLIS_FF:    5725/  83640     6%
+    Info:         TRELLIS_COMB:    3952/  83640     4%
+
+The utilization after synthesis is given in the following table. The rows of the parts come from separate syntheses of one histogram block and of the counter block behind a wrapper with the 101 used slots, so they are approximate, and the rest is the frame decode, the pending counters, the clear sequencer and the register target.
+
+| Part                | LUT4  | CCU2C | LUT4 with both CCU2C halves | FF     | DP16KD |
+|---------------------|------:|------:|----------------------------:|-------:|-------:|
+| Monitor             | 2,274 |   656 |                       3,586 |  5,725 |     18 |
+| 17 histogram blocks |   850 |   340 |                       1,530 |  1,241 |     17 |
+| Counter block       |  ~880 |    64 |                      ~1,010 | ~2,860 |      1 |
+| Rest                |  ~540 |  ~252 |                      ~1,045 | ~1,620 |      0 |
+
+The target of about 2,500 LUT4 is met for the LUT4 cells. Counted with both halves of every CCU2C, as the other run records do, the monitor takes 3,586 LUT4. The carry cells are the two 19-bit adders of every histogram block (one per port), the 32-bit count and copy adders of the sweep, and 426 bits of pending counters.
+
+## 3 Worst Paths
+
+On both seeds the worst path runs from the output register of a histogram block through the port A adder and the write enable of port B back into the block. On seed 1 it is as follows.
+
+    clk-to-q  0.74  counts.block (output register)   DOA
+    routing   1.25  -> sum_a
+    logic     1.16  sum_a (carry chain, 19 bits)
+    routing   0.73  -> sum_b
+    logic     0.18  write_b
+    routing   0.45  -> we_b
+    logic     0.18  ce_b
+    routing   0.50  -> counts.block                  CEB
+    setup     0.26
+    total     6.00 ns (166.7 MHz)
+
+The carry out of the port A sum decides whether port B writes full scale, which puts the adder and two LUT levels before the port B enables. The block read of tick 0 and the write of tick 2 bound the pipeline, so the path cannot take another register without forwarding between crossings.
+
+## 4 Changes
+
+The first version multiplexed the pending counts and the copies of 101 slots into the sweep and the reads of the 17 blocks into the register data. It came to 3,561 LUT4 and 622 CCU2C and was not placed. An earlier form with a true dual-port counter block took 19 DP16KD, one over the limit, and the counter block became a 512 x 36 pseudo dual-port block.
+
+The multiplexers were replaced by tap registers that are held at zero through their flip-flop reset unless their slot is selected, followed by an OR tree, which took the design to 2,474 LUT4. The first placement then failed at 132.08 and 129.18 MHz. The worst paths were the copy enable of 1,000 flip-flops, decided by a LUT chain from the command synchronizer, and the saturation compare of a bin in series with its adder. The copy enable now comes from a register decided one cycle ahead. Moving the compare to the block read did not help (129.67 and 131.20 MHz), because the block output of an inferred DP16KD takes 4.10 ns:
+
+    clk-to-q  4.10  g_plane[5].slots_01.counts.0.0
+    routing   1.27  -> near_a
+    ...
+    total     7.71 ns (129.7 MHz)
+
+Saturation now comes from the carry out of the adder. A sum that carries out is not written, and for two hits on a bin one below full scale port B writes the bin plus one. This gave 143.04 and 154.68 MHz. The worst paths were then the register data, where the bin read ran through the OR tree and the 19-bit sum in one cycle, and the address decode ahead of the response. The decode now happens when the request is taken and the sum has a state of its own, which gave 167.84 and 172.06 MHz.
+
+Moving the subtraction of the sweep a phase earlier cost seed 1 its pass (150.47 MHz), on a path from an inferred block straight into a register with 2.38 ns of routing. Yosys maps inferred memories to DP16KD without the output register, so the histogram blocks are now placed as DP16KD cells with REGMODE OUTREG (`mmtp_monitor_ram`), and the reads are taken from those registers. The steps are given in the following table, where COMB is the packed TRELLIS_COMB count.
+
+| Step                                        | LUT4  | CCU2C | COMB  | FF    | Seed 1 (MHz) | Seed 2 (MHz) |
+|---------------------------------------------|------:|------:|------:|------:|-------------:|-------------:|
+| Multiplexed slots, 19 blocks                | 4,083 |   686 |    -- | 4,505 | not placed   | not placed   |
+| Multiplexed slots, 18 blocks                | 3,561 |   622 |    -- | 4,301 | not placed   | not placed   |
+| Tap registers and OR trees                  | 2,474 |   622 | 4,084 | 5,906 | 132.08       | 129.18       |
+| Copy enable registered, compare at the read |    -- |    -- | 4,141 | 5,959 | 129.67       | 131.20       |
+| Saturation from the carry out               |    -- |    -- | 3,943 | 6,247 | 143.04       | 154.68       |
+| Decode at the request, sum state            | 2,236 |   656 | 3,914 | 6,289 | 167.84       | 172.06       |
+| Sweep subtraction a phase earlier           | 2,242 |   656 | 3,920 | 6,337 | 150.47       | 182.32       |
+| DP16KD with output registers (final)        | 2,274 |   656 | 3,952 | 5,725 | 166.72       | 172.62       |
+
+The step with the earlier subtraction was not committed on its own, and it is part of the final commit.
+
+## 5 Not Checked
+
+Hold time is not reported by nextpnr-ecp5 0.11.1 and was not checked. Only seeds 1 and 2 were run. The counter block is still inferred, so its reads go from the block output (4.10 ns) straight into registers, and their margin is not reported because they were not the worst path on either seed. The monitor has not been placed with the rest of the design, where its blocks and the histogram adders share the block RAM rows with the fitters and translators.
