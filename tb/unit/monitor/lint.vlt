@@ -1,0 +1,11 @@
+// ----------------------------------------------------------------------------
+// lint.vlt  Lint waivers for the monitor unit build
+// ----------------------------------------------------------------------------
+
+`verilator_config
+
+// The package is linted with the whole design
+lint_off -rule UNUSEDPARAM -file "*rtl/mmtp_pkg.sv"
+
+// The block model keeps its declaration initializers
+lint_off -rule PROCASSINIT -file "*sim/ecp5/DP16KD.v"
