@@ -391,11 +391,10 @@ module mmtp_core
     // ------------------------------------------------------------------------
     // Road finder and road hit store
     // ------------------------------------------------------------------------
-    logic [1:0]         road_phase;
-    road_sel_t          roads       [NQUARTER];
-    hit_t               cur         [NPLANE][NSLOT];
-    hit_t               prev        [NPLANE][NSLOT];
-    logic [SLOPE_W-1:0] prev2_slope [NPLANE][NSLOT];
+    logic [1:0]                     road_phase;
+    road_sel_t                      roads [NQUARTER];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] cur   [NPLANE][NSLOT];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] prev  [NPLANE][NSLOT];
 
     logic [7:0]         overflow_count [NQUARTER];
 
@@ -418,15 +417,21 @@ module mmtp_core
         .in_phase    (hit_phase[0]),
         .hit_in      (hits),
         .cur         (cur),
-        .prev        (prev),
-        .prev2_slope (prev2_slope)
+        .prev        (prev)
     );
 
     // ------------------------------------------------------------------------
     // Fitters
     // ------------------------------------------------------------------------
-    logic [1:0] fit_phase [NQUARTER];
-    fit_t       fits      [NQUARTER];
+    logic [1:0]  fit_phase  [NQUARTER];
+    fit_t        fits       [NQUARTER];
+    logic        fit_cut    [NQUARTER];
+
+    // Only fitter 0 answers table reads, the others hold the same tables.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] fit_rdata  [NQUARTER];
+    logic        fit_rvalid [NQUARTER];
+    /* verilator lint_on UNUSEDSIGNAL */
 
     for (genvar q = 0; q < NQUARTER; q++) begin : g_fit
         mmtp_track_fitter #(
@@ -434,17 +439,20 @@ module mmtp_core
             .KT_INIT   ({TABLE_DIR, "/kt.hex"}),
             .ROI_INIT  ({TABLE_DIR, "/roi.hex"})
         ) u_fitter (
-            .clk         (clk),
-            .rst         (live_rst),
-            .cfg         (trig_cfg),
-            .table_wr    (table_wr),
-            .in_phase    (road_phase),
-            .road_in     (roads[q]),
-            .cur         (cur),
-            .prev        (prev),
-            .prev2_slope (prev2_slope),
-            .out_phase   (fit_phase[q]),
-            .fit_out     (fits[q])
+            .clk          (clk),
+            .rst          (live_rst),
+            .cfg          (trig_cfg),
+            .table_wr     (table_wr),
+            .table_rd     (table_rd),
+            .in_phase     (road_phase),
+            .road_in      (roads[q]),
+            .cur          (cur),
+            .prev         (prev),
+            .out_phase    (fit_phase[q]),
+            .fit_out      (fits[q]),
+            .fit_cut      (fit_cut[q]),
+            .table_rdata  (fit_rdata[q]),
+            .table_rvalid (fit_rvalid[q])
         );
     end
 
@@ -507,17 +515,25 @@ module mmtp_core
     for (genvar q = 0; q < NQUARTER; q++) begin : g_mon_quarter
         assign mon_overflow[8 * q +: 8]                    = overflow_count[q];
         assign mon_fits[$bits(fit_t) * q +: $bits(fit_t)] = fits[q];
+        assign mon_fit_cut[q]                              = fit_cut[q];
     end
 
     assign mon_masked    = plane_masked;
     assign mon_aligned   = plane_aligned;
     assign mon_fit_phase = fit_phase[0];
-    assign mon_fit_cut   = '0;
     assign mon_lost      = lost_seen;
 
+    // ------------------------------------------------------------------------
     // Table reads
-    assign table_rdata  = '0;
-    assign table_rvalid = 1'b0;
+    // ------------------------------------------------------------------------
+    logic [31:0] trans_rdata;
+    logic        trans_rvalid;
+
+    // Translation table reads, not yet answered by the translators
+    assign {trans_rvalid, trans_rdata} = '0;
+
+    assign table_rdata  = fit_rdata[0] | trans_rdata;
+    assign table_rvalid = fit_rvalid[0] | trans_rvalid;
 
     // ------------------------------------------------------------------------
     // Latency check against the units

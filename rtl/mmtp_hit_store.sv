@@ -9,16 +9,27 @@ module mmtp_hit_store
 #(
     parameter int DELAY = 13
 ) (
-    input  wire logic               clk,
-    input  wire logic               rst,
+    input  wire logic                                clk,
+    input  wire logic                                rst,
 
-    input  wire logic [1:0]         in_phase,
-    input  wire hit_t               hit_in      [NPLANE][2],
+    input  wire logic [1:0]                          in_phase,
+    input  wire hit_t                                hit_in [NPLANE][2],
 
-    output hit_t                    cur         [NPLANE][NSLOT],
-    output hit_t                    prev        [NPLANE][NSLOT],
-    output logic [SLOPE_W-1:0]      prev2_slope [NPLANE][NSLOT]
+    output logic [ROAD_W+2*ROAD_SHIFT+2:0]           cur    [NPLANE][NSLOT],
+    output logic [ROAD_W+2*ROAD_SHIFT+2:0]           prev   [NPLANE][NSLOT]
 );
+
+    // ------------------------------------------------------------------------
+    // Candidate word
+    // ------------------------------------------------------------------------
+    // Fields from the top: valid, zero, road - a, -U, U. With the offset
+    // o = S - 65536 - 512 road, U = o + 256 when o < 256 (a = 1) and o - 256
+    // otherwise (a = 0), which is {~S[8], S[7:0]}. Then S - centre(R) =
+    // 512 (road - a - R) + U for every road R, so the fitters need only a
+    // subtraction of R. Zero marks U = 0, where -U carries into the upper part.
+    localparam int LOW_W  = ROAD_SHIFT;
+    localparam int ADJ_W  = ROAD_W + 1;
+    localparam int CAND_W = ADJ_W + 2 * LOW_W + 2;
 
     // ------------------------------------------------------------------------
     // Delay split
@@ -34,31 +45,38 @@ module mmtp_hit_store
         $error("mmtp_hit_store: DELAY must be at least 2");
     end
 
+    if (SLOPE_BASE % (1 << ROAD_SHIFT) != 0) begin : g_bad_code
+        $error("mmtp_hit_store: slope base not on a road boundary");
+    end
+
     // ------------------------------------------------------------------------
-    // Per plane: held pairs, then the stages
+    // Per plane: candidate words, held pairs, then the stages
     // ------------------------------------------------------------------------
     // Stage s holds crossing N - s + 1 once crossing N is complete. The
     // enables are registered one tick ahead, one copy per plane, and kept so
     // that synthesis does not merge the copies into one net of several
     // thousand loads.
-    //
-    // Hits are copied to a local before a field is read or cleared, and the
-    // arrays are moved element by element, because Icarus can neither select
-    // a field of an array element nor assign a whole unpacked array.
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        logic capture_first;
-        logic shift;
-        hit_t incoming    [2];
-        hit_t first_pair  [2];
-        hit_t second_pair [2];
-        hit_t stage       [STAGES + 1][NSLOT];
+        logic              capture_first;
+        logic              shift;
+        logic [CAND_W-1:0] incoming    [2];
+        logic [CAND_W-1:0] first_pair  [2];
+        logic [CAND_W-1:0] second_pair [2];
+        logic [CAND_W-1:0] stage       [STAGES + 1][NSLOT];
 
+        // Candidate words of the input pair
         always_comb
             for (int l = 0; l < 2; l++) begin
-                hit_t in_hit;
-                in_hit       = hit_in[p][l];
-                in_hit.valid = in_hit.valid && !rst;
-                incoming[l]  = in_hit;
+                /* verilator lint_off UNUSEDSIGNAL */
+                hit_t             in_hit;
+                /* verilator lint_on UNUSEDSIGNAL */
+                logic [LOW_W-1:0] low;
+                logic [ADJ_W-1:0] adjusted;
+
+                in_hit   = hit_in[p][l];
+                low      = {~in_hit.slope[LOW_W-1], in_hit.slope[LOW_W-2:0]};
+                adjusted = {1'b0, in_hit.road} - ADJ_W'(low[LOW_W-1]);
+                incoming[l] = {in_hit.valid && !rst, low == '0, adjusted, LOW_W'(-low), low};
             end
 
         (* keep *) always_ff @(posedge clk) begin
@@ -68,10 +86,10 @@ module mmtp_hit_store
 
         always_ff @(posedge clk) begin
             for (int l = 0; l < 2; l++) begin
-                hit_t held;
+                logic [CAND_W-1:0] held;
                 held = capture_first ? incoming[l] : first_pair[l];
                 if (rst)
-                    held.valid = 1'b0;
+                    held[CAND_W-1] = 1'b0;
                 first_pair[l] <= held;
             end
         end
@@ -87,16 +105,16 @@ module mmtp_hit_store
 
             always_ff @(posedge clk) begin
                 for (int l = 0; l < 2; l++) begin
-                    hit_t held;
+                    logic [CAND_W-1:0] held;
                     held = capture_second ? incoming[l] : second_pair[l];
                     if (rst)
-                        held.valid = 1'b0;
+                        held[CAND_W-1] = 1'b0;
                     second_pair[l] <= held;
                 end
             end
         end
 
-        hit_t entering [NSLOT];
+        logic [CAND_W-1:0] entering [NSLOT];
 
         assign entering[0] = first_pair[0];
         assign entering[1] = first_pair[1];
@@ -105,26 +123,19 @@ module mmtp_hit_store
 
         always_ff @(posedge clk) begin
             for (int n = 0; n < NSLOT; n++) begin
-                hit_t held;
-                /* verilator lint_off UNUSEDSIGNAL */
-                hit_t oldest;
-                /* verilator lint_on UNUSEDSIGNAL */
+                logic [CAND_W-1:0] held;
 
                 held = shift ? entering[n] : stage[0][n];
                 if (rst)
-                    held.valid = 1'b0;
+                    held[CAND_W-1] = 1'b0;
                 stage[0][n] <= held;
 
                 for (int s = 1; s <= STAGES; s++) begin
                     held = shift ? stage[s - 1][n] : stage[s][n];
                     if (rst)
-                        held.valid = 1'b0;
+                        held[CAND_W-1] = 1'b0;
                     stage[s][n] <= held;
                 end
-
-                oldest = stage[STAGES][n];
-                if (shift)
-                    prev2_slope[p][n] <= oldest.slope;
             end
         end
 

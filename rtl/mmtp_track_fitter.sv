@@ -11,21 +11,25 @@ module mmtp_track_fitter
     parameter KT_INIT   = "",
     parameter ROI_INIT  = ""
 ) (
-    input  wire logic               clk,
-    input  wire logic               rst,
+    input  wire logic                           clk,
+    input  wire logic                           rst,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire trig_cfg_t          cfg,
+    input  wire trig_cfg_t                      cfg,
     /* verilator lint_on UNUSEDSIGNAL */
-    input  wire table_wr_t          table_wr,
+    input  wire table_wr_t                      table_wr,
+    input  wire table_rd_t                      table_rd,
 
-    input  wire logic [1:0]         in_phase,
-    input  wire road_sel_t          road_in,
-    input  wire hit_t               cur         [NPLANE][NSLOT],
-    input  wire hit_t               prev        [NPLANE][NSLOT],
-    input  wire logic [SLOPE_W-1:0] prev2_slope [NPLANE][NSLOT],
+    input  wire logic [1:0]                     in_phase,
+    input  wire road_sel_t                      road_in,
+    input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] cur  [NPLANE][NSLOT],
+    input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] prev [NPLANE][NSLOT],
 
-    output logic [1:0]              out_phase,
-    output fit_t                    fit_out
+    output logic [1:0]                          out_phase,
+    output fit_t                                fit_out,
+    output logic                                fit_cut,
+
+    output logic [31:0]                         table_rdata,
+    output logic                                table_rvalid
 );
 
     localparam int LATENCY = 15;
@@ -39,23 +43,33 @@ module mmtp_track_fitter
     // Widths from the slope code
     // ------------------------------------------------------------------------
     // A road is 2^ROAD_SHIFT codes of 2^-(ROAD_SHIFT + 11) rad, and DT is kept
-    // in units of 2^-18 rad.
+    // in units of 2^-18 rad. Slopes are carried as x = S - centre(R) up to the
+    // averages and as b = S - B_MID into the multipliers, where B_MID is the
+    // middle of the code range, so that b fits the signed 18-bit operand.
     localparam int SCALE_W   = ROAD_SHIFT + 11;
     localparam int DT_SHIFT  = SCALE_W - 2;
     localparam int IDX_SHIFT = ROAD_SHIFT + 4;
     localparam int Y_SHIFT   = ROAD_SHIFT + 3;
     localparam int X_SHIFT   = ROAD_SHIFT - 2;
     localparam int MULT_W    = 17;
-    localparam int HIGH_W    = SLOPE_W > MULT_W ? SLOPE_W - MULT_W : 1;
-    localparam int SUM_X_W   = SLOPE_W + 2;
-    localparam int PRODUCT_W = SLOPE_W + 19;
-    localparam int FIT_SUM_W = PRODUCT_W + 2;
+    localparam int CAND_W    = ROAD_W + 2 * ROAD_SHIFT + 3;
+    localparam int KEY_X_W   = 2 + ROAD_SHIFT;
+    localparam int KEY_S_W   = 4 + ROAD_SHIFT;
+    localparam int XP_W      = KEY_X_W + 1;
+    localparam int XS_W      = KEY_S_W + 1;
+    localparam int B_W       = ROAD_W + ROAD_SHIFT;
+    localparam int B_MID     = SLOPE_BASE + (NROAD << (ROAD_SHIFT - 1));
+    localparam int K_W       = 20;
+    localparam int PAIR_W    = 39;
+    localparam int FIT_SUM_W = 40;
+    localparam int MEAN_W    = XS_W + 1;
+    localparam int THIRD_W   = XP_W + 2 + 17;
     localparam int D_W       = DT_SHIFT + 15;
     localparam int DT_HIGH_W = D_W + 1;
     localparam int DT_W      = 32;
 
     if (SLOPE_W - ROAD_SHIFT != 10 || SLOPE_BASE % (1 << ROAD_SHIFT) != 0
-            || (DT_SHIFT != 16 && DT_SHIFT != 18)) begin : g_bad_code
+            || B_W != 18 || B_MID != 3 << 16 || DT_SHIFT != 18) begin : g_bad_code
         $error("mmtp_track_fitter: slope code layout not supported");
     end
 
@@ -75,14 +89,28 @@ module mmtp_track_fitter
     end
 
     // ------------------------------------------------------------------------
-    // Table writes
+    // Table writes and reads
     // ------------------------------------------------------------------------
     // A write is held and performed in the next phase-2 tick. The bus must
     // leave a crossing between writes, or the later write replaces the held one.
+    // A read is held the same way and uses the write port of its block in a
+    // phase-2 tick without a write, or at once in reset, so lookups are never
+    // delayed and a read pending across a reset is still answered.
     /* verilator lint_off UNUSEDSIGNAL */
     table_wr_t write_hold;
+    table_rd_t read_hold;
     /* verilator lint_on UNUSEDSIGNAL */
     logic      write_pending;
+
+    // The read state starts from its initial value and no reset touches it
+    /* verilator lint_off PROCASSINIT */
+    logic       read_pending = 1'b0;
+    logic [1:0] read_step    = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    wire logic coef_page = table_rd.addr[23:7] == 17'h00400;
+    wire logic kt_page   = table_rd.addr[23:6] == 18'h00804;
+    wire logic roi_page  = table_rd.addr[23:12] == 12'h021;
 
     always_ff @(posedge clk) begin
         if (table_wr.we) begin
@@ -95,37 +123,62 @@ module mmtp_track_fitter
             write_pending <= 1'b0;
     end
 
-    wire logic write_now = write_pending && in_phase == 2'd2;
+    wire logic write_now = write_pending && in_phase == 2'd2 && !rst;
+    wire logic read_now  = read_pending && !write_now && (in_phase == 2'd2 || rst);
     wire logic coef_we   = write_now && write_hold.addr[23:7] == 17'h00400;
     wire logic kt_we     = write_now && write_hold.addr[23:6] == 18'h00804;
     wire logic roi_we    = write_now && write_hold.addr[23:12] == 12'h021;
+
+    always_ff @(posedge clk) begin
+        if (table_rd.re && (coef_page || kt_page || roi_page)) begin
+            read_hold    <= table_rd;
+            read_pending <= 1'b1;
+        end else if (read_now) begin
+            read_pending <= 1'b0;
+        end
+    end
+
+    wire logic [11:0] port_addr = write_now ? write_hold.addr[11:0] : read_hold.addr[11:0];
 
     // ------------------------------------------------------------------------
     // Tables
     // ------------------------------------------------------------------------
     // Each coefficient K(m, i) has its own block holding the whole image, read
     // at 8 m + i, so that the four are read in one tick. The shift F(m) is
-    // kept in registers, the unread words drop out in synthesis.
+    // kept in registers, the unread words drop out in synthesis. Block 0
+    // also answers the bus on its write port.
     logic [3:0]       precision_mask_t3;
     logic [3:0][17:0] coef_read_t4;
+    logic [17:0]      coef_bus;
 
     for (genvar i = 0; i < 4; i++) begin : g_coef
-        (* ram_style = "block" *) logic [17:0] mem [128];
+        (* ram_style = "block", no_rw_check *) logic [17:0] mem [128];
 
         initial
             if (COEF_INIT != "") $readmemh(COEF_INIT, mem);
 
-        always_ff @(posedge clk)
-            if (coef_we)
-                mem[write_hold.addr[6:0]] <= write_hold.data[17:0];
+        if (i == 0) begin : g_port
+            always_ff @(posedge clk) begin
+                if (coef_we)
+                    mem[port_addr[6:0]] <= write_hold.data[17:0];
+                coef_bus <= mem[port_addr[6:0]];
+            end
+        end else begin : g_write
+            always_ff @(posedge clk)
+                if (coef_we)
+                    mem[write_hold.addr[6:0]] <= write_hold.data[17:0];
+        end
 
         always_ff @(posedge clk)
             coef_read_t4[i] <= mem[{precision_mask_t3, 3'(i)}];
     end
 
-    (* ram_style = "logic" *) logic [17:0] shift_mem [128];
-    (* ram_style = "block" *) logic [16:0] kt_mem    [64];
-    (* ram_style = "block" *) logic [7:0]  roi_mem   [4096];
+    (* ram_style = "logic" *)                logic [17:0] shift_mem [128];
+    (* ram_style = "block", no_rw_check *)   logic [16:0] kt_mem    [64];
+    (* ram_style = "block", no_rw_check *)   logic [7:0]  roi_mem   [4096];
+
+    logic [16:0] kt_bus;
+    logic [7:0]  roi_bus;
 
     initial begin
         if (COEF_INIT != "") $readmemh(COEF_INIT, shift_mem);
@@ -137,13 +190,43 @@ module mmtp_track_fitter
         if (coef_we)
             shift_mem[write_hold.addr[6:0]] <= write_hold.data[17:0];
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         if (kt_we)
-            kt_mem[write_hold.addr[5:0]] <= write_hold.data[16:0];
+            kt_mem[port_addr[5:0]] <= write_hold.data[16:0];
+        kt_bus <= kt_mem[port_addr[5:0]];
+    end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         if (roi_we)
-            roi_mem[write_hold.addr[11:0]] <= write_hold.data[7:0];
+            roi_mem[port_addr] <= write_hold.data[7:0];
+        roi_bus <= roi_mem[port_addr];
+    end
+
+    // ------------------------------------------------------------------------
+    // Read answer
+    // ------------------------------------------------------------------------
+    // The data is zero outside the valid strobe, so that the core can merge
+    // the answers of its units with an OR. Words 8 m + 5 to 8 m + 7 of the
+    // coefficient page hold nothing and read as zero, and the shift reads as
+    // the five bits the fitter uses.
+
+    always_ff @(posedge clk) begin
+        read_step    <= {read_step[0], read_now};
+        table_rvalid <= read_step[1];
+
+        if (!read_step[1])
+            table_rdata <= '0;
+        else if (read_hold.addr[23:12] == 12'h021)
+            table_rdata <= 32'(roi_bus);
+        else if (read_hold.addr[8])
+            table_rdata <= 32'(kt_bus);
+        else if (!read_hold.addr[2])
+            table_rdata <= 32'($signed(coef_bus));
+        else if (read_hold.addr[1:0] == 2'd0)
+            table_rdata <= 32'(coef_bus[4:0]);
+        else
+            table_rdata <= '0;
+    end
 
     // ------------------------------------------------------------------------
     // Road control along the pipeline
@@ -166,13 +249,14 @@ module mmtp_track_fitter
     assign out_phase = phase_pipe[LATENCY];
 
     // ------------------------------------------------------------------------
-    // Ticks 0 to 3: hit selection
+    // Ticks 0 to 4: hit selection
     // ------------------------------------------------------------------------
-    logic       hit_t3    [NPLANE];
-    logic [2:0] select_t4 [NPLANE];
+    logic                 hit_t3   [NPLANE];
+    logic                 below_t5 [NPLANE];
+    logic [KEY_S_W-1:0]   key_t5   [NPLANE];
 
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        hit_t cand [2 * NSLOT];
+        logic [CAND_W-1:0] cand [2 * NSLOT];
 
         for (genvar n = 0; n < NSLOT; n++) begin : g_slot
             assign cand[n]         = cur[p][n];
@@ -180,110 +264,90 @@ module mmtp_track_fitter
         end
 
         if (PLANE_IS_X[p]) begin : g_x
-            mmtp_fit_select #(.DIFF_W(3)) select (
-                .clk       (clk),
-                .rst       (rst),
-                .road_in   (road_in),
-                .window    (window_x),
-                .cand      (cand),
-                .hit_t3    (hit_t3[p]),
-                .select_t4 (select_t4[p])
+            logic [KEY_X_W-1:0] key;
+
+            mmtp_fit_select #(.WINDOW_W(2)) select (
+                .clk      (clk),
+                .rst      (rst),
+                .road_in  (road_in),
+                .window   (window_x),
+                .cand     (cand),
+                .hit_t3   (hit_t3[p]),
+                .key_t5   (key),
+                .below_t5 (below_t5[p])
             );
+
+            assign key_t5[p] = KEY_S_W'(key);
         end else begin : g_s
-            mmtp_fit_select #(.DIFF_W(5)) select (
-                .clk       (clk),
-                .rst       (rst),
-                .road_in   (road_in),
-                .window    (window_s),
-                .cand      (cand),
-                .hit_t3    (hit_t3[p]),
-                .select_t4 (select_t4[p])
+            mmtp_fit_select #(.WINDOW_W(4)) select (
+                .clk      (clk),
+                .rst      (rst),
+                .road_in  (road_in),
+                .window   (window_s),
+                .cand     (cand),
+                .hit_t3   (hit_t3[p]),
+                .key_t5   (key_t5[p]),
+                .below_t5 (below_t5[p])
             );
         end
     end
 
     assign precision_mask_t3 = {hit_t3[7], hit_t3[6], hit_t3[1], hit_t3[0]};
 
-    logic [7:0] mask_t4;
+    logic [7:0] mask_t4, mask_t5;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++)
             mask_t4[p] <= hit_t3[p];
+        mask_t5 <= mask_t4;
+    end
 
     // Fields carried to the cut, shifted at the end of the file
     logic [7:0] mask_pipe    [6:14];
     logic       fit_ok_pipe  [10:14];
-    logic [4:0] shift_pipe   [6:9];
-    logic [9:0] slope10_pipe [11:14];
-    logic [7:0] roi_pipe     [13:14];
+    logic [4:0] shift_pipe   [6:10];
+    logic [9:0] slope10_pipe [12:14];
 
     // ------------------------------------------------------------------------
-    // Tick 4: slope read, coefficients
+    // Tick 4: coefficients of the planes with a hit, shift
     // ------------------------------------------------------------------------
-    // The slopes are read three ticks after the hits were compared, in the
-    // next crossing for every phase, where the hit store holds crossing N in
-    // prev and crossing N - 1 in prev2_slope.
-    logic [SLOPE_W-1:0] slope_t5 [NPLANE];
-    logic signed [17:0] coef_t5  [4];
+    // The coefficient of a plane without a hit is cleared, so that it drops
+    // out of the sum of K below whatever the table holds there.
+    logic signed [17:0] coef_t5 [4];
     logic [4:0]         shift_t5;
-    logic [7:0]         mask_t5;
 
     always_ff @(posedge clk) begin
-        for (int p = 0; p < NPLANE; p++) begin
-            /* verilator lint_off UNUSEDSIGNAL */
-            hit_t chosen;
-            /* verilator lint_on UNUSEDSIGNAL */
+        logic [3:0] present;
 
-            chosen = prev[p][select_t4[p][1:0]];
-            if (!mask_t4[p])
-                slope_t5[p] <= '0;
-            else if (select_t4[p][2])
-                slope_t5[p] <= prev2_slope[p][select_t4[p][1:0]];
-            else
-                slope_t5[p] <= chosen.slope;
-        end
-
+        present = {mask_t4[7], mask_t4[6], mask_t4[1], mask_t4[0]};
         for (int i = 0; i < 4; i++)
-            coef_t5[i] <= coef_read_t4[i];
-        shift_t5 <= shift_mem[{mask_t4[7], mask_t4[6], mask_t4[1], mask_t4[0], 3'd4}][4:0];
-        mask_t5  <= mask_t4;
+            coef_t5[i] <= present[i] ? coef_read_t4[i] : '0;
+        shift_t5 <= shift_mem[{present, 3'd4}][4:0];
     end
 
     // ------------------------------------------------------------------------
-    // Tick 5: multiplier operands, partial sums
+    // Tick 5: slopes relative to the road centre
     // ------------------------------------------------------------------------
-    // The operands are registered a second time so that the registers can sit
-    // beside the multipliers, which take no registers of their own here.
-    // Slope bits above the multiplier's 17 are multiplied in logic.
-    logic signed [17:0]        coef_t6   [4];
-    logic [MULT_W-1:0]         factor_t6 [4];
-    logic signed [HIGH_W+18:0] high_t6   [4];
-    logic [SLOPE_W:0]          sum_x12_t6, sum_x78_t6, sum_u_t6, sum_v_t6;
-    logic [2:0]                count_x_t6;
-    logic                      two_u_t6, two_v_t6, both_uv_t6;
+    logic signed [XS_W-1:0] x_t6 [NPLANE];
+    logic signed [17:0]     coef_t6 [4];
+    logic signed [K_W-1:0]  coef_pair_t6 [2];
+    logic [2:0]             count_x_t6;
+    logic                   two_u_t6, two_v_t6, both_uv_t6;
 
     always_ff @(posedge clk) begin
-        logic [SLOPE_W-1:0] precision [4];
+        for (int p = 0; p < NPLANE; p++) begin
+            logic signed [XS_W-1:0] distance;
 
-        precision = '{slope_t5[0], slope_t5[1], slope_t5[6], slope_t5[7]};
-        for (int i = 0; i < 4; i++) begin
-            logic [HIGH_W-1:0]         top;
-            logic signed [HIGH_W+18:0] partial;
-
-            coef_t6[i] <= coef_t5[i];
-            top     = HIGH_W'(precision[i] >> MULT_W);
-            partial = '0;
-            for (int b = 0; b < HIGH_W; b++)
-                if (top[b] && SLOPE_W > MULT_W)
-                    partial = partial + ((HIGH_W + 19)'(coef_t5[i]) <<< b);
-            factor_t6[i] <= precision[i][MULT_W-1:0];
-            high_t6[i]   <= partial;
+            distance = $signed({1'b0, key_t5[p]});
+            if (!mask_t5[p])
+                x_t6[p] <= '0;
+            else
+                x_t6[p] <= below_t5[p] ? -distance : distance;
         end
 
-        sum_x12_t6 <= slope_t5[0] + slope_t5[1];
-        sum_x78_t6 <= slope_t5[6] + slope_t5[7];
-        sum_u_t6   <= slope_t5[2] + slope_t5[4];
-        sum_v_t6   <= slope_t5[3] + slope_t5[5];
+        coef_t6         <= coef_t5;
+        coef_pair_t6[0] <= K_W'(coef_t5[0]) + K_W'(coef_t5[1]);
+        coef_pair_t6[1] <= K_W'(coef_t5[2]) + K_W'(coef_t5[3]);
 
         count_x_t6 <= 3'(mask_t5[0]) + 3'(mask_t5[1]) + 3'(mask_t5[6]) + 3'(mask_t5[7]);
         two_u_t6   <= mask_t5[2] && mask_t5[4];
@@ -292,164 +356,196 @@ module mmtp_track_fitter
     end
 
     // ------------------------------------------------------------------------
-    // Tick 6: local fit products, precision sum, stereo averages
+    // Tick 6: multiplier operands, partial sums
     // ------------------------------------------------------------------------
-    logic signed [35:0]        product_t7 [4];
-    logic signed [HIGH_W+19:0] high_t7    [2];
-    logic [SUM_X_W-1:0]        sum_x_t7;
-    logic [SLOPE_W-1:0]        mean_u_t7, mean_v_t7;
-    logic [2:0]                count_x_t7;
-    logic                      both_uv_t7;
+    // b = 512 R + 256 + x - B_MID, where the offset flips the top road bit.
+    logic signed [B_W-1:0]    b_t7 [4];
+    logic signed [17:0]       coef_t7 [4];
+    logic signed [K_W-1:0]    coef_sum_t7;
+    logic signed [XP_W:0]     sum_x12_t7, sum_x78_t7;
+    logic signed [XS_W:0]     sum_u_t7, sum_v_t7;
+    logic [2:0]               count_x_t7;
+    logic                     two_u_t7, two_v_t7, both_uv_t7;
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++)
-            product_t7[i] <= coef_t6[i] * $signed({1'b0, factor_t6[i]});
-        high_t7[0] <= (HIGH_W + 20)'(high_t6[0]) + (HIGH_W + 20)'(high_t6[1]);
-        high_t7[1] <= (HIGH_W + 20)'(high_t6[2]) + (HIGH_W + 20)'(high_t6[3]);
+        logic signed [B_W-1:0] centre;
+        int                    plane [4];
 
-        sum_x_t7   <= sum_x12_t6 + sum_x78_t6;
-        mean_u_t7  <= two_u_t6 ? SLOPE_W'((sum_u_t6 + 1'b1) >> 1) : SLOPE_W'(sum_u_t6);
-        mean_v_t7  <= two_v_t6 ? SLOPE_W'((sum_v_t6 + 1'b1) >> 1) : SLOPE_W'(sum_v_t6);
+        plane  = '{0, 1, 6, 7};
+        centre = $signed({~road_pipe[6][ROAD_W-1], road_pipe[6][ROAD_W-2:0], 1'b1, (ROAD_SHIFT - 1)'(0)});
+        for (int i = 0; i < 4; i++)
+            b_t7[i] <= centre + B_W'(x_t6[plane[i]]);
+
+        coef_t7     <= coef_t6;
+        coef_sum_t7 <= coef_pair_t6[0] + coef_pair_t6[1];
+
+        sum_x12_t7 <= (XP_W + 1)'(x_t6[0]) + (XP_W + 1)'(x_t6[1]);
+        sum_x78_t7 <= (XP_W + 1)'(x_t6[6]) + (XP_W + 1)'(x_t6[7]);
+        sum_u_t7   <= (XS_W + 1)'(x_t6[2]) + (XS_W + 1)'(x_t6[4]);
+        sum_v_t7   <= (XS_W + 1)'(x_t6[3]) + (XS_W + 1)'(x_t6[5]);
+
         count_x_t7 <= count_x_t6;
+        two_u_t7   <= two_u_t6;
+        two_v_t7   <= two_v_t6;
         both_uv_t7 <= both_uv_t6;
     end
 
     // ------------------------------------------------------------------------
-    // Tick 7: product pairs, precision average terms, stereo difference
+    // Tick 7: local fit products, precision sum, stereo averages
     // ------------------------------------------------------------------------
-    // RECIP(3) = 21845 multiplies the low 17 bits of SX in a multiplier and
-    // the bits above in logic, both added at tick 8.
-    logic signed [PRODUCT_W:0]     pair_sum_t8 [2];
-    logic [31:0]                   third_t8;
-    logic [SUM_X_W-MULT_W+14:0]    third_high_t8;
-    logic [SLOPE_W-1:0]            mean_even_t8;
-    logic                          three_x_t8;
-    logic                          fit_ok_t8;
-    logic signed [SLOPE_W:0]       xd_t8;
+    // The products miss B_MID times the sum of K, which is 3 K << 16 and
+    // joins the first pair sum.
+    logic signed [35:0]      product_t8 [4];
+    logic signed [K_W+1:0]   coef_term_t8;
+    logic signed [XP_W+1:0]  sum_x_t8;
+    logic signed [MEAN_W-1:0] mean_u_t8, mean_v_t8;
+    logic [2:0]              count_x_t8;
+    logic                    both_uv_t8;
 
     always_ff @(posedge clk) begin
-        logic [SUM_X_W-MULT_W-1:0]  top;
-        logic [SUM_X_W-MULT_W+14:0] partial;
+        for (int i = 0; i < 4; i++)
+            product_t8[i] <= coef_t7[i] * b_t7[i];
+        coef_term_t8 <= (K_W + 2)'(coef_sum_t7) + ((K_W + 2)'(coef_sum_t7) <<< 1);
 
-        top     = (SUM_X_W - MULT_W)'(sum_x_t7 >> MULT_W);
-        partial = '0;
-        for (int b = 0; b < SUM_X_W - MULT_W; b++)
-            if (top[b])
-                partial = partial + ((SUM_X_W - MULT_W + 15)'(21845) << b);
-
-        pair_sum_t8[0] <= (PRODUCT_W + 1)'(product_t7[0]) + (PRODUCT_W + 1)'(product_t7[1])
-                        + ((PRODUCT_W + 1)'(high_t7[0]) <<< MULT_W);
-        pair_sum_t8[1] <= (PRODUCT_W + 1)'(product_t7[2]) + (PRODUCT_W + 1)'(product_t7[3])
-                        + ((PRODUCT_W + 1)'(high_t7[1]) <<< MULT_W);
-
-        third_t8      <= 32'(sum_x_t7[MULT_W-1:0]) * 32'd21845;
-        third_high_t8 <= partial;
-        mean_even_t8  <= (count_x_t7 == 3'd2) ? SLOPE_W'((sum_x_t7 + 1'b1) >> 1)
-                                              : SLOPE_W'((sum_x_t7 + SUM_X_W'(2)) >> 2);
-        three_x_t8    <= count_x_t7 == 3'd3;
-        fit_ok_t8     <= count_x_t7 >= 3'd2;
-
-        xd_t8 <= both_uv_t7 ? $signed({1'b0, mean_u_t7}) - $signed({1'b0, mean_v_t7}) : '0;
+        sum_x_t8   <= (XP_W + 2)'(sum_x12_t7) + (XP_W + 2)'(sum_x78_t7);
+        mean_u_t8  <= two_u_t7 ? MEAN_W'((sum_u_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_u_t7);
+        mean_v_t8  <= two_v_t7 ? MEAN_W'((sum_v_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_v_t7);
+        count_x_t8 <= count_x_t7;
+        both_uv_t8 <= both_uv_t7;
     end
 
     // ------------------------------------------------------------------------
-    // Tick 8: local fit sum, MX, XI
+    // Tick 8: product pairs, precision average terms, stereo difference
     // ------------------------------------------------------------------------
-    logic signed [FIT_SUM_W-1:0] fit_sum_t9;
-    logic [SLOPE_W-1:0]          mx_t9;
-    logic [5:0]                  xi_t9;
-    logic                        fit_ok_t9;
+    // The first pair takes the sum-of-K term through one level of 3:2
+    // compression, so that a single carry chain is left in the tick.
+    logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
+    logic signed [THIRD_W-1:0] third_t9;
+    logic signed [XP_W:0]      mean_even_t9;
+    logic                      three_x_t9;
+    logic                      fit_ok_t9;
+    logic signed [MEAN_W:0]    xd_t9;
+    logic signed [SLOPE_W:0]   third_offset_t9;
 
     always_ff @(posedge clk) begin
-        logic [SLOPE_W-1:0]      mean_three;
-        logic signed [SLOPE_W:0] x_bin;
+        logic [PAIR_W-1:0] first, second, third_term, sum_bits, carry_bits;
 
-        fit_sum_t9 <= FIT_SUM_W'(pair_sum_t8[0]) + FIT_SUM_W'(pair_sum_t8[1]);
+        first      = PAIR_W'(product_t8[0]);
+        second     = PAIR_W'(product_t8[1]);
+        third_term = PAIR_W'(coef_term_t8) << 16;
+        sum_bits   = first ^ second ^ third_term;
+        carry_bits = ((first & second) | (first & third_term) | (second & third_term)) << 1;
 
-        mean_three = SLOPE_W'((64'(third_t8) + 64'({third_high_t8, 17'd32768})) >> 16);
-        mx_t9     <= three_x_t8 ? mean_three : mean_even_t8;
-        fit_ok_t9 <= fit_ok_t8;
+        pair_sum_t9[0] <= $signed(sum_bits) + $signed(carry_bits);
+        pair_sum_t9[1] <= PAIR_W'(product_t8[2]) + PAIR_W'(product_t8[3]);
 
-        x_bin = (xd_t8 >>> X_SHIFT) + (SLOPE_W + 1)'(32);
-        if (x_bin[SLOPE_W])
-            xi_t9 <= 6'd0;
-        else if (|x_bin[SLOPE_W-1:6])
-            xi_t9 <= 6'd63;
+        third_t9     <= sum_x_t8 * $signed(THIRD_W'(21845));
+        mean_even_t9 <= (count_x_t8 == 3'd2) ? (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(2'sd1)) >>> 1)
+                                             : (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(3'sd2)) >>> 2);
+        three_x_t9   <= count_x_t8 == 3'd3;
+        fit_ok_t9    <= count_x_t8 >= 3'd2;
+
+        xd_t9 <= both_uv_t8 ? (MEAN_W + 1)'(mean_u_t8) - (MEAN_W + 1)'(mean_v_t8) : '0;
+
+        // 32768 - centre(R)
+        third_offset_t9 <= (SLOPE_W + 1)'(32768) - (SLOPE_W + 1)'({road_pipe[8], 1'b1, (ROAD_SHIFT - 1)'(0)})
+                         - (SLOPE_W + 1)'(SLOPE_BASE);
+    end
+
+    // ------------------------------------------------------------------------
+    // Tick 9: local fit sum, precision average relative to the centre, XI
+    // ------------------------------------------------------------------------
+    // For three hits the sum of S times 21845 is 65535 centre + 21845 SX, so
+    // MX = centre + (21845 SX + 32768 - centre) >>> 16.
+    logic signed [FIT_SUM_W-1:0] fit_sum_t10;
+    logic signed [XP_W:0]        mx_offset_t10;
+    logic [5:0]                  xi_t10;
+    logic [SLOPE_W-1:0]          centre_t10;
+    logic signed [SLOPE_W+2:0]   centre_term_t10;
+
+    always_ff @(posedge clk) begin
+        logic signed [THIRD_W:0] third_sum;
+        logic signed [MEAN_W:0]  x_bin;
+
+        fit_sum_t10 <= FIT_SUM_W'(pair_sum_t9[0]) + FIT_SUM_W'(pair_sum_t9[1]);
+
+        third_sum     = (THIRD_W + 1)'(third_t9) + (THIRD_W + 1)'(third_offset_t9);
+        mx_offset_t10 <= three_x_t9 ? (XP_W + 1)'(third_sum >>> 16) : mean_even_t9;
+
+        x_bin = (xd_t9 >>> X_SHIFT) + (MEAN_W + 1)'(7'sd32);
+        if (x_bin[MEAN_W])
+            xi_t10 <= 6'd0;
+        else if (|x_bin[MEAN_W-1:6])
+            xi_t10 <= 6'd63;
         else
-            xi_t9 <= x_bin[5:0];
+            xi_t10 <= x_bin[5:0];
+
+        centre_t10      <= SLOPE_W'({road_pipe[9], 1'b1, (ROAD_SHIFT - 1)'(0)}) + SLOPE_W'(SLOPE_BASE);
+        centre_term_t10 <= (SLOPE_W + 3)'(1 - 2 * SLOPE_BASE)
+                         - $signed({2'b0, road_pipe[9], 1'b1, ROAD_SHIFT'(0)});
     end
 
     // ------------------------------------------------------------------------
-    // Tick 9: rounding shift, 1 - 2 MX, YI, KT read
+    // Tick 10: rounding shift, MX, 1 - 2 MX
     // ------------------------------------------------------------------------
-    // ML - MX = ((2 sum >>> F) + 1 - 2 MX) >>> 1, which also holds for F = 0.
-    logic signed [FIT_SUM_W:0] shifted_t10;
-    logic signed [SLOPE_W+2:0] mx_term_t10;
-    logic [11:0]               roi_addr_t10;
-    logic [16:0]               kt_read_t10;
-    logic [9:0]                slope10_t10;
+    // ML - MX = ((2 sum >>> F) + 1 - 2 MX) >>> 1, which also holds for F = 0,
+    // with 1 - 2 MX = (1 - 2 centre) - 2 (MX - centre).
+    logic signed [FIT_SUM_W:0] shifted_t11;
+    logic signed [SLOPE_W+2:0] mx_term_t11;
+    logic [SLOPE_W-1:0]        mx_t11;
+    logic [5:0]                xi_t11;
 
     always_ff @(posedge clk) begin
-        logic [6:0] y_code;
-
-        shifted_t10 <= $signed({fit_sum_t9, 1'b0}) >>> shift_pipe[9];
-        mx_term_t10 <= (SLOPE_W + 3)'(1) - $signed({2'b0, mx_t9, 1'b0});
-
-        y_code = 7'(mx_t9 >> Y_SHIFT);
-        roi_addr_t10 <= {(y_code < 7'd16) ? 6'd0 : (y_code > 7'd79) ? 6'd63 : 6'(y_code - 7'd16),
-                         xi_t9};
-
-        kt_read_t10 <= kt_mem[6'(mx_t9 >> IDX_SHIFT)];
-        slope10_t10 <= 10'(mx_t9 >> ROAD_SHIFT);
+        shifted_t11 <= $signed({fit_sum_t10, 1'b0}) >>> shift_pipe[10];
+        mx_t11      <= centre_t10 + SLOPE_W'(mx_offset_t10);
+        mx_term_t11 <= centre_term_t10 - ((SLOPE_W + 3)'(mx_offset_t10) <<< 1);
+        xi_t11      <= xi_t10;
     end
 
     // ------------------------------------------------------------------------
-    // Tick 10: D = ML - MX saturated to D_W bits, ROI read
+    // Tick 11: D = ML - MX saturated to D_W bits, KT read
     // ------------------------------------------------------------------------
     // A shifted sum beyond D_W bits means |D| >= 2^(DT_SHIFT + 12), and then D
     // is replaced by a value of the same sign that still gives |DT| >= 4096
     // for any nonzero KT. The cut and every passing DT are unchanged.
-    logic signed [D_W-1:0] diff_t11;
-    logic [16:0]           kt_t11;
-    logic [7:0]            roi_read_t11;
+    logic signed [D_W-1:0] diff_t12;
+    logic [16:0]           kt_t12;
+    logic [11:0]           roi_addr_t12;
 
     always_ff @(posedge clk) begin
         logic signed [D_W-1:0] diff;
+        logic [6:0]            y_code;
 
-        diff = D_W'((($bits(shifted_t10) + 1)'(shifted_t10) + ($bits(shifted_t10) + 1)'(mx_term_t10))
+        diff = D_W'((($bits(shifted_t11) + 1)'(shifted_t11) + ($bits(shifted_t11) + 1)'(mx_term_t11))
                     >>> 1);
-        if (shifted_t10[FIT_SUM_W:D_W-1] == '0 || shifted_t10[FIT_SUM_W:D_W-1] == '1)
-            diff_t11 <= diff;
+        if (shifted_t11[FIT_SUM_W:D_W-1] == '0 || shifted_t11[FIT_SUM_W:D_W-1] == '1)
+            diff_t12 <= diff;
         else
-            diff_t11 <= {shifted_t10[FIT_SUM_W], {(D_W - 1){!shifted_t10[FIT_SUM_W]}}};
-        kt_t11       <= kt_read_t10;
-        roi_read_t11 <= roi_mem[roi_addr_t10];
+            diff_t12 <= {shifted_t11[FIT_SUM_W], {(D_W - 1){!shifted_t11[FIT_SUM_W]}}};
+
+        kt_t12 <= kt_mem[6'(mx_t11 >> IDX_SHIFT)];
+
+        y_code = 7'(mx_t11 >> Y_SHIFT);
+        roi_addr_t12 <= {(y_code < 7'd16) ? 6'd0 : (y_code > 7'd79) ? 6'd63 : 6'(y_code - 7'd16),
+                         xi_t11};
     end
 
-    // ------------------------------------------------------------------------
-    // Tick 11: multiplier operands
-    // ------------------------------------------------------------------------
-    logic signed [D_W-1:0] diff_t12;
-    logic [16:0]           kt_t12;
-    logic [7:0]            roi_t12;
-
-    always_ff @(posedge clk) begin
-        diff_t12 <= diff_t11;
-        kt_t12   <= kt_t11;
-        roi_t12  <= roi_read_t11;
-    end
+    always_ff @(posedge clk)
+        slope10_pipe[12] <= 10'(mx_t11 >> ROAD_SHIFT);
 
     // ------------------------------------------------------------------------
-    // Tick 12: D * KT in two multipliers
+    // Tick 12: D * KT in two multipliers, ROI read
     // ------------------------------------------------------------------------
-    localparam int LOW_KEEP = DT_SHIFT == 16 ? 15 : 17;
+    localparam int LOW_KEEP = 17;
 
     logic signed [DT_HIGH_W-1:0] dt_high_t13;
     logic [33:LOW_KEEP]          dt_low_t13;
+    logic [7:0]                  roi_t13;
 
     always_ff @(posedge clk) begin
         dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_t12});
         dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_t12)) >> LOW_KEEP);
+        roi_t13     <= roi_mem[roi_addr_t12];
     end
 
     // ------------------------------------------------------------------------
@@ -457,18 +553,15 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // With D * KT = 2^17 high + low and low >= 0, the rounding constant only
     // carries into the high part, so one addition is left.
-    logic signed [DT_W-1:0] dt_t14;
-
     localparam int DT_SUM_W = DT_HIGH_W + 3;
 
-    if (DT_SHIFT == 16) begin : g_dt16
-        always_ff @(posedge clk)
-            dt_t14 <= DT_W'((DT_SUM_W'($signed({dt_high_t13, 1'b0, dt_low_t13[15]}))
-                           + DT_SUM_W'({dt_low_t13[33:16], dt_low_t13[15]})) >>> 1);
-    end else begin : g_dt18
-        always_ff @(posedge clk)
-            dt_t14 <= DT_W'((DT_SUM_W'($signed({dt_high_t13, 1'b1}))
-                           + DT_SUM_W'({dt_low_t13[33:17], 1'b1})) >>> 2);
+    logic signed [DT_W-1:0] dt_t14;
+    logic [7:0]             roi_t14;
+
+    always_ff @(posedge clk) begin
+        dt_t14  <= DT_W'((DT_SUM_W'($signed({dt_high_t13, 1'b1}))
+                        + DT_SUM_W'({dt_low_t13[33:17], 1'b1})) >>> 2);
+        roi_t14 <= roi_t13;
     end
 
     // ------------------------------------------------------------------------
@@ -479,24 +572,26 @@ module mmtp_track_fitter
     // meaningful with valid.
     always_ff @(posedge clk) begin
         logic               in_range;
+        logic               pass;
         logic signed [12:0] short_dt;
         logic [11:0]        magnitude;
         logic [8:0]         rounded;
 
         in_range  = dt_t14[DT_W-1:12] == '0 || dt_t14[DT_W-1:12] == '1;
         short_dt  = dt_t14[12:0];
+        pass      = in_range && short_dt <= limit_high && short_dt >= limit_low;
         magnitude = dt_t14[DT_W-1] ? -dt_t14[11:0] : dt_t14[11:0];
         rounded   = 9'((dt_t14[13:0] + 14'd16) >> 5);
 
-        fit_out.valid   <= valid_pipe[14] && fit_ok_pipe[14] && in_range
-                        && short_dt <= limit_high && short_dt >= limit_low && !rst;
+        fit_out.valid   <= valid_pipe[14] && fit_ok_pipe[14] && pass && !rst;
         fit_out.road    <= road_pipe[14];
         fit_out.mask    <= mask_pipe[14];
         fit_out.nplanes <= 4'($countones(mask_pipe[14]));
         fit_out.abs_dt  <= magnitude;
         fit_out.slope10 <= slope10_pipe[14];
         fit_out.dt8     <= (rounded == 9'h080) ? 8'h7F : rounded[7:0];
-        fit_out.roi     <= roi_pipe[14];
+        fit_out.roi     <= roi_t14;
+        fit_cut         <= valid_pipe[14] && fit_ok_pipe[14] && !pass && !rst;
     end
 
     // ------------------------------------------------------------------------
@@ -512,15 +607,11 @@ module mmtp_track_fitter
             fit_ok_pipe[t] <= fit_ok_pipe[t - 1];
 
         shift_pipe[6] <= shift_t5;
-        for (int t = 7; t <= 9; t++)
+        for (int t = 7; t <= 10; t++)
             shift_pipe[t] <= shift_pipe[t - 1];
 
-        slope10_pipe[11] <= slope10_t10;
-        for (int t = 12; t <= 14; t++)
-            slope10_pipe[t] <= slope10_pipe[t - 1];
-
-        roi_pipe[13] <= roi_t12;
-        roi_pipe[14] <= roi_pipe[13];
+        slope10_pipe[13] <= slope10_pipe[12];
+        slope10_pipe[14] <= slope10_pipe[13];
     end
 
 endmodule

@@ -5,12 +5,13 @@
 """Vectors and result check for the hit store, fitter and selection chain."""
 import argparse
 import math
+import os
 import random
 import sys
 
 from mmtp_model import fitter, geometry, select
 from mmtp_model.config import TriggerConfig
-from mmtp_model.tables import TableSet
+from mmtp_model.tables import TableSet, read_image
 
 N_PLANES = 8
 N_SLOTS = 4
@@ -25,11 +26,15 @@ COEF_BASE = 0x020000
 KT_BASE = 0x020100
 ROI_BASE = 0x021000
 
+# Addresses next to the fitter pages, which the fitter must leave unanswered
+FOREIGN = (0x010000, 0x0103FF, 0x020080, 0x0200FF, 0x020140, 0x020FFF, 0x022000, 0x000012)
+
 # Crossings without roads around a table write or a reset, so that every
 # lookup is either before or after the change.
 QUIET_BEFORE = 4
 QUIET_AFTER = 2
 RESET_GAP = 30
+READ_GAP = 6
 
 
 def road_of(code):
@@ -57,7 +62,8 @@ class Generator:
         self.track_roads = [[] for _ in range(crossings)]
         self.exact_roads = [[] for _ in range(crossings)]
         self.coverage = {"tie planes": 0, "planes from N-1": 0, "DT at the limit": 0,
-                         "dt8 saturated": 0}
+                         "dt8 saturated": 0, "cut fits": 0, "table reads": 0}
+        self.words = {}
 
     def track_codes(self):
         """Slope codes of one track from near the target, one per plane."""
@@ -147,6 +153,41 @@ class Generator:
             chosen = sorted(rng.sample(sorted(wanted), min(3, len(wanted))))
             self.roads[n][q] = [(road, rng.random() < 0.3) for road in chosen]
 
+    def load_words(self, directory):
+        """Table words as the bus reads them back."""
+        self.words = {}
+        for base, name, length in ((COEF_BASE, "coef.hex", 128), (KT_BASE, "kt.hex", 64),
+                                   (ROI_BASE, "roi.hex", 4096)):
+            for index, word in enumerate(read_image(os.path.join(directory, name), length)):
+                self.words[base + index] = word
+
+    def read_value(self, addr):
+        """Read data of the fitter, or None for an address it does not answer."""
+        if addr not in self.words:
+            return None
+        word = self.words[addr]
+        if addr >= ROI_BASE:
+            return word & 0xFF
+        if addr >= KT_BASE:
+            return word & 0x1FFFF
+        i = addr & 7
+        if i < 4:
+            return (word & 0x3FFFF) - ((word & 0x20000) << 1) & 0xFFFFFFFF
+        return word & 0x1F if i == 4 else 0
+
+    def table_read(self):
+        rng = self.rng
+        kind = rng.choice(["coef", "coef", "kt", "roi", "foreign"])
+        if kind == "coef":
+            addr = COEF_BASE + rng.randrange(128)
+        elif kind == "kt":
+            addr = KT_BASE + rng.randrange(64)
+        elif kind == "roi":
+            addr = ROI_BASE + rng.randrange(4096)
+        else:
+            addr = rng.choice(FOREIGN)
+        return addr, self.read_value(addr)
+
     def table_write(self):
         """A register-bus write to one of the three fitter tables."""
         rng = self.rng
@@ -175,13 +216,15 @@ class Generator:
             value = rng.randrange(256)
             addr, data = ROI_BASE + index, value
             self.tables.roi[index] = value
+        self.words[addr] = data
         return addr, data
 
-    def run(self, write_every, reset_at):
+    def run(self, write_every, reset_at, read_every):
         rng = self.rng
         results = []
         slots = []
         writes = {}
+        reads = {}
         if reset_at is not None:
             self.reset = (reset_at + RESET_GAP // 2, reset_at + RESET_GAP // 2 + 3)
             self.quiet.update(range(reset_at, reset_at + RESET_GAP))
@@ -204,9 +247,17 @@ class Generator:
             if n not in self.quiet:
                 self.pick_roads(n)
 
+        # The bus keeps one request outstanding, and an answer takes up to 16
+        # ticks, so requests are READ_GAP crossings apart.
+        last_read = -READ_GAP
         for n in range(self.crossings):
             if n in writes:
                 writes[n] = (rng.randrange(3),) + self.table_write()
+            elif (read_every and rng.randrange(read_every) == 0 and n - last_read >= READ_GAP
+                  and not any(n + k in writes for k in range(-1, READ_GAP))):
+                reads[n] = (rng.randrange(3),) + self.table_read()
+                last_read = n
+                self.coverage["table reads"] += 1
             cur = hit_lists(slots[n])
             prev = hit_lists(slots[n - 1]) if n > 0 else hit_lists(None)
             fits = []
@@ -221,12 +272,14 @@ class Generator:
                         self.coverage["DT at the limit"] += 1
                     if fit is not None and fit.passed and fit.dt8 == 127 and fit.DT > 0:
                         self.coverage["dt8 saturated"] += 1
+                    if fit is not None and not fit.passed:
+                        self.coverage["cut fits"] += 1
                     row.append(fit)
                     if fit is not None:
                         fits.append(fit)
                 results.append(row)
             results.append(None if n in in_reset_gap else select.output_words(fits, n))
-        return slots, writes, results
+        return slots, writes, reads, results
 
 
 def selection_cases(road, carry, cur, prev, cfg):
@@ -262,17 +315,20 @@ def hit_lists(slots):
 # ----------------------------------------------------------------------------
 
 def fit_fields(fit):
-    """valid road mask nplanes abs_dt slope10 dt8 roi as the fitter sends them."""
-    if fit is None or not fit.passed:
-        return (0, 0, 0, 0, 0, 0, 0, 0)
-    return (1, fit.road, fit.mask8, fit.nplanes, abs(fit.DT), fit.slope10, fit.dt8 & 0xFF, fit.roi)
+    """valid road mask nplanes abs_dt slope10 dt8 roi cut as the fitter sends them."""
+    if fit is None:
+        return (0, 0, 0, 0, 0, 0, 0, 0, 0)
+    if not fit.passed:
+        return (0, 0, 0, 0, 0, 0, 0, 0, 1)
+    return (1, fit.road, fit.mask8, fit.nplanes, abs(fit.DT), fit.slope10, fit.dt8 & 0xFF, fit.roi, 0)
 
 
 def command_gen(args):
     cfg = TriggerConfig(W_PREC=args.w_prec, W_STEREO=args.w_stereo, DT_LIMIT=args.dt_limit)
     tables = TableSet.from_images(args.tables)
     gen = Generator(args.seed, args.crossings, cfg, tables)
-    slots, writes, results = gen.run(args.write_every, args.reset_at)
+    gen.load_words(args.tables)
+    slots, writes, reads, results = gen.run(args.write_every, args.reset_at, args.read_every)
 
     with open(args.stim, "w") as out:
         reset = gen.reset if gen.reset else (-1, -1)
@@ -289,6 +345,8 @@ def command_gen(args):
                     fields += [1, int(roads[k][1]), roads[k][0]] if k < len(roads) else [0, 0, 0]
             write = writes.get(n)
             fields += [0, 0, 0, 0] if write is None else [1, write[0], write[1], write[2]]
+            read = reads.get(n)
+            fields += [0, 0, 0] if read is None else [1, read[0], read[1]]
             out.write("X %d %s\n" % (n, " ".join(str(value) for value in fields)))
 
     masks = set()
@@ -316,6 +374,9 @@ def command_gen(args):
             if words is not None:
                 counts["words"] += sum(word != 0xAF for word in words)
                 out.write("O %d %014X %014X\n" % (n, words[0], words[1]))
+            if n in reads:
+                phase, addr, value = reads[n]
+                out.write("Q %d %d %d %s\n" % (n, phase, addr, "-" if value is None else value))
     print("%s: %d crossings, %d roads (%d with carry), %d fits, %d passed, %d candidate words, "
           "%d table writes, precision masks %s" % (
               args.expect, args.crossings, counts["roads"], counts["carry"], counts["fits"],
@@ -328,15 +389,19 @@ def command_gen(args):
 def command_check(args):
     expect_fits = {}
     expect_words = {}
+    expect_reads = []
     for line in open(args.expect):
         parts = line.split()
         if not parts or parts[0] == "#":
             continue
         if parts[0] == "F":
             n, q, k = (int(v) for v in parts[1:4])
-            expect_fits[(n, q, k)] = tuple(int(v) for v in parts[4:12])
+            expect_fits[(n, q, k)] = tuple(int(v) for v in parts[4:13])
         elif parts[0] == "O":
             expect_words[int(parts[1])] = (int(parts[2], 16), int(parts[3], 16))
+        elif parts[0] == "Q" and len(parts) == 5:
+            value = None if parts[4] == "-" else int(parts[4])
+            expect_reads.append((int(parts[1]), int(parts[2]), int(parts[3]), value))
         else:
             sys.exit("check: unparsed line in %s: %s" % (args.expect, line.rstrip()))
 
@@ -345,7 +410,9 @@ def command_check(args):
     word_log = {}
     resets = []
     complete = False
-    fields = {"L": 6, "F": 12, "W": 7, "R": 2, "END": 1}
+    fields = {"L": 6, "F": 13, "W": 7, "R": 2, "T": 4, "Z": 4, "END": 1}
+    answers = {}
+    stray = []
     for line in open(args.log):
         parts = line.split()
         if not parts:
@@ -356,7 +423,12 @@ def command_check(args):
             timing = tuple(int(v) for v in parts[1:6])
         elif parts[0] == "F":
             tick, q, phase = (int(v) for v in parts[1:4])
-            fit_log[(tick, q)] = (phase, tuple(int(v) for v in parts[4:12]))
+            fit_log[(tick, q)] = (phase, tuple(int(v) for v in parts[4:13]))
+        elif parts[0] == "T":
+            tick, q, data = (int(v) for v in parts[1:4])
+            answers.setdefault(q, []).append((tick, data))
+        elif parts[0] == "Z":
+            stray.append(line.strip())
         elif parts[0] == "W":
             tick, phase, bc, rst = (int(v) for v in parts[1:5])
             word_log[tick] = (phase, bc, rst, int(parts[5], 16), int(parts[6], 16))
@@ -380,7 +452,7 @@ def command_check(args):
             print("MISMATCH " + message)
             shown += 1
 
-    names = ("valid", "road", "mask", "nplanes", "abs_dt", "slope10", "dt8", "roi")
+    names = ("valid", "road", "mask", "nplanes", "abs_dt", "slope10", "dt8", "roi", "cut")
     for (n, q, k), want in sorted(expect_fits.items()):
         tick = start + delay + 3 * n + k + fit_latency
         if (tick, q) not in fit_log:
@@ -388,8 +460,8 @@ def command_check(args):
             continue
         phase, got = fit_log[(tick, q)]
         # Without valid the other fields carry no meaning.
-        compared = len(names) if want[0] or got[0] else 1
-        bad = [name for name, a, b in zip(names[:compared], got, want) if a != b]
+        compared = names if want[0] or got[0] else ("valid", "cut")
+        bad = [name for name, a, b in zip(names, got, want) if name in compared and a != b]
         if phase != k:
             bad.append("phase %d" % phase)
         if bad:
@@ -417,11 +489,33 @@ def command_check(args):
         else:
             passed += 1
 
+    # Each read is answered once by every fitter within 16 ticks of its
+    # request, and an address outside the fitter pages is not answered.
+    for n, phase, addr, want in expect_reads:
+        tick = start + delay + 3 * n + phase
+        for q in range(N_QUARTERS):
+            got = [(t, d) for t, d in answers.get(q, []) if tick < t <= tick + 17]
+            for item in got:
+                answers[q].remove(item)
+            if want is None and not got:
+                passed += 1
+            elif want is not None and len(got) == 1 and got[0][1] == want:
+                passed += 1
+            else:
+                fail("read of %06X at tick %d by fitter %d: %s, model %s" % (
+                    addr, tick, q, got, "no answer" if want is None else want))
+    for q, left in sorted(answers.items()):
+        for tick, data in left:
+            fail("fitter %d: answer %d at tick %d without a read" % (q, data, tick))
+    for line in stray:
+        fail("read data outside the valid strobe: " + line)
+
     # While in reset nothing is valid.
     reset_ticks = 0
     for tick in resets:
         reset_ticks += 1
-        bad = [q for q in range(N_QUARTERS) if fit_log.get((tick, q), (0, (1,)))[1][0]]
+        bad = [q for q in range(N_QUARTERS)
+               if fit_log.get((tick, q), (0, (1, 1)))[1][0] or fit_log.get((tick, q), (0, (1, 1)))[1][8]]
         words = word_log.get(tick)
         if words is None or words[3] != 0xAF or words[4] != 0xAF:
             bad.append("words")
@@ -430,8 +524,9 @@ def command_check(args):
         else:
             passed += 1
 
-    print("fitter chain: %d crossings, %d road slots, %d crossing word pairs, %d reset ticks" % (
-        crossings, len(expect_fits), len(expect_words), reset_ticks))
+    print("fitter chain: %d crossings, %d road slots, %d crossing word pairs, %d table reads, "
+          "%d reset ticks" % (crossings, len(expect_fits), len(expect_words), len(expect_reads),
+                              reset_ticks))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed or passed == 0 else 0
 
@@ -447,6 +542,7 @@ def main():
     gen.add_argument("--dt-limit", type=int, default=3932)
     gen.add_argument("--write-every", type=int, default=0)
     gen.add_argument("--reset-at", type=int, default=None)
+    gen.add_argument("--read-every", type=int, default=0)
     gen.add_argument("--tables", required=True)
     gen.add_argument("--stim", required=True)
     gen.add_argument("--expect", required=True)

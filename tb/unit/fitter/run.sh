@@ -34,7 +34,7 @@ for delay in 12 13 14; do
     build_tb $delay
 done
 
-# Cases: configuration, table writes and a reset in mid-run
+# Cases: configuration, table writes and reads and a reset in mid-run
 status=0
 passed=0
 failed=0
@@ -54,12 +54,12 @@ run_case() {
     failed=$((failed + ${line%% *}))
 }
 
-run_case default 12 --seed 1 --crossings 3000 --write-every 400 --reset-at 1500
+run_case default 12 --seed 1 --crossings 3000 --write-every 400 --reset-at 1500 --read-every 1
 run_case narrow  12 --seed 2 --crossings 1500 --w-prec 0 --w-stereo 0 --dt-limit 600
 run_case wide    12 --seed 3 --crossings 1500 --w-prec 3 --w-stereo 15 --dt-limit 4095
-run_case cut     12 --seed 4 --crossings 1500 --w-prec 1 --w-stereo 4 --dt-limit 150 --write-every 300
-run_case late13  13 --seed 5 --crossings 1000 --write-every 250
-run_case late14  14 --seed 6 --crossings 1000 --reset-at 400
+run_case cut     12 --seed 4 --crossings 1500 --w-prec 1 --w-stereo 4 --dt-limit 150 --write-every 300 --read-every 1
+run_case late13  13 --seed 5 --crossings 1000 --write-every 250 --read-every 1
+run_case late14  14 --seed 6 --crossings 1000 --reset-at 400 --read-every 1
 
 echo "fitter: $passed passed, $failed failed"
 exit $status

@@ -28,6 +28,9 @@ module tb_fitter;
     int          stim_wphase[MAX_CROSSINGS];
     logic [23:0] stim_waddr [MAX_CROSSINGS];
     logic [31:0] stim_wdata [MAX_CROSSINGS];
+    logic        stim_re    [MAX_CROSSINGS];
+    int          stim_rphase[MAX_CROSSINGS];
+    logic [23:0] stim_raddr [MAX_CROSSINGS];
     trig_cfg_t   cfg;
     int          crossings;
     int          reset_first;
@@ -90,6 +93,9 @@ module tb_fitter;
             read_int(fd, stim_wphase[n]);
             read_int(fd, a); stim_waddr[n] = 24'(a);
             read_int(fd, b); stim_wdata[n] = 32'(b);
+            read_int(fd, v); stim_re[n] = v[0];
+            read_int(fd, stim_rphase[n]);
+            read_int(fd, a); stim_raddr[n] = 24'(a);
         end
         $fclose(fd);
     endtask
@@ -114,13 +120,16 @@ module tb_fitter;
     hit_t                hit_in    [NPLANE][2];
     road_sel_t           road_in   [NQUARTER];
     table_wr_t           table_wr;
+    table_rd_t           table_rd;
 
-    hit_t                cur       [NPLANE][NSLOT];
-    hit_t                prev      [NPLANE][NSLOT];
-    logic [SLOPE_W-1:0]  prev2_slope [NPLANE][NSLOT];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] cur  [NPLANE][NSLOT];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] prev [NPLANE][NSLOT];
 
     logic [1:0]          fit_phase [NQUARTER];
     fit_t                fit_out   [NQUARTER];
+    logic                fit_cut   [NQUARTER];
+    logic [31:0]         rdata     [NQUARTER];
+    logic                rvalid    [NQUARTER];
     logic [11:0]         fit_bc;
 
     logic [1:0]          out_phase;
@@ -133,8 +142,7 @@ module tb_fitter;
         .in_phase    (hit_phase),
         .hit_in      (hit_in),
         .cur         (cur),
-        .prev        (prev),
-        .prev2_slope (prev2_slope)
+        .prev        (prev)
     );
 
     for (genvar q = 0; q < NQUARTER; q++) begin : g_fit
@@ -143,17 +151,20 @@ module tb_fitter;
             .KT_INIT   (KT_INIT),
             .ROI_INIT  (ROI_INIT)
         ) fit (
-            .clk         (clk),
-            .rst         (rst),
-            .cfg         (cfg),
-            .table_wr    (table_wr),
-            .in_phase    (road_phase),
-            .road_in     (road_in[q]),
-            .cur         (cur),
-            .prev        (prev),
-            .prev2_slope (prev2_slope),
-            .out_phase   (fit_phase[q]),
-            .fit_out     (fit_out[q])
+            .clk          (clk),
+            .rst          (rst),
+            .cfg          (cfg),
+            .table_wr     (table_wr),
+            .table_rd     (table_rd),
+            .in_phase     (road_phase),
+            .road_in      (road_in[q]),
+            .cur          (cur),
+            .prev         (prev),
+            .out_phase    (fit_phase[q]),
+            .fit_out      (fit_out[q]),
+            .fit_cut      (fit_cut[q]),
+            .table_rdata  (rdata[q]),
+            .table_rvalid (rvalid[q])
         );
     end
 
@@ -218,6 +229,10 @@ module tb_fitter;
         if (m >= 0 && m < crossings && stim_we[m] && rp == stim_wphase[m])
             table_wr <= '{we: 1'b1, addr: stim_waddr[m], data: stim_wdata[m]};
 
+        table_rd <= '0;
+        if (m >= 0 && m < crossings && stim_re[m] && rp == stim_rphase[m])
+            table_rd <= '{re: 1'b1, addr: stim_raddr[m]};
+
         fit_bc <= 12'(crossing_of(k, ROAD_DELAY + fit_latency));
 
         rst <= k < START - 6
@@ -236,10 +251,16 @@ module tb_fitter;
     always @(negedge clk) begin
         if (tick > 0) begin
             for (int q = 0; q < NQUARTER; q++)
-                $fdisplay(log_fd, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tick, q,
+                $fdisplay(log_fd, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", tick, q,
                           fit_phase[q], fit_out[q].valid, fit_out[q].road, fit_out[q].mask,
                           fit_out[q].nplanes, fit_out[q].abs_dt, fit_out[q].slope10,
-                          fit_out[q].dt8, fit_out[q].roi);
+                          fit_out[q].dt8, fit_out[q].roi, fit_cut[q]);
+            // Every fitter answers reads, and the core takes fitter 0.
+            for (int q = 0; q < NQUARTER; q++)
+                if (rvalid[q])
+                    $fdisplay(log_fd, "T %0d %0d %0d", tick, q, rdata[q]);
+                else if (rdata[q] != '0)
+                    $fdisplay(log_fd, "Z %0d %0d %0d", tick, q, rdata[q]);
             $fdisplay(log_fd, "W %0d %0d %0d %0d %014h %014h", tick, out_phase, out_bc,
                       rst_seen, word[0], word[1]);
             if (rst_seen && tick > START)
