@@ -81,9 +81,9 @@ module mmtp_fit_select
     // E = road - a - R gives S - centre = 512 E + U. The distance is {E, U}
     // for E >= 0 and {~E + zero, -U} below the centre. The hit's road is
     // d = E + a away from R, so |d| is the folded E plus one when the sign of
-    // E differs from a.
-    // A key of all ones marks a candidate that cannot be selected. No
-    // distance within the widest window reaches it.
+    // E differs from a. The key of a candidate that cannot be selected is
+    // left as it comes, because forcing it here put the window test on the
+    // set pins of every key register.
     logic               ok_t2    [NCAND];
     logic [KEY_W-1:0]   key_t2   [NCAND];
     logic               below_t2 [NCAND];
@@ -114,17 +114,27 @@ module mmtp_fit_select
 
             ok_t2[c]    <= ok;
             below_t2[c] <= below;
-            key_t2[c]   <= ok ? {step(folded, below && zero), below ? negated : low} : '1;
+            key_t2[c]   <= {step(folded, below && zero), below ? negated : low};
         end
     end
 
     // ------------------------------------------------------------------------
     // Ticks 2 to 4: comparison tree
     // ------------------------------------------------------------------------
-    // The smaller key wins and the lower candidate wins a tie, so crossing N
-    // goes before N - 1 and then the lower slot.
+    // A selectable candidate beats one that is not, the smaller key wins
+    // between two selectable ones, and the lower candidate wins a tie, so
+    // crossing N goes before N - 1 and then the lower slot.
+    function automatic logic take_upper(input logic             ok_low,
+                                        input logic [KEY_W-1:0] key_low,
+                                        input logic             ok_high,
+                                        input logic [KEY_W-1:0] key_high);
+        return ok_high && (!ok_low || key_high < key_low);
+    endfunction
+
+    logic             ok_t3    [4];
     logic [KEY_W-1:0] key_t3   [4];
     logic             below_t3 [4];
+    logic             ok_t4    [2];
     logic [KEY_W-1:0] key_t4   [2];
     logic             below_t4 [2];
 
@@ -133,7 +143,8 @@ module mmtp_fit_select
 
         for (int j = 0; j < 4; j++) begin
             logic upper;
-            upper = key_t2[2 * j + 1] < key_t2[2 * j];
+            upper = take_upper(ok_t2[2 * j], key_t2[2 * j], ok_t2[2 * j + 1], key_t2[2 * j + 1]);
+            ok_t3[j]    <= ok_t2[2 * j] || ok_t2[2 * j + 1];
             key_t3[j]   <= upper ? key_t2[2 * j + 1] : key_t2[2 * j];
             below_t3[j] <= upper ? below_t2[2 * j + 1] : below_t2[2 * j];
         end
@@ -147,14 +158,15 @@ module mmtp_fit_select
     always_ff @(posedge clk)
         for (int j = 0; j < 2; j++) begin
             logic upper;
-            upper = key_t3[2 * j + 1] < key_t3[2 * j];
+            upper = take_upper(ok_t3[2 * j], key_t3[2 * j], ok_t3[2 * j + 1], key_t3[2 * j + 1]);
+            ok_t4[j]    <= ok_t3[2 * j] || ok_t3[2 * j + 1];
             key_t4[j]   <= upper ? key_t3[2 * j + 1] : key_t3[2 * j];
             below_t4[j] <= upper ? below_t3[2 * j + 1] : below_t3[2 * j];
         end
 
     always_ff @(posedge clk) begin
         logic upper;
-        upper = key_t4[1] < key_t4[0];
+        upper = take_upper(ok_t4[0], key_t4[0], ok_t4[1], key_t4[1]);
         key_t5   <= upper ? key_t4[1] : key_t4[0];
         below_t5 <= upper ? below_t4[1] : below_t4[0];
     end

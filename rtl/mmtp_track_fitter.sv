@@ -105,7 +105,7 @@ module mmtp_track_fitter
     // The read state starts from its initial value and no reset touches it
     /* verilator lint_off PROCASSINIT */
     logic       read_pending = 1'b0;
-    logic [1:0] read_step    = '0;
+    logic [2:0] read_step    = '0;
     /* verilator lint_on PROCASSINIT */
 
     wire logic coef_page = table_rd.addr[23:7] == 17'h00400;
@@ -179,6 +179,9 @@ module mmtp_track_fitter
 
     logic [16:0] kt_bus;
     logic [7:0]  roi_bus;
+    logic [17:0] coef_bus_q;
+    logic [16:0] kt_bus_q;
+    logic [7:0]  roi_bus_q;
 
     initial begin
         if (COEF_INIT != "") $readmemh(COEF_INIT, shift_mem);
@@ -211,19 +214,22 @@ module mmtp_track_fitter
     // the five bits the fitter uses.
 
     always_ff @(posedge clk) begin
-        read_step    <= {read_step[0], read_now};
-        table_rvalid <= read_step[1];
+        read_step    <= {read_step[1:0], read_now};
+        table_rvalid <= read_step[2];
+        coef_bus_q   <= coef_bus;
+        kt_bus_q     <= kt_bus;
+        roi_bus_q    <= roi_bus;
 
-        if (!read_step[1])
+        if (!read_step[2])
             table_rdata <= '0;
         else if (read_hold.addr[23:12] == 12'h021)
-            table_rdata <= 32'(roi_bus);
+            table_rdata <= 32'(roi_bus_q);
         else if (read_hold.addr[8])
-            table_rdata <= 32'(kt_bus);
+            table_rdata <= 32'(kt_bus_q);
         else if (!read_hold.addr[2])
-            table_rdata <= 32'($signed(coef_bus));
+            table_rdata <= 32'($signed(coef_bus_q));
         else if (read_hold.addr[1:0] == 2'd0)
-            table_rdata <= 32'(coef_bus[4:0]);
+            table_rdata <= 32'(coef_bus_q[4:0]);
         else
             table_rdata <= '0;
     end
@@ -306,7 +312,7 @@ module mmtp_track_fitter
     logic [7:0] mask_pipe    [6:14];
     logic       fit_ok_pipe  [10:14];
     logic [4:0] shift_pipe   [6:10];
-    logic [9:0] slope10_pipe [12:14];
+    logic [9:0] slope10_pipe [11:14];
 
     // ------------------------------------------------------------------------
     // Tick 4: coefficients of the planes with a hit, shift
@@ -391,86 +397,105 @@ module mmtp_track_fitter
     end
 
     // ------------------------------------------------------------------------
-    // Tick 7: local fit products, precision sum, stereo averages
+    // Tick 7: local fit products, precision sums, stereo averages
     // ------------------------------------------------------------------------
     // The products miss B_MID times the sum of K, which is 3 K << 16 and
-    // joins the first pair sum.
-    logic signed [35:0]      product_t8 [4];
-    logic signed [K_W+1:0]   coef_term_t8;
-    logic signed [XP_W+1:0]  sum_x_t8;
-    logic signed [MEAN_W-1:0] mean_u_t8, mean_v_t8;
-    logic [2:0]              count_x_t8;
-    logic                    both_uv_t8;
+    // joins the first pair sum. RECIP(3) multiplies the two precision pair
+    // sums in multipliers of their own, which saves the tick of their sum
+    // on the way to MX.
+    logic signed [35:0]        product_t8 [4];
+    logic signed [K_W+1:0]     coef_term_t8;
+    logic signed [THIRD_W-1:0] third_t8 [2];
+    logic signed [XP_W+1:0]    sum_x_t8;
+    logic signed [MEAN_W-1:0]  mean_u_t8, mean_v_t8;
+    logic [2:0]                count_x_t8;
+    logic                      both_uv_t8;
+    logic signed [SLOPE_W:0]   third_offset_t8;
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++)
             product_t8[i] <= coef_t7[i] * b_t7[i];
         coef_term_t8 <= (K_W + 2)'(coef_sum_t7) + ((K_W + 2)'(coef_sum_t7) <<< 1);
 
-        sum_x_t8   <= (XP_W + 2)'(sum_x12_t7) + (XP_W + 2)'(sum_x78_t7);
-        mean_u_t8  <= two_u_t7 ? MEAN_W'((sum_u_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_u_t7);
-        mean_v_t8  <= two_v_t7 ? MEAN_W'((sum_v_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_v_t7);
-        count_x_t8 <= count_x_t7;
-        both_uv_t8 <= both_uv_t7;
-    end
-
-    // ------------------------------------------------------------------------
-    // Tick 8: product pairs, precision average terms, stereo difference
-    // ------------------------------------------------------------------------
-    // The first pair takes the sum-of-K term through one level of 3:2
-    // compression, so that a single carry chain is left in the tick.
-    logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
-    logic signed [THIRD_W-1:0] third_t9;
-    logic signed [XP_W:0]      mean_even_t9;
-    logic                      three_x_t9;
-    logic                      fit_ok_t9;
-    logic signed [MEAN_W:0]    xd_t9;
-    logic signed [SLOPE_W:0]   third_offset_t9;
-
-    always_ff @(posedge clk) begin
-        logic [PAIR_W-1:0] first, second, third_term, sum_bits, carry_bits;
-
-        first      = PAIR_W'(product_t8[0]);
-        second     = PAIR_W'(product_t8[1]);
-        third_term = PAIR_W'(coef_term_t8) << 16;
-        sum_bits   = first ^ second ^ third_term;
-        carry_bits = ((first & second) | (first & third_term) | (second & third_term)) << 1;
-
-        pair_sum_t9[0] <= $signed(sum_bits) + $signed(carry_bits);
-        pair_sum_t9[1] <= PAIR_W'(product_t8[2]) + PAIR_W'(product_t8[3]);
-
-        third_t9     <= sum_x_t8 * $signed(THIRD_W'(21845));
-        mean_even_t9 <= (count_x_t8 == 3'd2) ? (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(2'sd1)) >>> 1)
-                                             : (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(3'sd2)) >>> 2);
-        three_x_t9   <= count_x_t8 == 3'd3;
-        fit_ok_t9    <= count_x_t8 >= 3'd2;
-
-        xd_t9 <= both_uv_t8 ? (MEAN_W + 1)'(mean_u_t8) - (MEAN_W + 1)'(mean_v_t8) : '0;
+        third_t8[0] <= sum_x12_t7 * $signed(THIRD_W'(21845));
+        third_t8[1] <= sum_x78_t7 * $signed(THIRD_W'(21845));
+        sum_x_t8    <= (XP_W + 2)'(sum_x12_t7) + (XP_W + 2)'(sum_x78_t7);
+        mean_u_t8   <= two_u_t7 ? MEAN_W'((sum_u_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_u_t7);
+        mean_v_t8   <= two_v_t7 ? MEAN_W'((sum_v_t7 + (XS_W + 1)'(2'sd1)) >>> 1) : MEAN_W'(sum_v_t7);
+        count_x_t8  <= count_x_t7;
+        both_uv_t8  <= both_uv_t7;
 
         // 32768 - centre(R)
-        third_offset_t9 <= (SLOPE_W + 1)'(32768) - (SLOPE_W + 1)'({road_pipe[8], 1'b1, (ROAD_SHIFT - 1)'(0)})
+        third_offset_t8 <= (SLOPE_W + 1)'(32768) - (SLOPE_W + 1)'({road_pipe[7], 1'b1, (ROAD_SHIFT - 1)'(0)})
                          - (SLOPE_W + 1)'(SLOPE_BASE);
     end
 
     // ------------------------------------------------------------------------
-    // Tick 9: local fit sum, precision average relative to the centre, XI
+    // Tick 8: product pairs, MX relative to the centre, stereo difference
     // ------------------------------------------------------------------------
     // For three hits the sum of S times 21845 is 65535 centre + 21845 SX, so
-    // MX = centre + (21845 SX + 32768 - centre) >>> 16.
-    logic signed [FIT_SUM_W-1:0] fit_sum_t10;
-    logic signed [XP_W:0]        mx_offset_t10;
-    logic [5:0]                  xi_t10;
-    logic [SLOPE_W-1:0]          centre_t10;
-    logic signed [SLOPE_W+2:0]   centre_term_t10;
+    // MX = centre + (21845 SX + 32768 - centre) >>> 16. Three-operand sums
+    // pass one level of 3:2 compression, so that one carry chain is left.
+    function automatic logic [PAIR_W-1:0] add3(input logic [PAIR_W-1:0] a,
+                                               input logic [PAIR_W-1:0] b,
+                                               input logic [PAIR_W-1:0] c);
+        logic [PAIR_W-1:0] sum_bits;
+        logic [PAIR_W-1:0] carry_bits;
+
+        sum_bits   = a ^ b ^ c;
+        carry_bits = ((a & b) | (a & c) | (b & c)) << 1;
+        return sum_bits + carry_bits;
+    endfunction
+
+    logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
+    logic signed [XP_W:0]      mx_offset_t9;
+    logic                      fit_ok_t9;
+    logic signed [MEAN_W:0]    xd_t9;
+    logic [SLOPE_W-1:0]        centre_t9;
+    logic signed [SLOPE_W+2:0] centre_term_t9;
 
     always_ff @(posedge clk) begin
-        logic signed [THIRD_W:0] third_sum;
-        logic signed [MEAN_W:0]  x_bin;
+        logic signed [PAIR_W-1:0] third_sum;
+        logic signed [XP_W:0]     mean_even;
+
+        pair_sum_t9[0] <= add3(PAIR_W'(product_t8[0]), PAIR_W'(product_t8[1]),
+                               PAIR_W'(coef_term_t8) << 16);
+        pair_sum_t9[1] <= PAIR_W'(product_t8[2]) + PAIR_W'(product_t8[3]);
+
+        third_sum = add3(PAIR_W'(third_t8[0]), PAIR_W'(third_t8[1]), PAIR_W'(third_offset_t8));
+        mean_even = (count_x_t8 == 3'd2) ? (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(2'sd1)) >>> 1)
+                                         : (XP_W + 1)'((sum_x_t8 + (XP_W + 2)'(3'sd2)) >>> 2);
+        mx_offset_t9 <= (count_x_t8 == 3'd3) ? (XP_W + 1)'(third_sum >>> 16) : mean_even;
+        fit_ok_t9    <= count_x_t8 >= 3'd2;
+
+        xd_t9 <= both_uv_t8 ? (MEAN_W + 1)'(mean_u_t8) - (MEAN_W + 1)'(mean_v_t8) : '0;
+
+        centre_t9      <= SLOPE_W'({road_pipe[8], 1'b1, (ROAD_SHIFT - 1)'(0)}) + SLOPE_W'(SLOPE_BASE);
+        centre_term_t9 <= (SLOPE_W + 3)'(1 - 2 * SLOPE_BASE)
+                        - $signed({2'b0, road_pipe[8], 1'b1, ROAD_SHIFT'(0)});
+    end
+
+    // ------------------------------------------------------------------------
+    // Tick 9: local fit sum, MX, 1 - 2 MX, KT read, XI
+    // ------------------------------------------------------------------------
+    // 1 - 2 MX = (1 - 2 centre) - 2 (MX - centre). KT is read from MX before
+    // its register and passes two fabric registers on the way to the
+    // multiplier, as D does.
+    logic signed [FIT_SUM_W-1:0] fit_sum_t10;
+    logic [SLOPE_W-1:0]          mx_t10;
+    logic signed [SLOPE_W+2:0]   mx_term_t10;
+    logic [16:0]                 kt_read_t10;
+    logic [5:0]                  xi_t10;
+
+    wire logic [SLOPE_W-1:0] mx_t9 = centre_t9 + SLOPE_W'(mx_offset_t9);
+
+    always_ff @(posedge clk) begin
+        logic signed [MEAN_W:0] x_bin;
 
         fit_sum_t10 <= FIT_SUM_W'(pair_sum_t9[0]) + FIT_SUM_W'(pair_sum_t9[1]);
-
-        third_sum     = (THIRD_W + 1)'(third_t9) + (THIRD_W + 1)'(third_offset_t9);
-        mx_offset_t10 <= three_x_t9 ? (XP_W + 1)'(third_sum >>> 16) : mean_even_t9;
+        mx_t10      <= mx_t9;
+        mx_term_t10 <= centre_term_t9 - ((SLOPE_W + 3)'(mx_offset_t9) <<< 1);
+        kt_read_t10 <= kt_mem[6'(mx_t9 >> IDX_SHIFT)];
 
         x_bin = (xd_t9 >>> X_SHIFT) + (MEAN_W + 1)'(7'sd32);
         if (x_bin[MEAN_W])
@@ -479,42 +504,44 @@ module mmtp_track_fitter
             xi_t10 <= 6'd63;
         else
             xi_t10 <= x_bin[5:0];
-
-        centre_t10      <= SLOPE_W'({road_pipe[9], 1'b1, (ROAD_SHIFT - 1)'(0)}) + SLOPE_W'(SLOPE_BASE);
-        centre_term_t10 <= (SLOPE_W + 3)'(1 - 2 * SLOPE_BASE)
-                         - $signed({2'b0, road_pipe[9], 1'b1, ROAD_SHIFT'(0)});
     end
 
     // ------------------------------------------------------------------------
-    // Tick 10: rounding shift, MX, 1 - 2 MX
+    // Tick 10: rounding shift, ROI address
     // ------------------------------------------------------------------------
-    // ML - MX = ((2 sum >>> F) + 1 - 2 MX) >>> 1, which also holds for F = 0,
-    // with 1 - 2 MX = (1 - 2 centre) - 2 (MX - centre).
+    // ML - MX = ((2 sum >>> F) + 1 - 2 MX) >>> 1, which also holds for F = 0.
     logic signed [FIT_SUM_W:0] shifted_t11;
     logic signed [SLOPE_W+2:0] mx_term_t11;
-    logic [SLOPE_W-1:0]        mx_t11;
-    logic [5:0]                xi_t11;
+    logic [16:0]               kt_t11;
+    logic [11:0]               roi_addr_t11;
 
     always_ff @(posedge clk) begin
+        logic [6:0] y_code;
+
         shifted_t11 <= $signed({fit_sum_t10, 1'b0}) >>> shift_pipe[10];
-        mx_t11      <= centre_t10 + SLOPE_W'(mx_offset_t10);
-        mx_term_t11 <= centre_term_t10 - ((SLOPE_W + 3)'(mx_offset_t10) <<< 1);
-        xi_t11      <= xi_t10;
+        mx_term_t11 <= mx_term_t10;
+        kt_t11      <= kt_read_t10;
+
+        y_code = 7'(mx_t10 >> Y_SHIFT);
+        roi_addr_t11 <= {(y_code < 7'd16) ? 6'd0 : (y_code > 7'd79) ? 6'd63 : 6'(y_code - 7'd16),
+                         xi_t10};
     end
 
+    always_ff @(posedge clk)
+        slope10_pipe[11] <= 10'(mx_t10 >> ROAD_SHIFT);
+
     // ------------------------------------------------------------------------
-    // Tick 11: D = ML - MX saturated to D_W bits, KT read
+    // Tick 11: D = ML - MX saturated to D_W bits, ROI read
     // ------------------------------------------------------------------------
     // A shifted sum beyond D_W bits means |D| >= 2^(DT_SHIFT + 12), and then D
     // is replaced by a value of the same sign that still gives |DT| >= 4096
     // for any nonzero KT. The cut and every passing DT are unchanged.
     logic signed [D_W-1:0] diff_t12;
     logic [16:0]           kt_t12;
-    logic [11:0]           roi_addr_t12;
+    logic [7:0]            roi_t12;
 
     always_ff @(posedge clk) begin
         logic signed [D_W-1:0] diff;
-        logic [6:0]            y_code;
 
         diff = D_W'((($bits(shifted_t11) + 1)'(shifted_t11) + ($bits(shifted_t11) + 1)'(mx_term_t11))
                     >>> 1);
@@ -523,18 +550,12 @@ module mmtp_track_fitter
         else
             diff_t12 <= {shifted_t11[FIT_SUM_W], {(D_W - 1){!shifted_t11[FIT_SUM_W]}}};
 
-        kt_t12 <= kt_mem[6'(mx_t11 >> IDX_SHIFT)];
-
-        y_code = 7'(mx_t11 >> Y_SHIFT);
-        roi_addr_t12 <= {(y_code < 7'd16) ? 6'd0 : (y_code > 7'd79) ? 6'd63 : 6'(y_code - 7'd16),
-                         xi_t11};
+        kt_t12  <= kt_t11;
+        roi_t12 <= roi_mem[roi_addr_t11];
     end
 
-    always_ff @(posedge clk)
-        slope10_pipe[12] <= 10'(mx_t11 >> ROAD_SHIFT);
-
     // ------------------------------------------------------------------------
-    // Tick 12: D * KT in two multipliers, ROI read
+    // Tick 12: D * KT in two multipliers
     // ------------------------------------------------------------------------
     localparam int LOW_KEEP = 17;
 
@@ -545,7 +566,7 @@ module mmtp_track_fitter
     always_ff @(posedge clk) begin
         dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_t12});
         dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_t12)) >> LOW_KEEP);
-        roi_t13     <= roi_mem[roi_addr_t12];
+        roi_t13     <= roi_t12;
     end
 
     // ------------------------------------------------------------------------
@@ -610,6 +631,7 @@ module mmtp_track_fitter
         for (int t = 7; t <= 10; t++)
             shift_pipe[t] <= shift_pipe[t - 1];
 
+        slope10_pipe[12] <= slope10_pipe[11];
         slope10_pipe[13] <= slope10_pipe[12];
         slope10_pipe[14] <= slope10_pipe[13];
     end

@@ -15,16 +15,19 @@ module mmtp_fit_ooc
     input  wire logic       rst,
     input  wire trig_cfg_t  cfg,
     input  wire table_wr_t  table_wr,
+    input  wire table_rd_t  table_rd,
     input  wire logic [1:0] in_phase,
     input  wire hit_t       hit_in [NPLANE][2],
     input  wire road_sel_t  road_in,
     output logic [1:0]      out_phase,
-    output fit_t            fit_out
+    output fit_t            fit_out,
+    output logic            fit_cut,
+    output logic [31:0]     table_rdata,
+    output logic            table_rvalid
 );
 
-    hit_t               cur         [NPLANE][NSLOT];
-    hit_t               prev        [NPLANE][NSLOT];
-    logic [SLOPE_W-1:0] prev2_slope [NPLANE][NSLOT];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] cur  [NPLANE][NSLOT];
+    logic [ROAD_W+2*ROAD_SHIFT+2:0] prev [NPLANE][NSLOT];
 
     mmtp_hit_store #(.DELAY(13)) store (
         .clk         (clk),
@@ -32,8 +35,7 @@ module mmtp_fit_ooc
         .in_phase    (in_phase),
         .hit_in      (hit_in),
         .cur         (cur),
-        .prev        (prev),
-        .prev2_slope (prev2_slope)
+        .prev        (prev)
     );
 
     mmtp_track_fitter #(
@@ -41,17 +43,20 @@ module mmtp_fit_ooc
         .KT_INIT   (KT_INIT),
         .ROI_INIT  (ROI_INIT)
     ) fitter (
-        .clk         (clk),
-        .rst         (rst),
-        .cfg         (cfg),
-        .table_wr    (table_wr),
-        .in_phase    (in_phase),
-        .road_in     (road_in),
-        .cur         (cur),
-        .prev        (prev),
-        .prev2_slope (prev2_slope),
-        .out_phase   (out_phase),
-        .fit_out     (fit_out)
+        .clk          (clk),
+        .rst          (rst),
+        .cfg          (cfg),
+        .table_wr     (table_wr),
+        .table_rd     (table_rd),
+        .in_phase     (in_phase),
+        .road_in      (road_in),
+        .cur          (cur),
+        .prev         (prev),
+        .out_phase    (out_phase),
+        .fit_out      (fit_out),
+        .fit_cut      (fit_cut),
+        .table_rdata  (table_rdata),
+        .table_rvalid (table_rvalid)
     );
 
 endmodule
