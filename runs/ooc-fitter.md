@@ -13,6 +13,12 @@ The script runs one nextpnr process per seed side by side and prints the Fmax an
 
 ## 2 Results
 
+The figures of this record describe the fitter before its area change
+(commit d9a6e47 and earlier), and the current figures are in the run
+record Area of the Track Fitter. Its hit store output, selection, slope
+read and local-fit operands were replaced, so the widths, paths and cell
+counts below no longer apply.
+
 The routed maximum frequency of the core clock, constrained to 160 MHz, is given in the following table for the final RTL.
 
 | Unit                      | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
