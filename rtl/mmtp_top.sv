@@ -143,74 +143,12 @@ module mmtp_top
     mmtp_sync_reset rxr_reset_sync  (.clk(rxr_sclk), .rst_in(rxr_hold),  .rst_out(rxr_rst));
     mmtp_sync_reset eth_reset_sync  (.clk(eth_clk),  .rst_in(eth_hold),  .rst_out(eth_rst));
 
-    // ------------------------------------------------------------------------
-    // Registers, bus tied off until the Ethernet unit exists
-    // ------------------------------------------------------------------------
-    trig_cfg_t   trig_cfg;
-    table_wr_t   table_wr;
-    logic [7:0]  plane_enable;
-    logic [11:0] bcr_offset;
-    logic        trigger_enable;
-    logic [1:0]  tx_marker_tick;
-    logic        tx_phase;
-    logic [3:0]  mask_bad;
-    logic [7:0]  unmask_good;
-    logic        tx_accepted;
-    logic        trigger_running;
+    logic tx_rst;
 
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [31:0] bus_rdata;
-    logic        bus_ack;
-    logic        bus_err;
-    logic        readout_toggle;
-    logic        snapshot_toggle;
-    logic [8:0]  l1a_latency;
-    logic [5:0]  busy_high;
-    logic [5:0]  busy_low;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    mmtp_regs #(
-        .VERSION (VERSION)
-    ) u_regs (
-        .clk                  (eth_clk),
-        .rst                  (eth_rst),
-        .addr                 (24'd0),
-        .wdata                (32'd0),
-        .we                   (1'b0),
-        .re                   (1'b0),
-        .rdata                (bus_rdata),
-        .ack                  (bus_ack),
-        .err                  (bus_err),
-        .pll_lock             ({eth_lock, right_lock, left_lock, core_lock}),
-        .bc_present           (bc_present),
-        .ref_local            (ref_local),
-        .tx_accepted          (tx_accepted),
-        .trigger_running      (trigger_running),
-        .core_in_reset        (core_hold),
-        .core_reset_toggle    (core_toggle),
-        .rxl_reset_toggle     (rxl_toggle),
-        .rxr_reset_toggle     (rxr_toggle),
-        .tx_reset_toggle      (tx_toggle),
-        .readout_reset_toggle (readout_toggle),
-        .snapshot_toggle      (snapshot_toggle),
-        .l1a_latency          (l1a_latency),
-        .busy_high            (busy_high),
-        .busy_low             (busy_low),
-        .core_clk             (core_clk),
-        .core_rst             (core_rst),
-        .trig_cfg             (trig_cfg),
-        .plane_enable         (plane_enable),
-        .bcr_offset           (bcr_offset),
-        .trigger_enable       (trigger_enable),
-        .tx_marker_tick       (tx_marker_tick),
-        .tx_phase             (tx_phase),
-        .mask_bad             (mask_bad),
-        .unmask_good          (unmask_good),
-        .table_wr             (table_wr)
-    );
+    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_div_rst), .rst_out(tx_rst));
 
     // ------------------------------------------------------------------------
-    // Trigger core
+    // Core outputs used by the bus, readout and monitoring
     // ------------------------------------------------------------------------
     logic         tx_marker;
     logic [2:0]   tx_count;
@@ -219,7 +157,6 @@ module mmtp_top
     logic [111:0] out_words;
     logic         datapath_live;
 
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [31:0]  table_rdata;
     logic         table_rvalid;
     logic         tap_ttc_stb, tap_bcr, tap_ecr, tap_l1a, tap_running;
@@ -240,8 +177,213 @@ module mmtp_top
     logic         mon_lost;
     logic [223:0] rx_delay_tap;
     logic [127:0] rx_word_offset;
-    /* verilator lint_on UNUSEDSIGNAL */
 
+
+    // ------------------------------------------------------------------------
+    // Register bus
+    // ------------------------------------------------------------------------
+    trig_cfg_t   trig_cfg;
+    table_wr_t   table_wr;
+    table_rd_t   table_rd;
+    logic [7:0]  plane_enable;
+    logic [11:0] bcr_offset;
+    logic        trigger_enable;
+    logic [1:0]  tx_marker_tick;
+    logic        tx_phase;
+    logic [3:0]  mask_bad;
+    logic [7:0]  unmask_good;
+    logic        tx_accepted;
+    logic        trigger_running;
+    logic [4:0]  tx_status;
+
+    logic        readout_toggle;
+    logic        snapshot_toggle;
+    logic        clear_toggle;
+    logic [8:0]  l1a_latency;
+    logic [5:0]  busy_high;
+    logic [5:0]  busy_low;
+    logic [47:0] board_mac;
+    logic [31:0] board_ip;
+    logic [47:0] readout_mac;
+    logic [31:0] readout_ip;
+    logic [15:0] readout_dst_port;
+    logic [15:0] readout_src_port;
+
+    bus_req_t master_req, regs_req, readout_req, eth_req, proto_req;
+    bus_req_t core_req, rxl_req, rxr_req, tx_req;
+    bus_rsp_t master_rsp, regs_rsp, readout_rsp, eth_rsp, proto_rsp;
+    bus_rsp_t core_rsp, rxl_rsp, rxr_rsp, tx_rsp;
+
+    mmtp_bus_fabric u_fabric (
+        .clk         (eth_clk),
+        .rst         (eth_rst),
+        .req         (master_req),
+        .rsp         (master_rsp),
+        .regs_req    (regs_req),
+        .regs_rsp    (regs_rsp),
+        .readout_req (readout_req),
+        .readout_rsp (readout_rsp),
+        .eth_req     (eth_req),
+        .eth_rsp     (eth_rsp),
+        .proto_req   (proto_req),
+        .proto_rsp   (proto_rsp),
+        .core_req    (core_req),
+        .core_rsp    (core_rsp),
+        .rxl_req     (rxl_req),
+        .rxl_rsp     (rxl_rsp),
+        .rxr_req     (rxr_req),
+        .rxr_rsp     (rxr_rsp),
+        .tx_req      (tx_req),
+        .tx_rsp      (tx_rsp)
+    );
+
+    mmtp_regs #(
+        .VERSION (VERSION)
+    ) u_regs (
+        .clk                  (eth_clk),
+        .rst                  (eth_rst),
+        .req                  (regs_req),
+        .rsp                  (regs_rsp),
+        .pll_lock             ({eth_lock, right_lock, left_lock, core_lock}),
+        .bc_present           (bc_present),
+        .ref_local            (ref_local),
+        .tx_accepted          (tx_accepted),
+        .trigger_running      (trigger_running),
+        .core_reset_toggle    (core_toggle),
+        .rxl_reset_toggle     (rxl_toggle),
+        .rxr_reset_toggle     (rxr_toggle),
+        .tx_reset_toggle      (tx_toggle),
+        .readout_reset_toggle (readout_toggle),
+        .snapshot_toggle      (snapshot_toggle),
+        .clear_toggle         (clear_toggle),
+        .board_mac            (board_mac),
+        .board_ip             (board_ip),
+        .l1a_latency          (l1a_latency),
+        .busy_high            (busy_high),
+        .busy_low             (busy_low),
+        .readout_mac          (readout_mac),
+        .readout_ip           (readout_ip),
+        .readout_dst_port     (readout_dst_port),
+        .readout_src_port     (readout_src_port),
+        .core_clk             (core_clk),
+        .core_rst             (core_rst),
+        .trig_cfg             (trig_cfg),
+        .plane_enable         (plane_enable),
+        .bcr_offset           (bcr_offset),
+        .trigger_enable       (trigger_enable),
+        .tx_marker_tick       (tx_marker_tick),
+        .tx_phase             (tx_phase),
+        .mask_bad             (mask_bad),
+        .unmask_good          (unmask_good)
+    );
+
+    // Bridges, each refusing while its domain is held or its clock unlocked
+    bus_req_t core_far_req, rxl_far_req, rxr_far_req, tx_far_req;
+    bus_rsp_t core_far_rsp, rxl_far_rsp, rxr_far_rsp, tx_far_rsp;
+    logic     core_live;
+
+    assign core_live = datapath_live;
+
+    mmtp_bus_bridge u_core_bridge (
+        .clk      (eth_clk),
+        .rst      (eth_rst),
+        .req      (core_req),
+        .rsp      (core_rsp),
+        .far_clk  (core_clk),
+        .far_rst  (core_rst),
+        .far_down (core_hold || !core_lock),
+        .far_req  (core_far_req),
+        .far_rsp  (core_far_rsp)
+    );
+
+    mmtp_bus_bridge u_rxl_bridge (
+        .clk      (eth_clk),
+        .rst      (eth_rst),
+        .req      (rxl_req),
+        .rsp      (rxl_rsp),
+        .far_clk  (rxl_sclk),
+        .far_rst  (rxl_rst),
+        .far_down (rxl_hold || !left_lock),
+        .far_req  (rxl_far_req),
+        .far_rsp  (rxl_far_rsp)
+    );
+
+    mmtp_bus_bridge u_rxr_bridge (
+        .clk      (eth_clk),
+        .rst      (eth_rst),
+        .req      (rxr_req),
+        .rsp      (rxr_rsp),
+        .far_clk  (rxr_sclk),
+        .far_rst  (rxr_rst),
+        .far_down (rxr_hold || !right_lock),
+        .far_req  (rxr_far_req),
+        .far_rsp  (rxr_far_rsp)
+    );
+
+    mmtp_bus_bridge u_tx_bridge (
+        .clk      (eth_clk),
+        .rst      (eth_rst),
+        .req      (tx_req),
+        .rsp      (tx_rsp),
+        .far_clk  (tx_sclk),
+        .far_rst  (tx_rst),
+        .far_down (tx_hold || !left_lock),
+        .far_req  (tx_far_req),
+        .far_rsp  (tx_far_rsp)
+    );
+
+    bus_req_t monitor_req;
+    bus_rsp_t monitor_rsp;
+
+    mmtp_core_bus u_core_bus (
+        .clk           (core_clk),
+        .rst           (core_rst),
+        .datapath_live (core_live),
+        .req           (core_far_req),
+        .rsp           (core_far_rsp),
+        .table_wr      (table_wr),
+        .table_rd      (table_rd),
+        .table_rdata   (table_rdata),
+        .table_rvalid  (table_rvalid),
+        .monitor_req   (monitor_req),
+        .monitor_rsp   (monitor_rsp)
+    );
+
+    mmtp_bus_rx_status #(
+        .BASE (24'h000180)
+    ) u_rxl_status (
+        .clk         (rxl_sclk),
+        .rst         (rxl_rst),
+        .req         (rxl_far_req),
+        .rsp         (rxl_far_rsp),
+        .aligned     (mon_aligned[3:0]),
+        .delay_tap   (rx_delay_tap[111:0]),
+        .word_offset (rx_word_offset[63:0])
+    );
+
+    mmtp_bus_rx_status #(
+        .BASE (24'h0001C0)
+    ) u_rxr_status (
+        .clk         (rxr_sclk),
+        .rst         (rxr_rst),
+        .req         (rxr_far_req),
+        .rsp         (rxr_far_rsp),
+        .aligned     (mon_aligned[7:4]),
+        .delay_tap   (rx_delay_tap[223:112]),
+        .word_offset (rx_word_offset[127:64])
+    );
+
+    mmtp_bus_tx_status u_tx_status (
+        .clk       (tx_sclk),
+        .rst       (tx_rst),
+        .req       (tx_far_req),
+        .rsp       (tx_far_rsp),
+        .tx_status (tx_status)
+    );
+
+    // ------------------------------------------------------------------------
+    // Trigger core
+    // ------------------------------------------------------------------------
     mmtp_core #(
         .TABLE_DIR     (TABLE_DIR),
         .RX_ORBIT_WAIT (RX_ORBIT_WAIT)
@@ -267,7 +409,7 @@ module mmtp_top
         .mask_bad        (mask_bad),
         .unmask_good     (unmask_good),
         .table_wr        (table_wr),
-        .table_rd        ('0),
+        .table_rd        (table_rd),
         .table_rdata     (table_rdata),
         .table_rvalid    (table_rvalid),
         .clock_lost      (clock_lost),
@@ -326,6 +468,7 @@ module mmtp_top
         .wr_addr      (out_addr),
         .wr_words     (out_words),
         .accepted     (tx_accepted),
+        .tx_status    (tx_status),
         .eclk         (tx_eclk),
         .sclk         (tx_sclk),
         .div_rst      (tx_div_rst),
@@ -333,86 +476,150 @@ module mmtp_top
     );
 
     // ------------------------------------------------------------------------
-    // Readout stub
+    // Readout
     // ------------------------------------------------------------------------
-    assign busy = 1'b0;
+    logic        utx1_valid, utx1_last, utx1_ready;
+    logic [7:0]  utx1_data;
+    udp_meta_t   utx1_meta;
 
-    // ------------------------------------------------------------------------
-    // Ethernet PHY, idle
-    // ------------------------------------------------------------------------
-    // The receive pins end in their DDR registers and the transmitter sends
-    // a clock at 90 degrees with TX_CTL low. MDC stays low and MDIO is left
-    // to its pull-up. The PHY leaves reset with the Ethernet domain.
-    logic [9:0] rgmii_rx_pair;
-
-    IDDRX1F rgmii_rx_ctl_ddr (
-        .D    (rgmii_rx_ctl),
-        .SCLK (rgmii_rxc),
-        .RST  (1'b0),
-        .Q0   (rgmii_rx_pair[8]),
-        .Q1   (rgmii_rx_pair[9])
+    mmtp_readout u_readout (
+        .core_clk             (core_clk),
+        .core_rst             (core_rst),
+        .core_live            (core_live),
+        .tap_ttc_stb          (tap_ttc_stb),
+        .tap_bcr              (tap_bcr),
+        .tap_ecr              (tap_ecr),
+        .tap_l1a              (tap_l1a),
+        .tap_bc               (tap_bc),
+        .tap_running          (tap_running),
+        .tap_frame_stb        (tap_frame_stb),
+        .tap_frame_bc         (tap_frame_bc),
+        .tap_frame_ok         (tap_frame_ok),
+        .tap_frames           (tap_frames),
+        .tap_word_stb         (tap_word_stb),
+        .tap_word_bc          (tap_word_bc),
+        .tap_words            (tap_words),
+        .mon_lost             (mon_lost),
+        .busy                 (busy),
+        .eth_clk              (eth_clk),
+        .eth_rst              (eth_rst),
+        .l1a_latency          (l1a_latency),
+        .busy_high            (busy_high),
+        .busy_low             (busy_low),
+        .readout_mac          (readout_mac),
+        .readout_ip           (readout_ip),
+        .readout_dst_port     (readout_dst_port),
+        .readout_src_port     (readout_src_port),
+        .readout_reset_toggle (readout_toggle),
+        .snapshot_toggle      (snapshot_toggle),
+        .clear_toggle         (clear_toggle),
+        .utx_valid            (utx1_valid),
+        .utx_data             (utx1_data),
+        .utx_last             (utx1_last),
+        .utx_meta             (utx1_meta),
+        .utx_ready            (utx1_ready),
+        .bus_req              (readout_req),
+        .bus_rsp              (readout_rsp)
     );
 
-    for (genvar i = 0; i < 4; i++) begin : g_rgmii_rx
-        IDDRX1F rxd_ddr (
-            .D    (rgmii_rxd[i]),
-            .SCLK (rgmii_rxc),
-            .RST  (1'b0),
-            .Q0   (rgmii_rx_pair[2 * i]),
-            .Q1   (rgmii_rx_pair[2 * i + 1])
-        );
-    end
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [9:0] rgmii_rx_seen;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    always_ff @(posedge rgmii_rxc)
-        rgmii_rx_seen <= rgmii_rx_pair;
-
-    ODDRX1F rgmii_txc_ddr (
-        .SCLK (eth_clk90),
-        .RST  (eth_hold),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (rgmii_txc)
+    // ------------------------------------------------------------------------
+    // Monitoring
+    // ------------------------------------------------------------------------
+    mmtp_monitor u_monitoring (
+        .clk             (core_clk),
+        .rst             (core_rst),
+        .snapshot_toggle (snapshot_toggle),
+        .clear_toggle    (clear_toggle),
+        .tap_frame_stb   (tap_frame_stb),
+        .tap_frame_bc    (tap_frame_bc),
+        .tap_frame_ok    (tap_frame_ok),
+        .tap_frames      (tap_frames),
+        .tap_word_stb    (tap_word_stb),
+        .tap_words       (tap_words),
+        .mon_good        (mon_good),
+        .mon_bad         (mon_bad),
+        .mon_tags        (mon_tags),
+        .mon_realigns    (mon_realigns),
+        .mon_parity      (mon_parity),
+        .mon_range       (mon_range),
+        .mon_masked      (mon_masked),
+        .mon_aligned     (mon_aligned),
+        .mon_overflow    (mon_overflow),
+        .mon_fit_phase   (mon_fit_phase),
+        .mon_fits        (mon_fits),
+        .mon_fit_cut     (mon_fit_cut),
+        .mon_lost        (mon_lost),
+        .bus_req         (monitor_req),
+        .bus_rsp         (monitor_rsp)
     );
 
-    ODDRX1F rgmii_tx_ctl_ddr (
-        .SCLK (eth_clk),
-        .RST  (eth_hold),
-        .D0   (1'b0),
-        .D1   (1'b0),
-        .Q    (rgmii_tx_ctl)
+    // ------------------------------------------------------------------------
+    // Ethernet and register protocol
+    // ------------------------------------------------------------------------
+    logic        urx_valid, urx_last, urx_ready;
+    logic [7:0]  urx_data;
+    udp_meta_t   urx_meta;
+    logic        utx0_valid, utx0_last, utx0_ready;
+    logic [7:0]  utx0_data;
+    udp_meta_t   utx0_meta;
+
+    mmtp_eth u_eth (
+        .eth_clk         (eth_clk),
+        .eth_clk90       (eth_clk90),
+        .eth_rst         (eth_rst),
+        .rgmii_rxc       (rgmii_rxc),
+        .rgmii_rx_ctl    (rgmii_rx_ctl),
+        .rgmii_rxd       (rgmii_rxd),
+        .rgmii_txc       (rgmii_txc),
+        .rgmii_tx_ctl    (rgmii_tx_ctl),
+        .rgmii_txd       (rgmii_txd),
+        .phy_mdc         (phy_mdc),
+        .phy_mdio        (phy_mdio),
+        .phy_reset_n     (phy_reset_n),
+        .phy_int_n       (phy_int_n),
+        .board_mac       (board_mac),
+        .board_ip        (board_ip),
+        .urx_valid       (urx_valid),
+        .urx_data        (urx_data),
+        .urx_last        (urx_last),
+        .urx_meta        (urx_meta),
+        .urx_ready       (urx_ready),
+        .utx0_valid      (utx0_valid),
+        .utx0_data       (utx0_data),
+        .utx0_last       (utx0_last),
+        .utx0_meta       (utx0_meta),
+        .utx0_ready      (utx0_ready),
+        .utx1_valid      (utx1_valid),
+        .utx1_data       (utx1_data),
+        .utx1_last       (utx1_last),
+        .utx1_meta       (utx1_meta),
+        .utx1_ready      (utx1_ready),
+        .bus_req         (eth_req),
+        .bus_rsp         (eth_rsp),
+        .snapshot_toggle (snapshot_toggle),
+        .clear_toggle    (clear_toggle)
     );
 
-    for (genvar i = 0; i < 4; i++) begin : g_rgmii_tx
-        ODDRX1F txd_ddr (
-            .SCLK (eth_clk),
-            .RST  (eth_hold),
-            .D0   (1'b0),
-            .D1   (1'b0),
-            .Q    (rgmii_txd[i])
-        );
-    end
-
-    wire mdio_drive = 1'b0;
-
-    assign phy_mdc  = 1'b0;
-    assign phy_mdio = mdio_drive ? 1'b0 : 1'bz;
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *) logic [1:0] phy_seen;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic                  phy_released;
-
-    always_ff @(posedge eth_clk)
-        phy_seen <= {phy_int_n, phy_mdio};
-
-    always_ff @(posedge eth_clk)
-        phy_released <= !eth_rst;
-
-    assign phy_reset_n = phy_released;
+    mmtp_regproto u_regproto (
+        .clk             (eth_clk),
+        .rst             (eth_rst),
+        .urx_valid       (urx_valid),
+        .urx_data        (urx_data),
+        .urx_last        (urx_last),
+        .urx_meta        (urx_meta),
+        .urx_ready       (urx_ready),
+        .utx_valid       (utx0_valid),
+        .utx_data        (utx0_data),
+        .utx_last        (utx0_last),
+        .utx_meta        (utx0_meta),
+        .utx_ready       (utx0_ready),
+        .bus_req         (master_req),
+        .bus_rsp         (master_rsp),
+        .cnt_req         (proto_req),
+        .cnt_rsp         (proto_rsp),
+        .snapshot_toggle (snapshot_toggle),
+        .clear_toggle    (clear_toggle)
+    );
 
 endmodule
 
