@@ -31,6 +31,9 @@ test: flow-check lint model-test pins-test eclk-test prims-test unit-test tb pac
 flow-check:
 	$(PYTHON) scripts/check_flow.py
 	tests/flow/run_flow_tests.sh
+	$(PYTHON) scripts/check_docs.py doc/*.rst
+	if $(PYTHON) scripts/check_docs.py tests/cases/docs/bad_substitution.rst > /dev/null; then \
+	    echo "check_docs.py passed a document with an undefined substitution"; exit 1; fi
 
 lint:
 	verilator --lint-only -Wall --timing -Irtl -Isim/ecp5 \

@@ -94,7 +94,7 @@ roads of one track's precision hits span at most 4 roads, and all of
 them overlap in some road when 2 * W_PREC >= 4. The default W_PREC is 2.
 
 The stereo window must also absorb the position along the strip. At
-|x| = 150 mm the stereo shift is 150 * sin(1.5 deg) / 2000 = 1.96e-3, or
+\|x\| = 150 mm the stereo shift is 150 * sin(1.5 deg) / 2000 = 1.96e-3, or
 4.0 roads, and the cos a term adds 0.2 road. With the 1.3 road
 delta-theta spread on the far multiplet, 0.5 road of quantization and one
 road of binning, the stereo road of a track lies within 7 roads of a road
@@ -251,7 +251,7 @@ every lookup of a later crossing returns the new entry.
 
 For crossing N, the map H(N, p, r) is set when plane p has a hit in road
 r. The dilated map is D(N, p, r) = OR of H(N, p, r') over
-|r' - r| <= w(p), with roads outside 0 to 511 ignored. The merged map is
+\|r' - r\| <= w(p), with roads outside 0 to 511 ignored. The merged map is
 M(N, p, r) = D(N, p, r) OR D(N - 1, p, r).
 
 6.2 Coincidence
@@ -336,7 +336,7 @@ counted in the quarter's overflow counter and are not fitted.
 
 For a road R of crossing N, the fitter looks at the hits of crossing N
 and, if the carry bit is clear, of crossing N - 1. For each plane it
-takes the valid hit with |road - R| <= w(p) whose slope code is nearest
+takes the valid hit with \|road - R\| <= w(p) whose slope code is nearest
 the centre of R, 65536 + 512 R + 256. Ties go to crossing N before N - 1, then to the lower
 slot index. The selected planes form the hit mask.
 
@@ -366,9 +366,9 @@ The generator computes, for the planes P of mask m, the least-squares
 weights c(i) = (z(i) - zbar) / sum over P of (z - zbar)^2 and the slope
 coefficients k(i) = c(i) * z(i), so that sum k(i) * s(i) is the fitted
 local slope dy/dz. F(m) is the largest integer with
-max |k(i)| * 2^F(m) <= 131071, and K(m, i) = round(k(i) * 2^F(m)).
-For the four-plane mask the largest |k| is 7.35 and F is 14. For mask
-{1, 2} the largest |k| is 183 and F is 9, and for mask {7, 8} it is 197
+max \|k(i)\| * 2^F(m) <= 131071, and K(m, i) = round(k(i) * 2^F(m)).
+For the four-plane mask the largest \|k\| is 7.35 and F is 14. For mask
+{1, 2} the largest \|k\| is 183 and F is 9, and for mask {7, 8} it is 197
 and F is 9.
 
 7.4 Delta-Theta and Cut
@@ -381,7 +381,7 @@ DT = (D * KT(IDX) + 2^17) >>> 18,
 
 which is delta-theta in units of 2^-18 rad. It approximates
 atan(ML) - atan(MX), with a second-order error below 0.10 mrad for
-|delta-theta| <= 15 mrad and 0.17 mrad at 20 mrad. A fit passes when |DT| <= DT_LIMIT (register,
+\|delta-theta\| <= 15 mrad and 0.17 mrad at 20 mrad. A fit passes when \|DT\| <= DT_LIMIT (register,
 at most 3,932 = 15.0 mrad).
 
 7.5 Region of Interest
@@ -411,7 +411,7 @@ generated tracks that give a fit, with every miss printed.
 =====================
 
 The up to twelve passing fits of a crossing are ranked by plane count
-(more first), then by |DT| (smaller first), then by road (lower first).
+(more first), then by \|DT\| (smaller first), then by road (lower first).
 The first becomes candidate 0 and the second candidate 1. A slot without
 a fit carries the idle word.
 
