@@ -219,6 +219,9 @@ design relies on their LOCK output.
 3 Clock-domain crossings
 ========================
 
+3.1 Signals
+-----------
+
 Every signal that crosses between clock domains is listed in the following
 table. Two-stage synchronizers carry single bits or quasi-static values
 only.
@@ -254,6 +257,52 @@ The marker crossing is timed rather than synchronized: the core and
 transmit clocks come from PLLs locked to the same reference, so the sample
 points are fixed once both are locked, and the procedure of section 5 makes
 the sampled phase the specified one.
+
+3.2 Routed delay bounds
+-----------------------
+
+The routed delay of a crossing is taken from the clock pin of the launching
+register to the data pin of the first register of the receiving clock, and
+it includes the setup time of that register but no clock insertion delay.
+flow/sta.sh measures it with OpenSTA on every routed seed, for every ordered
+pair of clocks, and fails the seed when a pair has a path but no bound here,
+or when its delay exceeds its bound.
+
+A synchronizer, a Gray count or a crossing-addressed buffer is bounded by the
+shorter period of its two clocks. A Gray count then has at most one bit in
+flight, and the first synchronizer stage keeps nearly a whole period to
+settle. Two pairs are tighter. The core strobe rises half a core period
+before the core edge that must see it first (section 4.1), so its delay is
+bounded by 4.17 ns. The marker is also sampled on the falling edge of
+tx_sclk (section 5), so core_clk to tx_sclk is bounded by half a tx_sclk
+period. The bounds are given in the following table.
+
+===========  ===========  ==========  ==========================================================
+From clock   To clock     Bound (ns)  Crossings
+===========  ===========  ==========  ==========================================================
+bc_clk       osc40_clk    25.00       Edge count
+osc40_clk    core_clk     8.33        Core hold, clock_lost, ref_local
+osc40_clk    rxl_sclk     7.14        Left receive hold
+osc40_clk    rxr_sclk     7.14        Right receive hold
+osc40_clk    tx_sclk      7.14        Transmit hold
+osc40_clk    eth_clk      8.00        Ethernet hold
+osc40_clk    eth_clk90    8.00        Ethernet hold of the RGMII transmit clock register
+core_strobe  core_clk     4.17        Tick phase
+core_clk     rxl_sclk     7.14        Tick count, realign request
+core_clk     rxr_sclk     7.14        Tick count, realign request
+core_clk     tx_sclk      3.57        Output words, marker, phase accepted, divider restart
+rxl_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
+rxr_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
+tx_sclk      core_clk     7.14        Measurement locked, phase
+eth_clk      osc40_clk    8.00        Reset commands
+eth_clk      core_clk     8.00        Configuration values, table write
+core_clk     eth_clk      8.00        Table write acknowledge, status
+===========  ===========  ==========  ==========================================================
+
+The three Ethernet pairs have no path while the register bus is tied off
+(section 7). The paths from the pins (ttc_bcr, the PLL LOCK outputs) and the
+divider restart into the RST pin of a CLKDIVF have no timing check in the
+routed delays and are not bounded by this table.
 
 4 Core timing
 =============

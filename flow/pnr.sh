@@ -16,6 +16,7 @@ stage=$(python3 scripts/keyed.py pnr --in "$synth/mmtp_top.json" constr/mmtp.lpf
             ( nextpnr-ecp5 $DEVICE_FLAGS --json '"$synth"'/mmtp_top.json --lpf constr/mmtp.lpf \
                   --placer $PNR_PLACER --seed $seed \
                   --report "$STAGE/seed$seed/report.json" \
+                  --sdf "$STAGE/seed$seed/routed.sdf" \
                   --write "$STAGE/seed$seed/routed.json" \
                   --textcfg "$STAGE/seed$seed/mmtp_top.config" \
                   --log "$STAGE/seed$seed/pnr.log" --quiet
@@ -27,8 +28,16 @@ stage=$(python3 scripts/keyed.py pnr --in "$synth/mmtp_top.json" constr/mmtp.lpf
 
 python3 scripts/pnr_summary.py "$stage" "${seeds[@]}" | tee "$stage/summary.md"
 
+# Setup, hold and crossings of every seed
+sta_status=0
+for seed in "${seeds[@]}"; do
+    flow/sta.sh "$stage/seed$seed" || sta_status=1
+done
+cat "$stage"/seed*/sta/summary.md > "$stage/sta.md" || sta_status=1
+
 if [ -f "$stage/seed$PNR_SEED/mmtp_top.config" ]; then
     ecppack --compress "$stage/seed$PNR_SEED/mmtp_top.config" "$stage/mmtp_top.bit"
     echo "pnr.sh: bitstream $stage/mmtp_top.bit"
 fi
 echo "$stage"
+exit $sta_status
