@@ -16,7 +16,7 @@ SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
 .PHONY: test lint model-test pins-test prims-test unit-test tb smoke synth pack \
-        planted bugcheck-rtl bugcheck-constraint flow-check model pnr release
+        planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release
 
 # ----------------------------------------------------------------------------
 # CI test set
@@ -92,6 +92,13 @@ model:
 
 pnr: synth
 	flow/pnr.sh "$$(cat $(BUILD)/synth.path)" $(PNR_SEEDS)
+
+# Timing check tests, then the seeds of a routed stage when STAGE is given
+sta:
+	tests/sta/run_sta_tests.sh
+	status=0; for seed in $(if $(STAGE),$(PNR_SEEDS)); do \
+	    flow/sta.sh "$(STAGE)/seed$$seed" || status=1; \
+	done; exit $$status
 
 release: test model pnr smoke
 	tb/top/run_all.sh --long

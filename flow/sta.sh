@@ -21,7 +21,8 @@ if [ ! -f "$sdf" ]; then
 fi
 
 # Cells, netlist and bounds
-python3 scripts/sta_cells.py "$seed_dir/routed.json" "$sdf" "$out" > "$out/cells.txt"
+python3 scripts/sta_cells.py "$seed_dir/routed.json" "$sdf" "$out" > "$out/cells.txt" ||
+    { cat "$out/cells.txt"; exit 1; }
 python3 scripts/sta_report.py bounds "${STA_DOC:-doc/clocks_resets.rst}" > "$out/bounds.tcl"
 
 # Analysis

@@ -94,6 +94,7 @@ def split_pin(path):
 
 
 def read_sdf(path, cells, variant_of):
+    timed_pins = collections.defaultdict(set)
     arcs = collections.defaultdict(set)
     checks = collections.defaultdict(set)
     instances_seen = set()
@@ -133,13 +134,16 @@ def read_sdf(path, cells, variant_of):
                 if instance is None:
                     faults.append(f"{path}:{number}: IOPATH outside a cell instance")
                     continue
-                arcs[variant_of[instance]].add((unescape(match.group(1)), unescape(match.group(2))))
+                source, sink = unescape(match.group(1)), unescape(match.group(2))
+                arcs[variant_of[instance]].add((source, sink))
+                timed_pins[instance].update((source, sink))
             elif kind == "setuphold":
                 if instance is None:
                     faults.append(f"{path}:{number}: SETUPHOLD outside a cell instance")
                     continue
                 data_edge, data, clock_edge, clock = match.group(1, 2, 3, 4)
                 checks[variant_of[instance]].add((unescape(data), data_edge, unescape(clock), clock_edge))
+                timed_pins[instance].update((unescape(data), unescape(clock)))
             elif kind == "interconnect":
                 interconnects += 1
                 for pin in (match.group(1), match.group(2)):
@@ -149,7 +153,56 @@ def read_sdf(path, cells, variant_of):
     missing = set(cells) - instances_seen
     for name in sorted(missing)[:20]:
         faults.append(f"{path}: cell {name} ({cells[name]['type']}) has no CELL entry")
-    return arcs, checks, interconnects, faults
+    return arcs, checks, interconnects, timed_pins, faults
+
+
+# Connected inputs that end in a cell with neither an arc nor a check in the
+# SDF. Each listed pin is untimed in nextpnr too and is reported by count, as
+# is an input of a cell whose outputs are all unused (the top of a carry
+# chain).
+UNTIMED_INPUTS = {
+    "EHXPLLL": {"CLKI", "CLKFB", "RST", "STDBY", "PHASESEL", "PHASEDIR", "PHASESTEP",
+                "PHASELOADREG", "PLLWAKESYNC", "ENCLKOP", "ENCLKOS", "ENCLKOS2", "ENCLKOS3"},
+    "CLKDIVF": {"CLKI", "RST", "ALIGNWD"},
+    "ECLKSYNCB": {"ECLKI", "STOP"},
+    "TRELLIS_ECLKBUF": {"ECLKI"},
+    "DCCA": {"CE"},
+    "TRELLIS_IO": {"B", "I", "T", "IOLDO", "IOLTO"},
+    "IOLOGIC": {"ECLK", "PADDI"},
+    "SIOLOGIC": {"PADDI"},
+}
+
+
+def untimed_inputs(cells, timed_pins):
+    allowed = collections.Counter()
+    faults = []
+
+    # Constant drivers are LUTs with no input in use
+    constant_bits = set()
+    for name, cell in cells.items():
+        ports = [(port, bits) for port, bits in cell["connections"].items() if bits]
+        if cell["type"] == "TRELLIS_COMB" and all(cell["port_directions"][port] == "output" for port, _ in ports):
+            for port, bits in ports:
+                constant_bits.update(bit for bit in bits if isinstance(bit, int))
+
+    for name, cell in cells.items():
+        outputs = [port for port, bits in cell["connections"].items()
+                   if bits and cell["port_directions"].get(port) != "input"]
+        for port, bits in cell["connections"].items():
+            if not bits or cell["port_directions"].get(port) == "output":
+                continue
+            if port in timed_pins.get(name, ()):
+                continue
+            stem = port.rstrip("0123456789")
+            if port in UNTIMED_INPUTS.get(cell["type"], ()) or stem in UNTIMED_INPUTS.get(cell["type"], ()):
+                allowed[(cell["type"], stem, "")] += 1
+            elif outputs == [port] or not outputs:
+                allowed[(cell["type"], stem, ", no output in use")] += 1
+            elif all(bit in constant_bits or isinstance(bit, str) for bit in bits):
+                allowed[(cell["type"], stem, ", tied to a constant")] += 1
+            else:
+                faults.append(f"input {name}/{port} ({cell['type']}) has no arc and no check in the SDF")
+    return allowed, faults
 
 
 def escape(name):
@@ -394,7 +447,9 @@ def main(argv):
             if directions.setdefault(port, direction) != direction:
                 sys.exit(f"sta_cells: {variant}.{port} is both {directions[port]} and {direction}")
 
-    arcs, checks, interconnects, faults = read_sdf(sdf, cells, variant_of)
+    arcs, checks, interconnects, timed_pins, faults = read_sdf(sdf, cells, variant_of)
+    allowed, dead = untimed_inputs(cells, timed_pins)
+    faults += dead
     for fault in faults[:40]:
         print(f"sta_cells: {fault}")
     if faults:
@@ -411,6 +466,8 @@ def main(argv):
     with open(os.path.join(out_dir, "pins.json"), "w") as out:
         json.dump({"top": top_name, "cells": pins}, out)
 
+    for (kind, pin, reason), count in sorted(allowed.items()):
+        print(f"sta_cells: untimed input {kind}.{pin}{reason}, {count} connected")
     counts = collections.Counter(variant_of.values())
     print(f"sta_cells: top {top_name}, {len(cells)} cells, {interconnects} interconnects")
     print(f"sta_cells: {assumed} I/O logic hold checks raised to the assumed {ASSUMED_HOLD_PS['IOLOGIC']:g} ps")

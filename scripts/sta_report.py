@@ -245,6 +245,13 @@ def summary(args):
         print(f"| {key[0]} | {key[1]} | {delay:.3f} | {bound:.2f} | {result} | {launch} | {capture} |")
 
     notes.append(f"arcs between connected pins without SDF value: {delay_gaps} delay, {check_gaps} check")
+    cells_path = os.path.join(out, "cells.txt")
+    if not os.path.isfile(cells_path):
+        faults.append(f"{cells_path} missing")
+    else:
+        for line in open(cells_path):
+            if line.startswith("sta_cells: "):
+                notes.append(line[len("sta_cells: "):].strip())
     print()
     for note in notes:
         print(f"- {note}")
