@@ -500,5 +500,8 @@ the core and the error responses.
 
 The whole design has been placed and routed, without meeting the core and
 receive clocks (Run Record: Whole-Design Place and Route with Every Clock
-Constrained). Whether that run timed the marker path from core_clk to
-tx_sclk and the edge clock pairing of section 1.4 has not been checked.
+Constrained). The crossings of section 3.2, the marker path from core_clk
+to tx_sclk among them, are bounded on every routed seed (Run Record: Setup,
+Hold and Crossings of the Routed Seeds in OpenSTA). The edge clock pairing
+of section 1.4 is not timed, because the routed delays have no check on an
+edge clock.
