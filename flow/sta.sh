@@ -11,13 +11,16 @@ rm -f "$out/sta.log" "$out/sta.exit" "$out/crossings.rpt"
 
 # Routed delays
 # A seed routed before the SDF was written gets one from its routed netlist.
-# nextpnr loads the placement and routing and neither places nor routes.
+# nextpnr loads the placement and routing and neither places nor routes, but
+# it then times the upper half of every CCU2C like the lower half.
 sdf=$seed_dir/routed.sdf
+echo "SDF written by the place and route run" > "$out/sdf_source.txt"
 if [ ! -f "$sdf" ]; then
     nextpnr-ecp5 $DEVICE_FLAGS --json "$seed_dir/routed.json" --lpf "${STA_LPF:-constr/mmtp.lpf}" \
         --no-pack --no-place --no-route --sdf "$out/nextpnr.sdf" \
         --log "$out/retime.log" --quiet
     sdf=$out/nextpnr.sdf
+    echo "SDF written again from the routed netlist, carry arcs of the upper CCU2C halves differ" > "$out/sdf_source.txt"
 fi
 
 # Cells, netlist and bounds

@@ -245,6 +245,11 @@ def summary(args):
         print(f"| {key[0]} | {key[1]} | {delay:.3f} | {bound:.2f} | {result} | {launch} | {capture} |")
 
     notes.append(f"arcs between connected pins without SDF value: {delay_gaps} delay, {check_gaps} check")
+    source_path = os.path.join(out, "sdf_source.txt")
+    if os.path.isfile(source_path):
+        notes.append(open(source_path).read().strip())
+    else:
+        faults.append(f"{source_path} missing")
     cells_path = os.path.join(out, "cells.txt")
     if not os.path.isfile(cells_path):
         faults.append(f"{cells_path} missing")

@@ -160,11 +160,15 @@ nextpnr log of the same seed, is given in MHz in the following table.
 | bc_clk | 341.53 / 355.11 | 362.06 / 374.39 | 341.18 / 354.74 | 342.23 / 355.87 |
 
 Every path without a carry chain agrees to the picosecond. Where the worst
-path runs along a carry chain, OpenSTA is slower by 0.056 ns per CCU2C. The
-SDF gives the FCI to FCO arc of 0.050 to 0.056 ns to both halves of a
-CCU2C, while the nextpnr timer counts it on one half only, as its own path
-reports show (`FCI_INT` followed by 0.00 ns). The SDF figure is kept, which
-is pessimistic for setup.
+path runs along a carry chain (bc_clk, osc40_clk, tx_sclk of seed 3),
+OpenSTA is slower, and the cause is the SDF written again from the routed
+netlist, not OpenSTA. nextpnr, loading a routed netlist without packing it,
+times the upper half of every CCU2C like the lower one. In that SDF the
+upper half has FCI to FCO of 0.050 to 0.056 ns and FCI to F of 0.179 to
+0.328 ns, where the SDF written during place and route has zero and 0.207
+to 0.293 ns. All 357,216 interconnect delays of the two files agree, so the
+routing itself is kept. Section 9 shows the exact agreement with the SDF of
+the run.
 
 ## 7 Planted Faults
 
