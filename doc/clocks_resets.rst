@@ -213,6 +213,9 @@ design relies on their LOCK output.
 3 Clock-domain crossings
 ========================
 
+3.1 Signals
+-----------
+
 Every signal that crosses between clock domains is listed in the following
 table. Two-stage synchronizers carry single bits or quasi-static values
 only.
@@ -292,6 +295,60 @@ one period of the destination clock (6.0 ns at 167 MHz out of context),
 which no constraint checks yet. The transmit divider stops tx_sclk during
 a restart, and a request that reaches the transmit status then waits for
 it, well inside the time-out.
+
+3.2 Routed delay bounds
+-----------------------
+
+The routed delay of a crossing is taken from the clock pin of the launching
+register to the data pin of the first register of the receiving clock, and
+it includes the setup time of that register but no clock insertion delay.
+flow/sta.sh measures it with OpenSTA on every routed seed, for every ordered
+pair of clocks, and fails the seed when a pair has a path but no bound here,
+or when its delay exceeds its bound.
+
+A synchronizer, a Gray count or a crossing-addressed buffer is bounded by the
+shorter period of its two clocks. A Gray count then has at most one bit in
+flight, and the first synchronizer stage keeps nearly a whole period to
+settle. Two pairs are tighter. The core strobe rises half a core period
+before the core edge that must see it first (section 4.1), so its delay is
+bounded by 4.17 ns. The marker is also sampled on the falling edge of
+tx_sclk (section 5), so core_clk to tx_sclk is bounded by half a tx_sclk
+period. The bounds are given in the following table.
+
+===========  ===========  ==========  ==========================================================
+From clock   To clock     Bound (ns)  Crossings
+===========  ===========  ==========  ==========================================================
+bc_clk       osc40_clk    25.00       Edge count
+osc40_clk    core_clk     8.33        Core hold, clock_lost, ref_local
+osc40_clk    rxl_sclk     7.14        Left receive hold
+osc40_clk    rxr_sclk     7.14        Right receive hold
+osc40_clk    tx_sclk      7.14        Transmit hold
+osc40_clk    eth_clk      8.00        Ethernet hold
+osc40_clk    eth_clk90    8.00        Ethernet hold of the RGMII transmit clock register
+core_strobe  core_clk     4.17        Tick phase
+core_clk     rxl_sclk     7.14        Tick count, realign request
+core_clk     rxr_sclk     7.14        Tick count, realign request
+core_clk     tx_sclk      3.57        Output words, marker, phase accepted, divider restart
+rxl_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
+rxr_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
+tx_sclk      core_clk     7.14        Measurement locked, phase
+eth_clk      osc40_clk    8.00        Reset commands
+eth_clk      core_clk     8.00        Configuration values, table write
+core_clk     eth_clk      8.00        Bus answers, status, readout derandomizer, counter snapshots
+eth_clk      rxl_sclk     7.14        Bus requests of the left receive status
+eth_clk      rxr_sclk     7.14        Bus requests of the right receive status
+eth_clk      tx_sclk      7.14        Bus requests of the transmit status
+rxl_sclk     eth_clk      7.14        Bus answers of the left receive status
+rxr_sclk     eth_clk      7.14        Bus answers of the right receive status
+tx_sclk      eth_clk      7.14        Bus answers of the transmit status
+rgmii_rxc    eth_clk      8.00        Receive frame buffer, Gray counts
+eth_clk      rgmii_rxc    8.00        Receive frame buffer, Gray counts, reset
+tx_sclk      osc40_clk    7.14        Transmitter stopped
+===========  ===========  ==========  ==========================================================
+
+The paths from the pins (ttc_bcr, the PLL LOCK outputs) and the
+divider restart into the RST pin of a CLKDIVF have no timing check in the
+routed delays and are not bounded by this table.
 
 4 Core timing
 =============
@@ -490,5 +547,8 @@ the core and the error responses.
 
 The whole design has been placed and routed, without meeting the core and
 receive clocks (Run Record: Whole-Design Place and Route with Every Clock
-Constrained). Whether that run timed the marker path from core_clk to
-tx_sclk and the edge clock pairing of section 1.4 has not been checked.
+Constrained). The crossings of section 3.2, the marker path from core_clk
+to tx_sclk among them, are bounded on every routed seed (Run Record: Setup,
+Hold and Crossings of the Routed Seeds in OpenSTA). The edge clock pairing
+of section 1.4 is not timed, because the routed delays have no check on an
+edge clock.
