@@ -15,14 +15,14 @@ RTL_FILES   := $(shell cat rtl/files.f)
 SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
-.PHONY: test lint model-test pins-test eclk-test prims-test unit-test tb smoke synth pack \
+.PHONY: test lint model-test pins-test eclk-test sta-test prims-test unit-test tb smoke synth pack \
         planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release
 
 # ----------------------------------------------------------------------------
 # CI test set
 # ----------------------------------------------------------------------------
 # Run as make -j3 test: synthesis then runs beside the simulations.
-test: flow-check lint model-test pins-test eclk-test prims-test unit-test tb pack planted
+test: flow-check lint model-test pins-test eclk-test sta-test prims-test unit-test tb pack planted
 	@echo "make test: all stages passed"
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,9 @@ pins-test:
 
 eclk-test:
 	tests/eclk/run_eclk_tests.sh
+
+sta-test:
+	tests/sta/run_sta_tests.sh
 
 prims-test:
 	sim/ecp5/tests/run.sh
