@@ -21,14 +21,11 @@ Times at the pins are given from t(N), the rising edge of bc_clk at its pin
 that starts crossing N (Specification, section 9.1). One bit on a link lasts
 one unit interval, UI = 25 ns / 14 = 1.786 ns.
 
-The register bus units (fabric, domain bridges, core-domain decoder and
-configuration registers) are built and tested on their own, but
-``mmtp_top`` does not instance them yet and the Ethernet unit that masters
-the bus is not built. In the present image no register can therefore be
-read or written, the configuration registers keep their reset values and
-the tables keep the images loaded at configuration. Section 7 gives the
-bus and each register as specified together with what the RTL holds now,
-and section 9 lists where the RTL differs from the Specification.
+Registers and tables are read and written over UDP. The Ethernet unit
+hands the register datagrams to the register protocol engine, which masters
+the register bus of section 7, and the same port carries the readout events
+of section 11. Section 9 lists where the RTL differs from the
+Specification.
 
 2 Ports
 =======
@@ -48,20 +45,20 @@ bc_clk         1      in     LVCMOS25                None            Clock      
 osc40_clk      1      in     LVCMOS25                None            Clock         40.000 MHz, section 5.1
 ttc_bcr        1      in     LVCMOS25                None            core          Sampled at t(N) + 8.3 ns,
                                                                                    section 5.2
-ttc_ecr        1      in     LVCMOS25                None            core          As ttc_bcr, not used
-ttc_l1a        1      in     LVCMOS25                None            core          As ttc_bcr, not used
-busy           1      out    LVCMOS25                None            None          Held low, section 5.3
+ttc_ecr        1      in     LVCMOS25                None            core          As ttc_bcr
+ttc_l1a        1      in     LVCMOS25                None            core          As ttc_bcr
+busy           1      out    LVCMOS25                None            core          Section 11.2
 osc25_clk      1      in     LVCMOS25                None            Clock         25.000 MHz, Ethernet PLL
 rgmii_rxc      1      in     LVCMOS25                None            Clock         125 MHz, section 6
-rgmii_rx_ctl   1      in     LVCMOS25                None            rgmii_rx      Both edges of rgmii_rxc
-rgmii_rxd      4      in     LVCMOS25                None            rgmii_rx      Both edges of rgmii_rxc
+rgmii_rx_ctl   1      in     LVCMOS25                None            rgmii_rx      Both edges, section 12.2
+rgmii_rxd      4      in     LVCMOS25                None            rgmii_rx      Both edges, section 12.2
 rgmii_txc      1      out    LVCMOS25, fast slew     None            eth           125 MHz, 90 degrees
-rgmii_tx_ctl   1      out    LVCMOS25, fast slew     None            eth           Held low
-rgmii_txd      4      out    LVCMOS25, fast slew     None            eth           Held low
-phy_mdc        1      out    LVCMOS25                None            None          Held low
-phy_mdio       1      inout  LVCMOS25                Pull-up         eth           Released
-phy_reset_n    1      out    LVCMOS25                None            eth           Low during Ethernet reset
-phy_int_n      1      in     LVCMOS25                Pull-up         eth           Not used
+rgmii_tx_ctl   1      out    LVCMOS25, fast slew     None            eth           Both edges, section 12.3
+rgmii_txd      4      out    LVCMOS25, fast slew     None            eth           Both edges, section 12.3
+phy_mdc        1      out    LVCMOS25                None            eth           1.95 MHz, section 12.4
+phy_mdio       1      inout  LVCMOS25                Pull-up         eth           Section 12.4
+phy_reset_n    1      out    LVCMOS25                None            eth           Section 12.4
+phy_int_n      1      in     LVCMOS25                Pull-up         eth           PHY_STATUS bit 5
 =============  =====  =====  ======================  ==============  ============  ==============================
 
 Every bank in use runs at VCCIO 2.5 V. The LVDS ports are placed on the true
@@ -310,7 +307,7 @@ Whether a word is idle because the trigger was not running is decided by the
 trigger state of the crossing of its frames. The last candidates therefore
 leave up to 20 crossings after STATUS bit 7 clears. The transmit domain is held at
 configuration, by CONTROL bit 4, at every reference switch and while the
-right link PLL is unlocked.
+left link PLL is unlocked.
 
 5 Clock and TTC Inputs
 ======================
@@ -343,40 +340,42 @@ receiver whose outputs change within 4.0 ns of the rising edge of bc_clk
 meets the window. The top-level testbench changes the TTC inputs 12.5 ns
 before t(N).
 
-ttc_l1a and ttc_ecr must meet the same window, so that the readout can take
-them at the same instant. As built, each is registered on each core clock
-edge and nothing uses the result. The Specification does not yet define the
-effect of ttc_ecr.
+ttc_l1a and ttc_ecr must meet the same window. Each passes two flip-flops
+of the core clock as ttc_bcr does, and the readout takes the level of
+crossing N at the same instant (Specification, section 12.2). An ECR acts
+before an accept of the same crossing.
 
 5.3 BUSY
 --------
 
-busy is held low. The readout that drives it (Specification, section 12) is
-not built.
+busy is driven by the readout as given in section 11.2.
 
 6 Ethernet PHY Port
 ===================
 
-The Ethernet unit is not built, and the RGMII and management pins are kept
-in a quiet state. Their behaviour as built is given in the following table.
+The RGMII and management pins are driven by the Ethernet unit at
+1000 Mb/s, with the timing of section 12. The behaviour of each pin is
+given in the following table.
 
 =======================  ======================================================
-Port                     As built
+Port                     Behaviour
 =======================  ======================================================
-rgmii_rxc                Clock of the receive IDDRX1F cells
+rgmii_rxc                Clock of the receive IDDRX1F cells, on PCLKT1_0
 rgmii_rx_ctl, rgmii_rxd  Taken on both edges of rgmii_rxc with no input delay,
-                         so the PHY must centre the data on the clock edges.
-                         Nothing uses the data.
+                         so the PHY must delay its own receive clock
 rgmii_txc                125 MHz from the 90-degree output of the Ethernet
-                         PLL, 2.0 ns after the transmit data edges. Low while
-                         the Ethernet domain is held.
-rgmii_tx_ctl, rgmii_txd  Held low by ODDRX1F cells on the 125 MHz Ethernet
-                         clock
-phy_mdc                  Held low
-phy_mdio                 Never driven, left to its pull-up
-phy_reset_n              Low while the Ethernet domain is held, with no minimum
-                         width
-phy_int_n                Registered, not used
+                         PLL, 2.0 ns after the transmit data edges. It runs
+                         whenever that output runs, also during an Ethernet
+                         reset.
+rgmii_tx_ctl, rgmii_txd  ODDRX1F cells on the 125 MHz Ethernet clock.
+                         rgmii_tx_ctl is low between frames, while the link
+                         is not up and within two cycles of an Ethernet reset.
+phy_mdc                  Low outside management frames, 1.95 MHz during them
+phy_mdio                 Driven during a management frame up to the
+                         turnaround of a read, otherwise left to its pull-up
+phy_reset_n              Low during an Ethernet reset and for 10 ms after it,
+                         and again when MDIO_CONFIG bit 8 is written as 1
+phy_int_n                Passes two flip-flops of eth_clk to PHY_STATUS bit 5
 =======================  ======================================================
 
 7 Registers
@@ -458,30 +457,37 @@ then answers code 3 until the far side has returned its level.
 -------------------
 
 The blocks of the register map are those of the Specification (section
-13). Their access types and state in the RTL are given in the following
-table, where R is read only, W write only and RW read and write.
+13). Their access types and the sections that define their words are given
+in the following table, where R is read only and RW read and write.
 
-=====================  ===============================  ======  ==================================
-Word address           Block                            Access  Built now
-=====================  ===============================  ======  ==================================
-0x000000 to 0x0000FF   Identification, control and      RW      Yes, section 7.3
+=====================  ===============================  ============  ==============================
+Word address           Block                            Access        Words
+=====================  ===============================  ============  ==============================
+0x000000 to 0x0000FF   Identification, control and      RW            Section 7.3
                        configuration
-0x000100 to 0x00017F   Plane link counters              R       Forwarded to the monitor port of
-                                                                ``mmtp_core_bus``, monitor not
-                                                                built
-0x000180 to 0x0001FF   Receiver alignment               R       Yes
-0x000200 to 0x00025F   Quarter, fitter and output       R       As 0x000100
-                       counters
-0x000300 to 0x00035F   Readout, Ethernet and protocol   R       Fabric ports only, units not built
-                       counters
-0x000360 to 0x00036F   Transmit link status             R       Yes
-0x010000 to 0x011FFF   Translation tables               RW      Yes, section 7.4
-0x020000 to 0x02007F   Fit coefficient table            RW      Write. A read ends with code 8
-                                                                until the fitter has its read port
-0x020100 to 0x02013F   Delta-theta correction table KT  RW      As the coefficient table
-0x021000 to 0x021FFF   Region-of-interest table         RW      As the coefficient table
-0x030000 to 0x0320FF   Histograms                       R       As 0x000100
-=====================  ===============================  ======  ==================================
+0x000100 to 0x00017F   Plane link counters              R             Specification, section 15.2
+0x000180 to 0x0001FF   Receiver alignment               R             Specification, section 13
+0x000200 to 0x00025F   Quarter and link counters,       R, and RW     Specification, section 15.3
+                       histogram control                at 0x000243
+0x000300 to 0x00031F   Readout counters and status      R             Specification, section 12.9
+0x000320 to 0x00033F   Ethernet counters, PHY status    R, and RW     Specification, section 14.8
+                       and MDIO access                  at 0x000331
+                                                        and 0x000332
+0x000340 to 0x00035F   Register protocol counters       R             Register Protocol, section 4.5
+0x000360 to 0x00036F   Transmit link status             R             Specification, section 13
+0x010000 to 0x011FFF   Translation tables               RW            Section 7.4
+0x020000 to 0x02007F   Fit coefficient table            RW            Section 7.4
+0x020100 to 0x02013F   Delta-theta correction table KT  RW            Section 7.4
+0x021000 to 0x021FFF   Region-of-interest table         RW            Section 7.4
+0x030000 to 0x0320FF   Histograms                       R             Specification, sections 15.5
+                                                                      and 15.6
+=====================  ===============================  ============  ==============================
+
+A write to the fit, KT or region table goes to all four fitters, and a read
+is answered by fitter 0. The monitor acknowledges a write to any of its
+mapped words other than HIST_CONTROL and ignores it. The alignment, readout,
+Ethernet, protocol and transmit status targets end a write to a read-only
+word with an error.
 
 The receiver alignment words are taken from the delay taps, word offsets
 and aligned flags that ``mmtp_core`` exports (rx_delay_tap,
@@ -497,22 +503,21 @@ and then hold.
 ---------------------------
 
 The fields and reset values of the configuration registers are those of the
-Specification (section 13). Their access types and state in the RTL are given
-in the following table, where W1 marks a bit that starts an action when
-written as 1 and reads as 0.
+Specification (section 13). Their access types and the details of the RTL
+are given in the following table, where W1 marks a bit that starts an action
+when written as 1 and reads as 0.
 
 ==========  ==============  ===========  ===========================================
-Address     Name            Access       Built now
+Address     Name            Access       RTL
 ==========  ==============  ===========  ===========================================
 0x000000    ID              R            Reads 0x4D4D5450
 0x000001    VERSION         R            Reads the VERSION parameter of mmtp_top,
                                          0x00010000 by default
-0x000002    CONTROL         RW (bit 0),  Bits 0 to 4 act as specified. Bits 5, 8
-                            W1 (others)  and 9 toggle readout_reset_toggle,
-                                         snapshot_toggle and clear_toggle for
-                                         units not yet built. Every write also
-                                         writes bit 0, so a reset command must
-                                         carry the trigger enable.
+0x000002    CONTROL         RW (bit 0),  As specified. Bits 8 and 9 reach the
+                            W1 (others)  readout, the monitor, the Ethernet unit
+                                         and the protocol engine. Every write
+                                         also writes bit 0, so a reset command
+                                         must carry the trigger enable.
 0x000003    STATUS          R            As specified. Bits 3:0 are the LOCK
                                          outputs of the PLLs, and all bits pass
                                          two flip-flops of eth_clk
@@ -522,11 +527,13 @@ Address     Name            Access       Built now
 0x000012    DT_LIMIT        RW           As specified, above 3,932 written as 3,932
 0x000013    PLANE_ENABLE    RW           As specified
 0x000014    BCR_OFFSET      RW           As specified, loaded at the next BCR
-0x000015    L1A_LATENCY     RW           Stored only
+0x000015    L1A_LATENCY     RW           As specified. A value below 17 is stored
+                                         and read back as written, and the
+                                         readout uses 17
 0x000016    TX_TIMING       RW           As specified. TX_MARKER_TICK 3 is written
                                          as 2, and 0 is stored although it must not
                                          be used (Clocks and Resets, section 5)
-0x000017    BUSY_MARKS      RW           Stored only
+0x000017    BUSY_MARKS      RW           As specified
 0x000018    LINK_LIMITS     RW           As specified, 0 in either field written as 1
 0x000020    MAC_ADDR_HI     RW           As specified, output board_mac
 0x000021    MAC_ADDR_LO     RW           As specified, output board_mac
@@ -547,8 +554,10 @@ configuration values while it is in reset and again after each write.
 ----------
 
 The tables are written and read one word per request. A write uses only
-the low bits of the word, and a read returns them with zero above. The
-word addresses and the bits taken are given in the following table.
+the low bits of the word, and a read returns them with zero above, except
+for a coefficient K(m, i), which is read sign-extended. Words 8 m + 5 to
+8 m + 7 of the coefficient table read as zero. The word addresses and the
+bits taken are given in the following table.
 
 =================  ===============================  ===========  ===========================
 Table              Word address                     Bits taken   Content
@@ -573,7 +582,7 @@ restores it.
 
 A table word is written in tick 2 of a crossing. A lookup in the crossing of
 the write returns the old or the new word, and the order is free. Every
-lookup in a later crossing returns the new word. As built, the translators
+lookup in a later crossing returns the new word. In the RTL the translators
 look up in ticks 0 and 1 and so return the old entry, while the fitters may
 return either. The write is acknowledged only after it has been performed,
 four core ticks after ``mmtp_core_bus`` hands it to the tables, so a read
@@ -599,12 +608,17 @@ again.
 8.3 Counter Snapshot and Counting
 ---------------------------------
 
-A snapshot (CONTROL bit 8) copies all counters at one instant while the
-counters run on. A count made in the tick of the snapshot appears in this
-snapshot or only in the next, and the order is free. No count is lost or
-counted twice, because a snapshot does not clear the counters. As built, the
-snapshot bit toggles a signal that nothing uses, and the counters cannot be
-read.
+A snapshot (CONTROL bit 8) copies the counters while they run on. A count
+made in the tick of the snapshot appears in this snapshot or only in the
+next, and the order is free. No count is lost or counted twice, because a
+snapshot does not clear the counters.
+
+The command reaches the monitor, the readout, the Ethernet unit and the
+protocol engine through toggle synchronizers of their own domains, so each
+unit makes its copy at its own instant. The monitor copies all its counts
+in one core cycle (section 8.10). The Ethernet unit and the protocol engine
+copy their counters one after another, within 32 and 50 eth_clk cycles
+(Specification, section 14.9, and Register Protocol, section 4.5).
 
 8.4 Overlapping Level-1 Accepts
 -------------------------------
@@ -612,8 +626,7 @@ read.
 An accept reads crossings N - 1, N and N + 1 (Specification, section 12).
 Accepts less than three crossings apart have overlapping windows. Each
 accept still makes an event of its own with its three crossings, and a
-crossing shared by two windows is copied into both events. As built, the readout is
-not present and ttc_l1a ends in a register.
+crossing shared by two windows is copied into both events (section 11.4).
 
 8.5 Two Register Clients
 ------------------------
@@ -621,8 +634,7 @@ not present and ttc_l1a ends in a register.
 The register engine of the Register Protocol chapter runs one request at a
 time. When two clients write the same register, both writes complete and the
 one executed later wins. The order between requests of different clients is
-free, while the requests of one client keep their order. As built, the
-Ethernet unit and its engine are not present.
+free, while the requests of one client keep their order.
 
 The bus keeps that order on every address. A request starts only after the
 one before it has been answered, and a target that was answered for by a
@@ -664,11 +676,8 @@ same states ends with code 4, code 7, the word, or code 5.
 
 A core reset also resets the link monitors, and all planes are masked until
 a training frame in a crossing numbered 0 and UNMASK_GOOD good frames have
-passed. Each monitor asks its receiver to realign by changing a toggle, and
-the reset returns the toggle to zero. A plane whose monitor has asked for an
-odd number of realignments since the previous core reset therefore realigns
-once more, and with orbit training alone it is unmasked one orbit after the
-others (deviation).
+passed. Each monitor asks its receiver to realign by changing a toggle that
+has no reset, so a core reset makes no plane realign.
 
 8.7 BCR and Receive Realignment
 -------------------------------
@@ -724,6 +733,8 @@ domain is then released as after any reset, once its PLL has been locked
 for 32 cycles and the domain before it in the release order has been out of
 reset for 16 cycles (Clocks and Resets, section 2.1). Commands to one domain
 less than three osc40_clk cycles apart may cancel each other (section 7.1).
+The 16 cycles of a transmit reset command start only once the transmitter
+has stopped (section 8.8).
 
 8.10 Monitoring Reads, Snapshot and Clear
 -----------------------------------------
@@ -774,21 +785,14 @@ read at different times.
 9 Deviations
 ============
 
-The places where the RTL differs from the Specification are given in the
+The place where the RTL differs from the Specification is given in the
 following table.
 
 ==========================  =====================================  ========================================
 Item                        Specification                          RTL
 ==========================  =====================================  ========================================
-Slope code and table entry  19-bit code S = round(s 2^20), entry   17-bit code S = round(s 2^18), as in
-                            of 29 bits with valid in bit 28, road  the model. Entry of 27 bits with valid in
-                            in 27:19 and S in 18:0 (sections 2.2   bit 26, road in 25:17 and S in 16:0. The
-                            and 5.1)                               fields of the candidate word keep their
-                                                                   meaning and units.
-Frame flags                 Overflow and error flags counted       Not counted, and no counter exists
-                            (section 5.2)
-Core reset                  Effects listed in section 10.2         Also realigns a plane whose monitor has
-                                                                   asked for an odd number of realignments
+TX_STATE (0x000360)         Bit 2 phase measurement locked, bit 3  Bit 2 measured phase, bit 3 phase
+                            measured phase (section 13)            measurement locked
 ==========================  =====================================  ========================================
 
 10 Limits
@@ -797,8 +801,11 @@ Core reset                  Effects listed in section 10.2         Also realigns
 The times at the pins are the nominal figures of the design, as reached in
 simulation with zero-delay models of the ECP5 primitives. The delays of the
 input and output pads, of the crossing reference path into the PLLs and of
-the edge clock trees have not been timed, because the whole design has not
-been placed and routed. These delays are fixed, so they do not change the
+the edge clock trees have not been timed. The timing analysis of the routed
+whole design covers no pad, input or output path, and it was run before the
+Ethernet unit, the register bus, the readout and the monitoring were wired
+into the top level (Run Record: Setup, Hold and Crossings of the Routed
+Seeds in OpenSTA). These delays are fixed, so they do not change the
 latency from one reset to the next, but they offset the 500.0 ns figure, the
 arrival window and the TTC sampling instant by up to a few nanoseconds. No
 figure in this document has been measured on hardware.
@@ -806,7 +813,11 @@ figure in this document has been measured on hardware.
 The ball tables were compared with the LPF and with the Pinout document by
 script. The register, frame and timing statements were taken from the RTL
 by reading it, and the check-field figures for cut words come from a count
-over random words.
+over random words. The register bus, the Ethernet unit, the protocol
+engine, the readout and the monitor are each tested by their own unit
+testbench. The top-level testbench sends no Ethernet traffic and checks
+neither register accesses, readout packets nor BUSY (Top-Level Testbench,
+section 8).
 
 11 Readout
 ==========
@@ -889,14 +900,13 @@ Ethernet reset during a packet          The packet is cut and sent again in full
 -----------
 
 The Ethernet unit ``mmtp_eth`` drives the RGMII and management pins at
-1000 Mb/s (Specification, section 14). Once it replaces the idle pin logic
-of section 6, the pins behave as described here. The receive pins are
+1000 Mb/s (Specification, section 14). The receive pins are
 taken by IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input,
 with no delay in the FPGA. The transmit pins come from ODDRX1F cells on
 eth_clk and rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies
 2.0 ns after the data edges. The output cells take no reset, so rgmii_txc
 runs whenever eth_clk90 runs, and rgmii_tx_ctl is low within two cycles
-cycle of an Ethernet reset. The PHY must therefore be strapped to delay
+of an Ethernet reset. The PHY must therefore be strapped to delay
 its own receive clock (RGMII internal delay on RXC) and to add no delay on
 the transmit clock. Its management address is expected at 1, which
 MDIO_CONFIG can change.
