@@ -879,25 +879,30 @@ Registers are 32-bit words at word addresses. The register blocks are
 given in the following table. An address outside every block, and an
 address inside a block that holds no word, is answered with an error.
 
-=====================  ==================================================
+=====================  ========================================================
 Word address           Block
-=====================  ==================================================
-0x000000 to 0x0000FF   Identification, control and configuration
-0x000100 to 0x00017F   Plane link counters, 16 words per plane
-0x000180 to 0x0001FF   Receiver alignment, 16 words per plane
+=====================  ========================================================
+0x000000 to 0x0000FF   Identification, control and configuration, below
+0x000100 to 0x00017F   Plane link counters, 16 words per plane (section 15.2)
+0x000180 to 0x0001FF   Receiver alignment, 16 words per plane, below
 0x000200 to 0x00023F   Quarter and fitter counters, 16 words per quarter
-0x000240 to 0x00025F   Candidates sent, clock losses, histogram overflow
-0x000300 to 0x00031F   Readout counters and status
+                       (section 15.3)
+0x000240 to 0x00025F   Candidates sent, clock losses, histogram overflow and
+                       control, monitor status (section 15.3)
+0x000300 to 0x00031F   Readout counters and status (section 12.9)
 0x000320 to 0x00033F   MAC counters, PHY link status, MDIO access
-0x000340 to 0x00035F   Register protocol counters
-0x000360 to 0x00036F   Transmit link status
+                       (section 14.8)
+0x000340 to 0x00035F   Register protocol counters (Register Protocol,
+                       section 4.5)
+0x000360 to 0x00036F   Transmit link status, below
 0x010000 to 0x011FFF   Translation tables, 0x400 words per plane
 0x020000 to 0x02007F   Fit coefficient table
 0x020100 to 0x02013F   Delta-theta slope correction table KT
 0x021000 to 0x021FFF   Region-of-interest table
 0x030000 to 0x031FFF   Strip occupancy histograms, 0x400 words per plane
-0x032000 to 0x0320FF   Delta-theta histogram
-=====================  ==================================================
+                       (section 15.5)
+0x032000 to 0x0320FF   Delta-theta histogram (section 15.6)
+=====================  ========================================================
 
 The configuration registers are given in the following table. Every
 field not listed reads as zero.
@@ -952,7 +957,7 @@ sends readout packets to the broadcast MAC address and 192.168.1.1.
 
 The receiver alignment block holds three words for plane p at
 0x000180 + 16 (p - 1), given in the following table. The words are read
-only and the other twelve words of each plane are not mapped.
+only and the other thirteen words of each plane are not mapped.
 
 ======  =======  ==================================================
 Offset  Bits     Content
