@@ -23,7 +23,7 @@ Clock           Frequency   Source                                          Use
 osc40_clk       40 MHz      Pin E11                                         Monitor, reference select, reset sequencer
 bc_clk          40 MHz      Pin A12                                         Edge count of the monitor, reference
 crossing_ref    40 MHz      Fabric select of bc_clk and osc40_clk, DCCA     Reference of the three crossing PLLs
-core_clk        120 MHz     Core PLL CLKOP                                  Core, register values in the core
+core_clk        120 MHz     Core PLL CLKOP                                  Core, readout, monitor, core bus
 core_strobe     40 MHz      Core PLL CLKOS                                  Tick phase only, sampled as data
 rxl_eclk        280 MHz     Left link PLL CLKOP, bank 6 ECLK0               IDDRX2F of planes 1 to 4
 rxl_sclk        140 MHz     CLKDIVF of rxl_eclk                             Left receive logic
@@ -31,9 +31,9 @@ rxr_eclk        280 MHz     Right link PLL CLKOP, bank 3 ECLK0              IDDR
 rxr_sclk        140 MHz     CLKDIVF of rxr_eclk                             Right receive logic
 tx_eclk         280 MHz     Left link PLL CLKOP, bridge, bank 2 ECLK1       ODDRX2F of the candidate link
 tx_sclk         140 MHz     CLKDIVF of tx_eclk                              Transmit gearbox (txs)
-eth_clk         125 MHz     Ethernet PLL CLKOP                              Registers, RGMII transmit data
+eth_clk         125 MHz     Ethernet PLL CLKOP                              Ethernet unit, protocol, register bus
 eth_clk90       125 MHz     Ethernet PLL CLKOS, 90 degrees                  RGMII transmit clock
-rgmii_rxc       125 MHz     Pin D13                                         RGMII receive registers
+rgmii_rxc       125 MHz     Pin D13                                         RGMII receive, frame buffer write
 ==============  ==========  ==============================================  ==========================================
 
 1.2 PLL settings
@@ -121,8 +121,8 @@ Right  3     IDDRX2F and divider          X126/Y47/ECLKSYNC0_BK3   ECLK0       X
 Right  2     ODDRX2F and divider          X0/Y46/BRGECLKSYNC1      ECLK1       X126/Y46/CLKDIV1  Transmit hold, restart
 =====  ====  ===========================  =======================  ==========  ================  ======================
 
-The transmitter now depends on the left link PLL, so its hold waits for the
-left lock, and a relock of the right link PLL no longer touches it.
+The transmitter depends on the left link PLL, so its hold waits for the
+left lock, and a relock of the right link PLL does not touch it.
 flow/pack.sh writes the packed netlist, and scripts/check_eclk.py fails
 when any I/O logic cell runs on another edge clock net than the one its
 SCLK divider divides.
@@ -144,7 +144,7 @@ in the following table.
 =========  ===================  ================================================  ================================================
 Domain     Clock                Held while                                        Released when
 =========  ===================  ================================================  ================================================
-txs        tx_sclk              Power-on, switch, right PLL unlocked, command     Right PLL locked for 32 cycles
+txs        tx_sclk              Power-on, switch, left PLL unlocked, command      Left PLL locked for 32 cycles
 core       core_clk             Power-on, switch, core PLL unlocked, command      Core PLL locked for 32 cycles and txs released
                                                                                   for 16 cycles
 rxl        rxl_sclk             Power-on, switch, left PLL unlocked, command      Left PLL locked for 32 cycles and core released
@@ -156,7 +156,11 @@ osc40      osc40_clk            First 15 cycles after configuration             
 =========  ===================  ================================================  ================================================
 
 Cycles are osc40_clk cycles of 25 ns. A register command (CONTROL bits 1 to
-4) holds its domain for 16 cycles. The hold of a receive side also resets its
+4) holds its domain for 16 cycles. A transmit command first stops the
+transmitter at a word boundary, and the monitor does the same before a
+reference switch. The hold or the switch follows once the transmitter
+reports stopped, or after 16 cycles (STOP_WAIT) without the report. The
+hold of a receive side also resets its
 CLKDIVF, and the transmit hold resets the transmit CLKDIVF and the ODDRX2F,
 which drive the pairs low. The core datapath stays in reset after the core
 hold until the tick phase has been found (section 4.1) and a crossing edge
@@ -178,8 +182,10 @@ crossings of the same parity and the phase accepted before the hold is found
 again without a divider restart. Idle words are sent throughout. A transmit
 hold restarts the divider and the phase procedure. The pairs are held low
 until the measurement shows the wanted phase, and idle words are sent from
-then until the phase is accepted. The Ethernet hold resets the register bus logic only.
-The configuration values in mmtp_regs have no reset, so an Ethernet reset
+then until the phase is accepted. The Ethernet hold resets the Ethernet
+unit, the register protocol engine, the bus fabric and the Ethernet side
+of the bridges and of the readout, and it holds phy_reset_n low. The
+configuration values in mmtp_regs have no reset, so an Ethernet reset
 leaves the trigger settings as they were.
 
 2.3 Crossing clock loss
@@ -259,11 +265,21 @@ eth            core           L1A_LATENCY, BUSY_HIGH, BUSY_LOW    Two stages, ta
                                                                   samples agree
 eth            core           Readout reset, snapshot, clear      Toggle, two stages, compared      One change per three core ticks
                                                                   by level
+eth            core           Monitor snapshot, clear             Toggle, two stages                One change per three core ticks
 core           eth            Readout reset answer, first slot    Level, two stages, slot           Slot steady before the answer changes
                                                                   quasi-static
 core           eth            Snapshot answer, counter copies     Level, two stages, copies         Read only while the answer matches
                                                                   quasi-static                      the request
 core           eth            BUSY                                Two stages                        Status only
+rgmii_rx       eth            Received frames                     Dual-clock block RAM              Read after the stored frame count has
+                                                                                                    passed two stages
+rgmii_rx       eth            Stored frame count, FCS, length     Gray counts, two stages           One step per rgmii_rxc cycle at most
+                              and overflow events
+eth            rgmii_rx       Release pointer                     12-bit Gray code, two stages      One step per eth cycle at most
+eth            rgmii_rx       Ethernet reset                      Register, reset synchronizer      Asserts without a clock
+eth            rgmii_rx       Link up at 1000 Mb/s                Two stages                        Quasi-static
+pin            eth            phy_mdio, phy_int_n                 Two stages                        MDIO taken in the last cycle before
+                                                                                                    MDC rises
 =============  =============  ==================================  ================================  ===============================================
 
 The marker crossing is timed rather than synchronized: the core and
@@ -291,10 +307,12 @@ Ethernet side drops an answer that nothing waits for. The held fields
 (write, addr and wdata one way, err and rdata the other) change only while
 no request is open, and are taken at least one full destination period
 after the level that announces them. Their routed delay must stay below
-one period of the destination clock (6.0 ns at 167 MHz out of context),
-which no constraint checks yet. The transmit divider stops tx_sclk during
-a restart, and a request that reaches the transmit status then waits for
-it, well inside the time-out.
+one period of the destination clock, which the bounds of section 3.2
+check. The transmit divider stops tx_sclk during a restart, and a request
+that reaches the transmit status then waits for it, well inside the
+time-out. The transmit status target and the far side of its bridge are
+reset by every restart, so a request near a restart can also end with
+code 4 or 5 (Interface, section 7.1).
 
 3.2 Routed delay bounds
 -----------------------
@@ -497,30 +515,36 @@ position 6 of the cycle before and the second at position 2. The words of
 the D2 crossing are written 22.6 ns before they are loaded and those of the
 D0 crossing 26.2 ns before.
 
-7 Stubs
-=======
+7 Top Level
+===========
 
-The parts of the top level that stand in for units not yet built are listed
-in the following table.
+The units of ``mmtp_top`` with their clocks and resets are given in the
+following table.
 
-==========================  ======================================================================
-Part                        State
-==========================  ======================================================================
-Register bus                Fabric, bridges, core bus and status targets built, but not instanced
-                            in mmtp_top, so every configuration register keeps its reset value and
-                            no table is written after configuration
-Register map                Monitor, readout, Ethernet and protocol ranges end at target ports
-                            whose units are not built
-Readout                     Not built. ttc_ecr and ttc_l1a end in core registers, busy is low,
-                            L1A_LATENCY and BUSY_MARKS are stored only
-Counter snapshot and clear  CONTROL bits 8 and 9 toggle signals that nothing uses
-Readout reset               CONTROL bit 5 toggles a signal that nothing uses
-Status and counter blocks   The counters of the units exist but are not readable
-RGMII receive               IDDRX1F on rgmii_rx_ctl and rgmii_rxd, ending in registers
-RGMII transmit              ODDRX1F with TX_CTL and TXD low, TXC from eth_clk90
-MDIO                        MDC low, MDIO released to its pull-up, phy_int_n ends in a register
-PHY reset                   phy_reset_n follows the Ethernet domain reset, with no minimum width
-==========================  ======================================================================
+=======================  ========================  ==================================================
+Unit                     Clocks                    Reset
+=======================  ========================  ==================================================
+mmtp_clock_monitor       osc40_clk, bc_clk         Power-on
+mmtp_reset_seq           osc40_clk                 Power-on
+mmtp_clocking            PLLs and edge clocks      Dividers by the receive holds and the transmit
+                                                   hold and restart
+mmtp_core                core_clk, rxl_sclk,       Core, left and right receive
+                         rxr_sclk
+mmtp_link_tx             core_clk, tx_sclk         Datapath not running, transmit hold and restart
+mmtp_regs                eth_clk, core_clk         Ethernet and core for the bus and the transfer,
+                                                   none for the stored values
+mmtp_bus_fabric          eth_clk                   Ethernet
+mmtp_bus_bridge (4)      eth_clk and far clock     Ethernet and the far domain
+mmtp_core_bus            core_clk                  Core
+mmtp_bus_rx_status (2)   rxl_sclk, rxr_sclk        Left and right receive
+mmtp_bus_tx_status       tx_sclk                   Transmit hold and restart
+mmtp_readout             core_clk, eth_clk         Core and Ethernet, none for the pointers, the
+                                                   numbering and the counters
+mmtp_monitor             core_clk                  Core
+mmtp_eth                 eth_clk, eth_clk90,       Ethernet, taken into the rgmii_rxc domain by its
+                         rgmii_rxc                 own synchronizer
+mmtp_regproto            eth_clk                   Ethernet
+=======================  ========================  ==================================================
 
 8 Checks
 ========
@@ -545,10 +569,13 @@ and lost no word. A second scratch testbench wrote and read the
 configuration registers of mmtp_regs, with their clamps, a table write into
 the core and the error responses.
 
-The whole design has been placed and routed, without meeting the core and
-receive clocks (Run Record: Whole-Design Place and Route with Every Clock
-Constrained). The crossings of section 3.2, the marker path from core_clk
-to tx_sclk among them, are bounded on every routed seed (Run Record: Setup,
-Hold and Crossings of the Routed Seeds in OpenSTA). The edge clock pairing
-of section 1.4 is not timed, because the routed delays have no check on an
-edge clock.
+The whole design was placed and routed before the Ethernet unit, the
+register bus, the readout and the monitoring were wired into the top
+level, and met every clock on two of four seeds (Run Record: Whole Design
+Meets Every Clock on Seeds 1 and 4). On those seeds every crossing of
+section 3.2 that had a path met its bound except the core strobe, at 5.34
+to 6.16 ns against 4.17 ns (Run Record: Setup, Hold and Crossings of the
+Routed Seeds in OpenSTA). The top level as now wired has not been placed
+and routed, so the bus, readout and Ethernet crossings have no routed
+figure. The edge clock pairing of section 1.4 is not timed, because the
+routed delays have no check on an edge clock.
