@@ -14,7 +14,8 @@ operation, at limits, at errors and across mode changes, and its budgets
 were recomputed. Every finding below was worked through a concrete case.
 The table gives the failing case, its severity, the fix now in the
 specification, and the test or run that covers it. Test names are cases
-of the top-level testbench (tb/top) or of the model tests (model/tests).
+of the top-level testbench (tb/top), of the unit testbenches (tb/unit) or
+of the model tests (model/tests).
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +65,8 @@ of the top-level testbench (tb/top) or of the model tests (model/tests).
        replays, anything else is dropped and counted (Register Protocol
        chapter).
      - Murphi model regproto_msg; case files tests/cases/regproto replayed
-       by the protocol reference.
+       by the protocol reference and by tb/unit/regproto against the
+       engine RTL.
    * - R5
      - With an orbit of 3,564 crossings and reads at counter minus 4, the
        first reads after BCR hit addresses 124 to 127 with stale tags, so
@@ -93,8 +95,10 @@ of the top-level testbench (tb/top) or of the model tests (model/tests).
      - An 18-bit histogram bin on a strip firing every crossing wrapped in
        6.6 ms.
      - Minor
-     - Bins saturate and set a per-plane overflow flag.
-     - Not built yet: monitoring unit open.
+     - Bins saturate and set a per-plane overflow flag (specification
+       15.5).
+     - tb/unit/monitor saturation steps, plane and delta-theta bins below
+       and at full scale with their overflow flags.
    * - R9
      - Garbage on the output pairs during loss or relock could decode as a
        valid candidate.
@@ -127,7 +131,8 @@ of the top-level testbench (tb/top) or of the model tests (model/tests).
      - A start performs no access and returns a new session number; the
        old session stays until a request with the new number arrives
        (Register Protocol chapter).
-     - Murphi model regproto_msg; case file of the late start.
+     - Murphi model regproto_msg; case files late_start_and_write and
+       late_start_replaces_pending, also run by tb/unit/regproto.
    * - S4
      - The crossing-clock monitor and reference select were in the
        Ethernet domain, so an Ethernet reset either dropped the reference
@@ -158,16 +163,19 @@ set out as in section 1.
      - Serious
      - A fabric multiplexer of the two clock pins followed by a DCCA. Every
        switch is followed by PLL relock and domain resets, so a glitch at
-       the switch does no harm (doc/clocks_resets.rst).
+       the switch does no harm (Clocks and Resets, section 1.3).
      - tb/top case r7_clock_loss; runs/pnr-02-constrained.md.
    * - F2
      - With banks 2 and 3 both in use, the packer gave both banks edge
        clock 0, so the transmitter could not have a divider of its own.
      - Serious
-     - The right receive divider runs from a second ECLKSYNCB on bank 3
-       edge clock 1, leaving edge clock 0 and CLKDIV0 to the transmitter.
-       The skew between the two bank 3 edge-clock trees is not timed.
-     - Pack of every make test run; tb/top case r2_right_reset.
+     - The transmit edge clock is taken from the left link PLL through the
+       left edge clock bridge onto edge clock 1 of bank 2, so the
+       transmitter has CLKDIV1 and the right receive side keeps edge clock
+       0 and CLKDIV0. Every IDDRX2F and ODDRX2F runs on the edge clock of
+       its own divider (Clocks and Resets, section 1.4).
+     - scripts/check_eclk.py on the pack of every make test run, with its
+       failing cases (tests/eclk); tb/top case r2_right_reset.
    * - F3
      - Doublet-only local fits (planes 1 and 2 or 7 and 8) have
        coefficients up to 197, so 17-bit slope codes gave up to 0.7 mrad of
