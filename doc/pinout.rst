@@ -205,9 +205,10 @@ follows.
 PLL         Site                 Reference                   Reference path              Outputs
 ==========  ===================  ==========================  ==========================  ==================================
 Core        X1/Y4/EHXPLL_UL      Crossing reference (DCCA)   Primary clock network       120 MHz core clock
-Left link   X2/Y94/EHXPLL_LL     Crossing reference (DCCA)   Primary clock network       CLKOP to bank 6 edge clock
-Right link  X124/Y94/EHXPLL_LR   Crossing reference (DCCA)   Primary clock network       CLKOP to both bank 3 edge clocks,
-                                                                                         CLKOS to bank 2 edge clock
+Left link   X2/Y94/EHXPLL_LL     Crossing reference (DCCA)   Primary clock network       CLKOP to bank 6 edge clock and,
+                                                                                         through the left bridge, to bank 2
+                                                                                         edge clock 1
+Right link  X124/Y94/EHXPLL_LR   Crossing reference (DCCA)   Primary clock network       CLKOP to bank 3 edge clock 0
 Ethernet    X125/Y4/EHXPLL_UR    osc25_clk                   Direct from A24             125 MHz
 ==========  ===================  ==========================  ==========================  ==================================
 
@@ -215,9 +216,9 @@ The link PLLs must sit in the lower corners, because only LLC and ULC reach
 bank 6 and only LRC and URC reach banks 2 and 3, and EHXPLL_UR is taken by
 the Ethernet PLL because the 25 MHz oscillator enters there. That leaves
 EHXPLL_UL for the core, which is also the one PLL with a direct path from
-both bank 0 clock pins. Bank 2 can only be clocked by LRC or URC, so the
-transmitter takes the second output of the right link PLL. Both DCSC sites
-(X66/Y22/DCS0 and X66/Y70/DCS1) stay free.
+both bank 0 clock pins. The left link PLL reaches bank 2 only through the
+edge clock bridge, which the transmitter uses (section 6.2). Both DCSC
+sites (X66/Y22/DCS0 and X66/Y70/DCS1) stay free.
 
 Note that the select is not a DCSC because nextpnr-ecp5 0.11.1 routes a DCSC
 output to fabric clock inputs but not to a PLL reference input. It stops with
