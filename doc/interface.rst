@@ -354,22 +354,19 @@ busy is driven by the readout as given in section 11.2.
 ===================
 
 The RGMII and management pins are driven by the Ethernet unit at
-1000 Mb/s, with the timing of section 12. The behaviour of each pin is
-given in the following table.
+1000 Mb/s, with the cells and timing of section 12. The behaviour of each
+pin is given in the following table.
 
 =======================  ======================================================
 Port                     Behaviour
 =======================  ======================================================
 rgmii_rxc                Clock of the receive IDDRX1F cells, on PCLKT1_0
-rgmii_rx_ctl, rgmii_rxd  Taken on both edges of rgmii_rxc with no input delay,
-                         so the PHY must delay its own receive clock
+rgmii_rx_ctl, rgmii_rxd  Taken on both edges of rgmii_rxc with no input delay
 rgmii_txc                125 MHz from the 90-degree output of the Ethernet
-                         PLL, 2.0 ns after the transmit data edges. It runs
-                         whenever that output runs, also during an Ethernet
-                         reset.
+                         PLL, also during an Ethernet reset
 rgmii_tx_ctl, rgmii_txd  ODDRX1F cells on the 125 MHz Ethernet clock.
                          rgmii_tx_ctl is low between frames, while the link
-                         is not up and within two cycles of an Ethernet reset.
+                         is not up and during an Ethernet reset.
 phy_mdc                  Low outside management frames, 1.95 MHz during them
 phy_mdio                 Driven during a management frame up to the
                          turnaround of a read, otherwise left to its pull-up
@@ -900,16 +897,16 @@ Ethernet reset during a packet          The packet is cut and sent again in full
 -----------
 
 The Ethernet unit ``mmtp_eth`` drives the RGMII and management pins at
-1000 Mb/s (Specification, section 14). The receive pins are
-taken by IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input,
-with no delay in the FPGA. The transmit pins come from ODDRX1F cells on
-eth_clk and rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies
-2.0 ns after the data edges. The output cells take no reset, so rgmii_txc
-runs whenever eth_clk90 runs, and rgmii_tx_ctl is low within two cycles
-of an Ethernet reset. The PHY must therefore be strapped to delay
-its own receive clock (RGMII internal delay on RXC) and to add no delay on
-the transmit clock. Its management address is expected at 1, which
-MDIO_CONFIG can change.
+1000 Mb/s (Specification, section 14). The receive pins are taken by
+IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input, with no
+delay in the FPGA. The transmit pins come from ODDRX1F cells on eth_clk and
+rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies 2.0 ns after
+the data edges. The PHY must therefore be strapped to delay its own receive
+clock (RGMII internal delay on RXC) and to add no delay on the transmit
+clock. The output cells take no reset, so rgmii_txc runs whenever eth_clk90
+runs, and rgmii_tx_ctl is low within two cycles of an Ethernet reset. The
+management address of the PHY is expected at 1, which MDIO_CONFIG can
+change.
 
 12.2 Receive Timing
 -------------------
