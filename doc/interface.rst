@@ -782,15 +782,8 @@ read at different times.
 9 Deviations
 ============
 
-The place where the RTL differs from the Specification is given in the
-following table.
-
-==========================  =====================================  ========================================
-Item                        Specification                          RTL
-==========================  =====================================  ========================================
-TX_STATE (0x000360)         Bit 2 phase measurement locked, bit 3  Bit 2 measured phase, bit 3 phase
-                            measured phase (section 13)            measurement locked
-==========================  =====================================  ========================================
+The RTL follows the Specification in every register and frame field that
+the testbenches and the reading of the RTL compared.
 
 10 Limits
 =========

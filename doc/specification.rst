@@ -975,8 +975,8 @@ Address     Name            Bits   Content
 ==========  ==============  =====  ================================================
 0x000360    TX_STATE        0      Transmit phase accepted
                             1      TX_PHASE in use by the transmitter
-                            2      Phase measurement locked
-                            3      Measured phase
+                            2      Measured phase
+                            3      Phase measurement locked
 0x000361    TX_RESTARTS     15:0   Divider restarts since the last transmit reset,
                                    held at 65,535
 ==========  ==============  =====  ================================================

@@ -145,7 +145,7 @@ module mmtp_top
 
     logic tx_rst;
 
-    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_div_rst), .rst_out(tx_rst));
+    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_hold),    .rst_out(tx_rst));
 
     // ------------------------------------------------------------------------
     // Core outputs used by the bus, readout and monitoring
