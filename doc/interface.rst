@@ -416,8 +416,12 @@ three cycles of the slowest receiving clock (osc40_clk, 75 ns). A table
 write is answered only after it has been performed. Through a bridge an
 access takes about four cycles of each domain more.
 
-Every error answer carries a code in rdata. The cases are given in the
-following table, with the state of the addressed word after a write.
+An error answer of the fabric, a bridge, ``mmtp_regs``, ``mmtp_core_bus``
+and the receive and transmit status targets carries a code in rdata. The
+readout, Ethernet, protocol counter and monitor targets answer an unmapped
+word with err and no code, and the protocol engine reports every err as
+BUS_ERROR whatever rdata holds. The cases are given in the following table,
+with the state of the addressed word after a write.
 
 ====  ==================================================  ============  ===============
 Code  Cause                                               Answered by   Write performed
