@@ -24,7 +24,7 @@ osc40_clk       40 MHz      Pin E11                                         Moni
 bc_clk          40 MHz      Pin A12                                         Edge count of the monitor, reference
 crossing_ref    40 MHz      Fabric select of bc_clk and osc40_clk, DCCA     Reference of the three crossing PLLs
 core_clk        120 MHz     Core PLL CLKOP                                  Core, readout, monitor, core bus
-core_strobe     40 MHz      Core PLL CLKOS                                  Tick phase only, sampled as data
+core_strobe     40 MHz      Core PLL CLKOS                                  Clock of the tick-phase toggle only
 rxl_eclk        280 MHz     Left link PLL CLKOP, bank 6 ECLK0               IDDRX2F of planes 1 to 4
 rxl_sclk        140 MHz     CLKDIVF of rxl_eclk                             Left receive logic
 rxr_eclk        280 MHz     Right link PLL CLKOP, bank 3 ECLK0              IDDRX2F of planes 5 to 8
@@ -374,8 +374,14 @@ routed delays and are not bounded by this table.
 4.1 Tick phase
 --------------
 
-The core samples core_strobe in one flip-flop and compares it with the
-sample before. A rise is seen during tick 1, so the next tick is tick 2. The
+core_strobe clocks a toggle flip-flop on the primary clock network, and
+the core samples the toggle in one flip-flop and compares it with the
+sample before. The toggle changes 4.17 ns after the crossing edge with the
+insertion delay of the core clock, so a change is seen during tick 1 and
+the next tick is tick 2. The strobe itself is never sampled as data,
+because its route from the PLL to a fabric data input is not controlled
+and took 4.8 to 6.2 ns on the routed seeds of the third whole-design run,
+which moved the first sight of the rise one tick later. The
 phase counter is set again on every rise and has no reset, so it stays
 correct through a core hold. Until the first rise after the core hold the
 datapath stays in reset, and it leaves reset at the next crossing edge.

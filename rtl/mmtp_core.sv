@@ -131,16 +131,20 @@ module mmtp_core
     // ------------------------------------------------------------------------
     // Tick phase from the 40 MHz strobe
     // ------------------------------------------------------------------------
-    // The strobe rises 4.17 ns after the crossing edge and is first seen high
-    // by the edge that starts tick 1, so a rise is seen during tick 1.
+    // The strobe rises 4.17 ns after the crossing edge. It clocks a toggle on
+    // the primary clock network, so the toggle changes with the same insertion
+    // delay as the core clock and is first seen changed by the edge that
+    // starts tick 1. Sampled as data, the strobe would arrive over general
+    // routing a tick late on some placements.
     //
     // The phase and the crossing count of the transmit marker start from their
     // configuration values and no reset touches them. A core reset therefore
     // leaves the marker in crossings of the same parity, and the transmit
     // divider accepted before the reset stays valid.
     /* verilator lint_off PROCASSINIT */
-    logic       strobe_q    = 1'b0;
-    logic       strobe_last = 1'b0;
+    logic       strobe_toggle = 1'b0;
+    logic       strobe_q      = 1'b0;
+    logic       strobe_last   = 1'b0;
     logic [1:0] phase       = 2'd0;
     logic [2:0] count       = 3'd0;
     logic       marker      = 1'b0;
@@ -149,12 +153,15 @@ module mmtp_core
     logic [1:0] phase_next;
     logic       phase_found;
 
+    always_ff @(posedge strobe)
+        strobe_toggle <= !strobe_toggle;
+
     always_ff @(posedge clk) begin
-        strobe_q    <= strobe;
+        strobe_q    <= strobe_toggle;
         strobe_last <= strobe_q;
     end
 
-    assign strobe_rise = strobe_q && !strobe_last;
+    assign strobe_rise = strobe_q != strobe_last;
     assign phase_next  = strobe_rise ? 2'd2 : phase == 2'(TICKS - 1) ? 2'd0 : phase + 2'd1;
 
     always_ff @(posedge clk)
