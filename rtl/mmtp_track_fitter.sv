@@ -351,7 +351,8 @@ module mmtp_track_fitter
                 x_t6[p] <= below_t5[p] ? -distance : distance;
         end
 
-        coef_t6         <= coef_t5;
+        for (int i = 0; i < 4; i++)
+            coef_t6[i] <= coef_t5[i];
         coef_pair_t6[0] <= K_W'(coef_t5[0]) + K_W'(coef_t5[1]);
         coef_pair_t6[1] <= K_W'(coef_t5[2]) + K_W'(coef_t5[3]);
 
@@ -382,7 +383,8 @@ module mmtp_track_fitter
         for (int i = 0; i < 4; i++)
             b_t7[i] <= centre + B_W'(x_t6[plane[i]]);
 
-        coef_t7     <= coef_t6;
+        for (int i = 0; i < 4; i++)
+            coef_t7[i] <= coef_t6[i];
         coef_sum_t7 <= coef_pair_t6[0] + coef_pair_t6[1];
 
         sum_x12_t7 <= (XP_W + 1)'(x_t6[0]) + (XP_W + 1)'(x_t6[1]);
