@@ -123,7 +123,7 @@ module mmtp_track_fitter
             write_pending <= 1'b0;
     end
 
-    wire logic write_now = write_pending && in_phase == 2'd2 && !rst;
+    wire logic write_now = write_pending && in_phase == 2'd2;
     wire logic read_now  = read_pending && !write_now && (in_phase == 2'd2 || rst);
     wire logic coef_we   = write_now && write_hold.addr[23:7] == 17'h00400;
     wire logic kt_we     = write_now && write_hold.addr[23:6] == 18'h00804;
