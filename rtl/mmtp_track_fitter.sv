@@ -539,7 +539,8 @@ module mmtp_track_fitter
     // is replaced by a value of the same sign that still gives |DT| >= 4096
     // for any nonzero KT. The cut and every passing DT are unchanged.
     logic signed [D_W-1:0] diff_t12;
-    logic [16:0]           kt_t12;
+    logic [16:0]           kt_high_t12;
+    logic [16:0]           kt_low_t12;
     logic [7:0]            roi_t12;
 
     always_ff @(posedge clk) begin
@@ -552,8 +553,14 @@ module mmtp_track_fitter
         else
             diff_t12 <= {shifted_t11[FIT_SUM_W], {(D_W - 1){!shifted_t11[FIT_SUM_W]}}};
 
-        kt_t12  <= kt_t11;
         roi_t12 <= roi_mem[roi_addr_t11];
+    end
+
+    // Each multiplier gets its own KT register, kept so that synthesis does
+    // not merge them into one placed between the two blocks.
+    (* keep *) always_ff @(posedge clk) begin
+        kt_high_t12 <= kt_t11;
+        kt_low_t12  <= kt_t11;
     end
 
     // ------------------------------------------------------------------------
@@ -566,8 +573,8 @@ module mmtp_track_fitter
     logic [7:0]                  roi_t13;
 
     always_ff @(posedge clk) begin
-        dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_t12});
-        dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_t12)) >> LOW_KEEP);
+        dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_high_t12});
+        dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_low_t12)) >> LOW_KEEP);
         roi_t13     <= roi_t12;
     end
 
