@@ -132,8 +132,8 @@ The following checks were run on ebc00cc and pass.
 
 core_reset, r5_orbit_924 and odd_orbit passed on b590f95, and core_reset
 again on 5955d5d. The four-state RTL smoke run in Icarus
-(`tb/top/run_smoke.sh` without a netlist) passed on b590f95 with 320
-checks and no unknown value, after the coefficient registers were copied
+(`tb/top/run_smoke.sh` without a netlist) passed on b590f95 and ebc00cc
+with 320 checks and no unknown value, after the coefficient registers were copied
 element by element, because Icarus does not assign a whole unpacked array.
 
 The unit testbench now also checks every table read (one answer per read
