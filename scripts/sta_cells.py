@@ -469,7 +469,7 @@ def main(argv):
     for (kind, pin, reason), count in sorted(allowed.items()):
         print(f"sta_cells: untimed input {kind}.{pin}{reason}, {count} connected")
     counts = collections.Counter(variant_of.values())
-    print(f"sta_cells: top {top_name}, {len(cells)} cells, {interconnects} interconnects")
+    print(f"sta_cells: design {top_name}, {len(cells)} cells, {interconnects} interconnects")
     print(f"sta_cells: {assumed} I/O logic hold checks raised to the assumed {ASSUMED_HOLD_PS['IOLOGIC']:g} ps")
     print(f"{'Cell':<36} {'Count':>7} {'Arcs':>6} {'Checks':>7}")
     for name in sorted(variants):
