@@ -39,8 +39,8 @@ interconnects, 125,589 cells) is given in the following table.
 | TRELLIS_IO, EHXPLLL, CLKDIVF, ECLKSYNCB, TRELLIS_ECLKBUF | none | none | Not timed |
 
 The global clock network carries zero interconnect delay to every register.
-The PLL outputs reach the DCCA with 0.15 ns, and the pins with 0.25 ns. OpenSTA
-takes the largest value of each hold triple, so the fabric holds lie
+A PLL output reaches its DCCA in 0.15 ns and a clock pin in
+0.25 ns. OpenSTA takes the largest value of each hold triple, so the fabric holds lie
 between 0.116 ns (CE) and 0.278 ns (WAD of the LUT RAM), and the hold of LSR
 and WRE is zero. The I/O logic holds are not figures of the
 timing database but zeros fixed in nextpnr, and the database has no hold
@@ -56,9 +56,10 @@ files. The Liberty has one cell per cell type and configuration
 the pins and directions of the netlist and exactly the arcs and checks that
 the SDF gives for that configuration, all with zero values. A clock pin is
 a pin that a check refers to, and its clock-to-output arcs take the edge of
-those checks. Four clock-tree arcs that nextpnr times as zero and leaves
-out of the SDF are added at zero (pad to O, ECLKSYNCB, the edge clock
-buffer, CLKDIVF CLKI to CDIVX) so that the clocks reach the registers. The
+those checks. The clock-tree arcs that nextpnr times as zero and leaves
+out of the SDF are added at zero (pad to O and I to pad, ECLKSYNCB, the
+edge clock buffer, CLKDIVF CLKI to CDIVX) so that the clocks reach the
+registers. The
 netlist is Verilog written from the routed JSON with the cell names of the
 SDF, and the SDF is written again with the configuration names and every
 name escaped in full, because OpenSTA reads an unescaped dot as a divider.
@@ -68,15 +69,14 @@ pin not in the netlist, a connected input with neither an arc nor a check,
 an arc between connected pins that OpenSTA left unannotated, a register
 clock pin without a clock, an OpenSTA warning or error, and a missing
 report section. Pins that nextpnr does not time either are counted in the
-summary and listed in section 7.
+summary and listed in section 8.
 
 ## 4 Setup and Hold per Clock
 
 The worst slack in ns of the paths inside each clock is given in the
 following table as setup / hold. The clocks are asynchronous groups for this
 check. rxl_eclk, rxr_eclk, tx_eclk, core_strobe and eth_clk90 capture no
-path that the SDF checks. The seed 4 column comes from the SDF written again
-from its routed netlist (section 6), because its run had not ended.
+path that the SDF checks.
 
 | Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
@@ -87,7 +87,7 @@ from its routed netlist (section 6), because its run had not ended.
 | eth_clk | 6.922 / 0.539 | 6.519 / 0.402 | 6.551 / 0.363 | 6.932 / 0.409 |
 | rgmii_rxc | 6.632 / 0.841 | 6.630 / 0.841 | 6.659 / 0.846 | 6.544 / 0.889 |
 | osc40_clk | 17.580 / 0.361 | 17.932 / 0.359 | 17.696 / 0.359 | 14.931 / 0.359 |
-| bc_clk | 22.184 / 0.501 | 22.329 / 0.501 | 22.181 / 0.603 | 22.078 / 0.603 |
+| bc_clk | 22.184 / 0.501 | 22.329 / 0.501 | 22.181 / 0.603 | 22.190 / 0.603 |
 
 Hold is met on every clock of every seed. The smallest hold slack, 0.153 ns
 on rxl_sclk, is a register driving the MOVE input of a receive IOLOGIC
@@ -157,16 +157,16 @@ changed here.
 The setup Fmax that follows from the OpenSTA slack, against the Fmax of the
 nextpnr log of the same run, is given in MHz in the following table.
 
-| Clock | Seed 1 | Seed 2 | Seed 3 |
-|---|---|---|---|
-| core_clk | 127.26 / 127.26 | 116.06 / 116.06 | 116.66 / 116.66 |
-| rxl_sclk | 174.70 / 174.70 | 163.53 / 163.53 | 147.36 / 147.36 |
-| rxr_sclk | 148.83 / 148.83 | 147.69 / 147.69 | 160.85 / 160.85 |
-| tx_sclk | 218.82 / 218.82 | 223.66 / 223.66 | 218.87 / 220.80 |
-| eth_clk | 927.64 / 927.64 | 675.22 / 675.22 | 690.13 / 690.13 |
-| rgmii_rxc | 730.99 / 730.99 | 729.93 / 729.93 | 745.71 / 745.71 |
-| osc40_clk | 134.77 / 134.77 | 141.48 / 141.48 | 136.91 / 136.91 |
-| bc_clk | 355.11 / 355.11 | 374.39 / 374.39 | 354.74 / 354.74 |
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 127.26 / 127.26 | 116.06 / 116.06 | 116.66 / 116.66 | 122.16 / 122.16 |
+| rxl_sclk | 174.70 / 174.70 | 163.53 / 163.53 | 147.36 / 147.36 | 145.33 / 145.33 |
+| rxr_sclk | 148.83 / 148.83 | 147.69 / 147.69 | 160.85 / 160.85 | 146.82 / 146.82 |
+| tx_sclk | 218.82 / 218.82 | 223.66 / 223.66 | 218.87 / 220.80 | 219.73 / 219.73 |
+| eth_clk | 927.64 / 927.64 | 675.22 / 675.22 | 690.13 / 690.13 | 936.33 / 936.33 |
+| rgmii_rxc | 730.99 / 730.99 | 729.93 / 729.93 | 745.71 / 745.71 | 686.81 / 686.81 |
+| osc40_clk | 134.77 / 134.77 | 141.48 / 141.48 | 136.91 / 136.91 | 99.31 / 99.31 |
+| bc_clk | 355.11 / 355.11 | 374.39 / 374.39 | 354.74 / 354.74 | 355.87 / 355.87 |
 
 OpenSTA and nextpnr agree to 0.01 MHz on every clock but tx_sclk of seed
 3. There the worst OpenSTA path runs from the falling-edge marker register
