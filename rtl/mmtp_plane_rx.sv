@@ -410,8 +410,6 @@ module mmtp_plane_rx
             delay_loadn <= '0;
             delay_move  <= '0;
             delay_down  <= '0;
-            for (int l = 0; l < NLANE; l++)
-                tap[l] <= '0;
         end else begin
             case (move_step)
                 2'd0: begin
@@ -419,8 +417,6 @@ module mmtp_plane_rx
                         delay_loadn[l] <= !(to_zero[l] && need[l]);
                         delay_move[l]  <= need[l] && !to_zero[l];
                         delay_down[l]  <= down[l];
-                        if (to_zero[l] && need[l])
-                            tap[l] <= '0;
                     end
                     if (|need)
                         move_step <= 2'd1;
@@ -430,14 +426,22 @@ module mmtp_plane_rx
                     for (int l = 0; l < NLANE; l++) begin
                         delay_loadn[l] <= 1'b1;
                         delay_move[l]  <= 1'b0;
-                        if (delay_move[l])
-                            tap[l] <= delay_down[l] ? tap[l] - 7'd1 : tap[l] + 7'd1;
                     end
                     move_step <= 2'd2;
                 end
 
                 default: move_step <= '0;
             endcase
+        end
+    end
+
+    // Tap count, cleared with LOADN and stepped a tick after the decision
+    always_ff @(posedge sclk) begin
+        for (int l = 0; l < NLANE; l++) begin
+            if (rx_rst || (move_step == 2'd0 && to_zero[l] && need[l]))
+                tap[l] <= '0;
+            else if (move_step == 2'd1 && delay_move[l])
+                tap[l] <= tap[l] + {{6{delay_down[l]}}, 1'b1};
         end
     end
 

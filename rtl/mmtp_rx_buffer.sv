@@ -51,6 +51,8 @@ module mmtp_rx_buffer
         logic [STAMP_W-1:0] stamp;
     } sample_t;
 
+    localparam int SAMPLE_W = $bits(sample_t);
+
     // ------------------------------------------------------------------------
     // Core tick count, seen from the receive side through a Gray code
     // ------------------------------------------------------------------------
@@ -145,10 +147,13 @@ module mmtp_rx_buffer
     // The filled flags sit beside the entry memory. A flag or mark left
     // idle for 15 ticks is cleared. Its frame has been read by then, and an
     // entry that is never refreshed must not come back into the age window
-    // when the stamp wraps.
+    // when the stamp wraps. Each keeps the value of a free-running 4-bit
+    // tick count at its write and is cleared when the count comes round to
+    // that value again, 16 ticks after the write.
     entry_t     entry [4];
     logic [3:0] filled;
-    logic [3:0] idle [4];
+    logic [3:0] idle_tick;
+    logic [3:0] written [4];
     logic [3:0] write_entry;
     logic       wr_entry;
     logic       wr_mark;
@@ -156,7 +161,7 @@ module mmtp_rx_buffer
     logic [1:0]         mark_filled;
     logic [STAMP_W-1:0] mark_stamp [2];
     logic               mark_sel;
-    logic [3:0]         mark_idle [2];
+    logic [3:0]         mark_written [2];
     logic [1:0]         write_mark;
 
     assign wr_entry = rx_valid && wr_enable && !to_mark;
@@ -173,21 +178,23 @@ module mmtp_rx_buffer
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
-            filled <= '0;
-            for (int a = 0; a < 4; a++)
-                idle[a] <= 4'hF;
+            idle_tick <= '0;
+            filled    <= '0;
         end else begin
+            idle_tick <= idle_tick + 4'd1;
             for (int a = 0; a < 4; a++) begin
-                if (write_entry[a]) begin
+                if (write_entry[a])
                     filled[a] <= 1'b1;
-                    idle[a]   <= '0;
-                end else if (idle[a] != 4'hF) begin
-                    idle[a] <= idle[a] + 4'd1;
-                end else begin
+                else if (written[a] == idle_tick)
                     filled[a] <= 1'b0;
-                end
             end
         end
+    end
+
+    always_ff @(posedge sclk) begin
+        for (int a = 0; a < 4; a++)
+            if (write_entry[a])
+                written[a] <= idle_tick;
     end
 
     // A mark is written a tick after its frame
@@ -196,10 +203,8 @@ module mmtp_rx_buffer
             mark_sel    <= 1'b0;
             write_mark  <= '0;
             mark_filled <= '0;
-            for (int m = 0; m < 2; m++) begin
+            for (int m = 0; m < 2; m++)
                 mark_stamp[m] <= '0;
-                mark_idle[m]  <= 4'hF;
-            end
         end else begin
             if (wr_mark)
                 mark_sel <= !mark_sel;
@@ -208,14 +213,17 @@ module mmtp_rx_buffer
                 if (write_mark[m]) begin
                     mark_filled[m] <= 1'b1;
                     mark_stamp[m]  <= stamp;
-                    mark_idle[m]   <= '0;
-                end else if (mark_idle[m] != 4'hF) begin
-                    mark_idle[m] <= mark_idle[m] + 4'd1;
-                end else begin
+                end else if (mark_written[m] == idle_tick) begin
                     mark_filled[m] <= 1'b0;
                 end
             end
         end
+    end
+
+    always_ff @(posedge sclk) begin
+        for (int m = 0; m < 2; m++)
+            if (write_mark[m])
+                mark_written[m] <= idle_tick;
     end
 
     // ------------------------------------------------------------------------
@@ -245,11 +253,8 @@ module mmtp_rx_buffer
     logic [1:0]         held_addr;
     sample_t            read_data;
     sample_t            sample_a;
-    sample_t            sample_b;
     logic [1:0]         mark_filled_a;
-    logic [1:0]         mark_filled_b;
     logic [STAMP_W-1:0] mark_stamp_a [2];
-    logic [STAMP_W-1:0] mark_stamp_b [2];
     logic [1:0]         mark_steady;
     // Every plane keeps its own copy, which Yosys would otherwise merge into
     // one register driving the monitors at both die edges.
@@ -265,15 +270,25 @@ module mmtp_rx_buffer
     logic [2:0]         reads;
     logic [1:0]         phase_pipe [LATENCY];
 
+    // The second read is compared two bits at a time into registers, and
+    // the slices are only combined in the next tick
+    logic [SAMPLE_W/2-1:0] same;
+
+    // The age test looks at the high bits and the low nibble apart, which
+    // keeps it off a second carry chain
+    function automatic logic young(input logic [STAMP_W-1:0] age);
+        return age[STAMP_W-1:4] == '0 && age[3:0] <= 4'(AGE_MAX);
+    endfunction
+
+    if (AGE_MAX > 15) begin : age_check
+        $error("AGE_MAX must fit in the low nibble of the age");
+    end
+
     assign read_addr = phase == 2'd0 ? read_bc[1:0] : held_addr;
 
     assign read_data = {filled[read_addr], entry[read_addr]};
-    assign fresh     = sample_a == sample_b && age_ok && sample_a.filled;
+    assign fresh     = &same && age_ok && sample_a.filled;
     assign marked    = |(mark_steady & mark_age_ok & mark_filled_a);
-
-    always_comb
-        for (int m = 0; m < 2; m++)
-            mark_steady[m] = mark_filled_a[m] == mark_filled_b[m] && mark_stamp_a[m] == mark_stamp_b[m];
 
     always_ff @(posedge clk) begin
         if (phase == 2'd0) begin
@@ -287,14 +302,14 @@ module mmtp_rx_buffer
         end
 
         if (phase == 2'd1) begin
-            sample_b      <= read_data;
-            mark_filled_b <= mark_filled;
-            age_ok        <= STAMP_W'(read_time - sample_a.stamp) <= STAMP_W'(AGE_MAX);
+            for (int i = 0; i < SAMPLE_W / 2; i++)
+                same[i] <= read_data[2 * i +: 2] == sample_a[2 * i +: 2];
+            age_ok        <= young(read_time - sample_a.stamp);
             tag_ok        <= sample_a.frame[50:44] == expect_bc[6:0];
             count_ok      <= sample_a.frame[55:53] <= 3'(NSLOT);
             for (int m = 0; m < 2; m++) begin
-                mark_stamp_b[m] <= mark_stamp[m];
-                mark_age_ok[m]  <= STAMP_W'(read_time - mark_stamp_a[m]) <= STAMP_W'(AGE_MAX);
+                mark_steady[m] <= mark_filled[m] == mark_filled_a[m] && mark_stamp[m] == mark_stamp_a[m];
+                mark_age_ok[m] <= young(read_time - mark_stamp_a[m]);
             end
         end
 

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/rx/ooc.sh [SEED...]
 #   BUILD  build folder, default build/rx
+#   JOBS   most nextpnr runs at a time, default all
 # Fails when seed 1 misses a clock or when no other seed meets them all.
 set -u
 cd "$(dirname "$0")/../../.."
@@ -39,8 +40,14 @@ yosys -q -l "$build/trans_synth.log" -p "
 # ----------------------------------------------------------------------------
 # Place and route, seeds side by side
 # ----------------------------------------------------------------------------
+jobs=${JOBS:-0}
 for seed in $seeds; do
     for unit in plane trans; do
+        if [ "$jobs" -gt 0 ]; then
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                wait -n
+            done
+        fi
         clocks=tb/unit/rx/ooc_plane_rx_clocks.py
         [ "$unit" = trans ] && clocks=tb/unit/rx/ooc_translator_clocks.py
         nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$build/$unit.json" \
