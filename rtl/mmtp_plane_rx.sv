@@ -106,7 +106,7 @@ module mmtp_plane_rx
         logic [16:0]     hist_next;
         logic [3:0]      match;
         logic [1:0]      match_pos;
-        logic [1:0]      pos;
+        (* keep *) logic [1:0] pos;
         logic            emit;
         logic [4:0]      fill;
         logic [4:0]      fill_next;

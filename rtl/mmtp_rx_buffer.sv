@@ -44,14 +44,7 @@ module mmtp_rx_buffer
         logic [STAMP_W-1:0] stamp;
     } entry_t;
 
-    typedef struct packed {
-        logic               filled;
-        logic               train;
-        logic [FRAME_W-1:0] frame;
-        logic [STAMP_W-1:0] stamp;
-    } sample_t;
-
-    localparam int SAMPLE_W = $bits(sample_t);
+    localparam int ENTRY_W = $bits(entry_t);
 
     // ------------------------------------------------------------------------
     // Core tick count, seen from the receive side through a Gray code
@@ -150,6 +143,7 @@ module mmtp_rx_buffer
     // when the stamp wraps. Each keeps the value of a free-running 4-bit
     // tick count at its write and is cleared when the count comes round to
     // that value again, 16 ticks after the write.
+    (* ram_style = "block" *)
     entry_t     entry [4];
     logic [3:0] filled;
     logic [3:0] idle_tick;
@@ -251,8 +245,11 @@ module mmtp_rx_buffer
     // in turn, so at most one of them changes between its two reads.
     logic [1:0]         read_addr;
     logic [1:0]         held_addr;
-    sample_t            read_data;
-    sample_t            sample_a;
+    entry_t             read_data;
+    entry_t             sample_a;
+    logic               filled_a;
+    logic               filled_same;
+    logic               filled_ok;
     logic [1:0]         mark_filled_a;
     logic [STAMP_W-1:0] mark_stamp_a [2];
     logic [1:0]         mark_steady;
@@ -263,16 +260,20 @@ module mmtp_rx_buffer
     logic [STAMP_W-1:0] read_time;
     logic               age_ok;
     logic [1:0]         mark_age_ok;
+    logic               marked;
     logic               tag_ok;
     logic               count_ok;
+    logic               train;
     logic               fresh;
-    logic               marked;
     logic [2:0]         reads;
     logic [1:0]         phase_pipe [LATENCY];
 
-    // The second read is compared two bits at a time into registers, and
-    // the slices are only combined in the next tick
-    logic [SAMPLE_W/2-1:0] same;
+    // The entries sit in block RAM, which takes its address at the end of
+    // phase 0 and of phase 1, so both reads happen at the same edges as
+    // before, but each comes out a tick later. The second read is
+    // compared two bits at a time into registers at the end of phase 2,
+    // and the classification is decoded from them in the next tick.
+    logic [ENTRY_W/2:0] same;
 
     // The age test looks at the high bits and the low nibble apart, which
     // keeps it off a second carry chain
@@ -286,13 +287,12 @@ module mmtp_rx_buffer
 
     assign read_addr = phase == 2'd0 ? read_bc[1:0] : held_addr;
 
-    assign read_data = {filled[read_addr], entry[read_addr]};
-    assign fresh     = &same && age_ok && sample_a.filled;
-    assign marked    = |(mark_steady & mark_age_ok & mark_filled_a);
+    always_ff @(posedge clk)
+        read_data <= entry[read_addr];
 
     always_ff @(posedge clk) begin
         if (phase == 2'd0) begin
-            sample_a      <= read_data;
+            filled_a      <= filled[read_addr];
             mark_filled_a <= mark_filled;
             held_addr     <= read_bc[1:0];
             expect_bc     <= read_bc;
@@ -302,11 +302,8 @@ module mmtp_rx_buffer
         end
 
         if (phase == 2'd1) begin
-            for (int i = 0; i < SAMPLE_W / 2; i++)
-                same[i] <= read_data[2 * i +: 2] == sample_a[2 * i +: 2];
-            age_ok        <= young(read_time - sample_a.stamp);
-            tag_ok        <= sample_a.frame[50:44] == expect_bc[6:0];
-            count_ok      <= sample_a.frame[55:53] <= 3'(NSLOT);
+            sample_a    <= read_data;
+            filled_same <= filled[read_addr] == filled_a;
             for (int m = 0; m < 2; m++) begin
                 mark_steady[m] <= mark_filled[m] == mark_filled_a[m] && mark_stamp[m] == mark_stamp_a[m];
                 mark_age_ok[m] <= young(read_time - mark_stamp_a[m]);
@@ -314,6 +311,12 @@ module mmtp_rx_buffer
         end
 
         if (phase == 2'd2) begin
+            for (int i = 0; i <= ENTRY_W / 2; i++)
+                same[i] <= {1'b0, read_data}[2 * i +: 2] == {1'b0, sample_a}[2 * i +: 2];
+            age_ok       <= young(read_time - sample_a.stamp);
+            tag_ok       <= sample_a.frame[50:44] == expect_bc[6:0];
+            count_ok     <= sample_a.frame[55:53] <= 3'(NSLOT);
+            train        <= sample_a.train;
             out_frame    <= sample_a.frame;
             out_bc       <= expect_bc;
             bcr_crossing <= expect_bc == '0;
@@ -325,25 +328,28 @@ module mmtp_rx_buffer
     // ------------------------------------------------------------------------
     // The crossing numbers of the first READ_CROSSINGS reads after a reset
     // come from the empty delay line of the counter, so those reads are not
-    // settled and count for nothing. A fresh entry wins over a mark.
+    // settled and count for nothing. A fresh entry wins over a mark. A reset
+    // clears the filled and marked flags, which reads as absent.
     always_ff @(posedge clk) begin
         if (rst) begin
-            reads        <= '0;
-            settled      <= 1'b0;
-            absent       <= 1'b1;
-            tag_mismatch <= 1'b0;
-            malformed    <= 1'b0;
-            training     <= 1'b0;
+            reads     <= '0;
+            settled   <= 1'b0;
+            filled_ok <= 1'b0;
+            marked    <= 1'b0;
         end else if (phase == 2'd2) begin
             if (reads != 3'(READ_CROSSINGS))
                 reads <= reads + 3'd1;
-            settled      <= reads == 3'(READ_CROSSINGS);
-            absent       <= !fresh && !marked;
-            training     <= fresh ? sample_a.train : marked;
-            tag_mismatch <= fresh && !sample_a.train && !tag_ok;
-            malformed    <= fresh && !sample_a.train && tag_ok && !count_ok;
+            settled   <= reads == 3'(READ_CROSSINGS);
+            filled_ok <= filled_a && filled_same;
+            marked    <= |(mark_steady & mark_age_ok & mark_filled_a);
         end
     end
+
+    assign fresh        = &same && age_ok && filled_ok;
+    assign absent       = !fresh && !marked;
+    assign training     = fresh ? train : marked;
+    assign tag_mismatch = fresh && !train && !tag_ok;
+    assign malformed    = fresh && !train && tag_ok && !count_ok;
 
     always_ff @(posedge clk) begin
         phase_pipe[0] <= phase;
