@@ -507,7 +507,6 @@ module mmtp_plane_rx
     logic [POINT_W-1:0] pick_start [NLANE];
     logic [POINT_W-1:0] pick_last  [NLANE];
     logic [6:0]         centre     [NLANE];
-    logic [6:0]         sweep_tap;
 
     logic               check_count;
     logic [1:0]         word_fails;
@@ -544,7 +543,6 @@ module mmtp_plane_rx
             lane_good    <= '0;
             point        <= '0;
             last_point   <= 1'b0;
-            sweep_tap    <= '0;
             run_on       <= '0;
             point_good   <= '0;
             point_bad    <= '0;
@@ -688,7 +686,6 @@ module mmtp_plane_rx
                     point      <= '0;
                     last_point <= 1'b0;
                     found_best <= 1'b0;
-                    sweep_tap  <= 7'(SCAN_STRIDE);
                     run_on     <= '0;
                     common_on  <= 1'b0;
                     best_len   <= '0;
@@ -707,9 +704,8 @@ module mmtp_plane_rx
                     if (!last_point) begin
                         point      <= point + 1'b1;
                         last_point <= point == POINT_W'(POINTS - 2);
-                        sweep_tap  <= sweep_tap + 7'(SCAN_STRIDE);
                         for (int l = 0; l < NLANE; l++)
-                            target[l] <= sweep_tap;
+                            target[l] <= 7'((32'(point) + 1) * SCAN_STRIDE);
                     end else if (!found_best) begin
                         state <= S_START;
                     end else begin

@@ -36,7 +36,11 @@ module mmtp_rx_buffer
 
     localparam int LATENCY        = 3;
     localparam int READ_CROSSINGS = 4;
-    localparam int STAMP_W        = 8;
+
+    // A filled entry or mark is read at most 16 sclk ticks after its write,
+    // with a stamp taken a few ticks before that, which is about 20 core
+    // ticks in all. Five stamp bits keep every such age below the wrap.
+    localparam int STAMP_W        = 5;
 
     typedef struct packed {
         logic               train;
