@@ -191,10 +191,22 @@ module mmtp_plane_rx
             end
         end
 
+        // Word select in two steps, by two bits and then by one. The first
+        // step is kept as its own net so that neighbouring bits share it.
+        (* keep *) logic [LANE_W:0] by_two;
+        logic [LANE_W-1:0] word;
+
+        always_comb begin
+            for (int k = 0; k <= LANE_W; k++)
+                by_two[k] = pos[1] ? hist[k + 2] : hist[k];
+            for (int i = 0; i < LANE_W; i++)
+                word[i] = pos[0] ? by_two[i + 1] : by_two[i];
+        end
+
         // Deskew FIFO, read by all lanes together
         always_ff @(posedge sclk) begin
             if (emit)
-                slot[wp[1:0]] <= {match[pos], hist[5'(pos) +: LANE_W]};
+                slot[wp[1:0]] <= {match[pos], word};
         end
 
         always_ff @(posedge sclk) begin

@@ -5,11 +5,14 @@
 # Usage: tb/unit/rx/ooc.sh [SEED...]
 #   BUILD  build folder, default build/rx
 #   JOBS   most nextpnr runs at a time, default all
+#   RX_SYNTH_FLAGS  synth_ecp5 options, default SYNTH_FLAGS of the flow
 # Fails when seed 1 misses a clock or when no other seed meets them all.
 set -u
 cd "$(dirname "$0")/../../.."
 
 root=$PWD
+source <(sed -n 's/^\([A-Z_]*\) *:= *\(.*\)$/\1="\2"/p' flow/settings.mk)
+flags=${RX_SYNTH_FLAGS-$SYNTH_FLAGS}
 build=${BUILD:-build/rx}/ooc
 seeds=${*:-1 2 3 4}
 cells=/usr/local/share/yosys/ecp5/cells_bb.v
@@ -28,13 +31,13 @@ PYTHONPATH=model python3 -m mmtp_model tables --out "$build/tables" > /dev/null 
 yosys -q -l "$build/plane_synth.log" -p "
     read_slang -v $cells rtl/mmtp_pkg.sv rtl/mmtp_rx_buffer.sv rtl/mmtp_link_monitor.sv \
         rtl/mmtp_plane_rx.sv --top mmtp_plane_rx -G IO_CELLS=0
-    synth_ecp5 -top mmtp_plane_rx -json $build/plane.json
+    synth_ecp5 $flags -top mmtp_plane_rx -json $build/plane.json
     tee -o $build/plane_stat.txt stat" || exit 1
 
 yosys -q -l "$build/trans_synth.log" -p "
     read_slang rtl/mmtp_pkg.sv rtl/mmtp_hit_translator.sv --top mmtp_hit_translator \
         -G TABLE_FILE=\"$root/$build/tables/trans_p1.hex\"
-    synth_ecp5 -top mmtp_hit_translator -json $build/trans.json
+    synth_ecp5 $flags -top mmtp_hit_translator -json $build/trans.json
     tee -o $build/trans_stat.txt stat" || exit 1
 
 # ----------------------------------------------------------------------------
