@@ -95,6 +95,14 @@ module mmtp_plane_rx
         return position >= 5'd14 ? 4'(position - 5'd14) : 4'(position);
     endfunction
 
+    // Lowest bit position holding a training word
+    function automatic logic [1:0] lowest(input logic [3:0] hits);
+        for (int j = 0; j < 4; j++)
+            if (hits[j])
+                return 2'(j);
+        return 2'd0;
+    endfunction
+
     for (genvar l = 0; l < NLANE; l++) begin : lane_path
         localparam logic [LANE_W-1:0] WORD = TRAINING[FRAME_W - 1 - LANE_W * l -: LANE_W];
 
@@ -105,13 +113,13 @@ module mmtp_plane_rx
         logic [16:0]     hist;
         logic [16:0]     hist_next;
         logic [3:0]      match;
+        logic [3:0]      match_next;
         logic [1:0]      match_pos;
-        (* keep *) logic [1:0] pos;
+        logic [1:0]      pos;
         logic            emit;
         logic [4:0]      fill;
         logic [4:0]      fill_next;
         logic            full;
-        logic [1:0]      full_pos;
         logic [LANE_W:0] slot [4];
         logic [2:0]      wp, rp;
 
@@ -156,38 +164,35 @@ module mmtp_plane_rx
         // bit positions, compared a tick ahead
         assign hist_next = {hist[12:0], q};
 
+        always_comb
+            for (int j = 0; j < 4; j++)
+                match_next[j] = hist_next[j +: LANE_W] == WORD;
+
         always_ff @(posedge sclk) begin
             hist      <= hist_next;
             hunt_lane <= hunt_next;
-            for (int j = 0; j < 4; j++)
-                match[j] <= hist_next[j +: LANE_W] == WORD;
+            match     <= match_next;
         end
 
-        always_comb begin
-            match_pos = 2'd0;
-            for (int j = 3; j >= 0; j--)
-                if (match[j])
-                    match_pos = 2'(j);
-        end
+        assign match_pos = lowest(match);
 
         // Gearbox: emit when 14 bits are held, or at once on a training
         // word while hunting, which sets the word boundary. The fill test
-        // is registered with the fill.
+        // and the word position are registered with the fill.
         assign found[l]     = hunt_lane && (|match);
         assign found_pos[l] = match_pos;
         assign emit         = found[l] || full;
-        assign pos          = found[l] ? match_pos : full_pos;
         assign fill_next    = emit ? 5'(pos) + 5'd4 : fill + 5'd4;
 
         always_ff @(posedge sclk) begin
             if (rx_rst) begin
-                fill     <= 5'd4;
-                full     <= 1'b0;
-                full_pos <= '0;
+                fill <= 5'd4;
+                full <= 1'b0;
+                pos  <= '0;
             end else begin
-                fill     <= fill_next;
-                full     <= fill_next >= 5'd14;
-                full_pos <= 2'(fill_next - 5'd14);
+                fill <= fill_next;
+                full <= fill_next >= 5'd14;
+                pos  <= hunt_next && (|match_next) ? lowest(match_next) : 2'(fill_next - 5'd14);
             end
         end
 
