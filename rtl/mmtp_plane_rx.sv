@@ -406,7 +406,7 @@ module mmtp_plane_rx
     logic [6:0]       tap    [NLANE];
     logic [6:0]       target [NLANE];
     logic [NLANE-1:0] need;
-    logic [NLANE-1:0] down;
+    logic             down;
     logic [NLANE-1:0] to_zero;
     logic [1:0]       move_step;
     logic             moving;
@@ -414,7 +414,6 @@ module mmtp_plane_rx
     always_ff @(posedge sclk) begin
         for (int l = 0; l < NLANE; l++) begin
             need[l]    <= tap[l] != target[l];
-            down[l]    <= tap[l] > target[l];
             to_zero[l] <= target[l] == '0;
         end
     end
@@ -433,7 +432,7 @@ module mmtp_plane_rx
                     for (int l = 0; l < NLANE; l++) begin
                         delay_loadn[l] <= !(to_zero[l] && need[l]);
                         delay_move[l]  <= need[l] && !to_zero[l];
-                        delay_down[l]  <= down[l];
+                        delay_down[l]  <= down;
                     end
                     if (|need)
                         move_step <= 2'd1;
@@ -541,6 +540,12 @@ module mmtp_plane_rx
     end
 
     assign known = groups >= 4'd2;
+
+    // Targets only rise during the sweep, and afterwards they only fall to
+    // the lane centres or go to 0 through LOADN, so the step direction
+    // follows from the state instead of a compare of tap and target
+    always_ff @(posedge sclk)
+        down <= state != S_SWEEP;
 
     for (genvar l = 0; l < NLANE; l++) begin : lane_run
         assign continues[l] = run_on[l] && run_off[l] == lane_off[l];
