@@ -49,6 +49,7 @@ module mmtp_rx_buffer
     } entry_t;
 
     localparam int ENTRY_W = $bits(entry_t);
+    localparam int SLICES  = (ENTRY_W + 1) / 2;
 
     // ------------------------------------------------------------------------
     // Core tick count, seen from the receive side through a Gray code
@@ -277,7 +278,12 @@ module mmtp_rx_buffer
     // before, but each comes out a tick later. The second read is
     // compared two bits at a time into registers at the end of phase 2,
     // and the classification is decoded from them in the next tick.
-    logic [ENTRY_W/2:0] same;
+    logic [2*SLICES-1:0] read_even;
+    logic [2*SLICES-1:0] sample_even;
+    logic [SLICES-1:0]   same;
+
+    assign read_even   = (2 * SLICES)'(read_data);
+    assign sample_even = (2 * SLICES)'(sample_a);
 
     // The age test looks at the high bits and the low nibble apart, which
     // keeps it off a second carry chain
@@ -315,8 +321,8 @@ module mmtp_rx_buffer
         end
 
         if (phase == 2'd2) begin
-            for (int i = 0; i <= ENTRY_W / 2; i++)
-                same[i] <= {1'b0, read_data}[2 * i +: 2] == {1'b0, sample_a}[2 * i +: 2];
+            for (int i = 0; i < SLICES; i++)
+                same[i] <= read_even[2 * i +: 2] == sample_even[2 * i +: 2];
             age_ok       <= young(read_time - sample_a.stamp);
             tag_ok       <= sample_a.frame[50:44] == expect_bc[6:0];
             count_ok     <= sample_a.frame[55:53] <= 3'(NSLOT);

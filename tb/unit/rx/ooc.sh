@@ -40,6 +40,18 @@ yosys -q -l "$build/trans_synth.log" -p "
     synth_ecp5 $flags -top mmtp_hit_translator -json $build/trans.json
     tee -o $build/trans_stat.txt stat" || exit 1
 
+# Logic that synthesis finds constant is removed without a warning, so an
+# output of the receiver tied to a constant fails the run
+python3 - "$build/plane.json" <<'EOP' || exit 1
+import json, sys
+ports = json.load(open(sys.argv[1]))["modules"]["mmtp_plane_rx"]["ports"]
+tied = [f"{name}[{i}]" for name, port in ports.items() if port["direction"] == "output"
+        for i, bit in enumerate(port["bits"]) if isinstance(bit, str)]
+if tied:
+    print(f"ooc: {len(tied)} receiver outputs are constant after synthesis: {' '.join(tied[:8])}")
+sys.exit(1 if tied else 0)
+EOP
+
 # ----------------------------------------------------------------------------
 # Place and route, seeds side by side
 # ----------------------------------------------------------------------------
