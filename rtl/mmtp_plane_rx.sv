@@ -95,6 +95,14 @@ module mmtp_plane_rx
         return position >= 5'd14 ? 4'(position - 5'd14) : 4'(position);
     endfunction
 
+    // Lowest bit position holding a training word
+    function automatic logic [1:0] lowest(input logic [3:0] hits);
+        for (int j = 0; j < 4; j++)
+            if (hits[j])
+                return 2'(j);
+        return 2'd0;
+    endfunction
+
     for (genvar l = 0; l < NLANE; l++) begin : lane_path
         localparam logic [LANE_W-1:0] WORD = TRAINING[FRAME_W - 1 - LANE_W * l -: LANE_W];
 
@@ -105,13 +113,13 @@ module mmtp_plane_rx
         logic [16:0]     hist;
         logic [16:0]     hist_next;
         logic [3:0]      match;
+        logic [3:0]      match_next;
         logic [1:0]      match_pos;
         logic [1:0]      pos;
         logic            emit;
         logic [4:0]      fill;
         logic [4:0]      fill_next;
         logic            full;
-        logic [1:0]      full_pos;
         logic [LANE_W:0] slot [4];
         logic [2:0]      wp, rp;
 
@@ -156,45 +164,54 @@ module mmtp_plane_rx
         // bit positions, compared a tick ahead
         assign hist_next = {hist[12:0], q};
 
+        always_comb
+            for (int j = 0; j < 4; j++)
+                match_next[j] = hist_next[j +: LANE_W] == WORD;
+
         always_ff @(posedge sclk) begin
             hist      <= hist_next;
             hunt_lane <= hunt_next;
-            for (int j = 0; j < 4; j++)
-                match[j] <= hist_next[j +: LANE_W] == WORD;
+            match     <= match_next;
         end
 
-        always_comb begin
-            match_pos = 2'd0;
-            for (int j = 3; j >= 0; j--)
-                if (match[j])
-                    match_pos = 2'(j);
-        end
+        assign match_pos = lowest(match);
 
         // Gearbox: emit when 14 bits are held, or at once on a training
         // word while hunting, which sets the word boundary. The fill test
-        // is registered with the fill.
+        // and the word position are registered with the fill.
         assign found[l]     = hunt_lane && (|match);
         assign found_pos[l] = match_pos;
         assign emit         = found[l] || full;
-        assign pos          = found[l] ? match_pos : full_pos;
         assign fill_next    = emit ? 5'(pos) + 5'd4 : fill + 5'd4;
 
         always_ff @(posedge sclk) begin
             if (rx_rst) begin
-                fill     <= 5'd4;
-                full     <= 1'b0;
-                full_pos <= '0;
+                fill <= 5'd4;
+                full <= 1'b0;
+                pos  <= '0;
             end else begin
-                fill     <= fill_next;
-                full     <= fill_next >= 5'd14;
-                full_pos <= 2'(fill_next - 5'd14);
+                fill <= fill_next;
+                full <= fill_next >= 5'd14;
+                pos  <= hunt_next && (|match_next) ? lowest(match_next) : 2'(fill_next - 5'd14);
             end
+        end
+
+        // Word select in two steps, by two bits and then by one. The first
+        // step is kept as its own net so that neighbouring bits share it.
+        (* keep *) logic [LANE_W:0] by_two;
+        logic [LANE_W-1:0] word;
+
+        always_comb begin
+            for (int k = 0; k <= LANE_W; k++)
+                by_two[k] = pos[1] ? hist[k + 2] : hist[k];
+            for (int i = 0; i < LANE_W; i++)
+                word[i] = pos[0] ? by_two[i + 1] : by_two[i];
         end
 
         // Deskew FIFO, read by all lanes together
         always_ff @(posedge sclk) begin
             if (emit)
-                slot[wp[1:0]] <= {match[pos], hist[5'(pos) +: LANE_W]};
+                slot[wp[1:0]] <= {match[pos], word};
         end
 
         always_ff @(posedge sclk) begin
@@ -389,7 +406,7 @@ module mmtp_plane_rx
     logic [6:0]       tap    [NLANE];
     logic [6:0]       target [NLANE];
     logic [NLANE-1:0] need;
-    logic [NLANE-1:0] down;
+    logic             down;
     logic [NLANE-1:0] to_zero;
     logic [1:0]       move_step;
     logic             moving;
@@ -397,7 +414,6 @@ module mmtp_plane_rx
     always_ff @(posedge sclk) begin
         for (int l = 0; l < NLANE; l++) begin
             need[l]    <= tap[l] != target[l];
-            down[l]    <= tap[l] > target[l];
             to_zero[l] <= target[l] == '0;
         end
     end
@@ -410,17 +426,13 @@ module mmtp_plane_rx
             delay_loadn <= '0;
             delay_move  <= '0;
             delay_down  <= '0;
-            for (int l = 0; l < NLANE; l++)
-                tap[l] <= '0;
         end else begin
             case (move_step)
                 2'd0: begin
                     for (int l = 0; l < NLANE; l++) begin
                         delay_loadn[l] <= !(to_zero[l] && need[l]);
                         delay_move[l]  <= need[l] && !to_zero[l];
-                        delay_down[l]  <= down[l];
-                        if (to_zero[l] && need[l])
-                            tap[l] <= '0;
+                        delay_down[l]  <= down;
                     end
                     if (|need)
                         move_step <= 2'd1;
@@ -430,14 +442,22 @@ module mmtp_plane_rx
                     for (int l = 0; l < NLANE; l++) begin
                         delay_loadn[l] <= 1'b1;
                         delay_move[l]  <= 1'b0;
-                        if (delay_move[l])
-                            tap[l] <= delay_down[l] ? tap[l] - 7'd1 : tap[l] + 7'd1;
                     end
                     move_step <= 2'd2;
                 end
 
                 default: move_step <= '0;
             endcase
+        end
+    end
+
+    // Tap count, cleared with LOADN and stepped a tick after the decision
+    always_ff @(posedge sclk) begin
+        for (int l = 0; l < NLANE; l++) begin
+            if (rx_rst || (move_step == 2'd0 && to_zero[l] && need[l]))
+                tap[l] <= '0;
+            else if (move_step == 2'd1 && delay_move[l])
+                tap[l] <= tap[l] + {{6{delay_down[l]}}, 1'b1};
         end
     end
 
@@ -503,7 +523,6 @@ module mmtp_plane_rx
     logic [POINT_W-1:0] pick_start [NLANE];
     logic [POINT_W-1:0] pick_last  [NLANE];
     logic [6:0]         centre     [NLANE];
-    logic [6:0]         sweep_tap;
 
     logic               check_count;
     logic [1:0]         word_fails;
@@ -521,6 +540,12 @@ module mmtp_plane_rx
     end
 
     assign known = groups >= 4'd2;
+
+    // Targets only rise during the sweep, and afterwards they only fall to
+    // the lane centres or go to 0 through LOADN, so the step direction
+    // follows from the state instead of a compare of tap and target
+    always_ff @(posedge sclk)
+        down <= state != S_SWEEP;
 
     for (genvar l = 0; l < NLANE; l++) begin : lane_run
         assign continues[l] = run_on[l] && run_off[l] == lane_off[l];
@@ -540,7 +565,6 @@ module mmtp_plane_rx
             lane_good    <= '0;
             point        <= '0;
             last_point   <= 1'b0;
-            sweep_tap    <= '0;
             run_on       <= '0;
             point_good   <= '0;
             point_bad    <= '0;
@@ -684,7 +708,6 @@ module mmtp_plane_rx
                     point      <= '0;
                     last_point <= 1'b0;
                     found_best <= 1'b0;
-                    sweep_tap  <= 7'(SCAN_STRIDE);
                     run_on     <= '0;
                     common_on  <= 1'b0;
                     best_len   <= '0;
@@ -703,9 +726,8 @@ module mmtp_plane_rx
                     if (!last_point) begin
                         point      <= point + 1'b1;
                         last_point <= point == POINT_W'(POINTS - 2);
-                        sweep_tap  <= sweep_tap + 7'(SCAN_STRIDE);
                         for (int l = 0; l < NLANE; l++)
-                            target[l] <= sweep_tap;
+                            target[l] <= 7'((32'(point) + 1) * SCAN_STRIDE);
                     end else if (!found_best) begin
                         state <= S_START;
                     end else begin

@@ -36,7 +36,11 @@ module mmtp_rx_buffer
 
     localparam int LATENCY        = 3;
     localparam int READ_CROSSINGS = 4;
-    localparam int STAMP_W        = 8;
+
+    // A filled entry or mark is read at most 16 sclk ticks after its write,
+    // with a stamp taken a few ticks before that, which is about 20 core
+    // ticks in all. Five stamp bits keep every such age below the wrap.
+    localparam int STAMP_W        = 5;
 
     typedef struct packed {
         logic               train;
@@ -44,12 +48,8 @@ module mmtp_rx_buffer
         logic [STAMP_W-1:0] stamp;
     } entry_t;
 
-    typedef struct packed {
-        logic               filled;
-        logic               train;
-        logic [FRAME_W-1:0] frame;
-        logic [STAMP_W-1:0] stamp;
-    } sample_t;
+    localparam int ENTRY_W = $bits(entry_t);
+    localparam int SLICES  = (ENTRY_W + 1) / 2;
 
     // ------------------------------------------------------------------------
     // Core tick count, seen from the receive side through a Gray code
@@ -145,10 +145,14 @@ module mmtp_rx_buffer
     // The filled flags sit beside the entry memory. A flag or mark left
     // idle for 15 ticks is cleared. Its frame has been read by then, and an
     // entry that is never refreshed must not come back into the age window
-    // when the stamp wraps.
+    // when the stamp wraps. Each keeps the value of a free-running 4-bit
+    // tick count at its write and is cleared when the count comes round to
+    // that value again, 16 ticks after the write.
+    (* ram_style = "block" *)
     entry_t     entry [4];
     logic [3:0] filled;
-    logic [3:0] idle [4];
+    logic [3:0] idle_tick;
+    logic [3:0] written [4];
     logic [3:0] write_entry;
     logic       wr_entry;
     logic       wr_mark;
@@ -156,7 +160,7 @@ module mmtp_rx_buffer
     logic [1:0]         mark_filled;
     logic [STAMP_W-1:0] mark_stamp [2];
     logic               mark_sel;
-    logic [3:0]         mark_idle [2];
+    logic [3:0]         mark_written [2];
     logic [1:0]         write_mark;
 
     assign wr_entry = rx_valid && wr_enable && !to_mark;
@@ -173,21 +177,23 @@ module mmtp_rx_buffer
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
-            filled <= '0;
-            for (int a = 0; a < 4; a++)
-                idle[a] <= 4'hF;
+            idle_tick <= '0;
+            filled    <= '0;
         end else begin
+            idle_tick <= idle_tick + 4'd1;
             for (int a = 0; a < 4; a++) begin
-                if (write_entry[a]) begin
+                if (write_entry[a])
                     filled[a] <= 1'b1;
-                    idle[a]   <= '0;
-                end else if (idle[a] != 4'hF) begin
-                    idle[a] <= idle[a] + 4'd1;
-                end else begin
+                else if (written[a] == idle_tick)
                     filled[a] <= 1'b0;
-                end
             end
         end
+    end
+
+    always_ff @(posedge sclk) begin
+        for (int a = 0; a < 4; a++)
+            if (write_entry[a])
+                written[a] <= idle_tick;
     end
 
     // A mark is written a tick after its frame
@@ -196,10 +202,8 @@ module mmtp_rx_buffer
             mark_sel    <= 1'b0;
             write_mark  <= '0;
             mark_filled <= '0;
-            for (int m = 0; m < 2; m++) begin
+            for (int m = 0; m < 2; m++)
                 mark_stamp[m] <= '0;
-                mark_idle[m]  <= 4'hF;
-            end
         end else begin
             if (wr_mark)
                 mark_sel <= !mark_sel;
@@ -208,14 +212,17 @@ module mmtp_rx_buffer
                 if (write_mark[m]) begin
                     mark_filled[m] <= 1'b1;
                     mark_stamp[m]  <= stamp;
-                    mark_idle[m]   <= '0;
-                end else if (mark_idle[m] != 4'hF) begin
-                    mark_idle[m] <= mark_idle[m] + 4'd1;
-                end else begin
+                end else if (mark_written[m] == idle_tick) begin
                     mark_filled[m] <= 1'b0;
                 end
             end
         end
+    end
+
+    always_ff @(posedge sclk) begin
+        for (int m = 0; m < 2; m++)
+            if (write_mark[m])
+                mark_written[m] <= idle_tick;
     end
 
     // ------------------------------------------------------------------------
@@ -243,13 +250,13 @@ module mmtp_rx_buffer
     // in turn, so at most one of them changes between its two reads.
     logic [1:0]         read_addr;
     logic [1:0]         held_addr;
-    sample_t            read_data;
-    sample_t            sample_a;
-    sample_t            sample_b;
+    entry_t             read_data;
+    entry_t             sample_a;
+    logic               filled_a;
+    logic               filled_same;
+    logic               filled_ok;
     logic [1:0]         mark_filled_a;
-    logic [1:0]         mark_filled_b;
     logic [STAMP_W-1:0] mark_stamp_a [2];
-    logic [STAMP_W-1:0] mark_stamp_b [2];
     logic [1:0]         mark_steady;
     // Every plane keeps its own copy, which Yosys would otherwise merge into
     // one register driving the monitors at both die edges.
@@ -258,26 +265,44 @@ module mmtp_rx_buffer
     logic [STAMP_W-1:0] read_time;
     logic               age_ok;
     logic [1:0]         mark_age_ok;
+    logic               marked;
     logic               tag_ok;
     logic               count_ok;
+    logic               train;
     logic               fresh;
-    logic               marked;
     logic [2:0]         reads;
     logic [1:0]         phase_pipe [LATENCY];
 
+    // The entries sit in block RAM, which takes its address at the end of
+    // phase 0 and of phase 1, so both reads happen at the same edges as
+    // before, but each comes out a tick later. The second read is
+    // compared two bits at a time into registers at the end of phase 2,
+    // and the classification is decoded from them in the next tick.
+    logic [2*SLICES-1:0] read_even;
+    logic [2*SLICES-1:0] sample_even;
+    logic [SLICES-1:0]   same;
+
+    assign read_even   = (2 * SLICES)'(read_data);
+    assign sample_even = (2 * SLICES)'(sample_a);
+
+    // The age test looks at the high bits and the low nibble apart, which
+    // keeps it off a second carry chain
+    function automatic logic young(input logic [STAMP_W-1:0] age);
+        return age[STAMP_W-1:4] == '0 && age[3:0] <= 4'(AGE_MAX);
+    endfunction
+
+    if (AGE_MAX > 15) begin : age_check
+        $error("AGE_MAX must fit in the low nibble of the age");
+    end
+
     assign read_addr = phase == 2'd0 ? read_bc[1:0] : held_addr;
 
-    assign read_data = {filled[read_addr], entry[read_addr]};
-    assign fresh     = sample_a == sample_b && age_ok && sample_a.filled;
-    assign marked    = |(mark_steady & mark_age_ok & mark_filled_a);
-
-    always_comb
-        for (int m = 0; m < 2; m++)
-            mark_steady[m] = mark_filled_a[m] == mark_filled_b[m] && mark_stamp_a[m] == mark_stamp_b[m];
+    always_ff @(posedge clk)
+        read_data <= entry[read_addr];
 
     always_ff @(posedge clk) begin
         if (phase == 2'd0) begin
-            sample_a      <= read_data;
+            filled_a      <= filled[read_addr];
             mark_filled_a <= mark_filled;
             held_addr     <= read_bc[1:0];
             expect_bc     <= read_bc;
@@ -287,18 +312,21 @@ module mmtp_rx_buffer
         end
 
         if (phase == 2'd1) begin
-            sample_b      <= read_data;
-            mark_filled_b <= mark_filled;
-            age_ok        <= STAMP_W'(read_time - sample_a.stamp) <= STAMP_W'(AGE_MAX);
-            tag_ok        <= sample_a.frame[50:44] == expect_bc[6:0];
-            count_ok      <= sample_a.frame[55:53] <= 3'(NSLOT);
+            sample_a    <= read_data;
+            filled_same <= filled[read_addr] == filled_a;
             for (int m = 0; m < 2; m++) begin
-                mark_stamp_b[m] <= mark_stamp[m];
-                mark_age_ok[m]  <= STAMP_W'(read_time - mark_stamp_a[m]) <= STAMP_W'(AGE_MAX);
+                mark_steady[m] <= mark_filled[m] == mark_filled_a[m] && mark_stamp[m] == mark_stamp_a[m];
+                mark_age_ok[m] <= young(read_time - mark_stamp_a[m]);
             end
         end
 
         if (phase == 2'd2) begin
+            for (int i = 0; i < SLICES; i++)
+                same[i] <= read_even[2 * i +: 2] == sample_even[2 * i +: 2];
+            age_ok       <= young(read_time - sample_a.stamp);
+            tag_ok       <= sample_a.frame[50:44] == expect_bc[6:0];
+            count_ok     <= sample_a.frame[55:53] <= 3'(NSLOT);
+            train        <= sample_a.train;
             out_frame    <= sample_a.frame;
             out_bc       <= expect_bc;
             bcr_crossing <= expect_bc == '0;
@@ -310,25 +338,28 @@ module mmtp_rx_buffer
     // ------------------------------------------------------------------------
     // The crossing numbers of the first READ_CROSSINGS reads after a reset
     // come from the empty delay line of the counter, so those reads are not
-    // settled and count for nothing. A fresh entry wins over a mark.
+    // settled and count for nothing. A fresh entry wins over a mark. A reset
+    // clears the filled and marked flags, which reads as absent.
     always_ff @(posedge clk) begin
         if (rst) begin
-            reads        <= '0;
-            settled      <= 1'b0;
-            absent       <= 1'b1;
-            tag_mismatch <= 1'b0;
-            malformed    <= 1'b0;
-            training     <= 1'b0;
+            reads     <= '0;
+            settled   <= 1'b0;
+            filled_ok <= 1'b0;
+            marked    <= 1'b0;
         end else if (phase == 2'd2) begin
             if (reads != 3'(READ_CROSSINGS))
                 reads <= reads + 3'd1;
-            settled      <= reads == 3'(READ_CROSSINGS);
-            absent       <= !fresh && !marked;
-            training     <= fresh ? sample_a.train : marked;
-            tag_mismatch <= fresh && !sample_a.train && !tag_ok;
-            malformed    <= fresh && !sample_a.train && tag_ok && !count_ok;
+            settled   <= reads == 3'(READ_CROSSINGS);
+            filled_ok <= filled_a && filled_same;
+            marked    <= |(mark_steady & mark_age_ok & mark_filled_a);
         end
     end
+
+    assign fresh        = &same && age_ok && filled_ok;
+    assign absent       = !fresh && !marked;
+    assign training     = fresh ? train : marked;
+    assign tag_mismatch = fresh && !train && !tag_ok;
+    assign malformed    = fresh && !train && tag_ok && !count_ok;
 
     always_ff @(posedge clk) begin
         phase_pipe[0] <= phase;
