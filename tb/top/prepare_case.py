@@ -85,6 +85,15 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
                     "--out", stim).strip())
     model("tables", "--stim", stim, "--out", os.path.join(out, "tables"))
 
+    # Ethernet traffic of the PHY model
+    if case.eth:
+        import eth_cases
+        try:
+            print(eth_cases.prepare(case, out, crossings))
+        except eth_cases.ScenarioError as error:
+            raise CaseError(str(error))
+        case.plusargs.append("+eth_schedule=eth_schedule.txt")
+
     with open(os.path.join(out, "settings.txt"), "w") as handle:
         for line in case.settings_lines():
             handle.write(line + "\n")

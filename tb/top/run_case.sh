@@ -54,11 +54,11 @@ done
 # ----------------------------------------------------------------------------
 if [ -n "$standin" ]; then
     obj=$out/obj_standin
-    sources="tb/top/tb_standin_top.sv tb/top/tb_top.sv"
+    sources="tb/top/tb_standin_top.sv tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv"
     defines="-DSTANDIN"
 else
     obj=$out/obj
-    sources="$(cat sim/ecp5/files.f) $(cat rtl/files.f) tb/top/tb_top.sv"
+    sources="$(cat sim/ecp5/files.f) $(cat rtl/files.f) tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv"
     defines=""
 fi
 

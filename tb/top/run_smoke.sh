@@ -94,7 +94,7 @@ rtl_run() {
 
     local start=$SECONDS
     timeout "$timeout_s" iverilog -g2012 -s tb_top -o "$run/tb.vvp" -I tb/top -I rtl \
-        $(cat sim/ecp5/files.f) $(cat rtl/files.f) tb/top/tb_top.sv > "$run/build.log" 2>&1
+        $(cat sim/ecp5/files.f) $(cat rtl/files.f) tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv > "$run/build.log" 2>&1
     local status=$?
     built=$((SECONDS - start))
     if [ $status -ne 0 ]; then
@@ -159,7 +159,7 @@ netlist_run() {
         -DNETLIST -DNO_INCLUDES -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -fno-dfg \
         -CFLAGS -O0 -Itb/top -I"$library/ecp5" $(grep -v '/DP16KD\.v$' sim/ecp5/files.f) \
         "$run/MULT18X18D.v" "$library/ecp5/cells_sim.v" "${generic[@]}" "$synth/mmtp_top_netlist.v" \
-        tb/top/tb_top.sv --top-module tb_top -Mdir "$run/obj" -o tb_top > "$run/build.log" 2>&1
+        tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv --top-module tb_top -Mdir "$run/obj" -o tb_top > "$run/build.log" 2>&1
     local status=$?
     built=$((SECONDS - start))
     if [ $status -ne 0 ] || [ ! -x "$run/obj/tb_top" ]; then

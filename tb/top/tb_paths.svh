@@ -27,6 +27,13 @@
 `define STATE_ALIGNED  dut.u_core.plane_aligned
 `define STATE_MASKED   dut.u_core.plane_masked
 `define COUNT_BAD(p)   dut.u_core.plane_bad[p]
+// Domain holds for the Ethernet checks
+`define RESET_TX       dut.tx_hold
+`define HOLD_CORE      dut.core_hold
+`define HOLD_RXL       dut.rxl_hold
+`define HOLD_RXR       dut.rxr_hold
+`define HOLD_TX        dut.tx_hold
+`define HOLD_ETH       dut.eth_hold
 
 `elsif NETLIST
 
@@ -60,6 +67,13 @@
 `define STATE_ALIGNED  dut.u_core.plane_aligned
 `define STATE_MASKED   dut.u_core.plane_masked
 `define COUNT_BAD(p)   dut.u_core.plane_bad[p]
+// Domain holds for the Ethernet checks
+`define RESET_TX       dut.u_reset_seq.tx_hold
+`define HOLD_CORE      dut.u_reset_seq.core_hold
+`define HOLD_RXL       dut.u_reset_seq.rxl_hold
+`define HOLD_RXR       dut.u_reset_seq.rxr_hold
+`define HOLD_TX        dut.u_reset_seq.tx_hold
+`define HOLD_ETH       dut.u_reset_seq.eth_hold
 
 `endif
 

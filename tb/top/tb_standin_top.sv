@@ -42,6 +42,7 @@ module tb_standin_top #(
     logic rxl_hold    = 1'b0;
     logic rxr_hold    = 1'b0;
     logic eth_hold    = 1'b0;
+    logic tx_hold     = 1'b0;
     logic tx_accepted = 1'b1;
     logic ref_local   = 1'b0;
 

@@ -81,7 +81,9 @@ module tb_top #(
     logic        bc_clk    = 1'b0;
     logic        osc40_clk = 1'b0;
     logic        osc25_clk = 1'b0;
-    logic        rgmii_rxc = 1'b0;
+    wire         rgmii_rxc;
+    wire         rgmii_rx_ctl;
+    wire  [3:0]  rgmii_rxd;
     logic        ttc_bcr   = 1'b0;
     logic        ttc_ecr   = 1'b0;
     logic        ttc_l1a   = 1'b0;
@@ -108,8 +110,8 @@ module tb_top #(
         .busy         (busy),
         .osc25_clk    (osc25_clk),
         .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rx_ctl (1'b0),
-        .rgmii_rxd    (4'h0),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
         .rgmii_txc    (rgmii_txc),
         .rgmii_tx_ctl (rgmii_tx_ctl),
         .rgmii_txd    (rgmii_txd),
@@ -457,10 +459,25 @@ module tb_top #(
         forever #20000 osc25_clk = ~osc25_clk;
     end
 
-    initial begin
-        #1900;
-        forever #4000 rgmii_rxc = ~rgmii_rxc;
-    end
+    // ------------------------------------------------------------------------
+    // Ethernet PHY
+    // ------------------------------------------------------------------------
+    // The PHY model drives rgmii_rxc and plays the frames of +eth_schedule.
+    // Its hold requests force the domain holds like reset events.
+    wire [4:0] phy_hold_request;
+
+    tb_rgmii_phy u_phy (
+        .rgmii_rxc    (rgmii_rxc),
+        .rgmii_rx_ctl (rgmii_rx_ctl),
+        .rgmii_rxd    (rgmii_rxd),
+        .rgmii_txc    (rgmii_txc),
+        .rgmii_tx_ctl (rgmii_tx_ctl),
+        .rgmii_txd    (rgmii_txd),
+        .phy_mdc      (phy_mdc),
+        .phy_mdio     (phy_mdio),
+        .phy_reset_n  (phy_reset_n),
+        .hold_request (phy_hold_request)
+    );
 
     // ------------------------------------------------------------------------
     // Plane lanes
@@ -630,9 +647,28 @@ module tb_top #(
             "rxl":   if (on) force `RESET_RXL = 1'b1;  else release `RESET_RXL;
             "rxr":   if (on) force `RESET_RXR = 1'b1;  else release `RESET_RXR;
             "eth":   if (on) force `RESET_ETH = 1'b1;  else release `RESET_ETH;
+            "tx":    if (on) force `RESET_TX = 1'b1;   else release `RESET_TX;
             default: fail({"unknown reset domain ", domain});
         endcase
     endtask
+
+    // ------------------------------------------------------------------------
+    // Ethernet checks: PHY hold requests and domain holds
+    // ------------------------------------------------------------------------
+    for (genvar d = 0; d < 5; d++) begin : g_phy_hold
+        always @(phy_hold_request[d])
+            if (ready) begin
+                $fwrite(fd_log, "reset %0s %0s at %0d ps by the PHY model\n", u_phy.domain_name(d),
+                        phy_hold_request[d] ? "held" : "released", $time);
+                set_reset(u_phy.domain_name(d), phy_hold_request[d]);
+            end
+    end
+
+    always @(`HOLD_CORE) if (ready) $fwrite(fd_log, "state hold_core %0d %0d\n", $time, `HOLD_CORE);
+    always @(`HOLD_RXL)  if (ready) $fwrite(fd_log, "state hold_rxl %0d %0d\n", $time, `HOLD_RXL);
+    always @(`HOLD_RXR)  if (ready) $fwrite(fd_log, "state hold_rxr %0d %0d\n", $time, `HOLD_RXR);
+    always @(`HOLD_TX)   if (ready) $fwrite(fd_log, "state hold_tx %0d %0d\n", $time, `HOLD_TX);
+    always @(`HOLD_ETH)  if (ready) $fwrite(fd_log, "state hold_eth %0d %0d\n", $time, `HOLD_ETH);
 `else
     initial begin
         wait (ready);

@@ -7,7 +7,7 @@ import shlex
 
 CASE_DIR = os.path.join("tests", "cases", "top")
 MODEL_CASES = ("tracks", "split", "three_roads", "trains", "bcr_3564", "bcr_924", "bcr_4096")
-DOMAINS = ("core", "rxl", "rxr", "eth")
+DOMAINS = ("core", "rxl", "rxr", "eth", "tx")
 CROSSING_PS = 25000
 
 
@@ -62,6 +62,9 @@ class Case:
         self.live_at = []
         self.train = []
         self.flags = set()
+        # Ethernet traffic, eth_cases.py
+        self.eth = []
+        self.eth_settings = {}
         self.read()
 
     def read(self):
@@ -117,6 +120,11 @@ class Case:
             self.train.append((planes_of(values[0]), int(values[1]), int(values[2])))
         elif key == "live_at":
             self.live_at.append(int(values[0]))
+        # Ethernet traffic, eth_cases.py
+        elif key == "eth":
+            self.eth.append(values)
+        elif key == "eth_setting":
+            self.eth_settings[values[0]] = int(values[1], 0)
         else:
             raise CaseError("unknown key %s" % key)
 

@@ -1,0 +1,774 @@
+# ----------------------------------------------------------------------------
+# eth_cases.py  Ethernet traffic of the top-level cases
+# ----------------------------------------------------------------------------
+
+import json
+import os
+import struct
+import sys
+from collections import defaultdict, deque
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import eth_board as eb  # noqa: E402
+import eth_client as ec  # noqa: E402
+import eth_frames as ef  # noqa: E402
+from mmtp_model import regproto as rp  # noqa: E402
+
+US = ec.US
+NS = ec.NS
+START_PS = 100 * US
+CROSSING_PS = 25000
+FIRST_TRAFFIC_PS = 10 * US
+ETH_RESET_HOLD_PS = 2 * US
+AFTER_RESET_PS = 6 * US
+REGPROTO_DIR = os.path.join(HERE, "..", "..", "tests", "cases", "regproto")
+
+# Scratch words of the region table, rows YI 56 to 63, which no slope of the
+# active area reaches
+SCRATCH = eb.ROI_BASE + 0xE00
+ERROR_EDGE = eb.ROI_BASE + 0x1000
+LONG_CASE_REQUESTS = 1000
+
+
+class ScenarioError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Driver
+# ----------------------------------------------------------------------------
+
+class Driver:
+    """Writes the schedule and runs the protocol reference beside it, so
+    that the client knows the session numbers the board will give."""
+
+    def __init__(self, table_dir):
+        self.schedule = ec.Schedule()
+        self.board = eb.BoardRegisters(table_dir)
+        self.engine = rp.RegProtoEngine(registers=self.board)
+        self.after = FIRST_TRAFFIC_PS
+        self.gate = {"ref": -1, "timeout": 0, "gap": 0, "match": "-"}
+        self.replies = defaultdict(deque)
+        self.clients = {}
+        self.sessions = {}
+        self.rules = []
+        self.notes = []
+        self.checks = []
+
+    def client(self, name, index, port):
+        if name not in self.clients:
+            self.clients[name] = ec.Client(name, index, port)
+        return self.clients[name]
+
+    def at(self, time_ps):
+        self.after = max(self.after, time_ps)
+
+    def take_gate(self, **override):
+        gate = dict(self.gate, after=self.after)
+        gate.update(override)
+        self.after = 0
+        return gate
+
+    def expect_reply(self, label, match, timeout):
+        self.gate = {"ref": label, "timeout": timeout, "gap": ec.THINK_PS, "match": match}
+
+    def expect_nothing(self, label, wait=ec.DROP_WAIT_PS):
+        self.gate = {"ref": label, "timeout": 0, "gap": wait, "match": "-"}
+
+    # ------------------------------------------------------------------
+    # Register protocol
+    # ------------------------------------------------------------------
+
+    def start(self, client, nonce, plan=None, deliver=True):
+        raw = ef.wire(client.frame(ec.encode_start(nonce)))
+        plan = dict(plan or {}, role="start", client=client.name)
+        label = self.schedule.frame(raw, plan, **self.take_gate())
+        if not deliver:
+            self.expect_nothing(label)
+            return None
+        reply = self.engine.start(client.key, nonce)
+        self.replies[client.name].append(reply)
+        self.sessions[client.name] = reply.session
+        self.expect_reply(label, client.reply_match(ec.FLAG_START | ec.FLAG_REPLY, nonce=nonce & 0xFFFF),
+                          ec.REPLY_TIMEOUT_PS)
+        return reply
+
+    def request(self, client, session, seq, ops, plan=None, deliver=True, frame=None, error_byte=None,
+                **gate):
+        if not rp.RegProtoEngine.well_formed(session, seq, ops) and "case" not in (plan or {}):
+            raise ScenarioError("malformed request %s" % (plan or {}).get("note"))
+        payload = ec.encode_request(session, seq, ops)
+        raw = ef.wire(frame(payload) if frame else client.frame(payload))
+        plan = dict(plan or {}, role="request", client=client.name)
+        label = self.schedule.frame(raw, plan, error_byte, **self.take_gate(**gate))
+        reply = self.engine.request(client.key, session, seq, ops) if deliver else None
+        if reply is None:
+            self.expect_nothing(label)
+            return None
+        self.replies[client.name].append(reply)
+        self.expect_reply(label, client.reply_match(ec.FLAG_REPLY, session & 0xFFFF, seq & 0xFFFF),
+                          ec.reply_timeout(ops))
+        return reply
+
+    def session(self, client, nonce):
+        """START and take the session, as a client run does."""
+        reply = self.start(client, nonce)
+        self.replies[client.name].pop()
+        return Session(self, client, reply.session)
+
+    def eth_reset(self, hold_ps=ETH_RESET_HOLD_PS, gap_ps=2 * US):
+        gate = self.take_gate(gap=gap_ps)
+        label = self.schedule.reset("eth", hold_ps, {"role": "reset", "domain": "eth"}, **gate)
+        self.engine.reset()
+        self.expect_nothing(label, hold_ps + AFTER_RESET_PS)
+        return label
+
+    # ------------------------------------------------------------------
+    # Other frames
+    # ------------------------------------------------------------------
+
+    def arp(self, client, target_ip=ef.BOARD_IP, answered=True):
+        raw = ef.wire(ef.arp_request(client.mac, client.ip, target_ip))
+        label = self.schedule.frame(raw, {"role": "arp", "client": client.name, "answered": answered},
+                                    **self.take_gate())
+        if answered:
+            self.expect_reply(label, "0:%s,12:0806,20:0002,28:%s" % (client.mac.hex(), target_ip.hex()),
+                              ec.REPLY_TIMEOUT_PS)
+        else:
+            self.expect_nothing(label)
+        return label
+
+    def icmp(self, client, ident, sequence, data, bad_fcs=False, error_byte=None):
+        raw = ef.wire(ef.icmp_echo(client.mac, client.ip, ident, sequence, data), bad_fcs=bad_fcs)
+        answered = not bad_fcs and error_byte is None
+        label = self.schedule.frame(raw, {"role": "icmp", "client": client.name, "answered": answered},
+                                    error_byte, **self.take_gate())
+        if answered:
+            self.expect_reply(label, "0:%s,23:01,34:00,38:%04x%04x" % (client.mac.hex(), ident, sequence),
+                              ec.REPLY_TIMEOUT_PS)
+        else:
+            self.expect_nothing(label)
+        return label
+
+    # ------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------
+
+    def write(self, out, table_dir):
+        self.schedule.write(os.path.join(out, "eth_schedule.txt"))
+        plan = {"table_dir": table_dir, "lines": self.schedule.plan, "checks": self.checks,
+                "notes": self.notes}
+        with open(os.path.join(out, "eth_plan.json"), "w") as handle:
+            json.dump(plan, handle, indent=1)
+        with open(os.path.join(out, "eth_rules.txt"), "w") as handle:
+            for rule in self.rules:
+                handle.write(rule + "\n")
+
+
+class Session:
+    """One client run: numbered requests in its session."""
+
+    def __init__(self, driver, client, number):
+        self.driver = driver
+        self.client = client
+        self.number = number
+        self.seq = 0
+
+    def __call__(self, *ops, plan=None, **gate):
+        self.seq = rp.next_number(self.seq)
+        reply = self.driver.request(self.client, self.number, self.seq, list(ops), plan, **gate)
+        if reply is not None:
+            self.driver.replies[self.client.name].pop()
+        return reply
+
+
+def read(address, count=1):
+    return rp.Op("read", address, count)
+
+
+def read_inc(address, count):
+    return rp.Op("read-inc", address, count)
+
+
+def write(address, *values):
+    return rp.Op("write", address, len(values), tuple(values))
+
+
+def write_inc(address, values):
+    return rp.Op("write-inc", address, len(values), tuple(values))
+
+
+# ----------------------------------------------------------------------------
+# Case files of the protocol, through the pins
+# ----------------------------------------------------------------------------
+
+class CaseFile:
+    """Directives of one file in tests/cases/regproto, with its addresses
+    moved to board words that behave as plain registers."""
+
+    def __init__(self, path):
+        self.path = path
+        self.name = os.path.basename(path)[:-4]
+        self.lines = []
+        with open(path) as handle:
+            for number, raw in enumerate(handle, 1):
+                line = raw.split("#", 1)[0].strip()
+                if line:
+                    self.lines.append((number, line))
+        self.expanded = []
+        for number, line in self.lines:
+            words = line.split()
+            if words[0] == "repeat":
+                self.expanded += [(number, " ".join(words[2:]))] * int(words[1], 0)
+            else:
+                self.expanded.append((number, line))
+        self.errors = set()
+        for _, line in self.expanded:
+            words = line.split()
+            if words[0] == "error":
+                self.errors.update(int(word, 0) for word in words[1:])
+        self.sends = sum(1 for _, line in self.expanded if line.startswith("send "))
+        self.address_map = {}
+
+    def map(self, address):
+        """Case word address to board word address."""
+        if address >= 0x1000 or address < 0x100:
+            return address
+        block, low = address >> 8, address & 0xFF
+        if low >= 16:
+            raise ScenarioError("%s: address %#x outside the mapped blocks" % (self.name, address))
+        for error in self.errors:
+            if error >> 8 == block:
+                # The error word lands on the first word past the region table
+                return ERROR_EDGE + low - (error & 0xFF)
+        return SCRATCH + 16 * block + low
+
+    def ops(self, text):
+        ops = []
+        for part in text.split(";"):
+            tokens = part.split()
+            values = dict(token.split("=", 1) for token in tokens[1:])
+            data = tuple(int(item, 0) for item in values.get("data", "").split(",") if item)
+            if any(value > 0xFF for value in data):
+                raise ScenarioError("%s: data %s do not fit the 8-bit scratch words" % (self.name, data))
+            count = int(values["count"], 0) if "count" in values else (len(data) or 1)
+            address = int(values["addr"], 0)
+            step = 1 if tokens[0] in ("read-inc", "write-inc") else 0
+            mapped = self.map(address)
+            for index in range(count if address < 0x1000 and count <= 64 else 1):
+                if address < 0x1000 and self.map(address + step * index) != mapped + step * index:
+                    raise ScenarioError("%s: run at %#x split by the mapping" % (self.name, address))
+            ops.append(rp.Op(tokens[0], mapped, count, data))
+        return ops
+
+
+def run_case_file(driver, case, index):
+    """Drives one case file. Its sessions are offset by the numbers the
+    board has handed out before, and its own expectations are checked on
+    the reference as it goes, which shows that the mapping keeps them."""
+    letters = {}
+
+    def client(letter):
+        if letter not in letters:
+            number = len(letters)
+            letters[letter] = driver.client("%s.%s" % (case.name, letter), number,
+                                            41000 + 16 * index + number)
+        return letters[letter]
+
+    # Scratch words cleared, then a reset frees the slots, as a fresh board
+    setup = driver.client("setup.%s" % case.name, 15, 40000 + index)
+    run = driver.session(setup, 0x5E00 + index)
+    run(write_inc(SCRATCH, [0] * 192), write_inc(ERROR_EDGE - 2, [0, 0]),
+        plan={"case": case.name, "note": "scratch cleared"})
+    driver.eth_reset()
+
+    base = driver.engine.session_counter
+    counters = dict(driver.engine.counters)
+    last_seq = defaultdict(int)
+    last_nonce = defaultdict(int)
+    for number, line in case.expanded:
+        words = line.split()
+        where = "%s:%d" % (case.name, number)
+        plan = {"case": case.name, "line": number}
+        if words[0] == "send":
+            who = client(words[1])
+            if words[2] == "start":
+                nonce = words[3].split("=", 1)[1]
+                value = rp.next_number(last_nonce[words[1]]) if nonce == "next" else int(nonce, 0)
+                last_nonce[words[1]] = value
+                driver.start(who, value, plan)
+            else:
+                session = int(words[3].split("=", 1)[1], 0)
+                seq_text = words[4].split("=", 1)[1]
+                seq = rp.next_number(last_seq[words[1]]) if seq_text == "next" else int(seq_text, 0)
+                last_seq[words[1]] = seq
+                driver.request(who, session + base if session else 0, seq, case.ops(" ".join(words[5:])),
+                               plan)
+        elif words[0] == "reset":
+            driver.eth_reset()
+        elif words[0] == "error":
+            continue
+        elif words[0] == "expect":
+            check_expect(driver, case, words[1:], letters, base, counters, where)
+        else:
+            raise ScenarioError("%s: unknown directive %s" % (where, words[0]))
+    for letter, who in letters.items():
+        if driver.replies[who.name]:
+            raise ScenarioError("%s: replies to %s never expected" % (case.name, letter))
+
+
+def check_expect(driver, case, words, letters, base, counters, where):
+    def fail(text):
+        raise ScenarioError("%s: reference differs from the case file: %s" % (where, text))
+
+    engine = driver.engine
+    if words[0] == "reg":
+        mapped = case.map(int(words[1], 0))
+        kind = eb.table_kind(mapped)
+        value = driver.board.tables[kind[0]][kind[1]] if kind else 0
+        if value != int(words[3], 0):
+            fail("word %#x is %d" % (mapped, value))
+    elif words[0] == "counter":
+        value = engine.counters[words[1]] - counters[words[1]]
+        if value != int(words[3], 0):
+            fail("counter %s rose by %d" % (words[1], value))
+    elif words[0] == "dropped":
+        value = sum(engine.counters[name] - counters[name] for name in rp.DROP_COUNTERS)
+        if value != int(words[1], 0):
+            fail("dropped %d" % value)
+    else:
+        who = letters[words[0]].name
+        queue = driver.replies[who]
+        if words[1] == "none":
+            if queue:
+                fail("%s has a reply" % words[0])
+            return
+        if words[1] == "replies":
+            for _ in range(int(words[2], 0)):
+                queue.popleft()
+            return
+        if not queue:
+            fail("%s has no reply" % words[0])
+        reply = queue.popleft()
+        fields = dict(word.split("=", 1) for word in words[2:])
+        if words[1] == "start":
+            got = {"session": reply.session - base, "nonce": reply.nonce}
+        else:
+            got = {"session": reply.session - base, "seq": reply.seq, "status": ",".join(reply.statuses),
+                   "data": ",".join(str(value) for value in reply.data)}
+        for key, value in fields.items():
+            if key in ("session", "seq", "nonce"):
+                value = int(value, 0)
+            elif key == "data":
+                value = ",".join(str(int(item, 0)) for item in value.split(","))
+            if got[key] != value:
+                fail("%s %s is %s, expected %s" % (words[0], key, got[key], value))
+
+
+def scenario_regproto(driver, args, case_info):
+    names = args or sorted(name[:-4] for name in os.listdir(REGPROTO_DIR) if name.endswith(".txt"))
+    for index, name in enumerate(names):
+        case = CaseFile(os.path.join(REGPROTO_DIR, name + ".txt"))
+        if case.sends > LONG_CASE_REQUESTS:
+            driver.notes.append("SKIP regproto case %s: %d requests, about %.0f ms of traffic at the "
+                                "board's reply rate, beyond a CI run" % (case.name, case.sends, case.sends * 1.5e-3))
+            continue
+        run_case_file(driver, case, index)
+
+
+# ----------------------------------------------------------------------------
+# ARP, ICMP and frames the stack must drop
+# ----------------------------------------------------------------------------
+
+def scenario_basics(driver, args, case_info):
+    tool = driver.client("basics", 1, 42000)
+    other = driver.client("basics.other", 2, 42001)
+
+    driver.arp(tool)
+    driver.arp(other)
+    driver.arp(tool, target_ip=bytes([192, 168, 1, 11]), answered=False)
+    driver.icmp(tool, 0x1234, 1, bytes(range(56)))
+    driver.icmp(other, 0x2345, 7, bytes((7 * i + 3) & 0xFF for i in range(1400)))
+    driver.icmp(tool, 0x1234, 2, b"")
+
+    run = driver.session(tool, 0x0B0B)
+    counter = case_info.get("mac_fcs_counter")
+    counter_ops = [read(counter)] if counter is not None else []
+    before = run(read(0), *counter_ops, plan={"note": "counters before the bad frames"})
+
+    # Frames the stack must drop, none reaches the engine or gets an answer
+    driver.icmp(tool, 0x1234, 3, bytes(range(56)), bad_fcs=True)
+    driver.icmp(tool, 0x1234, 4, bytes(range(56)), error_byte=30)
+    seq = rp.next_number(run.seq)
+    bad_ops = [write(SCRATCH, 0x11), read(SCRATCH)]
+    driver.request(tool, run.number, seq, bad_ops, {"note": "bad FCS"}, deliver=False,
+                   frame=lambda payload: bad_fcs_frame(tool, payload))
+    driver.request(tool, run.number, seq, bad_ops, {"note": "RX_ER"}, deliver=False, error_byte=50)
+    driver.request(tool, run.number, seq, bad_ops, {"note": "IPv4 checksum"}, deliver=False,
+                   frame=lambda payload: bad_ip_checksum_frame(tool, payload))
+    driver.request(tool, run.number, seq, bad_ops, {"note": "broadcast MAC"}, deliver=False,
+                   frame=lambda payload: tool.frame(payload, board_mac=ef.BROADCAST))
+    driver.request(tool, run.number, seq, bad_ops, {"note": "other MAC"}, deliver=False,
+                   frame=lambda payload: tool.frame(payload, board_mac=bytes.fromhex("024D4D545002")))
+    driver.request(tool, run.number, seq, bad_ops, {"note": "other IP"}, deliver=False,
+                   frame=lambda payload: tool.frame(payload, board_ip=bytes([192, 168, 1, 11])))
+    driver.request(tool, run.number, seq, bad_ops, {"note": "other port"}, deliver=False,
+                   frame=lambda payload: ef.ethernet(
+                       ef.BOARD_MAC, tool.mac, ef.ETHERTYPE_IPV4,
+                       ef.ipv4(tool.ip, ef.BOARD_IP, ef.PROTO_UDP,
+                               ef.udp(tool.ip, ef.BOARD_IP, tool.port, ef.REGISTER_PORT + 1, payload))))
+
+    # The same sequence number with good frames now runs once
+    run(write(SCRATCH, 0x22), read(SCRATCH), plan={"note": "first good copy"})
+    after = run(read(0), *counter_ops, plan={"note": "counters after the bad frames"})
+    if counter is not None:
+        driver.checks.append({"kind": "counter_rise", "address": counter, "rise": 2,
+                              "before": before.seq, "after": after.seq, "client": tool.name,
+                              "what": "MAC frames with a bad FCS or RX_ER"})
+    else:
+        driver.checks.append({"kind": "missing", "what": "MAC bad-frame counter address not known"})
+    driver.arp(tool)
+
+
+def bad_fcs_frame(client, payload):
+    return client.frame(payload)[:-1] + b"\x00"
+
+
+def bad_ip_checksum_frame(client, payload):
+    frame = bytearray(client.frame(payload)[:-4])
+    frame[24] ^= 0x01
+    body = bytes(frame)
+    return body + ef.fcs(body)
+
+
+# ----------------------------------------------------------------------------
+# Configuration registers
+# ----------------------------------------------------------------------------
+
+CONFIG_VALUES = [0x00000000, 0xFFFFFFFF, 0x55555555, 0xAAAAAAAA]
+
+
+def field_values(field):
+    top = (1 << field.width) - 1
+    values = {0, top, field.reset, top >> 1}
+    if field.low is not None:
+        values |= {field.low - 1 if field.low else 0, field.low, field.high, min(top, field.high + 1)}
+    values |= set(field.also)
+    return sorted(values)
+
+
+def scenario_config(driver, args, case_info):
+    tool = driver.client("config", 3, 43000)
+    run = driver.session(tool, 0xC0F1)
+
+    run(read_inc(0, 0x30), plan={"note": "reset values of the block"})
+    for address, (name, fields) in eb.CONFIG.items():
+        if name in ("MAC_ADDR_HI", "MAC_ADDR_LO", "IP_ADDR"):
+            continue
+        ops = []
+        for field in fields:
+            for value in field_values(field):
+                if name == "TX_TIMING" and field.shift == 0 and value == 0:
+                    continue
+                word = eb.reset_word(address) & ~(((1 << field.width) - 1) << field.shift)
+                ops += [write(address, word | (value << field.shift)), read(address)]
+        for value in CONFIG_VALUES:
+            if name != "TX_TIMING":
+                ops += [write(address, value), read(address)]
+        ops += [write(address, eb.reset_word(address)), read(address)]
+        run(*ops, plan={"note": "register %s" % name})
+
+    # Read-only words, the control word and the unused words of the block
+    run(write(0, 0), write(1, 0), write(3, 0), read_inc(0, 4), plan={"note": "read-only words"})
+    run(write(eb.CONTROL, 0), read(eb.CONTROL), write(eb.CONTROL, 0x101), read(eb.CONTROL),
+        write(eb.CONTROL, 0x201), read(eb.CONTROL), write(eb.CONTROL, 1), read(eb.CONTROL),
+        plan={"note": "CONTROL enable, snapshot and clear"})
+    unused = [address for address in range(0x100) if address not in eb.REGISTER_NAMES]
+    for start in range(0, len(unused), 100):
+        run(*[write(address, 0xFFFFFFFF) for address in unused[start:start + 100]],
+            plan={"note": "unused words written"})
+    run(read_inc(0x04, 12), read_inc(0x19, 7), read_inc(0x23, 5), read_inc(0x2C, 0x100 - 0x2C),
+        plan={"note": "unused words read"})
+
+    # Readout destination: no reset value given, so written first
+    run(write(0x28, 0x12345678), write(0x29, 0x9ABCDEF0), write(0x2A, 0xC0A80164),
+        write(0x2B, 0xC3520001), read_inc(0x28, 4), plan={"note": "readout destination"})
+
+    # Board MAC and IP moved and back; the reply to the moving write may
+    # carry either address
+    moved_mac = bytes.fromhex("024D4D545077")
+    moved_ip = bytes([192, 168, 1, 119])
+    run(write(0x21, int.from_bytes(moved_mac[2:], "big")), read(0x21), plan={"note": "board MAC moved"})
+    driver.arp(tool)
+    run(read(0x21), write(0x21, eb.BOARD_MAC_LO), plan={"note": "at the moved MAC, moved back"},
+        frame=lambda payload: tool.frame(payload, board_mac=moved_mac))
+    run(write(0x22, int.from_bytes(moved_ip, "big")), read(0x22), plan={"note": "board IP moved"})
+    driver.arp(tool, target_ip=moved_ip)
+    driver.arp(tool, answered=False)
+    run(read(0x22), write(0x22, eb.BOARD_IP), plan={"note": "at the moved IP, moved back"},
+        frame=lambda payload: tool.frame(payload, board_ip=moved_ip))
+    driver.arp(tool)
+    run(read_inc(0, 0x30), plan={"note": "block after the test", "restored": True})
+    bcr_ps = START_PS + CROSSING_PS * (case_info["preroll"] + case_info["first_bcr"])
+    driver.checks.append({"kind": "before", "note": "block after the test", "time": bcr_ps,
+                          "what": "configuration restored before the first BCR"})
+
+
+# ----------------------------------------------------------------------------
+# Tables
+# ----------------------------------------------------------------------------
+
+TRANS_SPOTS = ((200, 8), (520, 8), (870, 8))
+ROI_ROWS = (12, 24, 36, 48)
+
+
+def table_loads(plane):
+    """(address, table, index range) of every run loaded."""
+    loads = []
+    for p in range(1, 9):
+        base = eb.TRANS_BASE + 0x400 * (p - 1)
+        if p == plane:
+            loads.append((base, "trans", 0x400 * (p - 1), 0x400))
+        else:
+            for start, count in TRANS_SPOTS:
+                loads.append((base + start, "trans", 0x400 * (p - 1) + start, count))
+    for mask in range(16):
+        if bin(mask).count("1") >= 2:
+            loads.append((eb.COEF_BASE + 8 * mask, "coef", 8 * mask, 5))
+    loads.append((eb.KT_BASE, "kt", 0, 64))
+    for row in ROI_ROWS:
+        loads.append((eb.ROI_BASE + 64 * row, "roi", 64 * row, 64))
+    return loads
+
+
+def corrupt(kind, index, value):
+    """A wrong reset image that the load must repair."""
+    if kind == "trans":
+        return value ^ 0x0001555 if value else 0x4000000 | (index & 0x1FFFF)
+    if kind == "coef":
+        return (value ^ 0x2AAAA) & (0x1F if index % 8 == 4 else 0x3FFFF)
+    if kind == "kt":
+        return (value * 3 // 4) & 0x1FFFF
+    return value ^ 0x5A
+
+
+def write_corrupted_images(good_dir, bad_dir, plane):
+    good = eb.BoardRegisters(good_dir).tables
+    bad = {kind: list(words) for kind, words in good.items()}
+    for _, kind, index, count in table_loads(plane):
+        for i in range(index, index + count):
+            bad[kind][i] = corrupt(kind, i, good[kind][i])
+    os.makedirs(bad_dir, exist_ok=True)
+    for p in range(8):
+        write_hex(os.path.join(bad_dir, "trans_p%d.hex" % (p + 1)), bad["trans"][0x400 * p:0x400 * (p + 1)], 7)
+    write_hex(os.path.join(bad_dir, "coef.hex"), bad["coef"], 5)
+    write_hex(os.path.join(bad_dir, "kt.hex"), bad["kt"], 4)
+    write_hex(os.path.join(bad_dir, "roi.hex"), bad["roi"], 2)
+    return good
+
+
+def write_hex(path, words, digits):
+    with open(path, "w") as handle:
+        for word in words:
+            handle.write("%0*X\n" % (digits, word))
+
+
+def chunks(address, values, size):
+    for start in range(0, len(values), size):
+        yield address + start, values[start:start + size]
+
+
+def scenario_tables(driver, args, case_info):
+    plane = int(args[0]) if args else 1
+    good = case_info["good_tables"]
+    tool = driver.client("tables", 4, 44000)
+    run = driver.session(tool, 0x7AB1)
+    loads = table_loads(plane)
+
+    # Writes, before the planes are unmasked
+    ops, size = [], 0
+    for address, kind, index, count in loads:
+        values = [eb.table_read(kind, i, good[kind][i]) for i in range(index, index + count)]
+        for start, part in chunks(address, values, 360):
+            if size + 2 + len(part) > 360:
+                run(*ops, plan={"note": "table load"})
+                ops, size = [], 0
+            ops.append(write_inc(start, part))
+            size += 2 + len(part)
+    run(*ops, plan={"note": "table load", "last_load": True})
+    unmask_ps = START_PS + CROSSING_PS * (case_info["preroll"] + case_info["first_bcr"] + 64)
+    driver.checks.append({"kind": "before", "note": "table load", "last": True, "time": unmask_ps,
+                          "what": "tables loaded before the planes are unmasked"})
+
+    # Read back while the trigger runs
+    ops, size = [], 0
+    for address, kind, index, count in loads:
+        for start in range(address, address + count, 360):
+            part = min(360, address + count - start)
+            if size + 1 + part > 360:
+                run(*ops, plan={"note": "table read-back"})
+                ops, size = [], 0
+            ops.append(read_inc(start, part))
+            size += 1 + part
+    run(*ops, plan={"note": "table read-back"})
+
+
+# ----------------------------------------------------------------------------
+# Domain resets in mid-traffic
+# ----------------------------------------------------------------------------
+
+# Control bit, access word of the domain, and whether its value is known
+RESET_TARGETS = {
+    "core": (1, SCRATCH + 0x1F0),
+    "rxl": (2, 0x000180),
+    "rxr": (3, 0x0001C0),
+    "tx": (4, 0x000360),
+}
+
+
+def scenario_resets(driver, args, case_info):
+    """args: DOMAIN COUNT FIRST_DELAY STEP [EVERY_US]. Each request writes the
+    reset command and then reads ID DELAY times, a delay line of bus
+    accesses, before it touches the domain. The delay grows by STEP from
+    request to request, so the access walks across the end of the reset."""
+    domain = args[0]
+    count, first, step = int(args[1]), int(args[2]), int(args[3])
+    every = int(args[4]) * US if len(args) > 4 else 20 * US
+    start = case_info["first_row_ps"] + int(args[5]) * US if len(args) > 5 else case_info["first_row_ps"]
+    tool = driver.client("reset.%s" % domain, 5 + list(RESET_TARGETS).index(domain), 45000 + len(driver.clients))
+    run = driver.session(tool, 0x4E00 + len(driver.clients))
+    bit, target = RESET_TARGETS[domain]
+    for k in range(count):
+        delay = first + step * k
+        ops = [write(eb.CONTROL, 1 | (1 << bit))]
+        if delay:
+            ops.append(read(0, delay))
+        word = target + k % 8 if domain == "core" else target
+        if domain == "core":
+            ops += [write(word, 0x40 + k), read(0, 8), read(word)]
+        else:
+            ops += [read(word), read(0, 8), read(word)]
+        driver.at(start + k * every)
+        run(*ops, plan={"note": "%s reset %d, delay %d" % (domain, k, delay), "sweep": domain,
+                        "delay": delay, "word": word})
+        run(read(word), plan={"note": "%s reset %d, read again" % (domain, k)})
+        row = (start + k * every - START_PS) // CROSSING_PS - case_info["preroll"]
+        driver.rules += reset_rules(domain, row, case_info)
+
+
+def reset_rules(domain, row, case_info):
+    """Windows of the trigger checks around a reset made at about row."""
+    span = 2 * case_info["bcr_period"] + 120
+    end = min(row + span, case_info["rows"])
+    if domain == "core":
+        return ["either %d %d" % (row, end), "absent 1-8 %d %d" % (row, end)]
+    if domain == "tx":
+        return ["loss %d %d" % (row, end)]
+    planes = "1-4" if domain == "rxl" else "5-8"
+    return ["absent %s %d %d" % (planes, row, case_info["rows"])]
+
+
+def scenario_eth_reset(driver, args, case_info):
+    """args: COUNT [EVERY_US]. Traffic of two clients; the Ethernet domain
+    is held while a read is in flight, then both clients start again."""
+    count = int(args[0])
+    every = int(args[1]) * US if len(args) > 1 else 30 * US
+    clients = [driver.client("ethreset.%d" % i, 10 + i, 46000 + i) for i in range(2)]
+    for k in range(count):
+        driver.at(case_info["first_row_ps"] + k * every)
+        runs = [driver.session(who, 0x3300 + 16 * k + i) for i, who in enumerate(clients)]
+        for i, run in enumerate(runs):
+            run(write(SCRATCH + 0x1E0 + i, 0x10 * k + i), read(SCRATCH + 0x1E0 + i), read(0x10),
+                plan={"note": "before Ethernet reset %d" % k})
+
+        # A read in flight when the reset comes may or may not be answered
+        runs[0](read(0), read_inc(SCRATCH + 0x1E0, 2),
+                plan={"note": "in flight at Ethernet reset %d" % k, "uncertain": True})
+        driver.gate = {"ref": len(driver.schedule) - 1, "timeout": 0, "gap": 300 * NS, "match": "-"}
+        driver.eth_reset()
+
+
+# ----------------------------------------------------------------------------
+# Register traffic for a stretch of time
+# ----------------------------------------------------------------------------
+
+def scenario_traffic(driver, args, case_info):
+    """args: FROM_US TO_US. Configuration, table and protocol traffic
+    without a break, with ARP and ICMP between."""
+    until = START_PS + int(args[1]) * US
+    driver.at(START_PS + int(args[0]) * US)
+    tool = driver.client("traffic", 8, 47000)
+    run = driver.session(tool, 0x7F00)
+    k = 0
+    estimate = START_PS + int(args[0]) * US
+    while estimate < until:
+        value = (0x30 + k) & 0xFF
+        run(write(0x15, 100 + k % 300), read(0x15), write(0x17, 0x0A00 | (k % 40)), read(0x17),
+            read_inc(0, 2), write(SCRATCH + 0x1C0 + k % 16, value), read(SCRATCH + 0x1C0 + k % 16),
+            plan={"note": "traffic %d" % k, "traffic": True})
+        if k % 5 == 4:
+            driver.arp(tool)
+            driver.icmp(tool, 0x4444, k & 0xFFFF, bytes(range(k % 64)))
+        k += 1
+        estimate += 4 * US
+    run(write(0x15, 400), write(0x17, eb.reset_word(0x17)), plan={"note": "traffic restored"})
+
+
+SCENARIOS = {
+    "regproto": scenario_regproto,
+    "basics": scenario_basics,
+    "config": scenario_config,
+    "tables": scenario_tables,
+    "resets": scenario_resets,
+    "eth_reset": scenario_eth_reset,
+    "traffic": scenario_traffic,
+}
+
+
+# ----------------------------------------------------------------------------
+# Entry from prepare_case.py
+# ----------------------------------------------------------------------------
+
+def prepare(case, out, rows):
+    """Writes eth_schedule.txt, eth_plan.json and eth_rules.txt for a case
+    with 'eth' lines, and the table images the board starts from."""
+    from mmtp_model import stimulus
+
+    table_dir = os.path.join(out, "tables")
+    info = {"preroll": case.preroll, "first_bcr": stimulus.FIRST_BCR, "rows": rows,
+            "bcr_period": case.bcr_period or 3564,
+            "first_row_ps": START_PS + CROSSING_PS * case.preroll,
+            "mac_fcs_counter": case.eth_settings.get("mac_fcs_counter")}
+    if any(words[0] == "tables" for words in case.eth):
+        plane = int(next(words for words in case.eth if words[0] == "tables")[1:][0] or 1)
+        os.replace(table_dir, os.path.join(out, "tables_model"))
+        info["good_tables"] = write_corrupted_images(os.path.join(out, "tables_model"), table_dir, plane)
+    driver = Driver(table_dir)
+    for words in case.eth:
+        if words[0] not in SCENARIOS:
+            raise ScenarioError("unknown Ethernet scenario %s" % words[0])
+        SCENARIOS[words[0]](driver, words[1:], info)
+    driver.write(out, os.path.abspath(table_dir))
+    return "%d schedule lines, %d rules, %d notes" % (len(driver.schedule), len(driver.rules),
+                                                      len(driver.notes))
+
+
+def loopback(out):
+    """Schedule of the PHY model's loopback test: every frame waits for
+    its own copy from the capture side."""
+    driver = Driver(None)
+    tool = driver.client("loop", 1, 40001)
+    driver.at(2 * US)
+    driver.icmp(tool, 1, 1, bytes(range(100)))
+    driver.gate["match"] = "0:%s,12:0800,34:08" % ef.BOARD_MAC.hex()
+    driver.icmp(tool, 1, 2, bytes(range(10)), bad_fcs=True)
+    driver.icmp(tool, 1, 3, bytes(range(30)), error_byte=40)
+    driver.arp(tool, answered=False)
+    driver.schedule.reset("core", 1 * US, {"role": "reset", "domain": "core"}, **driver.take_gate())
+    driver.start(tool, 0x1234)
+    driver.schedule.mark({"role": "mark"}, **driver.take_gate(gap=0, timeout=1 * US))
+    driver.write(out, "")
+    return driver

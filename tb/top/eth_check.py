@@ -1,0 +1,836 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eth_check.py  Checker of the Ethernet traffic of a run
+# ----------------------------------------------------------------------------
+"""Usage: eth_check.py --run DIR [--inject KIND]...
+       eth_check.py --loopback DIR [--inject KIND]...
+
+With --run, checks the frames that the board sent in a top-level run
+against the schedule, the protocol reference and the register model of
+the board. With --loopback, checks a run of tb_eth_loopback, where every
+frame sent must come back unchanged. Prints one line per check and then
+'N passed, N failed'.
+"""
+import argparse
+import json
+import os
+import struct
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import eth_board as eb  # noqa: E402
+import eth_client as ec  # noqa: E402
+import eth_frames as ef  # noqa: E402
+from mmtp_model import regproto as rp  # noqa: E402
+
+MIN_GAP_PS = 96000
+BYTE_PS = 8000
+RESET_SEEN_PS = 200000
+BEFORE_RESET_PS = 200000
+AFTER_RESET_PS = 300000
+ADDRESS_CHANGE_PS = 20000000
+MAX_PRINTED = 12
+
+ETH_INJECTIONS = {
+    "reply-data": "one word read in the first reply with data changed",
+    "reply-status": "the status of the first OK result set to BUS_ERROR",
+    "reply-lost": "the first register reply removed from the capture",
+    "extra-reply": "the first register reply captured twice",
+    "fcs": "the FCS of the first captured frame broken",
+    "ip-checksum": "the IPv4 header checksum of the first captured IPv4 frame broken",
+    "udp-checksum": "the UDP checksum of the first register reply broken",
+    "padding": "one byte added to the first captured frame of 64 bytes",
+    "gap": "the second captured frame moved to 88 ns after the first",
+    "tx-error": "TX_ER counted in the first captured frame",
+    "arp-missing": "the first ARP reply removed from the capture",
+    "arp-wrong": "the sender MAC of the first ARP reply changed",
+    "icmp-data": "one data byte of the first echo reply changed",
+    "bad-frame-good": "the first frame sent with a bad FCS taken as good",
+    "counter": "the counter read after the bad frames lowered by one",
+    "late": "every reply captured 1 ms later",
+    "sweep-ok": "every BUS_ERROR of a reset sweep turned into OK",
+    "schedule-cut": "the end of the schedule missing from the PHY log",
+    "phy-error": "an error line in the PHY log",
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+class Checks:
+    def __init__(self, results=None):
+        self.results = results if results is not None else []
+
+    def add(self, name, ok, detail=""):
+        self.results.append((name, bool(ok), detail))
+        print("%s %s%s" % ("PASS" if ok else "FAIL", name, ": " + detail if detail else ""))
+
+    def summary(self):
+        passed = sum(1 for _, ok, _ in self.results if ok)
+        failed = len(self.results) - passed
+        print("%d passed, %d failed" % (passed, failed))
+        return failed == 0 and passed > 0
+
+
+# ----------------------------------------------------------------------------
+# PHY log
+# ----------------------------------------------------------------------------
+
+class Capture:
+    def __init__(self, index, start, end, errors, raw):
+        self.index = index
+        self.start = start
+        self.end = end
+        self.errors = errors
+        self.raw = raw
+        self.parsed = ef.Parsed(raw)
+        self.used = None
+
+
+class PhyLog:
+    def __init__(self, path):
+        if not os.path.isfile(path):
+            raise CheckError("%s missing" % path)
+        self.sent = {}
+        self.captures = []
+        self.holds = []
+        self.marks = {}
+        self.gates = {}
+        self.errors = []
+        self.done = None
+        self.mdio = []
+        self.phy_reset = []
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields:
+                    continue
+                try:
+                    self.take(fields)
+                except (ValueError, IndexError):
+                    raise CheckError("%s:%d: unparsed line: %s" % (path, number, line.strip()[:80]))
+
+    def take(self, fields):
+        kind = fields[0]
+        if kind == "S":
+            self.sent[int(fields[1])] = (int(fields[2]), int(fields[3]))
+        elif kind == "T":
+            self.captures.append(Capture(int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]),
+                                         bytes.fromhex(fields[5]) if len(fields) > 5 else b""))
+        elif kind == "H":
+            self.holds.append((int(fields[1]), fields[2], int(fields[3]), int(fields[4])))
+        elif kind == "N":
+            self.marks[int(fields[1])] = int(fields[2])
+        elif kind == "G":
+            self.gates[int(fields[1])] = (int(fields[2]), fields[3])
+        elif kind == "D":
+            self.done = int(fields[1])
+        elif kind == "E":
+            self.errors.append(" ".join(fields[1:]))
+        elif kind == "M":
+            self.mdio.append(fields[1:])
+        elif kind == "P":
+            self.phy_reset.append((int(fields[1]), fields[2]))
+        elif kind != "C":
+            raise ValueError(kind)
+
+
+def read_schedule(path):
+    lines = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            entry = {"kind": fields[0], "label": int(fields[1])}
+            if fields[0] == "F":
+                entry["error_byte"] = None if fields[7] == "-" else int(fields[7])
+                entry["raw"] = bytes.fromhex(fields[8])
+            lines.append(entry)
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Domain state from the testbench log
+# ----------------------------------------------------------------------------
+
+def reset_intervals(tb_log, end_ps):
+    """Intervals in which each domain's reset hold is asserted."""
+    intervals = {domain: [] for domain in eb.DOMAINS}
+    opened = {}
+    if not os.path.isfile(tb_log):
+        return intervals, False
+    seen = False
+    with open(tb_log) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "state" and fields[1].startswith("hold_"):
+                domain = fields[1][5:]
+                if domain not in intervals:
+                    continue
+                seen = True
+                time, value = int(fields[2]), fields[3]
+                if value == "1" and domain not in opened:
+                    opened[domain] = time
+                elif value != "1" and domain in opened:
+                    intervals[domain].append((opened.pop(domain), time))
+    for domain, start in opened.items():
+        intervals[domain].append((start, end_ps))
+    return intervals, seen
+
+
+def domain_states(intervals, low, high):
+    """'up', 'reset' or 'either' for every domain over the time an access
+    can take place."""
+    states = {}
+    for domain, spans in intervals.items():
+        state = "up"
+        for start, stop in spans:
+            if start + RESET_SEEN_PS <= low and high <= stop:
+                state = "reset"
+                break
+            if low < stop + AFTER_RESET_PS and high > start - BEFORE_RESET_PS:
+                state = "either"
+        states[domain] = state
+    return states
+
+
+# ----------------------------------------------------------------------------
+# Checker
+# ----------------------------------------------------------------------------
+
+class EthRun:
+    """The traffic of one run: frames sent, frames captured, reference."""
+
+    def __init__(self, folder, inject=()):
+        self.folder = folder
+        self.inject = set(inject)
+        self.phy = PhyLog(os.path.join(folder, "eth_phy.txt"))
+        self.schedule = read_schedule(os.path.join(folder, "eth_schedule.txt"))
+        with open(os.path.join(folder, "eth_plan.json")) as handle:
+            self.plan = json.load(handle)
+        self.board = eb.BoardRegisters(self.plan["table_dir"] or None)
+        self.engine = rp.RegProtoEngine(registers=self.board)
+        end = max([c.end for c in self.phy.captures] + [t for _, t in self.phy.sent.values()] + [0])
+        self.intervals, self.probed = reset_intervals(os.path.join(folder, "tb.log"), end + 1)
+        self.failures = {}
+        self.stats = {}
+        self.replies = {}
+        self.apply_injections_before()
+
+    # ------------------------------------------------------------------
+    # Injections into the inputs
+    # ------------------------------------------------------------------
+
+    def first_capture(self, test):
+        return next((c for c in self.phy.captures if test(c)), None)
+
+    def apply_injections_before(self):
+        caps = self.phy.captures
+
+        def reply_caps():
+            return [c for c in caps if c.parsed.kind == "udp" and getattr(c.parsed, "source_port", 0) == ef.REGISTER_PORT]
+
+        def rebuild(capture, frame):
+            capture.raw = ef.PREAMBLE + frame
+            capture.parsed = ef.Parsed(capture.raw)
+
+        def refcs(frame):
+            return frame[:-4] + ef.fcs(frame[:-4])
+
+        if "reply-data" in self.inject:
+            for capture in reply_caps():
+                payload = capture.parsed.payload
+                if len(payload) > 12:
+                    frame = bytearray(capture.parsed.frame)
+                    position = 42 + len(payload) - 4
+                    frame[position] ^= 0x01
+                    frame[40:42] = b"\0\0"
+                    rebuild(capture, refcs(bytes(frame)))
+                    print("  injected: data word changed in the reply captured at %d ps" % capture.start)
+                    break
+        if "reply-status" in self.inject:
+            for capture in reply_caps():
+                payload = capture.parsed.payload
+                if len(payload) >= 12 and payload[9] == 0:
+                    frame = bytearray(capture.parsed.frame)
+                    frame[42 + 9] = 1
+                    frame[40:42] = b"\0\0"
+                    rebuild(capture, refcs(bytes(frame)))
+                    print("  injected: status set to BUS_ERROR in the reply at %d ps" % capture.start)
+                    break
+        if "reply-lost" in self.inject and reply_caps():
+            caps.remove(reply_caps()[0])
+            print("  injected: first register reply removed")
+        if "extra-reply" in self.inject and reply_caps():
+            first = reply_caps()[0]
+            copy = Capture(first.index, first.end + 200000, first.end + 200000 + first.end - first.start,
+                           0, first.raw)
+            caps.insert(caps.index(first) + 1, copy)
+            print("  injected: first register reply captured twice")
+        if "fcs" in self.inject and caps:
+            rebuild(caps[0], caps[0].parsed.frame[:-1] + bytes([caps[0].parsed.frame[-1] ^ 0x80]))
+            print("  injected: FCS of the first captured frame broken")
+        if "ip-checksum" in self.inject:
+            capture = self.first_capture(lambda c: c.parsed.kind in ("udp", "icmp"))
+            if capture:
+                frame = bytearray(capture.parsed.frame)
+                frame[24] ^= 0x10
+                rebuild(capture, refcs(bytes(frame)))
+                print("  injected: IPv4 checksum broken at %d ps" % capture.start)
+        if "udp-checksum" in self.inject and reply_caps():
+            capture = reply_caps()[0]
+            frame = bytearray(capture.parsed.frame)
+            frame[40:42] = b"\x12\x34"
+            rebuild(capture, refcs(bytes(frame)))
+            print("  injected: UDP checksum 1234 at %d ps" % capture.start)
+        if "padding" in self.inject:
+            capture = self.first_capture(lambda c: len(c.parsed.frame) == ef.MIN_FRAME)
+            if capture:
+                rebuild(capture, refcs(capture.parsed.frame[:-4] + b"\0" + b"\0\0\0\0"))
+                print("  injected: one byte more in the frame at %d ps" % capture.start)
+        if "gap" in self.inject and len(caps) > 1:
+            length = caps[1].end - caps[1].start
+            caps[1].start = caps[0].end + 88000
+            caps[1].end = caps[1].start + length
+            print("  injected: second frame 88 ns after the first")
+        if "tx-error" in self.inject and caps:
+            caps[0].errors = 1
+            print("  injected: TX_ER in the first frame")
+        if "arp-missing" in self.inject:
+            capture = self.first_capture(lambda c: c.parsed.kind == "arp")
+            if capture:
+                caps.remove(capture)
+                print("  injected: ARP reply at %d ps removed" % capture.start)
+        if "arp-wrong" in self.inject:
+            capture = self.first_capture(lambda c: c.parsed.kind == "arp")
+            if capture:
+                frame = bytearray(capture.parsed.frame)
+                frame[22 + 5] ^= 0x01
+                rebuild(capture, refcs(bytes(frame)))
+                print("  injected: ARP sender MAC changed at %d ps" % capture.start)
+        if "icmp-data" in self.inject:
+            capture = self.first_capture(lambda c: c.parsed.kind == "icmp" and len(c.parsed.payload) > 0)
+            if capture:
+                frame = bytearray(capture.parsed.frame)
+                frame[42] ^= 0xFF
+                frame[42 + 1] ^= 0xFF
+                rebuild(capture, refcs(bytes(frame)))
+                print("  injected: echo reply data changed at %d ps" % capture.start)
+        if "late" in self.inject:
+            for capture in caps:
+                capture.start += 1000000000
+                capture.end += 1000000000
+            print("  injected: every capture 1 ms later")
+        if "schedule-cut" in self.inject:
+            self.phy.done = None
+            print("  injected: schedule end removed")
+        if "phy-error" in self.inject:
+            self.phy.errors.append("injected")
+            print("  injected: PHY error line")
+
+    # ------------------------------------------------------------------
+    # Frames sent
+    # ------------------------------------------------------------------
+
+    def delivered(self, entry, parsed, board_mac, board_ip):
+        """Why a sent frame must not reach the stack's clients, or None."""
+        if entry.get("error_byte") is not None:
+            return "RX_ER"
+        if parsed.errors:
+            if "bad-frame-good" in self.inject and any("FCS" in e for e in parsed.errors) \
+                    and not self.stats.get("bad_taken"):
+                self.stats["bad_taken"] = True
+                print("  injected: frame with a bad FCS taken as good")
+                return None
+            return "; ".join(parsed.errors)
+        if parsed.kind == "arp":
+            return None
+        if parsed.dest != board_mac:
+            return "destination MAC %s" % ef.mac_text(parsed.dest)
+        if parsed.dest_ip != board_ip:
+            return "destination IP %s" % ef.ip_text(parsed.dest_ip)
+        if parsed.kind == "udp" and parsed.dest_port != ef.REGISTER_PORT:
+            return "UDP port %d" % parsed.dest_port
+        return None
+
+    # ------------------------------------------------------------------
+    # Main pass
+    # ------------------------------------------------------------------
+
+    def fail(self, name, text):
+        self.failures.setdefault(name, []).append(text)
+
+    def run(self, checks):
+        phy = self.phy
+        checks.add("PHY schedule ran to its end", phy.done is not None,
+                   "%d of %d lines sent" % (len(phy.sent) + len(phy.holds) + len(phy.marks), len(self.schedule))
+                   + ("" if phy.done is None else ", done at %.1f us" % (phy.done / 1e6)))
+        checks.add("no error in the PHY model", not phy.errors,
+                   "%d errors%s" % (len(phy.errors), " (first: %s)" % phy.errors[0] if phy.errors else ""))
+        timeouts = sorted(label for label, (_, how) in phy.gates.items() if how == "timeout")
+        self.check_frames(checks)
+        self.replay(checks)
+        self.report(checks, timeouts)
+
+    # ------------------------------------------------------------------
+    # Format of every frame the board sent
+    # ------------------------------------------------------------------
+
+    def check_frames(self, checks):
+        bad, gaps, errors = [], [], []
+        previous = None
+        for capture in self.phy.captures:
+            parsed = capture.parsed
+            if parsed.errors:
+                bad.append("frame at %.3f us: %s" % (capture.start / 1e6, "; ".join(parsed.errors)))
+            if capture.errors:
+                errors.append("frame at %.3f us: TX_ER in %d bytes" % (capture.start / 1e6, capture.errors))
+            if previous is not None and capture.start - previous.end < MIN_GAP_PS:
+                gaps.append("%.1f ns before the frame at %.3f us" % ((capture.start - previous.end) / 1e3,
+                                                                      capture.start / 1e6))
+            previous = capture
+        count = len(self.phy.captures)
+        checks.add("frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+                   count > 0 and not bad, "%d frames, %d bad%s" % (count, len(bad), self.first(bad)))
+        checks.add("inter-frame gap of 96 ns or more", count > 0 and not gaps,
+                   "%d short gaps%s" % (len(gaps), self.first(gaps)))
+        checks.add("no TX_ER from the board", not errors, "%d frames%s" % (len(errors), self.first(errors)))
+        for line in (bad + gaps + errors)[:MAX_PRINTED]:
+            print("  " + line)
+
+    @staticmethod
+    def first(items):
+        return " (first: %s)" % items[0] if items else ""
+
+    # ------------------------------------------------------------------
+    # Reference replay in time order
+    # ------------------------------------------------------------------
+
+    def replay(self, checks):
+        phy = self.phy
+        plan = self.plan["lines"]
+        events = []
+        for entry in self.schedule:
+            label = entry["label"]
+            if entry["kind"] == "F" and label in phy.sent:
+                events.append((phy.sent[label][1], 1, label))
+        for label, domain, start, _ in phy.holds:
+            if domain == "eth":
+                events.append((start, 0, label))
+        events.sort()
+
+        captures = self.phy.captures
+        by_client = {}
+        for capture in captures:
+            parsed = capture.parsed
+            if parsed.kind == "udp" and getattr(parsed, "source_port", None) == ef.REGISTER_PORT:
+                by_client.setdefault((parsed.dest_ip, parsed.dest_port), []).append(capture)
+        next_send = self.next_sends(events)
+        history = [(0, self.board.board_mac(), self.board.board_ip())]
+        self.sent_kinds = {}
+        eth_resets = [start for _, domain, start, _ in phy.holds if domain == "eth"]
+
+        for time, order, label in events:
+            if order == 0:
+                self.engine.reset()
+                continue
+            entry = self.schedule[label]
+            info = plan[label]
+            parsed = ef.Parsed(entry["raw"])
+            start, end = phy.sent[label]
+            board_mac, board_ip = history[-1][1], history[-1][2]
+            why = self.delivered(entry, parsed, board_mac, board_ip)
+            self.sent_kinds.setdefault(info.get("role"), []).append(label)
+            if parsed.kind == "arp":
+                self.check_arp(label, parsed, end, next_send.get(label), history, why)
+                continue
+            if parsed.kind == "icmp":
+                self.check_icmp(label, parsed, end, next_send.get(label), history, why)
+                continue
+            if parsed.kind != "udp":
+                self.fail("frames sent", "line %d is not ARP, ICMP or UDP" % label)
+                continue
+            request = ec.decode_request(parsed.payload)
+            client = (parsed.source_ip, parsed.source_port)
+            pool = by_client.get(client, [])
+            limit = next_send.get(label)
+            reply = next((c for c in pool if c.used is None and c.start > end
+                          and (limit is None or c.start < limit)), None)
+            if why is not None:
+                self.stats["dropped_frames"] = self.stats.get("dropped_frames", 0) + 1
+                if reply is not None and self.reply_header(reply)[2:] == (request[1], request[2]):
+                    reply.used = label
+                    self.fail("frames the stack must drop", "line %d (%s) answered at %.3f us" % (
+                        label, why, reply.start / 1e6))
+                continue
+            window_end = reply.start if reply else end + ec.REPLY_TIMEOUT_PS
+            lost_to_reset = any(end - 1000000 < t < window_end for t in eth_resets)
+            if request[0]:
+                expected = self.engine.start(client, request[2])
+            else:
+                ops = self.ops_of(request)
+                if ops is None:
+                    self.fail("register replies equal the reference", "line %d unreadable" % label)
+                    continue
+                if lost_to_reset and reply is None:
+                    self.stats["lost_to_reset"] = self.stats.get("lost_to_reset", 0) + 1
+                    if not info.get("uncertain"):
+                        self.fail("register replies equal the reference",
+                                  "line %d lost to an Ethernet reset without being planned so" % label)
+                    continue
+                states = domain_states(self.intervals, end, window_end)
+                observed = self.observed_error(reply, ops)
+                self.board.begin_request(states, observed)
+                expected = self.engine.request(client, request[1], request[2], ops)
+                if expected is not None:
+                    self.note_address(label, ops, expected, reply, history)
+            self.compare(label, info, expected, reply, end)
+
+        for capture in captures:
+            if capture.used is None:
+                kind = capture.parsed.kind
+                if kind == "udp" and getattr(capture.parsed, "source_port", None) != ef.REGISTER_PORT:
+                    self.stats["readout"] = self.stats.get("readout", 0) + 1
+                    capture.used = "readout"
+                    continue
+                self.fail("no unexpected frame", "%s frame at %.3f us to %s" % (
+                    kind, capture.start / 1e6, ef.mac_text(capture.parsed.frame[:6])))
+
+    def next_sends(self, events):
+        """For every frame sent, the start of the next frame from the same
+        MAC, before which its answer must come."""
+        following = {}
+        pending = {}
+        for _, order, label in events:
+            if order == 0:
+                continue
+            source = self.schedule[label]["raw"][14:20]
+            if source in pending:
+                following[pending[source]] = self.phy.sent[label][0]
+            pending[source] = label
+        return following
+
+    def ops_of(self, request):
+        words, count = request[3], request[4]
+        ops = []
+        position = 0
+        for _ in range(count):
+            if position + 2 > len(words):
+                return None
+            opcode, number = words[position] >> 24, words[position] & 0xFFFF
+            address = words[position + 1] & 0xFFFFFF
+            position += 2
+            kind = ec.OP_NAMES.get(opcode)
+            if kind in ("write", "write-inc"):
+                data = tuple(words[position:position + number])
+                position += number
+            else:
+                data = ()
+            ops.append(rp.Op(kind, address, number, data))
+        return ops
+
+    def observed_error(self, reply, ops):
+        """Index of the access that the board answered with an error."""
+        if reply is None:
+            return None
+        try:
+            decoded = ec.decode_reply(reply.parsed.payload)
+        except ec.ProtocolError:
+            return None
+        index = 0
+        for op, result in zip(ops, decoded["results"]):
+            if result["status"] == 1:
+                return index + result["done"]
+            if result["status"] != 0:
+                return None
+            index += op.count
+        return None
+
+    def reply_header(self, capture):
+        try:
+            decoded = ec.decode_reply(capture.parsed.payload)
+        except ec.ProtocolError:
+            return (None, None, None, None)
+        return (decoded["flags"], decoded["count"], decoded["session"], decoded["seq"])
+
+    # ------------------------------------------------------------------
+    # Register replies
+    # ------------------------------------------------------------------
+
+    def compare(self, label, info, expected, reply, end):
+        name = "register replies equal the reference"
+        where = "line %d (%s)" % (label, info.get("note") or "%s:%s" % (info.get("case"), info.get("line")))
+        if expected is None:
+            if reply is not None:
+                decoded = self.reply_header(reply)
+                self.fail(name, "%s dropped by the reference, answered at %.3f us (%s)" % (
+                    where, reply.start / 1e6, decoded))
+                reply.used = label
+            self.stats["dropped"] = self.stats.get("dropped", 0) + 1
+            return
+        if reply is None:
+            if info.get("uncertain"):
+                return
+            self.fail(name, "%s has no reply" % where)
+            return
+        reply.used = label
+        self.stats["replies"] = self.stats.get("replies", 0) + 1
+        try:
+            got = ec.decode_reply(reply.parsed.payload)
+        except ec.ProtocolError as error:
+            self.fail(name, "%s: %s" % (where, error))
+            return
+        self.replies[label] = got
+        if isinstance(expected, rp.StartReply):
+            want = (ec.FLAG_START | ec.FLAG_REPLY, 0, expected.session, expected.nonce)
+            have = (got["flags"], got["count"], got["session"], got["seq"])
+            if have != want or got["results"]:
+                self.fail(name, "%s START reply flags, count, session, nonce %s, expected %s" % (
+                    where, have, want))
+            return
+        want = (ec.FLAG_REPLY, len(expected.results), expected.session, expected.seq)
+        have = (got["flags"], got["count"], got["session"], got["seq"])
+        if have != want:
+            self.fail(name, "%s header flags, count, session, seq %s, expected %s" % (where, have, want))
+            return
+        if len(got["results"]) != len(expected.results):
+            self.fail(name, "%s has %d results, expected %d" % (where, len(got["results"]), len(expected.results)))
+            return
+        for index, (result, want_result) in enumerate(zip(got["results"], expected.results)):
+            status = ec.STATUS_NAMES.get(result["status"], str(result["status"]))
+            if ec.OP_NAMES.get(result["opcode"]) != want_result.kind or status != want_result.status \
+                    or result["done"] != want_result.done:
+                self.fail(name, "%s result %d: %s %s done %d, expected %s %s done %d" % (
+                    where, index, ec.OP_NAMES.get(result["opcode"]), status, result["done"],
+                    want_result.kind, want_result.status, want_result.done))
+                return
+            for position, (value, want_value) in enumerate(zip(result["data"], want_result.data)):
+                if want_value is not None and value != want_value:
+                    self.fail(name, "%s result %d word %d: %08X, expected %08X" % (
+                        where, index, position, value, want_value))
+                    return
+
+    def note_address(self, label, ops, expected, reply, history):
+        """Board MAC and IP as the registers hold them after this request."""
+        mac, ip = self.board.board_mac(), self.board.board_ip()
+        if (mac, ip) != history[-1][1:]:
+            history.append((reply.start if reply else 0, mac, ip))
+
+    # ------------------------------------------------------------------
+    # ARP and ICMP
+    # ------------------------------------------------------------------
+
+    def find_reply(self, kind, requester_mac, end, limit, test):
+        for capture in self.phy.captures:
+            if capture.used is None and capture.parsed.kind == kind and capture.start > end \
+                    and (limit is None or capture.start < limit) and capture.parsed.frame[:6] == requester_mac \
+                    and test(capture.parsed):
+                return capture
+        return None
+
+    def check_arp(self, label, parsed, end, limit, history, why):
+        board_mac, board_ip = history[-1][1], history[-1][2]
+        answered = why is None and parsed.arp_op == 1 and parsed.target_ip == board_ip
+        reply = self.find_reply("arp", parsed.source, end, limit, lambda p: p.arp_op == 2)
+        self.stats["arp"] = self.stats.get("arp", 0) + 1
+        if not answered:
+            if reply is not None and reply.parsed.sender_ip == parsed.target_ip:
+                reply.used = label
+                self.fail("ARP requests answered", "line %d for %s answered" % (label, ef.ip_text(parsed.target_ip)))
+            return
+        if reply is None:
+            self.fail("ARP requests answered", "line %d for %s not answered" % (label, ef.ip_text(parsed.target_ip)))
+            return
+        reply.used = label
+        p = reply.parsed
+        want = (board_mac, board_mac, board_ip, parsed.sender_mac, parsed.sender_ip)
+        have = (p.source, p.sender_mac, p.sender_ip, p.target_mac, p.target_ip)
+        if have != want:
+            self.fail("ARP requests answered", "line %d: source, sender MAC and IP, target MAC and IP %s, expected %s"
+                      % (label, [x.hex() for x in have], [x.hex() for x in want]))
+
+    def check_icmp(self, label, parsed, end, limit, history, why):
+        board_mac, board_ip = history[-1][1], history[-1][2]
+        reply = self.find_reply("icmp", parsed.source, end, limit,
+                                lambda p: p.icmp_type == 0 and p.icmp_ident == parsed.icmp_ident
+                                and p.icmp_seq == parsed.icmp_seq)
+        self.stats["icmp"] = self.stats.get("icmp", 0) + 1
+        if why is not None:
+            if reply is not None:
+                reply.used = label
+                self.fail("frames the stack must drop", "echo of line %d (%s) answered" % (label, why))
+            return
+        if reply is None:
+            self.fail("ICMP echo answered with the same data", "line %d not answered" % label)
+            return
+        reply.used = label
+        p = reply.parsed
+        want = (board_mac, board_ip, parsed.source_ip, 0, parsed.payload)
+        have = (p.source, p.source_ip, p.dest_ip, p.icmp_code, p.payload)
+        if have != want:
+            self.fail("ICMP echo answered with the same data",
+                      "line %d: reply source MAC, source IP, destination IP, code or data differ" % label)
+
+    # ------------------------------------------------------------------
+    # Summary
+    # ------------------------------------------------------------------
+
+    def report(self, checks, timeouts):
+        names = ["register replies equal the reference", "frames the stack must drop", "ARP requests answered",
+                 "ICMP echo answered with the same data", "no unexpected frame"]
+        counts = {"register replies equal the reference": "%d replies, %d requests dropped" % (
+                      self.stats.get("replies", 0), self.stats.get("dropped", 0)),
+                  "frames the stack must drop": "%d frames" % self.stats.get("dropped_frames", 0),
+                  "ARP requests answered": "%d requests" % self.stats.get("arp", 0),
+                  "ICMP echo answered with the same data": "%d echoes" % self.stats.get("icmp", 0),
+                  "no unexpected frame": "%d readout frames" % self.stats.get("readout", 0)}
+        for name in names:
+            failures = self.failures.get(name, [])
+            for line in failures[:MAX_PRINTED]:
+                print("  " + line)
+            checks.add(name, not failures, counts[name] + (", %d failures%s" % (
+                len(failures), self.first(failures)) if failures else ""))
+        if timeouts:
+            print("  %d waits for a reply timed out (first at line %d)" % (len(timeouts), timeouts[0]))
+        for note in self.plan.get("notes", []):
+            print(note)
+        for check in self.plan.get("checks", []):
+            self.plan_check(checks, check)
+        self.sweep_checks(checks)
+
+    def reply_of(self, test):
+        for label, info in enumerate(self.plan["lines"]):
+            if test(info) and label in self.replies:
+                yield label, info, self.replies[label]
+
+    def plan_check(self, checks, check):
+        kind = check["kind"]
+        if kind == "missing":
+            checks.add(check["what"], False, "not checked")
+        elif kind == "before":
+            labels = [label for label, info in enumerate(self.plan["lines"]) if info.get("note") == check["note"]]
+            if not labels:
+                checks.add(check["what"], False, "no request '%s'" % check["note"])
+                return
+            label = labels[-1]
+            capture = next((c for c in self.phy.captures if c.used == label), None)
+            checks.add(check["what"], capture is not None and capture.start < check["time"],
+                       "reply at %s, limit %.3f us" % (
+                           "none" if capture is None else "%.3f us" % (capture.start / 1e6), check["time"] / 1e6))
+        elif kind == "counter_rise":
+            found = {}
+            for label, info, got in self.reply_of(lambda info: info.get("client") == check["client"]):
+                if got["seq"] in (check["before"], check["after"]) and len(got["results"]) >= 2 \
+                        and got["results"][1]["data"]:
+                    found[got["seq"]] = got["results"][1]["data"][0]
+            if len(found) < 2:
+                checks.add("%s counted" % check["what"], False, "counter not read (%s)" % found)
+                return
+            rise = (found[check["after"]] - found[check["before"]]) & 0xFFFFFFFF
+            if "counter" in self.inject:
+                rise -= 1
+                print("  injected: counter one lower")
+            checks.add("%s counted" % check["what"], rise == check["rise"],
+                       "counter at %#x rose by %d, expected %d" % (check["address"], rise, check["rise"]))
+
+    def sweep_checks(self, checks):
+        """Every reset sweep reached both sides of the reset end."""
+        domains = {}
+        for label, info in enumerate(self.plan["lines"]):
+            if "sweep" not in info:
+                continue
+            got = self.replies.get(label)
+            outcome = "none"
+            if got is not None and len(got["results"]) >= 3:
+                result = got["results"][2 if info["delay"] else 1]
+                outcome = ec.STATUS_NAMES.get(result["status"], "?")
+                if "sweep-ok" in self.inject and outcome == "error":
+                    outcome = "ok"
+            domains.setdefault(info["sweep"], []).append((info["delay"], outcome))
+        for domain, outcomes in sorted(domains.items()):
+            text = " ".join("%d:%s" % item for item in sorted(outcomes))
+            states = {outcome for _, outcome in outcomes}
+            checks.add("%s reset sweep: access refused in reset and accepted after it" % domain,
+                       "error" in states and "ok" in states, text)
+            print("  %s sweep (ID reads before the access: outcome): %s" % (domain, text))
+
+
+# ----------------------------------------------------------------------------
+# Loopback of the PHY model
+# ----------------------------------------------------------------------------
+
+def check_loopback(folder, checks, inject=()):
+    phy = PhyLog(os.path.join(folder, "eth_phy.txt"))
+    schedule = read_schedule(os.path.join(folder, "eth_schedule.txt"))
+    frames = [entry for entry in schedule if entry["kind"] == "F"]
+    if "reply-data" in inject and phy.captures:
+        capture = phy.captures[0]
+        capture.raw = capture.raw[:-5] + bytes([capture.raw[-5] ^ 1]) + capture.raw[-4:]
+        capture.parsed = ef.Parsed(capture.raw)
+        print("  injected: one byte changed in the first capture")
+    checks.add("PHY schedule ran to its end", phy.done is not None, "done at %s" % phy.done)
+    same = len(phy.captures) == len(frames) and all(
+        capture.raw == entry["raw"] for capture, entry in zip(phy.captures, frames))
+    checks.add("every frame sent comes back unchanged", same,
+               "%d sent, %d captured" % (len(frames), len(phy.captures)))
+    marked = [(capture.errors > 0) == (entry["error_byte"] is not None)
+              for capture, entry in zip(phy.captures, frames)]
+    checks.add("RX_ER comes back as TX_ER in its frame only", all(marked) and any(
+        entry["error_byte"] is not None for entry in frames), "%d frames" % len(marked))
+    verdicts = [bool(capture.parsed.errors) for capture in phy.captures]
+    wanted = [not ef.fcs_ok(entry["raw"][8:]) for entry in frames]
+    checks.add("parser finds exactly the frames with a bad FCS", verdicts == wanted and any(wanted),
+               "%s" % ["bad" if v else "good" for v in verdicts])
+    gaps = [b.start - a.end for a, b in zip(phy.captures, phy.captures[1:])]
+    checks.add("gaps between frames as scheduled", bool(gaps) and min(gaps) >= MIN_GAP_PS,
+               "smallest %.1f ns" % (min(gaps) / 1e3 if gaps else 0.0))
+    starts = [start for start, _ in phy.sent.values()]
+    checks.add("frames wait for the PHY reset", bool(phy.phy_reset) and all(
+        start > phy.phy_reset[-1][0] for start in starts), "released at %s" % phy.phy_reset)
+    checks.add("hold request made", any(domain == "core" for _, domain, _, _ in phy.holds), "%s" % phy.holds)
+    timeouts = [label for label, (_, how) in phy.gates.items() if how == "timeout"]
+    matches = [label for label, (_, how) in phy.gates.items() if how == "match"]
+    checks.add("gates open on a match and on a time-out", bool(timeouts) and bool(matches),
+               "match %s, timeout %s" % (matches, timeouts))
+    results = open(os.path.join(folder, "loopback.txt")).read().split("\n")
+    want = ["mdio read 1 796d", "mdio read 17 bc00", "mdio read 4 0de1"]
+    checks.add("MDIO reads and writes", all(line in results for line in want) and len(phy.mdio) == 4,
+               "; ".join(line for line in results if line.startswith("mdio")))
+
+
+# ----------------------------------------------------------------------------
+# Entry points
+# ----------------------------------------------------------------------------
+
+def check_run(folder, checks, inject=()):
+    try:
+        run = EthRun(folder, inject)
+    except (CheckError, OSError, ValueError, KeyError) as error:
+        checks.add("Ethernet run outputs", False, str(error))
+        return
+    run.run(checks)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--run")
+    parser.add_argument("--loopback")
+    parser.add_argument("--inject", action="append", default=[], choices=sorted(ETH_INJECTIONS))
+    args = parser.parse_args()
+    checks = Checks()
+    if args.loopback:
+        check_loopback(args.loopback, checks, args.inject)
+    elif args.run:
+        check_run(args.run, checks, args.inject)
+    else:
+        parser.error("give --run or --loopback")
+    return 0 if checks.summary() else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
