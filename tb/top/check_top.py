@@ -27,6 +27,7 @@ sys.path.insert(0, HERE)
 sys.path.insert(0, MODEL_DIR)
 
 from topcase import Case, CaseError, CROSSING_PS  # noqa: E402
+import eth_check  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -860,6 +861,13 @@ def check_case(args):
     except CaseError as error:
         checks.add("case file", False, str(error))
         return checks, report
+    # Windows of the resets that the Ethernet traffic makes
+    eth_rules = os.path.join(args.run, "eth_rules.txt")
+    if os.path.isfile(eth_rules):
+        with open(eth_rules) as handle:
+            for line in handle:
+                if line.strip():
+                    case.take(line.split())
     try:
         run = Run(args.run)
     except RunError as error:
@@ -962,6 +970,10 @@ def check_case(args):
     check_counted(case, run, checks)
     check_decoder(run, checks)
 
+    # Ethernet traffic through the PHY model
+    if case.eth:
+        eth_check.check_run(args.run, checks, args.eth_inject)
+
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))
     return checks, report
@@ -993,6 +1005,7 @@ def main():
     parser.add_argument("--run", required=True)
     parser.add_argument("--smoke", action="store_true")
     parser.add_argument("--inject", action="append", default=[], choices=sorted(INJECTIONS))
+    parser.add_argument("--eth-inject", action="append", default=[], choices=sorted(eth_check.ETH_INJECTIONS))
     args = parser.parse_args()
     print("check_top: case %s, run %s" % (args.case, args.run))
     checks, _ = check_case(args)

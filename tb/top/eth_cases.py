@@ -427,7 +427,7 @@ def scenario_basics(driver, args, case_info):
     if counter is not None:
         driver.checks.append({"kind": "counter_rise", "address": counter, "rise": 2,
                               "before": before.seq, "after": after.seq, "client": tool.name,
-                              "what": "MAC frames with a bad FCS or RX_ER"})
+                              "what": "MAC frames with a bad FCS"})
     else:
         driver.checks.append({"kind": "missing", "what": "MAC bad-frame counter address not known"})
     driver.arp(tool)
@@ -630,14 +630,14 @@ RESET_TARGETS = {
 
 
 def scenario_resets(driver, args, case_info):
-    """args: DOMAIN COUNT FIRST_DELAY STEP [EVERY_US]. Each request writes the
+    """args: DOMAIN COUNT FIRST_DELAY STEP EVERY_US START_US. Each request writes the
     reset command and then reads ID DELAY times, a delay line of bus
     accesses, before it touches the domain. The delay grows by STEP from
     request to request, so the access walks across the end of the reset."""
     domain = args[0]
     count, first, step = int(args[1]), int(args[2]), int(args[3])
-    every = int(args[4]) * US if len(args) > 4 else 20 * US
-    start = case_info["first_row_ps"] + int(args[5]) * US if len(args) > 5 else case_info["first_row_ps"]
+    every = int(args[4]) * US
+    start = case_info["first_row_ps"] + int(args[5]) * US
     tool = driver.client("reset.%s" % domain, 5 + list(RESET_TARGETS).index(domain), 45000 + len(driver.clients))
     run = driver.session(tool, 0x4E00 + len(driver.clients))
     bit, target = RESET_TARGETS[domain]
@@ -672,13 +672,14 @@ def reset_rules(domain, row, case_info):
 
 
 def scenario_eth_reset(driver, args, case_info):
-    """args: COUNT [EVERY_US]. Traffic of two clients; the Ethernet domain
-    is held while a read is in flight, then both clients start again."""
+    """args: COUNT EVERY_US START_US. Traffic of two clients; the Ethernet
+    domain is held while a read is in flight, then both clients start
+    again."""
     count = int(args[0])
-    every = int(args[1]) * US if len(args) > 1 else 30 * US
+    every = int(args[1]) * US
     clients = [driver.client("ethreset.%d" % i, 10 + i, 46000 + i) for i in range(2)]
     for k in range(count):
-        driver.at(case_info["first_row_ps"] + k * every)
+        driver.at(case_info["first_row_ps"] + int(args[2]) * US + k * every)
         runs = [driver.session(who, 0x3300 + 16 * k + i) for i, who in enumerate(clients)]
         for i, run in enumerate(runs):
             run(write(SCRATCH + 0x1E0 + i, 0x10 * k + i), read(SCRATCH + 0x1E0 + i), read(0x10),
@@ -696,15 +697,15 @@ def scenario_eth_reset(driver, args, case_info):
 # ----------------------------------------------------------------------------
 
 def scenario_traffic(driver, args, case_info):
-    """args: FROM_US TO_US. Configuration, table and protocol traffic
-    without a break, with ARP and ICMP between."""
-    until = START_PS + int(args[1]) * US
-    driver.at(START_PS + int(args[0]) * US)
+    """args: FROM_US TO_US [PERIOD_US]. Configuration, table and protocol
+    traffic paced at one request per period, with ARP and ICMP between."""
+    begin, until = START_PS + int(args[0]) * US, START_PS + int(args[1]) * US
+    period = int(args[2]) * US if len(args) > 2 else 5 * US
     tool = driver.client("traffic", 8, 47000)
+    driver.at(begin)
     run = driver.session(tool, 0x7F00)
-    k = 0
-    estimate = START_PS + int(args[0]) * US
-    while estimate < until:
+    for k in range((until - begin) // period):
+        driver.at(begin + k * period)
         value = (0x30 + k) & 0xFF
         run(write(0x15, 100 + k % 300), read(0x15), write(0x17, 0x0A00 | (k % 40)), read(0x17),
             read_inc(0, 2), write(SCRATCH + 0x1C0 + k % 16, value), read(SCRATCH + 0x1C0 + k % 16),
@@ -712,8 +713,6 @@ def scenario_traffic(driver, args, case_info):
         if k % 5 == 4:
             driver.arp(tool)
             driver.icmp(tool, 0x4444, k & 0xFFFF, bytes(range(k % 64)))
-        k += 1
-        estimate += 4 * US
     run(write(0x15, 400), write(0x17, eb.reset_word(0x17)), plan={"note": "traffic restored"})
 
 

@@ -35,7 +35,7 @@ ADDRESS_CHANGE_PS = 20000000
 MAX_PRINTED = 12
 
 ETH_INJECTIONS = {
-    "reply-data": "one word read in the first reply with data changed",
+    "reply-data": "the first word read in the first reply with data changed",
     "reply-status": "the status of the first OK result set to BUS_ERROR",
     "reply-lost": "the first register reply removed from the capture",
     "extra-reply": "the first register reply captured twice",
@@ -245,10 +245,9 @@ class EthRun:
         if "reply-data" in self.inject:
             for capture in reply_caps():
                 payload = capture.parsed.payload
-                if len(payload) > 12:
+                if len(payload) >= 16 and payload[8] in (1, 3) and payload[10:12] != b"\0\0":
                     frame = bytearray(capture.parsed.frame)
-                    position = 42 + len(payload) - 4
-                    frame[position] ^= 0x01
+                    frame[42 + 15] ^= 0x01
                     frame[40:42] = b"\0\0"
                     rebuild(capture, refcs(bytes(frame)))
                     print("  injected: data word changed in the reply captured at %d ps" % capture.start)
@@ -477,18 +476,19 @@ class EthRun:
                 if ops is None:
                     self.fail("register replies equal the reference", "line %d unreadable" % label)
                     continue
-                if lost_to_reset and reply is None:
-                    self.stats["lost_to_reset"] = self.stats.get("lost_to_reset", 0) + 1
-                    if not info.get("uncertain"):
-                        self.fail("register replies equal the reference",
-                                  "line %d lost to an Ethernet reset without being planned so" % label)
-                    continue
                 states = domain_states(self.intervals, end, window_end)
                 observed = self.observed_error(reply, ops)
                 self.board.begin_request(states, observed)
                 expected = self.engine.request(client, request[1], request[2], ops)
                 if expected is not None:
                     self.note_address(label, ops, expected, reply, history)
+                if expected is not None and reply is None and lost_to_reset:
+                    # Read-only by plan, so the reference may count it as run
+                    self.stats["lost_to_reset"] = self.stats.get("lost_to_reset", 0) + 1
+                    if not info.get("uncertain"):
+                        self.fail("register replies equal the reference",
+                                  "line %d lost to an Ethernet reset without being planned so" % label)
+                    continue
             self.compare(label, info, expected, reply, end)
 
         for capture in captures:
@@ -689,8 +689,17 @@ class EthRun:
                   "ARP requests answered": "%d requests" % self.stats.get("arp", 0),
                   "ICMP echo answered with the same data": "%d echoes" % self.stats.get("icmp", 0),
                   "no unexpected frame": "%d readout frames" % self.stats.get("readout", 0)}
+        roles = {info.get("role") for info in self.plan["lines"]}
+        planned = {"register replies equal the reference": "request" in roles or "start" in roles,
+                   "ARP requests answered": "arp" in roles,
+                   "ICMP echo answered with the same data": "icmp" in roles}
+        seen = {"register replies equal the reference": self.stats.get("replies", 0),
+                "ARP requests answered": self.stats.get("arp", 0),
+                "ICMP echo answered with the same data": self.stats.get("icmp", 0)}
         for name in names:
             failures = self.failures.get(name, [])
+            if planned.get(name) and not seen.get(name):
+                failures = failures + ["nothing compared"]
             for line in failures[:MAX_PRINTED]:
                 print("  " + line)
             checks.add(name, not failures, counts[name] + (", %d failures%s" % (

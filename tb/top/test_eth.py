@@ -1,0 +1,185 @@
+# ----------------------------------------------------------------------------
+# test_eth.py  Tests of the Ethernet client, scenarios and checker
+# ----------------------------------------------------------------------------
+
+import os
+import shutil
+import sys
+from types import SimpleNamespace
+
+import pytest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import eth_cases  # noqa: E402
+import eth_check  # noqa: E402
+import eth_client as ec  # noqa: E402
+import eth_fake_board  # noqa: E402
+import eth_frames as ef  # noqa: E402
+from mmtp_model import tables  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Frames
+# ----------------------------------------------------------------------------
+
+
+def test_fcs_of_check_string():
+    assert ef.fcs(b"123456789") == bytes.fromhex("2639F4CB")
+
+
+def test_ipv4_checksum_of_textbook_header():
+    header = bytes.fromhex("450000730000400040110000c0a80001c0a800c7")
+    assert ef.checksum(header) == 0xB861
+
+
+def test_built_frames_parse_clean():
+    client = ec.Client("t", 1, 40000)
+    for frame in (ef.arp_request(client.mac, client.ip),
+                  ef.icmp_echo(client.mac, client.ip, 1, 2, bytes(range(200))),
+                  client.frame(ec.encode_start(5))):
+        parsed = ef.Parsed(ef.wire(frame))
+        assert parsed.errors == []
+        assert len(frame) >= ef.MIN_FRAME
+
+
+def test_parser_finds_each_fault():
+    client = ec.Client("t", 1, 40000)
+    frame = client.frame(ec.encode_start(5))
+    assert ef.Parsed(ef.wire(frame, bad_fcs=True)).errors
+    broken = bytearray(frame[:-4])
+    broken[24] ^= 1
+    assert any("IPv4" in e for e in ef.Parsed(ef.wire(bytes(broken) + ef.fcs(bytes(broken)))).errors)
+    padded = frame[:-4] + b"\0" * 4
+    assert any("bytes" in e for e in ef.Parsed(ef.wire(padded + ef.fcs(padded))).errors)
+
+
+def test_reply_decoder():
+    words = [0x4D540202, 0x00050007, 0x01000002, 11, 12, 0x02010000]
+    reply = ec.decode_reply(b"".join(word.to_bytes(4, "big") for word in words))
+    assert reply["session"] == 5 and reply["seq"] == 7
+    assert reply["results"][0]["data"] == [11, 12]
+    assert reply["results"][1]["status"] == 1
+
+# ----------------------------------------------------------------------------
+# Scenarios against the software board
+# ----------------------------------------------------------------------------
+
+
+@pytest.fixture(scope="module")
+def table_dir(tmp_path_factory):
+    path = tmp_path_factory.mktemp("tables")
+    tables.write_images(str(path))
+    return str(path)
+
+
+def prepared(tmp_path, table_dir, eth, preroll=3600, bcr_period=64, settings=None):
+    out = tmp_path / "run"
+    shutil.copytree(table_dir, out / "tables")
+    case = SimpleNamespace(eth=eth, eth_settings=settings or {"mac_fcs_counter": eth_fake_board.MAC_COUNTER},
+                           preroll=preroll, bcr_period=bcr_period)
+    eth_cases.prepare(case, str(out), 4000)
+    return str(out)
+
+
+def played(tmp_path, table_dir, eth, **kwargs):
+    out = prepared(tmp_path, table_dir, eth, **kwargs)
+    eth_fake_board.FakeBoard(out).play()
+    return out
+
+
+def results(folder, inject=()):
+    checks = eth_check.Checks()
+    eth_check.check_run(folder, checks, inject)
+    return {name: ok for name, ok, _ in checks.results}
+
+
+SCENARIOS = [
+    [["basics"]],
+    [["config"]],
+    [["tables", "2"]],
+    [["regproto"]],
+    [["resets", "core", "10", "10", "3", "20", "0"]],
+    [["eth_reset", "2", "30", "0"]],
+    [["traffic", "100", "160"]],
+]
+
+
+@pytest.mark.parametrize("eth", SCENARIOS, ids=[s[0][0] for s in SCENARIOS])
+def test_software_board_passes(tmp_path, table_dir, eth):
+    outcome = results(played(tmp_path, table_dir, eth))
+    assert outcome and all(outcome.values()), [name for name, ok in outcome.items() if not ok]
+
+
+# Injection and the check it must break
+BREAKS = {
+    "reply-data": "register replies equal the reference",
+    "reply-status": "register replies equal the reference",
+    "reply-lost": "register replies equal the reference",
+    "extra-reply": "no unexpected frame",
+    "fcs": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+    "ip-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+    "udp-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+    "padding": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+    "gap": "inter-frame gap of 96 ns or more",
+    "tx-error": "no TX_ER from the board",
+    "arp-missing": "ARP requests answered",
+    "arp-wrong": "ARP requests answered",
+    "icmp-data": "ICMP echo answered with the same data",
+    "bad-frame-good": "ICMP echo answered with the same data",
+    "counter": "MAC frames with a bad FCS counted",
+    "late": "register replies equal the reference",
+    "schedule-cut": "PHY schedule ran to its end",
+    "phy-error": "no error in the PHY model",
+}
+
+
+def test_every_injection_listed():
+    assert set(BREAKS) | {"sweep-ok"} == set(eth_check.ETH_INJECTIONS)
+
+
+@pytest.fixture(scope="module")
+def basics_run(tmp_path_factory, table_dir):
+    return played(tmp_path_factory.mktemp("basics"), table_dir, [["basics"]])
+
+
+@pytest.mark.parametrize("kind", sorted(BREAKS))
+def test_injection_breaks_its_check(basics_run, kind):
+    outcome = results(basics_run, [kind])
+    assert outcome.get(BREAKS[kind]) is False, outcome
+
+
+def test_sweep_without_errors_fails(tmp_path, table_dir):
+    folder = played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    assert results(folder)["core reset sweep: access refused in reset and accepted after it"]
+    assert not results(folder, ["sweep-ok"])["core reset sweep: access refused in reset and accepted after it"]
+
+
+def test_table_write_lost_after_reset_fails(tmp_path, table_dir, monkeypatch):
+    """A board that acknowledges a table write just after a reset and drops
+    it, as in the known issue, fails the replies."""
+    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    original = eth_fake_board.TimedRegisters.write
+
+    def lossy(self, address, value):
+        recent = any(d == "core" and stop <= self.clock < stop + 200000 for d, _, stop in self.holds)
+        if recent and eth_cases.SCRATCH <= address < eth_cases.SCRATCH + 0x200:
+            self.accesses.append(("write", address))
+            return True
+        return original(self, address, value)
+
+    monkeypatch.setattr(eth_fake_board.TimedRegisters, "write", lossy)
+    eth_fake_board.FakeBoard(folder).play()
+    assert not results(folder)["register replies equal the reference"]
+
+
+def test_case_file_expectation_mutated(tmp_path, table_dir):
+    """A case file whose expected reply is wrong stops the preparation."""
+    source = os.path.join(eth_cases.REGPROTO_DIR, "duplicate_request.txt")
+    text = open(source).read().replace("status=ok,ok data=7", "status=ok,ok data=8", 1)
+    path = tmp_path / "mutated.txt"
+    path.write_text(text)
+    driver = eth_cases.Driver(table_dir)
+    with pytest.raises(eth_cases.ScenarioError, match="data is 7, expected 8"):
+        eth_cases.run_case_file(driver, eth_cases.CaseFile(str(path)), 0)
