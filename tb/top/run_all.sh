@@ -70,6 +70,24 @@ for name in "${cases[@]}"; do
     runs+=("$out/${long:+long/}$name")
 done
 
+# Ethernet client, checker and PHY model on their own, full runs only
+if [ $# -eq 0 ] && [ -z "$long" ]; then
+    if python3 -m pytest -q tb/top/test_eth.py > "$results/test_eth.txt" 2>&1; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "test_eth: FAIL, see $results/test_eth.txt"
+    fi
+    tail -n1 "$results/test_eth.txt" | sed 's/^/test_eth: /'
+    if tb/top/run_eth_loopback.sh > "$results/eth_loopback.txt" 2>&1; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        echo "eth_loopback: FAIL, see $results/eth_loopback.txt"
+    fi
+    grep -E '^[0-9]+ passed' "$results/eth_loopback.txt" | sed 's/^/eth_loopback: /'
+fi
+
 # Output timing of every run against the others
 if python3 tb/top/check_top.py summary "${runs[@]}" > "$results/summary.txt" 2>&1; then
     passed=$((passed + 1))
