@@ -482,7 +482,8 @@ def scenario_config(driver, args, case_info):
         run(*ops, plan={"note": "register %s" % name})
 
     # Read-only words, the control word and the unused words of the block
-    run(write(0, 0), write(1, 0), write(3, 0), read_inc(0, 4), plan={"note": "read-only words"})
+    run(write(0, 0), write(1, 0), write(3, 0), read_inc(0, 4), write(0x20, 0xFFFF0000 | eb.BOARD_MAC_HI),
+        read(0x20), plan={"note": "read-only words, MAC_ADDR_HI field"})
     run(write(eb.CONTROL, 0), read(eb.CONTROL), write(eb.CONTROL, 0x101), read(eb.CONTROL),
         write(eb.CONTROL, 0x201), read(eb.CONTROL), write(eb.CONTROL, 1), read(eb.CONTROL),
         plan={"note": "CONTROL enable, snapshot and clear"})
@@ -661,7 +662,7 @@ def scenario_resets(driver, args, case_info):
 
 def reset_rules(domain, row, case_info):
     """Windows of the trigger checks around a reset made at about row."""
-    span = 2 * case_info["bcr_period"] + 120
+    span = 2 * case_info["bcr_period"] + 400
     end = min(row + span, case_info["rows"])
     if domain == "core":
         return ["either %d %d" % (row, end), "absent 1-8 %d %d" % (row, end)]

@@ -39,6 +39,7 @@ ETH_INJECTIONS = {
     "reply-status": "the status of the first OK result set to BUS_ERROR",
     "reply-lost": "the first register reply removed from the capture",
     "extra-reply": "the first register reply captured twice",
+    "reply-source": "the source MAC of the first register reply changed",
     "fcs": "the FCS of the first captured frame broken",
     "ip-checksum": "the IPv4 header checksum of the first captured IPv4 frame broken",
     "udp-checksum": "the UDP checksum of the first register reply broken",
@@ -271,6 +272,12 @@ class EthRun:
                            0, first.raw)
             caps.insert(caps.index(first) + 1, copy)
             print("  injected: first register reply captured twice")
+        if "reply-source" in self.inject and reply_caps():
+            capture = reply_caps()[0]
+            frame = bytearray(capture.parsed.frame)
+            frame[11] ^= 0x02
+            rebuild(capture, refcs(bytes(frame)))
+            print("  injected: source MAC changed at %d ps" % capture.start)
         if "fcs" in self.inject and caps:
             rebuild(caps[0], caps[0].parsed.frame[:-1] + bytes([caps[0].parsed.frame[-1] ^ 0x80]))
             print("  injected: FCS of the first captured frame broken")
@@ -471,6 +478,7 @@ class EthRun:
             lost_to_reset = any(end - 1000000 < t < window_end for t in eth_resets)
             if request[0]:
                 expected = self.engine.start(client, request[2])
+                self.check_addresses(label, reply, parsed, (self.board.board_mac(), self.board.board_ip()))
             else:
                 ops = self.ops_of(request)
                 if ops is None:
@@ -479,7 +487,9 @@ class EthRun:
                 states = domain_states(self.intervals, end, window_end)
                 observed = self.observed_error(reply, ops)
                 self.board.begin_request(states, observed)
+                before = (self.board.board_mac(), self.board.board_ip())
                 expected = self.engine.request(client, request[1], request[2], ops)
+                self.check_addresses(label, reply, parsed, before)
                 if expected is not None:
                     self.note_address(label, ops, expected, reply, history)
                 if expected is not None and reply is None and lost_to_reset:
@@ -614,6 +624,20 @@ class EthRun:
                     self.fail(name, "%s result %d word %d: %08X, expected %08X" % (
                         where, index, position, value, want_value))
                     return
+
+    def check_addresses(self, label, reply, request, before):
+        """A reply goes from the board, before or after this request moved
+        its address, back to where the request came from."""
+        if reply is None:
+            return
+        p = reply.parsed
+        sources = {before, (self.board.board_mac(), self.board.board_ip())}
+        if (p.source, p.source_ip) not in sources or p.frame[:6] != request.source \
+                or p.dest_ip != request.source_ip or p.dest_port != request.source_port:
+            self.fail("register replies equal the reference",
+                      "line %d reply from %s %s to %s %s port %d" % (
+                          label, ef.mac_text(p.source), ef.ip_text(p.source_ip), ef.mac_text(p.frame[:6]),
+                          ef.ip_text(p.dest_ip), p.dest_port))
 
     def note_address(self, label, ops, expected, reply, history):
         """Board MAC and IP as the registers hold them after this request."""

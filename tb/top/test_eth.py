@@ -118,6 +118,7 @@ BREAKS = {
     "reply-status": "register replies equal the reference",
     "reply-lost": "register replies equal the reference",
     "extra-reply": "no unexpected frame",
+    "reply-source": "register replies equal the reference",
     "fcs": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
     "ip-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
     "udp-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
