@@ -160,27 +160,39 @@ def read_schedule(path):
 # ----------------------------------------------------------------------------
 
 def reset_intervals(tb_log, end_ps):
-    """Intervals in which each domain's reset hold is asserted."""
-    intervals = {domain: [] for domain in eb.DOMAINS}
+    """Intervals in which each domain's reset hold, or its reset after the
+    domain's synchronizer, is asserted."""
+    spans = {}
     opened = {}
     if not os.path.isfile(tb_log):
-        return intervals, False
+        return {domain: [] for domain in eb.DOMAINS}, False
     seen = False
     with open(tb_log) as handle:
         for line in handle:
             fields = line.split()
-            if len(fields) == 4 and fields[0] == "state" and fields[1].startswith("hold_"):
-                domain = fields[1][5:]
-                if domain not in intervals:
-                    continue
-                seen = True
-                time, value = int(fields[2]), fields[3]
-                if value == "1" and domain not in opened:
-                    opened[domain] = time
-                elif value != "1" and domain in opened:
-                    intervals[domain].append((opened.pop(domain), time))
-    for domain, start in opened.items():
-        intervals[domain].append((start, end_ps))
+            if len(fields) != 4 or fields[0] != "state" or "_" not in fields[1]:
+                continue
+            kind, domain = fields[1].split("_", 1)
+            if kind not in ("hold", "rst") or domain not in eb.DOMAINS:
+                continue
+            seen = True
+            key = (kind, domain)
+            time, value = int(fields[2]), fields[3]
+            if value == "1" and key not in opened:
+                opened[key] = time
+            elif value != "1" and key in opened:
+                spans.setdefault(domain, []).append((opened.pop(key), time))
+    for (_, domain), start in opened.items():
+        spans.setdefault(domain, []).append((start, end_ps))
+    intervals = {}
+    for domain in eb.DOMAINS:
+        merged = []
+        for start, stop in sorted(spans.get(domain, [])):
+            if merged and start <= merged[-1][1]:
+                merged[-1] = (merged[-1][0], max(merged[-1][1], stop))
+            else:
+                merged.append((start, stop))
+        intervals[domain] = merged
     return intervals, seen
 
 

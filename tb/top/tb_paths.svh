@@ -74,6 +74,10 @@
 `define HOLD_RXR       dut.u_reset_seq.rxr_hold
 `define HOLD_TX        dut.u_reset_seq.tx_hold
 `define HOLD_ETH       dut.u_reset_seq.eth_hold
+`define RST_CORE       dut.core_rst
+`define RST_RXL        dut.rxl_rst
+`define RST_RXR        dut.rxr_rst
+`define RST_ETH        dut.eth_rst
 
 `endif
 

@@ -669,6 +669,13 @@ module tb_top #(
     always @(`HOLD_RXR)  if (ready) $fwrite(fd_log, "state hold_rxr %0d %0d\n", $time, `HOLD_RXR);
     always @(`HOLD_TX)   if (ready) $fwrite(fd_log, "state hold_tx %0d %0d\n", $time, `HOLD_TX);
     always @(`HOLD_ETH)  if (ready) $fwrite(fd_log, "state hold_eth %0d %0d\n", $time, `HOLD_ETH);
+`ifdef RST_CORE
+    // Resets as the domains see them, after their synchronizers
+    always @(`RST_CORE) if (ready) $fwrite(fd_log, "state rst_core %0d %0d\n", $time, `RST_CORE);
+    always @(`RST_RXL)  if (ready) $fwrite(fd_log, "state rst_rxl %0d %0d\n", $time, `RST_RXL);
+    always @(`RST_RXR)  if (ready) $fwrite(fd_log, "state rst_rxr %0d %0d\n", $time, `RST_RXR);
+    always @(`RST_ETH)  if (ready) $fwrite(fd_log, "state rst_eth %0d %0d\n", $time, `RST_ETH);
+`endif
 `else
     initial begin
         wait (ready);
