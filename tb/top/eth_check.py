@@ -33,6 +33,8 @@ BEFORE_RESET_PS = 200000
 AFTER_RESET_PS = 300000
 ADDRESS_CHANGE_PS = 20000000
 MAX_PRINTED = 12
+SYNC_MARGIN_PS = 32000
+FIRST_ACCESS_PS = 100000
 
 ETH_INJECTIONS = {
     "reply-data": "the first word read in the first reply with data changed",
@@ -210,6 +212,24 @@ def domain_states(intervals, low, high):
                 state = "either"
         states[domain] = state
     return states
+
+
+def bus_accesses(tb_log):
+    """(request time, address, write, response time, err) of every register
+    bus access, when the testbench probes the bus."""
+    accesses = []
+    pending = None
+    if not os.path.isfile(tb_log):
+        return accesses
+    with open(tb_log) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "bus_req" and len(fields) == 4:
+                pending = (int(fields[1]), int(fields[2], 16), fields[3] == "1")
+            elif fields and fields[0] == "bus_rsp" and len(fields) == 3 and pending:
+                accesses.append(pending + (int(fields[1]), fields[2] == "1"))
+                pending = None
+    return accesses
 
 
 # ----------------------------------------------------------------------------
@@ -747,6 +767,38 @@ class EthRun:
         for check in self.plan.get("checks", []):
             self.plan_check(checks, check)
         self.sweep_checks(checks)
+        self.bus_checks(checks)
+
+    def bus_checks(self, checks):
+        """From the bus probe: no access accepted while its domain is in
+        reset, and an access soon after the end of every swept reset."""
+        accesses = bus_accesses(os.path.join(self.folder, "tb.log"))
+        swept = {info["sweep"] for info in self.plan["lines"] if "sweep" in info}
+        if not accesses:
+            if swept:
+                checks.add("bus accesses near resets", False, "no bus probe in the testbench log")
+            return
+        wrong = []
+        for request, address, is_write, response, err in accesses:
+            domain = eb.domain_of(address)
+            for start, stop in self.intervals.get(domain, []) if domain else []:
+                if start + SYNC_MARGIN_PS <= request <= stop and not err:
+                    wrong.append("%s %06X at %.3f us, %s reset from %.3f to %.3f us" % (
+                        "write" if is_write else "read", address, request / 1e6, domain, start / 1e6, stop / 1e6))
+        checks.add("no access accepted while its domain is in reset", not wrong,
+                   "%d accesses probed, %d accepted in reset%s" % (len(accesses), len(wrong), self.first(wrong)))
+        for domain in sorted(swept):
+            gaps = []
+            for start, stop in self.intervals.get(domain, []):
+                after = [request - stop for request, address, _, _, _ in accesses
+                         if request > stop and eb.domain_of(address) == domain]
+                if after:
+                    gaps.append(min(after))
+            best = min(gaps) if gaps else None
+            checks.add("%s access within %d ns after the end of a reset" % (domain, FIRST_ACCESS_PS // 1000),
+                       best is not None and best <= FIRST_ACCESS_PS,
+                       "first accesses %s ns after the ends of %d resets" % (
+                           ", ".join("%.0f" % (gap / 1e3) for gap in sorted(gaps)[:6]), len(gaps)))
 
     def reply_of(self, test):
         for label, info in enumerate(self.plan["lines"]):

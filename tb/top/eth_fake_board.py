@@ -31,15 +31,18 @@ class TimedRegisters(eb.BoardRegisters):
         super().__init__(table_dir)
         self.clock = 0
         self.holds = []
+        self.bus = []
         self.bad_frames = 0
 
     def answered(self, address):
         domain = eb.domain_of(address)
+        request = self.clock
         self.clock += ACCESS_PS.get(domain, OTHER_ACCESS_PS)
         self.access_index += 1
-        if domain is None:
-            return False
-        return not any(d == domain and start <= self.clock < stop for d, start, stop in self.holds)
+        ok = domain is not None and not any(d == domain and start <= request <= stop
+                                             for d, start, stop in self.holds)
+        self.bus.append((request, address, self.accesses[-1][0] == "write", self.clock, not ok))
+        return ok
 
     def read(self, address):
         ok, value = super().read(address)
@@ -200,4 +203,6 @@ class FakeBoard:
             holds += [("eth", a, b) for a, b in self.eth_holds]
             for domain, start, stop in sorted(holds, key=lambda item: item[1]):
                 handle.write("state hold_%s %d 1\nstate hold_%s %d 0\n" % (domain, start, domain, stop))
+            for request, address, is_write, response, err in self.registers.bus:
+                handle.write("bus_req %d %06x %d\nbus_rsp %d %d\n" % (request, address, is_write, response, err))
             handle.write("end %d ps\n" % clock)

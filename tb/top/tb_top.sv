@@ -669,6 +669,16 @@ module tb_top #(
     always @(`HOLD_RXR)  if (ready) $fwrite(fd_log, "state hold_rxr %0d %0d\n", $time, `HOLD_RXR);
     always @(`HOLD_TX)   if (ready) $fwrite(fd_log, "state hold_tx %0d %0d\n", $time, `HOLD_TX);
     always @(`HOLD_ETH)  if (ready) $fwrite(fd_log, "state hold_eth %0d %0d\n", $time, `HOLD_ETH);
+`ifdef BUS_CLK
+    // Register bus accesses of the protocol engine
+    always @(posedge `BUS_CLK)
+        if (ready) begin
+            if (`BUS_REQ_VALID)
+                $fwrite(fd_log, "bus_req %0d %06h %0d\n", $time, `BUS_REQ_ADDR, `BUS_REQ_WRITE);
+            if (`BUS_RSP_DONE)
+                $fwrite(fd_log, "bus_rsp %0d %0d\n", $time, `BUS_RSP_ERR);
+        end
+`endif
 `ifdef RST_CORE
     // Resets as the domains see them, after their synchronizers
     always @(`RST_CORE) if (ready) $fwrite(fd_log, "state rst_core %0d %0d\n", $time, `RST_CORE);

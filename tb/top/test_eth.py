@@ -157,6 +157,24 @@ def test_sweep_without_errors_fails(tmp_path, table_dir):
     assert not results(folder, ["sweep-ok"])["core reset sweep: access refused in reset and accepted after it"]
 
 
+def test_access_accepted_in_reset_fails(tmp_path, table_dir, monkeypatch):
+    """A board that serves the domain while its reset is held fails the
+    bus probe check."""
+    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    original = eth_fake_board.TimedRegisters.answered
+
+    def careless(self, address):
+        holds, self.holds = self.holds, []
+        ok = original(self, address)
+        self.holds = holds
+        return ok
+
+    monkeypatch.setattr(eth_fake_board.TimedRegisters, "answered", careless)
+    eth_fake_board.FakeBoard(folder).play()
+    outcome = results(folder)
+    assert not outcome["no access accepted while its domain is in reset"]
+
+
 def test_table_write_lost_after_reset_fails(tmp_path, table_dir, monkeypatch):
     """A board that acknowledges a table write just after a reset and drops
     it, as in the known issue, fails the replies."""
