@@ -423,6 +423,16 @@ def scenario_basics(driver, args, case_info):
 
     # The same sequence number with good frames now runs once
     run(write(SCRATCH, 0x22), read(SCRATCH), plan={"note": "first good copy"})
+
+    # Two clients with a request each in flight at once; the second frame
+    # follows the first by 200 ns, and the replies come in order
+    second = driver.session(other, 0x0B0C)
+    run(write_inc(SCRATCH + 0x40, list(range(1, 101))), read_inc(SCRATCH + 0x40, 100),
+        plan={"note": "overlapping request A"})
+    driver.gate = {"ref": -1, "timeout": 0, "gap": 200 * NS, "match": "-"}
+    second(read_inc(SCRATCH + 0x40, 100), write(SCRATCH + 0x40, 0x77), read(SCRATCH + 0x40),
+           plan={"note": "overlapping request B"})
+
     after = run(read(0), *counter_ops, plan={"note": "counters after the bad frames"})
     if counter is not None:
         driver.checks.append({"kind": "counter_rise", "address": counter, "rise": 2,
