@@ -60,6 +60,34 @@ ETH_INJECTIONS = {
 }
 
 
+FORMAT_CHECK = "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding"
+REPLY_CHECK = "register replies equal the reference"
+
+# Check that each injection must break
+ETH_BREAKS = {
+    "reply-data": REPLY_CHECK,
+    "reply-status": REPLY_CHECK,
+    "reply-lost": REPLY_CHECK,
+    "reply-source": REPLY_CHECK,
+    "extra-reply": "no unexpected frame",
+    "fcs": FORMAT_CHECK,
+    "ip-checksum": FORMAT_CHECK,
+    "udp-checksum": FORMAT_CHECK,
+    "padding": FORMAT_CHECK,
+    "gap": "inter-frame gap of 96 ns or more",
+    "tx-error": "no TX_ER from the board",
+    "arp-missing": "ARP requests answered",
+    "arp-wrong": "ARP requests answered",
+    "icmp-data": "ICMP echo answered with the same data",
+    "bad-frame-good": "ICMP echo answered with the same data",
+    "counter": "MAC frames with a bad FCS counted",
+    "late": REPLY_CHECK,
+    "sweep-ok": "core reset sweep: access refused in reset and accepted after it",
+    "schedule-cut": "PHY schedule ran to its end",
+    "phy-error": "no error in the PHY model",
+}
+
+
 class CheckError(Exception):
     pass
 

@@ -112,28 +112,7 @@ def test_software_board_passes(tmp_path, table_dir, eth):
     assert outcome and all(outcome.values()), [name for name, ok in outcome.items() if not ok]
 
 
-# Injection and the check it must break
-BREAKS = {
-    "reply-data": "register replies equal the reference",
-    "reply-status": "register replies equal the reference",
-    "reply-lost": "register replies equal the reference",
-    "extra-reply": "no unexpected frame",
-    "reply-source": "register replies equal the reference",
-    "fcs": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
-    "ip-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
-    "udp-checksum": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
-    "padding": "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
-    "gap": "inter-frame gap of 96 ns or more",
-    "tx-error": "no TX_ER from the board",
-    "arp-missing": "ARP requests answered",
-    "arp-wrong": "ARP requests answered",
-    "icmp-data": "ICMP echo answered with the same data",
-    "bad-frame-good": "ICMP echo answered with the same data",
-    "counter": "MAC frames with a bad FCS counted",
-    "late": "register replies equal the reference",
-    "schedule-cut": "PHY schedule ran to its end",
-    "phy-error": "no error in the PHY model",
-}
+BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind != "sweep-ok"}
 
 
 def test_every_injection_listed():
