@@ -666,6 +666,7 @@ def scenario_resets(driver, args, case_info):
         run(*ops, plan={"note": "%s reset %d, delay %d" % (domain, k, delay), "sweep": domain,
                         "delay": delay, "word": word})
         run(read(word), plan={"note": "%s reset %d, read again" % (domain, k)})
+        traffic_request(run, k, "%s reset %d" % (domain, k))
         row = (start + k * every - START_PS) // CROSSING_PS - case_info["preroll"]
         driver.rules += reset_rules(domain, row, case_info)
 
@@ -717,14 +718,20 @@ def scenario_traffic(driver, args, case_info):
     run = driver.session(tool, 0x7F00)
     for k in range((until - begin) // period):
         driver.at(begin + k * period)
-        value = (0x30 + k) & 0xFF
-        run(write(0x15, 100 + k % 300), read(0x15), write(0x17, 0x0A00 | (k % 40)), read(0x17),
-            read_inc(0, 2), write(SCRATCH + 0x1C0 + k % 16, value), read(SCRATCH + 0x1C0 + k % 16),
-            plan={"note": "traffic %d" % k, "traffic": True})
+        traffic_request(run, k, "traffic %d" % k)
         if k % 5 == 4:
             driver.arp(tool)
             driver.icmp(tool, 0x4444, k & 0xFFFF, bytes(range(k % 64)))
     run(write(0x15, 400), write(0x17, eb.reset_word(0x17)), plan={"note": "traffic restored"})
+
+
+def traffic_request(run, k, note):
+    """Stored-only configuration words and a table word, written and read.
+    The table access comes last, so a core reset never skips the others."""
+    value = (0x30 + k) & 0xFF
+    run(write(0x15, 100 + k % 300), read(0x15), write(0x17, 0x0A00 | (k % 40)), read(0x17),
+        read_inc(0, 2), write(SCRATCH + 0x1C0 + k % 16, value), read(SCRATCH + 0x1C0 + k % 16),
+        plan={"note": note, "traffic": True})
 
 
 SCENARIOS = {
