@@ -35,6 +35,7 @@ ADDRESS_CHANGE_PS = 20000000
 MAX_PRINTED = 12
 SYNC_MARGIN_PS = 32000
 FIRST_ACCESS_PS = 100000
+CONFIG_SPACING_PS = 80000
 
 ETH_INJECTIONS = {
     "reply-data": "the first word read in the first reply with data changed",
@@ -815,6 +816,14 @@ class EthRun:
                         "write" if is_write else "read", address, request / 1e6, domain, start / 1e6, stop / 1e6))
         checks.add("no access accepted while its domain is in reset", not wrong,
                    "%d accesses probed, %d accepted in reset%s" % (len(accesses), len(wrong), self.first(wrong)))
+        close = ["%.0f ns after the write of %06X at %.3f us" % ((following[0] - access[0]) / 1e3, access[1],
+                                                                   access[0] / 1e6)
+                 for access, following in zip(accesses, accesses[1:])
+                 if access[2] and access[1] < 0x100 and following[0] - access[0] < CONFIG_SPACING_PS]
+        writes = sum(1 for access in accesses if access[2] and access[1] < 0x100)
+        if writes:
+            checks.add("next access 80 ns or more after a configuration write", not close,
+                       "%d configuration writes, %d followed sooner%s" % (writes, len(close), self.first(close)))
         for domain in sorted(swept):
             gaps = []
             for start, stop in self.intervals.get(domain, []):

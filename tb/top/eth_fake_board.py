@@ -19,6 +19,7 @@ ANSWER_PS = 1500000
 RESET_DELAY_PS = 80000
 RESET_HOLD_PS = 450000
 ACCESS_PS = {"eth": 24000, "core": 48000}
+CONFIG_WRITE_PS = 80000
 OTHER_ACCESS_PS = 150000
 MAC_COUNTER = 0x000320
 
@@ -36,6 +37,8 @@ class TimedRegisters(eb.BoardRegisters):
 
     def answered(self, address):
         domain = eb.domain_of(address)
+        if self.bus and self.bus[-1][2] and self.bus[-1][1] < 0x100:
+            self.clock = max(self.clock, self.bus[-1][0] + CONFIG_WRITE_PS)
         request = self.clock
         self.clock += ACCESS_PS.get(domain, OTHER_ACCESS_PS)
         self.access_index += 1
@@ -123,7 +126,7 @@ class FakeBoard:
             return
         request = ec.decode_request(parsed.payload)
         client = (parsed.source_ip, parsed.source_port)
-        self.registers.clock = time + ANSWER_PS
+        self.registers.clock = max(self.registers.clock, time + ANSWER_PS)
         if request[0]:
             reply = self.engine.start(client, request[2])
             words = [(ec.MAGIC << 16) | (0x03 << 8), (reply.session << 16) | reply.nonce]

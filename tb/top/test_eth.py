@@ -97,7 +97,7 @@ def results(folder, inject=()):
 
 SCENARIOS = [
     [["basics"]],
-    [["config"]],
+    [["config"], ["traffic", "220", "240"]],
     [["tables", "2"]],
     [["regproto"]],
     [["resets", "core", "10", "10", "3", "20", "0"]],
@@ -108,7 +108,7 @@ SCENARIOS = [
 
 @pytest.mark.parametrize("eth", SCENARIOS, ids=[s[0][0] for s in SCENARIOS])
 def test_software_board_passes(tmp_path, table_dir, eth):
-    outcome = results(played(tmp_path, table_dir, eth))
+    outcome = results(played(tmp_path, table_dir, eth, preroll=8000))
     assert outcome and all(outcome.values()), [name for name, ok in outcome.items() if not ok]
 
 
@@ -152,6 +152,12 @@ def test_access_accepted_in_reset_fails(tmp_path, table_dir, monkeypatch):
     eth_fake_board.FakeBoard(folder).play()
     outcome = results(folder)
     assert not outcome["no access accepted while its domain is in reset"]
+
+
+def test_close_configuration_writes_fail(tmp_path, table_dir, monkeypatch):
+    monkeypatch.setattr(eth_fake_board, "CONFIG_WRITE_PS", 40000)
+    outcome = results(played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]]))
+    assert not outcome["next access 80 ns or more after a configuration write"]
 
 
 def test_table_write_lost_after_reset_fails(tmp_path, table_dir, monkeypatch):
