@@ -4,7 +4,6 @@
 
 import json
 import os
-import struct
 import sys
 from collections import defaultdict, deque
 

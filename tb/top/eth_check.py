@@ -14,7 +14,6 @@ frame sent must come back unchanged. Prints one line per check and then
 import argparse
 import json
 import os
-import struct
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))

@@ -5,6 +5,7 @@
 and the hold states that a run of the testbench would leave, so that the
 client and the checker can be tested without the design."""
 
+import json
 import os
 import struct
 
@@ -82,7 +83,6 @@ class FakeBoard:
             for line in handle:
                 if not line.startswith("#"):
                     self.lines.append(line.split())
-        import json
         with open(os.path.join(folder, "eth_plan.json")) as handle:
             self.plan = json.load(handle)
         self.registers = TimedRegisters(self.plan["table_dir"] or None)
