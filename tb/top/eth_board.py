@@ -37,6 +37,11 @@ STATUS_BLOCKS = (
 
 DOMAINS = ("core", "rxl", "rxr", "tx", "eth")
 
+# Counters of the protocol engine in the order of their table; the input
+# FIFO never overflows under this client, and the reference has no FIFO
+PROTOCOL_COUNTERS = ("starts", "requests", "executed", "resent", "drop_overflow", "drop_malformed",
+                     "drop_client", "drop_session", "drop_sequence", "evictions", "bus_errors", "resets")
+
 
 def sign_extend(value, bits):
     value &= (1 << bits) - 1
@@ -193,6 +198,13 @@ class BoardRegisters:
         self.words[CONTROL] = 1
         for address in READOUT:
             self.words[address] = None
+        self.counters = None
+        self.counter_map = {}
+
+    def count_protocol(self, base, counters):
+        """Reads of the protocol counters at base give the reference's own."""
+        self.counters = counters
+        self.counter_map = {base + index: name for index, name in enumerate(PROTOCOL_COUNTERS)}
 
     def load_tables(self, directory):
         for plane in range(8):
@@ -235,6 +247,8 @@ class BoardRegisters:
         self.accesses.append(("read", address))
         if not self.answered(address):
             return False, 0
+        if address in self.counter_map:
+            return True, self.counters.get(self.counter_map[address], 0) & 0xFFFFFFFF
         if address in self.words:
             return True, self.words[address]
         if address == 0:

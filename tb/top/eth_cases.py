@@ -56,6 +56,11 @@ class Driver:
         self.rules = []
         self.notes = []
         self.checks = []
+        self.counter_base = None
+
+    def count_protocol(self, base):
+        self.counter_base = base
+        self.board.count_protocol(base, self.engine.counters)
 
     def client(self, name, index, port):
         if name not in self.clients:
@@ -159,7 +164,7 @@ class Driver:
     def write(self, out, table_dir):
         self.schedule.write(os.path.join(out, "eth_schedule.txt"))
         plan = {"table_dir": table_dir, "lines": self.schedule.plan, "checks": self.checks,
-                "notes": self.notes}
+                "notes": self.notes, "counter_base": self.counter_base}
         with open(os.path.join(out, "eth_plan.json"), "w") as handle:
             json.dump(plan, handle, indent=1)
         with open(os.path.join(out, "eth_rules.txt"), "w") as handle:
@@ -317,6 +322,13 @@ def run_case_file(driver, case, index):
     for letter, who in letters.items():
         if driver.replies[who.name]:
             raise ScenarioError("%s: replies to %s never expected" % (case.name, letter))
+
+    # Protocol counters, compared with the reference's own
+    if driver.counter_base is not None:
+        probe = driver.client("counters.%s" % case.name, 14, 40100 + index)
+        run = driver.session(probe, 0xC700 + index)
+        run(read_inc(driver.counter_base, len(eb.PROTOCOL_COUNTERS)),
+            plan={"case": case.name, "note": "protocol counters after %s" % case.name})
 
 
 def check_expect(driver, case, words, letters, base, counters, where):
@@ -763,6 +775,8 @@ def prepare(case, out, rows):
         os.replace(table_dir, os.path.join(out, "tables_model"))
         info["good_tables"] = write_corrupted_images(os.path.join(out, "tables_model"), table_dir, plane)
     driver = Driver(table_dir)
+    if case.eth_settings.get("regproto_counters") is not None:
+        driver.count_protocol(case.eth_settings["regproto_counters"])
     for words in case.eth:
         if words[0] not in SCENARIOS:
             raise ScenarioError("unknown Ethernet scenario %s" % words[0])

@@ -276,6 +276,8 @@ class EthRun:
             self.plan = json.load(handle)
         self.board = eb.BoardRegisters(self.plan["table_dir"] or None)
         self.engine = rp.RegProtoEngine(registers=self.board)
+        if self.plan.get("counter_base") is not None:
+            self.board.count_protocol(self.plan["counter_base"], self.engine.counters)
         end = max([c.end for c in self.phy.captures] + [t for _, t in self.phy.sent.values()] + [0])
         self.intervals, self.probed = reset_intervals(os.path.join(folder, "tb.log"), end + 1)
         self.failures = {}

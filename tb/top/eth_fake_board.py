@@ -87,6 +87,8 @@ class FakeBoard:
             self.plan = json.load(handle)
         self.registers = TimedRegisters(self.plan["table_dir"] or None)
         self.engine = rp.RegProtoEngine(registers=self.registers)
+        if self.plan.get("counter_base") is not None:
+            self.registers.count_protocol(self.plan["counter_base"], self.engine.counters)
         self.captures = []
         self.log = []
         self.tx_free = 0

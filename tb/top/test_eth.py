@@ -115,6 +115,21 @@ def test_software_board_passes(tmp_path, table_dir, eth):
 BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind != "sweep-ok"}
 
 
+def test_protocol_counters_compared(tmp_path, table_dir, monkeypatch):
+    settings = {"regproto_counters": 0x340}
+    folder = played(tmp_path, table_dir, [["regproto", "bus_error", "eviction"]], settings=settings)
+    assert results(folder)["register replies equal the reference"]
+    original = eth_fake_board.TimedRegisters.read
+
+    def miscount(self, address):
+        ok, value = original(self, address)
+        return ok, value + 1 if ok and address == 0x340 + 2 else value
+
+    monkeypatch.setattr(eth_fake_board.TimedRegisters, "read", miscount)
+    eth_fake_board.FakeBoard(folder).play()
+    assert not results(folder)["register replies equal the reference"]
+
+
 def test_every_injection_listed():
     assert set(BREAKS) | {"sweep-ok"} == set(eth_check.ETH_INJECTIONS)
 
