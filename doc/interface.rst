@@ -21,12 +21,14 @@ Times at the pins are given from t(N), the rising edge of bc_clk at its pin
 that starts crossing N (Specification, section 9.1). One bit on a link lasts
 one unit interval, UI = 25 ns / 14 = 1.786 ns.
 
-The register bus is tied off at the top level until the Ethernet unit is
-built. In the present image no register can be read or written, the
-configuration registers keep their reset values and the tables keep the
-images loaded at configuration. Section 7 gives each register as specified together
-with what the RTL holds now, and section 9 lists where the RTL differs from
-the Specification.
+The register bus units (fabric, domain bridges, core-domain decoder and
+configuration registers) are built and tested on their own, but
+``mmtp_top`` does not instance them yet and the Ethernet unit that masters
+the bus is not built. In the present image no register can therefore be
+read or written, the configuration registers keep their reset values and
+the tables keep the images loaded at configuration. Section 7 gives the
+bus and each register as specified together with what the RTL holds now,
+and section 9 lists where the RTL differs from the Specification.
 
 2 Ports
 =======
@@ -383,59 +385,113 @@ phy_int_n                Registered, not used
 7.1 Register Bus
 ----------------
 
-The registers are served by ``mmtp_regs`` on a word-addressed bus in the
-Ethernet domain (eth_clk, 125 MHz), which the Ethernet unit will drive. At
-present the top level holds we and re low. The responses of the bus are given
-in the following table.
+The register map is served by a bus in the Ethernet domain (eth_clk,
+125 MHz). Its master is the register protocol engine, which keeps one
+request outstanding. The fabric (``mmtp_bus_fabric``) decodes each request
+to one target, and each target answers with exactly one done strobe that
+carries err and rdata. The targets in other clock domains are reached
+through bridges (``mmtp_bus_bridge``), each of which passes one request and
+its answer by a toggle handshake. In the core domain ``mmtp_core_bus``
+hands table ranges to the tables and the monitor ranges to the monitor.
+The targets are given in the following table.
 
-==========================================  ====================================
-Request                                     Response
-==========================================  ====================================
-Read or write in 0x000000 to 0x0000FF       ack in the next cycle, with rdata
-                                            for a read
-Table write, core not in reset              ack once the core has taken the
-                                            write, several cycles later
-Table write, core in reset                  err in the next cycle
-Table write that the core never takes       err 256 cycles after the request
-Any other address, or a read of a table     err in the next cycle
-Any request while a table write is open     None, the request is lost
-Any request during an Ethernet reset        None
-==========================================  ====================================
+=================  ======  ==============================================================
+Target             Domain  Ranges
+=================  ======  ==============================================================
+``mmtp_regs``      eth     0x000000 to 0x0000FF
+Monitor            core    0x000100 to 0x00017F, 0x000200 to 0x00025F, 0x030000 to
+                           0x0320FF, through the core bridge
+Tables             core    0x010000 to 0x011FFF (translators), 0x020000 to 0x02007F,
+                           0x020100 to 0x02013F and 0x021000 to 0x021FFF (fitter 0),
+                           through the core bridge
+Alignment status   rxl     0x000180 to 0x0001BF, planes 1 to 4
+Alignment status   rxr     0x0001C0 to 0x0001FF, planes 5 to 8
+Readout            eth     0x000300 to 0x00031F
+Ethernet unit      eth     0x000320 to 0x00033F
+Protocol engine    eth     0x000340 to 0x00035F
+Transmit status    txs     0x000360 to 0x00036F
+=================  ======  ==============================================================
 
-The bus takes one request at a time, and the master must wait for ack or err
-before the next. Configuration values and reset commands reach their domains
-through toggles, each of which carries one change per three cycles of the
-receiving clock. Configuration writes must therefore be at least three core
-ticks (25 ns) apart, and reset commands for one domain at least three
-osc40_clk cycles (75 ns) apart. ``mmtp_regs`` does not enforce either limit,
-so the Ethernet unit must.
+A read of the configuration block is answered two cycles after the target
+takes it. A write to the configuration block is answered 12 cycles
+(96 ns) after the target takes it, so that configuration values and reset
+commands, which reach their domains through toggles, are never closer than
+three cycles of the slowest receiving clock (osc40_clk, 75 ns). A table
+write is answered only after it has been performed. Through a bridge an
+access takes about four cycles of each domain more.
+
+Every error answer carries a code in rdata. The cases are given in the
+following table, with the state of the addressed word after a write.
+
+====  ==================================================  ============  ===============
+Code  Cause                                               Answered by   Write performed
+====  ==================================================  ============  ===============
+1     No target at the address                            Fabric        No
+2     No done within 1,024 eth_clk cycles (8.19 us)       Fabric        Unknown
+3     Target still owes the answer to an earlier request  Fabric,       No
+                                                          bridge
+4     Domain of the target held or its PLL unlocked       Bridge        No
+5     A reset of the target's domain met the request      Bridge, core  Unknown
+                                                          bus
+6     Address inside the target's range not mapped, or a  Target        No
+      write to a read-only status word
+7     Core datapath not running (table access)            Core bus      No
+8     Table read not answered within 16 core cycles       Core bus      n/a
+====  ==================================================  ============  ===============
+
+A target that misses the time-out is marked stale, and every request to it
+is answered with code 3 until its late done has arrived and been dropped,
+so a late done never answers a later request. A stale mark is also dropped
+after 16,384 cycles (131 us) without a new time-out, because a target that
+was reset on its own may never answer. A bridge that has answered code 5
+while its far side still held the request refuses new requests with
+code 3 until the far side has returned its level, which the far side does
+at the latest while its reset is asserted. A target that never answers and
+is never reset therefore blocks its bridge.
+
+The writes to ID, VERSION and STATUS are acknowledged and have no effect.
+During an Ethernet reset the bus gives no answer. Its master and the
+fabric are reset with it, and a bridge that still waits for its far side
+then answers code 3 until the far side has returned its level.
 
 7.2 Register Blocks
 -------------------
 
-The blocks of the register map are given in the following table. Access is R
-for read only, W for write only and RW for read and write.
+The blocks of the register map are those of the Specification (section
+13). Their access types and state in the RTL are given in the following
+table, where R is read only, W write only and RW read and write.
 
-=====================  ===============================  ======  ==============================
+=====================  ===============================  ======  ==================================
 Word address           Block                            Access  Built now
-=====================  ===============================  ======  ==============================
+=====================  ===============================  ======  ==================================
 0x000000 to 0x0000FF   Identification, control and      RW      Yes, section 7.3
                        configuration
-0x000100 to 0x00017F   Plane link status and counters   R       No, read gives err
-0x000200 to 0x00023F   Quarter and fitter counters      R       No, read gives err
-0x000300 to 0x00031F   Readout counters                 R       No, read gives err
-0x010000 to 0x011FFF   Translation tables               W       Write only, section 7.4
-0x020000 to 0x02007F   Fit coefficient table            W       Write only, section 7.4
-0x020100 to 0x02013F   Delta-theta correction table KT  W       Write only, section 7.4
-0x021000 to 0x021FFF   Region-of-interest table         W       Write only, section 7.4
-0x030000 to 0x031FFF   Strip occupancy histograms       R       No, read gives err
-0x032000 to 0x0320FF   Delta-theta histogram            R       No, read gives err
-=====================  ===============================  ======  ==============================
+0x000100 to 0x00017F   Plane link counters              R       Forwarded to the monitor port of
+                                                                ``mmtp_core_bus``, monitor not
+                                                                built
+0x000180 to 0x0001FF   Receiver alignment               R       Yes
+0x000200 to 0x00025F   Quarter, fitter and output       R       As 0x000100
+                       counters
+0x000300 to 0x00035F   Readout, Ethernet and protocol   R       Fabric ports only, units not built
+                       counters
+0x000360 to 0x00036F   Transmit link status             R       Yes
+0x010000 to 0x011FFF   Translation tables               RW      Yes, section 7.4
+0x020000 to 0x02007F   Fit coefficient table            RW      Write. A read ends with code 8
+                                                                until the fitter has its read port
+0x020100 to 0x02013F   Delta-theta correction table KT  RW      As the coefficient table
+0x021000 to 0x021FFF   Region-of-interest table         RW      As the coefficient table
+0x030000 to 0x0320FF   Histograms                       R       As 0x000100
+=====================  ===============================  ======  ==================================
 
-The Specification lays out neither the words of the status, counter and
-histogram blocks nor whether the tables can be read back. The counters of the
-plane receivers, link monitors, translators and quarter selection exist in
-the RTL but cannot be read.
+The receiver alignment words are taken from the delay taps, word offsets
+and aligned flags that ``mmtp_core`` exports (rx_delay_tap,
+rx_word_offset, mon_aligned). These are core-domain copies made by the
+link monitors, which capture them once after each alignment and clear
+them with the datapath reset, so the words read zero while the core is in
+reset and until the first capture after it. The status target passes them
+through two flip-flops of the receive clock and keeps only a sample equal
+to the one before, which is safe for values that change at one instant
+and then hold.
 
 7.3 Configuration Registers
 ---------------------------
@@ -445,52 +501,60 @@ Specification (section 13). Their access types and state in the RTL are given
 in the following table, where W1 marks a bit that starts an action when
 written as 1 and reads as 0.
 
-==========  ============  ===========  ===========================================
-Address     Name          Access       Built now
-==========  ============  ===========  ===========================================
-0x000000    ID            R            Reads 0x4D4D5450
-0x000001    VERSION       R            Reads the VERSION parameter of mmtp_top,
-                                       0x00010000 by default
-0x000002    CONTROL       RW (bit 0),  Bits 0 to 4 act as specified. Bits 5 and 8
-                          W1 (others)  toggle signals that nothing uses. Every
-                                       write also writes bit 0, so a reset
-                                       command must carry the trigger enable.
-0x000003    STATUS        R            As specified. Bits 3:0 are the LOCK
-                                       outputs of the PLLs, and all bits pass
-                                       two flip-flops of eth_clk
-0x000010    COINC_MODE    RW           As specified, with THR_X clamped to 2 to 4
-                                       and THR_UV to 1 to 4
-0x000011    ROAD_WINDOW   RW           As specified, all values legal
-0x000012    DT_LIMIT      RW           As specified, above 3,932 written as 3,932
-0x000013    PLANE_ENABLE  RW           As specified
-0x000014    BCR_OFFSET    RW           As specified, loaded at the next BCR
-0x000015    L1A_LATENCY   RW           Stored only
-0x000016    TX_TIMING     RW           As specified. TX_MARKER_TICK 3 is written
-                                       as 2, and 0 is stored although it must not
-                                       be used (Clocks and Resets, section 5)
-0x000017    BUSY_MARKS    RW           Stored only
-0x000018    LINK_LIMITS   RW           As specified, 0 in either field written as 1
-==========  ============  ===========  ===========================================
+==========  ==============  ===========  ===========================================
+Address     Name            Access       Built now
+==========  ==============  ===========  ===========================================
+0x000000    ID              R            Reads 0x4D4D5450
+0x000001    VERSION         R            Reads the VERSION parameter of mmtp_top,
+                                         0x00010000 by default
+0x000002    CONTROL         RW (bit 0),  Bits 0 to 4 act as specified. Bits 5, 8
+                            W1 (others)  and 9 toggle readout_reset_toggle,
+                                         snapshot_toggle and clear_toggle for
+                                         units not yet built. Every write also
+                                         writes bit 0, so a reset command must
+                                         carry the trigger enable.
+0x000003    STATUS          R            As specified. Bits 3:0 are the LOCK
+                                         outputs of the PLLs, and all bits pass
+                                         two flip-flops of eth_clk
+0x000010    COINC_MODE      RW           As specified, with THR_X clamped to 2 to 4
+                                         and THR_UV to 1 to 4
+0x000011    ROAD_WINDOW     RW           As specified, all values legal
+0x000012    DT_LIMIT        RW           As specified, above 3,932 written as 3,932
+0x000013    PLANE_ENABLE    RW           As specified
+0x000014    BCR_OFFSET      RW           As specified, loaded at the next BCR
+0x000015    L1A_LATENCY     RW           Stored only
+0x000016    TX_TIMING       RW           As specified. TX_MARKER_TICK 3 is written
+                                         as 2, and 0 is stored although it must not
+                                         be used (Clocks and Resets, section 5)
+0x000017    BUSY_MARKS      RW           Stored only
+0x000018    LINK_LIMITS     RW           As specified, 0 in either field written as 1
+0x000020    MAC_ADDR_HI     RW           As specified, output board_mac
+0x000021    MAC_ADDR_LO     RW           As specified, output board_mac
+0x000022    IP_ADDR         RW           As specified, output board_ip
+0x000028    READOUT_MAC_HI  RW           As specified, output readout_mac
+0x000029    READOUT_MAC_LO  RW           As specified, output readout_mac
+0x00002A    READOUT_IP      RW           As specified, output readout_ip
+0x00002B    READOUT_PORTS   RW           As specified, outputs readout_dst_port
+                                         and readout_src_port
+==========  ==============  ===========  ===========================================
 
-The other addresses of the block read as zero, and writes to them or to ID,
-VERSION and STATUS are acknowledged and have no effect. The reset values hold
-after configuration. No domain reset returns a register to them, so an
-Ethernet reset leaves the trigger settings as they were. The core takes all
+The other addresses of the block are not mapped and end with code 6. The
+reset values hold after configuration. No domain reset returns a register
+to them, so an Ethernet reset leaves the trigger settings as they were. The core takes all
 configuration values while it is in reset and again after each write.
 
 7.4 Tables
 ----------
 
-The tables are written one word per request, and only the low bits of each
-word are used. The word addresses and the bits taken are given in the
-following table.
+The tables are written and read one word per request. A write uses only
+the low bits of the word, and a read returns them with zero above. The
+word addresses and the bits taken are given in the following table.
 
 =================  ===============================  ===========  ===========================
 Table              Word address                     Bits taken   Content
 =================  ===============================  ===========  ===========================
-Translation        0x010000 + 0x400 (p - 1)         26:0         Entry of strip 64 chip +
+Translation        0x010000 + 0x400 (p - 1)         28:0         Entry of strip 64 chip +
                    + 64 chip + address                           address of plane p
-                                                                 (see section 9)
 Fit coefficients   0x020000 + 8 m + i, i = 0 to 3   17:0         K(m, i)
 Fit shift          0x020000 + 8 m + 4               4:0          F(m)
 KT                 0x020100 + IDX                   16:0         KT(IDX)
@@ -511,10 +575,10 @@ A table word is written in tick 2 of a crossing. A lookup in the crossing of
 the write returns the old or the new word, and the order is free. Every
 lookup in a later crossing returns the new word. As built, the translators
 look up in ticks 0 and 1 and so return the old entry, while the fitters may
-return either. The write is acknowledged when the core takes it, up to three
-ticks before it is performed. The handshake keeps table writes at least
-five core ticks apart at the core, which is longer than a write is held
-before it is performed.
+return either. The write is acknowledged only after it has been performed,
+four core ticks after ``mmtp_core_bus`` hands it to the tables, so a read
+or lookup that starts after the acknowledge returns the new word. The bus
+has one request outstanding, so a table read never meets a table write.
 
 A table load of many words takes many crossings, and lookups made during it
 see old and new words side by side. A load that must take effect at once is
@@ -560,32 +624,43 @@ one executed later wins. The order between requests of different clients is
 free, while the requests of one client keep their order. As built, the
 Ethernet unit and its engine are not present.
 
+The bus keeps that order on every address. A request starts only after the
+one before it has been answered, and a target that was answered for by a
+time-out is refused (code 3) until its late done has come, so a write that
+is performed late can never be overtaken by a later request to the same
+target. A write answered with code 2 or 5 may or may not have been
+performed, and a read of the word settles it.
+
 8.6 Reset and Register Access
 -----------------------------
 
-An access to a domain in reset completes with an error response. The
-configuration registers and CONTROL belong to the Ethernet domain, so their
-accesses complete normally whatever the state of the other domains. During
-an Ethernet reset the bus gives no response, and its master is reset with
-it. The outcome of a table write, by the state of the core when the write
-arrives, is given in the following table.
+An access to a domain in reset completes with an error response and never
+reaches the logic in reset. The configuration registers and CONTROL belong
+to the Ethernet domain, so their accesses complete normally whatever the
+state of the other domains. During an Ethernet reset the bus gives no
+response, and its master is reset with it.
 
-==================================================  ================  ====================
-Core state                                          Response          Table
-==================================================  ================  ====================
-In reset as seen from the Ethernet domain           err at once       Unchanged
-In reset when the write reaches it                  err after 256     Unchanged
-                                                    cycles (2.05 us)
-Out of reset, datapath not yet running              ack               Unchanged
-                                                                      (deviation)
-Running, and a reset starts before the next tick 2  ack               Unchanged
-                                                                      (deviation)
-Running                                             ack               Written in the next
-                                                                      tick 2
-==================================================  ================  ====================
+A bridge takes its far domain as down while the hold of that domain or the
+loss of lock of its PLL is seen through two eth_clk flip-flops, and until a
+ready flag set by the far logic one cycle after its reset ends has passed
+two more. A request in the first cycles after a hold ends is therefore
+refused with code 4. The outcome of a table write, by the state of the core
+when the write arrives, is given in the following table.
+
+==================================================  ======================  ====================
+Core state                                          Response                Table
+==================================================  ======================  ====================
+Held, PLL unlocked, or its reset not yet ended as   err code 4 at once      Unchanged
+seen from the Ethernet domain
+Out of reset, datapath not yet running              err code 7              Unchanged
+Running                                             ack after the write is  Written in the next
+                                                    performed               tick 2
+A core reset starts while the write is in flight    err code 5              Written or unchanged
+==================================================  ======================  ====================
 
 The datapath starts running at the first or second crossing edge after the
-core reset ends, once the tick phase has been found.
+core reset ends, once the tick phase has been found. A table read in the
+same states ends with code 4, code 7, the word, or code 5.
 
 A core reset also resets the link monitors, and all planes are masked until
 a training frame in a crossing numbered 0 and UNMASK_GOOD good frames have
@@ -650,6 +725,52 @@ for 32 cycles and the domain before it in the release order has been out of
 reset for 16 cycles (Clocks and Resets, section 2.1). Commands to one domain
 less than three osc40_clk cycles apart may cancel each other (section 7.1).
 
+8.10 Monitoring Reads, Snapshot and Clear
+-----------------------------------------
+
+The monitor of the Specification (section 15) serves its counter and
+histogram words from the core domain. The outcome where a read or a command
+meets counting is given in the following table.
+
+=====================================  ========================================
+Case                                   Outcome
+=====================================  ========================================
+Counter read while events are counted  The read returns the last completed
+                                       snapshot copy, which does not change
+                                       with counting
+Counter read during a snapshot pass    The previous copy. MON_STATUS bits 15:8
+                                       change when the new copy is shown, and
+                                       every read after that returns it
+Counter read during a clear pass       Zero, and the cleared copy after it
+Snapshot while events are counted      All counts are taken in one core cycle,
+                                       4.3 us before the copy is shown.
+                                       Counting continues, and no event is lost
+                                       or counted twice.
+Clear while events are counted         Every count restarts from zero in one
+                                       core cycle, and an event after that
+                                       cycle counts after the clear
+Snapshot or clear during a pass        Waits for the end of the pass, at most
+                                       4.34 us. A waiting clear goes before a
+                                       waiting snapshot, and a second command
+                                       of one kind merges with the waiting one
+Bin read while hits arrive             The bin with the hits of every crossing
+                                       written before the read, the two halves
+                                       of a strip bin at one crossing boundary
+Hits during a histogram clear          Not counted. The clear takes 25.7 us,
+                                       and a bin read during it returns zero
+ENABLE cleared while hits arrive       Hits that reach the histograms after
+                                       the write are not counted
+Core reset                             Counters, histograms and flags restart
+                                       from zero and ENABLE is set, except
+                                       CLOCK_LOSSES, which only a clear resets
+=====================================  ========================================
+
+A crossing whose hits are in the histogram pipeline when a clear starts is
+counted and then cleared, and its overflow flags are dropped. HITS and the
+sum of a plane's bins agree only while no frames of the plane are accepted
+(for example with the plane disabled), because the copy and the bins are
+read at different times.
+
 9 Deviations
 ============
 
@@ -666,8 +787,6 @@ Slope code and table entry  19-bit code S = round(s 2^20), entry   17-bit code S
                                                                    meaning and units.
 Frame flags                 Overflow and error flags counted       Not counted, and no counter exists
                             (section 5.2)
-Table write near a reset    An access to a domain in reset ends    Acknowledged and discarded in the cases
-                            with an error (section 10.2)           of section 8.6
 Core reset                  Effects listed in section 10.2         Also realigns a plane whose monitor has
                                                                    asked for an odd number of realignments
 ==========================  =====================================  ========================================
@@ -688,3 +807,161 @@ The ball tables were compared with the LPF and with the Pinout document by
 script. The register, frame and timing statements were taken from the RTL
 by reading it, and the check-field figures for cut words come from a count
 over random words.
+
+11 Readout
+==========
+
+11.1 Event Stream
+-----------------
+
+Each level-1 accept leaves the board as one UDP datagram of 230 bytes, in
+the format of the Specification (section 12.6), sent to READOUT_MAC,
+READOUT_IP and the destination port of READOUT_PORTS from its source port.
+Events leave in the order of their accepts, at most one every 2.37 us, and
+register replies are sent first between frames. The destination registers
+are read when a packet starts, so a change applies from the next packet.
+
+11.2 BUSY
+---------
+
+busy follows the level of the derandomizer as given in the Specification
+(section 12.5), from a flip-flop of the core clock with no combinational
+path to the pin. The trigger system should stop sending accepts while it
+is high. BUSY holds its value while the core clock is stopped during a
+relock of the core PLL.
+
+11.3 Registers
+--------------
+
+The readout registers at 0x000300 to 0x000309 belong to the Ethernet
+domain and answer during a core reset. Their fields are those of the
+Specification (section 12.9). A counter snapshot (CONTROL bit 8) must be
+written before the counters are read.
+
+11.4 Concurrent Requests
+------------------------
+
+The outcome where requests meet on the readout is given in the following
+table.
+
+======================================  ==================================================
+Requests                                Outcome
+======================================  ==================================================
+An accept while BUSY is asserted        Taken as any other accept, with flag bit 3 set.
+                                        It is dropped only when all 128 slots are taken.
+Accepts in consecutive crossings        Each makes its own event and none waits. A
+                                        crossing in the windows of several accepts is
+                                        copied into each event.
+An accept within three crossings of a   Taken as in any other crossing. The records carry
+BCR                                     the counter's numbers, so a window that holds the
+                                        BCR crossing shows the jump to BCR_OFFSET (for
+                                        example 3563, 0, 1).
+An accept in the crossing of an ECR     The ECR acts first, and the accept is event 0
+                                        with the new ECR count.
+L1A_LATENCY written while running       The new value is used from six core ticks after
+                                        the write. An accept in the crossing of the write
+                                        or the next one uses the old or the new value,
+                                        and the order is free. Every event uses one value
+                                        for its three crossings.
+BUSY_HIGH or BUSY_LOW written           Used from six core ticks after the write.
+Readout reset while a packet is sent    The packet is completed. Every other queued event
+                                        is discarded and counted in EVENTS_FLUSHED.
+Readout reset and an accept within one  The accept is discarded with the old numbering or
+crossing of it                          kept as event 0 of the new one, and the order is
+                                        free.
+Snapshot and clear in one write         The snapshot holds the counts from before or after
+                                        the clear, and the order is free.
+Register read during a snapshot         Answered once the core domain has made its copies,
+                                        or with an error after 48 Ethernet cycles.
+Loss of the crossing clock              Queued events are still sent, and the next event
+                                        not dropped sets flag bit 1.
+Core reset                              Queued events are sent and the numbering goes on.
+                                        Crossings taken after the reset are marked as not
+                                        running until the trigger runs.
+Ethernet reset during a packet          The packet is cut and sent again in full after the
+                                        reset. EVENTS_SENT counts it once.
+======================================  ==================================================
+
+12 Ethernet
+===========
+
+12.1 Design
+-----------
+
+The Ethernet unit ``mmtp_eth`` drives the RGMII and management pins at
+1000 Mb/s (Specification, section 14). Once it replaces the idle pin logic
+of section 6, the pins behave as described here. The receive pins are
+taken by IDDRX1F cells clocked directly by rgmii_rxc on the PCLKT1_0 input,
+with no delay in the FPGA. The transmit pins come from ODDRX1F cells on
+eth_clk and rgmii_txc from an ODDRX1F on eth_clk90, so every TXC edge lies
+2.0 ns after the data edges. The output cells take no reset, so rgmii_txc
+runs whenever eth_clk90 runs, and rgmii_tx_ctl is low within two cycles
+cycle of an Ethernet reset. The PHY must therefore be strapped to delay
+its own receive clock (RGMII internal delay on RXC) and to add no delay on
+the transmit clock. Its management address is expected at 1, which
+MDIO_CONFIG can change.
+
+12.2 Receive Timing
+-------------------
+
+At 125 MHz with data on both edges each bit lasts 4.0 ns. The receive
+budget is given in the following table. The PHY, board and FPGA figures
+are assumed and must be checked against the chosen PHY, the board layout
+and the device data sheet.
+
+=========================================================  ========  ========
+Item                                                       Setup     Hold
+=========================================================  ========  ========
+PHY data valid before and after its delayed RXC (assumed)  1.2 ns    1.2 ns
+Board skew between rgmii_rxc and data (assumed)            -0.1 ns   -0.1 ns
+IDDRX1F window at the pins, clock on PCLKT1_0 (assumed)    -0.6 ns   -0.6 ns
+Margin                                                     0.5 ns    0.5 ns
+=========================================================  ========  ========
+
+12.3 Transmit Timing
+--------------------
+
+The transmit budget is given in the following table. The data edges leave
+with eth_clk and the TXC edges with eth_clk90, 2.0 ns later, so the setup
+window is 2.0 ns and the hold window the remaining 2.0 ns of the bit.
+
+=========================================================  ========  ========
+Item                                                       Setup     Hold
+=========================================================  ========  ========
+TXC edge after data edge, and data edge after TXC edge     2.0 ns    2.0 ns
+Skew of the two ODDRX1F clocks and output pads (assumed)   -0.3 ns   -0.3 ns
+PLL phase error of eth_clk90 (assumed)                     -0.1 ns   -0.1 ns
+Board skew between rgmii_txc and data (assumed)            -0.1 ns   -0.1 ns
+PHY setup and hold with no internal delay (assumed)        -1.0 ns   -1.0 ns
+Margin                                                     0.5 ns    0.5 ns
+=========================================================  ========  ========
+
+12.4 Management Timing
+----------------------
+
+MDC runs at 1.95 MHz (512 ns period) from eth_clk. The management timing
+is given in the following table, against the limits of IEEE 802.3
+clause 22.
+
+====================================================  ===========  ===========
+Item                                                  Unit         Limit
+====================================================  ===========  ===========
+MDC period                                            512 ns       400 ns min
+MDC high and low time                                 256 ns       160 ns min
+MDIO setup to MDC rising, written bits                248 ns       10 ns min
+MDIO hold after MDC rising, written bits              264 ns       10 ns min
+Read data taken after the MDC rising edge before it   480 ns       300 ns max
+                                                                   PHY delay
+====================================================  ===========  ===========
+
+phy_reset_n is held low for 10 ms after the Ethernet domain leaves reset,
+and the first management frame follows 50 ms after its release. phy_int_n
+is only reported, in PHY_STATUS bit 5.
+
+12.5 Limits
+-----------
+
+The budgets above were not checked by a timing tool, because the
+out-of-context runs of the unit replace the DDR cells with fabric
+registers and no constraint file covers the RGMII pins yet. No figure in
+this section has been measured on hardware.

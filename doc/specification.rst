@@ -94,7 +94,7 @@ roads of one track's precision hits span at most 4 roads, and all of
 them overlap in some road when 2 * W_PREC >= 4. The default W_PREC is 2.
 
 The stereo window must also absorb the position along the strip. At
-|x| = 150 mm the stereo shift is 150 * sin(1.5 deg) / 2000 = 1.96e-3, or
+\|x\| = 150 mm the stereo shift is 150 * sin(1.5 deg) / 2000 = 1.96e-3, or
 4.0 roads, and the cos a term adds 0.2 road. With the 1.3 road
 delta-theta spread on the far multiplet, 0.5 road of quantization and one
 road of binning, the stereo road of a track lies within 7 roads of a road
@@ -251,7 +251,7 @@ every lookup of a later crossing returns the new entry.
 
 For crossing N, the map H(N, p, r) is set when plane p has a hit in road
 r. The dilated map is D(N, p, r) = OR of H(N, p, r') over
-|r' - r| <= w(p), with roads outside 0 to 511 ignored. The merged map is
+\|r' - r\| <= w(p), with roads outside 0 to 511 ignored. The merged map is
 M(N, p, r) = D(N, p, r) OR D(N - 1, p, r).
 
 6.2 Coincidence
@@ -336,7 +336,7 @@ counted in the quarter's overflow counter and are not fitted.
 
 For a road R of crossing N, the fitter looks at the hits of crossing N
 and, if the carry bit is clear, of crossing N - 1. For each plane it
-takes the valid hit with |road - R| <= w(p) whose slope code is nearest
+takes the valid hit with \|road - R\| <= w(p) whose slope code is nearest
 the centre of R, 65536 + 512 R + 256. Ties go to crossing N before N - 1, then to the lower
 slot index. The selected planes form the hit mask.
 
@@ -366,9 +366,9 @@ The generator computes, for the planes P of mask m, the least-squares
 weights c(i) = (z(i) - zbar) / sum over P of (z - zbar)^2 and the slope
 coefficients k(i) = c(i) * z(i), so that sum k(i) * s(i) is the fitted
 local slope dy/dz. F(m) is the largest integer with
-max |k(i)| * 2^F(m) <= 131071, and K(m, i) = round(k(i) * 2^F(m)).
-For the four-plane mask the largest |k| is 7.35 and F is 14. For mask
-{1, 2} the largest |k| is 183 and F is 9, and for mask {7, 8} it is 197
+max \|k(i)\| * 2^F(m) <= 131071, and K(m, i) = round(k(i) * 2^F(m)).
+For the four-plane mask the largest \|k\| is 7.35 and F is 14. For mask
+{1, 2} the largest \|k\| is 183 and F is 9, and for mask {7, 8} it is 197
 and F is 9.
 
 7.4 Delta-Theta and Cut
@@ -381,7 +381,7 @@ DT = (D * KT(IDX) + 2^17) >>> 18,
 
 which is delta-theta in units of 2^-18 rad. It approximates
 atan(ML) - atan(MX), with a second-order error below 0.10 mrad for
-|delta-theta| <= 15 mrad and 0.17 mrad at 20 mrad. A fit passes when |DT| <= DT_LIMIT (register,
+\|delta-theta\| <= 15 mrad and 0.17 mrad at 20 mrad. A fit passes when \|DT\| <= DT_LIMIT (register,
 at most 3,932 = 15.0 mrad).
 
 7.5 Region of Interest
@@ -411,7 +411,7 @@ generated tracks that give a fit, with every miss printed.
 =====================
 
 The up to twelve passing fits of a crossing are ranked by plane count
-(more first), then by |DT| (smaller first), then by road (lower first).
+(more first), then by \|DT\| (smaller first), then by road (lower first).
 The first becomes candidate 0 and the second candidate 1. A slot without
 a fit carries the idle word.
 
@@ -674,83 +674,849 @@ plane and never move the core latency.
 12 Readout
 ==========
 
-Every crossing, the eight accepted plane frames and the two output words
-(560 bits) are written into a 512-crossing latency buffer with a
-free-running pointer. A level-1 accept reads crossings N - 1, N and N + 1,
-where N is the crossing L1A_LATENCY crossings before the accept. An event
-holds a header (event number, crossing number, flags) and the three
-crossings, about 250 bytes. Events pass a derandomizer of 32 events to
-the Ethernet domain and leave as UDP packets. BUSY is asserted while more
-than BUSY_HIGH events are queued and released at BUSY_LOW. An event that
-does not fit is dropped whole, counted, and flagged in the next event
+12.1 Latency Buffer
+-------------------
+
+Every crossing the readout writes one row of a 512-row latency buffer. A
+row holds the eight accepted plane frames of the crossing with their
+accept mask and crossing number, and the two output words of the same
+crossing with the trigger state in which they were made. The rows are
+addressed by a 9-bit pointer that advances once per crossing and is never
+loaded, so BCR and the orbit length do not move it. The contents of a row
+are given in the following table.
+
+===========  =====  ======================================  ======
+Field        Bits   Source                                  Memory
+===========  =====  ======================================  ======
+Frames       448    tap_frames, plane 1 in the low bits     Frame
+Accept mask  8      tap_frame_ok, bit p - 1 for plane p     Frame
+Crossing     12     tap_frame_bc                            Frame
+Words        112    tap_words, candidate 0 in the low bits  Word
+Running      1      tap_running of the same crossing        Word
+===========  =====  ======================================  ======
+
+The frame memory is 468 bits wide (13 DP16KD of 512 x 36) and the word
+memory 113 bits (4 DP16KD). The frames of crossing N reach the readout with
+the TTC tap of crossing N + 4 and are written in tick 1 of crossing N + 5.
+The words of crossing N are written in tick 2 of crossing N + 17. A frame
+whose accept bit is clear is stored as the receiver read it and carries no
+meaning.
+
+12.2 Level-1 Accept
+-------------------
+
+ttc_l1a and ttc_ecr are sampled exactly as ttc_bcr. Crossing C of an
+accept is the crossing in which ttc_l1a was sampled high, whose number the
+core gives with it (tap_bc). The accept selects crossing N = C -
+L1A_LATENCY, counted in crossings and not in crossing numbers, so a BCR
+between N and C does not move it. Its event holds crossings N - 1, N and
+N + 1. The three rows are read in tick 2 of crossing C + 1 and in ticks 0
+and 1 of crossing C + 2.
+
+L1A_LATENCY takes values from 17 to 511, and a value from 0 to 16 acts as
+17. The lower limit comes from the words of crossing N + 1, which are
+written in tick 2 of crossing N + 18 and must precede the read in tick 1 of
+crossing C + 2. The upper limit of the buffer is 514, because row N - 1 is
+overwritten by the frames of crossing N + 511 in tick 1 of crossing N + 516,
+after its read in tick 2 of crossing C + 1. A new value takes effect within
+six core ticks of its write.
+
+Every accept makes one event, also while BUSY is asserted and in
+consecutive crossings. A crossing that lies in the windows of several
+accepts is copied into each of their events.
+
+12.3 Derandomizer
+-----------------
+
+The three rows of an accept are copied at once into a derandomizer of 128
+event slots, written in the core domain and read in the Ethernet domain. A
+slot holds four rows of 612 bits, of which three are used, in 17 DP16KD. A
+slot is taken at the accept and handed to the Ethernet side once its third
+row is written.
+
+The rows cannot wait in the latency buffer until their event is sent. At
+L1A_LATENCY 400, row N - 1 is overwritten 116 crossings (2.9 us) after the
+accept. One event occupies the link for 296 byte times (230 bytes of
+payload, 42 bytes of UDP, IPv4 and Ethernet headers with the FCS, 8 bytes
+of preamble and a gap of 12), which is 2.37 us at 1 Gb/s. A burst of eight
+accepts therefore takes 18.9 us to send, and the last event of the burst
+would find its rows overwritten. With one accept every 400 crossings on
+average, the events fill 24% of the link.
+
+12.4 Event Numbers
+------------------
+
+The event number is 24 bits wide and counts the accepts since the last
+ECR or readout reset, the first of which is event 0. A dropped event uses
+its number. An ECR acts before an accept of the same crossing, which
+becomes event 0. The ECR count is 8 bits wide, counts ECRs since the last
+readout reset and wraps at 256.
+
+12.5 BUSY and Dropped Events
+----------------------------
+
+The level is the number of slots taken and not yet sent or discarded, as
+seen from the core domain. BUSY is asserted while the level is above
+BUSY_HIGH and released when it falls to BUSY_LOW or below. When BUSY_LOW is
+not below BUSY_HIGH, BUSY is asserted exactly while the level is above
+BUSY_HIGH. BUSY comes from a flip-flop of the core clock and changes in
+tick 1 of crossing C + 2 for the accept of crossing C that raises the level
+above BUSY_HIGH. A slot freed by the Ethernet side reaches the level within
+five core ticks and BUSY one tick later.
+
+An accept that finds all 128 slots taken is dropped whole. It is counted,
+and the next event sent sets flag bit 0 and carries the number of events
+dropped since the previous event sent, which saturates at 255.
+
+12.6 Event Packet
+-----------------
+
+Each event leaves as one UDP datagram of 230 bytes on transmit port 1, to
+READOUT_MAC, READOUT_IP and the destination port of READOUT_PORTS, from
+its source port. Fields of more than one byte are sent most significant
+byte first. The header is given in the following table.
+
+======  ======================================================
+Byte    Content
+======  ======================================================
+0       ECR count
+1 to 3  Event number, bits 23:0
+4 to 5  Crossing number of crossing N in bits 11:0, bits 15:12 zero
+6       Flags, see below
+7       Events dropped since the previous event sent, 0 to 255
+======  ======================================================
+
+The flags are given in the following table. Bits 7:4 are zero.
+
+===  ===========================================================================
+Bit  Set when
+===  ===========================================================================
+0    An event was dropped since the previous event sent
+1    The crossing clock was lost since the previous event not dropped, or is lost
+2    The trigger was not running in at least one of the three crossings
+3    BUSY was asserted when the accept was taken
+===  ===========================================================================
+
+Three crossing records follow the header, for crossings N - 1, N and N + 1
+at bytes 8, 82 and 156. The bytes of a record, counted from its start, are
+given in the following table.
+
+========  ============================================================
+Byte      Content
+========  ============================================================
+0 to 1    Crossing number in bits 11:0, bits 15:12 zero
+2         Bit 0 set when the trigger was running, bits 7:1 zero
+3         Accept mask, bit p - 1 for plane p
+4 to 59   Frames of planes 1 to 8, 7 bytes each, bits 55:48 first
+60 to 66  Candidate word 0 as sent on the output link, bits 55:48 first
+67 to 73  Candidate word 1 as sent on the output link, bits 55:48 first
+========  ============================================================
+
+The candidate words are those of section 4.1, idle words included.
+
+12.7 Readout Reset
+------------------
+
+CONTROL bit 5 empties the derandomizer and restarts the numbering. A
+packet whose first byte has been presented on the UDP port (utx_valid) is
+completed, and every other event queued when the request arrives is
+discarded and counted. The first accept taken by the core after the request is event 0
+with ECR count 0. The dropped count and the clock-loss flag start again
+from zero, and the counters of section 12.9 are kept. Until the
+discarded slots have been skipped, no new packet starts, and BUSY and the
+level fall only then.
+
+12.8 Domain Resets and Clock Loss
+---------------------------------
+
+The derandomizer pointers, the numbering and the counters have no reset
+and start from their configuration values, because each side of the
+derandomizer must keep running while the other is held. A core reset
+stops the taps. Events already queued are sent, a copy under way is
+completed and the numbering continues. Rows written before the reset stay
+in the latency buffer, and a crossing after the reset is marked as not
+running until the trigger runs again. An Ethernet reset cuts the packet
+being sent, which is sent again in full after the reset, and loses no
+event. A loss of the crossing clock sets flag bit 1 in the next event
 sent.
+
+12.9 Readout Registers
+----------------------
+
+The readout registers are given in the following table. Counters are 32
+bits wide and wrap. They are read from the copy made by the last counter
+snapshot (CONTROL bit 8) and cleared by CONTROL bit 9.
+
+==========  ==============  =====  ==========================================
+Address     Name            Bits   Meaning
+==========  ==============  =====  ==========================================
+0x000300    READOUT_STATUS  0      BUSY, read live
+                            1      Readout reset in progress
+                            2      Packet being fetched or sent
+                            15:8   Events waiting, as seen by the sender
+0x000301    L1A_ACCEPTS     31:0   Accepts taken
+0x000302    EVENTS_SENT     31:0   Events whose last byte the stack took
+0x000303    EVENTS_DROPPED  31:0   Events dropped because no slot was free
+0x000304    EVENTS_FLUSHED  31:0   Events discarded by readout resets
+0x000305    ECR_COUNT       31:0   ECRs taken
+0x000306    BUSY_CROSSINGS  31:0   Crossings with BUSY asserted
+0x000307    BUSY_ASSERTS    31:0   Times BUSY was asserted
+0x000308    QUEUE_LEVEL     7:0    Level at the snapshot
+                            23:16  Highest level since the last clear
+0x000309    NEXT_EVENT      23:0   Number of the next event
+                            31:24  ECR count
+==========  ==============  =====  ==========================================
+
+Every other address of the block and every write answers with an error. A
+read of words 0x000301 to 0x000309 waits until the core domain has
+answered the last snapshot, and answers with an error when it has not done
+so within 48 Ethernet cycles.
 
 13 Register Map
 ===============
 
 Registers are 32-bit words at word addresses. The register blocks are
-given in the following table.
+given in the following table. An address outside every block, and an
+address inside a block that holds no word, is answered with an error.
 
-=====================  =========================================
+=====================  ==================================================
 Word address           Block
-=====================  =========================================
+=====================  ==================================================
 0x000000 to 0x0000FF   Identification, control and configuration
-0x000100 to 0x00017F   Plane link status and counters, 16 words per plane
+0x000100 to 0x00017F   Plane link counters, 16 words per plane
+0x000180 to 0x0001FF   Receiver alignment, 16 words per plane
 0x000200 to 0x00023F   Quarter and fitter counters, 16 words per quarter
-0x000300 to 0x00031F   Readout counters
+0x000240 to 0x00025F   Candidates sent, clock losses, histogram overflow
+0x000300 to 0x00031F   Readout counters and status
+0x000320 to 0x00033F   MAC counters, PHY link status, MDIO access
+0x000340 to 0x00035F   Register protocol counters
+0x000360 to 0x00036F   Transmit link status
 0x010000 to 0x011FFF   Translation tables, 0x400 words per plane
 0x020000 to 0x02007F   Fit coefficient table
 0x020100 to 0x02013F   Delta-theta slope correction table KT
 0x021000 to 0x021FFF   Region-of-interest table
 0x030000 to 0x031FFF   Strip occupancy histograms, 0x400 words per plane
 0x032000 to 0x0320FF   Delta-theta histogram
-=====================  =========================================
+=====================  ==================================================
 
 The configuration registers are given in the following table. Every
 field not listed reads as zero.
 
-==========  ==============  =======  ========  ===============================
-Address     Name            Bits     Reset     Meaning
-==========  ==============  =======  ========  ===============================
+==========  ==============  =======  ==========  ==========================================
+Address     Name            Bits     Reset       Meaning
+==========  ==============  =======  ==========  ==========================================
 0x000000    ID              31:0     0x4D4D5450  Reads "MMTP"
-0x000001    VERSION         31:0     --        Image version
-0x000002    CONTROL         0        1         Trigger enable (takes effect at BCR)
-                            1        0         Core reset, self-clearing
-                            2        0         Left receive reset, self-clearing
-                            3        0         Right receive reset, self-clearing
-                            4        0         Transmit reset, self-clearing
-                            5        0         Readout reset, self-clearing
-                            8        0         Counter snapshot, self-clearing
-0x000003    STATUS          3:0      --        PLL lock: core, left, right, Ethernet
-                            4        --        Crossing clock present
-                            5        --        Reference on local oscillator
-                            6        --        Transmit phase accepted
-                            7        --        Trigger running
-0x000010    COINC_MODE      2:0      2         THR_X, 2 to 4
-                            6:4      2         THR_UV, 1 to 4
-                            8        0         BOTH_UV
-0x000011    ROAD_WINDOW     1:0      2         W_PREC, 0 to 3
-                            7:4      7         W_STEREO, 0 to 15
-0x000012    DT_LIMIT        11:0     3932      Delta-theta cut, 2^-18 rad
-0x000013    PLANE_ENABLE    7:0      0xFF      Plane p enabled at bit p - 1
-0x000014    BCR_OFFSET      11:0     0         Counter value loaded at BCR
-0x000015    L1A_LATENCY     8:0      400       Accept latency in crossings
-0x000016    TX_TIMING       1:0      1         TX_MARKER_TICK
-                            4        0         TX_PHASE
-0x000017    BUSY_MARKS      5:0      24        BUSY_HIGH, events
-                            13:8     16        BUSY_LOW, events
-0x000018    LINK_LIMITS     3:0      4         MASK_BAD, 1 to 15
-                            15:8     64        UNMASK_GOOD, 1 to 255
-==========  ==============  =======  ========  ===============================
+0x000001    VERSION         31:0     n/a         Image version
+0x000002    CONTROL         0        1           Trigger enable (takes effect at BCR)
+                            1        0           Core reset, self-clearing
+                            2        0           Left receive reset, self-clearing
+                            3        0           Right receive reset, self-clearing
+                            4        0           Transmit reset, self-clearing
+                            5        0           Readout reset, self-clearing
+                            8        0           Counter snapshot, self-clearing
+                            9        0           Counter and histogram clear, self-clearing
+0x000003    STATUS          3:0      n/a         PLL lock: core, left, right, Ethernet
+                            4        n/a         Crossing clock present
+                            5        n/a         Reference on local oscillator
+                            6        n/a         Transmit phase accepted
+                            7        n/a         Trigger running
+0x000010    COINC_MODE      2:0      2           THR_X, 2 to 4
+                            6:4      2           THR_UV, 1 to 4
+                            8        0           BOTH_UV
+0x000011    ROAD_WINDOW     1:0      2           W_PREC, 0 to 3
+                            7:4      7           W_STEREO, 0 to 15
+0x000012    DT_LIMIT        11:0     3932        Delta-theta cut, 2^-18 rad
+0x000013    PLANE_ENABLE    7:0      0xFF        Plane p enabled at bit p - 1
+0x000014    BCR_OFFSET      11:0     0           Counter value loaded at BCR
+0x000015    L1A_LATENCY     8:0      400         Accept latency in crossings
+0x000016    TX_TIMING       1:0      1           TX_MARKER_TICK
+                            4        0           TX_PHASE
+0x000017    BUSY_MARKS      5:0      24          BUSY_HIGH, events
+                            13:8     16          BUSY_LOW, events
+0x000018    LINK_LIMITS     3:0      4           MASK_BAD, 1 to 15
+                            15:8     64          UNMASK_GOOD, 1 to 255
+0x000020    MAC_ADDR_HI     15:0     0x024D      Board MAC address bits 47:32
+0x000021    MAC_ADDR_LO     31:0     0x4D545001  Board MAC address bits 31:0
+0x000022    IP_ADDR         31:0     0xC0A8010A  Board IPv4 address
+0x000028    READOUT_MAC_HI  15:0     0xFFFF      Readout destination MAC bits 47:32
+0x000029    READOUT_MAC_LO  31:0     0xFFFFFFFF  Readout destination MAC bits 31:0
+0x00002A    READOUT_IP      31:0     0xC0A80101  Readout destination IPv4 address
+0x00002B    READOUT_PORTS   31:16    50002       Readout destination UDP port
+                            15:0     50002       Readout source UDP port
+==========  ==============  =======  ==========  ==========================================
 
 A write outside a field's range is clamped to the nearest legal value,
-and DT_LIMIT above 3,932 is written as 3,932.
+and DT_LIMIT above 3,932 is written as 3,932. The board answers at
+02:4D:4D:54:50:01 and 192.168.1.10 until these registers are written, and
+sends readout packets to the broadcast MAC address and 192.168.1.1.
+
+The receiver alignment block holds three words for plane p at
+0x000180 + 16 (p - 1), given in the following table. The words are read
+only and the other twelve words of each plane are not mapped.
+
+======  =======  ==================================================
+Offset  Bits     Content
+======  =======  ==================================================
+0       0        Receiver aligned
+1       8l+6:8l  Delay tap of lane l, 0 to 127
+2       8l+3:8l  Word offset of lane l
+======  =======  ==================================================
+
+The transmit link status block holds the two read-only words given in
+the following table.
+
+==========  ==============  =====  ================================================
+Address     Name            Bits   Content
+==========  ==============  =====  ================================================
+0x000360    TX_STATE        0      Transmit phase accepted
+                            1      TX_PHASE in use by the transmitter
+                            2      Phase measurement locked
+                            3      Measured phase
+0x000361    TX_RESTARTS     15:0   Divider restarts since the last transmit reset,
+                                   held at 65,535
+==========  ==============  =====  ================================================
 
 The fit coefficient table holds, at word 8 m + i for mask m and
 i = 0 to 3, the coefficient K(m, i) sign-extended, and at word 8 m + 4
 the shift F(m). The KT table holds KT(IDX) at word IDX. The region table
 holds the region of interest of bin 64 YI + XI in bits 7:0.
 
-The translation, coefficient, KT and region tables are written in tick 2
-of a crossing, and a lookup in the crossing of the write returns the old
-or the new value.
+The translation, coefficient, KT and region tables are written and read
+in tick 2 of a crossing, and a lookup in the crossing of the write returns
+the old or the new value. A read returns the stored bits of the word,
+bits 28:0 of a translation entry for example, and zero above them. A
+table write is acknowledged only after it has been performed.
+
+14 Ethernet
+===========
+
+14.1 Design
+-----------
+
+The Ethernet unit (``mmtp_eth``) terminates the gigabit port. It runs at
+1000 Mb/s only, with the RGMII receive side in the rgmii_rxc domain and
+everything else in the eth domain (eth_clk, 125 MHz). A received frame is
+written into a 4,096-byte receive buffer in block RAM and is only passed
+on once its FCS, length and RX_ER have been checked, so a bad frame never
+reaches a client. A parser then reads each stored frame, answers ARP
+requests and ICMP echo requests itself, hands UDP datagrams for port
+50001 to the register protocol engine, and drops and counts everything
+else. Two client ports send UDP datagrams: port 0 carries register
+replies and port 1 readout events. A management master resets and
+configures the PHY over MDIO and polls its link state.
+
+The board addresses come from board_mac and board_ip, which the register
+block holds (reset values 02:4D:4D:54:50:01 and 192.168.1.10). The unit
+answers only to these addresses. It sends no ICMP destination-unreachable
+message, checks no UDP or ICMP checksum on receive, and handles no IPv4
+options, fragments, VLAN tags or pause frames.
+
+14.2 Ports
+----------
+
+The ports of ``mmtp_eth`` are given in the following table. All ports
+except the RGMII and management pins are in the eth domain.
+
+=================  ==========  =====  ===============================================
+Port               Type        Dir    Function
+=================  ==========  =====  ===============================================
+eth_clk            1           in     125 MHz
+eth_clk90          1           in     125 MHz, 90 degrees after eth_clk, for TXC
+eth_rst            1           in     Reset, synchronous to eth_clk
+rgmii_rxc          1           in     Receive clock from the PHY
+rgmii_rx_ctl       1           in     RX_DV on the rising edge, RX_DV xor RX_ER on
+                                      the falling edge
+rgmii_rxd          4           in     Data bits 3:0 on the rising edge, 7:4 on the
+                                      falling edge
+rgmii_txc          1           out    Transmit clock
+rgmii_tx_ctl       1           out    TX_EN on both edges
+rgmii_txd          4           out    As rgmii_rxd
+phy_mdc            1           out    Management clock
+phy_mdio           1           inout  Management data
+phy_reset_n        1           out    PHY reset, active low
+phy_int_n          1           in     PHY interrupt, active low, status only
+board_mac          48          in     Board MAC address, quasi-static
+board_ip           32          in     Board IPv4 address, quasi-static
+urx_valid          1           out    Received datagram byte valid (section 14.6)
+urx_data           8           out    Received datagram byte
+urx_last           1           out    Last byte of the datagram
+urx_meta           udp_meta_t  out    Addresses, ports and length of the datagram
+urx_ready          1           in     Byte taken
+utxP_valid         1           in     Datagram byte to send on port P (0 or 1)
+utxP_data          8           in     Datagram byte
+utxP_last          1           in     Last byte of the datagram
+utxP_meta          udp_meta_t  in     Destination and ports of the datagram
+utxP_ready         1           out    Byte taken
+bus_req, bus_rsp   bus_req_t   in,    Register target for 0x000320 to 0x00033F
+                   bus_rsp_t   out
+snapshot_toggle    1           in     Counter snapshot, one change per snapshot
+clear_toggle       1           in     Counter clear, one change per clear
+=================  ==========  =====  ===============================================
+
+The parameters are given in the following table. Simulation may shorten
+the two PHY waits.
+
+================  ==========  ===============================================
+Parameter         Default     Meaning
+================  ==========  ===============================================
+PHY_RESET_CYCLES  1,250,000   eth_clk cycles of phy_reset_n low (10 ms)
+PHY_WAKE_CYCLES   6,250,000   eth_clk cycles from PHY reset release to the
+                              first management frame (50 ms)
+MDC_HALF          32          eth_clk cycles per MDC half period
+LOCAL_PORT        50001       UDP port of the register protocol
+IO_CELLS          1           0 replaces the DDR cells and the MDIO pad with
+                              fabric stand-ins for out-of-context builds
+================  ==========  ===============================================
+
+14.3 Receive
+------------
+
+A frame starts when RX_DV rises on a run of zero or more 0x55 bytes
+followed by 0xD5. A carrier whose first byte other than 0x55 is not 0xD5
+is ignored without a count. The frame is every byte after 0xD5 up to the
+fall of RX_DV, so its length n includes the FCS. At the end of the frame
+the checks are made in the order given in the following table, and the
+first that applies decides the outcome.
+
+=====  =================================================  ===================
+Order  Condition                                          Outcome
+=====  =================================================  ===================
+1      RX_ER asserted on any byte, or the last four       Dropped, RX_FCS
+       bytes are not the CRC-32 of the bytes before them
+2      n below 64 or above 1,518                          Dropped, RX_LENGTH
+3      n + 2 above the free space of the buffer           Dropped, RX_OVERFLOW
+4      None of the above                                  Stored
+=====  =================================================  ===================
+
+A stored frame occupies n + 2 bytes of the buffer (a two-byte length and
+the frame with its FCS). The free space is 4,095 bytes less the space of
+the frames stored and not yet released by the parser. A frame is released
+once it has been dropped, delivered or answered. When the parser is held
+up, by a consumer that keeps urx_ready low, the buffer fills and later
+frames are counted in RX_OVERFLOW.
+
+A frame whose preamble arrives while the link is not up at 1000 Mb/s
+(section 14.7) is ignored and not counted. Frames already stored are
+still parsed and delivered.
+
+14.4 Classification
+-------------------
+
+The parser takes the stored frames in order and counts each in RX_GOOD.
+It applies the rules of the following table in order, and the first rule
+that applies decides the outcome. The offsets and fields are those of the
+Ethernet, ARP, IPv4 and UDP headers, and d = n - 4 is the frame length
+without its FCS.
+
+=====  =========================================================  ====================
+Rule   Condition                                                  Outcome
+=====  =========================================================  ====================
+1      Destination MAC is neither board_mac nor, for EtherType    Dropped, RX_DROPPED
+       0x0806, ff:ff:ff:ff:ff:ff
+2      EtherType is neither 0x0800 nor 0x0806                     Dropped, RX_DROPPED
+3      ARP with hardware type 1, protocol 0x0800, lengths 6 and   ARP reply, ARP
+       4, operation 1 and target protocol address board_ip
+4      Any other ARP packet                                       Dropped, RX_DROPPED
+5      IPv4 whose first byte is not 0x45 (version 4, IHL 5),      Dropped, IPV4_DROPPED
+       whose header checksum is wrong, whose MF flag is set or
+       fragment offset is not zero, or whose total length T is
+       below 28 or above d - 14
+6      IPv4 destination address is not board_ip                   Dropped, RX_DROPPED
+7      Protocol 1 with ICMP type 8 and code 0                     Echo reply, ICMP
+8      Protocol 17 with UDP length L below 8 or above T - 20      Dropped, IPV4_DROPPED
+9      Protocol 17 with destination port other than 50001, or     Dropped, UDP_DROPPED
+       with L = 8
+10     Protocol 17, any other                                     Delivered, UDP
+11     Any other protocol or ICMP message                         Dropped, RX_DROPPED
+=====  =========================================================  ====================
+
+The DF flag, the TTL and the type of service are not checked. Bytes after
+the end given by T or L, such as Ethernet padding, are never delivered or
+echoed.
+
+14.5 Replies
+------------
+
+Every reply and datagram is sent with the IPv4 header and padding given
+in this section. The ARP reply carries the fields given in the following
+table.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination              Sender hardware address of the request
+Ethernet source                   board_mac
+EtherType                         0x0806
+Hardware and protocol type        1, 0x0800, lengths 6 and 4
+Operation                         2
+Sender hardware, protocol         board_mac, board_ip
+Target hardware, protocol         Sender hardware and protocol addresses of
+                                  the request
+================================  ==========================================
+
+The echo reply carries the fields given in the following table. The
+request's own ICMP checksum is not checked, and the reply checksum is the
+request checksum updated for the changed type word as in RFC 1624.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination              Ethernet source of the request
+Ethernet source                   board_mac
+IPv4 total length                 T of the request
+IPv4 source, destination          board_ip, source address of the request
+ICMP type, code                   0, 0
+ICMP checksum                     ~(~C + 0xF7FF) in ones' complement, C the
+                                  request checksum
+Identifier, sequence, data        T - 24 bytes copied from the request
+================================  ==========================================
+
+Every IPv4 header sent has version and IHL 0x45, type of service 0,
+identification 0, flags DF (0x4000), TTL 64 and a computed header
+checksum. A frame shorter than 60 bytes is padded with zeros to 60 bytes
+before the FCS.
+
+14.6 UDP Datagrams
+------------------
+
+A delivered datagram is presented on urx_data with urx_valid, one byte per
+handshake (urx_valid and urx_ready high at a rising edge of eth_clk), with
+urx_last on the last byte. urx_valid can fall between bytes of a datagram.
+urx_meta is stable from the first byte to the last, and its fields are
+given in the following table.
+
+===========  ======================================
+Field        Value
+===========  ======================================
+remote_mac   Ethernet source address
+remote_ip    IPv4 source address
+remote_port  UDP source port
+local_port   50001
+length       L - 8, the payload bytes, 1 to 1,472
+===========  ======================================
+
+A client sends a datagram by raising utx_valid with the first payload
+byte and utx_meta, and holding utx_meta until its last byte, marked by
+utx_last, has been taken. The datagram is taken whole into a 2,048-byte
+transmit buffer (utx_ready high) before its frame starts, so a client may
+pause between bytes. The buffer holds one datagram. When it is free and
+both utx0_valid and utx1_valid are high, port 0 is taken first. The
+buffer is free again once the frame of the datagram has been sent.
+
+The payload length m is the number of bytes taken, from the first to the
+one marked last, and utx_meta.length is not used. A datagram with m above
+1,472 is taken and discarded without a count. The datagram frame carries
+the fields given in the following table.
+
+================================  ==========================================
+Field                             Value
+================================  ==========================================
+Ethernet destination, source      utx_meta.remote_mac, board_mac
+IPv4 total length                 m + 28
+IPv4 protocol                     17
+IPv4 source, destination          board_ip, utx_meta.remote_ip
+UDP source, destination port      utx_meta.local_port, utx_meta.remote_port
+UDP length, checksum              m + 8, 0
+================================  ==========================================
+
+Frames leave one at a time. After the gap that ends each frame the next
+one is chosen, an ARP or echo reply ahead of a datagram in the transmit
+buffer, so a frame is never interrupted. Each frame starts with seven 0x55 bytes
+and 0xD5, ends with its FCS, and is followed by at least 12 idle byte
+times (13 in the RTL).
+
+14.7 PHY Management
+-------------------
+
+phy_reset_n is low while eth_rst is asserted and for PHY_RESET_CYCLES
+after eth_rst falls, at least 10 ms. PHY_WAKE_CYCLES later the master
+writes the three registers given in the following table to the PHY at the
+address in MDIO_CONFIG (default 1), using IEEE 802.3 clause 22 frames
+with a 32-bit preamble.
+
+========  ========  ====================================================
+Register  Value     Effect
+========  ========  ====================================================
+9         0x0200    Advertise 1000BASE-T full duplex only
+4         0x0001    Advertise no 10 or 100 Mb/s ability and no pause
+0         0x1340    Enable and restart auto-negotiation, full duplex
+========  ========  ====================================================
+
+The master then reads register 1 (basic status) and register 10
+(1000BASE-T status) in turn, and a generic access from MDIO_ACCESS is
+made between two such pairs. A frame lasts 64 MDC periods, so each status
+register is read every 65.5 us. MDC runs at eth_clk / (2 MDC_HALF),
+1.95 MHz. MDIO changes one eth_clk cycle after MDC falls, and read data
+is taken through a two-stage synchronizer in the last eth_clk cycle
+before MDC rises.
+
+The link is up at 1000 Mb/s when the last basic status read has bits 2
+(link) and 5 (auto-negotiation complete) set and is not 0xFFFF, and the
+last 1000BASE-T status read has bit 11 (partner 1000BASE-T full duplex)
+set. Until the first such pair of reads after a PHY reset, and whenever
+the condition fails, the link counts as not up. A partner that links at
+10 or 100 Mb/s, through parallel detection or otherwise, leaves the link
+not up. While the link is not up:
+
+- frames arriving on RGMII are ignored and not counted,
+- an ARP or echo reply that is due is discarded,
+- datagrams on both client ports are taken and discarded, so the clients
+  never stall,
+- the transmitter sends nothing.
+
+Writing 1 to MDIO_CONFIG bit 8 runs the PHY reset and the configuration
+again, with the PHY address then in the register.
+
+14.8 Registers
+--------------
+
+The registers of the unit are given in the following table. The counters
+are 32 bits and wrap. Any other word from 0x000320 to 0x00033F, and a
+write to a read-only word, ends with err.
+
+==========  ================  ======  ==============================================
+Address     Name              Access  Content
+==========  ================  ======  ==============================================
+0x000320    RX_GOOD           R       Frames stored and taken by the parser
+0x000321    RX_FCS            R       Frames with a bad FCS or RX_ER
+0x000322    RX_LENGTH         R       Runt and overlong frames
+0x000323    RX_DROPPED        R       Frames dropped for address, type or protocol
+0x000324    ARP               R       ARP replies sent
+0x000325    ICMP              R       Echo replies sent
+0x000326    UDP               R       Datagrams delivered on urx
+0x000327    UDP_DROPPED       R       Datagrams for another port or empty
+0x000328    IPV4_DROPPED      R       IPv4 frames with a bad header or length
+0x000329    TX_FRAMES         R       Frames sent
+0x00032A    RX_OVERFLOW       R       Frames dropped for a full receive buffer
+0x000330    PHY_STATUS        R       Link state, below
+0x000331    MDIO_CONFIG       RW      4:0 PHY address (reset 1), 8 restart (reads 0)
+0x000332    MDIO_ACCESS       RW      Generic management access, below
+==========  ================  ======  ==============================================
+
+The fields of PHY_STATUS are given in the following table.
+
+=======  ==================================================================
+Bits     Field
+=======  ==================================================================
+0        Link, bit 2 of the last basic status read
+1        Auto-negotiation complete, bit 5 of the last basic status read
+2        Partner 1000BASE-T full duplex, bit 11 of the last register 10 read
+3        Link up at 1000 Mb/s (section 14.7)
+4        Configuration writes done since the last PHY reset
+5        phy_int_n low
+9:8      Speed, 2 for 1000 Mb/s while bit 3 is set, else 0 (not known)
+31:16    Last basic status read
+=======  ==================================================================
+
+A write to MDIO_ACCESS starts one management frame: bits 15:0 are the
+data, 20:16 the register and bit 24 selects a write (1) or a read (0), at
+the PHY address of MDIO_CONFIG. A read of MDIO_ACCESS returns the busy
+flag in bit 31 and the data of the last read access in bits 15:0. A write
+while busy ends with err and is not made. An access waits for the status
+poll in progress, so it ends within four frames (131 us).
+
+Every register answers in the cycle after the request, except the
+counters, which answer within six cycles, or within 40 cycles of a
+snapshot or clear toggle.
+
+14.9 Counter Snapshot and Clear
+-------------------------------
+
+The counters read their snapshot copy. A change of snapshot_toggle
+copies every running counter to its snapshot, one counter after another,
+all within 32 eth_clk cycles of the change. A change of clear_toggle sets
+every running counter and every snapshot copy to zero in the same way.
+A counter read that arrives while a copy or clear is in progress waits
+for its end. The counters are also cleared after eth_rst. One counter
+can take three events every 22 cycles, which frames never exceed.
+
+15 Monitoring
+=============
+
+15.1 Design
+-----------
+
+The monitor runs in the core domain. It counts the events of the planes,
+the quarters and the output link, and it keeps a strip occupancy histogram
+for every plane and a delta-theta histogram of the candidates sent. All
+its words are read through one register target in the core domain.
+
+Every counter is 32 bits wide and wraps at 2^32. The counts live in one
+block RAM. Each source has a short pending counter in the fabric (for the
+link monitor and translator counters, the low bits of their own running
+counters), and a sweep visits every one of 128 slots once per 512 core
+cycles and adds what was pending since its last visit. A counter word is
+never read live. It is read from a snapshot copy, which holds all counts
+as they stood in one core cycle.
+
+15.2 Plane Counters
+-------------------
+
+Plane p (1 to 8) has 16 words from 0x000100 + 16 (p - 1). The words are
+given in the following table, where offsets 11 to 15 are unmapped.
+
+======  ==============  ======================================================
+Offset  Name            Count or content
+======  ==============  ======================================================
+0       GOOD_FRAMES     Frames classed good by the link monitor, which includes
+                        the training frame of the BCR crossing
+1       BAD_FRAMES      Frames classed bad by the link monitor
+2       STALE_FRAMES    Frames whose crossing number did not match
+3       REALIGNS        Alignments completed by the receiver
+4       PARITY_ERRORS   Hits dropped for odd parity (section 5.2)
+5       OUT_OF_RANGE    Hits dropped for an invalid table entry (section 5.2)
+6       HIT_OVERFLOWS   Accepted frames with the overflow flag (bit 52) set
+7       ERROR_FLAGS     Accepted frames with the error flag (bit 51) set
+8       MASKS           Changes of the plane from unmasked to masked
+9       HITS            Hits of accepted frames with a slot index below the
+                        hit count and even parity
+10      LINK_STATUS     Bit 0 plane masked, bit 1 receiver aligned, read live
+======  ==============  ======================================================
+
+An accepted frame is a frame passed to translation, a good data frame of an
+unmasked, enabled plane. Offsets 0 to 5 follow the counters of the link
+monitor and the translator, so they count as those do. A plane is
+masked after a core reset, and that state is not counted as a mask. HITS
+counts the same hits as the strip occupancy histogram (section 15.5), also
+while the histograms are disabled.
+
+15.3 Quarter and Link Counters
+------------------------------
+
+Quarter q (0 to 3) has 16 words from 0x000200 + 16 q, and the link words
+follow at 0x000240. They are given in the following table. Offsets 3 to 15
+of a quarter and addresses 0x000245 to 0x00025F are unmapped.
+
+==========  ==============  ==================================================
+Address     Name            Count or content
+==========  ==============  ==================================================
++0          ROAD_OVERFLOWS  Selected roads beyond the third of a crossing,
+                            summed over crossings (section 6.5)
++1          FITS_PASSED     Fits of the quarter that passed the cut
++2          FITS_CUT        Fits of the quarter computed and cut
+0x000240    CANDIDATES      Candidate words sent with their valid bit set,
+                            both slots
+0x000241    CLOCK_LOSSES    Losses of the crossing clock (section 10.3)
+0x000242    HIST_OVERFLOW   Bit p - 1 plane p histogram, bit 8 delta-theta
+                            histogram, set when a hit was not counted
+0x000243    HIST_CONTROL    Histogram control, section 15.6
+0x000244    MON_STATUS      Snapshot and clear state, section 15.4
+==========  ==============  ==================================================
+
+CLOCK_LOSSES counts the losses that the core sees outside a core reset.
+Every loss is followed by a core reset, which clears the other counters, so
+this count is kept through a core reset and is cleared only by the clear
+command. It counts from zero after configuration.
+
+15.4 Snapshot and Clear
+-----------------------
+
+A snapshot (CONTROL bit 8) and a clear (CONTROL bit 9) reach the core
+through toggle synchronizers. Each starts a pass of the sweep, and the
+pending counts of all slots are copied in the core cycle where the pass
+starts. This cycle is the instant of the command. A snapshot pass writes the
+counts at that instant into the snapshot copy. A clear pass restarts every
+count from zero at that instant and sets every word of the copy to zero.
+A core reset runs a clear pass of its own.
+
+The register MON_STATUS is given in the following table.
+
+======  ==============  ===================================================
+Bits    Name            Meaning
+======  ==============  ===================================================
+0       SNAPSHOT_BUSY   A snapshot pass runs
+1       CLEAR_BUSY      A clear pass runs, including the pass after reset
+15:8    SNAPSHOTS       Snapshot passes completed, wrapping at 256
+23:16   CLEARS          Clear passes completed, wrapping at 256
+======  ==============  ===================================================
+
+The timing of a command in core cycles (8.33 ns) is given in the following
+table.
+
+=============================================  ============  =========
+Step                                           Cycles        Time
+=============================================  ============  =========
+Toggle synchronizer to the pending command     3             25 ns
+Command to the instant, no pass running        at most 5     42 ns
+Instant to the end of the pass                 516           4.30 us
+Command to the instant, behind a running pass  at most 521   4.34 us
+=============================================  ============  =========
+
+Counter words read the copy of the last completed snapshot pass. A read
+during a snapshot pass returns the previous copy, and the new copy is shown
+at once for every word when MON_STATUS bits 15:8 change. A read during a
+clear pass returns zero. Only one pass runs at a time. A command that
+arrives during a pass waits for its end, a clear before a snapshot, and a
+second command of one kind that arrives while the first still waits is
+merged with it. A clear also clears CLOCK_LOSSES and the histograms
+(section 15.6).
+
+An event reaches its pending counter one or two core cycles after it enters
+the monitor. An event in those cycles around the instant therefore falls in
+this snapshot or only in the next one, and no event is lost or counted
+twice.
+
+15.5 Strip Occupancy Histograms
+-------------------------------
+
+Plane p has a histogram of 1,024 bins at 0x030000 + 0x400 (p - 1) + k,
+where k = 64 chip + address is the strip of a hit. Every hit counted by
+HITS adds one to its bin, also two hits of one frame on one strip. The bins
+of a plane are kept in two blocks, one for hit slots 0 and 1 and one for
+slots 2 and 3, and a read returns their sum. Each half of a bin is an
+18-bit count that stops at its full scale of 262,143. A hit that finds its
+half at full scale is not counted and sets bit p - 1 of HIST_OVERFLOW. The bin word is given in the following table.
+
+======  =========  ======================================================
+Bits    Name       Meaning
+======  =========  ======================================================
+18:0    COUNT      Sum of the two halves, at most 524,286
+31      SATURATED  At least one half stands at full scale
+======  =========  ======================================================
+
+Both halves take two hits of every crossing, so the histograms follow the
+full input rate of four hits per plane per crossing. A strip hit in slots 0
+and 1 of every crossing brings its first half to full scale after 131,072
+crossings (3.3 ms).
+
+15.6 Delta-Theta Histogram and Histogram Control
+------------------------------------------------
+
+The delta-theta histogram counts every candidate word sent with its valid
+bit set, in both slots. Bin b (0 to 255) at 0x032000 + b counts the words
+whose delta-theta field (bits 23:16, signed, LSB 2^-13 rad) equals
+b - 128. The cut at DT_LIMIT of at most 3,932 keeps every
+candidate in bins 5 to 251. A bin is an 18-bit count with the full scale,
+the word format (bit 31 at full scale) and the overflow rule of one half
+of a strip bin, and its flag is bit 8 of HIST_OVERFLOW.
+
+The register HIST_CONTROL is given in the following table.
+
+======  ========  ======  ======  ============================================
+Bits    Name      Access  Reset   Meaning
+======  ========  ======  ======  ============================================
+0       ENABLE    RW      1       Histograms count. When clear, they hold.
+1       CLEAR     W1      0       Clears all bins and HIST_OVERFLOW
+2       CLEARING  R       1       A histogram clear runs
+======  ========  ======  ======  ============================================
+
+A histogram clear starts with a CLEAR write, a clear command or a core
+reset. Counting stops at once, zeros are written from six cycles later at
+one bin of every block per three cycles, and the clear ends after 3,078
+cycles (25.7 us). Hits that reach the histograms during the clear are not
+counted, and a bin read during the clear returns zero. The counters and
+HITS are not affected by ENABLE or CLEAR. A bin read returns the live
+count (section 15.7).
+
+15.7 Register Access
+--------------------
+
+The monitor answers a read of a counter or histogram word within 12 core
+cycles. A read or write of an unmapped address in its ranges ends with
+err. A write to a mapped word other than HIST_CONTROL is acknowledged and
+has no effect.
+
+A bin is read in the tick of its blocks that neither reads nor writes a
+hit, so the read returns the count of all crossings whose hits were
+written before that tick. The two halves of a strip bin are updated in the
+same ticks, so their sum always belongs to one crossing boundary.
