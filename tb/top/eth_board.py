@@ -22,25 +22,42 @@ COEF_BASE = 0x020000
 KT_BASE = 0x020100
 ROI_BASE = 0x021000
 
-# Read-only blocks whose word layout belongs to their units, with domain
+# Blocks with their domain, and the words they map (None: every word)
 STATUS_BLOCKS = (
-    (0x000100, 0x000180, "core"),
-    (0x000180, 0x0001C0, "rxl"),
-    (0x0001C0, 0x000200, "rxr"),
-    (0x000200, 0x000260, "core"),
-    (0x000300, 0x000320, "eth"),
-    (0x000320, 0x000340, "eth"),
-    (0x000340, 0x000360, "eth"),
-    (0x000360, 0x000370, "tx"),
-    (0x030000, 0x032100, "core"),
+    (0x000100, 0x000180, "core", None),
+    (0x000180, 0x0001C0, "rxl", lambda a: (a & 0xF) < 3),
+    (0x0001C0, 0x000200, "rxr", lambda a: (a & 0xF) < 3),
+    (0x000200, 0x000260, "core", None),
+    (0x000300, 0x000320, "eth", None),
+    (0x000320, 0x000340, "eth", lambda a: a <= 0x32A or 0x330 <= a <= 0x332),
+    (0x000340, 0x000360, "eth", lambda a: a <= 0x34B),
+    (0x000360, 0x000370, "tx", lambda a: a <= 0x361),
+    (0x030000, 0x032100, "core", None),
 )
 
 DOMAINS = ("core", "rxl", "rxr", "tx", "eth")
 
-# Counters of the protocol engine in the order of their table; the input
-# FIFO never overflows under this client, and the reference has no FIFO
-PROTOCOL_COUNTERS = ("starts", "requests", "executed", "resent", "drop_overflow", "drop_malformed",
-                     "drop_client", "drop_session", "drop_sequence", "evictions", "bus_errors", "resets")
+# Counters of the protocol engine from 0x000340, in address order
+PROTOCOL_COUNTERS = ("starts", "requests", "executed", "resent", "drop_malformed", "drop_client",
+                     "drop_session", "drop_sequence", "evictions", "bus_errors", "resets", "replies")
+
+# Counters of the Ethernet unit from 0x000320, in address order
+MAC_COUNTERS = ("RX_GOOD", "RX_FCS", "RX_LENGTH", "RX_DROPPED", "ARP", "ICMP", "UDP", "UDP_DROPPED",
+                "IPV4_DROPPED", "TX_FRAMES", "RX_OVERFLOW")
+
+
+def protocol_counter(engine, name, replies):
+    """A protocol counter as a read inside a request sees it: the counters
+    take a request's events when it finishes, RESETS counts the reset at
+    start-up, and REPLIES comes from the replies sent so far."""
+    if name == "replies":
+        return replies
+    value = engine.counters.get(name, 0)
+    if name == "requests":
+        value -= 1
+    if name == "resets":
+        value += 1
+    return value
 
 
 def sign_extend(value, bits):
@@ -90,17 +107,17 @@ CONFIG = {
     0x000022: ("IP_ADDR", [Field(0, 32, BOARD_IP)]),
 }
 
-# Readout destination, reset value not specified
+# Readout destination: broadcast MAC, 192.168.1.1, ports 50002
 READOUT = {
-    0x000028: ("READOUT_MAC_HI", 0xFFFF),
-    0x000029: ("READOUT_MAC_LO", 0xFFFFFFFF),
-    0x00002A: ("READOUT_IP", 0xFFFFFFFF),
-    0x00002B: ("READOUT_PORTS", 0xFFFFFFFF),
+    0x000028: ("READOUT_MAC_HI", [Field(0, 16, 0xFFFF)]),
+    0x000029: ("READOUT_MAC_LO", [Field(0, 32, 0xFFFFFFFF)]),
+    0x00002A: ("READOUT_IP", [Field(0, 32, 0xC0A80101)]),
+    0x00002B: ("READOUT_PORTS", [Field(0, 16, 50002), Field(16, 16, 50002)]),
 }
+CONFIG.update(READOUT)
 
 REGISTER_NAMES = {0: "ID", 1: "VERSION", CONTROL: "CONTROL", STATUS: "STATUS"}
 REGISTER_NAMES.update({address: name for address, (name, _) in CONFIG.items()})
-REGISTER_NAMES.update({address: name for address, (name, _) in READOUT.items()})
 
 
 def reset_word(address):
@@ -144,7 +161,7 @@ def table_kind(address):
 def table_word(kind, index, value):
     """Stored form of a written table word."""
     if kind == "trans":
-        return value & 0x7FFFFFF
+        return value & 0x1FFFFFFF
     if kind == "coef":
         return value & (0x1F if index % 8 == 4 else 0x3FFFF)
     if kind == "kt":
@@ -153,19 +170,30 @@ def table_word(kind, index, value):
 
 
 def table_read(kind, index, stored):
-    """Read-back form: coefficients sign-extended from bit 17."""
-    if kind == "coef" and index % 8 != 4:
-        return sign_extend(stored, 18) & 0xFFFFFFFF
+    """Read-back form: the stored bits with zero above them."""
     return stored
 
 
 def domain_of(address):
+    """Domain of a word the board maps, or None for an unmapped word."""
+    if address < 0x100:
+        return "eth" if address in REGISTER_NAMES else None
+    for low, high, domain, mapped in STATUS_BLOCKS:
+        if low <= address < high:
+            return domain if mapped is None or mapped(address) else None
+    if table_kind(address) is not None or COEF_BASE <= address < COEF_BASE + 0x80:
+        return "core"
+    return None
+
+
+def block_domain(address):
+    """Domain of the block that holds an address, mapped or not."""
     if address < 0x100:
         return "eth"
-    for low, high, domain in STATUS_BLOCKS:
+    for low, high, domain, _ in STATUS_BLOCKS:
         if low <= address < high:
             return domain
-    if table_kind(address) is not None or COEF_BASE <= address < COEF_BASE + 0x80:
+    if TRANS_BASE <= address < TRANS_BASE + 0x2000 or COEF_BASE <= address < ROI_BASE + 0x1000:
         return "core"
     return None
 
@@ -196,13 +224,12 @@ class BoardRegisters:
         for address in CONFIG:
             self.words[address] = reset_word(address)
         self.words[CONTROL] = 1
-        for address in READOUT:
-            self.words[address] = None
         self.counters = None
         self.counter_map = {}
 
     def count_protocol(self, base, counters):
-        """Reads of the protocol counters at base give the reference's own."""
+        """Reads of the protocol counters at base give the reference's own,
+        as a function that returns them by name."""
         self.counters = counters
         self.counter_map = {base + index: name for index, name in enumerate(PROTOCOL_COUNTERS)}
 
@@ -248,7 +275,7 @@ class BoardRegisters:
         if not self.answered(address):
             return False, 0
         if address in self.counter_map:
-            return True, self.counters.get(self.counter_map[address], 0) & 0xFFFFFFFF
+            return True, self.counters(self.counter_map[address]) & 0xFFFFFFFF
         if address in self.words:
             return True, self.words[address]
         if address == 0:
@@ -266,24 +293,16 @@ class BoardRegisters:
 
     def write(self, address, value):
         self.accesses.append(("write", address))
-        if not self.answered(address):
+        writable = address < 0x100 or table_kind(address) is not None or address in (0x331, 0x332)
+        if not self.answered(address) or not writable:
             return False
         if address in CONFIG:
             self.words[address] = written_word(address, value)
-        elif address in READOUT:
-            self.words[address] = value & READOUT[address][1]
         elif address == CONTROL:
             self.words[CONTROL] = value & 1
-        elif address < 0x100:
-            pass
-        else:
+        elif address >= 0x100 and table_kind(address):
             kind = table_kind(address)
-            if kind is None:
-                # Writes to status blocks or undefined table words have no
-                # specified outcome, and the cases never make them
-                self.notes.append((address, domain_of(address), "write without a defined outcome"))
-            else:
-                self.tables[kind[0]][kind[1]] = table_word(kind[0], kind[1], value)
+            self.tables[kind[0]][kind[1]] = table_word(kind[0], kind[1], value)
         return True
 
     # ------------------------------------------------------------------

@@ -18,18 +18,20 @@ from mmtp_model import regproto as rp  # noqa: E402
 
 US = ec.US
 NS = ec.NS
-START_PS = 100 * US
+START_PS = 100 * NS
 CROSSING_PS = 25000
 FIRST_TRAFFIC_PS = 10 * US
 ETH_RESET_HOLD_PS = 2 * US
 AFTER_RESET_PS = 6 * US
 REGPROTO_DIR = os.path.join(HERE, "..", "..", "tests", "cases", "regproto")
 
-# Scratch words of the region table, rows YI 56 to 63, which no slope of the
-# active area reaches
-SCRATCH = eb.ROI_BASE + 0xE00
-ERROR_EDGE = eb.ROI_BASE + 0x1000
+# Scratch words in the translation table of plane 8, used only before the
+# planes are unmasked and restored after use; the word past the table has
+# no target and ends in err
+SCRATCH = eb.TRANS_BASE + 0x1C00
+ERROR_EDGE = eb.TRANS_BASE + 0x2000
 LONG_CASE_REQUESTS = 1000
+UNMASK_WAIT_ROWS = 64
 
 
 class ScenarioError(Exception):
@@ -57,10 +59,40 @@ class Driver:
         self.notes = []
         self.checks = []
         self.counter_base = None
+        self.initial_trans = list(self.board.tables["trans"])
+        self.touched = set()
+        self.sent_replies = 0
 
     def count_protocol(self, base):
         self.counter_base = base
-        self.board.count_protocol(base, self.engine.counters)
+        self.board.count_protocol(base, lambda name: eb.protocol_counter(self.engine, name, self.sent_replies))
+
+    def restore_scratch(self, run, info):
+        """Writes the image values back over every scratch word written,
+        with a check that this was done before the planes were unmasked."""
+        words = sorted(self.touched)
+        self.touched = set()
+        ops, start = [], None
+        for index, address in enumerate(words):
+            if start is None:
+                start = address
+            if index + 1 == len(words) or words[index + 1] != address + 1 or address + 1 - start == 300:
+                values = [self.initial_trans[a - eb.TRANS_BASE] for a in range(start, address + 1)]
+                ops.append(write_inc(start, values))
+                start = None
+        note = "scratch words restored %d" % len(self.checks)
+        batch, size = [], 0
+        for op in ops:
+            if size + 2 + op.count > 360:
+                run(*batch, plan={"note": note})
+                batch, size = [], 0
+            batch.append(op)
+            size += 2 + op.count
+        if batch:
+            run(*batch, plan={"note": note})
+        unmask_ps = START_PS + CROSSING_PS * (info["preroll"] + info["first_bcr"] + UNMASK_WAIT_ROWS)
+        self.checks.append({"kind": "before", "note": note, "time": unmask_ps,
+                            "what": "scratch table words restored before the planes are unmasked"})
 
     def client(self, name, index, port):
         if name not in self.clients:
@@ -94,6 +126,7 @@ class Driver:
             self.expect_nothing(label)
             return None
         reply = self.engine.start(client.key, nonce)
+        self.sent_replies += 1
         self.replies[client.name].append(reply)
         self.sessions[client.name] = reply.session
         self.expect_reply(label, client.reply_match(ec.FLAG_START | ec.FLAG_REPLY, nonce=nonce & 0xFFFF),
@@ -112,6 +145,14 @@ class Driver:
         if reply is None:
             self.expect_nothing(label)
             return None
+        self.sent_replies += 1
+        for op, result in zip(ops, reply.results):
+            if op.kind in ("write", "write-inc"):
+                step = 1 if op.kind == "write-inc" else 0
+                for index in range(max(result.done, 1 if result.status == "ok" else result.done)):
+                    address = op.address + step * index
+                    if SCRATCH <= address < ERROR_EDGE:
+                        self.touched.add(address)
         self.replies[client.name].append(reply)
         self.expect_reply(label, client.reply_match(ec.FLAG_REPLY, session & 0xFFFF, seq & 0xFFFF),
                           ec.reply_timeout(ops))
@@ -143,6 +184,15 @@ class Driver:
                               ec.REPLY_TIMEOUT_PS)
         else:
             self.expect_nothing(label)
+        return label
+
+    def raw(self, frame, note, fcs=False):
+        """A frame for the board to drop; fcs adds a good FCS to a body
+        shorter than 60 bytes, which makes a runt."""
+        if fcs:
+            frame = frame + ef.fcs(frame)
+        label = self.schedule.frame(ef.wire(frame), {"role": "drop", "note": note}, **self.take_gate())
+        self.expect_nothing(label)
         return label
 
     def icmp(self, client, ident, sequence, data, bad_fcs=False, error_byte=None):
@@ -282,12 +332,15 @@ def run_case_file(driver, case, index):
                                             41000 + 16 * index + number)
         return letters[letter]
 
-    # Scratch words cleared, then a reset frees the slots, as a fresh board
+    # Scratch words cleared; a file with three clients or more needs free
+    # slots, as on a fresh board, which an Ethernet reset gives
     setup = driver.client("setup.%s" % case.name, 15, 40000 + index)
     run = driver.session(setup, 0x5E00 + index)
     run(write_inc(SCRATCH, [0] * 192), write_inc(ERROR_EDGE - 2, [0, 0]),
         plan={"case": case.name, "note": "scratch cleared"})
-    driver.eth_reset()
+    names = {line.split()[1] for _, line in case.expanded if line.startswith("send ")}
+    if len(names) >= 3:
+        driver.eth_reset()
 
     base = driver.engine.session_counter
     counters = dict(driver.engine.counters)
@@ -323,11 +376,11 @@ def run_case_file(driver, case, index):
         if driver.replies[who.name]:
             raise ScenarioError("%s: replies to %s never expected" % (case.name, letter))
 
-    # Protocol counters, compared with the reference's own
+    # Protocol counters, compared with the reference's own after a snapshot
     if driver.counter_base is not None:
         probe = driver.client("counters.%s" % case.name, 14, 40100 + index)
         run = driver.session(probe, 0xC700 + index)
-        run(read_inc(driver.counter_base, len(eb.PROTOCOL_COUNTERS)),
+        run(*snapshot_ops(driver.counter_base, len(eb.PROTOCOL_COUNTERS)),
             plan={"case": case.name, "note": "protocol counters after %s" % case.name})
 
 
@@ -388,6 +441,14 @@ def scenario_regproto(driver, args, case_info):
                                 "board's reply rate, beyond a CI run" % (case.name, case.sends, case.sends * 1.5e-3))
             continue
         run_case_file(driver, case, index)
+    tool = driver.client("regproto.restore", 13, 40200)
+    driver.restore_scratch(driver.session(tool, 0x5E5E), case_info)
+
+
+def snapshot_ops(base, count):
+    """CONTROL snapshot with the trigger enabled, 16 reads of ID while the
+    copy is made (50 cycles at most), then the counters."""
+    return [write(eb.CONTROL, 0x101), read(0, 16), read_inc(base, count)]
 
 
 # ----------------------------------------------------------------------------
@@ -406,9 +467,10 @@ def scenario_basics(driver, args, case_info):
     driver.icmp(tool, 0x1234, 2, b"")
 
     run = driver.session(tool, 0x0B0B)
-    counter = case_info.get("mac_fcs_counter")
-    counter_ops = [read(counter)] if counter is not None else []
-    before = run(read(0), *counter_ops, plan={"note": "counters before the bad frames"})
+    counters = case_info.get("mac_counters")
+    counter_ops = snapshot_ops(counters, len(eb.MAC_COUNTERS)) if counters is not None else [read(0)]
+    run(*counter_ops, plan={"note": "MAC counters before"})
+    before = len(driver.schedule) - 1
 
     # Frames the stack must drop, none reaches the engine or gets an answer
     driver.icmp(tool, 0x1234, 3, bytes(range(56)), bad_fcs=True)
@@ -432,6 +494,18 @@ def scenario_basics(driver, args, case_info):
                        ef.ipv4(tool.ip, ef.BOARD_IP, ef.PROTO_UDP,
                                ef.udp(tool.ip, ef.BOARD_IP, tool.port, ef.REGISTER_PORT + 1, payload))))
 
+    # Frames of every receive rule
+    driver.arp(tool, target_ip=bytes([192, 168, 1, 12]), answered=False)
+    driver.raw(ef.arp_request(tool.mac, tool.ip)[:14 + 28] + b"", "runt ARP", fcs=True)
+    driver.raw(tool.frame(bytes(1480)), "overlong UDP")
+    driver.raw(ef.ethernet(ef.BOARD_MAC, tool.mac, 0x86DD, bytes(60)), "other EtherType")
+    driver.raw(ef.ethernet(ef.BOARD_MAC, tool.mac, ef.ETHERTYPE_IPV4,
+                           ef.ipv4(tool.ip, ef.BOARD_IP, ef.PROTO_ICMP, bytes([13, 0, 0xF2, 0xFF]) + bytes(16))),
+               "ICMP timestamp")
+    driver.raw(tool.frame(b""), "empty UDP")
+    driver.raw(ef.ethernet(ef.BOARD_MAC, tool.mac, ef.ETHERTYPE_IPV4,
+                           ef.ipv4(tool.ip, ef.BOARD_IP, 6, bytes(20))), "TCP")
+
     # The same sequence number with good frames now runs once
     run(write(SCRATCH, 0x22), read(SCRATCH), plan={"note": "first good copy"})
 
@@ -444,14 +518,15 @@ def scenario_basics(driver, args, case_info):
     second(read_inc(SCRATCH + 0x40, 100), write(SCRATCH + 0x40, 0x77), read(SCRATCH + 0x40),
            plan={"note": "overlapping request B"})
 
-    after = run(read(0), *counter_ops, plan={"note": "counters after the bad frames"})
-    if counter is not None:
-        driver.checks.append({"kind": "counter_rise", "address": counter, "rise": 2,
-                              "before": before.seq, "after": after.seq, "client": tool.name,
-                              "what": "MAC frames with a bad FCS"})
+    run(*counter_ops, plan={"note": "MAC counters after"})
+    after = len(driver.schedule) - 1
+    if counters is not None:
+        driver.checks.append({"kind": "mac_counters", "address": counters, "before": before, "after": after,
+                              "what": "MAC counters rose by the frames between"})
     else:
-        driver.checks.append({"kind": "missing", "what": "MAC bad-frame counter address not known"})
+        driver.checks.append({"kind": "missing", "what": "MAC counter address not known"})
     driver.arp(tool)
+    driver.restore_scratch(run, case_info)
 
 
 def bad_fcs_frame(client, payload):
@@ -470,6 +545,7 @@ def bad_ip_checksum_frame(client, payload):
 # ----------------------------------------------------------------------------
 
 CONFIG_VALUES = [0x00000000, 0xFFFFFFFF, 0x55555555, 0xAAAAAAAA]
+BLOCK_READ = [read_inc(0, 4), read_inc(0x10, 9), read_inc(0x20, 3), read_inc(0x28, 4)]
 
 
 def field_values(field):
@@ -485,9 +561,9 @@ def scenario_config(driver, args, case_info):
     tool = driver.client("config", 3, 43000)
     run = driver.session(tool, 0xC0F1)
 
-    run(read_inc(0, 0x30), plan={"note": "reset values of the block"})
+    run(*BLOCK_READ, plan={"note": "reset values of the block"})
     for address, (name, fields) in eb.CONFIG.items():
-        if name in ("MAC_ADDR_HI", "MAC_ADDR_LO", "IP_ADDR"):
+        if name in ("MAC_ADDR_HI", "MAC_ADDR_LO", "IP_ADDR", "READOUT_PORTS"):
             continue
         ops = []
         for field in fields:
@@ -508,12 +584,10 @@ def scenario_config(driver, args, case_info):
     run(write(eb.CONTROL, 0), read(eb.CONTROL), write(eb.CONTROL, 0x101), read(eb.CONTROL),
         write(eb.CONTROL, 0x201), read(eb.CONTROL), write(eb.CONTROL, 1), read(eb.CONTROL),
         plan={"note": "CONTROL enable, snapshot and clear"})
-    unused = [address for address in range(0x100) if address not in eb.REGISTER_NAMES]
-    for start in range(0, len(unused), 100):
-        run(*[write(address, 0xFFFFFFFF) for address in unused[start:start + 100]],
-            plan={"note": "unused words written"})
-    run(read_inc(0x04, 12), read_inc(0x19, 7), read_inc(0x23, 5), read_inc(0x2C, 0x100 - 0x2C),
-        plan={"note": "unused words read"})
+    # Words of the block that hold no register end in err
+    for address in (0x04, 0x0F, 0x19, 0x1F, 0x23, 0x27, 0x2C, 0x80, 0xFF):
+        run(write(address, 0xFFFFFFFF), plan={"note": "unmapped word %02X written" % address})
+        run(read(address), plan={"note": "unmapped word %02X read" % address})
 
     # Readout destination: no reset value given, so written first
     run(write(0x28, 0x12345678), write(0x29, 0x9ABCDEF0), write(0x2A, 0xC0A80164),
@@ -533,7 +607,9 @@ def scenario_config(driver, args, case_info):
     run(read(0x22), write(0x22, eb.BOARD_IP), plan={"note": "at the moved IP, moved back"},
         frame=lambda payload: tool.frame(payload, board_ip=moved_ip))
     driver.arp(tool)
-    run(read_inc(0, 0x30), plan={"note": "block after the test", "restored": True})
+    run(*[write(address, eb.reset_word(address)) for address in range(0x28, 0x2C)],
+        plan={"note": "readout words restored"})
+    run(*BLOCK_READ, plan={"note": "block after the test", "restored": True})
     bcr_ps = START_PS + CROSSING_PS * (case_info["preroll"] + case_info["first_bcr"])
     driver.checks.append({"kind": "before", "note": "block after the test", "time": bcr_ps,
                           "what": "configuration restored before the first BCR"})
@@ -652,14 +728,15 @@ RESET_TARGETS = {
 
 
 def scenario_resets(driver, args, case_info):
-    """args: DOMAIN COUNT FIRST_DELAY STEP EVERY_US START_US. Each request writes the
+    """args: DOMAIN COUNT FIRST_DELAY STEP EVERY_US START_US, the start from
+    the first crossing edge at 0.1 us. Each request writes the
     reset command and then reads ID DELAY times, a delay line of bus
     accesses, before it touches the domain. The delay grows by STEP from
     request to request, so the access walks across the end of the reset."""
     domain = args[0]
     count, first, step = int(args[1]), int(args[2]), int(args[3])
     every = int(args[4]) * US
-    start = case_info["first_row_ps"] + int(args[5]) * US
+    start = START_PS + int(args[5]) * US
     tool = driver.client("reset.%s" % domain, 5 + list(RESET_TARGETS).index(domain), 45000 + len(driver.clients))
     run = driver.session(tool, 0x4E00 + len(driver.clients))
     bit, target = RESET_TARGETS[domain]
@@ -679,7 +756,10 @@ def scenario_resets(driver, args, case_info):
         run(read(word), plan={"note": "%s reset %d, read again" % (domain, k)})
         traffic_request(run, k, "%s reset %d" % (domain, k))
         row = (start + k * every - START_PS) // CROSSING_PS - case_info["preroll"]
-        driver.rules += reset_rules(domain, row, case_info)
+        if row >= 0:
+            driver.rules += reset_rules(domain, row, case_info)
+    if domain == "core":
+        driver.restore_scratch(run, case_info)
 
 
 def reset_rules(domain, row, case_info):
@@ -695,24 +775,26 @@ def reset_rules(domain, row, case_info):
 
 
 def scenario_eth_reset(driver, args, case_info):
-    """args: COUNT EVERY_US START_US. Traffic of two clients; the Ethernet
-    domain is held while a read is in flight, then both clients start
-    again."""
+    """args: COUNT EVERY_US START_US, the start from the first crossing
+    edge at 0.1 us. Traffic of two clients; the Ethernet domain is held
+    while a read is in flight, then both clients start again."""
     count = int(args[0])
     every = int(args[1]) * US
     clients = [driver.client("ethreset.%d" % i, 10 + i, 46000 + i) for i in range(2)]
+    restore = [write(address, eb.reset_word(address)) for address in (0x29, 0x2A)]
     for k in range(count):
-        driver.at(case_info["first_row_ps"] + int(args[2]) * US + k * every)
+        driver.at(START_PS + int(args[2]) * US + k * every)
         runs = [driver.session(who, 0x3300 + 16 * k + i) for i, who in enumerate(clients)]
         for i, run in enumerate(runs):
-            run(write(SCRATCH + 0x1E0 + i, 0x10 * k + i), read(SCRATCH + 0x1E0 + i), read(0x10),
+            run(write(0x29 + i, 0xC0A80100 + 0x10 * k + i), read(0x29 + i), read(0x10),
                 plan={"note": "before Ethernet reset %d" % k})
 
         # A read in flight when the reset comes may or may not be answered
-        runs[0](read(0), read_inc(SCRATCH + 0x1E0, 2),
+        runs[0](read(0), read_inc(0x29, 2),
                 plan={"note": "in flight at Ethernet reset %d" % k, "uncertain": True})
         driver.gate = {"ref": len(driver.schedule) - 1, "timeout": 0, "gap": 300 * NS, "match": "-"}
         driver.eth_reset()
+    driver.session(clients[1], 0x33FF)(*restore, plan={"note": "readout words restored"})
 
 
 # ----------------------------------------------------------------------------
@@ -733,16 +815,21 @@ def scenario_traffic(driver, args, case_info):
         if k % 5 == 4:
             driver.arp(tool)
             driver.icmp(tool, 0x4444, k & 0xFFFF, bytes(range(k % 64)))
-    run(write(0x15, 400), write(0x17, eb.reset_word(0x17)), plan={"note": "traffic restored"})
+    run(*TRAFFIC_RESTORE, plan={"note": "traffic restored"})
 
 
 def traffic_request(run, k, note):
-    """Stored-only configuration words and a table word, written and read.
-    The table access comes last, so a core reset never skips the others."""
-    value = (0x30 + k) & 0xFF
+    """Configuration words that the trigger does not use, written and read,
+    then a translation entry read. The table access comes last, so a core
+    reset never skips the others. The readout ports stay away from 50001,
+    so that no readout packet looks like a reply."""
     run(write(0x15, 100 + k % 300), read(0x15), write(0x17, 0x0A00 | (k % 40)), read(0x17),
-        read_inc(0, 2), write(SCRATCH + 0x1C0 + k % 16, value), read(SCRATCH + 0x1C0 + k % 16),
+        write(0x2A, 0xC0A801C8 + k % 50), write(0x2B, ((50100 + k % 100) << 16) | (50150 + k % 40)),
+        read_inc(0x2A, 2), read_inc(0, 2), read(eb.TRANS_BASE + (97 * k) % 0x2000),
         plan={"note": note, "traffic": True})
+
+
+TRAFFIC_RESTORE = [write(address, eb.reset_word(address)) for address in (0x15, 0x17, 0x2A, 0x2B)]
 
 
 SCENARIOS = {
@@ -769,7 +856,7 @@ def prepare(case, out, rows):
     info = {"preroll": case.preroll, "first_bcr": stimulus.FIRST_BCR, "rows": rows,
             "bcr_period": case.bcr_period or 3564,
             "first_row_ps": START_PS + CROSSING_PS * case.preroll,
-            "mac_fcs_counter": case.eth_settings.get("mac_fcs_counter")}
+            "mac_counters": case.eth_settings.get("mac_counters")}
     if any(words[0] == "tables" for words in case.eth):
         plane = int(next(words for words in case.eth if words[0] == "tables")[1:][0] or 1)
         os.replace(table_dir, os.path.join(out, "tables_model"))

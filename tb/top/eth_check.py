@@ -14,6 +14,7 @@ frame sent must come back unchanged. Prints one line per check and then
 import argparse
 import json
 import os
+import struct
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -52,7 +53,7 @@ ETH_INJECTIONS = {
     "arp-wrong": "the sender MAC of the first ARP reply changed",
     "icmp-data": "one data byte of the first echo reply changed",
     "bad-frame-good": "the first frame sent with a bad FCS taken as good",
-    "counter": "the counter read after the bad frames lowered by one",
+    "counter": "the rise of RX_FCS between the two MAC counter reads lowered by one",
     "late": "every reply captured 1 ms later",
     "sweep-ok": "every BUS_ERROR of a reset sweep turned into OK",
     "schedule-cut": "the end of the schedule missing from the PHY log",
@@ -60,7 +61,7 @@ ETH_INJECTIONS = {
 }
 
 
-FORMAT_CHECK = "frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding"
+FORMAT_CHECK = "frames sent by the board: preamble, FCS, headers, checksums, padding"
 REPLY_CHECK = "register replies equal the reference"
 
 # Check that each injection must break
@@ -80,7 +81,7 @@ ETH_BREAKS = {
     "arp-wrong": "ARP requests answered",
     "icmp-data": "ICMP echo answered with the same data",
     "bad-frame-good": "ICMP echo answered with the same data",
-    "counter": "MAC frames with a bad FCS counted",
+    "counter": "MAC counters rose by the frames between",
     "late": REPLY_CHECK,
     "sweep-ok": "core reset sweep: access refused in reset and accepted after it",
     "schedule-cut": "PHY schedule ran to its end",
@@ -135,6 +136,7 @@ class PhyLog:
         self.done = None
         self.mdio = []
         self.phy_reset = []
+        self.links = []
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 fields = line.split()
@@ -166,6 +168,8 @@ class PhyLog:
             self.mdio.append(fields[1:])
         elif kind == "P":
             self.phy_reset.append((int(fields[1]), fields[2]))
+        elif kind == "L":
+            self.links.append(int(fields[1]))
         elif kind != "C":
             raise ValueError(kind)
 
@@ -183,6 +187,66 @@ def read_schedule(path):
                 entry["raw"] = bytes.fromhex(fields[8])
             lines.append(entry)
     return lines
+
+
+# ----------------------------------------------------------------------------
+# Receive rules of the Ethernet unit
+# ----------------------------------------------------------------------------
+
+def board_header_errors(parsed):
+    """Fields that every frame of the board carries: zero padding, and an
+    IPv4 header with type of service 0, identification 0, DF and TTL 64,
+    and a UDP checksum of 0."""
+    errors = []
+    if any(getattr(parsed, "padding", b"")):
+        errors.append("padding not zero")
+    if hasattr(parsed, "ttl"):
+        fields = (parsed.tos, parsed.ident, parsed.fragment, parsed.ttl)
+        if fields != (0, 0, 0x4000, 64):
+            errors.append("IPv4 type of service, identification, flags and TTL %s" % (fields,))
+    if parsed.kind == "udp" and getattr(parsed, "udp_checksum", 0):
+        errors.append("UDP checksum %04X, not 0" % parsed.udp_checksum)
+    return errors
+
+
+def rx_outcome(raw, error_byte, board_mac, board_ip):
+    """Counters of the Ethernet unit that a frame sent to the board raises,
+    and what the board does with it: 'arp', 'icmp', 'udp' or None."""
+    start = raw.index(0xD5) + 1 if 0xD5 in raw[:9] else None
+    frame = raw[start:] if start is not None else b""
+    n = len(frame)
+    if error_byte is not None or n < 4 or not ef.fcs_ok(frame):
+        return ["RX_FCS"], None
+    if n < 64 or n > 1518:
+        return ["RX_LENGTH"], None
+    d = n - 4
+    dest, ethertype = frame[0:6], struct.unpack("!H", frame[12:14])[0]
+    if dest != board_mac and not (ethertype == ef.ETHERTYPE_ARP and dest == ef.BROADCAST):
+        return ["RX_GOOD", "RX_DROPPED"], None
+    if ethertype == ef.ETHERTYPE_ARP:
+        fields = struct.unpack("!HHBBH6s4s6s4s", frame[14:42])
+        if fields[:5] == (1, ef.ETHERTYPE_IPV4, 6, 4, 1) and fields[8] == board_ip:
+            return ["RX_GOOD", "ARP"], "arp"
+        return ["RX_GOOD", "RX_DROPPED"], None
+    if ethertype != ef.ETHERTYPE_IPV4:
+        return ["RX_GOOD", "RX_DROPPED"], None
+    header = frame[14:34]
+    total, fragment = struct.unpack("!H", header[2:4])[0], struct.unpack("!H", header[6:8])[0]
+    if header[0] != 0x45 or ef.checksum(header) != 0 or fragment & 0x3FFF or total < 28 or total > d - 14:
+        return ["RX_GOOD", "IPV4_DROPPED"], None
+    if header[16:20] != board_ip:
+        return ["RX_GOOD", "RX_DROPPED"], None
+    body = frame[34:14 + total]
+    if header[9] == ef.PROTO_ICMP and body[0] == 8 and body[1] == 0:
+        return ["RX_GOOD", "ICMP"], "icmp"
+    if header[9] == ef.PROTO_UDP:
+        length = struct.unpack("!H", body[4:6])[0]
+        if length < 8 or length > total - 20:
+            return ["RX_GOOD", "IPV4_DROPPED"], None
+        if struct.unpack("!H", body[2:4])[0] != ef.REGISTER_PORT or length == 8:
+            return ["RX_GOOD", "UDP_DROPPED"], None
+        return ["RX_GOOD", "UDP"], "udp"
+    return ["RX_GOOD", "RX_DROPPED"], None
 
 
 # ----------------------------------------------------------------------------
@@ -254,7 +318,7 @@ def bus_accesses(tb_log):
             fields = line.split()
             if fields and fields[0] == "bus_req" and len(fields) == 4:
                 pending = (int(fields[1]), int(fields[2], 16), fields[3] == "1")
-            elif fields and fields[0] == "bus_rsp" and len(fields) == 3 and pending:
+            elif fields and fields[0] == "bus_rsp" and len(fields) >= 3 and pending:
                 accesses.append(pending + (int(fields[1]), fields[2] == "1"))
                 pending = None
     return accesses
@@ -276,8 +340,10 @@ class EthRun:
             self.plan = json.load(handle)
         self.board = eb.BoardRegisters(self.plan["table_dir"] or None)
         self.engine = rp.RegProtoEngine(registers=self.board)
+        self.sent_replies = 0
         if self.plan.get("counter_base") is not None:
-            self.board.count_protocol(self.plan["counter_base"], self.engine.counters)
+            self.board.count_protocol(self.plan["counter_base"],
+                                      lambda name: eb.protocol_counter(self.engine, name, self.sent_replies))
         end = max([c.end for c in self.phy.captures] + [t for _, t in self.phy.sent.values()] + [0])
         self.intervals, self.probed = reset_intervals(os.path.join(folder, "tb.log"), end + 1)
         self.failures = {}
@@ -406,25 +472,14 @@ class EthRun:
     # ------------------------------------------------------------------
 
     def delivered(self, entry, parsed, board_mac, board_ip):
-        """Why a sent frame must not reach the stack's clients, or None."""
-        if entry.get("error_byte") is not None:
-            return "RX_ER"
-        if parsed.errors:
-            if "bad-frame-good" in self.inject and any("FCS" in e for e in parsed.errors) \
-                    and not self.stats.get("bad_taken"):
-                self.stats["bad_taken"] = True
-                print("  injected: frame with a bad FCS taken as good")
-                return None
-            return "; ".join(parsed.errors)
-        if parsed.kind == "arp":
+        """Why a sent frame gets no answer and reaches no client, or None."""
+        counters, action = rx_outcome(entry["raw"], entry.get("error_byte"), board_mac, board_ip)
+        if action is None and "bad-frame-good" in self.inject and counters == ["RX_FCS"] \
+                and entry.get("error_byte") is None and not self.stats.get("bad_taken"):
+            self.stats["bad_taken"] = True
+            print("  injected: frame with a bad FCS taken as good")
             return None
-        if parsed.dest != board_mac:
-            return "destination MAC %s" % ef.mac_text(parsed.dest)
-        if parsed.dest_ip != board_ip:
-            return "destination IP %s" % ef.ip_text(parsed.dest_ip)
-        if parsed.kind == "udp" and parsed.dest_port != ef.REGISTER_PORT:
-            return "UDP port %d" % parsed.dest_port
-        return None
+        return None if action else "dropped, %s" % counters[-1]
 
     # ------------------------------------------------------------------
     # Main pass
@@ -454,8 +509,9 @@ class EthRun:
         previous = None
         for capture in self.phy.captures:
             parsed = capture.parsed
-            if parsed.errors:
-                bad.append("frame at %.3f us: %s" % (capture.start / 1e6, "; ".join(parsed.errors)))
+            faults = parsed.errors + board_header_errors(parsed)
+            if faults:
+                bad.append("frame at %.3f us: %s" % (capture.start / 1e6, "; ".join(faults)))
             if capture.errors:
                 errors.append("frame at %.3f us: TX_ER in %d bytes" % (capture.start / 1e6, capture.errors))
             if previous is not None and capture.start - previous.end < MIN_GAP_PS:
@@ -463,7 +519,7 @@ class EthRun:
                                                                       capture.start / 1e6))
             previous = capture
         count = len(self.phy.captures)
-        checks.add("frames sent by the board: preamble, FCS, IPv4, UDP and ICMP checksums, padding",
+        checks.add(FORMAT_CHECK,
                    count > 0 and not bad, "%d frames, %d bad%s" % (count, len(bad), self.first(bad)))
         checks.add("inter-frame gap of 96 ns or more", count > 0 and not gaps,
                    "%d short gaps%s" % (len(gaps), self.first(gaps)))
@@ -514,14 +570,17 @@ class EthRun:
             board_mac, board_ip = history[-1][1], history[-1][2]
             why = self.delivered(entry, parsed, board_mac, board_ip)
             self.sent_kinds.setdefault(info.get("role"), []).append(label)
-            if parsed.kind == "arp":
+            if parsed.kind == "arp" and hasattr(parsed, "arp_op"):
                 self.check_arp(label, parsed, end, next_send.get(label), history, why)
                 continue
-            if parsed.kind == "icmp":
+            if parsed.kind == "icmp" and hasattr(parsed, "icmp_type"):
                 self.check_icmp(label, parsed, end, next_send.get(label), history, why)
                 continue
-            if parsed.kind != "udp":
-                self.fail("frames sent", "line %d is not ARP, ICMP or UDP" % label)
+            if parsed.kind != "udp" or not hasattr(parsed, "source_port") or why is not None and \
+                    ec.decode_request(parsed.payload) is None:
+                if why is None:
+                    self.fail("frames the stack must drop", "line %d is answered by no rule" % label)
+                self.stats["dropped_frames"] = self.stats.get("dropped_frames", 0) + 1
                 continue
             request = ec.decode_request(parsed.payload)
             client = (parsed.source_ip, parsed.source_port)
@@ -561,6 +620,8 @@ class EthRun:
                         self.fail("register replies equal the reference",
                                   "line %d lost to an Ethernet reset without being planned so" % label)
                     continue
+            if expected is not None:
+                self.sent_replies += 1
             self.compare(label, info, expected, reply, end)
 
         for capture in captures:
@@ -721,7 +782,7 @@ class EthRun:
 
     def check_arp(self, label, parsed, end, limit, history, why):
         board_mac, board_ip = history[-1][1], history[-1][2]
-        answered = why is None and parsed.arp_op == 1 and parsed.target_ip == board_ip
+        answered = why is None
         reply = self.find_reply("arp", parsed.source, end, limit, lambda p: p.arp_op == 2)
         self.stats["arp"] = self.stats.get("arp", 0) + 1
         if not answered:
@@ -857,6 +918,8 @@ class EthRun:
             checks.add(check["what"], capture is not None and capture.start < check["time"],
                        "reply at %s, limit %.3f us" % (
                            "none" if capture is None else "%.3f us" % (capture.start / 1e6), check["time"] / 1e6))
+        elif kind == "mac_counters":
+            self.mac_counter_check(checks, check)
         elif kind == "counter_rise":
             found = {}
             for label, info, got in self.reply_of(lambda info: info.get("client") == check["client"]):
@@ -872,6 +935,33 @@ class EthRun:
                 print("  injected: counter one lower")
             checks.add("%s counted" % check["what"], rise == check["rise"],
                        "counter at %#x rose by %d, expected %d" % (check["address"], rise, check["rise"]))
+
+    def mac_counter_check(self, checks, check):
+        """Counters of the Ethernet unit between two snapshots, against the
+        receive rules applied to every frame sent in between. TX_FRAMES is
+        left out, because readout packets may fall in."""
+        values = {}
+        for label in (check["before"], check["after"]):
+            got = self.replies.get(label)
+            if got is None or len(got["results"]) < 3 or len(got["results"][2]["data"]) != len(eb.MAC_COUNTERS):
+                checks.add(check["what"], False, "counters of line %d not read" % label)
+                return
+            values[label] = dict(zip(eb.MAC_COUNTERS, got["results"][2]["data"]))
+        wanted = dict.fromkeys(eb.MAC_COUNTERS, 0)
+        mac, ip = self.board.board_mac(), self.board.board_ip()
+        for entry in self.schedule:
+            if entry["kind"] == "F" and check["before"] < entry["label"] <= check["after"]:
+                for name in rx_outcome(entry["raw"], entry.get("error_byte"), mac, ip)[0]:
+                    wanted[name] += 1
+        rises = {name: (values[check["after"]][name] - values[check["before"]][name]) & 0xFFFFFFFF
+                 for name in eb.MAC_COUNTERS}
+        if "counter" in self.inject:
+            rises["RX_FCS"] -= 1
+            print("  injected: RX_FCS one lower")
+        wrong = ["%s %d, expected %d" % (name, rises[name], wanted[name]) for name in eb.MAC_COUNTERS
+                 if name != "TX_FRAMES" and rises[name] != wanted[name]]
+        checks.add(check["what"], not wrong, "; ".join(wrong) if wrong else ", ".join(
+            "%s +%d" % (name, rises[name]) for name in eb.MAC_COUNTERS if rises[name]))
 
     def sweep_checks(self, checks):
         """Every reset sweep reached both sides of the reset end."""
@@ -925,16 +1015,17 @@ def check_loopback(folder, checks, inject=()):
     checks.add("gaps between frames as scheduled", bool(gaps) and min(gaps) >= MIN_GAP_PS,
                "smallest %.1f ns" % (min(gaps) / 1e3 if gaps else 0.0))
     starts = [start for start, _ in phy.sent.values()]
-    checks.add("frames wait for the PHY reset", bool(phy.phy_reset) and all(
-        start > phy.phy_reset[-1][0] for start in starts), "released at %s" % phy.phy_reset)
+    checks.add("frames wait for the PHY reset and the link", bool(phy.phy_reset) and bool(phy.links) and all(
+        start >= phy.links[0] > phy.phy_reset[-1][0] for start in starts),
+        "released at %s, link at %s" % (phy.phy_reset, phy.links))
     checks.add("hold request made", any(domain == "core" for _, domain, _, _ in phy.holds), "%s" % phy.holds)
     timeouts = [label for label, (_, how) in phy.gates.items() if how == "timeout"]
     matches = [label for label, (_, how) in phy.gates.items() if how == "match"]
     checks.add("gates open on a match and on a time-out", bool(timeouts) and bool(matches),
                "match %s, timeout %s" % (matches, timeouts))
     results = open(os.path.join(folder, "loopback.txt")).read().split("\n")
-    want = ["mdio read 1 796d", "mdio read 17 bc00", "mdio read 4 0de1"]
-    checks.add("MDIO reads and writes", all(line in results for line in want) and len(phy.mdio) == 4,
+    want = ["mdio read 1 796d", "mdio read 10 3800", "mdio read 17 bc00", "mdio read 4 0de1"]
+    checks.add("MDIO reads and writes", all(line in results for line in want) and len(phy.mdio) == 5,
                "; ".join(line for line in results if line.startswith("mdio")))
 
 

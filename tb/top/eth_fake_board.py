@@ -10,6 +10,7 @@ import os
 import struct
 
 import eth_board as eb
+import eth_check
 import eth_client as ec
 import eth_frames as ef
 from mmtp_model import regproto as rp
@@ -22,7 +23,7 @@ RESET_HOLD_PS = 450000
 ACCESS_PS = {"eth": 24000, "core": 48000}
 CONFIG_WRITE_PS = 80000
 OTHER_ACCESS_PS = 150000
-MAC_COUNTER = 0x000320
+MAC_BASE = 0x000320
 
 
 class TimedRegisters(eb.BoardRegisters):
@@ -34,7 +35,7 @@ class TimedRegisters(eb.BoardRegisters):
         self.clock = 0
         self.holds = []
         self.bus = []
-        self.bad_frames = 0
+        self.mac_counts = {}
 
     def answered(self, address):
         domain = eb.domain_of(address)
@@ -50,8 +51,8 @@ class TimedRegisters(eb.BoardRegisters):
 
     def read(self, address):
         ok, value = super().read(address)
-        if ok and address == MAC_COUNTER:
-            value = self.bad_frames
+        if ok and MAC_BASE <= address < MAC_BASE + len(eb.MAC_COUNTERS):
+            value = self.mac_counts.get(eb.MAC_COUNTERS[address - MAC_BASE], 0)
         elif ok and value is None:
             value = 0x5A5A0000 | (address & 0xFFFF)
         return ok, value
@@ -87,8 +88,10 @@ class FakeBoard:
             self.plan = json.load(handle)
         self.registers = TimedRegisters(self.plan["table_dir"] or None)
         self.engine = rp.RegProtoEngine(registers=self.registers)
+        self.replies = 0
         if self.plan.get("counter_base") is not None:
-            self.registers.count_protocol(self.plan["counter_base"], self.engine.counters)
+            self.registers.count_protocol(self.plan["counter_base"],
+                                          lambda name: eb.protocol_counter(self.engine, name, self.replies))
         self.captures = []
         self.log = []
         self.tx_free = 0
@@ -103,11 +106,12 @@ class FakeBoard:
 
     def answer(self, time, frame, error_byte):
         parsed = ef.Parsed(ef.PREAMBLE + frame)
-        if error_byte is not None or parsed.errors:
-            if error_byte is None and not ef.fcs_ok(frame):
-                self.registers.bad_frames += 1
-            return
         mac, ip = self.registers.board_mac(), self.registers.board_ip()
+        counters, action = eth_check.rx_outcome(ef.PREAMBLE + frame, error_byte, mac, ip)
+        for name in counters:
+            self.registers.mac_counts[name] = self.registers.mac_counts.get(name, 0) + 1
+        if action is None:
+            return
         if any(start <= time < stop for start, stop in self.eth_holds):
             return
         if parsed.kind == "arp":
@@ -151,9 +155,10 @@ class FakeBoard:
             for result in reply.results:
                 words.append((ec.OPCODES[result.kind] << 24) | (codes[result.status] << 16) | result.done)
                 words.extend(result.data)
+        self.replies += 1
         payload = struct.pack("!%dI" % len(words), *words)
         frame = ef.udp_frame(mac, ip, ef.REGISTER_PORT, payload, parsed.source, parsed.source_ip,
-                             parsed.source_port)
+                             parsed.source_port, with_checksum=False)
         self.send(max(self.registers.clock, time + ANSWER_PS), frame)
 
     def play(self):

@@ -96,8 +96,8 @@ def udp(source_ip, dest_ip, source_port, dest_port, payload, with_checksum=True)
 
 
 def udp_frame(source_mac, source_ip, source_port, payload, dest_mac=BOARD_MAC, dest_ip=BOARD_IP,
-              dest_port=REGISTER_PORT, ident=0):
-    datagram = udp(source_ip, dest_ip, source_port, dest_port, payload)
+              dest_port=REGISTER_PORT, ident=0, with_checksum=True):
+    datagram = udp(source_ip, dest_ip, source_port, dest_port, payload, with_checksum)
     return ethernet(dest_mac, source_mac, ETHERTYPE_IPV4,
                     ipv4(source_ip, dest_ip, PROTO_UDP, datagram, ident))
 
@@ -178,13 +178,15 @@ class Parsed:
         if (hardware, protocol, hlen, plen) != (1, ETHERTYPE_IPV4, 6, 4):
             self.error("ARP header %d %04X %d %d" % (hardware, protocol, hlen, plen))
         self.check_padding(28)
+        self.padding = body[28:]
 
     def parse_ipv4(self, body):
         if len(body) < 20:
             self.error("IPv4 header cut at %d bytes" % len(body))
             return
-        (version, _, total, self.ident, fragment, self.ttl, self.protocol, _, self.source_ip,
+        (version, self.tos, total, self.ident, fragment, self.ttl, self.protocol, _, self.source_ip,
          self.dest_ip) = struct.unpack("!BBHHHBBH4s4s", body[:20])
+        self.fragment = fragment
         if version != 0x45:
             self.error("IPv4 version and length %02X" % version)
             return
@@ -196,6 +198,7 @@ class Parsed:
             self.error("IPv4 total length %d, %d bytes present" % (total, len(body)))
             return
         self.check_padding(total)
+        self.padding = body[total:]
         data = body[20:total]
         if self.protocol == PROTO_UDP:
             self.parse_udp(data)

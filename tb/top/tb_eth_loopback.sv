@@ -98,6 +98,8 @@ module tb_eth_loopback;
         reset_n = 1'b1;
         mdio_frame(2'b10, 5'd1, 5'd1, 16'h0000, value);
         $fwrite(fd, "mdio read 1 %04h\n", value);
+        mdio_frame(2'b10, 5'd1, 5'd10, 16'h0000, value);
+        $fwrite(fd, "mdio read 10 %04h\n", value);
         mdio_frame(2'b10, 5'd1, 5'd17, 16'h0000, value);
         $fwrite(fd, "mdio read 17 %04h\n", value);
         mdio_frame(2'b01, 5'd1, 5'd4, 16'h0DE1, value);

@@ -44,6 +44,7 @@ module tb_rgmii_phy #(
     real    rxc_ppm       = 50.0;
     bit     inband        = 1'b1;
     int     mdio_address  = -1;
+    bit     link_wait     = 1'b1;
     int     fd_log        = 0;
     bit     started       = 1'b0;
 
@@ -54,6 +55,8 @@ module tb_rgmii_phy #(
         void'($value$plusargs("eth_mdio_address=%d", mdio_address));
         if ($test$plusargs("eth_no_inband"))
             inband = 1'b0;
+        if ($test$plusargs("eth_no_link_wait"))
+            link_wait = 1'b0;
         fd_log = $fopen({out_dir, "/eth_phy.txt"}, "w");
         if (fd_log == 0) begin
             $display("tb_rgmii_phy: ERROR cannot write %0s/eth_phy.txt", out_dir);
@@ -190,9 +193,9 @@ module tb_rgmii_phy #(
                 if (extra != "-")
                     count = $sscanf(extra, "%d", line_error[n_lines]);
                 line_data[n_lines] = data;
-                // A frame never exceeds 1,530 bytes with its preamble; a
-                // longer one means the simulator read the line wrongly
-                if (data.len() % 2 != 0 || data.len() < 16 || data.len() > 3060) begin
+                // Test frames stay below 2,048 bytes; a longer one means the
+                // simulator read the line wrongly
+                if (data.len() % 2 != 0 || data.len() < 16 || data.len() > 4096) begin
                     $display("tb_rgmii_phy: ERROR frame of line %0d has %0d hex digits", n_lines, data.len());
                     $fatal(1);
                 end
@@ -346,7 +349,8 @@ module tb_rgmii_phy #(
             gate_seen = 1'b1;
             gate_time = moment;
         end
-        return gate_seen && moment >= gate_time + line_gap[next_line] && phy_reset_n === 1'b1;
+        return gate_seen && moment >= gate_time + line_gap[next_line] && phy_reset_n === 1'b1 &&
+               (line_kind[next_line] != "F" || !link_wait || (link_seen && moment >= link_time));
     endfunction
 
     task automatic start_lines(input longint moment);
@@ -449,6 +453,33 @@ module tb_rgmii_phy #(
             $fflush(fd_log);
         end
 
+    // Link as the station sees it: frames wait until it has read the basic
+    // status and then the 1000BASE-T status since the last PHY reset, and
+    // 1 us more for it to act on them, because a MAC ignores frames while
+    // its link is down
+    localparam longint LINK_MARGIN_PS = 1000000;
+
+    bit     basic_read = 1'b0;
+    bit     link_seen  = 1'b0;
+    longint link_time  = 0;
+
+    always @(negedge phy_reset_n) begin
+        basic_read = 1'b0;
+        link_seen  = 1'b0;
+    end
+
+    task automatic status_read(input int register);
+        if (phy_reset_n !== 1'b1)
+            return;
+        if (register == 1)
+            basic_read = 1'b1;
+        if (register == 10 && basic_read && !link_seen) begin
+            link_seen = 1'b1;
+            link_time = now() + LINK_MARGIN_PS;
+            note($sformatf("L %0d", link_time));
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // MDIO, clause 22
     // ------------------------------------------------------------------------
@@ -486,6 +517,7 @@ module tb_rgmii_phy #(
     logic [13:0] command;
     logic [17:0] write_bits;
     logic [15:0] read_value;
+    int          read_register;
 
     always @(posedge phy_mdc) begin
         logic bit_in;
@@ -512,7 +544,8 @@ module tb_rgmii_phy #(
                     position = -1;
                 end else if (command[11:10] == 2'b10) begin
                     if (mdio_address < 0 || address == mdio_address) begin
-                        read_value = phy_reset_n === 1'b1 ? mdio_regs[register] : 16'hFFFF;
+                        read_value    = phy_reset_n === 1'b1 ? mdio_regs[register] : 16'hFFFF;
+                        read_register = register;
                         note($sformatf("M %0d read %0d %0d %04h", $time, address, register, read_value));
                         mdio_drive_read();
                     end
@@ -558,6 +591,7 @@ module tb_rgmii_phy #(
                 #(MDIO_DELAY_PS);
                 mdio_oe  = 1'b0;
                 mdio_out = 1'b1;
+                status_read(read_register);
             end
         join_none
     endtask

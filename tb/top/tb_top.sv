@@ -462,6 +462,7 @@ module tb_top #(
     // ------------------------------------------------------------------------
     // Ethernet PHY
     // ------------------------------------------------------------------------
+
     // The PHY model drives rgmii_rxc and plays the frames of +eth_schedule.
     // Its hold requests force the domain holds like reset events.
     wire [4:0] phy_hold_request;
@@ -676,7 +677,7 @@ module tb_top #(
             if (`BUS_REQ_VALID)
                 $fwrite(fd_log, "bus_req %0d %06h %0d\n", $time, `BUS_REQ_ADDR, `BUS_REQ_WRITE);
             if (`BUS_RSP_DONE)
-                $fwrite(fd_log, "bus_rsp %0d %0d\n", $time, `BUS_RSP_ERR);
+                $fwrite(fd_log, "bus_rsp %0d %0d %08h\n", $time, `BUS_RSP_ERR, `BUS_RSP_DATA);
         end
 `endif
 `ifdef RST_CORE

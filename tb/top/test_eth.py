@@ -77,7 +77,7 @@ def table_dir(tmp_path_factory):
 def prepared(tmp_path, table_dir, eth, preroll=3600, bcr_period=64, settings=None):
     out = tmp_path / "run"
     shutil.copytree(table_dir, out / "tables")
-    case = SimpleNamespace(eth=eth, eth_settings=settings or {"mac_fcs_counter": eth_fake_board.MAC_COUNTER},
+    case = SimpleNamespace(eth=eth, eth_settings=settings or {"mac_counters": eth_fake_board.MAC_BASE},
                            preroll=preroll, bcr_period=bcr_period)
     eth_cases.prepare(case, str(out), 4000)
     return str(out)
@@ -96,19 +96,19 @@ def results(folder, inject=()):
 
 
 SCENARIOS = [
-    [["basics"]],
-    [["config"], ["traffic", "220", "240"]],
-    [["tables", "2"]],
-    [["regproto"]],
-    [["resets", "core", "10", "10", "3", "20", "0"]],
-    [["eth_reset", "2", "30", "0"]],
-    [["traffic", "100", "160"]],
+    ([["basics"]], 8000),
+    ([["config"], ["traffic", "270", "290"]], 10000),
+    ([["tables", "2"]], 8000),
+    ([["regproto"]], 24000),
+    ([["resets", "core", "10", "10", "3", "20", "20"]], 14000),
+    ([["eth_reset", "2", "30", "100"]], 3600),
+    ([["traffic", "100", "160"]], 3600),
 ]
 
 
-@pytest.mark.parametrize("eth", SCENARIOS, ids=[s[0][0] for s in SCENARIOS])
-def test_software_board_passes(tmp_path, table_dir, eth):
-    outcome = results(played(tmp_path, table_dir, eth, preroll=8000))
+@pytest.mark.parametrize("eth,preroll", SCENARIOS, ids=[s[0][0][0] for s in SCENARIOS])
+def test_software_board_passes(tmp_path, table_dir, eth, preroll):
+    outcome = results(played(tmp_path, table_dir, eth, preroll=preroll))
     assert outcome and all(outcome.values()), [name for name, ok in outcome.items() if not ok]
 
 
@@ -146,7 +146,7 @@ def test_injection_breaks_its_check(basics_run, kind):
 
 
 def test_sweep_without_errors_fails(tmp_path, table_dir):
-    folder = played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    folder = played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "20"]], preroll=12000)
     assert results(folder)["core reset sweep: access refused in reset and accepted after it"]
     assert not results(folder, ["sweep-ok"])["core reset sweep: access refused in reset and accepted after it"]
 
@@ -154,7 +154,7 @@ def test_sweep_without_errors_fails(tmp_path, table_dir):
 def test_access_accepted_in_reset_fails(tmp_path, table_dir, monkeypatch):
     """A board that serves the domain while its reset is held fails the
     bus probe check."""
-    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "20"]])
     original = eth_fake_board.TimedRegisters.answered
 
     def careless(self, address):
@@ -171,14 +171,14 @@ def test_access_accepted_in_reset_fails(tmp_path, table_dir, monkeypatch):
 
 def test_close_configuration_writes_fail(tmp_path, table_dir, monkeypatch):
     monkeypatch.setattr(eth_fake_board, "CONFIG_WRITE_PS", 40000)
-    outcome = results(played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]]))
+    outcome = results(played(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "20"]]))
     assert not outcome["next access 80 ns or more after a configuration write"]
 
 
 def test_table_write_lost_after_reset_fails(tmp_path, table_dir, monkeypatch):
     """A board that acknowledges a table write just after a reset and drops
     it, as in the known issue, fails the replies."""
-    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "0"]])
+    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "20"]])
     original = eth_fake_board.TimedRegisters.write
 
     def lossy(self, address, value):
