@@ -47,15 +47,14 @@ MAC_COUNTERS = ("RX_GOOD", "RX_FCS", "RX_LENGTH", "RX_DROPPED", "ARP", "ICMP", "
 
 
 def protocol_counter(engine, name, replies):
-    """A protocol counter as a read inside a request sees it: the counters
-    take a request's events when it finishes, RESETS counts the reset at
-    start-up, and REPLIES comes from the replies sent so far."""
+    """A protocol counter as a read inside a request sees it: REQUESTS and
+    EXECUTED already hold the request in progress, RESETS counts the reset
+    at start-up, and REPLIES comes from the replies sent so far. The
+    reference counts an execution only once it is done."""
     if name == "replies":
         return replies
     value = engine.counters.get(name, 0)
-    if name == "requests":
-        value -= 1
-    if name == "resets":
+    if name in ("resets", "executed"):
         value += 1
     return value
 

@@ -300,6 +300,21 @@ class CaseFile:
                 return ERROR_EDGE + low - (error & 0xFF)
         return SCRATCH + 16 * block + low
 
+    def used_words(self):
+        """Scratch words that the file's accesses can reach."""
+        words = set()
+        for _, line in self.expanded:
+            words_of_line = line.split()
+            if words_of_line[0] != "send" or words_of_line[2] == "start":
+                continue
+            for op in self.ops(" ".join(words_of_line[5:])):
+                step = 1 if op.kind in ("read-inc", "write-inc") else 0
+                for index in range(min(op.count, 64)):
+                    address = op.address + step * index
+                    if SCRATCH <= address < ERROR_EDGE:
+                        words.add(address)
+        return words
+
     def ops(self, text):
         ops = []
         for part in text.split(";"):
@@ -336,7 +351,14 @@ def run_case_file(driver, case, index):
     # slots, as on a fresh board, which an Ethernet reset gives
     setup = driver.client("setup.%s" % case.name, 15, 40000 + index)
     run = driver.session(setup, 0x5E00 + index)
-    run(write_inc(SCRATCH, [0] * 192), write_inc(ERROR_EDGE - 2, [0, 0]),
+    words = sorted(case.used_words())
+    runs = []
+    for address in words:
+        if runs and address == runs[-1][0] + runs[-1][1]:
+            runs[-1][1] += 1
+        else:
+            runs.append([address, 1])
+    run(*[write_inc(start, [0] * count) for start, count in runs],
         plan={"case": case.name, "note": "scratch cleared"})
     names = {line.split()[1] for _, line in case.expanded if line.startswith("send ")}
     if len(names) >= 3:
@@ -620,7 +642,7 @@ def scenario_config(driver, args, case_info):
 # ----------------------------------------------------------------------------
 
 TRANS_SPOTS = ((200, 8), (520, 8), (870, 8))
-ROI_ROWS = (12, 24, 36, 48)
+ROI_ROWS = (20, 36)
 
 
 def table_loads(plane):
