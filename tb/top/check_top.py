@@ -893,18 +893,17 @@ def check_case(args):
     except CaseError as error:
         checks.add("case file", False, str(error))
         return checks, report
-    # Windows of the resets that the Ethernet traffic makes
-    eth_rules = os.path.join(args.run, "eth_rules.txt")
-    if os.path.isfile(eth_rules):
-        with open(eth_rules) as handle:
-            for line in handle:
-                if line.strip():
-                    case.take(line.split())
     try:
         run = Run(args.run)
     except RunError as error:
         checks.add("testbench outputs", False, str(error))
         return checks, report
+
+    # Windows of the holds that the Ethernet traffic makes, where they fell
+    if case.eth:
+        times = [run.slot[row] for row in range(run.rows)]
+        for line in eth_check.hold_rules(os.path.join(args.run, "tb.log"), times, case.bcr_period or 3564):
+            case.take(line.split())
 
     inject = set(args.inject)
     inject_run(run, case, inject)

@@ -169,7 +169,10 @@ def table_word(kind, index, value):
 
 
 def table_read(kind, index, stored):
-    """Read-back form: the stored bits with zero above them."""
+    """Read-back form: the stored bits with zero above them, except the
+    coefficients, which the table holds sign-extended."""
+    if kind == "coef" and index % 8 != 4:
+        return sign_extend(stored, 18) & 0xFFFFFFFF
     return stored
 
 

@@ -12,6 +12,7 @@ frame sent must come back unchanged. Prints one line per check and then
 'N passed, N failed'.
 """
 import argparse
+import bisect
 import json
 import os
 import struct
@@ -36,6 +37,7 @@ MAX_PRINTED = 12
 SYNC_MARGIN_PS = 32000
 FIRST_ACCESS_PS = 100000
 CONFIG_SPACING_PS = 80000
+CUT_MARGIN_PS = 200000
 
 ETH_INJECTIONS = {
     "reply-data": "the first word read in the first reply with data changed",
@@ -290,6 +292,31 @@ def reset_intervals(tb_log, end_ps):
     return intervals, seen
 
 
+def hold_rules(tb_log, slot_times, bcr_period):
+    """Trigger rules around every hold of the run, since the holds that the
+    register traffic makes fall where the traffic takes them: words idle or
+    as the model and planes absent after a core hold, any word but a false
+    candidate after a transmit hold, and the planes of a receive side
+    absent from its hold to the end."""
+    intervals, _ = reset_intervals(tb_log, slot_times[-1] if slot_times else 0)
+    rows = len(slot_times)
+    span = 2 * bcr_period + 80
+    rules = []
+    for domain in ("core", "tx", "rxl", "rxr"):
+        for start, _ in intervals.get(domain, []):
+            row = bisect.bisect_right(slot_times, start) - 1
+            if row < 0:
+                continue
+            low, high = max(0, row - 1), min(rows, row + span)
+            if domain == "core":
+                rules += ["either %d %d" % (low, high), "absent 1-8 %d %d" % (low, high)]
+            elif domain == "tx":
+                rules += ["loss %d %d" % (low, high), "absent 1-8 %d %d" % (low, high)]
+            else:
+                rules.append("absent %s %d %d" % ("1-4" if domain == "rxl" else "5-8", low, rows))
+    return rules
+
+
 def domain_states(intervals, low, high):
     """'up', 'reset' or 'either' for every domain over the time an access
     can take place."""
@@ -507,8 +534,15 @@ class EthRun:
     def check_frames(self, checks):
         bad, gaps, errors = [], [], []
         previous = None
+        resets = self.intervals.get("eth", [])
         for capture in self.phy.captures:
             parsed = capture.parsed
+            # A frame that an Ethernet reset stops is cut short on the wire
+            if any(start <= capture.end <= start + CUT_MARGIN_PS for start, _ in resets):
+                capture.used = "cut"
+                self.stats["cut"] = self.stats.get("cut", 0) + 1
+                previous = capture
+                continue
             faults = parsed.errors + board_header_errors(parsed)
             if faults:
                 bad.append("frame at %.3f us: %s" % (capture.start / 1e6, "; ".join(faults)))
@@ -519,8 +553,8 @@ class EthRun:
                                                                       capture.start / 1e6))
             previous = capture
         count = len(self.phy.captures)
-        checks.add(FORMAT_CHECK,
-                   count > 0 and not bad, "%d frames, %d bad%s" % (count, len(bad), self.first(bad)))
+        checks.add(FORMAT_CHECK, count > 0 and not bad, "%d frames, %d bad, %d cut by an Ethernet reset%s" % (
+            count, len(bad), self.stats.get("cut", 0), self.first(bad)))
         checks.add("inter-frame gap of 96 ns or more", count > 0 and not gaps,
                    "%d short gaps%s" % (len(gaps), self.first(gaps)))
         checks.add("no TX_ER from the board", not errors, "%d frames%s" % (len(errors), self.first(errors)))
@@ -894,8 +928,10 @@ class EthRun:
                 if after:
                     gaps.append(min(after))
             best = min(gaps) if gaps else None
-            checks.add("%s access within %d ns after the end of a reset" % (domain, FIRST_ACCESS_PS // 1000),
-                       best is not None and best <= FIRST_ACCESS_PS,
+            bound = min(info.get("first_within", FIRST_ACCESS_PS) for info in self.plan["lines"]
+                        if info.get("sweep") == domain)
+            checks.add("%s access within %d ns after the end of a reset" % (domain, bound // 1000),
+                       best is not None and best <= bound,
                        "first accesses %s ns after the ends of %d resets" % (
                            ", ".join("%.0f" % (gap / 1e3) for gap in sorted(gaps)[:6]), len(gaps)))
 
@@ -971,8 +1007,8 @@ class EthRun:
                 continue
             got = self.replies.get(label)
             outcome = "none"
-            if got is not None and len(got["results"]) >= 3:
-                result = got["results"][2 if info["delay"] else 1]
+            if got is not None and len(got["results"]) > info["access_op"]:
+                result = got["results"][info["access_op"]]
                 outcome = ec.STATUS_NAMES.get(result["status"], "?")
                 if "sweep-ok" in self.inject and outcome == "error":
                     outcome = "ok"

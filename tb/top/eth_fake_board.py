@@ -35,9 +35,13 @@ class TimedRegisters(eb.BoardRegisters):
         self.clock = 0
         self.holds = []
         self.bus = []
+        self.marker_holds = []
         self.mac_counts = {}
 
     def answered(self, address):
+        if address == 0x000330 and self.marker_holds:
+            domain, delay, hold = self.marker_holds.pop(0)
+            self.holds.append((domain, self.clock + delay, self.clock + delay + hold))
         domain = eb.domain_of(address)
         if self.bus and self.bus[-1][2] and self.bus[-1][1] < 0x100:
             self.clock = max(self.clock, self.bus[-1][0] + CONFIG_WRITE_PS)
@@ -89,6 +93,12 @@ class FakeBoard:
         self.registers = TimedRegisters(self.plan["table_dir"] or None)
         self.engine = rp.RegProtoEngine(registers=self.registers)
         self.replies = 0
+        holds = os.path.join(folder, "eth_holds.txt")
+        if os.path.isfile(holds):
+            for line in open(holds):
+                if not line.startswith("#"):
+                    domain, delay, hold = line.split()
+                    self.registers.marker_holds.append((domain, int(delay), int(hold)))
         if self.plan.get("counter_base") is not None:
             self.registers.count_protocol(self.plan["counter_base"],
                                           lambda name: eb.protocol_counter(self.engine, name, self.replies))

@@ -679,6 +679,63 @@ module tb_top #(
             if (`BUS_RSP_DONE)
                 $fwrite(fd_log, "bus_rsp %0d %0d %08h\n", $time, `BUS_RSP_ERR, `BUS_RSP_DATA);
         end
+
+    // Holds started by a marker read of PHY_STATUS (0x000330): the n-th
+    // marker holds the domain of line n of +eth_holds for its time, after
+    // its delay, so that a later access of the same request meets the end
+    // of the hold to the cycle
+    localparam logic [23:0] HOLD_MARKER = 24'h000330;
+    localparam int          MAX_HOLDS   = 256;
+
+    int     n_holds = 0;
+    int     markers = 0;
+    string  hold_domain [MAX_HOLDS];
+    longint hold_delay  [MAX_HOLDS];
+    longint hold_time   [MAX_HOLDS];
+
+    initial begin
+        string path, line;
+        int    fd;
+        if ($value$plusargs("eth_holds=%s", path)) begin
+            fd = $fopen(path, "r");
+            if (fd == 0) begin
+                $display("tb_top: ERROR cannot open %0s", path);
+                $fatal(1);
+            end
+            while (!$feof(fd) && n_holds < MAX_HOLDS) begin
+                line = "";
+                if ($fgets(line, fd) == 0)
+                    break;
+                if (line.len() < 2 || line.substr(0, 0) == "#")
+                    continue;
+                if ($sscanf(line, "%s %d %d", hold_domain[n_holds], hold_delay[n_holds], hold_time[n_holds]) != 3) begin
+                    $display("tb_top: ERROR bad hold line: %0s", line);
+                    $fatal(1);
+                end
+                n_holds++;
+            end
+            $fclose(fd);
+        end
+    end
+
+    always @(posedge `BUS_CLK)
+        if (ready && `BUS_REQ_VALID && !`BUS_REQ_WRITE && `BUS_REQ_ADDR == HOLD_MARKER && markers < n_holds) begin
+            marker_hold(markers);
+            markers++;
+        end
+
+    task automatic marker_hold(input int index);
+        fork
+            begin
+                #(hold_delay[index]);
+                $fwrite(fd_log, "reset %0s held at %0d ps by marker %0d\n", hold_domain[index], $time, index);
+                set_reset(hold_domain[index], 1'b1);
+                #(hold_time[index]);
+                set_reset(hold_domain[index], 1'b0);
+                $fwrite(fd_log, "reset %0s released at %0d ps by marker %0d\n", hold_domain[index], $time, index);
+            end
+        join_none
+    endtask
 `endif
 `ifdef RST_CORE
     // Resets as the domains see them, after their synchronizers

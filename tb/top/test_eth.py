@@ -78,7 +78,7 @@ def prepared(tmp_path, table_dir, eth, preroll=3600, bcr_period=64, settings=Non
     out = tmp_path / "run"
     shutil.copytree(table_dir, out / "tables")
     case = SimpleNamespace(eth=eth, eth_settings=settings or {"mac_counters": eth_fake_board.MAC_BASE},
-                           preroll=preroll, bcr_period=bcr_period)
+                           preroll=preroll, bcr_period=bcr_period, plusargs=[])
     eth_cases.prepare(case, str(out), 4000)
     return str(out)
 
@@ -103,7 +103,16 @@ SCENARIOS = [
     ([["resets", "core", "10", "10", "3", "20", "20"]], 14000),
     ([["eth_reset", "2", "30", "100"]], 3600),
     ([["traffic", "100", "160"]], 3600),
+    ([["hold_sweep", "core", "12", "-48", "8", "8", "20"], ["hold_sweep", "rxl", "6", "-8", "8", "8", "120"]],
+     14000),
 ]
+
+
+@pytest.fixture(autouse=True)
+def software_pacing(monkeypatch):
+    """The marker of a hold sweep comes nine accesses of 24 ns before the
+    access on the software board."""
+    monkeypatch.setattr(eth_cases, "MARKER_TO_ACCESS_PS", 9 * eth_fake_board.ACCESS_PS["eth"])
 
 
 @pytest.mark.parametrize("eth,preroll", SCENARIOS, ids=[s[0][0][0] for s in SCENARIOS])
@@ -178,7 +187,7 @@ def test_close_configuration_writes_fail(tmp_path, table_dir, monkeypatch):
 def test_table_write_lost_after_reset_fails(tmp_path, table_dir, monkeypatch):
     """A board that acknowledges a table write just after a reset and drops
     it, as in the known issue, fails the replies."""
-    folder = prepared(tmp_path, table_dir, [["resets", "core", "10", "10", "3", "20", "20"]])
+    folder = prepared(tmp_path, table_dir, [["hold_sweep", "core", "12", "-48", "8", "8", "20"]], preroll=14000)
     original = eth_fake_board.TimedRegisters.write
 
     def lossy(self, address, value):
