@@ -902,7 +902,8 @@ def check_case(args):
     # Windows of the holds that the Ethernet traffic makes, where they fell
     if case.eth:
         times = [run.slot[row] for row in range(run.rows)]
-        for line in eth_check.hold_rules(os.path.join(args.run, "tb.log"), times, case.bcr_period or 3564):
+        for line in eth_check.hold_rules(os.path.join(args.run, "tb.log"), times, case.bcr_period or 3564,
+                                         case.loss):
             case.take(line.split())
 
     inject = set(args.inject)

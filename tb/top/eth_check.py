@@ -292,12 +292,13 @@ def reset_intervals(tb_log, end_ps):
     return intervals, seen
 
 
-def hold_rules(tb_log, slot_times, bcr_period):
+def hold_rules(tb_log, slot_times, bcr_period, covered=()):
     """Trigger rules around every hold of the run, since the holds that the
     register traffic makes fall where the traffic takes them: words idle or
     as the model and planes absent after a core hold, any word but a false
     candidate after a transmit hold, and the planes of a receive side
-    absent from its hold to the end."""
+    absent from its hold to the end. Holds inside the case's own loss
+    windows are left to them."""
     intervals, _ = reset_intervals(tb_log, slot_times[-1] if slot_times else 0)
     rows = len(slot_times)
     span = 2 * bcr_period + 80
@@ -305,9 +306,11 @@ def hold_rules(tb_log, slot_times, bcr_period):
     for domain in ("core", "tx", "rxl", "rxr"):
         for start, _ in intervals.get(domain, []):
             row = bisect.bisect_right(slot_times, start) - 1
-            if row < 0:
+            if row < 0 or any(low <= row < high for low, high in covered):
                 continue
-            low, high = max(0, row - 1), min(rows, row + span)
+            # The 20 crossings in the pipeline are lost with a core hold, and
+            # the transmitter stops at a word boundary before its own
+            low, high = max(0, row - 30), min(rows, row + span)
             if domain == "core":
                 rules += ["either %d %d" % (low, high), "absent 1-8 %d %d" % (low, high)]
             elif domain == "tx":
