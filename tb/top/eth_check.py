@@ -40,7 +40,7 @@ CONFIG_SPACING_PS = 80000
 CUT_MARGIN_PS = 200000
 
 ETH_INJECTIONS = {
-    "reply-data": "the first word read in the first reply with data changed",
+    "reply-data": "the first ID word read in a reply changed",
     "reply-status": "the status of the first OK result set to BUS_ERROR",
     "reply-lost": "the first register reply removed from the capture",
     "extra-reply": "the first register reply captured twice",
@@ -296,8 +296,8 @@ def hold_rules(tb_log, slot_times, bcr_period, covered=()):
     """Trigger rules around every hold of the run, since the holds that the
     register traffic makes fall where the traffic takes them: words idle or
     as the model and planes absent after a core hold, any word but a false
-    candidate after a transmit hold, and the planes of a receive side
-    absent from its hold to the end. Holds inside the case's own loss
+    candidate after a transmit hold, with every plane present, and the
+    planes of a receive side absent from its hold to the end. Holds inside the case's own loss
     windows are left to them."""
     intervals, _ = reset_intervals(tb_log, slot_times[-1] if slot_times else 0)
     rows = len(slot_times)
@@ -314,7 +314,7 @@ def hold_rules(tb_log, slot_times, bcr_period, covered=()):
             if domain == "core":
                 rules += ["either %d %d" % (low, high), "absent 1-8 %d %d" % (low, high)]
             elif domain == "tx":
-                rules += ["loss %d %d" % (low, high), "absent 1-8 %d %d" % (low, high)]
+                rules.append("loss %d %d" % (low, high))
             else:
                 rules.append("absent %s %d %d" % ("1-4" if domain == "rxl" else "5-8", low, rows))
     return rules
@@ -402,14 +402,15 @@ class EthRun:
             return frame[:-4] + ef.fcs(frame[:-4])
 
         if "reply-data" in self.inject:
+            # The ID word, whose value the reference always knows
             for capture in reply_caps():
                 payload = capture.parsed.payload
-                if len(payload) >= 16 and payload[8] in (1, 3) and payload[10:12] != b"\0\0":
+                position = payload.find(struct.pack("!I", eb.ID_VALUE), 8)
+                if position >= 0 and position % 4 == 0:
                     frame = bytearray(capture.parsed.frame)
-                    frame[42 + 15] ^= 0x01
-                    frame[40:42] = b"\0\0"
+                    frame[42 + position + 3] ^= 0x01
                     rebuild(capture, refcs(bytes(frame)))
-                    print("  injected: data word changed in the reply captured at %d ps" % capture.start)
+                    print("  injected: ID word changed in the reply captured at %d ps" % capture.start)
                     break
         if "reply-status" in self.inject:
             for capture in reply_caps():

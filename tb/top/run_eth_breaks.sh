@@ -4,8 +4,9 @@
 # ----------------------------------------------------------------------------
 # Usage: tb/top/run_eth_breaks.sh [CASE...]
 #   Runs the checker on finished runs in build/tb (TB_BUILD) once per fault
-#   of eth_check.ETH_BREAKS that the run can show, and requires the named
-#   check to fail each time.
+#   of eth_check.ETH_BREAKS, and requires the named check to fail each time
+#   the fault could be applied. A fault with nothing to change in a run,
+#   such as an ARP fault in a run without ARP, is listed as skipped.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 export PYTHONPATH=$PWD/model
@@ -31,7 +32,9 @@ for name in "${cases[@]}"; do
         grep -qxF "PASS $check" <(sed 's/: .*//' "$out/eth_breaks/$name.clean") || continue
         log=$out/eth_breaks/$name.$kind.log
         python3 tb/top/check_top.py "$name" --run "$out/$name" --eth-inject "$kind" > "$log" 2>&1
-        if grep -q "^FAIL $check" "$log"; then
+        if ! grep -q "injected:" "$log"; then
+            echo "SKIP $name $kind: nothing in this run to change"
+        elif grep -q "^FAIL $check" "$log"; then
             echo "PASS $name $kind fails '$check'"
             passed=$((passed + 1))
         else
