@@ -27,6 +27,13 @@
 `define STATE_ALIGNED  dut.u_core.plane_aligned
 `define STATE_MASKED   dut.u_core.plane_masked
 `define COUNT_BAD(p)   dut.u_core.plane_bad[p]
+// Domain holds for the Ethernet checks
+`define RESET_TX       dut.tx_hold
+`define HOLD_CORE      dut.core_hold
+`define HOLD_RXL       dut.rxl_hold
+`define HOLD_RXR       dut.rxr_hold
+`define HOLD_TX        dut.tx_hold
+`define HOLD_ETH       dut.eth_hold
 
 `elsif NETLIST
 
@@ -60,6 +67,25 @@
 `define STATE_ALIGNED  dut.u_core.plane_aligned
 `define STATE_MASKED   dut.u_core.plane_masked
 `define COUNT_BAD(p)   dut.u_core.plane_bad[p]
+// Domain holds for the Ethernet checks
+`define RESET_TX       dut.u_reset_seq.tx_hold
+`define HOLD_CORE      dut.u_reset_seq.core_hold
+`define HOLD_RXL       dut.u_reset_seq.rxl_hold
+`define HOLD_RXR       dut.u_reset_seq.rxr_hold
+`define HOLD_TX        dut.u_reset_seq.tx_hold
+`define HOLD_ETH       dut.u_reset_seq.eth_hold
+`define RST_CORE       dut.core_rst
+`define RST_RXL        dut.rxl_rst
+`define RST_RXR        dut.rxr_rst
+`define RST_ETH        dut.eth_rst
+// Register bus of the protocol engine
+`define BUS_CLK        dut.eth_clk
+`define BUS_REQ_VALID  dut.master_req.req
+`define BUS_REQ_ADDR   dut.master_req.addr
+`define BUS_REQ_WRITE  dut.master_req.write
+`define BUS_RSP_DONE   dut.master_rsp.done
+`define BUS_RSP_ERR    dut.master_rsp.err
+`define BUS_RSP_DATA   dut.master_rsp.rdata
 
 `endif
 
