@@ -16,7 +16,7 @@ SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
 .PHONY: test lint model-test pins-test eclk-test prims-test unit-test tb smoke synth pack \
-        planted bugcheck-rtl bugcheck-constraint flow-check model pnr release
+        planted bugcheck-rtl bugcheck-constraint flow-check model pnr release readout-rate
 
 # ----------------------------------------------------------------------------
 # CI test set
@@ -98,3 +98,8 @@ pnr: synth
 
 release: test model pnr smoke
 	tb/top/run_all.sh --long
+
+# Readout at one accept per 400 crossings in bursts of eight, full occupancy
+readout-rate:
+	TB_BUILD=$(BUILD)/tb TB_TIMEOUT=5400 tb/top/run_case.sh tests/cases/top/rate/readout_rate.cfg
+	cat $(BUILD)/tb/readout_rate/readout_report.txt

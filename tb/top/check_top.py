@@ -28,6 +28,7 @@ sys.path.insert(0, MODEL_DIR)
 
 from topcase import Case, CaseError, CROSSING_PS  # noqa: E402
 import eth_check  # noqa: E402
+import readout_check  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -1009,6 +1010,13 @@ def check_case(args):
     if case.eth:
         eth_check.check_run(args.run, checks, args.eth_inject)
 
+    # Readout packets, BUSY and readout counters
+    if case.readout:
+        if not case.eth:
+            eth_check.check_run(args.run, checks, args.eth_inject)
+        readout_check.check_run(args.run, case, run, rows, present, seen, expected, numbers, checks,
+                                args.readout_inject)
+
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))
     return checks, report
@@ -1043,6 +1051,8 @@ def main():
                         help="no probes: all planes present, words compared after unmasking")
     parser.add_argument("--inject", action="append", default=[], choices=sorted(INJECTIONS))
     parser.add_argument("--eth-inject", action="append", default=[], choices=sorted(eth_check.ETH_INJECTIONS))
+    # Readout checks, readout_check.py
+    parser.add_argument("--readout-inject", action="append", default=[], choices=sorted(readout_check.READOUT_INJECTIONS))
     args = parser.parse_args()
     print("check_top: case %s, run %s" % (args.case, args.run))
     checks, _ = check_case(args)

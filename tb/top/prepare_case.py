@@ -85,6 +85,15 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
                     "--out", stim).strip())
     model("tables", "--stim", stim, "--out", os.path.join(out, "tables"))
 
+    # Readout cases: TTC pattern and their own register traffic
+    if case.readout:
+        import readout_cases
+        try:
+            print(readout_cases.prepare(case, out, crossings))
+        except readout_cases.ReadoutError as error:
+            raise CaseError(str(error))
+        case.plusargs += ["+eth_schedule=eth_schedule.txt", "+ttc_ecr=ttc_ecr.txt"]
+
     # Ethernet traffic of the PHY model
     if case.eth:
         import eth_cases

@@ -696,6 +696,94 @@ module tb_top #(
 `endif
 
     // ------------------------------------------------------------------------
+    // Readout: event counter reset and BUSY record
+    // ------------------------------------------------------------------------
+    // ttc_ecr is high in the rows listed in +ttc_ecr=FILE ("E ROW" lines) and
+    // changes with ttc_l1a. Every change of busy is written to busy.txt.
+    string ecr_path = "";
+    bit    ecr_at [];
+    int    fd_busy = 0;
+
+    initial begin
+        int    fd, row;
+        string line;
+        wait (ready);
+        fd_busy = $fopen({out_dir, "/busy.txt"}, "w");
+        if (fd_busy == 0) begin
+            $display("tb_top: ERROR cannot write %0s/busy.txt", out_dir);
+            $fatal(1);
+        end
+        $fwrite(fd_busy, "B %0d %0d\n", $time, busy);
+        $fflush(fd_busy);
+
+        ecr_at = new[crossings];
+        if ($value$plusargs("ttc_ecr=%s", ecr_path)) begin
+            fd = $fopen(ecr_path, "r");
+            if (fd == 0) begin
+                $display("tb_top: ERROR cannot open %0s", ecr_path);
+                $fatal(1);
+            end
+            while (!$feof(fd)) begin
+                line = "";
+                if ($fgets(line, fd) == 0)
+                    break;
+                if (line.substr(0, 0) != "E")
+                    continue;
+                if ($sscanf(line, "E %d", row) != 1 || row < 0 || row >= crossings) begin
+                    $display("tb_top: ERROR bad ECR line: %0s", line);
+                    $fatal(1);
+                end
+                ecr_at[row] = 1'b1;
+            end
+            $fclose(fd);
+        end
+
+        for (int s = 0; s < n_slots; s++) begin
+            wait_until(slot_time[s] - HALF_PS);
+            ttc_ecr = slot_row[s] >= 0 ? ecr_at[slot_row[s]] : 1'b0;
+            if (gap_after[s]) begin
+                wait_until(slot_time[s] + HALF_PS);
+                ttc_ecr = 1'b0;
+            end
+        end
+        ttc_ecr = 1'b0;
+    end
+
+    always @(busy)
+        if (ready && fd_busy != 0) begin
+            $fwrite(fd_busy, "B %0d %0d\n", $time, busy);
+            $fflush(fd_busy);
+        end
+
+`ifndef STANDIN
+`ifndef NETLIST
+    // ------------------------------------------------------------------------
+    // PHY reset and wake waits
+    // ------------------------------------------------------------------------
+    // The design holds the PHY in reset for 10 ms and polls the link 50 ms
+    // later, and mmtp_top passes no parameter for either. The wait counter is
+    // moved on to 64 cycles before the end of each wait, so that each takes
+    // about 1 us. Verilator takes no defparam below the first level.
+    localparam int PHY_RESET_CYCLES = 1250000;
+    localparam int PHY_WAKE_CYCLES  = 6250000;
+    localparam int PHY_SKIP_AT      = 64;
+
+    always @(posedge dut.u_eth.eth_clk)
+        if (dut.u_eth.u_mdio.waking && (int'(dut.u_eth.u_mdio.wait_count) == PHY_SKIP_AT
+                                        || int'(dut.u_eth.u_mdio.wait_count) == PHY_RESET_CYCLES + PHY_SKIP_AT)) begin
+            #1;
+            if (int'(dut.u_eth.u_mdio.wait_count) < PHY_RESET_CYCLES)
+                force dut.u_eth.u_mdio.wait_count = $bits(dut.u_eth.u_mdio.wait_count)'(PHY_RESET_CYCLES - PHY_SKIP_AT);
+            else
+                force dut.u_eth.u_mdio.wait_count = $bits(dut.u_eth.u_mdio.wait_count)'(PHY_RESET_CYCLES + PHY_WAKE_CYCLES - PHY_SKIP_AT);
+            @(posedge dut.u_eth.eth_clk);
+            #1;
+            release dut.u_eth.u_mdio.wait_count;
+        end
+`endif
+`endif
+
+    // ------------------------------------------------------------------------
     // Unknown control outputs, four-state simulators only
     // ------------------------------------------------------------------------
     int unknown_count = 0;

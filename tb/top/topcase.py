@@ -65,6 +65,8 @@ class Case:
         # Ethernet traffic, eth_cases.py
         self.eth = []
         self.eth_settings = {}
+        # Readout traffic and TTC pattern, readout_cases.py
+        self.readout = []
         self.read()
 
     def read(self):
@@ -125,6 +127,9 @@ class Case:
             self.eth.append(values)
         elif key == "eth_setting":
             self.eth_settings[values[0]] = int(values[1], 0)
+        # Readout traffic and TTC pattern, readout_cases.py
+        elif key == "readout":
+            self.readout.append(values)
         else:
             raise CaseError("unknown key %s" % key)
 
