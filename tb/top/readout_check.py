@@ -35,8 +35,10 @@ BOARD_MAC = int.from_bytes(ef.BOARD_MAC, "big")
 BOARD_IP = int.from_bytes(ef.BOARD_IP, "big")
 
 # Slack of the pin observations. A slot is freed when the stack has taken
-# the last byte of its datagram, which lies between the end of the frame
-# before and the start of its own frame.
+# the last byte of its datagram. The datagram is taken at one byte per
+# eth_clk at most, after the frame before it has left and after its accept,
+# and before its own frame starts.
+LOAD_PS = (EVENT_BYTES - 1) * 8000
 FREE_EARLY_PS = 100000
 FREE_LATE_PS = 100000
 LEVEL_TICKS_PS = 6 * TICK_PS + 2000
@@ -47,13 +49,13 @@ REQUEST_MARGIN_PS = 2 * CROSSING_PS
 SKIP_LIMIT_PS = 20 * 1000000
 MAX_PRINTED = 12
 
-ADDRESS_CHECK = "event packets: addresses, ports and lengths"
+ADDRESS_CHECK = "event packet addresses, ports and lengths"
 SEQUENCE_CHECK = "every accept sent, dropped or flushed, in accept order"
-HEADER_CHECK = "event headers: ECR count, event number, crossing N, flags 0 to 2, dropped count"
+HEADER_CHECK = "event headers (ECR count, event number, crossing N, flags 0 to 2, dropped count)"
 FLAG_BUSY_CHECK = "flag bit 3 set exactly for accepts while BUSY is asserted"
-RECORD_CHECK = "crossing records: crossing numbers, running bit, accept masks"
-FRAMES_CHECK = "crossing records: frames equal the accepted frames"
-WORDS_CHECK = "crossing records: candidate words equal the model"
+RECORD_CHECK = "crossing record numbers, running bits and accept masks"
+FRAMES_CHECK = "crossing record frames equal the accepted frames"
+WORDS_CHECK = "crossing record words equal the model"
 BUSY_CHECK = "BUSY pin follows the level against BUSY_HIGH and BUSY_LOW"
 COUNTER_CHECK = "readout counters and status read back"
 REQUEST_CHECK = "readout register requests answered"
@@ -143,6 +145,7 @@ class Packet:
         self.start = capture.start
         self.end = capture.end
         self.payload = bytearray(capture.parsed.payload)
+        self.load_low = None
         self.free_low = None
         self.free_high = None
         self.event = None
@@ -330,7 +333,8 @@ class ReadoutRun:
         udp_ends = sorted(capture.end for capture in self.phy.captures if capture.parsed.kind == "udp")
         for packet in readout:
             index = bisect.bisect_left(udp_ends, packet.start) - 1
-            packet.free_low = (udp_ends[index] if index >= 0 else 0) - FREE_EARLY_PS
+            packet.load_low = (udp_ends[index] if index >= 0 else 0) - FREE_EARLY_PS
+            packet.free_low = packet.load_low + LOAD_PS
             packet.free_high = packet.start + FREE_LATE_PS
         self.readout = readout
 
@@ -373,7 +377,9 @@ class ReadoutRun:
                     packet = packets[len(taken)]
                     packet.event = event
                     event.packet = packet
-                    slots.append((max(packet.free_low, event.time), packet.free_high))
+                    packet.load_low = max(packet.load_low, event.time)
+                    packet.free_low = packet.load_low + LOAD_PS
+                    slots.append((packet.free_low, packet.free_high))
                 elif request is not None:
                     slots.append((request["low"], self.skip_end(request, high)))
                 else:
@@ -407,7 +413,7 @@ class ReadoutRun:
             target = next((packet for packet in sent if packet.free_high > drop.time - DROP_MARGIN_PS), None)
             if target is None:
                 continue
-            if max(target.free_low, target.event.time) - DROP_MARGIN_PS <= drop.time:
+            if target.load_low - DROP_MARGIN_PS <= drop.time:
                 raise ReadoutError("drop at row %d falls while packet at %.3f us is fetched" % (
                     drop.row, target.start / 1e6))
             if any(drop.time < request["low"] < target.start for request in self.resets):
@@ -472,10 +478,12 @@ class ReadoutRun:
             middle.payload[6] |= 0x01
             print("  injected: flag bit 0 set at %.3f us" % (middle.start / 1e6))
         if "drop-clear" in self.inject:
-            for packet in sent:
+            marked = [packet for packet in sent if packet.payload[6] & 1 or packet.payload[7]]
+            for packet in marked:
                 packet.payload[6] &= 0xFE
                 packet.payload[7] = 0
-            print("  injected: flag bit 0 and dropped count cleared in every packet")
+            if marked:
+                print("  injected: flag bit 0 and dropped count cleared in %d packets" % len(marked))
         if "dest-mac" in self.inject:
             last.dest_override = bytes([last.parsed.frame[0] ^ 0x02]) + last.parsed.frame[1:6]
             print("  injected: destination MAC changed at %.3f us" % (last.start / 1e6))
@@ -485,7 +493,7 @@ class ReadoutRun:
 
     def inject_busy(self):
         busy = self.busy
-        if "busy-late" in self.inject:
+        if "busy-late" in self.inject and len(busy.times) > 1:
             busy.times = [busy.times[0]] + [time + CROSSING_PS for time in busy.times[1:]]
             print("  injected: every BUSY change one crossing later")
         if "busy-pulse" in self.inject:
@@ -520,7 +528,7 @@ class ReadoutRun:
         if parsed.errors or not hasattr(parsed, "udp_checksum"):
             self.fail(ADDRESS_CHECK, "%s: %s" % (where, "; ".join(parsed.errors) or "not a whole UDP frame"))
             return
-        dest = self.dest_at(packet.free_low)
+        dest = self.dest_at(packet.load_low)
         if dest is None or self.dest_at(packet.start) != dest:
             self.fail(ADDRESS_CHECK, "%s: destination written while the packet was fetched" % where)
             return
@@ -628,7 +636,7 @@ class ReadoutRun:
             steps.append((rise + TICK_PS - RISE_SLACK_PS, rise + 2 * TICK_PS + RISE_SLACK_PS, 1))
             if event.packet is not None:
                 packet = event.packet
-                steps.append((max(packet.free_low, rise), packet.free_high + LEVEL_TICKS_PS, -1))
+                steps.append((packet.free_low, packet.free_high + LEVEL_TICKS_PS, -1))
             elif event.flushed:
                 request = next(r for r in self.resets if r["low"] > event.time)
                 steps.append((request["low"], self.skip_end(request, request["high"]) + LEVEL_TICKS_PS, -1))
@@ -881,8 +889,8 @@ class ReadoutRun:
 
 def check_run(folder, case, run, rows, present, seen, expected, numbers, checks, inject=()):
     try:
-        if run.gaps:
-            raise ReadoutError("the readout checks do not model a clock loss")
+        if run.gaps or any(event["kind"] in ("reset", "stop_clock") for event in case.events):
+            raise ReadoutError("the readout checks do not model a clock loss or a domain reset")
         readout = ReadoutRun(folder, case, run, rows, present, seen, expected, numbers, inject)
         readout.check(checks)
     except (ReadoutError, eth_check.CheckError, OSError, ValueError, KeyError) as error:

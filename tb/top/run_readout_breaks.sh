@@ -39,7 +39,9 @@ for run in "${runs[@]}"; do
         log=$run/breaks/$kind.log
         [ -f "$log" ] || python3 tb/top/check_top.py "$case_file" --run "$run" --readout-inject "$kind" \
             > "$log" 2>&1
-        if grep -q "^FAIL $check" "$log"; then
+        if ! grep -q "^  injected:" "$log"; then
+            echo "SKIP $name $kind: nothing to change in this run"
+        elif grep -q "^FAIL $check" "$log"; then
             echo "PASS $name $kind fails '$check'"
             passed=$((passed + 1))
         else
