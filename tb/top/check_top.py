@@ -539,12 +539,11 @@ def check_presence(case, run, present, seen, first_bcr, checks):
 
 def bit_stream(words_by_row, rows, pair):
     """Bits of one pair over consecutive rows, first bit most significant."""
-    value = 0
     c, lane = divmod(pair, 4)
-    for row in rows:
-        word = words_by_row[row][c]
-        value = (value << 14) | ((word >> (42 - 14 * lane)) & 0x3FFF)
-    return value
+    # Built as text, since shifting one growing integer is quadratic in the
+    # number of rows
+    text = "".join(format((words_by_row[row][c] >> (42 - 14 * lane)) & 0x3FFF, "014b") for row in rows)
+    return int(text, 2) if text else 0
 
 
 def whole_bit_shift(run, expected, rows):

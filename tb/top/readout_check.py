@@ -399,6 +399,15 @@ class ReadoutRun:
                 for event in taken[len(packets):]:
                     event.flushed = True
 
+        # The event number and ECR count that a packet carries show a lost or
+        # repeated packet even where a readout reset would hide it
+        for packet in self.readout:
+            event = packet.event
+            if event is not None and bytes(packet.payload[:4]) != bytes([event.ecr]) + number_bytes(event.number, 3):
+                self.fail(SEQUENCE_CHECK, "packet at %.3f us carries ECR %d event %d, expected ECR %d event %d "
+                          "(row %d)" % (packet.start / 1e6, packet.payload[0],
+                                        int.from_bytes(packet.payload[1:4], "big"), event.ecr, event.number,
+                                        event.row))
         self.carry_drops()
 
     def skip_end(self, request, next_accept):
