@@ -90,6 +90,7 @@ READOUT_INJECTIONS = {
     "counter": ((COUNTER_CHECK,), "L1A_ACCEPTS read one higher"),
     "status": ((COUNTER_CHECK,), "READOUT_STATUS read with BUSY set"),
     "reply-lost": ((REQUEST_CHECK,), "the reply to the final request removed"),
+    "reset-values": ((REQUEST_CHECK,), "READOUT_MAC_HI read before the setup with bit 0 flipped"),
 }
 
 
@@ -238,6 +239,24 @@ class ReadoutRun:
             statuses = [result["status"] for result in decoded["results"]]
             if any(statuses):
                 self.fail(REQUEST_CHECK, "%s request answered with status %s" % (request["kind"], statuses))
+
+            # Destination words: reset values before the setup, written values after a write
+            if request["kind"] in ("setup", "dest"):
+                if request["kind"] == "setup":
+                    mac, ip, dst_port, src_port = DEFAULT_DEST
+                    result = decoded["results"][0] if decoded["results"] else None
+                else:
+                    mac, ip, dst_port, src_port = (request["mac"], request["ip"], request["dst_port"],
+                                                   request["src_port"])
+                    result = decoded["results"][-1] if decoded["results"] else None
+                want = [mac >> 32, mac & 0xFFFFFFFF, ip, dst_port << 16 | src_port]
+                if result is not None and request["kind"] == "setup" and "reset-values" in self.inject:
+                    result = dict(result, data=[result["data"][0] ^ 1] + result["data"][1:])
+                    print("  injected: READOUT_MAC_HI read at its reset value with bit 0 flipped")
+                if result is None or result["data"] != want:
+                    self.fail(REQUEST_CHECK, "%s request read READOUT_MAC_HI to READOUT_PORTS as %s, expected %s" % (
+                        request["kind"], None if result is None else ["%X" % w for w in result["data"]],
+                        ["%X" % w for w in want]))
             self.requests.append(dict(request, low=sent[1], high=capture.start, reply=decoded))
 
     def windows(self, kind):
