@@ -324,9 +324,8 @@ class ReadoutRun:
                 event.time = time
                 events.append(event)
                 number = (number + 1) % NUMBER_MODULO
-        last = self.time_of(len(self.rows) - 1)
-        if any(time_high < request["high"] < last for request in resets
-               for time_high in [self.time_of(max(self.accept_rows + self.ecr_rows + [0]))]):
+        last_row = max(self.accept_rows + self.ecr_rows + [0])
+        if any(self.time_of(last_row) < request["high"] for request in resets):
             number = ecr = 0
         self.events = events
         self.final_number = (number, ecr)
@@ -726,9 +725,8 @@ class ReadoutRun:
             row = self.run.row_at(time)
             offsets.append(None if row is None else (time - self.time_of(row)) / 1e3)
         self.stats["busy_rises"] = len(rises)
-        self.stats["busy_high"] = sum(1 for index, time in enumerate(points)
-                                      if start <= time < end and highest[index][1])
-        self.stats["max_level"] = (max([entry[2] for entry in lowest] + [0]), max([entry[2] for entry in highest] + [0]))
+        self.stats["max_level"] = (max([entry[2] for entry in lowest] + [0]),
+                                   max([entry[2] for entry in highest] + [0]))
         for line in wrong[:MAX_PRINTED]:
             print("  " + line)
         checks.add(BUSY_CHECK, not wrong,
@@ -787,8 +785,9 @@ class ReadoutRun:
                 if first is None or last is None:
                     problems.append("BUSY high outside the stimulus")
                     continue
+                partial = (low > self.time_of(first)) + (high < self.time_of(last) + CROSSING_PS)
                 touched += last - first + 1
-                full += max(0, last - first + 1 - (low > self.time_of(first)) - (high < self.time_of(last) + CROSSING_PS))
+                full += max(0, last - first + 1 - partial)
         high_low, high_high = self.level_range(since, until)
         number, ecr = self.final_number
         status = words[0] & 0xFF07

@@ -2,8 +2,9 @@
 
 ## 1 Run
 
-`make readout-rate` ran the case tests/cases/top/rate/readout_rate.cfg
-through the top-level testbench in Verilator 5.046 on one core:
+The case tests/cases/top/rate/readout_rate.cfg ran through the top-level
+testbench in Verilator 5.046 on one core, with the command of
+`make readout-rate` on the testbench already built from the same sources:
 
     TB_BUILD=build/tb TB_TIMEOUT=5400 tb/top/run_case.sh tests/cases/top/rate/readout_rate.cfg
 
