@@ -48,7 +48,10 @@
 `define DUT_MODULE     mmtp_top
 `define DUT_PARAMETERS .TABLE_DIR(TABLE_DIR), \
                        .MONITOR_RETURN_WINDOWS(MONITOR_RETURN_WINDOWS), \
-                       .RX_ORBIT_WAIT(RX_ORBIT_WAIT)
+                       .RX_ORBIT_WAIT(RX_ORBIT_WAIT), \
+                       .PHY_RESET_CYCLES(PHY_RESET_CYCLES), \
+                       .PHY_WAKE_CYCLES(PHY_WAKE_CYCLES), \
+                       .MDC_HALF(MDC_HALF)
 `define PROBES
 `define PROBE_STB      dut.u_core.probe_present_stb
 `define PROBE_BC       dut.u_core.probe_present_bc
