@@ -28,6 +28,8 @@ sys.path.insert(0, MODEL_DIR)
 
 from topcase import Case, CaseError, CROSSING_PS  # noqa: E402
 import eth_check  # noqa: E402
+import check_cut  # noqa: E402
+import check_mon  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -64,6 +66,16 @@ INJECTIONS = {
     "either-break": "a candidate word in the first idle-or-model window",
     "loss-candidate": "a candidate word in the first loss window",
 }
+
+# ----------------------------------------------------------------------------
+# Whole words at the pins, check_cut.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(check_cut.CUT_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Monitoring registers, check_mon.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(check_mon.MON_INJECTIONS)
 
 
 class RunError(Exception):
@@ -1004,6 +1016,14 @@ def check_case(args):
         check_live(case, run, checks)
     check_counted(case, run, checks)
     check_decoder(run, checks)
+
+    # Whole words at the pins, check_cut.py
+    check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),
+                              case.tx_stops)
+
+    # Monitoring registers, check_mon.py
+    if case.monitor:
+        check_mon.check_monitor(case, run, header, rows, present, args.run, checks, inject)
 
     # Ethernet traffic through the PHY model
     if case.eth:

@@ -83,6 +83,13 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
     else:
         print(model("stim", "--seed", case.seed, "--crossings", crossings, "--case", case.stim,
                     "--out", stim).strip())
+
+    # Monitoring stimulus edits and scenarios, mon_cases.py
+    if case.monitor or case.eth:
+        import mon_cases
+        if case.monitor:
+            print(mon_cases.edit_stimulus(case, stim, case.seed))
+
     model("tables", "--stim", stim, "--out", os.path.join(out, "tables"))
 
     # Ethernet traffic of the PHY model

@@ -78,6 +78,13 @@
 `define RST_RXL        dut.rxl_rst
 `define RST_RXR        dut.rxr_rst
 `define RST_ETH        dut.eth_rst
+// Register bus of the protocol engine, for the Ethernet and monitoring checks
+`define BUS_CLK        dut.eth_clk
+`define BUS_REQ_VALID  dut.master_req.req
+`define BUS_REQ_ADDR   dut.master_req.addr
+`define BUS_REQ_WRITE  dut.master_req.write
+`define BUS_RSP_DONE   dut.master_rsp.done
+`define BUS_RSP_ERR    dut.master_rsp.err
 
 `endif
 

@@ -65,6 +65,10 @@ class Case:
         # Ethernet traffic, eth_cases.py
         self.eth = []
         self.eth_settings = {}
+        # Whole-word rules, check_cut.py
+        self.tx_stops = None
+        # Monitoring stimulus and checks, mon_cases.py and check_mon.py
+        self.monitor = []
         self.read()
 
     def read(self):
@@ -125,6 +129,12 @@ class Case:
             self.eth.append(values)
         elif key == "eth_setting":
             self.eth_settings[values[0]] = int(values[1], 0)
+        # Whole-word rules, check_cut.py
+        elif key == "tx_stops":
+            self.tx_stops = int(values[0])
+        # Monitoring stimulus and checks, mon_cases.py and check_mon.py
+        elif key == "monitor":
+            self.monitor.append(values)
         else:
             raise CaseError("unknown key %s" % key)
 
