@@ -21,7 +21,8 @@ from mmtp_model.tables import TableSet, unpack_entry  # noqa: E402
 CONTROL = 0x000002
 QUIET_BEFORE = 60
 INSTANT_REACH_PS = 1000000
-REALIGN_SLACK = 8
+AFTER_ALIGN = 4
+CROSSING_PS = 25000
 MAX_PRINTED = 12
 
 PLANE_NAMES = ("GOOD_FRAMES", "BAD_FRAMES", "STALE_FRAMES", "REALIGNS", "PARITY_ERRORS", "OUT_OF_RANGE",
@@ -107,6 +108,22 @@ def state_changes(run, name, plane, low, high, rising=True):
             count += 1
         previous = bit
     return count
+
+
+def unaligned_crossings(run, plane, low, high):
+    """Crossings in which the plane's receiver was not aligned."""
+    total = 0
+    fell = None
+    for time, value in run.states("aligned"):
+        bit = (value >> (plane - 1)) & 1
+        if not low < time <= high:
+            continue
+        if not bit and fell is None:
+            fell = time
+        elif bit and fell is not None:
+            total += round((time - fell) / CROSSING_PS)
+            fell = None
+    return total
 
 
 def state_bit(run, name, plane, time):
@@ -270,6 +287,12 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
         masks = state_changes(run, "masked", p, writes[0], writes[1])
         stale = sum(1 for event in case.events if event["kind"] == "stale" and event["a"] == p
                     and low <= event["row"] < high)
+        # A static link gives all-zero frames, whose crossing number 0
+        # never matches there, so every bad frame of a drop is stale
+        if any(event["kind"] == "drop" and event["a"] == p and low <= event["row"] < high
+               for event in case.events):
+            stale = bad - sum(1 for event in case.events if event["kind"] == "malformed" and event["a"] == p
+                              and low <= event["row"] < high)
         want = {"BAD_FRAMES": bad, "STALE_FRAMES": stale, "REALIGNS": realigns, "MASKS": masks,
                 "LINK_STATUS": 2}
         for name in ("HITS", "PARITY_ERRORS", "OUT_OF_RANGE", "HIT_OVERFLOWS", "ERROR_FLAGS"):
@@ -292,11 +315,17 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
     if crossings is None or not shortest <= crossings <= longest:
         wrong.append("GOOD_FRAMES + BAD_FRAMES %s outside %d to %d crossings" % (crossings, shortest, longest))
     for p in range(1, geo.N_PLANES + 1):
-        if state_changes(run, "masked", p, writes[0], writes[1]):
+        realigns = state_changes(run, "aligned", p, writes[0], writes[1])
+        if realigns or state_changes(run, "masked", p, writes[0], writes[1]):
+            # No frame is read while the receiver is not aligned, and the
+            # first four after it aligns count for nothing
+            unaligned = unaligned_crossings(run, p, writes[0], writes[1])
             total = got[("GOOD_FRAMES", p)] + got[("BAD_FRAMES", p)]
-            if crossings is not None and not crossings - REALIGN_SLACK <= total <= crossings:
-                wrong.append("plane %d, masked and realigned: GOOD_FRAMES + BAD_FRAMES %d, not within %d of %d" % (
-                    p, total, REALIGN_SLACK, crossings))
+            want = None if crossings is None else crossings - unaligned - AFTER_ALIGN * realigns
+            if total != want:
+                wrong.append("plane %d, realigned: GOOD_FRAMES + BAD_FRAMES %d, expected %s (%d crossings "
+                             "not aligned)" % (p, total, want, unaligned))
+            notes.append("plane %d: %d crossings not aligned, %d realigns" % (p, unaligned, realigns))
     for q in range(geo.N_QUARTERS):
         for name in QUARTER_NAMES:
             if got[(name, q)] != expected[(name, q)]:
@@ -384,11 +413,12 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
     goods = {second[("GOOD_FRAMES", p)] for p in range(1, geo.N_PLANES + 1)}
     span = (run.row_at(writes[3]) - run.row_at(writes[2] + INSTANT_REACH_PS),
             run.row_at(writes[3] + INSTANT_REACH_PS) - run.row_at(writes[2]))
-    bins_words, bins_info = replies["bins2"][0]
+    bins_words, _ = replies["bins2"][0]
     leftover = [value for values in bins_words[1:] for value in values if value]
+    emptied = sum(len(values) for values in bins_words[1:])
     ok = not nonzero and len(goods) == 1 and span[0] <= min(goods) <= span[1] and not leftover \
         and (second_status >> 16) & 0xFF == ((status_after >> 16) + 1) & 0xFF
     checks.add("clear restarts every count and empties the histograms", ok,
-               "%d counters not zero%s, GOOD_FRAMES %s for %d to %d crossings, %d bins not empty, "
+               "%d counters not zero%s, GOOD_FRAMES %s for %d to %d crossings, %d of %d bins not empty, "
                "MON_STATUS %08X" % (len(nonzero), " (%s)" % ", ".join(nonzero[:4]) if nonzero else "",
-                                    sorted(goods), span[0], span[1], len(leftover), second_status))
+                                    sorted(goods), span[0], span[1], len(leftover), emptied, second_status))

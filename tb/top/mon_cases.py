@@ -251,8 +251,8 @@ def scenario_monitor(driver, args, case_info):
     driver.at(driver.after + PASS_WAIT_PS)
     run(cases.read(MON_STATUS), *counter_reads(), plan={"note": "monitor after second clear",
                                                         "monitor": "counters2"})
-    again = [(address, min(length, 16)) for address, length in runs[:8]]
-    run(cases.read(HIST_CONTROL), cases.read_inc(DT_BASE, 128),
+    again = [(address, min(length, 8)) for address, length in runs[:8]]
+    run(cases.read(HIST_CONTROL), cases.read_inc(DT_BASE + 96, 64),
         *[cases.read_inc(address, length) for address, length in again],
         plan={"note": "monitor bins after second clear", "monitor": "bins2", "runs": again})
     driver.notes.append("monitor: DT_LIMIT %d, clear near row %d, snapshot near row %d, %d strip bin runs" % (

@@ -36,6 +36,20 @@ breaks=(
     "r7_clock_loss  loss-candidate    no candidate outside the model in loss crossings"
 )
 
+# ----------------------------------------------------------------------------
+# Whole words and monitoring registers, check_cut.py and check_mon.py
+# ----------------------------------------------------------------------------
+breaks+=(
+    "trains         cut-word          every output word leaves whole"
+    "tx_reset_words late-start        every output word leaves whole"
+    "mon_counters   mon-count         monitor counters equal the counts"
+    "mon_counters   mon-strip         strip occupancy bins equal the accepted hits"
+    "mon_counters   mon-dt            delta-theta bins equal the candidates sent"
+    "mon_counters   mon-clear         clear restarts every count and empties the histograms"
+    "mon_counters   mon-quiet         clear and snapshot commands reach the bus in quiet rows"
+    "mon_counters   mon-status        MON_STATUS counts one clear and one snapshot pass"
+)
+
 for entry in "${breaks[@]}"; do
     read -r name inject text <<< "$entry"
     run=$out/$name
@@ -88,6 +102,16 @@ if grep -q "FAIL output timing within half a UI" "$out/trains_late/check.log" 2>
     passed=$((passed + 1))
 else
     echo "FAIL capture 900 ps late did not fail the timing check"
+    failed=$((failed + 1))
+fi
+
+# Transmit hold forced in mid-word: the whole-word check fails
+tb/top/run_case.sh --no-build tests/cases/top/breaks/tx_hold_cut.cfg > "$out/breaks/tx_hold_cut.log" 2>&1
+if grep -q "FAIL every output word leaves whole" "$out/tx_hold_cut/check.log" 2>/dev/null; then
+    echo "PASS forced transmit hold: $(grep 'FAIL every output word' "$out/tx_hold_cut/check.log" | cut -c1-120)"
+    passed=$((passed + 1))
+else
+    echo "FAIL forced transmit hold in mid-word did not fail the whole-word check"
     failed=$((failed + 1))
 fi
 
