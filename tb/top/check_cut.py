@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # check_cut.py  Whole-word check of the output pair transitions
 # ----------------------------------------------------------------------------
-"""Usage: check_cut.py --run DIR [--inject KIND]
+"""Usage: check_cut.py --run DIR [--inject KIND] [--stops N]
 
 Decodes the recorded transitions of the eight output pairs on their own
 word grid and fails when a word leaves the pins incompletely. Prints one
@@ -20,7 +20,6 @@ sys.path.insert(0, HERE)
 UI_PS = 25000 / 14.0
 WORD_BITS = 14
 IDLE_WORD = 0x000000000000AF
-IDLE_LANES = (0, 0, 0, IDLE_WORD & 0x3FFF)
 STOP_BITS = 3 * WORD_BITS
 SLIP_PS = 100.0
 STOP_IDLE_WORDS = 2
@@ -31,6 +30,7 @@ STOP_REACH_PS = 2000000
 CUT_INJECTIONS = {
     "cut-word": "the pairs forced low from bit 7 of the first candidate word",
     "late-start": "the first two transitions after the first restart removed",
+    "grid-slip": "the transitions of the second half of the first burst 400 ps late",
 }
 
 
@@ -189,6 +189,11 @@ def inject_edges(edges, kind):
                     cut = int(burst.time_of(start + 7))
                     print("  injected: pairs low from %.3f us, bit 7 of a candidate word" % (cut / 1e6))
                     return [(t, v) for t, v in edges if t < cut] + [(cut, 0)]
+    if kind == "grid-slip":
+        raw = split_bursts(edges)[0][1]
+        middle = raw[len(raw) // 2][0]
+        print("  injected: transitions from %.3f us to %.3f us 400 ps late" % (middle / 1e6, raw[-1][0] / 1e6))
+        return [(t + 400 if middle <= t <= raw[-1][0] else t, v) for t, v in edges]
     if kind == "late-start":
         bursts = split_bursts(edges)
         if len(bursts) > 1:
@@ -297,8 +302,8 @@ def check_cut_words(folder, checks, inject=(), stop_minimum=None):
                 else:
                     counts[kind] += 1
         if not final:
-            tail = [kinds for _, kinds in ((s, [word_kind(w) for w in ws]) for s, ws in words[-STOP_IDLE_WORDS:])]
-            idle_tail = len(tail) == STOP_IDLE_WORDS and all(k == "idle" for kinds in tail for k in kinds)
+            tail = [word_kind(word) for _, pair_words in words[-STOP_IDLE_WORDS:] for word in pair_words]
+            idle_tail = len(tail) == 2 * STOP_IDLE_WORDS and all(kind == "idle" for kind in tail)
             stops.append((burst.end, idle_tail))
             if not idle_tail:
                 problems.append("%s: the last %d words before the stop at %.3f us are not idle" % (

@@ -21,7 +21,9 @@ from mmtp_model.tables import TableSet, unpack_entry  # noqa: E402
 CONTROL = 0x000002
 QUIET_BEFORE = 60
 INSTANT_REACH_PS = 1000000
+HIST_CLEAR_PS = 27000000
 AFTER_ALIGN = 4
+FULL_SCALE = 262143
 CROSSING_PS = 25000
 MAX_PRINTED = 12
 
@@ -148,7 +150,7 @@ def frame_counts(words, plane, tables):
             counts["PARITY_ERRORS"] += 1
             continue
         counts["HITS"] += 1
-        counts["strips"].append(hit["index"])
+        counts["strips"].append((hit["index"], hit["slot"] // 2))
         if not unpack_entry(tables.trans[plane][hit["index"]])[0]:
             counts["OUT_OF_RANGE"] += 1
     counts["HIT_OVERFLOWS"] = decoded["overflow"]
@@ -156,10 +158,14 @@ def frame_counts(words, plane, tables):
     return counts
 
 
-def expected_counts(header, rows, present, low, high):
+def expected_counts(header, rows, present, low, high, invalid=()):
     """Plane counts of the accepted frames and the model's quarter counts
-    over rows low to high - 1, with the strip and delta-theta bins."""
+    over rows low to high - 1, with the strip and delta-theta bins. The
+    invalid strips are those whose entries the case writes invalid."""
     tables = TableSet(offsets_from_header(header))
+    for p in range(geo.N_PLANES):
+        for strip in invalid:
+            tables.trans[p][strip] = 0
     model = TriggerModel(config_from_header(header), tables, wait_for_bcr=True)
     values = {}
     strips = [dict() for _ in range(geo.N_PLANES)]
@@ -179,8 +185,9 @@ def expected_counts(header, rows, present, low, high):
             counts = frame_counts(words[p], p, tables)
             for name in ("HITS", "PARITY_ERRORS", "OUT_OF_RANGE", "HIT_OVERFLOWS", "ERROR_FLAGS"):
                 values[(name, p + 1)] = values.get((name, p + 1), 0) + counts.get(name, 0)
-            for strip in counts["strips"]:
-                strips[p][strip] = strips[p].get(strip, 0) + 1
+            for strip, half in counts["strips"]:
+                halves = strips[p].setdefault(strip, [0, 0])
+                halves[half] += 1
         for word in output:
             if word != frames.IDLE_WORD and (word >> 55) & 1:
                 dt = (word >> 16) & 0xFF
@@ -202,6 +209,12 @@ def expected_counts(header, rows, present, low, high):
             raise ValueError("plane %d: model parity errors %d, frame count %d" % (
                 p + 1, parity, values[("PARITY_ERRORS", p + 1)]))
     return values, strips, dt_bins
+
+
+def bin_word(halves):
+    """Read value of a strip bin from the hits of its two halves."""
+    counts = [min(count, FULL_SCALE) for count in halves]
+    return sum(counts) | (1 << 31 if FULL_SCALE in counts else 0)
 
 
 def quiet_rows(rows, present, low, high):
@@ -246,9 +259,11 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
         return
     windows = []
     problems = []
-    for time in writes:
+    for number, time in enumerate(writes):
         first = run.row_at(time)
-        last = run.row_at(time + INSTANT_REACH_PS)
+        # After a clear the histograms take no hit until their clear ends
+        reach = HIST_CLEAR_PS if number in (0, 2) else INSTANT_REACH_PS
+        last = run.row_at(time + reach)
         if first is None or last is None:
             problems.append("command at %.3f us outside the rows" % (time / 1e6))
             continue
@@ -256,7 +271,7 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
         windows.append((first - QUIET_BEFORE, last))
         if busy:
             problems.append("command at %.3f us (row %d): rows %s not quiet" % (time / 1e6, first, busy[:5]))
-    checks.add("clear and snapshot commands reach the bus in quiet rows", not problems,
+    checks.add("clear and snapshot commands reach the bus in quiet rows, histogram clear in quiet rows", not problems,
                "; ".join(problems) if problems else "rows %s" % ", ".join("%d-%d" % w for w in windows))
     if problems:
         return
@@ -264,7 +279,7 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
     # Expected counts between the clear and the snapshot
     low, high = run.row_at(writes[0]), run.row_at(writes[1])
     try:
-        expected, strips, dt_bins = expected_counts(header, rows, present, low, high)
+        expected, strips, dt_bins = expected_counts(header, rows, present, low, high, settings.invalid)
     except ValueError as error:
         checks.add("monitor expectation", False, str(error))
         return
@@ -333,12 +348,16 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
     captured = sum(1 for row in range(low, high) for word in run.words.get(row) or ()
                    if (word >> 55) & 1 and word != frames.IDLE_WORD)
     for name, value in (("CANDIDATES", expected.get(("CANDIDATES", None), 0)), ("CLOCK_LOSSES", 0),
-                        ("HIST_OVERFLOW", 0), ("HIST_CONTROL", 1)):
+                        ("HIST_CONTROL", 1)):
         if got[(name, None)] != value:
             wrong.append("%s %d, expected %d" % (name, got[(name, None)], value))
     if captured != expected.get(("CANDIDATES", None), 0):
         wrong.append("%d candidates captured at the pins, %d from the model" % (
             captured, expected.get(("CANDIDATES", None), 0)))
+    overflow = sum(1 << p for p in range(geo.N_PLANES)
+                   if any(count > FULL_SCALE for halves in strips[p].values() for count in halves))
+    if got[("HIST_OVERFLOW", None)] != overflow:
+        wrong.append("HIST_OVERFLOW %03X, expected %03X" % (got[("HIST_OVERFLOW", None)], overflow))
     for line in notes:
         print("  " + line)
     for q in range(geo.N_QUARTERS):
@@ -364,26 +383,40 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
 
     # Histograms
     strip_wrong = []
+    saturated = []
     compared = 0
     injected = "mon-strip" not in inject
     for words, info in replies["strip"]:
         for (address, length), values in zip(info["runs"], words):
             plane, first = (address - mon_cases.STRIP_BASE) // 0x400, (address - mon_cases.STRIP_BASE) % 0x400
             for offset, value in enumerate(values):
-                want = strips[plane].get(first + offset, 0)
+                want = bin_word(strips[plane].get(first + offset, [0, 0]))
                 if not injected and want:
                     value += 1
                     injected = True
                     print("  injected: plane %d strip %d bin one higher" % (plane + 1, first + offset))
                 compared += 1
                 if value != want:
-                    strip_wrong.append("plane %d strip %d: %08X, expected %d" % (plane + 1, first + offset,
-                                                                                   value, want))
+                    strip_wrong.append("plane %d strip %d: %08X, expected %08X" % (plane + 1, first + offset,
+                                                                                     value, want))
+                if value >> 31:
+                    saturated.append("plane %d strip %d reads %08X" % (plane + 1, first + offset, value))
     for line in strip_wrong[:MAX_PRINTED]:
         print("  " + line)
-    counted = sum(sum(plane.values()) for plane in strips)
+    counted = sum(sum(halves) for plane in strips for halves in plane.values())
+    for line in saturated[:MAX_PRINTED]:
+        print("  saturated: " + line)
     checks.add("strip occupancy bins equal the accepted hits", compared > 0 and not strip_wrong,
-               "%d bins read, %d hits expected in them, %d differ" % (compared, counted, len(strip_wrong)))
+               "%d bins read, %d hits expected in them, %d saturated, %d differ" % (
+                   compared, counted, len(saturated), len(strip_wrong)))
+    if settings.saturate:
+        plane, strip = settings.saturate[:2]
+        halves = strips[plane - 1].get(strip, [0, 0])
+        checks.add("plane %d strip %d saturates and sets its HIST_OVERFLOW bit" % (plane, strip),
+                   max(halves) > FULL_SCALE and any("strip %d reads" % strip in line for line in saturated)
+                   and (got[("HIST_OVERFLOW", None)] >> (plane - 1)) & 1,
+                   "%d and %d hits in the halves, HIST_OVERFLOW %03X" % (
+                       halves[0], halves[1], got[("HIST_OVERFLOW", None)]))
 
     dt_words = replies["dt_low"][0][0][1] + replies["dt_high"][0][0][0]
     hist_control = replies["dt_low"][0][0][0][0]

@@ -28,6 +28,7 @@ MON_STATUS = 0x000244
 HIST_CONTROL = 0x000243
 LINK_WORDS = 0x000240
 DT_LIMIT = 0x000012
+TRANS_BASE = 0x010000
 STRIP_BASE = 0x030000
 DT_BASE = 0x032000
 PLANE_WORDS = 11
@@ -36,6 +37,12 @@ LINK_COUNT = 5
 READ_CHUNK = 256
 SAMPLE_STRIPS = 16
 PASS_WAIT_PS = 10 * US
+
+# Each request takes about 4 us to its reply, and the setup needs four.
+# The PHY link of +phy_fast is up about 175 us after the start, and a
+# request before it is lost.
+SETUP_LEAD_PS = 20 * US
+LINK_UP_PS = 180 * US
 
 # Settings and read runs of the case being prepared, for its scenario
 PLAN = {}
@@ -64,6 +71,7 @@ class Settings:
         self.saturate = None
         self.extra_bins = []
         self.full_planes = []
+        self.invalid = []
         for words in lines:
             key, values = words[0], [int(value, 0) for value in words[1:]]
             if key == "quiet":
@@ -79,6 +87,9 @@ class Settings:
             elif key == "saturate":
                 # PLANE STRIP FROM TO
                 self.saturate = tuple(values)
+            elif key == "invalid":
+                # Strips whose translation entry is written invalid on every plane
+                self.invalid += values
             elif key == "bins_all":
                 self.full_planes += values
             elif key == "bins":
@@ -148,7 +159,7 @@ def edit_stimulus(case, path, seed):
     settings = Settings(case.monitor)
     header, rows = read_stim(path)
     tables = TableSet(offsets_from_header(header))
-    invalid = [invalid_strips(tables, p) for p in range(geo.N_PLANES)]
+    invalid = [sorted(set(invalid_strips(tables, p)) | set(settings.invalid)) for p in range(geo.N_PLANES)]
     rng = random.Random(seed)
     edited = {"quiet": 0, "faults": 0, "saturate": 0}
     strips = [set() for _ in range(geo.N_PLANES)]
@@ -219,12 +230,17 @@ def scenario_monitor(driver, args, case_info):
     settings = PLAN["settings"]
     runs = PLAN["bins"]
     tool = driver.client("monitor", 9, 48000)
-    driver.at(row_ps(case_info, settings.clear_row) - 8 * US)
+    if row_ps(case_info, settings.clear_row) - SETUP_LEAD_PS < LINK_UP_PS:
+        raise cases.ScenarioError("monitor clear_row %d before the PHY link is up" % settings.clear_row)
+    driver.at(row_ps(case_info, settings.clear_row) - SETUP_LEAD_PS)
     run = driver.session(tool, 0x3011)
 
-    # Cut, counter clear
+    # Cut, invalid translation entries, counter clear
     run(cases.write(DT_LIMIT, settings.dt_limit), cases.read(DT_LIMIT), cases.read(MON_STATUS),
         plan={"note": "monitor DT_LIMIT", "monitor": "setup"})
+    if settings.invalid:
+        run(*[cases.write(TRANS_BASE + 0x400 * p + strip, 0) for p in range(geo.N_PLANES)
+              for strip in settings.invalid], plan={"note": "monitor invalid translation entries"})
     driver.at(row_ps(case_info, settings.clear_row) - 2 * US)
     run(cases.write(eb.CONTROL, 0x201), plan={"note": "monitor clear", "monitor": "clear"})
     driver.at(row_ps(case_info, settings.clear_row) + HIST_CLEAR_WAIT_PS)

@@ -42,6 +42,7 @@ breaks=(
 breaks+=(
     "trains         cut-word          every output word leaves whole"
     "tx_reset_words late-start        every output word leaves whole"
+    "trains         grid-slip         every output word leaves whole"
     "mon_counters   mon-count         monitor counters equal the counts"
     "mon_counters   mon-strip         strip occupancy bins equal the accepted hits"
     "mon_counters   mon-dt            delta-theta bins equal the candidates sent"
