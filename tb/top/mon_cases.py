@@ -13,7 +13,8 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 import eth_board as eb  # noqa: E402
 import eth_cases as cases  # noqa: E402
 from mmtp_model import frames, geometry as geo  # noqa: E402
-from mmtp_model.stimulus import offsets_from_header, read_stim  # noqa: E402
+from mmtp_model.generator import Generator, y_for_road  # noqa: E402
+from mmtp_model.stimulus import CLEAN_DTHETA, offsets_from_header, read_stim  # noqa: E402
 from mmtp_model.tables import TableSet, unpack_entry  # noqa: E402
 
 US = cases.US
@@ -72,6 +73,7 @@ class Settings:
         self.extra_bins = []
         self.full_planes = []
         self.invalid = []
+        self.crowded = []
         for words in lines:
             key, values = words[0], [int(value, 0) for value in words[1:]]
             if key == "quiet":
@@ -87,6 +89,9 @@ class Settings:
             elif key == "saturate":
                 # PLANE STRIP FROM TO
                 self.saturate = tuple(values)
+            elif key == "crowded":
+                # ROW QUARTER: four tracks in one quarter, one road too many
+                self.crowded.append((values[0], values[1]))
             elif key == "invalid":
                 # Strips whose translation entry is written invalid on every plane
                 self.invalid += values
@@ -152,6 +157,30 @@ def saturating_frame(word, strip):
     return (2 << 53) | (word & (0x7F << 44)) | (hit << 33) | (hit << 22)
 
 
+def crowded_frames(words, quarter, generator):
+    """Frames of four clean tracks in one quarter, or None when two of
+    their hits share a chip on some plane."""
+    base = quarter * geo.ROADS_PER_QUARTER
+    low, high = max(base + 4, 44), min(base + 124, 384)
+    for _ in range(400):
+        roads = sorted(generator.rng.sample(range(low, high), 4))
+        if min(b - a for a, b in zip(roads, roads[1:])) < 24:
+            continue
+        tracks = [generator.track(0, y=y_for_road(road, 0.5), dtheta_max=CLEAN_DTHETA, fiducial=True)
+                  for road in roads]
+        new = []
+        for p, word in enumerate(words):
+            strips = [track.strips[p] for track in tracks if track.strips[p] is not None]
+            chips = [strip // geo.STRIPS_PER_CHIP for strip in strips]
+            if len(set(chips)) != len(chips) or frames.decode_frame(word)["training"]:
+                break
+            hits = [(strip // geo.STRIPS_PER_CHIP, strip % geo.STRIPS_PER_CHIP) for strip in strips]
+            new.append(frames.encode_frame((word >> 44) & 0x7F, hits))
+        else:
+            return new
+    return None
+
+
 def edit_stimulus(case, path, seed):
     """Quiet rows lose their hits, active rows get frame faults, and the
     saturation rows carry one strip twice. DT_LIMIT goes into the header so
@@ -161,7 +190,8 @@ def edit_stimulus(case, path, seed):
     tables = TableSet(offsets_from_header(header))
     invalid = [sorted(set(invalid_strips(tables, p)) | set(settings.invalid)) for p in range(geo.N_PLANES)]
     rng = random.Random(seed)
-    edited = {"quiet": 0, "faults": 0, "saturate": 0}
+    generator = Generator(seed + 1)
+    edited = {"quiet": 0, "faults": 0, "saturate": 0, "crowded": 0}
     strips = [set() for _ in range(geo.N_PLANES)]
     lines = []
     for index, bcr, l1a, words in rows:
@@ -170,6 +200,13 @@ def edit_stimulus(case, path, seed):
             new = [empty_frame(word) for word in words]
         elif settings.is_active(index):
             new = [edit_frame(word, rng, invalid[p]) for p, word in enumerate(words)]
+        for row, quarter in settings.crowded:
+            if row == index:
+                crowded = crowded_frames(words, quarter, generator)
+                if crowded is None:
+                    raise cases.ScenarioError("no four tracks in quarter %d at row %d" % (quarter, row))
+                new = crowded
+                edited["crowded"] += 1
         if settings.saturate:
             plane, strip, low, high = settings.saturate
             if low <= index < high:
@@ -191,8 +228,8 @@ def edit_stimulus(case, path, seed):
         handle.writelines(lines)
     PLAN["settings"] = settings
     PLAN["bins"] = bin_runs(strips, settings)
-    return "%s: %d frames emptied, %d frames with faults, %d saturation frames" % (
-        path, edited["quiet"], edited["faults"], edited["saturate"])
+    return "%s: %d frames emptied, %d frames with faults, %d saturation frames, %d crowded crossings" % (
+        path, edited["quiet"], edited["faults"], edited["saturate"], edited["crowded"])
 
 
 # ----------------------------------------------------------------------------
