@@ -308,8 +308,10 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
                for event in case.events):
             stale = bad - sum(1 for event in case.events if event["kind"] == "malformed" and event["a"] == p
                               and low <= event["row"] < high)
+        read_time = writes[1] + mon_cases.PASS_WAIT_PS
+        status = state_bit(run, "masked", p, read_time) | state_bit(run, "aligned", p, read_time) << 1
         want = {"BAD_FRAMES": bad, "STALE_FRAMES": stale, "REALIGNS": realigns, "MASKS": masks,
-                "LINK_STATUS": 2}
+                "LINK_STATUS": status}
         for name in ("HITS", "PARITY_ERRORS", "OUT_OF_RANGE", "HIT_OVERFLOWS", "ERROR_FLAGS"):
             want[name] = expected.get((name, p), 0)
         for name, value in want.items():

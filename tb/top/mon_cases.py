@@ -18,7 +18,6 @@ from mmtp_model.stimulus import CLEAN_DTHETA, offsets_from_header, read_stim  # 
 from mmtp_model.tables import TableSet, unpack_entry  # noqa: E402
 
 US = cases.US
-NS = cases.NS
 CROSSING_PS = cases.CROSSING_PS
 
 # Edge of the first pre-roll slot in tb_top. The Ethernet cases count their
@@ -38,6 +37,7 @@ LINK_COUNT = 5
 READ_CHUNK = 256
 SAMPLE_STRIPS = 16
 PASS_WAIT_PS = 10 * US
+HIST_CLEAR_WAIT_PS = 30 * US
 
 # Each request takes about 4 us to its reply, and the setup needs four.
 # The PHY link of +phy_fast is up about 175 us after the start, and a
@@ -47,7 +47,6 @@ LINK_UP_PS = 180 * US
 
 # Settings and read runs of the case being prepared, for its scenario
 PLAN = {}
-HIST_CLEAR_WAIT_PS = 30 * US
 
 # Fault rates of the active rows, per data frame
 PARITY_RATE = 0.05
