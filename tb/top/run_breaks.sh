@@ -106,6 +106,16 @@ else
     failed=$((failed + 1))
 fi
 
+# More transmit resets in mid-word of a candidate asked for than were made
+python3 tb/top/check_cut.py --run "$out/tx_reset_words" --stops 9 > "$out/breaks/tx_stops.log" 2>&1
+if [ $? -ne 0 ] && grep -q "FAIL transmit reset commands stop the pairs" "$out/breaks/tx_stops.log"; then
+    echo "PASS nine transmit resets in mid-word asked of tx_reset_words"
+    passed=$((passed + 1))
+else
+    echo "FAIL nine transmit resets in mid-word asked of tx_reset_words did not fail"
+    failed=$((failed + 1))
+fi
+
 # Transmit hold forced in mid-word: the whole-word check fails
 tb/top/run_case.sh --no-build tests/cases/top/breaks/tx_hold_cut.cfg > "$out/breaks/tx_hold_cut.log" 2>&1
 if grep -q "FAIL every output word leaves whole" "$out/tx_hold_cut/check.log" 2>/dev/null; then
