@@ -249,8 +249,19 @@ def check_monitor(case, run, header, rows, present, folder, checks, inject=()):
     if missing:
         return
 
-    # Command instants in quiet rows
+    # Clock losses kept through the core reset of each loss
     writes = control_writes(run.log)
+    if settings.losses:
+        losses = sum(1 for event in case.events if event["kind"] == "stop_clock")
+        if not replies.get("losses") or None in replies["losses"]:
+            checks.add("CLOCK_LOSSES counts every loss", False, "not read")
+            return
+        value = replies["losses"][0][0][1][0]
+        checks.add("CLOCK_LOSSES counts every loss", value == losses and losses > 0,
+                   "%d read, %d crossing clock stops" % (value, losses))
+        writes = writes[1:]
+
+    # Command instants in quiet rows
     if "mon-quiet" in inject and len(writes) > 1:
         writes[1] -= 3000000
         print("  injected: snapshot command 3 us earlier")

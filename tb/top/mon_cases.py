@@ -43,6 +43,7 @@ HIST_CLEAR_WAIT_PS = 30 * US
 # The PHY link of +phy_fast is up about 175 us after the start, and a
 # request before it is lost.
 SETUP_LEAD_PS = 20 * US
+LOSSES_LEAD_PS = 20 * US
 LINK_UP_PS = 180 * US
 
 # Settings and read runs of the case being prepared, for its scenario
@@ -73,6 +74,7 @@ class Settings:
         self.full_planes = []
         self.invalid = []
         self.crowded = []
+        self.losses = False
         for words in lines:
             key, values = words[0], [int(value, 0) for value in words[1:]]
             if key == "quiet":
@@ -88,6 +90,9 @@ class Settings:
             elif key == "saturate":
                 # PLANE STRIP FROM TO
                 self.saturate = tuple(values)
+            elif key == "losses":
+                # CLOCK_LOSSES read from a snapshot before the clear
+                self.losses = True
             elif key == "crowded":
                 # ROW QUARTER: four tracks in one quarter, one road too many
                 self.crowded.append((values[0], values[1]))
@@ -226,6 +231,7 @@ def edit_stimulus(case, path, seed):
             handle.write("# DT_LIMIT %d\n" % settings.dt_limit)
         handle.writelines(lines)
     PLAN["settings"] = settings
+    PLAN["gaps"] = [(event["row"], event["a"]) for event in case.events if event["kind"] == "stop_clock"]
     PLAN["bins"] = bin_runs(strips, settings)
     return "%s: %d frames emptied, %d frames with faults, %d saturation frames, %d crowded crossings" % (
         path, edited["quiet"], edited["faults"], edited["saturate"], edited["crowded"])
@@ -243,7 +249,9 @@ def counter_reads():
 
 
 def row_ps(case_info, row):
-    return TB_START_PS + (case_info["preroll"] + row) * CROSSING_PS
+    """Edge of a row, after the gaps of the clock stops before it."""
+    gaps = sum(length for stop, length in PLAN.get("gaps", ()) if stop < row)
+    return TB_START_PS + (case_info["preroll"] + row) * CROSSING_PS + gaps
 
 
 def grouped(runs, words=300, count=60):
@@ -266,9 +274,10 @@ def scenario_monitor(driver, args, case_info):
     settings = PLAN["settings"]
     runs = PLAN["bins"]
     tool = driver.client("monitor", 9, 48000)
-    if row_ps(case_info, settings.clear_row) - SETUP_LEAD_PS < LINK_UP_PS:
+    lead = SETUP_LEAD_PS + (LOSSES_LEAD_PS if settings.losses else 0)
+    if row_ps(case_info, settings.clear_row) - lead < LINK_UP_PS:
         raise cases.ScenarioError("monitor clear_row %d before the PHY link is up" % settings.clear_row)
-    driver.at(row_ps(case_info, settings.clear_row) - SETUP_LEAD_PS)
+    driver.at(row_ps(case_info, settings.clear_row) - lead)
     run = driver.session(tool, 0x3011)
 
     # Cut, invalid translation entries, counter clear
@@ -277,6 +286,10 @@ def scenario_monitor(driver, args, case_info):
     if settings.invalid:
         run(*[cases.write(TRANS_BASE + 0x400 * p + strip, 0) for p in range(geo.N_PLANES)
               for strip in settings.invalid], plan={"note": "monitor invalid translation entries"})
+    if settings.losses:
+        run(cases.write(eb.CONTROL, 0x101), plan={"note": "monitor snapshot before the clear", "monitor": "snapshot0"})
+        run(cases.read(MON_STATUS), cases.read(LINK_WORDS + 1), plan={"note": "monitor clock losses",
+                                                                   "monitor": "losses"}, gap=PASS_WAIT_PS)
     driver.at(row_ps(case_info, settings.clear_row) - 2 * US)
     run(cases.write(eb.CONTROL, 0x201), plan={"note": "monitor clear", "monitor": "clear"})
     driver.at(row_ps(case_info, settings.clear_row) + HIST_CLEAR_WAIT_PS)
@@ -298,11 +311,10 @@ def scenario_monitor(driver, args, case_info):
 
     # Clear, then a second snapshot shows zero counts and empty bins
     run(cases.write(eb.CONTROL, 0x201), plan={"note": "monitor second clear", "monitor": "clear2"})
-    driver.at(driver.after + HIST_CLEAR_WAIT_PS)
-    run(cases.write(eb.CONTROL, 0x101), plan={"note": "monitor second snapshot", "monitor": "snapshot2"})
-    driver.at(driver.after + PASS_WAIT_PS)
+    run(cases.write(eb.CONTROL, 0x101), plan={"note": "monitor second snapshot", "monitor": "snapshot2"},
+        gap=HIST_CLEAR_WAIT_PS)
     run(cases.read(MON_STATUS), *counter_reads(), plan={"note": "monitor after second clear",
-                                                        "monitor": "counters2"})
+                                                        "monitor": "counters2"}, gap=PASS_WAIT_PS)
     again = [(address, min(length, 8)) for address, length in runs[:8]]
     run(cases.read(HIST_CONTROL), cases.read_inc(DT_BASE + 96, 64),
         *[cases.read_inc(address, length) for address, length in again],
