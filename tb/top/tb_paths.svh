@@ -81,7 +81,7 @@
 `define RST_RXL        dut.rxl_rst
 `define RST_RXR        dut.rxr_rst
 `define RST_ETH        dut.eth_rst
-// Register bus of the protocol engine
+// Register bus of the protocol engine, for the Ethernet and monitoring checks
 `define BUS_CLK        dut.eth_clk
 `define BUS_REQ_VALID  dut.master_req.req
 `define BUS_REQ_ADDR   dut.master_req.addr

@@ -67,6 +67,10 @@ class Case:
         self.eth_settings = {}
         # Readout traffic and TTC pattern, readout_cases.py
         self.readout = []
+        # Whole-word rules, check_cut.py
+        self.tx_stops = None
+        # Monitoring stimulus and checks, mon_cases.py and check_mon.py
+        self.monitor = []
         self.read()
 
     def read(self):
@@ -130,6 +134,12 @@ class Case:
         # Readout traffic and TTC pattern, readout_cases.py
         elif key == "readout":
             self.readout.append(values)
+        # Whole-word rules, check_cut.py
+        elif key == "tx_stops":
+            self.tx_stops = int(values[0])
+        # Monitoring stimulus and checks, mon_cases.py and check_mon.py
+        elif key == "monitor":
+            self.monitor.append(values)
         else:
             raise CaseError("unknown key %s" % key)
 
