@@ -125,6 +125,27 @@ module mmtp_link_monitor
 
     assign linked = linked_frames == 3'(LINK_FRAMES);
 
+    // The verdict of a frame reaches the mask state, the realign request
+    // and the counters a tick after the frame tick. The buffer decodes its
+    // classification from the comparison in that same tick, and the next
+    // frame tick comes two ticks later, so frame_ok still sees the state of
+    // every frame before.
+    logic judged;
+    logic judged_good;
+    logic judged_bad;
+    logic judged_tag;
+    logic judged_bcr;
+    logic judged_training;
+
+    always_ff @(posedge clk) begin
+        judged          <= frame_tick && linked;
+        judged_good     <= good;
+        judged_bad      <= bad;
+        judged_tag      <= tag_mismatch;
+        judged_bcr      <= bcr_crossing;
+        judged_training <= training;
+    end
+
     // ------------------------------------------------------------------------
     // Mask state
     // ------------------------------------------------------------------------
@@ -154,10 +175,10 @@ module mmtp_link_monitor
 
     always_comb begin
         request = 1'b0;
-        if (frame_tick && linked && !pending)
+        if (judged && !pending)
             case (state)
-                M_RUN:   request = bad && bad_limit;
-                default: request = state == M_MASKED && bcr_crossing && !training;
+                M_RUN:   request = judged_bad && bad_limit;
+                default: request = state == M_MASKED && judged_bcr && !judged_training;
             endcase
     end
 
@@ -180,42 +201,40 @@ module mmtp_link_monitor
             else if (request)
                 pending <= 1'b1;
 
-            if (frame_tick) begin
-                if (!linked) begin
-                    state   <= M_MASKED;
-                    bad_run <= '0;
-                end else begin
-                    case (state)
-                        M_RUN: begin
-                            if (good) begin
-                                bad_run <= '0;
-                            end else if (bad && bad_limit) begin
-                                state   <= M_MASKED;
-                                bad_run <= '0;
-                            end else if (bad) begin
-                                bad_run <= bad_run + 4'd1;
-                            end
+            if (frame_tick && !linked) begin
+                state   <= M_MASKED;
+                bad_run <= '0;
+            end else if (judged) begin
+                case (state)
+                    M_RUN: begin
+                        if (judged_good) begin
+                            bad_run <= '0;
+                        end else if (judged_bad && bad_limit) begin
+                            state   <= M_MASKED;
+                            bad_run <= '0;
+                        end else if (judged_bad) begin
+                            bad_run <= bad_run + 4'd1;
                         end
+                    end
 
-                        M_UNMASKING: begin
-                            if (!good) begin
-                                state <= M_MASKED;
-                            end else if (good_limit) begin
-                                state   <= M_RUN;
-                                bad_run <= '0;
-                            end else begin
-                                good_run <= good_run + 8'd1;
-                            end
+                    M_UNMASKING: begin
+                        if (!judged_good) begin
+                            state <= M_MASKED;
+                        end else if (good_limit) begin
+                            state   <= M_RUN;
+                            bad_run <= '0;
+                        end else begin
+                            good_run <= good_run + 8'd1;
                         end
+                    end
 
-                        default: begin
-                            if (bcr_crossing && training) begin
-                                state    <= M_UNMASKING;
-                                good_run <= '0;
-                            end
+                    default: begin
+                        if (judged_bcr && judged_training) begin
+                            state    <= M_UNMASKING;
+                            good_run <= '0;
                         end
-                    endcase
-                end
+                    end
+                endcase
             end
         end
     end
@@ -233,11 +252,11 @@ module mmtp_link_monitor
             tag_mismatches <= '0;
             realigns       <= '0;
         end else begin
-            if (frame_tick && linked && good)
+            if (judged && judged_good)
                 good_frames <= good_frames + 32'd1;
-            if (frame_tick && linked && bad)
+            if (judged && judged_bad)
                 bad_frames <= bad_frames + 32'd1;
-            if (frame_tick && linked && tag_mismatch)
+            if (judged && judged_tag)
                 tag_mismatches <= tag_mismatches + 32'd1;
             if (aligned_rise)
                 realigns <= realigns + 32'd1;
