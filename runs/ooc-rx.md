@@ -84,6 +84,8 @@ Between runs 6 and 7 the deskew pointers were fixed (each lane now carries the F
 
 ### 5.2 Results
 
+The receiver figures of this section are superseded by Run Record: Area of the Plane Receiver, sections 2 and 3, where the script also synthesizes with the options of the flow.
+
 The routed maximum frequency of every clock on every seed is given in the following table. The translator source was not changed in the rework.
 
 | Unit       | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -115,4 +117,4 @@ The clk path is the comparison of the two buffer reads, as before the rework. Bo
 
 ### 5.3 Not Covered
 
-Hold is still unchecked, and the cross-domain paths are still unconstrained. The rework adds one such crossing. The two training marks are sampled by the core clock like the buffer entries, and their safety rests on the same compared reads and on their being written in turn at least three sclk ticks apart. The receiver now uses 1,658 LUT4s against 900 in the resource plan. The IOLOGIC cells remain outside these runs, and the whole design was not placed and routed with the reworked receiver.
+Hold is still unchecked, and the cross-domain paths are still unconstrained. The rework adds one such crossing. The two training marks are sampled by the core clock like the buffer entries, and their safety rests on the same compared reads and on their being written in turn at least three sclk ticks apart. The receiver now uses 1,658 LUT4s against 900 in the resource plan (superseded by Run Record: Area of the Plane Receiver, section 2). The IOLOGIC cells remain outside these runs, and the whole design was not placed and routed with the reworked receiver.
