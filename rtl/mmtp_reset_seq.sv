@@ -110,11 +110,16 @@ module mmtp_reset_seq #(
     assign clock_ok[RXL]  = left_lock_ok;
     assign clock_ok[RXR]  = right_lock_ok;
 
-    // A transmit reset command first stops the transmitter at a word
-    // boundary. A transmitter without a clock never answers, so the wait
-    // ends after STOP_WAIT cycles.
+    // A transmit reset command, and a loss of the transmit PLL's lock while
+    // the transmitter runs, first stop the transmitter at a word boundary,
+    // because the PLL keeps running for a while after its reference has
+    // gone. A transmitter without a clock never answers, so the wait ends
+    // after STOP_WAIT cycles.
     logic               stopped_seen;
     logic               stopping;
+    logic               stop_done;
+    logic               lock_lost;
+    logic               lock_held;
     logic [STOP_W-1:0]  stop_age;
     logic [3:0]         start;
 
@@ -125,21 +130,31 @@ module mmtp_reset_seq #(
         .q   (stopped_seen)
     );
 
+    assign stop_done = stopping && (stopped_seen || stop_age == STOP_W'(STOP_WAIT));
+    assign lock_lost = !clock_ok[TX] && !hold[TX] && !lock_held;
+
     always_ff @(posedge clk) begin
         if (por) begin
             stopping <= 1'b0;
             stop_age <= '0;
-        end else if (command[TX]) begin
+        end else if (command[TX] || (lock_lost && !stopping)) begin
             stopping <= 1'b1;
             stop_age <= '0;
-        end else if (stopping && (stopped_seen || stop_age == STOP_W'(STOP_WAIT))) begin
+        end else if (stop_done) begin
             stopping <= 1'b0;
         end else if (stopping) begin
             stop_age <= stop_age + 1'b1;
         end
     end
 
-    assign start[TX]   = stopping && (stopped_seen || stop_age == STOP_W'(STOP_WAIT)) && !command[TX];
+    always_ff @(posedge clk) begin
+        if (por || clock_ok[TX])
+            lock_held <= 1'b0;
+        else if (stop_done)
+            lock_held <= 1'b1;
+    end
+
+    assign start[TX]   = stop_done && !command[TX];
     assign start[CORE] = command[CORE];
     assign start[RXL]  = command[RXL];
     assign start[RXR]  = command[RXR];
@@ -157,7 +172,14 @@ module mmtp_reset_seq #(
                 pulse_left <= pulse_left - 1'b1;
         end
 
-        assign request[d] = por || switching || !clock_ok[d] || pulse_left != '0;
+        // A held domain stays held while its clock is bad. The transmitter
+        // is held for a bad clock only once it has stopped.
+        if (d == TX) begin : g_transmit
+            assign request[d] = por || switching || pulse_left != '0
+                             || (!clock_ok[d] && (hold[d] || lock_held));
+        end else begin : g_other
+            assign request[d] = por || switching || !clock_ok[d] || pulse_left != '0;
+        end
 
         always_ff @(posedge clk) begin
             if (request[d])
