@@ -34,6 +34,10 @@ CUT_INJECTIONS = {
 }
 
 
+# A forced hold stops the pairs within a few transmit ticks
+FORCED_REACH_PS = 100000
+
+
 def crc8(payload48):
     crc = 0xFF
     for bit in range(47, -1, -1):
@@ -247,8 +251,21 @@ def check_stops(decoded, writes, minimum, checks):
                "%d commands, %d without a stop, %d in mid-word of a candidate" % (len(writes), missing, met))
 
 
-def check_cut_words(folder, checks, inject=(), stop_minimum=None):
-    """Adds the whole-word checks of one run to checks."""
+def forced_tx_holds(log_lines):
+    """Times at which the testbench forced the transmit hold."""
+    times = []
+    for line in log_lines:
+        fields = line.split()
+        if len(fields) >= 5 and fields[:3] == ["reset", "tx", "held"] and fields[3] == "at":
+            times.append(int(fields[4]))
+    return times
+
+
+def check_cut_words(folder, checks, inject=(), stop_minimum=None, forced_exempt=False):
+    """Adds the whole-word checks of one run to checks. With forced_exempt,
+    a burst that ends within FORCED_REACH_PS of a transmit hold forced by
+    the testbench is not judged, because a forced hold bypasses the stop of
+    the design as a lock loss would."""
     name = "every output word leaves whole, on the word grid"
     path = os.path.join(folder, "edges.txt")
     try:
@@ -275,9 +292,11 @@ def check_cut_words(folder, checks, inject=(), stop_minimum=None):
         return
 
     bursts = split_bursts(edges)
+    forced = forced_tx_holds(log_lines) if forced_exempt else []
     decoded = []
     problems = []
     stops = []
+    exempt = 0
     counts = {"idle": 0, "candidate": 0}
     for number, (before, raw) in enumerate(bursts):
         final = number == len(bursts) - 1
@@ -285,6 +304,9 @@ def check_cut_words(folder, checks, inject=(), stop_minimum=None):
         burst.final = final
         words = burst.decode()
         decoded.append(burst)
+        if not final and any(-UI_PS <= burst.end - time <= FORCED_REACH_PS for time in forced):
+            exempt += 1
+            continue
         where = "burst %.3f to %.3f us" % (burst.start / 1e6, burst.end / 1e6)
         if burst.before != 0:
             problems.append("%s starts from level %02X, not from static low" % (where, burst.before))
@@ -312,8 +334,9 @@ def check_cut_words(folder, checks, inject=(), stop_minimum=None):
     for line in problems[:MAX_PRINTED]:
         print("  " + line)
     checks.add(name, not problems and counts["idle"] > 0,
-               "%d bursts, %d stops, %d idle and %d candidate words decoded, %d faults%s" % (
-                   len(bursts), len(stops), counts["idle"], counts["candidate"], len(problems),
+               "%d bursts, %d stops, %d ended by a forced hold and not judged, %d idle and %d candidate "
+               "words decoded, %d faults%s" % (
+                   len(bursts), len(stops), exempt, counts["idle"], counts["candidate"], len(problems),
                    " (first: %s)" % problems[0] if problems else ""))
     if stop_minimum is not None:
         check_stops(decoded, control_writes(log_lines), stop_minimum, checks)

@@ -1019,7 +1019,7 @@ def check_case(args):
 
     # Whole words at the pins, check_cut.py
     check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),
-                              case.tx_stops)
+                              case.tx_stops, case.forced_tx_cuts)
 
     # Monitoring registers, check_mon.py
     if case.monitor:

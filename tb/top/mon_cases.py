@@ -40,7 +40,7 @@ PASS_WAIT_PS = 10 * US
 HIST_CLEAR_WAIT_PS = 30 * US
 
 # Each request takes about 4 us to its reply, and the setup needs four.
-# The PHY link of +phy_fast is up about 175 us after the start, and a
+# The PHY link is up well before 175 us after the start, and a
 # request before it is lost.
 SETUP_LEAD_PS = 20 * US
 LOSSES_LEAD_PS = 20 * US
@@ -367,8 +367,6 @@ def scenario_tx_stops(driver, args, case_info):
         run(cases.write(eb.CONTROL, 0x11), plan={"note": "transmit reset %d" % k, "tx_stop": True})
         driver.at(time + 8 * US)
         run(cases.read(0x000360), cases.read(0x000361), plan={"note": "transmit state after reset %d" % k})
-        row = (time - TB_START_PS) // CROSSING_PS - case_info["preroll"]
-        driver.rules += cases.reset_rules("tx", row, case_info)
 
 
 SCENARIOS = {

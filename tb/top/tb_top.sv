@@ -756,36 +756,6 @@ module tb_top #(
     end
 `endif
 
-`ifndef STANDIN
-`ifndef NETLIST
-    // ------------------------------------------------------------------------
-    // PHY reset and wake waits shortened, +phy_fast
-    // ------------------------------------------------------------------------
-    // The top level does not pass the PHY wait settings of the Ethernet unit
-    // and Verilator takes no defparam below the first level, so the wait
-    // counter is moved ahead. PHY reset then lasts 2 us and the wake wait
-    // 1 us, and the link is up about 170 us after the Ethernet reset.
-    localparam int PHY_RESET_SIM = 250;
-    localparam int PHY_WAKE_SIM  = 125;
-    bit phy_fast = 1'b0;
-
-    initial phy_fast = $test$plusargs("phy_fast");
-
-    always @(negedge dut.u_eth.eth_clk)
-        if (phy_fast && dut.u_eth.u_mdio.waking) begin
-            if (dut.u_eth.u_mdio.wait_count == PHY_RESET_SIM) begin
-                force dut.u_eth.u_mdio.wait_count = dut.u_eth.PHY_RESET_CYCLES - 2;
-                @(negedge dut.u_eth.eth_clk);
-                release dut.u_eth.u_mdio.wait_count;
-            end else if (dut.u_eth.u_mdio.wait_count == dut.u_eth.PHY_RESET_CYCLES + PHY_WAKE_SIM) begin
-                force dut.u_eth.u_mdio.wait_count = dut.u_eth.PHY_RESET_CYCLES + dut.u_eth.PHY_WAKE_CYCLES - 2;
-                @(negedge dut.u_eth.eth_clk);
-                release dut.u_eth.u_mdio.wait_count;
-            end
-        end
-`endif
-`endif
-
 `ifdef PROBES
     // ------------------------------------------------------------------------
     // Link monitor bad frame counters, for the monitoring checks

@@ -69,6 +69,7 @@ class Case:
         self.readout = []
         # Whole-word rules, check_cut.py
         self.tx_stops = None
+        self.forced_tx_cuts = False
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         self.monitor = []
         self.read()
@@ -137,6 +138,8 @@ class Case:
         # Whole-word rules, check_cut.py
         elif key == "tx_stops":
             self.tx_stops = int(values[0])
+        elif key == "forced_tx_cuts":
+            self.forced_tx_cuts = values[0] == "yes"
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         elif key == "monitor":
             self.monitor.append(values)
