@@ -325,6 +325,10 @@ module tb_rgmii_phy #(
     end
 
     // Gate of the next line, evaluated at the start of a byte
+    // Link state of the management model, read by the line gate
+    bit     link_seen  = 1'b0;
+    longint link_time  = 0;
+
     function automatic bit gate_open(input longint moment);
         int ref_line;
         if (moment < line_after[next_line])
@@ -460,8 +464,6 @@ module tb_rgmii_phy #(
     localparam longint LINK_MARGIN_PS = 1000000;
 
     bit     basic_read = 1'b0;
-    bit     link_seen  = 1'b0;
-    longint link_time  = 0;
 
     always @(negedge phy_reset_n) begin
         basic_read = 1'b0;

@@ -58,8 +58,111 @@ Build products go to `build/`, keyed on the content of their inputs
 
 ## Status
 
-STATUS_TABLE
+The table gives each target of the requirements, its state and where its
+figure comes from. Figures name their run record and the commit it was run
+at. The RTL of every figure below the whole-design rows is that of commit
+cfc02dd unless another commit is named.
+
+| Target | State | Figure and source |
+|---|---|---|
+| CI test set (`make -j3 test`) | Met | CI_FIGURE |
+| Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
+| Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
+| Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
+| Register replay rule model-checked before its RTL | Met | 8 configurations, no error, 4 min 57 s (runs/model-murphi.md, commit 7ab5a52); the engine model was not run again for the RTL's choices (known issue 15) |
+| RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models |
+| Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
+| Readout of level-1 accepts through the pins | Partly met | readout_burst and readout_full pass every packet field but the BUSY flag timing and the packet that carries a drop (known issue 6); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
+| Monitoring counters and histograms through the pins | Partly met | mon_counters: 104 of 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (known issue 7); saturation of a bin and its flag in the release case mon_saturation |
+| No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a lock loss of the transmit PLL with the reference present still cuts (known issue 4) |
+| Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 76,866 (91.9%) at cfc02dd, down from 78,361 (fitters, runs/area-fitter.md) and 79,873 with every unit wired (receivers, runs/area-rx.md); known issue 1 |
+| Each unit a third faster than its clock out of context | Met | runs/ooc-finder.md, ooc-fitter.md, area-fitter.md, area-rx.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | PNR_STATE | PNR_FIGURE |
+| Every clock crossing listed, synchronized and bounded in the routed delays | CROSS_STATE | CROSS_FIGURE |
+| Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
+| Bitstream packs | BIT_STATE | BIT_FIGURE |
+| Smoke test on the synthesized netlist | SMOKE_STATE | SMOKE_FIGURE |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (commit cfc02dd) |
+| Line coverage of 90% | Not measured | known issue 12 |
+| Rotation correction (later release) | Not started | |
 
 ## Known Issues
 
-KNOWN_ISSUES
+Each entry gives the reason. Entries come from runs, from the testbenches
+and from reading the design.
+
+1. The whole image packs into 76,866 TRELLIS_COMB (91.9%), above the
+   ceiling of 71,000 (85%). Two redesigns were made: the fitters' hit
+   selection (8,357 to 5,189 LUT4 per fitter, runs/area-fitter.md) and the
+   receivers (1,606 to 1,251 packed LUT4 per plane, runs/area-rx.md). The
+   remaining excess is in the fitters (5,189 LUT4 each against 3,000, the
+   hit selection alone about 3,800), the road finder (about 24,000 LUT4
+   against 16,000), the monitoring (3,586 LUT4 with carry against 2,500)
+   and Ethernet, protocol engine and bus together (about 5,400 against
+   3,500). The image with every unit wired at 95% did not route
+   (runs/pnr-04-wired-image.md).
+2. PNR_ISSUE
+3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
+   The I/O logic holds are an assumed 0.30 ns, because nextpnr writes zero
+   for them. Nothing clocked by an edge clock is timed, nor any pad, input
+   or output path. The asynchronous resets are checked as setup and hold,
+   not as recovery and removal, at one corner.
+4. A loss of lock of the left link PLL with its reference present (the PLL
+   letting go by itself) holds the transmitter after a stop of at most
+   400 ns; if the PLL output stops sooner, the word leaving is cut and a
+   cut candidate passes the check field about once in 256 cuts. The rate
+   of such losses is not known. The clean stop at a crossing clock loss
+   rests on the PLL holding its frequency for at least 2 us after its
+   reference stops, as the behavioural model does (200 reference periods);
+   the device's free-running time is not given in the documents used.
+5. The crossing reference select is a LUT multiplexer and a DCCA.
+   PLLREFCS is not a cell of nextpnr-ecp5 0.11.1 or of Yosys's ECP5
+   library (runs/clock-reference-select.md), and nextpnr cannot route a
+   DCSC to a PLL. The reference path is therefore not compensated by the
+   PLLs. REF_ISSUE
+6. Readout: flag bit 3 (BUSY at the accept) is set on the accept of the
+   crossing after the one that raises the level above BUSY_HIGH, one
+   crossing before the BUSY pin rises, and the count of dropped events
+   goes with the next event accepted rather than the next event sent
+   (Specification, section 12.5). Both are listed misses of readout_burst
+   and readout_full. Events accepted before the PHY link is up are lost.
+   Back-to-back packets leave 4.1 us apart, because the Ethernet unit
+   fills its one transmit buffer only after the frame before has left.
+7. Since the link monitor acts on a registered frame verdict, a plane that
+   realigns counts one frame more in GOOD_FRAMES + BAD_FRAMES than the
+   stimulus gives (listed miss of mon_counters), not yet traced.
+8. The Ethernet unit runs at 1000 Mb/s only. A link at 10 or 100 Mb/s
+   counts as no link, and the PHY must be strapped for its receive clock
+   delay. The RGMII and MDIO timing budgets rest on assumed figures
+   (doc/interface.rst, section 12).
+9. A track whose planes 7 and 8 fall one crossing late is fitted with
+   planes 1 and 2 only in 2X modes, and 59% to 72% of such tracks give a
+   candidate (runs/model-late-planes.md). The 60-tick schedule has no
+   crossing for a later fit (Specification, section 6.3).
+10. The receive alignment status (0x000180 to 0x0001FF) is read through the
+    receive-domain bridges, but the values are core-domain copies that read
+    zero during a core reset.
+11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
+    target answering later than 131 us could answer a later request. A
+    write that ends in an error may or may not have been performed.
+12. Line coverage of the testbench is not measured.
+13. The 19 accuracy misses of seed 1 all have an absolute delta-theta of 54 mrad or
+    more, where the first-order KT correction does not follow atan. Every
+    fit that passes the cut agrees.
+14. The behavioural PLL model's phase rule, lock time and free-running time
+    were chosen for the models, not confirmed in the Lattice guides.
+15. The Murphi model of the protocol engine still has a two-entry input
+    FIFO and a one-step slot write, which the RTL does not have; the
+    register protocol document gives why that is safe, but the models were
+    not run again.
+16. The fitters rebuild a hit's slope from its road, so every translation
+    entry must hold the road (S - 65536) >> 9 of its slope; the generated
+    tables do, and nothing checks a table written by a user.
+17. Monitoring: a snapshot shows a new copy about 4.3 us after the command,
+    a histogram clear drops hits for 25.7 us, counters wrap at 2^32, and the
+    delta-theta histogram counts candidate words sent rather than every
+    passing fit.
+18. The netlist smoke run is two-state (Verilator) and compares the words
+    once every plane is unmasked. The fitter table read port was tested
+    with one request outstanding only.
