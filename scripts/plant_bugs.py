@@ -144,11 +144,35 @@ def tracked_files():
     return out.stdout.split()
 
 
-def run_check(work, kind, root, label):
+# Unit testbenches that a fault in a file is judged by; a file of none of
+# them is judged by all of them
+UNIT_OF_FILE = [
+    ("rtl/mmtp_finder", "finder"), ("rtl/mmtp_road_finder", "finder"),
+    ("rtl/mmtp_track_fitter", "fitter"), ("rtl/mmtp_fit_select", "fitter"),
+    ("rtl/mmtp_hit_store", "fitter"), ("rtl/mmtp_cand_select", "fitter"),
+    ("rtl/mmtp_plane_rx", "rx"), ("rtl/mmtp_rx_buffer", "rx"), ("rtl/mmtp_link_monitor", "rx"),
+    ("rtl/mmtp_hit_translator", "rx"),
+    ("rtl/mmtp_bus", "bus"), ("rtl/mmtp_regs", "bus"),
+    ("rtl/mmtp_readout", "readout"), ("rtl/mmtp_eth", "eth"),
+    ("rtl/mmtp_regproto", "regproto"), ("rtl/mmtp_monitor", "monitor"),
+]
+
+
+def units_of(path):
+    return " ".join(unit for prefix, unit in UNIT_OF_FILE if path and path.startswith(prefix))
+
+
+def run_check(work, kind, root, label, path=None):
     log = os.path.join(root, f"{label}.log")
+    env = dict(os.environ)
+    units = units_of(path)
+    if units:
+        env["UNITS"] = units
+    else:
+        env.pop("UNITS", None)
     with open(log, "w") as handle:
         result = subprocess.run(["make", "-C", work, CHECK_TARGET[kind], "BUILD=build"],
-                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600)
+                                stdout=handle, stderr=subprocess.STDOUT, timeout=3600, env=env)
     return result.returncode, log
 
 
@@ -182,7 +206,7 @@ def run_row(row, files, root):
     lines[index] = row["planted"]
     with open(target, "w") as handle:
         handle.write("\n".join(lines))
-    code, log = run_check(work, row["kind"], root, f"bug{row['id']}")
+    code, log = run_check(work, row["kind"], root, f"bug{row['id']}", row["file"])
     if code == 0:
         return "missed", f"checks passed, see {log}"
     return "caught", f"checks failed as required, see {log}"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_all.sh  Unit testbenches of the finder, fitter chain and receiver
+# run_all.sh  Unit testbenches of every unit
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/../.."
@@ -8,6 +8,10 @@ out=${BUILD:-build}/unit
 mkdir -p "$out"
 
 units=(finder fitter rx bus readout eth regproto monitor)
+# UNITS narrows the set, as the planted-bug runs do for the unit of a fault
+if [ -n "${UNITS:-}" ]; then
+    read -r -a units <<< "$UNITS"
+fi
 export FINDER_BUILD=$out/finder FITTER_BUILD=$out/fitter
 for unit in "${units[@]}"; do
     ( BUILD=$out/$unit tb/unit/$unit/run.sh > "$out/$unit.log" 2>&1; echo $? > "$out/$unit.exit" ) &
