@@ -12,8 +12,7 @@ create_clock -name rgmii_rxc -period  8.000 [get_ports rgmii_rxc]
 # ----------------------------------------------------------------------------
 # Core PLL
 # ----------------------------------------------------------------------------
-# The strobe output has no register of its own domain. It is sampled as data
-# by the core, so it is defined only to time that path.
+# The strobe clocks the tick-phase toggle, which the core samples.
 create_clock -name core_clk    -period  8.333 [get_pins {u_clocking.core_pll/CLKOP}]
 create_clock -name core_strobe -period 25.000 -waveform {4.167 16.667} \
     [get_pins {u_clocking.core_pll/CLKOS}]
@@ -23,7 +22,10 @@ create_clock -name core_strobe -period 25.000 -waveform {4.167 16.667} \
 # ----------------------------------------------------------------------------
 create_clock -name rxl_eclk -period 3.571 [get_pins {u_clocking.left_pll/CLKOP}]
 create_clock -name rxr_eclk -period 3.571 [get_pins {u_clocking.right_pll/CLKOP}]
-create_clock -name tx_eclk  -period 3.571 [get_pins {u_clocking.right_pll/CLKOS}]
+# The transmit edge clock comes from the left link PLL through the edge clock
+# bridge, and is defined where it leaves the bridge so that it is a clock of
+# its own
+create_clock -name tx_eclk  -period 3.571 [get_pins {u_clocking.tx_bridge/ECSOUT}]
 
 create_generated_clock -name rxl_sclk -divide_by 2 -master_clock rxl_eclk \
     -source [get_pins {u_clocking.rxl_div/CLKI}] [get_pins {u_clocking.rxl_div/CDIVX}]

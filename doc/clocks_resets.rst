@@ -156,10 +156,11 @@ osc40      osc40_clk            First 15 cycles after configuration             
 =========  ===================  ================================================  ================================================
 
 Cycles are osc40_clk cycles of 25 ns. A register command (CONTROL bits 1 to
-4) holds its domain for 16 cycles. A transmit command first stops the
-transmitter at a word boundary, and the monitor does the same before a
-reference switch. The hold or the switch follows once the transmitter
-reports stopped, or after 16 cycles (STOP_WAIT) without the report. The
+4) holds its domain for 16 cycles. A transmit command and a loss of the
+left link PLL's lock while the transmitter runs first stop the transmitter
+at a word boundary, and the monitor does the same before a reference
+switch. The hold or the switch follows once the transmitter reports
+stopped, or after 16 cycles (STOP_WAIT) without the report. The
 hold of a receive side also resets its
 CLKDIVF, and the transmit hold resets the transmit CLKDIVF and the ODDRX2F,
 which drive the pairs low. The core datapath stays in reset after the core
@@ -252,6 +253,10 @@ rxl, rxr       core           Aligned, taps, word offsets         Two stages, ca
 core           txs            Output words                        Crossing-addressed buffer         Eight entries, loaded 22.6 ns or more after
                                                                                                     the write, not rewritten for eight crossings
 core           txs            Marker and its count                Timed on both edges               Same reference, phase fixed after lock
+osc40          txs            Stop request                        Two stages                        Held until the hold is released
+txs            osc40          Transmitter stopped                 Two stages, in the sequencer      Waited for at most 16 cycles
+                              and in the monitor
+core_strobe    core           Tick-phase toggle                   Sampled, compared with the last   Changes 4.17 ns before the sampling edge
 core           txs            Phase accepted, TX_MARKER_TICK,     Two stages                        Quasi-static
                               TX_PHASE
 txs            core           Measurement locked, phase           Two stages                        Quasi-static, judged after 48 ticks
@@ -329,9 +334,16 @@ shorter period of its two clocks. A Gray count then has at most one bit in
 flight, and the first synchronizer stage keeps nearly a whole period to
 settle. Two pairs are tighter. The core strobe rises half a core period
 before the core edge that must see it first (section 4.1), so its delay is
-bounded by 4.17 ns. The marker is also sampled on the falling edge of
-tx_sclk (section 5), so core_clk to tx_sclk is bounded by half a tx_sclk
-period. The bounds are given in the following table.
+bounded by 4.17 ns. The marker leaves at the core edge of TX_MARKER_TICK
+and is sampled on both edges of tx_sclk (section 5), which fall every
+3.57 ns, 2.38 ns after the launch for TX_MARKER_TICK 1. A marker that
+arrived later could be missed by the first edge and taken by the next one
+of the other polarity in either divider phase, so both phases would
+measure alike. core_clk to tx_sclk is therefore bounded by 2.38 ns. The
+bound leaves out the insertion delays of the two clocks, and the edge
+clock path of tx_sclk through the bridge is not in the SDF of nextpnr, so
+the phase margin at the sampling flip-flops is not known from the routed
+design. The bounds are given in the following table.
 
 ===========  ===========  ==========  ==========================================================
 From clock   To clock     Bound (ns)  Crossings
@@ -346,7 +358,7 @@ osc40_clk    eth_clk90    8.00        Ethernet hold of the RGMII transmit clock 
 core_strobe  core_clk     4.17        Tick phase
 core_clk     rxl_sclk     7.14        Tick count, realign request
 core_clk     rxr_sclk     7.14        Tick count, realign request
-core_clk     tx_sclk      3.57        Output words, marker, phase accepted, divider restart
+core_clk     tx_sclk      2.38        Output words, marker, phase accepted, divider restart
 rxl_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
 rxr_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
 tx_sclk      core_clk     7.14        Measurement locked, phase

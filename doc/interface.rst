@@ -708,13 +708,16 @@ divider held or the reference moved, so neither cuts a word. The reset
 sequencer and the monitor wait at most 16 osc40_clk cycles (400 ns) for the
 report, which a transmitter whose clock has stopped cannot give.
 
-A loss of lock of the left link PLL, which clocks the transmitter, holds the
-divider at once, and the pairs go low in the middle of any word that is
-leaving. A candidate cut after its first bit keeps its valid bit. For random
-word contents, the bits left match the check field in about one cut in 256
-(one in 128 when two bits per lane have left, none when twelve or more
-have). Such a loss happens only when the PLL loses lock by itself, with the
-reference present, and its rate is not known.
+A loss of lock of the left link PLL, which clocks the transmitter, stops the
+transmitter in the same way before its hold, so words keep leaving for up
+to 400 ns on the unlocked PLL and the output ends after two idle words. If
+the PLL output stops within that time, the pairs go low in the middle of
+the word that is leaving. A candidate cut after its first bit keeps its
+valid bit. For random word contents, the bits left match the check field
+in about one cut in 256 (one in 128 when two bits per lane have left, none
+when twelve or more have). A PLL that loses lock by itself with its
+reference present, and stops, is the only source of such a cut, and its
+rate is not known.
 
 When the crossing clock stops, the PLLs keep their frequency with LOCK low
 until the monitor has switched the reference (Specification, section 10.3),

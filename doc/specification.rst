@@ -567,8 +567,11 @@ core           The datapath is flushed. The output sends idle words until the
                checked again (section 10.4).
 txs            The transmitter first ends its output at a word boundary
                after two idle words, then restarts its divider and phase
-               procedure and holds the pairs low until its phase is
-               accepted, then sends idle words until the next BCR.
+               procedure and holds the pairs low until its measurement
+               locks. It sends idle words until its phase is accepted,
+               and candidate words from the next crossing after that if
+               the trigger runs. A loss of lock of the left link PLL
+               stops the transmitter in the same way before its hold.
 eth            Registers, readout transfer and monitoring access restart.
                Trigger, output link, reference select and counters of the
                other domains are untouched.

@@ -29,7 +29,7 @@ VARIANT_PARAMETERS = {
 DEFAULT_MODE = {"TRELLIS_COMB": "LOGIC"}
 
 # Clock buffers pass a clock without inverting it.
-CLOCK_BUFFERS = {"DCCA", "TRELLIS_IO", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF"}
+CLOCK_BUFFERS = {"DCCA", "TRELLIS_IO", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "ECLKBRIDGECS"}
 
 # Clock-tree arcs that nextpnr times as zero and leaves out of the SDF. They
 # carry the clocks from the pins and PLLs to the registers at zero delay.
@@ -38,6 +38,7 @@ ZERO_ARCS = {
     "ECLKSYNCB": [("ECLKI", "ECLKO")],
     "TRELLIS_ECLKBUF": [("ECLKI", "ECLKO")],
     "CLKDIVF": [("CLKI", "CDIVX")],
+    "ECLKBRIDGECS": [("CLK0", "ECSOUT"), ("CLK1", "ECSOUT")],
 }
 
 
@@ -166,6 +167,7 @@ UNTIMED_INPUTS = {
     "CLKDIVF": {"CLKI", "RST", "ALIGNWD"},
     "ECLKSYNCB": {"ECLKI", "STOP"},
     "TRELLIS_ECLKBUF": {"ECLKI"},
+    "ECLKBRIDGECS": {"CLK0", "CLK1", "SEL"},
     "DCCA": {"CE"},
     "TRELLIS_IO": {"B", "I", "T", "IOLDO", "IOLTO"},
     "IOLOGIC": {"ECLK", "PADDI"},
