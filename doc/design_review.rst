@@ -212,3 +212,72 @@ set out as in section 1.
      - Frames are written at the number the receiver expects, so a wrong
        number is a counted mismatch in its own crossing.
      - tb/top case r6_single_bad.
+   * - F8
+     - The core strobe was sampled as data over general routing and reached
+       its flip-flop 4.8 to 6.2 ns after the PLL, so the core numbered its
+       ticks one tick late on every routed seed.
+     - Serious
+     - The strobe clocks a toggle on the primary clock network, and the core
+       samples the toggle (Clocks and Resets, section 4.1).
+     - flow/sta.sh bound core_strobe to core_clk on every routed seed;
+       runs/sta-hold.md section 5 and runs/pnr-05-final.md.
+   * - F9
+     - A crossing clock loss dropped the link PLL's lock within two
+       reference periods, and the sequencer held the transmitter at once,
+       cutting the word leaving (0x80 on pairs 3 and 7).
+     - Serious
+     - A lock loss while the transmitter runs first stops it at a word
+       boundary after two idle words, as a transmit command does.
+     - tb/top cases r7_clock_loss, eth_clock_loss and eth_reset_lost with
+       the whole-word check of tb/top/check_cut.py.
+   * - F10
+     - A transmit reset or a reference switch stopped the pairs in the
+       middle of a word, and a cut candidate passed the check field about
+       once in 256 cuts.
+     - Serious
+     - The transmitter loads idle words and ends at a two-crossing boundary
+       before the hold or the switch.
+     - tb/top case tx_reset_words, eight resets, six in mid-word of a
+       candidate; break case tx_hold_cut shows the check failing.
+   * - F11
+     - The receive IDDRX2F of bank 3 ran on edge clock 0 while their
+       divider ran from edge clock 1, so their gearing depended on the
+       untimed skew of two trees.
+     - Serious
+     - The transmit edge clock enters bank 2 as edge clock 1 through the
+       left bridge, and the receive side takes edge clock 0 and CLKDIV0.
+     - scripts/check_eclk.py on every pack; tests/eclk;
+       runs/clock-reference-select.md.
+   * - F12
+     - The last 2-bit slice of the receiver's buffer comparison read one
+       bit past its 62-bit entry; simulation read it as zero, synthesis
+       removed the classification and with it every fitter.
+     - Serious
+     - The slice ends inside the entry.
+     - Cell-count floor of flow/pack.sh; constant-output check of
+       tb/unit/rx/ooc.sh.
+   * - F13
+     - With the transmit clock now from the left link PLL through the
+       bridge, a marker arriving more than 2.38 ns after its launch can be
+       missed by the first tx_sclk edge and taken by the next edge of the
+       other polarity in either divider phase, so both phases measure the
+       same and the output can move by 3.57 ns between resets.
+     - Serious
+     - The bound of core_clk to tx_sclk is 2.38 ns. The insertion delay of
+       the bridged edge clock is not in the SDF, so the margin at the
+       sampling flip-flops is not known from the routed design.
+     - flow/sta.sh bound on every routed seed; not covered for the clock
+       insertion (README known issue 2).
+   * - F14
+     - The timing constraints defined the transmit edge clock on CLKOS of
+       the right link PLL, which the bridged clock plan left unconnected.
+     - Serious
+     - tx_eclk is defined at the bridge output, and the Liberty generator
+       times the bridge.
+     - flow/sta.sh on every routed seed (runs/pnr-05-final.md).
+   * - F15
+     - TX_RESTARTS was cleared by the reset that every divider restart
+       asserts, so it always read zero.
+     - Minor
+     - The transmit status target resets with the transmit hold only.
+     - Reading of the RTL only; no test reads TX_RESTARTS after a restart.
