@@ -1,0 +1,41 @@
+# Run Record: Smoke Runs of the RTL and the Synthesized Netlist
+
+## 1 Run
+
+`tb/top/run_smoke.sh` (the RTL part of `make smoke` plus the netlist of the
+committed synthesis) was run on the netlist that `make synth` wrote for the
+RTL of commit cfc02dd (synthesis stage synth-1d2b95be0d670343, the one that
+`make pnr` placed in runs/pnr-05-final.md).
+
+    tb/top/run_smoke.sh build/keyed/synth-1d2b95be0d670343
+
+The RTL runs in Icarus Verilog 13, four-state, with the primitive models of
+sim/ecp5, for 300 crossings after 400 of training. The netlist runs in
+Verilator 5.046, two-state, with Yosys's ECP5 logic cell models and the
+project's models of the I/O, clock and block RAM primitives (DP16KD with
+ports of 1, 2, 4, 9, 18 and 36 bits). Its planes train for 3,600 crossings,
+every receiver aligns, and 600 crossings of the tracks case (tracks on
+background, parity errors, phase drift) follow. The netlist holds the table
+images it was synthesized with, which carry no alignment constants, so the
+stimulus is given the same constants before the model runs.
+
+## 2 Results
+
+The results are given in the following table.
+
+| Run | Checks | Figure | Build | Simulation |
+|---|---|---|---:|---:|
+| RTL, Icarus | 3 passed | 320 control output checks, 0 unknown after reset, 300 idle word pairs | 0 s | 66 s |
+| Netlist, Verilator | 5 passed | 512 crossings compared with the model after every plane is unmasked, 321 model candidates, 0 crossings differ, no valid bit with a bad check field | 348 s | 168 s |
+
+The comparison fails as it must on a flipped bit of one expected word
+(`check_top.py --netlist --inject expect-bit`: 1 crossing differs).
+
+## 3 Not Checked
+
+The netlist run is two-state, so it cannot show unknown values, and it has
+no probes, so every plane is taken as present and the first 88 crossings
+after the first BCR are not compared. The Ethernet port, the readout and
+the monitoring carry no traffic in this run. The block RAM models of 1, 2
+and 4 bits were checked by this comparison only (the receive buffers use a
+4-bit write port), not by a test of their own.
