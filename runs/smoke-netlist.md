@@ -34,8 +34,8 @@ The comparison fails as it must on a flipped bit of one expected word
 ## 3 Not Checked
 
 The netlist run is two-state, so it cannot show unknown values, and it has
-no probes, so every plane is taken as present and the first 88 crossings
-after the first BCR are not compared. The Ethernet port, the readout and
+no probes, so every plane is taken as present and the first 88 crossings,
+up to the unmasking that follows the first BCR, are not compared. The Ethernet port, the readout and
 the monitoring carry no traffic in this run. The block RAM models of 1, 2
 and 4 bits were checked by this comparison only (the receive buffers use a
 4-bit write port), not by a test of their own.
