@@ -58,6 +58,10 @@ ETH_INJECTIONS = {
     "counter": "the rise of RX_FCS between the two MAC counter reads lowered by one",
     "late": "every reply captured 1 ms later",
     "sweep-ok": "every BUS_ERROR of a reset sweep turned into OK",
+    "bus-in-reset": "the first bus access refused in a hold answered OK",
+    "bus-spacing": "the access after the first configuration write moved to 40 ns after it",
+    "bus-late": "every bus access within 200 ns after the end of a hold removed",
+    "restore-late": "the limit of every restore and load check moved 1 ms earlier",
     "schedule-cut": "the end of the schedule missing from the PHY log",
     "phy-error": "an error line in the PHY log",
 }
@@ -88,6 +92,10 @@ ETH_BREAKS = {
     "sweep-ok": "core reset sweep: access refused in reset and accepted after it",
     "schedule-cut": "PHY schedule ran to its end",
     "phy-error": "no error in the PHY model",
+    "bus-in-reset": "no access accepted while its domain is in reset",
+    "bus-spacing": "next access 80 ns or more after a configuration write",
+    "bus-late": "core access within 16 ns after the end of a reset",
+    "restore-late": "scratch table words restored before the planes are unmasked",
 }
 
 
@@ -903,6 +911,27 @@ class EthRun:
         reset, and an access soon after the end of every swept reset."""
         accesses = bus_accesses(os.path.join(self.folder, "tb.log"))
         swept = {info["sweep"] for info in self.plan["lines"] if "sweep" in info}
+        if "bus-in-reset" in self.inject:
+            for index, (request, address, is_write, response, err) in enumerate(accesses):
+                domain = eb.domain_of(address)
+                if err and domain and any(start + SYNC_MARGIN_PS <= request <= stop
+                                          for start, stop in self.intervals.get(domain, [])):
+                    accesses[index] = (request, address, is_write, response, False)
+                    print("  injected: access at %d ps answered OK" % request)
+                    break
+        if "bus-spacing" in self.inject:
+            for index in range(len(accesses) - 1):
+                if accesses[index][2] and accesses[index][1] < 0x100:
+                    following = accesses[index + 1]
+                    accesses[index + 1] = (accesses[index][0] + 40000,) + following[1:]
+                    print("  injected: access after the write at %d ps moved" % accesses[index][0])
+                    break
+        if "bus-late" in self.inject:
+            ends = [stop for spans in self.intervals.values() for _, stop in spans]
+            kept = [access for access in accesses
+                    if not any(0 < access[0] - stop <= 200000 for stop in ends)]
+            print("  injected: %d accesses after hold ends removed" % (len(accesses) - len(kept)))
+            accesses = kept
         if not accesses:
             if swept:
                 checks.add("bus accesses near resets", False, "no bus probe in the testbench log")
@@ -955,6 +984,9 @@ class EthRun:
                 return
             label = labels[-1]
             capture = next((c for c in self.phy.captures if c.used == label), None)
+            if "restore-late" in self.inject:
+                check = dict(check, time=check["time"] - 1000000000)
+                print("  injected: limit of '%s' 1 ms earlier" % check["what"])
             checks.add(check["what"], capture is not None and capture.start < check["time"],
                        "reply at %s, limit %.3f us" % (
                            "none" if capture is None else "%.3f us" % (capture.start / 1e6), check["time"] / 1e6))
@@ -1016,6 +1048,7 @@ class EthRun:
                 outcome = ec.STATUS_NAMES.get(result["status"], "?")
                 if "sweep-ok" in self.inject and outcome == "error":
                     outcome = "ok"
+                    print("  injected: sweep error of line %d taken as OK" % label)
             domains.setdefault(info["sweep"], []).append((info["delay"], outcome))
         for domain, outcomes in sorted(domains.items()):
             text = " ".join("%d:%s" % item for item in sorted(outcomes))

@@ -18,6 +18,10 @@ else
     mapfile -t cases < <(ls tests/cases/top/eth_*.cfg | xargs -n1 basename | sed 's/\.cfg$//')
 fi
 mkdir -p "$out/eth_breaks"
+
+# Whether a line of the file starts with the text, which may hold colons
+starts() { awk -v text="$1" 'index($0, text) == 1 { found = 1 } END { exit !found }' "$2"; }
+
 passed=0
 failed=0
 for name in "${cases[@]}"; do
@@ -29,12 +33,12 @@ for name in "${cases[@]}"; do
     python3 tb/top/check_top.py "$name" --run "$out/$name" > "$out/eth_breaks/$name.clean" 2>&1
     while read -r kind check; do
         # A fault counts only where its check passes on the clean run
-        grep -qxF "PASS $check" <(sed 's/: .*//' "$out/eth_breaks/$name.clean") || continue
+        starts "PASS $check" "$out/eth_breaks/$name.clean" || continue
         log=$out/eth_breaks/$name.$kind.log
         python3 tb/top/check_top.py "$name" --run "$out/$name" --eth-inject "$kind" > "$log" 2>&1
         if ! grep -q "injected:" "$log"; then
             echo "SKIP $name $kind: nothing in this run to change"
-        elif grep -q "^FAIL $check" "$log"; then
+        elif starts "FAIL $check" "$log"; then
             echo "PASS $name $kind fails '$check'"
             passed=$((passed + 1))
         else

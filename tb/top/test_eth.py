@@ -121,7 +121,10 @@ def test_software_board_passes(tmp_path, table_dir, eth, preroll):
     assert outcome and all(outcome.values()), [name for name, ok in outcome.items() if not ok]
 
 
-BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind != "sweep-ok"}
+# Faults that need holds, the bus probe or scratch restores are shown on
+# the design's runs by run_eth_breaks.sh
+ON_RUNS = ("sweep-ok", "bus-in-reset", "bus-spacing", "bus-late", "restore-late")
+BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind not in ON_RUNS}
 
 
 def test_protocol_counters_compared(tmp_path, table_dir, monkeypatch):
@@ -140,7 +143,7 @@ def test_protocol_counters_compared(tmp_path, table_dir, monkeypatch):
 
 
 def test_every_injection_listed():
-    assert set(BREAKS) | {"sweep-ok"} == set(eth_check.ETH_INJECTIONS)
+    assert set(BREAKS) | set(ON_RUNS) == set(eth_check.ETH_INJECTIONS) == set(eth_check.ETH_BREAKS)
 
 
 @pytest.fixture(scope="module")
