@@ -15,14 +15,14 @@ RTL_FILES   := $(shell cat rtl/files.f)
 SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
-.PHONY: test lint model-test pins-test eclk-test prims-test unit-test tb smoke synth pack \
-        planted bugcheck-rtl bugcheck-constraint flow-check model pnr release
+.PHONY: test lint model-test pins-test eclk-test sta-test prims-test unit-test tb smoke synth pack \
+        planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release readout-rate
 
 # ----------------------------------------------------------------------------
 # CI test set
 # ----------------------------------------------------------------------------
 # Run as make -j3 test: synthesis then runs beside the simulations.
-test: flow-check lint model-test pins-test eclk-test prims-test unit-test tb pack planted
+test: flow-check lint model-test pins-test eclk-test sta-test prims-test unit-test tb pack planted
 	@echo "make test: all stages passed"
 
 # ----------------------------------------------------------------------------
@@ -47,6 +47,9 @@ pins-test:
 
 eclk-test:
 	tests/eclk/run_eclk_tests.sh
+
+sta-test:
+	tests/sta/run_sta_tests.sh
 
 prims-test:
 	sim/ecp5/tests/run.sh
@@ -99,5 +102,17 @@ model:
 pnr: synth
 	flow/pnr.sh "$$(cat $(BUILD)/synth.path)" $(PNR_SEEDS)
 
+# Timing check tests, then the seeds of a routed stage when STAGE is given
+sta:
+	tests/sta/run_sta_tests.sh
+	status=0; for seed in $(if $(STAGE),$(PNR_SEEDS)); do \
+	    flow/sta.sh "$(STAGE)/seed$$seed" || status=1; \
+	done; exit $$status
+
 release: test model pnr smoke
 	tb/top/run_all.sh --long
+
+# Readout at one accept per 400 crossings in bursts of eight, full occupancy
+readout-rate:
+	TB_BUILD=$(BUILD)/tb TB_TIMEOUT=5400 tb/top/run_case.sh tests/cases/top/rate/readout_rate.cfg
+	cat $(BUILD)/tb/readout_rate/readout_report.txt

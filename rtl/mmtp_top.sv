@@ -16,7 +16,10 @@ module mmtp_top
     parameter int          RESET_LOCK_SETTLE      = 32,
     parameter int          RESET_STAGGER          = 16,
     parameter int          RESET_PULSE            = 16,
-    parameter int          RX_ORBIT_WAIT          = 16384
+    parameter int          RX_ORBIT_WAIT          = 16384,
+    parameter int          PHY_RESET_CYCLES       = 1250000,
+    parameter int          PHY_WAKE_CYCLES        = 6250000,
+    parameter int          MDC_HALF               = 32
 ) (
     input  wire [31:0] link_rx,
     output wire [7:0]  link_tx,
@@ -145,7 +148,7 @@ module mmtp_top
 
     logic tx_rst;
 
-    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_div_rst), .rst_out(tx_rst));
+    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_hold),    .rst_out(tx_rst));
 
     // ------------------------------------------------------------------------
     // Core outputs used by the bus, readout and monitoring
@@ -563,7 +566,11 @@ module mmtp_top
     logic [7:0]  utx0_data;
     udp_meta_t   utx0_meta;
 
-    mmtp_eth u_eth (
+    mmtp_eth #(
+        .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+        .PHY_WAKE_CYCLES  (PHY_WAKE_CYCLES),
+        .MDC_HALF         (MDC_HALF)
+    ) u_eth (
         .eth_clk         (eth_clk),
         .eth_clk90       (eth_clk90),
         .eth_rst         (eth_rst),

@@ -123,7 +123,7 @@ module mmtp_track_fitter
             write_pending <= 1'b0;
     end
 
-    wire logic write_now = write_pending && in_phase == 2'd2 && !rst;
+    wire logic write_now = write_pending && in_phase == 2'd2;
     wire logic read_now  = read_pending && !write_now && (in_phase == 2'd2 || rst);
     wire logic coef_we   = write_now && write_hold.addr[23:7] == 17'h00400;
     wire logic kt_we     = write_now && write_hold.addr[23:6] == 18'h00804;
@@ -351,7 +351,8 @@ module mmtp_track_fitter
                 x_t6[p] <= below_t5[p] ? -distance : distance;
         end
 
-        coef_t6         <= coef_t5;
+        for (int i = 0; i < 4; i++)
+            coef_t6[i] <= coef_t5[i];
         coef_pair_t6[0] <= K_W'(coef_t5[0]) + K_W'(coef_t5[1]);
         coef_pair_t6[1] <= K_W'(coef_t5[2]) + K_W'(coef_t5[3]);
 
@@ -382,7 +383,8 @@ module mmtp_track_fitter
         for (int i = 0; i < 4; i++)
             b_t7[i] <= centre + B_W'(x_t6[plane[i]]);
 
-        coef_t7     <= coef_t6;
+        for (int i = 0; i < 4; i++)
+            coef_t7[i] <= coef_t6[i];
         coef_sum_t7 <= coef_pair_t6[0] + coef_pair_t6[1];
 
         sum_x12_t7 <= (XP_W + 1)'(x_t6[0]) + (XP_W + 1)'(x_t6[1]);
@@ -537,7 +539,8 @@ module mmtp_track_fitter
     // is replaced by a value of the same sign that still gives |DT| >= 4096
     // for any nonzero KT. The cut and every passing DT are unchanged.
     logic signed [D_W-1:0] diff_t12;
-    logic [16:0]           kt_t12;
+    logic [16:0]           kt_high_t12;
+    logic [16:0]           kt_low_t12;
     logic [7:0]            roi_t12;
 
     always_ff @(posedge clk) begin
@@ -550,8 +553,14 @@ module mmtp_track_fitter
         else
             diff_t12 <= {shifted_t11[FIT_SUM_W], {(D_W - 1){!shifted_t11[FIT_SUM_W]}}};
 
-        kt_t12  <= kt_t11;
         roi_t12 <= roi_mem[roi_addr_t11];
+    end
+
+    // Each multiplier gets its own KT register, kept so that synthesis does
+    // not merge them into one placed between the two blocks.
+    (* keep *) always_ff @(posedge clk) begin
+        kt_high_t12 <= kt_t11;
+        kt_low_t12  <= kt_t11;
     end
 
     // ------------------------------------------------------------------------
@@ -564,8 +573,8 @@ module mmtp_track_fitter
     logic [7:0]                  roi_t13;
 
     always_ff @(posedge clk) begin
-        dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_t12});
-        dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_t12)) >> LOW_KEEP);
+        dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_high_t12});
+        dt_low_t13  <= (34 - LOW_KEEP)'((34'(diff_t12[MULT_W-1:0]) * 34'(kt_low_t12)) >> LOW_KEEP);
         roi_t13     <= roi_t12;
     end
 

@@ -28,6 +28,9 @@ sys.path.insert(0, MODEL_DIR)
 
 from topcase import Case, CaseError, CROSSING_PS  # noqa: E402
 import eth_check  # noqa: E402
+import readout_check  # noqa: E402
+import check_cut  # noqa: E402
+import check_mon  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -64,6 +67,16 @@ INJECTIONS = {
     "either-break": "a candidate word in the first idle-or-model window",
     "loss-candidate": "a candidate word in the first loss window",
 }
+
+# ----------------------------------------------------------------------------
+# Whole words at the pins, check_cut.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(check_cut.CUT_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Monitoring registers, check_mon.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(check_mon.MON_INJECTIONS)
 
 
 class RunError(Exception):
@@ -538,12 +551,11 @@ def check_presence(case, run, present, seen, first_bcr, checks):
 
 def bit_stream(words_by_row, rows, pair):
     """Bits of one pair over consecutive rows, first bit most significant."""
-    value = 0
     c, lane = divmod(pair, 4)
-    for row in rows:
-        word = words_by_row[row][c]
-        value = (value << 14) | ((word >> (42 - 14 * lane)) & 0x3FFF)
-    return value
+    # Built as text, since shifting one growing integer is quadratic in the
+    # number of rows
+    text = "".join(format((words_by_row[row][c] >> (42 - 14 * lane)) & 0x3FFF, "014b") for row in rows)
+    return int(text, 2) if text else 0
 
 
 def whole_bit_shift(run, expected, rows):
@@ -1005,9 +1017,24 @@ def check_case(args):
     check_counted(case, run, checks)
     check_decoder(run, checks)
 
+    # Whole words at the pins, check_cut.py
+    check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),
+                              case.tx_stops)
+
+    # Monitoring registers, check_mon.py
+    if case.monitor:
+        check_mon.check_monitor(case, run, header, rows, present, args.run, checks, inject)
+
     # Ethernet traffic through the PHY model
     if case.eth:
         eth_check.check_run(args.run, checks, args.eth_inject)
+
+    # Readout packets, BUSY and readout counters
+    if case.readout:
+        if not case.eth:
+            eth_check.check_run(args.run, checks, args.eth_inject)
+        readout_check.check_run(args.run, case, run, rows, present, seen, expected, numbers, checks,
+                                args.readout_inject)
 
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))
@@ -1043,6 +1070,8 @@ def main():
                         help="no probes: all planes present, words compared after unmasking")
     parser.add_argument("--inject", action="append", default=[], choices=sorted(INJECTIONS))
     parser.add_argument("--eth-inject", action="append", default=[], choices=sorted(eth_check.ETH_INJECTIONS))
+    # Readout checks, readout_check.py
+    parser.add_argument("--readout-inject", action="append", default=[], choices=sorted(readout_check.READOUT_INJECTIONS))
     args = parser.parse_args()
     print("check_top: case %s, run %s" % (args.case, args.run))
     checks, _ = check_case(args)

@@ -48,7 +48,10 @@
 `define DUT_MODULE     mmtp_top
 `define DUT_PARAMETERS .TABLE_DIR(TABLE_DIR), \
                        .MONITOR_RETURN_WINDOWS(MONITOR_RETURN_WINDOWS), \
-                       .RX_ORBIT_WAIT(RX_ORBIT_WAIT)
+                       .RX_ORBIT_WAIT(RX_ORBIT_WAIT), \
+                       .PHY_RESET_CYCLES(PHY_RESET_CYCLES), \
+                       .PHY_WAKE_CYCLES(PHY_WAKE_CYCLES), \
+                       .MDC_HALF(MDC_HALF)
 `define PROBES
 `define PROBE_STB      dut.u_core.probe_present_stb
 `define PROBE_BC       dut.u_core.probe_present_bc
@@ -78,7 +81,7 @@
 `define RST_RXL        dut.rxl_rst
 `define RST_RXR        dut.rxr_rst
 `define RST_ETH        dut.eth_rst
-// Register bus of the protocol engine
+// Register bus of the protocol engine, for the Ethernet and monitoring checks
 `define BUS_CLK        dut.eth_clk
 `define BUS_REQ_VALID  dut.master_req.req
 `define BUS_REQ_ADDR   dut.master_req.addr

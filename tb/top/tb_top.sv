@@ -10,7 +10,10 @@
 module tb_top #(
     parameter string TABLE_DIR              = "tables",
     parameter int    MONITOR_RETURN_WINDOWS = 16,
-    parameter int    RX_ORBIT_WAIT          = 512
+    parameter int    RX_ORBIT_WAIT          = 512,
+    parameter int    PHY_RESET_CYCLES       = 250,
+    parameter int    PHY_WAKE_CYCLES        = 250,
+    parameter int    MDC_HALF               = 4
 );
 
     // ------------------------------------------------------------------------
@@ -752,6 +755,106 @@ module tb_top #(
                 fail("reset events need the probed hierarchy");
     end
 `endif
+
+`ifndef STANDIN
+`ifndef NETLIST
+    // ------------------------------------------------------------------------
+    // PHY reset and wake waits shortened, +phy_fast
+    // ------------------------------------------------------------------------
+    // The top level does not pass the PHY wait settings of the Ethernet unit
+    // and Verilator takes no defparam below the first level, so the wait
+    // counter is moved ahead. PHY reset then lasts 2 us and the wake wait
+    // 1 us, and the link is up about 170 us after the Ethernet reset.
+    localparam int PHY_RESET_SIM = 250;
+    localparam int PHY_WAKE_SIM  = 125;
+    bit phy_fast = 1'b0;
+
+    initial phy_fast = $test$plusargs("phy_fast");
+
+    always @(negedge dut.u_eth.eth_clk)
+        if (phy_fast && dut.u_eth.u_mdio.waking) begin
+            if (dut.u_eth.u_mdio.wait_count == PHY_RESET_SIM) begin
+                force dut.u_eth.u_mdio.wait_count = dut.u_eth.PHY_RESET_CYCLES - 2;
+                @(negedge dut.u_eth.eth_clk);
+                release dut.u_eth.u_mdio.wait_count;
+            end else if (dut.u_eth.u_mdio.wait_count == dut.u_eth.PHY_RESET_CYCLES + PHY_WAKE_SIM) begin
+                force dut.u_eth.u_mdio.wait_count = dut.u_eth.PHY_RESET_CYCLES + dut.u_eth.PHY_WAKE_CYCLES - 2;
+                @(negedge dut.u_eth.eth_clk);
+                release dut.u_eth.u_mdio.wait_count;
+            end
+        end
+`endif
+`endif
+
+`ifdef PROBES
+    // ------------------------------------------------------------------------
+    // Link monitor bad frame counters, for the monitoring checks
+    // ------------------------------------------------------------------------
+    for (genvar p = 0; p < NPLANE; p++) begin : g_bad_count
+        always @(`COUNT_BAD(p))
+            if (ready) $fwrite(fd_log, "bad_count %0d %0d %0d\n", $time, p + 1, `COUNT_BAD(p));
+    end
+`endif
+
+    // ------------------------------------------------------------------------
+    // Readout: event counter reset and BUSY record
+    // ------------------------------------------------------------------------
+    // ttc_ecr is high in the rows listed in +ttc_ecr=FILE ("E ROW" lines) and
+    // changes with ttc_l1a. Every change of busy is written to busy.txt.
+    string ecr_path = "";
+    bit    ecr_at [];
+    int    fd_busy = 0;
+
+    initial begin
+        int    fd, row;
+        string line;
+        wait (ready);
+        fd_busy = $fopen({out_dir, "/busy.txt"}, "w");
+        if (fd_busy == 0) begin
+            $display("tb_top: ERROR cannot write %0s/busy.txt", out_dir);
+            $fatal(1);
+        end
+        $fwrite(fd_busy, "B %0d %0d\n", $time, busy);
+        $fflush(fd_busy);
+
+        ecr_at = new[crossings];
+        if ($value$plusargs("ttc_ecr=%s", ecr_path)) begin
+            fd = $fopen(ecr_path, "r");
+            if (fd == 0) begin
+                $display("tb_top: ERROR cannot open %0s", ecr_path);
+                $fatal(1);
+            end
+            while (!$feof(fd)) begin
+                line = "";
+                if ($fgets(line, fd) == 0)
+                    break;
+                if (line.substr(0, 0) != "E")
+                    continue;
+                if ($sscanf(line, "E %d", row) != 1 || row < 0 || row >= crossings) begin
+                    $display("tb_top: ERROR bad ECR line: %0s", line);
+                    $fatal(1);
+                end
+                ecr_at[row] = 1'b1;
+            end
+            $fclose(fd);
+        end
+
+        for (int s = 0; s < n_slots; s++) begin
+            wait_until(slot_time[s] - HALF_PS);
+            ttc_ecr = slot_row[s] >= 0 ? ecr_at[slot_row[s]] : 1'b0;
+            if (gap_after[s]) begin
+                wait_until(slot_time[s] + HALF_PS);
+                ttc_ecr = 1'b0;
+            end
+        end
+        ttc_ecr = 1'b0;
+    end
+
+    always @(busy)
+        if (ready && fd_busy != 0) begin
+            $fwrite(fd_busy, "B %0d %0d\n", $time, busy);
+            $fflush(fd_busy);
+        end
 
     // ------------------------------------------------------------------------
     // Unknown control outputs, four-state simulators only
