@@ -62,21 +62,6 @@ else
     defines=""
 fi
 
-# The Ethernet unit waits 10 ms in PHY reset and 50 ms before its first
-# MDIO frame, and mmtp_top does not pass these parameters down, which
-# Verilator cannot reach with defparam. A copy of the top level in the
-# build folder gives them 2 us each and MDC at 15.6 MHz.
-if [ "$build" = 1 ] && [ -z "$standin" ] && ! grep -q "PHY_RESET_CYCLES" rtl/mmtp_top.sv; then
-    mkdir -p "$obj"
-    sed 's/^\( *\)mmtp_eth u_eth (/\1mmtp_eth #(.PHY_RESET_CYCLES(250), .PHY_WAKE_CYCLES(250), .MDC_HALF(4)) u_eth (/' \
-        rtl/mmtp_top.sv > "$obj/mmtp_top_sim.sv"
-    if ! grep -q "PHY_RESET_CYCLES(250)" "$obj/mmtp_top_sim.sv"; then
-        echo "$name: FAIL no mmtp_eth instance u_eth in rtl/mmtp_top.sv to shorten"
-        exit 1
-    fi
-    sources=${sources/rtl\/mmtp_top.sv/$obj\/mmtp_top_sim.sv}
-fi
-
 if [ "$build" = 1 ]; then
     mkdir -p "$obj"
     stamp=$obj/sources.sha
