@@ -911,7 +911,14 @@ def check_case(args):
         checks.add("testbench outputs", False, str(error))
         return checks, report
 
-    # Windows of the holds that the Ethernet traffic makes, where they fell
+    # Rules that a scenario placed, then windows of the holds that the
+    # Ethernet traffic makes, where they fell
+    eth_rules = os.path.join(args.run, "eth_rules.txt")
+    if os.path.isfile(eth_rules):
+        with open(eth_rules) as handle:
+            for line in handle:
+                if line.strip():
+                    case.take(line.split())
     if case.eth:
         times = [run.slot[row] for row in range(run.rows)]
         for line in eth_check.hold_rules(os.path.join(args.run, "tb.log"), times, case.bcr_period or 3564,
