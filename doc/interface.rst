@@ -309,6 +309,41 @@ leave up to 20 crossings after STATUS bit 7 clears. The transmit domain is held 
 configuration, by CONTROL bit 4, at every reference switch and while the
 left link PLL is unlocked.
 
+4.4 Output Timing Budget
+------------------------
+
+The first bit of crossing N leaves the pins 500.0 ns after t(N) in the
+simulation, where every primitive and route takes no time. On the board
+the reference reaches the crossing PLLs through the bc_clk input buffer,
+the reference multiplexer and its DCCA, which the PLLs do not compensate,
+and each PLL places its CLKOP so that its feedback pin sees the reference
+edge, which moves every output earlier by its feedback route. The budget
+of the first bit is given in the following table, with the routed figures
+taken by scripts/ref_path.py from the SDF of seed 1 of the third whole-design run, routed again with its SDF (commit ac92faf,
+Run Record: Setup, Hold and Crossings of the Routed Seeds in OpenSTA). Figures marked
+assumed are not in that SDF and are not taken from a data sheet.
+
+==============================================  ===========  ==================
+Term                                            Value (ns)   Source
+==============================================  ===========  ==================
+Schedule of the design                          500.000      Simulation
+bc_clk input buffer, LVCMOS25                   +1.0         Assumed
+bc_clk input cell to the reference multiplexer  +0.929       Routed
+Reference multiplexer (LUT)                     +0.180       Routed
+Multiplexer to the reference DCCA               +1.051       Routed
+DCCA to the PLL reference input                 +0.000       Routed
+Feedback route of the left link PLL             -0.699       Routed
+Left link PLL to the ODDRX2F through the        +2.0         Assumed
+edge clock bridge and its synchronizer
+ODDRX2F and LVDS output buffer to the pin       +1.5         Assumed
+First bit of crossing N after t(N)              505.961      Sum
+==============================================  ===========  ==================
+
+The sum is fixed for a given routed image, so it does not change the
+latency from one reset to the next. The cable and trace delays of the
+board are not included. nextpnr-ecp5 times no edge clock path, so the
+assumed edge clock figure cannot be checked against the routed design.
+
 5 Clock and TTC Inputs
 ======================
 

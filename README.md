@@ -82,8 +82,8 @@ cfc02dd unless another commit is named.
 | Every clock crossing listed, synchronized and bounded in the routed delays | CROSS_STATE | CROSS_FIGURE |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | BIT_STATE | BIT_FIGURE |
-| Smoke test on the synthesized netlist | SMOKE_STATE | SMOKE_FIGURE |
-| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (commit cfc02dd) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd) |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd) |
 | Line coverage of 90% | Not measured | known issue 12 |
 | Rotation correction (later release) | Not started | |
 
@@ -120,7 +120,10 @@ and from reading the design.
    PLLREFCS is not a cell of nextpnr-ecp5 0.11.1 or of Yosys's ECP5
    library (runs/clock-reference-select.md), and nextpnr cannot route a
    DCSC to a PLL. The reference path is therefore not compensated by the
-   PLLs. REF_ISSUE
+   PLLs. Its routed delay from the bc_clk input cell to the PLL inputs is
+   2.16 ns on the seed whose SDF was analysed, and the first output bit
+   leaves about 506.0 ns after t(N) with the assumed pad and edge clock
+   figures of the output timing budget (doc/interface.rst, section 4.4).
 6. Readout: flag bit 3 (BUSY at the accept) is set on the accept of the
    crossing after the one that raises the level above BUSY_HIGH, one
    crossing before the BUSY pin rises, and the count of dropped events
