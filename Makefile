@@ -16,7 +16,7 @@ SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
 .PHONY: test lint model-test pins-test eclk-test sta-test prims-test unit-test tb smoke synth pack \
-        planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release readout-rate
+        planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release readout-rate coverage
 
 # ----------------------------------------------------------------------------
 # CI test set
@@ -109,7 +109,12 @@ sta:
 	    flow/sta.sh "$(STAGE)/seed$$seed" || status=1; \
 	done; exit $$status
 
-release: test model pnr smoke
+# Line coverage of the RTL over the top-level cases
+coverage:
+	TB_COVERAGE=1 TB_BUILD=$(BUILD)/tb_coverage tb/top/run_all.sh || true
+	$(PYTHON) scripts/coverage.py $(BUILD)/tb_coverage
+
+release: test model pnr smoke coverage
 	tb/top/run_all.sh --long
 
 # Readout at one accept per 400 crossings in bursts of eight, full occupancy

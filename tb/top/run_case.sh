@@ -62,10 +62,16 @@ else
     defines=""
 fi
 
+# Line coverage, for make coverage; each run then writes coverage.dat
+if [ -n "${TB_COVERAGE:-}" ]; then
+    obj=${obj}_coverage
+    defines="$defines --coverage-line"
+fi
+
 if [ "$build" = 1 ]; then
     mkdir -p "$obj"
     stamp=$obj/sources.sha
-    digest=$(cat $sources tb/top/tb_paths.svh tb/top/run_case.sh | sha256sum | cut -c1-16)
+    digest=$( (cat $sources tb/top/tb_paths.svh tb/top/run_case.sh; echo "$defines") | sha256sum | cut -c1-16)
     if [ ! -x "$obj/tb_top" ] || [ "$(cat "$stamp" 2>/dev/null)" != "$digest" ]; then
         echo "building $obj"
         # Models first, then the RTL, which has no timescale of its own. The

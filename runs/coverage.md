@@ -1,0 +1,41 @@
+# Run Record: Line Coverage of the Top-Level Testbench
+
+## 1 Run
+
+`make coverage` built the top-level testbench with Verilator 5.046 and
+`--coverage-line`, ran every case of tests/cases/top (28 runs wrote their
+data; readout_burst, readout_full and mon_counters are listed misses and ran
+to their end), merged the data with `verilator_coverage` and counted, for
+every file of rtl/files.f, the source lines that carry a line coverage
+point and were hit at least once. The RTL is that of commit cfc02dd and the
+testbench that of the commit of this record.
+
+## 2 Results
+
+The line coverage of the RTL is 95.8% (3,987 of 4,161 lines), against the
+limit of 90%. The files below 90% are given in the following table.
+
+| File                         | Lines hit | Lines | Coverage |
+|------------------------------|----------:|------:|---------:|
+| rtl/mmtp_bus_core.sv         |        54 |    67 |    80.6% |
+| rtl/mmtp_eth.sv              |       108 |   128 |    84.4% |
+| rtl/mmtp_bus_rx_status.sv    |        22 |    26 |    84.6% |
+| rtl/mmtp_regs.sv             |       124 |   146 |    84.9% |
+| rtl/mmtp_bus_tx_status.sv    |        20 |    23 |    87.0% |
+| rtl/mmtp_monitor.sv          |       211 |   240 |    87.9% |
+| rtl/mmtp_bus_fabric.sv       |        60 |    68 |    88.2% |
+| rtl/mmtp_eth_mdio.sv         |       106 |   120 |    88.3% |
+| rtl/mmtp_bus_bridge.sv       |        48 |    54 |    88.9% |
+
+Twenty files are at 100%. rtl/mmtp_pkg.sv, rtl/mmtp_eth_pkg.sv,
+rtl/mmtp_monitor_ram.sv and rtl/mmtp_top.sv carry no coverage point (a
+package, a block RAM wrapper and the wiring of the top level).
+`scripts/coverage.py` exits 1 on the same data with a limit of 99% and on a
+folder without coverage data.
+
+## 3 Not Checked
+
+Only line coverage was measured, not toggle, branch or expression
+coverage. A line counts when any of its coverage points was hit. The unit
+testbenches are not part of the figure, and neither are the cases under
+tests/cases/top/release, breaks and rate.
