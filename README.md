@@ -84,7 +84,7 @@ cfc02dd unless another commit is named.
 | Bitstream packs | BIT_STATE | BIT_FIGURE |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd) |
-| Line coverage of 90% | Not measured | known issue 12 |
+| Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
 | Rotation correction (later release) | Not started | |
 
 ## Known Issues
@@ -149,7 +149,9 @@ and from reading the design.
 11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
     target answering later than 131 us could answer a later request. A
     write that ends in an error may or may not have been performed.
-12. Line coverage of the testbench is not measured.
+12. Line coverage is measured as Verilator line coverage only (95.8%,
+    runs/coverage.md), without toggle or branch coverage, and nine files
+    lie between 80.6% and 88.9%.
 13. The 19 accuracy misses of seed 1 all have an absolute delta-theta of 54 mrad or
     more, where the first-order KT correction does not follow atan. Every
     fit that passes the cut agrees.
