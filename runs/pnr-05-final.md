@@ -8,8 +8,8 @@ loss), synthesized by `make synth` (stage synth-1d2b95be0d670343), was
 placed and routed by `make pnr` on seeds 1 to 4 side by side
 (`--placer static`, router1, no allow-fail option, SDF written for the
 timing analysis). Simulations and a CI run shared the machine during the
-first half of the run. The run was still routing on all four seeds when
-the session ended, about 80 minutes after its start, so it wrote no routed
+first half of the run. The run was still routing on all four seeds when it
+was stopped, about 80 minutes after its start, so it wrote no routed
 design, no SDF, no timing report and no placement picture, and the OpenSTA
 analysis of `flow/sta.sh` did not run.
 
@@ -59,8 +59,8 @@ session.
 
 The image fills 92% of the logic sites, and the router cannot resolve the
 congestion, as in runs/pnr-04-wired-image.md at 95%. The third run, at
-93% but with far fewer long nets of the Ethernet domain, routed in about
-35 minutes. The placement estimates also show new long paths in the
+93% without the Ethernet unit, the register bus, the readout and the
+monitoring, routed in about 35 minutes. The placement estimates also show new long paths in the
 Ethernet domain (65 to 68 MHz against 125 MHz) and on the left receive
 clock (51 to 81 MHz), which point at the register bus: one fabric in the
 Ethernet domain reaching targets in every corner of the die, and the
