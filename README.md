@@ -51,6 +51,7 @@ Outside CI:
 | `make pnr` | Whole-design place and route on four seeds, OpenSTA setup, hold and crossing check of each, bitstream of the committed seed |
 | `make smoke` | Four-state smoke run of the RTL in Icarus and netlist run in Verilator against the model |
 | `make readout-rate` | Full-length readout run at one accept per 400 crossings in bursts of eight |
+| `make coverage` | Line coverage of the RTL over the top-level cases |
 | `make release` | All of the above and the long top-level cases |
 
 Build products go to `build/`, keyed on the content of their inputs
@@ -74,14 +75,14 @@ cfc02dd unless another commit is named.
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
 | Readout of level-1 accepts through the pins | Partly met | readout_burst and readout_full pass every packet field but the BUSY flag timing and the packet that carries a drop (known issue 6); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
 | Monitoring counters and histograms through the pins | Partly met | mon_counters: 104 of 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (known issue 7); saturation of a bin and its flag in the release case mon_saturation |
-| No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a lock loss of the transmit PLL with the reference present still cuts (known issue 4) |
+| No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 76,866 (91.9%) at cfc02dd, down from 78,361 (fitters, runs/area-fitter.md) and 79,873 with every unit wired (receivers, runs/area-rx.md); known issue 1 |
-| Each unit a third faster than its clock out of context | Met | runs/ooc-finder.md, ooc-fitter.md, area-fitter.md, area-rx.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | PNR_STATE | PNR_FIGURE |
-| Every clock crossing listed, synchronized and bounded in the routed delays | CROSS_STATE | CROSS_FIGURE |
+| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-fitter.md, area-rx.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The wired image at 91.9% did not finish routing on any of four seeds in about 80 minutes; placement estimates put core_clk at 58 to 72 MHz and eth_clk at 65 to 68 MHz (runs/pnr-05-final.md, commit cfc02dd); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
-| Bitstream packs | BIT_STATE | BIT_FIGURE |
+| Bitstream packs | Not met for this image | No routed design of the wired image; ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
@@ -102,7 +103,16 @@ and from reading the design.
    and Ethernet, protocol engine and bus together (about 5,400 against
    3,500). The image with every unit wired at 95% did not route
    (runs/pnr-04-wired-image.md).
-2. PNR_ISSUE
+2. Timing closure of the wired image is open. At 91.9% of the logic sites
+   the router did not converge on any of four seeds within about 80
+   minutes (runs/pnr-05-final.md), so no routed figure, SDF, setup, hold or
+   crossing analysis and no bitstream exist for it. The placement estimates
+   show new long paths in the Ethernet domain and on the receive clocks,
+   which point at the register bus fabric and the receive status targets.
+   The transmit phase margin at the marker flip-flops cannot be taken from
+   the routed design, because nextpnr's SDF holds no edge clock delays and
+   the transmit edge clock now crosses the die through the bridge (review
+   finding F13).
 3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
    The I/O logic holds are an assumed 0.30 ns, because nextpnr writes zero
    for them. Nothing clocked by an edge clock is timed, nor any pad, input
