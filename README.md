@@ -103,8 +103,8 @@ and from reading the design.
    and Ethernet, protocol engine and bus together (about 5,400 against
    3,500). The packer adds 5,548 carry-mode cells beyond the two halves of
    each of the 7,453 CCU2C (20,454 against 14,906 in the packed netlist of
-   cfc02dd), presumably carry chains entered or left through general
-   routing, which is the next lever to examine. The image with every unit
+   cfc02dd). Their cause was not examined; carry chains whose carry enters
+   or leaves through general routing would give such cells. The image with every unit
    wired at 95% did not route (runs/pnr-04-wired-image.md).
 2. Timing closure of the wired image is open. At 91.9% of the logic sites
    the router did not converge on any of four seeds within about 80
