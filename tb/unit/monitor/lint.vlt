@@ -9,3 +9,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/mmtp_pkg.sv"
 
 // The block model keeps its declaration initializers
 lint_off -rule PROCASSINIT -file "*sim/ecp5/DP16KD.v"
+
+// The testbench compares every width as a 64-bit count
+lint_off -rule WIDTHEXPAND -file "*tb/unit/monitor/tb_monitor.sv"

@@ -568,6 +568,47 @@ module tb_monitor;
         end
     endtask
 
+    // Reads while a pass or a histogram clear runs, and write responses
+    task automatic check_during_passes();
+        logic [31:0] data;
+        logic [31:0] status;
+        logic        err;
+        int unsigned shown;
+
+        shown = shot[0];
+        @(negedge clk);
+        snapshot_toggle = !snapshot_toggle;
+        repeat (12) @(posedge clk);
+        read_word(24'h000244, status);
+        check("snapshot busy in its pass", status[1:0], 2'b01);
+        read_word(24'h000100, data);
+        check("previous copy during a snapshot pass", data, shown);
+        wait_crossings(400);
+
+        @(negedge clk);
+        clear_toggle = !clear_toggle;
+        repeat (12) @(posedge clk);
+        read_word(24'h000244, status);
+        check("clear busy in its pass", status[1:0], 2'b10);
+        read_word(24'h000100, data);
+        check("zero during a clear pass", data, 0);
+        read_word(24'h000243, data);
+        check("histogram clear with the clear command", data[2], 1);
+        read_word(24'h030000 + 24'(hot_strip), data);
+        check("bin zero while clearing", data, 0);
+        wait_hist_clear();
+        wait_crossings(400);
+
+        bus_access(1'b1, 24'h000100, 32'hFFFF_FFFF, data, err);
+        check("write to a counter acknowledged", err, 0);
+        bus_access(1'b1, 24'h030000, 32'hFFFF_FFFF, data, err);
+        check("write to a bin acknowledged", err, 0);
+        bus_access(1'b1, 24'h000245, 32'h0, data, err);
+        check("write to an unmapped word refused", err, 1);
+        read_word(24'h000243, data);
+        check("control after writes elsewhere", data, 1);
+    endtask
+
     task automatic check_bin(input string what, input int plane, input int strip, input int a, input int b);
         logic [31:0] data;
         logic [31:0] want;
@@ -713,6 +754,11 @@ module tb_monitor;
             snapshot();
             check_counters("after clear");
         end
+
+        check_during_passes();
+        snapshot();
+        check_counters("after the pass checks");
+        check_bins("after the pass checks");
 
         // Clock loss, then a core reset during a loss. The core holds its
         // loss input high and its counters at zero through the reset.
