@@ -2,9 +2,10 @@
 
 ## 1 Setup
 
-The monitor (`mmtp_monitor` with its counter block, 17 histogram blocks and the sync cells) was synthesized with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed alone with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 160`, seeds 1 and 2.
+The monitor (`mmtp_monitor` with its counter block, 17 histogram blocks and the sync cells) was synthesized with Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut -abc9`, the flags of `flow/settings.mk`) and placed and routed alone with nextpnr-ecp5 0.11.1 for the LFE5U-85F, speed grade 8, CABGA554, using `--out-of-context --placer static --freq 160`, seeds 1 and 2, and for the final RTL also seeds 3 and 4.
 
     tb/unit/monitor/ooc_timing.sh 1 2
+    MONITOR_BUILD=build/monitor-s34 tb/unit/monitor/ooc_timing.sh 3 4
 
 The script runs one nextpnr process per seed side by side and prints the Fmax and the worst path of each report with the fitter's summary script. All ports of the monitor are ports of the placed design, so the paths from the taps and the register bus start at pins.
 
@@ -12,11 +13,11 @@ The script runs one nextpnr process per seed side by side and prints the Fmax an
 
 The routed maximum frequency of the core clock, constrained to 160 MHz, is given in the following table for the final RTL (commit cb63dba).
 
-| Unit    | Seed 1 | Seed 2 |
-|---------|-------:|-------:|
-| Monitor | 166.72 | 172.62 |
+| Unit    | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---------|-------:|-------:|-------:|-------:|
+| Monitor | 166.72 | 172.62 | 161.16 | 174.19 |
 
-Both seeds pass. The report lines of seed 1 are as follows.
+All four seeds pass, seed 3 by 0.04 ns. The report lines of seed 1 are as follows.
 
     Info: Max frequency for clock 'clk': 166.72 MHz (PASS at 160.00 MHz)
     Info:               DP16KD:      18/    208     8%
@@ -49,7 +50,9 @@ On both seeds the worst path runs from the output register of a histogram block 
     setup     0.26
     total     6.00 ns (166.7 MHz)
 
-The carry out of the port A sum decides whether port B writes full scale, which puts the adder and two LUT levels before the port B enables. The block read of tick 0 and the write of tick 2 bound the pipeline, so the path cannot take another register without forwarding between crossings.
+The carry out of the port A sum decides whether port B writes full scale, which puts the adder and two LUT levels before the port B enables. The block read of tick 0 and the write of tick 2 bound the pipeline, so the path cannot take another register without forwarding between crossings. Seeds 3 and 4 end on the same path (6.20 and 5.74 ns).
+
+Writing the port B condition as one term of the two carries, so that it meets the enables in two LUT levels, was tried and reverted. Synthesis then put the carry-in of the port B adder on the path, and seeds 1 and 3 reached 154.92 and 157.70 MHz.
 
 ## 4 Changes
 
@@ -81,4 +84,4 @@ The step with the earlier subtraction was not committed on its own, and it is pa
 
 ## 5 Not Checked
 
-Hold time is not reported by nextpnr-ecp5 0.11.1 and was not checked. Only seeds 1 and 2 were run. The counter block is still inferred, so its reads go from the block output (4.10 ns) straight into registers, and their margin is not reported because they were not the worst path on either seed. The monitor has not been placed with the rest of the design, where its blocks and the histogram adders share the block RAM rows with the fitters and translators.
+Hold time is not reported by nextpnr-ecp5 0.11.1 and was not checked. The steps before the final RTL were run on seeds 1 and 2 only. The counter block is still inferred, so its reads go from the block output (4.10 ns) straight into registers, and their margin is not reported because they were not the worst path on either seed. The monitor has not been placed with the rest of the design, where its blocks and the histogram adders share the block RAM rows with the fitters and translators.
