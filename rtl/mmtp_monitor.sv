@@ -102,9 +102,9 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     // A hit counts when its slot is below the hit count and its parity is
     // even, the hits that the translator passes on
-    logic              frame_stb;
-    logic [3:0]        present [NPLANE];
-    logic [9:0]        strip   [NPLANE][NSLOT];
+    logic             frame_stb;
+    logic [3:0]       present  [NPLANE];
+    logic [9:0]       strip    [NPLANE][NSLOT];
     logic [NPLANE-1:0] hit_over;
     logic [NPLANE-1:0] error_flag;
 
