@@ -659,13 +659,14 @@ the memories are built without collision logic, it also fails a run when a
 read of the reply memory in LOOKUP, LOAD or SEND, or a read of the counter
 target, meets a write to the same word. Every run shows each check failing
 once: a copy of one expected reply with one bit changed must be rejected,
-and four planted engines must be flagged, one spacing configuration writes
+and five planted engines must be flagged, one spacing configuration writes
 by a single cycle, one writing a snapshot word in the cycle the target
-reads it, one reading a START reply from a slot word being written, and one
-taking a clear toggle that changes during a reset. The testbench changes
-the clear toggle in every reset for that purpose.
+reads it, one reading a START reply from a slot word being written, one
+taking a clear toggle that changes during a reset, and one leaving
+RESET_WAIT after 100 cycles. The testbench changes the clear toggle in
+every reset for that purpose.
 
-The case files of tests/cases/regproto_rtl use four more forms, given in
+The case files of tests/cases/regproto_rtl use the further forms given in
 the following table.
 
 ==========================================  ====================================================
@@ -675,6 +676,10 @@ Form                                        Meaning
 ``send A bytes 0x4D 0x54 0x00``             Payload of the given bytes
 ``snapshot`` and ``clear``                  Counter snapshot and clear
 ``183*read addr=0x10``, ``data=1..364``     Operation repeated, data words 1 to 364
+``interrupt-access A req ...``              Request whose first access never answers, with a
+                                            reset 60 cycles after its last byte
+``interrupt-send A req ...``                Request that executes, with a reset 3 cycles into
+                                            its reply
 ==========================================  ====================================================
 
 The random runs mix six clients on three addresses and two ports, so that

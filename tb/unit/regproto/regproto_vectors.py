@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import copy
 import random
 import sys
 from pathlib import Path
@@ -198,6 +199,27 @@ class Bench:
         self.stim.append("R")
         self.engine.reset()
 
+    def interrupted(self, name, payload, moment):
+        """A request cut by a reset, either while its first access waits
+        (it must be an access that never answers) or while its reply is sent."""
+        mac, ip, port = client_address(name)
+        line = f"{mac:012x} {len(payload)} " + " ".join(f"{b:02x}" for b in payload)
+        trial = copy.deepcopy(self.engine)
+        kind = decode(payload)
+        if kind[0] != "request" or trial.request((ip, port), *kind[1:]) is None:
+            raise ValueError("an interrupted request must be one that executes")
+        if moment == "access":
+            first = kind[3][0]
+            if first.address < TIMEOUT_BASE:
+                raise ValueError("the first access of an interrupted request must never answer")
+            self.stim.append(f"I 60 {ip:08x} {port:04x} " + line)
+            self.engine.counters["requests"] += 1
+            self.engine.counters["executed"] += 1
+        else:
+            self.stim.append(f"X 3 {ip:08x} {port:04x} " + line)
+            self.engine.request((ip, port), *kind[1:])
+        self.engine.reset()
+
     def error(self, address):
         self.stim.append(f"E {address:06x}")
         self.bus.error_addresses.add(address)
@@ -299,6 +321,10 @@ def run_case_line(bench, line):
             bench.register(number(words[2]))
         else:
             expect_reply(bench, words[1], words[2], words[3:])
+    elif words[0] in ("interrupt-access", "interrupt-send"):
+        head = parse_fields(words[3:5])
+        payload = encode_request(number(head["session"]), number(head["seq"]), parse_ops(" ".join(words[5:])))
+        bench.interrupted(words[1], payload, words[0].split("-")[1])
     elif words[0] == "reset":
         bench.reset()
     elif words[0] == "error":

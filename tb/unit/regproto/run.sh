@@ -117,6 +117,8 @@ planted counter_collision mmtp_regproto_counters.sv \
 planted reply_collision mmtp_regproto.sv \
     "reply_raddr <= {slot, START_AREA};" "reply_raddr <= {slot, FIELD_AREA + 9'd4};" \
     "$out/eviction.stim" "reply memory"
+planted reset_wait mmtp_regproto.sv "RESET_WAIT_CYCLES = 1088;" "RESET_WAIT_CYCLES = 100;" \
+    "$out/reset_in_progress.stim" "while one is outstanding"
 planted reset_clear mmtp_regproto_counters.sv \
     "if (clear_toggle != clear_seen && !rst)" "if (clear_toggle != clear_seen)" \
     "$out/reset_keeps_counter.stim" "$out/reset_keeps_counter.expect"

@@ -182,7 +182,9 @@ module tb_regproto;
         utx_ready <= $urandom % 4 != 0;
 
     always @(posedge clk)
-        if (utx_valid && utx_ready) begin
+        if (rst) begin
+            reply_bytes.delete();
+        end else if (utx_valid && utx_ready) begin
             if (reply_bytes.size() == 0)
                 reply_meta = utx_meta;
             else if (utx_meta != reply_meta)
@@ -220,7 +222,7 @@ module tb_regproto;
         end
     endtask
 
-    task automatic send_packet(input udp_meta_t meta, input logic [7:0] bytes [$]);
+    task automatic send_bytes(input udp_meta_t meta, input logic [7:0] bytes [$]);
         foreach (bytes[i]) begin
             if ($urandom % 8 == 0) begin
                 urx_valid = 1'b0;
@@ -235,8 +237,42 @@ module tb_regproto;
         end
         urx_valid = 1'b0;
         urx_last  = 1'b0;
+    endtask
+
+    // The clear toggle changes during the reset, as from a source that
+    // returns it to zero, and must not clear the counters
+    task automatic pulse_reset();
+        @(negedge clk);
+        rst = 1'b1;
+        @(negedge clk);
+        clear_toggle = !clear_toggle;
+        repeat (3) @(negedge clk);
+        rst = 1'b0;
         @(negedge clk);
         wait_ready();
+    endtask
+
+    task automatic read_packet(input int fd, output udp_meta_t meta, output logic [7:0] bytes [$]);
+        logic [31:0] ip;
+        logic [15:0] port;
+        logic [47:0] mac;
+        int          length;
+        int          value;
+        meta = '0;
+        bytes.delete();
+        if ($fscanf(fd, "%h %h %h %d", ip, port, mac, length) != 4) begin
+            fail("bad packet line");
+            return;
+        end
+        meta.remote_ip   = ip;
+        meta.remote_port = port;
+        meta.remote_mac  = mac;
+        meta.local_port  = LOCAL_PORT;
+        meta.length      = 16'(length);
+        for (int i = 0; i < length; i++) begin
+            void'($fscanf(fd, "%h", value));
+            bytes.push_back(8'(value));
+        end
     endtask
 
     task automatic target_access(input logic write, input logic [23:0] address,
@@ -263,15 +299,11 @@ module tb_regproto;
         string      log_path;
         string      tag;
         int         stim_fd;
-        int         length;
         int         value;
         logic [31:0] word;
         logic        err;
         logic        write_err;
         udp_meta_t   meta;
-        logic [31:0] ip;
-        logic [15:0] port;
-        logic [47:0] mac;
         logic [7:0]  bytes [$];
 
         if (!$value$plusargs("stim=%s", stim_path) || !$value$plusargs("log=%s", log_path)) begin
@@ -297,36 +329,39 @@ module tb_regproto;
 
             case (tag)
                 "P": begin
-                    if ($fscanf(stim_fd, "%h %h %h %d", ip, port, mac, length) != 4) begin
-                        fail("bad packet line");
-                        break;
-                    end
-                    meta             = '0;
-                    meta.remote_ip   = ip;
-                    meta.remote_port = port;
-                    meta.remote_mac  = mac;
-                    meta.local_port  = LOCAL_PORT;
-                    meta.length     = 16'(length);
-                    bytes.delete();
-                    for (int i = 0; i < length; i++) begin
-                        void'($fscanf(stim_fd, "%h", value));
-                        bytes.push_back(8'(value));
-                    end
-                    send_packet(meta, bytes);
-                end
-
-                // The clear toggle changes during the reset, as from a source
-                // that returns it to zero, and must not clear the counters
-                "R": begin
-                    @(negedge clk);
-                    rst = 1'b1;
-                    @(negedge clk);
-                    clear_toggle = !clear_toggle;
-                    repeat (3) @(negedge clk);
-                    rst = 1'b0;
+                    read_packet(stim_fd, meta, bytes);
+                    send_bytes(meta, bytes);
                     @(negedge clk);
                     wait_ready();
                 end
+
+                // Reset a given number of cycles after the last request byte
+                "I": begin
+                    void'($fscanf(stim_fd, "%d", value));
+                    read_packet(stim_fd, meta, bytes);
+                    send_bytes(meta, bytes);
+                    repeat (value) @(negedge clk);
+                    pulse_reset();
+                end
+
+                // Reset a given number of cycles after the first reply byte
+                "X": begin
+                    void'($fscanf(stim_fd, "%d", value));
+                    read_packet(stim_fd, meta, bytes);
+                    send_bytes(meta, bytes);
+                    for (int i = 0; !(utx_valid && utx_ready); i++) begin
+                        if (i == STUCK_CYCLES) begin
+                            fail("no reply to interrupt");
+                            break;
+                        end
+                        @(negedge clk);
+                    end
+                    repeat (value) @(negedge clk);
+                    pulse_reset();
+                end
+
+                "R":
+                    pulse_reset();
 
                 "E": begin
                     void'($fscanf(stim_fd, "%h", value));

@@ -66,7 +66,7 @@ The no-collision step was placed twice, at 178.13 and 174.49 MHz and, after sign
 
 ## 5 Unit Testbench
 
-`tb/unit/regproto/run.sh` passes at the same commit. It compares 135,740 lines (replies byte for byte, counters and registers) over the 11 case files of tests/cases/regproto, the 6 of tests/cases/regproto_rtl and two random runs of 3,000 packets, with no difference. The comparison rejected the expectation with one reply bit changed, and the bench flagged four planted faults: configuration writes spaced by 1 cycle (10 accesses), a counter copy that does not hold its write for the target (23 collisions), a START reply read from a word being written (6 collisions), and a clear toggle taken during a reset (25 of 70 lines differ).
+`tb/unit/regproto/run.sh` passes with this RTL. It compares 135,799 lines (replies byte for byte, counters and registers) over the 11 case files of tests/cases/regproto, the 7 of tests/cases/regproto_rtl and two random runs of 3,000 packets, with no difference. The comparison rejected the expectation with one reply bit changed, and the bench flagged five planted faults: configuration writes spaced by 1 cycle (10 accesses), a counter copy that does not hold its write for the target (23 collisions), a START reply read from a word being written (6 collisions), a clear toggle taken during a reset (25 of 70 lines differ), and a reset wait of 100 cycles (an access requested while the one cut by the reset was still open).
 
 ## 6 Not Checked
 
