@@ -31,7 +31,7 @@ test: flow-check lint model-test pins-test eclk-test sta-test prims-test unit-te
 flow-check:
 	$(PYTHON) scripts/check_flow.py
 	tests/flow/run_flow_tests.sh
-	$(PYTHON) scripts/check_docs.py doc/*.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst tb/top/README.rst
 	if $(PYTHON) scripts/check_docs.py tests/cases/docs/bad_substitution.rst > /dev/null; then \
 	    echo "check_docs.py passed a document with an undefined substitution"; exit 1; fi
 

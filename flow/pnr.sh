@@ -28,10 +28,11 @@ stage=$(python3 scripts/keyed.py pnr --in "$synth/mmtp_top.json" constr/mmtp.lpf
 
 python3 scripts/pnr_summary.py "$stage" "${seeds[@]}" | tee "$stage/summary.md"
 
-# Setup, hold and crossings of every seed
+# Setup, hold and crossings of every seed, and its reference path
 sta_status=0
 for seed in "${seeds[@]}"; do
     flow/sta.sh "$stage/seed$seed" || sta_status=1
+    python3 scripts/ref_path.py "$stage/seed$seed/routed.sdf" > "$stage/seed$seed/ref_path.txt" || sta_status=1
 done
 cat "$stage"/seed*/sta/summary.md > "$stage/sta.md" || sta_status=1
 
