@@ -66,7 +66,7 @@ cfc02dd unless another commit is named.
 
 | Target | State | Figure and source |
 |---|---|---|
-| CI test set (`make -j3 test`) | Met | all stages pass in 821 s from a clean clone with an empty HOME at commit 552fe9c, with four place-and-route processes sharing the machine; 31 top-level cases (3 listed misses), 8 unit testbenches, 12 live planted bugs caught and 1 shown equivalent |
+| CI test set (`make -j3 test`) | Met | all stages pass in 732 s from a clean clone with an empty HOME at commit 87be782, with one placement process sharing the machine; 31 top-level cases (3 listed misses), 8 unit testbenches, 12 live planted bugs caught and 1 shown equivalent |
 | Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
