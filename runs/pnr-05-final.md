@@ -10,8 +10,10 @@ placed and routed by `make pnr` on seeds 1 to 4 side by side
 timing analysis). Simulations and a CI run shared the machine during the
 first half of the run. The run was still routing on all four seeds when it
 was stopped, about 80 minutes after its start, so it wrote no routed
-design, no SDF, no timing report and no placement picture, and the OpenSTA
-analysis of `flow/sta.sh` did not run.
+design, no SDF and no timing report, and the OpenSTA analysis of
+`flow/sta.sh` did not run. Seed 3 was then placed again alone with the
+same options and `--no-route --write`, for the placement picture below; its
+placement estimates equal those of seed 3 in the run.
 
 ## 2 Utilization
 
@@ -68,3 +70,15 @@ receive status targets and bridges on rxl_sclk and rxr_sclk. The fixes for
 the next run are the area ceiling of 71,000 TRELLIS_COMB, registers in
 the fabric's request and answer paths and at the bridges, and placement of
 the Ethernet domain near the PHY pins. None of these was made here.
+
+## 5 Placement
+
+The placement of seed 3 is shown in runs/pnr-05-seed3.png
+(`scripts/placement_png.py`), one square per logic tile coloured by the
+unit with most cells in it: road finder red, fitters blue, road hit store
+orange, candidate selection purple, planes 1 to 4 light green, planes 5 to
+8 dark green, translators cyan, transmit link pink, and grey for the rest,
+which holds the Ethernet unit, the register bus, the readout and the
+monitoring. The grey units sit in the top right and the bottom centre,
+apart from each other and from the receive status targets beside the
+planes, which fits the long Ethernet-domain and receive-clock estimates.
