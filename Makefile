@@ -15,14 +15,14 @@ RTL_FILES   := $(shell cat rtl/files.f)
 SIM_FILES   := $(shell cat sim/ecp5/files.f)
 MODEL_SRC   := model/mmtp_model
 
-.PHONY: test lint model-test pins-test eclk-test sta-test prims-test unit-test tb smoke synth pack \
+.PHONY: test lint model-test pins-test eclk-test carry-test sta-test prims-test unit-test tb smoke synth pack \
         planted bugcheck-rtl bugcheck-constraint flow-check model pnr sta release readout-rate coverage
 
 # ----------------------------------------------------------------------------
 # CI test set
 # ----------------------------------------------------------------------------
 # Run as make -j3 test: synthesis then runs beside the simulations.
-test: flow-check lint model-test pins-test eclk-test sta-test prims-test unit-test tb pack planted
+test: flow-check lint model-test pins-test eclk-test carry-test sta-test prims-test unit-test tb pack planted
 	@echo "make test: all stages passed"
 
 # ----------------------------------------------------------------------------
@@ -48,6 +48,9 @@ pins-test:
 eclk-test:
 	tests/eclk/run_eclk_tests.sh
 
+carry-test:
+	tests/carry/run_carry_tests.sh
+
 sta-test:
 	tests/sta/run_sta_tests.sh
 
@@ -71,7 +74,7 @@ tables:
 # ----------------------------------------------------------------------------
 synth: tables
 	mkdir -p $(BUILD)
-	$(KEYED) synth --in rtl flow $(MODEL_SRC) -- flow/synth.sh "$$(cat $(BUILD)/tables.path)" | tail -n1 > $(BUILD)/synth.path
+	$(KEYED) synth --in rtl flow scripts/carry_chains.py $(MODEL_SRC) -- flow/synth.sh "$$(cat $(BUILD)/tables.path)" | tail -n1 > $(BUILD)/synth.path
 	cat "$$(cat $(BUILD)/synth.path)/stat.txt" | tail -n 40
 
 pack: synth

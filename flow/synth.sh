@@ -14,10 +14,16 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 cat > "$out/synth.ys" <<EOS
 read_slang --best-effort-hierarchy -v $cells -G TABLE_DIR="$tables" $(tr '\n' ' ' < rtl/files.f) --top mmtp_top
 hierarchy -check -top mmtp_top
-synth_ecp5 $SYNTH_FLAGS -top mmtp_top -json $out/mmtp_top.json
+synth_ecp5 $SYNTH_FLAGS -top mmtp_top -json $out/mmtp_synth.json
 tee -o $out/stat.txt stat
-write_verilog -noattr $out/mmtp_top_netlist.v
 EOS
 
 yosys -q -l "$out/synth.log" -s "$out/synth.ys"
-test -s "$out/mmtp_top.json"
+test -s "$out/mmtp_synth.json"
+
+# nextpnr-ecp5 adds a feed-in and a feed-out CCU2C to every chain whose ends
+# are connected, which Yosys always does; the chains are rebuilt without
+# them, and the netlist for simulation is written from the rebuilt design.
+python3 scripts/carry_chains.py "$out/mmtp_synth.json" "$out/mmtp_top.json" --report "$out/carry.txt"
+yosys -q -p "read_json $out/mmtp_top.json; write_verilog -noattr $out/mmtp_top_netlist.v"
+test -s "$out/mmtp_top_netlist.v"

@@ -70,7 +70,7 @@ module mmtp_finder_quarter
     // Counts of eight roads are taken in the load tick, sums of 32 in the
     // next and the total in the one after, so the count is ready with road
     // 0. The first count is stored minus 3, which subtracts the three fitted
-    // roads at no cost. Every sum is kept as its own carry-chain adder.
+    // roads at no cost.
     localparam int BYTES = QROADS / 8;
 
     logic signed [4:0] byte_count [BYTES];
@@ -79,8 +79,8 @@ module mmtp_finder_quarter
 
     (* keep *) logic [2:0]        nibble_ones [2*BYTES];
     (* keep *) logic signed [4:0] byte_sum    [BYTES];
-    (* keep *) logic signed [6:0] pair_sum    [8];
-    (* keep *) logic signed [8:0] half_sum    [2];
+    logic signed [6:0]            pair_sum    [8];
+    logic signed [8:0]            half_sum    [2];
 
     always_comb begin
         for (int n = 0; n < 2 * BYTES; n++)
