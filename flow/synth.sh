@@ -24,6 +24,7 @@ test -s "$out/mmtp_synth.json"
 # nextpnr-ecp5 adds a feed-in and a feed-out CCU2C to every chain whose ends
 # are connected, which Yosys always does; the chains are rebuilt without
 # them, and the netlist for simulation is written from the rebuilt design.
-python3 scripts/carry_chains.py "$out/mmtp_synth.json" "$out/mmtp_top.json" --report "$out/carry.txt"
-yosys -q -p "read_json $out/mmtp_top.json; write_verilog -noattr $out/mmtp_top_netlist.v"
+python3 scripts/carry_chains.py "$out/mmtp_synth.json" "$out/mmtp_top.json" --report "$out/carry.txt" \
+    --sim-json "$out/mmtp_sim.json"
+yosys -q -p "read_json $out/mmtp_sim.json; write_verilog -noattr $out/mmtp_top_netlist.v"
 test -s "$out/mmtp_top_netlist.v"

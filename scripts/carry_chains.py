@@ -264,6 +264,9 @@ def main():
     ap.add_argument("src")
     ap.add_argument("dst")
     ap.add_argument("--report")
+    ap.add_argument("--sim-json",
+                    help="also write the design with open outputs on nets of their own, "
+                         "for Yosys and the simulators, which refuse an output tied to x")
     ap.add_argument("--plant-fault", action="store_true",
                     help="write a wrong carry generator in the first rebuilt chain")
     ap.add_argument("--no-check", action="store_true",
@@ -323,6 +326,18 @@ def main():
     if args.report:
         open(args.report, "w").write(text)
     json.dump(design, open(args.dst, "w"))
+
+    if args.sim_json:
+        for module in modules.values():
+            for cell in module.get("cells", {}).values():
+                dirs = cell.get("port_directions", {})
+                for port, conn in cell["connections"].items():
+                    if dirs.get(port) == "output":
+                        for i, bit in enumerate(conn):
+                            if bit == "x":
+                                conn[i] = next_bit[0]
+                                next_bit[0] += 1
+        json.dump(design, open(args.sim_json, "w"))
 
 
 if __name__ == "__main__":
