@@ -110,7 +110,9 @@ module mmtp_link_monitor
     // The crossings read in the first frames after the receiver aligns were
     // received before it wrote to the buffer, among them the BCR frame that
     // ended word alignment, so they count for nothing. A core reset leaves
-    // the count as it is.
+    // the count as it is. The flag itself gates linked, because the count
+    // clears a cycle after the flag falls and a frame tick in that cycle
+    // would still be judged.
     /* verilator lint_off PROCASSINIT */
     logic [2:0] linked_frames = '0;
     /* verilator lint_on PROCASSINIT */
@@ -123,7 +125,7 @@ module mmtp_link_monitor
             linked_frames <= linked_frames + 3'd1;
     end
 
-    assign linked = linked_frames == 3'(LINK_FRAMES);
+    assign linked = aligned_sync && linked_frames == 3'(LINK_FRAMES);
 
     // The verdict of a frame reaches the mask state, the realign request
     // and the counters a tick after the frame tick. The buffer decodes its
