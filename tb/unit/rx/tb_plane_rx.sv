@@ -316,6 +316,32 @@ module tb_plane_rx;
     end
 
     // ------------------------------------------------------------------------
+    // Frames judged while the core sees the receiver unaligned
+    // ------------------------------------------------------------------------
+    // The verdict of a frame tick is counted before the next frame tick, so
+    // the counts must stand still from a tick with the aligned flag low to
+    // the next one
+    int     unaligned_judged = 0;
+    bit     tick_unaligned   = 1'b0;
+    longint tick_sum         = 0;
+
+    always @(posedge core_clk) begin
+        longint sum;
+        sum = longint'(good_frames) + longint'(bad_frames);
+        if (core_rst) begin
+            tick_unaligned = 1'b0;
+        end else if (out_phase == 2'd0) begin
+            if (tick_unaligned && sum != tick_sum) begin
+                unaligned_judged++;
+                $display("FAIL frame counted from the tick at %0.3f us with the aligned flag low",
+                         ($realtime - 3.0 * TICK_PS) / 1.0e6);
+            end
+            tick_unaligned = !aligned;
+            tick_sum       = sum;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Write-to-read distance of every accepted frame
     // ------------------------------------------------------------------------
     realtime last_write [128];
@@ -625,6 +651,7 @@ module tb_plane_rx;
         check(wrong_frames == 0, "every accepted frame equals the one sent for its crossing");
         check(unexpected_drops == 0, "no frame dropped while unmasked");
         check(faults_passed == 0, "no faulty frame accepted");
+        check(unaligned_judged == 0, "no frame counted from a frame tick with the aligned flag low");
         $display("aligned after %0.1f us; %0d crossings compared, %0d accepted, %0d good, %0d bad, %0d tag, %0d realigns",
                  (aligned_at - T0) / 1.0e6, compared, accepted, good_frames, bad_frames,
                  tag_mismatches, realigns);
