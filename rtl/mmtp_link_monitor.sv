@@ -241,8 +241,10 @@ module mmtp_link_monitor
         end
     end
 
+    // The state is still M_RUN in the frame tick where the aligned flag has
+    // just fallen. That frame is not judged, so it is refused as well.
     assign masked   = state != M_RUN;
-    assign frame_ok = frame_tick && data_ok && !bcr_crossing && state == M_RUN && plane_enable;
+    assign frame_ok = frame_tick && aligned_sync && data_ok && !bcr_crossing && state == M_RUN && plane_enable;
 
     // ------------------------------------------------------------------------
     // Counters

@@ -144,6 +144,13 @@ for phase in 0 1; do
 done
 run plane_full_skew6    tb_plane_rx +scenario=full +skew3=10714 +arrival=5000
 
+# Receive reset asserted 1.5 ns to 24 ns after an sclk edge, across one
+# crossing, so that the aligned flag falls in a frame tick whose buffer
+# flags were taken before the reset
+for after in $(seq 1500 1500 24000); do
+    run "plane_full_reset$after" tb_plane_rx +scenario=full +reset_after=$after
+done
+
 run translator_p1       tb_hit_translator_p1
 run translator_p8       tb_hit_translator_p8
 

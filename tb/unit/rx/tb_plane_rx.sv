@@ -46,6 +46,7 @@ module tb_plane_rx;
     int    break_check;
     int    seed;
     real   min_distance_ps;
+    real   reset_after_ps;
 
     initial begin
         if (!$value$plusargs("orbit=%d", orbit))             orbit = 200;
@@ -59,6 +60,7 @@ module tb_plane_rx;
         if (break_check != 0)                                expect_accept = !expect_accept;
         if (!$value$plusargs("seed=%d", seed))               seed = 1;
         if (!$value$plusargs("min_distance=%f", min_distance_ps)) min_distance_ps = 8000.0;
+        if (!$value$plusargs("reset_after=%f", reset_after_ps)) reset_after_ps = 0.0;
         bcr_base   = 37;
         skew_ps[0] = 0.0;
         skew_ps[1] = 700.0;
@@ -316,14 +318,15 @@ module tb_plane_rx;
     end
 
     // ------------------------------------------------------------------------
-    // Frames judged while the core sees the receiver unaligned
+    // Frames judged or accepted while the core sees the receiver unaligned
     // ------------------------------------------------------------------------
     // The verdict of a frame tick is counted before the next frame tick, so
     // the counts must stand still from a tick with the aligned flag low to
     // the next one
-    int     unaligned_judged = 0;
-    bit     tick_unaligned   = 1'b0;
-    longint tick_sum         = 0;
+    int     unaligned_judged   = 0;
+    int     unaligned_accepted = 0;
+    bit     tick_unaligned     = 1'b0;
+    longint tick_sum           = 0;
 
     always @(posedge core_clk) begin
         longint sum;
@@ -335,6 +338,10 @@ module tb_plane_rx;
                 unaligned_judged++;
                 $display("FAIL frame counted from the tick at %0.3f us with the aligned flag low",
                          ($realtime - 3.0 * TICK_PS) / 1.0e6);
+            end
+            if (frame_ok && !aligned) begin
+                unaligned_accepted++;
+                $display("FAIL frame accepted at %0.3f us with the aligned flag low", $realtime / 1.0e6);
             end
             tick_unaligned = !aligned;
             tick_sum       = sum;
@@ -449,8 +456,11 @@ module tb_plane_rx;
         return k;
     endfunction
 
+    // A reset between sclk edges leaves the buffer flags to the next edge
     task automatic receive_reset();
         @(posedge sclk);
+        if (reset_after_ps > 0.0)
+            #(reset_after_ps);
         rx_rst <= 1'b1;
         repeat (8) @(posedge sclk);
         div_rst = 1'b1;
@@ -652,6 +662,7 @@ module tb_plane_rx;
         check(unexpected_drops == 0, "no frame dropped while unmasked");
         check(faults_passed == 0, "no faulty frame accepted");
         check(unaligned_judged == 0, "no frame counted from a frame tick with the aligned flag low");
+        check(unaligned_accepted == 0, "no frame accepted in a frame tick with the aligned flag low");
         $display("aligned after %0.1f us; %0d crossings compared, %0d accepted, %0d good, %0d bad, %0d tag, %0d realigns",
                  (aligned_at - T0) / 1.0e6, compared, accepted, good_frames, bad_frames,
                  tag_mismatches, realigns);
