@@ -74,11 +74,11 @@ cfc02dd unless another commit is named.
 | RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models |
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
 | Readout of level-1 accepts through the pins | Partly met | readout_burst and readout_full pass every packet field but the BUSY flag timing and the packet that carries a drop (known issue 6); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
-| Monitoring counters and histograms through the pins | Partly met | mon_counters: 104 of 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (known issue 7); saturation of a bin and its flag in the release case mon_saturation |
+| Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 76,866 (91.9%) at cfc02dd, down from 78,361 (fitters, runs/area-fitter.md) and 79,873 with every unit wired (receivers, runs/area-rx.md); known issue 1 |
-| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-fitter.md, area-rx.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added |
+| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added |
 | Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The wired image at 91.9% did not finish routing on any of four seeds in about 80 minutes; placement estimates put core_clk at 58 to 72 MHz and eth_clk at 65 to 68 MHz (runs/pnr-05-final.md, commit cfc02dd); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
@@ -145,9 +145,12 @@ and from reading the design.
    and readout_full. Events accepted before the PHY link is up are lost.
    Back-to-back packets leave 4.1 us apart, because the Ethernet unit
    fills its one transmit buffer only after the frame before has left.
-7. Since the link monitor acts on a registered frame verdict, a plane that
-   realigns counts one frame more in GOOD_FRAMES + BAD_FRAMES than the
-   stimulus gives (listed miss of mon_counters), not yet traced.
+7. The mon_counters check of a realigned plane takes the crossings it
+   misses from the time its aligned flag was low, rounded to whole
+   crossings. The link monitor judges no frame in a frame tick with the
+   flag low (runs/rx-aligned-fall.md), and the number of such ticks equals
+   the rounded figure only for some phases of the flag's rise, so the
+   check can fail on a correct count when the receive clock phase moves.
 8. The Ethernet unit runs at 1000 Mb/s only. A link at 10 or 100 Mb/s
    counts as no link, and the PHY must be strapped for its receive clock
    delay. The RGMII and MDIO timing budgets rest on assumed figures
