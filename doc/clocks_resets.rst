@@ -244,8 +244,6 @@ far domain     eth            Bus answer level                    Two stages, no
 far domain     eth            Bus answer err, rdata               Held until the next request       Taken two eth cycles after the level changes
 far domain     eth            Far logic out of reset (ready)      Two stages                        Quasi-static
 osc40, PLLs    eth            Hold or unlock of the far domain    Two stages, reset value down      Quasi-static
-core           rxl, rxr       Aligned, taps, word offsets         Two stages, kept when two         Change at one instant, then hold
-                                                                  samples agree
 several        eth            STATUS bits                         Two stages                        Quasi-static
 rxl, rxr       core           Frames                              Crossing-addressed buffer         Four entries, age at most 10 ticks
 core           rxl, rxr       Tick count, realign request         Gray code, toggle                 In mmtp_plane_rx and mmtp_rx_buffer
@@ -292,9 +290,11 @@ transmit clocks come from PLLs locked to the same reference, so the sample
 points are fixed once both are locked, and the procedure of section 5 makes
 the sampled phase the specified one.
 
-The bus rows hold for each of the four bridges of ``mmtp_bus_bridge``, whose
-far domains are core, rxl, rxr and txs. The synchronizers of one bridge are
-given in the following table.
+The bus rows hold for each of the two bridges of ``mmtp_bus_bridge``, whose
+far domains are core and txs. The receiver alignment words are read in the
+core domain, where the link monitors keep them, so no bus request enters a
+receive domain. The synchronizers of one bridge are given in the following
+table.
 
 ================  ==========  ==========  =======================================================
 Instance          Clock       Reset       Carries
@@ -365,11 +365,7 @@ tx_sclk      core_clk     7.14        Measurement locked, phase
 eth_clk      osc40_clk    8.00        Reset commands
 eth_clk      core_clk     8.00        Configuration values, table write
 core_clk     eth_clk      8.00        Bus answers, status, readout derandomizer, counter snapshots
-eth_clk      rxl_sclk     7.14        Bus requests of the left receive status
-eth_clk      rxr_sclk     7.14        Bus requests of the right receive status
 eth_clk      tx_sclk      7.14        Bus requests of the transmit status
-rxl_sclk     eth_clk      7.14        Bus answers of the left receive status
-rxr_sclk     eth_clk      7.14        Bus answers of the right receive status
 tx_sclk      eth_clk      7.14        Bus answers of the transmit status
 rgmii_rxc    eth_clk      8.00        Receive frame buffer, Gray counts
 eth_clk      rgmii_rxc    8.00        Receive frame buffer, Gray counts, reset
@@ -552,9 +548,9 @@ mmtp_link_tx             core_clk, tx_sclk         Datapath not running, transmi
 mmtp_regs                eth_clk, core_clk         Ethernet and core for the bus and the transfer,
                                                    none for the stored values
 mmtp_bus_fabric          eth_clk                   Ethernet
-mmtp_bus_bridge (4)      eth_clk and far clock     Ethernet and the far domain
+mmtp_bus_bridge (2)      eth_clk and far clock     Ethernet and the far domain
 mmtp_core_bus            core_clk                  Core
-mmtp_bus_rx_status (2)   rxl_sclk, rxr_sclk        Left and right receive
+mmtp_bus_align           core_clk                  Core
 mmtp_bus_tx_status       tx_sclk                   Transmit hold and restart
 mmtp_readout             core_clk, eth_clk         Core and Ethernet, none for the pointers, the
                                                    numbering and the counters

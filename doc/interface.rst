@@ -423,8 +423,9 @@ to one target, and each target answers with exactly one done strobe that
 carries err and rdata. The targets in other clock domains are reached
 through bridges (``mmtp_bus_bridge``), each of which passes one request and
 its answer by a toggle handshake. In the core domain ``mmtp_core_bus``
-hands table ranges to the tables and the monitor ranges to the monitor.
-The targets are given in the following table.
+hands table ranges to the tables, the monitor ranges to the monitor and
+the alignment range to ``mmtp_bus_align``. The targets are given in the
+following table.
 
 =================  ======  ==============================================================
 Target             Domain  Ranges
@@ -435,8 +436,7 @@ Monitor            core    0x000100 to 0x00017F, 0x000200 to 0x00025F, 0x030000 
 Tables             core    0x010000 to 0x011FFF (translators), 0x020000 to 0x02007F,
                            0x020100 to 0x02013F and 0x021000 to 0x021FFF (fitter 0),
                            through the core bridge
-Alignment status   rxl     0x000180 to 0x0001BF, planes 1 to 4
-Alignment status   rxr     0x0001C0 to 0x0001FF, planes 5 to 8
+Alignment status   core    0x000180 to 0x0001FF, planes 1 to 8, through the core bridge
 Readout            eth     0x000300 to 0x00031F
 Ethernet unit      eth     0x000320 to 0x00033F
 Protocol engine    eth     0x000340 to 0x00035F
@@ -452,7 +452,7 @@ write is answered only after it has been performed. Through a bridge an
 access takes about four cycles of each domain more.
 
 An error answer of the fabric, a bridge, ``mmtp_regs``, ``mmtp_core_bus``
-and the receive and transmit status targets carries a code in rdata. The
+and the alignment and transmit status targets carries a code in rdata. The
 readout, Ethernet, protocol counter and monitor targets answer an unmapped
 word with err and no code, and the protocol engine reports every err as
 BUS_ERROR whatever rdata holds. The cases are given in the following table,
@@ -470,7 +470,8 @@ Code  Cause                                               Answered by   Write pe
                                                           bus
 6     Address inside the target's range not mapped, or a  Target        No
       write to a read-only status word
-7     Core datapath not running (table access)            Core bus      No
+7     Core datapath not running (table or alignment       Core bus      No
+      access)
 8     Table read not answered within 16 core cycles       Core bus      n/a
 ====  ==================================================  ============  ===============
 
@@ -525,15 +526,26 @@ mapped words other than HIST_CONTROL and ignores it. The alignment, readout,
 Ethernet, protocol and transmit status targets end a write to a read-only
 word with an error.
 
-The receiver alignment words are taken from the delay taps, word offsets
-and aligned flags that ``mmtp_core`` exports (rx_delay_tap,
-rx_word_offset, mon_aligned). These are core-domain copies made by the
-link monitors, which capture them once after each alignment and clear
-them with the datapath reset, so the words read zero while the core is in
-reset and until the first capture after it. The status target passes them
-through two flip-flops of the receive clock and keeps only a sample equal
-to the one before, which is safe for values that change at one instant
-and then hold.
+The receiver alignment words are served in the core domain by
+``mmtp_bus_align`` from the delay taps, word offsets and aligned flags
+that ``mmtp_core`` exports (rx_delay_tap, rx_word_offset, mon_aligned).
+The link monitors capture the taps and offsets of a plane in one core
+cycle after each alignment and clear them with the datapath reset, and
+they take the aligned flag through two core_clk flip-flops. A read takes
+the word of every plane into a register of its own, then combines the
+four planes of each side, then the two sides, so no path of the read
+crosses the die in one cycle. It is answered three core cycles after the
+target takes it.
+
+The range is refused while the logic behind it is in reset. During a core
+hold, and until the core bridge has seen the core out of reset, an access
+ends with code 4, and a core reset that meets an access in flight ends it
+with code 5. After the core reset, and until the datapath runs, an access
+ends with code 7, because the link monitors are still held. A receive
+reset does not refuse the range. The aligned flag of that side's planes
+reads 0 two core cycles after the receiver drops it, and the taps
+and offsets keep the values of the last alignment until the link monitor
+captures the next one.
 
 7.3 Configuration Registers
 ---------------------------
@@ -707,8 +719,9 @@ A core reset starts while the write is in flight    err code 5              Writ
 ==================================================  ======================  ====================
 
 The datapath starts running at the first or second crossing edge after the
-core reset ends, once the tick phase has been found. A table read in the
-same states ends with code 4, code 7, the word, or code 5.
+core reset ends, once the tick phase has been found. A table read and an
+access to the receiver alignment words in the same states end with code 4,
+code 7, the answer, or code 5.
 
 A core reset also resets the link monitors, and all planes are masked until
 a training frame in a crossing numbered 0 and UNMASK_GOOD good frames have

@@ -7,7 +7,7 @@ rtl/mmtp_regs.sv
 rtl/mmtp_bus_fabric.sv
 rtl/mmtp_bus_bridge.sv
 rtl/mmtp_bus_core.sv
-rtl/mmtp_bus_rx_status.sv
+rtl/mmtp_bus_align.sv
 rtl/mmtp_bus_tx_status.sv
 rtl/mmtp_rx_buffer.sv
 rtl/mmtp_link_monitor.sv

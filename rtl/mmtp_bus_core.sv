@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// mmtp_bus_core.sv  Core-domain bus decoder for tables and monitor
+// mmtp_bus_core.sv  Core-domain bus decoder for tables, monitor, alignment
 // ----------------------------------------------------------------------------
 
 `default_nettype none
@@ -29,7 +29,11 @@ module mmtp_core_bus
 
     // Monitor target
     output bus_req_t    monitor_req,
-    input  bus_rsp_t    monitor_rsp
+    input  bus_rsp_t    monitor_rsp,
+
+    // Receiver alignment target
+    output bus_req_t    align_req,
+    input  bus_rsp_t    align_rsp
 );
 
     localparam logic [31:0] ERR_MET      = 32'h0000_0005;
@@ -48,6 +52,7 @@ module mmtp_core_bus
     bus_req_t taken;
     logic     to_table;
     logic     to_monitor;
+    logic     to_align;
 
     always_ff @(posedge clk) begin
         taken      <= req;
@@ -58,6 +63,7 @@ module mmtp_core_bus
         to_monitor <= in_range(req.addr, 24'h000100, 24'h00017F)
                    || in_range(req.addr, 24'h000200, 24'h00025F)
                    || in_range(req.addr, 24'h030000, 24'h0320FF);
+        to_align   <= in_range(req.addr, 24'h000180, 24'h0001FF);
         if (rst)
             taken.req <= 1'b0;
     end
@@ -69,12 +75,15 @@ module mmtp_core_bus
     // the next tick 2, at most WRITE_TICKS cycles after the strobe. The
     // datapath reset drops a held write, so the write is acknowledged only
     // when the datapath ran through all of those cycles, and ends in an
-    // error otherwise.
-    typedef enum logic [1:0] {
+    // error otherwise. The alignment words belong to the link monitors,
+    // which the datapath reset clears, so they are refused like the tables
+    // while the datapath is held.
+    typedef enum logic [2:0] {
         S_IDLE,
         S_WRITE,
         S_READ,
-        S_MONITOR
+        S_MONITOR,
+        S_ALIGN
     } state_t;
 
     state_t     state;
@@ -86,6 +95,7 @@ module mmtp_core_bus
         table_wr.we     <= 1'b0;
         table_rd.re     <= 1'b0;
         monitor_req.req <= 1'b0;
+        align_req.req   <= 1'b0;
 
         if (rst) begin
             state <= S_IDLE;
@@ -95,7 +105,7 @@ module mmtp_core_bus
                     wait_count <= '0;
                     lost       <= 1'b0;
                     if (taken.req) begin
-                        if (to_table && !datapath_live) begin
+                        if ((to_table || to_align) && !datapath_live) begin
                             rsp.done  <= 1'b1;
                             rsp.err   <= 1'b1;
                             rsp.rdata <= ERR_HELD;
@@ -111,6 +121,9 @@ module mmtp_core_bus
                         end else if (to_monitor) begin
                             monitor_req <= taken;
                             state       <= S_MONITOR;
+                        end else if (to_align) begin
+                            align_req <= taken;
+                            state     <= S_ALIGN;
                         end else begin
                             rsp.done  <= 1'b1;
                             rsp.err   <= 1'b1;
@@ -145,9 +158,16 @@ module mmtp_core_bus
                     end
                 end
 
-                default: begin
+                S_MONITOR: begin
                     if (monitor_rsp.done) begin
                         rsp   <= monitor_rsp;
+                        state <= S_IDLE;
+                    end
+                end
+
+                default: begin
+                    if (align_rsp.done) begin
+                        rsp   <= align_rsp;
                         state <= S_IDLE;
                     end
                 end

@@ -30,24 +30,18 @@ module mmtp_bus_fabric
     // Bridges
     output bus_req_t  core_req,
     input  bus_rsp_t  core_rsp,
-    output bus_req_t  rxl_req,
-    input  bus_rsp_t  rxl_rsp,
-    output bus_req_t  rxr_req,
-    input  bus_rsp_t  rxr_rsp,
     output bus_req_t  tx_req,
     input  bus_rsp_t  tx_rsp
 );
 
-    localparam int TARGETS = 8;
+    localparam int TARGETS = 6;
 
     localparam int T_REGS    = 0;
     localparam int T_READOUT = 1;
     localparam int T_ETH     = 2;
     localparam int T_PROTO   = 3;
     localparam int T_CORE    = 4;
-    localparam int T_RXL     = 5;
-    localparam int T_RXR     = 6;
-    localparam int T_TX      = 7;
+    localparam int T_TX      = 5;
 
     localparam logic [31:0] ERR_NONE    = 32'h0000_0001;
     localparam logic [31:0] ERR_TIMEOUT = 32'h0000_0002;
@@ -71,15 +65,13 @@ module mmtp_bus_fabric
         hit[T_READOUT] = in_range(addr, 24'h000300, 24'h00031F);
         hit[T_ETH]     = in_range(addr, 24'h000320, 24'h00033F);
         hit[T_PROTO]   = in_range(addr, 24'h000340, 24'h00035F);
-        hit[T_CORE]    = in_range(addr, 24'h000100, 24'h00017F)
+        hit[T_CORE]    = in_range(addr, 24'h000100, 24'h0001FF)
                       || in_range(addr, 24'h000200, 24'h00025F)
                       || in_range(addr, 24'h010000, 24'h011FFF)
                       || in_range(addr, 24'h020000, 24'h02007F)
                       || in_range(addr, 24'h020100, 24'h02013F)
                       || in_range(addr, 24'h021000, 24'h021FFF)
                       || in_range(addr, 24'h030000, 24'h0320FF);
-        hit[T_RXL]     = in_range(addr, 24'h000180, 24'h0001BF);
-        hit[T_RXR]     = in_range(addr, 24'h0001C0, 24'h0001FF);
         hit[T_TX]      = in_range(addr, 24'h000360, 24'h00036F);
         return hit;
     endfunction
@@ -116,22 +108,18 @@ module mmtp_bus_fabric
     assign eth_req     = {strobe[T_ETH],     forward_write, forward_addr, forward_wdata};
     assign proto_req   = {strobe[T_PROTO],   forward_write, forward_addr, forward_wdata};
     assign core_req    = {strobe[T_CORE],    forward_write, forward_addr, forward_wdata};
-    assign rxl_req     = {strobe[T_RXL],     forward_write, forward_addr, forward_wdata};
-    assign rxr_req     = {strobe[T_RXR],     forward_write, forward_addr, forward_wdata};
     assign tx_req      = {strobe[T_TX],      forward_write, forward_addr, forward_wdata};
 
-    assign done_of = {tx_rsp.done, rxr_rsp.done, rxl_rsp.done, core_rsp.done,
-                      proto_rsp.done, eth_rsp.done, readout_rsp.done, regs_rsp.done};
-    assign err_of  = {tx_rsp.err, rxr_rsp.err, rxl_rsp.err, core_rsp.err,
-                      proto_rsp.err, eth_rsp.err, readout_rsp.err, regs_rsp.err};
+    assign done_of = {tx_rsp.done, core_rsp.done, proto_rsp.done, eth_rsp.done,
+                      readout_rsp.done, regs_rsp.done};
+    assign err_of  = {tx_rsp.err, core_rsp.err, proto_rsp.err, eth_rsp.err,
+                      readout_rsp.err, regs_rsp.err};
 
     assign rdata_of[T_REGS]    = regs_rsp.rdata;
     assign rdata_of[T_READOUT] = readout_rsp.rdata;
     assign rdata_of[T_ETH]     = eth_rsp.rdata;
     assign rdata_of[T_PROTO]   = proto_rsp.rdata;
     assign rdata_of[T_CORE]    = core_rsp.rdata;
-    assign rdata_of[T_RXL]     = rxl_rsp.rdata;
-    assign rdata_of[T_RXR]     = rxr_rsp.rdata;
     assign rdata_of[T_TX]      = tx_rsp.rdata;
 
     // ------------------------------------------------------------------------

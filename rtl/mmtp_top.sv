@@ -212,10 +212,8 @@ module mmtp_top
     logic [15:0] readout_dst_port;
     logic [15:0] readout_src_port;
 
-    bus_req_t master_req, regs_req, readout_req, eth_req, proto_req;
-    bus_req_t core_req, rxl_req, rxr_req, tx_req;
-    bus_rsp_t master_rsp, regs_rsp, readout_rsp, eth_rsp, proto_rsp;
-    bus_rsp_t core_rsp, rxl_rsp, rxr_rsp, tx_rsp;
+    bus_req_t master_req, regs_req, readout_req, eth_req, proto_req, core_req, tx_req;
+    bus_rsp_t master_rsp, regs_rsp, readout_rsp, eth_rsp, proto_rsp, core_rsp, tx_rsp;
 
     mmtp_bus_fabric u_fabric (
         .clk         (eth_clk),
@@ -232,10 +230,6 @@ module mmtp_top
         .proto_rsp   (proto_rsp),
         .core_req    (core_req),
         .core_rsp    (core_rsp),
-        .rxl_req     (rxl_req),
-        .rxl_rsp     (rxl_rsp),
-        .rxr_req     (rxr_req),
-        .rxr_rsp     (rxr_rsp),
         .tx_req      (tx_req),
         .tx_rsp      (tx_rsp)
     );
@@ -281,8 +275,8 @@ module mmtp_top
     );
 
     // Bridges, each refusing while its domain is held or its clock unlocked
-    bus_req_t core_far_req, rxl_far_req, rxr_far_req, tx_far_req;
-    bus_rsp_t core_far_rsp, rxl_far_rsp, rxr_far_rsp, tx_far_rsp;
+    bus_req_t core_far_req, tx_far_req;
+    bus_rsp_t core_far_rsp, tx_far_rsp;
     logic     core_live;
 
     assign core_live = datapath_live;
@@ -299,30 +293,6 @@ module mmtp_top
         .far_rsp  (core_far_rsp)
     );
 
-    mmtp_bus_bridge u_rxl_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxl_req),
-        .rsp      (rxl_rsp),
-        .far_clk  (rxl_sclk),
-        .far_rst  (rxl_rst),
-        .far_down (rxl_hold || !left_lock),
-        .far_req  (rxl_far_req),
-        .far_rsp  (rxl_far_rsp)
-    );
-
-    mmtp_bus_bridge u_rxr_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxr_req),
-        .rsp      (rxr_rsp),
-        .far_clk  (rxr_sclk),
-        .far_rst  (rxr_rst),
-        .far_down (rxr_hold || !right_lock),
-        .far_req  (rxr_far_req),
-        .far_rsp  (rxr_far_rsp)
-    );
-
     mmtp_bus_bridge u_tx_bridge (
         .clk      (eth_clk),
         .rst      (eth_rst),
@@ -335,8 +305,8 @@ module mmtp_top
         .far_rsp  (tx_far_rsp)
     );
 
-    bus_req_t monitor_req;
-    bus_rsp_t monitor_rsp;
+    bus_req_t monitor_req, align_req;
+    bus_rsp_t monitor_rsp, align_rsp;
 
     mmtp_core_bus u_core_bus (
         .clk           (core_clk),
@@ -349,31 +319,19 @@ module mmtp_top
         .table_rdata   (table_rdata),
         .table_rvalid  (table_rvalid),
         .monitor_req   (monitor_req),
-        .monitor_rsp   (monitor_rsp)
+        .monitor_rsp   (monitor_rsp),
+        .align_req     (align_req),
+        .align_rsp     (align_rsp)
     );
 
-    mmtp_bus_rx_status #(
-        .BASE (24'h000180)
-    ) u_rxl_status (
-        .clk         (rxl_sclk),
-        .rst         (rxl_rst),
-        .req         (rxl_far_req),
-        .rsp         (rxl_far_rsp),
-        .aligned     (mon_aligned[3:0]),
-        .delay_tap   (rx_delay_tap[111:0]),
-        .word_offset (rx_word_offset[63:0])
-    );
-
-    mmtp_bus_rx_status #(
-        .BASE (24'h0001C0)
-    ) u_rxr_status (
-        .clk         (rxr_sclk),
-        .rst         (rxr_rst),
-        .req         (rxr_far_req),
-        .rsp         (rxr_far_rsp),
-        .aligned     (mon_aligned[7:4]),
-        .delay_tap   (rx_delay_tap[223:112]),
-        .word_offset (rx_word_offset[127:64])
+    mmtp_bus_align u_align (
+        .clk         (core_clk),
+        .rst         (core_rst),
+        .req         (align_req),
+        .rsp         (align_rsp),
+        .aligned     (mon_aligned),
+        .delay_tap   (rx_delay_tap),
+        .word_offset (rx_word_offset)
     );
 
     mmtp_bus_tx_status u_tx_status (

@@ -41,27 +41,19 @@ module mmtp_bus_ooc
     input  bus_rsp_t      monitor_rsp,
     output trig_cfg_t     trig_cfg,
     output logic [46:0]   core_values,
-
-    // Receive and transmit domains
-    input  wire           rxl_clk,
-    input  wire           rxl_rst,
-    input  wire           rxl_down,
-    input  wire           rxr_clk,
-    input  wire           rxr_rst,
-    input  wire           rxr_down,
     input  wire  [7:0]    rx_aligned,
     input  wire  [223:0]  rx_delay_tap,
     input  wire  [127:0]  rx_word_offset,
+
+    // Transmit domain
     input  wire           tx_clk,
     input  wire           tx_rst,
     input  wire           tx_down,
     input  wire  [4:0]    tx_status
 );
 
-    bus_req_t regs_req, core_req, rxl_req, rxr_req, tx_req;
-    bus_rsp_t regs_rsp, core_rsp, rxl_rsp, rxr_rsp, tx_rsp;
-    bus_req_t core_far_req, rxl_far_req, rxr_far_req, tx_far_req;
-    bus_rsp_t core_far_rsp, rxl_far_rsp, rxr_far_rsp, tx_far_rsp;
+    bus_req_t regs_req, core_req, tx_req, core_far_req, tx_far_req, align_req;
+    bus_rsp_t regs_rsp, core_rsp, tx_rsp, core_far_rsp, tx_far_rsp, align_rsp;
 
     mmtp_bus_fabric fabric (
         .clk         (eth_clk),
@@ -78,10 +70,6 @@ module mmtp_bus_ooc
         .proto_rsp   (proto_rsp),
         .core_req    (core_req),
         .core_rsp    (core_rsp),
-        .rxl_req     (rxl_req),
-        .rxl_rsp     (rxl_rsp),
-        .rxr_req     (rxr_req),
-        .rxr_rsp     (rxr_rsp),
         .tx_req      (tx_req),
         .tx_rsp      (tx_rsp)
     );
@@ -150,56 +138,19 @@ module mmtp_bus_ooc
         .table_rdata   (table_rdata),
         .table_rvalid  (table_rvalid),
         .monitor_req   (monitor_req),
-        .monitor_rsp   (monitor_rsp)
+        .monitor_rsp   (monitor_rsp),
+        .align_req     (align_req),
+        .align_rsp     (align_rsp)
     );
 
-    // Receive sides
-    mmtp_bus_bridge rxl_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxl_req),
-        .rsp      (rxl_rsp),
-        .far_clk  (rxl_clk),
-        .far_rst  (rxl_rst),
-        .far_down (rxl_down),
-        .far_req  (rxl_far_req),
-        .far_rsp  (rxl_far_rsp)
-    );
-
-    mmtp_bus_rx_status #(
-        .BASE (24'h000180)
-    ) rxl_status (
-        .clk         (rxl_clk),
-        .rst         (rxl_rst),
-        .req         (rxl_far_req),
-        .rsp         (rxl_far_rsp),
-        .aligned     (rx_aligned[3:0]),
-        .delay_tap   (rx_delay_tap[111:0]),
-        .word_offset (rx_word_offset[63:0])
-    );
-
-    mmtp_bus_bridge rxr_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxr_req),
-        .rsp      (rxr_rsp),
-        .far_clk  (rxr_clk),
-        .far_rst  (rxr_rst),
-        .far_down (rxr_down),
-        .far_req  (rxr_far_req),
-        .far_rsp  (rxr_far_rsp)
-    );
-
-    mmtp_bus_rx_status #(
-        .BASE (24'h0001C0)
-    ) rxr_status (
-        .clk         (rxr_clk),
-        .rst         (rxr_rst),
-        .req         (rxr_far_req),
-        .rsp         (rxr_far_rsp),
-        .aligned     (rx_aligned[7:4]),
-        .delay_tap   (rx_delay_tap[223:112]),
-        .word_offset (rx_word_offset[127:64])
+    mmtp_bus_align align (
+        .clk         (core_clk),
+        .rst         (core_rst),
+        .req         (align_req),
+        .rsp         (align_rsp),
+        .aligned     (rx_aligned),
+        .delay_tap   (rx_delay_tap),
+        .word_offset (rx_word_offset)
     );
 
     // Transmit

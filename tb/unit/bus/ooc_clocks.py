@@ -8,7 +8,5 @@ ctx.addClock("eth_clk", 167.0)
 # Core domain, 120 MHz with a third in hand
 ctx.addClock("core_clk", 160.0)
 
-# Receive and transmit domains, 140 MHz with a third in hand
-ctx.addClock("rxl_clk", 187.0)
-ctx.addClock("rxr_clk", 187.0)
+# Transmit domain, 140 MHz with a third in hand
 ctx.addClock("tx_clk", 187.0)

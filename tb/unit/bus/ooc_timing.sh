@@ -15,7 +15,7 @@ mkdir -p "$out"
 
 # Synthesis
 rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_regs.sv rtl/mmtp_bus_fabric.sv rtl/mmtp_bus_bridge.sv"
-rtl="$rtl rtl/mmtp_bus_core.sv rtl/mmtp_bus_rx_status.sv rtl/mmtp_bus_tx_status.sv tb/unit/bus/mmtp_bus_ooc.sv"
+rtl="$rtl rtl/mmtp_bus_core.sv rtl/mmtp_bus_align.sv rtl/mmtp_bus_tx_status.sv tb/unit/bus/mmtp_bus_ooc.sv"
 yosys -q -l "$out/synth.log" -p "
     read_slang $rtl --top mmtp_bus_ooc
     synth_ecp5 $SYNTH_FLAGS -top mmtp_bus_ooc -json $out/mmtp_bus_ooc.json
@@ -34,7 +34,7 @@ wait
 status=0
 for seed in $seeds; do
     log=$out/pnr-$seed.log
-    for clock in eth_clk core_clk rxl_clk rxr_clk tx_clk; do
+    for clock in eth_clk core_clk tx_clk; do
         line=$(grep -E "Max frequency for clock +'$clock'" "$log" | tail -n 1 || true)
         if [ -z "$line" ]; then
             echo "seed $seed $clock: no routed report"

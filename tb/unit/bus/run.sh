@@ -31,12 +31,12 @@ tables=$(cd "$build/tables" && pwd)
 
 rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_regs.sv rtl/mmtp_hit_translator.sv
      rtl/mmtp_bus_fabric.sv rtl/mmtp_bus_bridge.sv rtl/mmtp_bus_core.sv
-     rtl/mmtp_bus_rx_status.sv rtl/mmtp_bus_tx_status.sv"
+     rtl/mmtp_bus_align.sv rtl/mmtp_bus_tx_status.sv"
 
 # ----------------------------------------------------------------------------
 # Lint
 # ----------------------------------------------------------------------------
-for top in mmtp_bus_fabric mmtp_bus_bridge mmtp_core_bus mmtp_bus_rx_status mmtp_bus_tx_status \
+for top in mmtp_bus_fabric mmtp_bus_bridge mmtp_core_bus mmtp_bus_align mmtp_bus_tx_status \
            mmtp_regs mmtp_hit_translator; do
     if verilator --lint-only -Wall tb/unit/bus/lint.vlt $rtl --top-module $top \
             > "$build/logs/lint_$top.log" 2>&1; then

@@ -82,8 +82,8 @@ module tb_bus;
     // ------------------------------------------------------------------------
     bus_req_t master_req = '0;
     bus_rsp_t master_rsp;
-    bus_req_t regs_req, readout_req, eth_req, proto_req, core_req, rxl_req, rxr_req, tx_req;
-    bus_rsp_t regs_rsp, readout_rsp, eth_rsp, proto_rsp, core_rsp, rxl_rsp, rxr_rsp, tx_rsp;
+    bus_req_t regs_req, readout_req, eth_req, proto_req, core_req, tx_req;
+    bus_rsp_t regs_rsp, readout_rsp, eth_rsp, proto_rsp, core_rsp, tx_rsp;
 
 
     mmtp_bus_fabric #(
@@ -103,10 +103,6 @@ module tb_bus;
         .proto_rsp   (proto_rsp),
         .core_req    (core_req),
         .core_rsp    (core_rsp),
-        .rxl_req     (rxl_req),
-        .rxl_rsp     (rxl_rsp),
-        .rxr_req     (rxr_req),
-        .rxr_rsp     (rxr_rsp),
         .tx_req      (tx_req),
         .tx_rsp      (tx_rsp)
     );
@@ -200,8 +196,8 @@ module tb_bus;
     // ------------------------------------------------------------------------
     // Core bridge, core bus and the core model
     // ------------------------------------------------------------------------
-    bus_req_t    core_far_req, monitor_req;
-    bus_rsp_t    core_far_rsp;
+    bus_req_t    core_far_req, monitor_req, align_req;
+    bus_rsp_t    core_far_rsp, align_rsp;
     bus_rsp_t    monitor_rsp = '0;
     table_wr_t   table_wr;
     table_rd_t   table_rd;
@@ -232,7 +228,9 @@ module tb_bus;
         .table_rdata   (table_rdata),
         .table_rvalid  (table_rvalid),
         .monitor_req   (monitor_req),
-        .monitor_rsp   (monitor_rsp)
+        .monitor_rsp   (monitor_rsp),
+        .align_req     (align_req),
+        .align_rsp     (align_rsp)
     );
 
     // Tick phase and datapath reset. The datapath starts LIVE_CROSSINGS
@@ -393,55 +391,17 @@ module tb_bus;
     logic [223:0] rx_delay_tap   = '0;
     logic [127:0] rx_word_offset = '0;
     logic [4:0]   tx_status      = '0;
-    bus_req_t     rxl_far_req, rxr_far_req, tx_far_req;
-    bus_rsp_t     rxl_far_rsp, rxr_far_rsp, tx_far_rsp;
+    bus_req_t     tx_far_req;
+    bus_rsp_t     tx_far_rsp;
 
-    mmtp_bus_bridge rxl_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxl_req),
-        .rsp      (rxl_rsp),
-        .far_clk  (rxl_clk),
-        .far_rst  (rxl_rst),
-        .far_down (rxl_hold),
-        .far_req  (rxl_far_req),
-        .far_rsp  (rxl_far_rsp)
-    );
-
-    mmtp_bus_rx_status #(
-        .BASE (24'h000180)
-    ) rxl_status (
-        .clk         (rxl_clk),
-        .rst         (rxl_rst),
-        .req         (rxl_far_req),
-        .rsp         (rxl_far_rsp),
-        .aligned     (rx_aligned[3:0]),
-        .delay_tap   (rx_delay_tap[111:0]),
-        .word_offset (rx_word_offset[63:0])
-    );
-
-    mmtp_bus_bridge rxr_bridge (
-        .clk      (eth_clk),
-        .rst      (eth_rst),
-        .req      (rxr_req),
-        .rsp      (rxr_rsp),
-        .far_clk  (rxr_clk),
-        .far_rst  (rxr_rst),
-        .far_down (rxr_hold),
-        .far_req  (rxr_far_req),
-        .far_rsp  (rxr_far_rsp)
-    );
-
-    mmtp_bus_rx_status #(
-        .BASE (24'h0001C0)
-    ) rxr_status (
-        .clk         (rxr_clk),
-        .rst         (rxr_rst),
-        .req         (rxr_far_req),
-        .rsp         (rxr_far_rsp),
-        .aligned     (rx_aligned[7:4]),
-        .delay_tap   (rx_delay_tap[223:112]),
-        .word_offset (rx_word_offset[127:64])
+    mmtp_bus_align align_target (
+        .clk         (core_clk),
+        .rst         (core_rst),
+        .req         (align_req),
+        .rsp         (align_rsp),
+        .aligned     (rx_aligned),
+        .delay_tap   (rx_delay_tap),
+        .word_offset (rx_word_offset)
     );
 
     mmtp_bus_bridge tx_bridge (

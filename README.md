@@ -156,9 +156,15 @@ and from reading the design.
    planes 1 and 2 only in 2X modes, and 59% to 72% of such tracks give a
    candidate (runs/model-late-planes.md). The 60-tick schedule has no
    crossing for a later fit (Specification, section 6.3).
-10. The receive alignment status (0x000180 to 0x0001FF) is read through the
-    receive-domain bridges, but the values are core-domain copies that read
-    zero during a core reset.
+10. Resolved. The receive alignment words (0x000180 to 0x0001FF) are now
+    served in the core domain, where the link monitors keep them, behind
+    the core bridge. During a core reset an access to them ends with
+    code 4, or code 5 when the reset meets it in flight, and after the
+    reset with code 7 until the datapath runs. A receive reset no longer
+    refuses them (doc/interface.rst, section 7.2). The bus unit testbench
+    (tb/unit/bus/tb_bus.sv, the refusal of 0x000180 during a left receive
+    hold) and the receive sweeps of the top-level case eth_resets still
+    expect the refusal of the receive-domain bridges.
 11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
     target answering later than 131 us could answer a later request. A
     write that ends in an error may or may not have been performed.
