@@ -443,13 +443,19 @@ Protocol engine    eth     0x000340 to 0x00035F
 Transmit status    txs     0x000360 to 0x00036F
 =================  ======  ==============================================================
 
-A read of the configuration block is answered two cycles after the target
-takes it. A write to the configuration block is answered 12 cycles
-(96 ns) after the target takes it, so that configuration values and reset
-commands, which reach their domains through toggles, are never closer than
-three cycles of the slowest receiving clock (osc40_clk, 75 ns). A table
-write is answered only after it has been performed. Through a bridge an
-access takes about four cycles of each domain more.
+The fabric registers each request twice on its way to a target, once in a
+register of that target beside the decoder and once at the target port,
+and each answer once at the port before the answers are combined and once
+in its own answer register. An access therefore takes the answer time of
+its target and four eth_clk cycles more, and an access that the fabric
+ends itself (codes 1 and 3 below) is answered two cycles after the
+request. A read of the configuration block is answered two cycles after
+the target takes it. A write to the configuration block is answered 12
+cycles (96 ns) after the target takes it, so that configuration values and
+reset commands, which reach their domains through toggles, are never
+closer than three cycles of the slowest receiving clock (osc40_clk,
+75 ns). A table write is answered only after it has been performed.
+Through a bridge an access takes about four cycles of each domain more.
 
 An error answer of the fabric, a bridge, ``mmtp_regs``, ``mmtp_core_bus``
 and the alignment and transmit status targets carries a code in rdata. The

@@ -41,12 +41,17 @@ module mmtp_core_bus
     localparam logic [31:0] ERR_HELD     = 32'h0000_0007;
     localparam logic [31:0] ERR_NO_READ  = 32'h0000_0008;
 
+    // The table strobes pass one port register and the read data one input
+    // register, so the waits below are counted from the state machine
+    localparam int WRITE_WAIT = WRITE_TICKS + 1;
+    localparam int READ_WAIT  = READ_TICKS + 2;
+
     // ------------------------------------------------------------------------
     // Address map
     // ------------------------------------------------------------------------
-    function automatic logic in_range(input logic [23:0] addr, input logic [23:0] low,
-                                    input logic [23:0] high);
-        return addr >= low && addr <= high;
+    function automatic logic in_block(input logic [23:0] addr, input logic [23:0] base,
+                                      input logic [23:0] mask);
+        return (addr & mask) == base;
     endfunction
 
     bus_req_t taken;
@@ -56,16 +61,47 @@ module mmtp_core_bus
 
     always_ff @(posedge clk) begin
         taken      <= req;
-        to_table   <= in_range(req.addr, 24'h010000, 24'h011FFF)
-                   || in_range(req.addr, 24'h020000, 24'h02007F)
-                   || in_range(req.addr, 24'h020100, 24'h02013F)
-                   || in_range(req.addr, 24'h021000, 24'h021FFF);
-        to_monitor <= in_range(req.addr, 24'h000100, 24'h00017F)
-                   || in_range(req.addr, 24'h000200, 24'h00025F)
-                   || in_range(req.addr, 24'h030000, 24'h0320FF);
-        to_align   <= in_range(req.addr, 24'h000180, 24'h0001FF);
+        to_table   <= in_block(req.addr, 24'h010000, 24'hFFE000)
+                   || in_block(req.addr, 24'h020000, 24'hFFFF80)
+                   || in_block(req.addr, 24'h020100, 24'hFFFFC0)
+                   || in_block(req.addr, 24'h021000, 24'hFFF000);
+        to_monitor <= in_block(req.addr, 24'h000100, 24'hFFFF80)
+                   || in_block(req.addr, 24'h000200, 24'hFFFFC0)
+                   || in_block(req.addr, 24'h000240, 24'hFFFFE0)
+                   || in_block(req.addr, 24'h030000, 24'hFFE000)
+                   || in_block(req.addr, 24'h032000, 24'hFFFF00);
+        to_align   <= in_block(req.addr, 24'h000180, 24'hFFFF80);
         if (rst)
             taken.req <= 1'b0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Ports
+    // ------------------------------------------------------------------------
+    // The tables sit in every corner of the core, so their strobes leave
+    // through one more register and their read data enter through one.
+    // The monitor and alignment answers are registered as they enter.
+    table_wr_t   write_out;
+    table_rd_t   read_out;
+    logic        table_valid;
+    logic [31:0] table_data;
+    bus_rsp_t    monitor_answer;
+    bus_rsp_t    align_answer;
+
+    always_ff @(posedge clk) begin
+        table_wr       <= write_out;
+        table_rd       <= read_out;
+        table_valid    <= table_rvalid;
+        table_data     <= table_rdata;
+        monitor_answer <= monitor_rsp;
+        align_answer   <= align_rsp;
+        if (rst) begin
+            table_wr.we         <= 1'b0;
+            table_rd.re         <= 1'b0;
+            table_valid         <= 1'b0;
+            monitor_answer.done <= 1'b0;
+            align_answer.done   <= 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -92,8 +128,8 @@ module mmtp_core_bus
 
     always_ff @(posedge clk) begin
         rsp             <= '0;
-        table_wr.we     <= 1'b0;
-        table_rd.re     <= 1'b0;
+        write_out.we    <= 1'b0;
+        read_out.re     <= 1'b0;
         monitor_req.req <= 1'b0;
         align_req.req   <= 1'b0;
 
@@ -110,13 +146,13 @@ module mmtp_core_bus
                             rsp.err   <= 1'b1;
                             rsp.rdata <= ERR_HELD;
                         end else if (to_table && taken.write) begin
-                            table_wr.we   <= 1'b1;
-                            table_wr.addr <= taken.addr;
-                            table_wr.data <= taken.wdata;
-                            state         <= S_WRITE;
+                            write_out.we   <= 1'b1;
+                            write_out.addr <= taken.addr;
+                            write_out.data <= taken.wdata;
+                            state          <= S_WRITE;
                         end else if (to_table) begin
-                            table_rd.re   <= 1'b1;
-                            table_rd.addr <= taken.addr;
+                            read_out.re   <= 1'b1;
+                            read_out.addr <= taken.addr;
                             state         <= S_READ;
                         end else if (to_monitor) begin
                             monitor_req <= taken;
@@ -136,7 +172,7 @@ module mmtp_core_bus
                     wait_count <= wait_count + 5'd1;
                     if (!datapath_live)
                         lost <= 1'b1;
-                    if (wait_count == 5'(WRITE_TICKS - 1)) begin
+                    if (wait_count == 5'(WRITE_WAIT - 1)) begin
                         rsp.done  <= 1'b1;
                         rsp.err   <= lost || !datapath_live;
                         rsp.rdata <= lost || !datapath_live ? ERR_MET : '0;
@@ -146,11 +182,11 @@ module mmtp_core_bus
 
                 S_READ: begin
                     wait_count <= wait_count + 5'd1;
-                    if (table_rvalid) begin
+                    if (table_valid) begin
                         rsp.done  <= 1'b1;
-                        rsp.rdata <= table_rdata;
+                        rsp.rdata <= table_data;
                         state     <= S_IDLE;
-                    end else if (wait_count == 5'(READ_TICKS - 1)) begin
+                    end else if (wait_count == 5'(READ_WAIT - 1)) begin
                         rsp.done  <= 1'b1;
                         rsp.err   <= 1'b1;
                         rsp.rdata <= ERR_NO_READ;
@@ -159,15 +195,15 @@ module mmtp_core_bus
                 end
 
                 S_MONITOR: begin
-                    if (monitor_rsp.done) begin
-                        rsp   <= monitor_rsp;
+                    if (monitor_answer.done) begin
+                        rsp   <= monitor_answer;
                         state <= S_IDLE;
                     end
                 end
 
                 default: begin
-                    if (align_rsp.done) begin
-                        rsp   <= align_rsp;
+                    if (align_answer.done) begin
+                        rsp   <= align_answer;
                         state <= S_IDLE;
                     end
                 end

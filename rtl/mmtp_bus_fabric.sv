@@ -43,6 +43,9 @@ module mmtp_bus_fabric
     localparam int T_CORE    = 4;
     localparam int T_TX      = 5;
 
+    localparam int REQ_W = $bits(bus_req_t);
+    localparam int RSP_W = $bits(bus_rsp_t);
+
     localparam logic [31:0] ERR_NONE    = 32'h0000_0001;
     localparam logic [31:0] ERR_TIMEOUT = 32'h0000_0002;
     localparam logic [31:0] ERR_STALE   = 32'h0000_0003;
@@ -53,98 +56,128 @@ module mmtp_bus_fabric
     // ------------------------------------------------------------------------
     // Address map
     // ------------------------------------------------------------------------
-    function automatic logic in_range(input logic [23:0] addr, input logic [23:0] low,
-                                    input logic [23:0] high);
-        return addr >= low && addr <= high;
+    // Every range is a union of aligned blocks, so each test is an equality
+    // on the high address bits and the decode stays two to three LUTs deep
+    function automatic logic in_block(input logic [23:0] addr, input logic [23:0] base,
+                                      input logic [23:0] mask);
+        return (addr & mask) == base;
     endfunction
 
     function automatic logic [TARGETS-1:0] decode(input logic [23:0] addr);
         logic [TARGETS-1:0] hit;
         hit            = '0;
-        hit[T_REGS]    = in_range(addr, 24'h000000, 24'h0000FF);
-        hit[T_READOUT] = in_range(addr, 24'h000300, 24'h00031F);
-        hit[T_ETH]     = in_range(addr, 24'h000320, 24'h00033F);
-        hit[T_PROTO]   = in_range(addr, 24'h000340, 24'h00035F);
-        hit[T_CORE]    = in_range(addr, 24'h000100, 24'h0001FF)
-                      || in_range(addr, 24'h000200, 24'h00025F)
-                      || in_range(addr, 24'h010000, 24'h011FFF)
-                      || in_range(addr, 24'h020000, 24'h02007F)
-                      || in_range(addr, 24'h020100, 24'h02013F)
-                      || in_range(addr, 24'h021000, 24'h021FFF)
-                      || in_range(addr, 24'h030000, 24'h0320FF);
-        hit[T_TX]      = in_range(addr, 24'h000360, 24'h00036F);
+        hit[T_REGS]    = in_block(addr, 24'h000000, 24'hFFFF00);
+        hit[T_READOUT] = in_block(addr, 24'h000300, 24'hFFFFE0);
+        hit[T_ETH]     = in_block(addr, 24'h000320, 24'hFFFFE0);
+        hit[T_PROTO]   = in_block(addr, 24'h000340, 24'hFFFFE0);
+        hit[T_CORE]    = in_block(addr, 24'h000100, 24'hFFFF00)
+                      || in_block(addr, 24'h000200, 24'hFFFFC0)
+                      || in_block(addr, 24'h000240, 24'hFFFFE0)
+                      || in_block(addr, 24'h010000, 24'hFFE000)
+                      || in_block(addr, 24'h020000, 24'hFFFF80)
+                      || in_block(addr, 24'h020100, 24'hFFFFC0)
+                      || in_block(addr, 24'h021000, 24'hFFF000)
+                      || in_block(addr, 24'h030000, 24'hFFE000)
+                      || in_block(addr, 24'h032000, 24'hFFFF00);
+        hit[T_TX]      = in_block(addr, 24'h000360, 24'hFFFFF0);
         return hit;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Request capture and decode
-    // ------------------------------------------------------------------------
-    bus_req_t           taken;
-    logic [TARGETS-1:0] taken_hit;
-
-    always_ff @(posedge clk) begin
-        taken     <= req;
-        taken_hit <= decode(req.addr);
-        if (rst)
-            taken.req <= 1'b0;
-    end
-
-    // ------------------------------------------------------------------------
-    // Target ports
-    // ------------------------------------------------------------------------
-    // Plain vectors rather than arrays of structures, which Icarus cannot
-    // elaborate. The request fields are shared and only the strobe is per
-    // target.
-    logic               forward_write;
-    logic [23:0]        forward_addr;
-    logic [31:0]        forward_wdata;
-    logic [TARGETS-1:0] strobe;
-    logic [TARGETS-1:0] done_of;
-    logic [TARGETS-1:0] err_of;
-    logic [31:0]        rdata_of [TARGETS];
-
-    assign regs_req    = {strobe[T_REGS],    forward_write, forward_addr, forward_wdata};
-    assign readout_req = {strobe[T_READOUT], forward_write, forward_addr, forward_wdata};
-    assign eth_req     = {strobe[T_ETH],     forward_write, forward_addr, forward_wdata};
-    assign proto_req   = {strobe[T_PROTO],   forward_write, forward_addr, forward_wdata};
-    assign core_req    = {strobe[T_CORE],    forward_write, forward_addr, forward_wdata};
-    assign tx_req      = {strobe[T_TX],      forward_write, forward_addr, forward_wdata};
-
-    assign done_of = {tx_rsp.done, core_rsp.done, proto_rsp.done, eth_rsp.done,
-                      readout_rsp.done, regs_rsp.done};
-    assign err_of  = {tx_rsp.err, core_rsp.err, proto_rsp.err, eth_rsp.err,
-                      readout_rsp.err, regs_rsp.err};
-
-    assign rdata_of[T_REGS]    = regs_rsp.rdata;
-    assign rdata_of[T_READOUT] = readout_rsp.rdata;
-    assign rdata_of[T_ETH]     = eth_rsp.rdata;
-    assign rdata_of[T_PROTO]   = proto_rsp.rdata;
-    assign rdata_of[T_CORE]    = core_rsp.rdata;
-    assign rdata_of[T_TX]      = tx_rsp.rdata;
-
-    // ------------------------------------------------------------------------
-    // Transfer
+    // Transfer state
     // ------------------------------------------------------------------------
     // A target that missed the time-out is stale until its late done comes,
     // and requests to it end in an error at once meanwhile, so the late done
     // can never answer a later request. A stale flag left for STALE_LIMIT
     // cycles without a new one is dropped, because a target reset of its own
     // may have lost the request for good.
+    logic [TARGETS-1:0]  hit;
+    logic [TARGETS-1:0]  forward;
+    logic                taken;
+    logic [TARGETS-1:0]  taken_hit;
     logic                busy;
     logic [TARGETS-1:0]  selected;
     logic [TIMER_W-1:0]  timer;
-    logic                answer_done;
-    logic                answer_err;
-    logic [31:0]         answer_data;
     logic                expired;
     logic [TARGETS-1:0]  stale;
     logic [TARGETS-1:0]  stale_set;
     logic [STALE_W-1:0]  stale_age;
     logic [TARGETS-1:0]  late;
-    logic [TARGETS-1:0]  forward;
 
+    assign hit     = decode(req.addr);
+    assign forward = req.req && !busy ? hit & ~stale : '0;
+
+    // ------------------------------------------------------------------------
+    // Target ports
+    // ------------------------------------------------------------------------
+    // Each request passes a register of its own target at the fabric and a
+    // plain register at the target port, and each answer a plain register at
+    // the port before the AND-OR, so the placer can stretch every link of
+    // the bus over two cycles each way. The fields of a target load only
+    // with its own requests, which also keeps synthesis from merging the
+    // per-target copies. Plain vectors, because Icarus cannot elaborate
+    // arrays of structures.
+    logic [REQ_W-1:0]   port_req [TARGETS];
+    logic [RSP_W-1:0]   rsp_of   [TARGETS];
+    logic [31:0]        rdata_of [TARGETS];
+    wire  [TARGETS-1:0] sent;
+    wire  [TARGETS-1:0] done_of;
+    wire  [TARGETS-1:0] err_of;
+
+    assign rsp_of[T_REGS]    = regs_rsp;
+    assign rsp_of[T_READOUT] = readout_rsp;
+    assign rsp_of[T_ETH]     = eth_rsp;
+    assign rsp_of[T_PROTO]   = proto_rsp;
+    assign rsp_of[T_CORE]    = core_rsp;
+    assign rsp_of[T_TX]      = tx_rsp;
+
+    for (genvar t = 0; t < TARGETS; t++) begin : g_port
+        logic             send;
+        logic             send_write;
+        logic [23:0]      send_addr;
+        logic [31:0]      send_wdata;
+        logic [REQ_W-1:0] port;
+        logic             done;
+        logic             err;
+        logic [31:0]      rdata;
+
+        always_ff @(posedge clk) begin
+            if (req.req && hit[t]) begin
+                send_write <= req.write;
+                send_addr  <= req.addr;
+                send_wdata <= req.wdata;
+            end
+            send <= forward[t] && !rst;
+            port <= {send && !rst, send_write, send_addr, send_wdata};
+
+            {done, err, rdata} <= rsp_of[t];
+            if (rst)
+                done <= 1'b0;
+        end
+
+        assign sent[t]     = send;
+        assign port_req[t] = port;
+        assign done_of[t]  = done;
+        assign err_of[t]   = err;
+        assign rdata_of[t] = rdata;
+    end
+
+    assign regs_req    = port_req[T_REGS];
+    assign readout_req = port_req[T_READOUT];
+    assign eth_req     = port_req[T_ETH];
+    assign proto_req   = port_req[T_PROTO];
+    assign core_req    = port_req[T_CORE];
+    assign tx_req      = port_req[T_TX];
+
+    // ------------------------------------------------------------------------
+    // Answer
+    // ------------------------------------------------------------------------
     // The ranges do not overlap, so the decode is one-hot and the answer of
     // the selected target is taken with an AND-OR
+    logic        answer_done;
+    logic        answer_err;
+    logic [31:0] answer_data;
+
     always_comb begin
         answer_data = '0;
         for (int t = 0; t < TARGETS; t++)
@@ -156,16 +189,18 @@ module mmtp_bus_fabric
     assign late        = done_of & stale;
     assign expired     = busy && !answer_done && timer == TIMER_W'(TIMEOUT - 1);
     assign stale_set   = expired ? selected : '0;
-    assign forward     = taken.req && !busy ? taken_hit & ~stale : '0;
 
-    // The master keeps one request outstanding, so a request while busy is
-    // not expected and is dropped
+    // The request is forwarded in the cycle it arrives, and the fabric
+    // answers or starts to wait one cycle later, from the targets it was
+    // sent to. The master keeps one request outstanding, so a request while
+    // busy is not expected and is dropped.
     always_ff @(posedge clk) begin
-        rsp           <= '0;
-        forward_write <= taken.write;
-        forward_addr  <= taken.addr;
-        forward_wdata <= taken.wdata;
-        strobe        <= rst ? '0 : forward;
+        taken     <= req.req && !rst;
+        taken_hit <= hit;
+    end
+
+    always_ff @(posedge clk) begin
+        rsp <= '0;
 
         if (rst) begin
             busy <= 1'b0;
@@ -182,24 +217,26 @@ module mmtp_bus_fabric
                 rsp.rdata <= ERR_TIMEOUT;
                 busy      <= 1'b0;
             end
-        end else if (taken.req) begin
+        end else if (taken) begin
             if (taken_hit == '0) begin
                 rsp.done  <= 1'b1;
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_NONE;
-            end else if ((taken_hit & stale) != '0) begin
+            end else if (sent == '0) begin
                 rsp.done  <= 1'b1;
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_STALE;
             end else begin
                 busy     <= 1'b1;
-                selected <= taken_hit;
+                selected <= sent;
                 timer    <= '0;
             end
         end
     end
 
+    // ------------------------------------------------------------------------
     // Late answers
+    // ------------------------------------------------------------------------
     always_ff @(posedge clk) begin
         if (rst) begin
             stale     <= '0;

@@ -25,14 +25,19 @@ module mmtp_bus_tx_status
     // ------------------------------------------------------------------------
     // Divider restarts
     // ------------------------------------------------------------------------
-    // A restart asserts the transmitter's own reset with the divider
-    // stopped, so the first edges after it show the reset already high.
-    // The transmit hold resets this count as well.
+    // The status is taken into a register beside the target first, because
+    // the transmitter sits at its pins. A restart asserts the transmitter's
+    // own reset with the divider stopped, so the first edges after it show
+    // the reset already high. The transmit hold resets this count as well.
+    logic [4:0]  status;
     logic        restarting;
     logic        restarting_last;
     logic [15:0] restarts;
 
-    assign restarting = tx_status[4];
+    always_ff @(posedge clk)
+        status <= tx_status;
+
+    assign restarting = status[4];
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -66,7 +71,7 @@ module mmtp_bus_tx_status
                 rsp.err   <= 1'b1;
                 rsp.rdata <= ERR_UNMAPPED;
             end else if (!second) begin
-                rsp.rdata <= {28'd0, tx_status[3:0]};
+                rsp.rdata <= {28'd0, status[3:0]};
             end else begin
                 rsp.rdata <= {16'd0, restarts};
             end

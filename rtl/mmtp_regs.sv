@@ -196,22 +196,34 @@ module mmtp_regs
         endcase
     endfunction
 
-    logic        taken;
-    logic        taken_write;
-    logic [31:0] wdata;
-    register_t   target;
-    logic        writing;
-    logic [3:0]  gap;
+    localparam int REGISTERS = int'(R_READOUT_PORTS) + 1;
+
+    logic                 taken;
+    logic                 taken_write;
+    logic [31:0]          wdata;
+    register_t            target;
+    logic                 writing;
+    logic [3:0]           gap;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [REGISTERS-1:0] store;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-        taken       <= req.req && !rst;
-        taken_write <= req.write;
-        wdata       <= req.wdata;
-        target      <= register_of(req.addr);
+        taken  <= req.req && !rst;
+        target <= register_of(req.addr);
+        if (req.req) begin
+            taken_write <= req.write;
+            wdata       <= req.wdata;
+        end
     end
 
+    // A write is decoded to a one-hot store strobe in the cycle after the
+    // index, and the register takes wdata, still held, in the next. The
+    // stored values drive units all over the die, so the strobe reaches
+    // them straight from a register.
     always_ff @(posedge clk) begin
-        rsp <= '0;
+        store <= '0;
+        rsp   <= '0;
 
         if (rst) begin
             writing <= 1'b0;
@@ -226,57 +238,9 @@ module mmtp_regs
             rsp.err   <= 1'b1;
             rsp.rdata <= ERR_UNMAPPED;
         end else if (taken && taken_write) begin
-            writing <= 1'b1;
-            gap     <= 4'(WRITE_GAP - 3);
-            case (target)
-                R_CONTROL: begin
-                    trigger_enable_q <= wdata[0];
-                    if (wdata[1]) core_toggle_q     <= !core_toggle_q;
-                    if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
-                    if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
-                    if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
-                    if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
-                    if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
-                    if (wdata[9]) clear_toggle_q    <= !clear_toggle_q;
-                end
-                R_COINC_MODE: begin
-                    trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
-                    trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
-                    trig_cfg_q.both_uv <= wdata[8];
-                end
-                R_ROAD_WINDOW: begin
-                    trig_cfg_q.w_prec   <= wdata[1:0];
-                    trig_cfg_q.w_stereo <= wdata[7:4];
-                end
-                R_DT_LIMIT:       trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
-                R_PLANE_ENABLE:   plane_enable_q <= wdata[7:0];
-                R_BCR_OFFSET:     bcr_offset_q   <= wdata[11:0];
-                R_L1A_LATENCY:    l1a_latency_q  <= wdata[8:0];
-                R_TX_TIMING: begin
-                    marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
-                    tx_phase_q    <= wdata[4];
-                end
-                R_BUSY_MARKS: begin
-                    busy_high_q <= wdata[5:0];
-                    busy_low_q  <= wdata[13:8];
-                end
-                R_LINK_LIMITS: begin
-                    mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
-                    unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
-                end
-                R_MAC_ADDR_HI:    board_mac_q[47:32]   <= wdata[15:0];
-                R_MAC_ADDR_LO:    board_mac_q[31:0]    <= wdata;
-                R_IP_ADDR:        board_ip_q           <= wdata;
-                R_READOUT_MAC_HI: readout_mac_q[47:32] <= wdata[15:0];
-                R_READOUT_MAC_LO: readout_mac_q[31:0]  <= wdata;
-                R_READOUT_IP:     readout_ip_q         <= wdata;
-                R_READOUT_PORTS: begin
-                    readout_dst_q <= wdata[31:16];
-                    readout_src_q <= wdata[15:0];
-                end
-                default: ;
-            endcase
-            config_toggle <= !config_toggle;
+            writing       <= 1'b1;
+            gap           <= 4'(WRITE_GAP - 3);
+            store[target] <= 1'b1;
         end else if (taken) begin
             rsp.done <= 1'b1;
             case (target)
@@ -302,6 +266,63 @@ module mmtp_regs
                 R_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
                 default:          rsp.rdata <= '0;
             endcase
+        end
+    end
+
+    // Store stage
+    logic stored;
+
+    always_ff @(posedge clk) begin
+        stored <= taken && taken_write && !writing && target != R_NONE && !rst;
+
+        if (stored)
+            config_toggle <= !config_toggle;
+
+        if (store[R_CONTROL]) begin
+            trigger_enable_q <= wdata[0];
+            if (wdata[1]) core_toggle_q     <= !core_toggle_q;
+            if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
+            if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
+            if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
+            if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
+            if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
+            if (wdata[9]) clear_toggle_q    <= !clear_toggle_q;
+        end
+        if (store[R_COINC_MODE]) begin
+            trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
+            trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
+            trig_cfg_q.both_uv <= wdata[8];
+        end
+        if (store[R_ROAD_WINDOW]) begin
+            trig_cfg_q.w_prec   <= wdata[1:0];
+            trig_cfg_q.w_stereo <= wdata[7:4];
+        end
+        if (store[R_DT_LIMIT])
+            trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
+        if (store[R_PLANE_ENABLE]) plane_enable_q <= wdata[7:0];
+        if (store[R_BCR_OFFSET])   bcr_offset_q   <= wdata[11:0];
+        if (store[R_L1A_LATENCY])  l1a_latency_q  <= wdata[8:0];
+        if (store[R_TX_TIMING]) begin
+            marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
+            tx_phase_q    <= wdata[4];
+        end
+        if (store[R_BUSY_MARKS]) begin
+            busy_high_q <= wdata[5:0];
+            busy_low_q  <= wdata[13:8];
+        end
+        if (store[R_LINK_LIMITS]) begin
+            mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
+            unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
+        end
+        if (store[R_MAC_ADDR_HI])    board_mac_q[47:32]   <= wdata[15:0];
+        if (store[R_MAC_ADDR_LO])    board_mac_q[31:0]    <= wdata;
+        if (store[R_IP_ADDR])        board_ip_q           <= wdata;
+        if (store[R_READOUT_MAC_HI]) readout_mac_q[47:32] <= wdata[15:0];
+        if (store[R_READOUT_MAC_LO]) readout_mac_q[31:0]  <= wdata;
+        if (store[R_READOUT_IP])     readout_ip_q         <= wdata;
+        if (store[R_READOUT_PORTS]) begin
+            readout_dst_q <= wdata[31:16];
+            readout_src_q <= wdata[15:0];
         end
     end
 

@@ -112,6 +112,9 @@ and from reading the design.
    crossing analysis and no bitstream exist for it. The placement estimates
    show new long paths in the Ethernet domain and on the receive clocks,
    which point at the register bus fabric and the receive status targets.
+   The status targets have since moved into the core domain and the fabric
+   has a register at each end of every target link (runs/ooc-bus.md,
+   section 5); the whole image has not been placed with them.
    The transmit phase margin at the marker flip-flops cannot be taken from
    the routed design, because nextpnr's SDF holds no edge clock delays and
    the transmit edge clock now crosses the die through the bridge (review
