@@ -198,6 +198,37 @@ module mmtp_regs
 
     localparam int REGISTERS = int'(R_READOUT_PORTS) + 1;
 
+    // The stored values are pulled towards the units they drive, so reads
+    // take them from copies beside the read multiplexer, one cycle behind.
+    // A write is answered long after its copy has been taken.
+    typedef struct packed {
+        logic        trigger_enable;
+        trig_cfg_t   trig_cfg;
+        logic [7:0]  plane_enable;
+        logic [11:0] bcr_offset;
+        logic [8:0]  l1a_latency;
+        logic [1:0]  marker_tick;
+        logic        tx_phase;
+        logic [5:0]  busy_high;
+        logic [5:0]  busy_low;
+        logic [3:0]  mask_bad;
+        logic [7:0]  unmask_good;
+        logic [47:0] board_mac;
+        logic [31:0] board_ip;
+        logic [47:0] readout_mac;
+        logic [31:0] readout_ip;
+        logic [15:0] readout_dst;
+        logic [15:0] readout_src;
+    } stored_t;
+
+    stored_t readback;
+
+    always_ff @(posedge clk)
+        readback <= {trigger_enable_q, trig_cfg_q, plane_enable_q, bcr_offset_q, l1a_latency_q,
+                     marker_tick_q, tx_phase_q, busy_high_q, busy_low_q, mask_bad_q, unmask_good_q,
+                     board_mac_q, board_ip_q, readout_mac_q, readout_ip_q, readout_dst_q,
+                     readout_src_q};
+
     logic                 taken;
     logic                 taken_write;
     logic [31:0]          wdata;
@@ -215,6 +246,46 @@ module mmtp_regs
             taken_write <= req.write;
             wdata       <= req.wdata;
         end
+    end
+
+    // Read words, chosen by a one-hot select decoded beside the index
+    logic [REGISTERS-1:0] read_select;
+    logic [31:0]          word_of [REGISTERS];
+    logic [31:0]          read_word;
+
+    always_ff @(posedge clk) begin
+        read_select <= '0;
+        if (req.req && !req.write)
+            read_select[register_of(req.addr)] <= 1'b1;
+    end
+
+    assign word_of[R_NONE]           = '0;
+    assign word_of[R_ID]             = ID_VALUE;
+    assign word_of[R_VERSION]        = VERSION;
+    assign word_of[R_CONTROL]        = {31'd0, readback.trigger_enable};
+    assign word_of[R_STATUS]         = {24'd0, status_seen};
+    assign word_of[R_COINC_MODE]     = {23'd0, readback.trig_cfg.both_uv, 1'b0, readback.trig_cfg.thr_uv,
+                                        1'b0, readback.trig_cfg.thr_x};
+    assign word_of[R_ROAD_WINDOW]    = {24'd0, readback.trig_cfg.w_stereo, 2'd0, readback.trig_cfg.w_prec};
+    assign word_of[R_DT_LIMIT]       = {20'd0, readback.trig_cfg.dt_limit};
+    assign word_of[R_PLANE_ENABLE]   = {24'd0, readback.plane_enable};
+    assign word_of[R_BCR_OFFSET]     = {20'd0, readback.bcr_offset};
+    assign word_of[R_L1A_LATENCY]    = {23'd0, readback.l1a_latency};
+    assign word_of[R_TX_TIMING]      = {27'd0, readback.tx_phase, 2'd0, readback.marker_tick};
+    assign word_of[R_BUSY_MARKS]     = {18'd0, readback.busy_low, 2'd0, readback.busy_high};
+    assign word_of[R_LINK_LIMITS]    = {16'd0, readback.unmask_good, 4'd0, readback.mask_bad};
+    assign word_of[R_MAC_ADDR_HI]    = {16'd0, readback.board_mac[47:32]};
+    assign word_of[R_MAC_ADDR_LO]    = readback.board_mac[31:0];
+    assign word_of[R_IP_ADDR]        = readback.board_ip;
+    assign word_of[R_READOUT_MAC_HI] = {16'd0, readback.readout_mac[47:32]};
+    assign word_of[R_READOUT_MAC_LO] = readback.readout_mac[31:0];
+    assign word_of[R_READOUT_IP]     = readback.readout_ip;
+    assign word_of[R_READOUT_PORTS]  = {readback.readout_dst, readback.readout_src};
+
+    always_comb begin
+        read_word = '0;
+        for (int r = 0; r < REGISTERS; r++)
+            read_word = read_word | (read_select[r] ? word_of[r] : 32'd0);
     end
 
     // A write is decoded to a one-hot store strobe in the cycle after the
@@ -243,29 +314,7 @@ module mmtp_regs
             store[target] <= 1'b1;
         end else if (taken) begin
             rsp.done <= 1'b1;
-            case (target)
-                R_ID:             rsp.rdata <= ID_VALUE;
-                R_VERSION:        rsp.rdata <= VERSION;
-                R_CONTROL:        rsp.rdata <= {31'd0, trigger_enable_q};
-                R_STATUS:         rsp.rdata <= {24'd0, status_seen};
-                R_COINC_MODE:     rsp.rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
-                R_ROAD_WINDOW:    rsp.rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
-                R_DT_LIMIT:       rsp.rdata <= {20'd0, trig_cfg_q.dt_limit};
-                R_PLANE_ENABLE:   rsp.rdata <= {24'd0, plane_enable_q};
-                R_BCR_OFFSET:     rsp.rdata <= {20'd0, bcr_offset_q};
-                R_L1A_LATENCY:    rsp.rdata <= {23'd0, l1a_latency_q};
-                R_TX_TIMING:      rsp.rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
-                R_BUSY_MARKS:     rsp.rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
-                R_LINK_LIMITS:    rsp.rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
-                R_MAC_ADDR_HI:    rsp.rdata <= {16'd0, board_mac_q[47:32]};
-                R_MAC_ADDR_LO:    rsp.rdata <= board_mac_q[31:0];
-                R_IP_ADDR:        rsp.rdata <= board_ip_q;
-                R_READOUT_MAC_HI: rsp.rdata <= {16'd0, readout_mac_q[47:32]};
-                R_READOUT_MAC_LO: rsp.rdata <= readout_mac_q[31:0];
-                R_READOUT_IP:     rsp.rdata <= readout_ip_q;
-                R_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
-                default:          rsp.rdata <= '0;
-            endcase
+            rsp.rdata <= read_word;
         end
     end
 
