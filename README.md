@@ -166,8 +166,8 @@ and from reading the design.
     reset with code 7 until the datapath runs. A receive reset no longer
     refuses them (doc/interface.rst, section 7.2). The bus unit testbench
     (tb/unit/bus/tb_bus.sv, the refusal of 0x000180 during a left receive
-    hold) and the receive sweeps of the top-level case eth_resets still
-    expect the refusal of the receive-domain bridges.
+    hold) and the receive sweeps of the top-level case eth_resets (a listed
+    miss) still expect the refusal of the receive-domain bridges.
 11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
     target answering later than 131 us could answer a later request. A
     write that ends in an error may or may not have been performed.

@@ -75,3 +75,30 @@ The registered decode stages add one cycle to a read of the configuration block 
 ## 4 Not Covered
 
 Only seeds 1 and 2 were run. Hold is not reported by nextpnr-ecp5 0.11.1 and is not checked. The cross-domain paths are unconstrained, and the bound of one destination period on the held bus fields is met here by placement alone, with no constraint to keep it in the whole design. The tables, the monitor and the units behind the Ethernet-domain ports are not part of these figures. The bus has not been placed inside the whole design, because `mmtp_top` does not instance it yet.
+
+## 5 Alignment Words in the Core Domain and a Pipelined Fabric
+
+The placement of the wired image (runs/pnr-05-final.md) estimated eth_clk at 65 to 68 MHz and rxl_sclk at 51 to 81 MHz. The Ethernet-domain units were placed far apart, and the fabric reached every target in one cycle each way. The receive status targets read core-domain copies through about 1,100 synchronizer and compare flip-flops on the receive clocks, beside planes on both edges of the die.
+
+The alignment words are now served by `mmtp_bus_align` on core_clk behind the core bridge, which selects the word of each plane into a register of its own, then each side, then the answer. The rxl and rxr bridges and status targets are removed. The fabric decodes the request into a register per target and passes it through a second register at the target port, and each answer passes a port register before the AND-OR, so an access takes one eth_clk cycle more. The decoders of the fabric and the core bus test aligned blocks instead of comparing ranges. `mmtp_regs` writes from a registered one-hot strobe and reads from copies of the stored values with a registered one-hot select. The core bus registers the table strobes, the table read data and the monitor and alignment answers, and the transmit status target registers its input.
+
+The wrapper was changed to the new units only: the alignment inputs are core-domain ports, and rxl_clk and rxr_clk are gone. The figures of each commit are given in the following table (routed Fmax in MHz, seed 1/seed 2, and the synthesized cells of the bus units).
+
+| Commit  | Change                                   | eth_clk       | core_clk      | rxl_clk       | rxr_clk       | tx_clk        | LUT4  | CCU2C | FF    |
+|---------|------------------------------------------|---------------|---------------|---------------|---------------|---------------|------:|------:|------:|
+| 6658328 | Before, as in section 2                  | 175.99/183.59 | 213.86/197.12 | 240.96/242.78 | 235.63/260.01 | 278.78/262.81 | 1,405 | 142   | 3,364 |
+| 109227b | Alignment words in the core domain       | 176.77/178.92 | 211.77/206.02 | none          | none          | 277.24/283.77 | 989   | 167   | 1,569 |
+| 194876e | Port registers, block decoders, stores   | 194.06/186.67 | 237.19/209.47 | none          | none          | 265.11/308.74 | 998   | 28    | 2,471 |
+| 020d7fa | Read copies and one-hot read select      | 198.49/212.22 | 220.46/225.99 | none          | none          | 263.30/250.38 | 1,034 | 28    | 2,770 |
+
+Every clock passes on both seeds at 020d7fa. The packed design of seed 1 uses 1,112 TRELLIS_COMB and 2,770 TRELLIS_FF, against 1,771 and 3,364 before. The read copies alone, with the old read multiplexer, gave 167.06/182.85 MHz on eth_clk, because the binary register index then fanned out to the whole multiplexer. The worst routed paths of seed 1 at 020d7fa are as follows.
+
+```
+eth_clk   fabric.g_port[0].port -> regs.read_select   5.04 ns (3.74 routing)
+core_clk  core_bus.wait_count -> core_bus.rsp         4.54 ns (3.24 routing)
+tx_clk    tx_status_target.restarts -> restarts       3.80 ns (2.68 routing)
+```
+
+The eth_clk path is the register decode of `mmtp_regs` after the port register. The cross-domain maxima at 020d7fa are 2.43/2.30 ns from core_clk to eth_clk, 1.38/1.21 ns from eth_clk to core_clk, 1.13/1.13 ns from eth_clk to tx_clk and 1.80/1.83 ns from tx_clk to eth_clk.
+
+The out-of-context run cannot show the distances of the whole die, because the ports are free. The whole image has not been placed with these changes, so the placement estimates of runs/pnr-05-final.md are not yet answered. Only seeds 1 and 2 were run, and hold was not checked. The unit testbench fails two checks at 0x000180 (a refusal during a receive hold, answered at once), and the top-level case eth_resets fails its receive sweeps, because both expect the refusal of the removed receive bridges.
