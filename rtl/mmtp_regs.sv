@@ -196,22 +196,105 @@ module mmtp_regs
         endcase
     endfunction
 
-    logic        taken;
-    logic        taken_write;
-    logic [31:0] wdata;
-    register_t   target;
-    logic        writing;
-    logic [3:0]  gap;
+    localparam int REGISTERS = int'(R_READOUT_PORTS) + 1;
+
+    // The stored values are pulled towards the units they drive, so reads
+    // take them from copies beside the read multiplexer, one cycle behind.
+    // A write is answered long after its copy has been taken.
+    typedef struct packed {
+        logic        trigger_enable;
+        trig_cfg_t   trig_cfg;
+        logic [7:0]  plane_enable;
+        logic [11:0] bcr_offset;
+        logic [8:0]  l1a_latency;
+        logic [1:0]  marker_tick;
+        logic        tx_phase;
+        logic [5:0]  busy_high;
+        logic [5:0]  busy_low;
+        logic [3:0]  mask_bad;
+        logic [7:0]  unmask_good;
+        logic [47:0] board_mac;
+        logic [31:0] board_ip;
+        logic [47:0] readout_mac;
+        logic [31:0] readout_ip;
+        logic [15:0] readout_dst;
+        logic [15:0] readout_src;
+    } stored_t;
+
+    stored_t readback;
+
+    always_ff @(posedge clk)
+        readback <= {trigger_enable_q, trig_cfg_q, plane_enable_q, bcr_offset_q, l1a_latency_q,
+                     marker_tick_q, tx_phase_q, busy_high_q, busy_low_q, mask_bad_q, unmask_good_q,
+                     board_mac_q, board_ip_q, readout_mac_q, readout_ip_q, readout_dst_q,
+                     readout_src_q};
+
+    logic                 taken;
+    logic                 taken_write;
+    logic [31:0]          wdata;
+    register_t            target;
+    logic                 writing;
+    logic [3:0]           gap;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [REGISTERS-1:0] store;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
-        taken       <= req.req && !rst;
-        taken_write <= req.write;
-        wdata       <= req.wdata;
-        target      <= register_of(req.addr);
+        taken  <= req.req && !rst;
+        target <= register_of(req.addr);
+        if (req.req) begin
+            taken_write <= req.write;
+            wdata       <= req.wdata;
+        end
     end
 
+    // Read words, chosen by a one-hot select decoded beside the index
+    logic [REGISTERS-1:0] read_select;
+    logic [31:0]          word_of [REGISTERS];
+    logic [31:0]          read_word;
+
     always_ff @(posedge clk) begin
-        rsp <= '0;
+        read_select <= '0;
+        if (req.req && !req.write)
+            read_select[register_of(req.addr)] <= 1'b1;
+    end
+
+    assign word_of[R_NONE]           = '0;
+    assign word_of[R_ID]             = ID_VALUE;
+    assign word_of[R_VERSION]        = VERSION;
+    assign word_of[R_CONTROL]        = {31'd0, readback.trigger_enable};
+    assign word_of[R_STATUS]         = {24'd0, status_seen};
+    assign word_of[R_COINC_MODE]     = {23'd0, readback.trig_cfg.both_uv, 1'b0, readback.trig_cfg.thr_uv,
+                                        1'b0, readback.trig_cfg.thr_x};
+    assign word_of[R_ROAD_WINDOW]    = {24'd0, readback.trig_cfg.w_stereo, 2'd0, readback.trig_cfg.w_prec};
+    assign word_of[R_DT_LIMIT]       = {20'd0, readback.trig_cfg.dt_limit};
+    assign word_of[R_PLANE_ENABLE]   = {24'd0, readback.plane_enable};
+    assign word_of[R_BCR_OFFSET]     = {20'd0, readback.bcr_offset};
+    assign word_of[R_L1A_LATENCY]    = {23'd0, readback.l1a_latency};
+    assign word_of[R_TX_TIMING]      = {27'd0, readback.tx_phase, 2'd0, readback.marker_tick};
+    assign word_of[R_BUSY_MARKS]     = {18'd0, readback.busy_low, 2'd0, readback.busy_high};
+    assign word_of[R_LINK_LIMITS]    = {16'd0, readback.unmask_good, 4'd0, readback.mask_bad};
+    assign word_of[R_MAC_ADDR_HI]    = {16'd0, readback.board_mac[47:32]};
+    assign word_of[R_MAC_ADDR_LO]    = readback.board_mac[31:0];
+    assign word_of[R_IP_ADDR]        = readback.board_ip;
+    assign word_of[R_READOUT_MAC_HI] = {16'd0, readback.readout_mac[47:32]};
+    assign word_of[R_READOUT_MAC_LO] = readback.readout_mac[31:0];
+    assign word_of[R_READOUT_IP]     = readback.readout_ip;
+    assign word_of[R_READOUT_PORTS]  = {readback.readout_dst, readback.readout_src};
+
+    always_comb begin
+        read_word = '0;
+        for (int r = 0; r < REGISTERS; r++)
+            read_word = read_word | (read_select[r] ? word_of[r] : 32'd0);
+    end
+
+    // A write is decoded to a one-hot store strobe in the cycle after the
+    // index, and the register takes wdata, still held, in the next. The
+    // stored values drive units all over the die, so the strobe reaches
+    // them straight from a register.
+    always_ff @(posedge clk) begin
+        store <= '0;
+        rsp   <= '0;
 
         if (rst) begin
             writing <= 1'b0;
@@ -226,82 +309,69 @@ module mmtp_regs
             rsp.err   <= 1'b1;
             rsp.rdata <= ERR_UNMAPPED;
         end else if (taken && taken_write) begin
-            writing <= 1'b1;
-            gap     <= 4'(WRITE_GAP - 3);
-            case (target)
-                R_CONTROL: begin
-                    trigger_enable_q <= wdata[0];
-                    if (wdata[1]) core_toggle_q     <= !core_toggle_q;
-                    if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
-                    if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
-                    if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
-                    if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
-                    if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
-                    if (wdata[9]) clear_toggle_q    <= !clear_toggle_q;
-                end
-                R_COINC_MODE: begin
-                    trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
-                    trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
-                    trig_cfg_q.both_uv <= wdata[8];
-                end
-                R_ROAD_WINDOW: begin
-                    trig_cfg_q.w_prec   <= wdata[1:0];
-                    trig_cfg_q.w_stereo <= wdata[7:4];
-                end
-                R_DT_LIMIT:       trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
-                R_PLANE_ENABLE:   plane_enable_q <= wdata[7:0];
-                R_BCR_OFFSET:     bcr_offset_q   <= wdata[11:0];
-                R_L1A_LATENCY:    l1a_latency_q  <= wdata[8:0];
-                R_TX_TIMING: begin
-                    marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
-                    tx_phase_q    <= wdata[4];
-                end
-                R_BUSY_MARKS: begin
-                    busy_high_q <= wdata[5:0];
-                    busy_low_q  <= wdata[13:8];
-                end
-                R_LINK_LIMITS: begin
-                    mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
-                    unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
-                end
-                R_MAC_ADDR_HI:    board_mac_q[47:32]   <= wdata[15:0];
-                R_MAC_ADDR_LO:    board_mac_q[31:0]    <= wdata;
-                R_IP_ADDR:        board_ip_q           <= wdata;
-                R_READOUT_MAC_HI: readout_mac_q[47:32] <= wdata[15:0];
-                R_READOUT_MAC_LO: readout_mac_q[31:0]  <= wdata;
-                R_READOUT_IP:     readout_ip_q         <= wdata;
-                R_READOUT_PORTS: begin
-                    readout_dst_q <= wdata[31:16];
-                    readout_src_q <= wdata[15:0];
-                end
-                default: ;
-            endcase
-            config_toggle <= !config_toggle;
+            writing       <= 1'b1;
+            gap           <= 4'(WRITE_GAP - 3);
+            store[target] <= 1'b1;
         end else if (taken) begin
             rsp.done <= 1'b1;
-            case (target)
-                R_ID:             rsp.rdata <= ID_VALUE;
-                R_VERSION:        rsp.rdata <= VERSION;
-                R_CONTROL:        rsp.rdata <= {31'd0, trigger_enable_q};
-                R_STATUS:         rsp.rdata <= {24'd0, status_seen};
-                R_COINC_MODE:     rsp.rdata <= {23'd0, trig_cfg_q.both_uv, 1'b0, trig_cfg_q.thr_uv, 1'b0, trig_cfg_q.thr_x};
-                R_ROAD_WINDOW:    rsp.rdata <= {24'd0, trig_cfg_q.w_stereo, 2'd0, trig_cfg_q.w_prec};
-                R_DT_LIMIT:       rsp.rdata <= {20'd0, trig_cfg_q.dt_limit};
-                R_PLANE_ENABLE:   rsp.rdata <= {24'd0, plane_enable_q};
-                R_BCR_OFFSET:     rsp.rdata <= {20'd0, bcr_offset_q};
-                R_L1A_LATENCY:    rsp.rdata <= {23'd0, l1a_latency_q};
-                R_TX_TIMING:      rsp.rdata <= {27'd0, tx_phase_q, 2'd0, marker_tick_q};
-                R_BUSY_MARKS:     rsp.rdata <= {18'd0, busy_low_q, 2'd0, busy_high_q};
-                R_LINK_LIMITS:    rsp.rdata <= {16'd0, unmask_good_q, 4'd0, mask_bad_q};
-                R_MAC_ADDR_HI:    rsp.rdata <= {16'd0, board_mac_q[47:32]};
-                R_MAC_ADDR_LO:    rsp.rdata <= board_mac_q[31:0];
-                R_IP_ADDR:        rsp.rdata <= board_ip_q;
-                R_READOUT_MAC_HI: rsp.rdata <= {16'd0, readout_mac_q[47:32]};
-                R_READOUT_MAC_LO: rsp.rdata <= readout_mac_q[31:0];
-                R_READOUT_IP:     rsp.rdata <= readout_ip_q;
-                R_READOUT_PORTS:  rsp.rdata <= {readout_dst_q, readout_src_q};
-                default:          rsp.rdata <= '0;
-            endcase
+            rsp.rdata <= read_word;
+        end
+    end
+
+    // Store stage
+    logic stored;
+
+    always_ff @(posedge clk) begin
+        stored <= taken && taken_write && !writing && target != R_NONE && !rst;
+
+        if (stored)
+            config_toggle <= !config_toggle;
+
+        if (store[R_CONTROL]) begin
+            trigger_enable_q <= wdata[0];
+            if (wdata[1]) core_toggle_q     <= !core_toggle_q;
+            if (wdata[2]) rxl_toggle_q      <= !rxl_toggle_q;
+            if (wdata[3]) rxr_toggle_q      <= !rxr_toggle_q;
+            if (wdata[4]) tx_toggle_q       <= !tx_toggle_q;
+            if (wdata[5]) readout_toggle_q  <= !readout_toggle_q;
+            if (wdata[8]) snapshot_toggle_q <= !snapshot_toggle_q;
+            if (wdata[9]) clear_toggle_q    <= !clear_toggle_q;
+        end
+        if (store[R_COINC_MODE]) begin
+            trig_cfg_q.thr_x   <= clamp3(wdata[2:0], 3'd2, 3'd4);
+            trig_cfg_q.thr_uv  <= clamp3(wdata[6:4], 3'd1, 3'd4);
+            trig_cfg_q.both_uv <= wdata[8];
+        end
+        if (store[R_ROAD_WINDOW]) begin
+            trig_cfg_q.w_prec   <= wdata[1:0];
+            trig_cfg_q.w_stereo <= wdata[7:4];
+        end
+        if (store[R_DT_LIMIT])
+            trig_cfg_q.dt_limit <= wdata[11:0] > DT_LIMIT_MAX ? DT_LIMIT_MAX : wdata[11:0];
+        if (store[R_PLANE_ENABLE]) plane_enable_q <= wdata[7:0];
+        if (store[R_BCR_OFFSET])   bcr_offset_q   <= wdata[11:0];
+        if (store[R_L1A_LATENCY])  l1a_latency_q  <= wdata[8:0];
+        if (store[R_TX_TIMING]) begin
+            marker_tick_q <= wdata[1:0] == 2'd3 ? 2'd2 : wdata[1:0];
+            tx_phase_q    <= wdata[4];
+        end
+        if (store[R_BUSY_MARKS]) begin
+            busy_high_q <= wdata[5:0];
+            busy_low_q  <= wdata[13:8];
+        end
+        if (store[R_LINK_LIMITS]) begin
+            mask_bad_q    <= wdata[3:0] == 4'd0 ? 4'd1 : wdata[3:0];
+            unmask_good_q <= wdata[15:8] == 8'd0 ? 8'd1 : wdata[15:8];
+        end
+        if (store[R_MAC_ADDR_HI])    board_mac_q[47:32]   <= wdata[15:0];
+        if (store[R_MAC_ADDR_LO])    board_mac_q[31:0]    <= wdata;
+        if (store[R_IP_ADDR])        board_ip_q           <= wdata;
+        if (store[R_READOUT_MAC_HI]) readout_mac_q[47:32] <= wdata[15:0];
+        if (store[R_READOUT_MAC_LO]) readout_mac_q[31:0]  <= wdata;
+        if (store[R_READOUT_IP])     readout_ip_q         <= wdata;
+        if (store[R_READOUT_PORTS]) begin
+            readout_dst_q <= wdata[31:16];
+            readout_src_q <= wdata[15:0];
         end
     end
 
