@@ -7,6 +7,7 @@ DEVICE_FLAGS   := --85k --package CABGA554 --speed 8
 
 # Synthesis
 SYNTH_FLAGS    := -nowidelut -abc9
+SYNTH_LUT_ALU  := 6
 
 # Place and route
 PNR_PLACER     := static

@@ -10,11 +10,15 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
 # The ECP5 primitives are read by slang as a library for their parameters.
 # The hierarchy is kept where a unit asks for it (keep_hierarchy), because
-# a flat read lets ABC9 deepen the road finder again.
+# a flat read lets ABC9 deepen the road finder again. Adders and comparisons
+# up to SYNTH_LUT_ALU bits are built in LUTs, because a carry chain that
+# short costs as many cells and ties its cells to one column.
 cat > "$out/synth.ys" <<EOS
 read_slang --best-effort-hierarchy -v $cells -G TABLE_DIR="$tables" $(tr '\n' ' ' < rtl/files.f) --top mmtp_top
 hierarchy -check -top mmtp_top
-synth_ecp5 $SYNTH_FLAGS -top mmtp_top -json $out/mmtp_synth.json
+synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run begin:map_gates
+techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$SYNTH_LUT_ALU %i
+synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_gates: -json $out/mmtp_synth.json
 tee -o $out/stat.txt stat
 EOS
 
