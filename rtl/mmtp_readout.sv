@@ -269,6 +269,11 @@ module mmtp_readout
     assign drops_now  = flush_request ? 8'd0 : drops_held;
     assign lost_now   = (lost_held && !flush_request) || (mon_lost && core_live);
 
+    // BUSY at the pin over the last four cycles. The edge that samples
+    // ttc_l1a lies four cycles before the accept reaches this point, so
+    // flag bit 3 takes the oldest entry, the level that edge saw.
+    logic [3:0] busy_history = '0;
+
     // Header fields of the event being copied
     logic [23:0] head_number = '0;
     logic [7:0]  head_ecr    = '0;
@@ -282,6 +287,7 @@ module mmtp_readout
         else if (accept)
             event_number <= event_number + 24'd1;
         ecr_count    <= ecr_now;
+        busy_history <= {busy_history[2:0], busy_q};
 
         if (keep) begin
             drops_held  <= '0;
@@ -290,7 +296,7 @@ module mmtp_readout
             head_ecr    <= ecr_now;
             head_drops  <= drops_now;
             head_lost   <= lost_now;
-            head_busy   <= busy_q;
+            head_busy   <= busy_history[3];
         end else begin
             drops_held  <= accept && drops_now != 8'hFF ? drops_now + 8'd1 : drops_now;
             lost_held   <= lost_now;
