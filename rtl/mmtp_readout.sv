@@ -252,21 +252,20 @@ module mmtp_readout
     logic        accept;
     logic        ecr;
     logic        keep;
+    logic        drop;
     logic [23:0] event_number = '0;
     logic [7:0]  ecr_count    = '0;
-    logic [7:0]  drops_held   = '0;
     logic        lost_held    = 1'b0;
     logic [23:0] number_now;
     logic [7:0]  ecr_now;
-    logic [7:0]  drops_now;
     logic        lost_now;
 
     assign accept     = ttc_stb_q && l1a_q;
     assign ecr        = ttc_stb_q && ecr_q;
     assign keep       = accept && room;
+    assign drop       = accept && !room;
     assign number_now = flush_request || ecr ? '0 : event_number;
     assign ecr_now    = (flush_request ? 8'd0 : ecr_count) + 8'(ecr);
-    assign drops_now  = flush_request ? 8'd0 : drops_held;
     assign lost_now   = (lost_held && !flush_request) || (mon_lost && core_live);
 
     // BUSY at the pin over the last four cycles. The edge that samples
@@ -277,7 +276,6 @@ module mmtp_readout
     // Header fields of the event being copied
     logic [23:0] head_number = '0;
     logic [7:0]  head_ecr    = '0;
-    logic [7:0]  head_drops  = '0;
     logic        head_lost   = 1'b0;
     logic        head_busy   = 1'b0;
 
@@ -290,15 +288,12 @@ module mmtp_readout
         busy_history <= {busy_history[2:0], busy_q};
 
         if (keep) begin
-            drops_held  <= '0;
             lost_held   <= 1'b0;
             head_number <= number_now;
             head_ecr    <= ecr_now;
-            head_drops  <= drops_now;
             head_lost   <= lost_now;
             head_busy   <= busy_history[3];
         end else begin
-            drops_held  <= accept && drops_now != 8'hFF ? drops_now + 8'd1 : drops_now;
             lost_held   <= lost_now;
         end
 
@@ -307,6 +302,21 @@ module mmtp_readout
             flush_mark <= alloc;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Dropped events
+    // ------------------------------------------------------------------------
+    // The count goes with the next event sent, which is already queued when
+    // an accept is dropped, so the running total crosses to the sender in
+    // Gray code
+    logic [23:0] drop_total = '0;
+    logic [23:0] drop_gray  = '0;
+
+    always_ff @(posedge core_clk)
+        if (drop) begin
+            drop_total <= drop_total + 24'd1;
+            drop_gray  <= (drop_total + 24'd1) ^ ((drop_total + 24'd1) >> 1);
+        end
 
     // Record of one crossing in the order of the packet, first byte on top
     function automatic logic [RECORD_W-1:0] record(input logic [FRAME_ROW_W-1:0] frame_data,
@@ -348,7 +358,7 @@ module mmtp_readout
         case (read_index)
             2'd0:    spare = head_number[23:4];
             2'd1:    spare = {head_number[3:0], head_ecr, 8'd0};
-            default: spare = {head_drops != 8'd0, head_lost, head_busy, 1'b0, head_drops, 8'd0};
+            default: spare = {1'b0, head_lost, head_busy, 17'd0};
         endcase
 
     always_ff @(posedge core_clk) begin
@@ -463,7 +473,7 @@ module mmtp_readout
             high_water    <= queued;
         end else begin
             count_accepts <= count_accepts + 32'(accept);
-            count_dropped <= count_dropped + 32'(accept && !room);
+            count_dropped <= count_dropped + 32'(drop);
             count_ecr     <= count_ecr + 32'(ecr);
             count_busy    <= count_busy + 32'(ttc_stb_q && busy_q);
             count_rises   <= count_rises + 32'(busy_q && !busy_last);
@@ -489,6 +499,7 @@ module mmtp_readout
         .flush_toggle     (readout_reset_toggle),
         .flush_done       (flush_done),
         .flush_mark       (flush_mark),
+        .drop_gray        (drop_gray),
         .snapshot_toggle  (snapshot_toggle),
         .snapshot_done    (snapshot_done),
         .clear_toggle     (clear_toggle),

@@ -24,6 +24,7 @@ module mmtp_readout_send
     input  wire                          flush_toggle,
     input  wire                          flush_done,
     input  wire  [SLOT_W:0]              flush_mark,
+    input  wire  [23:0]                  drop_gray,
     input  wire                          snapshot_toggle,
     input  wire                          snapshot_done,
     input  wire                          clear_toggle,
@@ -129,14 +130,13 @@ module mmtp_readout_send
     logic [23:0] head_number;
     logic [7:0]  head_ecr;
     logic [7:0]  head_flags;
-    logic [7:0]  head_drops;
+    logic [7:0]  drop_count = '0;
 
     assign head_number = {spare[0], spare[1][19:16]};
     assign head_ecr    = spare[1][15:8];
-    assign head_flags  = {4'd0, spare[2][17], !(&running), spare[2][18], spare[2][19]};
-    assign head_drops  = spare[2][15:8];
+    assign head_flags  = {4'd0, spare[2][17], !(&running), spare[2][18], 1'b0};
 
-    assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
+    assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, 8'd0};
 
     // A queue row holds its record on top of its spare bits. The RAM output
     // passes one register before any logic, because its clock-to-output
@@ -258,7 +258,10 @@ module mmtp_readout_send
                             index     <= index + 7'd1;
                             byte_last <= index + 7'd1 == (part == 2'd0 ? 7'd7
                                                                        : 7'(RECORD_BYTES - 1));
-                            if (part == 2'd0)
+                            if (part == 2'd0 && index == 7'd5)
+                                head <= {head[55:49], drop_count != 8'd0, drop_count,
+                                         head[39:0], 8'd0};
+                            else if (part == 2'd0)
                                 head <= head << 8;
                             else
                                 record <= record << 8;
@@ -306,6 +309,53 @@ module mmtp_readout_send
     end
 
     assign read_gray = read_code;
+
+    // ------------------------------------------------------------------------
+    // Dropped events
+    // ------------------------------------------------------------------------
+    // Flag bit 0 and the count are written into the header as byte 5 is
+    // pushed, by which time the stack has begun to take the packet. The drops
+    // are consumed once the packet is sent, so a packet cut by an Ethernet
+    // reset takes them again. A readout reset starts the count at the total
+    // seen with the core's answer.
+    logic [23:0] drop_seen;
+    logic [23:0] drop_code;
+    logic [23:0] drop_now   = '0;
+    logic [23:0] drop_mark  = '0;
+    logic [23:0] drop_taken = '0;
+    logic [23:0] drop_base  = '0;
+    logic [23:0] drop_pending;
+    logic        drop_behind;
+
+    mmtp_sync_bit #(.WIDTH(24), .STAGES(2)) drop_sync (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (drop_gray),
+        .q   (drop_seen)
+    );
+
+    always_comb
+        for (int i = 0; i < 24; i++)
+            drop_code[i] = ^(drop_seen >> i);
+
+    assign drop_pending = drop_now - drop_base;
+    assign drop_behind  = drop_taken - drop_base >= 24'h800000;
+
+    always_ff @(posedge clk) begin
+        drop_now   <= drop_code;
+        drop_mark  <= drop_now;
+        drop_count <= drop_pending[23:8] != '0 ? 8'hFF : drop_pending[7:0];
+
+        if (state == SEND && push && part == 2'd0 && index == 7'd5)
+            drop_taken <= drop_mark;
+
+        // The sample of a packet under way at a readout reset may lie on
+        // either side of the new start
+        if (flush_seen != flush_last)
+            drop_base <= drop_now;
+        else if (sent && !drop_behind)
+            drop_base <= drop_taken;
+    end
 
     // ------------------------------------------------------------------------
     // Counters and snapshot
@@ -396,7 +446,7 @@ module mmtp_readout_send
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{bus_req.wdata, spare[2][16], spare[2][7:0], spare[1][7:0]};
+    assign unused = ^{bus_req.wdata, spare[2][19], spare[2][16:0], spare[1][7:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
