@@ -308,15 +308,19 @@ module mmtp_readout
     // ------------------------------------------------------------------------
     // The count goes with the next event sent, which is already queued when
     // an accept is dropped, so the running total crosses to the sender in
-    // Gray code
+    // Gray code. It steps a cycle after the drop, which keeps the slot
+    // comparison off its carry chain.
+    logic        dropped    = 1'b0;
     logic [23:0] drop_total = '0;
     logic [23:0] drop_gray  = '0;
 
-    always_ff @(posedge core_clk)
-        if (drop) begin
+    always_ff @(posedge core_clk) begin
+        dropped <= drop;
+        if (dropped) begin
             drop_total <= drop_total + 24'd1;
             drop_gray  <= (drop_total + 24'd1) ^ ((drop_total + 24'd1) >> 1);
         end
+    end
 
     // Record of one crossing in the order of the packet, first byte on top
     function automatic logic [RECORD_W-1:0] record(input logic [FRAME_ROW_W-1:0] frame_data,

@@ -130,7 +130,7 @@ module mmtp_readout_send
     logic [23:0] head_number;
     logic [7:0]  head_ecr;
     logic [7:0]  head_flags;
-    logic [7:0]  drop_count = '0;
+    logic [7:0]  drop_byte;
 
     assign head_number = {spare[0], spare[1][19:16]};
     assign head_ecr    = spare[1][15:8];
@@ -159,7 +159,7 @@ module mmtp_readout_send
 
     always_comb begin
         push      = 1'b0;
-        push_data = part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
+        push_data = part == 2'd0 ? head[63:56] | drop_byte : record[RECORD_W-1 -: 8];
         push_last = part == 2'd3 && byte_last;
         if (state == FETCH && fetch_step == 3'd5 && !flush_new) begin
             push      = 1'b1;
@@ -229,7 +229,6 @@ module mmtp_readout_send
                         end
                         default: begin
                             queue_read_addr <= {slot, 2'd1};
-                            record          <= row_record;
                             head            <= {head_group[55:0], 8'd0};
                             part            <= 2'd0;
                             index           <= 7'd1;
@@ -248,23 +247,16 @@ module mmtp_readout_send
                             part      <= part + 2'd1;
                             index     <= '0;
                             byte_last <= 1'b0;
-                            if (part != 2'd0) begin
-                                record          <= row_record;
+                            if (part != 2'd0)
                                 queue_read_addr <= {slot, 2'd2};
-                            end
                             if (part == 2'd3)
                                 state <= FINISH;
                         end else begin
                             index     <= index + 7'd1;
                             byte_last <= index + 7'd1 == (part == 2'd0 ? 7'd7
                                                                        : 7'(RECORD_BYTES - 1));
-                            if (part == 2'd0 && index == 7'd5)
-                                head <= {head[55:49], drop_count != 8'd0, drop_count,
-                                         head[39:0], 8'd0};
-                            else if (part == 2'd0)
+                            if (part == 2'd0)
                                 head <= head << 8;
-                            else
-                                record <= record << 8;
                         end
                     end
                 end
@@ -275,6 +267,22 @@ module mmtp_readout_send
                 end
             endcase
         end
+    end
+
+    // The record takes row 0 in the last fetch step and each next row after
+    // the last byte of a record. Its 592 enables and load selects are
+    // decoded from registers in at most two levels, without the reset or the
+    // readout reset request. The fetch load may fall in the idle state after
+    // a request, which is harmless because every packet starts with a fetch.
+    logic fetch_load = 1'b0;
+    logic record_step;
+
+    assign record_step = state == SEND && part != 2'd0 && !skid_valid;
+
+    always_ff @(posedge clk) begin
+        fetch_load <= state == FETCH && fetch_step == 3'd4;
+        if (fetch_load || record_step)
+            record <= fetch_load || byte_last ? row_record : record << 8;
     end
 
     // ------------------------------------------------------------------------
@@ -313,11 +321,11 @@ module mmtp_readout_send
     // ------------------------------------------------------------------------
     // Dropped events
     // ------------------------------------------------------------------------
-    // Flag bit 0 and the count are written into the header as byte 5 is
-    // pushed, by which time the stack has begun to take the packet. The drops
-    // are consumed once the packet is sent, so a packet cut by an Ethernet
-    // reset takes them again. A readout reset starts the count at the total
-    // seen with the core's answer.
+    // A packet holds the count from the push of header byte 5, by which time
+    // the stack has begun to take it, and merges it into bytes 6 and 7 as
+    // they pass. The drops are consumed once the packet is sent, so a packet
+    // cut by an Ethernet reset takes them again. A readout reset starts the
+    // count at the total seen with the core's answer.
     logic [23:0] drop_seen;
     logic [23:0] drop_code;
     logic [23:0] drop_now   = '0;
@@ -325,6 +333,10 @@ module mmtp_readout_send
     logic [23:0] drop_taken = '0;
     logic [23:0] drop_base  = '0;
     logic [23:0] drop_pending;
+    logic [7:0]  drop_count = '0;
+    logic [7:0]  drop_held  = '0;
+    logic        drop_flag  = 1'b0;
+    logic        drop_open;
     logic        drop_behind;
 
     mmtp_sync_bit #(.WIDTH(24), .STAGES(2)) drop_sync (
@@ -340,16 +352,22 @@ module mmtp_readout_send
 
     assign drop_pending = drop_now - drop_base;
     assign drop_behind  = drop_taken - drop_base >= 24'h800000;
+    assign drop_open    = state == IDLE || state == FETCH
+                          || (state == SEND && part == 2'd0 && index < 7'd6);
+    assign drop_byte    = index == 7'd6 ? {7'd0, drop_flag} : index == 7'd7 ? drop_held : 8'd0;
 
     always_ff @(posedge clk) begin
         drop_now   <= drop_code;
         drop_mark  <= drop_now;
         drop_count <= drop_pending[23:8] != '0 ? 8'hFF : drop_pending[7:0];
 
-        if (state == SEND && push && part == 2'd0 && index == 7'd5)
+        if (drop_open) begin
+            drop_held  <= drop_count;
+            drop_flag  <= drop_count != 8'd0;
             drop_taken <= drop_mark;
+        end
 
-        // The sample of a packet under way at a readout reset may lie on
+        // A packet under way at a readout reset may have taken its count on
         // either side of the new start
         if (flush_seen != flush_last)
             drop_base <= drop_now;
