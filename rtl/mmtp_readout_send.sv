@@ -24,6 +24,7 @@ module mmtp_readout_send
     input  wire                          flush_toggle,
     input  wire                          flush_done,
     input  wire  [SLOT_W:0]              flush_mark,
+    input  wire  [23:0]                  drop_gray,
     input  wire                          snapshot_toggle,
     input  wire                          snapshot_done,
     input  wire                          clear_toggle,
@@ -129,14 +130,13 @@ module mmtp_readout_send
     logic [23:0] head_number;
     logic [7:0]  head_ecr;
     logic [7:0]  head_flags;
-    logic [7:0]  head_drops;
+    logic [7:0]  drop_byte;
 
     assign head_number = {spare[0], spare[1][19:16]};
     assign head_ecr    = spare[1][15:8];
-    assign head_flags  = {4'd0, spare[2][17], !(&running), spare[2][18], spare[2][19]};
-    assign head_drops  = spare[2][15:8];
+    assign head_flags  = {4'd0, spare[2][17], !(&running), spare[2][18], 1'b0};
 
-    assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, head_drops};
+    assign head_group = {head_ecr, head_number, 4'd0, center_bc, head_flags, 8'd0};
 
     // A queue row holds its record on top of its spare bits. The RAM output
     // passes one register before any logic, because its clock-to-output
@@ -159,7 +159,7 @@ module mmtp_readout_send
 
     always_comb begin
         push      = 1'b0;
-        push_data = part == 2'd0 ? head[63:56] : record[RECORD_W-1 -: 8];
+        push_data = part == 2'd0 ? head[63:56] | drop_byte : record[RECORD_W-1 -: 8];
         push_last = part == 2'd3 && byte_last;
         if (state == FETCH && fetch_step == 3'd5 && !flush_new) begin
             push      = 1'b1;
@@ -229,7 +229,6 @@ module mmtp_readout_send
                         end
                         default: begin
                             queue_read_addr <= {slot, 2'd1};
-                            record          <= row_record;
                             head            <= {head_group[55:0], 8'd0};
                             part            <= 2'd0;
                             index           <= 7'd1;
@@ -248,10 +247,8 @@ module mmtp_readout_send
                             part      <= part + 2'd1;
                             index     <= '0;
                             byte_last <= 1'b0;
-                            if (part != 2'd0) begin
-                                record          <= row_record;
+                            if (part != 2'd0)
                                 queue_read_addr <= {slot, 2'd2};
-                            end
                             if (part == 2'd3)
                                 state <= FINISH;
                         end else begin
@@ -260,8 +257,6 @@ module mmtp_readout_send
                                                                        : 7'(RECORD_BYTES - 1));
                             if (part == 2'd0)
                                 head <= head << 8;
-                            else
-                                record <= record << 8;
                         end
                     end
                 end
@@ -272,6 +267,22 @@ module mmtp_readout_send
                 end
             endcase
         end
+    end
+
+    // The record takes row 0 in the last fetch step and each next row after
+    // the last byte of a record. Its 592 enables and load selects are
+    // decoded from registers in at most two levels, without the reset or the
+    // readout reset request. The fetch load may fall in the idle state after
+    // a request, which is harmless because every packet starts with a fetch.
+    logic fetch_load = 1'b0;
+    logic record_step;
+
+    assign record_step = state == SEND && part != 2'd0 && !skid_valid;
+
+    always_ff @(posedge clk) begin
+        fetch_load <= state == FETCH && fetch_step == 3'd4;
+        if (fetch_load || record_step)
+            record <= fetch_load || byte_last ? row_record : record << 8;
     end
 
     // ------------------------------------------------------------------------
@@ -306,6 +317,63 @@ module mmtp_readout_send
     end
 
     assign read_gray = read_code;
+
+    // ------------------------------------------------------------------------
+    // Dropped events
+    // ------------------------------------------------------------------------
+    // A packet holds the count from the push of header byte 5, by which time
+    // the stack has begun to take it, and merges it into bytes 6 and 7 as
+    // they pass. The drops are consumed once the packet is sent, so a packet
+    // cut by an Ethernet reset takes them again. A readout reset starts the
+    // count at the total seen with the core's answer.
+    logic [23:0] drop_seen;
+    logic [23:0] drop_code;
+    logic [23:0] drop_now   = '0;
+    logic [23:0] drop_mark  = '0;
+    logic [23:0] drop_taken = '0;
+    logic [23:0] drop_base  = '0;
+    logic [23:0] drop_pending;
+    logic [7:0]  drop_count = '0;
+    logic [7:0]  drop_held  = '0;
+    logic        drop_flag  = 1'b0;
+    logic        drop_open;
+    logic        drop_behind;
+
+    mmtp_sync_bit #(.WIDTH(24), .STAGES(2)) drop_sync (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (drop_gray),
+        .q   (drop_seen)
+    );
+
+    always_comb
+        for (int i = 0; i < 24; i++)
+            drop_code[i] = ^(drop_seen >> i);
+
+    assign drop_pending = drop_now - drop_base;
+    assign drop_behind  = drop_taken - drop_base >= 24'h800000;
+    assign drop_open    = state == IDLE || state == FETCH
+                          || (state == SEND && part == 2'd0 && index < 7'd6);
+    assign drop_byte    = index == 7'd6 ? {7'd0, drop_flag} : index == 7'd7 ? drop_held : 8'd0;
+
+    always_ff @(posedge clk) begin
+        drop_now   <= drop_code;
+        drop_mark  <= drop_now;
+        drop_count <= drop_pending[23:8] != '0 ? 8'hFF : drop_pending[7:0];
+
+        if (drop_open) begin
+            drop_held  <= drop_count;
+            drop_flag  <= drop_count != 8'd0;
+            drop_taken <= drop_mark;
+        end
+
+        // A packet under way at a readout reset may have taken its count on
+        // either side of the new start
+        if (flush_seen != flush_last)
+            drop_base <= drop_now;
+        else if (sent && !drop_behind)
+            drop_base <= drop_taken;
+    end
 
     // ------------------------------------------------------------------------
     // Counters and snapshot
@@ -396,7 +464,7 @@ module mmtp_readout_send
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{bus_req.wdata, spare[2][16], spare[2][7:0], spare[1][7:0]};
+    assign unused = ^{bus_req.wdata, spare[2][19], spare[2][16:0], spare[1][7:0]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
