@@ -404,6 +404,32 @@ module tb_bus;
         .word_offset (rx_word_offset)
     );
 
+    // Alignment requests that reach the target while the core or its
+    // datapath is held, whose link monitors would be in reset
+    int align_seen = 0;
+    int align_held = 0;
+
+    always @(posedge core_clk)
+        if (align_req.req) begin
+            align_seen++;
+            if (core_rst_last || !datapath_live)
+                align_held++;
+        end
+
+    function automatic logic [31:0] taps_word(input int plane);
+        logic [31:0] word = '0;
+        for (int l = 0; l < NLANE; l++)
+            word[8 * l +: 8] = {1'b0, rx_delay_tap[7 * (NLANE * plane + l) +: 7]};
+        return word;
+    endfunction
+
+    function automatic logic [31:0] offsets_word(input int plane);
+        logic [31:0] word = '0;
+        for (int l = 0; l < NLANE; l++)
+            word[8 * l +: 8] = {4'd0, rx_word_offset[4 * (NLANE * plane + l) +: 4]};
+        return word;
+    endfunction
+
     mmtp_bus_bridge tx_bridge (
         .clk      (eth_clk),
         .rst      (eth_rst),
@@ -855,15 +881,131 @@ module tb_bus;
         expect_err(1'b0, 24'h000183, ERR_UNMAPPED);
         expect_err(1'b1, 24'h0001C0, ERR_UNMAPPED);
 
-        // A side in reset refuses at once, the other still answers
+        // Receive holds refuse nothing. The receivers of a held side drop
+        // their aligned flags and keep their taps and offsets.
         rxl_hold = 1'b1;
+        rx_aligned[3:0] = 4'b0000;
         idle(4);
-        expect_err(1'b0, 24'h000180, ERR_DOWN);
-        check(last_cycles < 8, "refusal of a held side is immediate");
+        read_expect(24'h000180, 32'd0);
+        read_expect(24'h000181, taps_word(0));
+        read_expect(24'h0001B2, offsets_word(3));
         read_expect(24'h0001C0, {31'd0, rx_aligned[4]});
+        rxr_hold = 1'b1;
+        rx_aligned[7:4] = 4'b0000;
+        idle(4);
+        read_expect(24'h0001D0, 32'd0);
+        read_expect(24'h0001F1, taps_word(7));
+        @(negedge eth_clk);
         rxl_hold = 1'b0;
+        read_expect(24'h000191, taps_word(1));
+        @(negedge eth_clk);
+        rxr_hold = 1'b0;
+        read_expect(24'h0001E2, offsets_word(6));
+        for (int p = 0; p < 8; p++)
+            rx_aligned[p] = p % 3 != 1;
         idle(10);
         read_expect(24'h000190, {31'd0, rx_aligned[1]});
+        read_expect(24'h0001C0, {31'd0, rx_aligned[4]});
+    endtask
+
+    // Alignment words across core holds: code 4 while the core is held and
+    // in the first cycles after, code 7 from then until the datapath runs,
+    // then the words. A hold that meets a read in flight ends it with code 5.
+    task automatic align_core_holds();
+        int      outcome;
+        int      last_outcome;
+        int      held_answers;
+        int      met;
+        int      answered;
+        bit      live_at_request;
+        string   codes;
+
+        core_hold = 1'b1;
+        idle(4);
+        expect_err(1'b0, 24'h000180, ERR_DOWN);
+        check(last_cycles < 8, $sformatf("refusal of the alignment words in a core hold after %0d cycles",
+                                         last_cycles));
+        expect_err(1'b0, 24'h0001F1, ERR_DOWN);
+
+        // The first read 0 to 15 cycles after the release, then reads until
+        // the words answer. The bridge sees the core up at the latest four
+        // core and three eth_clk cycles after the release, so a read from
+        // 60 ns on is no longer refused with code 4.
+        held_answers = 0;
+        for (int round = 0; round < 16; round++) begin
+            realtime released;
+            core_hold = 1'b1;
+            idle(20 + 7 * round);
+            @(negedge eth_clk);
+            core_hold = 1'b0;
+            released = $realtime;
+            idle(round);
+            codes        = "";
+            last_outcome = 0;
+            for (int i = 0; i < 40; i++) begin
+                realtime asked;
+                asked           = $realtime;
+                live_at_request = datapath_live;
+                access(1'b0, 24'h000180, '0);
+                outcome = !last_err ? 2 : last_rdata == ERR_DOWN ? 0 : last_rdata == ERR_HELD ? 1 : 3;
+                codes = {codes, !last_err ? " ok" : $sformatf(" %0d", last_rdata)};
+                if (round == 0 && i == 0)
+                    check(outcome == 0, $sformatf("alignment read in the first cycle after a core hold: code %0d",
+                                                  last_rdata));
+                check(outcome != 3 && outcome >= last_outcome,
+                      $sformatf("alignment reads after core hold %0d out of order:%0s", round, codes));
+                check(outcome != 0 || asked - released < 60000.0,
+                      $sformatf("alignment read %0.0f ns after core hold %0d refused with code 4",
+                                (asked - released) / 1000.0, round));
+                check(outcome == 2 || !live_at_request,
+                      $sformatf("alignment read after core hold %0d refused in a running datapath, code %0d",
+                                round, last_rdata));
+                check(outcome != 2 || datapath_live,
+                      $sformatf("alignment read after core hold %0d answered before the datapath runs", round));
+                check(outcome != 2 || last_rdata == {31'd0, rx_aligned[0]},
+                      $sformatf("alignment flag after core hold %0d: 0x%08h", round, last_rdata));
+                if (outcome == 1)
+                    held_answers++;
+                last_outcome = outcome;
+                if (outcome == 2)
+                    break;
+            end
+            $display("alignment reads %0d cycles after core hold %0d:%0s", round, round, codes);
+            check(last_outcome == 2, $sformatf("alignment words answered after core hold %0d:%0s", round, codes));
+        end
+        check(held_answers > 0, "alignment reads refused with code 7 after a core hold");
+
+        // Hold raised 0 to 15 cycles after the bridge has taken the read
+        met      = 0;
+        answered = 0;
+        codes    = "";
+        for (int delay = 0; delay < 16; delay++) begin
+            wait_live();
+            fork
+                access(1'b0, 24'h0001C0, '0);
+                begin
+                    @(posedge eth_clk iff core_req.req);
+                    repeat (delay) @(posedge eth_clk);
+                    core_hold = 1'b1;
+                end
+            join
+            codes = {codes, !last_err ? " ok" : $sformatf(" %0d", last_rdata)};
+            if (delay == 0)
+                check(last_err && last_rdata == ERR_MET,
+                      $sformatf("alignment read met by a core hold: %0s code %0d", last_err ? "err" : "ok", last_rdata));
+            check(last_err ? last_rdata == ERR_MET : last_rdata == {31'd0, rx_aligned[4]},
+                  $sformatf("alignment read with a core hold %0d cycles after it: %0s 0x%08h", delay,
+                            last_err ? "err" : "ok", last_rdata));
+            if (last_err)
+                met++;
+            else
+                answered++;
+            idle(10);
+            core_hold = 1'b0;
+        end
+        $display("alignment reads with a core hold 0 to 15 cycles after the bridge took them:%0s", codes);
+        check(met > 0 && answered > 0, "core holds met alignment reads in flight and after their answer");
+        wait_live();
     endtask
 
     task automatic transmit_status();
@@ -1041,6 +1183,7 @@ module tb_bus;
         other_targets();
         monitor_and_tables();
         receive_status();
+        align_core_holds();
         transmit_status();
         time_out();
         far_reset_in_flight();
@@ -1052,6 +1195,9 @@ module tb_bus;
         check(extra_done == 0, $sformatf("%0d answers without a request", extra_done));
         check(outstanding == 0, "no request left open");
         check(monitor_in_reset == 0, $sformatf("%0d monitor requests during a core reset", monitor_in_reset));
+        check(align_held == 0 && align_seen > 0,
+              $sformatf("%0d of %0d alignment requests while the core or its datapath was held", align_held,
+                        align_seen));
         check(lookups_checked > 1000, $sformatf("%0d lookups checked", lookups_checked));
         $display("requests %0d, answers %0d, lookups checked %0d", requests, answers, lookups_checked);
         $display("tb_bus: %0d passed, %0d failed", passed, failed);
