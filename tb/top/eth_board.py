@@ -22,11 +22,23 @@ COEF_BASE = 0x020000
 KT_BASE = 0x020100
 ROI_BASE = 0x021000
 
-# Blocks with their domain, and the words they map (None: every word)
+# Receiver alignment words, 16 per plane: aligned flag, taps, offsets
+ALIGN_BASE = 0x000180
+ALIGN_END = 0x000200
+
+
+def align_plane(address):
+    """Plane index 0 to 7 of an aligned flag word, or None."""
+    if ALIGN_BASE <= address < ALIGN_END and address & 0xF == 0:
+        return (address - ALIGN_BASE) >> 4
+    return None
+
+
+# Blocks with their domain, and the words they map (None: every word). The
+# alignment words are served in the core domain for both receive sides.
 STATUS_BLOCKS = (
     (0x000100, 0x000180, "core", None),
-    (0x000180, 0x0001C0, "rxl", lambda a: (a & 0xF) < 3),
-    (0x0001C0, 0x000200, "rxr", lambda a: (a & 0xF) < 3),
+    (ALIGN_BASE, ALIGN_END, "core", lambda a: (a & 0xF) < 3),
     (0x000200, 0x000260, "core", None),
     (0x000300, 0x000320, "eth", None),
     (0x000320, 0x000340, "eth", lambda a: a <= 0x32A or 0x330 <= a <= 0x332),

@@ -746,13 +746,18 @@ def scenario_tables(driver, args, case_info):
 # Domain resets in mid-traffic
 # ----------------------------------------------------------------------------
 
-# Control bit, access word of the domain, and whether its value is known
+# Control bit and access word of each domain. No bus target is left in the
+# receive domains, so their sweeps read the aligned flag of a plane of
+# their side, which the core domain serves through a receive reset.
 RESET_TARGETS = {
     "core": (1, SCRATCH + 0x1F0),
-    "rxl": (2, 0x000180),
-    "rxr": (3, 0x0001C0),
+    "rxl": (2, eb.ALIGN_BASE),
+    "rxr": (3, eb.ALIGN_BASE + 0x40),
     "tx": (4, 0x000360),
 }
+
+# Flag of a plane of the other side, read during a receive reset
+OTHER_SIDE = {"rxl": eb.ALIGN_BASE + 0x40, "rxr": eb.ALIGN_BASE}
 
 
 def scenario_resets(driver, args, case_info):
@@ -760,7 +765,8 @@ def scenario_resets(driver, args, case_info):
     the first crossing edge at 0.1 us. Each request writes the reset
     command and then reads ID DELAY times, a delay line of bus accesses,
     before it reads a word of the domain. The delay grows by STEP from
-    request to request, so the read walks across the reset."""
+    request to request, so the read walks across the reset. A receive
+    reset request also reads the other side's flag."""
     domain = args[0]
     count, first, step = int(args[1]), int(args[2]), int(args[3])
     every = int(args[4]) * US
@@ -774,9 +780,12 @@ def scenario_resets(driver, args, case_info):
         if delay:
             ops.append(read(0, delay))
         word = eb.TRANS_BASE + 0x400 * (k % 8) + 13 * k if domain == "core" else target
-        ops += [read(word), read(0, 8), read(word)]
+        ops.append(read(word))
+        if domain in OTHER_SIDE:
+            ops.append(read(OTHER_SIDE[domain]))
+        ops += [read(0, 8), read(word)]
         driver.at(start + k * every)
-        run(*ops, plan={"note": "%s reset %d, delay %d" % (domain, k, delay), "sweep": domain,
+        run(*ops, plan={"note": "%s reset %d, delay %d" % (domain, k, delay), "sweep": domain, "domain": domain,
                         "delay": delay, "word": word, "access_op": 2 if delay else 1,
                         "first_within": 100 * NS})
         run(read(word), plan={"note": "%s reset %d, read again" % (domain, k)})
@@ -785,37 +794,46 @@ def scenario_resets(driver, args, case_info):
 
 # PHY_STATUS read that starts a testbench hold, and the time from it to
 # the access three operations later (marker, eight ID reads, access), from
-# the bus pacing of the design: 15 cycles between operations, 9 between
-# reads of one operation
+# the bus probe: 120 ns from the marker to the first ID read, 80 ns from
+# read to read and 128 ns from the last ID read to the access
 HOLD_MARKER = 0x000330
-MARKER_TO_ACCESS_PS = 744000
+MARKER_TO_ACCESS_PS = 808000
 SWEEP_HOLD_PS = 400000
 
 
 def scenario_hold_sweep(driver, args, case_info):
-    """args: DOMAIN COUNT FIRST_NS STEP_NS EVERY_US START_US. The testbench
-    holds DOMAIN when it sees the marker read of each request and releases
-    it FIRST + k STEP ns before the request's access to the domain is
-    expected, so the accesses walk across the end of the hold cycle by
-    cycle. A core access is a table write, read back in the same request
-    and in the next."""
+    """args: DOMAIN COUNT FIRST_NS STEP_NS EVERY_US START_US [WORD]. The
+    testbench holds DOMAIN when it sees the marker read of each request and
+    releases it FIRST + k STEP ns before the request's access is expected,
+    so the accesses walk across the end of the hold cycle by cycle. A core
+    access is a table write, read back in the same request and in the
+    next. With WORD, the access reads the aligned flag at WORD + 16 (k mod
+    8), of planes 1 to 8 in turn, and the sweep is named after the
+    alignment words."""
     domain = args[0]
     count, first, step = int(args[1]), int(args[2]) * NS, int(args[3]) * NS
     every, start = int(args[4]) * US, START_PS + int(args[5]) * US
-    tool = driver.client("hold.%s" % domain, 20 + list(RESET_TARGETS).index(domain), 48000 + len(driver.clients))
+    align = int(args[6], 0) if len(args) > 6 else None
+    label = domain if align is None else "%s alignment" % domain
+    index = 20 + list(RESET_TARGETS).index(domain) + (len(RESET_TARGETS) if align is not None else 0)
+    tool = driver.client("hold.%s" % label.replace(" ", "."), index, 48000 + len(driver.clients))
     run = driver.session(tool, 0x4F00 + len(driver.clients))
     target = RESET_TARGETS[domain][1]
     for k in range(count):
         offset = first + step * k
-        word = target + k % 8 if domain == "core" else target
-        access = write(word, 0x60 + k) if domain == "core" else read(word)
+        if align is not None:
+            word = align + 16 * (k % 8)
+        else:
+            word = target + k % 8 if domain == "core" else target
+        access = write(word, 0x60 + k) if domain == "core" and align is None else read(word)
         driver.holds.append("%s %d %d" % (domain, MARKER_TO_ACCESS_PS - SWEEP_HOLD_PS - offset, SWEEP_HOLD_PS))
         driver.at(start + k * every)
         run(read(HOLD_MARKER), read(0, 8), access, read(0, 8), read(word),
-            plan={"note": "%s hold %d, access %d ns after its end" % (domain, k, offset // NS),
-                  "sweep": domain, "access_op": 2, "delay": offset // NS, "first_within": 2 * step})
-        run(read(word), plan={"note": "%s hold %d, read again" % (domain, k)})
-    if domain == "core":
+            plan={"note": "%s hold %d, access %d ns after its end" % (label, k, offset // NS),
+                  "sweep": label, "domain": domain, "word": word, "access_op": 2, "delay": offset // NS,
+                  "first_within": 2 * step, "hold": True})
+        run(read(word), plan={"note": "%s hold %d, read again" % (label, k)})
+    if domain == "core" and align is None:
         driver.restore_scratch(run, case_info)
 
 

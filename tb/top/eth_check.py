@@ -39,6 +39,16 @@ FIRST_ACCESS_PS = 100000
 CONFIG_SPACING_PS = 80000
 CUT_MARGIN_PS = 200000
 
+# The bridge sees a core hold through two eth_clk flip-flops, and a request
+# reaches it two cycles after the master, so a request up to 16 ns after
+# the hold ends is still refused with code 4
+HOLD_TAIL_PS = 16000
+BUS_CYCLE_PS = 8000
+SWEEP_PACE_PS = 64000
+CODE_DOWN = 4
+CODE_MET = 5
+CODE_HELD = 7
+
 ETH_INJECTIONS = {
     "reply-data": "the first ID word read in a reply changed",
     "reply-status": "the status of the first OK result set to BUS_ERROR",
@@ -58,6 +68,10 @@ ETH_INJECTIONS = {
     "counter": "the rise of RX_FCS between the two MAC counter reads lowered by one",
     "late": "every reply captured 1 ms later",
     "sweep-ok": "every BUS_ERROR of a reset sweep turned into OK",
+    "sweep-error": "every OK access of a sweep that must not be refused turned into BUS_ERROR",
+    "align-code": "every code 4 of an alignment access turned into code 7",
+    "sweep-pace": "every access of a hold sweep taken as made 64 ns later, as with the bus pace of before",
+    "align-flag": "the aligned flag of every alignment flag read inverted",
     "bus-in-reset": "the first bus access refused in a hold answered OK",
     "bus-spacing": "the access after the first configuration write moved to 40 ns after it",
     "bus-late": "every bus access within 200 ns after the end of a hold removed",
@@ -90,6 +104,10 @@ ETH_BREAKS = {
     "counter": "MAC counters rose by the frames between",
     "late": REPLY_CHECK,
     "sweep-ok": "core reset sweep: access refused in reset and accepted after it",
+    "sweep-error": "rxl reset sweep: alignment read answered in the reset and after it",
+    "align-code": "alignment access codes follow the core state",
+    "sweep-pace": "core hold sweep: access inside the hold and in the first cycle after its end",
+    "align-flag": "alignment flags read equal the planes' aligned state",
     "schedule-cut": "PHY schedule ran to its end",
     "phy-error": "no error in the PHY model",
     "bus-in-reset": "no access accepted while its domain is in reset",
@@ -345,8 +363,9 @@ def domain_states(intervals, low, high):
 
 
 def bus_accesses(tb_log):
-    """(request time, address, write, response time, err) of every register
-    bus access, when the testbench probes the bus."""
+    """(request time, address, write, response time, err, rdata) of every
+    register bus access, when the testbench probes the bus. rdata is None
+    when the probe does not log it."""
     accesses = []
     pending = None
     if not os.path.isfile(tb_log):
@@ -357,9 +376,65 @@ def bus_accesses(tb_log):
             if fields and fields[0] == "bus_req" and len(fields) == 4:
                 pending = (int(fields[1]), int(fields[2], 16), fields[3] == "1")
             elif fields and fields[0] == "bus_rsp" and len(fields) >= 3 and pending:
-                accesses.append(pending + (int(fields[1]), fields[2] == "1"))
+                data = int(fields[3], 16) if len(fields) > 3 else None
+                accesses.append(pending + (int(fields[1]), fields[2] == "1", data))
                 pending = None
     return accesses
+
+
+def state_changes(tb_log, name):
+    """(time, value) of every logged change of a testbench state, in time
+    order."""
+    changes = []
+    if not os.path.isfile(tb_log):
+        return changes
+    with open(tb_log) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "state" and fields[1] == name:
+                changes.append((int(fields[2]), int(fields[3])))
+    changes.sort()
+    return changes
+
+
+def marker_holds(tb_log):
+    """Holds that the testbench made from the marker reads, by domain."""
+    spans, opened = {}, {}
+    if not os.path.isfile(tb_log):
+        return spans
+    with open(tb_log) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 9 and fields[0] == "reset" and fields[6:8] == ["by", "marker"]:
+                if fields[2] == "held":
+                    opened[fields[8]] = int(fields[4])
+                elif fields[2] == "released" and fields[8] in opened:
+                    spans.setdefault(fields[1], []).append((opened.pop(fields[8]), int(fields[4])))
+    return spans
+
+
+def high_spans(changes, end_ps):
+    """Intervals in which a logged state is not zero."""
+    spans, opened = [], None
+    for time, value in changes:
+        if value and opened is None:
+            opened = time
+        elif not value and opened is not None:
+            spans.append((opened, time))
+            opened = None
+    if opened is not None:
+        spans.append((opened, end_ps))
+    return spans
+
+
+def steady_value(changes, low, high):
+    """Value of a logged state from low to high, or None if it changes in
+    between or was never logged before low."""
+    times = [time for time, _ in changes]
+    index = bisect.bisect_right(times, low) - 1
+    if index < 0 or (index + 1 < len(changes) and changes[index + 1][0] <= high):
+        return None
+    return changes[index][1]
 
 
 # ----------------------------------------------------------------------------
@@ -912,11 +987,11 @@ class EthRun:
         accesses = bus_accesses(os.path.join(self.folder, "tb.log"))
         swept = {info["sweep"] for info in self.plan["lines"] if "sweep" in info}
         if "bus-in-reset" in self.inject:
-            for index, (request, address, is_write, response, err) in enumerate(accesses):
+            for index, (request, address, is_write, response, err, data) in enumerate(accesses):
                 domain = eb.domain_of(address)
                 if err and domain and any(start + SYNC_MARGIN_PS <= request <= stop
                                           for start, stop in self.intervals.get(domain, [])):
-                    accesses[index] = (request, address, is_write, response, False)
+                    accesses[index] = (request, address, is_write, response, False, data)
                     print("  injected: access at %d ps answered OK" % request)
                     break
         if "bus-spacing" in self.inject:
@@ -937,7 +1012,7 @@ class EthRun:
                 checks.add("bus accesses near resets", False, "no bus probe in the testbench log")
             return
         wrong = []
-        for request, address, is_write, response, err in accesses:
+        for request, address, is_write, response, err, _ in accesses:
             domain = eb.domain_of(address)
             for start, stop in self.intervals.get(domain, []) if domain else []:
                 if start + SYNC_MARGIN_PS <= request <= stop and not err:
@@ -953,20 +1028,149 @@ class EthRun:
         if writes:
             checks.add("next access 80 ns or more after a configuration write", not close,
                        "%d configuration writes, %d followed sooner%s" % (writes, len(close), self.first(close)))
-        for domain in sorted(swept):
+        for label in sorted(swept):
+            domain, words = self.sweep_target(label)
             gaps = []
             for start, stop in self.intervals.get(domain, []):
-                after = [request - stop for request, address, _, _, _ in accesses
-                         if request > stop and eb.domain_of(address) == domain]
+                after = [access[0] - stop for access in accesses if access[0] > stop and access[1] in words]
                 if after:
                     gaps.append(min(after))
             best = min(gaps) if gaps else None
             bound = min(info.get("first_within", FIRST_ACCESS_PS) for info in self.plan["lines"]
-                        if info.get("sweep") == domain)
-            checks.add("%s access within %d ns after the end of a reset" % (domain, bound // 1000),
+                        if info.get("sweep") == label)
+            checks.add("%s access within %d ns after the end of a reset" % (label, bound // 1000),
                        best is not None and best <= bound,
                        "first accesses %s ns after the ends of %d resets" % (
                            ", ".join("%.0f" % (gap / 1e3) for gap in sorted(gaps)[:6]), len(gaps)))
+        self.hold_sweep_checks(checks, accesses, swept)
+        if any(eb.align_plane(word) is not None for label in swept for word in self.sweep_target(label)[1]):
+            self.align_code_check(checks, accesses)
+            self.align_flag_check(checks, accesses)
+
+    def hold_sweep_checks(self, checks, accesses, swept):
+        """The accesses of every hold sweep fall inside a hold and in the
+        first eth_clk cycle after its end, so the marker timing follows the
+        pace of the bus."""
+        marked = marker_holds(os.path.join(self.folder, "tb.log"))
+        if "sweep-pace" in self.inject:
+            print("  injected: hold sweep accesses taken as %d ns later" % (SWEEP_PACE_PS // 1000))
+        for label in sorted(swept):
+            if not any(info.get("hold") for info in self.plan["lines"] if info.get("sweep") == label):
+                continue
+            domain, words = self.sweep_target(label)
+            spans = marked.get(domain, [])
+            late = SWEEP_PACE_PS if "sweep-pace" in self.inject else 0
+            offsets = [access[0] + late - stop for access in accesses if access[1] in words
+                       for start, stop in spans if start <= access[0] + late < stop + BUS_CYCLE_PS]
+            inside = sum(1 for offset in offsets if offset < 0)
+            first = sum(1 for offset in offsets if offset >= 0)
+            checks.add("%s hold sweep: access inside the hold and in the first cycle after its end" % label,
+                       inside > 0 and first > 0, "%d inside, %d in the first cycle after, offsets %s ns" % (
+                           inside, first, " ".join("%.0f" % (offset / 1e3) for offset in sorted(offsets))))
+
+    def sweep_target(self, label):
+        """Held domain of a sweep and the words its accesses reach."""
+        lines = [info for info in self.plan["lines"] if info.get("sweep") == label]
+        domain = lines[0].get("domain", label)
+        return domain, {info["word"] for info in lines if "word" in info}
+
+    def align_code_check(self, checks, accesses):
+        """Every access to the alignment words ends as the core state at its
+        request allows (Interface, sections 7.2 and 8.6): code 4 in a core
+        hold and its first cycles after, code 4 or 7 while the datapath is
+        not yet running after it, 4, 5 or the answer when a hold rises while
+        it is in flight, and the answer while the datapath runs."""
+        log = os.path.join(self.folder, "tb.log")
+        end = max([access[3] for access in accesses] + [0]) + 1
+        holds = high_spans(state_changes(log, "hold_core"), end)
+        live = state_changes(log, "live")
+        wrong, uncoded = [], 0
+        counts = {"held": 0, "waiting": 0, "in flight": 0, "running": 0}
+        codes_after = set()
+        for request, address, is_write, response, err, data in accesses:
+            if not eb.ALIGN_BASE <= address < eb.ALIGN_END:
+                continue
+            if err and data is None:
+                uncoded += 1
+                continue
+            outcome = "ok" if not err else data
+            if "align-code" in self.inject and outcome == CODE_DOWN:
+                outcome = CODE_HELD
+            running = steady_value(live, request, response)
+            if any(request - SYNC_MARGIN_PS < start <= response for start, _ in holds):
+                kind, allowed = "in flight", {CODE_DOWN, CODE_MET, "ok"}
+            elif any(start + SYNC_MARGIN_PS <= request <= stop + HOLD_TAIL_PS for start, stop in holds):
+                kind, allowed = "held", {CODE_DOWN}
+            elif running:
+                kind, allowed = "running", {"ok"}
+            elif running is None and steady_value(live, request, request) == 0:
+                kind, allowed = "waiting", {CODE_DOWN, CODE_HELD, "ok"}
+            elif running == 0:
+                kind, allowed = "waiting", {CODE_DOWN, CODE_HELD}
+            else:
+                wrong.append("%06X at %.3f us with no logged datapath state" % (address, request / 1e6))
+                continue
+            counts[kind] += 1
+            if kind == "waiting":
+                codes_after.add(outcome)
+            if outcome not in allowed:
+                wrong.append("%s %06X at %.3f us %s, %s allows %s" % (
+                    "write" if is_write else "read", address, request / 1e6,
+                    "answered" if outcome == "ok" else "code %d" % outcome, kind,
+                    " or ".join(sorted(str(code) for code in allowed))))
+        if "align-code" in self.inject:
+            print("  injected: code 4 of the alignment accesses turned into code 7")
+        if uncoded:
+            wrong.append("%d refused accesses without a code in the bus probe" % uncoded)
+        core_swept = any(self.sweep_target(label)[0] == "core" and eb.align_plane(word) is not None
+                         for label in {info["sweep"] for info in self.plan["lines"] if "sweep" in info}
+                         for word in self.sweep_target(label)[1])
+        if core_swept and not counts["held"]:
+            wrong.append("no alignment access in a core hold")
+        checks.add("alignment access codes follow the core state", not wrong,
+                   "%s; codes after the holds before the datapath runs: %s%s" % (
+                       ", ".join("%d %s" % (counts[kind], kind) for kind in counts),
+                       ", ".join(sorted(str(code) for code in codes_after)) or "none", self.first(wrong)))
+
+    def align_flag_check(self, checks, accesses):
+        """Every aligned flag read equals the plane's flag over the read
+        (Interface, section 7.2), reads during receive resets included,
+        where the words are answered rather than refused."""
+        log = os.path.join(self.folder, "tb.log")
+        aligned = state_changes(log, "aligned")
+        wrong, values, in_reset, uncertain = [], set(), {"rxl": 0, "rxr": 0}, 0
+        for request, address, is_write, response, err, data in accesses:
+            plane = eb.align_plane(address)
+            if plane is None or is_write or err:
+                continue
+            if data is None:
+                wrong.append("no read data in the bus probe")
+                break
+            if "align-flag" in self.inject:
+                data ^= 1
+            flags = steady_value(aligned, request, response)
+            if flags is None:
+                uncertain += 1
+                continue
+            expected = flags >> plane & 1
+            values.add(expected)
+            for side in in_reset:
+                if any(start + SYNC_MARGIN_PS <= request <= stop for start, stop in self.intervals.get(side, [])):
+                    in_reset[side] += 1
+            if data != expected:
+                wrong.append("plane %d flag %08X at %.3f us, aligned %d" % (plane + 1, data, request / 1e6, expected))
+        if "align-flag" in self.inject:
+            print("  injected: aligned flags of the reads inverted")
+        swept = {self.sweep_target(label)[0] for label in {info["sweep"] for info in self.plan["lines"]
+                                                              if "sweep" in info}}
+        for side in in_reset:
+            if side in swept and not in_reset[side]:
+                wrong.append("no flag read during a %s reset" % side)
+        if values != {0, 1}:
+            wrong.append("flags read only as %s" % sorted(values))
+        checks.add("alignment flags read equal the planes' aligned state", not wrong,
+                   "%d reads during rxl resets, %d during rxr resets, %d across a change left out%s" % (
+                       in_reset["rxl"], in_reset["rxr"], uncertain, self.first(wrong)))
 
     def reply_of(self, test):
         for label, info in enumerate(self.plan["lines"]):
@@ -1036,8 +1240,11 @@ class EthRun:
             "%s +%d" % (name, rises[name]) for name in eb.MAC_COUNTERS if rises[name]))
 
     def sweep_checks(self, checks):
-        """Every reset sweep reached both sides of the reset end."""
-        domains = {}
+        """A sweep of a domain with a bus target reached both sides of the
+        reset end. A sweep of a receive domain, whose alignment words the
+        core serves, was answered in every request, with an access inside
+        a reset and one after it in the bus probe."""
+        sweeps = {}
         for label, info in enumerate(self.plan["lines"]):
             if "sweep" not in info:
                 continue
@@ -1049,13 +1256,38 @@ class EthRun:
                 if "sweep-ok" in self.inject and outcome == "error":
                     outcome = "ok"
                     print("  injected: sweep error of line %d taken as OK" % label)
-            domains.setdefault(info["sweep"], []).append((info["delay"], outcome))
-        for domain, outcomes in sorted(domains.items()):
+            sweeps.setdefault(info["sweep"], []).append((info["delay"], outcome))
+        for name, outcomes in sorted(sweeps.items()):
+            domain, words = self.sweep_target(name)
+            refused = any(eb.domain_of(word) == domain for word in words) or not words
+            if not refused and "sweep-error" in self.inject:
+                outcomes = [(delay, "error" if outcome == "ok" else outcome) for delay, outcome in outcomes]
+                print("  injected: every answered access of the %s sweep taken as BUS_ERROR" % name)
             text = " ".join("%d:%s" % item for item in sorted(outcomes))
             states = {outcome for _, outcome in outcomes}
-            checks.add("%s reset sweep: access refused in reset and accepted after it" % domain,
-                       "error" in states and "ok" in states, text)
-            print("  %s sweep (ID reads before the access: outcome): %s" % (domain, text))
+            if refused:
+                checks.add("%s reset sweep: access refused in reset and accepted after it" % name,
+                           "error" in states and "ok" in states, text)
+            else:
+                inside, after = self.answered_around(domain, words)
+                checks.add("%s reset sweep: alignment read answered in the reset and after it" % name,
+                           states == {"ok"} and inside > 0 and after > 0,
+                           "%s; answered in the probe: %d in a reset, %d after it" % (text, inside, after))
+            print("  %s sweep (delay before the access: outcome): %s" % (name, text))
+
+    def answered_around(self, domain, words):
+        """Accesses to words answered inside a reset of domain and in the
+        time after its end, from the bus probe."""
+        inside = after = 0
+        spans = self.intervals.get(domain, [])
+        for request, address, _, _, err, _ in bus_accesses(os.path.join(self.folder, "tb.log")):
+            if address not in words or err:
+                continue
+            if any(start + SYNC_MARGIN_PS <= request <= stop for start, stop in spans):
+                inside += 1
+            elif any(stop < request <= stop + FIRST_ACCESS_PS for _, stop in spans):
+                after += 1
+        return inside, after
 
 
 # ----------------------------------------------------------------------------

@@ -24,6 +24,9 @@ ACCESS_PS = {"eth": 24000, "core": 48000}
 CONFIG_WRITE_PS = 80000
 OTHER_ACCESS_PS = 150000
 MAC_BASE = 0x000320
+FLAG_DROP_PS = 10000
+REALIGN_PS = 1000000
+SIDES = {"rxl": 0x0F, "rxr": 0xF0}
 
 
 class TimedRegisters(eb.BoardRegisters):
@@ -36,29 +39,58 @@ class TimedRegisters(eb.BoardRegisters):
         self.holds = []
         self.bus = []
         self.marker_holds = []
+        self.marked = []
         self.mac_counts = {}
 
     def answered(self, address):
         if address == 0x000330 and self.marker_holds:
             domain, delay, hold = self.marker_holds.pop(0)
             self.holds.append((domain, self.clock + delay, self.clock + delay + hold))
+            self.marked.append(self.holds[-1])
         domain = eb.domain_of(address)
         if self.bus and self.bus[-1][2] and self.bus[-1][1] < 0x100:
             self.clock = max(self.clock, self.bus[-1][0] + CONFIG_WRITE_PS)
         request = self.clock
         self.clock += ACCESS_PS.get(domain, OTHER_ACCESS_PS)
         self.access_index += 1
-        ok = domain is not None and not any(d == domain and start <= request <= stop
-                                             for d, start, stop in self.holds)
-        self.bus.append((request, address, self.accesses[-1][0] == "write", self.clock, not ok))
+        held = any(d == domain and start <= request <= stop for d, start, stop in self.holds)
+        ok = domain is not None and not held
+        code = 4 if held else 1
+        self.bus.append([request, address, self.accesses[-1][0] == "write", self.clock, not ok, 0 if ok else code])
         return ok
+
+    def aligned(self, time):
+        """Aligned flags of the eight planes: a receive hold drops its
+        side's flags soon after it starts, and they return a while after
+        it ends."""
+        flags = 0xFF
+        for domain, start, stop in self.holds:
+            if domain in SIDES and start + FLAG_DROP_PS <= time < stop + REALIGN_PS:
+                flags &= ~SIDES[domain]
+        return flags
+
+    def flag_changes(self, end):
+        times = {0}
+        for domain, start, stop in self.holds:
+            if domain in SIDES:
+                times.update((start + FLAG_DROP_PS, stop + REALIGN_PS))
+        changes, last = [], None
+        for time in sorted(t for t in times if t <= end):
+            if self.aligned(time) != last:
+                last = self.aligned(time)
+                changes.append((time, last))
+        return changes
 
     def read(self, address):
         ok, value = super().read(address)
         if ok and MAC_BASE <= address < MAC_BASE + len(eb.MAC_COUNTERS):
             value = self.mac_counts.get(eb.MAC_COUNTERS[address - MAC_BASE], 0)
+        elif ok and eb.align_plane(address) is not None:
+            value = self.aligned(self.bus[-1][0]) >> eb.align_plane(address) & 1
         elif ok and value is None:
             value = 0x5A5A0000 | (address & 0xFFFF)
+        if ok:
+            self.bus[-1][5] = value
         return ok, value
 
     def write(self, address, value):
@@ -223,6 +255,16 @@ class FakeBoard:
             holds += [("eth", a, b) for a, b in self.eth_holds]
             for domain, start, stop in sorted(holds, key=lambda item: item[1]):
                 handle.write("state hold_%s %d 1\nstate hold_%s %d 0\n" % (domain, start, domain, stop))
-            for request, address, is_write, response, err in self.registers.bus:
-                handle.write("bus_req %d %06x %d\nbus_rsp %d %d\n" % (request, address, is_write, response, err))
+            for index, (domain, start, stop) in enumerate(self.registers.marked):
+                handle.write("reset %s held at %d ps by marker %d\n" % (domain, start, index))
+                handle.write("reset %s released at %d ps by marker %d\n" % (domain, stop, index))
+            handle.write("state live 0 1\n")
+            for domain, start, stop in sorted(holds, key=lambda item: item[1]):
+                if domain == "core":
+                    handle.write("state live %d 0\nstate live %d 1\n" % (start, stop))
+            for time, flags in self.registers.flag_changes(clock):
+                handle.write("state aligned %d %d\n" % (time, flags))
+            for request, address, is_write, response, err, data in self.registers.bus:
+                handle.write("bus_req %d %06x %d\nbus_rsp %d %d %08x\n" % (request, address, is_write, response,
+                                                                           err, data & 0xFFFFFFFF))
             handle.write("end %d ps\n" % clock)

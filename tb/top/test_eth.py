@@ -13,6 +13,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
+import eth_board  # noqa: E402
 import eth_cases  # noqa: E402
 import eth_check  # noqa: E402
 import eth_client as ec  # noqa: E402
@@ -123,7 +124,8 @@ def test_software_board_passes(tmp_path, table_dir, eth, preroll):
 
 # Faults that need holds, the bus probe or scratch restores are shown on
 # the design's runs by run_eth_breaks.sh
-ON_RUNS = ("sweep-ok", "bus-in-reset", "bus-spacing", "bus-late", "restore-late")
+ON_RUNS = ("sweep-ok", "sweep-error", "sweep-pace", "align-code", "align-flag", "bus-in-reset", "bus-spacing",
+           "bus-late", "restore-late")
 BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind not in ON_RUNS}
 
 
@@ -214,3 +216,45 @@ def test_case_file_expectation_mutated(tmp_path, table_dir):
     driver = eth_cases.Driver(table_dir)
     with pytest.raises(eth_cases.ScenarioError, match="data is 7, expected 8"):
         eth_cases.run_case_file(driver, eth_cases.CaseFile(str(path)), 0)
+
+
+RECEIVE_SWEEP = [["hold_sweep", "rxl", "6", "-8", "8", "8", "120"]]
+
+
+def test_alignment_refused_in_receive_reset_fails(tmp_path, table_dir, monkeypatch):
+    """A board that still refuses the alignment words during a receive
+    hold fails the receive sweep and the replies."""
+    folder = prepared(tmp_path, table_dir, RECEIVE_SWEEP, preroll=14000)
+    original = eth_fake_board.TimedRegisters.answered
+
+    def refusing(self, address):
+        ok = original(self, address)
+        request = self.bus[-1][0]
+        if ok and eth_board.ALIGN_BASE <= address < eth_board.ALIGN_END and any(
+                domain in ("rxl", "rxr") and start <= request <= stop for domain, start, stop in self.holds):
+            self.bus[-1][4:] = [True, 4]
+            return False
+        return ok
+
+    monkeypatch.setattr(eth_fake_board.TimedRegisters, "answered", refusing)
+    eth_fake_board.FakeBoard(folder).play()
+    outcome = results(folder)
+    assert not outcome["rxl reset sweep: alignment read answered in the reset and after it"]
+    assert not outcome["register replies equal the reference"]
+
+
+def test_alignment_flag_kept_in_receive_reset_fails(tmp_path, table_dir, monkeypatch):
+    """A board whose flags stay set through a receive hold fails the flag
+    check."""
+    folder = prepared(tmp_path, table_dir, RECEIVE_SWEEP, preroll=14000)
+    original = eth_fake_board.TimedRegisters.read
+
+    def kept(self, address):
+        ok, value = original(self, address)
+        if ok and eth_board.align_plane(address) is not None:
+            value = self.bus[-1][5] = 1
+        return ok, value
+
+    monkeypatch.setattr(eth_fake_board.TimedRegisters, "read", kept)
+    eth_fake_board.FakeBoard(folder).play()
+    assert not results(folder)["alignment flags read equal the planes' aligned state"]
