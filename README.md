@@ -168,9 +168,10 @@ and from reading the design.
     code 4, or code 5 when the reset meets it in flight, and after the
     reset with code 7 until the datapath runs. A receive reset no longer
     refuses them (doc/interface.rst, section 7.2). The bus unit testbench
-    (tb/unit/bus/tb_bus.sv, the refusal of 0x000180 during a left receive
-    hold) and the receive sweeps of the top-level case eth_resets (a listed
-    miss) still expect the refusal of the receive-domain bridges.
+    checks codes 4, 5 and 7, and eth_resets checks code 4 and the flags
+    read through receive resets. Code 7 is not reached in the whole design,
+    whose datapath runs 25 to 33 ns after the core reset ends, before the
+    core bridge sees the core ready.
 11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
     target answering later than 131 us could answer a later request. A
     write that ends in an error may or may not have been performed.
