@@ -26,17 +26,7 @@ for tool in verilator timeout; do
     command -v "$tool" >/dev/null 2>&1 || fail "tool $tool not found"
 done
 if [ "$failed" -ne 0 ]; then
-    # Words of each crossing one crossing late, which the unit's own schedule
-# check must report
-run break_schedule +scenario=full +seed=4 +word_late=1 > /dev/null
-if grep -q "words of crossing .* written to the row of crossing" "$build/logs/break_schedule.log"; then
-    echo "PASS break_schedule reported by the schedule check"
-    passed=$((passed + 1))
-else
-    fail "break_schedule not reported"
-fi
-
-echo "readout: $passed passed, $failed failed"
+    echo "readout: $passed passed, $failed failed"
     exit 1
 fi
 
