@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/readout/run.sh
 #   BUILD  build folder, default build/readout
-# The last two runs drive a wrong expectation and a late word tap, and each
-# must fail.
+# The last runs drive wrong expectations and a late word tap, and each must
+# fail.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -110,6 +110,25 @@ if grep -q "words of crossing .* written to the row of crossing" "$build/logs/br
 else
     fail "break_schedule not reported"
 fi
+
+# A run that must fail with the given message in its log
+expect_fail() {
+    local name=$1
+    local message=$2
+    shift 2
+    if run "$name" "$@"; then
+        fail "$name passed"
+    elif grep -q -- "$message" "$build/logs/$name.log"; then
+        echo "PASS $name failed on: $message"
+        passed=$((passed + 1))
+    else
+        fail "$name failed without: $message"
+    fi
+}
+
+# Dropped count expected one packet late, and flag bit 3 expected inverted
+expect_fail break_drops "byte 7: got" +scenario=full +seed=4 +break=2
+expect_fail break_flag "flag bit 3 is" +scenario=full +seed=4 +break=3
 
 echo "readout: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

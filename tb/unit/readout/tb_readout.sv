@@ -14,6 +14,7 @@ module tb_readout;
     localparam int QMAX        = 60000;
     localparam int EVENT_BYTES = 230;
     localparam int SLOTS       = 128;
+    localparam int CORE_HALF   = 4167;
 
     string scenario;
     int    seed;
@@ -30,6 +31,8 @@ module tb_readout;
             scenario = "random";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        // Wrong expectations: 1 crossing number, 2 dropped count one packet
+        // late, 3 flag bit 3 inverted
         if (!$value$plusargs("break=%d", breaking))
             breaking = 0;
         if (!$value$plusargs("eth_half=%d", eth_half))
@@ -54,7 +57,7 @@ module tb_readout;
     logic core_rst = 1'b1;
     logic eth_rst  = 1'b1;
 
-    always #4167 core_clk = !core_clk;
+    always #(CORE_HALF) core_clk = !core_clk;
 
     initial begin
         #1000;
@@ -189,15 +192,16 @@ module tb_readout;
     // ------------------------------------------------------------------------
     typedef struct {
         int       number;
+        int       crossing;
         byte      bytes [EVENT_BYTES];
-        bit       busy_known;
+        bit [2:0] busy_ticks;
+        bit       busy_either;
     } event_t;
 
     event_t expected [$];
     int     latency_now   = 400;
     int     model_number  = 0;
     int     model_ecr     = 0;
-    int     model_drops   = 0;
     bit     model_lost    = 1'b0;
     int     model_level   = 0;
     int     model_high    = 0;
@@ -210,6 +214,7 @@ module tb_readout;
     int     flushed       = 0;
     int     sent          = 0;
     int     flush_waiting = 0;
+    realtime drop_times [$];
 
     always @(posedge core_clk)
         core_cycle++;
@@ -233,13 +238,14 @@ module tb_readout;
         n = c - latency_now;
         all_running = 1'b1;
         e.number = model_number;
+        e.crossing = c;
         e.bytes[0] = byte'(model_ecr);
         e.bytes[1] = byte'(model_number >> 16);
         e.bytes[2] = byte'(model_number >> 8);
         e.bytes[3] = byte'(model_number);
         e.bytes[4] = byte'(bc_of[n] >> 8);
         e.bytes[5] = byte'(bc_of[n]);
-        e.bytes[7] = byte'(model_drops);
+        e.bytes[7] = 8'd0;
         for (int r = 0; r < 3; r++) begin
             int base;
             q = n - 1 + r;
@@ -256,9 +262,13 @@ module tb_readout;
                 for (int b = 0; b < 7; b++)
                     e.bytes[base + 60 + 7 * w + b] = byte'(word_of(q, w) >> (48 - 8 * b));
         end
-        e.busy_known = core_cycle - free_changed > 24;
-        e.bytes[6] = byte'({model_busy, !all_running, model_lost, model_drops != 0});
-        if (breaking != 0)
+        // Flag bit 3 is BUSY as the core edge that took ttc_l1a saw it, which
+        // is BUSY in tick 0. Where BUSY moves inside the crossing, the bit may
+        // take either value. The dropped count is set once the packet is seen.
+        e.busy_ticks  = busy_ticks;
+        e.busy_either = busy_ticks != 3'b000 && busy_ticks != 3'b111;
+        e.bytes[6] = byte'({busy_ticks[0], !all_running, model_lost, 1'b0});
+        if (breaking == 1)
             e.bytes[5] = e.bytes[5] ^ 8'h01;
     endfunction
 
@@ -275,13 +285,11 @@ module tb_readout;
             if (model_level < SLOTS) begin
                 build_event(q, e);
                 expected.push_back(e);
-                model_drops = 0;
                 model_lost  = 1'b0;
                 level_change(1);
             end else begin
                 drops++;
-                if (model_drops < 255)
-                    model_drops++;
+                drop_times.push_back($realtime);
             end
             model_number = (model_number + 1) % (1 << 24);
         end
@@ -305,6 +313,12 @@ module tb_readout;
     longint prev_tap_cycle = 0;
     int busy_checks = 0;
 
+    // BUSY in ticks 0 to 2 of the crossing whose TTC tap is driven now, read
+    // at this edge and the two before it
+    bit [1:0] busy_trail = 2'b00;
+    bit [2:0] busy_ticks = 3'b000;
+    bit [2:0] busy_ticks_at [QMAX];
+
     always @(posedge core_clk) begin
         tap_ttc_stb   <= 1'b0;
         tap_frame_stb <= 1'b0;
@@ -326,6 +340,8 @@ module tb_readout;
                 end
                 busy_before_prev = model_busy;
                 prev_tap_cycle   = core_cycle;
+                busy_ticks = {busy, busy_trail[0], busy_trail[1]};
+                busy_ticks_at[next_ttc] = busy_ticks;
                 tap_ttc_stb <= 1'b1;
                 tap_bc      <= 12'(bc_of[next_ttc]);
                 tap_bcr     <= bcr_at[next_ttc];
@@ -351,6 +367,8 @@ module tb_readout;
             end
         end
 
+        busy_trail <= {busy_trail[0], busy};
+
         // BUSY as the unit counts it, in the cycle it takes the TTC tap
         ttc_late  <= tap_ttc_stb;
         if (ttc_late && busy)
@@ -371,9 +389,74 @@ module tb_readout;
     int        bcr_records = 0;
     int        cut_packets = 0;
 
+    // Dropped counts and flag bit 3 as seen
+    realtime   byte3_time    = 0;
+    realtime   byte5_time    = 0;
+    int        drops_carried = 0;
+    int        open_windows  = 0;
+    int        count_late    = 0;
+    int        carried_at [int];
+    int        flag_either   = 0;
+    int        flag3_at [int];
+
+    // The sender takes the dropped count as it pushes header byte 5, which
+    // lies after the sink took byte 3 and before it takes byte 5. A drop
+    // needs up to four core and seven Ethernet cycles to reach that count.
+    task automatic expect_drops(inout event_t e);
+        realtime  lag;
+        int       least;
+        int       most;
+        int       carried;
+        int       want;
+        bit       decided;
+        bit [7:0] got;
+        lag   = 4 * 2 * CORE_HALF + 7 * 2 * eth_half;
+        least = 0;
+        most  = 0;
+        foreach (drop_times[i]) begin
+            if (drop_times[i] + lag < byte3_time)
+                least++;
+            if (drop_times[i] < byte5_time)
+                most++;
+        end
+        got = packet.size() > 7 ? packet[7] : 8'd0;
+        if (got != 8'd255) begin
+            decided = got >= least && got <= most;
+            carried = decided ? int'(got) : least;
+        end else begin
+            decided = least == most && least >= 255;
+            carried = least;
+        end
+        check(decided, $sformatf("event %0d dropped count %0d, expected %0d to %0d", e.number, got,
+                                 least, most));
+        if (least != most)
+            open_windows++;
+        repeat (carried)
+            void'(drop_times.pop_front());
+        drops_carried += carried;
+        carried_at[e.crossing] = carried;
+
+        want = carried;
+        if (breaking == 2) begin
+            want = count_late;
+            count_late = carried;
+        end
+        e.bytes[7] = byte'(want > 255 ? 255 : want);
+        e.bytes[6][0] = want != 0;
+    endtask
+
+    function automatic int carried_by(input int crossing);
+        return carried_at.exists(crossing) ? carried_at[crossing] : -1;
+    endfunction
+
+    function automatic string ticks_text(input bit [2:0] ticks);
+        return $sformatf("%0d%0d%0d", ticks[0], ticks[1], ticks[2]);
+    endfunction
+
     task automatic check_packet();
         event_t e;
         int     differences;
+        bit     flag3;
         if (expected.size() == 0) begin
             check(1'b0, $sformatf("packet of %0d bytes with no event expected", packet.size()));
             return;
@@ -383,13 +466,24 @@ module tb_readout;
               $sformatf("event %0d has %0d bytes", e.number, packet.size()));
         check(packet_meta == {readout_mac, readout_ip, readout_dst_port, readout_src_port,
                               16'(EVENT_BYTES)}, $sformatf("event %0d meta", e.number));
+        expect_drops(e);
+
+        flag3 = packet.size() > 6 ? packet[6][3] : 1'b0;
+        flag3_at[e.crossing] = flag3;
+        if (e.busy_either)
+            flag_either++;
+        else
+            check(flag3 == (e.bytes[6][3] ^ (breaking == 3)),
+                  $sformatf("event %0d flag bit 3 is %0d, BUSY in ticks 0 to 2 of crossing %0d %s",
+                            e.number, flag3, e.crossing, ticks_text(e.busy_ticks)));
+
         differences = 0;
         for (int b = 0; b < EVENT_BYTES && b < packet.size(); b++) begin
             byte want;
             byte got;
             want = e.bytes[b];
             got  = packet[b];
-            if (b == 6 && !e.busy_known) begin
+            if (b == 6) begin
                 want[3] = 1'b0;
                 got[3]  = 1'b0;
             end
@@ -431,6 +525,10 @@ module tb_readout;
             else
                 check(utx_meta == packet_meta, "meta held through the packet");
             packet.push_back(utx_data);
+            if (packet.size() == 4)
+                byte3_time = $realtime;
+            if (packet.size() == 6)
+                byte5_time = $realtime;
             if (utx_last) begin
                 check_packet();
                 packet.delete();
@@ -546,8 +644,8 @@ module tb_readout;
             apply_flush();
         model_number = 0;
         model_ecr    = 0;
-        model_drops  = 0;
         model_lost   = 1'b0;
+        drop_times.delete();
     endtask
 
     // Discarded slots are skipped after the packet in progress, one per
@@ -681,9 +779,9 @@ module tb_readout;
                 check_registers();
             end
 
-            // Ready held low until 140 events have arrived, so 128 are
-            // queued and 12 dropped, then drained; the next event carries
-            // the drop flag and count
+            // Ready held low until 140 accepts have been taken, so event 0
+            // waits at the port while 128 are queued and 12 dropped. Event 0
+            // is the next one sent and carries the drop flag and count.
             "full": begin
                 plan_base(12000);
                 for (int i = 0; i < 140; i++)
@@ -696,6 +794,10 @@ module tb_readout;
                 wait_crossing(last_q);
                 drain(2000);
                 check(drops == 12 && flags_seen[0] == 1, "12 events dropped and flagged once");
+                check(carried_by(600) == 12 && carried_by(11000) == 0,
+                      $sformatf("12 drops carried by event 0 (%0d) and none by event 140 (%0d)",
+                                carried_by(600), carried_by(11000)));
+                check(drop_times.size() == 0, "every drop carried by a packet");
                 check(busy_rises >= 1 && flags_seen[3] > 0, "BUSY asserted and flagged");
                 check_registers();
             end
@@ -761,6 +863,8 @@ module tb_readout;
         $display("packets %0d, BUSY checks %0d, flags %0d %0d %0d %0d, BCR records %0d",
                  packets_checked, busy_checks, flags_seen[0], flags_seen[1], flags_seen[2],
                  flags_seen[3], bcr_records);
+        $display("drops carried %0d, open count windows %0d, flag bit 3 at a BUSY change %0d",
+                 drops_carried, open_windows, flag_either);
         $display("tb_readout: %0d passed, %0d failed", passed, failed);
         $finish;
     end
