@@ -4,8 +4,8 @@
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/readout/run.sh
 #   BUILD  build folder, default build/readout
-# The last runs drive wrong expectations and a late word tap, and each must
-# fail.
+# The last runs drive wrong expectations, a late word tap and faults planted
+# in copies of the RTL, and each must fail.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -53,15 +53,17 @@ fi
 # ----------------------------------------------------------------------------
 # A run passes on its closing line with no failed check; a missing binary,
 # a crash, a time-out or a missing closing line fails it
+binary=$build/sim/tb_readout
+
 run() {
     local name=$1
     shift
     local log="$build/logs/$name.log"
-    if [ ! -x "$build/sim/tb_readout" ]; then
+    if [ ! -x "$binary" ]; then
         fail "$name: no binary"
         return 1
     fi
-    timeout 900 "$build/sim/tb_readout" "$@" > "$log" 2>&1
+    timeout 900 "$binary" "$@" > "$log" 2>&1
     local status=$?
     local line
     line=$(grep -E '^tb_readout: [0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
@@ -92,6 +94,8 @@ expect_pass full_marks_5_2   +scenario=full +seed=5 +high=5 +low=2
 expect_pass full_marks_equal +scenario=full +seed=6 +high=10 +low=10
 expect_pass reset            +scenario=reset +seed=7
 expect_pass resets           +scenario=resets +seed=8
+expect_pass busy_rise        +scenario=busy_rise +seed=9
+expect_pass busy_rise_eth86  +scenario=busy_rise +seed=10 +eth_half=4300
 
 # Wrong expectation of the crossing number in every header
 if run break_header +scenario=full +seed=4 +break=1; then
@@ -128,7 +132,45 @@ expect_fail() {
 
 # Dropped count expected one packet late, and flag bit 3 expected inverted
 expect_fail break_drops "byte 7: got" +scenario=full +seed=4 +break=2
-expect_fail break_flag "flag bit 3 is" +scenario=full +seed=4 +break=3
+expect_fail break_flag "flag bit 3 is" +scenario=busy_rise +seed=9 +break=3
+
+# ----------------------------------------------------------------------------
+# Planted faults
+# ----------------------------------------------------------------------------
+# Each replaces one line of a copy of the RTL, which must hold it exactly once
+plant() {
+    local name=$1
+    local file=$2
+    local original=$3
+    local planted=$4
+    local copy="$build/planted/$name"
+    local text
+    rm -rf "$copy"
+    mkdir -p "$copy/rtl"
+    cp $rtl "$copy/rtl/"
+    text=$(cat "$file")
+    if [ "$(grep -cF -- "$original" "$file")" != 1 ]; then
+        fail "$name: line not found once in $file"
+        return 1
+    fi
+    printf '%s\n' "${text/"$original"/"$planted"}" > "$copy/$file"
+
+    local sources=${rtl//rtl\//$copy/rtl/}
+    if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -CFLAGS -O1 --Mdir "$copy/sim" --top-module tb_readout -o tb_readout \
+            $here/lint.vlt $sources $here/tb_readout.sv > "$build/logs/$name.build.log" 2>&1; then
+        fail "$name: build, see $build/logs/$name.build.log"
+        return 1
+    fi
+    binary=$copy/sim/tb_readout
+}
+
+# Flag bit 3 from BUSY at the accept instead of the edge that took ttc_l1a
+if plant planted_flag rtl/mmtp_readout.sv \
+        "head_busy   <= busy_history[3];" "head_busy   <= busy_q;"; then
+    expect_fail planted_flag "flag bit 3 is" +scenario=busy_rise +seed=9
+fi
+binary=$build/sim/tb_readout
 
 echo "readout: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

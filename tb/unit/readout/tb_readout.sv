@@ -11,10 +11,11 @@ module tb_readout;
     // ------------------------------------------------------------------------
     // Settings
     // ------------------------------------------------------------------------
-    localparam int QMAX        = 60000;
-    localparam int EVENT_BYTES = 230;
-    localparam int SLOTS       = 128;
-    localparam int CORE_HALF   = 4167;
+    localparam int QMAX         = 60000;
+    localparam int EVENT_BYTES  = 230;
+    localparam int SLOTS        = 128;
+    localparam int CORE_HALF    = 4167;
+    localparam int FALL_ACCEPTS = 6;
 
     string scenario;
     int    seed;
@@ -398,6 +399,8 @@ module tb_readout;
     int        carried_at [int];
     int        flag_either   = 0;
     int        flag3_at [int];
+    bit        fall_watch    = 1'b0;
+    int        fall_first    = 0;
 
     // The sender takes the dropped count as it pushes header byte 5, which
     // lies after the sink took byte 3 and before it takes byte 5. A drop
@@ -506,6 +509,13 @@ module tb_readout;
         sent++;
         level_change(-1);
         apply_flush();
+
+        // Accepts placed in the crossings around the fall of BUSY
+        if (fall_watch && model_level == mark_low_set) begin
+            fall_watch = 1'b0;
+            fall_first = next_ttc + 1;
+            burst(fall_first, FALL_ACCEPTS);
+        end
     endtask
 
     always @(posedge eth_clk) begin
@@ -799,6 +809,50 @@ module tb_readout;
                                 carried_by(600), carried_by(11000)));
                 check(drop_times.size() == 0, "every drop carried by a packet");
                 check(busy_rises >= 1 && flags_seen[3] > 0, "BUSY asserted and flagged");
+                check_registers();
+            end
+
+            // Accepts in the two crossings before the one that raises the
+            // level above BUSY_HIGH, in that crossing (C) and in the three
+            // after it, while the sender is held. Then accepts in the six
+            // crossings after the slot that takes the level to BUSY_LOW is
+            // freed, which hold the fall of BUSY.
+            "busy_rise": begin
+                int rise;
+                plan_base(9000);
+                rise = 600 + 5 * mark_high_set + 20;
+                for (int i = 0; i < mark_high_set - 2; i++)
+                    l1a_at[600 + 5 * i] = 1'b1;
+                burst(rise - 2, 6);
+                ready_hold = 1;
+                wait_crossing(rise + 30);
+                fall_watch = mark_high_set - mark_low_set >= FALL_ACCEPTS;
+                check(fall_watch, "BUSY_HIGH at least 6 above BUSY_LOW");
+                ready_hold = 0;
+                ready_pct  = 100;
+                wait_crossing(last_q);
+                drain(2000);
+
+                for (int q = rise - 2; q <= rise + 1; q++) begin
+                    check(busy_ticks_at[q] == 3'b000,
+                          $sformatf("BUSY low in crossing C%0d", q - rise));
+                    check(flag3_at.exists(q) && flag3_at[q] == 1'b0,
+                          $sformatf("flag bit 3 clear for the accept of crossing C%0d", q - rise));
+                end
+                check(busy_ticks_at[rise + 2] == 3'b110,
+                      $sformatf("BUSY rises in tick 1 of crossing C+2, ticks 0 to 2 %s",
+                                ticks_text(busy_ticks_at[rise + 2])));
+                check(busy_ticks_at[rise + 3] == 3'b111 && flag3_at.exists(rise + 3)
+                      && flag3_at[rise + 3], "flag bit 3 set for the accept of crossing C+3");
+                if (flag3_at.exists(rise + 2))
+                    $display("flag bit 3 of the accept of crossing C+2 is %0d", flag3_at[rise + 2]);
+                for (int q = fall_first; q < fall_first + FALL_ACCEPTS; q++)
+                    if (flag3_at.exists(q))
+                        $display("crossing %0d, BUSY in ticks 0 to 2 %s, flag bit 3 %0d", q,
+                                 ticks_text(busy_ticks_at[q]), flag3_at[q]);
+                check(fall_first > 0 && busy_ticks_at[fall_first][0]
+                      && !busy_ticks_at[fall_first + FALL_ACCEPTS - 1][2],
+                      $sformatf("BUSY falls among the accepts from crossing %0d", fall_first));
                 check_registers();
             end
 
