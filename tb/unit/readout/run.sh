@@ -96,6 +96,8 @@ expect_pass reset            +scenario=reset +seed=7
 expect_pass resets           +scenario=resets +seed=8
 expect_pass busy_rise        +scenario=busy_rise +seed=9
 expect_pass busy_rise_eth86  +scenario=busy_rise +seed=10 +eth_half=4300
+expect_pass held             +scenario=held +seed=11
+expect_pass held_eth77       +scenario=held +seed=12 +eth_half=3850
 
 # Wrong expectation of the crossing number in every header
 if run break_header +scenario=full +seed=4 +break=1; then
@@ -131,7 +133,7 @@ expect_fail() {
 }
 
 # Dropped count expected one packet late, and flag bit 3 expected inverted
-expect_fail break_drops "byte 7: got" +scenario=full +seed=4 +break=2
+expect_fail break_drops "byte 7: got" +scenario=held +seed=11 +break=2
 expect_fail break_flag "flag bit 3 is" +scenario=busy_rise +seed=9 +break=3
 
 # ----------------------------------------------------------------------------
@@ -169,6 +171,18 @@ plant() {
 if plant planted_flag rtl/mmtp_readout.sv \
         "head_busy   <= busy_history[3];" "head_busy   <= busy_q;"; then
     expect_fail planted_flag "flag bit 3 is" +scenario=busy_rise +seed=9
+fi
+
+# Dropped count taken before the first byte instead of at header byte 5
+if plant planted_drops_early rtl/mmtp_readout_send.sv \
+        "|| (state == SEND && part == 2'd0 && index < 7'd6);" ";"; then
+    expect_fail planted_drops_early "dropped count" +scenario=full +seed=4
+fi
+
+# Dropped count taken through the whole packet
+if plant planted_drops_late rtl/mmtp_readout_send.sv \
+        "|| (state == SEND && part == 2'd0 && index < 7'd6);" "|| state == SEND;"; then
+    expect_fail planted_drops_late "dropped count" +scenario=held +seed=11
 fi
 binary=$build/sim/tb_readout
 

@@ -319,6 +319,7 @@ module tb_readout;
     bit [1:0] busy_trail = 2'b00;
     bit [2:0] busy_ticks = 3'b000;
     bit [2:0] busy_ticks_at [QMAX];
+    bit       quiet_after_free = 1'b0;
 
     always @(posedge core_clk) begin
         tap_ttc_stb   <= 1'b0;
@@ -343,6 +344,11 @@ module tb_readout;
                 prev_tap_cycle   = core_cycle;
                 busy_ticks = {busy, busy_trail[0], busy_trail[1]};
                 busy_ticks_at[next_ttc] = busy_ticks;
+
+                // With the queue full, an accept within a few cycles of a
+                // freed slot may find it free or not, so none is driven there
+                if (quiet_after_free && core_cycle - free_changed <= 6)
+                    l1a_at[next_ttc] = 1'b0;
                 tap_ttc_stb <= 1'b1;
                 tap_bc      <= 12'(bc_of[next_ttc]);
                 tap_bcr     <= bcr_at[next_ttc];
@@ -853,6 +859,66 @@ module tb_readout;
                 check(fall_first > 0 && busy_ticks_at[fall_first][0]
                       && !busy_ticks_at[fall_first + FALL_ACCEPTS - 1][2],
                       $sformatf("BUSY falls among the accepts from crossing %0d", fall_first));
+                check_registers();
+            end
+
+            // Drops while the sender is held in the middle of event 0 are
+            // carried by event 1, the next packet sent. More than 255 drops
+            // while a packet waits at the port before its first byte are
+            // carried by that packet as 255, and none by the one after. Then
+            // accepts in every crossing keep the queue full while packets
+            // leave, so drops fall on either side of their headers.
+            "held": begin
+                int first;
+                int held_crossing;
+                int held_bytes;
+                int steady;
+                int drops_before;
+                plan_base(30000);
+                for (int i = 0; i < 140; i++)
+                    l1a_at[600 + 3 * i] = 1'b1;
+                l1a_at[1500] = 1'b1;
+                while (packet.size() < 100)
+                    @(posedge eth_clk);
+                ready_hold    = 1;
+                held_crossing = expected[0].crossing;
+                @(posedge eth_clk);
+                @(posedge eth_clk);
+                held_bytes    = packet.size();
+                wait_crossing(600 + 3 * 140 + 30);
+                ready_hold = 0;
+                ready_pct  = 100;
+                drain(1000);
+                check(held_crossing == 600 && held_bytes > 6 && held_bytes < EVENT_BYTES,
+                      $sformatf("event 0 held after %0d bytes", held_bytes));
+                check(carried_by(600) == 0 && carried_by(603) == 12 && carried_by(1500) == 0,
+                      $sformatf("drops carried by events 0, 1 and 140 %0d %0d %0d, expected 0 12 0",
+                                carried_by(600), carried_by(603), carried_by(1500)));
+
+                first = next_ttc + 10;
+                ready_hold = 1;
+                burst(first, SLOTS + 300);
+                wait_crossing(first + SLOTS + 320);
+                ready_hold = 0;
+                drain(1000);
+                check(carried_by(first) == 300 && carried_by(first + 1) == 0,
+                      $sformatf("300 drops carried by the held packet (%0d), none after (%0d)",
+                                carried_by(first), carried_by(first + 1)));
+                check(drops == 312 && flags_seen[0] == 2,
+                      "312 events dropped, two packets flagged");
+
+                steady = next_ttc + 10;
+                drops_before = drops;
+                quiet_after_free = 1'b1;
+                burst(steady, 3000);
+                wait_crossing(steady + 3010);
+                quiet_after_free = 1'b0;
+                wait_crossing(last_q);
+                drain(2000);
+                check(drops - drops_before > 2000 && open_windows > 0,
+                      $sformatf("%0d drops with the queue full, %0d count windows open",
+                                drops - drops_before, open_windows));
+                check(drop_times.size() == 0, "every drop carried by a packet");
                 check_registers();
             end
 
