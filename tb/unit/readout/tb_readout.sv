@@ -443,7 +443,7 @@ module tb_readout;
         repeat (carried)
             void'(drop_times.pop_front());
         drops_carried += carried;
-        carried_at[e.crossing] = carried;
+        carried_at[e.crossing] = decided ? carried : int'(got);
 
         want = carried;
         if (breaking == 2) begin
