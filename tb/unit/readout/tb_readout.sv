@@ -11,9 +11,11 @@ module tb_readout;
     // ------------------------------------------------------------------------
     // Settings
     // ------------------------------------------------------------------------
-    localparam int QMAX        = 60000;
-    localparam int EVENT_BYTES = 230;
-    localparam int SLOTS       = 128;
+    localparam int QMAX         = 60000;
+    localparam int EVENT_BYTES  = 230;
+    localparam int SLOTS        = 128;
+    localparam int CORE_HALF    = 4167;
+    localparam int FALL_ACCEPTS = 6;
 
     string scenario;
     int    seed;
@@ -30,6 +32,8 @@ module tb_readout;
             scenario = "random";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        // Wrong expectations: 1 crossing number, 2 dropped count one packet
+        // late, 3 flag bit 3 inverted
         if (!$value$plusargs("break=%d", breaking))
             breaking = 0;
         if (!$value$plusargs("eth_half=%d", eth_half))
@@ -54,7 +58,7 @@ module tb_readout;
     logic core_rst = 1'b1;
     logic eth_rst  = 1'b1;
 
-    always #4167 core_clk = !core_clk;
+    always #(CORE_HALF) core_clk = !core_clk;
 
     initial begin
         #1000;
@@ -189,15 +193,16 @@ module tb_readout;
     // ------------------------------------------------------------------------
     typedef struct {
         int       number;
+        int       crossing;
         byte      bytes [EVENT_BYTES];
-        bit       busy_known;
+        bit [2:0] busy_ticks;
+        bit       busy_either;
     } event_t;
 
     event_t expected [$];
     int     latency_now   = 400;
     int     model_number  = 0;
     int     model_ecr     = 0;
-    int     model_drops   = 0;
     bit     model_lost    = 1'b0;
     int     model_level   = 0;
     int     model_high    = 0;
@@ -210,6 +215,7 @@ module tb_readout;
     int     flushed       = 0;
     int     sent          = 0;
     int     flush_waiting = 0;
+    realtime drop_times [$];
 
     always @(posedge core_clk)
         core_cycle++;
@@ -233,13 +239,14 @@ module tb_readout;
         n = c - latency_now;
         all_running = 1'b1;
         e.number = model_number;
+        e.crossing = c;
         e.bytes[0] = byte'(model_ecr);
         e.bytes[1] = byte'(model_number >> 16);
         e.bytes[2] = byte'(model_number >> 8);
         e.bytes[3] = byte'(model_number);
         e.bytes[4] = byte'(bc_of[n] >> 8);
         e.bytes[5] = byte'(bc_of[n]);
-        e.bytes[7] = byte'(model_drops);
+        e.bytes[7] = 8'd0;
         for (int r = 0; r < 3; r++) begin
             int base;
             q = n - 1 + r;
@@ -256,9 +263,13 @@ module tb_readout;
                 for (int b = 0; b < 7; b++)
                     e.bytes[base + 60 + 7 * w + b] = byte'(word_of(q, w) >> (48 - 8 * b));
         end
-        e.busy_known = core_cycle - free_changed > 24;
-        e.bytes[6] = byte'({model_busy, !all_running, model_lost, model_drops != 0});
-        if (breaking != 0)
+        // Flag bit 3 is BUSY as the core edge that took ttc_l1a saw it, which
+        // is BUSY in tick 0. Where BUSY moves inside the crossing, the bit may
+        // take either value. The dropped count is set once the packet is seen.
+        e.busy_ticks  = busy_ticks;
+        e.busy_either = busy_ticks != 3'b000 && busy_ticks != 3'b111;
+        e.bytes[6] = byte'({busy_ticks[0], !all_running, model_lost, 1'b0});
+        if (breaking == 1)
             e.bytes[5] = e.bytes[5] ^ 8'h01;
     endfunction
 
@@ -275,13 +286,11 @@ module tb_readout;
             if (model_level < SLOTS) begin
                 build_event(q, e);
                 expected.push_back(e);
-                model_drops = 0;
                 model_lost  = 1'b0;
                 level_change(1);
             end else begin
                 drops++;
-                if (model_drops < 255)
-                    model_drops++;
+                drop_times.push_back($realtime);
             end
             model_number = (model_number + 1) % (1 << 24);
         end
@@ -305,6 +314,13 @@ module tb_readout;
     longint prev_tap_cycle = 0;
     int busy_checks = 0;
 
+    // BUSY in ticks 0 to 2 of the crossing whose TTC tap is driven now, read
+    // at this edge and the two before it
+    bit [1:0] busy_trail = 2'b00;
+    bit [2:0] busy_ticks = 3'b000;
+    bit [2:0] busy_ticks_at [QMAX];
+    bit       quiet_after_free = 1'b0;
+
     always @(posedge core_clk) begin
         tap_ttc_stb   <= 1'b0;
         tap_frame_stb <= 1'b0;
@@ -326,6 +342,13 @@ module tb_readout;
                 end
                 busy_before_prev = model_busy;
                 prev_tap_cycle   = core_cycle;
+                busy_ticks = {busy, busy_trail[0], busy_trail[1]};
+                busy_ticks_at[next_ttc] = busy_ticks;
+
+                // With the queue full, an accept within a few cycles of a
+                // freed slot may find it free or not, so none is driven there
+                if (quiet_after_free && core_cycle - free_changed <= 6)
+                    l1a_at[next_ttc] = 1'b0;
                 tap_ttc_stb <= 1'b1;
                 tap_bc      <= 12'(bc_of[next_ttc]);
                 tap_bcr     <= bcr_at[next_ttc];
@@ -351,6 +374,8 @@ module tb_readout;
             end
         end
 
+        busy_trail <= {busy_trail[0], busy};
+
         // BUSY as the unit counts it, in the cycle it takes the TTC tap
         ttc_late  <= tap_ttc_stb;
         if (ttc_late && busy)
@@ -371,9 +396,76 @@ module tb_readout;
     int        bcr_records = 0;
     int        cut_packets = 0;
 
+    // Dropped counts and flag bit 3 as seen
+    realtime   byte3_time    = 0;
+    realtime   byte5_time    = 0;
+    int        drops_carried = 0;
+    int        open_windows  = 0;
+    int        count_late    = 0;
+    int        carried_at [int];
+    int        flag_either   = 0;
+    int        flag3_at [int];
+    bit        fall_watch    = 1'b0;
+    int        fall_first    = 0;
+
+    // The sender takes the dropped count as it pushes header byte 5, which
+    // lies after the sink took byte 3 and before it takes byte 5. A drop
+    // needs up to four core and seven Ethernet cycles to reach that count.
+    task automatic expect_drops(inout event_t e);
+        realtime  lag;
+        int       least;
+        int       most;
+        int       carried;
+        int       want;
+        bit       decided;
+        bit [7:0] got;
+        lag   = 4 * 2 * CORE_HALF + 7 * 2 * eth_half;
+        least = 0;
+        most  = 0;
+        foreach (drop_times[i]) begin
+            if (drop_times[i] + lag < byte3_time)
+                least++;
+            if (drop_times[i] < byte5_time)
+                most++;
+        end
+        got = packet.size() > 7 ? packet[7] : 8'd0;
+        if (got != 8'd255) begin
+            decided = got >= least && got <= most;
+            carried = decided ? int'(got) : least;
+        end else begin
+            decided = least == most && least >= 255;
+            carried = least;
+        end
+        check(decided, $sformatf("event %0d dropped count %0d, expected %0d to %0d", e.number, got,
+                                 least, most));
+        if (least != most)
+            open_windows++;
+        repeat (carried)
+            void'(drop_times.pop_front());
+        drops_carried += carried;
+        carried_at[e.crossing] = decided ? carried : int'(got);
+
+        want = carried;
+        if (breaking == 2) begin
+            want = count_late;
+            count_late = carried;
+        end
+        e.bytes[7] = byte'(want > 255 ? 255 : want);
+        e.bytes[6][0] = want != 0;
+    endtask
+
+    function automatic int carried_by(input int crossing);
+        return carried_at.exists(crossing) ? carried_at[crossing] : -1;
+    endfunction
+
+    function automatic string ticks_text(input bit [2:0] ticks);
+        return $sformatf("%0d%0d%0d", ticks[0], ticks[1], ticks[2]);
+    endfunction
+
     task automatic check_packet();
         event_t e;
         int     differences;
+        bit     flag3;
         if (expected.size() == 0) begin
             check(1'b0, $sformatf("packet of %0d bytes with no event expected", packet.size()));
             return;
@@ -383,13 +475,24 @@ module tb_readout;
               $sformatf("event %0d has %0d bytes", e.number, packet.size()));
         check(packet_meta == {readout_mac, readout_ip, readout_dst_port, readout_src_port,
                               16'(EVENT_BYTES)}, $sformatf("event %0d meta", e.number));
+        expect_drops(e);
+
+        flag3 = packet.size() > 6 ? packet[6][3] : 1'b0;
+        flag3_at[e.crossing] = flag3;
+        if (e.busy_either)
+            flag_either++;
+        else
+            check(flag3 == (e.bytes[6][3] ^ (breaking == 3)),
+                  $sformatf("event %0d flag bit 3 is %0d, BUSY in ticks 0 to 2 of crossing %0d %s",
+                            e.number, flag3, e.crossing, ticks_text(e.busy_ticks)));
+
         differences = 0;
         for (int b = 0; b < EVENT_BYTES && b < packet.size(); b++) begin
             byte want;
             byte got;
             want = e.bytes[b];
             got  = packet[b];
-            if (b == 6 && !e.busy_known) begin
+            if (b == 6) begin
                 want[3] = 1'b0;
                 got[3]  = 1'b0;
             end
@@ -412,6 +515,13 @@ module tb_readout;
         sent++;
         level_change(-1);
         apply_flush();
+
+        // Accepts placed in the crossings around the fall of BUSY
+        if (fall_watch && model_level == mark_low_set) begin
+            fall_watch = 1'b0;
+            fall_first = next_ttc + 1;
+            burst(fall_first, FALL_ACCEPTS);
+        end
     endtask
 
     always @(posedge eth_clk) begin
@@ -431,6 +541,10 @@ module tb_readout;
             else
                 check(utx_meta == packet_meta, "meta held through the packet");
             packet.push_back(utx_data);
+            if (packet.size() == 4)
+                byte3_time = $realtime;
+            if (packet.size() == 6)
+                byte5_time = $realtime;
             if (utx_last) begin
                 check_packet();
                 packet.delete();
@@ -546,8 +660,8 @@ module tb_readout;
             apply_flush();
         model_number = 0;
         model_ecr    = 0;
-        model_drops  = 0;
         model_lost   = 1'b0;
+        drop_times.delete();
     endtask
 
     // Discarded slots are skipped after the packet in progress, one per
@@ -681,9 +795,9 @@ module tb_readout;
                 check_registers();
             end
 
-            // Ready held low until 140 events have arrived, so 128 are
-            // queued and 12 dropped, then drained; the next event carries
-            // the drop flag and count
+            // Ready held low until 140 accepts have been taken, so event 0
+            // waits at the port while 128 are queued and 12 dropped. Event 0
+            // is the next one sent and carries the drop flag and count.
             "full": begin
                 plan_base(12000);
                 for (int i = 0; i < 140; i++)
@@ -696,7 +810,115 @@ module tb_readout;
                 wait_crossing(last_q);
                 drain(2000);
                 check(drops == 12 && flags_seen[0] == 1, "12 events dropped and flagged once");
+                check(carried_by(600) == 12 && carried_by(11000) == 0,
+                      $sformatf("12 drops carried by event 0 (%0d) and none by event 140 (%0d)",
+                                carried_by(600), carried_by(11000)));
+                check(drop_times.size() == 0, "every drop carried by a packet");
                 check(busy_rises >= 1 && flags_seen[3] > 0, "BUSY asserted and flagged");
+                check_registers();
+            end
+
+            // Accepts in the two crossings before the one that raises the
+            // level above BUSY_HIGH, in that crossing (C) and in the three
+            // after it, while the sender is held. Then accepts in the six
+            // crossings after the slot that takes the level to BUSY_LOW is
+            // freed, which hold the fall of BUSY.
+            "busy_rise": begin
+                int rise;
+                plan_base(9000);
+                rise = 600 + 5 * mark_high_set + 20;
+                for (int i = 0; i < mark_high_set - 2; i++)
+                    l1a_at[600 + 5 * i] = 1'b1;
+                burst(rise - 2, 6);
+                ready_hold = 1;
+                wait_crossing(rise + 30);
+                fall_watch = mark_high_set - mark_low_set >= FALL_ACCEPTS;
+                check(fall_watch, "BUSY_HIGH at least 6 above BUSY_LOW");
+                ready_hold = 0;
+                ready_pct  = 100;
+                wait_crossing(last_q);
+                drain(2000);
+
+                for (int q = rise - 2; q <= rise + 1; q++) begin
+                    check(busy_ticks_at[q] == 3'b000,
+                          $sformatf("BUSY low in crossing C%0d", q - rise));
+                    check(flag3_at.exists(q) && flag3_at[q] == 1'b0,
+                          $sformatf("flag bit 3 clear for the accept of crossing C%0d", q - rise));
+                end
+                check(busy_ticks_at[rise + 2] == 3'b110,
+                      $sformatf("BUSY rises in tick 1 of crossing C+2, ticks 0 to 2 %s",
+                                ticks_text(busy_ticks_at[rise + 2])));
+                check(busy_ticks_at[rise + 3] == 3'b111 && flag3_at.exists(rise + 3)
+                      && flag3_at[rise + 3], "flag bit 3 set for the accept of crossing C+3");
+                if (flag3_at.exists(rise + 2))
+                    $display("flag bit 3 of the accept of crossing C+2 is %0d", flag3_at[rise + 2]);
+                for (int q = fall_first; q < fall_first + FALL_ACCEPTS; q++)
+                    if (flag3_at.exists(q))
+                        $display("crossing %0d, BUSY in ticks 0 to 2 %s, flag bit 3 %0d", q,
+                                 ticks_text(busy_ticks_at[q]), flag3_at[q]);
+                check(fall_first > 0 && busy_ticks_at[fall_first][0]
+                      && !busy_ticks_at[fall_first + FALL_ACCEPTS - 1][2],
+                      $sformatf("BUSY falls among the accepts from crossing %0d", fall_first));
+                check_registers();
+            end
+
+            // Drops while the sender is held in the middle of event 0 are
+            // carried by event 1, the next packet sent. More than 255 drops
+            // while a packet waits at the port before its first byte are
+            // carried by that packet as 255, and none by the one after. Then
+            // accepts in every crossing keep the queue full while packets
+            // leave, so drops fall on either side of their headers.
+            "held": begin
+                int first;
+                int held_crossing;
+                int held_bytes;
+                int steady;
+                int drops_before;
+                plan_base(30000);
+                for (int i = 0; i < 140; i++)
+                    l1a_at[600 + 3 * i] = 1'b1;
+                l1a_at[1500] = 1'b1;
+                while (packet.size() < 100)
+                    @(posedge eth_clk);
+                ready_hold    = 1;
+                held_crossing = expected[0].crossing;
+                @(posedge eth_clk);
+                @(posedge eth_clk);
+                held_bytes    = packet.size();
+                wait_crossing(600 + 3 * 140 + 30);
+                ready_hold = 0;
+                ready_pct  = 100;
+                drain(1000);
+                check(held_crossing == 600 && held_bytes > 6 && held_bytes < EVENT_BYTES,
+                      $sformatf("event 0 held after %0d bytes", held_bytes));
+                check(carried_by(600) == 0 && carried_by(603) == 12 && carried_by(1500) == 0,
+                      $sformatf("drops carried by events 0, 1 and 140 %0d %0d %0d, expected 0 12 0",
+                                carried_by(600), carried_by(603), carried_by(1500)));
+
+                first = next_ttc + 10;
+                ready_hold = 1;
+                burst(first, SLOTS + 300);
+                wait_crossing(first + SLOTS + 320);
+                ready_hold = 0;
+                drain(1000);
+                check(carried_by(first) == 300 && carried_by(first + 1) == 0,
+                      $sformatf("300 drops carried by the held packet (%0d), none after (%0d)",
+                                carried_by(first), carried_by(first + 1)));
+                check(drops == 312 && flags_seen[0] == 2,
+                      "312 events dropped, two packets flagged");
+
+                steady = next_ttc + 10;
+                drops_before = drops;
+                quiet_after_free = 1'b1;
+                burst(steady, 3000);
+                wait_crossing(steady + 3010);
+                quiet_after_free = 1'b0;
+                wait_crossing(last_q);
+                drain(2000);
+                check(drops - drops_before > 2000 && open_windows > 0,
+                      $sformatf("%0d drops with the queue full, %0d count windows open",
+                                drops - drops_before, open_windows));
+                check(drop_times.size() == 0, "every drop carried by a packet");
                 check_registers();
             end
 
@@ -761,6 +983,8 @@ module tb_readout;
         $display("packets %0d, BUSY checks %0d, flags %0d %0d %0d %0d, BCR records %0d",
                  packets_checked, busy_checks, flags_seen[0], flags_seen[1], flags_seen[2],
                  flags_seen[3], bcr_records);
+        $display("drops carried %0d, open count windows %0d, flag bit 3 at a BUSY change %0d",
+                 drops_carried, open_windows, flag_either);
         $display("tb_readout: %0d passed, %0d failed", passed, failed);
         $finish;
     end
