@@ -769,7 +769,10 @@ five core ticks and BUSY one tick later.
 
 An accept that finds all 128 slots taken is dropped whole. It is counted,
 and the next event sent sets flag bit 0 and carries the number of events
-dropped since the previous event sent, which saturates at 255.
+dropped since the previous event sent, which saturates at 255. The count of
+a packet is taken as its header byte 5 leaves the readout, so a drop that
+falls after that byte of a packet already under way goes with the packet
+after it.
 
 12.6 Event Packet
 -----------------
@@ -797,7 +800,7 @@ Bit  Set when
 0    An event was dropped since the previous event sent
 1    The crossing clock was lost since the previous event not dropped, or is lost
 2    The trigger was not running in at least one of the three crossings
-3    BUSY was asserted when the accept was taken
+3    BUSY was asserted at the core clock edge that sampled the accept
 ===  ===========================================================================
 
 Three crossing records follow the header, for crossings N - 1, N and N + 1

@@ -73,7 +73,7 @@ cfc02dd unless another commit is named.
 | Register replay rule model-checked before its RTL | Met | 8 configurations, no error, 4 min 57 s (runs/model-murphi.md, commit 7ab5a52); the engine model was not run again for the RTL's choices (known issue 15) |
 | RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models |
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
-| Readout of level-1 accepts through the pins | Met in simulation | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included (RTL of commit 7624548); the readout unit testbench still fails its three full runs on the dropped count (known issue 6); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
+| Readout of level-1 accepts through the pins | Met in simulation | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included (RTL of commit 7624548), and the readout unit testbench passes its 12 runs with scenarios around a BUSY rise and drops while the sender is held (commit f410f8a); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
@@ -149,9 +149,7 @@ and from reading the design.
    8,388,608 or more drops between two packets sent, possible only while
    the sender is held, would give a wrong count. Flag bit 3 takes BUSY as
    the edge that sampled ttc_l1a saw it, so an accept in the crossing in
-   which BUSY rises is not flagged. The readout unit testbench still
-   expects the count in the next event accepted, so its runs full,
-   full_marks_5_2 and full_marks_equal fail on events 0 and 140.
+   which BUSY rises is not flagged.
 7. The mon_counters check of a realigned plane takes the crossings it
    misses from the time its aligned flag was low, rounded to whole
    crossings. The link monitor judges no frame in a frame tick with the
