@@ -1,29 +1,31 @@
 # ----------------------------------------------------------------------------
-# floorplan.py  Placement regions of the plane links and translators
+# floorplan.py  Block RAM sites of the readout buffers
 # ----------------------------------------------------------------------------
-# Run by nextpnr-ecp5 with --pre-place. Each side's receivers and
-# translators are kept beside their I/O banks, so that their delay-scan
-# and buffer logic does not spread towards the road finder in the centre.
+# Run by nextpnr-ecp5 with --pre-place. The readout keeps 34 block RAMs of
+# 113 to 612 bits width side by side. Left to the placer they spread over
+# all four block RAM rows, and every address and data net of the buffers
+# then crosses the die. They are given consecutive sites of the row at
+# Y = 70 from X = 30, between the planes below and the fitters above.
 
-import re
+ROW = 70
+FIRST_X = 30
 
-LEFT  = (1, 2, 30, 94)
-RIGHT = (96, 2, 125, 94)
+sites = []
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "DP16KD":
+        loc = ctx.getBelLocation(bel)
+        if loc.y == ROW and loc.x >= FIRST_X:
+            sites.append((loc.x, loc.z, bel))
+sites.sort()
 
-ctx.createRectangularRegion("links_left",  *LEFT)
-ctx.createRectangularRegion("links_right", *RIGHT)
-
-plane = re.compile(r"^u_core\.g_(plane|translate)\[(\d)\]\.")
-counts = {"links_left": 0, "links_right": 0}
+names = []
 for name, cell in ctx.cells:
-    match = plane.match(name)
-    if match:
-        region = "links_left" if int(match.group(2)) < 4 else "links_right"
-    elif name.startswith("u_link_tx."):
-        region = "links_right"
-    else:
-        continue
-    ctx.constrainCellToRegion(name, region)
-    counts[region] += 1
+    if cell.type == "DP16KD" and name.startswith("u_readout."):
+        names.append(name)
+names.sort()
 
-print("floorplan: %d cells left, %d cells right" % (counts["links_left"], counts["links_right"]))
+if len(names) > len(sites):
+    raise SystemExit("floorplan: %d readout block RAMs for %d sites" % (len(names), len(sites)))
+for name, site in zip(names, sites):
+    ctx.cells[name].setAttr("BEL", site[2])
+print("floorplan: %d readout block RAMs from %s to %s" % (len(names), sites[0][2], sites[len(names) - 1][2]))

@@ -8,13 +8,13 @@ shift
 seeds=("$@")
 source <(sed -n 's/^\([A-Z_]*\) *:= *\(.*\)$/\1="\2"/p' flow/settings.mk)
 
-stage=$(python3 scripts/keyed.py pnr --in "$synth/mmtp_top.json" constr/mmtp.lpf flow/settings.mk flow/pnr.sh -- \
+stage=$(python3 scripts/keyed.py pnr --in "$synth/mmtp_top.json" constr/mmtp.lpf flow/settings.mk flow/pnr.sh flow/floorplan.py -- \
     bash -c '
         source <(sed -n "s/^\([A-Z_]*\) *:= *\(.*\)$/\1=\"\2\"/p" flow/settings.mk)
         for seed in '"${seeds[*]}"'; do
             mkdir -p "$STAGE/seed$seed"
             ( nextpnr-ecp5 $DEVICE_FLAGS --json '"$synth"'/mmtp_top.json --lpf constr/mmtp.lpf \
-                  --placer $PNR_PLACER --seed $seed \
+                  --placer $PNR_PLACER --seed $seed --pre-place flow/floorplan.py \
                   --report "$STAGE/seed$seed/report.json" \
                   --sdf "$STAGE/seed$seed/routed.sdf" \
                   --write "$STAGE/seed$seed/routed.json" \
