@@ -39,3 +39,14 @@ up to the unmasking that follows the first BCR, are not compared. The Ethernet p
 the monitoring carry no traffic in this run. The block RAM models of 1, 2
 and 4 bits were checked by this comparison only (the receive buffers use a
 4-bit write port), not by a test of their own.
+
+## 4 Netlist with Rebuilt Carry Chains
+
+`make smoke` was run again at commit 2f7ac10, whose synthesis rebuilds
+every carry chain before packing (runs/area-carry.md) and writes the
+simulation netlist from the rebuilt design. Both parts passed. The RTL run
+gave the same figures as above, and the netlist run compared 512 crossings
+with 321 model candidates, no crossing differing (build 377 s, simulation
+106 s). The first attempt at e22618b did not build, because the netlist
+tied open sum outputs to x, which Verilator refuses as a short; the
+simulation netlist now gives every open output a net of its own.
