@@ -68,22 +68,27 @@ module mmtp_finder_vote
     // ------------------------------------------------------------------------
     // Each chunk also carries the first REACH roads of the next one, so the
     // fired window of chunk k is complete as soon as chunk k is voted.
+    // D(N - 1) of the chunk roads is cleared with C(N, k) as it is loaded,
+    // because carry_now holds C(N, k) in exactly that tick. The vote then
+    // sees M(N) or D(N) alone as the repeat rule asks. The look-ahead roads
+    // stay unmasked, because their carry comes one tick later.
     logic [WIDTH-1:0] map_q   [NPLANE];
     logic [WIDTH-1:0] prev_d1 [NPLANE];
     logic [WIDTH-1:0] prev_d2 [NPLANE];
     logic [WIDTH-1:0] prev_q  [NPLANE];
+    logic [CHUNK-1:0] carry_now;
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++) begin
             map_q[p]   <= dmap[p];
             prev_d1[p] <= map_q[p];
             prev_d2[p] <= prev_d1[p];
-            prev_q[p]  <= prev_d2[p];
+            prev_q[p]  <= prev_d2[p] & {{REACH{1'b1}}, ~carry_now};
         end
     end
 
     // ------------------------------------------------------------------------
-    // Votes of D(N) | D(N-1) and of D(N) alone
+    // Vote of the masked map, and of D(N) alone for the look-ahead roads
     // ------------------------------------------------------------------------
     // Both votes take three LUT levels and are registered, because the
     // plane maps and the window logic both sit a long route away.
@@ -94,47 +99,57 @@ module mmtp_finder_vote
         logic [WIDTH-1:0] uv_one_ok;
     } vote_part_t;
 
-    logic [WIDTH-1:0] merged_planes [NPLANE];
-    vote_part_t       merged_part;
-    vote_part_t       alone_part;
-    vote_part_t       merged_q;
-    vote_part_t       alone_q;
+    typedef struct packed {
+        logic [REACH-1:0] x_ok;
+        logic [REACH-1:0] uv_mid_ok;
+        logic [REACH-1:0] uv_four_ok;
+        logic [REACH-1:0] uv_one_ok;
+    } ahead_part_t;
+
+    logic [WIDTH-1:0] vote_planes  [NPLANE];
+    logic [REACH-1:0] ahead_planes [NPLANE];
+    vote_part_t       vote_part;
+    ahead_part_t      ahead_part;
+    vote_part_t       vote_q;
+    ahead_part_t      ahead_q;
 
     always_comb
-        for (int p = 0; p < NPLANE; p++)
-            merged_planes[p] = map_q[p] | prev_q[p];
+        for (int p = 0; p < NPLANE; p++) begin
+            vote_planes[p]  = map_q[p] | prev_q[p];
+            ahead_planes[p] = map_q[p][CHUNK +: REACH];
+        end
 
-    mmtp_finder_coinc #(.ROADS(WIDTH), .GROUPS(GROUPS)) u_merged (
-        .planes     (merged_planes),
+    mmtp_finder_coinc #(.ROADS(WIDTH), .GROUPS(GROUPS)) u_vote (
+        .planes     (vote_planes),
         .x_ge3      (x_ge3_g),
         .x_ge4      (x_ge4_g),
         .uv_ge2     (uv_ge2_g),
         .uv_ge3     (uv_ge3_g),
         .uv_ge4     (uv_ge4_g),
         .both_uv    (both_uv_g),
-        .x_ok       (merged_part.x_ok),
-        .uv_mid_ok  (merged_part.uv_mid_ok),
-        .uv_four_ok (merged_part.uv_four_ok),
-        .uv_one_ok  (merged_part.uv_one_ok)
+        .x_ok       (vote_part.x_ok),
+        .uv_mid_ok  (vote_part.uv_mid_ok),
+        .uv_four_ok (vote_part.uv_four_ok),
+        .uv_one_ok  (vote_part.uv_one_ok)
     );
 
-    mmtp_finder_coinc #(.ROADS(WIDTH), .GROUPS(GROUPS)) u_alone (
-        .planes     (map_q),
-        .x_ge3      (x_ge3_g),
-        .x_ge4      (x_ge4_g),
-        .uv_ge2     (uv_ge2_g),
-        .uv_ge3     (uv_ge3_g),
-        .uv_ge4     (uv_ge4_g),
-        .both_uv    (both_uv_g),
-        .x_ok       (alone_part.x_ok),
-        .uv_mid_ok  (alone_part.uv_mid_ok),
-        .uv_four_ok (alone_part.uv_four_ok),
-        .uv_one_ok  (alone_part.uv_one_ok)
+    mmtp_finder_coinc #(.ROADS(REACH), .GROUPS(1)) u_ahead (
+        .planes     (ahead_planes),
+        .x_ge3      (x_ge3_g[GROUPS-1]),
+        .x_ge4      (x_ge4_g[GROUPS-1]),
+        .uv_ge2     (uv_ge2_g[GROUPS-1]),
+        .uv_ge3     (uv_ge3_g[GROUPS-1]),
+        .uv_ge4     (uv_ge4_g[GROUPS-1]),
+        .both_uv    (both_uv_g[GROUPS-1]),
+        .x_ok       (ahead_part.x_ok),
+        .uv_mid_ok  (ahead_part.uv_mid_ok),
+        .uv_four_ok (ahead_part.uv_four_ok),
+        .uv_one_ok  (ahead_part.uv_one_ok)
     );
 
     always_ff @(posedge clk) begin
-        merged_q <= merged_part;
-        alone_q  <= alone_part;
+        vote_q  <= vote_part;
+        ahead_q <= ahead_part;
     end
 
     // ------------------------------------------------------------------------
@@ -143,32 +158,29 @@ module mmtp_finder_vote
     // One chunk is voted per tick. The carry masks form a stream of their
     // own, each computed in the window tick of the crossing before, so when
     // chunk k of N is completed here C(N, k) is one stage down and C(N, k + 1)
-    // of its look-ahead roads has just been registered. The fired bit
-    // F = C ? alone : merged is formed and registered, and the window of
-    // chunk k is read in the next tick with the top of chunk k - 1 one tick
-    // older. At the crossing edges the outer roads are unused positions of
-    // chunk 2 and read as zero.
+    // of its look-ahead roads has just been registered. The chunk roads have
+    // had C(N, k) applied to their map already, and the look-ahead roads take
+    // F = C ? alone : merged. The window of chunk k is read in the next tick
+    // with the top of chunk k - 1 one tick older. At the crossing edges the
+    // outer roads are unused positions of chunk 2 and read as zero.
     logic [WIDTH-1:0] fire_q;
     logic [REACH-1:0] fire_d1;
     logic [CHUNK-1:0] carry_q;
     logic [CHUNK-1:0] carry_d1;
     logic [CHUNK-1:0] carry_d2;
-    logic [CHUNK-1:0] carry_now;
 
     // The four conditions are combined before the loop, because Icarus
     // cannot index a struct field with a loop variable
-    logic [WIDTH-1:0] merged_ok;
-    logic [WIDTH-1:0] alone_ok;
+    logic [WIDTH-1:0] vote_ok;
+    logic [REACH-1:0] ahead_ok;
 
-    assign merged_ok = merged_q.x_ok & merged_q.uv_mid_ok & merged_q.uv_four_ok & merged_q.uv_one_ok;
-    assign alone_ok  = alone_q.x_ok & alone_q.uv_mid_ok & alone_q.uv_four_ok & alone_q.uv_one_ok;
+    assign vote_ok  = vote_q.x_ok & vote_q.uv_mid_ok & vote_q.uv_four_ok & vote_q.uv_one_ok;
+    assign ahead_ok = ahead_q.x_ok & ahead_q.uv_mid_ok & ahead_q.uv_four_ok & ahead_q.uv_one_ok;
 
     always_ff @(posedge clk) begin
-        for (int r = 0; r < WIDTH; r++) begin
-            logic carry;
-            carry      = r < CHUNK ? carry_d1[r] : carry_q[r - CHUNK];
-            fire_q[r] <= carry ? alone_ok[r] : merged_ok[r];
-        end
+        fire_q[CHUNK-1:0] <= vote_ok[CHUNK-1:0];
+        for (int r = 0; r < REACH; r++)
+            fire_q[CHUNK + r] <= carry_q[r] ? ahead_ok[r] : vote_ok[CHUNK + r];
         fire_d1  <= fire_q[CHUNK-1 -: REACH];
         carry_q  <= carry_now;
         carry_d1 <= carry_q;
