@@ -156,13 +156,13 @@ module mmtp_finder_vote
     // Repeat rule
     // ------------------------------------------------------------------------
     // One chunk is voted per tick. The carry masks form a stream of their
-    // own, each computed in the window tick of the crossing before, so when
-    // chunk k of N is completed here C(N, k) is one stage down and C(N, k + 1)
-    // of its look-ahead roads has just been registered. The chunk roads have
-    // had C(N, k) applied to their map already, and the look-ahead roads take
-    // F = C ? alone : merged. The window of chunk k is read in the next tick
-    // with the top of chunk k - 1 one tick older. At the crossing edges the
-    // outer roads are unused positions of chunk 2 and read as zero.
+    // own, each computed in the window tick of the crossing before. The
+    // chunk roads had C(N, k) applied to their map on loading. The look-ahead
+    // roads take F = C ? alone : merged with C(N, k + 1), which has just been
+    // registered when chunk k of N is completed here. The window of chunk k
+    // is read in the next tick with the top of chunk k - 1 one tick older. At
+    // the crossing edges the outer roads are unused positions of chunk 2 and
+    // read as zero.
     logic [WIDTH-1:0] fire_q;
     logic [REACH-1:0] fire_d1;
     logic [CHUNK-1:0] carry_q;
