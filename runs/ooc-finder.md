@@ -18,8 +18,8 @@ The finder works on 512 roads in three chunks of 192, one chunk per tick, so eac
 | 1    | Row and column decode of slots 0 and 1, arithmetic of slots 2 and 3   |
 | 2    | Decode of slots 2 and 3, four slots into the hold                     |
 | 3    | Dilated map of chunk 0 and 7 look-ahead roads, registered at the vote |
-| 4    | Two votes, D(N) OR D(N-1) and D(N) alone, three LUT levels            |
-| 5    | Repeat rule, F = C ? alone : merged                                   |
+| 4    | Vote of D(N) OR (D(N-1) AND NOT C), three LUT levels (see below)      |
+| 5    | Fired bit registered, look-ahead roads F = C ? alone : merged         |
 | 6    | Carry mask C(N+1) by dilation, run reduction first stage              |
 | 7    | Run reduction second stage (chunk 2 in tick 9 loads all quarters)     |
 | 10   | Road 0 of each quarter picked, partial counts                         |
@@ -114,3 +114,8 @@ The unit test (`tb/unit/finder/run.sh`) found three faults in these steps, and a
 ## 6 Not Checked
 
 The synthesized netlist was not simulated, so the unit testbench covers the RTL only. The timing figures are out of context. The wrapper registers are placed freely rather than at the transport stages from the die edges, and neither the routing to the fitters nor the placement next to the other units was timed. The flat synthesis of the whole design keeps neither the unit boundaries nor the kept levels from ABC9, and on the final RTL it left seed 3 at 159.72 MHz. Seeds other than those listed were not run.
+
+Since commit 5aa5bb5 the map of crossing N - 1 is cleared with the carry
+mask C as it is loaded in tick 3, so tick 4 holds one vote per chunk road,
+and only the 7 look-ahead roads keep both votes and the select of tick 5
+(runs/area-finder-vote.md).
