@@ -65,6 +65,7 @@ same script with the change named, and packed by `nextpnr-ecp5 --pack-only`.
 | Adders of up to 6 bits in LUT4s                  | cfc02dd | 56,478 | 6,789 | 72,853      | 0              |
 | Adders of up to 8 bits in LUT4s (not taken)      | cfc02dd | 57,329 | 6,380 | 72,784      | 0              |
 | Bus and monitor changes, up to 6 bits in LUT4s   | bc05ef3 | 56,102 | 6,491 | 71,691      | 0              |
+| Readout fixes, one vote per finder road          | 3709ecb | 54,249 | 6,527 | 69,908      | 0              |
 
 Wide LUTs (PFUMX and L6MUX21) gave 3,067 more cells, because ABC9 then
 builds five- and six-input functions of two LUT4 each. Eight bits in LUT4s
