@@ -24,6 +24,9 @@ UNITS = [
     (r"^u_core\.g_plane\[[4-7]\]\.", (20, 120, 60),  "planes 5-8"),
     (r"^u_core\.g_translate\[\d\]\.", (120, 200, 200), "translators"),
     (r"^u_link_tx\.",               (240, 100, 180), "transmit link"),
+    (r"^u_readout\.",               (250, 230, 60),  "readout"),
+    (r"^u_monitoring\.",            (140, 90, 40),   "monitoring"),
+    (r"^u_(eth|regproto|fabric|regs)\.", (40, 40, 40), "Ethernet, protocol and bus"),
     (r".",                          (120, 120, 120), "other"),
 ]
 
