@@ -43,25 +43,40 @@ endmodule
 // Reset synchronizer
 // ----------------------------------------------------------------------------
 // Asserts at once, also with the clock stopped, and releases on the
-// STAGES-th clock edge after the request falls.
+// STAGES-th clock edge after the request falls. The last stage is built
+// COPIES times, each copy fed by the stage before it, so that every unit
+// gets its own release flip-flop and all copies release on the same edge.
+// The copies are kept because synthesis would merge them into one.
 module mmtp_sync_reset #(
-    parameter int STAGES = 3
+    parameter int STAGES = 3,
+    parameter int COPIES = 1
 ) (
-    input  wire  clk,
-    input  wire  rst_in,
-    output logic rst_out
+    input  wire               clk,
+    input  wire               rst_in,
+    output logic [COPIES-1:0] rst_out
 );
 
-    (* async_reg = "true" *) logic [STAGES-1:0] chain;
+    (* async_reg = "true" *) logic [STAGES-2:0] chain;
 
     always_ff @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= '1;
         else
-            chain <= {chain[STAGES-2:0], 1'b0};
+            chain <= (STAGES-1)'({chain, 1'b0});
     end
 
-    assign rst_out = chain[STAGES - 1];
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy
+        (* async_reg = "true", keep *) logic last;
+
+        (* keep *) always_ff @(posedge clk or posedge rst_in) begin
+            if (rst_in)
+                last <= 1'b1;
+            else
+                last <= chain[STAGES - 2];
+        end
+
+        assign rst_out[c] = last;
+    end
 
 endmodule
 
