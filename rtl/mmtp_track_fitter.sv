@@ -96,6 +96,10 @@ module mmtp_track_fitter
     // A read is held the same way and uses the write port of its block in a
     // phase-2 tick without a write, or at once in reset, so lookups are never
     // delayed and a read pending across a reset is still answered.
+    //
+    // The held requests are kept in every fitter. The four fitters see the
+    // same bus, so synthesis would merge them and build one set of write
+    // enables in the middle of the die for all four tables.
     /* verilator lint_off UNUSEDSIGNAL */
     table_wr_t write_hold;
     table_rd_t read_hold;
@@ -112,7 +116,7 @@ module mmtp_track_fitter
     wire logic kt_page   = table_rd.addr[23:6] == 18'h00804;
     wire logic roi_page  = table_rd.addr[23:12] == 12'h021;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         if (table_wr.we) begin
             write_hold    <= table_wr;
             write_pending <= 1'b1;
@@ -129,7 +133,7 @@ module mmtp_track_fitter
     wire logic kt_we     = write_now && write_hold.addr[23:6] == 18'h00804;
     wire logic roi_we    = write_now && write_hold.addr[23:12] == 12'h021;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         if (table_rd.re && (coef_page || kt_page || roi_page)) begin
             read_hold    <= table_rd;
             read_pending <= 1'b1;
