@@ -22,10 +22,10 @@ module mmtp_core
     input  wire  [31:0]  link_rx,
     input  wire          rxl_eclk,
     input  wire          rxl_sclk,
-    input  wire          rxl_rst,
+    input  wire  [3:0]   rxl_rst,
     input  wire          rxr_eclk,
     input  wire          rxr_sclk,
-    input  wire          rxr_rst,
+    input  wire  [3:0]   rxr_rst,
 
     // Configuration, core domain
     input  trig_cfg_t    trig_cfg,
@@ -184,7 +184,108 @@ module mmtp_core
             live_rst <= 1'b0;
     end
 
-    assign datapath_live = !live_rst;
+    // ------------------------------------------------------------------------
+    // Local copies of the hold and the phase
+    // ------------------------------------------------------------------------
+    // Every unit takes the hold and its tick phase from its own flip-flops,
+    // which are copies of live_rst and of the phase with the same D logic.
+    // They are kept, because synthesis would otherwise merge the copies and
+    // the logic behind them into one LUT driving units across the die.
+    logic [NPLANE-1:0]   live_plane;
+    logic [NPLANE-1:0]   live_translate;
+    logic [NQUARTER-1:0] live_fit;
+    logic                live_finder;
+    logic                live_store;
+    logic                live_select;
+    logic                live_tap;
+    logic                live_status;
+    logic [1:0]          phase_plane [NPLANE];
+
+    for (genvar p = 0; p < NPLANE; p++) begin : g_plane_copy
+        (* keep *) always_ff @(posedge clk) begin
+            if (rst || !phase_found)
+                live_plane[p] <= 1'b1;
+            else if (phase_next == 2'd0)
+                live_plane[p] <= 1'b0;
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+            if (rst || !phase_found)
+                live_translate[p] <= 1'b1;
+            else if (phase_next == 2'd0)
+                live_translate[p] <= 1'b0;
+        end
+
+        /* verilator lint_off PROCASSINIT */
+        (* keep *) logic [1:0] phase_copy = 2'd0;
+        /* verilator lint_on PROCASSINIT */
+
+        (* keep *) always_ff @(posedge clk)
+            phase_copy <= phase_next;
+
+        assign phase_plane[p] = phase_copy;
+    end
+
+    for (genvar q = 0; q < NQUARTER; q++) begin : g_fit_copy
+        (* keep *) always_ff @(posedge clk) begin
+            if (rst || !phase_found)
+                live_fit[q] <= 1'b1;
+            else if (phase_next == 2'd0)
+                live_fit[q] <= 1'b0;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (rst || !phase_found) begin
+            live_finder <= 1'b1;
+            live_store  <= 1'b1;
+            live_select <= 1'b1;
+            live_tap    <= 1'b1;
+            live_status <= 1'b1;
+        end else if (phase_next == 2'd0) begin
+            live_finder <= 1'b0;
+            live_store  <= 1'b0;
+            live_select <= 1'b0;
+            live_tap    <= 1'b0;
+            live_status <= 1'b0;
+        end
+    end
+
+    assign datapath_live = !live_status;
+
+    // The finder, the store, the fitters and the selection take their phase
+    // from a line that delays the phase by the latencies of the units ahead
+    // of them. The line has no reset, as the unit pipelines, and a
+    // simulation check compares every copy with the phase the unit before
+    // it sends.
+    localparam int HIT_DELAY  = RX_LATENCY + TRANSLATE_LATENCY;
+    localparam int ROAD_DELAY = HIT_DELAY + FINDER_LATENCY;
+    localparam int FIT_DELAY  = ROAD_DELAY + FITTER_LATENCY;
+
+    logic [1:0] phase_line [1:FIT_DELAY - 1];
+    logic [1:0] phase_finder;
+    logic [1:0] phase_store;
+    logic [1:0] phase_fit [NQUARTER];
+    logic [1:0] phase_select;
+    logic [1:0] phase_monitor;
+
+    always_ff @(posedge clk) begin
+        phase_line[1] <= phase;
+        for (int k = 2; k < FIT_DELAY; k++)
+            phase_line[k] <= phase_line[k - 1];
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        phase_finder  <= phase_line[HIT_DELAY - 1];
+        phase_store   <= phase_line[HIT_DELAY - 1];
+        phase_select  <= phase_line[FIT_DELAY - 1];
+        phase_monitor <= phase_line[FIT_DELAY - 1];
+    end
+
+    for (genvar q = 0; q < NQUARTER; q++) begin : g_fit_phase
+        (* keep *) always_ff @(posedge clk)
+            phase_fit[q] <= phase_line[ROAD_DELAY - 1];
+    end
 
     // ------------------------------------------------------------------------
     // Crossing clock state
@@ -316,11 +417,11 @@ module mmtp_core
         ) u_plane (
             .eclk           (p < 4 ? rxl_eclk : rxr_eclk),
             .sclk           (p < 4 ? rxl_sclk : rxr_sclk),
-            .rx_rst         (p < 4 ? rxl_rst : rxr_rst),
+            .rx_rst         (p < 4 ? rxl_rst[p % 4] : rxr_rst[p % 4]),
             .lane           (link_rx[NLANE * p +: NLANE]),
             .clk            (clk),
-            .rst            (live_rst),
-            .phase          (phase),
+            .rst            (live_plane[p]),
+            .phase          (phase_plane[p]),
             .read_bc        (read_bc),
             .plane_enable   (plane_enable[p] && !lost_seen),
             .mask_bad       (mask_bad),
@@ -351,7 +452,7 @@ module mmtp_core
 
     assign probe_present     = plane_ok;
     assign probe_present_bc  = plane_bc[0];
-    assign probe_present_stb = plane_phase[0] == 2'd0 && !live_rst;
+    assign probe_present_stb = plane_phase[0] == 2'd0 && !live_tap;
 
     // ------------------------------------------------------------------------
     // Translators
@@ -396,7 +497,7 @@ module mmtp_core
             .TABLE_FILE ({TABLE_DIR, "/trans_p", DIGIT, ".hex"})
         ) u_translator (
             .clk           (clk),
-            .rst           (live_rst),
+            .rst           (live_translate[p]),
             .phase         (plane_phase[p]),
             .bc            (plane_bc[p]),
             .frame         (plane_frame[p]),
@@ -425,9 +526,9 @@ module mmtp_core
 
     mmtp_road_finder u_finder (
         .clk            (clk),
-        .rst            (live_rst),
+        .rst            (live_finder),
         .cfg            (trig_cfg),
-        .in_phase       (hit_phase[0]),
+        .in_phase       (phase_finder),
         .hit_in         (hits),
         .out_phase      (road_phase),
         .sel_out        (roads),
@@ -438,8 +539,8 @@ module mmtp_core
         .DELAY (FINDER_LATENCY + FITTER_HIT_LAG)
     ) u_store (
         .clk         (clk),
-        .rst         (live_rst),
-        .in_phase    (hit_phase[0]),
+        .rst         (live_store),
+        .in_phase    (phase_store),
         .hit_in      (hits),
         .cur         (cur),
         .prev        (prev)
@@ -465,11 +566,11 @@ module mmtp_core
             .ROI_INIT  ({TABLE_DIR, "/roi.hex"})
         ) u_fitter (
             .clk          (clk),
-            .rst          (live_rst),
+            .rst          (live_fit[q]),
             .cfg          (trig_cfg),
             .table_wr     (table_wr),
             .table_rd     (table_rd),
-            .in_phase     (road_phase),
+            .in_phase     (phase_fit[q]),
             .road_in      (roads[q]),
             .cur          (cur),
             .prev         (prev),
@@ -491,8 +592,8 @@ module mmtp_core
 
     mmtp_cand_select u_select (
         .clk       (clk),
-        .rst       (live_rst),
-        .in_phase  (fit_phase[0]),
+        .rst       (live_select),
+        .in_phase  (phase_select),
         .in_bc     (number_line[FIT_TICK / 3 - 1]),
         .fit_in    (fits),
         .out_phase (word_phase),
@@ -523,7 +624,7 @@ module mmtp_core
     // frames in the tick where the translators take them, and the words with
     // their write into the transmit buffer.
     always_ff @(posedge clk) begin
-        tap_ttc_stb <= !live_rst && phase == 2'd2;
+        tap_ttc_stb <= !live_tap && phase == 2'd2;
         tap_bcr     <= bcr_sync;
         {tap_l1a, tap_ecr} <= ttc_sync;
         tap_bc      <= bcr_sync ? bcr_offset : number_line[0] + 12'd1;
@@ -545,7 +646,7 @@ module mmtp_core
 
     assign mon_masked    = plane_masked;
     assign mon_aligned   = plane_aligned;
-    assign mon_fit_phase = fit_phase[0];
+    assign mon_fit_phase = phase_monitor;
     assign mon_lost      = lost_seen;
 
     // ------------------------------------------------------------------------
@@ -566,6 +667,25 @@ module mmtp_core
                 || g_fit[0].u_fitter.HIT_LAG != FITTER_HIT_LAG
                 || u_select.LATENCY != SELECT_LATENCY)
             $fatal(1, "mmtp_core: unit latencies differ from the schedule");
+    end
+
+    // Phase copies against the phase of the unit before
+    always @(posedge clk) begin
+        if (!$isunknown(hit_phase[0]) && !$isunknown(phase_finder)
+                && (phase_finder != hit_phase[0] || phase_store != hit_phase[0]))
+            $fatal(1, "mmtp_core: hit phase copy differs from the translators");
+        for (int q = 0; q < NQUARTER; q++)
+            if (!$isunknown(road_phase) && !$isunknown(phase_fit[q]) && phase_fit[q] != road_phase)
+                $fatal(1, "mmtp_core: road phase copy differs from the finder");
+        if (!$isunknown(fit_phase[0]) && !$isunknown(phase_select)
+                && (phase_select != fit_phase[0] || phase_monitor != fit_phase[0]))
+            $fatal(1, "mmtp_core: fit phase copy differs from the fitters");
+        for (int p = 0; p < NPLANE; p++)
+            if (phase_plane[p] != phase || live_plane[p] != live_rst || live_translate[p] != live_rst)
+                $fatal(1, "mmtp_core: plane copy differs from the core");
+        if (live_fit != {NQUARTER{live_rst}}
+                || {live_finder, live_store, live_select, live_tap, live_status} != {5{live_rst}})
+            $fatal(1, "mmtp_core: hold copy differs from the core");
     end
 `endif
 

@@ -69,21 +69,26 @@ module mmtp_link_tx
     // ------------------------------------------------------------------------
     // Transmit domain
     // ------------------------------------------------------------------------
-    logic tx_rst;
+    logic tx_rst_settings;
+    logic tx_rst_read;
+    logic tx_rst_lock;
+    logic tx_rst_grid;
     logic accepted_tx;
     logic want_tx;
     logic stop_tx;
     logic [1:0] tick_tx;
 
-    mmtp_sync_reset tx_reset_sync (
+    // One release flip-flop for each group of the transmit logic, so that
+    // no gate on the reset is shared across the unit
+    mmtp_sync_reset #(.COPIES(4)) tx_reset_sync (
         .clk     (sclk),
         .rst_in  (div_rst),
-        .rst_out (tx_rst)
+        .rst_out ({tx_rst_grid, tx_rst_lock, tx_rst_read, tx_rst_settings})
     );
 
     mmtp_sync_bit #(.WIDTH(5), .STAGES(2)) tx_settings (
         .clk (sclk),
-        .rst (tx_rst),
+        .rst (tx_rst_settings),
         .d   ({stop_req, accepted, phase_want, marker_tick}),
         .q   ({stop_tx, accepted_tx, want_tx, tick_tx})
     );
@@ -114,7 +119,7 @@ module mmtp_link_tx
     logic detect;
     logic measured;
 
-    assign detect   = !tx_rst && (seen_fall || seen_rise) && !seen_last;
+    assign detect   = !tx_rst_lock && (seen_fall || seen_rise) && !seen_last;
     assign measured = !seen_fall;
 
     // ------------------------------------------------------------------------
@@ -160,7 +165,7 @@ module mmtp_link_tx
     assign entry = accepted_tx && !stop_tx ? buffer[read_addr] : {IDLE_WORD, IDLE_WORD};
 
     always_ff @(posedge sclk) begin
-        if (tx_rst) begin
+        if (tx_rst_read) begin
             slot      <= '0;
             base      <= '0;
             read_addr <= '0;
@@ -189,7 +194,7 @@ module mmtp_link_tx
     logic       locked_tx;
 
     always_ff @(posedge sclk) begin
-        if (tx_rst) begin
+        if (tx_rst_lock) begin
             quiet      <= '0;
             agreed     <= '0;
             phase_held <= 1'b0;
@@ -208,10 +213,10 @@ module mmtp_link_tx
     end
 
     always_ff @(posedge sclk)
-        locked_tx <= !tx_rst && agreed == 2'd2;
+        locked_tx <= !tx_rst_lock && agreed == 2'd2;
 
     // Status for the bus, transmit domain
-    assign tx_status = {tx_rst, locked_tx, phase_held, want_tx, accepted_tx};
+    assign tx_status = {tx_rst_lock, locked_tx, phase_held, want_tx, accepted_tx};
 
     // ------------------------------------------------------------------------
     // Output enable
@@ -230,10 +235,10 @@ module mmtp_link_tx
     logic       on_grid;
     logic [1:0] idle_loads;
 
-    assign grid_ok = !tx_rst && agreed == 2'd2 && phase_held == want_tx;
+    assign grid_ok = !tx_rst_grid && agreed == 2'd2 && phase_held == want_tx;
 
     always_ff @(posedge sclk) begin
-        if (tx_rst || !stop_tx)
+        if (tx_rst_grid || !stop_tx)
             idle_loads <= '0;
         else if ((slot == 3'd6 || slot == 3'd2) && idle_loads != 2'd2)
             idle_loads <= idle_loads + 2'd1;
@@ -247,7 +252,7 @@ module mmtp_link_tx
     end
 
     always_ff @(posedge sclk)
-        stopped <= tx_rst || (stop_tx && !on_grid);
+        stopped <= tx_rst_grid || (stop_tx && !on_grid);
 
     // ------------------------------------------------------------------------
     // Serializers

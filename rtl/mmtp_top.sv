@@ -139,16 +139,39 @@ module mmtp_top
         .eth_hold    (eth_hold)
     );
 
-    logic core_rst, rxl_rst, rxr_rst, eth_rst;
+    // Every unit gets its own copy of the last synchronizer stage. The
+    // copies release on the same edge, so a bridge still refuses exactly as
+    // long as the logic behind it is held.
+    localparam int CORE_REGS       = 0;
+    localparam int CORE_BRIDGE     = 1;
+    localparam int CORE_BUS        = 2;
+    localparam int CORE_ALIGN      = 3;
+    localparam int CORE_TRIGGER    = 4;
+    localparam int CORE_READOUT    = 5;
+    localparam int CORE_MONITOR    = 6;
 
-    mmtp_sync_reset core_reset_sync (.clk(core_clk), .rst_in(core_hold), .rst_out(core_rst));
-    mmtp_sync_reset rxl_reset_sync  (.clk(rxl_sclk), .rst_in(rxl_hold),  .rst_out(rxl_rst));
-    mmtp_sync_reset rxr_reset_sync  (.clk(rxr_sclk), .rst_in(rxr_hold),  .rst_out(rxr_rst));
-    mmtp_sync_reset eth_reset_sync  (.clk(eth_clk),  .rst_in(eth_hold),  .rst_out(eth_rst));
+    localparam int ETH_FABRIC      = 0;
+    localparam int ETH_REGS        = 1;
+    localparam int ETH_CORE_BRIDGE = 2;
+    localparam int ETH_TX_BRIDGE   = 3;
+    localparam int ETH_READOUT     = 4;
+    localparam int ETH_ETH         = 5;
+    localparam int ETH_PROTO       = 6;
 
-    logic tx_rst;
+    localparam int TX_BRIDGE       = 0;
+    localparam int TX_STATUS       = 1;
 
-    mmtp_sync_reset tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_hold),    .rst_out(tx_rst));
+    logic [6:0] core_rst;
+    logic [3:0] rxl_rst;
+    logic [3:0] rxr_rst;
+    logic [6:0] eth_rst;
+    logic [1:0] tx_rst;
+
+    mmtp_sync_reset #(.COPIES(7)) core_reset_sync (.clk(core_clk), .rst_in(core_hold), .rst_out(core_rst));
+    mmtp_sync_reset #(.COPIES(4)) rxl_reset_sync  (.clk(rxl_sclk), .rst_in(rxl_hold),  .rst_out(rxl_rst));
+    mmtp_sync_reset #(.COPIES(4)) rxr_reset_sync  (.clk(rxr_sclk), .rst_in(rxr_hold),  .rst_out(rxr_rst));
+    mmtp_sync_reset #(.COPIES(7)) eth_reset_sync  (.clk(eth_clk),  .rst_in(eth_hold),  .rst_out(eth_rst));
+    mmtp_sync_reset #(.COPIES(2)) tx_reset_sync   (.clk(tx_sclk),  .rst_in(tx_hold),   .rst_out(tx_rst));
 
     // ------------------------------------------------------------------------
     // Core outputs used by the bus, readout and monitoring
@@ -217,7 +240,7 @@ module mmtp_top
 
     mmtp_bus_fabric u_fabric (
         .clk         (eth_clk),
-        .rst         (eth_rst),
+        .rst         (eth_rst[ETH_FABRIC]),
         .req         (master_req),
         .rsp         (master_rsp),
         .regs_req    (regs_req),
@@ -238,7 +261,7 @@ module mmtp_top
         .VERSION (VERSION)
     ) u_regs (
         .clk                  (eth_clk),
-        .rst                  (eth_rst),
+        .rst                  (eth_rst[ETH_REGS]),
         .req                  (regs_req),
         .rsp                  (regs_rsp),
         .pll_lock             ({eth_lock, right_lock, left_lock, core_lock}),
@@ -263,7 +286,7 @@ module mmtp_top
         .readout_dst_port     (readout_dst_port),
         .readout_src_port     (readout_src_port),
         .core_clk             (core_clk),
-        .core_rst             (core_rst),
+        .core_rst             (core_rst[CORE_REGS]),
         .trig_cfg             (trig_cfg),
         .plane_enable         (plane_enable),
         .bcr_offset           (bcr_offset),
@@ -283,11 +306,11 @@ module mmtp_top
 
     mmtp_bus_bridge u_core_bridge (
         .clk      (eth_clk),
-        .rst      (eth_rst),
+        .rst      (eth_rst[ETH_CORE_BRIDGE]),
         .req      (core_req),
         .rsp      (core_rsp),
         .far_clk  (core_clk),
-        .far_rst  (core_rst),
+        .far_rst  (core_rst[CORE_BRIDGE]),
         .far_down (core_hold || !core_lock),
         .far_req  (core_far_req),
         .far_rsp  (core_far_rsp)
@@ -295,11 +318,11 @@ module mmtp_top
 
     mmtp_bus_bridge u_tx_bridge (
         .clk      (eth_clk),
-        .rst      (eth_rst),
+        .rst      (eth_rst[ETH_TX_BRIDGE]),
         .req      (tx_req),
         .rsp      (tx_rsp),
         .far_clk  (tx_sclk),
-        .far_rst  (tx_rst),
+        .far_rst  (tx_rst[TX_BRIDGE]),
         .far_down (tx_hold || !left_lock),
         .far_req  (tx_far_req),
         .far_rsp  (tx_far_rsp)
@@ -310,7 +333,7 @@ module mmtp_top
 
     mmtp_core_bus u_core_bus (
         .clk           (core_clk),
-        .rst           (core_rst),
+        .rst           (core_rst[CORE_BUS]),
         .datapath_live (core_live),
         .req           (core_far_req),
         .rsp           (core_far_rsp),
@@ -326,7 +349,7 @@ module mmtp_top
 
     mmtp_bus_align u_align (
         .clk         (core_clk),
-        .rst         (core_rst),
+        .rst         (core_rst[CORE_ALIGN]),
         .req         (align_req),
         .rsp         (align_rsp),
         .aligned     (mon_aligned),
@@ -336,7 +359,7 @@ module mmtp_top
 
     mmtp_bus_tx_status u_tx_status (
         .clk       (tx_sclk),
-        .rst       (tx_rst),
+        .rst       (tx_rst[TX_STATUS]),
         .req       (tx_far_req),
         .rsp       (tx_far_rsp),
         .tx_status (tx_status)
@@ -350,7 +373,7 @@ module mmtp_top
         .RX_ORBIT_WAIT (RX_ORBIT_WAIT)
     ) u_core (
         .clk             (core_clk),
-        .rst             (core_rst),
+        .rst             (core_rst[CORE_TRIGGER]),
         .strobe          (core_strobe),
         .ttc_bcr         (ttc_bcr),
         .ttc_ecr         (ttc_ecr),
@@ -445,7 +468,7 @@ module mmtp_top
 
     mmtp_readout u_readout (
         .core_clk             (core_clk),
-        .core_rst             (core_rst),
+        .core_rst             (core_rst[CORE_READOUT]),
         .core_live            (core_live),
         .tap_ttc_stb          (tap_ttc_stb),
         .tap_bcr              (tap_bcr),
@@ -463,7 +486,7 @@ module mmtp_top
         .mon_lost             (mon_lost),
         .busy                 (busy),
         .eth_clk              (eth_clk),
-        .eth_rst              (eth_rst),
+        .eth_rst              (eth_rst[ETH_READOUT]),
         .l1a_latency          (l1a_latency),
         .busy_high            (busy_high),
         .busy_low             (busy_low),
@@ -488,7 +511,7 @@ module mmtp_top
     // ------------------------------------------------------------------------
     mmtp_monitor u_monitoring (
         .clk             (core_clk),
-        .rst             (core_rst),
+        .rst             (core_rst[CORE_MONITOR]),
         .snapshot_toggle (snapshot_toggle),
         .clear_toggle    (clear_toggle),
         .tap_frame_stb   (tap_frame_stb),
@@ -531,7 +554,7 @@ module mmtp_top
     ) u_eth (
         .eth_clk         (eth_clk),
         .eth_clk90       (eth_clk90),
-        .eth_rst         (eth_rst),
+        .eth_rst         (eth_rst[ETH_ETH]),
         .rgmii_rxc       (rgmii_rxc),
         .rgmii_rx_ctl    (rgmii_rx_ctl),
         .rgmii_rxd       (rgmii_rxd),
@@ -567,7 +590,7 @@ module mmtp_top
 
     mmtp_regproto u_regproto (
         .clk             (eth_clk),
-        .rst             (eth_rst),
+        .rst             (eth_rst[ETH_PROTO]),
         .urx_valid       (urx_valid),
         .urx_data        (urx_data),
         .urx_last        (urx_last),

@@ -62,9 +62,9 @@
 `define RESET_RXR      dut.u_reset_seq.rxr_hold
 `define RESET_ETH      dut.u_reset_seq.eth_hold
 `define STATE_LIVE     dut.u_core.datapath_live
-`define STATE_RXL      dut.rxl_rst
-`define STATE_RXR      dut.rxr_rst
-`define STATE_ETH      dut.eth_rst
+`define STATE_RXL      dut.rxl_rst[0]
+`define STATE_RXR      dut.rxr_rst[0]
+`define STATE_ETH      dut.eth_rst[0]
 `define STATE_TX       dut.tx_accepted
 `define STATE_LOCAL    dut.ref_local
 `define STATE_ALIGNED  dut.u_core.plane_aligned
@@ -77,10 +77,11 @@
 `define HOLD_RXR       dut.u_reset_seq.rxr_hold
 `define HOLD_TX        dut.u_reset_seq.tx_hold
 `define HOLD_ETH       dut.u_reset_seq.eth_hold
-`define RST_CORE       dut.core_rst
-`define RST_RXL        dut.rxl_rst
-`define RST_RXR        dut.rxr_rst
-`define RST_ETH        dut.eth_rst
+// Every copy of a synchronized reset releases on the same edge
+`define RST_CORE       dut.core_rst[0]
+`define RST_RXL        dut.rxl_rst[0]
+`define RST_RXR        dut.rxr_rst[0]
+`define RST_ETH        dut.eth_rst[0]
 // Register bus of the protocol engine, for the Ethernet and monitoring checks
 `define BUS_CLK        dut.eth_clk
 `define BUS_REQ_VALID  dut.master_req.req
