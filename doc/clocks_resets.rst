@@ -138,8 +138,12 @@ made from flip-flop initial values, so no domain reset reaches them. The
 sequencer holds each domain while its clock is not steady, and releases the
 domains in the order transmit, core, receive sides. Every hold enters its
 domain through a reset synchronizer that asserts at once, also with the
-clock stopped, and releases on the third clock edge. The domains are given
-in the following table.
+clock stopped, and releases on the third clock edge. The third stage is
+built once for every unit of the domain, each copy fed by the second
+stage, so all copies release on the same edge and a bridge refuses for
+exactly as long as the logic behind it is held. The core likewise gives
+every unit its own copy of the datapath hold and of its tick phase. The
+domains are given in the following table.
 
 =========  ===================  ================================================  ================================================
 Domain     Clock                Held while                                        Released when
