@@ -282,9 +282,15 @@ module mmtp_core
         phase_monitor <= phase_line[FIT_DELAY - 1];
     end
 
+    // The copy is declared in the generate block, because synthesis turns a
+    // register array into memory and drops the keep
     for (genvar q = 0; q < NQUARTER; q++) begin : g_fit_phase
+        (* keep *) logic [1:0] phase_copy;
+
         (* keep *) always_ff @(posedge clk)
-            phase_fit[q] <= phase_line[ROAD_DELAY - 1];
+            phase_copy <= phase_line[ROAD_DELAY - 1];
+
+        assign phase_fit[q] = phase_copy;
     end
 
     // ------------------------------------------------------------------------
