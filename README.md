@@ -77,7 +77,7 @@ cfc02dd unless another commit is named.
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
-| Whole image within 71,000 TRELLIS_COMB (85%) | Met | 69,908 (83.6%) packed at commit 3709ecb: carry chains rebuilt without the packer's feed cells and adders of up to six bits in LUT4s (runs/area-carry.md), one coincidence per road in the finder vote (runs/area-finder-vote.md), the alignment words and bus pipeline (runs/ooc-bus.md), after the fitters (runs/area-fitter.md) and receivers (runs/area-rx.md); 76,866 at cfc02dd |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Met | 70,126 (83.8%) packed at commit 3ef0296 with the per-unit control copies, 69,908 at 3709ecb without them: carry chains rebuilt without the packer's feed cells and adders of up to six bits in LUT4s (runs/area-carry.md), one coincidence per road in the finder vote (runs/area-finder-vote.md), the alignment words and bus pipeline (runs/ooc-bus.md), after the fitters (runs/area-fitter.md) and receivers (runs/area-rx.md); 76,866 at cfc02dd |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added |
 | Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The wired image at 91.9% did not finish routing on any of four seeds in about 80 minutes; placement estimates put core_clk at 58 to 72 MHz and eth_clk at 65 to 68 MHz (runs/pnr-05-final.md, commit cfc02dd); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image |
@@ -93,10 +93,10 @@ cfc02dd unless another commit is named.
 Each entry gives the reason. Entries come from runs, from the testbenches
 and from reading the design.
 
-1. The whole image packs into 69,908 TRELLIS_COMB (83.6%) at commit
-   3709ecb, under the ceiling of 71,000. With the ceiling reached the
-   rotation-correction release, whose fitters grow by up to a tenth
-   (about 2,000 cells), would come to about 71,900. Units still above their plan estimates
+1. The whole image packs into 70,126 TRELLIS_COMB (83.8%) at commit
+   3ef0296, under the ceiling of 71,000. The rotation-correction release,
+   whose fitters grow by up to a tenth (about 2,000 cells), would come to
+   about 72,100 (86%) on this image. Units still above their plan estimates
    are the fitters (about 5,000 LUT4 each against 3,000) and the road
    finder (about 22,500 against 16,000). The carry chains are rebuilt
    after synthesis by scripts/carry_chains.py, which compares each chain
