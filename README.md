@@ -78,11 +78,11 @@ cfc02dd unless another commit is named.
 | No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Met | 70,126 (83.8%) packed at commit 3ef0296 with the per-unit control copies, 69,908 at 3709ecb without them: carry chains rebuilt without the packer's feed cells and adders of up to six bits in LUT4s (runs/area-carry.md), one coincidence per road in the finder vote (runs/area-finder-vote.md), the alignment words and bus pipeline (runs/ooc-bus.md), after the fitters (runs/area-fitter.md) and receivers (runs/area-rx.md); 76,866 at cfc02dd |
-| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The wired image at 91.9% did not finish routing on any of four seeds in about 80 minutes; placement estimates put core_clk at 58 to 72 MHz and eth_clk at 65 to 68 MHz (runs/pnr-05-final.md, commit cfc02dd); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image |
+| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image at 83.8% (commit 3ef0296) and at 85.9% (225798b) did not finish routing on any of four seeds within the session; placement estimates put core_clk at 59 to 70 MHz, rxl_sclk at 49 to 58 MHz, rxr_sclk at 62 to 84 MHz and eth_clk at 62 to 78 MHz, with receiver registers and planes 5 to 8 placed far from their pins (runs/pnr-06-image.md); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image (runs/pnr-06-image.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
-| Bitstream packs | Not met for this image | No routed design of the wired image; ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
+| Bitstream packs | Not met for this image | No routed design of the wired image (runs/pnr-06-image.md); ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd, and again with rebuilt carry chains at 2f7ac10) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
@@ -103,19 +103,22 @@ and from reading the design.
    with the one it replaces and is tested in simulation
    (runs/area-carry.md); no formal equivalence of the whole netlist was
    run.
-2. Timing closure of the wired image is open. At 91.9% of the logic sites
-   the router did not converge on any of four seeds within about 80
-   minutes (runs/pnr-05-final.md), so no routed figure, SDF, setup, hold or
-   crossing analysis and no bitstream exist for it. The placement estimates
-   show new long paths in the Ethernet domain and on the receive clocks,
-   which point at the register bus fabric and the receive status targets.
-   The status targets have since moved into the core domain and the fabric
-   has a register at each end of every target link (runs/ooc-bus.md,
-   section 5); the whole image has not been placed with them.
-   The transmit phase margin at the marker flip-flops cannot be taken from
-   the routed design, because nextpnr's SDF holds no edge clock delays and
-   the transmit edge clock now crosses the die through the bridge (review
-   finding F13).
+2. Timing closure of the wired image is open. The image at 83.8% of the
+   logic sites (commit 3ef0296) and at 85.9% (225798b) did not finish
+   routing on any of four seeds within the session, so no routed figure,
+   SDF, setup, hold or crossing analysis and no bitstream exist for it
+   (runs/pnr-06-image.md). The placement estimates miss every clock but
+   rgmii_rxc, and the placed-path estimate of scripts/placed_paths.py
+   names the causes: the static placer sets receiver flip-flops and their
+   reset copies up to 120 tiles from the logic that feeds them and puts
+   planes 5 to 8 about 60 tiles from their pins, a core-domain copy of
+   the configuration registers sits in the Ethernet corner, and the
+   readout's 612- and 468-bit buffers load the block RAM row at Y = 70.
+   Regions and fixed block RAM sites for the planes stalled the static
+   placer's legalisation. The transmit phase margin at the marker
+   flip-flops cannot be taken from the routed design, because nextpnr's
+   SDF holds no edge clock delays and the transmit edge clock crosses the
+   die through the bridge (review finding F13).
 3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
    The I/O logic holds are an assumed 0.30 ns, because nextpnr writes zero
    for them. Nothing clocked by an edge clock is timed, nor any pad, input

@@ -55,3 +55,17 @@ After that the sender decisions were the limit. The comparisons of the read poin
 ## 5 Not Checked
 
 Hold is not reported by nextpnr-ecp5 0.11.1 and was not checked. The crossing paths between the two clocks are reported but not constrained, and the derandomizer data crosses inside the block RAM. Only seeds 1 and 2 were run. The readout has not been placed inside the whole design, where its tap inputs come from the plane receivers at both die edges and from the candidate selection, so the routed delays of the tap registers are unknown.
+
+## 6 Dropped Count and Flag Bit 3
+
+After the dropped count moved to the next event sent and flag bit 3 to the
+edge that sampled the accept (commits c67a4ad to 7624548), the unit was
+timed again with the same script on seeds 1 and 2. The first version of
+the count missed eth_clk (138 to 156 MHz); the record register of 592 bits
+in a process of its own, with an enable decoded from registers, restored
+it. The figures are given in the following table.
+
+| Commit  | core_clk (MHz)   | eth_clk (MHz)    | Packed COMB | FF    |
+|---------|------------------|------------------|------------:|------:|
+| 6658328 | 178.13 / 179.95  | 177.71 / 181.98  | 2,290       | 4,773 |
+| 7624548 | 179.12 / 178.70  | 184.67 / 175.41  | 2,440       | 4,948 |
