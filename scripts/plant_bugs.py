@@ -256,8 +256,8 @@ def run(args):
     print(f"planted bugs: {caught} caught, {missed} missed, {gone} gone, {equivalent} equivalent")
     if only:
         return 1 if missed or gone else 0
-    if missed or caught < 3 or "constraint" not in kinds_caught:
-        print("plant_bugs.py: fail: every live row must be caught, at least three in all and one in constraints or flow settings")
+    if missed or gone or caught < 3 or "constraint" not in kinds_caught:
+        print("plant_bugs.py: fail: every row must be planted and caught, at least three in all and one in constraints or flow settings")
         return 1
     print(f"{caught} passed, {missed} failed")
     return 0

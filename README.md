@@ -35,12 +35,13 @@ test command, which CI runs from `.ci/run`, is
     make -j3 test
 
 It checks the flow settings and the documents, lints the whole design, runs
-the model tests, the pin checker, the edge clock checker and the timing
-check tests with their failing cases, the primitive models' tests, the unit
+the model tests, the pin checker, the edge clock checker, the carry chain
+re-packer and the timing check tests with their failing cases, the primitive models' tests, the unit
 testbenches (finder, fitter chain, receiver, register bus, readout,
 Ethernet, register protocol engine, monitoring), the top-level testbench
-against the model and the protocol reference, synthesizes the whole design
-and packs it with its pins and edge clocks, and runs the planted-bug table
+against the model and the protocol reference, synthesizes the whole design,
+rebuilds its carry chains and packs it with its pins and edge clocks, and
+runs the planted-bug table
 (tests/planted_bugs.tsv).
 
 Outside CI:
@@ -61,12 +62,12 @@ Build products go to `build/`, keyed on the content of their inputs
 
 The table gives each target of the requirements, its state and where its
 figure comes from. Figures name their run record and the commit it was run
-at. The RTL of every figure below the whole-design rows is that of commit
-cfc02dd unless another commit is named.
+at. The simulation rows hold for the RTL of commit 3ef0296, on which the
+CI test set passed; other figures name their own commit.
 
 | Target | State | Figure and source |
 |---|---|---|
-| CI test set (`make -j3 test`) | Met | all stages pass in 732 s from a clean clone with an empty HOME at commit 87be782, with one placement process sharing the machine; 31 top-level cases (3 listed misses), 8 unit testbenches, 12 live planted bugs caught and 1 shown equivalent |
+| CI test set (`make -j3 test`) | Met | all stages pass in 738 s from a clean clone with an empty HOME at commit 3ef0296, with four placement processes sharing the machine; 31 top-level cases and no listed miss, 8 unit testbenches, the carry chain re-packer tests; the planted-bug table then had 3 rows whose fitter lines had moved, which the run counted as gone and passed; they are relined and a gone row now fails the run (12 live rows caught and 1 shown equivalent by `make planted` at the commit after 3ef0296) |
 | Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
@@ -83,8 +84,8 @@ cfc02dd unless another commit is named.
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image (runs/pnr-06-image.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Not met for this image | No routed design of the wired image (runs/pnr-06-image.md); ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
-| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd, and again with rebuilt carry chains at 2f7ac10) |
-| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd, with rebuilt carry chains at 2f7ac10, and the final image at 3ef0296) |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
 | Rotation correction (later release) | Not started | |
 
@@ -199,3 +200,24 @@ and from reading the design.
 18. The netlist smoke run is two-state (Verilator) and compares the words
     once every plane is unmasked. The fitter table read port was tested
     with one request outstanding only.
+19. The readout unit testbench passes any dropped count inside a window of
+    up to about four drops around the sample point, so a count shifted
+    within that window is not caught, and flag bit 3 passes either value
+    where BUSY changes inside the crossing. No scenario has drops near a
+    readout reset or a packet cut by an Ethernet reset that carries drops.
+20. The top-level alignment checks compare only the aligned flags; the tap
+    and offset words are not logged by the testbench, and the core hold
+    sweep is tuned to the bus pace by a measured constant that a change of
+    the bus latency would need retuned (the sweep's reach check fails when
+    it drifts).
+21. The per-unit copies of the datapath hold, the tick phase and the
+    synchronized resets (commit 3ef0296) are checked cycle by cycle against
+    their originals only in simulation (a fatal assertion); the phase of
+    the finder, the store, the fitters and the selection comes from a delay
+    line sized from the core's latency constants. Synthesis turns an array
+    of kept registers written in one process into memory and drops the
+    keep, so copies are declared in generate blocks. The Ethernet unit and
+    its receive side still share one reset copy each.
+22. The finder vote with one coincidence per chunk road was proven
+    equivalent to the two-vote form by induction from all-zero registers
+    only (runs/area-finder-vote.md).

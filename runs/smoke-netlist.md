@@ -50,3 +50,12 @@ with 321 model candidates, no crossing differing (build 377 s, simulation
 106 s). The first attempt at e22618b did not build, because the netlist
 tied open sum outputs to x, which Verilator refuses as a short; the
 simulation netlist now gives every open output a net of its own.
+
+## 5 Final Image
+
+`make smoke` at commit 3ef0296 (synthesis stage synth-2db3f7d27661d32a,
+the netlist of run B of runs/pnr-06-image.md, with one vote per finder road
+and the per-unit control copies) passed both parts: the RTL run with 320
+control output checks and no unknown value, and the netlist run with 512
+crossings compared, 321 model candidates and no crossing differing (build
+381 s, simulation 110 s).
