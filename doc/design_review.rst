@@ -281,3 +281,33 @@ set out as in section 1.
      - Minor
      - The transmit status target resets with the transmit hold only.
      - Reading of the RTL only; no test reads TX_RESTARTS after a restart.
+   * - F16
+     - The copies of a reset synchronizer's last stage all sample the
+       second stage. When a hold ends inside the recovery window of the
+       first stage and the second stage is still settling a cycle later,
+       copies placed far apart can release one edge apart, so a unit can
+       leave reset a cycle before the bridge that refuses its accesses.
+     - Minor
+     - None yet. A common third stage with the copies as a fourth would
+       restore one release edge at the cost of a cycle of release latency.
+     - README known issue 21; no test, since simulation has no
+       metastability.
+   * - F17
+     - Synthesis merges the core's own datapath hold and tick phase
+       registers with the copies of plane 1, so those copies also drive
+       the crossing-number line and the output write enable, and the phase
+       delay line of the finder, store, fitters and selection is the same
+       chain as the plane's own pipeline.
+     - Minor
+     - None yet. Kept originals declared apart from the copies.
+     - Reading of the netlist of 3ef0296; README known issue 21.
+   * - F18
+     - A link monitor captures the delay taps and word offsets on the first
+       core cycle with the aligned flag set after a datapath hold, even if
+       the receiver is being reset at that moment, so the alignment words
+       can keep a mixed value until the next alignment.
+     - Minor
+     - None yet. A shadow capture committed only when the flag is still
+       set some cycles later.
+     - Reading of the RTL; no test resets a receiver at the end of a
+       datapath hold (README known issue 23).

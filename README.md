@@ -217,7 +217,16 @@ and from reading the design.
     line sized from the core's latency constants. Synthesis turns an array
     of kept registers written in one process into memory and drops the
     keep, so copies are declared in generate blocks. The Ethernet unit and
-    its receive side still share one reset copy each.
+    its receive side still share one reset copy each. A review of the change
+    (doc/design_review.rst, F16 and F17) found that the copies of a reset
+    synchronizer can release one edge apart when the second stage is still
+    settling, and that the core's own hold and phase registers merge with
+    the copies of plane 1; neither is fixed.
 22. The finder vote with one coincidence per chunk road was proven
     equivalent to the two-vote form by induction from all-zero registers
     only (runs/area-finder-vote.md).
+23. A link monitor captures the receiver's delay taps and word offsets on
+    the first core cycle with the aligned flag set after a datapath hold,
+    also while that receiver is being reset, so the alignment words can
+    keep a mixed value until the next alignment (doc/design_review.rst,
+    F18); not fixed and not tested.
