@@ -13,8 +13,7 @@ analysis).
 | B   | 3ef0296 | synth-2db3f7d27661d32a      | 70,126 (83.8%)  | as A, one vote per finder road, control and reset copies per unit         |
 
 Run A was stopped after 28 to 34 minutes of routing, when run B was
-started. Run B was still routing on all four seeds when this record was
-written (section 4), so neither run wrote a routed design, an SDF, a
+started, and run B after about an hour (section 4), so neither run wrote a routed design, an SDF, a
 timing report or a bitstream, and the OpenSTA analysis of `flow/sta.sh`
 did not run. Seed 1 of run B was placed once more alone with the same
 options and `--no-route --write`; its placement estimates equal those of
@@ -65,7 +64,18 @@ table.
 | 3    | 1,808            | 104,172        |
 | 4    | 2,055            | 121,093        |
 
-ROUTING_B
+The figures of run B when this record was written, after about an hour of
+routing, are given in the following table. The count falls by about a
+fifth every ten minutes and more slowly each time, as in run A and in
+runs/pnr-05-final.md, so no seed would have routed within the session, and
+the run was stopped.
+
+| Seed | Routing time (s) | Overused wires |
+|-----:|-----------------:|---------------:|
+| 1    | 3,587            | 101,339        |
+| 2    | 3,790            | 109,999        |
+| 3    | 3,655            | 163,319        |
+| 4    | 3,843            | 132,134        |
 
 The second router of nextpnr was tried once, on seed 1 of the image of
 cfc02dd with rebuilt carry chains. Its overused wires fell from 126,003 in
