@@ -119,7 +119,7 @@ keep each plane next to its pins. One put every receive-clock cell in a
 region beside its side's pins (`constrainCellToRegion`, netlist of
 bc05ef3), the other fixed each plane's two block RAMs at the end of the
 row at Y = 82 on its own side (netlist of run B). In both the static
-placer's strict legalisation had not finished after 40 to 55 minutes, and
+placer's strict legalisation had not finished after 55 and 75 minutes, and
 the runs were stopped, so neither was taken.
 
 ## 6 Placement
