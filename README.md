@@ -67,7 +67,7 @@ CI test set passed; other figures name their own commit.
 
 | Target | State | Figure and source |
 |---|---|---|
-| CI test set (`make -j3 test`) | Met | all stages pass in 738 s from a clean clone with an empty HOME at commit 3ef0296, with four placement processes sharing the machine; 31 top-level cases and no listed miss, 8 unit testbenches, the carry chain re-packer tests; the planted-bug table then had 3 rows whose fitter lines had moved, which the run counted as gone and passed; they are relined and a gone row now fails the run, seen to fail with row 2 pointed at a wrong line (12 live rows caught and 1 shown equivalent by `make planted` at the commit after 3ef0296) |
+| CI test set (`make -j3 test`) | Met | all stages pass in 470 s from a clean clone with an empty HOME at commit e3e4317 (738 s at 3ef0296 with four placement processes sharing the machine); 31 top-level cases and no listed miss, 8 unit testbenches, the carry chain re-packer tests, 12 live planted bugs caught and 1 shown equivalent; three fitter rows whose lines had moved were counted as gone and passed at 3ef0296, so they are relined and a gone row now fails the run, seen to fail with row 2 pointed at a wrong line |
 | Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
