@@ -43,10 +43,15 @@ endmodule
 // Reset synchronizer
 // ----------------------------------------------------------------------------
 // Asserts at once, also with the clock stopped, and releases on the
-// STAGES-th clock edge after the request falls. The last stage is built
-// COPIES times, each copy fed by the stage before it, so that every unit
-// gets its own release flip-flop and all copies release on the same edge.
-// The copies are kept because synthesis would merge them into one.
+// STAGES-th clock edge after the request falls. With COPIES above one,
+// every unit gets its own release flip-flop after the last common stage,
+// so the copies release one edge later, on the (STAGES + 1)-th edge.
+//
+// The copies sample the last common stage. Fed from a stage that can still
+// be settling after a release inside the recovery window, copies placed
+// far apart could release an edge apart, and a unit would leave reset
+// before the bridge that refuses its accesses. The copies are kept,
+// because synthesis would merge them into one.
 module mmtp_sync_reset #(
     parameter int STAGES = 3,
     parameter int COPIES = 1
@@ -56,26 +61,30 @@ module mmtp_sync_reset #(
     output logic [COPIES-1:0] rst_out
 );
 
-    (* async_reg = "true" *) logic [STAGES-2:0] chain;
+    (* async_reg = "true" *) logic [STAGES-1:0] chain;
 
     always_ff @(posedge clk or posedge rst_in) begin
         if (rst_in)
             chain <= '1;
         else
-            chain <= (STAGES-1)'({chain, 1'b0});
+            chain <= STAGES'({chain, 1'b0});
     end
 
-    for (genvar c = 0; c < COPIES; c++) begin : g_copy
-        (* async_reg = "true", keep *) logic last;
+    if (COPIES == 1) begin : g_single
+        assign rst_out = chain[STAGES - 1];
+    end else begin : g_copies
+        for (genvar c = 0; c < COPIES; c++) begin : g_copy
+            (* keep *) logic last;
 
-        (* keep *) always_ff @(posedge clk or posedge rst_in) begin
-            if (rst_in)
-                last <= 1'b1;
-            else
-                last <= chain[STAGES - 2];
+            (* keep *) always_ff @(posedge clk or posedge rst_in) begin
+                if (rst_in)
+                    last <= 1'b1;
+                else
+                    last <= chain[STAGES - 1];
+            end
+
+            assign rst_out[c] = last;
         end
-
-        assign rst_out[c] = last;
     end
 
 endmodule

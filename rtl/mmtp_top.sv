@@ -139,9 +139,9 @@ module mmtp_top
         .eth_hold    (eth_hold)
     );
 
-    // Every unit gets its own copy of the last synchronizer stage. The
-    // copies release on the same edge, so a bridge still refuses exactly as
-    // long as the logic behind it is held.
+    // Every unit gets its own release flip-flop after the common stages.
+    // The copies release on the same edge, so a bridge still refuses
+    // exactly as long as the logic behind it is held.
     localparam int CORE_REGS       = 0;
     localparam int CORE_BRIDGE     = 1;
     localparam int CORE_BUS        = 2;
