@@ -164,7 +164,11 @@ module mmtp_core
     assign strobe_rise = strobe_q != strobe_last;
     assign phase_next  = strobe_rise ? 2'd2 : phase == 2'(TICKS - 1) ? 2'd0 : phase + 2'd1;
 
-    always_ff @(posedge clk)
+    // The core's own phase and hold are kept like the unit copies below.
+    // Without the keep, synthesis merges each of them into the copy of
+    // plane 1, and that copy then drives the crossing-number line and the
+    // output write enable across the die as well.
+    (* keep *) always_ff @(posedge clk)
         phase <= phase_next;
 
     always_ff @(posedge clk) begin
@@ -177,7 +181,7 @@ module mmtp_core
     // The datapath starts at the first crossing edge after the phase is known
     logic live_rst;
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
         if (rst || !phase_found)
             live_rst <= 1'b1;
         else if (phase_next == 2'd0)
@@ -257,22 +261,29 @@ module mmtp_core
     // from a line that delays the phase by the latencies of the units ahead
     // of them. The line has no reset, as the unit pipelines, and a
     // simulation check compares every copy with the phase the unit before
-    // it sends.
+    // it sends. Its stages are kept and declared one per generate block,
+    // because unkept they merge with the phase pipelines of the first plane,
+    // the finder and the first fitter, and a unit copy would feed the line.
     localparam int HIT_DELAY  = RX_LATENCY + TRANSLATE_LATENCY;
     localparam int ROAD_DELAY = HIT_DELAY + FINDER_LATENCY;
     localparam int FIT_DELAY  = ROAD_DELAY + FITTER_LATENCY;
 
-    logic [1:0] phase_line [1:FIT_DELAY - 1];
+    logic [1:0] phase_line [FIT_DELAY];
     logic [1:0] phase_finder;
     logic [1:0] phase_store;
     logic [1:0] phase_fit [NQUARTER];
     logic [1:0] phase_select;
     logic [1:0] phase_monitor;
 
-    always_ff @(posedge clk) begin
-        phase_line[1] <= phase;
-        for (int k = 2; k < FIT_DELAY; k++)
-            phase_line[k] <= phase_line[k - 1];
+    assign phase_line[0] = phase;
+
+    for (genvar k = 1; k < FIT_DELAY; k++) begin : g_phase_line
+        (* keep *) logic [1:0] stage;
+
+        (* keep *) always_ff @(posedge clk)
+            stage <= phase_line[k - 1];
+
+        assign phase_line[k] = stage;
     end
 
     (* keep *) always_ff @(posedge clk) begin
