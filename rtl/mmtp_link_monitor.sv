@@ -68,24 +68,49 @@ module mmtp_link_monitor
     assign aligned      = aligned_sync;
 
     // Taps and offsets hold still from before the receiver reports aligned
-    // until after it drops the flag, so one capture while aligned is safe.
-    // A core reset clears the status and takes it again.
-    logic captured;
+    // until after it drops the flag. A receive reset can still start just
+    // before the capture and clear them while the synchronized flag shows
+    // set, so the capture goes to a shadow and is committed only if the
+    // flag stays set for CONFIRM cycles. A core reset clears the status and
+    // takes it again.
+    //
+    // The flag clears at once with the receive reset, and the two stages
+    // above show the fall by the third core edge after it. CONFIRM is four
+    // to keep a cycle to spare.
+    localparam int CONFIRM = 4;
+
+    logic [6:0] tap_shadow    [NLANE];
+    logic [3:0] offset_shadow [NLANE];
+    logic [2:0] held;
+    logic       captured;
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            held     <= '0;
             captured <= 1'b0;
             for (int l = 0; l < NLANE; l++) begin
                 delay_tap[l]   <= '0;
                 word_offset[l] <= '0;
             end
         end else if (!aligned_sync) begin
+            held     <= '0;
             captured <= 1'b0;
         end else if (!captured) begin
-            captured <= 1'b1;
-            for (int l = 0; l < NLANE; l++) begin
-                delay_tap[l]   <= rx_tap[l];
-                word_offset[l] <= rx_offset[l];
+            if (held == 3'd0) begin
+                for (int l = 0; l < NLANE; l++) begin
+                    tap_shadow[l]    <= rx_tap[l];
+                    offset_shadow[l] <= rx_offset[l];
+                end
+            end
+
+            if (held == 3'(CONFIRM)) begin
+                captured <= 1'b1;
+                for (int l = 0; l < NLANE; l++) begin
+                    delay_tap[l]   <= tap_shadow[l];
+                    word_offset[l] <= offset_shadow[l];
+                end
+            end else begin
+                held <= held + 3'd1;
             end
         end
     end
