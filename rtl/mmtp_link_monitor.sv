@@ -69,10 +69,11 @@ module mmtp_link_monitor
 
     // Taps and offsets hold still from before the receiver reports aligned
     // until after it drops the flag. A receive reset can still start just
-    // before the capture and clear them while the synchronized flag shows
-    // set, so the capture goes to a shadow and is committed only if the
-    // flag stays set for CONFIRM cycles. A core reset clears the status and
-    // takes it again.
+    // before the capture, and an sclk edge let through before the divider
+    // stops clears them while the synchronized flag shows set. The capture
+    // therefore goes to a shadow and is committed only if the flag stays
+    // set for CONFIRM cycles. A core reset clears the status and takes it
+    // again.
     //
     // The flag clears at once with the receive reset, and the two stages
     // above show the fall by the third core edge after it. CONFIRM is four
