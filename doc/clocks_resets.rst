@@ -137,13 +137,17 @@ The monitor and the reset sequencer run from osc40_clk on a power-on reset
 made from flip-flop initial values, so no domain reset reaches them. The
 sequencer holds each domain while its clock is not steady, and releases the
 domains in the order transmit, core, receive sides. Every hold enters its
-domain through a reset synchronizer that asserts at once, also with the
-clock stopped, and releases on the third clock edge. The third stage is
-built once for every unit of the domain, each copy fed by the second
-stage, so all copies release on the same edge and a bridge refuses for
-exactly as long as the logic behind it is held. The core likewise gives
-every unit its own copy of the datapath hold and of its tick phase. The
-domains are given in the following table.
+domain through a reset synchronizer of three common stages that asserts at
+once, also with the clock stopped. Every unit of the domain takes its reset
+from a release flip-flop of its own, fed by the third stage, so the copies
+release on the fourth clock edge after the hold ends. They sample a stage
+that has had two cycles to settle, so copies placed far apart release on
+the same edge and a bridge refuses for exactly as long as the logic behind
+it is held. A synchronizer with a single user has no copies and releases
+on the third edge. The core likewise gives every unit its own copy of the
+datapath hold and of its tick phase, and its own hold, phase and phase
+delay line are kept apart from the copies. The domains are given in the
+following table.
 
 =========  ===================  ================================================  ================================================
 Domain     Clock                Held while                                        Released when
@@ -237,7 +241,7 @@ From           To             Signal                              Method        
 bc_clk         osc40          Edge count                          8-bit Gray code, two stages       Read once per window
 PLLs           osc40          LOCK of the four PLLs               Two stages                        Steady for 32 cycles before use
 eth            osc40          Reset commands                      Toggle, two stages                One command per three osc40 cycles
-osc40          every domain   Domain holds                        Reset synchronizer, three stages  Asserts without a clock
+osc40          every domain   Domain holds                        Three stages, a copy per unit     Asserts without a clock
 osc40          core           clock_lost, ref_local               Two stages                        Quasi-static
 osc40          PLL reference  ref_local                           Select of the LUT multiplexer     Followed by a hold of all crossing domains
 pin            core           ttc_bcr                             Two stages, taken at tick 1       Steady around t(N) + 8.3 ns
@@ -251,7 +255,7 @@ osc40, PLLs    eth            Hold or unlock of the far domain    Two stages, re
 several        eth            STATUS bits                         Two stages                        Quasi-static
 rxl, rxr       core           Frames                              Crossing-addressed buffer         Four entries, age at most 10 ticks
 core           rxl, rxr       Tick count, realign request         Gray code, toggle                 In mmtp_plane_rx and mmtp_rx_buffer
-rxl, rxr       core           Aligned, taps, word offsets         Two stages, capture on rise       In mmtp_link_monitor
+rxl, rxr       core           Aligned, taps, word offsets         Two stages, shadow capture        Committed if the flag holds 4 core cycles
 core           txs            Output words                        Crossing-addressed buffer         Eight entries, loaded 22.6 ns or more after
                                                                                                     the write, not rewritten for eight crossings
 core           txs            Marker and its count                Timed on both edges               Same reference, phase fixed after lock

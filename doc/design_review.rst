@@ -288,10 +288,17 @@ set out as in section 1.
        copies placed far apart can release one edge apart, so a unit can
        leave reset a cycle before the bridge that refuses its accesses.
      - Minor
-     - None yet. A common third stage with the copies as a fourth would
-       restore one release edge at the cost of a cycle of release latency.
-     - README known issue 21; no test, since simulation has no
-       metastability.
+     - The three synchronizer stages are common and every copy samples
+       the third, so the copies of a domain hold release together on the
+       fourth edge after the hold ends, one edge later than before. A
+       synchronizer with one user has no copies and still releases on the
+       third edge.
+     - No test of the spread, since simulation has no metastability. The
+       netlist of 339d808 shows every copy fed by the third stage. eth_resets
+       and core_reset, which access each domain in the first cycle after its
+       reset, pass with the added edge. The bus unit testbench builds its
+       synchronizers without copies and does not see it (README known
+       issue 21).
    * - F17
      - Synthesis merges the core's own datapath hold and tick phase
        registers with the copies of plane 1, so those copies also drive
@@ -299,15 +306,25 @@ set out as in section 1.
        delay line of the finder, store, fitters and selection is the same
        chain as the plane's own pipeline.
      - Minor
-     - None yet. Kept originals declared apart from the copies.
-     - Reading of the netlist of 3ef0296; README known issue 21.
+     - The core's own hold and phase are kept registers, and the phase
+       delay line is built of kept stages declared one per generate block.
+     - Reading of the netlist of 339d808: the hold, the phase and the 32
+       line stages are flip-flops of their own, the copy of plane 1 drives
+       only plane 1, and no unit copy feeds the line. The same reading of
+       the netlist of 3927e23 shows the merge. README known issue 21.
    * - F18
      - A link monitor captures the delay taps and word offsets on the first
        core cycle with the aligned flag set after a datapath hold, even if
        the receiver is being reset at that moment, so the alignment words
        can keep a mixed value until the next alignment.
      - Minor
-     - None yet. A shadow capture committed only when the flag is still
-       set some cycles later.
-     - Reading of the RTL; no test resets a receiver at the end of a
-       datapath hold (README known issue 23).
+     - The capture goes to a shadow, which the alignment words take only if
+       the synchronized flag is still set four core cycles later. The flag
+       clears at once with a receive reset, and its fall passes the two
+       synchronizer stages by the third core edge.
+     - Reading of the RTL. No test yet resets a receiver at the end of a
+       datapath hold. The receive hold stops sclk at once in the divider
+       model, so the taps cannot change before the flag falls and a
+       top-level test passes with or without the fix. A test that can fail
+       must change the taps at the link monitor itself (README known
+       issue 23).

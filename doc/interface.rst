@@ -535,9 +535,12 @@ word with an error.
 The receiver alignment words are served in the core domain by
 ``mmtp_bus_align`` from the delay taps, word offsets and aligned flags
 that ``mmtp_core`` exports (rx_delay_tap, rx_word_offset, mon_aligned).
-The link monitors capture the taps and offsets of a plane in one core
-cycle after each alignment and clear them with the datapath reset, and
-they take the aligned flag through two core_clk flip-flops. A read takes
+The link monitors take the aligned flag through two core_clk flip-flops.
+After each alignment they capture the taps and offsets of a plane in the
+first core cycle with the flag set, and the words take the capture four
+core cycles later, only if the flag has stayed set. A capture made as a
+receive reset starts is therefore dropped, because that reset clears the
+flag at once. The datapath reset clears the words. A read takes
 the word of every plane into a register of its own, then combines the
 four planes of each side, then the two sides, so no path of the read
 crosses the die in one cycle. It is answered three core cycles after the
@@ -551,7 +554,8 @@ ends with code 7, because the link monitors are still held. A receive
 reset does not refuse the range. The aligned flag of that side's planes
 reads 0 two core cycles after the receiver drops it, and the taps
 and offsets keep the values of the last alignment until the link monitor
-captures the next one.
+commits the next one. The flag can therefore read 1 for four core cycles
+before the words of a new alignment appear.
 
 7.3 Configuration Registers
 ---------------------------

@@ -217,16 +217,24 @@ and from reading the design.
     line sized from the core's latency constants. Synthesis turns an array
     of kept registers written in one process into memory and drops the
     keep, so copies are declared in generate blocks. The Ethernet unit and
-    its receive side still share one reset copy each. A review of the change
-    (doc/design_review.rst, F16 and F17) found that the copies of a reset
-    synchronizer can release one edge apart when the second stage is still
-    settling, and that the core's own hold and phase registers merge with
-    the copies of plane 1; neither is fixed.
+    its receive side still share one reset copy each. Every copy of a
+    domain hold now samples a common third synchronizer stage, which gives
+    a late release a further cycle to settle, and releases on the fourth
+    edge after the hold (Design Review, finding F16). This rests on reading
+    only, because simulation has no metastability, and no unit was timed
+    with the added stage. The core's own hold, phase and phase delay line
+    are kept apart from the copies (finding F17), which was checked in the
+    netlist of commit 339d808 by cell names and loads.
 22. The finder vote with one coincidence per chunk road was proven
     equivalent to the two-vote form by induction from all-zero registers
     only (runs/area-finder-vote.md).
-23. A link monitor captures the receiver's delay taps and word offsets on
-    the first core cycle with the aligned flag set after a datapath hold,
-    also while that receiver is being reset, so the alignment words can
-    keep a mixed value until the next alignment (doc/design_review.rst,
-    F18); not fixed and not tested.
+23. A link monitor takes the receiver's delay taps and word offsets into a
+    shadow in the first core cycle with the aligned flag set, and the
+    alignment words take them only if the flag is still set four core
+    cycles later, so a capture made as that receiver's reset starts is
+    dropped (Design Review, finding F18). No test resets a receiver at the
+    end of a datapath hold, so the fix rests on reading of the RTL. The
+    receive hold also stops sclk at once in the divider model, so the taps
+    stand still through the window and a top-level case could not show the
+    fault. The words of a newly aligned plane keep their previous values
+    for four core cycles while its flag already reads 1.
