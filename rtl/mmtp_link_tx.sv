@@ -161,8 +161,9 @@ module mmtp_link_tx
     logic [111:0] hold_b;
     logic [2:0]   read_addr;
     logic [111:0] entry;
+    logic         leaving;
 
-    assign entry = accepted_tx && !stop_tx ? buffer[read_addr] : {IDLE_WORD, IDLE_WORD};
+    assign entry = accepted_tx && !leaving ? buffer[read_addr] : {IDLE_WORD, IDLE_WORD};
 
     always_ff @(posedge sclk) begin
         if (tx_rst_read) begin
@@ -231,14 +232,26 @@ module mmtp_link_tx
     // A stop request turns the next two loads into idle words and then ends
     // the output at the cycle boundary after them, so a reset or a reference
     // switch that waits for stopped never cuts a word.
+    //
+    // A write that changes TX_PHASE ends the output the same way. The words
+    // in flight are on the grid of the old phase, so the grid is judged
+    // against that phase until the output has stopped. Judged against the
+    // new one at once, the pairs fell low in mid-word.
     logic       grid_ok;
     logic       on_grid;
+    logic       want_grid;
     logic [1:0] idle_loads;
 
-    assign grid_ok = !tx_rst_grid && agreed == 2'd2 && phase_held == want_tx;
+    always_ff @(posedge sclk) begin
+        if (tx_rst_grid || !on_grid)
+            want_grid <= want_tx;
+    end
+
+    assign leaving = stop_tx || want_tx != want_grid;
+    assign grid_ok = !tx_rst_grid && agreed == 2'd2 && phase_held == want_grid;
 
     always_ff @(posedge sclk) begin
-        if (tx_rst_grid || !stop_tx)
+        if (tx_rst_grid || !leaving)
             idle_loads <= '0;
         else if ((slot == 3'd6 || slot == 3'd2) && idle_loads != 2'd2)
             idle_loads <= idle_loads + 2'd1;
@@ -248,7 +261,7 @@ module mmtp_link_tx
         if (!grid_ok)
             on_grid <= 1'b0;
         else if (slot == 3'd6)
-            on_grid <= stop_tx ? on_grid && idle_loads != 2'd2 : 1'b1;
+            on_grid <= leaving ? on_grid && idle_loads != 2'd2 : 1'b1;
     end
 
     always_ff @(posedge sclk)
