@@ -468,7 +468,9 @@ The transmit domain sends words only while its own measurement is locked on
 TX_PHASE. Otherwise the gearbox is loaded with zeros and the pairs stay low,
 because any word would be shifted by half a tick (two bits) against the bit
 grid. The output starts at the first crossing of a gearbox cycle and stops on
-the tick after a detection that moves the cycle, so no torn word leaves. The
+the tick after a detection that moves the cycle, so no torn word leaves. A
+change of TX_PHASE ends the output after two idle words at a cycle boundary,
+because the words in flight are on the grid of the old phase. The
 divider restart also clears the gearbox register at once, because the
 ODDRX2F takes its inputs at the first tx_sclk edge after the restart.
 

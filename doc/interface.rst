@@ -661,7 +661,8 @@ with the new value, and the order is free. Trigger enable and BCR_OFFSET are
 the exceptions and act at the next BCR. A write to TX_TIMING while the phase
 is accepted and changes its value makes the transmitter measure again, so
 idle words are sent and the divider may restart before the phase is accepted
-again.
+again. A change of TX_PHASE ends the output as a stop request does, with two
+idle words and at a cycle boundary.
 
 8.3 Counter Snapshot and Counting
 ---------------------------------

@@ -76,7 +76,7 @@ CI test set passed; other figures name their own commit.
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
 | Readout of level-1 accepts through the pins | Met in simulation | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included (RTL of commit 7624548), and the readout unit testbench passes its 12 runs with scenarios around a BUSY rise and drops while the sender is held (commit f410f8a); full-length run at one accept per 400 crossings: 480 packets, no BUSY, no drop, 97.9 kHz (runs/readout-rate.md, commit 548c4af) |
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
-| No cut word at the pins | Met in simulation for the register transmit reset and the crossing clock loss | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost; a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
+| No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Met | 70,126 (83.8%) packed at commit 3ef0296 with the per-unit control copies, 69,908 at 3709ecb without them: carry chains rebuilt without the packer's feed cells and adders of up to six bits in LUT4s (runs/area-carry.md), one coincidence per road in the finder vote (runs/area-finder-vote.md), the alignment words and bus pipeline (runs/ooc-bus.md), after the fitters (runs/area-fitter.md) and receivers (runs/area-rx.md); 76,866 at cfc02dd |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
