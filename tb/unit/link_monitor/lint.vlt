@@ -1,0 +1,8 @@
+// ----------------------------------------------------------------------------
+// lint.vlt  Lint waivers for the link monitor unit build
+// ----------------------------------------------------------------------------
+
+`verilator_config
+
+// The shared package is linted with the whole design
+lint_off -rule UNUSEDPARAM -file "*rtl/mmtp_pkg.sv"
