@@ -7,7 +7,7 @@ cd "$(dirname "$0")/../.."
 out=${BUILD:-build}/unit
 mkdir -p "$out"
 
-units=(finder fitter rx bus readout eth regproto monitor)
+units=(finder fitter rx bus readout eth regproto monitor link_monitor)
 # UNITS narrows the set, as the planted-bug runs do for the unit of a fault
 if [ -n "${UNITS:-}" ]; then
     read -r -a units <<< "$UNITS"
