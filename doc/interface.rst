@@ -554,7 +554,7 @@ ends with code 7, because the link monitors are still held. A receive
 reset does not refuse the range. The aligned flag of that side's planes
 reads 0 two core cycles after the receiver drops it, and the taps
 and offsets keep the values of the last alignment until the link monitor
-commits the next one. The flag can therefore read 1 for four core cycles
+commits the next one. The flag can therefore read 1 for five core cycles
 before the words of a new alignment appear.
 
 7.3 Configuration Registers

@@ -150,7 +150,7 @@ UNIT_OF_FILE = [
     ("rtl/mmtp_finder", "finder"), ("rtl/mmtp_road_finder", "finder"),
     ("rtl/mmtp_track_fitter", "fitter"), ("rtl/mmtp_fit_select", "fitter"),
     ("rtl/mmtp_hit_store", "fitter"), ("rtl/mmtp_cand_select", "fitter"),
-    ("rtl/mmtp_plane_rx", "rx"), ("rtl/mmtp_rx_buffer", "rx"), ("rtl/mmtp_link_monitor", "rx"),
+    ("rtl/mmtp_plane_rx", "rx"), ("rtl/mmtp_rx_buffer", "rx"), ("rtl/mmtp_link_monitor", "rx link_monitor"),
     ("rtl/mmtp_hit_translator", "rx"),
     ("rtl/mmtp_bus", "bus"), ("rtl/mmtp_regs", "bus"),
     ("rtl/mmtp_readout", "readout"), ("rtl/mmtp_eth", "eth"),

@@ -232,9 +232,11 @@ and from reading the design.
     shadow in the first core cycle with the aligned flag set, and the
     alignment words take them only if the flag is still set four core
     cycles later, so a capture made as that receiver's reset starts is
-    dropped (Design Review, finding F18). No test resets a receiver at the
-    end of a datapath hold, so the fix rests on reading of the RTL. The
-    receive hold also stops sclk at once in the divider model, so the taps
-    stand still through the window and a top-level case could not show the
-    fault. The words of a newly aligned plane keep their previous values
-    for four core cycles while its flag already reads 1.
+    dropped (Design Review, finding F18). The unit testbench
+    tb/unit/link_monitor checks the rule around the end of a datapath hold
+    and fails on the monitor as it was before the fix. No top-level case
+    can show it, because the receive hold stops sclk at once in the
+    divider model. The words of a newly aligned plane keep their previous
+    values for five core cycles while its flag already reads 1. After a
+    unit reset with the flag still set, the monitor captures again without
+    a new rise of the flag.
