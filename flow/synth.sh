@@ -12,13 +12,20 @@ cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 # The hierarchy is kept where a unit asks for it (keep_hierarchy), because
 # a flat read lets ABC9 deepen the road finder again. Adders and comparisons
 # up to SYNTH_LUT_ALU bits are built in LUTs, because a carry chain that
-# short costs as many cells and ties its cells to one column.
+# short costs as many cells and ties its cells to one column. Synchronous
+# sets and resets are built in the LUTs, and only the asynchronous ones use
+# the LSR input, because nextpnr-ecp5 puts only flip-flops of one LSR net in
+# a logic tile. With 76% of the flip-flop sites in use, the hundreds of LSR
+# groups left the placer's legalisation too few tiles for each, and the
+# image did not route.
 cat > "$out/synth.ys" <<EOS
 read_slang --best-effort-hierarchy -v $cells -G TABLE_DIR="$tables" $(tr '\n' ' ' < rtl/files.f) --top mmtp_top
 hierarchy -check -top mmtp_top
 synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run begin:map_gates
 techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$SYNTH_LUT_ALU %i
-synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_gates: -json $out/mmtp_synth.json
+synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_gates:map_ffs
+dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_DLATCH_?_ x
+synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_ffs: -json $out/mmtp_synth.json
 tee -o $out/stat.txt stat
 EOS
 
