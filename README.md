@@ -37,7 +37,7 @@ test command, which CI runs from `.ci/run`, is
 It checks the flow settings and the documents, lints the whole design, runs
 the model tests, the pin checker, the edge clock checker, the carry chain
 re-packer and the timing check tests with their failing cases, the primitive models' tests, the unit
-testbenches (finder, fitter chain, receiver, register bus, readout,
+testbenches (finder, fitter chain, receiver, link monitor, register bus, readout,
 Ethernet, register protocol engine, monitoring), the top-level testbench
 against the model and the protocol reference, synthesizes the whole design,
 rebuilds its carry chains and packs it with its pins and edge clocks, and
@@ -78,13 +78,13 @@ CI test set passed; other figures name their own commit.
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
-| Whole image within 71,000 TRELLIS_COMB (85%) | Met | 70,126 (83.8%) packed at commit 3ef0296 with the per-unit control copies, 69,908 at 3709ecb without them: carry chains rebuilt without the packer's feed cells and adders of up to six bits in LUT4s (runs/area-carry.md), one coincidence per road in the finder vote (runs/area-finder-vote.md), the alignment words and bus pipeline (runs/ooc-bus.md), after the fitters (runs/area-fitter.md) and receivers (runs/area-rx.md); 76,866 at cfc02dd |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,152 (95.8%) packed at commit fdcbb09, because every synchronous set and reset is now built in LUT4s (about 9,900 more) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
 | Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image at 83.8% (commit 3ef0296) and at 85.9% (225798b) did not finish routing on any of four seeds within the session; placement estimates put core_clk at 59 to 70 MHz, rxl_sclk at 49 to 58 MHz, rxr_sclk at 62 to 84 MHz and eth_clk at 62 to 78 MHz, with receiver registers and planes 5 to 8 placed far from their pins (runs/pnr-06-image.md); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image (runs/pnr-06-image.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Not met for this image | No routed design of the wired image (runs/pnr-06-image.md); ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
-| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model (runs/smoke-netlist.md, RTL of cfc02dd, with rebuilt carry chains at 2f7ac10, and the final image at 3ef0296) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of fdcbb09 with every synchronous reset in LUTs (stage synth-7c97539b83247f95), as before on 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
 | Rotation correction (later release) | Not started | |

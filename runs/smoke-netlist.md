@@ -59,3 +59,12 @@ and the per-unit control copies) passed both parts: the RTL run with 320
 control output checks and no unknown value, and the netlist run with 512
 crossings compared, 321 model candidates and no crossing differing (build
 381 s, simulation 110 s).
+
+## 6 Netlist with Every Synchronous Reset in LUTs
+
+`make smoke` was run on the netlist of commit fdcbb09, in which synthesis
+builds every synchronous set and reset in the LUTs (stage
+synth-7c97539b83247f95, runs/pnr-07-no-lsr.md).
+
+    PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 62 s
+    PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 390 s, simulation 119 s
