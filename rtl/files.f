@@ -31,6 +31,8 @@ rtl/mmtp_readout.sv
 rtl/mmtp_monitor_ram.sv
 rtl/mmtp_monitor_count.sv
 rtl/mmtp_monitor_hist.sv
+rtl/mmtp_monitor_slots.sv
+rtl/mmtp_monitor_plane.sv
 rtl/mmtp_monitor.sv
 rtl/mmtp_regproto_counters.sv
 rtl/mmtp_regproto.sv

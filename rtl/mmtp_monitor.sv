@@ -24,13 +24,15 @@ module mmtp_monitor
     input  logic                             tap_word_stb,
     input  logic [111:0]                     tap_words,
 
-    // Unit counters and status
+    // Unit counters and status, of which the counters give their low bits
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [NPLANE*32-1:0]             mon_good,
     input  logic [NPLANE*32-1:0]             mon_bad,
     input  logic [NPLANE*32-1:0]             mon_tags,
     input  logic [NPLANE*32-1:0]             mon_realigns,
     input  logic [NPLANE*32-1:0]             mon_parity,
     input  logic [NPLANE*32-1:0]             mon_range,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [NPLANE-1:0]                mon_masked,
     input  logic [NPLANE-1:0]                mon_aligned,
     input  logic [NQUARTER*8-1:0]            mon_overflow,
@@ -52,13 +54,8 @@ module mmtp_monitor
     // Slot 16 (p - 1) + k holds word k of plane p, slot 16 q + 12 + k word k
     // of quarter q, and slot 76 the candidate count
     localparam int K_GOOD          = 0;
-    localparam int K_BAD           = 1;
-    localparam int K_STALE         = 2;
-    localparam int K_REALIGNS      = 3;
     localparam int K_PARITY        = 4;
     localparam int K_RANGE         = 5;
-    localparam int K_HIT_OVER      = 6;
-    localparam int K_ERROR         = 7;
     localparam int K_MASKS         = 8;
     localparam int K_HITS          = 9;
     localparam int K_STATUS        = 10;
@@ -98,40 +95,124 @@ module mmtp_monitor
     mmtp_sync_toggle clear_sync    (.clk(clk), .rst(rst), .toggle(clear_toggle),    .pulse(clear_cmd));
 
     // ------------------------------------------------------------------------
-    // Frame decode
+    // Slot groups
     // ------------------------------------------------------------------------
-    // A hit counts when its slot is below the hit count and its parity is
-    // even, the hits that the translator passes on
-    logic             frame_stb;
-    logic [3:0]       present  [NPLANE];
-    logic [9:0]       strip    [NPLANE][NSLOT];
-    logic [NPLANE-1:0] hit_over;
-    logic [NPLANE-1:0] error_flag;
+    // Every plane, every quarter and the candidate count keep their pending
+    // counts and slots next to their sources, and hand the counter block a
+    // registered OR of their taps
+    localparam int G_QUARTER    = NPLANE;
+    localparam int G_CANDIDATES = NPLANE + NQUARTER;
+    localparam int GROUPS       = NPLANE + NQUARTER + 1;
 
-    always_ff @(posedge clk) begin
-        frame_stb <= tap_frame_stb && !rst;
-        for (int p = 0; p < NPLANE; p++) begin
-            logic [FRAME_W-1:0] frame;
-            logic               ok;
-            frame = tap_frames[FRAME_W * p +: FRAME_W];
-            ok    = tap_frame_stb && tap_frame_ok[p];
-            hit_over[p]   <= ok && frame[52];
-            error_flag[p] <= ok && frame[51];
-            for (int i = 0; i < NSLOT; i++) begin
-                logic [10:0] field;
-                field = frame[43 - 11 * i -: 11];
-                present[p][i] <= ok && 3'(i) < frame[55:53] && !(^field[6:0]);
-                strip[p][i]   <= field[10:1];
-            end
-        end
+    logic        copy_early;
+    logic        tap_take;
+    logic [6:0]  tap_slot;
+    logic [15:0] part_now  [GROUPS];
+    logic [15:0] part_copy [GROUPS];
+
+    // Histogram controls
+    logic              counting_next;
+    logic              clear_we;
+    logic [9:0]        clear_bin;
+    logic [9:0]        read_bin;
+    logic [NPLANE-1:0] read_plane;
+    logic              dt_read;
+
+    // ------------------------------------------------------------------------
+    // Planes
+    // ------------------------------------------------------------------------
+    logic [17:0]       half_a [NPLANE];
+    logic [17:0]       half_b [NPLANE];
+    logic [NPLANE-1:0] lost_a;
+    logic [NPLANE-1:0] lost_b;
+
+    for (genvar p = 0; p < NPLANE; p++) begin : g_plane
+        mmtp_monitor_plane #(.PLANE(p)) plane (
+            .clk           (clk),
+            .rst           (rst),
+            .tap_frame_stb (tap_frame_stb),
+            .frame_ok      (tap_frame_ok[p]),
+            .frame         (tap_frames[FRAME_W * p +: FRAME_W]),
+            .good          (mon_good[32 * p +: 8]),
+            .bad           (mon_bad[32 * p +: 8]),
+            .tags          (mon_tags[32 * p +: 8]),
+            .realigns      (mon_realigns[32 * p +: 8]),
+            .parity        (mon_parity[32 * p +: 10]),
+            .out_of_range  (mon_range[32 * p +: 10]),
+            .masked        (mon_masked[p]),
+            .copy_early    (copy_early),
+            .tap_take      (tap_take),
+            .tap_slot      (tap_slot),
+            .part_now      (part_now[p]),
+            .part_copy     (part_copy[p]),
+            .counting_next (counting_next),
+            .clear_we      (clear_we),
+            .clear_bin     (clear_bin),
+            .read_bin      (read_bin),
+            .read_en       (read_plane[p]),
+            .read_a        (half_a[p]),
+            .read_b        (half_b[p]),
+            .lost_a        (lost_a[p]),
+            .lost_b        (lost_b[p])
+        );
     end
 
     // ------------------------------------------------------------------------
-    // Output words
+    // Quarters
     // ------------------------------------------------------------------------
-    logic       word_stb;
-    logic [1:0] word_valid;
-    logic [9:0] word_bin [2];
+    // The road overflow input is the count of one crossing, held for its
+    // three ticks, and is taken in the tick of fit phase 0
+    for (genvar q = 0; q < NQUARTER; q++) begin : g_quarter
+        logic        fit_pass;
+        logic        fit_cut;
+        logic [7:0]  road_over;
+        logic [15:0] own_roads;
+        logic [9:0]  own_pass;
+        logic [9:0]  own_cut;
+        logic [15:0] pending [3];
+
+        always_ff @(posedge clk) begin
+            fit_pass  <= mon_fits[$bits(fit_t) * q + $bits(fit_t) - 1];
+            fit_cut   <= mon_fit_cut[q];
+            road_over <= mon_fit_phase == 2'd0 ? mon_overflow[8 * q +: 8] : 8'd0;
+        end
+
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                own_roads <= '0;
+                own_pass  <= '0;
+                own_cut   <= '0;
+            end else begin
+                own_roads <= own_roads + 16'(road_over);
+                own_pass  <= own_pass + 10'(fit_pass);
+                own_cut   <= own_cut + 10'(fit_cut);
+            end
+        end
+
+        assign pending[0] = own_roads;
+        assign pending[1] = 16'(own_pass);
+        assign pending[2] = 16'(own_cut);
+
+        mmtp_monitor_slots #(.COUNT(3), .FIRST(7'(16 * q + K_QUARTER))) slots (
+            .clk        (clk),
+            .rst        (rst),
+            .pending    (pending),
+            .copy_early (copy_early),
+            .tap_take   (tap_take),
+            .tap_slot   (tap_slot),
+            .part_now   (part_now[G_QUARTER + q]),
+            .part_copy  (part_copy[G_QUARTER + q])
+        );
+    end
+
+    // ------------------------------------------------------------------------
+    // Candidates sent
+    // ------------------------------------------------------------------------
+    logic        word_stb;
+    logic [1:0]  word_valid;
+    logic [9:0]  word_bin [2];
+    logic [9:0]  own_words;
+    logic [15:0] words_pending [1];
 
     always_ff @(posedge clk) begin
         word_stb <= tap_word_stb && !rst;
@@ -141,106 +222,43 @@ module mmtp_monitor
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Quarter events
-    // ------------------------------------------------------------------------
-    // The road overflow input is the count of one crossing, held for its
-    // three ticks, and is taken in the tick of fit phase 0
-    logic [NQUARTER-1:0] fit_pass;
-    logic [NQUARTER-1:0] fit_cut;
-    logic [7:0]          road_over [NQUARTER];
-
     always_ff @(posedge clk) begin
-        for (int q = 0; q < NQUARTER; q++) begin
-            fit_pass[q]  <= mon_fits[$bits(fit_t) * q + $bits(fit_t) - 1];
-            fit_cut[q]   <= mon_fit_cut[q];
-            road_over[q] <= mon_fit_phase == 2'd0 ? mon_overflow[8 * q +: 8] : 8'd0;
-        end
+        if (rst)
+            own_words <= '0;
+        else
+            own_words <= own_words + 10'(word_valid[0]) + 10'(word_valid[1]);
     end
 
-    // ------------------------------------------------------------------------
-    // Pending counts
-    // ------------------------------------------------------------------------
-    // Own events count in free-running counters, unit counters give their
-    // low bits. The counter block adds the difference since its last visit.
-    logic [NPLANE-1:0] masked_last;
-    logic [7:0]        own_hit_over [NPLANE];
-    logic [7:0]        own_error    [NPLANE];
-    logic [7:0]        own_masks    [NPLANE];
-    logic [9:0]        own_hits     [NPLANE];
-    logic [15:0]       own_roads    [NQUARTER];
-    logic [9:0]        own_pass     [NQUARTER];
-    logic [9:0]        own_cut      [NQUARTER];
-    logic [9:0]        own_words;
-    logic [9:0]        unit_low     [NPLANE][6];
+    assign words_pending[0] = 16'(own_words);
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            masked_last <= '1;
-            own_words   <= '0;
-            for (int p = 0; p < NPLANE; p++) begin
-                own_hit_over[p] <= '0;
-                own_error[p]    <= '0;
-                own_masks[p]    <= '0;
-                own_hits[p]     <= '0;
-            end
-            for (int q = 0; q < NQUARTER; q++) begin
-                own_roads[q] <= '0;
-                own_pass[q]  <= '0;
-                own_cut[q]   <= '0;
-            end
-        end else begin
-            masked_last <= mon_masked;
-            own_words   <= own_words + 10'(word_valid[0]) + 10'(word_valid[1]);
-            for (int p = 0; p < NPLANE; p++) begin
-                own_hit_over[p] <= own_hit_over[p] + 8'(hit_over[p]);
-                own_error[p]    <= own_error[p] + 8'(error_flag[p]);
-                own_masks[p]    <= own_masks[p] + 8'(mon_masked[p] && !masked_last[p]);
-                own_hits[p]     <= own_hits[p] + 10'($countones(present[p]));
-            end
-            for (int q = 0; q < NQUARTER; q++) begin
-                own_roads[q] <= own_roads[q] + 16'(road_over[q]);
-                own_pass[q]  <= own_pass[q] + 10'(fit_pass[q]);
-                own_cut[q]   <= own_cut[q] + 10'(fit_cut[q]);
-            end
-        end
-    end
+    mmtp_monitor_slots #(.COUNT(1), .FIRST(7'(SLOT_CANDIDATES))) candidate_slots (
+        .clk        (clk),
+        .rst        (rst),
+        .pending    (words_pending),
+        .copy_early (copy_early),
+        .tap_take   (tap_take),
+        .tap_slot   (tap_slot),
+        .part_now   (part_now[G_CANDIDATES]),
+        .part_copy  (part_copy[G_CANDIDATES])
+    );
 
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < NPLANE; p++) begin
-            unit_low[p][0] <= 10'(mon_good[32 * p +: 8]);
-            unit_low[p][1] <= 10'(mon_bad[32 * p +: 8]);
-            unit_low[p][2] <= 10'(mon_tags[32 * p +: 8]);
-            unit_low[p][3] <= 10'(mon_realigns[32 * p +: 8]);
-            unit_low[p][4] <= mon_parity[32 * p +: 10];
-            unit_low[p][5] <= mon_range[32 * p +: 10];
-        end
-    end
+    logic [17:0] dt_data;
+    logic        dt_lost;
 
-    logic [15:0] pending [128];
-
-    always_comb begin
-        for (int i = 0; i < 128; i++)
-            pending[i] = '0;
-        for (int p = 0; p < NPLANE; p++) begin
-            pending[16 * p + K_GOOD]     = 16'(unit_low[p][0]);
-            pending[16 * p + K_BAD]      = 16'(unit_low[p][1]);
-            pending[16 * p + K_STALE]    = 16'(unit_low[p][2]);
-            pending[16 * p + K_REALIGNS] = 16'(unit_low[p][3]);
-            pending[16 * p + K_PARITY]   = 16'(unit_low[p][4]);
-            pending[16 * p + K_RANGE]    = 16'(unit_low[p][5]);
-            pending[16 * p + K_HIT_OVER] = 16'(own_hit_over[p]);
-            pending[16 * p + K_ERROR]    = 16'(own_error[p]);
-            pending[16 * p + K_MASKS]    = 16'(own_masks[p]);
-            pending[16 * p + K_HITS]     = 16'(own_hits[p]);
-        end
-        for (int q = 0; q < NQUARTER; q++) begin
-            pending[16 * q + K_QUARTER]     = own_roads[q];
-            pending[16 * q + K_QUARTER + 1] = 16'(own_pass[q]);
-            pending[16 * q + K_QUARTER + 2] = 16'(own_cut[q]);
-        end
-        pending[SLOT_CANDIDATES] = 16'(own_words);
-    end
+    mmtp_monitor_hist dt_hist (
+        .clk           (clk),
+        .rst           (rst),
+        .start         (word_stb),
+        .hit_valid     (word_valid),
+        .hit_bin       (word_bin),
+        .counting_next (counting_next),
+        .clear_we      (clear_we),
+        .clear_bin     (clear_bin),
+        .read_bin      (read_bin),
+        .read_en       (dt_read),
+        .read_data     (dt_data),
+        .lost          (dt_lost)
+    );
 
     // ------------------------------------------------------------------------
     // Counter block
@@ -257,10 +275,14 @@ module mmtp_monitor
     logic        count_valid;
     logic [31:0] count_data;
 
-    mmtp_monitor_count #(.WIDE(WIDE), .SHORT(SHORT)) counters (
+    mmtp_monitor_count #(.GROUPS(GROUPS), .WIDE(WIDE), .SHORT(SHORT)) counters (
         .clk            (clk),
         .rst            (rst),
-        .pending        (pending),
+        .copy_early     (copy_early),
+        .tap_take       (tap_take),
+        .tap_slot       (tap_slot),
+        .part_now       (part_now),
+        .part_copy      (part_copy),
         .snapshot       (snapshot_cmd),
         .clear          (clear_cmd),
         .capture        (capture),
@@ -312,27 +334,20 @@ module mmtp_monitor
     logic       hist_enable;
     logic       hist_clear_req;
     logic       hist_clearing;
+    logic       counting;
     logic [2:0] clear_wait;
     logic [1:0] clear_step;
-    logic [9:0] clear_bin;
-    logic       clear_we;
     logic       clear_done;
 
     assign clear_done = clear_we && clear_step == 2'd2 && clear_bin == '1;
+    assign counting   = hist_enable && !hist_clearing;
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            hist_clearing <= 1'b1;
-            clear_wait    <= '0;
-            clear_step    <= '0;
-            clear_bin     <= '0;
-            clear_we      <= 1'b0;
-        end else if (hist_clear_req || capture_clear) begin
-            hist_clearing <= 1'b1;
-            clear_wait    <= '0;
-            clear_step    <= '0;
-            clear_bin     <= '0;
-            clear_we      <= 1'b0;
+        if (rst || hist_clear_req || capture_clear) begin
+            clear_wait <= '0;
+            clear_step <= '0;
+            clear_bin  <= '0;
+            clear_we   <= 1'b0;
         end else if (hist_clearing) begin
             if (!clear_we) begin
                 clear_wait <= clear_wait + 3'd1;
@@ -341,85 +356,18 @@ module mmtp_monitor
                 clear_step <= clear_step == 2'd2 ? 2'd0 : clear_step + 2'd1;
                 if (clear_step == 2'd2)
                     clear_bin <= clear_bin + 10'd1;
-                if (clear_done) begin
-                    hist_clearing <= 1'b0;
-                    clear_we      <= 1'b0;
-                end
+                if (clear_done)
+                    clear_we <= 1'b0;
             end
         end
     end
 
     // ------------------------------------------------------------------------
-    // Histograms
+    // Histogram overflow flags
     // ------------------------------------------------------------------------
-    logic [9:0]        read_bin;
-    logic [NPLANE-1:0] read_plane;
-    logic              dt_read;
-    logic [17:0]       half_a [NPLANE];
-    logic [17:0]       half_b [NPLANE];
-    logic [17:0]       dt_data;
-    logic [NPLANE-1:0] lost_a;
-    logic [NPLANE-1:0] lost_b;
-    logic              dt_lost;
-    logic              counting;
-
-    assign counting = hist_enable && !hist_clearing;
-
-    for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        logic [9:0] strips_a [2];
-        logic [9:0] strips_b [2];
-
-        assign strips_a[0] = strip[p][0];
-        assign strips_a[1] = strip[p][1];
-        assign strips_b[0] = strip[p][2];
-        assign strips_b[1] = strip[p][3];
-
-        mmtp_monitor_hist slots_01 (
-            .clk       (clk),
-            .rst       (rst),
-            .start     (frame_stb),
-            .hit_valid (counting ? present[p][1:0] : 2'b00),
-            .hit_bin   (strips_a),
-            .clear_we  (clear_we),
-            .clear_bin (clear_bin),
-            .read_bin  (read_bin),
-            .read_en   (read_plane[p]),
-            .read_data (half_a[p]),
-            .lost      (lost_a[p])
-        );
-
-        mmtp_monitor_hist slots_23 (
-            .clk       (clk),
-            .rst       (rst),
-            .start     (frame_stb),
-            .hit_valid (counting ? present[p][3:2] : 2'b00),
-            .hit_bin   (strips_b),
-            .clear_we  (clear_we),
-            .clear_bin (clear_bin),
-            .read_bin  (read_bin),
-            .read_en   (read_plane[p]),
-            .read_data (half_b[p]),
-            .lost      (lost_b[p])
-        );
-    end
-
-    mmtp_monitor_hist dt_hist (
-        .clk       (clk),
-        .rst       (rst),
-        .start     (word_stb),
-        .hit_valid (counting ? word_valid : 2'b00),
-        .hit_bin   (word_bin),
-        .clear_we  (clear_we),
-        .clear_bin (clear_bin),
-        .read_bin  (read_bin),
-        .read_en   (dt_read),
-        .read_data (dt_data),
-        .lost      (dt_lost)
-    );
-
+    // Flags of increments still in flight when a clear starts are dropped
     logic [8:0] hist_over;
 
-    // Flags of increments still in flight when a clear starts are dropped
     always_ff @(posedge clk) begin
         if (rst || hist_clear_req || capture_clear || (hist_clearing && !clear_we))
             hist_over <= '0;
@@ -516,7 +464,6 @@ module mmtp_monitor
             state          <= B_IDLE;
             bus_rsp        <= '0;
             count_req      <= 1'b0;
-            hist_enable    <= 1'b1;
             hist_clear_req <= 1'b0;
             read_bin       <= '0;
             read_plane     <= '0;
@@ -541,10 +488,8 @@ module mmtp_monitor
                 B_DONE: begin
                     state <= B_IDLE;
                     if (write) begin
-                        if (target == A_CONTROL) begin
-                            hist_enable    <= wdata[0];
+                        if (target == A_CONTROL)
                             hist_clear_req <= wdata[1];
-                        end
                         bus_rsp.done  <= 1'b1;
                         bus_rsp.err   <= target == A_NONE;
                         bus_rsp.rdata <= '0;
@@ -601,6 +546,35 @@ module mmtp_monitor
             endcase
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Histogram state
+    // ------------------------------------------------------------------------
+    // The state is given as its next value, which every block registers as
+    // its copy of the count enable
+    logic enable_next;
+    logic clearing_next;
+    logic control_write;
+
+    assign control_write = state == B_DONE && write && target == A_CONTROL;
+    assign enable_next   = rst || (control_write ? wdata[0] : hist_enable);
+    assign clearing_next = rst || hist_clear_req || capture_clear || (hist_clearing && !clear_done);
+    assign counting_next = enable_next && !clearing_next;
+
+    always_ff @(posedge clk) begin
+        hist_enable   <= enable_next;
+        hist_clearing <= clearing_next;
+    end
+
+`ifndef SYNTHESIS
+    for (genvar p = 0; p < NPLANE; p++) begin : g_enable_check
+        always @(posedge clk) begin
+            if (g_plane[p].plane.slots_01.counting != counting || g_plane[p].plane.slots_23.counting != counting
+                    || dt_hist.counting != counting)
+                $error("mmtp_monitor: count enable copy of plane %0d apart from the enable", p + 1);
+        end
+    end
+`endif
 
     function automatic logic [31:0] register_word(input target_t which);
         case (which)

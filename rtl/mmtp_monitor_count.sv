@@ -5,14 +5,20 @@
 `default_nettype none
 
 module mmtp_monitor_count #(
-    parameter logic [127:0] WIDE  = '0,
-    parameter logic [127:0] SHORT = '0
+    parameter int           GROUPS = 1,
+    parameter logic [127:0] WIDE   = '0,
+    parameter logic [127:0] SHORT  = '0
 ) (
     input  wire         clk,
     input  wire         rst,
 
-    // Running pending counts, 10 bits, 16 where WIDE and 8 where SHORT is set
-    input  logic [15:0] pending [128],
+    // Slot groups. Pending counts are 10 bits, 16 where WIDE and 8 where
+    // SHORT is set.
+    output logic        copy_early,
+    output logic        tap_take,
+    output logic [6:0]  tap_slot,
+    input  logic [15:0] part_now  [GROUPS],
+    input  logic [15:0] part_copy [GROUPS],
 
     input  logic        snapshot,
     input  logic        clear,
@@ -88,21 +94,32 @@ module mmtp_monitor_count #(
     logic        from_reset;
     logic        start_pass;
     logic        shown;
-    logic [15:0] copy [128];
+    logic        copy_now;
 
-    // The start is decided a cycle ahead, so that the copy enable of every
-    // slot comes straight from a register
-    logic copy_now;
-
+    // The start is decided a cycle ahead, so that every copy enable comes
+    // straight from a register. The groups take the copy enable through a
+    // register of their own, so it is decided one more cycle ahead, and the
+    // commands of that cycle are added because they reach want_clear and
+    // want_snapshot a cycle later.
     always_ff @(posedge clk) begin
         if (rst) begin
+            copy_early <= 1'b0;
             start_pass <= 1'b0;
             copy_now   <= 1'b0;
         end else begin
+            copy_early <= ph == 2'd1 && pass == V_COUNT && !from_reset
+                       && (want_clear || clear || want_snapshot || snapshot);
             start_pass <= ph == 2'd2 && pass == V_COUNT && (want_clear || want_snapshot);
-            copy_now   <= ph == 2'd2 && pass == V_COUNT && (want_clear || want_snapshot) && !from_reset;
+            copy_now   <= copy_early;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+        if (!rst && copy_now != (start_pass && !from_reset))
+            $error("mmtp_monitor_count: group copy apart from the pass start");
+    end
+`endif
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -167,17 +184,6 @@ module mmtp_monitor_count #(
         end
     end
 
-    // Pending counts at the start of the pass, kept at zero for the reset pass
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int i = 0; i < 128; i++)
-                copy[i] <= '0;
-        end else if (copy_now) begin
-            for (int i = 0; i < 128; i++)
-                copy[i] <= pending[i];
-        end
-    end
-
     always_ff @(posedge clk) begin
         capture       <= copy_now;
         capture_clear <= copy_now && want_clear;
@@ -189,35 +195,33 @@ module mmtp_monitor_count #(
     // ------------------------------------------------------------------------
     // Pending count of the slot
     // ------------------------------------------------------------------------
-    // Every slot has tap registers that are held at zero unless the slot is
-    // the one of the sweep, so an OR of all taps selects the slot. The taps
-    // reset through the flip-flop reset and cost no logic, where a
-    // multiplexer would cost a LUT4 per input bit.
-    logic [127:0] hot;
-    logic [15:0]  tap_now  [128];
-    logic [15:0]  tap_copy [128];
-    logic [15:0]  taken_now;
-    logic [15:0]  taken_copy;
-    logic         wide;
-    logic         short;
+    // The groups tap slot s in the last cycle of slot s - 1, a cycle ahead of
+    // the visit, because their partial OR adds a register. Each visit then
+    // still takes the pending count 512 cycles after the last, so the counts
+    // are the same, and every copy is still made on the edge of the command.
+    logic [15:0] taken_now;
+    logic [15:0] taken_copy;
+    logic        first_visit;
+    logic        wide;
+    logic        short;
 
     always_ff @(posedge clk) begin
         if (rst)
-            hot <= 128'd1;
-        else if (ph == 2'd3)
-            hot <= {hot[126:0], hot[127]};
+            tap_take <= 1'b0;
+        else
+            tap_take <= ph == 2'd0;
+        tap_slot <= slot + 7'd1;
     end
 
+    // The first slot of a pass is tapped on the edge that makes the copies,
+    // so its tap of the copy still holds the copy of the last pass. Its tap
+    // of the pending count was taken on that same edge and equals the new
+    // copy, so it is used instead.
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 128; i++) begin
-            if (!hot[i]) begin
-                tap_now[i]  <= '0;
-                tap_copy[i] <= '0;
-            end else if (ph == 2'd0) begin
-                tap_now[i]  <= pending[i];
-                tap_copy[i] <= copy[i];
-            end
-        end
+        if (rst || ph == 2'd1)
+            first_visit <= 1'b0;
+        else if (copy_now)
+            first_visit <= 1'b1;
     end
 
     always_ff @(posedge clk) begin
@@ -226,12 +230,12 @@ module mmtp_monitor_count #(
             logic [15:0] any_copy;
             any_now  = '0;
             any_copy = '0;
-            for (int i = 0; i < 128; i++) begin
-                any_now  |= tap_now[i];
-                any_copy |= tap_copy[i];
+            for (int g = 0; g < GROUPS; g++) begin
+                any_now  |= part_now[g];
+                any_copy |= part_copy[g];
             end
             taken_now  <= any_now;
-            taken_copy <= any_copy;
+            taken_copy <= first_visit ? any_now : any_copy;
             wide       <= WIDE[slot];
             short      <= SHORT[slot];
         end

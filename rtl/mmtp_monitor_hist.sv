@@ -16,7 +16,9 @@ module mmtp_monitor_hist #(
     input  logic [1:0]         hit_valid,
     input  logic [BIN_W-1:0]   hit_bin [2],
 
-    // Shared clear, each bin held for three cycles, and bus read in tick 1
+    // Count enable a cycle ahead, shared clear, each bin held for three
+    // cycles, and bus read in tick 1
+    input  logic               counting_next,
     input  logic               clear_we,
     input  logic [BIN_W-1:0]   clear_bin,
     input  logic [BIN_W-1:0]   read_bin,
@@ -25,6 +27,17 @@ module mmtp_monitor_hist #(
 
     output logic               lost
 );
+
+    // ------------------------------------------------------------------------
+    // Count enable
+    // ------------------------------------------------------------------------
+    // Every block registers its own copy from the next value of the enable,
+    // so the copy equals the enable of the monitor. The process is kept,
+    // because Yosys would merge the copies into one net across the die.
+    logic counting;
+
+    (* keep *) always_ff @(posedge clk)
+        counting <= counting_next;
 
     // ------------------------------------------------------------------------
     // Schedule
@@ -49,10 +62,13 @@ module mmtp_monitor_hist #(
     // ------------------------------------------------------------------------
     // Hit 0 goes to port A and hit 1 to port B. Two hits on one bin go
     // through port A as one increment of 2.
+    logic [1:0]       valid;
     logic [BIN_W-1:0] bin_a;
     logic [BIN_W-1:0] bin_b;
     logic [1:0]       step_a;
     logic             use_b;
+
+    assign valid = counting ? hit_valid : 2'b00;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -61,12 +77,12 @@ module mmtp_monitor_hist #(
         end else if (start) begin
             bin_a <= hit_bin[0];
             bin_b <= hit_bin[1];
-            if (hit_valid == 2'b11 && hit_bin[0] == hit_bin[1]) begin
+            if (valid == 2'b11 && hit_bin[0] == hit_bin[1]) begin
                 step_a <= 2'd2;
                 use_b  <= 1'b0;
             end else begin
-                step_a <= {1'b0, hit_valid[0]};
-                use_b  <= hit_valid[1];
+                step_a <= {1'b0, valid[0]};
+                use_b  <= valid[1];
             end
         end else if (tick == 2'd2) begin
             step_a <= '0;

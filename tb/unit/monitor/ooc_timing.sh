@@ -12,7 +12,7 @@ out=${MONITOR_BUILD:-build/monitor}/ooc
 mkdir -p "$out"
 
 # Synthesis
-rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_ram.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
+rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_ram.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_slots.sv rtl/mmtp_monitor_plane.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
 yosys -q -l "$out/synth.log" -p "
     read_slang $rtl --top mmtp_monitor
     synth_ecp5 $SYNTH_FLAGS -top mmtp_monitor -json $out/mmtp_monitor.json

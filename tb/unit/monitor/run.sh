@@ -8,7 +8,7 @@ here=tb/unit/monitor
 out=${BUILD:-build/unit/monitor}
 mkdir -p "$out"
 
-rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_ram.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
+rtl="rtl/mmtp_pkg.sv rtl/mmtp_sync.sv rtl/mmtp_monitor_ram.sv rtl/mmtp_monitor_hist.sv rtl/mmtp_monitor_slots.sv rtl/mmtp_monitor_plane.sv rtl/mmtp_monitor_count.sv rtl/mmtp_monitor.sv"
 model=sim/ecp5/DP16KD.v
 
 # Lint
