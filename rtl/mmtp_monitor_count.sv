@@ -216,7 +216,8 @@ module mmtp_monitor_count #(
     // The first slot of a pass is tapped on the edge that makes the copies,
     // so its tap of the copy still holds the copy of the last pass. Its tap
     // of the pending count was taken on that same edge and equals the new
-    // copy, so it is used instead.
+    // copy, so it is used instead. The clear pass after a reset counts
+    // against zero, which stands in for copies that have no reset.
     always_ff @(posedge clk) begin
         if (rst || ph == 2'd1)
             first_visit <= 1'b0;
@@ -235,7 +236,7 @@ module mmtp_monitor_count #(
                 any_copy |= part_copy[g];
             end
             taken_now  <= any_now;
-            taken_copy <= first_visit ? any_now : any_copy;
+            taken_copy <= from_reset ? '0 : first_visit ? any_now : any_copy;
             wide       <= WIDE[slot];
             short      <= SHORT[slot];
         end

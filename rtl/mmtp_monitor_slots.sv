@@ -67,16 +67,14 @@ module mmtp_monitor_slots #(
     // ------------------------------------------------------------------------
     // Copies and taps
     // ------------------------------------------------------------------------
-    // Copies are kept at zero for the clear pass after a reset
+    // The copies have no reset, because the counter block takes zero in
+    // their place for the clear pass after a reset
     logic [15:0] copy     [COUNT];
     logic [15:0] tap_now  [COUNT];
     logic [15:0] tap_copy [COUNT];
 
     always_ff @(posedge clk) begin
-        if (rst) begin
-            for (int i = 0; i < COUNT; i++)
-                copy[i] <= '0;
-        end else if (copy_now) begin
+        if (copy_now) begin
             for (int i = 0; i < COUNT; i++)
                 copy[i] <= pending[i];
         end
