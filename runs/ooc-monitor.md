@@ -85,3 +85,69 @@ The step with the earlier subtraction was not committed on its own, and it is pa
 ## 5 Not Checked
 
 Hold time is not reported by nextpnr-ecp5 0.11.1 and was not checked. The steps before the final RTL were run on seeds 1 and 2 only. The counter block is still inferred, so its reads go from the block output (4.10 ns) straight into registers, and their margin is not reported because they were not the worst path on either seed. The monitor has not been placed with the rest of the design, where its blocks and the histogram adders share the block RAM rows with the fitters and translators.
+
+## 6 Slot Groups for Wire Locality
+
+In the statically placed image the monitor held about 15% of the placed wire length with 5% of the logic, and its nets averaged 19 to 25 tiles. The counter block took the pending counts of all 93 used slots into copy, tap and OR registers of its own, and synthesis built the OR of the taps from LUT4s that mixed slots of different planes. The placer therefore pulled the registers of every slot into one spread-out cluster, every plane's frame fields and event pulses travelled to it, and one copy enable of 843 loads crossed the die.
+
+The unit is now built from 13 groups, one per plane, one per quarter and one for the candidate count (commits c21eb3b and 6eb7623). A plane group (`mmtp_monitor_plane`) contains the frame decode of its plane, its pending counters, its 10 counter slots with their copy and tap registers (`mmtp_monitor_slots`) and its two histogram blocks. A quarter group contains its pending counters and 3 slots, and the candidate group contains the word decode, the candidate slot and the delta-theta histogram. The connections of a group to the rest of the unit are given in the following table.
+
+| Signal                                             | Bits                       | Direction                | Register at the far end |
+|----------------------------------------------------|---------------------------:|--------------------------|-------------------------|
+| Copy enable, a cycle early (`copy_early`)          |                          1 | to every group           | one per group           |
+| Take strobe and next slot (`tap_take`, `tap_slot`) |                          8 | to every group           | one per group           |
+| Count enable, next value (`counting_next`)         |                          1 | to every histogram block | one per block           |
+| Clear strobe and bin, read bin and enable          |                         22 | to every histogram block | none, as before         |
+| Live and copy tap OR (`part_now`, `part_copy`)     |                         32 | from every group         | in the group            |
+| Histogram read data and overflow                   | 38 a plane, 19 delta-theta | from every histogram     | in the block, as before |
+
+The counter block ORs the 13 partial values, so bits of two groups meet only after a register. The control registers of the groups are kept (`(* keep *)`), because Yosys merges identical registers and would drive every group from one net again. No `keep_hierarchy` is used, because the partial OR registers already separate the logic of the groups. In the synthesized netlist 496 LUT4 have a tap register in their input cone, and none of them reaches the taps of two groups. Before the change all 560 such LUT4 did. Both counts were taken from the netlists with a script kept outside the repository.
+
+The partial OR adds a register, so the groups tap slot s in the last cycle of slot s - 1, and the sweep keeps four cycles per slot. Every slot is still tapped once per 512 cycles and every copy is still made on the edge of the command, so no count changes. The first slot of a pass is then tapped on the edge that fills the copies, and its tap of the copy still holds the copy of the last pass. Its live tap took the same count on that edge, so the counter block uses it as the copy of that visit. Without this the unit testbench fails:
+
+    FAIL cleared plane 3 word 7: read 131, expected 64
+
+The copy registers have no reset in the final RTL. The counter block counts the clear pass after a reset against zero in their place, which takes about 840 loads off the unit reset. The fault of planted row 9 moved with the copy loop, and Yosys proves the slot module with the fault equal to the original (`equiv_make`, `equiv_simple -seq 2`, `equiv_induct`) for 10, 3 and 1 slots.
+
+The checks are given in the following table.
+
+| Check                                    | Result                                                                                  |
+|------------------------------------------|-----------------------------------------------------------------------------------------|
+| `make -j2 lint unit-test`                | Lint clean, 8 of 8 unit testbenches pass, monitor 240,791 checks and the bad run caught |
+| `tb/unit/monitor/lockstep.sh`            | 0 mismatches in 69,108, 53,375 and 52,854 responses, the last two runs with 1,765 and 1,769 random snapshot and clear commands and the last with 390 core resets of 1 to 12 cycles. A fault planted in the reference gives 32 mismatches. |
+| mon_counters                             | 36 passed, 0 failed                                                                     |
+| release/mon_saturation                   | 32 passed, 0 failed                                                                     |
+| release/mon_clock_loss                   | 36 passed, 1 failed (CLOCK_LOSSES reads 0), the same as the RTL of 3927e23              |
+| `make -j2 tb`                            | 31 passed, 0 failed, no listed miss, 562 s with two cases at a time                    |
+
+The lockstep script runs the unit testbench with the monitor of commit 3927e23 beside the unit and compares every bus response cycle by cycle. Its random commands and resets leave the model of the testbench behind, so only the lockstep line decides.
+
+The out-of-context figures before and after are given in the following table, with the maximum frequency of seeds 1 to 4 in MHz at a constraint of 160 MHz.
+
+| RTL                                     | LUT4  | CCU2C | FF    | DP16KD | COMB  | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------------------------|------:|------:|------:|-------:|------:|-------:|-------:|-------:|-------:|
+| One counter block (3927e23)             | 2,295 |   656 | 5,725 |     18 | 3,973 | 168.83 | 168.46 | 161.16 | 174.19 |
+| Groups, copies with reset (c21eb3b)     | 2,326 |   656 | 6,161 |     18 | 4,004 | 163.59 | 170.94 | 164.58 | 171.64 |
+| Groups, copies without reset (6eb7623)  | 2,320 |   656 | 6,161 |     18 | 3,998 | 171.44 | 170.56 | 161.45 | 168.55 |
+
+Every seed still ends on the histogram path of section 3, and seed 3 passes by 0.06 ns. The report lines of seed 1 of the final RTL are as follows.
+
+    Info: Max frequency for clock 'clk': 171.44 MHz (PASS at 160.00 MHz)
+    Info:               DP16KD:      18/    208     8%
+    Info:           TRELLIS_FF:    6161/  83640     7%
+    Info:         TRELLIS_COMB:    3998/  83640     4%
+
+The 436 added flip-flops are mainly the partial OR registers (308), the control copies of the groups (130) and the count enable copies (17), less 35 slot select bits (93 in the groups against a ring of 128).
+
+Seed 1 was also placed without routing (`--no-route --write`), and `scripts/placed_wire.py` gives the half-perimeter wire length of the following table.
+
+| Figure                            | One counter block                | Groups                                     |
+|-----------------------------------|----------------------------------|--------------------------------------------|
+| Wire of all nets                  | 34,284 tiles over 11,728 nets    | 35,481 tiles over 12,187 nets              |
+| Counter block (`counters.*`)      | 11,867 tiles over 4,079 nets     | 2,345 tiles over 797 nets                  |
+| Largest enable                    | copy enable, 842 loads, 71 tiles | copy enable of a group, 86 loads, 31 tiles |
+| Unit reset                        | 1,634 loads, 98 tiles            | 780 loads, 103 tiles                       |
+
+The out-of-context placer packs the unit into one region, where a single cluster costs little wire, so these totals say nothing of the wire demand in the image.
+
+The image was not synthesized and placed again, so the change in its wire demand is not measured. The clear strobe and bin and the read bin still run from one register each to all 17 histogram blocks (17 to 34 loads a bit), and the unit reset still reaches every group. Hold is not reported by nextpnr-ecp5 0.11.1 and was not checked. No document describes the counter block at the level that changed, so no document was edited.
