@@ -100,8 +100,9 @@ module mmtp_monitor_count #(
     // straight from a register. The groups take the copy enable through a
     // register of their own, so it is decided one more cycle ahead, and the
     // commands of that cycle are added because they reach want_clear and
-    // want_snapshot a cycle later.
-    always_ff @(posedge clk) begin
+    // want_snapshot a cycle later. The process is kept, because Yosys
+    // merged copy_now with the copy of one group across the die.
+    (* keep *) always_ff @(posedge clk) begin
         if (rst) begin
             copy_early <= 1'b0;
             start_pass <= 1'b0;
