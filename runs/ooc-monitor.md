@@ -90,7 +90,7 @@ Hold time is not reported by nextpnr-ecp5 0.11.1 and was not checked. The steps 
 
 In the statically placed image the monitor held about 15% of the placed wire length with 5% of the logic, and its nets averaged 19 to 25 tiles. The counter block took the pending counts of all 93 used slots into copy, tap and OR registers of its own, and synthesis built the OR of the taps from LUT4s that mixed slots of different planes. The placer therefore pulled the registers of every slot into one spread-out cluster, every plane's frame fields and event pulses travelled to it, and one copy enable of 843 loads crossed the die.
 
-The unit is now built from 13 groups, one per plane, one per quarter and one for the candidate count (commits c21eb3b and 6eb7623). A plane group (`mmtp_monitor_plane`) contains the frame decode of its plane, its pending counters, its 10 counter slots with their copy and tap registers (`mmtp_monitor_slots`) and its two histogram blocks. A quarter group contains its pending counters and 3 slots, and the candidate group contains the word decode, the candidate slot and the delta-theta histogram. The connections of a group to the rest of the unit are given in the following table.
+The unit is now built from 13 groups, one per plane, one per quarter and one for the candidate count (commits c21eb3b, 6eb7623 and 90ba7ea). A plane group (`mmtp_monitor_plane`) contains the frame decode of its plane, its pending counters, its 10 counter slots with their copy and tap registers (`mmtp_monitor_slots`) and its two histogram blocks. A quarter group contains its pending counters and 3 slots, and the candidate group contains the word decode, the candidate slot and the delta-theta histogram. The connections of a group to the rest of the unit are given in the following table.
 
 | Signal                                             | Bits                       | Direction                | Register at the far end |
 |----------------------------------------------------|---------------------------:|--------------------------|-------------------------|
@@ -101,7 +101,7 @@ The unit is now built from 13 groups, one per plane, one per quarter and one for
 | Live and copy tap OR (`part_now`, `part_copy`)     |                         32 | from every group         | in the group            |
 | Histogram read data and overflow                   | 38 a plane, 19 delta-theta | from every histogram     | in the block, as before |
 
-The counter block ORs the 13 partial values, so bits of two groups meet only after a register. The control registers of the groups are kept (`(* keep *)`), because Yosys merges identical registers and would drive every group from one net again. No `keep_hierarchy` is used, because the partial OR registers already separate the logic of the groups. In the synthesized netlist 496 LUT4 have a tap register in their input cone, and none of them reaches the taps of two groups. Before the change all 560 such LUT4 did. Both counts were taken from the netlists with a script kept outside the repository.
+The counter block ORs the 13 partial values, so bits of two groups meet only after a register. The control registers of the groups and of the counter block are kept (`(* keep *)`), because Yosys merges identical registers and would drive every group from one net again. Before 90ba7ea it merged the copy enable of the counter block with that of plane 3, a net of 89 loads over 103 tiles in the placed image. No `keep_hierarchy` is used, because the partial OR registers already separate the logic of the groups. In the synthesized netlist 496 LUT4 have a tap register in their input cone, and none of them reaches the taps of two groups. Before the change all 560 such LUT4 did. Both counts were taken from the netlists with a script kept outside the repository.
 
 The partial OR adds a register, so the groups tap slot s in the last cycle of slot s - 1, and the sweep keeps four cycles per slot. Every slot is still tapped once per 512 cycles and every copy is still made on the edge of the command, so no count changes. The first slot of a pass is then tapped on the edge that fills the copies, and its tap of the copy still holds the copy of the last pass. Its live tap took the same count on that edge, so the counter block uses it as the copy of that visit. Without this the unit testbench fails:
 
@@ -120,6 +120,8 @@ The checks are given in the following table.
 | release/mon_clock_loss                   | 36 passed, 1 failed (CLOCK_LOSSES reads 0), the same as the RTL of 3927e23              |
 | `make -j2 tb`                            | 31 passed, 0 failed, no listed miss, 562 s with two cases at a time                    |
 
+The release cases ran at c21eb3b and `make -j2 tb` at 6eb7623. The lint, the unit testbenches and the lockstep ran at 90ba7ea, which differs from 6eb7623 only by a keep attribute. The fault of planted row 11, relined to the plane group, fails the unit testbench (`FAIL traffic plane 1 word 9: read 1450, expected 2502`), and `scripts/plant_bugs.py run` was not run.
+
 The lockstep script runs the unit testbench with the monitor of commit 3927e23 beside the unit and compares every bus response cycle by cycle. Its random commands and resets leave the model of the testbench behind, so only the lockstep line decides.
 
 The out-of-context figures before and after are given in the following table, with the maximum frequency of seeds 1 to 4 in MHz at a constraint of 160 MHz.
@@ -129,25 +131,38 @@ The out-of-context figures before and after are given in the following table, wi
 | One counter block (3927e23)             | 2,295 |   656 | 5,725 |     18 | 3,973 | 168.83 | 168.46 | 161.16 | 174.19 |
 | Groups, copies with reset (c21eb3b)     | 2,326 |   656 | 6,161 |     18 | 4,004 | 163.59 | 170.94 | 164.58 | 171.64 |
 | Groups, copies without reset (6eb7623)  | 2,320 |   656 | 6,161 |     18 | 3,998 | 171.44 | 170.56 | 161.45 | 168.55 |
+| Counter block registers kept (90ba7ea)  | 2,308 |   656 | 6,162 |     18 | 3,986 | 171.23 | 170.47 | 180.83 | 172.74 |
 
-Every seed still ends on the histogram path of section 3, and seed 3 passes by 0.06 ns. The report lines of seed 1 of the final RTL are as follows.
+Every seed still ends on the histogram path of section 3, and the lowest seed of the final RTL passes by 0.38 ns. The report lines of seed 1 of the final RTL are as follows.
 
-    Info: Max frequency for clock 'clk': 171.44 MHz (PASS at 160.00 MHz)
+    Info: Max frequency for clock 'clk': 171.23 MHz (PASS at 160.00 MHz)
     Info:               DP16KD:      18/    208     8%
-    Info:           TRELLIS_FF:    6161/  83640     7%
-    Info:         TRELLIS_COMB:    3998/  83640     4%
+    Info:           TRELLIS_FF:    6162/  83640     7%
+    Info:         TRELLIS_COMB:    3986/  83640     4%
 
-The 436 added flip-flops are mainly the partial OR registers (308), the control copies of the groups (130) and the count enable copies (17), less 35 slot select bits (93 in the groups against a ring of 128).
+The 437 added flip-flops are mainly the partial OR registers (308), the control copies of the groups (130) and the count enable copies (17), less 35 slot select bits (93 in the groups against a ring of 128).
 
 Seed 1 was also placed without routing (`--no-route --write`), and `scripts/placed_wire.py` gives the half-perimeter wire length of the following table.
 
 | Figure                            | One counter block                | Groups                                     |
 |-----------------------------------|----------------------------------|--------------------------------------------|
-| Wire of all nets                  | 34,284 tiles over 11,728 nets    | 35,481 tiles over 12,187 nets              |
-| Counter block (`counters.*`)      | 11,867 tiles over 4,079 nets     | 2,345 tiles over 797 nets                  |
-| Largest enable                    | copy enable, 842 loads, 71 tiles | copy enable of a group, 86 loads, 31 tiles |
-| Unit reset                        | 1,634 loads, 98 tiles            | 780 loads, 103 tiles                       |
+| Wire of all nets                  | 34,284 tiles over 11,728 nets    | 36,818 tiles over 12,185 nets              |
+| Counter block (`counters.*`)      | 11,867 tiles over 4,079 nets     | 2,452 tiles over 795 nets                  |
+| Largest enable                    | copy enable, 842 loads, 71 tiles | copy enable of a group, 86 loads, 34 tiles |
+| Unit reset                        | 1,634 loads, 98 tiles            | 780 loads, 97 tiles                        |
 
 The out-of-context placer packs the unit into one region, where a single cluster costs little wire, so these totals say nothing of the wire demand in the image.
 
-The image was not synthesized and placed again, so the change in its wire demand is not measured. The clear strobe and bin and the read bin still run from one register each to all 17 histogram blocks (17 to 34 loads a bit), and the unit reset still reaches every group. Hold is not reported by nextpnr-ecp5 0.11.1 and was not checked. No document describes the counter block at the level that changed, so no document was edited.
+The whole image was therefore synthesized by `make synth` at 3927e23 and at 90ba7ea and placed on seed 1 with the options of `flow/pnr.sh` and `--no-route --write`. Synthesis gave 54,475 and 54,509 LUT4 and 63,673 and 64,110 flip-flops, and the packed images take 70,126 and 70,166 TRELLIS_COMB. The wire of the two placements is given in the following table, from `scripts/placed_wire.py` and `scripts/placed_congestion.py`.
+
+| Figure                                    | 3927e23                           | 90ba7ea                                    |
+|-------------------------------------------|-----------------------------------|--------------------------------------------|
+| Wire of the image                         | 812,664 tiles over 146,876 nets   | 792,945 tiles over 147,364 nets            |
+| Wire of the monitor (`u_monitoring.*`)    | 138,688 tiles, mean 13.3 a net    | 94,088 tiles, mean 8.8 a net               |
+| Share of the monitor                      | 17.1%                             | 11.9%                                      |
+| Counter block (`u_monitoring.counters.*`) | 76,081 tiles over 4,035 nets      | 5,094 tiles over 763 nets                  |
+| Largest enable of the monitor             | copy enable, 842 loads, 155 tiles | copy enable of plane 5, 86 loads, 57 tiles |
+| Mean and worst RUDY demand                | 92.0 and 375.3                    | 90.2 and 384.9                             |
+| core_clk estimate after placement         | 65.38 MHz                         | 78.48 MHz                                  |
+
+The slot registers of a plane group still average about 13 tiles a net, and the worst demand stays in the readout row at Y = 70. The image was placed on one seed and not routed, so whether it now routes is not known. The placement estimates of one seed move by several MHz between netlists, and a placement of c21eb3b gave 70.89 MHz for core_clk. The clear strobe and bin and the read bin still run from one register each to all 17 histogram blocks (17 to 34 loads a bit), and the unit reset still reaches every group. Hold is not reported by nextpnr-ecp5 0.11.1 and was not checked. No document describes the counter block at the level that changed, so no document was edited.
