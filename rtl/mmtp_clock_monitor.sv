@@ -19,6 +19,7 @@ module mmtp_clock_monitor #(
     output logic clock_lost,
     output logic bc_present,
     output logic switching,
+    output logic [3:0] loss_gray,
 
     // Transmitter stop before a switch
     input  wire  tx_stopped,
@@ -97,6 +98,21 @@ module mmtp_clock_monitor #(
     end
 
     // ------------------------------------------------------------------------
+    // Loss count
+    // ------------------------------------------------------------------------
+    // Counted here because the core reset after a loss hides it from the
+    // core. Like the power-on count, only configuration values clear it.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] loss_count = '0;
+    logic [3:0] loss_code  = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge osc40_clk)
+        loss_code <= loss_count ^ (loss_count >> 1);
+
+    assign loss_gray = loss_code;
+
+    // ------------------------------------------------------------------------
     // Reference select
     // ------------------------------------------------------------------------
     // A switch is decided at the end of a window and made once the
@@ -148,6 +164,7 @@ module mmtp_clock_monitor #(
                 end else if (!ref_local) begin
                     if (!window_good) begin
                         clock_lost <= 1'b1;
+                        loss_count <= loss_count + 4'd1;
                         good_run   <= '0;
                         pending    <= 1'b1;
                         stop_age   <= '0;

@@ -41,7 +41,7 @@ module mmtp_monitor
     input  logic [NQUARTER*$bits(fit_t)-1:0] mon_fits,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [NQUARTER-1:0]              mon_fit_cut,
-    input  logic                             mon_lost,
+    input  logic [3:0]                       loss_gray,
 
     // Register target
     input  bus_req_t                         bus_req,
@@ -301,22 +301,39 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     // Clock losses
     // ------------------------------------------------------------------------
-    // The count lives through a core reset, which follows every loss, and
-    // only a clear command empties it. The input is held high during a core
-    // reset, so an edge counts only outside one.
+    // The clock monitor counts the losses on osc40_clk in Gray code. These
+    // registers take no reset, so the count lives through the core reset
+    // that follows every loss, and only a clear command empties it.
     /* verilator lint_off PROCASSINIT */
-    logic        lost_last    = 1'b0;
+    (* async_reg = "true" *) logic [3:0] loss_meta = '0;
+    (* async_reg = "true" *) logic [3:0] loss_sync = '0;
+
+    logic [3:0]  loss_total   = '0;
+    logic [3:0]  loss_step    = '0;
     logic [31:0] losses       = '0;
     logic [31:0] losses_copy  = '0;
     logic [31:0] losses_shown = '0;
     /* verilator lint_on PROCASSINIT */
 
+    logic [3:0] loss_binary;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++)
+            loss_binary[i] = ^(loss_sync >> i);
+    end
+
     always_ff @(posedge clk) begin
-        lost_last <= mon_lost;
+        loss_meta  <= loss_gray;
+        loss_sync  <= loss_meta;
+        loss_total <= loss_binary;
+        loss_step  <= loss_binary - loss_total;
+    end
+
+    always_ff @(posedge clk) begin
         if (capture_clear)
-            losses <= 32'(!rst && mon_lost && !lost_last);
-        else if (!rst && mon_lost && !lost_last)
-            losses <= losses + 32'd1;
+            losses <= 32'(loss_step);
+        else
+            losses <= losses + 32'(loss_step);
         if (capture)
             losses_copy <= losses;
         if (capture_clear)

@@ -55,6 +55,7 @@ module mmtp_top
     logic switch_stop;
     logic tx_stop;
     logic tx_stopped;
+    logic [3:0] loss_gray;
 
     mmtp_clock_monitor #(
         .WINDOW_CYCLES  (MONITOR_WINDOW),
@@ -69,6 +70,7 @@ module mmtp_top
         .clock_lost (clock_lost),
         .bc_present (bc_present),
         .switching  (switching),
+        .loss_gray  (loss_gray),
         .tx_stopped (tx_stopped),
         .tx_stop    (switch_stop)
     );
@@ -532,7 +534,7 @@ module mmtp_top
         .mon_fit_phase   (mon_fit_phase),
         .mon_fits        (mon_fits),
         .mon_fit_cut     (mon_fit_cut),
-        .mon_lost        (mon_lost),
+        .loss_gray       (loss_gray),
         .bus_req         (monitor_req),
         .bus_rsp         (monitor_rsp)
     );

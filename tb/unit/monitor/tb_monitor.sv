@@ -44,7 +44,7 @@ module tb_monitor;
     logic [1:0]                       mon_fit_phase   = '0;
     logic [NQUARTER*$bits(fit_t)-1:0] mon_fits        = '0;
     logic [NQUARTER-1:0]              mon_fit_cut     = '0;
-    logic                             mon_lost        = 1'b0;
+    logic [3:0]                       loss_gray       = '0;
     bus_req_t                         bus_req         = '0;
     bus_rsp_t                         bus_rsp;
 
@@ -71,7 +71,7 @@ module tb_monitor;
         .mon_fit_phase   (mon_fit_phase),
         .mon_fits        (mon_fits),
         .mon_fit_cut     (mon_fit_cut),
-        .mon_lost        (mon_lost),
+        .loss_gray       (loss_gray),
         .bus_req         (bus_req),
         .bus_rsp         (bus_rsp)
     );
@@ -237,6 +237,7 @@ module tb_monitor;
     totals_t     base;
     totals_t     shot;
     int unsigned losses = 0;
+    int unsigned losses_made = 0;
     int unsigned losses_base = 0;
     int unsigned losses_shot = 0;
 
@@ -246,8 +247,6 @@ module tb_monitor;
     logic [8:0]  flags = '0;
 
     logic [NPLANE-1:0] masked_last = '1;
-    logic              lost_last   = 1'b0;
-    logic              loss_now;
     logic              frame_seen  = 1'b0;
     logic              word_seen   = 1'b0;
     logic [9:0]        seen_strip [NPLANE][NSLOT];
@@ -372,16 +371,14 @@ module tb_monitor;
             end
         end
 
-        // Clock losses count outside a core reset, and no reset clears them
-        loss_now = !rst && mon_lost && !lost_last;
+        // Clock losses count also during a core reset, and no reset clears them
         if (dut.capture_clear) begin
             losses_base = losses;
             losses_shot = 0;
         end else if (dut.capture) begin
             losses_shot = losses - losses_base;
         end
-        losses += int'(loss_now);
-        lost_last = mon_lost;
+        losses = losses_made;
 
         // Copy at the instant of the counter block
         if (dut.counters.start_pass && !dut.counters.from_reset) begin
@@ -451,6 +448,13 @@ module tb_monitor;
         logic        err;
         bus_access(1'b1, addr, data, unused, err);
         check($sformatf("no error writing 0x%06h", addr), err, 0);
+    endtask
+
+    // One loss counted by the clock monitor, Gray coded
+    task automatic lose_clock();
+        @(negedge clk);
+        losses_made++;
+        loss_gray = 4'(losses_made ^ (losses_made >> 1));
     endtask
 
     task automatic wait_crossings(input int n);
@@ -760,13 +764,9 @@ module tb_monitor;
         check_counters("after the pass checks");
         check_bins("after the pass checks");
 
-        // Clock loss, then a core reset during a loss. The core holds its
-        // loss input high and its counters at zero through the reset.
-        @(negedge clk);
-        mon_lost = 1'b1;
-        wait_crossings(5);
-        @(negedge clk);
-        mon_lost = 1'b0;
+        // Clock loss, then a loss during a core reset, whose sources hold
+        // their counters at zero
+        lose_clock();
         wait_crossings(5);
         snapshot();
         check_counters("clock loss");
@@ -774,8 +774,6 @@ module tb_monitor;
         set_mode(M_TRAFFIC);
         wait_crossings(300);
         set_mode(M_QUIET);
-        @(negedge clk);
-        mon_lost = 1'b1;
         wait_crossings(3);
         @(negedge clk);
         rst = 1'b1;
@@ -786,17 +784,23 @@ module tb_monitor;
         mon_parity   = '0;
         mon_range    = '0;
         mon_masked   = '1;
-        wait_crossings(10);
+        wait_crossings(3);
+        lose_clock();
+        wait_crossings(7);
         @(negedge clk);
         rst = 1'b0;
-        wait_crossings(5);
-        @(negedge clk);
-        mon_lost = 1'b0;
-        wait_crossings(300);
+        wait_crossings(305);
         wait_hist_clear();
         snapshot();
         check_counters("core reset");
         check_bins("core reset");
+
+        // Loss after a clear
+        clear();
+        lose_clock();
+        wait_crossings(5);
+        snapshot();
+        check_counters("clock loss after clear");
 
         $display("worst response %0d cycles", worst_latency);
         $display("monitor: %0d passed, %0d failed", passed, failed);
