@@ -205,7 +205,9 @@ The monitor counts bc_clk edges in windows of osc40_clk cycles through an
 loss it selects osc40_clk, sets clock_lost, which masks all planes and stops
 the trigger at once, and raises switching. After RETURN_WINDOWS good windows
 in a row it selects bc_clk again, clears clock_lost and raises switching.
-The monitor parameters are given in the following table.
+Every loss also advances a 4-bit count, which the monitoring unit takes in
+Gray code for CLOCK_LOSSES, because the core reset after a loss would hide
+the loss from the core. The monitor parameters are given in the following table.
 
 ================  ========================  =======  ==========================================
 Parameter         Top parameter             Default  Meaning
@@ -243,6 +245,7 @@ PLLs           osc40          LOCK of the four PLLs               Two stages    
 eth            osc40          Reset commands                      Toggle, two stages                One command per three osc40 cycles
 osc40          every domain   Domain holds                        Three stages, a copy per unit     Asserts without a clock
 osc40          core           clock_lost, ref_local               Two stages                        Quasi-static
+osc40          core           Clock loss count                    4-bit Gray code, two stages       One step per loss, no reset
 osc40          PLL reference  ref_local                           Select of the LUT multiplexer     Followed by a hold of all crossing domains
 pin            core           ttc_bcr                             Two stages, taken at tick 1       Steady around t(N) + 8.3 ns
 eth            core           Configuration values                Toggle, capture of all values     One write per three core ticks
@@ -357,7 +360,7 @@ design. The bounds are given in the following table.
 From clock   To clock     Bound (ns)  Crossings
 ===========  ===========  ==========  ==========================================================
 bc_clk       osc40_clk    25.00       Edge count
-osc40_clk    core_clk     8.33        Core hold, clock_lost, ref_local
+osc40_clk    core_clk     8.33        Core hold, clock_lost, ref_local, clock loss count
 osc40_clk    rxl_sclk     7.14        Left receive hold
 osc40_clk    rxr_sclk     7.14        Right receive hold
 osc40_clk    tx_sclk      7.14        Transmit hold

@@ -1414,10 +1414,11 @@ Address     Name            Count or content
 0x000244    MON_STATUS      Snapshot and clear state, section 15.4
 ==========  ==============  ==================================================
 
-CLOCK_LOSSES counts the losses that the core sees outside a core reset.
-Every loss is followed by a core reset, which clears the other counters, so
-this count is kept through a core reset and is cleared only by the clear
-command. It counts from zero after configuration.
+CLOCK_LOSSES counts the losses that the clock monitor detects, including
+those during a core reset. Every loss is followed by a core reset, which
+clears the other counters, so this count is kept through a core reset and
+is cleared only by the clear command. It counts from zero after
+configuration.
 
 15.4 Snapshot and Clear
 -----------------------
