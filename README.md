@@ -239,13 +239,15 @@ and from reading the design.
     divider model. The words of a newly aligned plane keep their previous
     values for five core cycles while its flag already reads 1. After a
     unit reset with the flag still set, the monitor captures again without
-    a new rise of the flag.24. Listed miss: the release case mon_clock_loss reads CLOCK_LOSSES as 0
-    after a crossing clock loss, where Specification section 15.3 gives the
-    number of losses. The monitoring unit counts a rise of the loss flag
-    only outside a core reset, and the core reset that follows a loss
-    covers the rise. The count needs to be taken in the local oscillator
-    domain of the clock monitor. The case fails the same way before and
-    after the monitoring regrouping (commit 90ba7ea).
+    a new rise of the flag.
+24. Resolved. The clock monitor counts every loss on osc40_clk, and the
+    monitoring unit takes the count as a 4-bit Gray code through two
+    stages without reset, so the loss hidden by the following core reset
+    is counted. The release case mon_clock_loss now reads CLOCK_LOSSES
+    as 1, and the monitor unit testbench checks a loss during a core reset
+    and one after a clear. The new crossing has not been routed, and
+    tb/unit/monitor/lockstep.sh was not run again, because its reference
+    monitor has the old loss input.
 25. The monitoring unit was regrouped per plane, quarter and candidate
     count after the place-and-route run of runs/pnr-07-no-lsr.md (commit
     90ba7ea, runs/ooc-monitor.md section 6). Its unit testbench, a
