@@ -588,6 +588,7 @@ module mmtp_core
             .table_wr     (table_wr),
             .table_rd     (table_rd),
             .in_phase     (phase_fit[q]),
+            .next_phase   (phase_line[ROAD_DELAY - 1]),
             .road_in      (roads[q]),
             .cur          (cur),
             .prev         (prev),

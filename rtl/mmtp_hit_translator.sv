@@ -33,31 +33,44 @@ module mmtp_hit_translator
     localparam logic [13:0] TABLE_PAGE = 14'((32'h010000 + 32'h400 * (PLANE - 1)) >> 10);
 
     // ------------------------------------------------------------------------
-    // Frame decode at phase 0
+    // Frame decode in the tick after phase 0
     // ------------------------------------------------------------------------
+    // frame_ok is registered before the slots are decoded, because it comes
+    // from the link monitor at the die edge. Slots 0 and 1 are first used at
+    // phase 2, and the parity count steps two ticks after the frame.
     logic [10:0] field   [NSLOT];
     logic [2:0]  count;
     logic [3:0]  in_use;
     logic [3:0]  parity_bad;
+    logic [3:0]  parity_hits;
     logic [3:0]  present;
     logic [9:0]  late_addr [2];
+    logic        frame_taken;
+    logic        decode;
 
     always_comb begin
         count = frame[55:53];
         for (int i = 0; i < NSLOT; i++) begin
             field[i]      = frame[43 - 11 * i -: 11];
-            in_use[i]     = frame_ok && 3'(i) < count;
+            in_use[i]     = frame_taken && 3'(i) < count;
             parity_bad[i] = ^field[i][6:0];
         end
     end
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            frame_taken   <= 1'b0;
+            decode        <= 1'b0;
             present       <= '0;
+            parity_hits   <= '0;
             parity_errors <= '0;
-        end else if (phase == 2'd0) begin
-            present       <= in_use & ~parity_bad;
-            parity_errors <= parity_errors + 32'($countones(in_use & parity_bad));
+        end else begin
+            frame_taken   <= frame_ok;
+            decode        <= phase == 2'd0;
+            parity_hits   <= decode ? in_use & parity_bad : '0;
+            parity_errors <= parity_errors + 32'($countones(parity_hits));
+            if (decode)
+                present <= in_use & ~parity_bad;
         end
         if (phase == 2'd0) begin
             late_addr[0] <= field[2][10:1];

@@ -20,6 +20,7 @@ module mmtp_track_fitter
     input  wire table_rd_t                      table_rd,
 
     input  wire logic [1:0]                     in_phase,
+    input  wire logic [1:0]                     next_phase,
     input  wire road_sel_t                      road_in,
     input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] cur  [NPLANE][NSLOT],
     input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] prev [NPLANE][NSLOT],
@@ -127,11 +128,39 @@ module mmtp_track_fitter
             write_pending <= 1'b0;
     end
 
-    wire logic write_now = write_pending && in_phase == 2'd2;
+    // The write enables are decoded a tick ahead from the next state of the
+    // held write and registered, because the shift words and the three
+    // tables are spread over the die. next_phase is the phase line one stage
+    // ahead of in_phase, so the write keeps its phase-2 tick.
+    logic [23:0] address_next;
+    logic        pending_next;
+    logic        write_next;
+    logic        write_now;
+    logic        coef_we;
+    logic        kt_we;
+    logic        roi_we;
+    logic [15:0] shift_we;
+
+    always_comb begin
+        address_next = table_wr.we ? table_wr.addr : write_hold.addr;
+        pending_next = !rst && (table_wr.we || (write_pending && in_phase != 2'd2));
+        write_next   = pending_next && next_phase == 2'd2;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        write_now <= write_next;
+        coef_we   <= write_next && address_next[23:7] == 17'h00400;
+        kt_we     <= write_next && address_next[23:6] == 18'h00804;
+        roi_we    <= write_next && address_next[23:12] == 12'h021;
+    end
+
+    // Only word 8 m + 4 of a mask holds a shift, one enable per word
+    (* keep *) always_ff @(posedge clk)
+        for (int m = 0; m < 16; m++)
+            shift_we[m] <= write_next && address_next[23:7] == 17'h00400
+                           && address_next[6:0] == 7'(8 * m + 4);
+
     wire logic read_now  = read_pending && !write_now && (in_phase == 2'd2 || rst);
-    wire logic coef_we   = write_now && write_hold.addr[23:7] == 17'h00400;
-    wire logic kt_we     = write_now && write_hold.addr[23:6] == 18'h00804;
-    wire logic roi_we    = write_now && write_hold.addr[23:12] == 12'h021;
 
     (* keep *) always_ff @(posedge clk) begin
         if (table_rd.re && (coef_page || kt_page || roi_page)) begin
@@ -194,8 +223,9 @@ module mmtp_track_fitter
     end
 
     always_ff @(posedge clk)
-        if (coef_we)
-            shift_mem[write_hold.addr[6:0]] <= write_hold.data[17:0];
+        for (int m = 0; m < 16; m++)
+            if (shift_we[m])
+                shift_mem[8 * m + 4] <= write_hold.data[17:0];
 
     always_ff @(posedge clk) begin
         if (kt_we)

@@ -117,6 +117,7 @@ module tb_fitter;
     logic                rst;
     logic [1:0]          hit_phase;
     logic [1:0]          road_phase;
+    logic [1:0]          road_next_phase;
     hit_t                hit_in    [NPLANE][2];
     road_sel_t           road_in   [NQUARTER];
     table_wr_t           table_wr;
@@ -157,6 +158,7 @@ module tb_fitter;
             .table_wr     (table_wr),
             .table_rd     (table_rd),
             .in_phase     (road_phase),
+            .next_phase   (road_next_phase),
             .road_in      (road_in[q]),
             .cur          (cur),
             .prev         (prev),
@@ -208,8 +210,9 @@ module tb_fitter;
         k  = tick;
         hp = phase_of(k, 0);
         rp = phase_of(k, ROAD_DELAY);
-        hit_phase  <= 2'(hp);
-        road_phase <= 2'(rp);
+        hit_phase       <= 2'(hp);
+        road_phase      <= 2'(rp);
+        road_next_phase <= 2'(phase_of(k + 1, ROAD_DELAY));
 
         n = crossing_of(k, 0);
         for (int p = 0; p < NPLANE; p++)
