@@ -35,9 +35,10 @@ module mmtp_hit_translator
     // ------------------------------------------------------------------------
     // Frame decode in the tick after phase 0
     // ------------------------------------------------------------------------
-    // frame_ok is registered before the slots are decoded, because it comes
-    // from the link monitor at the die edge. Slots 0 and 1 are first used at
-    // phase 2, and the parity count steps two ticks after the frame.
+    // The frame status, count and parity flags are registered before the
+    // slots are decoded, because they come from the plane at the die edge.
+    // Slots 0 and 1 are first used at phase 2, and the parity count steps
+    // two ticks after the frame.
     logic [10:0] field   [NSLOT];
     logic [2:0]  count;
     logic [3:0]  in_use;
@@ -46,13 +47,15 @@ module mmtp_hit_translator
     logic [3:0]  present;
     logic [9:0]  late_addr [2];
     logic        frame_taken;
+    logic [2:0]  count_taken;
+    logic [3:0]  parity_taken;
     logic        decode;
 
     always_comb begin
         count = frame[55:53];
         for (int i = 0; i < NSLOT; i++) begin
             field[i]      = frame[43 - 11 * i -: 11];
-            in_use[i]     = frame_taken && 3'(i) < count;
+            in_use[i]     = frame_taken && 3'(i) < count_taken;
             parity_bad[i] = ^field[i][6:0];
         end
     end
@@ -67,11 +70,13 @@ module mmtp_hit_translator
         end else begin
             frame_taken   <= frame_ok;
             decode        <= phase == 2'd0;
-            parity_hits   <= decode ? in_use & parity_bad : '0;
+            parity_hits   <= decode ? in_use & parity_taken : '0;
             parity_errors <= parity_errors + 32'($countones(parity_hits));
             if (decode)
-                present <= in_use & ~parity_bad;
+                present <= in_use & ~parity_taken;
         end
+        count_taken  <= count;
+        parity_taken <= parity_bad;
         if (phase == 2'd0) begin
             late_addr[0] <= field[2][10:1];
             late_addr[1] <= field[3][10:1];
