@@ -98,3 +98,18 @@ The wider code costs about 1,150 LUT4 and 380 FF per fitter. About 550 LUT4 of i
 ## 6 Not Checked
 
 The synthesized netlist of the fitter was not simulated, so the unit testbench covers the RTL only. The timing figures are out of context, with the hit inputs either at ports or at a single hit store that feeds one fitter instead of four. The fan-out of the hit store to four fitters, the routing from the road finder and the placement next to the other units were not timed. Seeds other than those listed were not run.
+
+## 7 Registered Table Write Enables
+
+The routed image missed the core clock on a path from the held table write (`write_hold`) through the decoded enables `coef_we`, `kt_we` and `roi_we` into the clock enables of the shift words, which are placed across the die next to their readers. Nets of 3.0, 2.15 and 1.1 ns ran from (62,36) through (49,80) to (9,83).
+
+The enables are now decoded one tick earlier from the next state of the held write and registered. The shift words get 16 enable registers of their own, one per word 8 m + 4, so no address decode sits between an enable register and a clock enable. The registers are kept, as the held write is, so that synthesis does not merge them across the four fitters. The fitter takes a new input `next_phase`, the phase line one stage ahead of `in_phase`, so that a write is performed in the same phase-2 tick as before even when the phase is realigned to the strobe. The tables therefore change in exactly the same tick, and the acknowledge, which `mmtp_core_bus` gives four ticks after it hands over the write, is unaffected.
+
+The fitter unit testbench (all three road delays, with table writes, reads and a reset in mid-run) passed with 127,750 checks and none failed. The out-of-context runs of the fitter before the change (commit 255a879) are given in the following table.
+
+| Fitter alone, 160 MHz | Seed 1 | Seed 2 |
+|-----------------------|-------:|-------:|
+| Before (255a879)      | 168.18 | 171.09 |
+| After                 | not run | not run |
+
+The worst paths before the change were a product register (`coef_t7` to `product_t8`, 5.85 ns) and the third-term sum (`sum_x12_t7` to `third_t8`, 5.95 ns), not the write enables, because out of context the whole fitter is placed in a small area. The enable path is a routing effect of the full image and only a routed image can show the gain. The fitter was not placed and routed after the change, and the top-level cases were not run on it.

@@ -118,3 +118,18 @@ The clk path is the comparison of the two buffer reads, as before the rework. Bo
 ### 5.3 Not Covered
 
 Hold is still unchecked, and the cross-domain paths are still unconstrained. The rework adds one such crossing. The two training marks are sampled by the core clock like the buffer entries, and their safety rests on the same compared reads and on their being written in turn at least three sclk ticks apart. The receiver now uses 1,658 LUT4s against 900 in the resource plan (superseded by Run Record: Area of the Plane Receiver, section 2). The IOLOGIC cells remain outside these runs, and the whole design was not placed and routed with the reworked receiver.
+
+## 6 Registered Frame Status in the Translator
+
+The routed image missed the core clock on a path from the read side of the crossing buffer (`phase_pipe`, `same`, `settled`, `count_ok`) through `frame_ok` of the link monitor and `in_use` of the translator into the 32-bit `parity_errors` counter. Nets of 1 to 3 ns ran between (4,73) and (62,79), because the planes are placed at the die edges and the translators further in.
+
+The translator now registers `frame_ok`, the slot count and the four parity flags at phase 0 and decodes `in_use` and `present` in the next tick. The slot flags of parity errors are registered once more before the counter, so the carry chain starts at a local register. `present` is first read at phase 2, so the hits, their valid bits and the out-of-range count are unchanged and the datapath keeps its 20 crossings. The frame is still read in phase 0 alone. The parity count steps two ticks later than before. The monitor takes every count one or two ticks after the event and a snapshot instant may fall on either side of an event (Specification, section 15.4), so the shift stays within those rules. A realignment of the phase that skips the tick after phase 0 would show the crossing in flight with the slot flags of the previous frame, but such a jump already corrupts the lookups of that crossing.
+
+The rx unit tests (85 cases, both translator cases with 139,981 checks) passed. The translator was synthesized with `-nowidelut -abc9` and placed and routed at 160 MHz with the clock script of `tb/unit/rx/ooc.sh`, on seeds 1 and 2 before (commit 255a879) and after the change. The results are given in the following table.
+
+| Translator, clk     | Seed 1 (MHz) | Seed 2 (MHz) | LUT4 | FF  |
+|---------------------|-------------:|-------------:|-----:|----:|
+| Before (255a879)    | 189.50       | 188.61       | 148  | 386 |
+| After               | 189.25       | 186.53       | 149  | 399 |
+
+The worst path after the change is the clock-to-out of the table block into `look[3]` (5.28 ns, 4.26 ns of it in the block), as before. Out of context `frame_ok` is a port, so the path that failed in the image is not timed here at all, and only a routed image can show the gain. The image was not placed and routed after the change, and the plane receiver was not rerun.
