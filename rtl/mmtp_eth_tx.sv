@@ -77,16 +77,19 @@ module mmtp_eth_tx
     assign in_valid   = fill_port ? utx1_valid : utx0_valid;
     assign in_data    = fill_port ? utx1_data  : utx0_data;
     assign in_last    = fill_port ? utx1_last  : utx0_last;
-    assign utx0_ready = fill_state == F_FILL && !fill_port;
-    assign utx1_ready = fill_state == F_FILL && fill_port;
     assign beat       = fill_state == F_FILL && in_valid;
 
     logic        write_en;
     logic [10:0] write_addr;
     logic [7:0]  write_data;
 
+    // The ready outputs are registers that follow F_FILL and fill_port
+    // exactly. They run across the die to the readout sender and the
+    // protocol engine, so no logic may sit between them and the flip-flop.
     always_ff @(posedge clk) begin
-        write_en <= 1'b0;
+        write_en   <= 1'b0;
+        utx0_ready <= 1'b0;
+        utx1_ready <= 1'b0;
 
         if (rst)
             fill_state <= F_FREE;
@@ -99,14 +102,18 @@ module mmtp_eth_tx
                         fill_port  <= 1'b0;
                         fill_meta  <= utx0_meta;
                         fill_state <= F_FILL;
+                        utx0_ready <= 1'b1;
                     end else if (utx1_valid) begin
                         fill_port  <= 1'b1;
                         fill_meta  <= utx1_meta;
                         fill_state <= F_FILL;
+                        utx1_ready <= 1'b1;
                     end
                 end
 
-                F_FILL:
+                F_FILL: begin
+                    utx0_ready <= !fill_port && !(beat && in_last);
+                    utx1_ready <= fill_port && !(beat && in_last);
                     if (beat) begin
                         if (fill_count == 11'(UDP_DATA_MAX))
                             fill_oversize <= 1'b1;
@@ -123,6 +130,7 @@ module mmtp_eth_tx
                                 fill_state <= F_FULL;
                         end
                     end
+                end
 
                 F_FULL:
                     if (send_start)
