@@ -70,6 +70,8 @@ module mmtp_eth_parse
     logic [ADDR_W-1:0] jump_addr;
     logic [7:0]        queue [DEPTH];
     logic [2:0]        queue_count;
+    logic [2:0]        queue_count_next;
+    logic              queue_room;
     logic              head_valid;
     logic [7:0]        head;
     logic              pop;
@@ -78,23 +80,28 @@ module mmtp_eth_parse
     assign read_addr  = issue_ptr;
     assign head       = queue[0];
     assign head_valid = queue_count != '0;
-    assign issue      = !jump && state != P_IDLE && {1'b0, queue_count} + {3'd0, in_flight} < 4'(DEPTH);
+    assign issue      = !jump && state != P_IDLE && queue_room;
     assign push       = in_flight && !jump;
+
+    // queue_room is the test queue_count + in_flight < DEPTH made on the
+    // next values, because queue_count has a wide fanout and the test sat
+    // in front of in_flight and the read address
+    assign queue_count_next = jump ? '0 : queue_count + push - pop;
 
     always_ff @(posedge clk) begin
         if (rst) begin
             issue_ptr   <= '0;
             in_flight   <= 1'b0;
             queue_count <= '0;
-        end else if (jump) begin
-            issue_ptr   <= jump_addr;
-            in_flight   <= 1'b0;
-            queue_count <= '0;
+            queue_room  <= 1'b1;
         end else begin
-            if (issue)
+            if (jump)
+                issue_ptr <= jump_addr;
+            else if (issue)
                 issue_ptr <= issue_ptr + 1'b1;
             in_flight   <= issue;
-            queue_count <= queue_count + push - pop;
+            queue_count <= queue_count_next;
+            queue_room  <= {1'b0, queue_count_next} + {3'd0, issue} < 4'(DEPTH);
         end
     end
 
