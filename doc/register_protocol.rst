@@ -331,7 +331,7 @@ No request bypasses another, and the engine has no input FIFO of its own,
 so it drops no datagram for lack of space.
 
 Before its first access a normal request takes 7 cycles for the header, 6
-cycles per operation for the check, and 19 cycles for the lookup, the load
+cycles per operation for the check, and 20 cycles for the lookup, the load
 and the decision. The first byte of a START reply leaves about 40 cycles
 after the last byte of the request.
 

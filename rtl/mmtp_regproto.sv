@@ -288,9 +288,21 @@ module mmtp_regproto
 
     wire ip_equal    = reply_data[31:0] == client_ip;
     wire port_equal  = reply_data[31:16] == client_port;
-    wire high_equal  = reply_data[31:16] == header1[31:16];
-    wire low_equal   = reply_data[15:0] == header1[15:0];
-    wire field_valid = reply_data[32] && !slot_new;
+
+    // Slot words are compared with the header a cycle before the load acts
+    // on them. Only the session half of header1 can change during the load,
+    // and only while header_start, when high_equal is no longer used.
+    logic        high_equal;
+    logic        low_equal;
+    logic        field_valid;
+    logic [15:0] field_high;
+
+    always_ff @(posedge clk) begin
+        high_equal  <= reply_data[31:16] == header1[31:16];
+        low_equal   <= reply_data[15:0] == header1[15:0];
+        field_valid <= reply_data[32] && !slot_new;
+        field_high  <= reply_data[31:16];
+    end
 
     // Field writes of the commit, one flag per word
     logic [4:0]  field_write;
@@ -568,24 +580,24 @@ module mmtp_regproto
 
                     // The START reply takes a matching session word as it is
                     case (step)
-                        4'd2: begin
+                        4'd3: begin
                             promote     <= field_valid && high_equal && !header_start;
                             pending_hit <= field_valid && low_equal;
                             if (header_start && field_valid && low_equal)
-                                header1 <= reply_data[31:0];
+                                header1[31:16] <= field_high;
                         end
-                        4'd3: begin
+                        4'd4: begin
                             session_equal <= field_valid && high_equal;
                             current_hit   <= field_valid && low_equal;
                             if (header_start && field_valid && low_equal && !pending_hit)
-                                header1 <= reply_data[31:0];
+                                header1[31:16] <= field_high;
                         end
-                        4'd4: begin
+                        4'd5: begin
                             stored_valid   <= field_valid;
                             sequence_equal <= low_equal;
                         end
-                        4'd5: begin
-                            stored_words  <= reply_data[24:16];
+                        4'd6: begin
+                            stored_words  <= field_high[8:0];
                             sequence_next <= low_equal;
                             step          <= '0;
                             state         <= S_DECIDE;
