@@ -187,10 +187,14 @@ module mmtp_eth_tx
     logic        build_crc;
     logic        build_fcs;
 
-    // Addresses come straight from the parser or the datagram buffer, which
-    // both hold them until the frame is sent
-    assign dst_mac = kind == K_UDP ? fill_meta.remote_mac : reply_mac;
-    assign dst_ip  = kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
+    // The parser and the datagram buffer hold the addresses until the frame
+    // is sent. The copies lag kind by a cycle, which is harmless because the
+    // first use is in step 3 of the preamble, and they take the kind
+    // multiplexer out of the header lookup.
+    always_ff @(posedge clk) begin
+        dst_mac <= kind == K_UDP ? fill_meta.remote_mac : reply_mac;
+        dst_ip  <= kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
+    end
 
     function automatic logic [7:0] header_at(input logic [5:0] index);
         logic [7:0] header_byte;
