@@ -1210,7 +1210,9 @@ A client sends a datagram by raising utx_valid with the first payload
 byte and utx_meta, and holding utx_meta until its last byte, marked by
 utx_last, has been taken. The datagram is taken whole into a 2,048-byte
 transmit buffer (utx_ready high) before its frame starts, so a client may
-pause between bytes. The buffer holds one datagram. When it is free and
+pause between bytes. utx0_ready and utx1_ready come straight from
+flip-flops, because the clients are placed far from the Ethernet unit. The
+buffer holds one datagram. When it is free and
 both utx0_valid and utx1_valid are high, port 0 is taken first. The
 buffer is free again once the frame of the datagram has been sent.
 

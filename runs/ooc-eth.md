@@ -63,3 +63,23 @@ Run 3 also took the transmit header fields straight from the parser and datagram
 nextpnr-ecp5 printed no hold analysis, so hold is unchecked. The paths between eth_clk and rgmii_rxc are reported but not constrained (at most 1.20 ns routed). They are the Gray-coded frame count, release pointer and event counts, and the link flag, each taken through a two-stage synchronizer. The block RAM path from the receive-domain write to the eth_clk read is not in the report. Its safety rests on the frame count, which steps only after the frame and its length are written. The RGMII pad timing is budgeted in section 11 of the Interface document with assumed figures and was not checked by a tool.
 
 The transmitter alone synthesizes to about 1,170 LUT4 of the 2,505, most of them in the header multiplexer and the capture of the two client ports' metadata. The smallest margin is 7.46 MHz, eth_clk on seed 1.
+
+## 5 Registered Ready and Read-Ahead Room
+
+In the routed image the worst eth_clk paths of the unit began at `u_tx.fill_port`, whose ready decode crossed the die to the readout sender and the protocol engine, and at `u_parse.queue_count`, whose room test fed `in_flight` and the read address. `utx0_ready` and `utx1_ready` are now flip-flops set on the next values of `fill_state` and `fill_port`, so they hold exactly the former decode and no cycle of the handshake moves. The parser keeps `queue_room`, the test `queue_count + in_flight < 4` made on the next values, in a register. Neither change moves a frame by a cycle.
+
+The first run after these two changes missed on seed 2. Its worst path was the transmit header lookup, untouched by the change, which Yosys had mapped differently.
+
+```
+seed 2  u_tx.ahead.Q -> u_tx.header_low.DI   5.99 ns (1.48 logic, 4.52 routing)
+```
+
+The destination addresses are therefore copied into registers every cycle, which takes the kind multiplexer out of the lookup. The copies lag `kind` by one cycle, and the first use is in step 3 of the preamble. The runs are given in the following table, with the same script and seeds as section 1.
+
+| Commit  | Change                                     | LUT4  | FF    | Packed LUT4 | eth_clk s1 | eth_clk s2 | rgmii_rxc s1 | rgmii_rxc s2 |
+|---------|--------------------------------------------|------:|------:|------------:|-----------:|-----------:|-------------:|-------------:|
+| 255a879 | Before                                     | 1,935 | 1,561 |       2,505 |     174.46 |     175.99 |       226.40 |       214.04 |
+| 59ef727 | Registered ready and read-ahead room       | 1,875 | 1,564 |       2,445 |     167.34 |     166.89 |       220.65 |       204.08 |
+| 3c42681 | Destination addresses copied               | 1,873 | 1,644 |       2,443 |     171.64 |     169.09 |       218.77 |       220.85 |
+
+The last row passes on both seeds, with 2.09 MHz of margin on seed 2. Its worst paths are the header lookup on both seeds (5.83 and 5.91 ns, 4.35 and 4.44 ns of routing), so the margin lost against the first row lies in the mapping of that multiplexer and not in the paths that were cut. Out of context the ready and valid ports have no far end, so the gain on the path to the readout sender can only be seen in the routed image, which was not run again.

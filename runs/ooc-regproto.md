@@ -75,3 +75,21 @@ The no-collision step was placed twice, at 178.13 and 174.49 MHz and, after sign
 - Seeds other than 1 and 2.
 - The output registers of the DP16KD, which Yosys does not infer and which would cut the 4.26 ns from clock to data.
 - Collisions in the request buffer. The only write that can meet a used read is the last word of a payload shorter than 8 bytes, which is malformed by its length, and the bench does not check it.
+
+## 7 Slot Comparison a Cycle Ahead
+
+In the routed image the worst eth_clk path of the engine ran from `header1` through the 16-bit comparison `low_equal` into `pending_hit` and the enable of `header1`. The comparisons of a slot word with the header (`high_equal`, `low_equal`) and its valid bit are now registered every cycle, and LOAD acts on them one step later, in steps 3 to 6 instead of 2 to 5. Only the session half of `header1` can change during LOAD, and only for a START request, for which `high_equal` is no longer used. The lookup, load and decision therefore take 20 cycles instead of 19, and every reply leaves one cycle later. The Register Protocol document, section 4.2, gives the new figure, and no rule of the protocol or of the Interface document depends on it.
+
+The engine was placed and routed with the same script and seeds as section 1 before and after the change. The figures are given in the following table.
+
+| Commit  | LUT4 | FF  | Packed COMB | Seed 1 (MHz) | Seed 2 (MHz) |
+|---------|-----:|----:|------------:|-------------:|-------------:|
+| 255a879 |  977 | 919 |       1,333 |       189.65 |       188.04 |
+| ddda09d |  950 | 938 |       1,306 |       187.93 |       176.24 |
+
+Both seeds pass. The comparison paths no longer appear among the worst paths, which are a state decision into `position` on seed 1 and the step counter into `byte_phase` on seed 2.
+
+    seed 1  op_ok -> position        5.32 ns (3.74 routing)
+    seed 2  step -> byte_phase       5.67 ns (4.09 routing)
+
+Seed 2 lost 11.8 MHz on a path that the change did not touch. Section 4 records placement alone moving the result by about 5 MHz, and with two seeds the remainder cannot be told from placement. The whole image was not placed and routed again.
