@@ -77,16 +77,19 @@ module mmtp_eth_tx
     assign in_valid   = fill_port ? utx1_valid : utx0_valid;
     assign in_data    = fill_port ? utx1_data  : utx0_data;
     assign in_last    = fill_port ? utx1_last  : utx0_last;
-    assign utx0_ready = fill_state == F_FILL && !fill_port;
-    assign utx1_ready = fill_state == F_FILL && fill_port;
     assign beat       = fill_state == F_FILL && in_valid;
 
     logic        write_en;
     logic [10:0] write_addr;
     logic [7:0]  write_data;
 
+    // The ready outputs are registers that follow F_FILL and fill_port
+    // exactly. They run across the die to the readout sender and the
+    // protocol engine, so no logic may sit between them and the flip-flop.
     always_ff @(posedge clk) begin
-        write_en <= 1'b0;
+        write_en   <= 1'b0;
+        utx0_ready <= 1'b0;
+        utx1_ready <= 1'b0;
 
         if (rst)
             fill_state <= F_FREE;
@@ -99,14 +102,18 @@ module mmtp_eth_tx
                         fill_port  <= 1'b0;
                         fill_meta  <= utx0_meta;
                         fill_state <= F_FILL;
+                        utx0_ready <= 1'b1;
                     end else if (utx1_valid) begin
                         fill_port  <= 1'b1;
                         fill_meta  <= utx1_meta;
                         fill_state <= F_FILL;
+                        utx1_ready <= 1'b1;
                     end
                 end
 
-                F_FILL:
+                F_FILL: begin
+                    utx0_ready <= !fill_port && !(beat && in_last);
+                    utx1_ready <= fill_port && !(beat && in_last);
                     if (beat) begin
                         if (fill_count == 11'(UDP_DATA_MAX))
                             fill_oversize <= 1'b1;
@@ -123,6 +130,7 @@ module mmtp_eth_tx
                                 fill_state <= F_FULL;
                         end
                     end
+                end
 
                 F_FULL:
                     if (send_start)
@@ -179,10 +187,14 @@ module mmtp_eth_tx
     logic        build_crc;
     logic        build_fcs;
 
-    // Addresses come straight from the parser or the datagram buffer, which
-    // both hold them until the frame is sent
-    assign dst_mac = kind == K_UDP ? fill_meta.remote_mac : reply_mac;
-    assign dst_ip  = kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
+    // The parser and the datagram buffer hold the addresses until the frame
+    // is sent. The copies lag kind by a cycle, which is harmless because the
+    // first use is in step 3 of the preamble, and they take the kind
+    // multiplexer out of the header lookup.
+    always_ff @(posedge clk) begin
+        dst_mac <= kind == K_UDP ? fill_meta.remote_mac : reply_mac;
+        dst_ip  <= kind == K_UDP ? fill_meta.remote_ip  : reply_ip;
+    end
 
     function automatic logic [7:0] header_at(input logic [5:0] index);
         logic [7:0] header_byte;
