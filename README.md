@@ -248,10 +248,21 @@ and from reading the design.
     and one after a clear. The new crossing has not been routed, and
     tb/unit/monitor/lockstep.sh was not run again, because its reference
     monitor has the old loss input.
-25. The monitoring unit was regrouped per plane, quarter and candidate
-    count after the place-and-route run of runs/pnr-07-no-lsr.md (commit
-    90ba7ea, runs/ooc-monitor.md section 6). Its unit testbench, a
-    lockstep run against the unit before the change and the top-level
-    cases pass, and one placement of the image took the monitor's wire
-    from 138,688 to 94,088 tiles, but the regrouped image has not been
-    routed.
+25. The place-and-route run of runs/pnr-07-no-lsr.md is of commit
+    fdcbb09. Four changes came after it and have been simulated but not
+    routed: the monitoring unit regrouped per plane, quarter and candidate
+    count (commit 90ba7ea, runs/ooc-monitor.md section 6; one placement
+    took the monitor's wire from 138,688 to 94,088 tiles), the loss count
+    crossing of known issue 24, registered table write enables in the
+    fitters and a registered frame status in the translators (commit
+    5705ded, runs/ooc-fitter.md section 7, runs/ooc-rx.md section 6), and
+    registered ready, queue room and header comparisons in the Ethernet
+    unit and the protocol engine (commit eca4279, runs/ooc-eth.md section
+    5, runs/ooc-regproto.md section 7). Each targets a worst path of the
+    routed trials, and none is shown to help until the image is routed
+    again. PARITY_ERRORS now steps two ticks after the plane's other
+    counters, so one snapshot can hold a frame's good count without its
+    parity errors, and every protocol reply leaves one cycle later (20
+    cycles of lookup and decision). Out of context the Ethernet unit keeps
+    2.09 MHz of margin above 167 MHz on one of two seeds, limited by the
+    transmit header lookup.
