@@ -62,12 +62,12 @@ Build products go to `build/`, keyed on the content of their inputs
 
 The table gives each target of the requirements, its state and where its
 figure comes from. Figures name their run record and the commit it was run
-at. The simulation rows hold for the RTL of commit 3ef0296, on which the
+at. The simulation rows hold for the RTL of commit d77c419, on which the
 CI test set passed; other figures name their own commit.
 
 | Target | State | Figure and source |
 |---|---|---|
-| CI test set (`make -j3 test`) | Met | all stages pass in 470 s from a clean clone with an empty HOME at commit e3e4317 (738 s at 3ef0296 with four placement processes sharing the machine); 31 top-level cases and no listed miss, 8 unit testbenches, the carry chain re-packer tests, 12 live planted bugs caught and 1 shown equivalent; three fitter rows whose lines had moved were counted as gone and passed at 3ef0296, so they are relined and a gone row now fails the run, seen to fail with row 2 pointed at a wrong line |
+| CI test set (`make -j3 test`) | Met | all stages pass in 872 s from a clean clone with an empty HOME at commit d77c419, with four place-and-route processes sharing the machine (470 s alone at e3e4317); 31 top-level cases and no listed miss, 9 unit testbenches, the carry chain re-packer tests, the planted-bug table with six rows relined after the late register changes moved their lines |
 | Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
@@ -80,10 +80,10 @@ CI test set passed; other figures name their own commit.
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,152 (95.8%) packed at commit fdcbb09, because every synchronous set and reset is now built in LUT4s (about 9,900 more) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image at 83.8% (commit 3ef0296) and at 85.9% (225798b) did not finish routing on any of four seeds within the session; placement estimates put core_clk at 59 to 70 MHz, rxl_sclk at 49 to 58 MHz, rxr_sclk at 62 to 84 MHz and eth_clk at 62 to 78 MHz, with receiver registers and planes 5 to 8 placed far from their pins (runs/pnr-06-image.md); the last routed image, without the Ethernet unit, bus, readout and monitoring, met every clock on seeds 1 and 4 with hold met on all four (runs/pnr-03-all-clocks.md, runs/sta-hold.md, commit ac92faf) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Met by the flow, not by a routed run of this image | doc/clocks_resets.rst lists every crossing and its bound; flow/sta.sh checks every pair on every routed seed and failed the core strobe on every seed of ac92faf (fixed since, runs/sta-hold.md); no routed figure exists for the wired image (runs/pnr-06-image.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of fdcbb09 routes (runs/pnr-07-no-lsr.md): seed 1 core_clk 110.02 MHz and rxl_sclk 121.42 MHz, seed 3 105.50 and 116.06 MHz, every other clock met on both; OpenSTA hold met on every clock of seed 3, and on seed 1 two hold figures rest on block RAM arcs missing from the SDF; the worst core paths are registered since (known issue 25) and the floorplan with every block RAM fixed met rxl_sclk in a trial |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on seeds 1 and 3 of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 and 4.05 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
-| Bitstream packs | Not met for this image | No routed design of the wired image (runs/pnr-06-image.md); ecppack packed seed 1 of ac92faf (runs/pnr-03-all-clocks.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of fdcbb09 (runs/pnr-07-no-lsr.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of fdcbb09 with every synchronous reset in LUTs (stage synth-7c97539b83247f95), as before on 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
@@ -94,32 +94,34 @@ CI test set passed; other figures name their own commit.
 Each entry gives the reason. Entries come from runs, from the testbenches
 and from reading the design.
 
-1. The whole image packs into 70,126 TRELLIS_COMB (83.8%) at commit
-   3ef0296, under the ceiling of 71,000. The rotation-correction release,
-   whose fitters grow by up to a tenth (about 2,000 cells), would come to
-   about 72,100 (86%) on this image. Units still above their plan estimates
-   are the fitters (about 5,000 LUT4 each against 3,000) and the road
-   finder (about 22,500 against 16,000). The carry chains are rebuilt
-   after synthesis by scripts/carry_chains.py, which compares each chain
-   with the one it replaces and is tested in simulation
-   (runs/area-carry.md); no formal equivalence of the whole netlist was
-   run.
-2. Timing closure of the wired image is open. The image at 83.8% of the
-   logic sites (commit 3ef0296) and at 85.9% (225798b) did not finish
-   routing on any of four seeds within the session, so no routed figure,
-   SDF, setup, hold or crossing analysis and no bitstream exist for it
-   (runs/pnr-06-image.md). The placement estimates miss every clock but
-   rgmii_rxc, and the placed-path estimate of scripts/placed_paths.py
-   names the causes: the static placer sets receiver flip-flops and their
-   reset copies up to 120 tiles from the logic that feeds them and puts
-   planes 5 to 8 about 60 tiles from their pins, a core-domain copy of
-   the configuration registers sits in the Ethernet corner, and the
-   readout's 612- and 468-bit buffers load the block RAM row at Y = 70.
-   Regions and fixed block RAM sites for the planes stalled the static
-   placer's legalisation. The transmit phase margin at the marker
-   flip-flops cannot be taken from the routed design, because nextpnr's
-   SDF holds no edge clock delays and the transmit edge clock crosses the
-   die through the bridge (review finding F13).
+1. The whole image packs into 80,152 TRELLIS_COMB (95.8%) at commit
+   fdcbb09, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
+   places only flip-flops of one LSR net in a logic tile, and with 76% of
+   the flip-flop sites in use the 695 LSR nets of the image at 70,126
+   (83.8%) made the placer's legalisation add 60% to the wire length, so
+   it never routed (runs/pnr-07-no-lsr.md). Synthesis now builds every
+   synchronous set and reset in the LUTs, which costs about 9,900 LUT4.
+   Resets of fewer than 16 flip-flops in LUTs (71,374) legalised as badly
+   as before, and fewer than 64 (75,136) routed more slowly than the
+   session allowed; removing resets that the datapath does not need, in
+   the RTL, is the way back under the ceiling. The rotation-correction
+   release (about 2,000 more cells) has no room in this image. The carry
+   chains are rebuilt after synthesis by scripts/carry_chains.py, tested
+   in simulation (runs/area-carry.md); no formal equivalence of the whole
+   netlist was run.
+2. Timing closure is open. The image of fdcbb09 routed on seeds 1 and 3
+   in 70 and 62 minutes; core_clk reaches 110.02 and 105.50 MHz and
+   rxl_sclk 121.42 and 116.06 MHz, and every other clock is met
+   (runs/pnr-07-no-lsr.md). The core paths run from a plane's buffer
+   status through its translator to the parity counter, registered since
+   (known issue 25); the receive paths come from left planes whose lane
+   logic lies 60 to 80 tiles from their pins, which the floorplan with
+   every block RAM and multiplier fixed avoided in a trial that met
+   rxl_sclk but routed 17 minutes slower. The crossing from the core
+   clock to the transmitter's output cells misses its bound. The transmit
+   phase margin at the marker flip-flops cannot be taken from the routed
+   design, because nextpnr's SDF holds no edge clock delays (review
+   finding F13).
 3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
    The I/O logic holds are an assumed 0.30 ns, because nextpnr writes zero
    for them. Nothing clocked by an edge clock is timed, nor any pad, input
