@@ -1,4 +1,4 @@
-# Run Record: Image Routed on Four Seeds Without Synchronous LSR Groups
+# Run Record: Image Routed Without Synchronous LSR Groups
 
 ## 1 Cause of the Unrouted Images
 
@@ -126,8 +126,9 @@ table, with the routing time.
 |---:|---:|---:|---:|---:|---:|---:|---:|
 | 1 | 4,191 | 110.02 | 121.42 | 143.29 | 173.22 | 126.71 | 164.99 |
 | 3 | 3,695 | 105.50 | 116.06 | 159.92 | 183.59 | 135.48 | 154.51 |
+| 4 | 4,792 | 106.70 | 122.40 | 146.91 | 170.56 | 131.49 | 157.73 |
 
-Every clock but core_clk and rxl_sclk passes on both seeds. The bitstream
+Every clock but core_clk and rxl_sclk passes on every routed seed. The bitstream
 of seed 1 packs with ecppack (1,791,106 bytes).
 
 ## 7 Setup, Hold and Crossings
@@ -138,18 +139,19 @@ OpenSTA (`flow/sta.sh`) gives the following worst slacks in ns.
 |---:|---:|---:|---:|---:|---:|---:|---:|
 | 1 | -0.756 | -0.035 | -1.094 | 0.163 | 0.108 | -0.040 | 0.300 |
 | 3 | -1.146 | 0.059 | -1.474 | 0.889 | 0.619 | 0.180 | 0.300 |
+| 4 | -1.039 | 0.059 | -1.028 | 0.335 | 0.395 | 0.195 | 0.300 |
 
 Both hold misses of seed 1 start at a block RAM output (translator 2's
 table, the protocol engine's request buffer). nextpnr writes no
 clock-to-output arc for some block RAM output ports, and OpenSTA takes the
 missing arc as zero, so the analysis reports the 810 arcs without an SDF
 value as faults of their own and the two hold figures as unproven rather
-than met. Seed 3 meets hold on every clock with the same gaps.
+than met. Seeds 3 and 4 meet hold on every clock with the same gaps.
 
 Every crossing meets its bound of doc/clocks_resets.rst except core_clk to
 tx_sclk: the transmitter's restart register reaches the LSR input of the
-output DDR cells in 3.78 ns (seed 1) and 4.05 ns (seed 3) against a bound
-of 2.38 ns.
+output DDR cells in 3.78 ns (seed 1), 4.05 ns (seed 3) and 3.94 ns (seed
+4) against a bound of 2.38 ns.
 
 ## 8 Worst Paths
 
@@ -168,8 +170,8 @@ registered since in commit eca4279.
 
 ## 9 Not Done
 
-Seeds 2 and 4 were still routing when this record was written (section 10
-gives their state). The changes after fdcbb09 (known issue 25 of README.md)
+Seed 2 had not finished routing when this record was written: 17,343
+arcs were left after 5,282 s, and the run ended with the session. The changes after fdcbb09 (known issue 25 of README.md)
 were not routed. The anchored floorplan, which met the receive clocks in
 its trial, was not run on four seeds because it routed 17 minutes slower.
 The transmit phase margin at the marker flip-flops still cannot be taken
