@@ -80,8 +80,8 @@ CI test set passed; other figures name their own commit.
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,152 (95.8%) packed at commit fdcbb09, because every synchronous set and reset is now built in LUT4s (about 9,900 more) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of fdcbb09 routed on seeds 1, 3 and 4, and seed 2 had 17,343 arcs left when the session ended (runs/pnr-07-no-lsr.md): core_clk 110.02, 105.50 and 106.70 MHz, rxl_sclk 121.42, 116.06 and 122.40 MHz, every other clock met on the three; OpenSTA hold met on every clock of seeds 3 and 4, and on seed 1 two hold figures rest on block RAM arcs missing from the SDF; the worst core paths are registered since (known issue 25) and the floorplan with every block RAM fixed met rxl_sclk in a trial |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on seeds 1, 3 and 4 of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 to 4.05 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md): core_clk 98.77 to 110.02 MHz and rxl_sclk 116.06 to 125.60 MHz, every other clock met on every seed; OpenSTA hold met on every clock of seeds 3 and 4, and on seeds 1 and 2 the hold misses (-0.035 to -0.040 ns) start at block RAM outputs whose clock-to-output arcs are missing from the SDF; the worst core paths are registered since (known issue 25) and the floorplan with every block RAM fixed met rxl_sclk in a trial |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on all four seeds of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 to 4.37 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Met | ecppack packed seed 1 of fdcbb09 (runs/pnr-07-no-lsr.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of fdcbb09 with every synchronous reset in LUTs (stage synth-7c97539b83247f95), as before on 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
@@ -109,10 +109,10 @@ and from reading the design.
    chains are rebuilt after synthesis by scripts/carry_chains.py, tested
    in simulation (runs/area-carry.md); no formal equivalence of the whole
    netlist was run.
-2. Timing closure is open. The image of fdcbb09 routed on seeds 1, 3 and
-   4 in 62 to 80 minutes, and seed 2 had not finished when the session
-   ended; core_clk reaches 105.50 to 110.02 MHz and rxl_sclk 116.06 to
-   122.40 MHz, and every other clock is met (runs/pnr-07-no-lsr.md). The core paths run from a plane's buffer
+2. Timing closure is open. The image of fdcbb09 routed on all four seeds
+   in 62 to 104 minutes; core_clk reaches 98.77 to 110.02 MHz and
+   rxl_sclk 116.06 to 125.60 MHz, and every other clock is met
+   (runs/pnr-07-no-lsr.md). The core paths run from a plane's buffer
    status through its translator to the parity counter, registered since
    (known issue 25); the receive paths come from left planes whose lane
    logic lies 60 to 80 tiles from their pins, which the floorplan with

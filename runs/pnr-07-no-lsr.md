@@ -102,7 +102,7 @@ seeds 1 to 4 side by side with `--placer static` and router1, while CI
 runs and simulations shared the machine. Simulated-annealing refinement
 took 976 to 1,083 s a seed. `flow/sta.sh` was run by hand on each seed as
 it finished, because `flow/pnr.sh` analyses the seeds only after the last
-one.
+one; seed 2 finished last, 104 minutes into routing.
 
 ## 5 Utilization
 
@@ -125,6 +125,7 @@ table, with the routing time.
 | Seed | Routing (s) | core_clk (120) | rxl_sclk (140) | rxr_sclk (140) | tx_sclk (140) | eth_clk (125) | rgmii_rxc (125) |
 |---:|---:|---:|---:|---:|---:|---:|---:|
 | 1 | 4,191 | 110.02 | 121.42 | 143.29 | 173.22 | 126.71 | 164.99 |
+| 2 | 6,231 | 98.77 | 125.60 | 140.53 | 166.28 | 132.61 | 170.97 |
 | 3 | 3,695 | 105.50 | 116.06 | 159.92 | 183.59 | 135.48 | 154.51 |
 | 4 | 4,792 | 106.70 | 122.40 | 146.91 | 170.56 | 131.49 | 157.73 |
 
@@ -138,11 +139,12 @@ OpenSTA (`flow/sta.sh`) gives the following worst slacks in ns.
 | Seed | core_clk setup | core_clk hold | rxl_sclk setup | rxr_sclk setup | eth_clk setup | eth_clk hold | Smallest other hold |
 |---:|---:|---:|---:|---:|---:|---:|---:|
 | 1 | -0.756 | -0.035 | -1.094 | 0.163 | 0.108 | -0.040 | 0.300 |
+| 2 | -1.792 | -0.038 | -0.820 | 0.026 | 0.459 | 0.141 | 0.300 |
 | 3 | -1.146 | 0.059 | -1.474 | 0.889 | 0.619 | 0.180 | 0.300 |
 | 4 | -1.039 | 0.059 | -1.028 | 0.335 | 0.395 | 0.195 | 0.300 |
 
-Both hold misses of seed 1 start at a block RAM output (translator 2's
-table, the protocol engine's request buffer). nextpnr writes no
+The hold misses of seeds 1 and 2 start at a block RAM output (the tables
+of translators 2 and 6, the protocol engine's request buffer). nextpnr writes no
 clock-to-output arc for some block RAM output ports, and OpenSTA takes the
 missing arc as zero, so the analysis reports the 810 arcs without an SDF
 value as faults of their own and the two hold figures as unproven rather
@@ -151,7 +153,7 @@ than met. Seeds 3 and 4 meet hold on every clock with the same gaps.
 Every crossing meets its bound of doc/clocks_resets.rst except core_clk to
 tx_sclk: the transmitter's restart register reaches the LSR input of the
 output DDR cells in 3.78 ns (seed 1), 4.05 ns (seed 3) and 3.94 ns (seed
-4) against a bound of 2.38 ns.
+4) and 4.37 ns (seed 2) against a bound of 2.38 ns.
 
 ## 8 Worst Paths
 
@@ -170,8 +172,7 @@ registered since in commit eca4279.
 
 ## 9 Not Done
 
-Seed 2 had not finished routing when this record was written: 17,343
-arcs were left after 5,282 s, and the run ended with the session. The changes after fdcbb09 (known issue 25 of README.md)
+The changes after fdcbb09 (known issue 25 of README.md)
 were not routed. The anchored floorplan, which met the receive clocks in
 its trial, was not run on four seeds because it routed 17 minutes slower.
 The transmit phase margin at the marker flip-flops still cannot be taken
