@@ -274,6 +274,8 @@ core           txs            Divider restart                     Reset of CLKDI
 core           eth            Readout derandomizer rows           Dual-clock block RAM              Read after the slot's pointer has passed
                                                                                                     two stages
 core           eth            Derandomizer write pointer          8-bit Gray code, two stages       One step per crossing at most
+core           eth            Dropped-event running total         24-bit Gray code, two stages      One step per crossing at most
+                              (drop_gray into drop_sync)
 eth            core           Derandomizer read pointer           8-bit Gray code, two stages       One step per Ethernet cycle at most
 eth            core           L1A_LATENCY, BUSY_HIGH, BUSY_LOW    Two stages, taken when two        Quasi-static
                                                                   samples agree
@@ -365,7 +367,6 @@ osc40_clk    rxl_sclk     7.14        Left receive hold
 osc40_clk    rxr_sclk     7.14        Right receive hold
 osc40_clk    tx_sclk      7.14        Transmit hold
 osc40_clk    eth_clk      8.00        Ethernet hold
-osc40_clk    eth_clk90    8.00        Ethernet hold of the RGMII transmit clock register
 core_strobe  core_clk     4.17        Tick phase
 core_clk     rxl_sclk     7.14        Tick count, realign request
 core_clk     rxr_sclk     7.14        Tick count, realign request
@@ -375,7 +376,7 @@ rxr_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
 tx_sclk      core_clk     7.14        Measurement locked, phase
 eth_clk      osc40_clk    8.00        Reset commands
 eth_clk      core_clk     8.00        Configuration values, table write
-core_clk     eth_clk      8.00        Bus answers, status, readout derandomizer, counter snapshots
+core_clk     eth_clk      8.00        Bus answers, status, readout derandomizer, dropped-event total, counter snapshots
 eth_clk      tx_sclk      7.14        Bus requests of the transmit status
 tx_sclk      eth_clk      7.14        Bus answers of the transmit status
 rgmii_rxc    eth_clk      8.00        Receive frame buffer, Gray counts

@@ -940,8 +940,11 @@ Snapshot and clear in one write         The snapshot holds the counts from befor
                                         the clear, and the order is free.
 Register read during a snapshot         Answered once the core domain has made its copies,
                                         or with an error after 48 Ethernet cycles.
-Loss of the crossing clock              Queued events are still sent, and the next event
-                                        not dropped sets flag bit 1.
+Loss of the crossing clock              Queued events are still sent. Flag bit 1 is set in
+                                        the event of every accept taken during the loss
+                                        and of the next accept taken after it, so an event
+                                        accepted before the loss and sent during it
+                                        carries 0.
 Core reset                              Queued events are sent and the numbering goes on.
                                         Crossings taken after the reset are marked as not
                                         running until the trigger runs.

@@ -592,6 +592,10 @@ transmitter is stopped in the same way and the reference is switched back, the c
 domains are reset in turn (transmit, core, receive sides), and the
 trigger is enabled again at the next BCR.
 
+A crossing clock that is absent from configuration on is not a loss. The
+board starts on osc40_clk, STATUS shows the local reference,
+CLOCK_LOSSES stays 0, and the switch back starts once bc_clk runs.
+
 10.4 Transmit Phase
 -------------------
 
@@ -661,9 +665,11 @@ out of step until the next BCR.
 
 A masked plane is unmasked at a crossing boundary after the training
 frame of a BCR crossing and then UNMASK_GOOD consecutive good frames with
-matching crossing numbers (default 64). Any other frame during that count,
-a training frame outside the BCR crossing included, masks the plane again
-until the next BCR. Word alignment uses up the BCR frame on which it ends,
+matching crossing numbers (default 64). The training frame of a BCR
+crossing during the count is good and counts as one of these frames, so
+UNMASK_GOOD 150 with an orbit of 100 crossings unmasks at BCR + 151. Any
+other frame during that count, a training frame outside the BCR crossing
+included, masks the plane again until the next BCR. Word alignment uses up the BCR frame on which it ends,
 so a plane that realigns from orbit frames is unmasked after the BCR that
 follows.
 
@@ -681,9 +687,12 @@ plane and never move the core latency.
 -------------------
 
 Every crossing the readout writes one row of a 512-row latency buffer. A
-row holds the eight accepted plane frames of the crossing with their
-accept mask and crossing number, and the two output words of the same
-crossing with the trigger state in which they were made. The rows are
+row holds the eight plane frames of the crossing with their accept mask
+and crossing number, and the two output words of the same crossing with
+the trigger state in which they were made. The accept mask marks the
+accepted frames as defined in section 15.2, the frames passed to
+translation, so a masked plane, the training frame of the BCR crossing
+and the crossings before the first BCR give 0. The rows are
 addressed by a 9-bit pointer that advances once per crossing and is never
 loaded, so BCR and the orbit length do not move it. The contents of a row
 are given in the following table.
@@ -794,14 +803,14 @@ Byte    Content
 
 The flags are given in the following table. Bits 7:4 are zero.
 
-===  ===========================================================================
+===  =======================================================================================================
 Bit  Set when
-===  ===========================================================================
+===  =======================================================================================================
 0    An event was dropped since the previous event sent
-1    The crossing clock was lost since the previous event not dropped, or is lost
+1    The crossing clock is lost when the accept is taken, or was lost since the previous accept not dropped
 2    The trigger was not running in at least one of the three crossings
 3    BUSY was asserted at the core clock edge that sampled the accept
-===  ===========================================================================
+===  =======================================================================================================
 
 Three crossing records follow the header, for crossings N - 1, N and N + 1
 at bytes 8, 82 and 156. The bytes of a record, counted from its start, are
@@ -812,13 +821,15 @@ Byte      Content
 ========  ============================================================
 0 to 1    Crossing number in bits 11:0, bits 15:12 zero
 2         Bit 0 set when the trigger was running, bits 7:1 zero
-3         Accept mask, bit p - 1 for plane p
+3         Accept mask of section 12.1, bit p - 1 for plane p
 4 to 59   Frames of planes 1 to 8, 7 bytes each, bits 55:48 first
-60 to 66  Candidate word 0 as sent on the output link, bits 55:48 first
-67 to 73  Candidate word 1 as sent on the output link, bits 55:48 first
+60 to 66  Candidate word 0 made for the output link, bits 55:48 first
+67 to 73  Candidate word 1 made for the output link, bits 55:48 first
 ========  ============================================================
 
-The candidate words are those of section 4.1, idle words included.
+The candidate words are those of section 4.1, idle words included, as
+made for the output link (tap_words of section 12.1). They are recorded
+also while a transmit reset or a TX_PHASE change keeps them off the pins.
 
 12.7 Readout Reset
 ------------------
@@ -843,8 +854,9 @@ completed and the numbering continues. Rows written before the reset stay
 in the latency buffer, and a crossing after the reset is marked as not
 running until the trigger runs again. An Ethernet reset cuts the packet
 being sent, which is sent again in full after the reset, and loses no
-event. A loss of the crossing clock sets flag bit 1 in the next event
-sent.
+event. A loss of the crossing clock sets flag bit 1 in the event of the
+next accept taken, so an event accepted before a loss and sent during it
+carries 0.
 
 12.9 Readout Registers
 ----------------------
@@ -1351,7 +1363,7 @@ can take three events every 22 cycles, which frames never exceed.
 
 The monitor runs in the core domain. It counts the events of the planes,
 the quarters and the output link, and it keeps a strip occupancy histogram
-for every plane and a delta-theta histogram of the candidates sent. All
+for every plane and a delta-theta histogram of the candidate words. All
 its words are read through one register target in the core domain.
 
 Every counter is 32 bits wide and wraps at 2^32. The counts live in one
@@ -1407,8 +1419,9 @@ Address     Name            Count or content
                             summed over crossings (section 6.5)
 +1          FITS_PASSED     Fits of the quarter that passed the cut
 +2          FITS_CUT        Fits of the quarter computed and cut
-0x000240    CANDIDATES      Candidate words sent with their valid bit set,
-                            both slots
+0x000240    CANDIDATES      Candidate words made for the output link with
+                            their valid bit set, both slots, also while the
+                            transmitter is stopped
 0x000241    CLOCK_LOSSES    Losses of the crossing clock (section 10.3)
 0x000242    HIST_OVERFLOW   Bit p - 1 plane p histogram, bit 8 delta-theta
                             histogram, set when a hit was not counted
@@ -1496,8 +1509,9 @@ crossings (3.3 ms).
 15.6 Delta-Theta Histogram and Histogram Control
 ------------------------------------------------
 
-The delta-theta histogram counts every candidate word sent with its valid
-bit set, in both slots. Bin b (0 to 255) at 0x032000 + b counts the words
+The delta-theta histogram counts every candidate word made for the output
+link with its valid bit set, in both slots, also while the transmitter is
+stopped and the word does not reach the pins. Bin b (0 to 255) at 0x032000 + b counts the words
 whose delta-theta field (bits 23:16, signed, LSB 2^-13 rad) equals
 b - 128. The cut at DT_LIMIT of at most 3,932 keeps every
 candidate in bins 5 to 251. A bin is an 18-bit count with the full scale,
