@@ -228,8 +228,9 @@ that bank.
 ----------------
 
 Every received frame is classed by the link monitor of its plane as given in
-the following table. The crossing number expected is that of the local
-crossing counter, which BCR_OFFSET makes equal to the concentrators'.
+the following table. A data frame is judged by the crossing number it
+carries against the number of the crossing read, which comes from the
+local crossing counter that BCR_OFFSET makes equal to the concentrators'.
 
 =============================  ================================================
 Frame                          Class

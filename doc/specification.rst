@@ -433,7 +433,7 @@ acceptance window.
 
 The window is set by the first bit of the plane's latest lane, and the
 four lanes of a plane may be skewed by up to 6 UI (10.7 ns). The receiver
-stores each frame in a buffer of four crossings and reads the entry of
+stores each frame in a crossing buffer and reads the entry of
 crossing N twice, at phases 0 and 1 of crossing N + 4, the first read
 108.3 ns after the reference arrival. The frame is accepted when both
 reads find it and its stamp, the core tick count seen from the receive
@@ -457,24 +457,46 @@ Between the window and the rejection limits the outcome depends on the
 delay tap, the divider phase and the stamp, because the storing time
 spreads over 10.4 ns and the stamp counts core ticks of 8.3 ns.
 
-A frame is stored at the crossing number that the receiver expects, which
-is one more than that of the frame before it and 1 after a training
-frame, and not at the number it carries. A frame whose crossing number
-does not match the number expected is therefore counted and treated as
-absent in its own crossing, and the frames of other crossings stay as
-they were. This holds for a stale frame carrying the number of the
-crossing before and for the all-zero frames of a static link. Two frames
-in a row whose numbers follow each other but not the expected ones set
-the expected number for the frames after them. A rejected frame is
-counted and treated as absent.
+The buffer has eight entries. Crossings 0 to 3 of the orbit have entries
+of their own, and every other crossing uses the entry given by the two
+low bits of its number, so for any orbit length from 4 to 4,096 crossings
+no entry is written again before its frame has been read.
 
-A training frame that follows a data frame is the BCR frame and is stored
-as crossing 0. The training frames of continuous training leave only
-their stamps, and a crossing whose own frame is absent reads as a
-training frame while such a stamp is within the 10 ticks (section 11.2).
-Because the window is wider than a crossing, a missing frame in one of
-the two crossings after the last frame of continuous training can
-therefore read as a training frame.
+The entry of a frame is chosen by the crossing number that the receiver
+expects, one more than that of the frame before it, and not by the
+number that the frame carries, so a frame with a wrong number never
+overwrites the frame of another crossing. Two frames in a row whose
+numbers follow each other but not the expected ones set the expected
+number for the frames after them. The expected number only chooses the
+entry. Every frame is judged by the number it carries against the number
+of the crossing read (Interface, section 3.4). A stale frame carrying the
+number of the crossing before, or the all-zero frame of a static link, is
+therefore bad in its own crossing, and the frames of other crossings are
+accepted as they were. A rejected frame is counted and treated as absent.
+
+A training frame that follows a data frame is either the BCR frame or
+stands in for the data frame of its own crossing, and the receiver cannot
+tell the two apart. It is stored in the entry of crossing 0 and in the
+entry of the expected number, and each data frame after it up to
+crossing 3 is stored in the entries that both cases give, until a frame
+number fits only one of them. The second store of a frame comes one sclk
+tick (7.1 ns) after the first, still 4.7 ns before the first read for an
+arrival at +29.0 ns. A training frame outside the BCR crossing therefore
+costs only its own crossing, which reads as a training frame and is
+absent but not bad (section 11.2). This holds for the first frame of
+continuous training after a concentrator reset. Two cases cost more,
+because the second training frame follows the first at once or before a
+frame number has told the cases apart. A training frame in crossing 1
+also costs crossings 2 and 3, and a second training frame within three
+crossings of one in a crossing whose number is a multiple of 128 can cost
+the crossings between them.
+
+The training frames of continuous training that follow leave only their
+stamps, and a crossing whose own frame is absent reads as a training
+frame while such a stamp is within the 10 ticks (section 11.2). Because
+the window is wider than a crossing, a missing frame in one of the two
+crossings after the last frame of continuous training can therefore read
+as a training frame.
 
 9.3 Budget
 ----------
@@ -1374,7 +1396,9 @@ Offset  Name            Count or content
 0       GOOD_FRAMES     Frames classed good by the link monitor, which includes
                         the training frame of the BCR crossing
 1       BAD_FRAMES      Frames classed bad by the link monitor
-2       STALE_FRAMES    Frames whose crossing number did not match
+2       STALE_FRAMES    Data frames whose own crossing number differs from
+                        the low 7 bits of the number of the crossing read,
+                        in the BCR crossing as in any other
 3       REALIGNS        Alignments completed by the receiver
 4       PARITY_ERRORS   Hits dropped for odd parity (section 5.2)
 5       OUT_OF_RANGE    Hits dropped for an invalid table entry (section 5.2)

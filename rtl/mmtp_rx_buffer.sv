@@ -81,28 +81,45 @@ module mmtp_rx_buffer
     // ------------------------------------------------------------------------
     // Frame sequence
     // ------------------------------------------------------------------------
+    // Crossings 0 to 3 of the orbit have entries of their own, and every
+    // other crossing uses the entry of its two low number bits. No entry is
+    // then used again within four crossings, whatever the orbit length.
+    //
     // A frame is written at the crossing number that the sequence expects,
     // not at its own, so a frame carrying a wrong number cannot overwrite
-    // another crossing's frame. It is read there as a tag mismatch. Two
-    // frames in a row that agree with each other and not with the sequence
-    // set it again for the frames after them. The crossing after a training
-    // frame is number 1.
+    // another crossing's frame. Two frames in a row that agree with each
+    // other and not with the sequence set it for the frames after them.
+    //
+    // A training frame after a data frame is either the BCR frame or stands
+    // in for the data frame of its own crossing, and the receive side cannot
+    // tell which. Such a frame and the data frames after it, up to crossing
+    // 3, are therefore written twice, at the entry that the BCR would give
+    // them and a tick later at the entry that the sequence gives them, until
+    // a frame number tells the two apart. The BCR entries are written first,
+    // because the BCR comes in every orbit. While both give the same numbers,
+    // as after the BCR of an orbit of a multiple of 128 crossings, a further
+    // training frame is taken to be in crossings 1 to 3.
     logic [6:0] next_number;
+    logic       early;
+    logic       guess;
+    logic [1:0] guess_number;
+    logic       tied;
     logic [6:0] follow_number;
     logic       last_missed;
     logic       last_train;
     logic       to_mark;
-    logic [1:0] frame_addr;
     logic       seen;
     logic       seen_train;
     logic [6:0] seen_number;
     logic       in_step;
+    logic       in_guess;
     logic       follows;
     logic       adopt;
+    logic       bcr_taken;
 
-    assign to_mark    = rx_train && last_train;
-    assign frame_addr = rx_train ? 2'd0 : next_number[1:0];
-    assign adopt      = !in_step && last_missed && follows;
+    assign to_mark   = rx_train && last_train;
+    assign adopt     = !in_step && last_missed && follows;
+    assign bcr_taken = guess && in_guess && !in_step;
 
     // The sequence moves in the tick after the frame, at least two ticks
     // before the next one
@@ -111,36 +128,55 @@ module mmtp_rx_buffer
         seen_train  <= rx_train;
         seen_number <= rx_frame[50:44];
         in_step     <= rx_frame[50:44] == next_number;
+        in_guess    <= rx_frame[50:44] == {5'd0, guess_number};
         follows     <= rx_frame[50:44] == follow_number;
     end
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
             next_number   <= '0;
+            early         <= 1'b0;
+            guess         <= 1'b0;
+            guess_number  <= '0;
+            tied          <= 1'b0;
             follow_number <= '0;
             last_missed   <= 1'b0;
             last_train    <= 1'b0;
         end else if (seen) begin
             last_train <= seen_train;
             if (seen_train) begin
-                next_number <= 7'd1;
-                last_missed <= 1'b0;
+                next_number  <= next_number + 7'd1;
+                early        <= (early || tied) && next_number[1:0] != 2'd3;
+                guess        <= !early;
+                guess_number <= 2'd1;
+                tied         <= 1'b0;
+                last_missed  <= 1'b0;
+            end else if (bcr_taken) begin
+                next_number  <= {5'd0, guess_number} + 7'd1;
+                early        <= guess_number != 2'd3;
+                guess        <= 1'b0;
+                tied         <= 1'b0;
+                last_missed  <= 1'b0;
             end else begin
-                next_number   <= (adopt ? seen_number : next_number) + 7'd1;
-                follow_number <= seen_number + 7'd1;
-                last_missed   <= !in_step && !adopt;
+                next_number  <= (adopt ? seen_number : next_number) + 7'd1;
+                early        <= early && !adopt && next_number[1:0] != 2'd3;
+                guess        <= guess && (in_guess || !in_step) && guess_number != 2'd3;
+                guess_number <= guess_number + 2'd1;
+                tied         <= guess && in_guess && in_step && guess_number != 2'd3;
+                last_missed  <= !in_step && !adopt;
             end
+            if (!seen_train)
+                follow_number <= seen_number + 7'd1;
         end
     end
 
     // ------------------------------------------------------------------------
     // Entries, and the training marks of continuous training
     // ------------------------------------------------------------------------
-    // A training frame that follows a data frame is the BCR frame and goes
-    // to entry 0. During continuous training every frame is a training
-    // frame, and an entry written in every crossing would change between
-    // the two reads. Those frames therefore leave only a stamp, in two
-    // marks taken in turn, so that one of them is steady during any read.
+    // During continuous training every frame is a training frame, and an
+    // entry written in every crossing would change between the two reads.
+    // Those frames therefore leave only a stamp, in two marks taken in turn,
+    // so that one of them is steady during any read.
     //
     // The filled flags sit beside the entry memory. A flag or mark left
     // idle for 15 ticks is cleared. Its frame has been read by then, and an
@@ -149,13 +185,20 @@ module mmtp_rx_buffer
     // tick count at its write and is cleared when the count comes round to
     // that value again, 16 ticks after the write.
     (* ram_style = "block" *)
-    entry_t     entry [4];
-    logic [3:0] filled;
-    logic [3:0] idle_tick;
-    logic [3:0] written [4];
-    logic [3:0] write_entry;
-    logic       wr_entry;
-    logic       wr_mark;
+    entry_t             entry [8];
+    logic [7:0]         filled;
+    logic [3:0]         idle_tick;
+    logic [3:0]         written [8];
+    logic [7:0]         write_entry;
+    logic               wr_entry;
+    logic               wr_mark;
+    logic               both;
+    logic [2:0]         sequence_addr;
+    logic [2:0]         frame_addr;
+    logic               second;
+    logic [2:0]         second_addr;
+    logic               second_train;
+    logic [FRAME_W-1:0] second_frame;
 
     logic [1:0]         mark_filled;
     logic [STAMP_W-1:0] mark_stamp [2];
@@ -163,16 +206,29 @@ module mmtp_rx_buffer
     logic [3:0]         mark_written [2];
     logic [1:0]         write_mark;
 
-    assign wr_entry = rx_valid && wr_enable && !to_mark;
-    assign wr_mark  = rx_valid && wr_enable && to_mark;
+    assign wr_entry      = rx_valid && wr_enable && !to_mark;
+    assign wr_mark       = rx_valid && wr_enable && to_mark;
+    assign both          = rx_train ? !early : guess;
+    assign sequence_addr = {early || (rx_train && tied), next_number[1:0]};
+    assign frame_addr    = !both ? sequence_addr : {1'b1, rx_train ? 2'd0 : guess_number};
 
     always_comb
-        for (int a = 0; a < 4; a++)
-            write_entry[a] = wr_entry && frame_addr == 2'(a);
+        for (int a = 0; a < 8; a++)
+            write_entry[a] = (wr_entry && frame_addr == 3'(a)) || (second && second_addr == 3'(a));
 
     always_ff @(posedge sclk) begin
         if (wr_entry)
             entry[frame_addr] <= {rx_train, rx_frame, stamp};
+        else if (second)
+            entry[second_addr] <= {second_train, second_frame, stamp};
+    end
+
+    always_ff @(posedge sclk) begin
+        second       <= wr_entry && both && !rx_rst;
+        second_addr  <= sequence_addr;
+        second_train <= rx_train;
+        if (rx_valid)
+            second_frame <= rx_frame;
     end
 
     always_ff @(posedge sclk) begin
@@ -181,7 +237,7 @@ module mmtp_rx_buffer
             filled    <= '0;
         end else begin
             idle_tick <= idle_tick + 4'd1;
-            for (int a = 0; a < 4; a++) begin
+            for (int a = 0; a < 8; a++) begin
                 if (write_entry[a])
                     filled[a] <= 1'b1;
                 else if (written[a] == idle_tick)
@@ -191,7 +247,7 @@ module mmtp_rx_buffer
     end
 
     always_ff @(posedge sclk) begin
-        for (int a = 0; a < 4; a++)
+        for (int a = 0; a < 8; a++)
             if (write_entry[a])
                 written[a] <= idle_tick;
     end
@@ -237,10 +293,11 @@ module mmtp_rx_buffer
     //
     // With read_bc = N presented at phase 0 of crossing N + 4, sample A is
     // taken 108.3 ns after the reference arrival, at least 11.8 ns after any
-    // write in the window. The stamp is the core tick count three sclk ticks
-    // before the write, so an entry in the window is 3 to 10 ticks old at
-    // sample A. AGE_MAX rejects every frame arriving before -29.4 ns, and
-    // every frame arriving after 51.2 ns misses its read. Between those
+    // write in the window. The second write of a frame comes a tick later,
+    // still 4.7 ns before sample A. The stamp is the core tick count three
+    // sclk ticks before the write, so an entry in the window is 3 to 10 ticks
+    // old at sample A. AGE_MAX rejects every frame arriving before -29.4 ns,
+    // and every frame arriving after 51.2 ns misses its read. Between those
     // limits and the window edges the outcome depends on the tap and the
     // deserializer phase.
     //
@@ -248,8 +305,8 @@ module mmtp_rx_buffer
     // a frame outside the window can cause, shows as absent and never as a
     // mixture of two entries. Marks are written at least 21.4 ns apart and
     // in turn, so at most one of them changes between its two reads.
-    logic [1:0]         read_addr;
-    logic [1:0]         held_addr;
+    logic [2:0]         read_addr;
+    logic [2:0]         held_addr;
     entry_t             read_data;
     entry_t             sample_a;
     logic               filled_a;
@@ -295,7 +352,7 @@ module mmtp_rx_buffer
         $error("AGE_MAX must fit in the low nibble of the age");
     end
 
-    assign read_addr = phase == 2'd0 ? read_bc[1:0] : held_addr;
+    assign read_addr = phase == 2'd0 ? {read_bc[11:2] == '0, read_bc[1:0]} : held_addr;
 
     always_ff @(posedge clk)
         read_data <= entry[read_addr];
@@ -304,7 +361,7 @@ module mmtp_rx_buffer
         if (phase == 2'd0) begin
             filled_a      <= filled[read_addr];
             mark_filled_a <= mark_filled;
-            held_addr     <= read_bc[1:0];
+            held_addr     <= read_addr;
             expect_bc     <= read_bc;
             read_time     <= tick_count;
             for (int m = 0; m < 2; m++)

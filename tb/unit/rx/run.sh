@@ -116,6 +116,11 @@ run() {
 # Lane 3 trails lane 0 by 5.3 ns, so arrival -9.3 ns and 23.7 ns put the
 # last lane on the window edges of -4.0 ns and 29.0 ns
 run plane_full          tb_plane_rx +scenario=full
+
+# Orbits of 1 and 2 crossings modulo 4, where the last crossings of the
+# orbit and the first after the BCR fall on the same low number bits
+run plane_orbit89       tb_plane_rx +scenario=full +orbit=89
+run plane_orbit130      tb_plane_rx +scenario=full +orbit=130
 run plane_edge_early    tb_plane_rx +scenario=window +arrival=-9300 +drift=0
 run plane_edge_late     tb_plane_rx +scenario=window +arrival=23700 +drift=0
 run plane_divider_odd   tb_plane_rx +scenario=window +arrival=23700 +drift=0 +CLKDIVF_PHASE=1

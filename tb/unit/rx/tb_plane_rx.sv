@@ -351,24 +351,37 @@ module tb_plane_rx;
     // ------------------------------------------------------------------------
     // Write-to-read distance of every accepted frame
     // ------------------------------------------------------------------------
-    realtime last_write [128];
+    realtime last_write [8];
+    realtime prior_write [8];
     real     distance_min = 1.0e9, distance_max = 0.0;
     real     written_min  = 1.0e9, written_max  = 0.0;
 
     always @(posedge sclk) begin
-        if (dut.buffer.wr_entry && !rx_rst)
-            last_write[dut.buffer.rx_train ? 0 : int'(dut.buffer.next_number)] = $realtime;
+        if (dut.buffer.wr_entry && !rx_rst) begin
+            prior_write[dut.buffer.frame_addr] = last_write[dut.buffer.frame_addr];
+            last_write[dut.buffer.frame_addr]  = $realtime;
+        end
+        if (dut.buffer.second && !rx_rst) begin
+            prior_write[dut.buffer.second_addr] = last_write[dut.buffer.second_addr];
+            last_write[dut.buffer.second_addr]  = $realtime;
+        end
     end
+
+    // Crossings 0 to 3 of the orbit have entries of their own
+    function automatic int entry_of(input int k);
+        return (bcnum(k) < 4 ? 4 : 0) + bcnum(k) % 4;
+    endfunction
 
     always @(posedge core_clk) begin
         int      k;
-        realtime sample_a;
+        realtime sample_a, wrote;
         real     distance, written;
         if (checking && out_phase == 2'd0 && frame_ok) begin
             k        = (tick_at($realtime) - 1) / 3 - READ_DELAY - LATENCY;
             sample_a = $realtime - 3.0 * TICK_PS;
-            distance = sample_a - last_write[bcnum(k) % 128];
-            written  = last_write[bcnum(k) % 128] - (T0 + real'(k) * REF_PS);
+            wrote    = last_write[entry_of(k)] < sample_a ? last_write[entry_of(k)] : prior_write[entry_of(k)];
+            distance = sample_a - wrote;
+            written  = wrote - (T0 + real'(k) * REF_PS);
             if (distance < distance_min) distance_min = distance;
             if (distance > distance_max) distance_max = distance;
             if (written < written_min)   written_min = written;
@@ -583,6 +596,32 @@ module tb_plane_rx;
             wait_crossings(20);
             check(bad_frames == count_before + 1, "single malformed frame counted");
             check(mask_events == 0 && !masked, "single malformed frame leaves the plane unmasked");
+
+            // A training frame in place of a data frame away from the BCR,
+            // in each of the four entry positions, in crossing 2 and in the
+            // last crossing of the orbit, is neither bad nor stale, and the
+            // frames around it are accepted
+            for (int r = 0; r < 6; r++) begin
+                count_before = bad_frames;
+                tags_before  = tag_mismatches;
+                drops_before = unexpected_drops;
+                k_fault = plain_crossing(10);
+                if (r < 4) begin
+                    while (bcnum(k_fault) % 4 != r || bcnum(k_fault) < 4)
+                        k_fault++;
+                end else begin
+                    while (bcnum(k_fault) != (r == 4 ? 2 : orbit - 1))
+                        k_fault++;
+                end
+                fault[k_fault] = FAULT_TRAIN;
+                wait_until_crossing(k_fault + 20);
+                check(bad_frames == count_before && tag_mismatches == tags_before,
+                      $sformatf("training frame in crossing number %0d neither bad nor stale", bcnum(k_fault)));
+                check(unexpected_drops == drops_before,
+                      $sformatf("frames around the training frame in crossing number %0d accepted", bcnum(k_fault)));
+                check(mask_events == 0 && !masked,
+                      $sformatf("training frame in crossing number %0d leaves the plane unmasked", bcnum(k_fault)));
+            end
 
             // Dropped link: lanes held low for 24 crossings
             k_fault = plain_crossing(10);
