@@ -413,9 +413,13 @@ level at the edge that starts tick 1, 8.3 ns after the crossing edge. The
 Specification does not name this instant, and the level of crossing N must
 be steady around it. At the
 end of tick 2 the counter number of the crossing becomes BCR_OFFSET if that
-value is high, and the previous number plus one otherwise, together with
-the trigger state. The trigger state takes CONTROL bit 0 at a BCR and is
-cleared at once while clock_lost or ref_local is set.
+value is high, 0 if the previous number has reached the orbit length less
+one, and the previous number plus one otherwise, together with the trigger
+state. The orbit length is the count of crossings from the previous BCR,
+taken at each BCR, and 4,096 from a core reset until the second BCR. The
+number is compared with it in the tick after each step, so that tick 2
+finds the comparison in a register. The trigger state takes CONTROL bit 0
+at a BCR and is cleared at once while clock_lost or ref_local is set.
 
 The number and trigger state of each crossing move down a delay line of 17
 crossings, whose entry i holds crossing c - 1 - i during crossing c. The

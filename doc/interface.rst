@@ -585,7 +585,10 @@ Address     Name            Access       RTL
 0x000011    ROAD_WINDOW     RW           As specified, all values legal
 0x000012    DT_LIMIT        RW           As specified, above 3,932 written as 3,932
 0x000013    PLANE_ENABLE    RW           As specified
-0x000014    BCR_OFFSET      RW           As specified, loaded at the next BCR
+0x000014    BCR_OFFSET      RW           As specified, loaded at the next BCR. It must
+                                         hold the number of crossings by which the
+                                         sampled ttc_bcr follows the concentrators'
+                                         BCR crossing (Specification, section 9.4)
 0x000015    L1A_LATENCY     RW           As specified. A value below 17 is stored
                                          and read back as written, and the
                                          readout uses 17
@@ -922,8 +925,8 @@ Accepts in consecutive crossings        Each makes its own event and none waits.
                                         copied into each event.
 An accept within three crossings of a   Taken as in any other crossing. The records carry
 BCR                                     the counter's numbers, so a window that holds the
-                                        BCR crossing shows the jump to BCR_OFFSET (for
-                                        example 3563, 0, 1).
+                                        concentrators' BCR crossing shows the wrap to 0
+                                        (for example 3563, 0, 1).
 An accept in the crossing of an ECR     The ECR acts first, and the accept is event 0
                                         with the new ECR count.
 L1A_LATENCY written while running       The new value is used from six core ticks after

@@ -535,14 +535,32 @@ and a fixed delay line pads the datapath to it.
 --------------------
 
 The local crossing counter is 12 bits. In the crossing where ttc_bcr is
-sampled high it is loaded with BCR_OFFSET, and otherwise it increments,
-wrapping at 4,096, so any orbit length up to 4,096 crossings works.
-BCR_OFFSET makes the local numbering equal the concentrators', whose BCR
-crossing is number 0, so the receivers expect the training frame when
-the crossing number read is 0. Every crossing-addressed
-buffer is read at a crossing number taken from a fixed-length delay line
-of this counter and never from the counter minus an offset. The latency
-buffer is written with a free-running pointer.
+sampled high it is loaded with BCR_OFFSET. Otherwise it increments and
+wraps to 0 after the orbit length L, the number of crossings between the
+last two crossings in which ttc_bcr was sampled high, so any orbit length
+up to 4,096 crossings works. The concentrators' BCR crossing is number 0.
+When ttc_bcr is sampled d crossings after that crossing (0 <= d < L),
+BCR_OFFSET = d makes the local numbering equal the concentrators', so the
+receivers expect the training frame when the crossing number read is 0.
+In steady state the load therefore gives the counter the value it already
+has. Every crossing-addressed buffer is read at a crossing number taken
+from a fixed-length delay line of this counter and never from the counter
+minus an offset. The latency buffer is written with a free-running
+pointer.
+
+After a core reset L is 4,096 until ttc_bcr has been sampled high twice.
+With BCR_OFFSET above 0 the counter is then first 0 in the concentrators'
+BCR crossing after the second BCR, almost two orbits after the first BCR,
+which is where BCR_OFFSET 0 gives the first crossing 0. A change of orbit
+length is measured at the BCR that ends the first orbit of the new length,
+and in that orbit the counter still wraps after the old length. In an
+orbit n crossings longer than the one before it, the counter reaches 0 n
+crossings before the concentrators' BCR crossing. In an orbit n crossings
+shorter it reaches 0 n crossings after that crossing, or the BCR loads it
+first when n is BCR_OFFSET or more, so that with BCR_OFFSET 0 a shorter
+orbit is numbered correctly. The crossings in between carry numbers out of
+step with the concentrators'. A BCR_OFFSET of L or more gives the BCR
+crossing that number and the next crossing 0.
 
 10 Clocks and Resets
 ====================
@@ -690,8 +708,9 @@ so a plane that realigns from orbit frames is unmasked after the BCR that
 follows.
 
 The alignment belongs to the receive side. A core reset masks every plane
-without a realign, and the planes are unmasked after the first BCR that
-the core reads after it. Frames read in the first four crossings after a
+without a realign, and the planes are unmasked after the first BCR
+crossing that the core reads after it, the first crossing numbered 0
+(section 9.4). Frames read in the first four crossings after a
 core reset, and in the first four crossings after a receiver aligns,
 count for nothing. Masking and realignment of one plane disturb no other
 plane and never move the core latency.

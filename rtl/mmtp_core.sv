@@ -338,10 +338,40 @@ module mmtp_core
     // Entry i of the line holds the number and trigger state of crossing
     // c - 1 - i during crossing c. Buffers are read at numbers from this line
     // only.
+    //
+    // The counter wraps to 0 after the orbit length measured between the
+    // last two BCRs, so that it passes 0 in the concentrators' BCR crossing
+    // when the BCR is sampled BCR_OFFSET crossings after it. The length is
+    // 4,096 until two BCRs have been seen.
     logic [11:0] number_line [HISTORY];
     logic        run_line    [HISTORY];
     logic        running;
     logic        run_now;
+    logic [11:0] number_next;
+    logic [11:0] orbit_last;
+    logic [11:0] since_bcr;
+    logic        bcr_seen;
+    logic        at_last;
+
+    always_ff @(posedge clk) begin
+        at_last <= number_line[0] >= orbit_last;
+        if (live_rst) begin
+            orbit_last <= '1;
+            since_bcr  <= '0;
+            bcr_seen   <= 1'b0;
+        end else if (phase == 2'd2) begin
+            if (bcr_sync) begin
+                since_bcr <= '0;
+                bcr_seen  <= 1'b1;
+                if (bcr_seen)
+                    orbit_last <= since_bcr;
+            end else if (since_bcr != '1) begin
+                since_bcr <= since_bcr + 12'd1;
+            end
+        end
+    end
+
+    assign number_next = bcr_sync ? bcr_offset : at_last ? 12'd0 : number_line[0] + 12'd1;
 
     always_comb begin
         run_now = running;
@@ -364,7 +394,7 @@ module mmtp_core
             if (phase == 2'd2) begin
                 running        <= run_now;
                 run_line[0]    <= run_now;
-                number_line[0] <= bcr_sync ? bcr_offset : number_line[0] + 12'd1;
+                number_line[0] <= number_next;
                 for (int i = 1; i < HISTORY; i++) begin
                     run_line[i]    <= run_line[i - 1];
                     number_line[i] <= number_line[i - 1];
@@ -645,7 +675,7 @@ module mmtp_core
         tap_ttc_stb <= !live_tap && phase == 2'd2;
         tap_bcr     <= bcr_sync;
         {tap_l1a, tap_ecr} <= ttc_sync;
-        tap_bc      <= bcr_sync ? bcr_offset : number_line[0] + 12'd1;
+        tap_bc      <= number_next;
         tap_running <= run_now;
         tap_word_bc <= word_bc;
     end
