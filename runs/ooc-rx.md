@@ -133,3 +133,61 @@ The rx unit tests (85 cases, both translator cases with 139,981 checks) passed. 
 | After               | 189.25       | 186.53       | 149  | 399 |
 
 The worst path after the change is the clock-to-out of the table block into `look[3]` (5.28 ns, 4.26 ns of it in the block), as before. Out of context `frame_ok` is a port, so the path that failed in the image is not timed here at all, and only a routed image can show the gain. The image was not placed and routed after the change, and the plane receiver was not rerun.
+
+## 7 Crossing Buffer of Eight Entries
+
+### 7.1 Cause and Fix
+
+With four entries at the two low number bits and the BCR frame at entry
+0, an orbit of 1 modulo 4 crossings put its last crossing and the next
+BCR frame in the same entry one crossing apart, and 2 modulo 4 put the
+last but one there two crossings apart, so the BCR frame overwrote a
+frame before its read. A training frame outside the BCR crossing also
+took entry 0 and sent the next two data frames to entries 1 and 2. The
+buffer now has eight entries in the same two DP16KD. Crossings 0 to 3
+of the orbit have their own, and a training frame after a data frame is
+written at the entry of crossing 0 and a tick later at the entry of the
+expected number, as are the data frames after it up to crossing 3 until
+a frame number tells the two apart (Specification, section 9.2). The
+receive side holds a copy of the frame for the second write.
+
+### 7.2 Results
+
+The receiver of commit 8729a42 (before) and of the eight-entry buffer
+(after) were placed and routed by `tb/unit/rx/ooc.sh` on seeds 1 and 2,
+three processes at a time, sclk at 187 MHz and clk at 160 MHz. The
+figures are given in the following table.
+
+| Receiver, seed   | Before | After  |
+|------------------|-------:|-------:|
+| sclk, 1 (MHz)    | 226.60 | 213.17 |
+| sclk, 2 (MHz)    | 201.41 | 200.88 |
+| clk, 1 (MHz)     | 180.67 | 181.75 |
+| clk, 2 (MHz)     | 180.41 | 183.25 |
+| LUT4 total, 1    | 1,255  | 1,406  |
+| Logic LUT4, 1    | 867    | 1,010  |
+| Carry LUT4, 1    | 292    | 300    |
+| DFF, 1           | 1,160  | 1,247  |
+| DP16KD, 1        | 2      | 2      |
+
+Every clock passes on both seeds. The worst routed paths after the
+change on seed 1 are as follows.
+
+```
+clk   buffer.entry DOB13 -> buffer.same DI             5.50 ns (4.26 block clock to out)
+sclk  group_members.Q -> timer DI (training group)     4.69 ns (1.29 logic, 3.40 routing)
+```
+
+The clk path is the block read into the comparison of the two reads, as
+before, and the sclk path lies in the alignment logic, outside the
+buffer.
+
+### 7.3 Not Covered
+
+The eight planes add about 1,200 LUT4 and 700 flip-flops to an image
+that is already above its ceiling, and the image was not synthesized or
+routed with the change. The crossing counter of the core, which now
+wraps after the measured orbit length, was not timed in the core. A copy
+of its logic alone, with the delay line, went from 25 to 69 LUT4 and
+from 295.33 to 304.79 MHz at 160 MHz out of context on seed 1, which
+shows only that the added compare and multiplexer are short.
