@@ -472,7 +472,9 @@ entry. Every frame is judged by the number it carries against the number
 of the crossing read (Interface, section 3.4). A stale frame carrying the
 number of the crossing before, or the all-zero frame of a static link, is
 therefore bad in its own crossing, and the frames of other crossings are
-accepted as they were. A data frame numbered 0 in the BCR crossing is bad,
+accepted as they were. Note that an all-zero frame in a crossing whose
+number is a multiple of 128 other than 0 matches as an empty frame and is
+accepted. A data frame numbered 0 in the BCR crossing is bad,
 because that crossing needs the training frame, but it is not stale. A
 rejected frame is counted and treated as absent.
 
