@@ -433,7 +433,7 @@ acceptance window.
 
 The window is set by the first bit of the plane's latest lane, and the
 four lanes of a plane may be skewed by up to 6 UI (10.7 ns). The receiver
-stores each frame in a buffer of four crossings and reads the entry of
+stores each frame in a crossing buffer and reads the entry of
 crossing N twice, at phases 0 and 1 of crossing N + 4, the first read
 108.3 ns after the reference arrival. The frame is accepted when both
 reads find it and its stamp, the core tick count seen from the receive
@@ -457,24 +457,50 @@ Between the window and the rejection limits the outcome depends on the
 delay tap, the divider phase and the stamp, because the storing time
 spreads over 10.4 ns and the stamp counts core ticks of 8.3 ns.
 
-A frame is stored at the crossing number that the receiver expects, which
-is one more than that of the frame before it and 1 after a training
-frame, and not at the number it carries. A frame whose crossing number
-does not match the number expected is therefore counted and treated as
-absent in its own crossing, and the frames of other crossings stay as
-they were. This holds for a stale frame carrying the number of the
-crossing before and for the all-zero frames of a static link. Two frames
-in a row whose numbers follow each other but not the expected ones set
-the expected number for the frames after them. A rejected frame is
-counted and treated as absent.
+The buffer has eight entries. Crossings 0 to 3 of the orbit have entries
+of their own, and every other crossing uses the entry given by the two
+low bits of its number, so for any orbit length from 4 to 4,096 crossings
+no entry is written again before its frame has been read.
 
-A training frame that follows a data frame is the BCR frame and is stored
-as crossing 0. The training frames of continuous training leave only
-their stamps, and a crossing whose own frame is absent reads as a
-training frame while such a stamp is within the 10 ticks (section 11.2).
-Because the window is wider than a crossing, a missing frame in one of
-the two crossings after the last frame of continuous training can
-therefore read as a training frame.
+The entry of a frame is chosen by the crossing number that the receiver
+expects, one more than that of the frame before it, and not by the
+number that the frame carries, so a frame with a wrong number never
+overwrites the frame of another crossing. Two frames in a row whose
+numbers follow each other but not the expected ones set the expected
+number for the frames after them. The expected number only chooses the
+entry. Every frame is judged by the number it carries against the number
+of the crossing read (Interface, section 3.4). A stale frame carrying the
+number of the crossing before, or the all-zero frame of a static link, is
+therefore bad in its own crossing, and the frames of other crossings are
+accepted as they were. Note that an all-zero frame in a crossing whose
+number is a multiple of 128 other than 0 matches as an empty frame and is
+accepted. A data frame numbered 0 in the BCR crossing is bad,
+because that crossing needs the training frame, but it is not stale. A
+rejected frame is counted and treated as absent.
+
+A training frame that follows a data frame is either the BCR frame or
+stands in for the data frame of its own crossing, and the receiver cannot
+tell the two apart. It is stored in the entry of crossing 0 and in the
+entry of the expected number, and each data frame after it up to
+crossing 3 is stored in the entries that both cases give, until a frame
+number fits only one of them. The second store of a frame comes one sclk
+tick (7.1 ns) after the first, still 4.7 ns before the first read for an
+arrival at +29.0 ns. A training frame outside the BCR crossing therefore
+costs only its own crossing, which reads as a training frame and is
+absent but not bad (section 11.2). This holds for the first frame of
+continuous training after a concentrator reset. Two cases cost more,
+because the second training frame follows the first at once or before a
+frame number has told the cases apart. A training frame in crossing 1
+also costs crossings 2 and 3, and a second training frame within three
+crossings of one in a crossing whose number is a multiple of 128 can cost
+the crossings between them.
+
+The training frames of continuous training that follow leave only their
+stamps, and a crossing whose own frame is absent reads as a training
+frame while such a stamp is within the 10 ticks (section 11.2). Because
+the window is wider than a crossing, a missing frame in one of the two
+crossings after the last frame of continuous training can therefore read
+as a training frame.
 
 9.3 Budget
 ----------
@@ -513,14 +539,32 @@ and a fixed delay line pads the datapath to it.
 --------------------
 
 The local crossing counter is 12 bits. In the crossing where ttc_bcr is
-sampled high it is loaded with BCR_OFFSET, and otherwise it increments,
-wrapping at 4,096, so any orbit length up to 4,096 crossings works.
-BCR_OFFSET makes the local numbering equal the concentrators', whose BCR
-crossing is number 0, so the receivers expect the training frame when
-the crossing number read is 0. Every crossing-addressed
-buffer is read at a crossing number taken from a fixed-length delay line
-of this counter and never from the counter minus an offset. The latency
-buffer is written with a free-running pointer.
+sampled high it is loaded with BCR_OFFSET. Otherwise it increments and
+wraps to 0 after the orbit length L, the number of crossings between the
+last two crossings in which ttc_bcr was sampled high, so any orbit length
+up to 4,096 crossings works. The concentrators' BCR crossing is number 0.
+When ttc_bcr is sampled d crossings after that crossing (0 <= d < L),
+BCR_OFFSET = d makes the local numbering equal the concentrators', so the
+receivers expect the training frame when the crossing number read is 0.
+In steady state the load therefore gives the counter the value it already
+has. Every crossing-addressed buffer is read at a crossing number taken
+from a fixed-length delay line of this counter and never from the counter
+minus an offset. The latency buffer is written with a free-running
+pointer.
+
+After a core reset L is 4,096 until ttc_bcr has been sampled high twice.
+With BCR_OFFSET above 0 the counter is then first 0 in the concentrators'
+BCR crossing after the second BCR, almost two orbits after the first BCR,
+which is where BCR_OFFSET 0 gives the first crossing 0. A change of orbit
+length is measured at the BCR that ends the first orbit of the new length,
+and in that orbit the counter still wraps after the old length. In an
+orbit n crossings longer than the one before it, the counter reaches 0 n
+crossings before the concentrators' BCR crossing. In an orbit n crossings
+shorter it reaches 0 n crossings after that crossing, or the BCR loads it
+first when n is BCR_OFFSET or more, so that with BCR_OFFSET 0 a shorter
+orbit is numbered correctly. The crossings in between carry numbers out of
+step with the concentrators'. A BCR_OFFSET of L or more gives the BCR
+crossing that number and the next crossing 0.
 
 10 Clocks and Resets
 ====================
@@ -674,8 +718,9 @@ so a plane that realigns from orbit frames is unmasked after the BCR that
 follows.
 
 The alignment belongs to the receive side. A core reset masks every plane
-without a realign, and the planes are unmasked after the first BCR that
-the core reads after it. Frames read in the first four crossings after a
+without a realign, and the planes are unmasked after the first BCR
+crossing that the core reads after it, the first crossing numbered 0
+(section 9.4). Frames read in the first four crossings after a
 core reset, and in the first four crossings after a receiver aligns,
 count for nothing. Masking and realignment of one plane disturb no other
 plane and never move the core latency.
@@ -1386,7 +1431,9 @@ Offset  Name            Count or content
 0       GOOD_FRAMES     Frames classed good by the link monitor, which includes
                         the training frame of the BCR crossing
 1       BAD_FRAMES      Frames classed bad by the link monitor
-2       STALE_FRAMES    Frames whose crossing number did not match
+2       STALE_FRAMES    Data frames whose own crossing number differs from
+                        the low 7 bits of the number of the crossing read,
+                        in the BCR crossing as in any other
 3       REALIGNS        Alignments completed by the receiver
 4       PARITY_ERRORS   Hits dropped for odd parity (section 5.2)
 5       OUT_OF_RANGE    Hits dropped for an invalid table entry (section 5.2)
