@@ -31,6 +31,7 @@ import eth_check  # noqa: E402
 import readout_check  # noqa: E402
 import check_cut  # noqa: E402
 import check_mon  # noqa: E402
+import check_rx  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -77,6 +78,11 @@ INJECTIONS.update(check_cut.CUT_INJECTIONS)
 # Monitoring registers, check_mon.py
 # ----------------------------------------------------------------------------
 INJECTIONS.update(check_mon.MON_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Receive buffer and crossing counter, check_rx.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(check_rx.RX_INJECTIONS)
 
 
 class RunError(Exception):
@@ -919,7 +925,9 @@ def check_case(args):
             for line in handle:
                 if line.strip():
                     case.take(line.split())
-    if case.eth:
+    # A core reset through the readout's own register traffic gets the
+    # same windows
+    if case.eth or any(words[0] == "core" for words in case.readout):
         times = [run.slot[row] for row in range(run.rows)]
         for line in eth_check.hold_rules(os.path.join(args.run, "tb.log"), times, case.bcr_period or 3564,
                                          case.loss):
@@ -1023,6 +1031,12 @@ def check_case(args):
         check_live(case, run, checks)
     check_counted(case, run, checks)
     check_decoder(run, checks)
+
+    # Receive buffer and crossing counter, check_rx.py
+    if case.training:
+        check_rx.check_training(case, run, checks, inject)
+    if case.every_crossing:
+        check_rx.check_every_crossing(case, run, first_bcr, is_candidate, checks, inject)
 
     # Whole words at the pins, check_cut.py
     check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),

@@ -908,7 +908,32 @@ def traffic_request(run, k, note):
 TRAFFIC_RESTORE = [write(address, eb.reset_word(address)) for address in (0x15, 0x17, 0x2A, 0x2B)]
 
 
+# ----------------------------------------------------------------------------
+# Crossing counter offset
+# ----------------------------------------------------------------------------
+BCR_OFFSET = 0x000014
+RECEIVE_RESETS = 0x00C
+REALIGN_PS = 50 * US
+
+
+def scenario_bcr_offset(driver, args, case_info):
+    """args: VALUE AT_US, the time from the first crossing edge at 0.1 us.
+    BCR_OFFSET is written and read back, then both receive sides are reset,
+    so that every plane realigns from the continuous training before the
+    first BCR."""
+    value, at = int(args[0]), START_PS + int(args[1]) * US
+    tool = driver.client("offset", 12, 43100)
+    driver.at(at)
+    run = driver.session(tool, 0xB0C0)
+    run(write(BCR_OFFSET, value), read(BCR_OFFSET), plan={"note": "BCR_OFFSET written"})
+    run(write(eb.CONTROL, 1 | RECEIVE_RESETS), plan={"note": "receive resets after BCR_OFFSET"})
+    bcr_ps = START_PS + CROSSING_PS * (case_info["preroll"] + case_info["first_bcr"])
+    driver.checks.append({"kind": "before", "note": "receive resets after BCR_OFFSET", "time": bcr_ps - REALIGN_PS,
+                          "what": "BCR_OFFSET written and the planes reset 50 us before the first BCR"})
+
+
 SCENARIOS = {
+    "bcr_offset": scenario_bcr_offset,
     "regproto": scenario_regproto,
     "basics": scenario_basics,
     "config": scenario_config,

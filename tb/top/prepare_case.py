@@ -78,11 +78,19 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
     if preroll is not None:
         case.preroll = preroll
 
-    if case.stim == "orbit":
+    if case.stim == "orbit" and case.every_crossing:
+        import rx_cases
+        print(rx_cases.every_crossing_stimulus(case, crossings, stim))
+    elif case.stim == "orbit":
         print(orbit_stimulus(case, crossings, stim))
     else:
         print(model("stim", "--seed", case.seed, "--crossings", crossings, "--case", case.stim,
                     "--out", stim).strip())
+
+    # Training frames in place of data frames, rx_cases.py
+    if case.training:
+        import rx_cases
+        print(rx_cases.place_training(case, stim))
 
     # Monitoring stimulus edits and scenarios, mon_cases.py
     if case.monitor or case.eth:

@@ -30,6 +30,7 @@ READOUT_WORDS = 10
 
 ENABLE = 0x001
 READOUT_RESET = 0x020
+CORE_RESET = 0x002
 SNAPSHOT = 0x100
 CLEAR = 0x200
 
@@ -101,7 +102,7 @@ class Pattern:
         elif key == "marks":
             self.actions.append({"kind": "marks", "row": int(values[0]),
                                  "busy": [int(values[1]), int(values[2])]})
-        elif key in ("clear", "reset", "final"):
+        elif key in ("clear", "reset", "final", "core"):
             self.actions.append({"kind": key, "row": int(values[0])})
         elif key == "expect":
             self.expect[values[0]] = values[1]
@@ -186,6 +187,8 @@ def schedule(pattern, driver, preroll):
             send(kind, [ecs.write(CONTROL, ENABLE | CLEAR)], action["row"])
         elif kind == "reset":
             send(kind, [ecs.write(CONTROL, ENABLE | READOUT_RESET)], action["row"])
+        elif kind == "core":
+            send(kind, [ecs.write(CONTROL, ENABLE | CORE_RESET)], action["row"])
         elif kind == "final":
             send(kind, [ecs.write(CONTROL, ENABLE | SNAPSHOT), ecs.read_inc(READOUT_STATUS, READOUT_WORDS)],
                  action["row"])

@@ -49,6 +49,7 @@ module tb_top #(
     int     jitter_ps  = 0;
     longint capture_shift_ps = 0;
     bit     xcheck     = 1'b0;
+    int     ttc_bcr_delay = 0;
 
     // Events, by stimulus index
     int     n_events = 0;
@@ -178,6 +179,8 @@ module tb_top #(
                 count = $sscanf(line, "%s %f", key, drift_cycles);
             else if (key == "jitter_ps")
                 count = $sscanf(line, "%s %d", key, jitter_ps);
+            else if (key == "ttc_bcr_delay")
+                count = $sscanf(line, "%s %d", key, ttc_bcr_delay);
             else if (key == "phase") begin
                 count = $sscanf(line, "%s %d %f %f %f %f %f %f", key, plane, r0, r1, r2, r3, r4, r5);
                 if (count != 8 || plane < 1 || plane > NPLANE) begin
@@ -400,6 +403,7 @@ module tb_top #(
         $fwrite(fd_log, "stim %0s\nsettings %0s\ncrossings %0d\npreroll %0d\nslots %0d\n",
                 stim_path, settings_path, crossings, preroll, n_slots);
         $fwrite(fd_log, "capture_shift_ps %0d\nosc40_ppm %0.3f\n", capture_shift_ps, osc40_ppm);
+        $fwrite(fd_log, "ttc_bcr_delay %0d\n", ttc_bcr_delay);
         for (int s = 0; s < n_slots; s++)
             if (slot_row[s] >= 0)
                 $fwrite(fd_slots, "S %0d %0d %0d\n", slot_row[s], slot_time[s], bcr_at[slot_row[s]]);
@@ -416,12 +420,14 @@ module tb_top #(
     // Crossing clock and TTC signals
     // ------------------------------------------------------------------------
     // The TTC signals of a slot change half a period before its rising
-    // edge, which gives half a period of setup and of hold.
+    // edge, which gives half a period of setup and of hold. With
+    // ttc_bcr_delay the timing system's BCR comes that many crossings after
+    // the concentrators' BCR crossing.
     initial begin
         wait (ready);
         for (int s = 0; s < n_slots; s++) begin
             wait_until(slot_time[s] - HALF_PS);
-            ttc_bcr = slot_row[s] >= 0 ? bcr_at[slot_row[s]] : 1'b0;
+            ttc_bcr = slot_row[s] >= ttc_bcr_delay ? bcr_at[slot_row[s] - ttc_bcr_delay] : 1'b0;
             ttc_l1a = slot_row[s] >= 0 ? l1a_at[slot_row[s]] : 1'b0;
             wait_until(slot_time[s]);
             bc_clk = 1'b1;

@@ -71,6 +71,10 @@ class Case:
         self.tx_stops = None
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         self.monitor = []
+        # Receive buffer and crossing counter cases, rx_cases.py
+        self.ttc_bcr_delay = 0
+        self.training = []
+        self.every_crossing = False
         self.read()
 
     def read(self):
@@ -92,6 +96,8 @@ class Case:
             raise CaseError("%s: stim orbit needs bcr_period" % self.path)
         if self.train and self.stim != "orbit":
             raise CaseError("%s: train needs stim orbit" % self.path)
+        if (self.training or self.every_crossing) and self.stim != "orbit":
+            raise CaseError("%s: training and every_crossing need stim orbit" % self.path)
 
     def take(self, words):
         key, values = words[0], words[1:]
@@ -140,6 +146,13 @@ class Case:
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         elif key == "monitor":
             self.monitor.append(values)
+        # Receive buffer and crossing counter cases, rx_cases.py
+        elif key == "ttc_bcr_delay":
+            self.ttc_bcr_delay = int(values[0])
+        elif key == "training":
+            self.training.append((planes_of(values[0]), int(values[1])))
+        elif key == "every_crossing":
+            self.every_crossing = True
         else:
             raise CaseError("unknown key %s" % key)
 
@@ -175,5 +188,7 @@ class Case:
         for event in self.events:
             lines.append("event %s %s %d %d %d" % (event["kind"], event["what"], event["row"],
                                                    event["a"], event["b"]))
+        if self.ttc_bcr_delay:
+            lines.append("ttc_bcr_delay %d" % self.ttc_bcr_delay)
         return lines
 
