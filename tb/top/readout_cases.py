@@ -34,6 +34,11 @@ CORE_RESET = 0x002
 SNAPSHOT = 0x100
 CLEAR = 0x200
 
+# A readout reset sent a given time after the end of the frame of the
+# first event numbered 0 after its row, on the reset destination ports
+RESTART_MATCH = "34:C352C352,43:000000"
+RESTART_TIMEOUT_PS = 200 * US
+
 CLIENT_INDEX = 9
 CLIENT_PORT = 48000
 
@@ -102,6 +107,8 @@ class Pattern:
         elif key == "marks":
             self.actions.append({"kind": "marks", "row": int(values[0]),
                                  "busy": [int(values[1]), int(values[2])]})
+        elif key == "restart":
+            self.actions.append({"kind": key, "row": int(values[0]), "gap": int(values[1])})
         elif key in ("clear", "reset", "final", "core"):
             self.actions.append({"kind": key, "row": int(values[0])})
         elif key == "expect":
@@ -189,6 +196,10 @@ def schedule(pattern, driver, preroll):
             send(kind, [ecs.write(CONTROL, ENABLE | READOUT_RESET)], action["row"])
         elif kind == "core":
             send(kind, [ecs.write(CONTROL, ENABLE | CORE_RESET)], action["row"])
+        elif kind == "restart":
+            driver.gate = {"ref": requests[-1]["label"], "timeout": RESTART_TIMEOUT_PS,
+                           "gap": action["gap"] * 1000, "match": RESTART_MATCH}
+            send(kind, [ecs.write(CONTROL, ENABLE | READOUT_RESET)], action["row"], gap=action["gap"])
         elif kind == "final":
             send(kind, [ecs.write(CONTROL, ENABLE | SNAPSHOT), ecs.read_inc(READOUT_STATUS, READOUT_WORDS)],
                  action["row"])
