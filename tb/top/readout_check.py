@@ -91,6 +91,9 @@ READOUT_INJECTIONS = {
     "status": ((COUNTER_CHECK,), "READOUT_STATUS read with BUSY set"),
     "reply-lost": ((REQUEST_CHECK,), "the reply to the final request removed"),
     "reset-values": ((REQUEST_CHECK,), "READOUT_MAC_HI read before the setup with bit 0 flipped"),
+    # Readout resets while accepts are dropped, readout_restart.py
+    "restart-count": (("dropped counts after a readout reset add up to the drops of the new numbering",),
+                      "dropped count of the first packet after the first readout reset plus one"),
 }
 
 
@@ -918,7 +921,12 @@ def check_run(folder, case, run, rows, present, seen, expected, numbers, checks,
     try:
         if run.gaps or any(event["kind"] in ("reset", "stop_clock") for event in case.events):
             raise ReadoutError("the readout checks do not model a clock loss or a domain reset")
-        readout = ReadoutRun(folder, case, run, rows, present, seen, expected, numbers, inject)
+        # Readout resets while accepts are dropped, readout_restart.py
+        import readout_restart
+        if readout_restart.restart_case(folder):
+            readout = readout_restart.RestartRun(folder, case, run, rows, present, seen, expected, numbers, inject)
+        else:
+            readout = ReadoutRun(folder, case, run, rows, present, seen, expected, numbers, inject)
         readout.check(checks)
     except (ReadoutError, eth_check.CheckError, OSError, ValueError, KeyError) as error:
         checks.add("readout checks ran", False, str(error))
