@@ -76,6 +76,41 @@ for entry in "${breaks[@]}"; do
     fi
 done
 
+# ----------------------------------------------------------------------------
+# Receive buffer checks, check_rx.py
+# ----------------------------------------------------------------------------
+# The stand-in keeps every plane aligned and unmasked and replays the
+# model's words, so each check must pass on its stand-in run first
+mkdir -p "$out/breaks"
+rx_breaks=(
+    "rx_orbit_89  candidate-gap  a candidate in every crossing but the BCR crossings"
+    "rx_training  training-bad   training frames outside the BCR crossing"
+    "rx_training  training-mask  training frames outside the BCR crossing"
+)
+for entry in "${rx_breaks[@]}"; do
+    read -r name inject text <<< "$entry"
+    run=$out/${name}_standin
+    if [ ! -f "$run/check.log" ]; then
+        tb/top/run_case.sh --standin --as "${name}_standin" "$name" > "$out/breaks/${name}_standin.log" 2>&1
+    fi
+    if ! grep -qF "PASS $text" "$run/check.log" 2>/dev/null; then
+        echo "FAIL $inject: '$text' does not pass on the stand-in run of $name, see $run/check.log"
+        failed=$((failed + 1))
+        continue
+    fi
+    log=$out/breaks/$name-$inject.log
+    python3 tb/top/check_top.py "$name" --run "$run" --inject "$inject" > "$log" 2>&1
+    status=$?
+    line=$(grep -F "FAIL $text" "$log" | head -n1)
+    if [ $status -ne 0 ] && [ -n "$line" ]; then
+        echo "PASS $inject on the stand-in run of $name: ${line:0:150}"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $inject on the stand-in run of $name: check '$text' did not fail, see $log"
+        failed=$((failed + 1))
+    fi
+done
+
 # Smoke checker with an unknown output, on whichever smoke run exists
 smoke=$out/smoke/rtl
 if [ ! -f "$smoke/tb.log" ]; then
