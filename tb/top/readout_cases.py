@@ -30,8 +30,14 @@ READOUT_WORDS = 10
 
 ENABLE = 0x001
 READOUT_RESET = 0x020
+CORE_RESET = 0x002
 SNAPSHOT = 0x100
 CLEAR = 0x200
+
+# A readout reset sent a given time after the end of the frame of the
+# first event numbered 0 after its row, on the reset destination ports
+RESTART_MATCH = "34:C352C352,43:000000"
+RESTART_TIMEOUT_PS = 200 * US
 
 CLIENT_INDEX = 9
 CLIENT_PORT = 48000
@@ -101,7 +107,9 @@ class Pattern:
         elif key == "marks":
             self.actions.append({"kind": "marks", "row": int(values[0]),
                                  "busy": [int(values[1]), int(values[2])]})
-        elif key in ("clear", "reset", "final"):
+        elif key == "restart":
+            self.actions.append({"kind": key, "row": int(values[0]), "gap": int(values[1])})
+        elif key in ("clear", "reset", "final", "core"):
             self.actions.append({"kind": key, "row": int(values[0])})
         elif key == "expect":
             self.expect[values[0]] = values[1]
@@ -186,6 +194,12 @@ def schedule(pattern, driver, preroll):
             send(kind, [ecs.write(CONTROL, ENABLE | CLEAR)], action["row"])
         elif kind == "reset":
             send(kind, [ecs.write(CONTROL, ENABLE | READOUT_RESET)], action["row"])
+        elif kind == "core":
+            send(kind, [ecs.write(CONTROL, ENABLE | CORE_RESET)], action["row"])
+        elif kind == "restart":
+            driver.gate = {"ref": requests[-1]["label"], "timeout": RESTART_TIMEOUT_PS,
+                           "gap": action["gap"] * 1000, "match": RESTART_MATCH}
+            send(kind, [ecs.write(CONTROL, ENABLE | READOUT_RESET)], action["row"], gap=action["gap"])
         elif kind == "final":
             send(kind, [ecs.write(CONTROL, ENABLE | SNAPSHOT), ecs.read_inc(READOUT_STATUS, READOUT_WORDS)],
                  action["row"])
