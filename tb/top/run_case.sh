@@ -3,7 +3,7 @@
 # run_case.sh  Build the top-level testbench and run one case
 # ----------------------------------------------------------------------------
 # Usage: tb/top/run_case.sh [--long] [--no-build] [--standin] [--as LABEL] CASE [+plusarg...]
-#        tb/top/run_case.sh --build-only [--standin]
+#        tb/top/run_case.sh --build-only [--standin] [--random]
 #   TB_BUILD    build folder, default build/tb
 #   TB_TIMEOUT  simulation time-out in seconds, default 900
 set -uo pipefail
@@ -15,6 +15,7 @@ long=""
 build=1
 build_only=""
 standin=""
+random=""
 label=""
 while [ $# -gt 0 ]; do
     case "$1" in
@@ -22,6 +23,7 @@ while [ $# -gt 0 ]; do
         --no-build)   build=0; shift ;;
         --build-only) build_only=1; shift ;;
         --standin)    standin=1; shift ;;
+        --random)     random=1; shift ;;
         --as)         label=$2; shift 2 ;;
         *)            break ;;
     esac
@@ -37,6 +39,13 @@ name=$1
 shift
 # A case may be given as the path of a case file
 label=${label:-$(basename "$name" .cfg)}
+
+# A case with random_start runs on the build whose state starts at random
+case_file=$name
+[ -f "$case_file" ] || case_file=tests/cases/top/$name.cfg
+if [ -f "$case_file" ] && grep -qE '^[[:space:]]*random_start[[:space:]]' "$case_file"; then
+    random=1
+fi
 
 out=${TB_BUILD:-build/tb}
 timeout_s=${TB_TIMEOUT:-900}
@@ -60,6 +69,15 @@ else
     obj=$out/obj
     sources="$(cat sim/ecp5/files.f) $(cat rtl/files.f) tb/top/tb_rgmii_phy.sv tb/top/tb_top.sv"
     defines=""
+fi
+
+# Every variable without an initial value starts from +verilator+rand+reset,
+# and every X the RTL assigns is drawn at random as well. A failed RTL check
+# is logged there and the run goes on (random_stop.cpp).
+if [ -n "$random" ]; then
+    obj=${obj}_random
+    sources="$sources tb/top/random_stop.cpp"
+    defines="$defines --x-initial unique --x-assign unique -CFLAGS -DVL_USER_STOP"
 fi
 
 # Line coverage, for make coverage; each run then writes coverage.dat
@@ -102,6 +120,7 @@ fi
 run=$out/${long:+long/}$label
 rm -rf "$run"
 mkdir -p "$run"
+echo "$obj" > "$run/build.txt"
 if ! python3 tb/top/prepare_case.py "$name" --out "$run" $long > "$run/prepare.log" 2>&1; then
     echo "$name: FAIL preparation, see $run/prepare.log"
     tail -n3 "$run/prepare.log"

@@ -71,6 +71,8 @@ class Case:
         self.tx_stops = None
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         self.monitor = []
+        # Random start state, start_check.py
+        self.random_start = None
         self.read()
 
     def read(self):
@@ -140,6 +142,10 @@ class Case:
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         elif key == "monitor":
             self.monitor.append(values)
+        # Random start state, start_check.py
+        elif key == "random_start":
+            self.random_start = int(values[0])
+            self.plusargs += ["+verilator+rand+reset+2", "+verilator+seed+%d" % self.random_start]
         else:
             raise CaseError("unknown key %s" % key)
 
