@@ -31,6 +31,7 @@ import eth_check  # noqa: E402
 import readout_check  # noqa: E402
 import check_cut  # noqa: E402
 import check_mon  # noqa: E402
+import start_check  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -77,6 +78,11 @@ INJECTIONS.update(check_cut.CUT_INJECTIONS)
 # Monitoring registers, check_mon.py
 # ----------------------------------------------------------------------------
 INJECTIONS.update(check_mon.MON_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Random start state, start_check.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(start_check.START_INJECTIONS)
 
 
 class RunError(Exception):
@@ -1042,6 +1048,10 @@ def check_case(args):
             eth_check.check_run(args.run, checks, args.eth_inject)
         readout_check.check_run(args.run, case, run, rows, present, seen, expected, numbers, checks,
                                 args.readout_inject)
+
+    # State after configuration from a random start, start_check.py
+    if case.random_start is not None:
+        start_check.check_start(case, args.run, checks, inject)
 
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))

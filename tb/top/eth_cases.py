@@ -908,6 +908,43 @@ def traffic_request(run, k, note):
 TRAFFIC_RESTORE = [write(address, eb.reset_word(address)) for address in (0x15, 0x17, 0x2A, 0x2B)]
 
 
+# ----------------------------------------------------------------------------
+# State after configuration
+# ----------------------------------------------------------------------------
+
+START_CLIENT = (16, 49000)
+START_READOUT = (0x000300, 10)
+START_TABLES = ((eb.TRANS_BASE, 0x2000), (eb.COEF_BASE, 0x80), (eb.KT_BASE, 0x40), (eb.ROI_BASE, 0x1000))
+START_RUN = 360
+
+
+def scenario_power_up(driver, args, case_info):
+    """args: [EVERY [FIRST]]. ARP for the board, the configuration block,
+    the readout words after a counter snapshot, then the tables in runs of
+    360 words, every EVERY-th run from run FIRST (all of them by
+    default). The request of the readout words is marked for
+    start_check.py."""
+    every = int(args[0]) if args else 1
+    first = int(args[1]) if len(args) > 1 else 0
+    tool = driver.client("start", *START_CLIENT)
+
+    driver.arp(tool)
+    run = driver.session(tool, 0x5A00)
+    run(*BLOCK_READ, plan={"note": "configuration block after configuration"})
+
+    base, count = START_READOUT
+    run(write(eb.CONTROL, 0x101), read(0, 16), read_inc(base, count),
+        plan={"note": "readout words after configuration", "start_readout": True,
+              "session": run.number, "seq": rp.next_number(run.seq), "port": tool.port})
+
+    runs = [(start, min(START_RUN, address + size - start)) for address, size in START_TABLES
+            for start in range(address, address + size, START_RUN)]
+    for index, (start, length) in enumerate(runs):
+        if index % every == first % every:
+            run(read_inc(start, length), plan={"note": "table words %06X to %06X after configuration" % (
+                start, start + length - 1)})
+
+
 SCENARIOS = {
     "regproto": scenario_regproto,
     "basics": scenario_basics,
@@ -917,6 +954,7 @@ SCENARIOS = {
     "eth_reset": scenario_eth_reset,
     "hold_sweep": scenario_hold_sweep,
     "traffic": scenario_traffic,
+    "power_up": scenario_power_up,
 }
 
 

@@ -92,6 +92,11 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
 
     model("tables", "--stim", stim, "--out", os.path.join(out, "tables"))
 
+    # A run from a random start takes no accept, so the readout stays empty
+    if case.random_start is not None:
+        import start_check
+        print(start_check.clear_accepts(stim))
+
     # Readout cases: TTC pattern and their own register traffic
     if case.readout:
         import readout_cases

@@ -37,6 +37,18 @@ if ! tb/top/run_case.sh --build-only; then
     echo "0 passed, ${#cases[@]} failed"
     exit 1
 fi
+# Cases from a random start state have a build of their own
+for name in "${cases[@]}"; do
+    file=$name
+    [ -f "$file" ] || file=tests/cases/top/$name.cfg
+    if grep -qE '^[[:space:]]*random_start[[:space:]]' "$file" 2>/dev/null; then
+        if ! tb/top/run_case.sh --build-only --random; then
+            echo "0 passed, ${#cases[@]} failed"
+            exit 1
+        fi
+        break
+    fi
+done
 
 # Cases in parallel, each leaves its status in its own folder
 results=$out/${long:+long/}results
@@ -72,7 +84,7 @@ done
 
 # Ethernet client, checker and PHY model on their own, full runs only
 if [ $# -eq 0 ] && [ -z "$long" ]; then
-    if python3 -m pytest -q tb/top/test_eth.py > "$results/test_eth.txt" 2>&1; then
+    if python3 -m pytest -q tb/top/test_eth.py tb/top/test_start.py > "$results/test_eth.txt" 2>&1; then
         passed=$((passed + 1))
     else
         failed=$((failed + 1))

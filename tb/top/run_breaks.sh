@@ -51,6 +51,17 @@ breaks+=(
     "mon_counters   mon-status        MON_STATUS counts one clear and one snapshot pass"
 )
 
+# ----------------------------------------------------------------------------
+# Random start state, start_check.py
+# ----------------------------------------------------------------------------
+breaks+=(
+    "start_random_1 start-zero        run from a random start state"
+    "start_random_1 start-rtl         no RTL check failed in the simulation"
+    "start_random_1 start-align       every plane aligned within 100 us"
+    "start_random_1 start-busy        BUSY low from the end of the first core reset"
+    "start_random_1 start-level       readout words after configuration show no event"
+)
+
 for entry in "${breaks[@]}"; do
     read -r name inject text <<< "$entry"
     run=$out/$name
