@@ -90,12 +90,14 @@ def state_changes(folder, name):
 
 
 def release(folder, name):
-    """Time of the first fall of a synchronized reset."""
+    """Time of the first fall of a synchronized reset. A reset that starts
+    high from its initial value logs no rise, so a first change to low
+    after time 0 is a fall as well."""
     high = False
-    for time, value in state_changes(folder, name):
+    for index, (time, value) in enumerate(state_changes(folder, name)):
         if value:
             high = True
-        elif high:
+        elif high or (index == 0 and time > 0):
             return time
     raise StartError("tb.log: no end of a %s reset" % name[4:])
 

@@ -195,3 +195,15 @@ def test_plane_never_aligned_fails(tmp_path, table_dir, quiet_readout):
     with open(os.path.join(folder, "tb.log"), "a") as handle:
         handle.write("state aligned %d 127\n" % (40 * US))
     assert not start_results(folder)[start_check.ALIGN_CHECK]
+
+
+def test_reset_high_from_its_initial_value(tmp_path, table_dir, quiet_readout):
+    # A reset that starts high logs no rise, only its fall
+    folder = played(tmp_path, table_dir)
+    path = os.path.join(folder, "tb.log")
+    with open(path) as handle:
+        lines = [line for line in handle if not (line.startswith("state rst_") and line.split()[2] == "0")]
+    with open(path, "w") as handle:
+        handle.writelines(lines)
+    outcome = start_results(folder)
+    assert outcome[start_check.BUSY_CHECK] and outcome[start_check.ALIGN_CHECK]
