@@ -18,7 +18,7 @@ ALIGN_PS = 100 * 1000000
 SIDES = (("rxl", range(4)), ("rxr", range(4, 8)))
 READOUT_NAMES = ("READOUT_STATUS", "L1A_ACCEPTS", "EVENTS_SENT", "EVENTS_DROPPED", "EVENTS_FLUSHED",
                  "ECR_COUNT", "BUSY_CROSSINGS", "BUSY_ASSERTS", "QUEUE_LEVEL", "NEXT_EVENT")
-# READOUT_STATUS bits 0 to 2 and 15:8; the other words are read whole
+# Bits of READOUT_STATUS compared, the other words whole
 STATUS_BITS = 0xFF07
 
 BUILD_CHECK = "run from a random start state"
