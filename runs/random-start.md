@@ -41,6 +41,10 @@ phase, plane and hold copies) and of mmtp_monitor (count enable copies),
 which fail on the first core clock edge. The check of BUSY passed on every
 seed, because no seed raised BUSY after the core reset.
 
+In the CI set (`TB_JOBS=3 make -j2 lint unit-test tb`, 446 s) the three CI
+seeds are the only failures of the top-level cases (31 passed, 3 failed,
+401 s), and test_start.py passes its 22 tests beside test_eth.py.
+
 With the zero start, start_random_1 to 3 pass all 29 checks in 64 to 65 s
 and release/start_random_4 in 173 s, every table word read equal to its
 image.
