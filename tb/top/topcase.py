@@ -75,6 +75,8 @@ class Case:
         self.ttc_bcr_delay = 0
         self.training = []
         self.every_crossing = False
+        # Random start state, start_check.py
+        self.random_start = None
         self.read()
 
     def read(self):
@@ -153,6 +155,10 @@ class Case:
             self.training.append((planes_of(values[0]), int(values[1])))
         elif key == "every_crossing":
             self.every_crossing = True
+        # Random start state, start_check.py
+        elif key == "random_start":
+            self.random_start = int(values[0])
+            self.plusargs += ["+verilator+rand+reset+2", "+verilator+seed+%d" % self.random_start]
         else:
             raise CaseError("unknown key %s" % key)
 
