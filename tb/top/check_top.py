@@ -66,6 +66,7 @@ INJECTIONS = {
     "bad-present": "the present file cut short before the model runs",
     "either-break": "a candidate word in the first idle-or-model window",
     "loss-candidate": "a candidate word in the first loss window",
+    "marker-unforced": "the line of the late transmit marker missing from the testbench log",
 }
 
 # ----------------------------------------------------------------------------
@@ -839,6 +840,36 @@ def check_decoder(run, checks):
 # Main
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Late transmit marker and count
+# ----------------------------------------------------------------------------
+
+def check_marker_skew(case, run, checks):
+    """The testbench forced the late copies before the transmitter first
+    accepted its phase, and its rebuilt copies equal the core's."""
+    wanted = {}
+    for arg in case.plusargs:
+        match = re.fullmatch(r"\+tx_(marker|count)_late_ps=(\d+)", arg)
+        if match:
+            wanted[match.group(1)] = int(match.group(2))
+    if not wanted:
+        return
+    line = run.value("marker late")
+    match = re.fullmatch(r"(\d+) ps count late (\d+) ps from (\d+) ps, (\d+) core edges compared, (\d+) differ",
+                         line or "")
+    name = "transmit marker %d ps and count %d ps late before the phase is accepted" % (
+        wanted.get("marker", 0), wanted.get("count", 0))
+    if not match:
+        checks.add(name, False, "no marker line in the testbench log" if line is None else "unparsed: %s" % line)
+        return
+    marker, count, start, compared, differ = (int(value) for value in match.groups())
+    accepted = [time for time, value in run.states("tx_accepted") if value == 1]
+    ok = (marker, count) == (wanted.get("marker", 0), wanted.get("count", 0)) and compared > 0 \
+        and differ == 0 and bool(accepted) and start < accepted[0]
+    checks.add(name, ok, "forced from %.3f us, phase first accepted at %s, %d core edges compared, %d differ" % (
+        start / 1e6, "%.3f us" % (accepted[0] / 1e6) if accepted else "never", compared, differ))
+
+
 def inject_run(run, case, inject):
     """Injections into the testbench outputs, see INJECTIONS."""
     global IGNORE_CHECK
@@ -850,6 +881,9 @@ def inject_run(run, case, inject):
                    re.sub(r"(\d+) unknown", lambda m: "%d unknown" % (int(m.group(1)) + 1), line)
                    for line in run.log]
         print("  injected: one unknown control output")
+    if "marker-unforced" in inject:
+        run.log = [line for line in run.log if not line.startswith("marker late ")]
+        print("  injected: late marker line removed")
     if "tb-error" in inject:
         run.log.append("ERROR injected")
         print("  injected: error line in the testbench log")
@@ -1023,6 +1057,7 @@ def check_case(args):
         check_live(case, run, checks)
     check_counted(case, run, checks)
     check_decoder(run, checks)
+    check_marker_skew(case, run, checks)
 
     # Whole words at the pins, check_cut.py
     check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),

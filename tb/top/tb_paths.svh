@@ -90,6 +90,15 @@
 `define BUS_RSP_DONE   dut.master_rsp.done
 `define BUS_RSP_ERR    dut.master_rsp.err
 `define BUS_RSP_DATA   dut.master_rsp.rdata
+// Transmit marker as the core sends it and as the transmitter takes it
+`define TX_MARKER_CORE     dut.u_core.marker
+`define TX_MARKER_IN       dut.u_link_tx.marker
+`define TX_MARKER_TICK     dut.tx_marker_tick
+`define TX_MARKER_COUNT    dut.u_core.count
+`define TX_MARKER_COUNT_IN dut.u_link_tx.marker_count
+`define TX_MARKER_PHASE    dut.u_core.phase
+`define TX_MARKER_CLK      dut.core_clk
+`define TX_PHASE_WANT      dut.tx_phase
 
 `endif
 

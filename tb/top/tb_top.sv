@@ -457,9 +457,13 @@ module tb_top #(
         end
     end
 
+    // osc25_clk stays low while osc25_run is clear (section on the Ethernet
+    // reset stop below)
+    bit osc25_run = 1'b1;
+
     initial begin
         #5100;
-        forever #20000 osc25_clk = ~osc25_clk;
+        forever #20000 osc25_clk = osc25_run ? ~osc25_clk : 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -825,6 +829,174 @@ module tb_top #(
             $fwrite(fd_busy, "B %0d %0d\n", $time, busy);
             $fflush(fd_busy);
         end
+
+    // ------------------------------------------------------------------------
+    // osc25_clk stop during a readout packet
+    // ------------------------------------------------------------------------
+    // With +osc25_stop_packet=N the oscillator stops for +osc25_stop_ps once
+    // the N-th UDP frame not from port 50001 that starts after
+    // +osc25_stop_after_ps has left 150 bytes, so that the Ethernet PLL
+    // unlocks while that packet is on the wire. Bytes are taken at the TXC
+    // edges as in the PHY model.
+    localparam int OSC25_STOP_BYTE = 150;
+
+    longint      osc25_stop_after  = 0;
+    int          osc25_stop_packet = 0;
+    longint      osc25_stop_ps     = 3000000;
+    int          tx_packets        = 0;
+    int          tx_bytes          = 0;
+    logic        tx_enable_rise    = 1'b0;
+    logic [3:0]  tx_low_nibble     = '0;
+    logic [7:0]  tx_header [64];
+    longint      tx_frame_start    = 0;
+
+    initial begin
+        void'($value$plusargs("osc25_stop_packet=%d", osc25_stop_packet));
+        void'($value$plusargs("osc25_stop_after_ps=%d", osc25_stop_after));
+        void'($value$plusargs("osc25_stop_ps=%d", osc25_stop_ps));
+    end
+
+    always @(posedge rgmii_txc) begin
+        tx_enable_rise = rgmii_tx_ctl;
+        tx_low_nibble  = rgmii_txd;
+        if (!rgmii_tx_ctl)
+            tx_bytes = 0;
+    end
+
+    always @(negedge rgmii_txc)
+        if (ready && osc25_stop_packet > 0 && tx_enable_rise) begin
+            if (tx_bytes == 0)
+                tx_frame_start = $time;
+            if (tx_bytes < 64)
+                tx_header[tx_bytes] = {rgmii_txd, tx_low_nibble};
+            tx_bytes++;
+            // Preamble and SFD, then EtherType 0x0800, protocol 17 and the
+            // UDP source port
+            if (tx_bytes == OSC25_STOP_BYTE && tx_frame_start >= osc25_stop_after
+                    && {tx_header[20], tx_header[21]} == 16'h0800 && tx_header[31] == 8'd17
+                    && {tx_header[42], tx_header[43]} != 16'd50001) begin
+                tx_packets++;
+                if (tx_packets == osc25_stop_packet)
+                    stop_osc25();
+            end
+        end
+
+    task automatic stop_osc25();
+        fork
+            begin
+                $fwrite(fd_log, "osc25 stopped at %0d ps in packet %0d from %0d ps\n", $time, tx_packets,
+                        tx_frame_start);
+                osc25_run = 1'b0;
+                #(osc25_stop_ps);
+                osc25_run = 1'b1;
+                $fwrite(fd_log, "osc25 restarted at %0d ps\n", $time);
+            end
+        join_none
+    endtask
+
+`ifdef TX_MARKER_IN
+    // ------------------------------------------------------------------------
+    // Transmit marker setting and skew
+    // ------------------------------------------------------------------------
+    // +tx_marker_tick=N and +tx_phase=N force TX_MARKER_TICK and TX_PHASE from
+    // the start, as reset values of N would. +tx_marker_late_ps=M and
+    // +tx_count_late_ps=C hand the transmitter the marker M ps and its count
+    // C ps after the core edge that launches them, as routes of those lengths
+    // would. A common part of M and C stands for an edge clock that leads the
+    // core clock, which the routed delays do not give.
+    //
+    // The core's marker and count flip-flops are merged with the forced ports
+    // in the Verilator model, so the copies are rebuilt from the tick phase
+    // and a count of the testbench's own. Both are compared with the core's flip-flops over
+    // MARKER_COMPARE core edges before the force. The first MARKER_SETTLE
+    // edges are left out, because TX_MARKER_TICK takes its value from a
+    // register output at the first edge.
+    localparam int MARKER_SETTLE  = 16;
+    localparam int MARKER_COMPARE = 400;
+
+    int         marker_tick_forced = -1;
+    int         tx_phase_forced    = -1;
+    longint     marker_late_ps     = 0;
+    longint     count_late_ps      = 0;
+    logic [2:0] count_source       = 3'd0;
+    logic       marker_source;
+    logic       marker_late        = 1'b0;
+    logic [2:0] count_late         = 3'd0;
+    int         marker_compared    = 0;
+    int         marker_differ      = 0;
+
+    assign marker_source = !count_source[0] && `TX_MARKER_PHASE == `TX_MARKER_TICK;
+
+    always @(posedge `TX_MARKER_CLK)
+        if (`TX_MARKER_PHASE == 2'd2)
+            count_source <= count_source + 3'd1;
+
+    initial begin
+        void'($value$plusargs("tx_marker_tick=%d", marker_tick_forced));
+        void'($value$plusargs("tx_marker_late_ps=%d", marker_late_ps));
+        void'($value$plusargs("tx_count_late_ps=%d", count_late_ps));
+        if (marker_tick_forced >= 0) begin
+            force `TX_MARKER_TICK = 2'(marker_tick_forced);
+            $display("tb_top: TX_MARKER_TICK forced to %0d", marker_tick_forced);
+        end
+        if ($value$plusargs("tx_phase=%d", tx_phase_forced)) begin
+            force `TX_PHASE_WANT = 1'(tx_phase_forced);
+            $display("tb_top: TX_PHASE forced to %0d", tx_phase_forced);
+        end
+        if (marker_late_ps > 0 || count_late_ps > 0) begin
+            if (marker_late_ps >= 8000 || count_late_ps >= 8000)
+                fail("transmit marker and count delays must stay below 8 ns");
+            wait (ready);
+            repeat (MARKER_SETTLE) @(posedge `TX_MARKER_CLK);
+            while (marker_compared < MARKER_COMPARE) begin
+                @(posedge `TX_MARKER_CLK);
+                #1;
+                marker_compared++;
+                if (marker_source !== `TX_MARKER_CORE || count_source !== `TX_MARKER_COUNT) begin
+                    marker_differ++;
+                    if (marker_differ <= 5)
+                        fail($sformatf("rebuilt transmit marker %b count %0d, core's %b %0d at %0d ps",
+                                       marker_source, count_source, `TX_MARKER_CORE, `TX_MARKER_COUNT, $time));
+                end
+            end
+
+            // Forced in tick 0, once both copies have settled, so the ports
+            // see no glitch
+            @(posedge `TX_MARKER_CLK iff `TX_MARKER_PHASE == 2'd2);
+            #((marker_late_ps > count_late_ps ? marker_late_ps : count_late_ps) + 100);
+            if (marker_late_ps > 0)
+                force `TX_MARKER_IN = marker_late;
+            if (count_late_ps > 0)
+                force `TX_MARKER_COUNT_IN = count_late;
+            $fwrite(fd_log, "marker late %0d ps count late %0d ps from %0d ps, %0d core edges compared, %0d differ\n",
+                    marker_late_ps, count_late_ps, $time, marker_compared, marker_differ);
+            $display("tb_top: transmit marker %0d ps and count %0d ps late from %0d ps",
+                     marker_late_ps, count_late_ps, $time);
+        end
+    end
+
+    // Transport delays. The intra-assignment form (<= #D) gave inverted
+    // copies in Verilator 5.046.
+    always @(marker_source)
+        if (marker_late_ps > 0)
+            fork
+                begin
+                    automatic logic value = marker_source;
+                    #(marker_late_ps);
+                    marker_late = value;
+                end
+            join_none
+
+    always @(count_source)
+        if (count_late_ps > 0)
+            fork
+                begin
+                    automatic logic [2:0] value = count_source;
+                    #(count_late_ps);
+                    count_late = value;
+                end
+            join_none
+`endif
 
     // ------------------------------------------------------------------------
     // Unknown control outputs, four-state simulators only
