@@ -908,6 +908,115 @@ def traffic_request(run, k, note):
 TRAFFIC_RESTORE = [write(address, eb.reset_word(address)) for address in (0x15, 0x17, 0x2A, 0x2B)]
 
 
+# ----------------------------------------------------------------------------
+# ARP requests at line rate, into a free or a held receive buffer
+# ----------------------------------------------------------------------------
+
+# Line rate: a frame of 64 bytes after its preamble and SFD, then 12 idle
+# bytes. The PHY model acts at byte starts, and its byte is 50 ppm short of
+# 8 ns, so a gap of 95 ns gives exactly 12.
+BURST_GAP_PS = 95 * NS
+RX_BUFFER_FREE = 4095
+RX_LENGTH_BYTES = 2
+BURST_AFTER_PS = 3 * US
+BURST_REPLY_TIMEOUT_PS = 200 * US
+HELD_TIMEOUT_PS = 300 * US
+HELD_DRAIN_PS = 120 * US
+HELD_READ_WORDS = 365
+MAC_COUNTER_BASE = 0x000320
+
+
+def burst_requester(number):
+    """MAC and IPv4 address of the n-th requester of a burst, so that
+    every reply names its own request."""
+    return bytes([0x02, 0x00, 0x00, 0x00, 0xB0, number & 0xFF]), bytes([192, 168, 2, 1 + number])
+
+
+def arp_burst(driver, name, count):
+    """count ARP requests for the board's IP back to back at line rate,
+    the first after the gate the driver holds. Returns their labels."""
+    labels = []
+    for number in range(count):
+        if number:
+            driver.gate = {"ref": -1, "timeout": 0, "gap": BURST_GAP_PS, "match": "-"}
+        mac, ip = burst_requester(number)
+        raw = ef.wire(ef.arp_request(mac, ip))
+        labels.append(driver.schedule.frame(raw, {"role": "arp_burst", "burst": name, "number": number},
+                                            **driver.take_gate()))
+    driver.gate = {"ref": -1, "timeout": 0, "gap": BURST_AFTER_PS, "match": "-"}
+    return labels
+
+
+def counters_request(run, note):
+    run(*snapshot_ops(MAC_COUNTER_BASE, len(eb.MAC_COUNTERS)), plan={"note": note})
+    return len(run.driver.schedule) - 1
+
+
+def after_burst(driver, tool, name):
+    """The MAC counters, a START and a read from a new client, and ARP
+    requests from new requesters, each of which the board must answer."""
+    fresh = driver.client("%s.new" % name, 17, 42110)
+    other = driver.session(fresh, 0x0B5E)
+    other(read_inc(0, 4), plan={"note": "%s: read of a new client" % name})
+    for number in range(3):
+        driver.arp(driver.client("%s.later.%d" % (name, number), 18 + number, 42120 + number))
+    run = driver.session(tool, 0x0B5F)
+    run(read_inc(0, 4), plan={"note": "%s: read after the new client" % name})
+
+
+def scenario_arp_burst(driver, args, case_info):
+    """args: COUNT. The counters, COUNT ARP requests at line rate, and the
+    counters again, which the board must answer once it has dealt with
+    every stored request."""
+    count = int(args[0])
+    tool = driver.client("burst", 16, 42100)
+    run = driver.session(tool, 0x0B50)
+    before = counters_request(run, "MAC counters before the burst")
+    labels = arp_burst(driver, "burst", count)
+    after = counters_request(run, "MAC counters after the burst")
+    driver.gate["timeout"] = BURST_REPLY_TIMEOUT_PS
+    driver.checks.append({"kind": "mac_counters", "address": MAC_COUNTER_BASE, "before": before, "after": after,
+                          "what": "MAC counters rose by the frames between, the burst by its replies"})
+    driver.checks.append({"kind": "arp_burst", "burst": "burst", "labels": labels, "before": before,
+                          "after": after, "what": "ARP burst: every stored request answered in order, "
+                          "the others counted in RX_OVERFLOW"})
+    after_burst(driver, tool, "burst")
+
+
+def scenario_arp_held(driver, args, case_info):
+    """args: COUNT. A read-inc that keeps the engine busy, a second request
+    that the parser must hold, then COUNT ARP requests at line rate, of
+    which as many as fit behind the held request are stored."""
+    count = int(args[0])
+    tool = driver.client("held", 24, 42200)
+    second = driver.client("held.second", 25, 42201)
+    run = driver.session(tool, 0x0C50)
+    waiting = driver.session(second, 0x0C51)
+    before = counters_request(run, "MAC counters before the held burst")
+
+    run(read_inc(eb.TRANS_BASE, HELD_READ_WORDS), plan={"note": "long read-inc", "held_first": True})
+    driver.gate = {"ref": -1, "timeout": 0, "gap": 2 * US, "match": "-"}
+    waiting(read(0), plan={"note": "request held by the parser", "held": True})
+    held = len(driver.schedule) - 1
+    driver.gate = {"ref": -1, "timeout": 0, "gap": 1 * US, "match": "-"}
+    labels = arp_burst(driver, "held", count)
+
+    # The counters wait for the held reply and for the stored requests
+    driver.gate = {"ref": held, "timeout": HELD_TIMEOUT_PS, "gap": HELD_DRAIN_PS,
+                   "match": second.reply_match(ec.FLAG_REPLY, waiting.number & 0xFFFF, waiting.seq & 0xFFFF)}
+    after = counters_request(run, "MAC counters after the held burst")
+    driver.gate["timeout"] = BURST_REPLY_TIMEOUT_PS
+    held_bytes = len(driver.schedule.lines[held].split()[-1]) // 2 - len(ef.PREAMBLE)
+    stored = (RX_BUFFER_FREE - (held_bytes + RX_LENGTH_BYTES)) // (ef.MIN_FRAME + RX_LENGTH_BYTES)
+    driver.checks.append({"kind": "mac_counters", "address": MAC_COUNTER_BASE, "before": before, "after": after,
+                          "what": "MAC counters rose by the frames between, the burst by its replies"})
+    driver.checks.append({"kind": "arp_burst", "burst": "held", "labels": labels, "before": before,
+                          "after": after, "held": held, "stored": min(stored, count),
+                          "what": "ARP burst behind a held request: the %d requests that fit answered in "
+                          "order, the others counted in RX_OVERFLOW" % min(stored, count)})
+    after_burst(driver, tool, "held")
+
+
 SCENARIOS = {
     "regproto": scenario_regproto,
     "basics": scenario_basics,
@@ -917,6 +1026,8 @@ SCENARIOS = {
     "eth_reset": scenario_eth_reset,
     "hold_sweep": scenario_hold_sweep,
     "traffic": scenario_traffic,
+    "arp_burst": scenario_arp_burst,
+    "arp_held": scenario_arp_held,
 }
 
 

@@ -78,6 +78,7 @@ ETH_INJECTIONS = {
     "restore-late": "the limit of every restore and load check moved 1 ms earlier",
     "schedule-cut": "the end of the schedule missing from the PHY log",
     "phy-error": "an error line in the PHY log",
+    "burst-lost": "the last reply to an ARP burst taken as missing",
 }
 
 
@@ -110,6 +111,7 @@ ETH_BREAKS = {
     "align-flag": "alignment flags read equal the planes' aligned state",
     "schedule-cut": "PHY schedule ran to its end",
     "phy-error": "no error in the PHY model",
+    "burst-lost": "ARP burst",
     "bus-in-reset": "no access accepted while its domain is in reset",
     "bus-spacing": "next access 80 ns or more after a configuration write",
     "bus-late": "core access within 16 ns after the end of a reset",
@@ -462,6 +464,7 @@ class EthRun:
         self.failures = {}
         self.stats = {}
         self.replies = {}
+        self.burst_replies = {}
         self.apply_injections_before()
 
     # ------------------------------------------------------------------
@@ -691,6 +694,9 @@ class EthRun:
             board_mac, board_ip = history[-1][1], history[-1][2]
             why = self.delivered(entry, parsed, board_mac, board_ip)
             self.sent_kinds.setdefault(info.get("role"), []).append(label)
+            if parsed.kind == "arp" and hasattr(parsed, "arp_op") and info.get("burst"):
+                self.burst_arp(label, parsed, end, why)
+                continue
             if parsed.kind == "arp" and hasattr(parsed, "arp_op"):
                 self.check_arp(label, parsed, end, next_send.get(label), history, why)
                 continue
@@ -921,6 +927,15 @@ class EthRun:
         if have != want:
             self.fail("ARP requests answered", "line %d: source, sender MAC and IP, target MAC and IP %s, expected %s"
                       % (label, [x.hex() for x in have], [x.hex() for x in want]))
+
+    def burst_arp(self, label, parsed, end, why):
+        """A request of a burst may be stored or dropped for a full buffer.
+        Its reply, found by the requester's own MAC, is kept for the burst
+        check."""
+        reply = self.find_reply("arp", parsed.source, end, None, lambda p: p.arp_op == 2)
+        if reply is not None:
+            reply.used = label
+        self.burst_replies[label] = (parsed, reply, why)
 
     def check_icmp(self, label, parsed, end, limit, history, why):
         board_mac, board_ip = history[-1][1], history[-1][2]
@@ -1196,6 +1211,8 @@ class EthRun:
                            "none" if capture is None else "%.3f us" % (capture.start / 1e6), check["time"] / 1e6))
         elif kind == "mac_counters":
             self.mac_counter_check(checks, check)
+        elif kind == "arp_burst":
+            self.arp_burst_check(checks, check)
         elif kind == "counter_rise":
             found = {}
             for label, info, got in self.reply_of(lambda info: info.get("client") == check["client"]):
@@ -1227,7 +1244,11 @@ class EthRun:
         mac, ip = self.board.board_mac(), self.board.board_ip()
         for entry in self.schedule:
             if entry["kind"] == "F" and check["before"] < entry["label"] <= check["after"]:
-                for name in rx_outcome(entry["raw"], entry.get("error_byte"), mac, ip)[0]:
+                outcome = rx_outcome(entry["raw"], entry.get("error_byte"), mac, ip)[0]
+                # A burst request counts as stored when it was answered
+                if entry["label"] in self.burst_replies and self.burst_replies[entry["label"]][1] is None:
+                    outcome = ["RX_OVERFLOW"]
+                for name in outcome:
                     wanted[name] += 1
         rises = {name: (values[check["after"]][name] - values[check["before"]][name]) & 0xFFFFFFFF
                  for name in eb.MAC_COUNTERS}
@@ -1238,6 +1259,65 @@ class EthRun:
                  if name != "TX_FRAMES" and rises[name] != wanted[name]]
         checks.add(check["what"], not wrong, "; ".join(wrong) if wrong else ", ".join(
             "%s +%d" % (name, rises[name]) for name in eb.MAC_COUNTERS if rises[name]))
+
+    def counter_rise(self, check, name):
+        values = []
+        for label in (check["before"], check["after"]):
+            got = self.replies.get(label)
+            if got is None or len(got["results"]) < 3 or len(got["results"][2]["data"]) != len(eb.MAC_COUNTERS):
+                return None
+            values.append(got["results"][2]["data"][eb.MAC_COUNTERS.index(name)])
+        return (values[1] - values[0]) & 0xFFFFFFFF
+
+    def arp_burst_check(self, checks, check):
+        """Every request of a burst is stored or counted in RX_OVERFLOW, the
+        stored ones are answered in the order sent (Specification, section
+        14.3), and behind a held request exactly as many are stored as fit
+        into the free space of the buffer."""
+        labels = check["labels"]
+        wrong = []
+        missing = [label for label in labels if label not in self.burst_replies]
+        if missing:
+            wrong.append("%d requests not sent" % len(missing))
+        answered = [(label, self.burst_replies[label][1]) for label in labels
+                    if label in self.burst_replies and self.burst_replies[label][1] is not None]
+        if "burst-lost" in self.inject and answered:
+            print("  injected: reply to line %d taken as missing" % answered[-1][0])
+            answered.pop()
+        board_mac, board_ip = self.board.board_mac(), self.board.board_ip()
+        for label, reply in answered:
+            parsed = self.burst_replies[label][0]
+            p = reply.parsed
+            if (p.source, p.sender_mac, p.sender_ip, p.target_mac, p.target_ip) != \
+                    (board_mac, board_mac, board_ip, parsed.sender_mac, parsed.sender_ip):
+                wrong.append("reply to line %d has the wrong addresses" % label)
+        starts = [reply.start for _, reply in answered]
+        if starts != sorted(starts):
+            wrong.append("replies out of request order")
+        if not answered:
+            wrong.append("no request answered")
+        overflow = self.counter_rise(check, "RX_OVERFLOW")
+        if overflow is None:
+            wrong.append("MAC counters after the burst not read")
+        elif len(answered) + overflow != len(labels):
+            wrong.append("%d answered and %d in RX_OVERFLOW of %d sent" % (len(answered), overflow, len(labels)))
+        if "stored" in check:
+            held = next((c for c in self.phy.captures if c.used == check["held"]), None)
+            last = self.phy.sent.get(labels[-1])
+            if held is None:
+                wrong.append("held request not answered")
+            elif last is None or held.start < last[1]:
+                wrong.append("held request answered at %.3f us, before the burst ended, so the free space is "
+                             "not known" % (held.start / 1e6))
+            if len(answered) != check["stored"]:
+                wrong.append("%d requests answered, %d fit behind the held request" % (
+                    len(answered), check["stored"]))
+        first_last = "replies from %.3f to %.3f us" % (starts[0] / 1e6, starts[-1] / 1e6) if starts else "no reply"
+        checks.add(check["what"], not wrong, "%d of %d answered, RX_OVERFLOW %s, %s%s" % (
+            len(answered), len(labels), "not read" if overflow is None else "+%d" % overflow, first_last,
+            self.first(wrong)))
+        for line in wrong[1:MAX_PRINTED]:
+            print("  " + line)
 
     def sweep_checks(self, checks):
         """A sweep of a domain with a bus target reached both sides of the
