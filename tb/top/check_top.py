@@ -31,6 +31,7 @@ import eth_check  # noqa: E402
 import readout_check  # noqa: E402
 import check_cut  # noqa: E402
 import check_mon  # noqa: E402
+import readout_relink  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -78,6 +79,11 @@ INJECTIONS.update(check_cut.CUT_INJECTIONS)
 # Monitoring registers, check_mon.py
 # ----------------------------------------------------------------------------
 INJECTIONS.update(check_mon.MON_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Readout across a late link and an Ethernet reset, readout_relink.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(readout_relink.RELINK_INJECTIONS)
 
 
 class RunError(Exception):
@@ -1077,6 +1083,10 @@ def check_case(args):
             eth_check.check_run(args.run, checks, args.eth_inject)
         readout_check.check_run(args.run, case, run, rows, present, seen, expected, numbers, checks,
                                 args.readout_inject)
+
+    # Readout across a late link and an Ethernet reset, readout_relink.py
+    if case.relink:
+        readout_relink.check_run(args.run, numbers, checks, sorted(inject & set(readout_relink.RELINK_INJECTIONS)))
 
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))

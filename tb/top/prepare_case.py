@@ -110,6 +110,16 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
             raise CaseError(str(error))
         case.plusargs.append("+eth_schedule=eth_schedule.txt")
 
+    # Readout across a late link and an Ethernet reset, readout_relink.py
+    if case.relink:
+        import readout_relink
+        if case.readout or case.eth:
+            raise CaseError("a relink case carries no other readout or Ethernet traffic")
+        try:
+            print(readout_relink.prepare(case, out, crossings))
+        except readout_relink.RelinkError as error:
+            raise CaseError(str(error))
+
     with open(os.path.join(out, "settings.txt"), "w") as handle:
         for line in case.settings_lines():
             handle.write(line + "\n")

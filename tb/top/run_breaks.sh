@@ -51,6 +51,15 @@ breaks+=(
     "mon_counters   mon-status        MON_STATUS counts one clear and one snapshot pass"
 )
 
+# ----------------------------------------------------------------------------
+# Late transmit marker and readout across an Ethernet reset
+# ----------------------------------------------------------------------------
+breaks+=(
+    "tx_marker_late_t1 marker-unforced transmit marker 4900 ps and count 3400 ps late"
+    "readout_relink relink-uncut      osc25_clk stopped while an event packet is on the wire"
+    "readout_relink relink-lost       every event sent once in full"
+)
+
 for entry in "${breaks[@]}"; do
     read -r name inject text <<< "$entry"
     run=$out/$name

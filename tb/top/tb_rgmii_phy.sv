@@ -45,6 +45,7 @@ module tb_rgmii_phy #(
     bit     inband        = 1'b1;
     int     mdio_address  = -1;
     bit     link_wait     = 1'b1;
+    longint link_up_ps    = 0;
     int     fd_log        = 0;
     bit     started       = 1'b0;
 
@@ -53,6 +54,7 @@ module tb_rgmii_phy #(
         void'($value$plusargs("out=%s", out_dir));
         void'($value$plusargs("eth_rxc_ppm=%f", rxc_ppm));
         void'($value$plusargs("eth_mdio_address=%d", mdio_address));
+        void'($value$plusargs("eth_link_up_ps=%d", link_up_ps));
         if ($test$plusargs("eth_no_inband"))
             inband = 1'b0;
         if ($test$plusargs("eth_no_link_wait"))
@@ -470,11 +472,11 @@ module tb_rgmii_phy #(
         link_seen  = 1'b0;
     end
 
-    task automatic status_read(input int register);
+    task automatic status_read(input int register, input logic [15:0] value);
         if (phy_reset_n !== 1'b1)
             return;
         if (register == 1)
-            basic_read = 1'b1;
+            basic_read = value[2];
         if (register == 10 && basic_read && !link_seen) begin
             link_seen = 1'b1;
             link_time = now() + LINK_MARGIN_PS;
@@ -547,6 +549,10 @@ module tb_rgmii_phy #(
                 end else if (command[11:10] == 2'b10) begin
                     if (mdio_address < 0 || address == mdio_address) begin
                         read_value    = phy_reset_n === 1'b1 ? mdio_regs[register] : 16'hFFFF;
+                        // Before +eth_link_up_ps the cable link is down:
+                        // no link and no completed auto-negotiation
+                        if (register == 1 && read_value != 16'hFFFF && now() < link_up_ps)
+                            read_value = read_value & ~16'h0024;
                         read_register = register;
                         note($sformatf("M %0d read %0d %0d %04h", $time, address, register, read_value));
                         mdio_drive_read();
@@ -593,7 +599,7 @@ module tb_rgmii_phy #(
                 #(MDIO_DELAY_PS);
                 mdio_oe  = 1'b0;
                 mdio_out = 1'b1;
-                status_read(read_register);
+                status_read(read_register, read_value);
             end
         join_none
     endtask

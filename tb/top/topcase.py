@@ -71,6 +71,8 @@ class Case:
         self.tx_stops = None
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         self.monitor = []
+        # Readout across a late link and an Ethernet reset, readout_relink.py
+        self.relink = []
         self.read()
 
     def read(self):
@@ -140,6 +142,9 @@ class Case:
         # Monitoring stimulus and checks, mon_cases.py and check_mon.py
         elif key == "monitor":
             self.monitor.append(values)
+        # Readout across a late link and an Ethernet reset, readout_relink.py
+        elif key == "relink":
+            self.relink.append(values)
         else:
             raise CaseError("unknown key %s" % key)
 
