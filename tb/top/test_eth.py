@@ -104,6 +104,7 @@ SCENARIOS = [
     ([["resets", "core", "10", "10", "3", "20", "20"]], 14000),
     ([["eth_reset", "2", "30", "100"]], 3600),
     ([["traffic", "100", "160"]], 3600),
+    ([["arp_burst", "80"]], 3600),
     ([["hold_sweep", "core", "12", "-48", "8", "8", "20"], ["hold_sweep", "rxl", "6", "-8", "8", "8", "120"]],
      14000),
 ]
@@ -126,7 +127,9 @@ def test_software_board_passes(tmp_path, table_dir, eth, preroll):
 # the design's runs by run_eth_breaks.sh
 ON_RUNS = ("sweep-ok", "sweep-error", "sweep-pace", "align-code", "align-flag", "bus-in-reset", "bus-spacing",
            "bus-late", "restore-late")
-BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind not in ON_RUNS}
+# Faults shown on a run of their own scenario
+BURST = ("burst-lost",)
+BREAKS = {kind: name for kind, name in eth_check.ETH_BREAKS.items() if kind not in ON_RUNS + BURST}
 
 
 def test_protocol_counters_compared(tmp_path, table_dir, monkeypatch):
@@ -145,7 +148,7 @@ def test_protocol_counters_compared(tmp_path, table_dir, monkeypatch):
 
 
 def test_every_injection_listed():
-    assert set(BREAKS) | set(ON_RUNS) == set(eth_check.ETH_INJECTIONS) == set(eth_check.ETH_BREAKS)
+    assert set(BREAKS) | set(ON_RUNS) | set(BURST) == set(eth_check.ETH_INJECTIONS) == set(eth_check.ETH_BREAKS)
 
 
 @pytest.fixture(scope="module")
@@ -258,3 +261,24 @@ def test_alignment_flag_kept_in_receive_reset_fails(tmp_path, table_dir, monkeyp
     monkeypatch.setattr(eth_fake_board.TimedRegisters, "read", kept)
     eth_fake_board.FakeBoard(folder).play()
     assert not results(folder)["alignment flags read equal the planes' aligned state"]
+
+
+# ----------------------------------------------------------------------------
+# ARP bursts
+# ----------------------------------------------------------------------------
+
+def burst_outcome(outcome):
+    return next(ok for name, ok in outcome.items() if name.startswith(eth_check.ETH_BREAKS["burst-lost"]))
+
+
+def test_burst_reply_lost_fails(tmp_path, table_dir):
+    folder = played(tmp_path, table_dir, [["arp_burst", "80"]])
+    assert burst_outcome(results(folder))
+    assert not burst_outcome(results(folder, ["burst-lost"]))
+
+
+def test_held_burst_answered_early_fails(tmp_path, table_dir):
+    """The software board answers the held request before the burst has
+    ended, so the free space behind it is not known and the check fails
+    rather than guess."""
+    assert not burst_outcome(results(played(tmp_path, table_dir, [["arp_held", "80"]])))
