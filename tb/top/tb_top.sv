@@ -962,7 +962,9 @@ module tb_top #(
 
             // Forced in tick 0, once both copies have settled, so the ports
             // see no glitch
-            @(posedge `TX_MARKER_CLK iff `TX_MARKER_PHASE == 2'd2);
+            do
+                @(posedge `TX_MARKER_CLK);
+            while (`TX_MARKER_PHASE != 2'd2);
             #((marker_late_ps > count_late_ps ? marker_late_ps : count_late_ps) + 100);
             if (marker_late_ps > 0)
                 force `TX_MARKER_IN = marker_late;
@@ -976,26 +978,27 @@ module tb_top #(
     end
 
     // Transport delays. The intra-assignment form (<= #D) gave inverted
-    // copies in Verilator 5.046.
+    // copies in Verilator 5.046. A pending value may be shared, because
+    // both copies change at most once per core tick and the delays are
+    // shorter.
+    logic       marker_pending = 1'b0;
+    logic [2:0] count_pending  = 3'd0;
+
     always @(marker_source)
-        if (marker_late_ps > 0)
+        if (marker_late_ps > 0) begin
+            marker_pending = marker_source;
             fork
-                begin
-                    automatic logic value = marker_source;
-                    #(marker_late_ps);
-                    marker_late = value;
-                end
+                #(marker_late_ps) marker_late = marker_pending;
             join_none
+        end
 
     always @(count_source)
-        if (count_late_ps > 0)
+        if (count_late_ps > 0) begin
+            count_pending = count_source;
             fork
-                begin
-                    automatic logic [2:0] value = count_source;
-                    #(count_late_ps);
-                    count_late = value;
-                end
+                #(count_late_ps) count_late = count_pending;
             join_none
+        end
 `endif
 
     // ------------------------------------------------------------------------
