@@ -953,8 +953,8 @@ def counters_request(run, note):
 
 
 def after_burst(driver, tool, name):
-    """The MAC counters, a START and a read from a new client, and ARP
-    requests from new requesters, each of which the board must answer."""
+    """A START and a read of a new client, ARP requests from new requesters
+    and a read of the first client, each of which the board must answer."""
     fresh = driver.client("%s.new" % name, 17, 42110)
     other = driver.session(fresh, 0x0B5E)
     other(read_inc(0, 4), plan={"note": "%s: read of a new client" % name})
@@ -994,9 +994,9 @@ def scenario_arp_held(driver, args, case_info):
     waiting = driver.session(second, 0x0C51)
     before = counters_request(run, "MAC counters before the held burst")
 
-    run(read_inc(eb.TRANS_BASE, HELD_READ_WORDS), plan={"note": "long read-inc", "held_first": True})
+    run(read_inc(eb.TRANS_BASE, HELD_READ_WORDS), plan={"note": "long read-inc"})
     driver.gate = {"ref": -1, "timeout": 0, "gap": 2 * US, "match": "-"}
-    waiting(read(0), plan={"note": "request held by the parser", "held": True})
+    waiting(read(0), plan={"note": "request held by the parser"})
     held = len(driver.schedule) - 1
     driver.gate = {"ref": -1, "timeout": 0, "gap": 1 * US, "match": "-"}
     labels = arp_burst(driver, "held", count)

@@ -457,8 +457,7 @@ module tb_top #(
         end
     end
 
-    // osc25_clk stays low while osc25_run is clear (section on the Ethernet
-    // reset stop below)
+    // Cleared by the osc25_clk stop of a readout case
     bit osc25_run = 1'b1;
 
     initial begin
@@ -845,7 +844,7 @@ module tb_top #(
     longint      osc25_stop_ps     = 3000000;
     int          tx_packets        = 0;
     int          tx_bytes          = 0;
-    logic        tx_enable_rise    = 1'b0;
+    logic        tx_enable_seen    = 1'b0;
     logic [3:0]  tx_low_nibble     = '0;
     logic [7:0]  tx_header [64];
     longint      tx_frame_start    = 0;
@@ -857,14 +856,14 @@ module tb_top #(
     end
 
     always @(posedge rgmii_txc) begin
-        tx_enable_rise = rgmii_tx_ctl;
+        tx_enable_seen = rgmii_tx_ctl;
         tx_low_nibble  = rgmii_txd;
         if (!rgmii_tx_ctl)
             tx_bytes = 0;
     end
 
     always @(negedge rgmii_txc)
-        if (ready && osc25_stop_packet > 0 && tx_enable_rise) begin
+        if (ready && osc25_stop_packet > 0 && tx_enable_seen) begin
             if (tx_bytes == 0)
                 tx_frame_start = $time;
             if (tx_bytes < 64)
@@ -907,10 +906,10 @@ module tb_top #(
     //
     // The core's marker and count flip-flops are merged with the forced ports
     // in the Verilator model, so the copies are rebuilt from the tick phase
-    // and a count of the testbench's own. Both are compared with the core's flip-flops over
-    // MARKER_COMPARE core edges before the force. The first MARKER_SETTLE
-    // edges are left out, because TX_MARKER_TICK takes its value from a
-    // register output at the first edge.
+    // and a count of the testbench's own. Both are compared with the core's
+    // flip-flops over MARKER_COMPARE core edges before the force. The first
+    // MARKER_SETTLE edges are left out, because TX_MARKER_TICK takes its
+    // value from a register output at the first edge.
     localparam int MARKER_SETTLE  = 16;
     localparam int MARKER_COMPARE = 400;
 
