@@ -242,9 +242,11 @@ def check_run(folder, numbers, checks, inject=()):
         if inside is not None:
             head = inside.raw[:max(0, len(inside.raw) - CUT_COMPARE_MARGIN)]
             again = next((c for c in whole if c.start > inside.end and c.raw.startswith(head)), None)
-    checks.add(AGAIN_CHECK, again is not None,
-               "no cut packet" if stop is None else
-               "sent again at %.3f us" % (again.start / 1e6) if again else "no later whole packet starts with its bytes")
+    if again is not None:
+        detail = "sent again at %.3f us" % (again.start / 1e6)
+    else:
+        detail = "no cut packet" if stop is None else "no later whole packet starts with its bytes"
+    checks.add(AGAIN_CHECK, again is not None, detail)
 
     # Readout words after the reset
     if words is None:
