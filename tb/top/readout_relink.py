@@ -170,7 +170,7 @@ def check_run(folder, numbers, checks, inject=()):
 
     # Readout packets: whole ones, and those the reset cut
     whole, cut = [], []
-    for capture in phy.captures:
+    for capture in sorted(phy.captures, key=lambda c: c.start):
         parsed, frame = capture.parsed, capture.parsed.frame
         if len(frame) < 42 or frame[12:14] != b"\x08\x00" or frame[23] != ef.PROTO_UDP \
                 or struct.unpack("!H", frame[34:36])[0] == ef.REGISTER_PORT:
