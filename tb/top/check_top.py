@@ -33,6 +33,7 @@ import check_cut  # noqa: E402
 import check_mon  # noqa: E402
 import check_rx  # noqa: E402
 import start_check  # noqa: E402
+import readout_relink  # noqa: E402
 
 UI_PS = CROSSING_PS / 14.0
 LATENCY_PS = 500000
@@ -68,6 +69,7 @@ INJECTIONS = {
     "bad-present": "the present file cut short before the model runs",
     "either-break": "a candidate word in the first idle-or-model window",
     "loss-candidate": "a candidate word in the first loss window",
+    "marker-unforced": "the line of the late transmit marker missing from the testbench log",
 }
 
 # ----------------------------------------------------------------------------
@@ -89,6 +91,11 @@ INJECTIONS.update(check_rx.RX_INJECTIONS)
 # Random start state, start_check.py
 # ----------------------------------------------------------------------------
 INJECTIONS.update(start_check.START_INJECTIONS)
+
+# ----------------------------------------------------------------------------
+# Readout across a late link and an Ethernet reset, readout_relink.py
+# ----------------------------------------------------------------------------
+INJECTIONS.update(readout_relink.RELINK_INJECTIONS)
 
 
 class RunError(Exception):
@@ -851,6 +858,36 @@ def check_decoder(run, checks):
 # Main
 # ----------------------------------------------------------------------------
 
+# ----------------------------------------------------------------------------
+# Late transmit marker and count
+# ----------------------------------------------------------------------------
+
+def check_marker_skew(case, run, checks):
+    """The testbench forced the late copies before the transmitter first
+    accepted its phase, and its rebuilt copies equal the core's."""
+    wanted = {}
+    for arg in case.plusargs:
+        match = re.fullmatch(r"\+tx_(marker|count)_late_ps=(\d+)", arg)
+        if match:
+            wanted[match.group(1)] = int(match.group(2))
+    if not wanted:
+        return
+    line = run.value("marker late")
+    match = re.fullmatch(r"(\d+) ps count late (\d+) ps from (\d+) ps, (\d+) core edges compared, (\d+) differ",
+                         line or "")
+    name = "transmit marker %d ps and count %d ps late before the phase is accepted" % (
+        wanted.get("marker", 0), wanted.get("count", 0))
+    if not match:
+        checks.add(name, False, "no marker line in the testbench log" if line is None else "unparsed: %s" % line)
+        return
+    marker, count, start, compared, differ = (int(value) for value in match.groups())
+    accepted = [time for time, value in run.states("tx_accepted") if value == 1]
+    ok = (marker, count) == (wanted.get("marker", 0), wanted.get("count", 0)) and compared > 0 \
+        and differ == 0 and bool(accepted) and start < accepted[0]
+    checks.add(name, ok, "forced from %.3f us, phase first accepted at %s, %d core edges compared, %d differ" % (
+        start / 1e6, "%.3f us" % (accepted[0] / 1e6) if accepted else "never", compared, differ))
+
+
 def inject_run(run, case, inject):
     """Injections into the testbench outputs, see INJECTIONS."""
     global IGNORE_CHECK
@@ -862,6 +899,9 @@ def inject_run(run, case, inject):
                    re.sub(r"(\d+) unknown", lambda m: "%d unknown" % (int(m.group(1)) + 1), line)
                    for line in run.log]
         print("  injected: one unknown control output")
+    if "marker-unforced" in inject:
+        run.log = [line for line in run.log if not line.startswith("marker late ")]
+        print("  injected: late marker line removed")
     if "tb-error" in inject:
         run.log.append("ERROR injected")
         print("  injected: error line in the testbench log")
@@ -1037,6 +1077,7 @@ def check_case(args):
         check_live(case, run, checks)
     check_counted(case, run, checks)
     check_decoder(run, checks)
+    check_marker_skew(case, run, checks)
 
     # Receive buffer and crossing counter, check_rx.py
     if case.training:
@@ -1066,6 +1107,9 @@ def check_case(args):
     # State after configuration from a random start, start_check.py
     if case.random_start is not None:
         start_check.check_start(case, args.run, checks, inject)
+    # Readout across a late link and an Ethernet reset, readout_relink.py
+    if case.relink:
+        readout_relink.check_run(args.run, numbers, checks, sorted(inject & set(readout_relink.RELINK_INJECTIONS)))
 
     with open(os.path.join(args.run, "offset.txt"), "w") as handle:
         handle.write("offset_ps %s\n" % ("%.1f" % report["offset_ps"] if "offset_ps" in report else "none"))

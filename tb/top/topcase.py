@@ -77,6 +77,8 @@ class Case:
         self.every_crossing = False
         # Random start state, start_check.py
         self.random_start = None
+        # Readout across a late link and an Ethernet reset, readout_relink.py
+        self.relink = []
         self.read()
 
     def read(self):
@@ -159,6 +161,9 @@ class Case:
         elif key == "random_start":
             self.random_start = int(values[0])
             self.plusargs += ["+verilator+rand+reset+2", "+verilator+seed+%d" % self.random_start]
+        # Readout across a late link and an Ethernet reset, readout_relink.py
+        elif key == "relink":
+            self.relink.append(values)
         else:
             raise CaseError("unknown key %s" % key)
 
