@@ -1102,8 +1102,10 @@ Order  Condition                                          Outcome
 A stored frame occupies n + 2 bytes of the buffer (a two-byte length and
 the frame with its FCS). The free space is 4,095 bytes less the space of
 the frames stored and not yet released by the parser. A frame is released
-once it has been dropped, delivered or answered. When the parser is held
-up, by a consumer that keeps urx_ready low, the buffer fills and later
+once it has been dropped, delivered or answered. The parser takes every
+stored frame in turn, up to the 62 frames of 64 bytes that the buffer can
+hold. When the parser is held up, by a consumer that keeps urx_ready low
+or by replies that wait for the transmitter, the buffer fills and later
 frames are counted in RX_OVERFLOW.
 
 A frame whose preamble arrives while the link is not up at 1000 Mb/s

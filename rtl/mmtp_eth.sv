@@ -123,7 +123,7 @@ module mmtp_eth
     // ------------------------------------------------------------------------
     logic [ADDR_W-1:0] read_addr;
     logic [7:0]        read_data;
-    logic [3:0]        frame_count;
+    logic [6:0]        frame_count;
     logic [ADDR_W-1:0] release_ptr;
     logic              fcs_error;
     logic              length_error;

@@ -18,7 +18,7 @@ module mmtp_eth_parse
     // Frame buffer
     output logic [ADDR_W-1:0] read_addr,
     input  logic [7:0]        read_data,
-    input  logic [3:0]        frame_count,
+    input  logic [6:0]        frame_count,
     output logic [ADDR_W-1:0] release_ptr,
 
     // Datagrams to the protocol engine
@@ -122,7 +122,7 @@ module mmtp_eth_parse
     // ------------------------------------------------------------------------
     logic [ADDR_W-1:0] start;
     logic [ADDR_W-1:0] next_start;
-    logic [3:0]        taken;
+    logic [6:0]        taken;
     logic [10:0]       slot_length;
     logic [5:0]        offset;
     logic [7:0]        expect_byte;

@@ -21,7 +21,7 @@ module mmtp_eth_rx
     input  logic              link_up,
     input  logic [ADDR_W-1:0] read_addr,
     output logic [7:0]        read_data,
-    output logic [3:0]        frame_count,
+    output logic [6:0]        frame_count,
     input  logic [ADDR_W-1:0] release_ptr,
     output logic              fcs_error,
     output logic              length_error,
@@ -146,7 +146,7 @@ module mmtp_eth_rx
     logic              write_en;
     logic [ADDR_W-1:0] write_addr;
     logic [7:0]        write_data;
-    logic [3:0]        stored;
+    logic [6:0]        stored;
     logic              fcs_event;
     logic              length_event;
     logic              overflow_event;
@@ -283,8 +283,10 @@ module mmtp_eth_rx
     // The count steps in the cycle that writes the high length byte, and its
     // Gray code leaves a cycle later, so the whole frame is in the buffer
     // before the parser can see it. Stored frames are at least 70 cycles
-    // apart, so the count moves by one at a time.
-    mmtp_eth_gray #(.WIDTH(4)) stored_cross (
+    // apart, so the count moves by one at a time. It wraps at 128, above the
+    // 62 frames of 64 bytes that the buffer can hold, so a full buffer never
+    // reads as empty to the parser.
+    mmtp_eth_gray #(.WIDTH(7)) stored_cross (
         .src_clk   (rgmii_rxc),
         .src_rst   (rx_rst),
         .src_count (stored),
