@@ -828,7 +828,9 @@ packet whose first byte has been presented on the UDP port (utx_valid) is
 completed, and every other event queued when the request arrives is
 discarded and counted. The first accept taken by the core after the request is event 0
 with ECR count 0. The dropped count and the clock-loss flag start again
-from zero, and the counters of section 12.9 are kept. Until the
+from zero, so the counts that packets take after the core has restarted
+the numbering add up to the drops of the new numbering. The counters of
+section 12.9 are kept. Until the
 discarded slots have been skipped, no new packet starts, and BUSY and the
 level fall only then.
 

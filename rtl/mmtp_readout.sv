@@ -310,9 +310,10 @@ module mmtp_readout
     // an accept is dropped, so the running total crosses to the sender in
     // Gray code. It steps a cycle after the drop, which keeps the slot
     // comparison off its carry chain.
-    logic        dropped    = 1'b0;
-    logic [23:0] drop_total = '0;
-    logic [23:0] drop_gray  = '0;
+    logic        dropped     = 1'b0;
+    logic [23:0] drop_total  = '0;
+    logic [23:0] drop_gray   = '0;
+    logic [23:0] flush_drops = '0;
 
     always_ff @(posedge core_clk) begin
         dropped <= drop;
@@ -320,6 +321,11 @@ module mmtp_readout
             drop_total <= drop_total + 24'd1;
             drop_gray  <= (drop_total + 24'd1) ^ ((drop_total + 24'd1) >> 1);
         end
+
+        // Total of the old numbering, the drop still on its way included,
+        // held for the sender with the readout reset answer
+        if (flush_request)
+            flush_drops <= drop_total + 24'(dropped);
     end
 
     // Record of one crossing in the order of the packet, first byte on top
@@ -503,6 +509,7 @@ module mmtp_readout
         .flush_toggle     (readout_reset_toggle),
         .flush_done       (flush_done),
         .flush_mark       (flush_mark),
+        .flush_drops      (flush_drops),
         .drop_gray        (drop_gray),
         .snapshot_toggle  (snapshot_toggle),
         .snapshot_done    (snapshot_done),

@@ -24,6 +24,7 @@ module mmtp_readout_send
     input  wire                          flush_toggle,
     input  wire                          flush_done,
     input  wire  [SLOT_W:0]              flush_mark,
+    input  wire  [23:0]                  flush_drops,
     input  wire  [23:0]                  drop_gray,
     input  wire                          snapshot_toggle,
     input  wire                          snapshot_done,
@@ -324,8 +325,12 @@ module mmtp_readout_send
     // A packet holds the count from the push of header byte 5, by which time
     // the stack has begun to take it, and merges it into bytes 6 and 7 as
     // they pass. The drops are consumed once the packet is sent, so a packet
-    // cut by an Ethernet reset takes them again. A readout reset starts the
-    // count at the total seen with the core's answer.
+    // cut by an Ethernet reset takes them again.
+    //
+    // A readout reset starts the count at the total of the old numbering,
+    // which the core records in the cycle it restarts the numbering. The
+    // base is therefore exact however late the total crosses, and a count
+    // below the base, while the last old drops are still crossing, reads 0.
     logic [23:0] drop_seen;
     logic [23:0] drop_code;
     logic [23:0] drop_now   = '0;
@@ -359,7 +364,7 @@ module mmtp_readout_send
     always_ff @(posedge clk) begin
         drop_now   <= drop_code;
         drop_mark  <= drop_now;
-        drop_count <= drop_pending[23:8] != '0 ? 8'hFF : drop_pending[7:0];
+        drop_count <= drop_pending[23] ? 8'd0 : drop_pending[22:8] != '0 ? 8'hFF : drop_pending[7:0];
 
         if (drop_open) begin
             drop_held  <= drop_count;
@@ -370,7 +375,7 @@ module mmtp_readout_send
         // A packet under way at a readout reset may have taken its count on
         // either side of the new start
         if (flush_seen != flush_last)
-            drop_base <= drop_now;
+            drop_base <= flush_drops;
         else if (sent && !drop_behind)
             drop_base <= drop_taken;
     end
