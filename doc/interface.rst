@@ -943,8 +943,10 @@ Register read during a snapshot         Answered once the core domain has made i
 Loss of the crossing clock              Queued events are still sent, and the next event
                                         not dropped sets flag bit 1.
 Core reset                              Queued events are sent and the numbering goes on.
-                                        Crossings taken after the reset are marked as not
-                                        running until the trigger runs.
+                                        A window that lies before the reset holds the
+                                        crossings it selects. Crossings during and after
+                                        the reset are marked as not running until the
+                                        trigger runs.
 Ethernet reset during a packet          The packet is cut and sent again in full after the
                                         reset. EVENTS_SENT counts it once.
 ======================================  ==================================================

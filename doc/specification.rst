@@ -841,12 +841,14 @@ The derandomizer pointers, the numbering and the counters have no reset
 and start from their configuration values, because each side of the
 derandomizer must keep running while the other is held. A core reset
 stops the taps. Events already queued are sent, a copy under way is
-completed and the numbering continues. Rows written before the reset stay
-in the latency buffer, and a crossing after the reset is marked as not
-running until the trigger runs again. An Ethernet reset cuts the packet
-being sent, which is sent again in full after the reset, and loses no
-event. A loss of the crossing clock sets flag bit 1 in the next event
-sent.
+completed and the numbering continues. The row pointer advances through
+the reset, so rows written before it stay in the latency buffer with
+their crossings. A row whose frames or words were due while the taps were
+stopped is written with a clear accept mask or with the trigger not
+running, and a crossing after the reset is marked as not running until
+the trigger runs again. An Ethernet reset cuts the packet being sent,
+which is sent again in full after the reset, and loses no event. A loss
+of the crossing clock sets flag bit 1 in the next event sent.
 
 12.9 Readout Registers
 ----------------------

@@ -58,6 +58,7 @@ module mmtp_core
     output logic         datapath_live,
 
     // Timing inputs, sampled with BCR
+    output logic         tap_cross_stb,
     output logic         tap_ttc_stb,
     output logic         tap_bcr,
     output logic         tap_ecr,
@@ -640,8 +641,10 @@ module mmtp_core
     // ------------------------------------------------------------------------
     // The timing inputs go out in the tick where the counter takes BCR, the
     // frames in the tick where the translators take them, and the words with
-    // their write into the transmit buffer.
+    // their write into the transmit buffer. The crossing strobe runs through
+    // a datapath hold, so the readout rows keep step with the crossings.
     always_ff @(posedge clk) begin
+        tap_cross_stb <= phase == 2'd2;
         tap_ttc_stb <= !live_tap && phase == 2'd2;
         tap_bcr     <= bcr_sync;
         {tap_l1a, tap_ecr} <= ttc_sync;

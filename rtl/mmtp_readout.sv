@@ -12,6 +12,7 @@ module mmtp_readout
     input  wire                        core_rst,
     input  wire                        core_live,
 
+    input  wire                        tap_cross_stb,
     input  wire                        tap_ttc_stb,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire                        tap_bcr,
@@ -83,8 +84,9 @@ module mmtp_readout
     // ------------------------------------------------------------------------
     // Tap registers
     // ------------------------------------------------------------------------
-    // The core holds its taps while its datapath is in reset, and every
-    // strobe it gives is taken, so the rows stay in step with the crossings.
+    // The core holds its taps while its datapath is in reset, but its
+    // crossing strobe runs on, so the rows stay in step with the crossings.
+    logic                       cross_stb_q = 1'b0;
     logic                       ttc_stb_q   = 1'b0;
     logic                       ecr_q;
     logic                       l1a_q;
@@ -99,6 +101,7 @@ module mmtp_readout
     logic [111:0]               words_q;
 
     always_ff @(posedge core_clk) begin
+        cross_stb_q <= tap_cross_stb;
         ttc_stb_q   <= tap_ttc_stb;
         frame_stb_q <= tap_frame_stb;
         word_stb_q  <= tap_word_stb;
@@ -160,21 +163,27 @@ module mmtp_readout
     // ------------------------------------------------------------------------
     // Latency buffer
     // ------------------------------------------------------------------------
-    // Rows follow the TTC taps on a free-running pointer, and row_top is the
-    // row of the newest crossing taken, this cycle's included.
-    logic [ROW_W-1:0]       row_now = '0;
+    // Rows follow the crossing strobe on a free-running pointer, and row_top
+    // is the row of the newest crossing, this cycle's included. The frame
+    // tap comes with the crossing strobe and the word tap a cycle after it.
+    // A crossing whose tap is held fills the row that tap would have written,
+    // with a clear accept mask or with the words on the tap and the trigger
+    // not running, so no row older than a core reset is read as a new one.
+    logic [ROW_W-1:0]       row_now     = '0;
     logic [ROW_W-1:0]       row_top;
     logic [WORD_LAG:0]      run_history = '0;
-    logic [ROW_W-1:0]       read_row = '0;
+    logic                   cross_late  = 1'b0;
+    logic [ROW_W-1:0]       read_row    = '0;
     logic [FRAME_ROW_W-1:0] frame_row;
     logic [WORD_ROW_W-1:0]  word_row;
 
-    assign row_top = row_now + ROW_W'(ttc_stb_q);
+    assign row_top = row_now + ROW_W'(cross_stb_q);
 
     always_ff @(posedge core_clk) begin
-        if (ttc_stb_q) begin
+        cross_late <= cross_stb_q;
+        if (cross_stb_q) begin
             row_now     <= row_top;
-            run_history <= {run_history[WORD_LAG-1:0], running_q};
+            run_history <= {run_history[WORD_LAG-1:0], ttc_stb_q && running_q};
         end
     end
 
@@ -183,9 +192,9 @@ module mmtp_readout
         .DEPTH (1 << ROW_W)
     ) frame_buffer (
         .write_clk    (core_clk),
-        .write_enable (frame_stb_q),
+        .write_enable (frame_stb_q || cross_stb_q),
         .write_addr   (row_top - ROW_W'(FRAME_LAG)),
-        .write_data   ({frame_bc_q, frame_ok_q, frames_q}),
+        .write_data   ({frame_bc_q, frame_stb_q ? frame_ok_q : '0, frames_q}),
         .read_clk     (core_clk),
         .read_addr    (read_row),
         .read_data    (frame_row)
@@ -196,9 +205,9 @@ module mmtp_readout
         .DEPTH (1 << ROW_W)
     ) word_buffer (
         .write_clk    (core_clk),
-        .write_enable (word_stb_q),
+        .write_enable (word_stb_q || cross_late),
         .write_addr   (row_top - ROW_W'(WORD_LAG)),
-        .write_data   ({run_history[WORD_LAG], words_q}),
+        .write_data   ({word_stb_q && run_history[WORD_LAG], words_q}),
         .read_clk     (core_clk),
         .read_addr    (read_row),
         .read_data    (word_row)
@@ -547,7 +556,7 @@ module mmtp_readout
         else if (ttc_stb_q && settled < 32)
             settled <= settled + 1;
 
-        if (ttc_stb_q)
+        if (cross_stb_q)
             row_bc[row_top] <= bc_q;
 
         if (settled == 32 && frame_stb_q && row_bc[row_top - ROW_W'(FRAME_LAG)] != frame_bc_q)
@@ -558,6 +567,11 @@ module mmtp_readout
                    word_bc_q, row_bc[row_top - ROW_W'(WORD_LAG)]);
         if (settled == 32 && word_stb_q)
             rows_checked <= rows_checked + 1;
+
+        if (settled == 32 && frame_stb_q && !cross_stb_q)
+            $error("mmtp_readout: frame tap outside the tick of the crossing strobe");
+        if (settled == 32 && word_stb_q && !cross_late)
+            $error("mmtp_readout: word tap outside the tick after the crossing strobe");
     end
 
     final

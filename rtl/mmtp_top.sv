@@ -187,7 +187,7 @@ module mmtp_top
 
     logic [31:0]  table_rdata;
     logic         table_rvalid;
-    logic         tap_ttc_stb, tap_bcr, tap_ecr, tap_l1a, tap_running;
+    logic         tap_cross_stb, tap_ttc_stb, tap_bcr, tap_ecr, tap_l1a, tap_running;
     logic [11:0]  tap_bc;
     logic         tap_frame_stb;
     logic [11:0]  tap_frame_bc;
@@ -407,6 +407,7 @@ module mmtp_top
         .out_words       (out_words),
         .trigger_running (trigger_running),
         .datapath_live   (datapath_live),
+        .tap_cross_stb   (tap_cross_stb),
         .tap_ttc_stb     (tap_ttc_stb),
         .tap_bcr         (tap_bcr),
         .tap_ecr         (tap_ecr),
@@ -472,6 +473,7 @@ module mmtp_top
         .core_clk             (core_clk),
         .core_rst             (core_rst[CORE_READOUT]),
         .core_live            (core_live),
+        .tap_cross_stb        (tap_cross_stb),
         .tap_ttc_stb          (tap_ttc_stb),
         .tap_bcr              (tap_bcr),
         .tap_ecr              (tap_ecr),

@@ -6,6 +6,7 @@ bind mmtp_top mmtp_readout readout_probe (
     .core_clk             (core_clk),
     .core_rst             (core_rst),
     .core_live            (datapath_live),
+    .tap_cross_stb        (tap_cross_stb),
     .tap_ttc_stb          (tap_ttc_stb),
     .tap_bcr              (tap_bcr),
     .tap_ecr              (tap_ecr),
