@@ -887,6 +887,9 @@ READOUT_IP and the destination port of READOUT_PORTS from its source port.
 Events leave in the order of their accepts, at most one every 2.37 us, and
 register replies are sent first between frames. The destination registers
 are read when a packet starts, so a change applies from the next packet.
+Events accepted while the PHY link is not up, after configuration or after
+an Ethernet reset, wait in the derandomizer with BUSY and the dropped count
+as for any other event, and leave once the link is up.
 
 11.2 BUSY
 ---------
@@ -948,7 +951,11 @@ Core reset                              Queued events are sent and the numbering
                                         the reset are marked as not running until the
                                         trigger runs.
 Ethernet reset during a packet          The packet is cut and sent again in full after the
-                                        reset. EVENTS_SENT counts it once.
+                                        reset, once the link is up. EVENTS_SENT counts it
+                                        once.
+Link down while a packet is taken       The Ethernet unit discards the datagram, and the
+                                        packet is sent again in full once the link is up.
+                                        EVENTS_SENT counts it once.
 ======================================  ==================================================
 
 12 Ethernet

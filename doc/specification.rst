@@ -779,8 +779,13 @@ after it.
 
 Each event leaves as one UDP datagram of 230 bytes on transmit port 1, to
 READOUT_MAC, READOUT_IP and the destination port of READOUT_PORTS, from
-its source port. Fields of more than one byte are sent most significant
-byte first. The header is given in the following table.
+its source port. A packet starts only while the link is up (section
+14.7), so events accepted while it is not up wait in the derandomizer,
+with BUSY and the dropped count as for any other event. The slot of an
+event is freed once the Ethernet unit has sent its frame (utx1_sent). A
+datagram that the unit discards, because the link fell, is sent again from
+its slot. Fields of more than one byte are sent most significant byte
+first. The header is given in the following table.
 
 ======  ======================================================
 Byte    Content
@@ -847,8 +852,9 @@ their crossings. A row whose frames or words were due while the taps were
 stopped is written with a clear accept mask or with the trigger not
 running, and a crossing after the reset is marked as not running until
 the trigger runs again. An Ethernet reset cuts the packet being sent,
-which is sent again in full after the reset, and loses no event. A loss
-of the crossing clock sets flag bit 1 in the next event sent.
+which is sent again in full once the link is up after the reset, and
+loses no event. A loss of the crossing clock sets flag bit 1 in the next
+event sent.
 
 12.9 Readout Registers
 ----------------------
@@ -865,7 +871,7 @@ Address     Name            Bits   Meaning
                             2      Packet being fetched or sent
                             15:8   Events waiting, as seen by the sender
 0x000301    L1A_ACCEPTS     31:0   Accepts taken
-0x000302    EVENTS_SENT     31:0   Events whose last byte the stack took
+0x000302    EVENTS_SENT     31:0   Events whose frame the Ethernet unit sent
 0x000303    EVENTS_DROPPED  31:0   Events dropped because no slot was free
 0x000304    EVENTS_FLUSHED  31:0   Events discarded by readout resets
 0x000305    ECR_COUNT       31:0   ECRs taken
@@ -1050,6 +1056,7 @@ phy_mdc            1           out    Management clock
 phy_mdio           1           inout  Management data
 phy_reset_n        1           out    PHY reset, active low
 phy_int_n          1           in     PHY interrupt, active low, status only
+link_up            1           out    Link up at 1000 Mb/s (section 14.7)
 board_mac          48          in     Board MAC address, quasi-static
 board_ip           32          in     Board IPv4 address, quasi-static
 urx_valid          1           out    Received datagram byte valid (section 14.6)
@@ -1062,6 +1069,8 @@ utxP_data          8           in     Datagram byte
 utxP_last          1           in     Last byte of the datagram
 utxP_meta          udp_meta_t  in     Destination and ports of the datagram
 utxP_ready         1           out    Byte taken
+utx1_sent          1           out    Frame of the port 1 datagram sent, one cycle
+utx1_discarded     1           out    Port 1 datagram discarded, one cycle
 bus_req, bus_rsp   bus_req_t   in,    Register target for 0x000320 to 0x00033F
                    bus_rsp_t   out
 snapshot_toggle    1           in     Counter snapshot, one change per snapshot
@@ -1220,7 +1229,10 @@ pause between bytes. utx0_ready and utx1_ready come straight from
 flip-flops, because the clients are placed far from the Ethernet unit. The
 buffer holds one datagram. When it is free and
 both utx0_valid and utx1_valid are high, port 0 is taken first. The
-buffer is free again once the frame of the datagram has been sent.
+buffer is free again once the frame of the datagram has been sent. For
+port 1 the unit then pulses utx1_sent, and it pulses utx1_discarded
+instead when it discards the datagram, so the readout can keep each event
+until its frame has left.
 
 The payload length m is the number of bytes taken, from the first to the
 one marked last, and utx_meta.length is not used. A datagram with m above

@@ -31,6 +31,7 @@ module mmtp_eth
     inout  wire         phy_mdio,
     output logic        phy_reset_n,
     input  wire         phy_int_n,
+    output logic        link_up,
 
     // Board addresses
     input  logic [47:0] board_mac,
@@ -54,6 +55,8 @@ module mmtp_eth
     input  logic        utx1_last,
     input  udp_meta_t   utx1_meta,
     output logic        utx1_ready,
+    output logic        utx1_sent,
+    output logic        utx1_discarded,
 
     // Register target
     input  bus_req_t    bus_req,
@@ -67,7 +70,6 @@ module mmtp_eth
     // ------------------------------------------------------------------------
     // Link state
     // ------------------------------------------------------------------------
-    logic        link_up;
     logic        configured;
     logic [15:0] basic_status;
     logic        partner_1000;
@@ -222,6 +224,8 @@ module mmtp_eth
         .utx1_last      (utx1_last),
         .utx1_meta      (utx1_meta),
         .utx1_ready     (utx1_ready),
+        .utx1_sent      (utx1_sent),
+        .utx1_discarded (utx1_discarded),
         .reply_valid    (reply_valid),
         .reply_arp      (reply_arp),
         .reply_mac      (reply_mac),

@@ -28,6 +28,8 @@ module mmtp_eth_tx
     input  logic        utx1_last,
     input  udp_meta_t   utx1_meta,
     output logic        utx1_ready,
+    output logic        utx1_sent,
+    output logic        utx1_discarded,
 
     // Replies from the parser
     input  logic        reply_valid,
@@ -86,10 +88,14 @@ module mmtp_eth_tx
     // The ready outputs are registers that follow F_FILL and fill_port
     // exactly. They run across the die to the readout sender and the
     // protocol engine, so no logic may sit between them and the flip-flop.
+    // The readout sender keeps each event until its frame is sent, so port 1
+    // also reports whether its datagram was sent or discarded.
     always_ff @(posedge clk) begin
-        write_en   <= 1'b0;
-        utx0_ready <= 1'b0;
-        utx1_ready <= 1'b0;
+        write_en       <= 1'b0;
+        utx0_ready     <= 1'b0;
+        utx1_ready     <= 1'b0;
+        utx1_sent      <= 1'b0;
+        utx1_discarded <= 1'b0;
 
         if (rst)
             fill_state <= F_FREE;
@@ -124,9 +130,10 @@ module mmtp_eth_tx
                             fill_count <= fill_count + 1'b1;
                         end
                         if (in_last) begin
-                            if (fill_oversize || fill_count == 11'(UDP_DATA_MAX) || !link_up)
-                                fill_state <= F_FREE;
-                            else
+                            if (fill_oversize || fill_count == 11'(UDP_DATA_MAX) || !link_up) begin
+                                fill_state     <= F_FREE;
+                                utx1_discarded <= fill_port;
+                            end else
                                 fill_state <= F_FULL;
                         end
                     end
@@ -135,12 +142,16 @@ module mmtp_eth_tx
                 F_FULL:
                     if (send_start)
                         fill_state <= F_SEND;
-                    else if (!link_up)
-                        fill_state <= F_FREE;
+                    else if (!link_up) begin
+                        fill_state     <= F_FREE;
+                        utx1_discarded <= fill_port;
+                    end
 
                 default:
-                    if (send_end)
+                    if (send_end) begin
                         fill_state <= F_FREE;
+                        utx1_sent  <= fill_port;
+                    end
             endcase
         end
     end

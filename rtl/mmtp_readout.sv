@@ -49,11 +49,14 @@ module mmtp_readout
     input  wire                        snapshot_toggle,
     input  wire                        clear_toggle,
 
+    input  wire                        link_up,
     output logic                       utx_valid,
     output logic [7:0]                 utx_data,
     output logic                       utx_last,
     output udp_meta_t                  utx_meta,
     input  wire                        utx_ready,
+    input  wire                        utx_sent,
+    input  wire                        utx_discarded,
 
     input  bus_req_t                   bus_req,
     output bus_rsp_t                   bus_rsp
@@ -530,11 +533,14 @@ module mmtp_readout
         .readout_ip       (readout_ip),
         .readout_dst_port (readout_dst_port),
         .readout_src_port (readout_src_port),
+        .link_up          (link_up),
         .utx_valid        (utx_valid),
         .utx_data         (utx_data),
         .utx_last         (utx_last),
         .utx_meta         (utx_meta),
         .utx_ready        (utx_ready),
+        .utx_sent         (utx_sent),
+        .utx_discarded    (utx_discarded),
         .bus_req          (bus_req),
         .bus_rsp          (bus_rsp)
     );

@@ -39,11 +39,14 @@ module mmtp_readout_send
     input  wire  [15:0]                  readout_src_port,
 
     // UDP transmit port
+    input  wire                          link_up,
     output logic                         utx_valid,
     output logic [7:0]                   utx_data,
     output logic                         utx_last,
     output udp_meta_t                    utx_meta,
     input  wire                          utx_ready,
+    input  wire                          utx_sent,
+    input  wire                          utx_discarded,
 
     // Register target
     input  bus_req_t                     bus_req,
@@ -106,7 +109,12 @@ module mmtp_readout_send
     // ------------------------------------------------------------------------
     // Packet sender
     // ------------------------------------------------------------------------
-    typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
+    // A packet starts only while the link is up, and its slot is freed only
+    // once the Ethernet unit has sent its frame. A datagram that the unit
+    // discards, or a frame cut by an Ethernet reset, is sent again from the
+    // same slot, because the unit takes and discards datagrams while the
+    // link is down.
+    typedef enum logic [2:0] {IDLE, FETCH, SEND, FINISH, WAIT} state_t;
 
     state_t                state;
     logic [2:0]            fetch_step;
@@ -124,7 +132,12 @@ module mmtp_readout_send
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
 
-    assign start      = state == IDLE && !flush_wait && waiting_events;
+    logic link_seen = 1'b0;
+
+    always_ff @(posedge clk)
+        link_seen <= link_up;
+
+    assign start      = state == IDLE && !flush_wait && waiting_events && link_seen;
     assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events;
 
     // Header fields from the spare bits of the three rows
@@ -262,8 +275,13 @@ module mmtp_readout_send
                     end
                 end
 
-                default: begin
+                FINISH: begin
                     if (utx_valid && utx_ready && utx_last)
+                        state <= WAIT;
+                end
+
+                default: begin
+                    if (utx_sent || utx_discarded)
                         state <= IDLE;
                 end
             endcase
@@ -297,7 +315,7 @@ module mmtp_readout_send
     logic            read_step;
     logic [SLOT_W:0] target_next;
 
-    assign sent        = !rst && state == FINISH && utx_valid && utx_ready && utx_last;
+    assign sent        = !rst && state == WAIT && utx_sent;
     assign read_plus   = read_ptr + 1'd1;
     assign read_step   = sent || flush_step;
     assign read_next   = read_step ? read_plus : read_ptr;

@@ -465,9 +465,10 @@ module mmtp_top
     // ------------------------------------------------------------------------
     // Readout
     // ------------------------------------------------------------------------
-    logic        utx1_valid, utx1_last, utx1_ready;
+    logic        utx1_valid, utx1_last, utx1_ready, utx1_sent, utx1_discarded;
     logic [7:0]  utx1_data;
     udp_meta_t   utx1_meta;
+    logic        link_up;
 
     mmtp_readout u_readout (
         .core_clk             (core_clk),
@@ -501,11 +502,14 @@ module mmtp_top
         .readout_reset_toggle (readout_toggle),
         .snapshot_toggle      (snapshot_toggle),
         .clear_toggle         (clear_toggle),
+        .link_up              (link_up),
         .utx_valid            (utx1_valid),
         .utx_data             (utx1_data),
         .utx_last             (utx1_last),
         .utx_meta             (utx1_meta),
         .utx_ready            (utx1_ready),
+        .utx_sent             (utx1_sent),
+        .utx_discarded        (utx1_discarded),
         .bus_req              (readout_req),
         .bus_rsp              (readout_rsp)
     );
@@ -569,6 +573,7 @@ module mmtp_top
         .phy_mdio        (phy_mdio),
         .phy_reset_n     (phy_reset_n),
         .phy_int_n       (phy_int_n),
+        .link_up         (link_up),
         .board_mac       (board_mac),
         .board_ip        (board_ip),
         .urx_valid       (urx_valid),
@@ -586,6 +591,8 @@ module mmtp_top
         .utx1_last       (utx1_last),
         .utx1_meta       (utx1_meta),
         .utx1_ready      (utx1_ready),
+        .utx1_sent       (utx1_sent),
+        .utx1_discarded  (utx1_discarded),
         .bus_req         (eth_req),
         .bus_rsp         (eth_rsp),
         .snapshot_toggle (snapshot_toggle),

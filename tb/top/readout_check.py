@@ -34,11 +34,9 @@ DEFAULT_DEST = (0xFFFFFFFFFFFF, 0xC0A80101, 50002, 50002)
 BOARD_MAC = int.from_bytes(ef.BOARD_MAC, "big")
 BOARD_IP = int.from_bytes(ef.BOARD_IP, "big")
 
-# Slack of the pin observations. A slot is freed when the stack has taken
-# the last byte of its datagram. The datagram is taken at one byte per
-# eth_clk at most, after the frame before it has left and after its accept,
-# and before its own frame starts.
-LOAD_PS = (EVENT_BYTES - 1) * 8000
+# Slack of the pin observations. The datagram is taken after the frame
+# before it has left and after its accept, and before its own frame starts.
+# Its slot is freed once its own frame has been sent.
 FREE_EARLY_PS = 100000
 FREE_LATE_PS = 100000
 LEVEL_TICKS_PS = 6 * TICK_PS + 2000
@@ -147,6 +145,7 @@ class Packet:
         self.end = capture.end
         self.payload = bytearray(capture.parsed.payload)
         self.load_low = None
+        self.header_high = None
         self.free_low = None
         self.free_high = None
         self.event = None
@@ -352,8 +351,9 @@ class ReadoutRun:
         for packet in readout:
             index = bisect.bisect_left(udp_ends, packet.start) - 1
             packet.load_low = (udp_ends[index] if index >= 0 else 0) - FREE_EARLY_PS
-            packet.free_low = packet.load_low + LOAD_PS
-            packet.free_high = packet.start + FREE_LATE_PS
+            packet.header_high = packet.start + FREE_LATE_PS
+            packet.free_low = packet.end - FREE_EARLY_PS
+            packet.free_high = packet.end + FREE_LATE_PS
         self.readout = readout
 
     def assign(self):
@@ -396,7 +396,6 @@ class ReadoutRun:
                     packet.event = event
                     event.packet = packet
                     packet.load_low = max(packet.load_low, event.time)
-                    packet.free_low = packet.load_low + LOAD_PS
                     slots.append((packet.free_low, packet.free_high))
                 elif request is not None:
                     slots.append((request["low"], self.skip_end(request, high)))
@@ -437,7 +436,7 @@ class ReadoutRun:
         it, and a readout reset clears the count."""
         sent = [event.packet for event in self.events if event.packet is not None]
         for drop in self.drops:
-            target = next((packet for packet in sent if packet.free_high > drop.time - DROP_MARGIN_PS), None)
+            target = next((packet for packet in sent if packet.header_high > drop.time - DROP_MARGIN_PS), None)
             if target is None:
                 continue
             if target.load_low - DROP_MARGIN_PS <= drop.time:

@@ -34,11 +34,14 @@ bind mmtp_top mmtp_readout readout_probe (
     .readout_reset_toggle (1'b0),
     .snapshot_toggle      (1'b0),
     .clear_toggle         (1'b0),
+    .link_up              (1'b1),
     .utx_valid            (),
     .utx_data             (),
     .utx_last             (),
     .utx_meta             (),
     .utx_ready            (1'b1),
+    .utx_sent             (1'b1),
+    .utx_discarded        (1'b0),
     .bus_req              ('0),
     .bus_rsp              ()
 );

@@ -143,9 +143,12 @@ and from reading the design.
    2.16 ns on the seed whose SDF was analysed, and the first output bit
    leaves about 506.0 ns after t(N) with the assumed pad and edge clock
    figures of the output timing budget (doc/interface.rst, section 4.4).
-6. Readout: events accepted before the PHY link is up are lost.
-   Back-to-back packets leave 4.1 us apart, because the Ethernet unit
-   fills its one transmit buffer only after the frame before has left.
+6. Readout: events accepted while the PHY link is not up, after
+   configuration or an Ethernet reset, wait in the derandomizer, and the
+   accepts beyond its 128 slots in a long outage are dropped. Back-to-back
+   packets leave 4.2 us apart, because the Ethernet unit fills its one
+   transmit buffer only after the frame before has left, and the readout
+   fetches the next event only once that frame is reported sent.
    A packet takes its count of dropped events as header byte 5 leaves, so
    an accept dropped while the stack is taking a datagram is counted in
    the packet after it. The count comes from a 24-bit running total, and
