@@ -98,6 +98,10 @@ expect_pass busy_rise        +scenario=busy_rise +seed=9
 expect_pass busy_rise_eth86  +scenario=busy_rise +seed=10 +eth_half=4300
 expect_pass held             +scenario=held +seed=11
 expect_pass held_eth77       +scenario=held +seed=12 +eth_half=3850
+expect_pass core_hold        +scenario=core_hold +seed=13
+expect_pass link             +scenario=link +seed=14
+expect_pass flush_drops      +scenario=flush_drops +seed=15
+expect_pass flush_drops_eth77 +scenario=flush_drops +seed=16 +eth_half=3850
 
 # Wrong expectation of the crossing number in every header
 if run break_header +scenario=full +seed=4 +break=1; then
@@ -115,6 +119,15 @@ if grep -q "words of crossing .* written to the row of crossing" "$build/logs/br
     passed=$((passed + 1))
 else
     fail "break_schedule not reported"
+fi
+
+# Words in the tick of the crossing strobe instead of the tick after it
+run break_word_tick +scenario=full +seed=4 +word_tick=0 > /dev/null
+if grep -q "word tap outside the tick after the crossing strobe" "$build/logs/break_word_tick.log"; then
+    echo "PASS break_word_tick reported by the tick check"
+    passed=$((passed + 1))
+else
+    fail "break_word_tick not reported"
 fi
 
 # A run that must fail with the given message in its log
@@ -183,6 +196,24 @@ fi
 if plant planted_drops_late rtl/mmtp_readout_send.sv \
         "|| (state == SEND && part == 2'd0 && index < 7'd6);" "|| state == SEND;"; then
     expect_fail planted_drops_late "dropped count" +scenario=held +seed=11
+fi
+
+# Row pointer stepped by the TTC tap, which stops in a core reset
+if plant planted_row_pointer rtl/mmtp_readout.sv \
+        "cross_stb_q <= tap_cross_stb;" "cross_stb_q <= tap_ttc_stb;"; then
+    expect_fail planted_row_pointer "content," +scenario=core_hold +seed=13
+fi
+
+# Packets started while the link is down
+if plant planted_link rtl/mmtp_readout_send.sv \
+        "waiting_events && link_seen;" "waiting_events;"; then
+    expect_fail planted_link "link down:" +scenario=link +seed=14
+fi
+
+# Dropped count restarted from the total seen with the reset answer
+if plant planted_restart_base rtl/mmtp_readout_send.sv \
+        "drop_base <= flush_drops;" "drop_base <= drop_now;"; then
+    expect_fail planted_restart_base "dropped count" +scenario=flush_drops +seed=15
 fi
 binary=$build/sim/tb_readout
 

@@ -26,6 +26,7 @@ module tb_readout;
     int    mark_high_set;
     int    mark_low_set;
     int    word_late;
+    int    word_tick;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -46,6 +47,8 @@ module tb_readout;
             mark_low_set = 16;
         if (!$value$plusargs("word_late=%d", word_late))
             word_late = 0;
+        if (!$value$plusargs("word_tick=%d", word_tick))
+            word_tick = 1;
         ready_pct = 70;
         void'($urandom(seed));
     end
@@ -68,6 +71,7 @@ module tb_readout;
     // ------------------------------------------------------------------------
     // Device under test
     // ------------------------------------------------------------------------
+    logic          tap_cross_stb = 1'b0;
     logic          tap_ttc_stb = 1'b0;
     logic          tap_bcr     = 1'b0;
     logic          tap_ecr     = 1'b0;
@@ -100,6 +104,9 @@ module tb_readout;
     logic          utx_last;
     udp_meta_t     utx_meta;
     logic          utx_ready = 1'b0;
+    logic          utx_sent  = 1'b0;
+    logic          utx_discarded = 1'b0;
+    logic          link_up   = 1'b1;
     bus_req_t      bus_req   = '0;
     bus_rsp_t      bus_rsp;
 
@@ -107,6 +114,7 @@ module tb_readout;
         .core_clk             (core_clk),
         .core_rst             (core_rst),
         .core_live            (!core_rst),
+        .tap_cross_stb        (tap_cross_stb),
         .tap_ttc_stb          (tap_ttc_stb),
         .tap_bcr              (tap_bcr),
         .tap_ecr              (tap_ecr),
@@ -134,11 +142,14 @@ module tb_readout;
         .readout_reset_toggle (readout_reset_toggle),
         .snapshot_toggle      (snapshot_toggle),
         .clear_toggle         (clear_toggle),
+        .link_up              (link_up),
         .utx_valid            (utx_valid),
         .utx_data             (utx_data),
         .utx_last             (utx_last),
         .utx_meta             (utx_meta),
         .utx_ready            (utx_ready),
+        .utx_sent             (utx_sent),
+        .utx_discarded        (utx_discarded),
         .bus_req              (bus_req),
         .bus_rsp              (bus_rsp)
     );
@@ -187,6 +198,7 @@ module tb_readout;
     bit  run_at [QMAX];
     bit  l1a_at [QMAX];
     bit  ecr_at [QMAX];
+    bit  held_at [QMAX];
 
     // ------------------------------------------------------------------------
     // Model
@@ -247,15 +259,20 @@ module tb_readout;
         e.bytes[4] = byte'(bc_of[n] >> 8);
         e.bytes[5] = byte'(bc_of[n]);
         e.bytes[7] = 8'd0;
+        // A crossing held in a core reset, or whose frames or words were
+        // due during one, has a filled row: the accept mask clear, or the
+        // trigger not running with the words on the tap
         for (int r = 0; r < 3; r++) begin
             int base;
+            bit running;
             q = n - 1 + r;
             base = 8 + 74 * r;
-            all_running &= run_at[q];
+            running = run_at[q] && !held_at[q] && !held_at[q + 16];
+            all_running &= running;
             e.bytes[base]     = byte'(bc_of[q] >> 8);
             e.bytes[base + 1] = byte'(bc_of[q]);
-            e.bytes[base + 2] = byte'(run_at[q]);
-            e.bytes[base + 3] = byte'(ok_of(q));
+            e.bytes[base + 2] = byte'(running);
+            e.bytes[base + 3] = held_at[q + 4] ? 8'd0 : byte'(ok_of(q));
             for (int p = 0; p < 8; p++)
                 for (int b = 0; b < 7; b++)
                     e.bytes[base + 4 + 7 * p + b] = byte'(frame_of(q, p) >> (48 - 8 * b));
@@ -290,7 +307,6 @@ module tb_readout;
                 level_change(1);
             end else begin
                 drops++;
-                drop_times.push_back($realtime);
             end
             model_number = (model_number + 1) % (1 << 24);
         end
@@ -301,8 +317,9 @@ module tb_readout;
     // ------------------------------------------------------------------------
     // The taps follow the core schedule: the TTC tap of crossing k in tick 0
     // of crossing k + 1 with the frames of crossing k - 4, and the words of
-    // crossing k - 16 in tick 1. A core reset pauses the stream at the next
-    // crossing boundary.
+    // crossing k - 16 in tick 1. The crossing strobe runs through a core
+    // reset, which holds the taps from the next crossing boundary, and the
+    // tap data of a held crossing is driven without its strobe.
     int phase      = 0;
     int next_ttc   = 0;
     int last_ttc   = -1;
@@ -313,6 +330,7 @@ module tb_readout;
     bit busy_before_prev = 1'b0;
     longint prev_tap_cycle = 0;
     int busy_checks = 0;
+    bit held_now   = 1'b0;
 
     // BUSY in ticks 0 to 2 of the crossing whose TTC tap is driven now, read
     // at this edge and the two before it
@@ -321,13 +339,36 @@ module tb_readout;
     bit [2:0] busy_ticks_at [QMAX];
     bit       quiet_after_free = 1'b0;
 
+    // Drops are taken from the unit as it counts them, and those before the
+    // cycle in which the core restarts the numbering are forgotten there. An
+    // accept in that cycle is event 0 of the new numbering, and so is the
+    // accept of a tap driven at the edge before, which the unit takes in the
+    // next cycle. This comes first at each edge, ahead of the tap driven at
+    // the same edge.
+    int restart_drops = 0;
+
     always @(posedge core_clk) begin
+        if (dut.flush_request) begin
+            restart_drops = 0;
+            drop_times.delete();
+            model_number = (dut.accept ? 1 : 0)
+                           + (phase == 1 && !held_now && l1a_at[last_ttc] ? 1 : 0);
+        end
+        if (dut.drop) begin
+            restart_drops++;
+            drop_times.push_back($realtime);
+        end
+
+        tap_cross_stb <= 1'b0;
         tap_ttc_stb   <= 1'b0;
         tap_frame_stb <= 1'b0;
         tap_word_stb  <= 1'b0;
-        if (!(core_rst && phase == 0)) begin
-            phase <= phase == 2 ? 0 : phase + 1;
-            if (phase == 0 && next_ttc < QMAX) begin
+        phase <= phase == 2 ? 0 : phase + 1;
+        if (phase == 0 && next_ttc < QMAX) begin
+            held_now = core_rst;
+            held_at[next_ttc] = held_now;
+            tap_cross_stb <= 1'b1;
+            if (!held_now) begin
                 // BUSY as the unit must show it now: the model before the
                 // previous tap when taps run back to back, as BUSY follows
                 // an accept three cycles later. Slots freed by the Ethernet
@@ -356,22 +397,22 @@ module tb_readout;
                 tap_l1a     <= l1a_at[next_ttc];
                 tap_running <= run_at[next_ttc];
                 model_crossing(next_ttc);
-                if (next_ttc >= 4) begin
-                    tap_frame_stb <= 1'b1;
-                    tap_frame_bc  <= 12'(bc_of[next_ttc - 4]);
-                    tap_frame_ok  <= ok_of(next_ttc - 4);
-                    for (int p = 0; p < 8; p++)
-                        tap_frames[56 * p +: 56] <= frame_of(next_ttc - 4, p);
-                end
-                last_ttc <= next_ttc;
-                next_ttc <= next_ttc + 1;
             end
-            if (phase == 1 && last_ttc >= 16 + word_late) begin
-                tap_word_stb <= 1'b1;
-                tap_word_bc  <= 12'(bc_of[last_ttc - 16 - word_late]);
-                tap_words    <= {word_of(last_ttc - 16 - word_late, 1),
-                                 word_of(last_ttc - 16 - word_late, 0)};
+            if (next_ttc >= 4) begin
+                tap_frame_stb <= !held_now;
+                tap_frame_bc  <= 12'(bc_of[next_ttc - 4]);
+                tap_frame_ok  <= ok_of(next_ttc - 4);
+                for (int p = 0; p < 8; p++)
+                    tap_frames[56 * p +: 56] <= frame_of(next_ttc - 4, p);
             end
+            last_ttc <= next_ttc;
+            next_ttc <= next_ttc + 1;
+        end
+        if (phase == word_tick && last_ttc >= 16 + word_late) begin
+            tap_word_stb <= !held_now;
+            tap_word_bc  <= 12'(bc_of[last_ttc - 16 - word_late]);
+            tap_words    <= {word_of(last_ttc - 16 - word_late, 1),
+                             word_of(last_ttc - 16 - word_late, 0)};
         end
 
         busy_trail <= {busy_trail[0], busy};
@@ -407,6 +448,20 @@ module tb_readout;
     int        flag3_at [int];
     bit        fall_watch    = 1'b0;
     int        fall_first    = 0;
+    realtime   carried_times [$];
+
+    // The frame of a packet taken whole leaves after a wait drawn between
+    // the two limits. The packet is then confirmed, or it is put back at the
+    // head of the queue, with the drops it carried, when an Ethernet reset
+    // or a fall of the link meets it first.
+    event_t    pending_event;
+    bit [7:0]  pending_flags;
+    int        pending_bcr;
+    bit        pending       = 1'b0;
+    int        pending_wait  = 0;
+    int        frame_least   = 2;
+    int        frame_most    = 40;
+    int        resent        = 0;
 
     // The sender takes the dropped count as it pushes header byte 5, which
     // lies after the sink took byte 3 and before it takes byte 5. A drop
@@ -440,8 +495,9 @@ module tb_readout;
                                  least, most));
         if (least != most)
             open_windows++;
+        carried_times.delete();
         repeat (carried)
-            void'(drop_times.pop_front());
+            carried_times.push_back(drop_times.pop_front());
         drops_carried += carried;
         carried_at[e.crossing] = decided ? carried : int'(got);
 
@@ -505,13 +561,23 @@ module tb_readout;
         end
         check(differences == 0, $sformatf("event %0d content, %0d bytes differ", e.number,
                                           differences));
-        packets_checked++;
-        for (int f = 0; f < 4; f++)
-            if (packet[6][f])
-                flags_seen[f]++;
+        pending_event = e;
+        pending_flags = packet[6];
+        pending_bcr   = 0;
         for (int r = 0; r < 3; r++)
             if ({packet[8 + 74 * r], packet[9 + 74 * r]} == 16'd0)
-                bcr_records++;
+                pending_bcr++;
+        pending      = 1'b1;
+        pending_wait = $urandom_range(frame_most, frame_least);
+    endtask
+
+    task automatic confirm_packet();
+        pending = 1'b0;
+        packets_checked++;
+        for (int f = 0; f < 4; f++)
+            if (pending_flags[f])
+                flags_seen[f]++;
+        bcr_records += pending_bcr;
         sent++;
         level_change(-1);
         apply_flush();
@@ -524,17 +590,40 @@ module tb_readout;
         end
     endtask
 
+    task automatic requeue_packet();
+        pending = 1'b0;
+        resent++;
+        expected.push_front(pending_event);
+        drops_carried -= carried_times.size();
+        while (carried_times.size() > 0)
+            drop_times.push_front(carried_times.pop_back());
+    endtask
+
     always @(posedge eth_clk) begin
-        if (ready_hold > 0)
+        utx_sent      <= 1'b0;
+        utx_discarded <= 1'b0;
+        if (ready_hold > 0 || pending)
             utx_ready <= 1'b0;
         else
             utx_ready <= $urandom_range(99) < ready_pct;
         if (!eth_rst && packet.size() > 0)
             check(utx_valid, "utx_valid held from the first byte to the last");
         if (eth_rst) begin
-            if (packet.size() > 0)
+            if (packet.size() > 0 || pending)
                 cut_packets++;
+            if (pending)
+                requeue_packet();
             packet.delete();
+        end else if (pending) begin
+            check(!utx_valid, "no byte offered while a frame waits to leave");
+            if (!link_up) begin
+                utx_discarded <= 1'b1;
+                requeue_packet();
+            end else if (pending_wait == 0) begin
+                utx_sent <= 1'b1;
+                confirm_packet();
+            end else
+                pending_wait--;
         end else if (utx_valid && utx_ready) begin
             if (packet.size() == 0)
                 packet_meta = utx_meta;
@@ -661,8 +750,8 @@ module tb_readout;
         model_number = 0;
         model_ecr    = 0;
         model_lost   = 1'b0;
-        drop_times.delete();
     endtask
+
 
     // Discarded slots are skipped after the packet in progress, one per
     // cycle, and reach the core through the pointer synchronizer
@@ -685,7 +774,7 @@ module tb_readout;
     task automatic drain(input int limit_us);
         int waited;
         waited = 0;
-        while ((expected.size() > 0 || utx_valid) && waited < limit_us) begin
+        while ((expected.size() > 0 || utx_valid || pending) && waited < limit_us) begin
             #1us;
             waited++;
         end
@@ -972,6 +1061,131 @@ module tb_readout;
                 wait_crossing(last_q);
                 drain(2000);
                 check(cut_packets == 1, "one packet cut by the Ethernet reset");
+                check_registers();
+            end
+
+            // A core reset of 60 crossings, then accepts whose windows lie
+            // wholly before it, around its start and end, and after it. The
+            // rows keep their crossings through the hold, and the rows that
+            // the held taps would have written read as not running.
+            "core_hold": begin
+                int hold;
+                plan_base(4000);
+                hold = 1500;
+                burst(hold + 60 + 100, 3);
+                burst(hold + 400 - 20, 3);
+                burst(hold + 400 - 2, 4);
+                burst(hold + 60 + 400 - 2, 4);
+                burst(hold + 60 + 400 + 20, 2);
+                wait_crossing(hold);
+                core_rst <= 1'b1;
+                wait_crossing(hold + 60);
+                core_rst <= 1'b0;
+                wait_crossing(last_q);
+                drain(2000);
+                check(packets_checked == 16 && flags_seen[2] == 7,
+                      $sformatf("16 events, %0d flag crossings not running", flags_seen[2]));
+                check_registers();
+            end
+
+            // Link down from the start: the events wait, BUSY rises and the
+            // accepts beyond 128 slots are dropped. Then a frame waiting to
+            // leave is cut by an Ethernet reset, after which the link stays
+            // down for 20 us, and a fall of the link discards a packet taken
+            // whole. Each packet is sent again in full and counted once.
+            "link": begin
+                int first;
+                int cut_before;
+                int resent_before;
+                plan_base(20000);
+                link_up = 1'b0;
+                for (int i = 0; i < 140; i++)
+                    l1a_at[600 + 5 * i] = 1'b1;
+                wait_crossing(600 + 5 * 140 + 20);
+                check(packets_checked == 0 && !pending && packet.size() == 0
+                      && expected.size() == SLOTS && busy,
+                      $sformatf("link down: %0d packets, %0d events waiting, BUSY %0d",
+                                packets_checked, expected.size(), busy));
+                link_up = 1'b1;
+                drain(2000);
+                check(drops == 12 && carried_by(600) == 12,
+                      $sformatf("12 drops carried by event 0 (%0d)", carried_by(600)));
+
+                frame_least = 300;
+                frame_most  = 300;
+                first = next_ttc + 10;
+                for (int i = 0; i < 6; i++)
+                    l1a_at[first + 50 * i] = 1'b1;
+                while (!pending)
+                    @(posedge eth_clk);
+                repeat (100) @(posedge eth_clk);
+                cut_before    = cut_packets;
+                resent_before = resent;
+                eth_rst <= 1'b1;
+                link_up <= 1'b0;
+                repeat (20) @(posedge eth_clk);
+                eth_rst <= 1'b0;
+                #20us;
+                check(!pending && packet.size() == 0 && expected.size() == 6,
+                      $sformatf("%0d events wait after the Ethernet reset", expected.size()));
+                link_up = 1'b1;
+                drain(1000);
+                check(cut_packets - cut_before == 1 && resent - resent_before == 1,
+                      "one frame cut while it waited, sent again");
+
+                frame_least = 2;
+                frame_most  = 40;
+                l1a_at[next_ttc + 10] = 1'b1;
+                while (!(utx_valid && packet.size() > 100))
+                    @(posedge eth_clk);
+                resent_before = resent;
+                link_up = 1'b0;
+                #10us;
+                check(resent - resent_before == 1 && expected.size() == 1 && !pending,
+                      "packet discarded with the link down waits");
+                link_up = 1'b1;
+                wait_crossing(last_q);
+                drain(1000);
+                check(sent == 135, $sformatf("135 events sent (%0d)", sent));
+                check_registers();
+            end
+
+            // Three rounds: the queue fills while the sender is held on the
+            // first byte of a packet, accepts in every crossing are dropped,
+            // and a readout reset restarts the numbering among the drops, one
+            // core cycle later in each round. The drops counted after the
+            // restart are exactly those of the new numbering.
+            "flush_drops": begin
+                int base;
+                int carried_before;
+                plan_base(10000);
+                for (int k = 0; k < 3; k++) begin
+                    base = 600 + 3000 * k;
+                    ecr_at[base - 10] = 1'b1;
+                    burst(base, 350);
+                    for (int i = 0; i < 6; i++)
+                        l1a_at[base + 1000 + 150 * i] = 1'b1;
+                end
+                for (int k = 0; k < 3; k++) begin
+                    base = 600 + 3000 * k;
+                    carried_before = drops_carried;
+                    ready_hold = 1;
+                    wait_crossing(base + 200);
+                    check(utx_valid && packet.size() == 0, "packet held on its first byte");
+                    while (phase != 0)
+                        @(posedge core_clk);
+                    repeat (k) @(posedge core_clk);
+                    readout_reset();
+                    wait_crossing(base + 400);
+                    ready_hold = 0;
+                    ready_pct  = 100;
+                    wait_crossing(base + 2000);
+                    drain(1000);
+                    check(restart_drops > 100 && drops_carried - carried_before == restart_drops,
+                          $sformatf("round %0d: %0d drops carried after the restart, %0d dropped",
+                                    k, drops_carried - carried_before, restart_drops));
+                end
+                check(drop_times.size() == 0, "every drop carried by a packet");
                 check_registers();
             end
 
