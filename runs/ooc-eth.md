@@ -83,3 +83,22 @@ The destination addresses are therefore copied into registers every cycle, which
 | 3c42681 | Destination addresses copied               | 1,873 | 1,644 |       2,443 |     171.64 |     169.09 |       218.77 |       220.85 |
 
 The last row passes on both seeds, with 2.09 MHz of margin on seed 2. Its worst paths are the header lookup on both seeds (5.83 and 5.91 ns, 4.35 and 4.44 ns of routing), so the margin lost against the first row lies in the mapping of that multiplexer and not in the paths that were cut. Out of context the ready and valid ports have no far end, so the gain on the path to the readout sender can only be seen in the routed image, which was not run again.
+
+## 6 Frame Counts of 7 Bits and the Port 1 Outcome
+
+The stored frame count of the receive side and the taken count of the parser wrapped at 16, so with 16 frames waiting the parser read the buffer as empty. Both counts are now 7 bits wide, and the stored count still crosses to eth_clk as a Gray code. The transmitter now reports for port 1 whether the datagram in its buffer was sent (`utx1_sent`) or discarded (`utx1_discarded`), from two flip-flops, and the unit brings `link_up` out to the readout. The unit was timed again with the same script and seeds as section 1. The figures are given in the following table.
+
+| Commit  | Change                                   | LUT4  | FF    | Packed LUT4 | eth_clk s1 | eth_clk s2 | rgmii_rxc s1 | rgmii_rxc s2 |
+|---------|------------------------------------------|------:|------:|------------:|-----------:|-----------:|-------------:|-------------:|
+| 8729a42 | Before                                   | 1,873 | 1,644 |       2,443 |     171.64 |     169.09 |       218.77 |       220.85 |
+| 94d0023 | 7-bit frame counts, port 1 outcome       | 1,893 | 1,664 |       2,479 |     170.91 |     178.44 |       185.29 |       196.89 |
+
+Both clocks pass on both seeds, and the smallest margin is 3.91 MHz (eth_clk, seed 1). The worst paths are given below.
+
+```
+seed 1  eth_clk    u_parse.offset.Q -> u_parse.field_expect.DI     5.85 ns
+seed 2  eth_clk    u_tx.ahead.Q -> u_tx.header_high.DI             5.60 ns
+seed 1  rgmii_rxc  u_rx.rx_byte.Q -> u_rx.write_ptr.CE             5.40 ns (1.48 logic, 3.92 routing)
+```
+
+The rgmii_rxc figure fell by about 30 MHz on both seeds, but its worst path is the write enable behind the preamble decode, which the change does not touch (section 2 gives the same path at 4.67 ns on seed 2), so the loss lies in the placement. The wider counts were not timed in the routed image, and hold is unchecked as in section 4.

@@ -69,3 +69,27 @@ it. The figures are given in the following table.
 |---------|------------------|------------------|------------:|------:|
 | 6658328 | 178.13 / 179.95  | 177.71 / 181.98  | 2,290       | 4,773 |
 | 7624548 | 179.12 / 178.70  | 184.67 / 175.41  | 2,440       | 4,948 |
+
+## 7 Crossing Strobe, Frame Wait and Restart Total
+
+Three changes were timed with `tb/unit/readout/ooc.sh 1 2`. The row
+pointer now steps on a crossing strobe that runs through a core hold, and
+a crossing whose tap is held writes its rows with fill values. The sender
+starts a packet only while the link is up and frees the slot only on the
+Ethernet unit's report that the frame was sent. A readout reset takes the
+dropped count base from a 24-bit total that the core records at its
+restart. The figures are given in the following table.
+
+| Commit  | core_clk (MHz)   | eth_clk (MHz)    | LUT4  | Carry LUT4 | Packed COMB | FF    |
+|---------|------------------|------------------|------:|-----------:|------------:|------:|
+| 8729a42 | 179.12 / 178.70  | 184.67 / 175.41  | 1,858 |        464 | 2,440       | 4,948 |
+| 94d0023 | 179.37 / 177.02  | 177.78 / 181.82  | 1,865 |        488 | 2,475       | 4,976 |
+
+Both clocks pass on both seeds. The worst core paths are still the
+latency buffer outputs into the derandomizer row (5.57 and 5.65 ns, 4.26
+of them block RAM clock to output). The worst Ethernet paths are the
+flushed-event counter behind `waiting_events` on seed 1 (5.62 ns) and the
+dropped count with its new test for a count below the base on seed 2
+(5.50 ns). Out of context `link_up`, `utx_sent` and `utx_discarded` have
+no far end, and the restart total crosses from core_clk as a quasi-static
+word, which is not timed here.
