@@ -257,6 +257,36 @@ def build(seed):
     c.append("Y 1")
     c.append("Q")
 
+    # ARP requests back to back at line rate, then a datagram. The parser
+    # takes every stored frame, however many wait.
+    arp_reply = ethernet(HOST_MAC, BOARD_MAC, 0x0806, arp(2, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP))
+    for index in range(80):
+        c.append("G -1 %d %s" % (len(request), spaced(request)))
+        cases.count["rx_good"] += 1
+        cases.expect_tx("arp reply %d of a burst" % index, arp_reply, "arp")
+    c.append("Q")
+    frame, outcome = cases.udp_in(cases.data(20), src_port=42000)
+    cases.receive(frame, outcome=outcome)
+    c.append("Q")
+
+    # The same burst behind a datagram held by the stopped consumer: the
+    # requests that fit are answered once it is taken, the rest overflow
+    c.append("Y 2")
+    frame, outcome = cases.udp_in(cases.data(20), src_port=42001)
+    cases.receive(frame, outcome=outcome)
+    room = BUFFER_BYTES - 1 - (len(frame) + 2)
+    for index in range(80):
+        c.append("G -1 %d %s" % (len(request), spaced(request)))
+        if len(request) + 2 <= room:
+            room -= len(request) + 2
+            cases.count["rx_good"] += 1
+            cases.expect_tx("arp reply %d behind a held datagram" % index, arp_reply, "arp")
+        else:
+            cases.count["rx_overflow"] += 1
+    c.append("W 20000")
+    c.append("Y 1")
+    c.append("Q")
+
     # Counters and register errors
     cases.counters()
     cases.read(BASE + 11, error=1)

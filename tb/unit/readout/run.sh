@@ -121,8 +121,8 @@ else
     fail "break_schedule not reported"
 fi
 
-# Words in the tick of the crossing strobe instead of the tick after it
-run break_word_tick +scenario=full +seed=4 +word_tick=0 > /dev/null
+# Words two ticks after the crossing strobe instead of one
+run break_word_tick +scenario=full +seed=4 +word_tick=2 > /dev/null
 if grep -q "word tap outside the tick after the crossing strobe" "$build/logs/break_word_tick.log"; then
     echo "PASS break_word_tick reported by the tick check"
     passed=$((passed + 1))
