@@ -12,6 +12,7 @@ module mmtp_readout
     input  wire                        core_rst,
     input  wire                        core_live,
 
+    input  wire                        tap_cross_stb,
     input  wire                        tap_ttc_stb,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire                        tap_bcr,
@@ -48,11 +49,14 @@ module mmtp_readout
     input  wire                        snapshot_toggle,
     input  wire                        clear_toggle,
 
+    input  wire                        link_up,
     output logic                       utx_valid,
     output logic [7:0]                 utx_data,
     output logic                       utx_last,
     output udp_meta_t                  utx_meta,
     input  wire                        utx_ready,
+    input  wire                        utx_sent,
+    input  wire                        utx_discarded,
 
     input  bus_req_t                   bus_req,
     output bus_rsp_t                   bus_rsp
@@ -83,8 +87,9 @@ module mmtp_readout
     // ------------------------------------------------------------------------
     // Tap registers
     // ------------------------------------------------------------------------
-    // The core holds its taps while its datapath is in reset, and every
-    // strobe it gives is taken, so the rows stay in step with the crossings.
+    // The core holds its taps while its datapath is in reset, but its
+    // crossing strobe runs on, so the rows stay in step with the crossings.
+    logic                       cross_stb_q = 1'b0;
     logic                       ttc_stb_q   = 1'b0;
     logic                       ecr_q;
     logic                       l1a_q;
@@ -99,6 +104,7 @@ module mmtp_readout
     logic [111:0]               words_q;
 
     always_ff @(posedge core_clk) begin
+        cross_stb_q <= tap_cross_stb;
         ttc_stb_q   <= tap_ttc_stb;
         frame_stb_q <= tap_frame_stb;
         word_stb_q  <= tap_word_stb;
@@ -160,21 +166,27 @@ module mmtp_readout
     // ------------------------------------------------------------------------
     // Latency buffer
     // ------------------------------------------------------------------------
-    // Rows follow the TTC taps on a free-running pointer, and row_top is the
-    // row of the newest crossing taken, this cycle's included.
-    logic [ROW_W-1:0]       row_now = '0;
+    // Rows follow the crossing strobe on a free-running pointer, and row_top
+    // is the row of the newest crossing, this cycle's included. The frame
+    // tap comes with the crossing strobe and the word tap a cycle after it.
+    // A crossing whose tap is held fills the row that tap would have written,
+    // with a clear accept mask or with the words on the tap and the trigger
+    // not running, so no row older than a core reset is read as a new one.
+    logic [ROW_W-1:0]       row_now     = '0;
     logic [ROW_W-1:0]       row_top;
     logic [WORD_LAG:0]      run_history = '0;
-    logic [ROW_W-1:0]       read_row = '0;
+    logic                   cross_late  = 1'b0;
+    logic [ROW_W-1:0]       read_row    = '0;
     logic [FRAME_ROW_W-1:0] frame_row;
     logic [WORD_ROW_W-1:0]  word_row;
 
-    assign row_top = row_now + ROW_W'(ttc_stb_q);
+    assign row_top = row_now + ROW_W'(cross_stb_q);
 
     always_ff @(posedge core_clk) begin
-        if (ttc_stb_q) begin
+        cross_late <= cross_stb_q;
+        if (cross_stb_q) begin
             row_now     <= row_top;
-            run_history <= {run_history[WORD_LAG-1:0], running_q};
+            run_history <= {run_history[WORD_LAG-1:0], ttc_stb_q && running_q};
         end
     end
 
@@ -183,9 +195,9 @@ module mmtp_readout
         .DEPTH (1 << ROW_W)
     ) frame_buffer (
         .write_clk    (core_clk),
-        .write_enable (frame_stb_q),
+        .write_enable (frame_stb_q || cross_stb_q),
         .write_addr   (row_top - ROW_W'(FRAME_LAG)),
-        .write_data   ({frame_bc_q, frame_ok_q, frames_q}),
+        .write_data   ({frame_bc_q, frame_stb_q ? frame_ok_q : '0, frames_q}),
         .read_clk     (core_clk),
         .read_addr    (read_row),
         .read_data    (frame_row)
@@ -196,9 +208,9 @@ module mmtp_readout
         .DEPTH (1 << ROW_W)
     ) word_buffer (
         .write_clk    (core_clk),
-        .write_enable (word_stb_q),
+        .write_enable (word_stb_q || cross_late),
         .write_addr   (row_top - ROW_W'(WORD_LAG)),
-        .write_data   ({run_history[WORD_LAG], words_q}),
+        .write_data   ({word_stb_q && run_history[WORD_LAG], words_q}),
         .read_clk     (core_clk),
         .read_addr    (read_row),
         .read_data    (word_row)
@@ -310,9 +322,10 @@ module mmtp_readout
     // an accept is dropped, so the running total crosses to the sender in
     // Gray code. It steps a cycle after the drop, which keeps the slot
     // comparison off its carry chain.
-    logic        dropped    = 1'b0;
-    logic [23:0] drop_total = '0;
-    logic [23:0] drop_gray  = '0;
+    logic        dropped     = 1'b0;
+    logic [23:0] drop_total  = '0;
+    logic [23:0] drop_gray   = '0;
+    logic [23:0] flush_drops = '0;
 
     always_ff @(posedge core_clk) begin
         dropped <= drop;
@@ -320,6 +333,11 @@ module mmtp_readout
             drop_total <= drop_total + 24'd1;
             drop_gray  <= (drop_total + 24'd1) ^ ((drop_total + 24'd1) >> 1);
         end
+
+        // Total of the old numbering, the drop still on its way included,
+        // held for the sender with the readout reset answer
+        if (flush_request)
+            flush_drops <= drop_total + 24'(dropped);
     end
 
     // Record of one crossing in the order of the packet, first byte on top
@@ -503,6 +521,7 @@ module mmtp_readout
         .flush_toggle     (readout_reset_toggle),
         .flush_done       (flush_done),
         .flush_mark       (flush_mark),
+        .flush_drops      (flush_drops),
         .drop_gray        (drop_gray),
         .snapshot_toggle  (snapshot_toggle),
         .snapshot_done    (snapshot_done),
@@ -514,11 +533,14 @@ module mmtp_readout
         .readout_ip       (readout_ip),
         .readout_dst_port (readout_dst_port),
         .readout_src_port (readout_src_port),
+        .link_up          (link_up),
         .utx_valid        (utx_valid),
         .utx_data         (utx_data),
         .utx_last         (utx_last),
         .utx_meta         (utx_meta),
         .utx_ready        (utx_ready),
+        .utx_sent         (utx_sent),
+        .utx_discarded    (utx_discarded),
         .bus_req          (bus_req),
         .bus_rsp          (bus_rsp)
     );
@@ -540,7 +562,7 @@ module mmtp_readout
         else if (ttc_stb_q && settled < 32)
             settled <= settled + 1;
 
-        if (ttc_stb_q)
+        if (cross_stb_q)
             row_bc[row_top] <= bc_q;
 
         if (settled == 32 && frame_stb_q && row_bc[row_top - ROW_W'(FRAME_LAG)] != frame_bc_q)
@@ -551,6 +573,11 @@ module mmtp_readout
                    word_bc_q, row_bc[row_top - ROW_W'(WORD_LAG)]);
         if (settled == 32 && word_stb_q)
             rows_checked <= rows_checked + 1;
+
+        if (settled == 32 && frame_stb_q && !cross_stb_q)
+            $error("mmtp_readout: frame tap outside the tick of the crossing strobe");
+        if (settled == 32 && word_stb_q && !cross_late)
+            $error("mmtp_readout: word tap outside the tick after the crossing strobe");
     end
 
     final
