@@ -69,6 +69,7 @@ class Pattern:
     def __init__(self, case, rows):
         self.rows = rows
         self.accepts = set()
+        self.starts = []
         self.ecrs = set()
         self.actions = []
         self.setup = {}
@@ -108,14 +109,35 @@ class Pattern:
         else:
             raise ReadoutError("unknown readout line %s" % key)
 
-    def bursts(self, first, last, every, count, seed):
-        """Bursts of count accepts in consecutive crossings, starts spread
-        uniformly from every / 2 to 3 every / 2 apart."""
+    def bursts(self, first, last, total, count, seed):
+        """Bursts of count accepts in consecutive crossings between rows
+        first and last, with exponential gaps between them.
+
+        The gaps are scaled so that exactly total bursts fill the rows,
+        which is a Poisson draw of the starts given their number. A gap of
+        zero puts two bursts back to back."""
+        room = last - first - total * count
+        if total < 1 or count < 1 or room < 0:
+            raise ReadoutError("%d bursts of %d accepts do not fit in rows %d to %d" % (total, count, first, last))
         rng = random.Random(seed)
-        row = first
-        while row + count <= last:
+        gaps = [rng.expovariate(1.0) for _ in range(total + 1)]
+        scale = room / sum(gaps)
+
+        place = 0.0
+        for index in range(total):
+            place += gaps[index] * scale
+            row = first + index * count + int(place)
+            self.starts.append(row)
             self.accepts.update(range(row, row + count))
-            row += rng.randint(every // 2, 3 * every // 2)
+
+    def draw(self):
+        """Crossings per accept over the run and the closest burst starts."""
+        figures = {"accepts": len(self.accepts), "crossings_per_accept": self.rows / max(1, len(self.accepts))}
+        if self.starts:
+            spacing = [later - earlier for earlier, later in zip(self.starts, self.starts[1:])]
+            figures.update(bursts=len(self.starts), first_start=self.starts[0], last_start=self.starts[-1],
+                           closest_starts=min(spacing, default=0), widest_starts=max(spacing, default=0))
+        return figures
 
 
 # ----------------------------------------------------------------------------
@@ -210,9 +232,16 @@ def prepare(case, out, rows):
     client, requests = schedule(pattern, driver, case.preroll)
     driver.write(out, os.path.abspath(table_dir))
 
+    draw = pattern.draw()
     plan = {"preroll": case.preroll, "rows": rows, "client_port": client.port, "requests": requests,
-            "accepts": sorted(pattern.accepts), "ecrs": sorted(pattern.ecrs), "expect": pattern.expect}
+            "accepts": sorted(pattern.accepts), "ecrs": sorted(pattern.ecrs), "expect": pattern.expect,
+            "draw": draw}
     with open(os.path.join(out, "readout_plan.json"), "w") as handle:
         json.dump(plan, handle, indent=1)
-    return "%d accepts, %d ECRs, %d register requests" % (len(pattern.accepts), len(pattern.ecrs),
-                                                          len(requests))
+
+    summary = "%d accepts, %d ECRs, %d register requests, %.1f crossings per accept" % (
+        len(pattern.accepts), len(pattern.ecrs), len(requests), draw["crossings_per_accept"])
+    if pattern.starts:
+        summary += ", %d bursts starting at rows %d to %d, %d to %d crossings apart" % (
+            draw["bursts"], draw["first_start"], draw["last_start"], draw["closest_starts"], draw["widest_starts"])
+    return summary

@@ -909,6 +909,11 @@ class ReadoutRun:
                       "closest_packets_us %.3f" % (min(gaps) / 1e6 if gaps else 0.0),
                       "busy_rises %d" % self.stats.get("busy_rises", 0),
                       "max_level %d %d" % self.stats.get("max_level", (0, 0))]
+        draw = self.plan.get("draw", {})
+        if "crossings_per_accept" in draw:
+            lines.append("crossings_per_accept %.1f" % draw["crossings_per_accept"])
+        if "bursts" in draw:
+            lines += ["bursts %d" % draw["bursts"], "closest_burst_starts %d" % draw["closest_starts"]]
         with open(os.path.join(self.folder, "readout_report.txt"), "w") as handle:
             handle.write("\n".join(lines) + "\n")
         print("  readout: " + ", ".join(lines))
