@@ -133,9 +133,10 @@ class Pattern:
     def draw(self):
         """Crossings per accept over the run and the closest burst starts."""
         figures = {"accepts": len(self.accepts), "crossings_per_accept": self.rows / max(1, len(self.accepts))}
-        if self.starts:
-            spacing = [later - earlier for earlier, later in zip(self.starts, self.starts[1:])]
-            figures.update(bursts=len(self.starts), first_start=self.starts[0], last_start=self.starts[-1],
+        starts = sorted(self.starts)
+        if starts:
+            spacing = [later - earlier for earlier, later in zip(starts, starts[1:])]
+            figures.update(bursts=len(starts), first_start=starts[0], last_start=starts[-1],
                            closest_starts=min(spacing, default=0), widest_starts=max(spacing, default=0))
         return figures
 
