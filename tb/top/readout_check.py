@@ -531,7 +531,7 @@ class ReadoutRun:
             busy.times = [time for time, _ in points]
             busy.values = [value for _, value in points]
             print("  injected: BUSY %d for one crossing at %.3f us" % (1 - level, middle / 1e6))
-        if "busy-low" in self.inject:
+        if "busy-low" in self.inject and any(busy.values):
             busy.times, busy.values = busy.times[:1], [0]
             print("  injected: BUSY low throughout")
 
