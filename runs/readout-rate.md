@@ -148,7 +148,25 @@ section 14.6). The figures are compared in the following table.
 | Burst of eight                          | 18.9 us             | 33.1 us       |
 | Link load                               | 24% at 1 per 400    | 25.2% at 1 per 396.8 |
 
-## 7 Not Checked
+## 7 Injected Faults
+
+tb/top/run_readout_breaks.sh ran the checker on this run once per fault.
+Each of the 20 faults that changes something in this run made its checks
+fail, 23 pairs of fault and check in all. Three were skipped, because the
+run has no drop and no BUSY change (drop-clear, busy-late and busy-low).
+The script ended with
+
+    23 passed, 0 failed
+
+On the draw of seed 1206, busy-low failed the BUSY pin, flag bit 3 and
+counter checks, and busy-late failed the BUSY pin check. Each checker run
+takes about 2.4 minutes. Some faults were run two at a time beside the
+script, and one of them (busy-late) ended in the model expectation with an
+error, because the checker writes into the run folder. It was run again
+alone and was skipped as above, and the clean check was run again after
+all faults, with the checker of commit b6d7251, and passed 36 of 36.
+
+## 8 Not Checked
 
 The pass of the case holds for its own draw only, one event below BUSY,
 and the draw of seed 1206 asserts BUSY. The extra draws were run from case
