@@ -117,7 +117,7 @@ coverage:
 	TB_COVERAGE=1 TB_BUILD=$(BUILD)/tb_coverage tb/top/run_all.sh || true
 	$(PYTHON) scripts/coverage.py $(BUILD)/tb_coverage
 
-release: test model pnr smoke coverage
+release: test model pnr smoke coverage readout-rate
 	tb/top/run_all.sh --long
 
 # Readout at one accept per 400 crossings in bursts of eight, full occupancy
