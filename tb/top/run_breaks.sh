@@ -132,9 +132,9 @@ for entry in "${rx_breaks[@]}"; do
 done
 
 # Smoke checker with an unknown output, on whichever smoke run exists
-smoke=$out/smoke/rtl
+smoke=$out/smoke/rtl/sim
 if [ ! -f "$smoke/tb.log" ]; then
-    smoke=$out/smoke/netlist
+    smoke=$out/smoke/netlist/sim
 fi
 if [ -f "$smoke/tb.log" ]; then
     python3 tb/top/check_top.py tracks --run "$smoke" --smoke --inject unknown-output > "$out/breaks/smoke.log" 2>&1
