@@ -12,3 +12,6 @@ lint_off -rule UNUSEDPARAM -file "*rtl/mmtp_pkg.sv"
 // The IOLOGIC reset pin is asynchronous in the primitive, while the fabric
 // takes the same sclk-synchronous reset synchronously.
 lint_off -rule SYNCASYNCNET -file "*rtl/mmtp_plane_rx.sv" -lines 20
+
+// Flip-flops without a reset start from the value of their declaration
+lint_off -rule PROCASSINIT -file "*rtl/*"

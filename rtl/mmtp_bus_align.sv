@@ -14,7 +14,7 @@ module mmtp_bus_align
     /* verilator lint_off UNUSEDSIGNAL */
     input  bus_req_t                   req,
     /* verilator lint_on UNUSEDSIGNAL */
-    output bus_rsp_t                   rsp,
+    output bus_rsp_t                   rsp = '0,
 
     // Link monitor copies, core domain
     input  wire  [NPLANE-1:0]          aligned,
@@ -51,15 +51,15 @@ module mmtp_bus_align
     // plane in a register of its own, then the planes of each side, then
     // the answer, so no cycle holds more than a short select and half the
     // die. The request decodes to one-hot selects first.
-    logic              taken;
-    logic              mapped;
-    logic [2:0]        word_select;
-    logic [NPLANE-1:0] plane_select;
-    logic [1:0]        pending;
-    logic [1:0]        pending_mapped;
-    logic [31:0]       plane_word [NPLANE];
+    logic              taken               = '0;
+    logic              mapped              = '0;
+    logic [2:0]        word_select         = '0;
+    logic [NPLANE-1:0] plane_select        = '0;
+    logic [1:0]        pending             = '0;
+    logic [1:0]        pending_mapped      = '0;
+    logic [31:0]       plane_word [NPLANE] = '{default: '0};
     logic [31:0]       side_any   [SIDES];
-    logic [31:0]       side_word  [SIDES];
+    logic [31:0]       side_word  [SIDES]  = '{default: '0};
 
     always_ff @(posedge clk) begin
         taken        <= req.req && !rst;

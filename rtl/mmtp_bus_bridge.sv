@@ -13,13 +13,13 @@ module mmtp_bus_bridge
     input  wire       clk,
     input  wire       rst,
     input  bus_req_t  req,
-    output bus_rsp_t  rsp,
+    output bus_rsp_t  rsp = '0,
 
     // Far side, master
     input  wire       far_clk,
     input  wire       far_rst,
     input  wire       far_down,
-    output bus_req_t  far_req,
+    output bus_req_t  far_req = '0,
     input  bus_rsp_t  far_rsp
 );
 
@@ -42,21 +42,21 @@ module mmtp_bus_bridge
     logic answer_seen;
 
     // Held fields, stable while the request is open
-    logic        held_write;
-    logic [23:0] held_addr;
-    logic [31:0] held_wdata;
-    logic        answer_err;
-    logic [31:0] answer_data;
+    logic        held_write  = '0;
+    logic [23:0] held_addr   = '0;
+    logic [31:0] held_wdata  = '0;
+    logic        answer_err  = 1'b0;
+    logic [31:0] answer_data = '0;
 
     // ------------------------------------------------------------------------
     // Ethernet side
     // ------------------------------------------------------------------------
     logic down_seen;
     logic ready_seen;
-    logic far_ready;
+    logic far_ready = '0;
     logic down;
     logic open;
-    logic owed;
+    logic owed      = '0;
 
     mmtp_sync_bit #(.WIDTH(1), .STAGES(STAGES), .RESET_VALUE(1'b1)) down_sync (
         .clk (clk),
@@ -123,7 +123,7 @@ module mmtp_bus_bridge
     // ------------------------------------------------------------------------
     // Far side
     // ------------------------------------------------------------------------
-    logic busy;
+    logic busy = '0;
 
     mmtp_sync_bit #(.WIDTH(1), .STAGES(STAGES)) request_sync (
         .clk (far_clk),

@@ -19,20 +19,20 @@ module mmtp_core_bus
 
     // From the core bridge
     input  bus_req_t    req,
-    output bus_rsp_t    rsp,
+    output bus_rsp_t    rsp = '0,
 
     // Core tables
-    output table_wr_t   table_wr,
-    output table_rd_t   table_rd,
+    output table_wr_t   table_wr = '0,
+    output table_rd_t   table_rd = '0,
     input  logic [31:0] table_rdata,
     input  logic        table_rvalid,
 
     // Monitor target
-    output bus_req_t    monitor_req,
+    output bus_req_t    monitor_req = '0,
     input  bus_rsp_t    monitor_rsp,
 
     // Receiver alignment target
-    output bus_req_t    align_req,
+    output bus_req_t    align_req = '0,
     input  bus_rsp_t    align_rsp
 );
 
@@ -54,10 +54,10 @@ module mmtp_core_bus
         return (addr & mask) == base;
     endfunction
 
-    bus_req_t taken;
-    logic     to_table;
-    logic     to_monitor;
-    logic     to_align;
+    bus_req_t taken      = '0;
+    logic     to_table   = '0;
+    logic     to_monitor = '0;
+    logic     to_align   = '0;
 
     always_ff @(posedge clk) begin
         taken      <= req;
@@ -81,12 +81,12 @@ module mmtp_core_bus
     // The tables sit in every corner of the core, so their strobes leave
     // through one more register and their read data enter through one.
     // The monitor and alignment answers are registered as they enter.
-    table_wr_t   write_out;
-    table_rd_t   read_out;
-    logic        table_valid;
-    logic [31:0] table_data;
-    bus_rsp_t    monitor_answer;
-    bus_rsp_t    align_answer;
+    table_wr_t   write_out      = '0;
+    table_rd_t   read_out       = '0;
+    logic        table_valid    = '0;
+    logic [31:0] table_data     = '0;
+    bus_rsp_t    monitor_answer = '0;
+    bus_rsp_t    align_answer   = '0;
 
     always_ff @(posedge clk) begin
         table_wr       <= write_out;
@@ -122,9 +122,9 @@ module mmtp_core_bus
         S_ALIGN
     } state_t;
 
-    state_t     state;
-    logic [4:0] wait_count;
-    logic       lost;
+    state_t     state      = S_IDLE;
+    logic [4:0] wait_count = '0;
+    logic       lost       = '0;
 
     always_ff @(posedge clk) begin
         rsp             <= '0;

@@ -15,7 +15,7 @@ module mmtp_bus_fabric
 
     // Master, register protocol engine
     input  bus_req_t  req,
-    output bus_rsp_t  rsp,
+    output bus_rsp_t  rsp = '0,
 
     // Targets in the Ethernet domain
     output bus_req_t  regs_req,
@@ -93,15 +93,15 @@ module mmtp_bus_fabric
     // may have lost the request for good.
     logic [TARGETS-1:0]  hit;
     logic [TARGETS-1:0]  forward;
-    logic                taken;
-    logic [TARGETS-1:0]  taken_hit;
-    logic                busy;
-    logic [TARGETS-1:0]  selected;
-    logic [TIMER_W-1:0]  timer;
+    logic                taken     = '0;
+    logic [TARGETS-1:0]  taken_hit = '0;
+    logic                busy      = '0;
+    logic [TARGETS-1:0]  selected  = '0;
+    logic [TIMER_W-1:0]  timer     = '0;
     logic                expired;
-    logic [TARGETS-1:0]  stale;
+    logic [TARGETS-1:0]  stale     = '0;
     logic [TARGETS-1:0]  stale_set;
-    logic [STALE_W-1:0]  stale_age;
+    logic [STALE_W-1:0]  stale_age = '0;
     logic [TARGETS-1:0]  late;
 
     assign hit     = decode(req.addr);
@@ -132,14 +132,14 @@ module mmtp_bus_fabric
     assign rsp_of[T_TX]      = tx_rsp;
 
     for (genvar t = 0; t < TARGETS; t++) begin : g_port
-        logic             send;
-        logic             send_write;
-        logic [23:0]      send_addr;
-        logic [31:0]      send_wdata;
-        logic [REQ_W-1:0] port;
-        logic             done;
-        logic             err;
-        logic [31:0]      rdata;
+        logic             send       = '0;
+        logic             send_write = '0;
+        logic [23:0]      send_addr  = '0;
+        logic [31:0]      send_wdata = '0;
+        logic [REQ_W-1:0] port       = '0;
+        logic             done       = '0;
+        logic             err        = '0;
+        logic [31:0]      rdata      = '0;
 
         always_ff @(posedge clk) begin
             if (req.req && hit[t]) begin

@@ -14,7 +14,7 @@ module mmtp_bus_tx_status
     /* verilator lint_off UNUSEDSIGNAL */
     input  bus_req_t    req,
     /* verilator lint_on UNUSEDSIGNAL */
-    output bus_rsp_t    rsp,
+    output bus_rsp_t    rsp = '0,
 
     // From mmtp_link_tx, transmit domain
     input  wire  [4:0]  tx_status
@@ -29,10 +29,10 @@ module mmtp_bus_tx_status
     // the transmitter sits at its pins. A restart asserts the transmitter's
     // own reset with the divider stopped, so the first edges after it show
     // the reset already high. The transmit hold resets this count as well.
-    logic [4:0]  status;
+    logic [4:0]  status          = '0;
     logic        restarting;
-    logic        restarting_last;
-    logic [15:0] restarts;
+    logic        restarting_last = 1'b1;
+    logic [15:0] restarts        = '0;
 
     always_ff @(posedge clk)
         status <= tx_status;
@@ -53,9 +53,9 @@ module mmtp_bus_tx_status
     // ------------------------------------------------------------------------
     // Words
     // ------------------------------------------------------------------------
-    logic taken;
-    logic mapped;
-    logic second;
+    logic taken  = '0;
+    logic mapped = '0;
+    logic second = '0;
 
     always_ff @(posedge clk) begin
         taken  <= req.req && !rst;

@@ -15,8 +15,8 @@ module mmtp_cand_select
     input  wire fit_t               fit_in [NQUARTER],
 
     output logic [1:0]              out_phase,
-    output logic [11:0]             out_bc,
-    output logic [FRAME_W-1:0]      word   [2]
+    output logic [11:0]             out_bc     = '0,
+    output logic [FRAME_W-1:0]      word   [2] = '{default: IDLE_WORD}
 );
 
     localparam int LATENCY = 6;
@@ -59,9 +59,9 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Phase and crossing number
     // ------------------------------------------------------------------------
-    logic [1:0]  phase_pipe [1:LATENCY];
-    logic [11:0] entry_bc;
-    logic [11:0] bc_hold;
+    logic [1:0]  phase_pipe [1:LATENCY] = '{default: '0};
+    logic [11:0] entry_bc               = '0;
+    logic [11:0] bc_hold                = '0;
 
     always_ff @(posedge clk) begin
         phase_pipe[1] <= in_phase;
@@ -81,8 +81,8 @@ module mmtp_cand_select
     // total even for equal keys of invalid fits. Entries are copied to a
     // local before a field is used, because Icarus cannot select a field of
     // an array element.
-    entry_t entry [NQUARTER];
-    logic   beats [NQUARTER][NQUARTER];
+    entry_t entry [NQUARTER]           = '{default: '0};
+    logic   beats [NQUARTER][NQUARTER] = '{NQUARTER{'{NQUARTER{1'b0}}}};
 
     always_ff @(posedge clk) begin
         logic [KEY_W-1:0] key [NQUARTER];
@@ -106,8 +106,8 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Best two of the four fits of one tick
     // ------------------------------------------------------------------------
-    entry_t     pair      [2];
-    logic [1:0] pair_phase;
+    entry_t     pair      [2] = '{default: '0};
+    logic [1:0] pair_phase    = '0;
 
     always_ff @(posedge clk) begin
         logic [1:0] rank [NQUARTER];
@@ -131,9 +131,9 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Merge into the crossing's best two
     // ------------------------------------------------------------------------
-    entry_t      best [2];
-    logic        best_done;
-    logic [11:0] best_bc;
+    entry_t      best [2]  = '{default: '0};
+    logic        best_done = '0;
+    logic [11:0] best_bc   = '0;
 
     always_ff @(posedge clk) begin
         entry_t first, second, top, next;

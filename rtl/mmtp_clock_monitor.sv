@@ -15,15 +15,15 @@ module mmtp_clock_monitor #(
     input  wire  bc_clk,
 
     output logic por,
-    output logic ref_local,
-    output logic clock_lost,
-    output logic bc_present,
+    output logic ref_local  = '0,
+    output logic clock_lost = '0,
+    output logic bc_present = '0,
     output logic switching,
     output logic [3:0] loss_gray,
 
     // Transmitter stop before a switch
     input  wire  tx_stopped,
-    output logic tx_stop
+    output logic tx_stop = '0
 );
 
     localparam int WINDOW_W = $clog2(WINDOW_CYCLES);
@@ -59,7 +59,7 @@ module mmtp_clock_monitor #(
 
     logic [7:0] gray_seen;
     logic [7:0] edges_now;
-    logic [7:0] edges_start;
+    logic [7:0] edges_start = '0;
     logic [7:0] edges;
 
     mmtp_sync_bit #(.WIDTH(8), .STAGES(2)) gray_sync (
@@ -79,7 +79,7 @@ module mmtp_clock_monitor #(
     // ------------------------------------------------------------------------
     // Windows
     // ------------------------------------------------------------------------
-    logic [WINDOW_W-1:0] window_cycle;
+    logic [WINDOW_W-1:0] window_cycle = '0;
     logic                window_end;
     logic                window_good;
 
@@ -120,11 +120,11 @@ module mmtp_clock_monitor #(
     // when its clock has gone with the reference.
     localparam int STOP_W = $clog2(STOP_WAIT + 1);
 
-    logic [RETURN_W-1:0] good_run;
-    logic [HOLD_W-1:0]   hold_count;
-    logic                switch_now;
-    logic                pending;
-    logic [STOP_W-1:0]   stop_age;
+    logic [RETURN_W-1:0] good_run   = '0;
+    logic [HOLD_W-1:0]   hold_count = HOLD_W'(SWITCH_HOLD);
+    logic                switch_now = '0;
+    logic                pending    = '0;
+    logic [STOP_W-1:0]   stop_age   = '0;
     logic                stopped_seen;
     logic                stop_done;
 

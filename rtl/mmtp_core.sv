@@ -49,21 +49,21 @@ module mmtp_core
     // Transmitter
     output logic         tx_marker,
     output logic [2:0]   tx_count,
-    output logic         out_we,
-    output logic [2:0]   out_addr,
-    output logic [111:0] out_words,
+    output logic         out_we    = '0,
+    output logic [2:0]   out_addr  = '0,
+    output logic [111:0] out_words = {IDLE_WORD, IDLE_WORD},
 
     // Status
     output logic         trigger_running,
     output logic         datapath_live,
 
     // Timing inputs, sampled with BCR
-    output logic         tap_ttc_stb,
-    output logic         tap_bcr,
-    output logic         tap_ecr,
-    output logic         tap_l1a,
-    output logic [11:0]  tap_bc,
-    output logic         tap_running,
+    output logic         tap_ttc_stb = '0,
+    output logic         tap_bcr     = '0,
+    output logic         tap_ecr     = '0,
+    output logic         tap_l1a     = '0,
+    output logic [11:0]  tap_bc      = '0,
+    output logic         tap_running = '0,
 
     // Accepted frames, once per crossing
     output logic                        tap_frame_stb,
@@ -73,7 +73,7 @@ module mmtp_core
 
     // Output words as written to the transmit buffer, once per crossing
     output logic         tap_word_stb,
-    output logic [11:0]  tap_word_bc,
+    output logic [11:0]  tap_word_bc = '0,
     output logic [111:0] tap_words,
 
     // Monitoring
@@ -151,7 +151,7 @@ module mmtp_core
     /* verilator lint_on PROCASSINIT */
     logic       strobe_rise;
     logic [1:0] phase_next;
-    logic       phase_found;
+    logic       phase_found = '0;
 
     always_ff @(posedge strobe)
         strobe_toggle <= !strobe_toggle;
@@ -179,7 +179,7 @@ module mmtp_core
     end
 
     // The datapath starts at the first crossing edge after the phase is known
-    logic live_rst;
+    logic live_rst = 1'b1;
 
     (* keep *) always_ff @(posedge clk) begin
         if (rst || !phase_found)
@@ -195,14 +195,14 @@ module mmtp_core
     // which are copies of live_rst and of the phase with the same D logic.
     // They are kept, because synthesis would otherwise merge the copies and
     // the logic behind them into one LUT driving units across the die.
-    logic [NPLANE-1:0]   live_plane;
-    logic [NPLANE-1:0]   live_translate;
-    logic [NQUARTER-1:0] live_fit;
-    logic                live_finder;
-    logic                live_store;
-    logic                live_select;
-    logic                live_tap;
-    logic                live_status;
+    logic [NPLANE-1:0]   live_plane     = '1;
+    logic [NPLANE-1:0]   live_translate = '1;
+    logic [NQUARTER-1:0] live_fit       = '1;
+    logic                live_finder    = 1'b1;
+    logic                live_store     = 1'b1;
+    logic                live_select    = 1'b1;
+    logic                live_tap       = 1'b1;
+    logic                live_status    = 1'b1;
     logic [1:0]          phase_plane [NPLANE];
 
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane_copy
@@ -269,16 +269,16 @@ module mmtp_core
     localparam int FIT_DELAY  = ROAD_DELAY + FITTER_LATENCY;
 
     logic [1:0] phase_line [FIT_DELAY];
-    logic [1:0] phase_finder;
-    logic [1:0] phase_store;
+    logic [1:0] phase_finder  = '0;
+    logic [1:0] phase_store   = '0;
     logic [1:0] phase_fit [NQUARTER];
-    logic [1:0] phase_select;
-    logic [1:0] phase_monitor;
+    logic [1:0] phase_select  = '0;
+    logic [1:0] phase_monitor = '0;
 
     assign phase_line[0] = phase;
 
     for (genvar k = 1; k < FIT_DELAY; k++) begin : g_phase_line
-        (* keep *) logic [1:0] stage;
+        (* keep *) logic [1:0] stage = '0;
 
         (* keep *) always_ff @(posedge clk)
             stage <= phase_line[k - 1];
@@ -296,7 +296,7 @@ module mmtp_core
     // The copy is declared in the generate block, because synthesis turns a
     // register array into memory and drops the keep
     for (genvar q = 0; q < NQUARTER; q++) begin : g_fit_phase
-        (* keep *) logic [1:0] phase_copy;
+        (* keep *) logic [1:0] phase_copy = '0;
 
         (* keep *) always_ff @(posedge clk)
             phase_copy <= phase_line[ROAD_DELAY - 1];
@@ -320,10 +320,10 @@ module mmtp_core
     // ------------------------------------------------------------------------
     // BCR, sampled by the edge that starts tick 1
     // ------------------------------------------------------------------------
-    (* async_reg = "true" *) logic bcr_meta;
-    (* async_reg = "true" *) logic bcr_sync;
-    (* async_reg = "true" *) logic [1:0] ttc_meta;
-    (* async_reg = "true" *) logic [1:0] ttc_sync;
+    (* async_reg = "true" *) logic bcr_meta       = '0;
+    (* async_reg = "true" *) logic bcr_sync       = '0;
+    (* async_reg = "true" *) logic [1:0] ttc_meta = '0;
+    (* async_reg = "true" *) logic [1:0] ttc_sync = '0;
 
     always_ff @(posedge clk) begin
         bcr_meta <= ttc_bcr;
@@ -338,9 +338,9 @@ module mmtp_core
     // Entry i of the line holds the number and trigger state of crossing
     // c - 1 - i during crossing c. Buffers are read at numbers from this line
     // only.
-    logic [11:0] number_line [HISTORY];
-    logic        run_line    [HISTORY];
-    logic        running;
+    logic [11:0] number_line [HISTORY] = '{default: '0};
+    logic        run_line    [HISTORY] = '{default: '0};
+    logic        running               = '0;
     logic        run_now;
 
     always_comb begin

@@ -57,7 +57,7 @@ module mmtp_eth
 
     // Register target
     input  bus_req_t    bus_req,
-    output bus_rsp_t    bus_rsp,
+    output bus_rsp_t    bus_rsp = '0,
     input  logic        snapshot_toggle,
     input  logic        clear_toggle
 );
@@ -74,12 +74,12 @@ module mmtp_eth
     logic        interrupt;
     logic        mdio_drive;
     logic        mdio_out;
-    logic [4:0]  phy_addr;
-    logic        restart;
-    logic        access_start;
-    logic        access_write;
-    logic [4:0]  access_reg;
-    logic [15:0] access_data;
+    logic [4:0]  phy_addr     = 5'd1;
+    logic        restart      = '0;
+    logic        access_start = '0;
+    logic        access_write = '0;
+    logic [4:0]  access_reg   = '0;
+    logic [15:0] access_data  = '0;
     logic        access_busy;
     logic [15:0] access_result;
 
@@ -283,33 +283,33 @@ module mmtp_eth
     // two cycles, and adds the events held for each. A snapshot or clear
     // applies to the next NCOUNTER visits, so it is complete 27 cycles after
     // its pulse. A reset starts with a clear, because the RAM has no reset.
-    logic        second;
-    logic [3:0]  index;
-    logic [3:0]  index_add;
-    logic [3:0]  index_copy;
-    logic [1:0]  held  [NCOUNTER];
-    logic [1:0]  taken;
-    logic [31:0] loaded;
-    logic [31:0] total;
-    logic [3:0]  snap_left;
-    logic [3:0]  clear_left;
-    logic        snap_load;
-    logic        clear_load;
-    logic        snap_add;
-    logic        snap_copy;
-    logic        load_valid;
-    logic        add_valid;
+    logic        second           = '0;
+    logic [3:0]  index            = '0;
+    logic [3:0]  index_add        = '0;
+    logic [3:0]  index_copy       = '0;
+    logic [1:0]  held  [NCOUNTER] = '{default: '0};
+    logic [1:0]  taken            = '0;
+    logic [31:0] loaded           = '0;
+    logic [31:0] total            = '0;
+    logic [3:0]  snap_left        = '0;
+    logic [3:0]  clear_left       = 4'(NCOUNTER);
+    logic        snap_load        = '0;
+    logic        clear_load       = '0;
+    logic        snap_add         = '0;
+    logic        snap_copy        = '0;
+    logic        load_valid       = '0;
+    logic        add_valid        = '0;
     logic        copy_busy;
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counter_ram [32];
 
-    logic        ram_write;
-    logic [4:0]  ram_write_addr;
-    logic [31:0] ram_write_data;
+    logic        ram_write      = '0;
+    logic [4:0]  ram_write_addr = '0;
+    logic [31:0] ram_write_data = '0;
     logic [4:0]  ram_read_addr;
-    logic [31:0] ram_q;
-    logic        read_waiting;
-    logic [3:0]  read_word;
+    logic [31:0] ram_q          = '0;
+    logic        read_waiting   = '0;
+    logic [3:0]  read_word      = '0;
 
     assign ram_read_addr = second ? {1'b1, read_word} : {1'b0, index};
     assign copy_busy     = snap_left != '0 || clear_left != '0 || snap_load || snap_add || snap_copy;
@@ -403,9 +403,9 @@ module mmtp_eth
 
     logic [4:0]  word;
     logic        in_range;
-    logic        read_issued;
-    logic        read_loaded;
-    logic [31:0] read_value;
+    logic        read_issued = '0;
+    logic        read_loaded = '0;
+    logic [31:0] read_value  = '0;
 
     assign word     = bus_req.addr[4:0];
     assign in_range = bus_req.addr[23:5] == 19'(24'h000320 >> 5);

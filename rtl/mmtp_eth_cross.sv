@@ -20,10 +20,10 @@ module mmtp_eth_gray #(
 
     input  wire              dst_clk,
     input  wire              dst_rst,
-    output logic [WIDTH-1:0] dst_count
+    output logic [WIDTH-1:0] dst_count = '0
 );
 
-    logic [WIDTH-1:0] gray;
+    logic [WIDTH-1:0] gray = '0;
     logic [WIDTH-1:0] synced;
 
     always_ff @(posedge src_clk) begin
@@ -65,12 +65,12 @@ module mmtp_eth_events #(
 
     input  wire  dst_clk,
     input  wire  dst_rst,
-    output logic pulse
+    output logic pulse = '0
 );
 
-    logic [WIDTH-1:0] count;
+    logic [WIDTH-1:0] count = '0;
     logic [WIDTH-1:0] crossed;
-    logic [WIDTH-1:0] seen;
+    logic [WIDTH-1:0] seen  = '0;
 
     always_ff @(posedge src_clk) begin
         if (src_rst)

@@ -13,10 +13,10 @@ module mmtp_eth_mdio #(
     input  wire         rst,
 
     // PHY pins
-    output logic        phy_reset_n,
-    output logic        phy_mdc,
-    output logic        mdio_drive,
-    output logic        mdio_out,
+    output logic        phy_reset_n = '0,
+    output logic        phy_mdc     = '0,
+    output logic        mdio_drive  = '0,
+    output logic        mdio_out    = 1'b1,
     input  wire         mdio_in,
     input  wire         phy_int_n,
 
@@ -28,13 +28,13 @@ module mmtp_eth_mdio #(
     input  logic [4:0]  access_reg,
     input  logic [15:0] access_data,
     output logic        access_busy,
-    output logic [15:0] access_result,
+    output logic [15:0] access_result = '0,
 
     // Link state
-    output logic        configured,
-    output logic [15:0] basic_status,
-    output logic        partner_1000,
-    output logic        link_1000,
+    output logic        configured   = '0,
+    output logic [15:0] basic_status = '0,
+    output logic        partner_1000 = '0,
+    output logic        link_1000    = '0,
     output logic        interrupt
 );
 
@@ -43,8 +43,8 @@ module mmtp_eth_mdio #(
     // ------------------------------------------------------------------------
     localparam int WAIT_W = $clog2(RESET_CYCLES + WAKE_CYCLES + 1);
 
-    logic [WAIT_W-1:0] wait_count;
-    logic              waking;
+    logic [WAIT_W-1:0] wait_count = '0;
+    logic              waking     = 1'b1;
 
     always_ff @(posedge clk) begin
         if (rst || restart) begin
@@ -87,14 +87,14 @@ module mmtp_eth_mdio #(
     logic              frame_write;
     logic [4:0]        frame_reg;
     logic [15:0]       frame_data;
-    logic              frame_busy;
-    logic              frame_done;
-    logic [HALF_W-1:0] half_count;
-    logic              high_half;
-    logic [5:0]        bit_index;
-    logic [63:0]       shift;
-    logic              reading;
-    logic [15:0]       frame_result;
+    logic              frame_busy   = '0;
+    logic              frame_done   = '0;
+    logic [HALF_W-1:0] half_count   = '0;
+    logic              high_half    = '0;
+    logic [5:0]        bit_index    = '0;
+    logic [63:0]       shift        = '0;
+    logic              reading      = '0;
+    logic [15:0]       frame_result = '0;
 
     always_ff @(posedge clk) begin
         frame_done <= 1'b0;
@@ -152,13 +152,13 @@ module mmtp_eth_mdio #(
         S_WAIT, S_CONTROL_1000, S_ADVERTISE, S_RESTART, S_POLL_STATUS, S_POLL_1000, S_ACCESS
     } step_t;
 
-    step_t       step;
-    logic        step_issued;
-    logic        access_pending;
-    logic        pending_write;
-    logic [4:0]  pending_reg;
-    logic [15:0] pending_data;
-    logic        polled;
+    step_t       step           = S_WAIT;
+    logic        step_issued    = '0;
+    logic        access_pending = '0;
+    logic        pending_write  = '0;
+    logic [4:0]  pending_reg    = '0;
+    logic [15:0] pending_data   = '0;
+    logic        polled         = '0;
 
     always_comb begin
         frame_write = 1'b0;

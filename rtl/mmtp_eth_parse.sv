@@ -19,32 +19,32 @@ module mmtp_eth_parse
     output logic [ADDR_W-1:0] read_addr,
     input  logic [7:0]        read_data,
     input  logic [3:0]        frame_count,
-    output logic [ADDR_W-1:0] release_ptr,
+    output logic [ADDR_W-1:0] release_ptr = '0,
 
     // Datagrams to the protocol engine
-    output logic              urx_valid,
-    output logic [7:0]        urx_data,
-    output logic              urx_last,
+    output logic              urx_valid = '0,
+    output logic [7:0]        urx_data  = '0,
+    output logic              urx_last  = '0,
     output udp_meta_t         urx_meta,
     input  logic              urx_ready,
 
     // Replies to the transmitter
-    output logic              reply_valid,
-    output logic              reply_arp,
+    output logic              reply_valid    = '0,
+    output logic              reply_arp      = '0,
     output logic [47:0]       reply_mac,
     output logic [31:0]       reply_ip,
     output logic [15:0]       reply_length,
-    output logic [15:0]       reply_checksum,
+    output logic [15:0]       reply_checksum = '0,
     output logic [7:0]        reply_data,
     input  logic              reply_take,
     input  logic              reply_done,
 
     // Events
-    output logic              frame_good,
-    output logic              frame_dropped,
-    output logic              udp_delivered,
-    output logic              udp_dropped,
-    output logic              ip_dropped
+    output logic              frame_good    = '0,
+    output logic              frame_dropped = '0,
+    output logic              udp_delivered = '0,
+    output logic              udp_dropped   = '0,
+    output logic              ip_dropped    = '0
 );
 
     typedef enum logic [3:0] {
@@ -52,7 +52,7 @@ module mmtp_eth_parse
         P_UDP, P_DRAIN, P_REPLY, P_RELEASE
     } parse_state_t;
 
-    parse_state_t state;
+    parse_state_t state = P_IDLE;
 
     // ------------------------------------------------------------------------
     // Read-ahead queue
@@ -63,15 +63,15 @@ module mmtp_eth_parse
     // from the block RAM output.
     localparam int DEPTH = 4;
 
-    logic [ADDR_W-1:0] issue_ptr;
+    logic [ADDR_W-1:0] issue_ptr     = '0;
     logic              issue;
-    logic              in_flight;
+    logic              in_flight     = '0;
     logic              jump;
     logic [ADDR_W-1:0] jump_addr;
-    logic [7:0]        queue [DEPTH];
-    logic [2:0]        queue_count;
+    logic [7:0]        queue [DEPTH] = '{default: '0};
+    logic [2:0]        queue_count   = '0;
     logic [2:0]        queue_count_next;
-    logic              queue_room;
+    logic              queue_room    = 1'b1;
     logic              head_valid;
     logic [7:0]        head;
     logic              pop;
@@ -120,11 +120,11 @@ module mmtp_eth_parse
     // ------------------------------------------------------------------------
     // Header fields
     // ------------------------------------------------------------------------
-    logic [ADDR_W-1:0] start;
-    logic [ADDR_W-1:0] next_start;
-    logic [3:0]        taken;
-    logic [10:0]       slot_length;
-    logic [5:0]        offset;
+    logic [ADDR_W-1:0] start       = '0;
+    logic [ADDR_W-1:0] next_start  = '0;
+    logic [3:0]        taken       = '0;
+    logic [10:0]       slot_length = '0;
+    logic [5:0]        offset      = '0;
     logic [7:0]        expect_byte;
 
     // Header fields by offset, as masks so that no offset needs a comparator
@@ -148,25 +148,25 @@ module mmtp_eth_parse
     localparam logic [63:0] AT_IP_HEADER   = span(14, 33);
     logic [7:0]        arp_byte;
 
-    logic              mac_match;
-    logic              mac_broadcast;
-    logic              type_high;
-    logic              is_ip;
-    logic              is_arp;
-    logic              arp_fixed;
-    logic              ip_match;
-    logic              header_5;
-    logic              fragment;
-    logic              is_udp;
-    logic              is_icmp;
-    logic [47:0]       remote_mac;
-    logic [31:0]       remote_ip;
-    logic [15:0]       total_length;
-    logic [47:0]       transport;
-    logic [19:0]       sum;
-    logic [16:0]       sum_fold;
-    logic [10:0]       ip_room;
-    logic [10:0]       udp_room;
+    logic              mac_match     = 1'b0;
+    logic              mac_broadcast = 1'b0;
+    logic              type_high     = '0;
+    logic              is_ip         = '0;
+    logic              is_arp        = '0;
+    logic              arp_fixed     = 1'b0;
+    logic              ip_match      = 1'b0;
+    logic              header_5      = '0;
+    logic              fragment      = '0;
+    logic              is_udp        = '0;
+    logic              is_icmp       = '0;
+    logic [47:0]       remote_mac    = '0;
+    logic [31:0]       remote_ip     = '0;
+    logic [15:0]       total_length  = '0;
+    logic [47:0]       transport     = '0;
+    logic [19:0]       sum           = '0;
+    logic [16:0]       sum_fold      = '0;
+    logic [10:0]       ip_room       = '0;
+    logic [10:0]       udp_room      = '0;
 
     always_comb begin
         case (offset)
@@ -196,12 +196,12 @@ module mmtp_eth_parse
     // ------------------------------------------------------------------------
     // Header fields, one cycle behind the queue
     // ------------------------------------------------------------------------
-    logic       field_valid;
-    logic [5:0] field_offset;
-    logic [7:0] field_byte;
-    logic [7:0] field_expect;
-    logic [7:0] field_arp;
-    logic [7:0] field_last;
+    logic       field_valid  = '0;
+    logic [5:0] field_offset = '0;
+    logic [7:0] field_byte   = '0;
+    logic [7:0] field_expect = '0;
+    logic [7:0] field_arp    = '0;
+    logic [7:0] field_last   = '0;
     logic       field_match;
 
     assign field_match = field_byte == field_expect;
@@ -275,21 +275,21 @@ module mmtp_eth_parse
     // ------------------------------------------------------------------------
     // Frame sequence
     // ------------------------------------------------------------------------
-    logic        checksum_ok;
-    logic        total_ok;
-    logic        udp_length_ok;
-    logic        udp_empty;
-    logic        port_match;
-    logic        echo_request;
-    logic [16:0] icmp_sum;
-    logic [10:0] remaining;
-    logic [10:0] payload_length;
+    logic        checksum_ok    = '0;
+    logic        total_ok       = '0;
+    logic        udp_length_ok  = '0;
+    logic        udp_empty      = '0;
+    logic        port_match     = '0;
+    logic        echo_request   = '0;
+    logic [16:0] icmp_sum       = '0;
+    logic [10:0] remaining      = '0;
+    logic [10:0] payload_length = '0;
     logic        stream_valid;
     logic        stream_ready;
-    logic        stream_ready_n;
+    logic        stream_ready_n = '0;
     logic        stream_last;
-    logic [7:0]  skid_data;
-    logic        skid_last;
+    logic [7:0]  skid_data      = '0;
+    logic        skid_last      = '0;
 
     assign stream_valid = state == P_UDP && head_valid;
     assign stream_last  = remaining == 11'd1;

@@ -31,7 +31,7 @@ module mmtp_eth_rx
     // ------------------------------------------------------------------------
     // Receive domain reset and link state
     // ------------------------------------------------------------------------
-    logic rx_hold;
+    logic rx_hold = '0;
     logic rx_rst;
     logic link_rx;
 
@@ -84,8 +84,8 @@ module mmtp_eth_rx
     end else begin : fabric
         // Out-of-context builds cannot place IOLOGIC, so fabric registers
         // on both edges stand in for the input cells
-        logic [4:0] rise_bits;
-        logic [4:0] fall_bits;
+        logic [4:0] rise_bits = '0;
+        logic [4:0] fall_bits = '0;
 
         always_ff @(posedge rgmii_rxc)
             rise_bits <= {rgmii_rx_ctl, rgmii_rxd};
@@ -97,9 +97,9 @@ module mmtp_eth_rx
             {ctl_rise, rxd_rise, ctl_fall, rxd_fall} <= {rise_bits, fall_bits};
     end
 
-    logic [7:0] rx_byte;
-    logic       rx_dv;
-    logic       rx_er;
+    logic [7:0] rx_byte = '0;
+    logic       rx_dv   = '0;
+    logic       rx_er   = '0;
 
     always_ff @(posedge rgmii_rxc) begin
         rx_byte <= {rxd_fall, rxd_rise};
@@ -128,28 +128,28 @@ module mmtp_eth_rx
         R_IDLE, R_PREAMBLE, R_DATA, R_DISCARD, R_CHECK, R_LENGTH
     } rx_state_t;
 
-    rx_state_t         state;
-    logic [ADDR_W-1:0] start;
-    logic [ADDR_W-1:0] write_ptr;
-    logic [ADDR_W:0]   room;
-    logic [10:0]       count;
-    logic [31:0]       crc;
-    logic              saw_error;
-    logic              full;
-    logic              crc_match;
-    logic [ADDR_W:0]   free_space;
-    logic              room_zero;
-    logic              reached_min;
-    logic              reached_max;
-    logic              over_max;
+    rx_state_t         state          = R_IDLE;
+    logic [ADDR_W-1:0] start          = '0;
+    logic [ADDR_W-1:0] write_ptr      = '0;
+    logic [ADDR_W:0]   room           = '0;
+    logic [10:0]       count          = '0;
+    logic [31:0]       crc            = '1;
+    logic              saw_error      = '0;
+    logic              full           = '0;
+    logic              crc_match      = '0;
+    logic [ADDR_W:0]   free_space     = '0;
+    logic              room_zero      = '0;
+    logic              reached_min    = '0;
+    logic              reached_max    = '0;
+    logic              over_max       = '0;
     logic [10:0]       slot_length;
-    logic              write_en;
-    logic [ADDR_W-1:0] write_addr;
-    logic [7:0]        write_data;
-    logic [3:0]        stored;
-    logic              fcs_event;
-    logic              length_event;
-    logic              overflow_event;
+    logic              write_en       = '0;
+    logic [ADDR_W-1:0] write_addr     = '0;
+    logic [7:0]        write_data     = '0;
+    logic [3:0]        stored         = '0;
+    logic              fcs_event      = '0;
+    logic              length_event   = '0;
+    logic              overflow_event = '0;
     logic              frame_fcs_bad;
     logic              frame_length_bad;
 

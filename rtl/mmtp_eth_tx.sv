@@ -22,12 +22,12 @@ module mmtp_eth_tx
     input  logic [7:0]  utx0_data,
     input  logic        utx0_last,
     input  udp_meta_t   utx0_meta,
-    output logic        utx0_ready,
+    output logic        utx0_ready = '0,
     input  logic        utx1_valid,
     input  logic [7:0]  utx1_data,
     input  logic        utx1_last,
     input  udp_meta_t   utx1_meta,
-    output logic        utx1_ready,
+    output logic        utx1_ready = '0,
 
     // Replies from the parser
     input  logic        reply_valid,
@@ -38,7 +38,7 @@ module mmtp_eth_tx
     input  logic [15:0] reply_checksum,
     input  logic [7:0]  reply_data,
     output logic        reply_take,
-    output logic        reply_done,
+    output logic        reply_done = '0,
 
     // PHY pins
     output wire         rgmii_txc,
@@ -46,9 +46,9 @@ module mmtp_eth_tx
     output wire  [3:0]  rgmii_txd,
 
     // Events
-    output logic        frame_sent,
-    output logic        arp_sent,
-    output logic        icmp_sent
+    output logic        frame_sent = '0,
+    output logic        arp_sent   = '0,
+    output logic        icmp_sent  = '0
 );
 
     // ------------------------------------------------------------------------
@@ -58,30 +58,30 @@ module mmtp_eth_tx
     // pause inside a datagram. Filling and sending take turns.
     typedef enum logic [1:0] {F_FREE, F_FILL, F_FULL, F_SEND} fill_state_t;
 
-    fill_state_t fill_state;
-    logic        fill_port;
-    logic [10:0] fill_count;
+    fill_state_t fill_state = F_FREE;
+    logic        fill_port  = '0;
+    logic [10:0] fill_count = '0;
 
     // The lengths sent come from the bytes counted, not from meta.length
     /* verilator lint_off UNUSEDSIGNAL */
-    udp_meta_t   fill_meta;
+    udp_meta_t   fill_meta = '0;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic        fill_oversize;
+    logic        fill_oversize = '0;
     logic        in_valid;
     logic [7:0]  in_data;
     logic        in_last;
     logic        beat;
     logic        send_start;
-    logic        send_end;
+    logic        send_end      = '0;
 
     assign in_valid   = fill_port ? utx1_valid : utx0_valid;
     assign in_data    = fill_port ? utx1_data  : utx0_data;
     assign in_last    = fill_port ? utx1_last  : utx0_last;
     assign beat       = fill_state == F_FILL && in_valid;
 
-    logic        write_en;
-    logic [10:0] write_addr;
-    logic [7:0]  write_data;
+    logic        write_en   = '0;
+    logic [10:0] write_addr = '0;
+    logic [7:0]  write_data = '0;
 
     // The ready outputs are registers that follow F_FILL and fill_port
     // exactly. They run across the die to the readout sender and the
@@ -146,9 +146,9 @@ module mmtp_eth_tx
     end
 
     (* no_rw_check *) logic [7:0] buffer [2048];
-    logic [10:0] payload_addr;
-    logic [7:0]  buffer_q;
-    logic [7:0]  payload_q;
+    logic [10:0] payload_addr = '0;
+    logic [7:0]  buffer_q     = '0;
+    logic [7:0]  payload_q    = '0;
 
     always_ff @(posedge clk) begin
         if (write_en)
@@ -166,26 +166,26 @@ module mmtp_eth_tx
 
     typedef enum logic [1:0] {K_ARP, K_ICMP, K_UDP} kind_t;
 
-    tx_state_t   state;
-    kind_t       kind;
-    logic [47:0] dst_mac;
-    logic [31:0] dst_ip;
-    logic [15:0] ip_total;
-    logic [15:0] udp_length;
-    logic [10:0] payload_count;
-    logic [5:0]  header_last;
-    logic [10:0] offset;
-    logic        padded;
-    logic [3:0]  step;
-    logic [19:0] sum;
-    logic [15:0] ip_checksum;
-    logic [5:0]  ahead;
-    logic [7:0]  header_next;
+    tx_state_t   state         = T_IDLE;
+    kind_t       kind          = K_ARP;
+    logic [47:0] dst_mac       = '0;
+    logic [31:0] dst_ip        = '0;
+    logic [15:0] ip_total      = '0;
+    logic [15:0] udp_length    = '0;
+    logic [10:0] payload_count = '0;
+    logic [5:0]  header_last   = '0;
+    logic [10:0] offset        = '0;
+    logic        padded        = '0;
+    logic [3:0]  step          = '0;
+    logic [19:0] sum           = '0;
+    logic [15:0] ip_checksum   = '0;
+    logic [5:0]  ahead         = '0;
+    logic [7:0]  header_next   = '0;
 
-    logic [7:0]  build_byte;
-    logic        build_en;
-    logic        build_crc;
-    logic        build_fcs;
+    logic [7:0]  build_byte = '0;
+    logic        build_en   = '0;
+    logic        build_crc  = '0;
+    logic        build_fcs  = '0;
 
     // The parser and the datagram buffer hold the addresses until the frame
     // is sent. The copies lag kind by a cycle, which is harmless because the
@@ -288,9 +288,9 @@ module mmtp_eth_tx
 
     // The header is looked up two cycles ahead of its use, in two halves so
     // that each multiplexer stays shallow
-    logic [7:0] header_low;
-    logic [7:0] header_high;
-    logic       header_upper;
+    logic [7:0] header_low   = '0;
+    logic [7:0] header_high  = '0;
+    logic       header_upper = '0;
 
     always_ff @(posedge clk) begin
         header_low   <= header_at({1'b0, ahead[4:0]});
@@ -428,9 +428,9 @@ module mmtp_eth_tx
     // ------------------------------------------------------------------------
     // Frame check sequence
     // ------------------------------------------------------------------------
-    logic [31:0] crc;
-    logic [7:0]  out_byte;
-    logic        out_en;
+    logic [31:0] crc      = '1;
+    logic [7:0]  out_byte = '0;
+    logic        out_en   = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -488,7 +488,7 @@ module mmtp_eth_tx
     end else begin : fabric
         // Out-of-context builds cannot place IOLOGIC, so registers stand in
         // for the output cells and keep the byte path alive
-        logic [4:0] stand_in;
+        logic [4:0] stand_in = '0;
 
         always_ff @(posedge clk)
             stand_in <= {out_en, out_byte[3:0] ^ out_byte[7:4]};

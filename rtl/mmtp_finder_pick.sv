@@ -10,7 +10,7 @@ module mmtp_finder_pick #(
     input  wire logic             clk,
     input  wire logic             load,
     input  wire logic [WIDTH-1:0] selected,
-    output logic      [WIDTH-1:0] pick
+    output logic      [WIDTH-1:0] pick = '0
 );
 
     localparam int SEGMENTS = 4;
@@ -25,7 +25,7 @@ module mmtp_finder_pick #(
     // deep LUT logic, in segments of 32 roads. The carry out of a segment
     // tells whether it holds a road, and a segment is held through its
     // clock enable while any lower segment does.
-    logic [SEGMENT-1:0] part [SEGMENTS];
+    logic [SEGMENT-1:0] part [SEGMENTS] = '{default: '0};
     logic [SEGMENT-1:0] less [SEGMENTS];
     logic [SEGMENTS-1:0] any;
     logic [SEGMENTS-1:0] lowest;

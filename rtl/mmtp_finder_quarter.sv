@@ -14,8 +14,8 @@ module mmtp_finder_quarter
     input  wire logic [1:0]        phase,
     input  wire logic [QROADS-1:0] selected,
     input  wire logic [QROADS-1:0] carry,
-    output road_sel_t              road,
-    output logic      [7:0]        overflow
+    output road_sel_t              road     = '0,
+    output logic      [7:0]        overflow = '0
 );
 
     // ------------------------------------------------------------------------
@@ -24,10 +24,10 @@ module mmtp_finder_quarter
     // Road 0 is picked in the tick after load and encoded in the next, so
     // the carry bits are held for the three encode ticks.
     logic [QROADS-1:0] pick;
-    logic [QROADS-1:0] carry_q;
-    logic [QROADS-1:0] carry_held;
-    logic              load;
-    logic              first;
+    logic [QROADS-1:0] carry_q    = '0;
+    logic [QROADS-1:0] carry_held = '0;
+    logic              load       = '0;
+    logic              first      = '0;
 
     // The selected roads arrive in the tick after phase 0 is seen here. The
     // process is kept, so that each quarter has its own load register.
@@ -73,9 +73,9 @@ module mmtp_finder_quarter
     // roads at no cost.
     localparam int BYTES = QROADS / 8;
 
-    logic signed [4:0] byte_count [BYTES];
-    logic signed [6:0] part [4];
-    logic              second;
+    logic signed [4:0] byte_count [BYTES] = '{default: '0};
+    logic signed [6:0] part [4]           = '{default: '0};
+    logic              second             = '0;
 
     (* keep *) logic [2:0]        nibble_ones [2*BYTES];
     (* keep *) logic signed [4:0] byte_sum    [BYTES];

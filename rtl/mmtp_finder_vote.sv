@@ -39,8 +39,8 @@ module mmtp_finder_vote
     localparam int GROUPS = 6;
     localparam int GROUP  = CHUNK / GROUPS;
 
-    logic [GROUPS-1:0] x_ge3_g, x_ge4_g, uv_ge2_g, uv_ge3_g, uv_ge4_g, both_uv_g;
-    logic [GROUPS-1:0] tap2_g, tap4_g, tap6_g;
+    logic [GROUPS-1:0] x_ge3_g = '0, x_ge4_g = '0, uv_ge2_g = '0, uv_ge3_g = '0, uv_ge4_g = '0, both_uv_g = '0;
+    logic [GROUPS-1:0] tap2_g  = '0, tap4_g = '0, tap6_g = '0;
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_setting
         (* keep *)
@@ -72,10 +72,10 @@ module mmtp_finder_vote
     // because carry_now holds C(N, k) in exactly that tick. The vote then
     // sees M(N) or D(N) alone as the repeat rule asks. The look-ahead roads
     // stay unmasked, because their carry comes one tick later.
-    logic [WIDTH-1:0] map_q   [NPLANE];
-    logic [WIDTH-1:0] prev_d1 [NPLANE];
-    logic [WIDTH-1:0] prev_d2 [NPLANE];
-    logic [WIDTH-1:0] prev_q  [NPLANE];
+    logic [WIDTH-1:0] map_q   [NPLANE] = '{default: '0};
+    logic [WIDTH-1:0] prev_d1 [NPLANE] = '{default: '0};
+    logic [WIDTH-1:0] prev_d2 [NPLANE] = '{default: '0};
+    logic [WIDTH-1:0] prev_q  [NPLANE] = '{default: '0};
     logic [CHUNK-1:0] carry_now;
 
     always_ff @(posedge clk) begin
@@ -110,8 +110,8 @@ module mmtp_finder_vote
     logic [REACH-1:0] ahead_planes [NPLANE];
     vote_part_t       vote_part;
     ahead_part_t      ahead_part;
-    vote_part_t       vote_q;
-    ahead_part_t      ahead_q;
+    vote_part_t       vote_q  = '0;
+    ahead_part_t      ahead_q = '0;
 
     always_comb
         for (int p = 0; p < NPLANE; p++) begin
@@ -163,11 +163,11 @@ module mmtp_finder_vote
     // is read in the next tick with the top of chunk k - 1 one tick older. At
     // the crossing edges the outer roads are unused positions of chunk 2 and
     // read as zero.
-    logic [WIDTH-1:0] fire_q;
-    logic [REACH-1:0] fire_d1;
-    logic [CHUNK-1:0] carry_q;
-    logic [CHUNK-1:0] carry_d1;
-    logic [CHUNK-1:0] carry_d2;
+    logic [WIDTH-1:0] fire_q   = '0;
+    logic [REACH-1:0] fire_d1  = '0;
+    logic [CHUNK-1:0] carry_q  = '0;
+    logic [CHUNK-1:0] carry_d1 = '0;
+    logic [CHUNK-1:0] carry_d2 = '0;
 
     // The four conditions are combined before the loop, because Icarus
     // cannot index a struct field with a loop variable

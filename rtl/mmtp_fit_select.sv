@@ -16,9 +16,9 @@ module mmtp_fit_select
     input  wire logic [WINDOW_W-1:0]           window,
     input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] cand [2 * NSLOT],
 
-    output logic                               hit_t3,
-    output logic [WINDOW_W+ROAD_SHIFT-1:0]     key_t5,
-    output logic                               below_t5
+    output logic                               hit_t3   = '0,
+    output logic [WINDOW_W+ROAD_SHIFT-1:0]     key_t5   = '0,
+    output logic                               below_t5 = '0
 );
 
     localparam int NCAND  = 2 * NSLOT;
@@ -65,9 +65,9 @@ module mmtp_fit_select
     // ------------------------------------------------------------------------
     // The registers are kept so that synthesis does not merge the copies of
     // all planes into one, which would drive every candidate of the fitter.
-    logic              road_valid_t1;
-    logic              road_carry_t1;
-    logic [ROAD_W-1:0] road_t1;
+    logic              road_valid_t1 = '0;
+    logic              road_carry_t1 = '0;
+    logic [ROAD_W-1:0] road_t1       = '0;
 
     (* keep *) always_ff @(posedge clk) begin
         road_valid_t1 <= road_in.valid && !rst;
@@ -84,9 +84,9 @@ module mmtp_fit_select
     // E differs from a. The key of a candidate that cannot be selected is
     // left as it comes, because forcing it here put the window test on the
     // set pins of every key register.
-    logic               ok_t2    [NCAND];
-    logic [KEY_W-1:0]   key_t2   [NCAND];
-    logic               below_t2 [NCAND];
+    logic               ok_t2    [NCAND] = '{default: '0};
+    logic [KEY_W-1:0]   key_t2   [NCAND] = '{default: '0};
+    logic               below_t2 [NCAND] = '{default: '0};
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < NCAND; c++) begin
@@ -131,12 +131,12 @@ module mmtp_fit_select
         return ok_high && (!ok_low || key_high < key_low);
     endfunction
 
-    logic             ok_t3    [4];
-    logic [KEY_W-1:0] key_t3   [4];
-    logic             below_t3 [4];
-    logic             ok_t4    [2];
-    logic [KEY_W-1:0] key_t4   [2];
-    logic             below_t4 [2];
+    logic             ok_t3    [4] = '{default: '0};
+    logic [KEY_W-1:0] key_t3   [4] = '{default: '0};
+    logic             below_t3 [4] = '{default: '0};
+    logic             ok_t4    [2] = '{default: '0};
+    logic [KEY_W-1:0] key_t4   [2] = '{default: '0};
+    logic             below_t4 [2] = '{default: '0};
 
     always_ff @(posedge clk) begin
         logic any;

@@ -57,12 +57,12 @@ module mmtp_hit_store
     // that synthesis does not merge the copies into one net of several
     // thousand loads.
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        logic              capture_first;
-        logic              shift;
+        logic              capture_first                   = '0;
+        logic              shift                           = '0;
         logic [CAND_W-1:0] incoming    [2];
-        logic [CAND_W-1:0] first_pair  [2];
-        logic [CAND_W-1:0] second_pair [2];
-        logic [CAND_W-1:0] stage       [STAGES + 1][NSLOT];
+        logic [CAND_W-1:0] first_pair  [2]                 = '{default: '0};
+        logic [CAND_W-1:0] second_pair [2]                 = '{default: '0};
+        logic [CAND_W-1:0] stage       [STAGES + 1][NSLOT] = '{(STAGES + 1){'{NSLOT{CAND_W'(0)}}}};
 
         // Candidate words of the input pair
         always_comb
@@ -98,7 +98,7 @@ module mmtp_hit_store
             assign second_pair[0] = incoming[0];
             assign second_pair[1] = incoming[1];
         end else begin : g_held
-            logic capture_second;
+            logic capture_second = '0;
 
             (* keep *) always_ff @(posedge clk)
                 capture_second <= in_phase == 2'd0;

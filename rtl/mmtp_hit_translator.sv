@@ -18,14 +18,14 @@ module mmtp_hit_translator
     input  logic               frame_ok,
     input  table_wr_t          table_wr,
     input  table_rd_t          table_rd,
-    output logic [31:0]        rdata,
-    output logic               rvalid,
+    output logic [31:0]        rdata  = '0,
+    output logic               rvalid = '0,
 
     output logic [1:0]         out_phase,
     output logic [11:0]        out_bc,
-    output hit_t               hit [2],
-    output logic [31:0]        parity_errors,
-    output logic [31:0]        out_of_range
+    output hit_t               hit [2]       = '{default: '0},
+    output logic [31:0]        parity_errors = '0,
+    output logic [31:0]        out_of_range  = '0
 );
 
     localparam int LATENCY = 3;
@@ -43,13 +43,13 @@ module mmtp_hit_translator
     logic [2:0]  count;
     logic [3:0]  in_use;
     logic [3:0]  parity_bad;
-    logic [3:0]  parity_hits;
-    logic [3:0]  present;
-    logic [9:0]  late_addr [2];
-    logic        frame_taken;
-    logic [2:0]  count_taken;
-    logic [3:0]  parity_taken;
-    logic        decode;
+    logic [3:0]  parity_hits   = '0;
+    logic [3:0]  present       = '0;
+    logic [9:0]  late_addr [2] = '{default: '0};
+    logic        frame_taken   = '0;
+    logic [2:0]  count_taken   = '0;
+    logic [3:0]  parity_taken  = '0;
+    logic        decode        = '0;
 
     always_comb begin
         count = frame[55:53];
@@ -98,14 +98,14 @@ module mmtp_hit_translator
             $readmemh(TABLE_FILE, table_mem);
     end
 
-    logic               write_pending;
-    logic [9:0]         write_addr;
-    logic [ENTRY_W-1:0] write_data;
+    logic               write_pending = '0;
+    logic [9:0]         write_addr    = '0;
+    logic [ENTRY_W-1:0] write_data    = '0;
     logic               write_now;
     logic [9:0]         addr_a;
     logic [9:0]         addr_b;
-    logic [ENTRY_W-1:0] data_a;
-    logic [ENTRY_W-1:0] data_b;
+    logic [ENTRY_W-1:0] data_a        = '0;
+    logic [ENTRY_W-1:0] data_b        = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -122,10 +122,10 @@ module mmtp_hit_translator
     assign write_now = phase == 2'd2 && write_pending && !rst;
 
     // Bus read
-    logic       read_pending;
-    logic [9:0] read_addr;
+    logic       read_pending = '0;
+    logic [9:0] read_addr    = '0;
     logic       read_now;
-    logic       read_done;
+    logic       read_done    = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -167,9 +167,9 @@ module mmtp_hit_translator
     // ------------------------------------------------------------------------
     // Hit stream: slots 0 and 1 at phase 0, slots 2 and 3 at phase 1
     // ------------------------------------------------------------------------
-    logic [ENTRY_W-1:0] look [NSLOT];
-    logic [1:0]         phase_pipe [LATENCY];
-    logic [11:0]        bc_pipe    [LATENCY];
+    logic [ENTRY_W-1:0] look [NSLOT]         = '{default: '0};
+    logic [1:0]         phase_pipe [LATENCY] = '{default: '0};
+    logic [11:0]        bc_pipe    [LATENCY] = '{default: '0};
     logic [2:0]         misses;
 
     always_ff @(posedge clk) begin

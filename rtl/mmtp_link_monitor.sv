@@ -30,12 +30,12 @@ module mmtp_link_monitor
     output logic        realign_toggle,
     output logic        aligned,
     output logic        masked,
-    output logic [6:0]  delay_tap [NLANE],
-    output logic [3:0]  word_offset [NLANE],
-    output logic [31:0] good_frames,
-    output logic [31:0] bad_frames,
-    output logic [31:0] tag_mismatches,
-    output logic [31:0] realigns
+    output logic [6:0]  delay_tap [NLANE]   = '{default: '0},
+    output logic [3:0]  word_offset [NLANE] = '{default: '0},
+    output logic [31:0] good_frames         = '0,
+    output logic [31:0] bad_frames          = '0,
+    output logic [31:0] tag_mismatches      = '0,
+    output logic [31:0] realigns            = '0
 );
 
     localparam int LINK_FRAMES = 4;
@@ -80,10 +80,10 @@ module mmtp_link_monitor
     // to keep a cycle to spare.
     localparam int CONFIRM = 4;
 
-    logic [6:0] tap_shadow    [NLANE];
-    logic [3:0] offset_shadow [NLANE];
-    logic [2:0] held;
-    logic       captured;
+    logic [6:0] tap_shadow    [NLANE] = '{default: '0};
+    logic [3:0] offset_shadow [NLANE] = '{default: '0};
+    logic [2:0] held                  = '0;
+    logic       captured              = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -158,12 +158,12 @@ module mmtp_link_monitor
     // classification from the comparison in that same tick, and the next
     // frame tick comes two ticks later, so frame_ok still sees the state of
     // every frame before.
-    logic judged;
-    logic judged_good;
-    logic judged_bad;
-    logic judged_tag;
-    logic judged_bcr;
-    logic judged_training;
+    logic judged          = '0;
+    logic judged_good     = '0;
+    logic judged_bad      = '0;
+    logic judged_tag      = '0;
+    logic judged_bcr      = '0;
+    logic judged_training = '0;
 
     always_ff @(posedge clk) begin
         judged          <= frame_tick && linked;
@@ -183,12 +183,12 @@ module mmtp_link_monitor
     // count is out of step until the BCR, and a realign would spend the BCR
     // frame on word alignment. The toggle has no reset, so that a core
     // reset makes no request.
-    mask_state_t state;
-    logic [3:0]  bad_run;
-    logic [7:0]  good_run;
-    logic        pending;
-    logic        bad_limit;
-    logic        good_limit;
+    mask_state_t state      = M_MASKED;
+    logic [3:0]  bad_run    = '0;
+    logic [7:0]  good_run   = '0;
+    logic        pending    = '0;
+    logic        bad_limit  = '0;
+    logic        good_limit = '0;
     logic        request;
 
     /* verilator lint_off PROCASSINIT */

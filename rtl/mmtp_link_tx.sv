@@ -17,7 +17,7 @@ module mmtp_link_tx
     input  wire          rst,
     input  wire          tx_hold,
     input  wire          stop_req,
-    output logic         stopped,
+    output logic         stopped  = '0,
     input  logic         marker,
     input  logic [2:0]   marker_count,
     input  logic [1:0]   marker_tick,
@@ -25,7 +25,7 @@ module mmtp_link_tx
     input  logic         wr_en,
     input  logic [2:0]   wr_addr,
     input  logic [111:0] wr_words,
-    output logic         accepted,
+    output logic         accepted = '0,
 
     // Transmit clocks
     input  wire          eclk,
@@ -55,7 +55,7 @@ module mmtp_link_tx
     // The sequencer's hold and the phase procedure's restart both start the
     // divider again, and the ODDRX2F registers take the same reset so that
     // their load edges follow the new divider phase.
-    logic restart;
+    logic restart = '0;
     logic hold_core;
 
     assign div_rst = tx_hold || restart;
@@ -99,11 +99,11 @@ module mmtp_link_tx
     // The marker and its count come from the core PLL, which is locked to
     // the same reference, so they are sampled as timed signals. The count
     // is steady for a whole crossing around the marker.
-    logic       marker_fall;
-    logic       seen_fall;
-    logic       seen_rise;
-    logic       seen_last;
-    logic [2:0] count_seen;
+    logic       marker_fall = '0;
+    logic       seen_fall   = '0;
+    logic       seen_rise   = '0;
+    logic       seen_last   = '0;
+    logic [2:0] count_seen  = '0;
 
     always_ff @(negedge sclk)
         marker_fall <= marker;
@@ -138,10 +138,10 @@ module mmtp_link_tx
     //
     // The first crossing of a cycle is read at position 6 of the cycle
     // before and the second at position 2, so one read port serves both.
-    logic [2:0] slot;
+    logic [2:0] slot = '0;
     logic [2:0] slot_next;
     logic [2:0] slot_forced;
-    logic [2:0] base;
+    logic [2:0] base = '0;
     logic [2:0] base_next;
     logic       consistent;
 
@@ -157,9 +157,9 @@ module mmtp_link_tx
         end
     end
 
-    logic [111:0] hold_a;
-    logic [111:0] hold_b;
-    logic [2:0]   read_addr;
+    logic [111:0] hold_a    = {IDLE_WORD, IDLE_WORD};
+    logic [111:0] hold_b    = {IDLE_WORD, IDLE_WORD};
+    logic [2:0]   read_addr = '0;
     logic [111:0] entry;
     logic         leaving;
 
@@ -189,10 +189,10 @@ module mmtp_link_tx
     // Two detections in a row that each agree with the cycle and the phase
     // left by the one before make the measurement good. A marker is due
     // every seven ticks, and nine ticks without one drop it.
-    logic [3:0] quiet;
-    logic [1:0] agreed;
-    logic       phase_held;
-    logic       locked_tx;
+    logic [3:0] quiet      = '0;
+    logic [1:0] agreed     = '0;
+    logic       phase_held = '0;
+    logic       locked_tx  = '0;
 
     always_ff @(posedge sclk) begin
         if (tx_rst_lock) begin
@@ -238,9 +238,9 @@ module mmtp_link_tx
     // against that phase until the output has stopped. Judged against the
     // new one at once, the pairs fell low in mid-word.
     logic       grid_ok;
-    logic       on_grid;
-    logic       want_grid;
-    logic [1:0] idle_loads;
+    logic       on_grid    = '0;
+    logic       want_grid  = '0;
+    logic [1:0] idle_loads = '0;
 
     always_ff @(posedge sclk) begin
         if (tx_rst_grid || !on_grid)
@@ -274,7 +274,7 @@ module mmtp_link_tx
     // The divider reset clears the gearbox at once, because the ODDRX2F takes
     // its inputs at the first edge after a restart, before a synchronous
     // reset could act, and would send the last bits from before the restart.
-    logic [3:0] gear      [8];
+    logic [3:0] gear      [8] = '{default: '0};
     logic [3:0] gear_next [8];
 
     always_comb begin
@@ -314,7 +314,7 @@ module mmtp_link_tx
         end else begin : fabric
             // Out-of-context builds cannot place IOLOGIC, so a register
             // stands in for the serializer and keeps the gearbox alive
-            logic stand_in;
+            logic stand_in = '0;
 
             always_ff @(posedge sclk)
                 stand_in <= ^gear[k];
@@ -344,10 +344,10 @@ module mmtp_link_tx
     logic       control_rst;
     logic       locked;
     logic       phase_now;
-    procedure_t state;
-    logic [7:0] timer;
-    logic [7:0] waited;
-    logic       longer;
+    procedure_t state  = P_WAIT;
+    logic [7:0] timer  = 8'(SETTLE_TICKS);
+    logic [7:0] waited = '0;
+    logic       longer = '0;
 
     assign control_rst = rst || hold_core;
 

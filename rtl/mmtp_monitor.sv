@@ -45,7 +45,7 @@ module mmtp_monitor
 
     // Register target
     input  bus_req_t                         bus_req,
-    output bus_rsp_t                         bus_rsp
+    output bus_rsp_t                         bus_rsp = '0
 );
 
     // ------------------------------------------------------------------------
@@ -112,11 +112,11 @@ module mmtp_monitor
 
     // Histogram controls
     logic              counting_next;
-    logic              clear_we;
-    logic [9:0]        clear_bin;
-    logic [9:0]        read_bin;
-    logic [NPLANE-1:0] read_plane;
-    logic              dt_read;
+    logic              clear_we   = '0;
+    logic [9:0]        clear_bin  = '0;
+    logic [9:0]        read_bin   = '0;
+    logic [NPLANE-1:0] read_plane = '0;
+    logic              dt_read    = '0;
 
     // ------------------------------------------------------------------------
     // Planes
@@ -163,12 +163,12 @@ module mmtp_monitor
     // The road overflow input is the count of one crossing, held for its
     // three ticks, and is taken in the tick of fit phase 0
     for (genvar q = 0; q < NQUARTER; q++) begin : g_quarter
-        logic        fit_pass;
-        logic        fit_cut;
-        logic [7:0]  road_over;
-        logic [15:0] own_roads;
-        logic [9:0]  own_pass;
-        logic [9:0]  own_cut;
+        logic        fit_pass  = '0;
+        logic        fit_cut   = '0;
+        logic [7:0]  road_over = '0;
+        logic [15:0] own_roads = '0;
+        logic [9:0]  own_pass  = '0;
+        logic [9:0]  own_cut   = '0;
         logic [15:0] pending [3];
 
         always_ff @(posedge clk) begin
@@ -208,10 +208,10 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     // Candidates sent
     // ------------------------------------------------------------------------
-    logic        word_stb;
-    logic [1:0]  word_valid;
-    logic [9:0]  word_bin [2];
-    logic [9:0]  own_words;
+    logic        word_stb     = '0;
+    logic [1:0]  word_valid   = '0;
+    logic [9:0]  word_bin [2] = '{default: '0};
+    logic [9:0]  own_words    = '0;
     logic [15:0] words_pending [1];
 
     always_ff @(posedge clk) begin
@@ -270,8 +270,8 @@ module mmtp_monitor
     logic        clear_busy;
     logic [7:0]  snapshots_done;
     logic [7:0]  clears_done;
-    logic        count_req;
-    logic [6:0]  count_slot;
+    logic        count_req  = '0;
+    logic [6:0]  count_slot = '0;
     logic        count_valid;
     logic [31:0] count_data;
 
@@ -348,12 +348,12 @@ module mmtp_monitor
     // A clear stops counting at once and starts writing zeros six cycles
     // later, when the last increments in flight have been written. One bin
     // is cleared every three cycles, in tick 1 of every block.
-    logic       hist_enable;
-    logic       hist_clear_req;
-    logic       hist_clearing;
+    logic       hist_enable    = '0;
+    logic       hist_clear_req = '0;
+    logic       hist_clearing  = '0;
     logic       counting;
-    logic [2:0] clear_wait;
-    logic [1:0] clear_step;
+    logic [2:0] clear_wait     = '0;
+    logic [1:0] clear_step     = '0;
     logic       clear_done;
 
     assign clear_done = clear_we && clear_step == 2'd2 && clear_bin == '1;
@@ -383,7 +383,7 @@ module mmtp_monitor
     // Histogram overflow flags
     // ------------------------------------------------------------------------
     // Flags of increments still in flight when a clear starts are dropped
-    logic [8:0] hist_over;
+    logic [8:0] hist_over = '0;
 
     always_ff @(posedge clk) begin
         if (rst || hist_clear_req || capture_clear || (hist_clearing && !clear_we))
@@ -406,11 +406,11 @@ module mmtp_monitor
     localparam logic [31:0] SATURATED = 32'h8000_0000;
     localparam int          HIST_WAIT = 8;
 
-    bus_state_t  state;
-    logic [12:0] addr;
-    logic        write;
-    logic [1:0]  wdata;
-    logic [3:0]  wait_count;
+    bus_state_t  state      = B_IDLE;
+    logic [12:0] addr       = '0;
+    logic        write      = '0;
+    logic [1:0]  wdata      = '0;
+    logic [3:0]  wait_count = '0;
 
     // Address decode of the request
     typedef enum logic [3:0] {
@@ -425,13 +425,13 @@ module mmtp_monitor
         A_DT
     } target_t;
 
-    target_t     target;
+    target_t     target      = A_NONE;
     target_t     target_next;
-    logic [6:0]  target_slot;
+    logic [6:0]  target_slot = '0;
     logic [6:0]  slot_next;
     logic [23:0] req_addr;
-    logic [17:0] bin_a;
-    logic [17:0] bin_b;
+    logic [17:0] bin_a       = '0;
+    logic [17:0] bin_b       = '0;
     logic [17:0] bin_a_now;
     logic [17:0] bin_b_now;
 

@@ -14,26 +14,26 @@ module mmtp_monitor_count #(
 
     // Slot groups. Pending counts are 10 bits, 16 where WIDE and 8 where
     // SHORT is set.
-    output logic        copy_early,
-    output logic        tap_take,
-    output logic [6:0]  tap_slot,
+    output logic        copy_early = '0,
+    output logic        tap_take   = '0,
+    output logic [6:0]  tap_slot   = '0,
     input  logic [15:0] part_now  [GROUPS],
     input  logic [15:0] part_copy [GROUPS],
 
     input  logic        snapshot,
     input  logic        clear,
-    output logic        capture,
-    output logic        capture_clear,
-    output logic        shown_new,
+    output logic        capture        = '0,
+    output logic        capture_clear  = '0,
+    output logic        shown_new      = '0,
     output logic        snapshot_busy,
     output logic        clear_busy,
-    output logic [7:0]  snapshots_done,
-    output logic [7:0]  clears_done,
+    output logic [7:0]  snapshots_done = '0,
+    output logic [7:0]  clears_done    = '0,
 
     input  logic        read_req,
     input  logic [6:0]  read_slot,
-    output logic        read_valid,
-    output logic [31:0] read_data
+    output logic        read_valid = '0,
+    output logic [31:0] read_data  = '0
 );
 
     typedef enum logic [1:0] {
@@ -55,9 +55,9 @@ module mmtp_monitor_count #(
     // ------------------------------------------------------------------------
     // Sweep, four cycles per slot
     // ------------------------------------------------------------------------
-    logic [1:0] ph;
-    logic [6:0] slot;
-    logic [6:0] last_slot;
+    logic [1:0] ph        = '0;
+    logic [6:0] slot      = '0;
+    logic [6:0] last_slot = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -83,18 +83,18 @@ module mmtp_monitor_count #(
     // A pass starts in the last cycle of a slot, where the pending counts
     // are copied, and visits every slot once from the next. A core reset
     // runs a clear pass against zero, since every source restarts from zero.
-    visit_t      pass;
-    visit_t      visit;
-    logic [7:0]  pass_left;
-    logic        last_visit;
-    logic        last_q;
-    visit_t      visit_q;
-    logic        want_snapshot;
-    logic        want_clear;
-    logic        from_reset;
-    logic        start_pass;
-    logic        shown;
-    logic        copy_now;
+    visit_t      pass          = V_COUNT;
+    visit_t      visit         = V_COUNT;
+    logic [7:0]  pass_left     = '0;
+    logic        last_visit    = '0;
+    logic        last_q        = '0;
+    visit_t      visit_q       = V_COUNT;
+    logic        want_snapshot = '0;
+    logic        want_clear    = 1'b1;
+    logic        from_reset    = 1'b1;
+    logic        start_pass    = '0;
+    logic        shown         = '0;
+    logic        copy_now      = '0;
 
     // The start is decided a cycle ahead, so that every copy enable comes
     // straight from a register. The groups take the copy enable through a
@@ -200,11 +200,11 @@ module mmtp_monitor_count #(
     // the visit, because their partial OR adds a register. Each visit then
     // still takes the pending count 512 cycles after the last, so the counts
     // are the same, and every copy is still made on the edge of the command.
-    logic [15:0] taken_now;
-    logic [15:0] taken_copy;
-    logic        first_visit;
-    logic        wide;
-    logic        short;
+    logic [15:0] taken_now   = '0;
+    logic [15:0] taken_copy  = '0;
+    logic        first_visit = '0;
+    logic        wide        = '0;
+    logic        short       = '0;
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -255,10 +255,10 @@ module mmtp_monitor_count #(
     logic [8:0]  write_addr;
     logic        write_en;
     logic [31:0] write_data;
-    logic [31:0] data;
-    logic [31:0] count_new;
-    logic [31:0] shot_new;
-    logic        reading;
+    logic [31:0] data      = '0;
+    logic [31:0] count_new = '0;
+    logic [31:0] shot_new  = '0;
+    logic        reading   = '0;
 
     always_comb begin
         case (ph)
@@ -300,11 +300,11 @@ module mmtp_monitor_count #(
     // ------------------------------------------------------------------------
     // Update of one slot
     // ------------------------------------------------------------------------
-    logic [31:0] count_old;
-    logic [15:0] taken_old;
-    logic [15:0] delta_now;
-    logic [15:0] delta_copy;
-    logic [15:0] delta_clear;
+    logic [31:0] count_old   = '0;
+    logic [15:0] taken_old   = '0;
+    logic [15:0] delta_now   = '0;
+    logic [15:0] delta_copy  = '0;
+    logic [15:0] delta_clear = '0;
     logic [15:0] keep;
 
     always_ff @(posedge clk) begin
@@ -330,7 +330,7 @@ module mmtp_monitor_count #(
     // ------------------------------------------------------------------------
     // Bus read of the shown copy, served in phase 2
     // ------------------------------------------------------------------------
-    logic served;
+    logic served = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -23,9 +23,9 @@ module mmtp_monitor_hist #(
     input  logic [BIN_W-1:0]   clear_bin,
     input  logic [BIN_W-1:0]   read_bin,
     input  logic               read_en,
-    output logic [COUNT_W-1:0] read_data,
+    output logic [COUNT_W-1:0] read_data = '0,
 
-    output logic               lost
+    output logic               lost = '0
 );
 
     // ------------------------------------------------------------------------
@@ -34,7 +34,7 @@ module mmtp_monitor_hist #(
     // Every block registers its own copy from the next value of the enable,
     // so the copy equals the enable of the monitor. The process is kept,
     // because Yosys would merge the copies into one net across the die.
-    logic counting;
+    logic counting = '0;
 
     (* keep *) always_ff @(posedge clk)
         counting <= counting_next;
@@ -46,7 +46,7 @@ module mmtp_monitor_hist #(
     // port A, and tick 2 writes both results. A hit of the next crossing is
     // read after that write, so no forwarding is needed. While clearing, no
     // hits come and port B writes zero in tick 2 to the bin seen in tick 1.
-    logic [1:0] tick;
+    logic [1:0] tick = '0;
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -63,10 +63,10 @@ module mmtp_monitor_hist #(
     // Hit 0 goes to port A and hit 1 to port B. Two hits on one bin go
     // through port A as one increment of 2.
     logic [1:0]       valid;
-    logic [BIN_W-1:0] bin_a;
-    logic [BIN_W-1:0] bin_b;
-    logic [1:0]       step_a;
-    logic             use_b;
+    logic [BIN_W-1:0] bin_a  = '0;
+    logic [BIN_W-1:0] bin_b  = '0;
+    logic [1:0]       step_a = '0;
+    logic             use_b  = '0;
 
     assign valid = counting ? hit_valid : 2'b00;
 
@@ -112,9 +112,9 @@ module mmtp_monitor_hist #(
     logic [COUNT_W-1:0] held_b;
     logic [COUNT_W:0]   sum_a;
     logic [COUNT_W:0]   sum_b;
-    logic               clearing;
-    logic [BIN_W-1:0]   clear_at;
-    logic [COUNT_W-1:0] read_raw;
+    logic               clearing = '0;
+    logic [BIN_W-1:0]   clear_at = '0;
+    logic [COUNT_W-1:0] read_raw = '0;
 
     assign addr_a = tick == 2'd1 ? read_bin : bin_a;
     assign addr_b = clearing ? clear_at : bin_b;

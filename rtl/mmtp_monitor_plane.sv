@@ -51,11 +51,11 @@ module mmtp_monitor_plane
     // A hit counts when its slot is below the hit count and its parity is
     // even, the hits that the translator passes on. The strobe is kept per
     // plane, so that the histogram ticks of the planes do not merge.
-    logic             frame_stb;
-    logic [NSLOT-1:0] present;
-    logic [9:0]       strip [NSLOT];
-    logic             hit_over;
-    logic             error_flag;
+    logic             frame_stb     = '0;
+    logic [NSLOT-1:0] present       = '0;
+    logic [9:0]       strip [NSLOT] = '{default: '0};
+    logic             hit_over      = '0;
+    logic             error_flag    = '0;
 
     (* keep *) always_ff @(posedge clk)
         frame_stb <= tap_frame_stb && !rst;
@@ -83,12 +83,12 @@ module mmtp_monitor_plane
     localparam int K_MASKS    = 8;
     localparam int K_HITS     = 9;
 
-    logic       masked_last;
-    logic [7:0] own_hit_over;
-    logic [7:0] own_error;
-    logic [7:0] own_masks;
-    logic [9:0] own_hits;
-    logic [9:0] unit_low [6];
+    logic       masked_last  = 1'b1;
+    logic [7:0] own_hit_over = '0;
+    logic [7:0] own_error    = '0;
+    logic [7:0] own_masks    = '0;
+    logic [9:0] own_hits     = '0;
+    logic [9:0] unit_low [6] = '{default: '0};
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -20,8 +20,8 @@ module mmtp_monitor_slots #(
     input  logic [6:0]  tap_slot,
 
     // Taps of the slot being visited, zero outside the group
-    output logic [15:0] part_now,
-    output logic [15:0] part_copy
+    output logic [15:0] part_now  = '0,
+    output logic [15:0] part_copy = '0
 );
 
     // ------------------------------------------------------------------------
@@ -30,10 +30,10 @@ module mmtp_monitor_slots #(
     // Every group takes its own copy of the controls. The process is kept,
     // because Yosys merges identical registers and would drive all groups
     // from one net across the die.
-    logic       copy_now;
-    logic       take;
-    logic       load;
-    logic [6:0] take_slot;
+    logic       copy_now  = '0;
+    logic       take      = '0;
+    logic       load      = '0;
+    logic [6:0] take_slot = '0;
 
     (* keep *) always_ff @(posedge clk) begin
         if (rst) begin
@@ -52,7 +52,7 @@ module mmtp_monitor_slots #(
     // Slot select
     // ------------------------------------------------------------------------
     // The select moves on to a slot in the last cycle of the slot before it
-    logic [COUNT-1:0] hot;
+    logic [COUNT-1:0] hot = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -69,9 +69,9 @@ module mmtp_monitor_slots #(
     // ------------------------------------------------------------------------
     // The copies have no reset, because the counter block takes zero in
     // their place for the clear pass after a reset
-    logic [15:0] copy     [COUNT];
-    logic [15:0] tap_now  [COUNT];
-    logic [15:0] tap_copy [COUNT];
+    logic [15:0] copy     [COUNT] = '{default: '0};
+    logic [15:0] tap_now  [COUNT] = '{default: '0};
+    logic [15:0] tap_copy [COUNT] = '{default: '0};
 
     always_ff @(posedge clk) begin
         if (copy_now) begin

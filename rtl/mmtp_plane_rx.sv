@@ -64,21 +64,21 @@ module mmtp_plane_rx
     // ------------------------------------------------------------------------
     // Lane datapath
     // ------------------------------------------------------------------------
-    logic [NLANE-1:0] delay_loadn;
-    logic [NLANE-1:0] delay_move;
-    logic [NLANE-1:0] delay_down;
+    logic [NLANE-1:0] delay_loadn = '0;
+    logic [NLANE-1:0] delay_move  = '0;
+    logic [NLANE-1:0] delay_down  = '0;
 
-    logic             hunt;
+    logic             hunt               = '0;
     logic             hunt_next;
     logic [NLANE-1:0] found;
     logic [1:0]       found_pos [NLANE];
     logic [NLANE-1:0] avail;
-    logic             training_seen;
+    logic             training_seen      = '0;
     logic             pop;
     logic [LANE_W:0]  head [NLANE];
     logic [2:0]       found_ptr [NLANE];
-    logic [2:0]       deskew_ptr [NLANE];
-    logic [2:0]       cycle;
+    logic [2:0]       deskew_ptr [NLANE] = '{default: '0};
+    logic [2:0]       cycle              = '0;
 
     always_ff @(posedge sclk) begin
         if (rx_rst || cycle == 3'd6)
@@ -107,21 +107,21 @@ module mmtp_plane_rx
         localparam logic [LANE_W-1:0] WORD = TRAINING[FRAME_W - 1 - LANE_W * l -: LANE_W];
 
         // Own copy of the hunt flag, to keep its fan-out local
-        (* keep *) logic hunt_lane;
+        (* keep *) logic hunt_lane = '0;
 
-        logic [3:0]      q;
-        logic [16:0]     hist;
+        logic [3:0]      q     = '0;
+        logic [16:0]     hist  = '0;
         logic [16:0]     hist_next;
-        logic [3:0]      match;
+        logic [3:0]      match = '0;
         logic [3:0]      match_next;
         logic [1:0]      match_pos;
-        logic [1:0]      pos;
+        logic [1:0]      pos   = '0;
         logic            emit;
-        logic [4:0]      fill;
+        logic [4:0]      fill  = 5'd4;
         logic [4:0]      fill_next;
-        logic            full;
+        logic            full  = '0;
         logic [LANE_W:0] slot [4];
-        logic [2:0]      wp, rp;
+        logic [2:0]      wp    = '0, rp = '0;
 
         // Deserializer, Q0 is the earliest bit
         if (IO_CELLS) begin : io
@@ -249,11 +249,11 @@ module mmtp_plane_rx
     // Ages count bits from the group's earliest word end to the newest bit
     // of a tick. The finds are registered first, and the closing tick and
     // the position limit of that tick are set a tick ahead.
-    logic [NLANE-1:0] found_q;
-    logic [1:0]       pos_q    [NLANE];
-    logic [3:0]       offset_q [NLANE];
-    logic [2:0]       ptr_q    [NLANE];
-    logic [3:0]       has_pos;
+    logic [NLANE-1:0] found_q          = '0;
+    logic [1:0]       pos_q    [NLANE] = '{default: '0};
+    logic [3:0]       offset_q [NLANE] = '{default: '0};
+    logic [2:0]       ptr_q    [NLANE] = '{default: '0};
+    logic [3:0]       has_pos          = '0;
 
     always_ff @(posedge sclk) begin
         found_q <= found;
@@ -267,13 +267,13 @@ module mmtp_plane_rx
         end
     end
 
-    logic             collecting;
-    logic             closing;
-    logic [1:0]       limit;
-    logic [3:0]       first_age;
-    logic [NLANE-1:0] members;
-    logic [3:0]       lane_offset [NLANE];
-    logic [2:0]       lane_ptr    [NLANE];
+    logic             collecting          = '0;
+    logic             closing             = '0;
+    logic [1:0]       limit               = '0;
+    logic [3:0]       first_age           = '0;
+    logic [NLANE-1:0] members             = '0;
+    logic [3:0]       lane_offset [NLANE] = '{default: '0};
+    logic [2:0]       lane_ptr    [NLANE] = '{default: '0};
     logic [NLANE-1:0] in_group;
     logic             opening;
     logic [1:0]       oldest_pos;
@@ -295,10 +295,10 @@ module mmtp_plane_rx
         opening_age = 4'(oldest_pos) + 4'd4;
     end
 
-    logic             group_done;
-    logic [NLANE-1:0] group_members;
-    logic [3:0]       group_offset [NLANE];
-    logic [2:0]       group_ptr    [NLANE];
+    logic             group_done           = '0;
+    logic [NLANE-1:0] group_members        = '0;
+    logic [3:0]       group_offset [NLANE] = '{default: '0};
+    logic [2:0]       group_ptr    [NLANE] = '{default: '0};
     logic [2:0]       group_size;
     logic             group_any;
     logic             group_full;
@@ -353,10 +353,10 @@ module mmtp_plane_rx
     // ------------------------------------------------------------------------
     // Frame assembly
     // ------------------------------------------------------------------------
-    logic               frame_valid;
-    logic               frame_train;
-    logic               frame_first;
-    logic [FRAME_W-1:0] frame_rx;
+    logic               frame_valid = '0;
+    logic               frame_train = '0;
+    logic               frame_first = '0;
+    logic [FRAME_W-1:0] frame_rx    = '0;
 
     assign pop = &avail;
 
@@ -403,12 +403,12 @@ module mmtp_plane_rx
     // the falling MOVE edge that steps the delay, and a tick in which the
     // comparison catches up with the new tap. LOADN returns a delay to tap
     // 0 in one go.
-    logic [6:0]       tap    [NLANE];
-    logic [6:0]       target [NLANE];
-    logic [NLANE-1:0] need;
-    logic             down;
-    logic [NLANE-1:0] to_zero;
-    logic [1:0]       move_step;
+    logic [6:0]       tap    [NLANE] = '{default: '0};
+    logic [6:0]       target [NLANE] = '{default: '0};
+    logic [NLANE-1:0] need           = '0;
+    logic             down           = '0;
+    logic [NLANE-1:0] to_zero        = '0;
+    logic [1:0]       move_step      = '0;
     logic             moving;
 
     always_ff @(posedge sclk) begin
@@ -463,8 +463,8 @@ module mmtp_plane_rx
 
     // The sequence waits on a registered copy, which follows new targets
     // after two ticks
-    logic       moving_q;
-    logic [1:0] move_wait;
+    logic       moving_q  = '0;
+    logic [1:0] move_wait = '0;
 
     always_ff @(posedge sclk)
         moving_q <= moving;
@@ -492,41 +492,41 @@ module mmtp_plane_rx
         STEP_NEXT
     } step_t;
 
-    state_t             state;
-    step_t              step;
-    logic [TIMER_W-1:0] timer;
-    logic [5:0]         since_first;
-    logic               continuous;
-    logic [3:0]         groups;
-    logic [NLANE-1:0]   lane_good;
-    logic [3:0]         lane_off [NLANE];
+    state_t             state            = S_START;
+    step_t              step             = STEP_MOVE;
+    logic [TIMER_W-1:0] timer            = '0;
+    logic [5:0]         since_first      = '0;
+    logic               continuous       = '0;
+    logic [3:0]         groups           = '0;
+    logic [NLANE-1:0]   lane_good        = '0;
+    logic [3:0]         lane_off [NLANE] = '{default: '0};
     logic               known;
-    logic [POINT_W-1:0] point;
-    logic               last_point;
+    logic [POINT_W-1:0] point            = '0;
+    logic               last_point       = '0;
 
     // Per-lane runs of good points with one word offset, and the widest
     // common run
-    logic [NLANE-1:0]   run_on;
+    logic [NLANE-1:0]   run_on             = '0;
     logic [NLANE-1:0]   continues;
-    logic [POINT_W-1:0] run_start [NLANE];
-    logic [3:0]         run_off   [NLANE];
-    logic [NLANE-1:0]   point_good;
-    logic [NLANE-1:0]   point_bad;
-    logic [NLANE-1:0]   point_joins;
-    logic               point_common;
-    logic               common_on;
-    logic [POINT_W:0]   common_len;
-    logic [POINT_W:0]   best_len;
-    logic               better;
-    logic               found_best;
-    logic [NLANE-1:0]   pick_on;
-    logic [POINT_W-1:0] pick_start [NLANE];
-    logic [POINT_W-1:0] pick_last  [NLANE];
-    logic [6:0]         centre     [NLANE];
+    logic [POINT_W-1:0] run_start [NLANE]  = '{default: '0};
+    logic [3:0]         run_off   [NLANE]  = '{default: '0};
+    logic [NLANE-1:0]   point_good         = '0;
+    logic [NLANE-1:0]   point_bad          = '0;
+    logic [NLANE-1:0]   point_joins        = '0;
+    logic               point_common       = '0;
+    logic               common_on          = '0;
+    logic [POINT_W:0]   common_len         = '0;
+    logic [POINT_W:0]   best_len           = '0;
+    logic               better             = '0;
+    logic               found_best         = '0;
+    logic [NLANE-1:0]   pick_on            = '0;
+    logic [POINT_W-1:0] pick_start [NLANE] = '{default: '0};
+    logic [POINT_W-1:0] pick_last  [NLANE] = '{default: '0};
+    logic [6:0]         centre     [NLANE] = '{default: '0};
 
-    logic               check_count;
-    logic [1:0]         word_fails;
-    logic [3:0]         word_offset_rx [NLANE];
+    logic               check_count            = '0;
+    logic [1:0]         word_fails             = '0;
+    logic [3:0]         word_offset_rx [NLANE] = '{default: '0};
 
     assign hunt_next = !rx_rst && (state == S_SWEEP || state == S_WORD) && step == STEP_HUNT;
 
@@ -804,7 +804,7 @@ module mmtp_plane_rx
     // Crossing buffer and link monitor
     // ------------------------------------------------------------------------
     // The aligned flag clears at once with the side reset, which stops sclk
-    logic               rx_aligned;
+    logic               rx_aligned = '0;
     logic               settled, absent, tag_mismatch, malformed, training, bcr_crossing;
     logic [FRAME_W-1:0] buffer_frame;
     logic [1:0]         buffer_phase;

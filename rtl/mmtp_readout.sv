@@ -86,17 +86,17 @@ module mmtp_readout
     // The core holds its taps while its datapath is in reset, and every
     // strobe it gives is taken, so the rows stay in step with the crossings.
     logic                       ttc_stb_q   = 1'b0;
-    logic                       ecr_q;
-    logic                       l1a_q;
-    logic [11:0]                bc_q;
-    logic                       running_q;
+    logic                       ecr_q       = '0;
+    logic                       l1a_q       = '0;
+    logic [11:0]                bc_q        = '0;
+    logic                       running_q   = '0;
     logic                       frame_stb_q = 1'b0;
-    logic [11:0]                frame_bc_q;
-    logic [NPLANE-1:0]          frame_ok_q;
-    logic [NPLANE*FRAME_W-1:0]  frames_q;
+    logic [11:0]                frame_bc_q  = '0;
+    logic [NPLANE-1:0]          frame_ok_q  = '0;
+    logic [NPLANE*FRAME_W-1:0]  frames_q    = '0;
     logic                       word_stb_q  = 1'b0;
-    logic [11:0]                word_bc_q;
-    logic [111:0]               words_q;
+    logic [11:0]                word_bc_q   = '0;
+    logic [111:0]               words_q     = '0;
 
     always_ff @(posedge core_clk) begin
         ttc_stb_q   <= tap_ttc_stb;
@@ -530,7 +530,7 @@ module mmtp_readout
     // check waits 32 crossings after a core reset, whose first crossings
     // carry numbers from an empty delay line.
 `ifndef SYNTHESIS
-    logic [11:0] row_bc [1 << ROW_W];
+    logic [11:0] row_bc [1 << ROW_W] = '{default: '0};
     int          settled;
     int          rows_checked = 0;
 

@@ -15,7 +15,7 @@ module mmtp_readout_ram #(
 
     input  wire                      read_clk,
     input  wire  [$clog2(DEPTH)-1:0] read_addr,
-    output logic [WIDTH-1:0]         read_data
+    output logic [WIDTH-1:0]         read_data = '0
 );
 
     logic [WIDTH-1:0] mem [DEPTH];

@@ -17,7 +17,7 @@ module mmtp_readout_send
     // Derandomizer, pointers from the core domain in Gray code
     input  wire  [SLOT_W:0]              commit_gray,
     output logic [SLOT_W:0]              read_gray,
-    output logic [SLOT_W+1:0]            queue_read_addr,
+    output logic [SLOT_W+1:0]            queue_read_addr = '0,
     input  wire  [RECORD_W+SPARE_W-1:0]  queue_read_data,
 
     // Commands and their answers from the core domain
@@ -38,15 +38,15 @@ module mmtp_readout_send
     input  wire  [15:0]                  readout_src_port,
 
     // UDP transmit port
-    output logic                         utx_valid,
-    output logic [7:0]                   utx_data,
-    output logic                         utx_last,
-    output udp_meta_t                    utx_meta,
+    output logic                         utx_valid = '0,
+    output logic [7:0]                   utx_data  = '0,
+    output logic                         utx_last  = '0,
+    output udp_meta_t                    utx_meta  = '0,
     input  wire                          utx_ready,
 
     // Register target
     input  bus_req_t                     bus_req,
-    output bus_rsp_t                     bus_rsp
+    output bus_rsp_t                     bus_rsp = '0
 );
 
     /* verilator lint_off PROCASSINIT */
@@ -107,19 +107,19 @@ module mmtp_readout_send
     // ------------------------------------------------------------------------
     typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
 
-    state_t                state;
-    logic [2:0]            fetch_step;
-    logic [1:0]            part;
-    logic [6:0]            index;
-    logic                  byte_last;
-    logic [SLOT_W-1:0]     slot;
-    logic [RECORD_W-1:0]   record;
-    logic [SPARE_W-1:0]    spare [3];
-    logic [2:0]            running;
-    logic [11:0]           center_bc;
+    state_t                state         = IDLE;
+    logic [2:0]            fetch_step    = '0;
+    logic [1:0]            part          = '0;
+    logic [6:0]            index         = '0;
+    logic                  byte_last     = '0;
+    logic [SLOT_W-1:0]     slot          = '0;
+    logic [RECORD_W-1:0]   record        = '0;
+    logic [SPARE_W-1:0]    spare [3]     = '{default: '0};
+    logic [2:0]            running       = '0;
+    logic [11:0]           center_bc     = '0;
     logic                  start;
     logic [63:0]           head_group;
-    logic [63:0]           head;
+    logic [63:0]           head          = '0;
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
 
@@ -141,8 +141,8 @@ module mmtp_readout_send
     // A queue row holds its record on top of its spare bits. The RAM output
     // passes one register before any logic, because its clock-to-output
     // time leaves too little of the cycle for a multiplexer.
-    logic [RECORD_W-1:0] row_record;
-    logic [SPARE_W-1:0]  row_spare;
+    logic [RECORD_W-1:0] row_record = '0;
+    logic [SPARE_W-1:0]  row_spare  = '0;
 
     always_ff @(posedge clk)
         {row_record, row_spare} <= queue_read_data;
@@ -153,9 +153,9 @@ module mmtp_readout_send
     logic       push;
     logic [7:0] push_data;
     logic       push_last;
-    logic       skid_valid;
-    logic [7:0] skid_data;
-    logic       skid_last;
+    logic       skid_valid = '0;
+    logic [7:0] skid_data  = '0;
+    logic       skid_last  = '0;
 
     always_comb begin
         push      = 1'b0;
@@ -414,9 +414,9 @@ module mmtp_readout_send
     localparam int          REGS       = 10;
     localparam int          WAIT_LIMIT = 48;
 
-    logic        waiting;
-    logic [3:0]  wait_reg;
-    logic [5:0]  wait_count;
+    logic        waiting    = '0;
+    logic [3:0]  wait_reg   = '0;
+    logic [5:0]  wait_count = '0;
     logic [31:0] status;
     logic [31:0] reg_value [REGS];
 

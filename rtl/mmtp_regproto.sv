@@ -27,7 +27,7 @@ module mmtp_regproto
     input  wire logic       utx_ready,
 
     // Register bus master
-    output bus_req_t        bus_req,
+    output bus_req_t        bus_req = '0,
     input  wire bus_rsp_t   bus_rsp,
 
     // Own counters
@@ -116,9 +116,9 @@ module mmtp_regproto
 
     // The state has no start-up value, so that synthesis can recode it one
     // hot. rst must therefore be asserted once after configuration.
-    state_t               state;
-    logic [3:0]           step;
-    logic [10:0]          wait_count;
+    state_t               state      = S_RESET_WAIT;
+    logic [3:0]           step       = '0;
+    logic [10:0]          wait_count = '0;
     logic                 counters_busy;
 
     // Start-up values. The session counter and the slot valid bits start
@@ -145,11 +145,11 @@ module mmtp_regproto
     // outputs (no_rw_check). It would cost a LUT level on these paths.
     (* no_rw_check *)
     logic [31:0] request_ram [512];
-    logic [8:0]  req_waddr;
-    logic [31:0] req_wdata;
-    logic [8:0]  req_raddr;
-    logic [31:0] req_rdata;
-    logic [31:0] req_data;
+    logic [8:0]  req_waddr = '0;
+    logic [31:0] req_wdata = '0;
+    logic [8:0]  req_raddr = '0;
+    logic [31:0] req_rdata = '0;
+    logic [31:0] req_data  = '0;
 
     always_ff @(posedge clk) begin
         if (req_we)
@@ -167,12 +167,12 @@ module mmtp_regproto
     // its valid flag.
     (* no_rw_check *)
     logic [35:0] reply_ram [2048];
-    logic [10:0] reply_waddr;
-    logic [35:0] reply_wdata;
-    logic [10:0] reply_raddr;
-    logic [35:0] reply_rdata;
+    logic [10:0] reply_waddr = '0;
+    logic [35:0] reply_wdata = '0;
+    logic [10:0] reply_raddr = '0;
+    logic [35:0] reply_rdata = '0;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [35:0] reply_data;
+    logic [35:0] reply_data = '0;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
@@ -185,16 +185,16 @@ module mmtp_regproto
     // ------------------------------------------------------------------------
     // Received request
     // ------------------------------------------------------------------------
-    logic [10:0] rx_bytes;
-    logic        rx_first;
-    logic        rx_full;
-    logic        rx_long;
-    logic [23:0] rx_word;
-    logic [31:0] header0;
-    logic [31:0] header1;
-    logic [47:0] client_mac;
-    logic [31:0] client_ip;
-    logic [15:0] client_port;
+    logic [10:0] rx_bytes    = '0;
+    logic        rx_first    = '0;
+    logic        rx_full     = '0;
+    logic        rx_long     = '0;
+    logic [23:0] rx_word     = '0;
+    logic [31:0] header0     = '0;
+    logic [31:0] header1     = '0;
+    logic [47:0] client_mac  = '0;
+    logic [31:0] client_ip   = '0;
+    logic [15:0] client_port = '0;
 
     wire  [31:0] rx_assembled    = {rx_word, urx_data};
     wire  [8:0]  payload_words   = rx_bytes[10:2];
@@ -203,11 +203,11 @@ module mmtp_regproto
     wire  [15:0] header_session  = header1[31:16];
     wire  [15:0] header_sequence = header1[15:0];
 
-    logic        header_ok;
-    logic        start_ok;
-    logic        normal_ok;
-    logic        sequence_one;
-    logic [15:0] sequence_after;
+    logic        header_ok      = '0;
+    logic        start_ok       = '0;
+    logic        normal_ok      = '0;
+    logic        sequence_one   = '0;
+    logic [15:0] sequence_after = '0;
 
     assign urx_ready = state == S_RECEIVE;
 
@@ -215,19 +215,19 @@ module mmtp_regproto
     // Operation walk
     // ------------------------------------------------------------------------
     // The request is walked twice, once to check it and once to execute it.
-    logic [8:0]  position;
-    logic [7:0]  ops_left;
-    logic [8:0]  reply_words;
-    logic [31:0] descriptor0;
-    logic [31:0] descriptor1;
-    logic        executing;
-    logic        op_read;
-    logic        op_write;
-    logic        op_increment;
-    logic [9:0]  next_position;
-    logic [9:0]  next_reply;
-    logic [24:0] op_end;
-    logic        op_ok;
+    logic [8:0]  position      = '0;
+    logic [7:0]  ops_left      = '0;
+    logic [8:0]  reply_words   = '0;
+    logic [31:0] descriptor0   = '0;
+    logic [31:0] descriptor1   = '0;
+    logic        executing     = '0;
+    logic        op_read       = '0;
+    logic        op_write      = '0;
+    logic        op_increment  = '0;
+    logic [9:0]  next_position = '0;
+    logic [9:0]  next_reply    = '0;
+    logic [24:0] op_end        = '0;
+    logic        op_ok         = '0;
 
     wire  [7:0]  opcode     = descriptor0[31:24];
     wire  [8:0]  op_length  = descriptor0[8:0];
@@ -241,9 +241,9 @@ module mmtp_regproto
     // the slot's reply area. The lookup reads the address and port words of
     // the four slots through one comparator, and the load compares each
     // session word with the request header as it passes.
-    logic [1:0]       slot_age [SLOTS];
-    logic [SLOTS-1:0] match;
-    logic             address_equal;
+    logic [1:0]       slot_age [SLOTS] = '{default: '0};
+    logic [SLOTS-1:0] match            = '0;
+    logic             address_equal    = '0;
     logic [1:0]       match_index;
     logic [1:0]       free_index;
     logic [1:0]       victim_index;
@@ -266,25 +266,25 @@ module mmtp_regproto
         end
     end
 
-    logic [1:0]  slot;
-    logic        slot_found;
-    logic        slot_new;
-    logic        slot_evict;
-    logic        touch;
-    logic [2:0]  lookup_address;
+    logic [1:0]  slot           = '0;
+    logic        slot_found     = '0;
+    logic        slot_new       = '0;
+    logic        slot_evict     = '0;
+    logic        touch          = 1'b0;
+    logic [2:0]  lookup_address = '0;
     wire  [1:0]  lookup_slot = 2'(step[3:1] - 3'd1);
 
-    logic [SLOTS-1:0] slot_flip;
-    logic        pending_index;
-    logic        pending_hit;
-    logic        current_hit;
-    logic        promote;
-    logic        session_equal;
-    logic        sequence_equal;
-    logic        sequence_next;
-    logic        stored_valid;
-    logic [8:0]  stored_words;
-    logic [15:0] session_next;
+    logic [SLOTS-1:0] slot_flip = '0;
+    logic        pending_index  = '0;
+    logic        pending_hit    = '0;
+    logic        current_hit    = '0;
+    logic        promote        = '0;
+    logic        session_equal  = '0;
+    logic        sequence_equal = '0;
+    logic        sequence_next  = '0;
+    logic        stored_valid   = '0;
+    logic [8:0]  stored_words   = '0;
+    logic [15:0] session_next   = '0;
 
     wire ip_equal    = reply_data[31:0] == client_ip;
     wire port_equal  = reply_data[31:16] == client_port;
@@ -292,10 +292,10 @@ module mmtp_regproto
     // Slot words are compared with the header a cycle before the load acts
     // on them. Only the session half of header1 can change during the load,
     // and only while header_start, when high_equal is no longer used.
-    logic        high_equal;
-    logic        low_equal;
-    logic        field_valid;
-    logic [15:0] field_high;
+    logic        high_equal  = '0;
+    logic        low_equal   = '0;
+    logic        field_valid = '0;
+    logic [15:0] field_high  = '0;
 
     always_ff @(posedge clk) begin
         high_equal  <= reply_data[31:16] == header1[31:16];
@@ -305,8 +305,8 @@ module mmtp_regproto
     end
 
     // Field writes of the commit, one flag per word
-    logic [4:0]  field_write;
-    logic        executed;
+    logic [4:0]  field_write = '0;
+    logic        executed    = '0;
 
     always_ff @(posedge clk)
         session_next <= session_counter == 16'hFFFF ? 16'd1 : session_counter + 16'd1;
@@ -318,25 +318,25 @@ module mmtp_regproto
     // ------------------------------------------------------------------------
     // Execution
     // ------------------------------------------------------------------------
-    logic [7:0]  op_code_held;
-    logic        op_read_held;
-    logic        op_write_held;
-    logic        op_increment_held;
-    logic [8:0]  op_left;
-    logic [8:0]  op_done;
-    logic [23:0] access_address;
-    logic [8:0]  data_pointer;
-    logic [1:0]  status;
-    logic        failed;
+    logic [7:0]  op_code_held      = '0;
+    logic        op_read_held      = '0;
+    logic        op_write_held     = '0;
+    logic        op_increment_held = '0;
+    logic [8:0]  op_left           = '0;
+    logic [8:0]  op_done           = '0;
+    logic [23:0] access_address    = '0;
+    logic [8:0]  data_pointer      = '0;
+    logic [1:0]  status            = '0;
+    logic        failed            = '0;
 
     // ------------------------------------------------------------------------
     // Transmit
     // ------------------------------------------------------------------------
-    logic        reply_wanted;
-    logic [8:0]  send_words;
-    logic [10:0] bytes_left;
-    logic [1:0]  byte_phase;
-    logic [31:0] send_hold;
+    logic        reply_wanted = 1'b0;
+    logic [8:0]  send_words   = '0;
+    logic [10:0] bytes_left   = '0;
+    logic [1:0]  byte_phase   = '0;
+    logic [31:0] send_hold    = '0;
 
     assign utx_valid = sending;
     assign utx_data  = send_hold[31:24];

@@ -53,8 +53,8 @@ module mmtp_regproto_counters
     logic               ram_we;
     logic [INDEX_W-1:0] ram_waddr;
     logic [INDEX_W-1:0] ram_raddr;
-    logic [31:0]        ram_rdata;
-    logic [31:0]        read_data;
+    logic [31:0]        ram_rdata = '0;
+    logic [31:0]        read_data = '0;
     logic               increment;
     logic               zero_data;
 
@@ -87,11 +87,11 @@ module mmtp_regproto_counters
     /* verilator lint_on PROCASSINIT */
     logic [COUNTERS-1:0] taken;
     logic [3:0]          first_pending;
-    logic [3:0]          target_index;
-    logic                target_err;
-    logic                target_read_err;
-    logic                answer_err;
-    logic [31:0]         target_data;
+    logic [3:0]          target_index    = '0;
+    logic                target_err      = '0;
+    logic                target_read_err = '0;
+    logic                answer_err      = '0;
+    logic [31:0]         target_data     = '0;
 
     always_comb begin
         first_pending = '0;

@@ -13,7 +13,7 @@ module mmtp_regs
     input  wire         clk,
     input  wire         rst,
     input  bus_req_t    req,
-    output bus_rsp_t    rsp,
+    output bus_rsp_t    rsp = '0,
 
     // Status, asynchronous
     input  wire  [3:0]  pll_lock,
@@ -47,14 +47,14 @@ module mmtp_regs
     // Core domain
     input  wire         core_clk,
     input  wire         core_rst,
-    output trig_cfg_t   trig_cfg,
-    output logic [7:0]  plane_enable,
-    output logic [11:0] bcr_offset,
-    output logic        trigger_enable,
-    output logic [1:0]  tx_marker_tick,
-    output logic        tx_phase,
-    output logic [3:0]  mask_bad,
-    output logic [7:0]  unmask_good
+    output trig_cfg_t   trig_cfg       = '0,
+    output logic [7:0]  plane_enable   = '0,
+    output logic [11:0] bcr_offset     = '0,
+    output logic        trigger_enable = '0,
+    output logic [1:0]  tx_marker_tick = '0,
+    output logic        tx_phase       = '0,
+    output logic [3:0]  mask_bad       = '0,
+    output logic [7:0]  unmask_good    = '0
 );
 
     // ------------------------------------------------------------------------
@@ -221,7 +221,7 @@ module mmtp_regs
         logic [15:0] readout_src;
     } stored_t;
 
-    stored_t readback;
+    stored_t readback = '0;
 
     always_ff @(posedge clk)
         readback <= {trigger_enable_q, trig_cfg_q, plane_enable_q, bcr_offset_q, l1a_latency_q,
@@ -229,14 +229,14 @@ module mmtp_regs
                      board_mac_q, board_ip_q, readout_mac_q, readout_ip_q, readout_dst_q,
                      readout_src_q};
 
-    logic                 taken;
-    logic                 taken_write;
-    logic [31:0]          wdata;
-    register_t            target;
-    logic                 writing;
-    logic [3:0]           gap;
+    logic                 taken       = 1'b0;
+    logic                 taken_write = 1'b0;
+    logic [31:0]          wdata       = '0;
+    register_t            target      = R_NONE;
+    logic                 writing     = 1'b0;
+    logic [3:0]           gap         = '0;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [REGISTERS-1:0] store;
+    logic [REGISTERS-1:0] store       = '0;
     /* verilator lint_on UNUSEDSIGNAL */
 
     always_ff @(posedge clk) begin
@@ -249,7 +249,7 @@ module mmtp_regs
     end
 
     // Read words, chosen by a one-hot select decoded beside the index
-    logic [REGISTERS-1:0] read_select;
+    logic [REGISTERS-1:0] read_select = '0;
     logic [31:0]          word_of [REGISTERS];
     logic [31:0]          read_word;
 
@@ -319,7 +319,7 @@ module mmtp_regs
     end
 
     // Store stage
-    logic stored;
+    logic stored = 1'b0;
 
     always_ff @(posedge clk) begin
         stored <= taken && taken_write && !writing && target != R_NONE && !rst;

@@ -27,14 +27,14 @@ module mmtp_reset_seq #(
     // Transmitter stop before its reset or a reference switch
     input  wire  switch_stop,
     input  wire  tx_stopped,
-    output logic tx_stop,
+    output logic tx_stop = '0,
 
     // Holds, nets so that a testbench can force them in Icarus
     output wire  tx_hold,
     output wire  core_hold,
     output wire  rxl_hold,
     output wire  rxr_hold,
-    output logic eth_hold
+    output logic eth_hold = '0
 );
 
     localparam int SETTLE_W  = $clog2(LOCK_SETTLE + 1);
@@ -62,7 +62,7 @@ module mmtp_reset_seq #(
     );
 
     for (genvar k = 0; k < 4; k++) begin : g_lock
-        logic [SETTLE_W-1:0] steady;
+        logic [SETTLE_W-1:0] steady = '0;
 
         always_ff @(posedge clk) begin
             if (por || !lock_seen[k])
@@ -100,7 +100,7 @@ module mmtp_reset_seq #(
     // The holds are state here and asynchronous requests to the reset
     // synchronizers of their domains
     /* verilator lint_off SYNCASYNCNET */
-    logic [3:0] hold;
+    logic [3:0] hold = '0;
     /* verilator lint_on SYNCASYNCNET */
     logic [3:0] after_ok;
     logic [3:0] released_long;
@@ -116,11 +116,11 @@ module mmtp_reset_seq #(
     // gone. A transmitter without a clock never answers, so the wait ends
     // after STOP_WAIT cycles.
     logic               stopped_seen;
-    logic               stopping;
+    logic               stopping  = '0;
     logic               stop_done;
     logic               lock_lost;
-    logic               lock_held;
-    logic [STOP_W-1:0]  stop_age;
+    logic               lock_held = '0;
+    logic [STOP_W-1:0]  stop_age  = '0;
     logic [3:0]         start;
 
     mmtp_sync_bit #(.WIDTH(1), .STAGES(2)) stopped_sync (
@@ -160,8 +160,8 @@ module mmtp_reset_seq #(
     assign start[RXR]  = command[RXR];
 
     for (genvar d = 0; d < 4; d++) begin : g_domain
-        logic [PULSE_W-1:0]   pulse_left;
-        logic [STAGGER_W-1:0] age;
+        logic [PULSE_W-1:0]   pulse_left = '0;
+        logic [STAGGER_W-1:0] age        = '0;
 
         always_ff @(posedge clk) begin
             if (por)

@@ -31,11 +31,11 @@ module mmtp_road_finder
     // ------------------------------------------------------------------------
     // Phase and acceptance
     // ------------------------------------------------------------------------
-    logic [1:0] phase_d [1:LATENCY];
-    logic       accept_d [1:LATENCY];
+    logic [1:0] phase_d [1:LATENCY]  = '{default: '0};
+    logic       accept_d [1:LATENCY] = '{default: '0};
 
-    logic [1:0] flush_count;
-    logic       ready;
+    logic [1:0] flush_count = '0;
+    logic       ready       = '0;
     logic       accept;
 
     // After reset three crossings are refused, which empties the map
@@ -92,10 +92,10 @@ module mmtp_road_finder
         logic tap6;
     } carry_taps_t;
 
-    vote_mode_t  mode;
-    carry_taps_t carry_taps;
-    logic [1:0]  w_prec;
-    logic [3:0]  w_stereo;
+    vote_mode_t  mode       = '0;
+    carry_taps_t carry_taps = '0;
+    logic [1:0]  w_prec     = '0;
+    logic [3:0]  w_stereo   = '0;
 
     always_ff @(posedge clk) begin
         mode.x_ge3       <= cfg.thr_x >= 3'd3;
@@ -178,11 +178,11 @@ module mmtp_road_finder
     // not both set decides: U - L is 0 or 1 exactly when a(d) is clear and
     // either b(d) is clear, b(d + 1) is clear, or d = 7. The chain from
     // d = 7 down to 1 is cut after d = 4.
-    logic [CHUNK-1:0] run_fire;
-    logic [CHUNK-1:0] run_upper;
-    logic [CHUNK-1:0] run_near;
-    logic [CHUNK-1:0] run_pass;
-    logic [CHUNK-1:0] run_carry;
+    logic [CHUNK-1:0] run_fire  = '0;
+    logic [CHUNK-1:0] run_upper = '0;
+    logic [CHUNK-1:0] run_near  = '0;
+    logic [CHUNK-1:0] run_pass  = '0;
+    logic [CHUNK-1:0] run_carry = '0;
 
     always_ff @(posedge clk) begin
         run_carry <= window_carry;
@@ -220,10 +220,10 @@ module mmtp_road_finder
     // ------------------------------------------------------------------------
     // Selected roads and carry bits of the whole crossing
     // ------------------------------------------------------------------------
-    logic [CHUNK-1:0] select_q;
-    logic [CHUNK-1:0] select_d1;
-    logic [CHUNK-1:0] chosen_carry_q;
-    logic [CHUNK-1:0] chosen_carry_d1;
+    logic [CHUNK-1:0] select_q        = '0;
+    logic [CHUNK-1:0] select_d1       = '0;
+    logic [CHUNK-1:0] chosen_carry_q  = '0;
+    logic [CHUNK-1:0] chosen_carry_d1 = '0;
 
     always_ff @(posedge clk) begin
         select_q        <= select_now;

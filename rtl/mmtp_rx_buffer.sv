@@ -24,14 +24,14 @@ module mmtp_rx_buffer
     input  logic [11:0]        read_bc,
 
     output logic [1:0]         out_phase,
-    output logic [11:0]        out_bc,
-    output logic [FRAME_W-1:0] out_frame,
-    output logic               settled,
+    output logic [11:0]        out_bc       = '0,
+    output logic [FRAME_W-1:0] out_frame    = '0,
+    output logic               settled      = '0,
     output logic               absent,
     output logic               tag_mismatch,
     output logic               malformed,
     output logic               training,
-    output logic               bcr_crossing
+    output logic               bcr_crossing = '0
 );
 
     localparam int LATENCY        = 3;
@@ -54,8 +54,8 @@ module mmtp_rx_buffer
     // ------------------------------------------------------------------------
     // Core tick count, seen from the receive side through a Gray code
     // ------------------------------------------------------------------------
-    logic [STAMP_W-1:0] tick_count;
-    logic [STAMP_W-1:0] tick_gray;
+    logic [STAMP_W-1:0] tick_count = '0;
+    logic [STAMP_W-1:0] tick_gray  = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -67,9 +67,9 @@ module mmtp_rx_buffer
         end
     end
 
-    (* async_reg = "true" *) logic [STAMP_W-1:0] gray_meta;
-    (* async_reg = "true" *) logic [STAMP_W-1:0] gray_sync;
-    logic [STAMP_W-1:0] stamp;
+    (* async_reg = "true" *) logic [STAMP_W-1:0] gray_meta = '0;
+    (* async_reg = "true" *) logic [STAMP_W-1:0] gray_sync = '0;
+    logic [STAMP_W-1:0] stamp                              = '0;
 
     always_ff @(posedge sclk) begin
         gray_meta <= tick_gray;
@@ -87,17 +87,17 @@ module mmtp_rx_buffer
     // frames in a row that agree with each other and not with the sequence
     // set it again for the frames after them. The crossing after a training
     // frame is number 1.
-    logic [6:0] next_number;
-    logic [6:0] follow_number;
-    logic       last_missed;
-    logic       last_train;
+    logic [6:0] next_number   = '0;
+    logic [6:0] follow_number = '0;
+    logic       last_missed   = '0;
+    logic       last_train    = '0;
     logic       to_mark;
     logic [1:0] frame_addr;
-    logic       seen;
-    logic       seen_train;
-    logic [6:0] seen_number;
-    logic       in_step;
-    logic       follows;
+    logic       seen          = '0;
+    logic       seen_train    = '0;
+    logic [6:0] seen_number   = '0;
+    logic       in_step       = '0;
+    logic       follows       = '0;
     logic       adopt;
 
     assign to_mark    = rx_train && last_train;
@@ -150,18 +150,18 @@ module mmtp_rx_buffer
     // that value again, 16 ticks after the write.
     (* ram_style = "block" *)
     entry_t     entry [4];
-    logic [3:0] filled;
-    logic [3:0] idle_tick;
-    logic [3:0] written [4];
+    logic [3:0] filled      = '0;
+    logic [3:0] idle_tick   = '0;
+    logic [3:0] written [4] = '{default: '0};
     logic [3:0] write_entry;
     logic       wr_entry;
     logic       wr_mark;
 
-    logic [1:0]         mark_filled;
-    logic [STAMP_W-1:0] mark_stamp [2];
-    logic               mark_sel;
-    logic [3:0]         mark_written [2];
-    logic [1:0]         write_mark;
+    logic [1:0]         mark_filled      = '0;
+    logic [STAMP_W-1:0] mark_stamp [2]   = '{default: '0};
+    logic               mark_sel         = '0;
+    logic [3:0]         mark_written [2] = '{default: '0};
+    logic [1:0]         write_mark       = '0;
 
     assign wr_entry = rx_valid && wr_enable && !to_mark;
     assign wr_mark  = rx_valid && wr_enable && to_mark;
@@ -249,29 +249,29 @@ module mmtp_rx_buffer
     // mixture of two entries. Marks are written at least 21.4 ns apart and
     // in turn, so at most one of them changes between its two reads.
     logic [1:0]         read_addr;
-    logic [1:0]         held_addr;
+    logic [1:0]         held_addr        = '0;
     entry_t             read_data;
-    entry_t             sample_a;
-    logic               filled_a;
-    logic               filled_same;
-    logic               filled_ok;
-    logic [1:0]         mark_filled_a;
-    logic [STAMP_W-1:0] mark_stamp_a [2];
-    logic [1:0]         mark_steady;
+    entry_t             sample_a         = '0;
+    logic               filled_a         = '0;
+    logic               filled_same      = '0;
+    logic               filled_ok        = '0;
+    logic [1:0]         mark_filled_a    = '0;
+    logic [STAMP_W-1:0] mark_stamp_a [2] = '{default: '0};
+    logic [1:0]         mark_steady      = '0;
     // Every plane keeps its own copy, which Yosys would otherwise merge into
     // one register driving the monitors at both die edges.
     (* keep *)
-    logic [11:0]        expect_bc;
-    logic [STAMP_W-1:0] read_time;
-    logic               age_ok;
-    logic [1:0]         mark_age_ok;
-    logic               marked;
-    logic               tag_ok;
-    logic               count_ok;
-    logic               train;
+    logic [11:0]        expect_bc            = '0;
+    logic [STAMP_W-1:0] read_time            = '0;
+    logic               age_ok               = '0;
+    logic [1:0]         mark_age_ok          = '0;
+    logic               marked               = '0;
+    logic               tag_ok               = '0;
+    logic               count_ok             = '0;
+    logic               train                = '0;
     logic               fresh;
-    logic [2:0]         reads;
-    logic [1:0]         phase_pipe [LATENCY];
+    logic [2:0]         reads                = '0;
+    logic [1:0]         phase_pipe [LATENCY] = '{default: '0};
 
     // The entries sit in block RAM, which takes its address at the end of
     // phase 0 and of phase 1, so both reads happen at the same edges as
@@ -280,7 +280,7 @@ module mmtp_rx_buffer
     // and the classification is decoded from them in the next tick.
     logic [2*SLICES-1:0] read_even;
     logic [2*SLICES-1:0] sample_even;
-    logic [SLICES-1:0]   same;
+    logic [SLICES-1:0]   same = '0;
 
     assign read_even   = (2 * SLICES)'(read_data);
     assign sample_even = (2 * SLICES)'(sample_a);

@@ -22,7 +22,7 @@ module mmtp_sync_bit #(
     output logic [WIDTH-1:0] q
 );
 
-    (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
+    (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES] = '{default: '0};
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -61,7 +61,7 @@ module mmtp_sync_reset #(
     output logic [COPIES-1:0] rst_out
 );
 
-    (* async_reg = "true" *) logic [STAGES-1:0] chain;
+    (* async_reg = "true" *) logic [STAGES-1:0] chain = '1;
 
     always_ff @(posedge clk or posedge rst_in) begin
         if (rst_in)
@@ -74,7 +74,7 @@ module mmtp_sync_reset #(
         assign rst_out = chain[STAGES - 1];
     end else begin : g_copies
         for (genvar c = 0; c < COPIES; c++) begin : g_copy
-            (* keep *) logic last;
+            (* keep *) logic last = 1'b1;
 
             (* keep *) always_ff @(posedge clk or posedge rst_in) begin
                 if (rst_in)
@@ -106,8 +106,8 @@ module mmtp_sync_toggle #(
 );
 
     logic synced;
-    logic last;
-    logic primed;
+    logic last   = 1'b0;
+    logic primed = '0;
 
     // The chain has no reset, so it always holds the source level
     mmtp_sync_bit #(.WIDTH(1), .STAGES(STAGES)) sync (

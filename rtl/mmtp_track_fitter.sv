@@ -26,11 +26,11 @@ module mmtp_track_fitter
     input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] prev [NPLANE][NSLOT],
 
     output logic [1:0]                          out_phase,
-    output fit_t                                fit_out,
-    output logic                                fit_cut,
+    output fit_t                                fit_out = '0,
+    output logic                                fit_cut = '0,
 
-    output logic [31:0]                         table_rdata,
-    output logic                                table_rvalid
+    output logic [31:0]                         table_rdata  = '0,
+    output logic                                table_rvalid = '0
 );
 
     localparam int LATENCY = 15;
@@ -77,10 +77,10 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // Static configuration
     // ------------------------------------------------------------------------
-    logic [1:0]         window_x;
-    logic [3:0]         window_s;
-    logic signed [12:0] limit_high;
-    logic signed [12:0] limit_low;
+    logic [1:0]         window_x   = '0;
+    logic [3:0]         window_s   = '0;
+    logic signed [12:0] limit_high = '0;
+    logic signed [12:0] limit_low  = '0;
 
     always_ff @(posedge clk) begin
         window_x   <= cfg.w_prec;
@@ -102,10 +102,10 @@ module mmtp_track_fitter
     // same bus, so synthesis would merge them and build one set of write
     // enables in the middle of the die for all four tables.
     /* verilator lint_off UNUSEDSIGNAL */
-    table_wr_t write_hold;
-    table_rd_t read_hold;
+    table_wr_t write_hold = '0;
+    table_rd_t read_hold  = '0;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic      write_pending;
+    logic      write_pending = '0;
 
     // The read state starts from its initial value and no reset touches it
     /* verilator lint_off PROCASSINIT */
@@ -135,11 +135,11 @@ module mmtp_track_fitter
     logic [23:0] address_next;
     logic        pending_next;
     logic        write_next;
-    logic        write_now;
-    logic        coef_we;
-    logic        kt_we;
-    logic        roi_we;
-    logic [15:0] shift_we;
+    logic        write_now = '0;
+    logic        coef_we   = '0;
+    logic        kt_we     = '0;
+    logic        roi_we    = '0;
+    logic [15:0] shift_we  = '0;
 
     always_comb begin
         address_next = table_wr.we ? table_wr.addr : write_hold.addr;
@@ -181,8 +181,8 @@ module mmtp_track_fitter
     // kept in registers, the unread words drop out in synthesis. Block 0
     // also answers the bus on its write port.
     logic [3:0]       precision_mask_t3;
-    logic [3:0][17:0] coef_read_t4;
-    logic [17:0]      coef_bus;
+    logic [3:0][17:0] coef_read_t4 = '0;
+    logic [17:0]      coef_bus     = '0;
 
     for (genvar i = 0; i < 4; i++) begin : g_coef
         (* ram_style = "block", no_rw_check *) logic [17:0] mem [128];
@@ -210,11 +210,11 @@ module mmtp_track_fitter
     (* ram_style = "block", no_rw_check *)   logic [16:0] kt_mem    [64];
     (* ram_style = "block", no_rw_check *)   logic [7:0]  roi_mem   [4096];
 
-    logic [16:0] kt_bus;
-    logic [7:0]  roi_bus;
-    logic [17:0] coef_bus_q;
-    logic [16:0] kt_bus_q;
-    logic [7:0]  roi_bus_q;
+    logic [16:0] kt_bus     = '0;
+    logic [7:0]  roi_bus    = '0;
+    logic [17:0] coef_bus_q = '0;
+    logic [16:0] kt_bus_q   = '0;
+    logic [7:0]  roi_bus_q  = '0;
 
     initial begin
         if (COEF_INIT != "") $readmemh(COEF_INIT, shift_mem);
@@ -271,9 +271,9 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // Road control along the pipeline
     // ------------------------------------------------------------------------
-    logic [1:0]        phase_pipe [1:LATENCY];
-    logic              valid_pipe [1:LATENCY];
-    logic [ROAD_W-1:0] road_pipe  [1:LATENCY];
+    logic [1:0]        phase_pipe [1:LATENCY] = '{default: '0};
+    logic              valid_pipe [1:LATENCY] = '{default: '0};
+    logic [ROAD_W-1:0] road_pipe  [1:LATENCY] = '{default: '0};
 
     always_ff @(posedge clk) begin
         phase_pipe[1] <= in_phase;
@@ -334,7 +334,7 @@ module mmtp_track_fitter
 
     assign precision_mask_t3 = {hit_t3[7], hit_t3[6], hit_t3[1], hit_t3[0]};
 
-    logic [7:0] mask_t4, mask_t5;
+    logic [7:0] mask_t4 = '0, mask_t5 = '0;
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++)
@@ -343,18 +343,18 @@ module mmtp_track_fitter
     end
 
     // Fields carried to the cut, shifted at the end of the file
-    logic [7:0] mask_pipe    [6:14];
-    logic       fit_ok_pipe  [10:14];
-    logic [4:0] shift_pipe   [6:10];
-    logic [9:0] slope10_pipe [11:14];
+    logic [7:0] mask_pipe    [6:14]  = '{default: '0};
+    logic       fit_ok_pipe  [10:14] = '{default: '0};
+    logic [4:0] shift_pipe   [6:10]  = '{default: '0};
+    logic [9:0] slope10_pipe [11:14] = '{default: '0};
 
     // ------------------------------------------------------------------------
     // Tick 4: coefficients of the planes with a hit, shift
     // ------------------------------------------------------------------------
     // The coefficient of a plane without a hit is cleared, so that it drops
     // out of the sum of K below whatever the table holds there.
-    logic signed [17:0] coef_t5 [4];
-    logic [4:0]         shift_t5;
+    logic signed [17:0] coef_t5 [4] = '{default: '0};
+    logic [4:0]         shift_t5    = '0;
 
     always_ff @(posedge clk) begin
         logic [3:0] present;
@@ -368,11 +368,11 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // Tick 5: slopes relative to the road centre
     // ------------------------------------------------------------------------
-    logic signed [XS_W-1:0] x_t6 [NPLANE];
-    logic signed [17:0]     coef_t6 [4];
-    logic signed [K_W-1:0]  coef_pair_t6 [2];
-    logic [2:0]             count_x_t6;
-    logic                   two_u_t6, two_v_t6, both_uv_t6;
+    logic signed [XS_W-1:0] x_t6 [NPLANE]    = '{default: '0};
+    logic signed [17:0]     coef_t6 [4]      = '{default: '0};
+    logic signed [K_W-1:0]  coef_pair_t6 [2] = '{default: '0};
+    logic [2:0]             count_x_t6       = '0;
+    logic                   two_u_t6         = '0, two_v_t6 = '0, both_uv_t6 = '0;
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++) begin
@@ -400,13 +400,13 @@ module mmtp_track_fitter
     // Tick 6: multiplier operands, partial sums
     // ------------------------------------------------------------------------
     // b = 512 R + 256 + x - B_MID, where the offset flips the top road bit.
-    logic signed [B_W-1:0]    b_t7 [4];
-    logic signed [17:0]       coef_t7 [4];
-    logic signed [K_W-1:0]    coef_sum_t7;
-    logic signed [XP_W:0]     sum_x12_t7, sum_x78_t7;
-    logic signed [XS_W:0]     sum_u_t7, sum_v_t7;
-    logic [2:0]               count_x_t7;
-    logic                     two_u_t7, two_v_t7, both_uv_t7;
+    logic signed [B_W-1:0]    b_t7 [4]    = '{default: '0};
+    logic signed [17:0]       coef_t7 [4] = '{default: '0};
+    logic signed [K_W-1:0]    coef_sum_t7 = '0;
+    logic signed [XP_W:0]     sum_x12_t7  = '0, sum_x78_t7 = '0;
+    logic signed [XS_W:0]     sum_u_t7    = '0, sum_v_t7 = '0;
+    logic [2:0]               count_x_t7  = '0;
+    logic                     two_u_t7    = '0, two_v_t7 = '0, both_uv_t7 = '0;
 
     always_ff @(posedge clk) begin
         logic signed [B_W-1:0] centre;
@@ -439,14 +439,14 @@ module mmtp_track_fitter
     // joins the first pair sum. RECIP(3) multiplies the two precision pair
     // sums in multipliers of their own, which saves the tick of their sum
     // on the way to MX.
-    logic signed [35:0]        product_t8 [4];
-    logic signed [K_W+1:0]     coef_term_t8;
-    logic signed [THIRD_W-1:0] third_t8 [2];
-    logic signed [XP_W+1:0]    sum_x_t8;
-    logic signed [MEAN_W-1:0]  mean_u_t8, mean_v_t8;
-    logic [2:0]                count_x_t8;
-    logic                      both_uv_t8;
-    logic signed [SLOPE_W:0]   third_offset_t8;
+    logic signed [35:0]        product_t8 [4]  = '{default: '0};
+    logic signed [K_W+1:0]     coef_term_t8    = '0;
+    logic signed [THIRD_W-1:0] third_t8 [2]    = '{default: '0};
+    logic signed [XP_W+1:0]    sum_x_t8        = '0;
+    logic signed [MEAN_W-1:0]  mean_u_t8       = '0, mean_v_t8 = '0;
+    logic [2:0]                count_x_t8      = '0;
+    logic                      both_uv_t8      = '0;
+    logic signed [SLOPE_W:0]   third_offset_t8 = '0;
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++)
@@ -483,12 +483,12 @@ module mmtp_track_fitter
         return sum_bits + carry_bits;
     endfunction
 
-    logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
-    logic signed [XP_W:0]      mx_offset_t9;
-    logic                      fit_ok_t9;
-    logic signed [MEAN_W:0]    xd_t9;
-    logic [SLOPE_W-1:0]        centre_t9;
-    logic signed [SLOPE_W+2:0] centre_term_t9;
+    logic signed [PAIR_W-1:0]  pair_sum_t9 [2] = '{default: '0};
+    logic signed [XP_W:0]      mx_offset_t9    = '0;
+    logic                      fit_ok_t9       = '0;
+    logic signed [MEAN_W:0]    xd_t9           = '0;
+    logic [SLOPE_W-1:0]        centre_t9       = '0;
+    logic signed [SLOPE_W+2:0] centre_term_t9  = '0;
 
     always_ff @(posedge clk) begin
         logic signed [PAIR_W-1:0] third_sum;
@@ -517,11 +517,11 @@ module mmtp_track_fitter
     // 1 - 2 MX = (1 - 2 centre) - 2 (MX - centre). KT is read from MX before
     // its register and passes two fabric registers on the way to the
     // multiplier, as D does.
-    logic signed [FIT_SUM_W-1:0] fit_sum_t10;
-    logic [SLOPE_W-1:0]          mx_t10;
-    logic signed [SLOPE_W+2:0]   mx_term_t10;
-    logic [16:0]                 kt_read_t10;
-    logic [5:0]                  xi_t10;
+    logic signed [FIT_SUM_W-1:0] fit_sum_t10 = '0;
+    logic [SLOPE_W-1:0]          mx_t10      = '0;
+    logic signed [SLOPE_W+2:0]   mx_term_t10 = '0;
+    logic [16:0]                 kt_read_t10 = '0;
+    logic [5:0]                  xi_t10      = '0;
 
     wire logic [SLOPE_W-1:0] mx_t9 = centre_t9 + SLOPE_W'(mx_offset_t9);
 
@@ -546,10 +546,10 @@ module mmtp_track_fitter
     // Tick 10: rounding shift, ROI address
     // ------------------------------------------------------------------------
     // ML - MX = ((2 sum >>> F) + 1 - 2 MX) >>> 1, which also holds for F = 0.
-    logic signed [FIT_SUM_W:0] shifted_t11;
-    logic signed [SLOPE_W+2:0] mx_term_t11;
-    logic [16:0]               kt_t11;
-    logic [11:0]               roi_addr_t11;
+    logic signed [FIT_SUM_W:0] shifted_t11  = '0;
+    logic signed [SLOPE_W+2:0] mx_term_t11  = '0;
+    logic [16:0]               kt_t11       = '0;
+    logic [11:0]               roi_addr_t11 = '0;
 
     always_ff @(posedge clk) begin
         logic [6:0] y_code;
@@ -572,10 +572,10 @@ module mmtp_track_fitter
     // A shifted sum beyond D_W bits means |D| >= 2^(DT_SHIFT + 12), and then D
     // is replaced by a value of the same sign that still gives |DT| >= 4096
     // for any nonzero KT. The cut and every passing DT are unchanged.
-    logic signed [D_W-1:0] diff_t12;
-    logic [16:0]           kt_high_t12;
-    logic [16:0]           kt_low_t12;
-    logic [7:0]            roi_t12;
+    logic signed [D_W-1:0] diff_t12    = '0;
+    logic [16:0]           kt_high_t12 = '0;
+    logic [16:0]           kt_low_t12  = '0;
+    logic [7:0]            roi_t12     = '0;
 
     always_ff @(posedge clk) begin
         logic signed [D_W-1:0] diff;
@@ -602,9 +602,9 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     localparam int LOW_KEEP = 17;
 
-    logic signed [DT_HIGH_W-1:0] dt_high_t13;
-    logic [33:LOW_KEEP]          dt_low_t13;
-    logic [7:0]                  roi_t13;
+    logic signed [DT_HIGH_W-1:0] dt_high_t13 = '0;
+    logic [33:LOW_KEEP]          dt_low_t13  = '0;
+    logic [7:0]                  roi_t13     = '0;
 
     always_ff @(posedge clk) begin
         dt_high_t13 <= $signed(diff_t12[D_W-1:MULT_W]) * $signed({1'b0, kt_high_t12});
@@ -619,8 +619,8 @@ module mmtp_track_fitter
     // carries into the high part, so one addition is left.
     localparam int DT_SUM_W = DT_HIGH_W + 3;
 
-    logic signed [DT_W-1:0] dt_t14;
-    logic [7:0]             roi_t14;
+    logic signed [DT_W-1:0] dt_t14  = '0;
+    logic [7:0]             roi_t14 = '0;
 
     always_ff @(posedge clk) begin
         dt_t14  <= DT_W'((DT_SUM_W'($signed({dt_high_t13, 1'b1}))
