@@ -74,7 +74,7 @@ tables:
 # ----------------------------------------------------------------------------
 synth: tables
 	mkdir -p $(BUILD)
-	$(KEYED) synth --in rtl flow/synth.sh flow/settings.mk scripts/carry_chains.py $(MODEL_SRC) -- flow/synth.sh "$$(cat $(BUILD)/tables.path)" | tail -n1 > $(BUILD)/synth.path
+	$(KEYED) synth --in rtl flow/synth.sh flow/settings.mk scripts/carry_chains.py scripts/check_start.py $(MODEL_SRC) -- flow/synth.sh "$$(cat $(BUILD)/tables.path)" | tail -n1 > $(BUILD)/synth.path
 	cat "$$(cat $(BUILD)/synth.path)/stat.txt" | tail -n 40
 
 pack: synth

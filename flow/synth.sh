@@ -24,6 +24,9 @@ hierarchy -check -top mmtp_top
 synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run begin:map_gates
 techmap -map +/techmap.v t:\$alu r:Y_WIDTH<=$SYNTH_LUT_ALU %i
 synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_gates:map_ffs
+select t:\$_DFF_?_ t:\$_DFFE_??_ %u t:\$_DLATCH_?_ %u %x:+[Q]
+write_json -selected $out/start_state.json
+select -clear
 dfflegalize -cell \$_DFF_?_ 01 -cell \$_DFF_?P?_ r -cell \$_DFFE_??_ 01 -cell \$_DFFE_?P??_ r -cell \$_DLATCH_?_ x
 synth_ecp5 $SYNTH_FLAGS -top mmtp_top -run map_ffs: -json $out/mmtp_synth.json
 tee -o $out/stat.txt stat
@@ -31,6 +34,11 @@ EOS
 
 yosys -q -l "$out/synth.log" -s "$out/synth.ys"
 test -s "$out/mmtp_synth.json"
+
+# Every flip-flop without a set or reset must start from an initial value.
+# They are listed after gate mapping, so flip-flops made from small memories
+# or by FSM recoding are checked as well, and unused bits are gone.
+python3 scripts/check_start.py "$out/start_state.json" > "$out/start_state.txt" || { cat "$out/start_state.txt" >&2; exit 1; }
 
 # nextpnr-ecp5 adds a feed-in and a feed-out CCU2C to every chain whose ends
 # are connected, which Yosys always does; the chains are rebuilt without

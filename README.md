@@ -40,7 +40,8 @@ re-packer and the timing check tests with their failing cases, the primitive mod
 testbenches (finder, fitter chain, receiver, link monitor, register bus, readout,
 Ethernet, register protocol engine, monitoring), the top-level testbench
 against the model and the protocol reference, synthesizes the whole design,
-rebuilds its carry chains and packs it with its pins and edge clocks, and
+checks that every flip-flop without a reset has an initial value, rebuilds
+its carry chains and packs it with its pins and edge clocks, and
 runs the planted-bug table
 (tests/planted_bugs.tsv).
 
