@@ -57,9 +57,14 @@ module mmtp_bus_align
     logic [NPLANE-1:0] plane_select        = '0;
     logic [1:0]        pending             = '0;
     logic [1:0]        pending_mapped      = '0;
-    logic [31:0]       plane_word [NPLANE] = '{default: '0};
+    logic [31:0]       plane_word [NPLANE];
     logic [31:0]       side_any   [SIDES];
-    logic [31:0]       side_word  [SIDES]  = '{default: '0};
+    logic [31:0]       side_word  [SIDES];
+
+    initial begin
+        for (int i = 0; i < NPLANE; i++) plane_word[i] = '0;
+        for (int i = 0; i < SIDES; i++) side_word[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         taken        <= req.req && !rst;

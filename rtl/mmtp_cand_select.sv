@@ -16,8 +16,11 @@ module mmtp_cand_select
 
     output logic [1:0]              out_phase,
     output logic [11:0]             out_bc     = '0,
-    output logic [FRAME_W-1:0]      word   [2] = '{default: IDLE_WORD}
+    output logic [FRAME_W-1:0]      word   [2]
 );
+
+    initial
+        for (int i = 0; i < 2; i++) word[i] = IDLE_WORD;
 
     localparam int LATENCY = 6;
 
@@ -59,9 +62,12 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Phase and crossing number
     // ------------------------------------------------------------------------
-    logic [1:0]  phase_pipe [1:LATENCY] = '{default: '0};
+    logic [1:0]  phase_pipe [1:LATENCY];
     logic [11:0] entry_bc               = '0;
     logic [11:0] bc_hold                = '0;
+
+    initial
+        for (int i = 1; i <= LATENCY; i++) phase_pipe[i] = '0;
 
     always_ff @(posedge clk) begin
         phase_pipe[1] <= in_phase;
@@ -81,8 +87,13 @@ module mmtp_cand_select
     // total even for equal keys of invalid fits. Entries are copied to a
     // local before a field is used, because Icarus cannot select a field of
     // an array element.
-    entry_t entry [NQUARTER]           = '{default: '0};
-    logic   beats [NQUARTER][NQUARTER] = '{NQUARTER{'{NQUARTER{1'b0}}}};
+    entry_t entry [NQUARTER];
+    logic   beats [NQUARTER][NQUARTER];
+
+    initial begin
+        for (int i = 0; i < NQUARTER; i++) entry[i] = '0;
+        for (int i = 0; i < NQUARTER; i++) for (int j = 0; j < NQUARTER; j++) beats[i][j] = 1'b0;
+    end
 
     always_ff @(posedge clk) begin
         logic [KEY_W-1:0] key [NQUARTER];
@@ -106,8 +117,11 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Best two of the four fits of one tick
     // ------------------------------------------------------------------------
-    entry_t     pair      [2] = '{default: '0};
+    entry_t     pair      [2];
     logic [1:0] pair_phase    = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) pair[i] = '0;
 
     always_ff @(posedge clk) begin
         logic [1:0] rank [NQUARTER];
@@ -131,9 +145,12 @@ module mmtp_cand_select
     // ------------------------------------------------------------------------
     // Merge into the crossing's best two
     // ------------------------------------------------------------------------
-    entry_t      best [2]  = '{default: '0};
+    entry_t      best [2];
     logic        best_done = '0;
     logic [11:0] best_bc   = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) best[i] = '0;
 
     always_ff @(posedge clk) begin
         entry_t first, second, top, next;

@@ -338,10 +338,15 @@ module mmtp_core
     // Entry i of the line holds the number and trigger state of crossing
     // c - 1 - i during crossing c. Buffers are read at numbers from this line
     // only.
-    logic [11:0] number_line [HISTORY] = '{default: '0};
-    logic        run_line    [HISTORY] = '{default: '0};
+    logic [11:0] number_line [HISTORY];
+    logic        run_line    [HISTORY];
     logic        running               = '0;
     logic        run_now;
+
+    initial begin
+        for (int i = 0; i < HISTORY; i++) number_line[i] = '0;
+        for (int i = 0; i < HISTORY; i++) run_line[i] = '0;
+    end
 
     always_comb begin
         run_now = running;

@@ -287,7 +287,7 @@ module mmtp_eth
     logic [3:0]  index            = '0;
     logic [3:0]  index_add        = '0;
     logic [3:0]  index_copy       = '0;
-    logic [1:0]  held  [NCOUNTER] = '{default: '0};
+    logic [1:0]  held  [NCOUNTER];
     logic [1:0]  taken            = '0;
     logic [31:0] loaded           = '0;
     logic [31:0] total            = '0;
@@ -300,6 +300,9 @@ module mmtp_eth
     logic        load_valid       = '0;
     logic        add_valid        = '0;
     logic        copy_busy;
+
+    initial
+        for (int i = 0; i < NCOUNTER; i++) held[i] = '0;
 
     (* ram_style = "block", no_rw_check *) logic [31:0] counter_ram [32];
 

@@ -68,7 +68,7 @@ module mmtp_eth_parse
     logic              in_flight     = '0;
     logic              jump;
     logic [ADDR_W-1:0] jump_addr;
-    logic [7:0]        queue [DEPTH] = '{default: '0};
+    logic [7:0]        queue [DEPTH];
     logic [2:0]        queue_count   = '0;
     logic [2:0]        queue_count_next;
     logic              queue_room    = 1'b1;
@@ -76,6 +76,9 @@ module mmtp_eth_parse
     logic [7:0]        head;
     logic              pop;
     logic              push;
+
+    initial
+        for (int i = 0; i < DEPTH; i++) queue[i] = '0;
 
     assign read_addr  = issue_ptr;
     assign head       = queue[0];

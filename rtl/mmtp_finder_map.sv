@@ -49,8 +49,11 @@ module mmtp_finder_map
     // ------------------------------------------------------------------------
     // Array elements are copied to locals before their fields are used,
     // because Icarus cannot select a field of an array element.
-    span_t      span_q [2] = '{default: '0};
+    span_t      span_q [2];
     logic [1:0] span_phase = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) span_q[i] = '0;
 
     // Each plane keeps its own phase register, which Yosys would otherwise
     // merge with the others into one net across the die.
@@ -112,8 +115,13 @@ module mmtp_finder_map
     // Slots 0 and 1 wait one tick for slots 2 and 3. All four are then held
     // for the three chunk ticks while the row one-hot moves down one chunk
     // per tick, so the chunk logic always reads rows 0..CHUNK_ROW.
-    slot_t early [2] = '{default: '0};
-    slot_t slot  [4] = '{default: '0};
+    slot_t early [2];
+    slot_t slot  [4];
+
+    initial begin
+        for (int i = 0; i < 2; i++) early[i] = '0;
+        for (int i = 0; i < 4; i++) slot[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (span_phase == 2'd0) begin

@@ -25,10 +25,13 @@ module mmtp_finder_pick #(
     // deep LUT logic, in segments of 32 roads. The carry out of a segment
     // tells whether it holds a road, and a segment is held through its
     // clock enable while any lower segment does.
-    logic [SEGMENT-1:0] part [SEGMENTS] = '{default: '0};
+    logic [SEGMENT-1:0] part [SEGMENTS];
     logic [SEGMENT-1:0] less [SEGMENTS];
     logic [SEGMENTS-1:0] any;
     logic [SEGMENTS-1:0] lowest;
+
+    initial
+        for (int i = 0; i < SEGMENTS; i++) part[i] = '0;
 
     (* keep *) logic [SEGMENTS-1:0] advance;
 

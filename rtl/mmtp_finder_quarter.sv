@@ -73,9 +73,14 @@ module mmtp_finder_quarter
     // roads at no cost.
     localparam int BYTES = QROADS / 8;
 
-    logic signed [4:0] byte_count [BYTES] = '{default: '0};
-    logic signed [6:0] part [4]           = '{default: '0};
+    logic signed [4:0] byte_count [BYTES];
+    logic signed [6:0] part [4];
     logic              second             = '0;
+
+    initial begin
+        for (int i = 0; i < BYTES; i++) byte_count[i] = '0;
+        for (int i = 0; i < 4; i++) part[i] = '0;
+    end
 
     (* keep *) logic [2:0]        nibble_ones [2*BYTES];
     (* keep *) logic signed [4:0] byte_sum    [BYTES];

@@ -72,11 +72,18 @@ module mmtp_finder_vote
     // because carry_now holds C(N, k) in exactly that tick. The vote then
     // sees M(N) or D(N) alone as the repeat rule asks. The look-ahead roads
     // stay unmasked, because their carry comes one tick later.
-    logic [WIDTH-1:0] map_q   [NPLANE] = '{default: '0};
-    logic [WIDTH-1:0] prev_d1 [NPLANE] = '{default: '0};
-    logic [WIDTH-1:0] prev_d2 [NPLANE] = '{default: '0};
-    logic [WIDTH-1:0] prev_q  [NPLANE] = '{default: '0};
+    logic [WIDTH-1:0] map_q   [NPLANE];
+    logic [WIDTH-1:0] prev_d1 [NPLANE];
+    logic [WIDTH-1:0] prev_d2 [NPLANE];
+    logic [WIDTH-1:0] prev_q  [NPLANE];
     logic [CHUNK-1:0] carry_now;
+
+    initial begin
+        for (int i = 0; i < NPLANE; i++) map_q[i] = '0;
+        for (int i = 0; i < NPLANE; i++) prev_d1[i] = '0;
+        for (int i = 0; i < NPLANE; i++) prev_d2[i] = '0;
+        for (int i = 0; i < NPLANE; i++) prev_q[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++) begin

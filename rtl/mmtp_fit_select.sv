@@ -84,9 +84,15 @@ module mmtp_fit_select
     // E differs from a. The key of a candidate that cannot be selected is
     // left as it comes, because forcing it here put the window test on the
     // set pins of every key register.
-    logic               ok_t2    [NCAND] = '{default: '0};
-    logic [KEY_W-1:0]   key_t2   [NCAND] = '{default: '0};
-    logic               below_t2 [NCAND] = '{default: '0};
+    logic               ok_t2    [NCAND];
+    logic [KEY_W-1:0]   key_t2   [NCAND];
+    logic               below_t2 [NCAND];
+
+    initial begin
+        for (int i = 0; i < NCAND; i++) ok_t2[i] = '0;
+        for (int i = 0; i < NCAND; i++) key_t2[i] = '0;
+        for (int i = 0; i < NCAND; i++) below_t2[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < NCAND; c++) begin
@@ -131,12 +137,21 @@ module mmtp_fit_select
         return ok_high && (!ok_low || key_high < key_low);
     endfunction
 
-    logic             ok_t3    [4] = '{default: '0};
-    logic [KEY_W-1:0] key_t3   [4] = '{default: '0};
-    logic             below_t3 [4] = '{default: '0};
-    logic             ok_t4    [2] = '{default: '0};
-    logic [KEY_W-1:0] key_t4   [2] = '{default: '0};
-    logic             below_t4 [2] = '{default: '0};
+    logic             ok_t3    [4];
+    logic [KEY_W-1:0] key_t3   [4];
+    logic             below_t3 [4];
+    logic             ok_t4    [2];
+    logic [KEY_W-1:0] key_t4   [2];
+    logic             below_t4 [2];
+
+    initial begin
+        for (int i = 0; i < 4; i++) ok_t3[i] = '0;
+        for (int i = 0; i < 4; i++) key_t3[i] = '0;
+        for (int i = 0; i < 4; i++) below_t3[i] = '0;
+        for (int i = 0; i < 2; i++) ok_t4[i] = '0;
+        for (int i = 0; i < 2; i++) key_t4[i] = '0;
+        for (int i = 0; i < 2; i++) below_t4[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         logic any;

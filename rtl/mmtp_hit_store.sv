@@ -60,9 +60,15 @@ module mmtp_hit_store
         logic              capture_first                   = '0;
         logic              shift                           = '0;
         logic [CAND_W-1:0] incoming    [2];
-        logic [CAND_W-1:0] first_pair  [2]                 = '{default: '0};
-        logic [CAND_W-1:0] second_pair [2]                 = '{default: '0};
-        logic [CAND_W-1:0] stage       [STAGES + 1][NSLOT] = '{(STAGES + 1){'{NSLOT{CAND_W'(0)}}}};
+        logic [CAND_W-1:0] first_pair  [2];
+        logic [CAND_W-1:0] second_pair [2];
+        logic [CAND_W-1:0] stage       [STAGES + 1][NSLOT];
+
+        initial begin
+            for (int i = 0; i < 2; i++) first_pair[i] = '0;
+            for (int i = 0; i < 2; i++) second_pair[i] = '0;
+            for (int i = 0; i < STAGES + 1; i++) for (int j = 0; j < NSLOT; j++) stage[i][j] = CAND_W'(0);
+        end
 
         // Candidate words of the input pair
         always_comb

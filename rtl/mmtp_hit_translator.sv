@@ -23,10 +23,13 @@ module mmtp_hit_translator
 
     output logic [1:0]         out_phase,
     output logic [11:0]        out_bc,
-    output hit_t               hit [2]       = '{default: '0},
+    output hit_t               hit [2],
     output logic [31:0]        parity_errors = '0,
     output logic [31:0]        out_of_range  = '0
 );
+
+    initial
+        for (int i = 0; i < 2; i++) hit[i] = '0;
 
     localparam int LATENCY = 3;
     localparam int ENTRY_W = 1 + ROAD_W + SLOPE_W;
@@ -45,11 +48,14 @@ module mmtp_hit_translator
     logic [3:0]  parity_bad;
     logic [3:0]  parity_hits   = '0;
     logic [3:0]  present       = '0;
-    logic [9:0]  late_addr [2] = '{default: '0};
+    logic [9:0]  late_addr [2];
     logic        frame_taken   = '0;
     logic [2:0]  count_taken   = '0;
     logic [3:0]  parity_taken  = '0;
     logic        decode        = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) late_addr[i] = '0;
 
     always_comb begin
         count = frame[55:53];
@@ -167,10 +173,16 @@ module mmtp_hit_translator
     // ------------------------------------------------------------------------
     // Hit stream: slots 0 and 1 at phase 0, slots 2 and 3 at phase 1
     // ------------------------------------------------------------------------
-    logic [ENTRY_W-1:0] look [NSLOT]         = '{default: '0};
-    logic [1:0]         phase_pipe [LATENCY] = '{default: '0};
-    logic [11:0]        bc_pipe    [LATENCY] = '{default: '0};
+    logic [ENTRY_W-1:0] look [NSLOT];
+    logic [1:0]         phase_pipe [LATENCY];
+    logic [11:0]        bc_pipe    [LATENCY];
     logic [2:0]         misses;
+
+    initial begin
+        for (int i = 0; i < NSLOT; i++) look[i] = '0;
+        for (int i = 0; i < LATENCY; i++) phase_pipe[i] = '0;
+        for (int i = 0; i < LATENCY; i++) bc_pipe[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (phase == 2'd1) begin

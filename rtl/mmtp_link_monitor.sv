@@ -30,13 +30,18 @@ module mmtp_link_monitor
     output logic        realign_toggle,
     output logic        aligned,
     output logic        masked,
-    output logic [6:0]  delay_tap [NLANE]   = '{default: '0},
-    output logic [3:0]  word_offset [NLANE] = '{default: '0},
+    output logic [6:0]  delay_tap [NLANE],
+    output logic [3:0]  word_offset [NLANE],
     output logic [31:0] good_frames         = '0,
     output logic [31:0] bad_frames          = '0,
     output logic [31:0] tag_mismatches      = '0,
     output logic [31:0] realigns            = '0
 );
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) delay_tap[i] = '0;
+        for (int i = 0; i < NLANE; i++) word_offset[i] = '0;
+    end
 
     localparam int LINK_FRAMES = 4;
 
@@ -80,10 +85,15 @@ module mmtp_link_monitor
     // to keep a cycle to spare.
     localparam int CONFIRM = 4;
 
-    logic [6:0] tap_shadow    [NLANE] = '{default: '0};
-    logic [3:0] offset_shadow [NLANE] = '{default: '0};
+    logic [6:0] tap_shadow    [NLANE];
+    logic [3:0] offset_shadow [NLANE];
     logic [2:0] held                  = '0;
     logic       captured              = '0;
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) tap_shadow[i] = '0;
+        for (int i = 0; i < NLANE; i++) offset_shadow[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -274,8 +274,11 @@ module mmtp_link_tx
     // The divider reset clears the gearbox at once, because the ODDRX2F takes
     // its inputs at the first edge after a restart, before a synchronous
     // reset could act, and would send the last bits from before the restart.
-    logic [3:0] gear      [8] = '{default: '0};
+    logic [3:0] gear      [8];
     logic [3:0] gear_next [8];
+
+    initial
+        for (int i = 0; i < 8; i++) gear[i] = '0;
 
     always_comb begin
         for (int c = 0; c < 2; c++) begin

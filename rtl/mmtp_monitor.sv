@@ -210,9 +210,12 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     logic        word_stb     = '0;
     logic [1:0]  word_valid   = '0;
-    logic [9:0]  word_bin [2] = '{default: '0};
+    logic [9:0]  word_bin [2];
     logic [9:0]  own_words    = '0;
     logic [15:0] words_pending [1];
+
+    initial
+        for (int i = 0; i < 2; i++) word_bin[i] = '0;
 
     always_ff @(posedge clk) begin
         word_stb <= tap_word_stb && !rst;

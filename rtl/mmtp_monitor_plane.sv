@@ -53,9 +53,12 @@ module mmtp_monitor_plane
     // plane, so that the histogram ticks of the planes do not merge.
     logic             frame_stb     = '0;
     logic [NSLOT-1:0] present       = '0;
-    logic [9:0]       strip [NSLOT] = '{default: '0};
+    logic [9:0]       strip [NSLOT];
     logic             hit_over      = '0;
     logic             error_flag    = '0;
+
+    initial
+        for (int i = 0; i < NSLOT; i++) strip[i] = '0;
 
     (* keep *) always_ff @(posedge clk)
         frame_stb <= tap_frame_stb && !rst;
@@ -88,7 +91,10 @@ module mmtp_monitor_plane
     logic [7:0] own_error    = '0;
     logic [7:0] own_masks    = '0;
     logic [9:0] own_hits     = '0;
-    logic [9:0] unit_low [6] = '{default: '0};
+    logic [9:0] unit_low [6];
+
+    initial
+        for (int i = 0; i < 6; i++) unit_low[i] = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -69,9 +69,15 @@ module mmtp_monitor_slots #(
     // ------------------------------------------------------------------------
     // The copies have no reset, because the counter block takes zero in
     // their place for the clear pass after a reset
-    logic [15:0] copy     [COUNT] = '{default: '0};
-    logic [15:0] tap_now  [COUNT] = '{default: '0};
-    logic [15:0] tap_copy [COUNT] = '{default: '0};
+    logic [15:0] copy     [COUNT];
+    logic [15:0] tap_now  [COUNT];
+    logic [15:0] tap_copy [COUNT];
+
+    initial begin
+        for (int i = 0; i < COUNT; i++) copy[i] = '0;
+        for (int i = 0; i < COUNT; i++) tap_now[i] = '0;
+        for (int i = 0; i < COUNT; i++) tap_copy[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (copy_now) begin

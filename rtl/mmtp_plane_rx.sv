@@ -77,8 +77,11 @@ module mmtp_plane_rx
     logic             pop;
     logic [LANE_W:0]  head [NLANE];
     logic [2:0]       found_ptr [NLANE];
-    logic [2:0]       deskew_ptr [NLANE] = '{default: '0};
+    logic [2:0]       deskew_ptr [NLANE];
     logic [2:0]       cycle              = '0;
+
+    initial
+        for (int i = 0; i < NLANE; i++) deskew_ptr[i] = '0;
 
     always_ff @(posedge sclk) begin
         if (rx_rst || cycle == 3'd6)
@@ -109,7 +112,7 @@ module mmtp_plane_rx
         // Own copy of the hunt flag, to keep its fan-out local
         (* keep *) logic hunt_lane = '0;
 
-        logic [3:0]      q     = '0;
+        logic [3:0]      q;
         logic [16:0]     hist  = '0;
         logic [16:0]     hist_next;
         logic [3:0]      match = '0;
@@ -250,10 +253,16 @@ module mmtp_plane_rx
     // of a tick. The finds are registered first, and the closing tick and
     // the position limit of that tick are set a tick ahead.
     logic [NLANE-1:0] found_q          = '0;
-    logic [1:0]       pos_q    [NLANE] = '{default: '0};
-    logic [3:0]       offset_q [NLANE] = '{default: '0};
-    logic [2:0]       ptr_q    [NLANE] = '{default: '0};
+    logic [1:0]       pos_q    [NLANE];
+    logic [3:0]       offset_q [NLANE];
+    logic [2:0]       ptr_q    [NLANE];
     logic [3:0]       has_pos          = '0;
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) pos_q[i] = '0;
+        for (int i = 0; i < NLANE; i++) offset_q[i] = '0;
+        for (int i = 0; i < NLANE; i++) ptr_q[i] = '0;
+    end
 
     always_ff @(posedge sclk) begin
         found_q <= found;
@@ -272,12 +281,17 @@ module mmtp_plane_rx
     logic [1:0]       limit               = '0;
     logic [3:0]       first_age           = '0;
     logic [NLANE-1:0] members             = '0;
-    logic [3:0]       lane_offset [NLANE] = '{default: '0};
-    logic [2:0]       lane_ptr    [NLANE] = '{default: '0};
+    logic [3:0]       lane_offset [NLANE];
+    logic [2:0]       lane_ptr    [NLANE];
     logic [NLANE-1:0] in_group;
     logic             opening;
     logic [1:0]       oldest_pos;
     logic [3:0]       opening_age;
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) lane_offset[i] = '0;
+        for (int i = 0; i < NLANE; i++) lane_ptr[i] = '0;
+    end
 
     // Lanes found in the closing tick belong to the group from position
     // limit up; the others end later and open the next group
@@ -297,11 +311,16 @@ module mmtp_plane_rx
 
     logic             group_done           = '0;
     logic [NLANE-1:0] group_members        = '0;
-    logic [3:0]       group_offset [NLANE] = '{default: '0};
-    logic [2:0]       group_ptr    [NLANE] = '{default: '0};
+    logic [3:0]       group_offset [NLANE];
+    logic [2:0]       group_ptr    [NLANE];
     logic [2:0]       group_size;
     logic             group_any;
     logic             group_full;
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) group_offset[i] = '0;
+        for (int i = 0; i < NLANE; i++) group_ptr[i] = '0;
+    end
 
     always_ff @(posedge sclk) begin
         if (rx_rst || !hunt) begin
@@ -403,13 +422,18 @@ module mmtp_plane_rx
     // the falling MOVE edge that steps the delay, and a tick in which the
     // comparison catches up with the new tap. LOADN returns a delay to tap
     // 0 in one go.
-    logic [6:0]       tap    [NLANE] = '{default: '0};
-    logic [6:0]       target [NLANE] = '{default: '0};
+    logic [6:0]       tap    [NLANE];
+    logic [6:0]       target [NLANE];
     logic [NLANE-1:0] need           = '0;
     logic             down           = '0;
     logic [NLANE-1:0] to_zero        = '0;
     logic [1:0]       move_step      = '0;
     logic             moving;
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) tap[i] = '0;
+        for (int i = 0; i < NLANE; i++) target[i] = '0;
+    end
 
     always_ff @(posedge sclk) begin
         for (int l = 0; l < NLANE; l++) begin
@@ -499,17 +523,20 @@ module mmtp_plane_rx
     logic               continuous       = '0;
     logic [3:0]         groups           = '0;
     logic [NLANE-1:0]   lane_good        = '0;
-    logic [3:0]         lane_off [NLANE] = '{default: '0};
+    logic [3:0]         lane_off [NLANE];
     logic               known;
     logic [POINT_W-1:0] point            = '0;
     logic               last_point       = '0;
+
+    initial
+        for (int i = 0; i < NLANE; i++) lane_off[i] = '0;
 
     // Per-lane runs of good points with one word offset, and the widest
     // common run
     logic [NLANE-1:0]   run_on             = '0;
     logic [NLANE-1:0]   continues;
-    logic [POINT_W-1:0] run_start [NLANE]  = '{default: '0};
-    logic [3:0]         run_off   [NLANE]  = '{default: '0};
+    logic [POINT_W-1:0] run_start [NLANE];
+    logic [3:0]         run_off   [NLANE];
     logic [NLANE-1:0]   point_good         = '0;
     logic [NLANE-1:0]   point_bad          = '0;
     logic [NLANE-1:0]   point_joins        = '0;
@@ -520,13 +547,24 @@ module mmtp_plane_rx
     logic               better             = '0;
     logic               found_best         = '0;
     logic [NLANE-1:0]   pick_on            = '0;
-    logic [POINT_W-1:0] pick_start [NLANE] = '{default: '0};
-    logic [POINT_W-1:0] pick_last  [NLANE] = '{default: '0};
-    logic [6:0]         centre     [NLANE] = '{default: '0};
+    logic [POINT_W-1:0] pick_start [NLANE];
+    logic [POINT_W-1:0] pick_last  [NLANE];
+    logic [6:0]         centre     [NLANE];
+
+    initial begin
+        for (int i = 0; i < NLANE; i++) run_start[i] = '0;
+        for (int i = 0; i < NLANE; i++) run_off[i] = '0;
+        for (int i = 0; i < NLANE; i++) pick_start[i] = '0;
+        for (int i = 0; i < NLANE; i++) pick_last[i] = '0;
+        for (int i = 0; i < NLANE; i++) centre[i] = '0;
+    end
 
     logic               check_count            = '0;
     logic [1:0]         word_fails             = '0;
-    logic [3:0]         word_offset_rx [NLANE] = '{default: '0};
+    logic [3:0]         word_offset_rx [NLANE];
+
+    initial
+        for (int i = 0; i < NLANE; i++) word_offset_rx[i] = '0;
 
     assign hunt_next = !rx_rst && (state == S_SWEEP || state == S_WORD) && step == STEP_HUNT;
 

@@ -530,7 +530,11 @@ module mmtp_readout
     // check waits 32 crossings after a core reset, whose first crossings
     // carry numbers from an empty delay line.
 `ifndef SYNTHESIS
-    logic [11:0] row_bc [1 << ROW_W] = '{default: '0};
+    logic [11:0] row_bc [1 << ROW_W];
+
+    initial
+        for (int i = 0; i < 1 << ROW_W; i++) row_bc[i] = '0;
+
     int          settled;
     int          rows_checked = 0;
 

@@ -114,7 +114,7 @@ module mmtp_readout_send
     logic                  byte_last     = '0;
     logic [SLOT_W-1:0]     slot          = '0;
     logic [RECORD_W-1:0]   record        = '0;
-    logic [SPARE_W-1:0]    spare [3]     = '{default: '0};
+    logic [SPARE_W-1:0]    spare [3];
     logic [2:0]            running       = '0;
     logic [11:0]           center_bc     = '0;
     logic                  start;
@@ -122,6 +122,9 @@ module mmtp_readout_send
     logic [63:0]           head          = '0;
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
+
+    initial
+        for (int i = 0; i < 3; i++) spare[i] = '0;
 
     assign start      = state == IDLE && !flush_wait && waiting_events;
     assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events;

@@ -241,13 +241,16 @@ module mmtp_regproto
     // the slot's reply area. The lookup reads the address and port words of
     // the four slots through one comparator, and the load compares each
     // session word with the request header as it passes.
-    logic [1:0]       slot_age [SLOTS] = '{default: '0};
+    logic [1:0]       slot_age [SLOTS];
     logic [SLOTS-1:0] match            = '0;
     logic             address_equal    = '0;
     logic [1:0]       match_index;
     logic [1:0]       free_index;
     logic [1:0]       victim_index;
     logic             any_free;
+
+    initial
+        for (int i = 0; i < SLOTS; i++) slot_age[i] = '0;
 
     always_comb begin
         match_index  = '0;

@@ -31,8 +31,13 @@ module mmtp_road_finder
     // ------------------------------------------------------------------------
     // Phase and acceptance
     // ------------------------------------------------------------------------
-    logic [1:0] phase_d [1:LATENCY]  = '{default: '0};
-    logic       accept_d [1:LATENCY] = '{default: '0};
+    logic [1:0] phase_d [1:LATENCY];
+    logic       accept_d [1:LATENCY];
+
+    initial begin
+        for (int i = 1; i <= LATENCY; i++) phase_d[i] = '0;
+        for (int i = 1; i <= LATENCY; i++) accept_d[i] = '0;
+    end
 
     logic [1:0] flush_count = '0;
     logic       ready       = '0;

@@ -152,16 +152,24 @@ module mmtp_rx_buffer
     entry_t     entry [4];
     logic [3:0] filled      = '0;
     logic [3:0] idle_tick   = '0;
-    logic [3:0] written [4] = '{default: '0};
+    logic [3:0] written [4];
     logic [3:0] write_entry;
     logic       wr_entry;
     logic       wr_mark;
 
+    initial
+        for (int i = 0; i < 4; i++) written[i] = '0;
+
     logic [1:0]         mark_filled      = '0;
-    logic [STAMP_W-1:0] mark_stamp [2]   = '{default: '0};
+    logic [STAMP_W-1:0] mark_stamp [2];
     logic               mark_sel         = '0;
-    logic [3:0]         mark_written [2] = '{default: '0};
+    logic [3:0]         mark_written [2];
     logic [1:0]         write_mark       = '0;
+
+    initial begin
+        for (int i = 0; i < 2; i++) mark_stamp[i] = '0;
+        for (int i = 0; i < 2; i++) mark_written[i] = '0;
+    end
 
     assign wr_entry = rx_valid && wr_enable && !to_mark;
     assign wr_mark  = rx_valid && wr_enable && to_mark;
@@ -256,8 +264,12 @@ module mmtp_rx_buffer
     logic               filled_same      = '0;
     logic               filled_ok        = '0;
     logic [1:0]         mark_filled_a    = '0;
-    logic [STAMP_W-1:0] mark_stamp_a [2] = '{default: '0};
+    logic [STAMP_W-1:0] mark_stamp_a [2];
     logic [1:0]         mark_steady      = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) mark_stamp_a[i] = '0;
+
     // Every plane keeps its own copy, which Yosys would otherwise merge into
     // one register driving the monitors at both die edges.
     (* keep *)
@@ -271,7 +283,10 @@ module mmtp_rx_buffer
     logic               train                = '0;
     logic               fresh;
     logic [2:0]         reads                = '0;
-    logic [1:0]         phase_pipe [LATENCY] = '{default: '0};
+    logic [1:0]         phase_pipe [LATENCY];
+
+    initial
+        for (int i = 0; i < LATENCY; i++) phase_pipe[i] = '0;
 
     // The entries sit in block RAM, which takes its address at the end of
     // phase 0 and of phase 1, so both reads happen at the same edges as

@@ -22,7 +22,10 @@ module mmtp_sync_bit #(
     output logic [WIDTH-1:0] q
 );
 
-    (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES] = '{default: '0};
+    (* async_reg = "true" *) logic [WIDTH-1:0] stage [STAGES];
+
+    initial
+        for (int i = 0; i < STAGES; i++) stage[i] = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -271,9 +271,15 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // Road control along the pipeline
     // ------------------------------------------------------------------------
-    logic [1:0]        phase_pipe [1:LATENCY] = '{default: '0};
-    logic              valid_pipe [1:LATENCY] = '{default: '0};
-    logic [ROAD_W-1:0] road_pipe  [1:LATENCY] = '{default: '0};
+    logic [1:0]        phase_pipe [1:LATENCY];
+    logic              valid_pipe [1:LATENCY];
+    logic [ROAD_W-1:0] road_pipe  [1:LATENCY];
+
+    initial begin
+        for (int i = 1; i <= LATENCY; i++) phase_pipe[i] = '0;
+        for (int i = 1; i <= LATENCY; i++) valid_pipe[i] = '0;
+        for (int i = 1; i <= LATENCY; i++) road_pipe[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         phase_pipe[1] <= in_phase;
@@ -343,18 +349,28 @@ module mmtp_track_fitter
     end
 
     // Fields carried to the cut, shifted at the end of the file
-    logic [7:0] mask_pipe    [6:14]  = '{default: '0};
-    logic       fit_ok_pipe  [10:14] = '{default: '0};
-    logic [4:0] shift_pipe   [6:10]  = '{default: '0};
-    logic [9:0] slope10_pipe [11:14] = '{default: '0};
+    logic [7:0] mask_pipe    [6:14];
+    logic       fit_ok_pipe  [10:14];
+    logic [4:0] shift_pipe   [6:10];
+    logic [9:0] slope10_pipe [11:14];
+
+    initial begin
+        for (int i = 6; i <= 14; i++) mask_pipe[i] = '0;
+        for (int i = 10; i <= 14; i++) fit_ok_pipe[i] = '0;
+        for (int i = 6; i <= 10; i++) shift_pipe[i] = '0;
+        for (int i = 11; i <= 14; i++) slope10_pipe[i] = '0;
+    end
 
     // ------------------------------------------------------------------------
     // Tick 4: coefficients of the planes with a hit, shift
     // ------------------------------------------------------------------------
     // The coefficient of a plane without a hit is cleared, so that it drops
     // out of the sum of K below whatever the table holds there.
-    logic signed [17:0] coef_t5 [4] = '{default: '0};
+    logic signed [17:0] coef_t5 [4];
     logic [4:0]         shift_t5    = '0;
+
+    initial
+        for (int i = 0; i < 4; i++) coef_t5[i] = '0;
 
     always_ff @(posedge clk) begin
         logic [3:0] present;
@@ -368,11 +384,17 @@ module mmtp_track_fitter
     // ------------------------------------------------------------------------
     // Tick 5: slopes relative to the road centre
     // ------------------------------------------------------------------------
-    logic signed [XS_W-1:0] x_t6 [NPLANE]    = '{default: '0};
-    logic signed [17:0]     coef_t6 [4]      = '{default: '0};
-    logic signed [K_W-1:0]  coef_pair_t6 [2] = '{default: '0};
+    logic signed [XS_W-1:0] x_t6 [NPLANE];
+    logic signed [17:0]     coef_t6 [4];
+    logic signed [K_W-1:0]  coef_pair_t6 [2];
     logic [2:0]             count_x_t6       = '0;
     logic                   two_u_t6         = '0, two_v_t6 = '0, both_uv_t6 = '0;
+
+    initial begin
+        for (int i = 0; i < NPLANE; i++) x_t6[i] = '0;
+        for (int i = 0; i < 4; i++) coef_t6[i] = '0;
+        for (int i = 0; i < 2; i++) coef_pair_t6[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPLANE; p++) begin
@@ -400,13 +422,18 @@ module mmtp_track_fitter
     // Tick 6: multiplier operands, partial sums
     // ------------------------------------------------------------------------
     // b = 512 R + 256 + x - B_MID, where the offset flips the top road bit.
-    logic signed [B_W-1:0]    b_t7 [4]    = '{default: '0};
-    logic signed [17:0]       coef_t7 [4] = '{default: '0};
+    logic signed [B_W-1:0]    b_t7 [4];
+    logic signed [17:0]       coef_t7 [4];
     logic signed [K_W-1:0]    coef_sum_t7 = '0;
     logic signed [XP_W:0]     sum_x12_t7  = '0, sum_x78_t7 = '0;
     logic signed [XS_W:0]     sum_u_t7    = '0, sum_v_t7 = '0;
     logic [2:0]               count_x_t7  = '0;
     logic                     two_u_t7    = '0, two_v_t7 = '0, both_uv_t7 = '0;
+
+    initial begin
+        for (int i = 0; i < 4; i++) b_t7[i] = '0;
+        for (int i = 0; i < 4; i++) coef_t7[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         logic signed [B_W-1:0] centre;
@@ -439,14 +466,19 @@ module mmtp_track_fitter
     // joins the first pair sum. RECIP(3) multiplies the two precision pair
     // sums in multipliers of their own, which saves the tick of their sum
     // on the way to MX.
-    logic signed [35:0]        product_t8 [4]  = '{default: '0};
+    logic signed [35:0]        product_t8 [4];
     logic signed [K_W+1:0]     coef_term_t8    = '0;
-    logic signed [THIRD_W-1:0] third_t8 [2]    = '{default: '0};
+    logic signed [THIRD_W-1:0] third_t8 [2];
     logic signed [XP_W+1:0]    sum_x_t8        = '0;
     logic signed [MEAN_W-1:0]  mean_u_t8       = '0, mean_v_t8 = '0;
     logic [2:0]                count_x_t8      = '0;
     logic                      both_uv_t8      = '0;
     logic signed [SLOPE_W:0]   third_offset_t8 = '0;
+
+    initial begin
+        for (int i = 0; i < 4; i++) product_t8[i] = '0;
+        for (int i = 0; i < 2; i++) third_t8[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < 4; i++)
@@ -483,12 +515,15 @@ module mmtp_track_fitter
         return sum_bits + carry_bits;
     endfunction
 
-    logic signed [PAIR_W-1:0]  pair_sum_t9 [2] = '{default: '0};
+    logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
     logic signed [XP_W:0]      mx_offset_t9    = '0;
     logic                      fit_ok_t9       = '0;
     logic signed [MEAN_W:0]    xd_t9           = '0;
     logic [SLOPE_W-1:0]        centre_t9       = '0;
     logic signed [SLOPE_W+2:0] centre_term_t9  = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) pair_sum_t9[i] = '0;
 
     always_ff @(posedge clk) begin
         logic signed [PAIR_W-1:0] third_sum;
