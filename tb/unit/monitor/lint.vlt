@@ -12,3 +12,6 @@ lint_off -rule PROCASSINIT -file "*sim/ecp5/DP16KD.v"
 
 // The testbench compares every width as a 64-bit count
 lint_off -rule WIDTHEXPAND -file "*tb/unit/monitor/tb_monitor.sv"
+
+// Flip-flops without a reset start from the value of their declaration
+lint_off -rule PROCASSINIT -file "*rtl/*"

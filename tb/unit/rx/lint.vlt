@@ -13,3 +13,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/mmtp_plane_rx.sv"
 
 // The primitive models are linted with their own testbenches
 lint_off -file "*sim/ecp5/*"
+
+// Flip-flops without a reset start from the value of their declaration
+lint_off -rule PROCASSINIT -file "*rtl/*"
