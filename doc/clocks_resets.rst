@@ -227,6 +227,54 @@ receive sides in turn after the return. The trigger runs again at the first
 BCR after the core is released. The PLLs are not reset at a switch, and the
 design relies on their LOCK output.
 
+2.4 Start after configuration
+-----------------------------
+
+Configuration loads every flip-flop with its initial value, given on its
+declaration or for an array in an initial block, through the REGSET of its
+TRELLIS_FF before any clock runs. Every flip-flop of the RTL has such a
+value, so the design starts as if every domain had just been reset. A flip-flop with a reset starts at its reset value, and
+one without a reset, such as a write strobe, a table write enable, a
+pipeline stage, a pointer synchronizer or the gearbox, starts at zero. The
+exceptions are the configuration registers, which start at their reset
+values (Interface, section 7.3), the words on their way to the pins, which
+start as idle words, and the state machines, which start in their reset
+states. The stages of every reset synchronizer start asserted, so every
+domain is held from its first clock edge. Synthesis fails when a flip-flop
+has neither an initial value nor a reset, and names it (section 8).
+
+The block and distributed RAMs without an image start with zeros on the
+device, and with arbitrary words in a simulation from a random start. No
+such word reaches a register, a table, a pointer or an output, because each
+memory is read only where it has been written since its unit left reset.
+The table memories start from their images (Interface, section 7.4), and
+the readout buffers and the protocol engine's counter memory from zeros.
+The memories without an image are given in the following table.
+
+==========================  ==================  ==================================================
+Memory                      Unit                Use of its words
+==========================  ==================  ==================================================
+Deskew FIFO of each lane    mmtp_plane_rx       A word is taken only while the write pointer of
+                                                every lane is ahead of its read pointer, and the
+                                                receive reset sets both to zero
+Frame entries               mmtp_rx_buffer      An entry is read only while its filled flag is
+                                                set. The receive reset clears the flags, and a
+                                                write sets one
+Output crossing buffer      mmtp_link_tx        The core writes every entry within eight
+                                                crossings after the datapath runs, and idle words
+                                                are sent until the phase is accepted, at the
+                                                earliest 417 ns later (section 8)
+Counter words               mmtp_monitor_count  The first pass after the core reset writes every
+                                                count, taken value and copy
+Histogram bins              mmtp_monitor_hist   The core reset starts a clear of every bin
+Counter words               mmtp_eth            The Ethernet reset starts a clear of every counter
+Frame buffers               mmtp_eth_rx,        Bytes are read only from frames stored since the
+                            mmtp_eth_tx         Ethernet reset, and a datagram only after it has
+                                                been written
+Request and reply memories  mmtp_regproto       A word is read only from a request or reply
+                                                stored since the Ethernet reset
+==========================  ==================  ==================================================
+
 3 Clock-domain crossings
 ========================
 
@@ -577,7 +625,8 @@ mmtp_regproto            eth_clk                   Ethernet
 ========
 
 The whole top is linted with Verilator 5 against the behavioural models of
-the ECP5 primitives. The top-level testbench runs the resets and the clock
+the ECP5 primitives. Synthesis lists the flip-flops without a set or reset
+after gate mapping and fails on any of them without an initial value. The top-level testbench runs the resets and the clock
 loss of this plan with frames on every plane (Top-Level Testbench, section
 5), and its whole CI set passes with the marker count kept through the core
 hold. In the cases core_reset and odd_orbit the phase is accepted again

@@ -269,3 +269,16 @@ and from reading the design.
     cycles of lookup and decision). Out of context the Ethernet unit keeps
     2.09 MHz of margin above 167 MHz on one of two seeds, limited by the
     transmit header lookup.
+26. Every flip-flop of the RTL starts from an initial value, which
+    configuration loads (runs/random-start.md). Yosys does not recode a
+    state machine whose state register has an initial value, so 25 state
+    registers are built as written. The image packs into 79,342
+    TRELLIS_COMB, 2 more than before, and 74 fewer flip-flops, and it has
+    not been placed and routed with the initial values. The
+    synthesis check covers flip-flops without a set or reset only, and
+    Yosys counts a register cleared by a data condition as one with a
+    synchronous reset, so such a register without an initial value would
+    pass it. The start at the REGSET value rests on the ECP5 configuration
+    behaviour as the Yosys and nextpnr documentation gives it, and the
+    netlist has not been run from an unknown state in four-state
+    simulation.
