@@ -51,12 +51,12 @@ module mmtp_bus_align
     // plane in a register of its own, then the planes of each side, then
     // the answer, so no cycle holds more than a short select and half the
     // die. The request decodes to one-hot selects first.
-    logic              taken               = '0;
-    logic              mapped              = '0;
-    logic [2:0]        word_select         = '0;
-    logic [NPLANE-1:0] plane_select        = '0;
-    logic [1:0]        pending             = '0;
-    logic [1:0]        pending_mapped      = '0;
+    logic              taken          = '0;
+    logic              mapped         = '0;
+    logic [2:0]        word_select    = '0;
+    logic [NPLANE-1:0] plane_select   = '0;
+    logic [1:0]        pending        = '0;
+    logic [1:0]        pending_mapped = '0;
     logic [31:0]       plane_word [NPLANE];
     logic [31:0]       side_any   [SIDES];
     logic [31:0]       side_word  [SIDES];

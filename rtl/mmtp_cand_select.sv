@@ -63,8 +63,8 @@ module mmtp_cand_select
     // Phase and crossing number
     // ------------------------------------------------------------------------
     logic [1:0]  phase_pipe [1:LATENCY];
-    logic [11:0] entry_bc               = '0;
-    logic [11:0] bc_hold                = '0;
+    logic [11:0] entry_bc = '0;
+    logic [11:0] bc_hold  = '0;
 
     initial
         for (int i = 1; i <= LATENCY; i++) phase_pipe[i] = '0;

@@ -283,22 +283,22 @@ module mmtp_eth
     // two cycles, and adds the events held for each. A snapshot or clear
     // applies to the next NCOUNTER visits, so it is complete 27 cycles after
     // its pulse. A reset starts with a clear, because the RAM has no reset.
-    logic        second           = '0;
-    logic [3:0]  index            = '0;
-    logic [3:0]  index_add        = '0;
-    logic [3:0]  index_copy       = '0;
+    logic        second     = '0;
+    logic [3:0]  index      = '0;
+    logic [3:0]  index_add  = '0;
+    logic [3:0]  index_copy = '0;
     logic [1:0]  held  [NCOUNTER];
-    logic [1:0]  taken            = '0;
-    logic [31:0] loaded           = '0;
-    logic [31:0] total            = '0;
-    logic [3:0]  snap_left        = '0;
-    logic [3:0]  clear_left       = 4'(NCOUNTER);
-    logic        snap_load        = '0;
-    logic        clear_load       = '0;
-    logic        snap_add         = '0;
-    logic        snap_copy        = '0;
-    logic        load_valid       = '0;
-    logic        add_valid        = '0;
+    logic [1:0]  taken      = '0;
+    logic [31:0] loaded     = '0;
+    logic [31:0] total      = '0;
+    logic [3:0]  snap_left  = '0;
+    logic [3:0]  clear_left = 4'(NCOUNTER);
+    logic        snap_load  = '0;
+    logic        clear_load = '0;
+    logic        snap_add   = '0;
+    logic        snap_copy  = '0;
+    logic        load_valid = '0;
+    logic        add_valid  = '0;
     logic        copy_busy;
 
     initial

@@ -63,15 +63,15 @@ module mmtp_eth_parse
     // from the block RAM output.
     localparam int DEPTH = 4;
 
-    logic [ADDR_W-1:0] issue_ptr     = '0;
+    logic [ADDR_W-1:0] issue_ptr   = '0;
     logic              issue;
-    logic              in_flight     = '0;
+    logic              in_flight   = '0;
     logic              jump;
     logic [ADDR_W-1:0] jump_addr;
     logic [7:0]        queue [DEPTH];
-    logic [2:0]        queue_count   = '0;
+    logic [2:0]        queue_count = '0;
     logic [2:0]        queue_count_next;
-    logic              queue_room    = 1'b1;
+    logic              queue_room  = 1'b1;
     logic              head_valid;
     logic [7:0]        head;
     logic              pop;

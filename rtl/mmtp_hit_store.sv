@@ -57,8 +57,8 @@ module mmtp_hit_store
     // that synthesis does not merge the copies into one net of several
     // thousand loads.
     for (genvar p = 0; p < NPLANE; p++) begin : g_plane
-        logic              capture_first                   = '0;
-        logic              shift                           = '0;
+        logic              capture_first = '0;
+        logic              shift         = '0;
         logic [CAND_W-1:0] incoming    [2];
         logic [CAND_W-1:0] first_pair  [2];
         logic [CAND_W-1:0] second_pair [2];

@@ -46,13 +46,13 @@ module mmtp_hit_translator
     logic [2:0]  count;
     logic [3:0]  in_use;
     logic [3:0]  parity_bad;
-    logic [3:0]  parity_hits   = '0;
-    logic [3:0]  present       = '0;
+    logic [3:0]  parity_hits  = '0;
+    logic [3:0]  present      = '0;
     logic [9:0]  late_addr [2];
-    logic        frame_taken   = '0;
-    logic [2:0]  count_taken   = '0;
-    logic [3:0]  parity_taken  = '0;
-    logic        decode        = '0;
+    logic        frame_taken  = '0;
+    logic [2:0]  count_taken  = '0;
+    logic [3:0]  parity_taken = '0;
+    logic        decode       = '0;
 
     initial
         for (int i = 0; i < 2; i++) late_addr[i] = '0;

@@ -32,10 +32,10 @@ module mmtp_link_monitor
     output logic        masked,
     output logic [6:0]  delay_tap [NLANE],
     output logic [3:0]  word_offset [NLANE],
-    output logic [31:0] good_frames         = '0,
-    output logic [31:0] bad_frames          = '0,
-    output logic [31:0] tag_mismatches      = '0,
-    output logic [31:0] realigns            = '0
+    output logic [31:0] good_frames    = '0,
+    output logic [31:0] bad_frames     = '0,
+    output logic [31:0] tag_mismatches = '0,
+    output logic [31:0] realigns       = '0
 );
 
     initial begin
@@ -87,8 +87,8 @@ module mmtp_link_monitor
 
     logic [6:0] tap_shadow    [NLANE];
     logic [3:0] offset_shadow [NLANE];
-    logic [2:0] held                  = '0;
-    logic       captured              = '0;
+    logic [2:0] held     = '0;
+    logic       captured = '0;
 
     initial begin
         for (int i = 0; i < NLANE; i++) tap_shadow[i] = '0;

@@ -208,10 +208,10 @@ module mmtp_monitor
     // ------------------------------------------------------------------------
     // Candidates sent
     // ------------------------------------------------------------------------
-    logic        word_stb     = '0;
-    logic [1:0]  word_valid   = '0;
+    logic        word_stb   = '0;
+    logic [1:0]  word_valid = '0;
     logic [9:0]  word_bin [2];
-    logic [9:0]  own_words    = '0;
+    logic [9:0]  own_words  = '0;
     logic [15:0] words_pending [1];
 
     initial

@@ -51,11 +51,11 @@ module mmtp_monitor_plane
     // A hit counts when its slot is below the hit count and its parity is
     // even, the hits that the translator passes on. The strobe is kept per
     // plane, so that the histogram ticks of the planes do not merge.
-    logic             frame_stb     = '0;
-    logic [NSLOT-1:0] present       = '0;
+    logic             frame_stb  = '0;
+    logic [NSLOT-1:0] present    = '0;
     logic [9:0]       strip [NSLOT];
-    logic             hit_over      = '0;
-    logic             error_flag    = '0;
+    logic             hit_over   = '0;
+    logic             error_flag = '0;
 
     initial
         for (int i = 0; i < NSLOT; i++) strip[i] = '0;

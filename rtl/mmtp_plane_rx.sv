@@ -68,17 +68,17 @@ module mmtp_plane_rx
     logic [NLANE-1:0] delay_move  = '0;
     logic [NLANE-1:0] delay_down  = '0;
 
-    logic             hunt               = '0;
+    logic             hunt          = '0;
     logic             hunt_next;
     logic [NLANE-1:0] found;
     logic [1:0]       found_pos [NLANE];
     logic [NLANE-1:0] avail;
-    logic             training_seen      = '0;
+    logic             training_seen = '0;
     logic             pop;
     logic [LANE_W:0]  head [NLANE];
     logic [2:0]       found_ptr [NLANE];
     logic [2:0]       deskew_ptr [NLANE];
-    logic [2:0]       cycle              = '0;
+    logic [2:0]       cycle         = '0;
 
     initial
         for (int i = 0; i < NLANE; i++) deskew_ptr[i] = '0;
@@ -252,11 +252,11 @@ module mmtp_plane_rx
     // Ages count bits from the group's earliest word end to the newest bit
     // of a tick. The finds are registered first, and the closing tick and
     // the position limit of that tick are set a tick ahead.
-    logic [NLANE-1:0] found_q          = '0;
+    logic [NLANE-1:0] found_q = '0;
     logic [1:0]       pos_q    [NLANE];
     logic [3:0]       offset_q [NLANE];
     logic [2:0]       ptr_q    [NLANE];
-    logic [3:0]       has_pos          = '0;
+    logic [3:0]       has_pos = '0;
 
     initial begin
         for (int i = 0; i < NLANE; i++) pos_q[i] = '0;
@@ -276,11 +276,11 @@ module mmtp_plane_rx
         end
     end
 
-    logic             collecting          = '0;
-    logic             closing             = '0;
-    logic [1:0]       limit               = '0;
-    logic [3:0]       first_age           = '0;
-    logic [NLANE-1:0] members             = '0;
+    logic             collecting = '0;
+    logic             closing    = '0;
+    logic [1:0]       limit      = '0;
+    logic [3:0]       first_age  = '0;
+    logic [NLANE-1:0] members    = '0;
     logic [3:0]       lane_offset [NLANE];
     logic [2:0]       lane_ptr    [NLANE];
     logic [NLANE-1:0] in_group;
@@ -309,8 +309,8 @@ module mmtp_plane_rx
         opening_age = 4'(oldest_pos) + 4'd4;
     end
 
-    logic             group_done           = '0;
-    logic [NLANE-1:0] group_members        = '0;
+    logic             group_done    = '0;
+    logic [NLANE-1:0] group_members = '0;
     logic [3:0]       group_offset [NLANE];
     logic [2:0]       group_ptr    [NLANE];
     logic [2:0]       group_size;
@@ -424,10 +424,10 @@ module mmtp_plane_rx
     // 0 in one go.
     logic [6:0]       tap    [NLANE];
     logic [6:0]       target [NLANE];
-    logic [NLANE-1:0] need           = '0;
-    logic             down           = '0;
-    logic [NLANE-1:0] to_zero        = '0;
-    logic [1:0]       move_step      = '0;
+    logic [NLANE-1:0] need      = '0;
+    logic             down      = '0;
+    logic [NLANE-1:0] to_zero   = '0;
+    logic [1:0]       move_step = '0;
     logic             moving;
 
     initial begin
@@ -516,37 +516,37 @@ module mmtp_plane_rx
         STEP_NEXT
     } step_t;
 
-    state_t             state            = S_START;
-    step_t              step             = STEP_MOVE;
-    logic [TIMER_W-1:0] timer            = '0;
-    logic [5:0]         since_first      = '0;
-    logic               continuous       = '0;
-    logic [3:0]         groups           = '0;
-    logic [NLANE-1:0]   lane_good        = '0;
+    state_t             state       = S_START;
+    step_t              step        = STEP_MOVE;
+    logic [TIMER_W-1:0] timer       = '0;
+    logic [5:0]         since_first = '0;
+    logic               continuous  = '0;
+    logic [3:0]         groups      = '0;
+    logic [NLANE-1:0]   lane_good   = '0;
     logic [3:0]         lane_off [NLANE];
     logic               known;
-    logic [POINT_W-1:0] point            = '0;
-    logic               last_point       = '0;
+    logic [POINT_W-1:0] point       = '0;
+    logic               last_point  = '0;
 
     initial
         for (int i = 0; i < NLANE; i++) lane_off[i] = '0;
 
     // Per-lane runs of good points with one word offset, and the widest
     // common run
-    logic [NLANE-1:0]   run_on             = '0;
+    logic [NLANE-1:0]   run_on       = '0;
     logic [NLANE-1:0]   continues;
     logic [POINT_W-1:0] run_start [NLANE];
     logic [3:0]         run_off   [NLANE];
-    logic [NLANE-1:0]   point_good         = '0;
-    logic [NLANE-1:0]   point_bad          = '0;
-    logic [NLANE-1:0]   point_joins        = '0;
-    logic               point_common       = '0;
-    logic               common_on          = '0;
-    logic [POINT_W:0]   common_len         = '0;
-    logic [POINT_W:0]   best_len           = '0;
-    logic               better             = '0;
-    logic               found_best         = '0;
-    logic [NLANE-1:0]   pick_on            = '0;
+    logic [NLANE-1:0]   point_good   = '0;
+    logic [NLANE-1:0]   point_bad    = '0;
+    logic [NLANE-1:0]   point_joins  = '0;
+    logic               point_common = '0;
+    logic               common_on    = '0;
+    logic [POINT_W:0]   common_len   = '0;
+    logic [POINT_W:0]   best_len     = '0;
+    logic               better       = '0;
+    logic               found_best   = '0;
+    logic [NLANE-1:0]   pick_on      = '0;
     logic [POINT_W-1:0] pick_start [NLANE];
     logic [POINT_W-1:0] pick_last  [NLANE];
     logic [6:0]         centre     [NLANE];
@@ -559,8 +559,8 @@ module mmtp_plane_rx
         for (int i = 0; i < NLANE; i++) centre[i] = '0;
     end
 
-    logic               check_count            = '0;
-    logic [1:0]         word_fails             = '0;
+    logic               check_count = '0;
+    logic [1:0]         word_fails  = '0;
     logic [3:0]         word_offset_rx [NLANE];
 
     initial

@@ -242,8 +242,8 @@ module mmtp_regproto
     // the four slots through one comparator, and the load compares each
     // session word with the request header as it passes.
     logic [1:0]       slot_age [SLOTS];
-    logic [SLOTS-1:0] match            = '0;
-    logic             address_equal    = '0;
+    logic [SLOTS-1:0] match         = '0;
+    logic             address_equal = '0;
     logic [1:0]       match_index;
     logic [1:0]       free_index;
     logic [1:0]       victim_index;

@@ -150,8 +150,8 @@ module mmtp_rx_buffer
     // that value again, 16 ticks after the write.
     (* ram_style = "block" *)
     entry_t     entry [4];
-    logic [3:0] filled      = '0;
-    logic [3:0] idle_tick   = '0;
+    logic [3:0] filled    = '0;
+    logic [3:0] idle_tick = '0;
     logic [3:0] written [4];
     logic [3:0] write_entry;
     logic       wr_entry;
@@ -160,11 +160,11 @@ module mmtp_rx_buffer
     initial
         for (int i = 0; i < 4; i++) written[i] = '0;
 
-    logic [1:0]         mark_filled      = '0;
+    logic [1:0]         mark_filled = '0;
     logic [STAMP_W-1:0] mark_stamp [2];
-    logic               mark_sel         = '0;
+    logic               mark_sel    = '0;
     logic [3:0]         mark_written [2];
-    logic [1:0]         write_mark       = '0;
+    logic [1:0]         write_mark  = '0;
 
     initial begin
         for (int i = 0; i < 2; i++) mark_stamp[i] = '0;
@@ -257,15 +257,15 @@ module mmtp_rx_buffer
     // mixture of two entries. Marks are written at least 21.4 ns apart and
     // in turn, so at most one of them changes between its two reads.
     logic [1:0]         read_addr;
-    logic [1:0]         held_addr        = '0;
+    logic [1:0]         held_addr     = '0;
     entry_t             read_data;
-    entry_t             sample_a         = '0;
-    logic               filled_a         = '0;
-    logic               filled_same      = '0;
-    logic               filled_ok        = '0;
-    logic [1:0]         mark_filled_a    = '0;
+    entry_t             sample_a      = '0;
+    logic               filled_a      = '0;
+    logic               filled_same   = '0;
+    logic               filled_ok     = '0;
+    logic [1:0]         mark_filled_a = '0;
     logic [STAMP_W-1:0] mark_stamp_a [2];
-    logic [1:0]         mark_steady      = '0;
+    logic [1:0]         mark_steady   = '0;
 
     initial
         for (int i = 0; i < 2; i++) mark_stamp_a[i] = '0;
@@ -273,16 +273,16 @@ module mmtp_rx_buffer
     // Every plane keeps its own copy, which Yosys would otherwise merge into
     // one register driving the monitors at both die edges.
     (* keep *)
-    logic [11:0]        expect_bc            = '0;
-    logic [STAMP_W-1:0] read_time            = '0;
-    logic               age_ok               = '0;
-    logic [1:0]         mark_age_ok          = '0;
-    logic               marked               = '0;
-    logic               tag_ok               = '0;
-    logic               count_ok             = '0;
-    logic               train                = '0;
+    logic [11:0]        expect_bc   = '0;
+    logic [STAMP_W-1:0] read_time   = '0;
+    logic               age_ok      = '0;
+    logic [1:0]         mark_age_ok = '0;
+    logic               marked      = '0;
+    logic               tag_ok      = '0;
+    logic               count_ok    = '0;
+    logic               train       = '0;
     logic               fresh;
-    logic [2:0]         reads                = '0;
+    logic [2:0]         reads       = '0;
     logic [1:0]         phase_pipe [LATENCY];
 
     initial

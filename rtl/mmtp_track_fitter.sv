@@ -387,8 +387,8 @@ module mmtp_track_fitter
     logic signed [XS_W-1:0] x_t6 [NPLANE];
     logic signed [17:0]     coef_t6 [4];
     logic signed [K_W-1:0]  coef_pair_t6 [2];
-    logic [2:0]             count_x_t6       = '0;
-    logic                   two_u_t6         = '0, two_v_t6 = '0, both_uv_t6 = '0;
+    logic [2:0]             count_x_t6 = '0;
+    logic                   two_u_t6   = '0, two_v_t6 = '0, both_uv_t6 = '0;
 
     initial begin
         for (int i = 0; i < NPLANE; i++) x_t6[i] = '0;
@@ -516,11 +516,11 @@ module mmtp_track_fitter
     endfunction
 
     logic signed [PAIR_W-1:0]  pair_sum_t9 [2];
-    logic signed [XP_W:0]      mx_offset_t9    = '0;
-    logic                      fit_ok_t9       = '0;
-    logic signed [MEAN_W:0]    xd_t9           = '0;
-    logic [SLOPE_W-1:0]        centre_t9       = '0;
-    logic signed [SLOPE_W+2:0] centre_term_t9  = '0;
+    logic signed [XP_W:0]      mx_offset_t9   = '0;
+    logic                      fit_ok_t9      = '0;
+    logic signed [MEAN_W:0]    xd_t9          = '0;
+    logic [SLOPE_W-1:0]        centre_t9      = '0;
+    logic signed [SLOPE_W+2:0] centre_term_t9 = '0;
 
     initial
         for (int i = 0; i < 2; i++) pair_sum_t9[i] = '0;
