@@ -17,8 +17,8 @@ NO_RESET = {"$_DFF_P_", "$_DFF_N_", "$_DFFE_PP_", "$_DFFE_PN_", "$_DFFE_NP_", "$
 
 # Yosys emulates the read-during-write rule of a block RAM with registers of
 # the last write's data and address. They are passed over, because they are
-# used only once the one-bit write flag beside them is set, and that flag
-# starts at zero; the flag itself is checked.
+# used only once the one-bit write flag beside them is set. The flag itself
+# is checked.
 EMULATION = re.compile(r"^\$auto\$mem\.cc:\d+:emulate_(read_first|transparency)\$\d+$")
 
 
