@@ -604,12 +604,12 @@ Address     Name            Access       RTL
 ==========  ==============  ===========  ===========================================
 
 The other addresses of the block are not mapped and end with code 6. The
-reset values hold after configuration, because every register, the write
-strobes and the held write word start from initial values that
-configuration loads, so nothing is written before the first request. No
-domain reset returns a register to them, so an Ethernet reset leaves the
-trigger settings as they were. The core takes all
-configuration values while it is in reset and again after each write.
+reset values hold after configuration. Every register, the write strobes
+and the held write word start from initial values that configuration
+loads, and nothing is written before the first request. No domain reset
+returns a register to them, so an Ethernet reset leaves the trigger
+settings as they were. The core takes all configuration values while it is
+in reset and again after each write.
 
 7.4 Tables
 ----------
