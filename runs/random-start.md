@@ -75,6 +75,20 @@ the end, and the decoder self-test for want of a candidate.
 | r1_three_roads | not run        | not run        | 2 failed       | 12 passed each      |
 | core_reset     | not run        | not run        | 2 failed       | 16 passed each      |
 
+Eight further cases were run on seed 7 before and after, with the results
+of the following table.
+
+| Case           | Before, seed 7 | After, seed 7 |
+|----------------|----------------|---------------|
+| eth_resets     | 13 failed      | 56 passed     |
+| eth_regproto   | 7 failed       | 25 passed     |
+| eth_clock_loss | 8 failed       | 27 passed     |
+| readout_full   | 12 failed      | 36 passed     |
+| tx_reset_words | 7 failed       | 34 passed     |
+| r6_left_reset  | 4 failed       | 13 passed     |
+| r7_clock_loss  | 4 failed       | 15 passed     |
+| odd_orbit      | 3 failed       | 16 passed     |
+
 The same nine cases also passed on seed 3, and eth_config on seeds 1 and 2,
 with the RTL of 7a01f04 less the zero start of the readout RAM read
 register, and seeds 4 to 6 passed on 7a01f04 itself.
@@ -118,8 +132,9 @@ their written codes, which was not confirmed cell by cell.
 ## 4 Not Checked
 
 The image was not placed and routed with the initial values, so their effect
-on timing is not known. The random starts were run on nine cases only, and
-the netlist was not run from an unknown state in four-state simulation. The
+on timing is not known. The random starts were run on 17 of the 31 cases of
+the CI set, and the netlist was not run from an unknown state in
+four-state simulation. The
 start of a flip-flop at its REGSET value after configuration rests on the
 ECP5 configuration behaviour as the Yosys and nextpnr documentation gives
 it, not on a board. Yosys counts a register cleared by a data condition
