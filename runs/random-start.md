@@ -93,6 +93,13 @@ The same nine cases also passed on seed 3, and eth_config on seeds 1 and 2,
 with the RTL of 7a01f04 less the zero start of the readout RAM read
 register, and seeds 4 to 6 passed on 7a01f04 itself.
 
+The CI set passed on the mended RTL (lint, 9 unit testbenches, 31
+top-level cases and the loopback, 6 min 11 s with three jobs), and so did
+the smoke runs of `make smoke` on the netlist of stage synth-8640d19394c8ef13.
+
+    PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 43 s
+    PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 358 s, simulation 128 s
+
 The synthesized netlist and nextpnr's packed design carry the initial values
 as REGSET, as given in the following table. No GSR cell is used, so every
 GSR parameter is resolved to DISABLED, and the start value of a flip-flop
