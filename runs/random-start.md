@@ -100,6 +100,10 @@ the smoke runs of `make smoke` on the netlist of stage synth-8640d19394c8ef13.
     PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 43 s
     PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 358 s, simulation 128 s
 
+The initial blocks moved six rows of the planted-bug table, which were
+relined to the same lines (commit 636cd28). The nine live RTL rows were run
+again and all were caught.
+
 The synthesized netlist and nextpnr's packed design carry the initial values
 as REGSET, as given in the following table. No GSR cell is used, so every
 GSR parameter is resolved to DISABLED, and the start value of a flip-flop
