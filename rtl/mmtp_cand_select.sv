@@ -15,9 +15,12 @@ module mmtp_cand_select
     input  wire fit_t               fit_in [NQUARTER],
 
     output logic [1:0]              out_phase,
-    output logic [11:0]             out_bc,
+    output logic [11:0]             out_bc     = '0,
     output logic [FRAME_W-1:0]      word   [2]
 );
+
+    initial
+        for (int i = 0; i < 2; i++) word[i] = IDLE_WORD;
 
     localparam int LATENCY = 6;
 
@@ -60,8 +63,11 @@ module mmtp_cand_select
     // Phase and crossing number
     // ------------------------------------------------------------------------
     logic [1:0]  phase_pipe [1:LATENCY];
-    logic [11:0] entry_bc;
-    logic [11:0] bc_hold;
+    logic [11:0] entry_bc = '0;
+    logic [11:0] bc_hold  = '0;
+
+    initial
+        for (int i = 1; i <= LATENCY; i++) phase_pipe[i] = '0;
 
     always_ff @(posedge clk) begin
         phase_pipe[1] <= in_phase;
@@ -83,6 +89,11 @@ module mmtp_cand_select
     // an array element.
     entry_t entry [NQUARTER];
     logic   beats [NQUARTER][NQUARTER];
+
+    initial begin
+        for (int i = 0; i < NQUARTER; i++) entry[i] = '0;
+        for (int i = 0; i < NQUARTER; i++) for (int j = 0; j < NQUARTER; j++) beats[i][j] = 1'b0;
+    end
 
     always_ff @(posedge clk) begin
         logic [KEY_W-1:0] key [NQUARTER];
@@ -107,7 +118,10 @@ module mmtp_cand_select
     // Best two of the four fits of one tick
     // ------------------------------------------------------------------------
     entry_t     pair      [2];
-    logic [1:0] pair_phase;
+    logic [1:0] pair_phase    = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) pair[i] = '0;
 
     always_ff @(posedge clk) begin
         logic [1:0] rank [NQUARTER];
@@ -132,8 +146,11 @@ module mmtp_cand_select
     // Merge into the crossing's best two
     // ------------------------------------------------------------------------
     entry_t      best [2];
-    logic        best_done;
-    logic [11:0] best_bc;
+    logic        best_done = '0;
+    logic [11:0] best_bc   = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) best[i] = '0;
 
     always_ff @(posedge clk) begin
         entry_t first, second, top, next;

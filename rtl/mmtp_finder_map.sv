@@ -50,7 +50,10 @@ module mmtp_finder_map
     // Array elements are copied to locals before their fields are used,
     // because Icarus cannot select a field of an array element.
     span_t      span_q [2];
-    logic [1:0] span_phase;
+    logic [1:0] span_phase = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) span_q[i] = '0;
 
     // Each plane keeps its own phase register, which Yosys would otherwise
     // merge with the others into one net across the die.
@@ -114,6 +117,11 @@ module mmtp_finder_map
     // per tick, so the chunk logic always reads rows 0..CHUNK_ROW.
     slot_t early [2];
     slot_t slot  [4];
+
+    initial begin
+        for (int i = 0; i < 2; i++) early[i] = '0;
+        for (int i = 0; i < 4; i++) slot[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (span_phase == 2'd0) begin

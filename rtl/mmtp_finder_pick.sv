@@ -10,7 +10,7 @@ module mmtp_finder_pick #(
     input  wire logic             clk,
     input  wire logic             load,
     input  wire logic [WIDTH-1:0] selected,
-    output logic      [WIDTH-1:0] pick
+    output logic      [WIDTH-1:0] pick = '0
 );
 
     localparam int SEGMENTS = 4;
@@ -29,6 +29,9 @@ module mmtp_finder_pick #(
     logic [SEGMENT-1:0] less [SEGMENTS];
     logic [SEGMENTS-1:0] any;
     logic [SEGMENTS-1:0] lowest;
+
+    initial
+        for (int i = 0; i < SEGMENTS; i++) part[i] = '0;
 
     (* keep *) logic [SEGMENTS-1:0] advance;
 

@@ -16,9 +16,9 @@ module mmtp_fit_select
     input  wire logic [WINDOW_W-1:0]           window,
     input  wire logic [ROAD_W+2*ROAD_SHIFT+2:0] cand [2 * NSLOT],
 
-    output logic                               hit_t3,
-    output logic [WINDOW_W+ROAD_SHIFT-1:0]     key_t5,
-    output logic                               below_t5
+    output logic                               hit_t3   = '0,
+    output logic [WINDOW_W+ROAD_SHIFT-1:0]     key_t5   = '0,
+    output logic                               below_t5 = '0
 );
 
     localparam int NCAND  = 2 * NSLOT;
@@ -65,9 +65,9 @@ module mmtp_fit_select
     // ------------------------------------------------------------------------
     // The registers are kept so that synthesis does not merge the copies of
     // all planes into one, which would drive every candidate of the fitter.
-    logic              road_valid_t1;
-    logic              road_carry_t1;
-    logic [ROAD_W-1:0] road_t1;
+    logic              road_valid_t1 = '0;
+    logic              road_carry_t1 = '0;
+    logic [ROAD_W-1:0] road_t1       = '0;
 
     (* keep *) always_ff @(posedge clk) begin
         road_valid_t1 <= road_in.valid && !rst;
@@ -87,6 +87,12 @@ module mmtp_fit_select
     logic               ok_t2    [NCAND];
     logic [KEY_W-1:0]   key_t2   [NCAND];
     logic               below_t2 [NCAND];
+
+    initial begin
+        for (int i = 0; i < NCAND; i++) ok_t2[i] = '0;
+        for (int i = 0; i < NCAND; i++) key_t2[i] = '0;
+        for (int i = 0; i < NCAND; i++) below_t2[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         for (int c = 0; c < NCAND; c++) begin
@@ -137,6 +143,15 @@ module mmtp_fit_select
     logic             ok_t4    [2];
     logic [KEY_W-1:0] key_t4   [2];
     logic             below_t4 [2];
+
+    initial begin
+        for (int i = 0; i < 4; i++) ok_t3[i] = '0;
+        for (int i = 0; i < 4; i++) key_t3[i] = '0;
+        for (int i = 0; i < 4; i++) below_t3[i] = '0;
+        for (int i = 0; i < 2; i++) ok_t4[i] = '0;
+        for (int i = 0; i < 2; i++) key_t4[i] = '0;
+        for (int i = 0; i < 2; i++) below_t4[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         logic any;

@@ -18,15 +18,18 @@ module mmtp_hit_translator
     input  logic               frame_ok,
     input  table_wr_t          table_wr,
     input  table_rd_t          table_rd,
-    output logic [31:0]        rdata,
-    output logic               rvalid,
+    output logic [31:0]        rdata  = '0,
+    output logic               rvalid = '0,
 
     output logic [1:0]         out_phase,
     output logic [11:0]        out_bc,
     output hit_t               hit [2],
-    output logic [31:0]        parity_errors,
-    output logic [31:0]        out_of_range
+    output logic [31:0]        parity_errors = '0,
+    output logic [31:0]        out_of_range  = '0
 );
+
+    initial
+        for (int i = 0; i < 2; i++) hit[i] = '0;
 
     localparam int LATENCY = 3;
     localparam int ENTRY_W = 1 + ROAD_W + SLOPE_W;
@@ -43,13 +46,16 @@ module mmtp_hit_translator
     logic [2:0]  count;
     logic [3:0]  in_use;
     logic [3:0]  parity_bad;
-    logic [3:0]  parity_hits;
-    logic [3:0]  present;
+    logic [3:0]  parity_hits  = '0;
+    logic [3:0]  present      = '0;
     logic [9:0]  late_addr [2];
-    logic        frame_taken;
-    logic [2:0]  count_taken;
-    logic [3:0]  parity_taken;
-    logic        decode;
+    logic        frame_taken  = '0;
+    logic [2:0]  count_taken  = '0;
+    logic [3:0]  parity_taken = '0;
+    logic        decode       = '0;
+
+    initial
+        for (int i = 0; i < 2; i++) late_addr[i] = '0;
 
     always_comb begin
         count = frame[55:53];
@@ -98,14 +104,14 @@ module mmtp_hit_translator
             $readmemh(TABLE_FILE, table_mem);
     end
 
-    logic               write_pending;
-    logic [9:0]         write_addr;
-    logic [ENTRY_W-1:0] write_data;
+    logic               write_pending = '0;
+    logic [9:0]         write_addr    = '0;
+    logic [ENTRY_W-1:0] write_data    = '0;
     logic               write_now;
     logic [9:0]         addr_a;
     logic [9:0]         addr_b;
-    logic [ENTRY_W-1:0] data_a;
-    logic [ENTRY_W-1:0] data_b;
+    logic [ENTRY_W-1:0] data_a        = '0;
+    logic [ENTRY_W-1:0] data_b        = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -122,10 +128,10 @@ module mmtp_hit_translator
     assign write_now = phase == 2'd2 && write_pending && !rst;
 
     // Bus read
-    logic       read_pending;
-    logic [9:0] read_addr;
+    logic       read_pending = '0;
+    logic [9:0] read_addr    = '0;
     logic       read_now;
-    logic       read_done;
+    logic       read_done    = '0;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -171,6 +177,12 @@ module mmtp_hit_translator
     logic [1:0]         phase_pipe [LATENCY];
     logic [11:0]        bc_pipe    [LATENCY];
     logic [2:0]         misses;
+
+    initial begin
+        for (int i = 0; i < NSLOT; i++) look[i] = '0;
+        for (int i = 0; i < LATENCY; i++) phase_pipe[i] = '0;
+        for (int i = 0; i < LATENCY; i++) bc_pipe[i] = '0;
+    end
 
     always_ff @(posedge clk) begin
         if (phase == 2'd1) begin

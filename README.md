@@ -40,7 +40,8 @@ re-packer and the timing check tests with their failing cases, the primitive mod
 testbenches (finder, fitter chain, receiver, link monitor, register bus, readout,
 Ethernet, register protocol engine, monitoring), the top-level testbench
 against the model and the protocol reference, synthesizes the whole design,
-rebuilds its carry chains and packs it with its pins and edge clocks, and
+checks that every flip-flop without a reset has an initial value, rebuilds
+its carry chains and packs it with its pins and edge clocks, and
 runs the planted-bug table
 (tests/planted_bugs.tsv).
 
@@ -271,3 +272,16 @@ and from reading the design.
     cycles of lookup and decision). Out of context the Ethernet unit keeps
     2.09 MHz of margin above 167 MHz on one of two seeds, limited by the
     transmit header lookup.
+26. Every flip-flop of the RTL starts from an initial value, which
+    configuration loads (runs/start-state.md). Yosys does not recode a
+    state machine whose state register has an initial value, so 25 state
+    registers are built as written. The image packs into 79,342
+    TRELLIS_COMB, 2 more than before, and 74 fewer flip-flops, and it has
+    not been placed and routed with the initial values. The
+    synthesis check covers flip-flops without a set or reset only, and
+    Yosys counts a register cleared by a data condition as one with a
+    synchronous reset, so such a register without an initial value would
+    pass it. The start at the REGSET value rests on the ECP5 configuration
+    behaviour as the Yosys and nextpnr documentation gives it, and the
+    netlist has not been run from an unknown state in four-state
+    simulation.
