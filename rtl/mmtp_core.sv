@@ -349,10 +349,10 @@ module mmtp_core
     logic        running               = '0;
     logic        run_now;
     logic [11:0] number_next;
-    logic [11:0] orbit_last;
-    logic [11:0] since_bcr;
-    logic        bcr_seen;
-    logic        at_last;
+    logic [11:0] orbit_last            = '1;
+    logic [11:0] since_bcr             = '0;
+    logic        bcr_seen              = '0;
+    logic        at_last               = '0;
 
     always_ff @(posedge clk) begin
         at_last <= number_line[0] >= orbit_last;
