@@ -148,6 +148,7 @@ module mmtp_core
     logic [1:0] phase       = 2'd0;
     logic [2:0] count       = 3'd0;
     logic       marker      = 1'b0;
+    logic [2:0] marker_count = 3'd0;
     /* verilator lint_on PROCASSINIT */
     logic       strobe_rise;
     logic [1:0] phase_next;
@@ -379,8 +380,14 @@ module mmtp_core
     // Transmit marker
     // ------------------------------------------------------------------------
     // The marker is sent in crossings with an even count, at the tick in
-    // TX_MARKER_TICK, and the count goes with it. It also runs while the core
-    // is held, so the transmitter keeps its measurement through a core reset.
+    // TX_MARKER_TICK. It also runs while the core is held, so the transmitter
+    // keeps its measurement through a core reset.
+    //
+    // The count of the next marker is loaded at tick 2 of the odd crossing
+    // before it, so it is steady from 16.7 ns before to 25 ns after a marker
+    // of either legal tick. The transmitter samples it at most 7.1 ns after
+    // the marker arrives, so the margin does not rest on the marker and count
+    // routes being alike.
     logic [2:0] count_next;
 
     assign count_next = phase == 2'd2 ? count + 3'd1 : count;
@@ -388,10 +395,12 @@ module mmtp_core
     always_ff @(posedge clk) begin
         count  <= count_next;
         marker <= !count_next[0] && phase_next == tx_marker_tick;
+        if (count_next[0] && phase_next == 2'd2)
+            marker_count <= count_next + 3'd1;
     end
 
     assign tx_marker = marker;
-    assign tx_count  = count;
+    assign tx_count  = marker_count;
 
     // ------------------------------------------------------------------------
     // Plane receivers

@@ -98,7 +98,9 @@ module mmtp_link_tx
     // ------------------------------------------------------------------------
     // The marker and its count come from the core PLL, which is locked to
     // the same reference, so they are sampled as timed signals. The count
-    // is steady for a whole crossing around the marker.
+    // is taken at the rising edge after the first sight of the marker, at
+    // most 7.1 ns after it arrives, and it is steady from 16.7 ns before the
+    // marker leaves the core to 25 ns after.
     logic       marker_fall;
     logic       seen_fall;
     logic       seen_rise;
