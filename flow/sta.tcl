@@ -72,23 +72,74 @@ foreach from $clocks {
     }
 }
 
+# A path group is named by its capture registers and takes its own bound,
+# which overrides the bound of its pair because it names cells.
+set grouped [dict create]
+foreach group $crossing_groups {
+    lassign $group from to name limit patterns
+    set cells [get_cells -quiet $patterns]
+    if {[llength $cells] == 0} {
+        puts "group $from $to $name nocells"
+        continue
+    }
+    set_max_delay -ignore_clock_latency $limit -from [get_clocks $from] -to $cells
+    foreach cell $cells {
+        dict set grouped [get_full_name $cell] $name
+    }
+}
+
+proc crossing_line {kind label end} {
+    set path [$end path]
+    set start [get_full_name [[$path start_path] pin]]
+    puts [format "%s %s %.3f %.3f %s %s" $kind $label \
+        [expr {[$end data_arrival_time] * 1e9}] [expr {[$end slack] * 1e9}] \
+        $start [get_full_name [$path pin]]]
+}
+
+foreach group $crossing_groups {
+    lassign $group from to name limit patterns
+    set cells [get_cells -quiet $patterns]
+    if {[llength $cells] == 0} {
+        continue
+    }
+    set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to $cells -group_path_count 1]
+    if {[llength $ends] == 0} {
+        puts "group $from $to $name none"
+        continue
+    }
+    crossing_line group "$from $to $name" [lindex $ends 0]
+    report_checks -path_delay max -from [get_clocks $from] -to $cells -digits 3 >> $out/crossings.rpt
+}
+
+# The pair line of a pair with groups is its worst endpoint outside them
 foreach from $clocks {
     foreach to $clocks {
         if {$from eq $to} {
             continue
         }
-        set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1]
-        if {[llength $ends] == 0} {
+        set has_groups 0
+        foreach group $crossing_groups {
+            if {[lindex $group 0] eq $from && [lindex $group 1] eq $to} {
+                set has_groups 1
+            }
+        }
+        set count [expr {$has_groups ? 1000000 : 1}]
+        set ends [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+        set found ""
+        foreach end $ends {
+            set cell [get_full_name [[[$end path] pin] instance]]
+            if {![dict exists $grouped $cell]} {
+                set found $end
+                break
+            }
+        }
+        if {$found eq ""} {
             puts "crossing $from $to none"
             continue
         }
-        set end [lindex $ends 0]
-        set path [$end path]
-        set start [get_full_name [[$path start_path] pin]]
-        puts [format "crossing %s %s %.3f %.3f %s %s" $from $to \
-            [expr {[$end data_arrival_time] * 1e9}] [expr {[$end slack] * 1e9}] \
-            $start [get_full_name [$path pin]]]
-        report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -digits 3 >> $out/crossings.rpt
+        crossing_line crossing "$from $to" $found
+        report_checks -path_delay max -from [get_clocks $from] -to [[$found path] pin] -digits 3 >> $out/crossings.rpt
     }
 }
 puts "section crossings"

@@ -77,6 +77,14 @@ plant setup 's#\(INTERCONNECT shift_a_TRELLIS_FF_Q_1/Q parity_a_TRELLIS_FF_Q_DI_
 plant crossing 's#\(INTERCONNECT parity_a_TRELLIS_FF_Q/Q sync_b_TRELLIS_FF_Q/M\) ([^)]*) ([^)]*)#\1 (6000:6000:6000) (6000:6000:6000)#' &&
     expect crossing fail "FAIL: crossing clk_a to clk_b"
 
+# Path group above its own bound and within the bound of its pair
+plant group 's#\(INTERCONNECT u_sample.mark_TRELLIS_FF_Q/Q u_sample.sample_TRELLIS_FF_Q/M\) ([^)]*) ([^)]*)#\1 (3000:3000:3000) (3000:3000:3000)#' &&
+    expect group fail "FAIL: crossing clk_a to clk_b group sample is"
+
+# Path group whose capture register is not in the netlist
+copy no_register
+expect no_register fail "group lost: no flip-flop of u_sample.lost" STA_DOC=tests/cases/sta/bounds_no_register.rst
+
 # Crossing without a bound
 copy unbounded
 expect unbounded fail "has no bound" STA_DOC=$tests/bounds_other.rst

@@ -30,6 +30,30 @@ module sta_case (
         dout_b <= sync_b[1];
     end
 
+    // Timed sample, a path group of its own
+    sta_case_sample u_sample (
+        .clk_a (clk_a),
+        .clk_b (clk_b),
+        .din   (din)
+    );
+
+endmodule
+
+module sta_case_sample (
+    input wire clk_a,
+    input wire clk_b,
+    input wire din
+);
+
+    (* keep *) logic mark;
+    (* keep *) logic sample;
+
+    always_ff @(posedge clk_a)
+        mark <= !din;
+
+    always_ff @(posedge clk_b)
+        sample <= mark;
+
 endmodule
 
 `default_nettype wire
