@@ -343,18 +343,43 @@ or when its delay exceeds its bound.
 A synchronizer, a Gray count or a crossing-addressed buffer is bounded by the
 shorter period of its two clocks. A Gray count then has at most one bit in
 flight, and the first synchronizer stage keeps nearly a whole period to
-settle. Two pairs are tighter. The core strobe rises half a core period
-before the core edge that must see it first (section 4.1), so its delay is
-bounded by 4.17 ns. The marker leaves at the core edge of TX_MARKER_TICK
-and is sampled on both edges of tx_sclk (section 5), which fall every
-3.57 ns, 2.38 ns after the launch for TX_MARKER_TICK 1. A marker that
-arrived later could be missed by the first edge and taken by the next one
-of the other polarity in either divider phase, so both phases would
-measure alike. core_clk to tx_sclk is therefore bounded by 2.38 ns. The
-bound leaves out the insertion delays of the two clocks, and the edge
+settle. The core strobe and the transmit marker are tighter. The core strobe
+rises half a core period before the core edge that must see it first
+(section 4.1), so its delay is bounded by 4.17 ns.
+
+The marker leaves at the core edge that starts tick TX_MARKER_TICK and is
+sampled on both edges of tx_sclk (section 5). In either divider phase these
+edges fall every 3.57 ns on a grid through the crossing edges, so the first
+of them falls 2.38 ns after the launch for TX_MARKER_TICK 1 and 1.19 ns
+after it for TX_MARKER_TICK 2. A marker that arrived later would be taken by
+the next edge, of the other polarity, in both divider phases, and TX_PHASE 0
+would then accept the divider phase that is off the bit grid. The marker is
+therefore bounded by 1.19 ns, which holds for both legal ticks.
+
+The count that goes with the marker changes at the core edge that starts
+tick 2 of every odd crossing (section 4.3). It is steady from 16.67 ns before
+the launch of a TX_MARKER_TICK 1 marker to 33.33 ns after it, and from
+25.00 ns before to 25.00 ns after a TX_MARKER_TICK 2 marker. The transmitter
+takes it at the rising edge of tx_sclk that follows the first sight of the
+marker, which is no earlier than the marker's arrival and at most 7.14 ns
+after it. The count is therefore bounded by 16.67 ns, and with the marker
+within its bound the sample falls at least 25.00 - 1.19 - 7.14 = 16.67 ns
+before the next change, whatever the difference of the two routes.
+
+The other core_clk to tx_sclk paths carry the output words, the phase
+acceptance and settings, and the divider restart, and they keep 2.38 ns.
+This is tighter than the shorter-period rule needs for the output buffer
+and the synchronizers, and no bound of its own has been derived for the
+divider restart, which releases the resets of the output cells while
+tx_sclk is stopped.
+
+The bounds leave out the insertion delays of the two clocks, and the edge
 clock path of tx_sclk through the bridge is not in the SDF of nextpnr, so
-the phase margin at the sampling flip-flops is not known from the routed
-design. The bounds are given in the following table.
+the phase margin at the marker flip-flops is not known from the routed
+design. The margin of the count does not depend on them, because the count
+is taken relative to the sight of the marker, which crosses between the
+same two clock trees. The bounds of the clock pairs are given in the
+following table.
 
 ===========  ===========  ==========  ==========================================================
 From clock   To clock     Bound (ns)  Crossings
@@ -369,7 +394,7 @@ osc40_clk    eth_clk90    8.00        Ethernet hold of the RGMII transmit clock 
 core_strobe  core_clk     4.17        Tick phase
 core_clk     rxl_sclk     7.14        Tick count, realign request
 core_clk     rxr_sclk     7.14        Tick count, realign request
-core_clk     tx_sclk      2.38        Output words, marker, phase accepted, divider restart
+core_clk     tx_sclk      2.38        Output words, phase accepted, settings, divider restart
 rxl_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
 rxr_sclk     core_clk     7.14        Frames, aligned, taps, word offsets
 tx_sclk      core_clk     7.14        Measurement locked, phase
@@ -386,6 +411,19 @@ tx_sclk      osc40_clk    7.14        Transmitter stopped
 The paths from the pins (ttc_bcr, the PLL LOCK outputs) and the
 divider restart into the RST pin of a CLKDIVF have no timing check in the
 routed delays and are not bounded by this table.
+
+A path group is named by its capture registers and takes its own bound in
+place of that of its clock pair. flow/sta.sh reports each group by its worst
+path, and each pair by its worst path outside its groups. A seed fails when
+a group exceeds its bound, has no path or names a register that the routed
+netlist does not contain. The path groups are given in the following table.
+
+===========  ===========  ============  =========================================  ==========
+From clock   To clock     Group         Capture registers                          Bound (ns)
+===========  ===========  ============  =========================================  ==========
+core_clk     tx_sclk      marker        u_link_tx.marker_fall,u_link_tx.seen_rise  1.19
+core_clk     tx_sclk      marker_count  u_link_tx.count_seen                       16.67
+===========  ===========  ============  =========================================  ==========
 
 4 Core timing
 =============
@@ -431,9 +469,11 @@ A 3-bit crossing count starts from its configuration value and no reset
 touches it. It advances at the end of every tick 2, also while the core is
 held. Its bit 0 is the two-crossing toggle of the Specification (section
 10.4). The marker is high during tick TX_MARKER_TICK of every crossing with
-an even count, and the count itself goes with it to the transmitter. The
-output buffer is addressed by the count of the crossing in which the words
-must leave the pins.
+an even count. The count of the marker crossing reaches the transmitter
+from a register of its own, loaded at the start of tick 2 of the crossing
+before, so it is steady around a marker of either legal tick (section 3.2).
+The output buffer is addressed by the count of the crossing in which the
+words must leave the pins.
 
 The parity of the toggle therefore never changes while the core clock runs.
 A core hold releases the datapath at an arbitrary crossing, and a count

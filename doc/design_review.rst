@@ -263,9 +263,10 @@ set out as in section 1.
        other polarity in either divider phase, so both phases measure the
        same and the output can move by 3.57 ns between resets.
      - Serious
-     - The bound of core_clk to tx_sclk is 2.38 ns. The insertion delay of
-       the bridged edge clock is not in the SDF, so the margin at the
-       sampling flip-flops is not known from the routed design.
+     - The marker paths into tx_sclk are bounded by 1.19 ns, which holds
+       for both legal values of TX_MARKER_TICK. The insertion delay of the
+       bridged edge clock is not in the SDF, so the margin at the sampling
+       flip-flops is not known from the routed design.
      - flow/sta.sh bound on every routed seed; not covered for the clock
        insertion (README known issue 2).
    * - F14

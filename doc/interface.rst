@@ -590,7 +590,11 @@ Address     Name            Access       RTL
                                          readout uses 17
 0x000016    TX_TIMING       RW           As specified. TX_MARKER_TICK 3 is written
                                          as 2, and 0 is stored although it must not
-                                         be used (Clocks and Resets, section 5)
+                                         be used (Clocks and Resets, section 5).
+                                         Ticks 1 and 2 give the same output timing
+                                         with TX_PHASE 0 while the marker meets its
+                                         routed bound (Clocks and Resets, section
+                                         3.2)
 0x000017    BUSY_MARKS      RW           As specified
 0x000018    LINK_LIMITS     RW           As specified, 0 in either field written as 1
 0x000020    MAC_ADDR_HI     RW           As specified, output board_mac

@@ -940,7 +940,7 @@ Address     Name            Bits     Reset       Meaning
 0x000013    PLANE_ENABLE    7:0      0xFF        Plane p enabled at bit p - 1
 0x000014    BCR_OFFSET      11:0     0           Counter value loaded at BCR
 0x000015    L1A_LATENCY     8:0      400         Accept latency in crossings
-0x000016    TX_TIMING       1:0      1           TX_MARKER_TICK
+0x000016    TX_TIMING       1:0      1           TX_MARKER_TICK, 1 to 2
                             4        0           TX_PHASE
 0x000017    BUSY_MARKS      5:0      24          BUSY_HIGH, events
                             13:8     16          BUSY_LOW, events
