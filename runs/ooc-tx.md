@@ -49,3 +49,33 @@ The figures are sclk in MHz. Run 4 is the version of section 2. Its change only 
 ## 4 Not Covered
 
 nextpnr-ecp5 printed no hold analysis, so hold is unchecked. The cross-domain paths are reported but not constrained. The worst ones are the divider restart into the reset synchronizer of sclk (1.63 ns) and the locked flag into its two-stage synchronizer (0.92 ns). The write of the output buffer in the clk domain and its read in the sclk domain do not appear in the cross-domain report. Their safety rests on the schedule (an entry is written at least 22.6 ns before it is loaded and is not rewritten for eight crossings), not on routed delay. The marker and its count are sampled by sclk as timed signals from a related clock, which the out-of-context run cannot express.
+
+## 5 Marker Count Register
+
+The count that goes with the marker is now a register of the core, loaded at tick 2 of the odd crossing before each marker (commit c9b3f70). The transmitter was synthesized and routed alone again with the commands of section 1, and a second time inside a wrapper that holds the core's marker logic as in `mmtp_core` (strobe toggle, tick phase, crossing count, marker and marker count) around `mmtp_link_tx` with `IO_CELLS = 0`. The wrapper's strobe was constrained to 53.3 MHz, and its clk and sclk as in section 1. The wrapper was run with the marker logic before and after the change. The routed maximum frequencies for seeds 1 to 4 are given in the following table.
+
+| Design                               | LUT4 | FF  | clk (160 MHz)      | sclk (187 MHz)     |
+|--------------------------------------|-----:|----:|--------------------|--------------------|
+| Transmitter alone, c9b3f70           | 414  | 340 | 245.40 to 275.94   | 223.76 to 244.50   |
+| Marker logic and transmitter, before | 420  | 349 | 234.85 to 267.67   | 218.82 to 247.65   |
+| Marker logic and transmitter, after  | 425  | 352 | 261.16 to 275.71   | 226.30 to 243.61   |
+
+Every seed passes both clocks. The register costs three flip-flops and five LUT4, and the spread between the two wrapper rows is placement noise. The worst paths lie in the transmitter's own logic on every row, for example on seed 1 after the change:
+
+```
+sclk  tx_reset_sync copy 3 -> want_grid -> gearbox stand-in of pair 5    4.42 ns (1.12 logic, 3.30 routing)
+clk   timer -> phase procedure tests -> timer clock enable                  3.65 ns (1.12 logic, 2.54 routing)
+```
+
+The transmitter alone includes the stop logic added after section 2, so its first row replaces the figures of section 2 for the current RTL.
+
+flow/sta.sh was run on the four routed wrappers, with the clocks named core_clk, core_strobe and tx_sclk and the path groups of Clocks and Resets, section 3.2. The results are given in the following table.
+
+| Seed | Marker (bound 1.19 ns) | Marker count (bound 16.67 ns) | Other core_clk to tx_sclk (bound 2.38 ns) |
+|-----:|-----------------------:|------------------------------:|------------------------------------------:|
+| 1    | 1.124                  | 1.137                         | 2.651, FAIL                               |
+| 2    | 0.967                  | 1.177                         | 2.409, FAIL                               |
+| 3    | 1.138                  | 1.115                         | 2.447, FAIL                               |
+| 4    | 1.113                  | 1.189                         | 2.416, FAIL                               |
+
+The marker group includes the falling-edge sample (`u_link_tx.marker_fall`), which OpenSTA checks against the same 1.19 ns. The other paths fail on the divider restart into the reset of the gearbox stand-ins, as in the routed image. Out of context the marker register lies beside the transmitter, so its figures are not those of the image, and the margin of 0.05 to 0.22 ns to the marker bound is small for a register that the image places in the core.

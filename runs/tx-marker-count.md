@@ -1,0 +1,91 @@
+# Run Record: Marker Count Sampled at Its Change
+
+## 1 Cause
+
+The core raised the transmit marker at the edge that starts tick
+TX_MARKER_TICK and stepped the 3-bit count that goes with it at the edge
+that ends tick 2. The transmitter takes the count at the rising tx_sclk edge
+after its first sight of the marker, which can fall up to 7.14 ns after the
+marker arrives. With TX_MARKER_TICK 1 the count was steady for 16.67 ns after
+the marker's launch, and with TX_MARKER_TICK 2 for 8.33 ns only. That leaves
+1.19 ns less the amount by which the marker's route exceeds the count's. The
+only check on both paths was the 2.38 ns bound of the core_clk to tx_sclk
+pair, derived for TX_MARKER_TICK 1, which a marker of 2.0 ns and a count of
+0.5 ns both meet. The transmitter then takes K + 1 at every marker, locks,
+and reads the output buffer one entry ahead.
+
+The simulation has no clock insertion delay, and there the first tx_sclk
+edge falls 1.19 ns after a TX_MARKER_TICK 2 launch in either divider phase.
+A marker arriving after that edge moves the measured phase, so TX_PHASE 0
+accepts the divider phase off the bit grid before the count can go wrong.
+The count is taken past its change only with a marker more than 4.76 ns
+later than its count, or with the sample edge on the count edge itself.
+
+## 2 Fix
+
+The count now leaves the core from a register of its own, loaded at the
+edge that starts tick 2 of the odd crossing before each marker (commit
+c9b3f70). It is steady from 16.67 ns before a TX_MARKER_TICK 1 marker to
+33.33 ns after it, and from 25.00 ns before to 25.00 ns after a
+TX_MARKER_TICK 2 marker. The value at the marker, the transmitter and the
+latency are unchanged.
+
+The bounds of Clocks and Resets, section 3.2, are derived for both legal
+ticks and checked per path group (commits 31d9053 and 6d1f6cf). The marker
+group is bounded by 1.19 ns, the first tx_sclk edge after a TX_MARKER_TICK 2
+launch, and the count group by 16.67 ns. With the marker within its bound
+the count sample falls at least 16.67 ns before the next change, whatever
+the two routes are.
+
+## 3 Simulation
+
+The top-level testbench was copied outside the repository with three hooks
+set from plusargs: a delay of the marker into the transmitter, the reset
+values of TX_MARKER_TICK and TX_PHASE, and a print of every detection with
+its sampled count. The copy ran r2_phase0 and r2_phase1 (both CLKDIVF start
+phases) for TX_MARKER_TICK 1 and 2, TX_PHASE 0 and 1 and marker delays of
+0 to 7 ns, once with the RTL before the fix and once after, 176 runs. A
+second copy passed tx_eclk and tx_sclk through a non-blocking stage of 0 to
+3 ns, with a marker delay of 1.5 ns, 64 runs. At zero delay this stage puts
+the tx_sclk edge behind the core edge that falls at the same time. The runs
+whose result changed are given in the following table.
+
+| TX_MARKER_TICK | TX_PHASE | Marker delay        | Before                         | After                                 |
+|---------------:|---------:|---------------------|--------------------------------|---------------------------------------|
+| 2              | 0        | 5.0, 6.0, 7.0 ns    | Count K + 1, offset -5357.1 ps | Count K, offset +3571.4 ps            |
+| 2              | 0        | 1.5 ns, clock stage | Count K + 1, offset +3571.4 ps | Count K, offset +3571.4 ps            |
+
+Every other run gave the same result before and after. In the "after"
+column the words are still off the grid by half a tick, because each of
+these markers is beyond the 1.19 ns bound. With the marker within its bound
+both ticks pass with TX_PHASE 0 on both CLKDIVF phases, as below.
+
+| TX_MARKER_TICK | Passes with TX_PHASE 0 | Passes with TX_PHASE 1 |
+|---------------:|------------------------|------------------------|
+| 1              | 0 to 2.0 ns            | 2.5 to 5.0 ns          |
+| 2              | 0 to 1.0 ns            | 1.5 to 4.0 ns          |
+
+Every passing run had its first bit at t(N) + 500 ns within 0.1 ps and
+every word equal to the model. The seven cases r2_phase0, r2_phase1,
+tx_reset_words, core_reset, odd_orbit, r7_clock_loss and eth_config pass
+with the repository testbench at c9b3f70 (output timing -0.1 to -0.0 ps).
+
+## 4 Routed Check
+
+The timing check tests plant a path group 3.40 ns long against its bound
+of 3.00 ns inside a pair bound of 5.00 ns, and a group that names a missing
+register. Both fail, and the twelve tests pass. The transmitter with the
+core's marker logic was routed out of context on four seeds and checked with
+flow/sta.sh (Out-of-Context Timing of the Candidate Link Transmitter,
+section 5). The marker paths took 0.967 to 1.138 ns against 1.19 ns and the
+count paths 1.115 to 1.189 ns against 16.67 ns.
+
+## 5 Not Checked
+
+The whole image was not placed and routed with the change, so the routed
+marker and count delays of the image are not known. The marker bound is
+half of the former 2.38 ns, and out of context, with the marker register
+beside the transmitter, it kept only 0.05 to 0.22 ns. No simulation sweeps
+the clock insertion delays, which can move the count sample up to 7.14 ns
+after the marker's arrival, so the count margin in that case rests on the
+bounds of section 3.2 and not on a run.
