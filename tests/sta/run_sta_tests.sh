@@ -85,6 +85,10 @@ plant group 's#\(INTERCONNECT u_sample.mark_TRELLIS_FF_Q/Q u_sample.sample_TRELL
 copy no_register
 expect no_register fail "group lost: no flip-flop of u_sample.lost" STA_DOC=tests/cases/sta/bounds_no_register.rst
 
+# Path group that no path reaches
+copy no_path
+expect no_path fail "group back has no path" STA_DOC=tests/cases/sta/bounds_no_path.rst
+
 # Crossing without a bound
 copy unbounded
 expect unbounded fail "has no bound" STA_DOC=$tests/bounds_other.rst

@@ -73,8 +73,9 @@ with the repository testbench at c9b3f70 (output timing -0.1 to -0.0 ps).
 ## 4 Routed Check
 
 The timing check tests plant a path group 3.40 ns long against its bound
-of 3.00 ns inside a pair bound of 5.00 ns, and a group that names a missing
-register. Both fail, and the twelve tests pass. The transmitter with the
+of 3.00 ns inside a pair bound of 5.00 ns, a group that names a missing
+register and a group that no path reaches. All three fail, and the thirteen
+tests pass. The transmitter with the
 core's marker logic was routed out of context on four seeds and checked with
 flow/sta.sh (Out-of-Context Timing of the Candidate Link Transmitter,
 section 5). The marker paths took 0.967 to 1.138 ns against 1.19 ns and the
