@@ -81,12 +81,31 @@ flow/sta.sh (Out-of-Context Timing of the Candidate Link Transmitter,
 section 5). The marker paths took 0.967 to 1.138 ns against 1.19 ns and the
 count paths 1.115 to 1.189 ns against 16.67 ns.
 
-## 5 Not Checked
+## 5 Routed Image
 
-The whole image was not placed and routed with the change, so the routed
-marker and count delays of the image are not known. The marker bound is
-half of the former 2.38 ns, and out of context, with the marker register
-beside the transmitter, it kept only 0.05 to 0.22 ns. No simulation sweeps
-the clock insertion delays, which can move the count sample up to 7.14 ns
-after the marker's arrival, so the count margin in that case rests on the
-bounds of section 3.2 and not on a run.
+The image of commit 81b6d15 (synthesis stage synth-5f28548f3d6d8f73) was
+placed and routed once, on seed 1, with the nextpnr command of flow/pnr.sh,
+and checked with flow/sta.sh. Routing took 2,957 s. The lines of the
+crossing summary for the pair are the following.
+
+    | core_clk | tx_sclk | 4.499 | 2.38 | FAIL | u_link_tx.restart_TRELLIS_FF_Q/Q | link_tx[0]$tr_io$IOL/LSR |
+    | core_clk | tx_sclk | marker | 1.881 | 1.19 | FAIL | u_core.marker_TRELLIS_FF_Q/Q | u_link_tx.seen_rise_TRELLIS_FF_Q/M |
+    | core_clk | tx_sclk | marker_count | 1.122 | 16.67 | pass | u_core.marker_count_TRELLIS_FF_Q/Q | u_link_tx.count_seen_TRELLIS_FF_Q_1/M |
+
+The count keeps its margin in the image. The marker misses its bound of
+1.19 ns by 0.69 ns, so with TX_MARKER_TICK 2 and zero insertion delay this
+image would need TX_PHASE 1. It meets the 2.38 ns of TX_MARKER_TICK 1. The
+restart path misses as in the earlier routed images. The clocks of this run
+were not met (core_clk 109.87 MHz, rxl_sclk 126.86 MHz, rxr_sclk 135.17 MHz
+and eth_clk 118.82 MHz in nextpnr's report, tx_sclk 153.12 MHz), and it is
+one seed only.
+
+## 6 Not Checked
+
+The marker bound is half of the former 2.38 ns. No placement constraint
+keeps the core's marker register near the transmitter, so the image above
+misses it, and out of context, with the register beside the transmitter,
+it kept only 0.05 to 0.22 ns. No simulation sweeps the clock insertion
+delays, which can move the count sample up to 7.14 ns after the marker's
+arrival, so the count margin in that case rests on the bounds of section 3.2
+of Clocks and Resets and on the routed figure above, not on a run.
