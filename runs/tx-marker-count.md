@@ -83,7 +83,7 @@ count paths 1.115 to 1.189 ns against 16.67 ns.
 
 ## 5 Routed Image
 
-The image of commit 81b6d15 (synthesis stage synth-5f28548f3d6d8f73) was
+The image of the RTL of c9b3f70 (synthesis stage synth-5f28548f3d6d8f73) was
 placed and routed once, on seed 1, with the nextpnr command of flow/pnr.sh,
 and checked with flow/sta.sh. Routing took 2,957 s. The lines of the
 crossing summary for the pair are the following.
