@@ -76,6 +76,7 @@ for name in "${cases[@]}"; do
     elif listed "$name"; then
         misses=$((misses + 1))
         echo "$name: listed miss ($(grep "^$name[[:space:]]" "$misses_file" | cut -f2-))"
+        continue
     else
         failed=$((failed + 1))
     fi
@@ -100,7 +101,7 @@ if [ $# -eq 0 ] && [ -z "$long" ]; then
     grep -E '^[0-9]+ passed' "$results/eth_loopback.txt" | sed 's/^/eth_loopback: /'
 fi
 
-# Output timing of every run against the others
+# Output timing of every run against the others, listed misses left out
 if python3 tb/top/check_top.py summary "${runs[@]}" > "$results/summary.txt" 2>&1; then
     passed=$((passed + 1))
 else
