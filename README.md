@@ -209,8 +209,10 @@ and from reading the design.
 19. The readout unit testbench passes any dropped count inside a window of
     up to about four drops around the sample point, so a count shifted
     within that window is not caught, and flag bit 3 passes either value
-    where BUSY changes inside the crossing. No scenario has drops near a
-    readout reset or a packet cut by an Ethernet reset that carries drops.
+    where BUSY changes inside the crossing. Drops across readout resets
+    are in the unit testbench and in the top-level case readout_restart,
+    which checks the counts around ten resets at the pins, but no scenario
+    has a packet cut by an Ethernet reset that carries drops.
 20. The top-level alignment checks compare only the aligned flags; the tap
     and offset words are not logged by the testbench, and the core hold
     sweep is tuned to the bus pace by a measured constant that a change of
