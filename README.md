@@ -80,13 +80,14 @@ CI test set passed; other figures name their own commit.
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,152 (95.8%) packed at commit fdcbb09, because every synchronous set and reset is now built in LUT4s (about 9,900 more) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
-| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the transmitter was not timed again after its stop logic was added, and no unit was timed again after the per-unit control and reset copies of 3ef0296 |
+| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again; the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
 | Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md): core_clk 98.77 to 110.02 MHz and rxl_sclk 116.06 to 125.60 MHz, every other clock met on every seed; OpenSTA hold met on every clock of seeds 3 and 4, and on seeds 1 and 2 the hold misses (-0.035 to -0.040 ns) start at block RAM outputs whose clock-to-output arcs are missing from the SDF; the worst core paths are registered since (known issue 25) and the floorplan with every block RAM fixed met rxl_sclk in a trial |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on all four seeds of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 to 4.37 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Met | ecppack packed seed 1 of fdcbb09 (runs/pnr-07-no-lsr.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of fdcbb09 with every synchronous reset in LUTs (stage synth-7c97539b83247f95), as before on 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
-| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296) |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
+| Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
 | Rotation correction (later release) | Not started | |
 
