@@ -81,3 +81,22 @@ region entry through the port, because the board answered only on seed 6
 (every table word equal to its image there) and in the trial. TX_TIMING
 was never read changed, so the output timing check was not seen to fail
 from a start state.
+
+## 6 Mended RTL
+
+With every flip-flop given an initial value (runs/start-state.md), the same
+eight cases pass on the RTL of f300262: start_random_1 to 3 in the CI set
+(29 checks each, 64 to 72 s with three jobs) and release/start_random_4 to
+8 (29 checks each, 173 to 181 s), which read every table word back equal to
+its image.
+
+| Seed | 8729a42 | f300262 |
+|---|---|---|
+| 1 | 16 passed, 11 failed | 29 passed |
+| 2 | 17 passed, 10 failed | 29 passed |
+| 3 | 18 passed, 9 failed | 29 passed |
+| 4 | 16 passed, 11 failed | 29 passed |
+| 5 | 18 passed, 9 failed | 29 passed |
+| 6 | 22 passed, 7 failed | 29 passed |
+| 7 | 17 passed, 10 failed | 29 passed |
+| 8 | 17 passed, 10 failed | 29 passed |
