@@ -181,3 +181,30 @@ cover the first four. The primitive models have zero delay, and the PHY
 model's clocks are ideal apart from their rate offsets. Events accepted
 before the PHY link is up, about 160 us after the start, never leave the
 board, so every readout case starts its accepts after that time.
+
+## 7 Run on the Mended Readout
+
+`make readout-rate` ran the same case again on the RTL of f300262, in which
+a slot is freed only once its frame has been sent and packets wait for the
+link. All 36 checks passed in 639 s of simulation (14 minutes with the
+build, beside four place-and-route processes). The figures of the report
+are given in the following table against the run of section 3.
+
+| Figure                              | 0452aa4                    | f300262                    |
+|-------------------------------------|----------------------------|----------------------------|
+| Event packets, whole and in order   | 504 of 504                 | 504 of 504                 |
+| BUSY                                | Never asserted             | Never asserted             |
+| Events dropped                      | 0                          | 0                          |
+| Highest level (QUEUE_LEVEL 23:16)   | 23                         | 24                         |
+| Closest packets                     | 4.136 us                   | 4.200 us                   |
+| Average packet rate                 | 106.6 kHz over 4.730 ms    | 106.5 kHz over 4.733 ms    |
+| Link load of the event frames       | 25.2%                      | 25.2%                      |
+
+The case now reaches BUSY_HIGH itself and passes because BUSY is asserted
+only above it. The queue estimate of section 5 counts a slot until its
+frame starts, so it gives 23 for this draw at 4.2 us where the simulation
+gave 24, and its figure over seeds 1 to 1,000 at 4.2 us (552 draws above
+BUSY_HIGH, 55.2%, largest level 62) is a lower bound for this RTL:
+
+    tb/top/readout_queue.py tests/cases/top/rate/readout_rate.cfg --seeds 1 1000 --spacing 4.2
+    1000 draws at 4.200 us per packet: highest level median 25, 90% 34, largest 62, 552 above BUSY_HIGH 24 (55.2%), 0 above 128
