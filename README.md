@@ -85,7 +85,7 @@ CI test set passed; other figures name their own commit.
 | Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on all four seeds of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 to 4.37 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Met | ecppack packed seed 1 of fdcbb09 (runs/pnr-07-no-lsr.md) |
-| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of fdcbb09 with every synchronous reset in LUTs (stage synth-7c97539b83247f95), as before on 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of f300262 with the initial values (stage synth-c4b62b80fc167dde), as before on fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
 | Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |

@@ -68,3 +68,12 @@ synth-7c97539b83247f95, runs/pnr-07-no-lsr.md).
 
     PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 62 s
     PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 390 s, simulation 119 s
+
+## 7 Netlist with Initial Values
+
+`make smoke` was run on the netlist of commit f300262, in which every
+flip-flop has an initial value and the receive buffer has eight entries
+(stage synth-c4b62b80fc167dde, runs/pnr-08-mends.md).
+
+    PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 0 s, simulation 49 s
+    PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 564 s, simulation 141 s
