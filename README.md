@@ -288,3 +288,44 @@ and from reading the design.
     behaviour as the Yosys and nextpnr documentation gives it, and the
     netlist has not been run from an unknown state in four-state
     simulation.
+27. The count fault of the transmit marker is not shown by a top-level
+    case. With every delay zero in simulation, the count changes a whole
+    tx_sclk period away from its sample for every marker within its bound,
+    so the count register changes no output word there. The cases
+    tx_marker_late and tx_marker_late_p1 drive the marker 4.9 ns after its
+    core edge with TX_MARKER_TICK 2, beyond the marker bound of 1.19 ns
+    (Clocks and Resets, section 3.2), and the words leave 3 UI early with
+    either count register; they stay in the CI set as listed misses. A
+    sweep of 176 runs outside the repository showed the count taken as
+    K + 1 before the count register and K after it only for markers more
+    than 4.76 ns late (runs/tx-marker-count.md). A marker 1.5 ns late with
+    TX_MARKER_TICK 2 leaves the words on time with TX_PHASE 1 and 2 UI late
+    with TX_PHASE 0, so that setting must be chosen from the routed marker
+    delay. The tick-2 marker bound of 1.19 ns is missed on the routed
+    image (runs/pnr-08-mends.md).
+28. Receive buffer: a training frame in crossing 1, right after the BCR
+    frame, also loses crossings 2 and 3, and a second training frame
+    within three crossings of one in a crossing numbered a multiple of 128
+    can lose the crossings between them (Specification, section 9.2). An
+    all-zero frame from a static link in a crossing numbered a nonzero
+    multiple of 128 matches as an empty frame and is accepted. The eight
+    entries cost about 150 LUT4 and 90 flip-flops per plane
+    (runs/ooc-rx.md section 7).
+29. The crossing counter wraps after the orbit length measured between the
+    last two BCRs. In the first orbit of a new length it still wraps after
+    the old one, so a longer orbit gives one crossing 0 early, also with
+    BCR_OFFSET 0, whose data frame then reads as a bad frame on every plane,
+    while the training frame of the BCR crossing reads as absent; after a core reset with BCR_OFFSET above 0 the planes unmask
+    almost two orbits later than with 0 (Specification, section 9.4).
+    The top-level checker numbers the crossings from the concentrators' BCR
+    with a 4,096 wrap, which equals the design's numbering only for
+    regular BCRs, as in every case.
+30. The readout rate holds for the committed draw only. At one accept per
+    396.8 crossings in bursts of eight with random starts, a 5 ms run
+    asserts BUSY in about half of the draws (at least 55.2% of 1,000 seeds
+    by tb/top/readout_queue.py at 4.2 us a packet, 12.7% at the 2.37 us
+    spacing of the Specification, section 12.3), because packets leave
+    4.2 us apart (known issue 6) and BUSY_HIGH is 24. The committed draw
+    reaches a level of 24, and the draw of seed 1206 reached 32 and held
+    BUSY for 68.9 us without a drop (runs/readout-rate.md). No draw
+    approaches the 128 slots.
