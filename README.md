@@ -73,7 +73,7 @@ CI test set passed; other figures name their own commit.
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
 | Register replay rule model-checked before its RTL | Met | 8 configurations, no error, 4 min 57 s (runs/model-murphi.md, commit 7ab5a52); the engine model was not run again for the RTL's choices (known issue 15) |
-| RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models |
+| RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models, except the two listed misses whose marker lies beyond its bound (known issue 27) |
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
 | Readout of level-1 accepts through the pins | Met in simulation, the rate for the committed draw only | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included, with a slot freed once its frame is sent (RTL of commit 94d0023), and the readout unit testbench passes its 16 runs with scenarios around a BUSY rise, drops while the sender is held, a core hold, link outages and drops across readout resets (commit 1301693); full-length run of 63 bursts of eight at random starts, one accept per 396.8 crossings: 504 packets, no BUSY at a highest level of 24 against BUSY_HIGH 24, no drop, 106.5 kHz (runs/readout-rate.md section 7, RTL of f300262); the draw of bursts seed 1206 asserts BUSY for 68.9 us without a drop (RTL of 0452aa4), and a queue estimate gives BUSY in at least 55% of such draws, because packets leave 4.2 us apart (known issues 6 and 30) |
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
