@@ -88,7 +88,7 @@ CI test set passed; other figures name their own commit.
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of f300262 with the initial values (stage synth-c4b62b80fc167dde), as before on fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
-| Line coverage of 90% | Met | 95.8% of the RTL lines with a coverage point over the top-level cases (runs/coverage.md, RTL of cfc02dd) |
+| Line coverage of 90% | Met | 96.8% of the RTL lines with a coverage point (5,214 of 5,388) over the 46 top-level cases (runs/coverage.md section 4, RTL of f300262) |
 | Rotation correction (later release) | Not started | |
 
 ## Known Issues
@@ -185,9 +185,9 @@ and from reading the design.
 11. The bus fabric drops a stale answer mark after 16,384 cycles, so a
     target answering later than 131 us could answer a later request. A
     write that ends in an error may or may not have been performed.
-12. Line coverage is measured as Verilator line coverage only (95.8%,
-    runs/coverage.md), without toggle or branch coverage, and nine files
-    lie between 80.6% and 88.9%.
+12. Line coverage is measured as Verilator line coverage only (96.8%,
+    runs/coverage.md section 4), without toggle or branch coverage, and
+    five files lie between 84.4% and 88.0%.
 13. The 19 accuracy misses of seed 1 all have an absolute delta-theta of 54 mrad or
     more, where the first-order KT correction does not follow atan. Every
     fit that passes the cut agrees.

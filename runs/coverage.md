@@ -39,3 +39,23 @@ Only line coverage was measured, not toggle, branch or expression
 coverage. A line counts when any of its coverage points was hit. The unit
 testbenches are not part of the figure, and neither are the cases under
 tests/cases/top/release, breaks and rate.
+
+## 4 RTL of f300262
+
+`make coverage` was run again on the RTL of f300262, with the receive
+buffer of eight entries, the readout and Ethernet mends and the initial
+values, over the 46 cases of the CI set (the two listed misses of README
+known issue 27 included; every other case passed). It took 5 minutes
+beside four place-and-route processes.
+
+    coverage: total 5214 of 5388 lines, 96.8% (limit 90%, 46 runs)
+
+The files below 90% are given in the following table.
+
+| File                         | Lines hit | Lines | Coverage |
+|------------------------------|----------:|------:|---------:|
+| rtl/mmtp_bus_bridge.sv       |        54 |    64 |    84.4% |
+| rtl/mmtp_regs.sv             |       141 |   162 |    87.0% |
+| rtl/mmtp_eth.sv              |       141 |   161 |    87.6% |
+| rtl/mmtp_bus_core.sv         |        94 |   107 |    87.9% |
+| rtl/mmtp_monitor.sv          |       198 |   225 |    88.0% |
