@@ -79,12 +79,12 @@ CI test set passed; other figures name their own commit.
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
-| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,152 (95.8%) packed at commit fdcbb09, because every synchronous set and reset is now built in LUT4s (about 9,900 more) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,868 (96.7%) packed at commit f300262 (runs/pnr-08-mends.md), 716 more than fdcbb09 because the receive buffers have eight entries; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again; the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md): core_clk 98.77 to 110.02 MHz and rxl_sclk 116.06 to 125.60 MHz, every other clock met on every seed; OpenSTA hold met on every clock of seeds 3 and 4, and on seeds 1 and 2 the hold misses (-0.035 to -0.040 ns) start at block RAM outputs whose clock-to-output arcs are missing from the SDF; the worst core paths are registered since (known issue 25) and the floorplan with every block RAM fixed met rxl_sclk in a trial |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on all four seeds of fdcbb09: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells, 3.78 to 4.37 ns against 2.38 ns (runs/pnr-07-no-lsr.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 (runs/pnr-08-mends.md) routed on seeds 1 and 2: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13 and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and 121.42 MHz, tx_sclk and rgmii_rxc met; seeds 3 and 4 did not finish routing (156,942 and 187,223 arcs left after 80 minutes), and seeds 5 and 6, started when 3 and 4 stalled, were still routing when recorded; OpenSTA hold met on every clock but eth_clk (seed 1) and core_clk and eth_clk (seed 2), whose misses (-0.036 to -0.038 ns) start at block RAM outputs without clock-to-output arcs in the SDF. The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md) |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the routed seeds of f300262: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (4.241 and 4.356 ns against 2.38 ns), and on seed 2 the marker (2.476 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, met on seed 1 at 1.177 ns); the marker count meets its 16.67 ns bound at 1.107 and 1.327 ns (runs/pnr-08-mends.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
-| Bitstream packs | Met | ecppack packed seed 1 of fdcbb09 (runs/pnr-07-no-lsr.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of f300262 (runs/pnr-08-mends.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of f300262 with the initial values (stage synth-c4b62b80fc167dde), as before on fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
@@ -96,8 +96,8 @@ CI test set passed; other figures name their own commit.
 Each entry gives the reason. Entries come from runs, from the testbenches
 and from reading the design.
 
-1. The whole image packs into 80,152 TRELLIS_COMB (95.8%) at commit
-   fdcbb09, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
+1. The whole image packs into 80,868 TRELLIS_COMB (96.7%) at commit
+   f300262, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
    places only flip-flops of one LSR net in a logic tile, and with 76% of
    the flip-flop sites in use the 695 LSR nets of the image at 70,126
    (83.8%) made the placer's legalisation add 60% to the wire length, so
@@ -106,20 +106,25 @@ and from reading the design.
    Resets of fewer than 16 flip-flops in LUTs (71,374) legalised as badly
    as before, and fewer than 64 (75,136) routed more slowly than the
    session allowed; removing resets that the datapath does not need, in
-   the RTL, is the way back under the ceiling. The rotation-correction
-   release (about 2,000 more cells) has no room in this image. The carry
-   chains are rebuilt after synthesis by scripts/carry_chains.py, tested
-   in simulation (runs/area-carry.md); no formal equivalence of the whole
-   netlist was run.
-2. Timing closure is open. The image of fdcbb09 routed on all four seeds
-   in 62 to 104 minutes; core_clk reaches 98.77 to 110.02 MHz and
-   rxl_sclk 116.06 to 125.60 MHz, and every other clock is met
-   (runs/pnr-07-no-lsr.md). The core paths run from a plane's buffer
-   status through its translator to the parity counter, registered since
-   (known issue 25); the receive paths come from left planes whose lane
-   logic lies 60 to 80 tiles from their pins, which the floorplan with
-   every block RAM and multiplier fixed avoided in a trial that met
-   rxl_sclk but routed 17 minutes slower. The crossing from the core
+   the RTL, is the way back under the ceiling. The eight-entry receive
+   buffers added 716 TRELLIS_COMB (runs/pnr-08-mends.md). The
+   rotation-correction release (about 2,000 more cells) has no room in
+   this image. The carry chains are rebuilt after synthesis by
+   scripts/carry_chains.py, tested in simulation (runs/area-carry.md); no
+   formal equivalence of the whole netlist was run.
+2. Timing closure is open. The image of f300262 routed on seeds 1 and 2
+   in 76 and 67 minutes: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13
+   and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and
+   121.42 MHz; seeds 3 and 4 stalled in routing and were stopped
+   (runs/pnr-08-mends.md). Every worst path is routing over 30 to 80
+   tiles: the static placer put the left planes' lane logic 70 to 77
+   tiles from their input cells, a fitter's write enables 50 tiles from
+   its shift memories, a plane's translator 50 tiles from its buffer,
+   and the new readout pointer step behind the transmitter's sent pulse
+   across the Ethernet area. The floorplan with every block RAM and
+   multiplier fixed (commit cc5a58d), which met rxl_sclk in a trial, a
+   registered sent pulse in the readout sender and per-plane right
+   receive reset copies are the next fixes. The crossing from the core
    clock to the transmitter's output cells misses its bound. The transmit
    phase margin at the marker flip-flops cannot be taken from the routed
    design, because nextpnr's SDF holds no edge clock delays (review
@@ -257,30 +262,22 @@ and from reading the design.
     and one after a clear. The new crossing has not been routed, and
     tb/unit/monitor/lockstep.sh was not run again, because its reference
     monitor has the old loss input.
-25. The place-and-route run of runs/pnr-07-no-lsr.md is of commit
-    fdcbb09. Four changes came after it and have been simulated but not
-    routed: the monitoring unit regrouped per plane, quarter and candidate
-    count (commit 90ba7ea, runs/ooc-monitor.md section 6; one placement
-    took the monitor's wire from 138,688 to 94,088 tiles), the loss count
-    crossing of known issue 24, registered table write enables in the
-    fitters and a registered frame status in the translators (commit
-    5705ded, runs/ooc-fitter.md section 7, runs/ooc-rx.md section 6), and
-    registered ready, queue room and header comparisons in the Ethernet
-    unit and the protocol engine (commit eca4279, runs/ooc-eth.md section
-    5, runs/ooc-regproto.md section 7). Each targets a worst path of the
-    routed trials, and none is shown to help until the image is routed
-    again. PARITY_ERRORS now steps two ticks after the plane's other
+25. The changes made after the image of fdcbb09 (monitoring groups, the
+    loss count crossing, registered fitter write enables, translator
+    status and Ethernet compares) are in the routed image of f300262
+    (runs/pnr-08-mends.md). eth_clk meets on seed 1 (130.19 MHz) and
+    misses on seed 2 (121.42 MHz) at the readout sender's new pointer
+    step, and the fitter write enables and the plane status still give
+    the worst core paths, because of where the placer put them. PARITY_ERRORS steps two ticks after the plane's other
     counters, so one snapshot can hold a frame's good count without its
-    parity errors, and every protocol reply leaves one cycle later (20
-    cycles of lookup and decision). Out of context the Ethernet unit keeps
-    2.09 MHz of margin above 167 MHz on one of two seeds, limited by the
-    transmit header lookup.
+    parity errors, and every protocol reply leaves 20 cycles after its
+    request for lookup and decision.
 26. Every flip-flop of the RTL starts from an initial value, which
     configuration loads (runs/start-state.md). Yosys does not recode a
     state machine whose state register has an initial value, so 25 state
-    registers are built as written. The image packs into 79,342
-    TRELLIS_COMB, 2 more than before, and 74 fewer flip-flops, and it has
-    not been placed and routed with the initial values. The
+    registers are built as written. The initial values cost 2
+    TRELLIS_COMB and save 74 flip-flops, and the image with them is
+    routed on two seeds (runs/pnr-08-mends.md). The
     synthesis check covers flip-flops without a set or reset only, and
     Yosys counts a register cleared by a data condition as one with a
     synchronous reset, so such a register without an initial value would
