@@ -330,3 +330,76 @@ set out as in section 1.
        it was before the fix fails 347 of them. The receive hold stops sclk
        at once in the divider model, so no top-level case can show it.
 
+   * - F19
+     - With an orbit of 1 or 2 crossings modulo 4, the BCR training frame
+       was written into the entry of the last crossing of the orbit before
+       that crossing was read, and a training frame outside the BCR
+       crossing took entry 0 and moved the two data frames after it, so
+       frames of other crossings were lost, counted bad and planes masked.
+     - Serious
+     - Eight buffer entries, crossings 0 to 3 of the orbit on their own; a
+       training frame after a data frame and the data frames after it are
+       stored at both candidate entries until a frame number settles which
+       (Specification, section 9.2).
+     - tb/top cases rx_orbit_89, rx_orbit_130 and rx_training; receiver
+       unit testbench runs with orbits of 89 and 130.
+   * - F20
+     - Sixteen received frames waiting made the 4-bit stored and taken
+       frame counts equal, so the parser idled and register requests were
+       never answered.
+     - Serious
+     - Both counts 7 bits wide, above the 62 minimum frames that the
+       buffer holds.
+     - tb/top cases eth_arp_burst and eth_arp_held; Ethernet unit
+       testbench bursts of 80 ARP requests.
+   * - F21
+     - The counter, loaded with BCR_OFFSET at the BCR and wrapping at
+       4,096, did not pass 0 in the concentrators' BCR crossing for any
+       orbit shorter than 4,096, so no BCR_OFFSET other than 0 worked.
+     - Serious
+     - The counter wraps after the orbit length measured between the last
+       two BCRs (Specification, section 9.4).
+     - tb/top cases bcr_offset_100 and bcr_offset_300.
+   * - F22
+     - Events waiting while the PHY link was not up, after configuration
+       or an Ethernet reset, were taken and discarded by the transmitter.
+     - Serious
+     - A packet starts only with the link up, and its slot is freed once
+       its frame is sent, so a discarded or cut packet is sent again.
+     - tb/top case readout_relink; readout unit testbench link outages.
+   * - F23
+     - The latency buffer pointer stepped on the gated TTC tap, so it
+       stopped during a core hold and rows written before it were read
+       that many crossings off.
+     - Serious
+     - The pointer steps on a crossing strobe that runs through the hold.
+     - tb/top case readout_core_reset; readout unit testbench core holds.
+   * - F24
+     - A drop of the old numbering that crossed after the readout reset's
+       answer was counted in the new numbering.
+     - Minor
+     - The core records the old total in the cycle it restarts, and the
+       sender takes its new base from that record.
+     - tb/top case readout_restart; readout unit testbench drops across
+       readout resets.
+   * - F25
+     - With TX_MARKER_TICK 2 the count sent with the marker changed 8.3 ns
+       after it, so a marker routed 1.2 ns slower than its count could be
+       read with the next count and the output one crossing early.
+     - Serious
+     - The count is a register of its own, steady from 16.7 ns before to
+       25 ns after a marker of either tick; Clocks and Resets 3.2 bounds
+       the marker per tick and the count as path groups of the routed
+       crossing check.
+     - flow/sta.sh path groups and their tests in tests/sta;
+       runs/tx-marker-count.md. No top-level case shows the count fault
+       (README known issue 27).
+   * - F26
+     - Flip-flops with neither an initial value nor a reset started at an
+       arbitrary value in simulation, which wrote registers, tables and
+       the readout state before the first reset.
+     - Serious
+     - Every flip-flop has an initial value, which configuration loads,
+       and synthesis fails on a flip-flop with neither.
+     - tb/top cases start_random_1 to 3 and release/start_random_4 to 8;
+       scripts/check_start.py with tests/cases/start.
