@@ -34,16 +34,16 @@ test command, which CI runs from `.ci/run`, is
 
     make -j3 test
 
-It checks the flow settings and the documents, lints the whole design, runs
-the model tests, the pin checker, the edge clock checker, the carry chain
-re-packer and the timing check tests with their failing cases, the primitive models' tests, the unit
-testbenches (finder, fitter chain, receiver, link monitor, register bus, readout,
-Ethernet, register protocol engine, monitoring), the top-level testbench
-against the model and the protocol reference, synthesizes the whole design,
-checks that every flip-flop without a reset has an initial value, rebuilds
-its carry chains and packs it with its pins and edge clocks, and
-runs the planted-bug table
-(tests/planted_bugs.tsv).
+It checks the flow settings and the documents, lints the whole design,
+runs the model tests, the pin checker, the edge clock checker, the carry
+chain re-packer and the timing check tests with their failing cases, the
+primitive models' tests, the unit testbenches (finder, fitter chain,
+receiver, link monitor, register bus, readout, Ethernet, register protocol
+engine, monitoring), the top-level testbench against the model and the
+protocol reference (with three runs from random start states),
+synthesizes the whole design, checks that every flip-flop without a reset
+has an initial value, rebuilds its carry chains and packs it with its pins
+and edge clocks, and runs the planted-bug table (tests/planted_bugs.tsv).
 
 Outside CI:
 
