@@ -81,7 +81,7 @@ CI test set passed; other figures name their own commit.
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,868 (96.7%) packed at commit f300262 (runs/pnr-08-mends.md), 716 more than fdcbb09 because the receive buffers have eight entries; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again; the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 (runs/pnr-08-mends.md) routed on seeds 1 and 2: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13 and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and 121.42 MHz, tx_sclk and rgmii_rxc met; seeds 3 and 4 did not finish routing (156,942 and 187,223 arcs left after 80 minutes), and seeds 5 and 6, started when 3 and 4 stalled, were still routing when recorded; OpenSTA hold met on every clock but eth_clk (seed 1) and core_clk and eth_clk (seed 2), whose misses (-0.036 to -0.038 ns) start at block RAM outputs without clock-to-output arcs in the SDF. The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 (runs/pnr-08-mends.md) routed on seeds 1 and 2: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13 and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and 121.42 MHz, tx_sclk and rgmii_rxc met; seeds 3 and 4 did not finish routing (156,942 and 187,223 arcs left after 80 minutes), and seeds 5 and 6, started when 3 and 4 stalled, had 29,975 and 54,025 arcs left after 67 and 65 minutes when recorded; OpenSTA hold met on every clock but eth_clk (seed 1) and core_clk and eth_clk (seed 2), whose misses (-0.036 to -0.038 ns) start at block RAM outputs without clock-to-output arcs in the SDF. The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md) |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the routed seeds of f300262: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (4.241 and 4.356 ns against 2.38 ns), and on seed 2 the marker (2.476 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, met on seed 1 at 1.177 ns); the marker count meets its 16.67 ns bound at 1.107 and 1.327 ns (runs/pnr-08-mends.md) |
 | Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
 | Bitstream packs | Met | ecppack packed seed 1 of f300262 (runs/pnr-08-mends.md) |

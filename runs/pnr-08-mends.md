@@ -54,8 +54,8 @@ table, with the routing time.
 | 2 | 4,023 | 109.51 | 128.42 | 124.84 | 161.29 | 121.42 | 157.51 |
 | 3 | stopped at 4,793 | 156,942 arcs left | | | | | |
 | 4 | stopped at 4,838 | 187,223 arcs left | | | | | |
-| 5 | routing, 105,237 arcs left at 1,539 s | | | | | | |
-| 6 | routing, 128,582 arcs left at 1,461 s | | | | | | |
+| 5 | still routing, 29,975 arcs left at 4,022 s | | | | | | |
+| 6 | still routing, 54,025 arcs left at 3,929 s | | | | | | |
 
 core_clk, rxl_sclk and rxr_sclk miss on both routed seeds, and eth_clk on
 seed 2. tx_sclk, rgmii_rxc, bc_clk, osc40_clk and the core strobe pass.
@@ -131,8 +131,10 @@ routed image.
 
 ## 7 Not Done
 
-The figures of seeds 3 and 4 do not exist, and those of seeds 5 and 6 are
-as section 3 gives them. Router2 was not tried on the stalled seeds,
+The figures of seeds 3 and 4 do not exist, and seeds 5 and 6 had not
+finished routing when this record was written, so only two seeds are
+reported with routed figures and the requirement of four reported seeds
+is not met by this run. Router2 was not tried on the stalled seeds,
 because it plateaued at about 30,000 overused wires on the earlier images.
 The transmit phase margin at the marker flip-flops cannot be taken from
 the SDF, which holds no edge clock delays (review finding F13).
