@@ -391,8 +391,10 @@ set out as in section 1.
        25 ns after a marker of either tick; Clocks and Resets 3.2 bounds
        the marker per tick and the count as path groups of the routed
        crossing check.
-     - flow/sta.sh path groups and their tests in tests/sta;
-       runs/tx-marker-count.md. No top-level case shows the count fault
+     - tb/top case tx_marker_count, which checks the count taken at every
+       detection of a marker 1.5 ns later than its count; flow/sta.sh path
+       groups and their tests in tests/sta; runs/tx-marker-count.md. The
+       output words of such a marker are off the bit grid on every RTL
        (README known issue 27).
    * - F26
      - Flip-flops with neither an initial value nor a reset started at an

@@ -70,6 +70,7 @@ INJECTIONS = {
     "either-break": "a candidate word in the first idle-or-model window",
     "loss-candidate": "a candidate word in the first loss window",
     "marker-unforced": "the line of the late transmit marker missing from the testbench log",
+    "marker-count-next": "one detection of the late marker with a count other than the marker's",
 }
 
 # ----------------------------------------------------------------------------
@@ -887,6 +888,19 @@ def check_marker_skew(case, run, checks):
     checks.add(name, ok, "forced from %.3f us, phase first accepted at %s, %d core edges compared, %d differ" % (
         start / 1e6, "%.3f us" % (accepted[0] / 1e6) if accepted else "never", compared, differ))
 
+    # The count the transmitter takes at each detection of the late marker
+    name = "count taken at every detection of the late marker is the marker's own"
+    line = run.value("marker detections")
+    match = re.fullmatch(r"(\d+) checked, (\d+) with a count other than the marker's, first at (-?\d+) ps", line or "")
+    if not match:
+        checks.add(name, False, "no detection line in the testbench log" if line is None else "unparsed: %s" % line)
+        return
+    checked, wrong, first = (int(value) for value in match.groups())
+    detail = "%d detections, %d with another count" % (checked, wrong)
+    if wrong:
+        detail += ", first at %.3f us" % (first / 1e6)
+    checks.add(name, checked > 0 and wrong == 0, detail)
+
 
 def inject_run(run, case, inject):
     """Injections into the testbench outputs, see INJECTIONS."""
@@ -902,6 +916,10 @@ def inject_run(run, case, inject):
     if "marker-unforced" in inject:
         run.log = [line for line in run.log if not line.startswith("marker late ")]
         print("  injected: late marker line removed")
+    if "marker-count-next" in inject:
+        run.log = [re.sub(r"^marker detections (\d+) checked, 0 ", r"marker detections \1 checked, 1 ", line)
+                   for line in run.log]
+        print("  injected: one detection with the next count")
     if "tb-error" in inject:
         run.log.append("ERROR injected")
         print("  injected: error line in the testbench log")
@@ -988,6 +1006,16 @@ def check_case(args):
                "%d errors%s" % (len(errors), "" if finished else ", no end line"))
     for line in errors[:MAX_PRINTED]:
         print("  " + line)
+
+    # A case with the marker past its bound judges the transmitter's count
+    # sample only: its words are off the bit grid on every RTL (Clocks and
+    # Resets, section 3.2), which the listed misses tx_marker_late and
+    # tx_marker_late_p1 show
+    if "marker_count_only" in case.flags:
+        check_marker_skew(case, run, checks)
+        with open(os.path.join(args.run, "offset.txt"), "w") as handle:
+            handle.write("offset_ps unjudged\n")
+        return checks, report
 
     if args.smoke:
         xcheck = run.value("xcheck")
@@ -1123,6 +1151,8 @@ def summary(folders):
     for folder in folders:
         path = os.path.join(folder, "offset.txt")
         text = open(path).read().split() if os.path.isfile(path) else []
+        if text == ["offset_ps", "unjudged"]:
+            continue  # a case that judges no words, marker_count_only
         if len(text) != 2 or text[1] == "none":
             checks.add("offset of %s" % os.path.basename(folder), False, "no offset")
             continue

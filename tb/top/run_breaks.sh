@@ -67,6 +67,7 @@ breaks+=(
 # ----------------------------------------------------------------------------
 breaks+=(
     "tx_marker_late_t1 marker-unforced transmit marker 4900 ps and count 3400 ps late"
+    "tx_marker_count marker-count-next count taken at every detection of the late marker"
     "readout_relink relink-uncut      osc25_clk stopped while an event packet is on the wire"
     "readout_relink relink-lost       every event sent once in full"
 )

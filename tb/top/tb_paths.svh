@@ -94,11 +94,14 @@
 `define TX_MARKER_CORE     dut.u_core.marker
 `define TX_MARKER_IN       dut.u_link_tx.marker
 `define TX_MARKER_TICK     dut.tx_marker_tick
-`define TX_MARKER_COUNT    dut.u_core.count
+`define TX_MARKER_COUNT    dut.u_core.marker_count
 `define TX_MARKER_COUNT_IN dut.u_link_tx.marker_count
 `define TX_MARKER_PHASE    dut.u_core.phase
 `define TX_MARKER_CLK      dut.core_clk
 `define TX_PHASE_WANT      dut.tx_phase
+`define TX_SCLK            dut.tx_sclk
+`define TX_DETECT          dut.u_link_tx.detect
+`define TX_COUNT_SEEN      dut.u_link_tx.count_seen
 
 `endif
 

@@ -912,10 +912,18 @@ module tb_top #(
     //
     // The core's marker and count flip-flops are merged with the forced ports
     // in the Verilator model, so the copies are rebuilt from the tick phase
-    // and a count of the testbench's own. Both are compared with the core's
-    // flip-flops over MARKER_COMPARE core edges before the force. The first
-    // MARKER_SETTLE edges are left out, because TX_MARKER_TICK takes its
-    // value from a register output at the first edge.
+    // and a count of the testbench's own. The marker is raised at the tick in
+    // TX_MARKER_TICK of a crossing with an even count; the count port is
+    // loaded with the next even count at the edge that starts tick 2 of an
+    // odd crossing (Clocks and Resets, section 4.3). Both copies are compared
+    // with the core's flip-flops over MARKER_COMPARE core edges before the
+    // force. The first MARKER_SETTLE edges are left out, because
+    // TX_MARKER_TICK takes its value from a register output at the first
+    // edge.
+    //
+    // From the force on, every detection of the marker by the transmitter is
+    // checked: the count it takes must be the count sent with the marker it
+    // detected.
     localparam int MARKER_SETTLE  = 16;
     localparam int MARKER_COMPARE = 400;
 
@@ -924,6 +932,7 @@ module tb_top #(
     longint     marker_late_ps     = 0;
     longint     count_late_ps      = 0;
     logic [2:0] count_source       = 3'd0;
+    logic [2:0] port_source        = 3'd0;
     logic       marker_source;
     logic       marker_late        = 1'b0;
     logic [2:0] count_late         = 3'd0;
@@ -932,9 +941,12 @@ module tb_top #(
 
     assign marker_source = !count_source[0] && `TX_MARKER_PHASE == `TX_MARKER_TICK;
 
-    always @(posedge `TX_MARKER_CLK)
+    always @(posedge `TX_MARKER_CLK) begin
         if (`TX_MARKER_PHASE == 2'd2)
             count_source <= count_source + 3'd1;
+        if (`TX_MARKER_PHASE == 2'd1 && count_source[0])
+            port_source <= count_source + 3'd1;
+    end
 
     initial begin
         void'($value$plusargs("tx_marker_tick=%d", marker_tick_forced));
@@ -957,11 +969,11 @@ module tb_top #(
                 @(posedge `TX_MARKER_CLK);
                 #1;
                 marker_compared++;
-                if (marker_source !== `TX_MARKER_CORE || count_source !== `TX_MARKER_COUNT) begin
+                if (marker_source !== `TX_MARKER_CORE || port_source !== `TX_MARKER_COUNT) begin
                     marker_differ++;
                     if (marker_differ <= 5)
                         fail($sformatf("rebuilt transmit marker %b count %0d, core's %b %0d at %0d ps",
-                                       marker_source, count_source, `TX_MARKER_CORE, `TX_MARKER_COUNT, $time));
+                                       marker_source, port_source, `TX_MARKER_CORE, `TX_MARKER_COUNT, $time));
                 end
             end
 
@@ -975,6 +987,7 @@ module tb_top #(
                 force `TX_MARKER_IN = marker_late;
             if (count_late_ps > 0)
                 force `TX_MARKER_COUNT_IN = count_late;
+            marker_forced = 1'b1;
             $fwrite(fd_log, "marker late %0d ps count late %0d ps from %0d ps, %0d core edges compared, %0d differ\n",
                     marker_late_ps, count_late_ps, $time, marker_compared, marker_differ);
             $display("tb_top: transmit marker %0d ps and count %0d ps late from %0d ps",
@@ -997,13 +1010,37 @@ module tb_top #(
             join_none
         end
 
-    always @(count_source)
+    always @(port_source)
         if (count_late_ps > 0) begin
-            count_pending = count_source;
+            count_pending = port_source;
             fork
                 #(count_late_ps) count_late = count_pending;
             join_none
         end
+
+    // Count taken at each detection after the force, against the count sent
+    // with the last marker. Markers leave 50 ns apart and a late marker is
+    // detected within 16 ns of its launch, so the last marker sent is the one
+    // detected. finish_run writes the result.
+    logic       marker_forced   = 1'b0;
+    logic [2:0] marker_sent     = 3'd0;
+    int         detect_checked  = 0;
+    int         detect_differ   = 0;
+    longint     detect_first_ps = -1;
+
+    always @(posedge marker_source)
+        marker_sent = port_source;
+
+    always @(posedge `TX_SCLK)
+        if (marker_forced && `TX_DETECT) begin
+            detect_checked++;
+            if (`TX_COUNT_SEEN !== marker_sent) begin
+                detect_differ++;
+                if (detect_first_ps < 0)
+                    detect_first_ps = $time;
+            end
+        end
+
 `endif
 
     // ------------------------------------------------------------------------
@@ -1030,6 +1067,11 @@ module tb_top #(
     task automatic finish_run();
         if (xcheck)
             $fwrite(fd_log, "xcheck %0d checks %0d unknown\n", known_checks, unknown_count);
+`ifdef TX_MARKER_IN
+        if (marker_late_ps > 0 || count_late_ps > 0)
+            $fwrite(fd_log, "marker detections %0d checked, %0d with a count other than the marker's, first at %0d ps\n",
+                    detect_checked, detect_differ, detect_first_ps);
+`endif
         $fwrite(fd_log, "end %0d ps\n", $time);
         $fclose(fd_words);
         $fclose(fd_edges);

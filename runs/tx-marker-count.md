@@ -109,3 +109,49 @@ it kept only 0.05 to 0.22 ns. No simulation sweeps the clock insertion
 delays, which can move the count sample up to 7.14 ns after the marker's
 arrival, so the count margin in that case rests on the bounds of section 3.2
 of Clocks and Resets and on the routed figure above, not on a run.
+
+## 7 Top-Level Case of the Count Sample
+
+The late copies of the top-level testbench (tb/top/README.rst, section
+2.4) rebuilt the count from the core's running count, which steps at the
+end of tick 2 of every crossing. That is the count port before the count
+register, so the cases tx_marker_late and tx_marker_late_p1 forced the old
+port's behaviour on the transmitter on either RTL, and their words left
+3 UI early on both. The rebuilt copy now follows the count port of the
+RTL, loaded with the next even count at the edge that starts tick 2 of an
+odd crossing, and is compared with the core's marker_count flip-flop over
+400 core edges before the force. From the force on the testbench checks,
+at every tx_sclk edge with the transmitter's detection high, that the
+count taken (count_seen) is the count sent with the last marker.
+
+The new case tx_marker_count runs the delays of tx_marker_late (count
+3.4 ns, marker 4.9 ns, TX_MARKER_TICK 2, TX_PHASE 0, CLKDIVF start phase 0)
+and is judged on the testbench's run, the force and the count only. It
+was run on the RTL of commit 7f87808, and on a copy of the same tree with
+the core change of commit c9b3f70 reversed (the count port driven by the
+running count) and the testbench's rebuilt count and core path set back
+to that port. The results are given in the following table.
+
+| Case              | RTL                     | Edges with a detection | Count other than the marker's | Words                        |
+|-------------------|-------------------------|-----------------------:|------------------------------:|------------------------------|
+| tx_marker_count   | without count register  | 2,423 | 2,405, first at 7.886 us | not judged |
+| tx_marker_count   | 7f87808                 | 2,423 | 0                        | not judged |
+| tx_marker_late    | without count register  | 2,423 | 2,405                    | 1,500 crossings differ, -5,357.1 ps |
+| tx_marker_late    | 7f87808                 | 2,423 | 0                        | 1,500 crossings differ, +3,571.4 ps |
+| tx_marker_late_p1 | without count register  | 2,426 | 2,426                    | 1,500 crossings differ, -5,357.1 ps |
+| tx_marker_late_p1 | 7f87808                 | 2,426 | 0                        | 1,500 crossings differ, +3,571.4 ps |
+
+With the RTL's count port the words of tx_marker_late leave half a tick
+(2 UI) late, the divider phase off the bit grid that TX_PHASE 0 accepts
+for a marker past its bound (section 3). Both cases stay listed misses.
+tx_marker_late_t1, tx_marker_late_t1_p1 and tx_marker_route pass every
+check with the count check added, and the whole top-level set gave 45
+passes and the 2 listed misses of 47 cases. The check was seen to fail on
+a detection line injected with one wrong count (tb/top/run_breaks.sh entry
+marker-count-next).
+
+For a marker accepted on the bit grid the count is taken at the rising
+edge 4.76 ns after a TX_MARKER_TICK 2 launch plus the edge clock's lag
+behind the core clock, which is below 3.57 ns, so the old port, stepping
+at 8.33 ns, was taken with its own value there in every zero-delay run;
+its margin of 3.57 ns less that lag is not simulated.
