@@ -285,28 +285,23 @@ and from reading the design.
     behaviour as the Yosys and nextpnr documentation gives it, and the
     netlist has not been run from an unknown state in four-state
     simulation.
-27. The count fault of the transmit marker shows in the count the
-    transmitter takes, not at the pins. When TX_PHASE accepts the divider
-    phase on the bit grid, the count is taken at the rising tx_sclk edge
-    4.76 ns after a TX_MARKER_TICK 2 launch plus the edge clock's lag
-    behind the core clock (below 3.57 ns), before the old count port
-    stepped at 8.33 ns; that margin of 3.57 ns less the lag shows in no
-    zero-delay run. The old port was taken with the next count only when
-    TX_PHASE accepted the divider phase off the bit grid, for a marker
-    past its bound of 1.19 ns (Clocks and Resets, section 3.2), and then
-    the words are off the grid with either count port. tx_marker_count
-    (marker 4.9 ns and count 3.4 ns late, TX_MARKER_TICK 2, TX_PHASE 0)
-    checks the count at each of the 2,423 edges with the detection high:
-    all take the marker's own count, where the RTL before the count
-    register took the next count at 2,405 of them
-    (runs/tx-marker-count.md section 7). Its words are not judged.
-    tx_marker_late and tx_marker_late_p1 run the same delays and judge the
-    words, which leave half a tick (2 UI) late; they stay in the CI set as
-    listed misses. A marker 1.5 ns late with TX_MARKER_TICK 2 leaves the
-    words on time with TX_PHASE 1 and 2 UI late with TX_PHASE 0, so that
-    setting must be chosen from the routed marker delay. The tick-2 marker
-    bound of 1.19 ns is missed on seed 2 of the routed image
-    (runs/pnr-08-mends.md).
+27. The count taken with the transmit marker is checked inside the design,
+    not at the pins. tx_marker_count (marker 4.9 ns and count 3.4 ns late,
+    TX_MARKER_TICK 2, TX_PHASE 0) checks the count at each of the 2,423
+    tx_sclk edges with the detection high, and every one takes the
+    marker's own count (runs/tx-marker-count.md section 7). Its words are
+    not judged: such a marker is past its bound of 1.19 ns (Clocks and
+    Resets, section 3.2), and TX_PHASE 0 then accepts the divider phase
+    off the bit grid. tx_marker_late and tx_marker_late_p1 run the same
+    delays and judge the words, which leave half a tick (2 UI) late; they
+    stay in the CI set as listed misses. When TX_PHASE accepts the phase
+    on the bit grid, the count is taken 4.76 ns after a TX_MARKER_TICK 2
+    launch plus the edge clock's lag behind the core clock (below
+    3.57 ns), a margin that no zero-delay run exercises. A marker 1.5 ns
+    late with TX_MARKER_TICK 2 leaves the words on time with TX_PHASE 1
+    and 2 UI late with TX_PHASE 0, so that setting must be chosen from the
+    routed marker delay. The tick-2 marker bound of 1.19 ns is missed on
+    seed 2 of the routed image (runs/pnr-08-mends.md).
 28. Receive buffer: a training frame in crossing 1, right after the BCR
     frame, also loses crossings 2 and 3, and a second training frame
     within three crossings of one in a crossing numbered a multiple of 128
