@@ -17,13 +17,16 @@ import sys
 # Cell variants
 # ----------------------------------------------------------------------------
 # One Liberty cell holds the arcs of one configuration only, because an arc
-# that exists in another mode would otherwise be timed with no SDF value.
+# that exists in another mode would otherwise be timed with no SDF value,
+# that is as a zero delay. A block RAM's data widths are part of its
+# configuration: nextpnr times the DOA outputs of a 36-bit block from CLKB,
+# its read clock, and those of a narrower block from CLKA.
 VARIANT_PARAMETERS = {
     "TRELLIS_COMB": ["MODE", "WCKMUX"],
     "TRELLIS_FF": ["CLKMUX"],
     "IOLOGIC": ["MODE"],
     "SIOLOGIC": ["MODE"],
-    "DP16KD": ["REGMODE_A", "REGMODE_B"],
+    "DP16KD": ["REGMODE_A", "REGMODE_B", "DATA_WIDTH_A", "DATA_WIDTH_B"],
     "MULT18X18D": ["REG_INPUTA_CLK", "REG_INPUTB_CLK", "REG_PIPELINE_CLK", "REG_OUTPUT_CLK"],
 }
 DEFAULT_MODE = {"TRELLIS_COMB": "LOGIC"}
@@ -55,6 +58,8 @@ def variant_name(cell):
         value = str(cell["parameters"].get(parameter, "")).strip()
         if not value and parameter == "MODE":
             value = DEFAULT_MODE.get(kind, "")
+        if re.fullmatch(r"[01]{32}", value):
+            value = str(int(value, 2))
         if value:
             values.append(re.sub(r"[^A-Za-z0-9]", "_", value))
     return "_".join([kind] + values)
@@ -96,6 +101,7 @@ def split_pin(path):
 
 def read_sdf(path, cells, variant_of):
     timed_pins = collections.defaultdict(set)
+    driven_pins = collections.defaultdict(set)
     arcs = collections.defaultdict(set)
     checks = collections.defaultdict(set)
     instances_seen = set()
@@ -138,6 +144,7 @@ def read_sdf(path, cells, variant_of):
                 source, sink = unescape(match.group(1)), unescape(match.group(2))
                 arcs[variant_of[instance]].add((source, sink))
                 timed_pins[instance].update((source, sink))
+                driven_pins[instance].add(sink)
             elif kind == "setuphold":
                 if instance is None:
                     faults.append(f"{path}:{number}: SETUPHOLD outside a cell instance")
@@ -154,7 +161,7 @@ def read_sdf(path, cells, variant_of):
     missing = set(cells) - instances_seen
     for name in sorted(missing)[:20]:
         faults.append(f"{path}: cell {name} ({cells[name]['type']}) has no CELL entry")
-    return arcs, checks, interconnects, timed_pins, faults
+    return arcs, checks, interconnects, timed_pins, driven_pins, faults
 
 
 # Connected inputs that end in a cell with neither an arc nor a check in the
@@ -204,6 +211,54 @@ def untimed_inputs(cells, timed_pins):
                 allowed[(cell["type"], stem, ", tied to a constant")] += 1
             else:
                 faults.append(f"input {name}/{port} ({cell['type']}) has no arc and no check in the SDF")
+    return allowed, faults
+
+
+# Connected outputs that no arc of their own instance in the SDF reaches. A
+# variant takes its arcs from every instance, so an arc missing from one
+# instance is reported by OpenSTA as unannotated, but an arc missing from
+# every instance of a variant would leave the output untimed without a word.
+# The outputs listed here are driven by the clock network, which nextpnr
+# times from the clock sources, or by cells that nextpnr does not time.
+UNTIMED_OUTPUTS = {
+    "EHXPLLL": {"CLKOP", "CLKOS", "CLKOS2", "CLKOS3", "LOCK", "INTLOCK", "REFCLK", "CLKINTFB"},
+    "OSCG": {"OSC"},
+    # Output register to the pad: pad paths are outside the analysis
+    "IOLOGIC": {"IOLDO", "IOLTO"},
+    "SIOLOGIC": {"IOLDO", "IOLTO"},
+}
+
+# A distributed RAM write slice passes each write address and data bit from
+# one input, and nextpnr writes the arc only when that input is in use; with
+# the input unused the output is a constant.
+RAMW_SOURCE = {"WADO0": "D0", "WADO1": "B0", "WADO2": "C0", "WADO3": "A0",
+               "WDO0": "C1", "WDO1": "A1", "WDO2": "D1", "WDO3": "B1"}
+
+
+def untimed_outputs(cells, driven_pins):
+    allowed = collections.Counter()
+    faults = []
+    for name, cell in cells.items():
+        kind = cell["type"]
+        zero_sinks = {sink for _, sink in ZERO_ARCS.get(kind, [])}
+        inputs = [port for port, bits in cell["connections"].items()
+                  if bits and cell["port_directions"].get(port) == "input"]
+        for port, bits in cell["connections"].items():
+            if not bits or cell["port_directions"].get(port) == "input":
+                continue
+            if port in driven_pins.get(name, ()) or port in zero_sinks:
+                continue
+            stem = port.rstrip("0123456789")
+            if port in UNTIMED_OUTPUTS.get(kind, ()) or stem in UNTIMED_OUTPUTS.get(kind, ()):
+                allowed[(kind, stem, "")] += 1
+            elif not inputs:
+                allowed[(kind, stem, ", no input in use")] += 1
+            elif kind == "TRELLIS_COMB" and port == "F" and not set(inputs) & {"A", "B", "C", "D"}:
+                allowed[(kind, stem, ", a LUT with no input in use")] += 1
+            elif kind == "TRELLIS_RAMW" and port in RAMW_SOURCE and RAMW_SOURCE[port] not in inputs:
+                allowed[(kind, port, f", {RAMW_SOURCE[port]} not in use")] += 1
+            else:
+                faults.append(f"output {name}/{port} ({kind}) has no arc in the SDF")
     return allowed, faults
 
 
@@ -449,8 +504,10 @@ def main(argv):
             if directions.setdefault(port, direction) != direction:
                 sys.exit(f"sta_cells: {variant}.{port} is both {directions[port]} and {direction}")
 
-    arcs, checks, interconnects, timed_pins, faults = read_sdf(sdf, cells, variant_of)
+    arcs, checks, interconnects, timed_pins, driven_pins, faults = read_sdf(sdf, cells, variant_of)
     allowed, dead = untimed_inputs(cells, timed_pins)
+    faults += dead
+    allowed_out, dead = untimed_outputs(cells, driven_pins)
     faults += dead
     for fault in faults[:40]:
         print(f"sta_cells: {fault}")
@@ -470,6 +527,8 @@ def main(argv):
 
     for (kind, pin, reason), count in sorted(allowed.items()):
         print(f"sta_cells: untimed input {kind}.{pin}{reason}, {count} connected")
+    for (kind, pin, reason), count in sorted(allowed_out.items()):
+        print(f"sta_cells: untimed output {kind}.{pin}{reason}, {count} connected")
     counts = collections.Counter(variant_of.values())
     print(f"sta_cells: design {top_name}, {len(cells)} cells, {interconnects} interconnects")
     print(f"sta_cells: {assumed} I/O logic hold checks raised to the assumed {ASSUMED_HOLD_PS['IOLOGIC']:g} ps")

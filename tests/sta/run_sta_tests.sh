@@ -69,12 +69,12 @@ expect base pass "sta_report: base: PASS"
 plant hold 's#\(INTERCONNECT \\$gbuf\\$clk_a\\$TRELLIS_IO_IN/CLKO shift_a_TRELLIS_FF_Q_2/CLK\) ([^)]*) ([^)]*)#\1 (2000:2000:2000) (2000:2000:2000)#' &&
     expect hold fail "FAIL: clk_a hold slack"
 
-# Long data path inside clock A
-plant setup 's#\(INTERCONNECT shift_a_TRELLIS_FF_Q_1/Q parity_a_TRELLIS_FF_Q_DI_LUT4_Z/A\) ([^)]*) ([^)]*)#\1 (12000:12000:12000) (12000:12000:12000)#' &&
+# Long data path inside clock A (the LUT input is the router's choice)
+plant setup 's#\(INTERCONNECT shift_a_TRELLIS_FF_Q_1/Q parity_a_TRELLIS_FF_Q_DI_LUT4_Z/[A-D]\) ([^)]*) ([^)]*)#\1 (12000:12000:12000) (12000:12000:12000)#' &&
     expect setup fail "FAIL: clk_a setup slack"
 
-# Crossing longer than its bound
-plant crossing 's#\(INTERCONNECT parity_a_TRELLIS_FF_Q/Q sync_b_TRELLIS_FF_Q/M\) ([^)]*) ([^)]*)#\1 (6000:6000:6000) (6000:6000:6000)#' &&
+# Crossing longer than its bound, into the first synchronizer stage
+plant crossing 's#\(INTERCONNECT parity_a_TRELLIS_FF_Q/Q sync_b_TRELLIS_FF_Q[_0-9]*/M\) ([^)]*) ([^)]*)#\1 (6000:6000:6000) (6000:6000:6000)#' &&
     expect crossing fail "FAIL: crossing clk_a to clk_b"
 
 # Path group above its own bound and within the bound of its pair
@@ -97,9 +97,21 @@ expect unbounded fail "has no bound" STA_DOC=$tests/bounds_other.rst
 plant no_arc '/(INSTANCE parity_a_TRELLIS_FF_Q_DI_LUT4_Z)/,/^    )$/{/IOPATH A F/d}' &&
     expect no_arc fail "parity_a_TRELLIS_FF_Q_DI_LUT4_Z/A (TRELLIS_COMB) has no arc and no check"
 
-# Clock-to-output arc left out for one register: OpenSTA leaves it unannotated
+# Clock-to-output arc left out for one register: its output has no arc of
+# its own in the SDF
 plant no_clock_to_q '/(INSTANCE shift_a_TRELLIS_FF_Q_2)/,/^    )$/{/IOPATH CLK Q/d}' &&
-    expect no_clock_to_q fail "delay arc shift_a_TRELLIS_FF_Q_2/CLK -> shift_a_TRELLIS_FF_Q_2/Q has no SDF value"
+    expect no_clock_to_q fail "output shift_a_TRELLIS_FF_Q_2/Q (TRELLIS_FF) has no arc in the SDF"
+
+# One arc of a carry cell left out, where the cell's other arcs keep both
+# pins timed: the cell of its configuration has the arc from the other
+# carry cells, so OpenSTA leaves it unannotated
+plant unannotated '/(INSTANCE u_ram36.write_addr_TRELLIS_FF_Q_DI_CCU2C_S1\\$CCU2_COMB0)/,/^    )$/{/IOPATH B F /d}' &&
+    expect unannotated fail 'delay arc u_ram36.write_addr_TRELLIS_FF_Q_DI_CCU2C_S1$CCU2_COMB0/B -> u_ram36.write_addr_TRELLIS_FF_Q_DI_CCU2C_S1$CCU2_COMB0/F has no SDF value'
+
+# Read arc of the only 36-bit block RAM left out: no instance of its
+# configuration gives the arc, so only the check of every output finds it
+plant no_ram_clock_to_q '/(INSTANCE u_ram36.mem.0.0)/,/^    )$/{/IOPATH CLKB DOA0 /d}' &&
+    expect no_ram_clock_to_q fail "output u_ram36.mem.0.0/DOA0 (DP16KD) has no arc in the SDF"
 
 # SDF construct the generator does not read
 plant unparsed 's#^\(        (IOPATH A F .*\)$#\1\n        (COND A (IOPATH B F (1:1:1) (1:1:1)))#' &&
