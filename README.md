@@ -81,10 +81,9 @@ CI test set passed; other figures name their own commit.
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,868 (96.7%) packed at commit f300262 (runs/pnr-08-mends.md), 716 more than fdcbb09 because the receive buffers have eight entries; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again; the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 (runs/pnr-08-mends.md) routed on seeds 1 and 2: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13 and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and 121.42 MHz, tx_sclk and rgmii_rxc met; seeds 3 and 4 did not finish routing (156,942 and 187,223 arcs left after 80 minutes), and seeds 5 and 6, started when 3 and 4 stalled, had 29,975 and 54,025 arcs left after 67 and 65 minutes when recorded; OpenSTA hold met on every clock but eth_clk (seed 1) and core_clk and eth_clk (seed 2), whose misses (-0.036 to -0.038 ns) start at block RAM outputs without clock-to-output arcs in the SDF. The image of fdcbb09 routed on all four seeds (runs/pnr-07-no-lsr.md) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the routed seeds of f300262: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (4.241 and 4.356 ns against 2.38 ns), and on seed 2 the marker (2.476 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, met on seed 1 at 1.177 ns); the marker count meets its 16.67 ns bound at 1.107 and 1.327 ns (runs/pnr-08-mends.md) |
-| Every port has its pin and I/O standard | Met | scripts/check_pins.py on every build, nextpnr pack and ecppack accept the LPF |
-| Bitstream packs | Met | ecppack packed seed 1 of f300262 (runs/pnr-08-mends.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 routed on seeds 1 to 4 (runs/pnr-09-seeds.md): core_clk 98.85, 109.51, 106.27 and 104.24 MHz, rxl_sclk 125.13, 128.42, 124.58 and 120.37 MHz, rxr_sclk 133.00, 124.84, 125.94 and 120.90 MHz, eth_clk 130.19, 121.42, 121.76 and 124.53 MHz, tx_sclk and rgmii_rxc met; OpenSTA (flow/sta.sh of commit 1acb41d) gives hold met on every clock of every seed and no arc without an SDF value; seeds 3 and 4 routed in 19,597 and 29,695 s against about 3,700 s for seeds 1 and 2 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of f300262: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.862 to 4.536 ns against 2.38 ns), and on seeds 2 to 4 the marker (1.738 to 2.476 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, met on seed 1 at 1.177 ns); the marker count meets its 16.67 ns bound at 1.107 to 1.327 ns (runs/pnr-09-seeds.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of f300262 (runs/pnr-09-seeds.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of f300262 with the initial values (stage synth-c4b62b80fc167dde), as before on fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
@@ -112,11 +111,12 @@ and from reading the design.
    this image. The carry chains are rebuilt after synthesis by
    scripts/carry_chains.py, tested in simulation (runs/area-carry.md); no
    formal equivalence of the whole netlist was run.
-2. Timing closure is open. The image of f300262 routed on seeds 1 and 2
-   in 76 and 67 minutes: core_clk 98.85 and 109.51 MHz, rxl_sclk 125.13
-   and 128.42 MHz, rxr_sclk 133.00 and 124.84 MHz, eth_clk 130.19 and
-   121.42 MHz; seeds 3 and 4 stalled in routing and were stopped
-   (runs/pnr-08-mends.md). Every worst path is routing over 30 to 80
+2. Timing closure is open. The image of f300262 routed on seeds 1 to 4
+   (runs/pnr-09-seeds.md): core_clk 98.85 to 109.51 MHz, rxl_sclk 120.37
+   to 128.42 MHz, rxr_sclk 120.90 to 133.00 MHz, eth_clk 121.42 to
+   130.19 MHz; seeds 3 and 4 took 5.4 and 8.2 hours to route, because of
+   congestion in the fitters above the multiplier row. Every worst path is
+   routing over 30 to 80
    tiles: the static placer put the left planes' lane logic 70 to 77
    tiles from their input cells, a fitter's write enables 50 tiles from
    its shift memories, a plane's translator 50 tiles from its buffer,
@@ -131,7 +131,7 @@ and from reading the design.
    finding F13).
 3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
    The I/O logic holds are an assumed 0.30 ns, because nextpnr writes zero
-   for them. Nothing clocked by an edge clock is timed, nor any pad, input
+   for them; every other arc has its SDF value (runs/sta-ram-variants.md). Nothing clocked by an edge clock is timed, nor any pad, input
    or output path. The asynchronous resets are checked as setup and hold,
    not as recovery and removal, at one corner.
 4. A loss of lock of the left link PLL with its reference present (the PLL
@@ -301,7 +301,7 @@ and from reading the design.
     late with TX_MARKER_TICK 2 leaves the words on time with TX_PHASE 1
     and 2 UI late with TX_PHASE 0, so that setting must be chosen from the
     routed marker delay. The tick-2 marker bound of 1.19 ns is missed on
-    seed 2 of the routed image (runs/pnr-08-mends.md).
+    seeds 2 to 4 of the routed image (runs/pnr-09-seeds.md).
 28. Receive buffer: a training frame in crossing 1, right after the BCR
     frame, also loses crossings 2 and 3, and a second training frame
     within three crossings of one in a crossing numbered a multiple of 128
