@@ -1112,6 +1112,10 @@ def check_case(args):
         check_rx.check_training(case, run, checks, inject)
     if case.every_crossing:
         check_rx.check_every_crossing(case, run, first_bcr, is_candidate, checks, inject)
+    if case.orbits:
+        check_rx.check_orbit_changes(case, run, checks, inject)
+    if case.counter_rises or any(words[0] == "rx_counters" for words in case.eth):
+        check_rx.check_counters(case, run, args.run, checks, inject)
 
     # Whole words at the pins, check_cut.py
     check_cut.check_cut_words(args.run, checks, sorted(inject & set(check_cut.CUT_INJECTIONS)),

@@ -34,6 +34,9 @@ def orbit_stimulus(case, crossings, path):
 
     built = stimulus.Case("orbit_%d" % case.bcr_period, case.seed, crossings,
                           bcr_period=case.bcr_period, background=case.background)
+    if case.orbits:
+        import rx_cases
+        rx_cases.apply_orbits(case, built)
     stream, generator = built.stream, built.generator
     rng = generator.rng
     recent = []
@@ -87,10 +90,14 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
         print(model("stim", "--seed", case.seed, "--crossings", crossings, "--case", case.stim,
                     "--out", stim).strip())
 
-    # Training frames in place of data frames, rx_cases.py
+    # Training frames in place of data frames and other frames in place of
+    # the BCR frame, rx_cases.py
     if case.training:
         import rx_cases
         print(rx_cases.place_training(case, stim))
+    if case.bcr_frames:
+        import rx_cases
+        print(rx_cases.place_bcr_frames(case, stim))
 
     # Monitoring stimulus edits and scenarios, mon_cases.py
     if case.monitor or case.eth:
@@ -114,9 +121,11 @@ def prepare(name, out, long_run=False, crossings=None, preroll=None):
             raise CaseError(str(error))
         case.plusargs += ["+eth_schedule=eth_schedule.txt", "+ttc_ecr=ttc_ecr.txt"]
 
-    # Ethernet traffic of the PHY model
+    # Ethernet traffic of the PHY model, with the plane counter reads of
+    # rx_cases.py among its scenarios
     if case.eth:
         import eth_cases
+        import rx_cases  # noqa: F401
         try:
             print(eth_cases.prepare(case, out, crossings))
         except eth_cases.ScenarioError as error:

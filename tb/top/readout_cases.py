@@ -80,10 +80,13 @@ class Pattern:
         self.actions = []
         self.setup = {}
         self.expect = {}
+        self.spacing = None
         for words in case.readout:
             self.take(words[0], words[1:])
         if not any(action["kind"] == "final" for action in self.actions):
             raise ReadoutError("a readout case needs a 'final' line")
+        if self.spacing is not None and any(action["kind"] == "restart" for action in self.actions):
+            raise ReadoutError("the restart checks do not measure the packet spacing")
         for row in sorted(self.accepts | self.ecrs):
             if not 0 <= row < rows:
                 raise ReadoutError("accept or ECR at row %d outside the %d rows" % (row, rows))
@@ -114,6 +117,10 @@ class Pattern:
             self.actions.append({"kind": key, "row": int(values[0])})
         elif key == "expect":
             self.expect[values[0]] = values[1]
+        elif key == "spacing":
+            self.spacing = int(values[0])
+            if self.spacing <= 0:
+                raise ReadoutError("packet spacing bound of %d ns" % self.spacing)
         else:
             raise ReadoutError("unknown readout line %s" % key)
 
@@ -250,7 +257,7 @@ def prepare(case, out, rows):
     draw = pattern.draw()
     plan = {"preroll": case.preroll, "rows": rows, "client_port": client.port, "requests": requests,
             "accepts": sorted(pattern.accepts), "ecrs": sorted(pattern.ecrs), "expect": pattern.expect,
-            "draw": draw}
+            "spacing_ns": pattern.spacing, "draw": draw}
     with open(os.path.join(out, "readout_plan.json"), "w") as handle:
         json.dump(plan, handle, indent=1)
 

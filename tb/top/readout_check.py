@@ -47,6 +47,10 @@ REQUEST_MARGIN_PS = 2 * CROSSING_PS
 SKIP_LIMIT_PS = 20 * 1000000
 MAX_PRINTED = 12
 
+# An accept's slot is handed to the Ethernet side in tick 1 of crossing
+# C + 2, so from crossing C + 3 on the event waits in the derandomizer
+QUEUED_ROWS = 3
+
 ADDRESS_CHECK = "event packet addresses, ports and lengths"
 SEQUENCE_CHECK = "every accept sent, dropped or flushed, in accept order"
 HEADER_CHECK = "event headers (ECR count, event number, crossing N, flags 0 to 2, dropped count)"
@@ -62,6 +66,7 @@ BUSY_SEEN_CHECK = "BUSY asserted in the run"
 BUSY_NEVER_CHECK = "BUSY never asserted"
 DROPS_CHECK = "events dropped, counted and flagged"
 NO_DROPS_CHECK = "no event dropped"
+SPACING_CHECK = "back-to-back event frames within the spacing bound"
 
 # Fault, the checks that it must fail where they pass on the clean run, and
 # what it does
@@ -89,6 +94,8 @@ READOUT_INJECTIONS = {
     "status": ((COUNTER_CHECK,), "READOUT_STATUS read with BUSY set"),
     "reply-lost": ((REQUEST_CHECK,), "the reply to the final request removed"),
     "reset-values": ((REQUEST_CHECK,), "READOUT_MAC_HI read before the setup with bit 0 flipped"),
+    "spacing-late": ((SPACING_CHECK,), "the middle back-to-back pair 1 ns wider than the bound"),
+    "spacing-none": ((SPACING_CHECK,), "every back-to-back pair left out"),
     # Readout resets while accepts are dropped, readout_restart.py
     "restart-count": (("dropped counts after a readout reset add up to the drops of the new numbering",),
                       "dropped count of the first packet after the first readout reset plus one"),
@@ -870,6 +877,7 @@ class ReadoutRun:
         self.check_busy(checks)
         self.check_counters(checks)
         self.check_expectations(checks)
+        self.check_spacing(checks)
         self.write_report()
 
     def check_expectations(self, checks):
@@ -895,6 +903,58 @@ class ReadoutRun:
                            "%d dropped, counter %s, %d packets flagged, %d of %d accepts sent" % (
                                len(self.drops), counted, flagged,
                                sum(event.packet is not None for event in self.events), len(self.events)))
+
+    # ------------------------------------------------------------------
+    # Spacing of back-to-back event frames
+    # ------------------------------------------------------------------
+
+    def back_to_back(self):
+        """Consecutive frames at the pins that are both event frames, with
+        the second event queued before the first frame started and no
+        register request or reply under way between their starts."""
+        frames = sorted(self.phy.captures, key=lambda capture: capture.start)
+        events = {id(packet.capture): packet for packet in self.readout if packet.event is not None}
+        traffic = list(self.phy.sent.values()) + [(request["low"], request["high"]) for request in self.requests]
+        last_row = len(self.rows) - 1
+        pairs = []
+        for before, after in zip(frames, frames[1:]):
+            first, second = events.get(id(before)), events.get(id(after))
+            if first is None or second is None:
+                continue
+            if self.time_of(min(second.event.row + QUEUED_ROWS, last_row)) > first.start:
+                continue
+            if any(low < second.start and high > first.start for low, high in traffic):
+                continue
+            pairs.append([first, second, second.start - first.start])
+        return pairs
+
+    def check_spacing(self, checks):
+        bound_ns = self.plan.get("spacing_ns")
+        if bound_ns is None:
+            return
+        bound = bound_ns * 1000
+        pairs = self.back_to_back()
+        if "spacing-late" in self.inject and pairs:
+            middle = pairs[len(pairs) // 2]
+            middle[2] = bound + 1000
+            print("  injected: frames of events %d and %d taken %.3f us apart" % (
+                middle[0].event.number, middle[1].event.number, middle[2] / 1e6))
+        if "spacing-none" in self.inject:
+            pairs = []
+            print("  injected: every back-to-back pair left out")
+
+        wide = [pair for pair in pairs if pair[2] > bound]
+        for first, second, spacing in wide[:MAX_PRINTED]:
+            print("  events %d and %d: frames start at %.3f and %.3f us, %.3f us apart" % (
+                first.event.number, second.event.number, first.start / 1e6, second.start / 1e6, spacing / 1e6))
+        if pairs:
+            spacings = [spacing for _, _, spacing in pairs]
+            detail = "%d back-to-back pairs, largest %.3f us, smallest %.3f us, %d above %.3f us" % (
+                len(pairs), max(spacings) / 1e6, min(spacings) / 1e6, len(wide), bound / 1e6)
+        else:
+            detail = "no back-to-back pair measured, bound %.3f us" % (bound / 1e6)
+        checks.add(SPACING_CHECK, bool(pairs) and not wide, detail)
+        self.stats["spacing"] = [spacing for _, _, spacing in pairs]
 
     def write_report(self):
         sent = [packet for packet in self.readout if packet.event is not None]

@@ -75,6 +75,9 @@ class Case:
         self.ttc_bcr_delay = 0
         self.training = []
         self.every_crossing = False
+        self.orbits = []
+        self.bcr_frames = []
+        self.counter_rises = []
         # Random start state, start_check.py
         self.random_start = None
         # Readout across a late link and an Ethernet reset, readout_relink.py
@@ -100,8 +103,8 @@ class Case:
             raise CaseError("%s: stim orbit needs bcr_period" % self.path)
         if self.train and self.stim != "orbit":
             raise CaseError("%s: train needs stim orbit" % self.path)
-        if (self.training or self.every_crossing) and self.stim != "orbit":
-            raise CaseError("%s: training and every_crossing need stim orbit" % self.path)
+        if (self.training or self.every_crossing or self.orbits or self.bcr_frames) and self.stim != "orbit":
+            raise CaseError("%s: training, every_crossing, orbits and bcr_frame need stim orbit" % self.path)
 
     def take(self, words):
         key, values = words[0], words[1:]
@@ -157,6 +160,17 @@ class Case:
             self.training.append((planes_of(values[0]), int(values[1])))
         elif key == "every_crossing":
             self.every_crossing = True
+        elif key == "orbits":
+            length, count = int(values[0]), int(values[1])
+            if not 4 <= length <= 4096 or count < 1:
+                raise CaseError("orbits needs a length of 4 to 4096 and a count of 1 or more")
+            self.orbits.append((length, count))
+        elif key == "bcr_frame":
+            if values[2] not in ("number", "flip"):
+                raise CaseError("bcr_frame kind %s, known: number, flip" % values[2])
+            self.bcr_frames.append((planes_of(values[0]), int(values[1]), values[2], int(values[3])))
+        elif key == "counter_rise":
+            self.counter_rises.append((values[0], planes_of(values[1]), int(values[2])))
         # Random start state, start_check.py
         elif key == "random_start":
             self.random_start = int(values[0])
