@@ -85,57 +85,87 @@ module mmtp_rx_buffer
     // other crossing uses the entry of its two low number bits. No entry is
     // then used again within four crossings, whatever the orbit length.
     //
-    // A frame is written at the crossing number that the sequence expects,
-    // not at its own, so a frame carrying a wrong number cannot overwrite
+    // A frame is written at the crossing that the sequence expects, not at
+    // its own number, so a frame carrying a wrong number cannot overwrite
     // another crossing's frame. Two frames in a row that agree with each
     // other and not with the sequence set it for the frames after them.
     //
-    // A training frame after a data frame is either the BCR frame or stands
-    // in for the data frame of its own crossing, and the receive side cannot
-    // tell which. Such a frame and the data frames after it, up to crossing
-    // 3, are therefore written twice, at the entry that the BCR would give
-    // them and a tick later at the entry that the sequence gives them, until
-    // a frame number tells the two apart. The BCR entries are written first,
-    // because the BCR comes in every orbit. While both give the same numbers,
-    // as after the BCR of an orbit of a multiple of 128 crossings, a further
-    // training frame is taken to be in crossings 1 to 3.
-    logic [6:0] next_number   = '0;
-    logic       early         = '0;
-    logic       guess         = '0;
-    logic [1:0] guess_number  = '0;
-    logic       tied          = '0;
-    logic [6:0] follow_number = '0;
-    logic       last_missed   = '0;
-    logic       last_train    = '0;
-    logic       to_mark;
-    logic       seen          = '0;
-    logic       seen_train    = '0;
-    logic [6:0] seen_number   = '0;
-    logic       in_step       = '0;
-    logic       in_guess      = '0;
-    logic       follows       = '0;
-    logic       adopt;
-    logic       bcr_taken;
+    // The sequence counts the crossings since the last BCR frame. Once two
+    // orbits in a row have had the same length, the frame of the crossing
+    // that ends the next one is taken as its BCR frame, training frame or
+    // not, unless it is a data frame that carries the next number, which is
+    // a longer orbit.
+    //
+    // Any other training frame after a data frame is either the BCR frame
+    // or stands in for the data frame of its own crossing. Such a frame and
+    // the data frames after it, up to crossing 3, are therefore written
+    // twice, at the entry that the BCR would give them and a tick later at
+    // the entry that the sequence gives them, until a frame number tells the
+    // two apart. The BCR entries are written first, because the BCR comes in
+    // every orbit. While both give the same numbers and the orbit length is
+    // not known, a further training frame is taken to be in crossings 1 to 3.
+    logic [11:0] position      = '0;
+    logic [11:0] orbit_length  = '0;
+    logic        located       = '0;
+    logic        orbit_known   = '0;
+    logic        early         = '0;
+    logic        due           = '0;
+    logic        guess         = '0;
+    logic [1:0]  guess_number  = '0;
+    logic        tied          = '0;
+    logic        tied_low;
+    logic [6:0]  follow_number = '0;
+    logic        last_missed   = '0;
+    logic        last_train    = '0;
+    logic        to_mark;
+    logic        is_bcr;
+    logic        seen          = '0;
+    logic        seen_train    = '0;
+    logic        seen_bcr      = '0;
+    logic [6:0]  seen_number   = '0;
+    logic        in_step       = '0;
+    logic        in_guess      = '0;
+    logic        follows       = '0;
+    logic        adopt;
+    logic        bcr_taken;
+    logic        tie_taken;
+    logic        identified;
+    logic [11:0] measured;
+    logic [11:0] step_start;
+    logic [6:0]  slip;
 
     assign to_mark   = rx_train && last_train;
+    assign is_bcr    = due && (rx_train || rx_frame[50:44] != position[6:0]);
     assign adopt     = !in_step && last_missed && follows;
+    assign tied_low  = tied && !orbit_known;
     assign bcr_taken = guess && in_guess && !in_step;
+    assign tie_taken = guess && in_guess && in_step && !orbit_known && guess_number == 2'd3;
+    assign slip      = seen_number - position[6:0];
 
-    // The sequence moves in the tick after the frame, at least two ticks
-    // before the next one
+    // The crossing of a BCR found later, and the sequence after a slip
+    assign measured   = seen_bcr ? position : position - 12'(guess_number);
+    assign identified = seen_bcr || (!seen_train && (bcr_taken || tie_taken))
+                        || (seen_train && tied_low);
+    assign step_start = adopt ? position + {{5{slip[6]}}, slip} : position;
+
+    // The sequence moves in the tick after the frame, and early and due a
+    // tick later, still before the next frame
     always_ff @(posedge sclk) begin
         seen        <= rx_valid && !rx_rst;
         seen_train  <= rx_train;
+        seen_bcr    <= is_bcr;
         seen_number <= rx_frame[50:44];
-        in_step     <= rx_frame[50:44] == next_number;
+        in_step     <= rx_frame[50:44] == position[6:0];
         in_guess    <= rx_frame[50:44] == {5'd0, guess_number};
         follows     <= rx_frame[50:44] == follow_number;
     end
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
-            next_number   <= '0;
-            early         <= 1'b0;
+            position      <= '0;
+            orbit_length  <= '0;
+            located       <= 1'b0;
+            orbit_known   <= 1'b0;
             guess         <= 1'b0;
             guess_number  <= '0;
             tied          <= 1'b0;
@@ -144,22 +174,22 @@ module mmtp_rx_buffer
             last_train    <= 1'b0;
         end else if (seen) begin
             last_train <= seen_train;
-            if (seen_train) begin
-                next_number  <= next_number + 7'd1;
-                early        <= (early || tied) && next_number[1:0] != 2'd3;
+            if (identified) begin
+                position     <= seen_bcr ? 12'd1 : {10'd0, guess_number} + 12'd1;
+                orbit_length <= measured;
+                orbit_known  <= located && measured == orbit_length;
+                located      <= 1'b1;
+                guess        <= 1'b0;
+                tied         <= 1'b0;
+                last_missed  <= 1'b0;
+            end else if (seen_train) begin
+                position     <= position + 12'd1;
                 guess        <= !early;
                 guess_number <= 2'd1;
                 tied         <= 1'b0;
                 last_missed  <= 1'b0;
-            end else if (bcr_taken) begin
-                next_number  <= {5'd0, guess_number} + 7'd1;
-                early        <= guess_number != 2'd3;
-                guess        <= 1'b0;
-                tied         <= 1'b0;
-                last_missed  <= 1'b0;
             end else begin
-                next_number  <= (adopt ? seen_number : next_number) + 7'd1;
-                early        <= early && !adopt && next_number[1:0] != 2'd3;
+                position     <= step_start + 12'd1;
                 guess        <= guess && (in_guess || !in_step) && guess_number != 2'd3;
                 guess_number <= guess_number + 2'd1;
                 tied         <= guess && in_guess && in_step && guess_number != 2'd3;
@@ -167,6 +197,16 @@ module mmtp_rx_buffer
             end
             if (!seen_train)
                 follow_number <= seen_number + 7'd1;
+        end
+    end
+
+    always_ff @(posedge sclk) begin
+        if (rx_rst) begin
+            early <= 1'b0;
+            due   <= 1'b0;
+        end else begin
+            early <= located && position[11:2] == '0;
+            due   <= orbit_known && position == orbit_length;
         end
     end
 
@@ -216,9 +256,9 @@ module mmtp_rx_buffer
 
     assign wr_entry      = rx_valid && wr_enable && !to_mark;
     assign wr_mark       = rx_valid && wr_enable && to_mark;
-    assign both          = rx_train ? !early : guess;
-    assign sequence_addr = {early || (rx_train && tied), next_number[1:0]};
-    assign frame_addr    = !both ? sequence_addr : {1'b1, rx_train ? 2'd0 : guess_number};
+    assign both          = !is_bcr && (rx_train ? !early : guess);
+    assign sequence_addr = {early || (rx_train && tied_low), position[1:0]};
+    assign frame_addr    = is_bcr ? 3'b100 : !both ? sequence_addr : {1'b1, rx_train ? 2'd0 : guess_number};
 
     always_comb
         for (int a = 0; a < 8; a++)
