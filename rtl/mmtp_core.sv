@@ -341,10 +341,13 @@ module mmtp_core
     // c - 1 - i during crossing c. Buffers are read at numbers from this line
     // only.
     //
-    // The counter wraps to 0 after the orbit length measured between the
-    // last two BCRs, so that it passes 0 in the concentrators' BCR crossing
-    // when the BCR is sampled BCR_OFFSET crossings after it. The length is
-    // 4,096 until two BCRs have been seen.
+    // With BCR_OFFSET above 0 the counter wraps to 0 after the orbit length
+    // measured between the last two BCRs, so that it passes 0 in the
+    // concentrators' BCR crossing when the BCR is sampled BCR_OFFSET
+    // crossings after it. The length is 4,096 until two BCRs have been seen.
+    // With BCR_OFFSET 0 the BCR itself loads 0 in that crossing, and the
+    // counter wraps only at 4,096, so a change of orbit length is numbered
+    // correctly.
     logic [11:0] number_line [HISTORY];
     logic        run_line    [HISTORY];
     logic        running               = '0;
@@ -356,7 +359,7 @@ module mmtp_core
     logic        at_last               = '0;
 
     always_ff @(posedge clk) begin
-        at_last <= number_line[0] >= orbit_last;
+        at_last <= number_line[0] >= orbit_last && bcr_offset != '0;
         if (live_rst) begin
             orbit_last <= '1;
             since_bcr  <= '0;
