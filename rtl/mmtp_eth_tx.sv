@@ -147,10 +147,26 @@ module mmtp_eth_tx
                         utx1_discarded <= fill_port;
                     end
 
+                // A client already waiting is taken as the frame ends, so a
+                // queue of datagrams loses no cycle to the free state
                 default:
                     if (send_end) begin
-                        fill_state <= F_FREE;
-                        utx1_sent  <= fill_port;
+                        utx1_sent     <= fill_port;
+                        fill_count    <= '0;
+                        fill_oversize <= 1'b0;
+                        if (utx0_valid) begin
+                            fill_port  <= 1'b0;
+                            fill_meta  <= utx0_meta;
+                            fill_state <= F_FILL;
+                            utx0_ready <= 1'b1;
+                        end else if (utx1_valid) begin
+                            fill_port  <= 1'b1;
+                            fill_meta  <= utx1_meta;
+                            fill_state <= F_FILL;
+                            utx1_ready <= 1'b1;
+                        end else begin
+                            fill_state <= F_FREE;
+                        end
                     end
             endcase
         end

@@ -93,6 +93,7 @@ module mmtp_readout_send
     // has no reset, so an Ethernet reset never loses a request.
     logic [SLOT_W:0] read_ptr     = '0;
     logic [SLOT_W:0] read_code    = '0;
+    logic [SLOT_W:0] read_plus;
     logic            flush_last   = 1'b0;
     logic            flush_active = 1'b0;
     logic [SLOT_W:0] flush_target = '0;
@@ -100,6 +101,7 @@ module mmtp_readout_send
     logic            flush_step;
     logic            flush_reached  = 1'b1;
     logic            waiting_events = 1'b0;
+    logic            waiting_more   = 1'b0;
 
     logic            flush_new;
 
@@ -114,7 +116,14 @@ module mmtp_readout_send
     // discards, or a frame cut by an Ethernet reset, is sent again from the
     // same slot, because the unit takes and discards datagrams while the
     // link is down.
-    typedef enum logic [2:0] {IDLE, FETCH, SEND, FINISH, WAIT} state_t;
+    //
+    // The next event is fetched and presented while the frame before is
+    // pending, so the unit can take it in the cycle after its sent pulse.
+    // The unit takes no byte before that pulse, so a discard withdraws the
+    // next event and sends the pending one again. A unit that saw the
+    // withdrawn byte is already filling for this port and is owed a
+    // datagram, which then starts at once.
+    typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
 
     state_t                state         = IDLE;
     logic [2:0]            fetch_step    = '0;
@@ -131,6 +140,12 @@ module mmtp_readout_send
     logic [63:0]           head          = '0;
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
+    logic                  pending       = '0;
+    logic                  withdraw;
+    logic                  owed          = '0;
+    logic [1:0]            kept          = '0;
+    logic                  keeping       = '0;
+    logic                  abandon;
 
     logic link_seen = 1'b0;
 
@@ -140,8 +155,13 @@ module mmtp_readout_send
     initial
         for (int i = 0; i < 3; i++) spare[i] = '0;
 
-    assign start      = state == IDLE && !flush_wait && waiting_events && link_seen;
-    assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events;
+    // Packets presented before a readout reset request are completed
+    assign start      = state == IDLE && (pending ? waiting_more : waiting_events)
+                        && (owed || (link_seen && (kept != '0 || !flush_wait)));
+    assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events
+                        && !pending && kept == '0;
+    assign withdraw   = pending && utx_discarded;
+    assign abandon    = flush_new && !keeping;
 
     // Header fields from the spare bits of the three rows
     logic [23:0] head_number;
@@ -178,7 +198,7 @@ module mmtp_readout_send
         push      = 1'b0;
         push_data = part == 2'd0 ? head[63:56] | drop_byte : record[RECORD_W-1 -: 8];
         push_last = part == 2'd3 && byte_last;
-        if (state == FETCH && fetch_step == 3'd5 && !flush_new) begin
+        if (state == FETCH && fetch_step == 3'd5 && !abandon) begin
             push      = 1'b1;
             push_data = head_group[63:56];
             push_last = 1'b0;
@@ -189,6 +209,9 @@ module mmtp_readout_send
 
     always_ff @(posedge clk) begin
         if (rst) begin
+            utx_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+        end else if (withdraw) begin
             utx_valid  <= 1'b0;
             skid_valid <= 1'b0;
         end else if (!utx_valid || utx_ready) begin
@@ -207,16 +230,31 @@ module mmtp_readout_send
         if (rst) begin
             state      <= IDLE;
             fetch_step <= '0;
+            pending    <= 1'b0;
+            owed       <= 1'b0;
+            kept       <= '0;
+        end else if (withdraw) begin
+            state   <= IDLE;
+            pending <= 1'b0;
+            owed    <= utx_valid;
+            kept    <= utx_valid ? 2'd2 : 2'd1;
         end else begin
+            if (utx_sent)
+                pending <= 1'b0;
+
             case (state)
                 IDLE: begin
                     fetch_step      <= '0;
-                    slot            <= read_ptr[SLOT_W-1:0];
-                    queue_read_addr <= {read_ptr[SLOT_W-1:0], 2'd0};
+                    slot            <= pending ? read_plus[SLOT_W-1:0] : read_ptr[SLOT_W-1:0];
+                    queue_read_addr <= {pending ? read_plus[SLOT_W-1:0] : read_ptr[SLOT_W-1:0], 2'd0};
                     if (start) begin
                         state    <= FETCH;
+                        owed     <= 1'b0;
+                        keeping  <= kept != '0;
                         utx_meta <= {readout_mac, readout_ip, readout_dst_port,
                                      readout_src_port, EVENT_BYTES};
+                        if (kept != '0)
+                            kept <= kept - 2'd1;
                     end
                 end
 
@@ -225,7 +263,7 @@ module mmtp_readout_send
                 // so only a packet whose first byte is out is completed.
                 FETCH: begin
                     fetch_step <= fetch_step + 3'd1;
-                    if (flush_new)
+                    if (abandon)
                         state <= IDLE;
                     case (fetch_step)
                         3'd0: queue_read_addr <= {slot, 2'd1};
@@ -250,7 +288,7 @@ module mmtp_readout_send
                             part            <= 2'd0;
                             index           <= 7'd1;
                             byte_last       <= 1'b0;
-                            if (!flush_new)
+                            if (!abandon)
                                 state <= SEND;
                         end
                     endcase
@@ -278,14 +316,11 @@ module mmtp_readout_send
                     end
                 end
 
-                FINISH: begin
-                    if (utx_valid && utx_ready && utx_last)
-                        state <= WAIT;
-                end
-
                 default: begin
-                    if (utx_sent || utx_discarded)
-                        state <= IDLE;
+                    if (utx_valid && utx_ready && utx_last) begin
+                        state   <= IDLE;
+                        pending <= 1'b1;
+                    end
                 end
             endcase
         end
@@ -313,12 +348,13 @@ module mmtp_readout_send
     // Comparisons are made on the next pointer values and registered, so the
     // decisions of the idle state come straight from flip-flops
     logic            sent;
+    logic            handed;
     logic [SLOT_W:0] read_next;
-    logic [SLOT_W:0] read_plus;
     logic            read_step;
     logic [SLOT_W:0] target_next;
 
-    assign sent        = !rst && state == WAIT && utx_sent;
+    assign sent        = !rst && pending && utx_sent;
+    assign handed      = !rst && state == FINISH && utx_valid && utx_ready && utx_last;
     assign read_plus   = read_ptr + 1'd1;
     assign read_step   = sent || flush_step;
     assign read_next   = read_step ? read_plus : read_ptr;
@@ -329,6 +365,7 @@ module mmtp_readout_send
         read_code      <= read_next ^ (read_next >> 1);
         flush_target   <= target_next;
         waiting_events <= read_step ? commit_bin != read_plus : commit_bin != read_ptr;
+        waiting_more   <= read_step ? commit_bin != read_ptr + (SLOT_W + 1)'(2) : commit_bin != read_plus;
         flush_reached  <= read_step ? target_next == read_plus : target_next == read_ptr;
 
         flush_last <= flush_seen;
@@ -345,8 +382,10 @@ module mmtp_readout_send
     // ------------------------------------------------------------------------
     // A packet holds the count from the push of header byte 5, by which time
     // the stack has begun to take it, and merges it into bytes 6 and 7 as
-    // they pass. The drops are consumed once the packet is sent, so a packet
-    // cut by an Ethernet reset takes them again.
+    // they pass. The drops are consumed once the last byte is handed over,
+    // which the next packet's count needs while the frame is pending, and
+    // given back when the frame is withdrawn or cut by an Ethernet reset, so
+    // the packet sent again takes them again.
     //
     // A readout reset starts the count at the total of the old numbering,
     // which the core records in the cycle it restarts the numbering. The
@@ -358,6 +397,7 @@ module mmtp_readout_send
     logic [23:0] drop_mark  = '0;
     logic [23:0] drop_taken = '0;
     logic [23:0] drop_base  = '0;
+    logic [23:0] drop_saved = '0;
     logic [23:0] drop_pending;
     logic [7:0]  drop_count = '0;
     logic [7:0]  drop_held  = '0;
@@ -395,10 +435,16 @@ module mmtp_readout_send
 
         // A packet under way at a readout reset may have taken its count on
         // either side of the new start
-        if (flush_seen != flush_last)
-            drop_base <= flush_drops;
-        else if (sent && !drop_behind)
-            drop_base <= drop_taken;
+        if (flush_seen != flush_last) begin
+            drop_base  <= flush_drops;
+            drop_saved <= flush_drops;
+        end else if (withdraw || (rst && pending)) begin
+            drop_base  <= drop_saved;
+        end else if (handed) begin
+            drop_saved <= drop_base;
+            if (!drop_behind)
+                drop_base <= drop_taken;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -446,7 +492,7 @@ module mmtp_readout_send
     logic [31:0] status;
     logic [31:0] reg_value [REGS];
 
-    assign status = {16'd0, 8'(commit_bin - read_ptr), 5'd0, state != IDLE, flush_wait, busy_seen};
+    assign status = {16'd0, 8'(commit_bin - read_ptr), 5'd0, state != IDLE || pending, flush_wait, busy_seen};
 
     assign reg_value[0] = status;
     assign reg_value[1] = snap_core[0 +: 32];
