@@ -102,8 +102,10 @@ module mmtp_rx_buffer
     // twice, at the entry that the BCR would give them and a tick later at
     // the entry that the sequence gives them, until a frame number tells the
     // two apart. The BCR entries are written first, because the BCR comes in
-    // every orbit. While both give the same numbers and the orbit length is
-    // not known, a further training frame is taken to be in crossings 1 to 3.
+    // every orbit. While both give the same numbers, a further training
+    // frame is written at both entries as well. A guess that is still tied
+    // after crossing 3 is taken as the BCR while the orbit length is not
+    // known, and as a stand-in once it is.
     logic [11:0] position      = '0;
     logic [11:0] orbit_length  = '0;
     logic        located       = '0;
@@ -113,7 +115,6 @@ module mmtp_rx_buffer
     logic        guess         = '0;
     logic [1:0]  guess_number  = '0;
     logic        tied          = '0;
-    logic        tied_low;
     logic [6:0]  follow_number = '0;
     logic        last_missed   = '0;
     logic        last_train    = '0;
@@ -129,6 +130,7 @@ module mmtp_rx_buffer
     logic        adopt;
     logic        bcr_taken;
     logic        tie_taken;
+    logic        tie_train;
     logic        identified;
     logic [11:0] measured;
     logic [11:0] step_start;
@@ -137,15 +139,15 @@ module mmtp_rx_buffer
     assign to_mark   = rx_train && last_train;
     assign is_bcr    = due && (rx_train || rx_frame[50:44] != position[6:0]);
     assign adopt     = !in_step && last_missed && follows;
-    assign tied_low  = tied && !orbit_known;
     assign bcr_taken = guess && in_guess && !in_step;
     assign tie_taken = guess && in_guess && in_step && !orbit_known && guess_number == 2'd3;
+    assign tie_train = seen_train && tied;
     assign slip      = seen_number - position[6:0];
 
     // The crossing of a BCR found later, and the sequence after a slip
     assign measured   = seen_bcr ? position : position - 12'(guess_number);
     assign identified = seen_bcr || (!seen_train && (bcr_taken || tie_taken))
-                        || (seen_train && tied_low);
+                        || (tie_train && !orbit_known && guess_number == 2'd3);
     assign step_start = adopt ? position + {{5{slip[6]}}, slip} : position;
 
     // The sequence moves in the tick after the frame, and early and due a
@@ -182,6 +184,12 @@ module mmtp_rx_buffer
                 guess        <= 1'b0;
                 tied         <= 1'b0;
                 last_missed  <= 1'b0;
+            end else if (tie_train) begin
+                position     <= position + 12'd1;
+                guess        <= guess_number != 2'd3;
+                guess_number <= guess_number + 2'd1;
+                tied         <= guess_number != 2'd3;
+                last_missed  <= 1'b0;
             end else if (seen_train) begin
                 position     <= position + 12'd1;
                 guess        <= !early;
@@ -206,7 +214,7 @@ module mmtp_rx_buffer
             due   <= 1'b0;
         end else begin
             early <= located && position[11:2] == '0;
-            due   <= orbit_known && position == orbit_length;
+            due   <= orbit_known && position == orbit_length && !guess;
         end
     end
 
@@ -257,8 +265,9 @@ module mmtp_rx_buffer
     assign wr_entry      = rx_valid && wr_enable && !to_mark;
     assign wr_mark       = rx_valid && wr_enable && to_mark;
     assign both          = !is_bcr && (rx_train ? !early : guess);
-    assign sequence_addr = {early || (rx_train && tied_low), position[1:0]};
-    assign frame_addr    = is_bcr ? 3'b100 : !both ? sequence_addr : {1'b1, rx_train ? 2'd0 : guess_number};
+    assign sequence_addr = {early, position[1:0]};
+    assign frame_addr    = is_bcr ? 3'b100 : !both ? sequence_addr
+                         : {1'b1, rx_train && !tied ? 2'd0 : guess_number};
 
     always_comb
         for (int a = 0; a < 8; a++)
