@@ -122,7 +122,9 @@ module mmtp_readout_send
     // The unit takes no byte before that pulse, so a discard withdraws the
     // next event and sends the pending one again. A unit that saw the
     // withdrawn byte is already filling for this port and is owed a
-    // datagram, which then starts at once.
+    // datagram, which then starts at once. The withdrawn event, when it was
+    // presented or already kept, and the one sent again are kept through a
+    // readout reset.
     typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
 
     state_t                state         = IDLE;
@@ -237,7 +239,7 @@ module mmtp_readout_send
             state   <= IDLE;
             pending <= 1'b0;
             owed    <= utx_valid;
-            kept    <= utx_valid ? 2'd2 : 2'd1;
+            kept    <= kept + 2'd1 + 2'(state != IDLE && (utx_valid || keeping));
         end else begin
             if (utx_sent)
                 pending <= 1'b0;
