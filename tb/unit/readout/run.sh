@@ -78,6 +78,11 @@ run() {
     return 0
 }
 
+# Cases reached by a run, from its closing count lines
+reached() {
+    grep -E '^(discards|Ethernet resets)' "$build/logs/$1.log" | sed "s/^/$1: /"
+}
+
 expect_pass() {
     if run "$@"; then
         passed=$((passed + 1))
@@ -102,6 +107,14 @@ expect_pass core_hold        +scenario=core_hold +seed=13
 expect_pass link             +scenario=link +seed=14
 expect_pass flush_drops      +scenario=flush_drops +seed=15
 expect_pass flush_drops_eth77 +scenario=flush_drops +seed=16 +eth_half=3850
+expect_pass discard          +scenario=discard +seed=17
+expect_pass discard_eth77    +scenario=discard +seed=18 +eth_half=3850 +other=10
+expect_pass reset_discard    +scenario=reset_discard +seed=19
+expect_pass pending          +scenario=pending +seed=20 +other=10
+expect_pass pending_eth86    +scenario=pending +seed=21 +other=20 +eth_half=4300
+for name in discard discard_eth77 reset_discard pending pending_eth86; do
+    reached $name
+done
 
 # Wrong expectation of the crossing number in every header
 if run break_header +scenario=full +seed=4 +break=1; then
@@ -145,9 +158,15 @@ expect_fail() {
     fi
 }
 
-# Dropped count expected one packet late, and flag bit 3 expected inverted
+# Dropped count expected one packet late, flag bit 3 expected inverted, the
+# event behind a discarded one expected first, and a port that takes bytes
+# while its frame is pending
 expect_fail break_drops "byte 7: got" +scenario=held +seed=11 +break=2
 expect_fail break_flag "flag bit 3 is" +scenario=busy_rise +seed=9 +break=3
+expect_fail break_resend "datagram after a discard starts with event" \
+    +scenario=discard +seed=17 +break=4
+expect_fail break_pending "no byte handed over while a frame is pending" \
+    +scenario=discard +seed=17 +break=5
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -206,14 +225,45 @@ fi
 
 # Packets started while the link is down
 if plant planted_link rtl/mmtp_readout_send.sv \
-        "waiting_events && link_seen;" "waiting_events;"; then
+        "&& (owed || (link_seen && (kept != '0 || !flush_wait)));" \
+        "&& (owed || kept != '0 || !flush_wait);"; then
     expect_fail planted_link "link down:" +scenario=link +seed=14
 fi
 
 # Dropped count restarted from the total seen with the reset answer
 if plant planted_restart_base rtl/mmtp_readout_send.sv \
-        "drop_base <= flush_drops;" "drop_base <= drop_now;"; then
+        "drop_base  <= flush_drops;" "drop_base  <= drop_now;"; then
     expect_fail planted_restart_base "dropped count" +scenario=flush_drops +seed=15
+fi
+
+# A unit that saw the withdrawn byte left waiting for the link
+if plant planted_owed rtl/mmtp_readout_send.sv \
+        "owed    <= utx_valid;" "owed    <= 1'b0;"; then
+    expect_fail planted_owed "port filled on a withdrawn byte" +scenario=discard +seed=17
+fi
+
+# Bytes replaced on the port before they are taken
+if plant planted_hold rtl/mmtp_readout_send.sv \
+        "end else if (!utx_valid || utx_ready) begin" "end else if (1'b1) begin"; then
+    expect_fail planted_hold "byte held on the port until taken" +scenario=discard +seed=17
+fi
+
+# Read pointer not stepped by the sent pulse, so an event is sent again
+if plant planted_resent rtl/mmtp_readout_send.sv \
+        "assign read_step   = sent || flush_step;" "assign read_step   = flush_step;"; then
+    expect_fail planted_resent "sent once and in order" +scenario=discard +seed=17
+fi
+
+# Drops of a discarded packet not given back to the packet sent again
+if plant planted_drops_back rtl/mmtp_readout_send.sv \
+        "drop_base  <= drop_saved;" "drop_base  <= drop_base;"; then
+    expect_fail planted_drops_back "dropped count" +scenario=discard +seed=17
+fi
+
+# The event presented behind a discarded one not kept for a readout reset
+if plant planted_kept rtl/mmtp_readout_send.sv \
+        "kept    <= kept + 2'd1 + 2'(state != IDLE && (utx_valid || keeping));" "kept    <= 2'd1;"; then
+    expect_fail planted_kept "kept by the readout reset" +scenario=discard +seed=17
 fi
 binary=$build/sim/tb_readout
 

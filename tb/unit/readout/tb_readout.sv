@@ -16,6 +16,7 @@ module tb_readout;
     localparam int SLOTS        = 128;
     localparam int CORE_HALF    = 4167;
     localparam int FALL_ACCEPTS = 6;
+    localparam int OWED_LIMIT   = 16;
 
     string scenario;
     int    seed;
@@ -27,6 +28,7 @@ module tb_readout;
     int    mark_low_set;
     int    word_late;
     int    word_tick;
+    int    other_pct;
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
@@ -34,7 +36,8 @@ module tb_readout;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         // Wrong expectations: 1 crossing number, 2 dropped count one packet
-        // late, 3 flag bit 3 inverted
+        // late, 3 flag bit 3 inverted, 4 the event behind a discarded one
+        // sent first, 5 bytes taken while a frame is pending
         if (!$value$plusargs("break=%d", breaking))
             breaking = 0;
         if (!$value$plusargs("eth_half=%d", eth_half))
@@ -49,6 +52,9 @@ module tb_readout;
             word_late = 0;
         if (!$value$plusargs("word_tick=%d", word_tick))
             word_tick = 1;
+        // Percentage of choices of the Ethernet unit won by port 0
+        if (!$value$plusargs("other=%d", other_pct))
+            other_pct = 0;
         ready_pct = 70;
         void'($urandom(seed));
     end
@@ -450,10 +456,15 @@ module tb_readout;
     int        fall_first    = 0;
     realtime   carried_times [$];
 
-    // The frame of a packet taken whole leaves after a wait drawn between
-    // the two limits. The packet is then confirmed, or it is put back at the
-    // head of the queue, with the drops it carried, when an Ethernet reset
-    // or a fall of the link meets it first.
+    // The port follows the fill states of the Ethernet unit. It takes one
+    // datagram whole, then holds it pending until its frame leaves after a
+    // wait drawn between the two limits, or discards it when the link is
+    // down at its last byte or during the wait. A discarded or cut packet is
+    // put back at the head of the queue with the drops it carried. Port 0
+    // may win the unit at a choice and hold it for a datagram and its frame.
+    typedef enum {PORT_FREE, PORT_FILL, PORT_FULL, PORT_OTHER} port_t;
+
+    port_t     port          = PORT_FREE;
     event_t    pending_event;
     bit [7:0]  pending_flags;
     int        pending_bcr;
@@ -461,7 +472,32 @@ module tb_readout;
     int        pending_wait  = 0;
     int        frame_least   = 2;
     int        frame_most    = 40;
+    int        other_wait    = 0;
     int        resent        = 0;
+
+    // Port rules
+    bit        byte_due       = 1'b0;
+    logic [8:0] byte_held     = '0;
+    bit        owed_fill      = 1'b0;
+    int        owed_wait      = 0;
+    bit        resend_due     = 1'b0;
+    event_t    resend_event;
+    int        kept_last      = -1;
+    int        flush_keep     = -1;
+    int        last_confirmed = -1;
+    bit        sent_keys [string];
+    string     pending_key;
+
+    // Cases reached
+    int        discards          = 0;
+    int        discards_next     = 0;
+    int        discards_fetching = 0;
+    int        discards_flushing = 0;
+    int        discards_filled   = 0;
+    int        resets_next       = 0;
+    int        owed_fills        = 0;
+    int        owed_down         = 0;
+    int        pulse_takes       = 0;
 
     // The sender takes the dropped count as it pushes header byte 5, which
     // lies after the sink took byte 3 and before it takes byte 5. A drop
@@ -527,6 +563,14 @@ module tb_readout;
             return;
         end
         e = expected.pop_front();
+        if (e.crossing <= flush_keep) begin
+            bit same;
+            same = 1'b1;
+            for (int b = 0; b < 6; b++)
+                same &= packet[b] == e.bytes[b];
+            check(same, $sformatf("event %0d of crossing %0d, kept by the readout reset, sent next",
+                                  e.number, e.crossing));
+        end
         check(packet.size() == EVENT_BYTES,
               $sformatf("event %0d has %0d bytes", e.number, packet.size()));
         check(packet_meta == {readout_mac, readout_ip, readout_dst_port, readout_src_port,
@@ -567,6 +611,9 @@ module tb_readout;
         for (int r = 0; r < 3; r++)
             if ({packet[8 + 74 * r], packet[9 + 74 * r]} == 16'd0)
                 pending_bcr++;
+        pending_key = "";
+        for (int b = 8; b < 26 && b < packet.size(); b++)
+            pending_key = {pending_key, $sformatf("%02x", packet[b])};
         pending      = 1'b1;
         pending_wait = $urandom_range(frame_most, frame_least);
     endtask
@@ -574,13 +621,22 @@ module tb_readout;
     task automatic confirm_packet();
         pending = 1'b0;
         packets_checked++;
+        check(!sent_keys.exists(pending_key) && pending_event.crossing > last_confirmed,
+              $sformatf("event %0d of crossing %0d sent once and in order", pending_event.number,
+                        pending_event.crossing));
+        sent_keys[pending_key] = 1'b1;
+        last_confirmed = pending_event.crossing;
         for (int f = 0; f < 4; f++)
             if (pending_flags[f])
                 flags_seen[f]++;
         bcr_records += pending_bcr;
         sent++;
         level_change(-1);
-        apply_flush();
+
+        // Slots discarded by a readout reset are skipped after the last
+        // event kept by it
+        if (expected.size() == 0 || expected[0].crossing > flush_keep)
+            apply_flush();
 
         // Accepts placed in the crossings around the fall of BUSY
         if (fall_watch && model_level == mark_low_set) begin
@@ -591,53 +647,167 @@ module tb_readout;
     endtask
 
     task automatic requeue_packet();
-        pending = 1'b0;
+        pending      = 1'b0;
         resent++;
+        resend_due   = 1'b1;
+        resend_event = breaking == 4 && expected.size() > 0 ? expected[0] : pending_event;
         expected.push_front(pending_event);
         drops_carried -= carried_times.size();
         while (carried_times.size() > 0)
             drop_times.push_front(carried_times.pop_back());
     endtask
 
+    function automatic bit ready_draw();
+        return ready_hold == 0 && $urandom_range(99) < ready_pct;
+    endfunction
+
+    // The unit chooses a client when it is free and at the end of a frame.
+    // A byte sampled at that edge makes it fill for port 1 with ready high,
+    // unless port 0 wins.
+    task automatic choose_client(input bit withdrawn);
+        utx_ready <= 1'b0;
+        if (!utx_valid) begin
+            port = PORT_FREE;
+        end else if (other_pct > 0 && $urandom_range(99) < other_pct) begin
+            port       = PORT_OTHER;
+            other_wait = $urandom_range(400, 40);
+        end else begin
+            port = PORT_FILL;
+            utx_ready <= ready_hold == 0;
+            if (withdrawn) begin
+                owed_fill = 1'b1;
+                owed_wait = 0;
+                owed_fills++;
+                if (!link_up)
+                    owed_down++;
+            end
+        end
+    endtask
+
+    task automatic discard_packet();
+        utx_discarded <= 1'b1;
+        discards++;
+        requeue_packet();
+        port = PORT_FREE;
+    endtask
+
+    task automatic take_byte();
+        if (packet.size() == 0)
+            packet_meta = utx_meta;
+        else
+            check(utx_meta == packet_meta, "meta held through the packet");
+        packet.push_back(utx_data);
+        if (packet.size() == 4)
+            byte3_time = $realtime;
+        if (packet.size() == 6)
+            byte5_time = $realtime;
+        if (packet.size() == 6 && resend_due) begin
+            bit same;
+            same = 1'b1;
+            for (int b = 0; b < 6; b++)
+                same &= packet[b] == resend_event.bytes[b];
+            check(same, $sformatf("datagram after a discard starts with event %0d of crossing %0d",
+                                  resend_event.number, resend_event.crossing));
+            resend_due = 1'b0;
+        end
+    endtask
+
     always @(posedge eth_clk) begin
         utx_sent      <= 1'b0;
         utx_discarded <= 1'b0;
-        if (ready_hold > 0 || pending)
-            utx_ready <= 1'b0;
-        else
-            utx_ready <= $urandom_range(99) < ready_pct;
+
+        // Handshake rules of the port
         if (!eth_rst && packet.size() > 0)
             check(utx_valid, "utx_valid held from the first byte to the last");
+        if (byte_due)
+            check(utx_valid && {utx_last, utx_data} == byte_held,
+                  "byte held on the port until taken, withdrawn or reset");
+        check(!(utx_valid && utx_ready) || port == PORT_FILL,
+              "no byte handed over while a frame is pending");
+        byte_due  = !eth_rst && !utx_discarded && utx_valid && !utx_ready;
+        byte_held = {utx_last, utx_data};
+
+        // The sender withdraws at the end of the discard pulse. The discarded
+        // event and the one presented behind it count as presented for a
+        // readout reset until they are sent.
+        if (utx_discarded && !eth_rst) begin
+            if (utx_valid)
+                discards_next++;
+            else if (int'(dut.send.state) == 1)
+                discards_fetching++;
+            if (dut.send.flush_wait)
+                discards_flushing++;
+            if (expected.size() > (utx_valid ? 1 : 0)
+                    && expected[utx_valid ? 1 : 0].crossing > kept_last)
+                kept_last = expected[utx_valid ? 1 : 0].crossing;
+        end
+
         if (eth_rst) begin
             if (packet.size() > 0 || pending)
                 cut_packets++;
+            if (pending && utx_valid)
+                resets_next++;
             if (pending)
                 requeue_packet();
             packet.delete();
-        end else if (pending) begin
-            check(!utx_valid, "no byte offered while a frame waits to leave");
-            if (!link_up) begin
-                utx_discarded <= 1'b1;
-                requeue_packet();
-            end else if (pending_wait == 0) begin
-                utx_sent <= 1'b1;
-                confirm_packet();
-            end else
-                pending_wait--;
-        end else if (utx_valid && utx_ready) begin
-            if (packet.size() == 0)
-                packet_meta = utx_meta;
-            else
-                check(utx_meta == packet_meta, "meta held through the packet");
-            packet.push_back(utx_data);
-            if (packet.size() == 4)
-                byte3_time = $realtime;
-            if (packet.size() == 6)
-                byte5_time = $realtime;
-            if (utx_last) begin
-                check_packet();
-                packet.delete();
-            end
+            port      = PORT_FREE;
+            owed_fill = 1'b0;
+            utx_ready <= 1'b0;
+        end else begin
+            case (port)
+                PORT_FREE:
+                    choose_client(utx_discarded);
+
+                PORT_FILL: begin
+                    if (owed_fill && utx_valid) begin
+                        owed_fill = 1'b0;
+                    end else if (owed_fill) begin
+                        owed_wait++;
+                        if (owed_wait == OWED_LIMIT)
+                            check(1'b0, $sformatf("%s, no datagram in %0d cycles, link up %0d",
+                                                  "port filled on a withdrawn byte", OWED_LIMIT,
+                                                  link_up));
+                    end
+                    utx_ready <= ready_draw();
+                    if (utx_valid && utx_ready) begin
+                        take_byte();
+                        if (utx_last) begin
+                            check_packet();
+                            packet.delete();
+                            utx_ready <= 1'b0;
+                            if (!link_up) begin
+                                discards_filled++;
+                                discard_packet();
+                            end else begin
+                                port = PORT_FULL;
+                            end
+                        end
+                    end
+                end
+
+                PORT_FULL: begin
+                    utx_ready <= breaking == 5;
+                    if (!link_up) begin
+                        discard_packet();
+                    end else if (pending_wait == 0) begin
+                        utx_sent <= 1'b1;
+                        confirm_packet();
+                        choose_client(1'b0);
+                        if (port == PORT_FILL)
+                            pulse_takes++;
+                    end else begin
+                        pending_wait--;
+                    end
+                end
+
+                default: begin
+                    utx_ready <= 1'b0;
+                    if (other_wait == 0)
+                        choose_client(1'b0);
+                    else
+                        other_wait--;
+                end
+            endcase
         end
     end
 
@@ -732,26 +902,38 @@ module tb_readout;
         latency_now = value < 17 ? 17 : value;
     endtask
 
-    // The request meets a packet whose first byte is out or none. That
-    // packet is completed and every other queued event is discarded.
+    // The request meets the packet whose first byte is out, if any, and the
+    // events kept by a discard. Those are completed and every other queued
+    // event is discarded. In the cycle of a discard pulse the discarded
+    // event is kept with the one presented behind it.
     task automatic readout_reset();
-        int keep_first;
+        int keep;
+        int presented;
         @(posedge eth_clk);
         readout_reset_toggle <= !readout_reset_toggle;
         #1;
-        keep_first = utx_valid || packet.size() > 0 ? 1 : 0;
-        while (expected.size() > keep_first) begin
+        keep      = kept_last;
+        presented = -1;
+        if (utx_discarded)
+            presented = utx_valid ? 1 : 0;
+        else if (utx_valid || packet.size() > 0)
+            presented = 0;
+        if (presented >= 0 && expected.size() > presented && expected[presented].crossing > keep)
+            keep = expected[presented].crossing;
+        while (expected.size() > 0 && expected[expected.size() - 1].crossing > keep) begin
             void'(expected.pop_back());
             flushed++;
             flush_waiting++;
         end
-        if (keep_first == 0)
+        if (resend_due && (expected.size() == 0 || expected[0].crossing != resend_event.crossing))
+            resend_due = 1'b0;
+        flush_keep = keep;
+        if (!pending && (expected.size() == 0 || expected[0].crossing > keep))
             apply_flush();
         model_number = 0;
         model_ecr    = 0;
         model_lost   = 1'b0;
     endtask
-
 
     // Discarded slots are skipped after the packet in progress, one per
     // cycle, and reach the core through the pointer synchronizer
@@ -779,8 +961,51 @@ module tb_readout;
             waited++;
         end
         check(expected.size() == 0, $sformatf("%0d events never arrived", expected.size()));
+
+        // The missing events are taken as discarded by the sender, so later
+        // rounds are judged on their own
+        while (expected.size() > 0) begin
+            event_t e;
+            e = expected.pop_front();
+            if (e.crossing <= flush_keep)
+                check(1'b0, $sformatf("%0t ps: event %0d of crossing %0d, %s", $realtime, e.number,
+                                      e.crossing, "kept by the readout reset, never sent"));
+            else
+                $display("%0t ps: event %0d of crossing %0d missing", $realtime, e.number,
+                         e.crossing);
+            flushed++;
+            level_change(-1);
+            resend_due = 1'b0;
+        end
+        apply_flush();
         #2us;
     endtask
+
+    // A pending frame with the next event presented, or with the next event
+    // in its first fetch steps, and time left before the frame leaves
+    task automatic wait_pending(input bit presented, output bit found);
+        found = 1'b0;
+        for (int i = 0; i < 400000 && !found; i++) begin
+            @(posedge eth_clk);
+            #1;
+            found = pending && port == PORT_FULL && pending_wait > 8
+                    && (presented ? utx_valid
+                                  : int'(dut.send.state) == 1 && dut.send.fetch_step <= 3'd2);
+        end
+        check(found, $sformatf("pending frame with the next event %s",
+                               presented ? "presented" : "fetched"));
+    endtask
+
+    task automatic link_outage(input int cycles);
+        link_up <= 1'b0;
+        repeat (cycles) @(posedge eth_clk);
+        #1;
+        link_up <= 1'b1;
+    endtask
+
+    function automatic void require(input int count, input string name);
+        check(count > 0, $sformatf("scenario reaches %s", name));
+    endfunction
 
     // ------------------------------------------------------------------------
     // Crossing plans
@@ -1189,6 +1414,98 @@ module tb_readout;
                 check_registers();
             end
 
+            // Rounds of six queued events, in four kinds. A link outage meets
+            // a pending frame with the next event presented, or with the next
+            // event being fetched. A readout reset comes just before a short
+            // outage. An Ethernet reset meets a pending frame with the next
+            // event presented. Half the outages of the first two kinds end
+            // while the discarded event is sent again, half after it is
+            // discarded a second time. In reset_discard every round is a
+            // readout reset before a long outage.
+            "discard", "reset_discard": begin
+                bit found;
+                bit twice;
+                twice = scenario == "reset_discard";
+                plan_base(40000);
+                frame_least = 20;
+                frame_most  = 60;
+
+                // Event 0 held on its first byte takes the 12 drops, and is
+                // discarded twice with event 1 presented behind it
+                wait_crossing(600);
+                if (!twice) begin
+                    ready_hold = 1;
+                    burst(600, SLOTS + 12);
+                    wait_crossing(600 + SLOTS + 30);
+                    ready_hold = 0;
+                    wait_pending(1'b1, found);
+                    link_outage(2000);
+                    drain(1000);
+                    check(drops == 12 && carried_by(600) == 12 && carried_by(601) == 0,
+                          $sformatf("12 drops carried by event 0 sent again (%0d), %s (%0d)",
+                                    carried_by(600), "none by event 1", carried_by(601)));
+                end
+                for (int round = 0; round < (twice ? 8 : 16); round++) begin
+                    int kind;
+                    int outage;
+                    kind   = twice ? 2 : round % 4;
+                    outage = round % 8 < 4 && !twice ? $urandom_range(200, 20)
+                                                     : $urandom_range(3000, 400);
+                    burst(next_ttc + 10, 6);
+                    wait_pending(kind == 1 ? 1'b0 : kind == 2 ? round % 2 == 0 : 1'b1, found);
+                    case (kind)
+                        0, 1: link_outage(outage);
+                        2: begin
+                            readout_reset();
+                            repeat ($urandom_range(4)) @(posedge eth_clk);
+                            #1;
+                            link_outage(twice ? outage : $urandom_range(200, 20));
+                        end
+                        default: begin
+                            eth_rst <= 1'b1;
+                            repeat (20) @(posedge eth_clk);
+                            eth_rst <= 1'b0;
+                        end
+                    endcase
+                    drain(100);
+                end
+                require(discards_next, "a discard with the next event presented");
+                require(discards_flushing, "a discard during a readout reset");
+                if (!twice) begin
+                    require(discards_fetching, "a discard with the next event being fetched");
+                    require(resets_next, "an Ethernet reset with the next event presented");
+                    require(owed_down, "a fill on a withdrawn byte with the link down");
+                end
+                check_registers();
+            end
+
+            // Random accepts, the unit shared with port 0, frames that wait
+            // as long as a frame takes to send, and link outages of random
+            // length at random times. One outage in ten is replaced by a
+            // readout reset, unless the queue is half full, because the count
+            // of a packet that took it before the reset is not modelled.
+            "pending": begin
+                plan_base(40000);
+                sprinkle(600, 38000, 150);
+                frame_least = 100;
+                frame_most  = 300;
+                wait_crossing(1000);
+                while (next_ttc < 37000) begin
+                    repeat ($urandom_range(4000, 300)) @(posedge eth_clk);
+                    #1;
+                    if ($urandom_range(9) == 0 && model_level < SLOTS / 2)
+                        readout_reset();
+                    else
+                        link_outage($urandom_range(600, 10));
+                end
+                wait_crossing(last_q);
+                drain(2000);
+                require(discards_next, "a discard with the next event presented");
+                require(owed_down, "a fill on a withdrawn byte with the link down");
+                require(pulse_takes, "a byte taken with the sent pulse");
+                check_registers();
+            end
+
             default: begin
                 check(1'b0, {"unknown scenario ", scenario});
             end
@@ -1199,6 +1516,11 @@ module tb_readout;
                  flags_seen[3], bcr_records);
         $display("drops carried %0d, open count windows %0d, flag bit 3 at a BUSY change %0d",
                  drops_carried, open_windows, flag_either);
+        $display("discards %0d: next presented %0d, next fetched %0d, %s %0d, %s %0d",
+                 discards, discards_next, discards_fetching, "in a readout reset",
+                 discards_flushing, "at the last byte", discards_filled);
+        $display("Ethernet resets, next presented %0d; withdrawn bytes filled %0d, %s %0d; %s %0d",
+                 resets_next, owed_fills, "link down", owed_down, "sent pulse takes", pulse_takes);
         $display("tb_readout: %0d passed, %0d failed", passed, failed);
         $finish;
     end
