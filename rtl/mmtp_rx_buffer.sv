@@ -132,9 +132,12 @@ module mmtp_rx_buffer
     logic        tie_taken;
     logic        tie_train;
     logic        identified;
-    logic [11:0] measured;
-    logic [11:0] step_start;
+    logic [11:0] guess_start   = '0;
+    logic        at_length     = '0;
+    logic        start_length  = '0;
     logic [6:0]  slip;
+    logic [7:0]  slip_step     = '0;
+    logic [11:0] step;
 
     assign to_mark   = rx_train && last_train;
     assign is_bcr    = due && (rx_train || rx_frame[50:44] != position[6:0]);
@@ -142,13 +145,11 @@ module mmtp_rx_buffer
     assign bcr_taken = guess && in_guess && !in_step;
     assign tie_taken = guess && in_guess && in_step && !orbit_known && guess_number == 2'd3;
     assign tie_train = seen_train && tied;
-    assign slip      = seen_number - position[6:0];
+    assign slip      = rx_frame[50:44] - position[6:0];
 
-    // The crossing of a BCR found later, and the sequence after a slip
-    assign measured   = seen_bcr ? position : position - 12'(guess_number);
     assign identified = seen_bcr || (!seen_train && (bcr_taken || tie_taken))
                         || (tie_train && !orbit_known && guess_number == 2'd3);
-    assign step_start = adopt ? position + {{5{slip[6]}}, slip} : position;
+    assign step       = adopt ? {{4{slip_step[7]}}, slip_step} : 12'd1;
 
     // The sequence moves in the tick after the frame, and early and due a
     // tick later, still before the next frame
@@ -160,6 +161,7 @@ module mmtp_rx_buffer
         in_step     <= rx_frame[50:44] == position[6:0];
         in_guess    <= rx_frame[50:44] == {5'd0, guess_number};
         follows     <= rx_frame[50:44] == follow_number;
+        slip_step   <= {slip[6], slip} + 8'd1;
     end
 
     always_ff @(posedge sclk) begin
@@ -178,8 +180,8 @@ module mmtp_rx_buffer
             last_train <= seen_train;
             if (identified) begin
                 position     <= seen_bcr ? 12'd1 : {10'd0, guess_number} + 12'd1;
-                orbit_length <= measured;
-                orbit_known  <= located && measured == orbit_length;
+                orbit_length <= seen_bcr ? position : guess_start;
+                orbit_known  <= located && (seen_bcr ? at_length : start_length);
                 located      <= 1'b1;
                 guess        <= 1'b0;
                 tied         <= 1'b0;
@@ -192,12 +194,13 @@ module mmtp_rx_buffer
                 last_missed  <= 1'b0;
             end else if (seen_train) begin
                 position     <= position + 12'd1;
+                guess_start  <= position;
                 guess        <= !early;
                 guess_number <= 2'd1;
                 tied         <= 1'b0;
                 last_missed  <= 1'b0;
             end else begin
-                position     <= step_start + 12'd1;
+                position     <= position + step;
                 guess        <= guess && (in_guess || !in_step) && guess_number != 2'd3;
                 guess_number <= guess_number + 2'd1;
                 tied         <= guess && in_guess && in_step && guess_number != 2'd3;
@@ -210,11 +213,13 @@ module mmtp_rx_buffer
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
-            early <= 1'b0;
-            due   <= 1'b0;
+            early        <= 1'b0;
+            due          <= 1'b0;
         end else begin
-            early <= located && position[11:2] == '0;
-            due   <= orbit_known && position == orbit_length && !guess;
+            early        <= located && position[11:2] == '0;
+            due          <= orbit_known && position == orbit_length && !guess;
+            at_length    <= position == orbit_length;
+            start_length <= guess_start == orbit_length;
         end
     end
 
