@@ -408,7 +408,7 @@ class ReadoutRun:
                     packet.load_low = max(packet.load_low, event.time)
                     slots.append((packet.free_low, packet.free_high))
                 elif request is not None:
-                    slots.append((request["low"], self.skip_end(request, high)))
+                    slots.append((request["low"], self.skip_end(request)))
                 else:
                     slots.append((float("inf"), float("inf")))
                 taken.append(event)
@@ -437,8 +437,14 @@ class ReadoutRun:
                                         event.row))
         self.carry_drops()
 
-    def skip_end(self, request, next_accept):
-        following = [packet.start for packet in self.readout if packet.start >= next_accept]
+    def skip_end(self, request):
+        """Latest end of the skip of the slots that a readout reset discards.
+
+        Packets presented before the request are completed first and can
+        start after it, so only the packet of an accept taken after the
+        request bounds the skip."""
+        accepts = [event.time for event in self.events if event.time > request["high"]]
+        following = [packet.start for packet in self.readout if accepts and packet.start >= accepts[0]]
         return min([request["high"] + SKIP_LIMIT_PS] + following)
 
     def carry_drops(self):
@@ -675,7 +681,7 @@ class ReadoutRun:
                 steps.append((packet.free_low, packet.free_high + LEVEL_TICKS_PS, -1))
             elif event.flushed:
                 request = next(r for r in self.resets if r["low"] > event.time)
-                steps.append((request["low"], self.skip_end(request, request["high"]) + LEVEL_TICKS_PS, -1))
+                steps.append((request["low"], self.skip_end(request) + LEVEL_TICKS_PS, -1))
         return steps
 
     def busy_bounds(self, steps, end):
