@@ -405,3 +405,31 @@ set out as in section 1.
        and synthesis fails on a flip-flop with neither.
      - tb/top cases start_random_1 to 3 and release/start_random_4 to 8;
        scripts/check_start.py with tests/cases/start.
+   * - F27
+     - A frame other than the training frame in the BCR crossing left the
+       frames of crossings 1 to 3 in the shared entries, and a training
+       frame in crossing 1 moved the frames of crossings 2 and 3, so each
+       cost up to four bad frames, masks and realigns.
+     - Serious
+     - The receiver counts the crossings since the BCR frame and, with
+       the orbit length known, takes the frame ending the orbit as the
+       BCR frame (Specification, section 9.2).
+     - tb/top cases rx_bcr_frame, rx_bcr_frame_mask4, rx_training_1 and
+       rx_training_128, with the plane counters read through the pins.
+   * - F28
+     - With BCR_OFFSET 0 the counter wrapped after the old orbit length in
+       the first orbit of a longer one, so every plane read bad frames
+       and an orbit 30 crossings longer masked them all.
+     - Serious
+     - With BCR_OFFSET 0 the counter wraps only at 4,096 (Specification,
+       section 9.4).
+     - tb/top cases orbit_longer_1 and orbit_longer_30.
+   * - F29
+     - Back-to-back event packets left 4.200 us apart, because the next
+       event was fetched only after the frame before was reported sent.
+     - Minor
+     - The next event is presented while the frame before is pending and
+       withdrawn on a discard, and the Ethernet unit takes a waiting
+       client as its frame ends (Specification, section 12.6).
+     - tb/top case readout_spacing; readout unit testbench discards with
+       the next event presented.

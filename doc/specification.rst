@@ -462,38 +462,49 @@ of their own, and every other crossing uses the entry given by the two
 low bits of its number, so for any orbit length from 4 to 4,096 crossings
 no entry is written again before its frame has been read.
 
-The entry of a frame is chosen by the crossing number that the receiver
-expects, one more than that of the frame before it, and not by the
-number that the frame carries, so a frame with a wrong number never
-overwrites the frame of another crossing. Two frames in a row whose
-numbers follow each other but not the expected ones set the expected
-number for the frames after them. The expected number only chooses the
-entry. Every frame is judged by the number it carries against the number
-of the crossing read (Interface, section 3.4). A stale frame carrying the
-number of the crossing before, or the all-zero frame of a static link, is
-therefore bad in its own crossing, and the frames of other crossings are
-accepted as they were. Note that an all-zero frame in a crossing whose
-number is a multiple of 128 other than 0 matches as an empty frame and is
-accepted. A data frame numbered 0 in the BCR crossing is bad,
-because that crossing needs the training frame, but it is not stale. A
-rejected frame is counted and treated as absent.
+The entry of a frame is chosen by the crossing that the receiver expects,
+the one after that of the frame before it, and not by the number that the
+frame carries, so a frame with a wrong number never overwrites the frame
+of another crossing. Two frames in a row whose numbers follow each other
+but not the expected ones set the expected crossing for the frames after
+them. The expected crossing only chooses the entry. Every frame is judged
+by the number it carries against the number of the crossing read
+(Interface, section 3.4). A stale frame carrying the number of the
+crossing before, or the all-zero frame of a static link, is therefore bad
+in its own crossing, and the frames of other crossings are accepted as
+they were. Note that an all-zero frame in a crossing whose number is a
+multiple of 128 other than 0 matches as an empty frame and is accepted. A
+data frame numbered 0 in the BCR crossing is bad, because that crossing
+needs the training frame, but it is not stale. A rejected frame is counted
+and treated as absent.
 
-A training frame that follows a data frame is either the BCR frame or
-stands in for the data frame of its own crossing, and the receiver cannot
-tell the two apart. It is stored in the entry of crossing 0 and in the
-entry of the expected number, and each data frame after it up to
-crossing 3 is stored in the entries that both cases give, until a frame
-number fits only one of them. The second store of a frame comes one sclk
-tick (7.1 ns) after the first, still 4.7 ns before the first read for an
-arrival at +29.0 ns. A training frame outside the BCR crossing therefore
-costs only its own crossing, which reads as a training frame and is
-absent but not bad (section 11.2). This holds for the first frame of
-continuous training after a concentrator reset. Two cases cost more,
-because the second training frame follows the first at once or before a
-frame number has told the cases apart. A training frame in crossing 1
-also costs crossings 2 and 3, and a second training frame within three
-crossings of one in a crossing whose number is a multiple of 128 can cost
-the crossings between them.
+The receiver counts the crossings since the last BCR frame, and knows the
+orbit length once two orbits in a row have had the same length. It then
+takes the frame that ends the next orbit of that length as the BCR frame,
+whatever the frame carries, except a data frame carrying the expected
+number, which shows a longer orbit. A data frame or a damaged training
+frame in the BCR crossing therefore costs only that crossing. In an orbit
+of a multiple of 128 crossings a data frame numbered 0 in the BCR crossing
+carries the expected number, so it also costs crossings 1 to 3.
+
+Any other training frame that follows a data frame is either the BCR
+frame of an orbit of a new length or stands in for the data frame of its
+own crossing, and the receiver cannot tell the two apart at once. It is
+stored in the entry of crossing 0 and in the entry of the expected
+crossing, and each data frame after it up to crossing 3 is stored in the
+entries that both cases give, until a frame number fits only one of them.
+A further training frame while both cases give the same numbers, as after
+a training frame in a crossing whose number is a multiple of 128, is
+stored at both entries as well. The second store of a frame comes one sclk tick (7.1 ns) after the first,
+still 4.7 ns before the first read for an arrival at +29.0 ns. A training
+frame outside the BCR crossing therefore costs only its own crossing,
+which reads as a training frame and is absent but not bad (section 11.2).
+This holds for the first frame of continuous training after a
+concentrator reset, and for a training frame right after the BCR frame.
+Until the orbit length is known, which takes two orbits after an
+alignment or a change of length, two cases cost more: a training frame in
+crossing 1 also costs crossings 2 and 3, and a BCR frame that is not a
+training frame also costs crossings 1 to 3.
 
 The training frames of continuous training that follow leave only their
 stamps, and a crossing whose own frame is absent reads as a training
@@ -539,32 +550,34 @@ and a fixed delay line pads the datapath to it.
 --------------------
 
 The local crossing counter is 12 bits. In the crossing where ttc_bcr is
-sampled high it is loaded with BCR_OFFSET. Otherwise it increments and
-wraps to 0 after the orbit length L, the number of crossings between the
-last two crossings in which ttc_bcr was sampled high, so any orbit length
-up to 4,096 crossings works. The concentrators' BCR crossing is number 0.
-When ttc_bcr is sampled d crossings after that crossing (0 <= d < L),
-BCR_OFFSET = d makes the local numbering equal the concentrators', so the
-receivers expect the training frame when the crossing number read is 0.
-In steady state the load therefore gives the counter the value it already
-has. Every crossing-addressed buffer is read at a crossing number taken
-from a fixed-length delay line of this counter and never from the counter
-minus an offset. The latency buffer is written with a free-running
-pointer.
+sampled high it is loaded with BCR_OFFSET. Otherwise it increments, and
+with BCR_OFFSET above 0 it wraps to 0 after the orbit length L, the
+number of crossings between the last two crossings in which ttc_bcr was
+sampled high. With BCR_OFFSET 0 it wraps only at 4,096. The
+concentrators' BCR crossing is number 0. When ttc_bcr is sampled d
+crossings after that crossing (0 <= d < L), BCR_OFFSET = d makes the local
+numbering equal the concentrators', so the receivers expect the training
+frame when the crossing number read is 0. In steady state the load
+therefore gives the counter the value it already has. Every
+crossing-addressed buffer is read at a crossing number taken from a
+fixed-length delay line of this counter and never from the counter minus
+an offset. The latency buffer is written with a free-running pointer.
 
-After a core reset L is 4,096 until ttc_bcr has been sampled high twice.
-With BCR_OFFSET above 0 the counter is then first 0 in the concentrators'
-BCR crossing after the second BCR, almost two orbits after the first BCR,
+With BCR_OFFSET 0 the BCR gives crossing 0 in the concentrators' BCR
+crossing of every orbit, so any orbit length, and any change of it, is
+numbered as the concentrators number it. With BCR_OFFSET above 0 the wrap
+gives crossing 0, and L is 4,096 after a core reset until ttc_bcr has been
+sampled high twice. The counter is then first 0 in the concentrators' BCR
+crossing after the second BCR, almost two orbits after the first BCR,
 which is where BCR_OFFSET 0 gives the first crossing 0. A change of orbit
 length is measured at the BCR that ends the first orbit of the new length,
 and in that orbit the counter still wraps after the old length. In an
 orbit n crossings longer than the one before it, the counter reaches 0 n
 crossings before the concentrators' BCR crossing. In an orbit n crossings
 shorter it reaches 0 n crossings after that crossing, or the BCR loads it
-first when n is BCR_OFFSET or more, so that with BCR_OFFSET 0 a shorter
-orbit is numbered correctly. The crossings in between carry numbers out of
-step with the concentrators'. A BCR_OFFSET of L or more gives the BCR
-crossing that number and the next crossing 0.
+first when n is BCR_OFFSET or more. The crossings in between carry numbers
+out of step with the concentrators'. A BCR_OFFSET of L or more gives the
+BCR crossing that number and the next crossing 0.
 
 10 Clocks and Resets
 ====================
@@ -838,7 +851,15 @@ its source port. A packet starts only while the link is up (section
 with BUSY and the dropped count as for any other event. The slot of an
 event is freed once the Ethernet unit has sent its frame (utx1_sent). A
 datagram that the unit discards, because the link fell, is sent again from
-its slot. Fields of more than one byte are sent most significant byte
+its slot. The next event is fetched and presented on the port while the
+frame before waits to leave, and the unit takes its first byte in the
+cycle after the sent pulse. When the unit discards the datagram instead,
+the event presented behind it is withdrawn, and the discarded event is
+presented again ahead of it. The unit may already have begun to fill for
+port 1 on the withdrawn byte, so the discarded event is then presented at
+once, also while the link is down. The discarded event, and an event
+presented behind it, count as presented for a readout reset (section
+12.7). Fields of more than one byte are sent most significant byte
 first. The header is given in the following table.
 
 ======  ======================================================

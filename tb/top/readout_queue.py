@@ -23,7 +23,7 @@ from topcase import Case, CaseError  # noqa: E402
 # Packet timing at the pins
 # ----------------------------------------------------------------------------
 FIRST_FRAME_US = 2.046
-BACK_TO_BACK_US = 4.136
+BACK_TO_BACK_US = 4.128
 LEVEL_CROSSINGS = 2
 BUSY_HIGH = 24
 

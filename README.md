@@ -75,7 +75,7 @@ CI test set passed; other figures name their own commit.
 | Register replay rule model-checked before its RTL | Met | 8 configurations, no error, 4 min 57 s (runs/model-murphi.md, commit 7ab5a52); the engine model was not run again for the RTL's choices (known issue 15) |
 | RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models, except the two listed misses whose marker lies beyond its bound (known issue 27) |
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
-| Readout of level-1 accepts through the pins | Met in simulation, the rate for the committed draw only | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included, with a slot freed once its frame is sent (RTL of commit 94d0023), and the readout unit testbench passes its 16 runs with scenarios around a BUSY rise, drops while the sender is held, a core hold, link outages and drops across readout resets (commit 1301693); full-length run of 63 bursts of eight at random starts, one accept per 396.8 crossings: 504 packets, no BUSY at a highest level of 24 against BUSY_HIGH 24, no drop, 106.5 kHz (runs/readout-rate.md section 7, RTL of f300262); the draw of bursts seed 1206 asserts BUSY for 68.9 us without a drop (RTL of 0452aa4), and a queue estimate gives BUSY in at least 55% of such draws, because packets leave 4.2 us apart (known issues 6 and 30) |
+| Readout of level-1 accepts through the pins | Met in simulation, the rate for the committed draw only | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included, with a slot freed once its frame is sent (RTL of commit 94d0023), and the readout unit testbench passes its 16 runs with scenarios around a BUSY rise, drops while the sender is held, a core hold, link outages and drops across readout resets (commit 1301693); full-length run of 63 bursts of eight at random starts, one accept per 396.8 crossings: 504 packets, no BUSY at a highest level of 24 against BUSY_HIGH 24, no drop, 106.6 kHz, back-to-back packets 4.128 us apart (runs/readout-rate.md section 9, RTL of 4920ad9); the readout unit testbench passes its 41 runs with discards while the next event is presented, fetched or kept by a readout reset (commit de9785e); the draw of bursts seed 1206 asserts BUSY for 68.9 us without a drop (RTL of 0452aa4), and a queue estimate gives BUSY in 53% of such draws, because packets leave 4.128 us apart (known issues 6 and 30) |
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
@@ -153,9 +153,9 @@ and from reading the design.
 6. Readout: events accepted while the PHY link is not up, after
    configuration or an Ethernet reset, wait in the derandomizer, and the
    accepts beyond its 128 slots in a long outage are dropped. Back-to-back
-   packets leave 4.2 us apart, because the Ethernet unit fills its one
-   transmit buffer only after the frame before has left, and the readout
-   fetches the next event only once that frame is reported sent.
+   packets leave 4.128 us apart (tb/top case readout_spacing, RTL of commit
+   4523b17), not 2.37 us, because the Ethernet unit fills its one transmit
+   buffer only after the frame before has left.
    A packet takes its count of dropped events as header byte 5 leaves, so
    an accept dropped while the stack is taking a datagram is counted in
    the packet after it. The count comes from a 24-bit running total, and
@@ -207,8 +207,8 @@ and from reading the design.
     tables do, and nothing checks a table written by a user.
 17. Monitoring: a snapshot shows a new copy about 4.3 us after the command,
     a histogram clear drops hits for 25.7 us, counters wrap at 2^32, and the
-    delta-theta histogram counts candidate words sent rather than every
-    passing fit.
+    delta-theta histogram counts the candidate words made for the output
+    link rather than every passing fit.
 18. The netlist smoke run is two-state (Verilator) and compares the words
     once every plane is unmasked. The fitter table read port was tested
     with one request outstanding only.
@@ -302,29 +302,31 @@ and from reading the design.
     and 2 UI late with TX_PHASE 0, so that setting must be chosen from the
     routed marker delay. The tick-2 marker bound of 1.19 ns is missed on
     seeds 2 to 4 of the routed image (runs/pnr-09-seeds.md).
-28. Receive buffer: a training frame in crossing 1, right after the BCR
-    frame, also loses crossings 2 and 3, and a second training frame
-    within three crossings of one in a crossing numbered a multiple of 128
-    can lose the crossings between them (Specification, section 9.2). An
-    all-zero frame from a static link in a crossing numbered a nonzero
-    multiple of 128 matches as an empty frame and is accepted. The eight
-    entries cost about 150 LUT4 and 90 flip-flops per plane
-    (runs/ooc-rx.md section 7).
-29. The crossing counter wraps after the orbit length measured between the
-    last two BCRs. In the first orbit of a new length it still wraps after
-    the old one, so a longer orbit gives one crossing 0 early, also with
-    BCR_OFFSET 0, whose data frame then reads as a bad frame on every plane,
-    while the training frame of the BCR crossing reads as absent; after a core reset with BCR_OFFSET above 0 the planes unmask
-    almost two orbits later than with 0 (Specification, section 9.4).
-    The top-level checker numbers the crossings from the concentrators' BCR
-    with a 4,096 wrap, which equals the design's numbering only for
-    regular BCRs, as in every case.
+28. Receive buffer: the receiver knows the orbit length only after two
+    orbits of equal length, so for two orbits after an alignment or a
+    change of length a training frame in crossing 1 also costs crossings 2
+    and 3, and a BCR frame that is not a training frame also costs
+    crossings 1 to 3. In an orbit of a multiple of 128 crossings a data
+    frame numbered 0 in the BCR crossing does so always (Specification,
+    section 9.2). An all-zero frame from a static link in a crossing
+    numbered a nonzero multiple of 128 matches as an empty frame and is
+    accepted. The receiver with the eight entries and the orbit count
+    takes 1,560 LUT4 and 1,331 flip-flops per plane out of context, 57 LUT4
+    and 43 flip-flops more than without the orbit count (runs/ooc-rx.md
+    section 8, commit b8a26c0).
+29. With BCR_OFFSET above 0 the crossing counter wraps after the orbit
+    length measured between the last two BCRs, so in the first orbit of a
+    new length crossing 0 comes early or late, and the planes read bad
+    frames there; after a core reset the planes unmask almost two orbits
+    later than with BCR_OFFSET 0 (Specification, section 9.4). With
+    BCR_OFFSET 0 a change of orbit length costs nothing (orbit_longer_1,
+    orbit_longer_30).
 30. The readout rate holds for the committed draw only. At one accept per
     396.8 crossings in bursts of eight with random starts, a 5 ms run
-    asserts BUSY in about half of the draws (at least 55.2% of 1,000 seeds
-    by tb/top/readout_queue.py at 4.2 us a packet, 12.7% at the 2.37 us
+    asserts BUSY in about half of the draws (53.0% of 1,000 seeds by
+    tb/top/readout_queue.py at 4.128 us a packet, 12.7% at the 2.37 us
     spacing of the Specification, section 12.3), because packets leave
-    4.2 us apart (known issue 6) and BUSY_HIGH is 24. The committed draw
+    4.128 us apart (known issue 6) and BUSY_HIGH is 24. The committed draw
     reaches a level of 24, and the draw of seed 1206 reached 32 and held
     BUSY for 68.9 us without a drop (runs/readout-rate.md). No draw
     approaches the 128 slots.

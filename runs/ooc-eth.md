@@ -102,3 +102,11 @@ seed 1  rgmii_rxc  u_rx.rx_byte.Q -> u_rx.write_ptr.CE             5.40 ns (1.48
 ```
 
 The rgmii_rxc figure fell by about 30 MHz on both seeds, but its worst path is the write enable behind the preamble decode, which the change does not touch (section 2 gives the same path at 4.67 ns on seed 2), so the loss lies in the placement. The wider counts were not timed in the routed image, and hold is unchecked as in section 4.
+
+## 7 Waiting Client Taken as the Frame Ends
+
+The transmit buffer now takes a client whose utx_valid is high in the
+cycle its frame ends, instead of passing through the free state first.
+`tb/unit/eth/ooc.sh 1 2` on the RTL of commit 4523b17 gave eth_clk
+167.64 and 172.21 MHz and rgmii_rxc 214.04 and 218.20 MHz on seeds 1 and
+2, against 167 MHz. eth_clk passes with 0.6 MHz to spare on seed 1.

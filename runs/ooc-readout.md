@@ -93,3 +93,19 @@ dropped count with its new test for a count below the base on seed 2
 (5.50 ns). Out of context `link_up`, `utx_sent` and `utx_discarded` have
 no far end, and the restart total crosses from core_clk as a quasi-static
 word, which is not timed here.
+
+## 8 Next Event Presented While a Frame Is Pending
+
+The sender now fetches and presents the next event while the frame before
+is pending, withdraws it on a discard and keeps a count of the events that
+a readout reset must complete (Specification, section 12.6).
+`tb/unit/readout/ooc.sh 1 2` on the RTL of commit 4523b17 gave the
+following figures against the targets of section 1.
+
+| Seed | core_clk (MHz) | eth_clk (MHz) |
+|-----:|---------------:|--------------:|
+| 1    | 181.49         | 173.04        |
+| 2    | 176.06         | 176.30        |
+
+Both clocks pass on both seeds. The kept count of commit 223d4c8, a 2-bit
+addition in place of a constant, was not timed again.

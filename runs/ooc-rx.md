@@ -191,3 +191,40 @@ wraps after the measured orbit length, was not timed in the core. A copy
 of its logic alone, with the delay line, went from 25 to 69 LUT4 and
 from 295.33 to 304.79 MHz at 160 MHz out of context on seed 1, which
 shows only that the added compare and multiplexer are short.
+
+## 8 Orbit Count in the Buffer Write Side
+
+### 8.1 Cause and Fix
+
+The write side now counts the crossings since the BCR frame and learns the
+orbit length, so that a frame other than the training frame in the BCR
+crossing and a training frame in crossing 1 cost only their own crossing
+(Specification, section 9.2). The first version chained the slip
+subtraction of an adopted sequence, its sign-extended addition and the
+increment in the tick after the frame, and the measured length took a
+subtraction in front of a 12-bit compare. Its sclk path ran from the
+position register through three carry chains (146.76 MHz on seed 1). The
+slip is now taken at the frame tick, the BCR position of a guess is kept
+when the guess starts, and the two length compares are registered a tick
+after the position, before the next frame (commit b8a26c0).
+
+### 8.2 Results
+
+`tb/unit/rx/ooc.sh 1 2` was run on the receiver of commit b1a1be5 (before)
+and of commit b8a26c0 (after), two processes at a time, sclk at 187 MHz
+and clk at 160 MHz. The figures are given in the following table.
+
+| Receiver, seed   | Before | First version | After  |
+|------------------|-------:|--------------:|-------:|
+| sclk, 1 (MHz)    | 205.47 | 146.76        | 198.81 |
+| sclk, 2 (MHz)    | 198.61 | 154.66        | 199.40 |
+| clk, 1 (MHz)     | 180.64 | 181.49        | 176.58 |
+| clk, 2 (MHz)     | 182.68 | 180.64        | 182.95 |
+| LUT4 total, 1    | 1,503  |               | 1,560  |
+| Logic LUT4, 1    | 1,107  |               | 1,140  |
+| Carry LUT4, 1    | 300    |               | 324    |
+| DFF, 1           | 1,288  |               | 1,331  |
+
+Every clock passes on both seeds after the change. The eight planes add
+about 460 LUT4 and 340 flip-flops to the image. The translator was not
+changed (189.21 and 190.95 MHz on both commits).

@@ -208,3 +208,25 @@ BUSY_HIGH, 55.2%, largest level 62) is a lower bound for this RTL:
 
     tb/top/readout_queue.py tests/cases/top/rate/readout_rate.cfg --seeds 1 1000 --spacing 4.2
     1000 draws at 4.200 us per packet: highest level median 25, 90% 34, largest 62, 552 above BUSY_HIGH 24 (55.2%), 0 above 128
+
+## 9 Run with the Next Event Presented While a Frame Is Pending
+
+`make readout-rate` ran the same case on the RTL of commit 4920ad9, in
+which the next event is presented while the frame before is pending and
+the Ethernet unit takes it as that frame ends. All 36 checks passed in
+603 s of simulation. The kept count of commit 223d4c8 acts only on a
+discard, and the case has none.
+
+| Figure                              | f300262                    | 4920ad9                    |
+|-------------------------------------|----------------------------|----------------------------|
+| Event packets, whole and in order   | 504 of 504                 | 504 of 504                 |
+| BUSY                                | Never asserted             | Never asserted             |
+| Events dropped                      | 0                          | 0                          |
+| Highest level (QUEUE_LEVEL 23:16)   | 24                         | 24                         |
+| Closest packets                     | 4.200 us                   | 4.128 us                   |
+| Average packet rate                 | 106.5 kHz over 4.733 ms    | 106.6 kHz over 4.730 ms    |
+
+The queue estimate at the new spacing gives the following line.
+
+    tb/top/readout_queue.py tests/cases/top/rate/readout_rate.cfg --seeds 1 1000 --spacing 4.128
+    1000 draws at 4.128 us per packet: highest level median 25, 90% 33, largest 60, 530 above BUSY_HIGH 24 (53.0%), 0 above 128
