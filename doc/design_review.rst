@@ -357,8 +357,8 @@ set out as in section 1.
        4,096, did not pass 0 in the concentrators' BCR crossing for any
        orbit shorter than 4,096, so no BCR_OFFSET other than 0 worked.
      - Serious
-     - The counter wraps after the orbit length measured between the last
-       two BCRs (Specification, section 9.4).
+     - With BCR_OFFSET above 0 the counter wraps after the orbit length
+       measured between the last two BCRs (Specification, section 9.4).
      - tb/top cases bcr_offset_100 and bcr_offset_300.
    * - F22
      - Events waiting while the PHY link was not up, after configuration
