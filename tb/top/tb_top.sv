@@ -933,6 +933,7 @@ module tb_top #(
     longint     count_late_ps      = 0;
     logic [2:0] count_source       = 3'd0;
     logic [2:0] port_source        = 3'd0;
+    logic       marker_forced      = 1'b0;
     logic       marker_source;
     logic       marker_late        = 1'b0;
     logic [2:0] count_late         = 3'd0;
@@ -1022,7 +1023,6 @@ module tb_top #(
     // with the last marker. Markers leave 50 ns apart and a late marker is
     // detected within 16 ns of its launch, so the last marker sent is the one
     // detected. finish_run writes the result.
-    logic       marker_forced   = 1'b0;
     logic [2:0] marker_sent     = 3'd0;
     int         detect_checked  = 0;
     int         detect_differ   = 0;
