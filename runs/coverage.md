@@ -65,8 +65,9 @@ The files below 90% are given in the following table.
 `make coverage` was run on the RTL of commit ed54a85, with the receive
 buffer's orbit count, the counter that wraps only at 4,096 with
 BCR_OFFSET 0 and the readout that presents the next event while a frame
-is pending, over the CI set of 55 passing cases and the two listed misses
-of README known issue 27, beside four place-and-route processes.
+is pending, over the CI set (every case passed but the two listed misses
+of README known issue 27; the script counts 54 runs with coverage data),
+beside four place-and-route processes.
 
     coverage: total 5276 of 5458 lines, 96.7% (limit 90%, 54 runs)
 
