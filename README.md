@@ -63,7 +63,7 @@ Build products go to `build/`, keyed on the content of their inputs
 
 The table gives each target of the requirements, its state and where its
 figure comes from. Figures name their run record and the commit it was run
-at. The simulation rows hold for the RTL of commit f300262, on which the
+at. The simulation rows hold for the RTL of commit b8a26c0, on which the
 CI test set passed; other figures name their own commit.
 
 | Target | State | Figure and source |
@@ -79,15 +79,15 @@ CI test set passed; other figures name their own commit.
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
-| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 80,868 (96.7%) packed at commit f300262 (runs/pnr-08-mends.md), 716 more than fdcbb09 because the receive buffers have eight entries; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
-| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again; the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of f300262 routed on seeds 1 to 4 (runs/pnr-09-seeds.md): core_clk 98.85, 109.51, 106.27 and 104.24 MHz, rxl_sclk 125.13, 128.42, 124.58 and 120.37 MHz, rxr_sclk 133.00, 124.84, 125.94 and 120.90 MHz, eth_clk 130.19, 121.42, 121.76 and 124.53 MHz, tx_sclk and rgmii_rxc met; OpenSTA (flow/sta.sh of commit 1acb41d) gives hold met on every clock of every seed and no arc without an SDF value; seeds 3 and 4 routed in 19,597 and 29,695 s against about 3,700 s for seeds 1 and 2 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of f300262: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.862 to 4.536 ns against 2.38 ns), and on seeds 2 to 4 the marker (1.738 to 2.476 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, met on seed 1 at 1.177 ns); the marker count meets its 16.67 ns bound at 1.107 to 1.327 ns (runs/pnr-09-seeds.md) |
-| Bitstream packs | Met | ecppack packed seed 1 of f300262 (runs/pnr-09-seeds.md) |
-| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of f300262 with the initial values (stage synth-c4b62b80fc167dde), as before on fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
-| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, and again at f300262) |
-| Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,370 flip-flop bits without a reset lack an initial value at f300262 (stage synth of the pnr-08 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
-| Line coverage of 90% | Met | 96.8% of the RTL lines with a coverage point (5,214 of 5,388) over the 46 top-level cases (runs/coverage.md section 4, RTL of f300262) |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 81,551 (97.5%) packed at commit b8a26c0 (runs/pnr-10-mends.md), 683 more than f300262 because the receivers count the orbit; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
+| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again, and the receiver, readout and Ethernet unit again after the mends of b8a26c0 (runs/ooc-rx.md section 8, runs/ooc-readout.md section 8, runs/ooc-eth.md section 7); the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of b8a26c0 routed on seeds 1 to 4 in 61 to 73 minutes each (runs/pnr-10-mends.md): core_clk 111.59, 113.51, 114.19 and 115.09 MHz, rxl_sclk 121.97, 126.23, 128.92 and 124.78 MHz, rxr_sclk 115.26, 129.55, 134.32 and 140.69 MHz (met on seed 4), eth_clk 125.55 (met on seed 1), 118.99, 121.09 and 114.22 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of b8a26c0: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.561 to 4.415 ns against 2.38 ns), and the marker on every seed (1.530 to 2.148 ns against its TX_MARKER_TICK 2 bound of 1.19 ns); the marker count meets its 16.67 ns bound at 1.124 to 1.418 ns (runs/pnr-10-mends.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of b8a26c0 (runs/pnr-10-mends.md) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of b8a26c0 (stage synth-b4c40215ca516c3b, run at ed54a85), as before on f300262, fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, again at f300262 and at ed54a85) |
+| Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,580 flip-flop bits without a reset lack an initial value at b8a26c0 (stage synth of the pnr-10 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
+| Line coverage of 90% | Met | 96.7% of the RTL lines with a coverage point (5,276 of 5,458) over the CI set (runs/coverage.md section 5, RTL of b8a26c0, run at ed54a85) |
 | Rotation correction (later release) | Not started | |
 
 ## Known Issues
@@ -95,8 +95,8 @@ CI test set passed; other figures name their own commit.
 Each entry gives the reason. Entries come from runs, from the testbenches
 and from reading the design.
 
-1. The whole image packs into 80,868 TRELLIS_COMB (96.7%) at commit
-   f300262, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
+1. The whole image packs into 81,551 TRELLIS_COMB (97.5%) at commit
+   b8a26c0, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
    places only flip-flops of one LSR net in a logic tile, and with 76% of
    the flip-flop sites in use the 695 LSR nets of the image at 70,126
    (83.8%) made the placer's legalisation add 60% to the wire length, so
@@ -106,27 +106,29 @@ and from reading the design.
    as before, and fewer than 64 (75,136) routed more slowly than the
    session allowed; removing resets that the datapath does not need, in
    the RTL, is the way back under the ceiling. The eight-entry receive
-   buffers added 716 TRELLIS_COMB (runs/pnr-08-mends.md). The
+   buffers added 716 TRELLIS_COMB (runs/pnr-08-mends.md) and their orbit
+   count 683 more (runs/pnr-10-mends.md). The
    rotation-correction release (about 2,000 more cells) has no room in
    this image. The carry chains are rebuilt after synthesis by
    scripts/carry_chains.py, tested in simulation (runs/area-carry.md); no
    formal equivalence of the whole netlist was run.
-2. Timing closure is open. The image of f300262 routed on seeds 1 to 4
-   (runs/pnr-09-seeds.md): core_clk 98.85 to 109.51 MHz, rxl_sclk 120.37
-   to 128.42 MHz, rxr_sclk 120.90 to 133.00 MHz, eth_clk 121.42 to
-   130.19 MHz; seeds 3 and 4 took 5.4 and 8.2 hours to route, because of
-   congestion in the fitters above the multiplier row. Every worst path is
-   routing over 30 to 80
-   tiles: the static placer put the left planes' lane logic 70 to 77
-   tiles from their input cells, a fitter's write enables 50 tiles from
-   its shift memories, a plane's translator 50 tiles from its buffer,
-   and the new readout pointer step behind the transmitter's sent pulse
-   across the Ethernet area. The floorplan with every block RAM and
-   multiplier fixed (commit cc5a58d), which met rxl_sclk in a trial, a
-   registered sent pulse in the readout sender and per-plane right
-   receive reset copies are the next fixes. The crossing from the core
-   clock to the transmitter's output cells misses its bound. The transmit
-   phase margin at the marker flip-flops cannot be taken from the routed
+2. Timing closure is open. The image of b8a26c0 routed on seeds 1 to 4
+   (runs/pnr-10-mends.md): core_clk 111.59 to 115.09 MHz, rxl_sclk 121.97
+   to 128.92 MHz, rxr_sclk 115.26 to 140.69 MHz, eth_clk 114.22 to
+   125.55 MHz. The receive buffer's write side compares the frame number
+   with the expected crossing in the write tick, and that decision selects
+   the entry address and the filled-flag enables, which is the worst
+   receive path on seeds 1, 3 and 4; the compare can be made a tick
+   earlier from the lane heads. The Ethernet unit's discard pulse reaches
+   the readout sender's state in the same cycle (seed 3). The other worst
+   paths route over 30 to 80 tiles: the left planes' lane logic 70 tiles
+   from their input cells, the fitter write enables and table reads
+   across the core bus, and the protocol and fabric paths of the Ethernet
+   area. The floorplan with every block RAM and multiplier fixed (commit
+   cc5a58d), which met rxl_sclk in a trial, and per-plane right receive
+   reset copies are the next fixes. The crossing from the core clock to
+   the transmitter's output cells misses its bound. The transmit phase
+   margin at the marker flip-flops cannot be taken from the routed
    design, because nextpnr's SDF holds no edge clock delays (review
    finding F13).
 3. Hold is analysed by OpenSTA from nextpnr's SDF (runs/sta-hold.md).
@@ -264,11 +266,10 @@ and from reading the design.
     monitor has the old loss input.
 25. The changes made after the image of fdcbb09 (monitoring groups, the
     loss count crossing, registered fitter write enables, translator
-    status and Ethernet compares) are in the routed image of f300262
-    (runs/pnr-08-mends.md). eth_clk meets on seed 1 (130.19 MHz) and
-    misses on seed 2 (121.42 MHz) at the readout sender's new pointer
-    step, and the fitter write enables and the plane status still give
-    the worst core paths, because of where the placer put them. PARITY_ERRORS steps two ticks after the plane's other
+    status and Ethernet compares) are in the routed image of b8a26c0
+    (runs/pnr-10-mends.md), where the fitter write enables and table reads
+    and a plane's buffer status to its monitor still give the worst core
+    paths, because of where the placer put them. PARITY_ERRORS steps two ticks after the plane's other
     counters, so one snapshot can hold a frame's good count without its
     parity errors, and every protocol reply leaves 20 cycles after its
     request for lookup and decision.
@@ -301,7 +302,7 @@ and from reading the design.
     late with TX_MARKER_TICK 2 leaves the words on time with TX_PHASE 1
     and 2 UI late with TX_PHASE 0, so that setting must be chosen from the
     routed marker delay. The tick-2 marker bound of 1.19 ns is missed on
-    seeds 2 to 4 of the routed image (runs/pnr-09-seeds.md).
+    every seed of the routed image (runs/pnr-10-mends.md).
 28. Receive buffer: the receiver knows the orbit length only after two
     orbits of equal length, so for two orbits after an alignment or a
     change of length a training frame in crossing 1 also costs crossings 2
