@@ -77,3 +77,13 @@ flip-flop has an initial value and the receive buffer has eight entries
 
     PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 0 s, simulation 49 s
     PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 564 s, simulation 141 s
+
+## 8 Netlist with the Receive Buffer, Counter and Readout Mends
+
+`make smoke` ran on the synthesis stage synth-b4c40215ca516c3b (RTL of
+commit b8a26c0) with the testbench of commit ed54a85, whose marker
+detection flag is declared before its first use. Before that change the
+Icarus build stopped at that flag, so the four-state run gave no result.
+
+    PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 43 s
+    PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 373 s, simulation 129 s
