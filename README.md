@@ -331,3 +331,13 @@ and from reading the design.
     reaches a level of 24, and the draw of seed 1206 reached 32 and held
     BUSY for 68.9 us without a drop (runs/readout-rate.md). No draw
     approaches the 128 slots.
+31. Readout checks with known gaps. An Ethernet reset clears the
+    sender's count of packets kept through a readout reset, so a packet
+    presented before the request and cut by an Ethernet reset during it is
+    skipped with the discarded slots (read from the RTL, not simulated).
+    The readout unit testbench does not judge the dropped count of a
+    packet that took it before a readout reset while drops were still
+    crossing, and drives no Ethernet reset during a readout reset. When no
+    accept follows a readout reset, the top-level BUSY check lets BUSY
+    fall up to 20 us after the reset's reply. tb/top/run_readout_breaks.sh
+    fails on readout_relink, which writes no readout_plan.json.
