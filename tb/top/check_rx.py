@@ -22,6 +22,7 @@ JUDGED = ("BAD_FRAMES", "STALE_FRAMES", "MASKS", "REALIGNS")
 TRAINING_CHECK = "training frames outside the BCR crossing: no bad frame, no mask, no realign"
 CANDIDATE_CHECK = "a candidate in every crossing but the BCR crossings"
 ORBIT_CHECK = "orbit length changes: no bad frame, no mask, no realign"
+ORBIT_BCR_CHECK = "orbit length changes: one bad frame per changed BCR frame, no mask, no realign"
 SNAPSHOT_CHECK = "plane counters read before and after the changed frames"
 RISE_CHECK = "plane counter rises equal the case's"
 STATUS_CHECK = "every plane aligned and unmasked from the first counter snapshot on"
@@ -105,10 +106,11 @@ def bad_rise(counts, plane, low, high):
     return last - first
 
 
-def window_faults(states, low, high):
+def window_faults(states, low, high, allowed=None):
     """Planes aligned and unmasked at time low, and the bad frames, masks
     and aligned falls of those planes from low to high. Planes masked or
-    not aligned at low are left out."""
+    not aligned at low are left out. A plane named in allowed must count
+    exactly that many bad frames."""
     masked, aligned, counts = states
     mask_before, align_before = level_at(masked, low), level_at(aligned, low)
     if mask_before is None or align_before is None:
@@ -117,13 +119,15 @@ def window_faults(states, low, high):
     if not planes:
         raise RxError("no plane aligned and unmasked before it")
     wanted = sum(1 << p for p in planes)
-    rises = [(p + 1, bad_rise(counts, p + 1, low, high)) for p in planes]
+    allowed = allowed or {}
+    rises = [(p + 1, bad_rise(counts, p + 1, low, high), allowed.get(p + 1, 0)) for p in planes]
     masks = [value for time, value in masked if low <= time < high and value & wanted]
     falls = [value for time, value in aligned if low <= time < high and ~value & wanted]
     text = []
-    if any(rise for _, rise in rises):
+    if any(rise != bad for _, rise, bad in rises):
         text.append("bad frames counted on planes %s" % ", ".join(
-            "%d (+%d)" % (plane, rise) for plane, rise in rises if rise))
+            "%d (+%d%s)" % (plane, rise, ", wanted +%d" % bad if bad else "")
+            for plane, rise, bad in rises if rise != bad))
     if masks:
         text.append("masked %s" % ",".join("%02X" % value for value in masks))
     if falls:
@@ -179,28 +183,51 @@ def orbit_changes(run):
     return [bcrs[i] for i in range(1, len(lengths)) if lengths[i] != lengths[i - 1]]
 
 
+def extra_bad_count(log, plane, time):
+    """One more bad frame on the plane at time, the counts after it raised."""
+    value = 0
+    lines = []
+    for line in log:
+        fields = line.split()
+        if len(fields) == 4 and fields[0] == "bad_count" and int(fields[2]) == plane:
+            if int(fields[1]) < time:
+                value = int(fields[3])
+            else:
+                line = "bad_count %s %d %d" % (fields[1], plane, int(fields[3]) + 1)
+        lines.append(line)
+    return lines + ["bad_count %d %d %d" % (time, plane, value + 1)]
+
+
 def check_orbit_changes(case, run, checks, inject=()):
     """With BCR_OFFSET 0 a change of orbit length costs nothing: from
     before the first change to the end of the run no plane counts a bad
-    frame, is masked or loses its aligned flag."""
+    frame, is masked or loses its aligned flag. Every bcr_frame row in
+    that span is one bad frame on each of its planes."""
     changes = orbit_changes(run)
     if "orbit-bad" in inject and changes:
         time = run.slot[changes[0]] + 100 * CROSSING_PS
-        run.log.append("bad_count %d 3 999" % time)
+        run.log[:] = extra_bad_count(run.log, 3, time)
         print("  injected: bad frame counted on plane 3 at %.3f us" % (time / 1e6))
     if not changes:
         checks.add(ORBIT_CHECK, False, "no change of orbit length in the run")
         return
     low = changes[0] - BEFORE_ROWS
+    damaged = {}
+    for planes, row, _, _ in case.bcr_frames:
+        if low <= row < run.rows - 1:
+            for plane in planes:
+                damaged[plane] = damaged.get(plane, 0) + 1
+    name = ORBIT_BCR_CHECK if damaged else ORBIT_CHECK
     try:
-        note, text = window_faults(read_states(run), run.slot[low], run.slot[run.rows - 1])
+        note, text = window_faults(read_states(run), run.slot[low], run.slot[run.rows - 1], damaged)
     except (RxError, ValueError) as error:
-        checks.add(ORBIT_CHECK, False, str(error))
+        checks.add(name, False, str(error))
         return
     for line in text:
         print("  " + line)
-    checks.add(ORBIT_CHECK, not text, "orbits changing at BCR rows %s, crossings %d to %d%s" % (
-        ", ".join(map(str, changes)), low, run.rows - 1, note))
+    checks.add(name, not text, "orbits changing at BCR rows %s, crossings %d to %d%s%s" % (
+        ", ".join(map(str, changes)), low, run.rows - 1, note,
+        ", %d changed BCR frames" % sum(damaged.values()) if damaged else ""))
 
 
 # ----------------------------------------------------------------------------

@@ -31,6 +31,7 @@ WORDS = ("READOUT_STATUS", "L1A_ACCEPTS", "EVENTS_SENT", "EVENTS_DROPPED", "EVEN
 RELINK_INJECTIONS = {
     "relink-lost": "the first whole event packet removed from the capture",
     "relink-uncut": "the osc25_clk stop missing from the testbench log",
+    "relink-write-late": "the readout reset write 5 us later on the bus probe",
 }
 
 STOP_CHECK = "osc25_clk stopped while an event packet is on the wire, Ethernet domain reset"
@@ -38,6 +39,16 @@ EARLY_CHECK = "events accepted before the PHY link is up sent once it is up"
 EVENTS_CHECK = "every event sent once in full, in accept order, with its number and crossing"
 AGAIN_CHECK = "packet cut by the Ethernet reset sent again in full"
 STATUS_CHECK = "readout status and counters after the reset"
+
+# With a readout reset before the Ethernet reset
+WRITE_CHECK = "readout reset written while an event frame is on the wire and the next event presented"
+REPLY_STOP_CHECK = "osc25_clk stopped after the reply to the readout reset, Ethernet domain reset"
+KEPT_CHECK = "events presented before the readout reset sent once in full, then the new numbering"
+RESENT_CHECK = "event presented at the Ethernet reset sent in full once the link is up"
+FLUSH_CHECK = "readout counters after the readout and Ethernet resets"
+WRITE_LATE_PS = 5000000
+REPLY_STOP_SLACK_PS = 100000
+ACCEPT_CLEAR_PS = 1000000
 
 
 class RelinkError(Exception):
@@ -50,11 +61,13 @@ class RelinkError(Exception):
 
 class Plan:
     """relink lines: accept ROW [COUNT [EVERY]], stop ROW PACKET HOLD_PS,
-    final ROW."""
+    reset ROW EVENT GAP_NS, stop_reply DELAY_PS HOLD_PS, final ROW."""
 
     def __init__(self, case, rows):
         self.accepts = []
         self.stop = None
+        self.reset = None
+        self.reply_stop = None
         self.final = None
         for words in case.relink:
             key, values = words[0], [int(value) for value in words[1:]]
@@ -64,17 +77,26 @@ class Plan:
                 self.accepts += [values[0] + every * k for k in range(count)]
             elif key == "stop":
                 self.stop = {"row": values[0], "packet": values[1], "hold_ps": values[2]}
+            elif key == "reset":
+                self.reset = {"row": values[0], "event": values[1], "gap_ns": values[2]}
+            elif key == "stop_reply":
+                self.reply_stop = {"delay_ps": values[0], "hold_ps": values[1]}
             elif key == "final":
                 self.final = values[0]
             else:
                 raise RelinkError("unknown relink line %s" % key)
         self.accepts.sort()
-        if self.stop is None or self.final is None or not self.accepts:
-            raise RelinkError("a relink case needs accept, stop and final lines")
+        if self.final is None or not self.accepts or (self.stop is None) == (self.reply_stop is None) \
+                or (self.reset is None) != (self.reply_stop is None):
+            raise RelinkError("a relink case needs accept and final lines, and a stop line or reset and "
+                              "stop_reply lines")
         if len(set(self.accepts)) != len(self.accepts) or not 0 <= self.accepts[0] <= self.accepts[-1] < rows:
             raise RelinkError("accept rows repeat or lie outside the %d rows" % rows)
-        if not self.stop["row"] < self.final < rows:
+        first = self.stop or self.reset
+        if not first["row"] < self.final < rows:
             raise RelinkError("the final read must follow the stop")
+        if self.reset and self.reset["event"] < 1:
+            raise RelinkError("the readout reset needs the frame of the event before its own")
 
 
 def prepare(case, out, rows):
@@ -91,20 +113,43 @@ def prepare(case, out, rows):
     driver = ecs.Driver(table_dir)
     driver.engine.reset()
     client = driver.client("relink", CLIENT_INDEX, CLIENT_PORT)
+
+    # Readout reset a set time after the end of the frame before the
+    # chosen event's, on the reset destination ports
+    if plan.reset:
+        driver.at(rcs.row_time(case.preroll, plan.reset["row"]))
+        run = driver.session(client, 0x0E40)
+        driver.gate = {"ref": len(driver.schedule) - 1, "timeout": rcs.RESTART_TIMEOUT_PS,
+                       "gap": plan.reset["gap_ns"] * 1000,
+                       "match": "34:C352C352,43:%06X" % (plan.reset["event"] - 1)}
+        run(ecs.write(rcs.CONTROL, rcs.ENABLE | rcs.READOUT_RESET), plan={"note": "readout reset"})
+        driver.engine.reset()
+
     driver.at(rcs.row_time(case.preroll, plan.final))
     run = driver.session(client, 0x0E50)
     run(ecs.write(rcs.CONTROL, rcs.ENABLE | rcs.SNAPSHOT), ecs.read(0, 16),
         ecs.read_inc(rcs.READOUT_STATUS, len(WORDS)), plan={"note": "readout final"})
     driver.write(out, os.path.abspath(table_dir))
 
-    stop_ps = rcs.row_time(case.preroll, plan.stop["row"])
-    case.plusargs += ["+eth_schedule=eth_schedule.txt", "+osc25_stop_packet=%d" % plan.stop["packet"],
-                      "+osc25_stop_after_ps=%d" % stop_ps, "+osc25_stop_ps=%d" % plan.stop["hold_ps"]]
+    case.plusargs.append("+eth_schedule=eth_schedule.txt")
+    if plan.stop:
+        stop_ps = rcs.row_time(case.preroll, plan.stop["row"])
+        case.plusargs += ["+osc25_stop_packet=%d" % plan.stop["packet"], "+osc25_stop_after_ps=%d" % stop_ps,
+                          "+osc25_stop_ps=%d" % plan.stop["hold_ps"]]
+        summary = "osc25_clk stop in packet %d after row %d" % (plan.stop["packet"], plan.stop["row"])
+    else:
+        # The reply to the START comes first, the reset's second
+        stop_ps = rcs.row_time(case.preroll, plan.reset["row"])
+        case.plusargs += ["+osc25_stop_reply=2", "+osc25_stop_after_ps=%d" % stop_ps,
+                          "+osc25_stop_delay_ps=%d" % plan.reply_stop["delay_ps"],
+                          "+osc25_stop_ps=%d" % plan.reply_stop["hold_ps"]]
+        summary = "readout reset in the frame of event %d, osc25_clk stop %d ps after its reply" % (
+            plan.reset["event"], plan.reply_stop["delay_ps"])
     with open(os.path.join(out, "relink_plan.json"), "w") as handle:
         json.dump({"accepts": plan.accepts, "stop": plan.stop, "stop_ps": stop_ps, "final": plan.final,
+                   "reset": plan.reset, "reply_stop": plan.reply_stop,
                    "client_mac": client.mac.hex(), "preroll": case.preroll}, handle, indent=1)
-    return "%d accepts, osc25_clk stop in packet %d after row %d" % (
-        len(plan.accepts), plan.stop["packet"], plan.stop["row"])
+    return "%d accepts, %s" % (len(plan.accepts), summary)
 
 
 # ----------------------------------------------------------------------------
@@ -117,7 +162,8 @@ def tb_times(folder):
     resets = []
     with open(os.path.join(folder, "tb.log")) as handle:
         for line in handle:
-            match = re.match(r"osc25 stopped at (\d+) ps in packet (\d+) from (\d+) ps$", line.strip())
+            match = re.match(r"osc25 stopped at (\d+) ps (?:in packet|after reply) (\d+) (?:from|ending at) "
+                             r"(\d+) ps$", line.strip())
             if match:
                 stop = tuple(int(value) for value in match.groups())
             match = re.match(r"osc25 restarted at (\d+) ps$", line.strip())
@@ -153,6 +199,21 @@ def final_words(phy, plan):
     return None
 
 
+def event_captures(phy):
+    """Readout packets in time order: whole ones, and those a reset cut."""
+    whole, cut = [], []
+    for capture in sorted(phy.captures, key=lambda c: c.start):
+        parsed, frame = capture.parsed, capture.parsed.frame
+        if len(frame) < 42 or frame[12:14] != b"\x08\x00" or frame[23] != ef.PROTO_UDP \
+                or struct.unpack("!H", frame[34:36])[0] == ef.REGISTER_PORT:
+            continue
+        if parsed.kind == "udp" and not parsed.errors and len(parsed.payload) == PACKET_BYTES:
+            whole.append(capture)
+        else:
+            cut.append(capture)
+    return whole, cut
+
+
 def check_run(folder, numbers, checks, inject=()):
     try:
         with open(os.path.join(folder, "relink_plan.json")) as handle:
@@ -165,20 +226,14 @@ def check_run(folder, numbers, checks, inject=()):
     if "relink-uncut" in inject:
         stop = None
         print("  injected: osc25_clk stop removed")
+    if plan.get("reset"):
+        check_reset_run(folder, plan, phy, (stop, restart, resets), numbers, checks, inject)
+        return
     accepts = plan["accepts"]
     latency = DEFAULT_LATENCY
 
     # Readout packets: whole ones, and those the reset cut
-    whole, cut = [], []
-    for capture in sorted(phy.captures, key=lambda c: c.start):
-        parsed, frame = capture.parsed, capture.parsed.frame
-        if len(frame) < 42 or frame[12:14] != b"\x08\x00" or frame[23] != ef.PROTO_UDP \
-                or struct.unpack("!H", frame[34:36])[0] == ef.REGISTER_PORT:
-            continue
-        if parsed.kind == "udp" and not parsed.errors and len(parsed.payload) == PACKET_BYTES:
-            whole.append(capture)
-        else:
-            cut.append(capture)
+    whole, cut = event_captures(phy)
     if "relink-lost" in inject and whole:
         removed = whole.pop(0)
         print("  injected: packet at %.3f us removed" % (removed.start / 1e6))
@@ -267,3 +322,138 @@ def check_run(folder, numbers, checks, inject=()):
 def short(values):
     text = ",".join(str(value) for value in values[:10])
     return "[%s%s]" % (text, ",..." if len(values) > 10 else "")
+
+
+# ----------------------------------------------------------------------------
+# Readout reset before the Ethernet reset
+# ----------------------------------------------------------------------------
+
+def log_lines(folder):
+    """CONTROL writes on the bus probe and the changes of utx1_valid."""
+    writes, valid = [], []
+    with open(os.path.join(folder, "tb.log")) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) == 4 and fields[0] == "bus_req" and int(fields[2], 16) == rcs.CONTROL \
+                    and fields[3] == "1":
+                writes.append(int(fields[1]))
+            elif len(fields) == 4 and fields[:2] == ["state", "utx1_valid"]:
+                valid.append((int(fields[2]), int(fields[3])))
+    return writes, valid
+
+
+def level_at(changes, time):
+    level = None
+    for when, value in changes:
+        if when > time:
+            break
+        level = value
+    return level
+
+
+def check_reset_run(folder, plan, phy, times, numbers, checks, inject=()):
+    """The readout reset reaches the bus while the frame of event K is on
+    the wire and event K + 1 is presented, and osc25_clk stops a set time
+    after its reply. Events 0 to K + 1 are sent once in full, K + 1 after
+    the Ethernet reset, the other queued events are discarded, and the
+    accepts after the reset are numbered from 0."""
+    stop, restart, resets = times
+    try:
+        writes, valid = log_lines(folder)
+    except (OSError, ValueError) as error:
+        checks.add(WRITE_CHECK, False, "testbench log unreadable: %s" % error)
+        return
+    reset, event = plan["reset"], plan["reset"]["event"]
+    after = rcs.row_time(plan["preroll"], reset["row"])
+    write = next((time for time in writes if time >= after), None)
+    if "relink-write-late" in inject and write is not None:
+        write += WRITE_LATE_PS
+        print("  injected: readout reset write at %.3f us" % (write / 1e6))
+    whole, _ = event_captures(phy)
+    events = [(capture, event_of(capture.parsed.payload)) for capture in whole]
+
+    # Accepts of the old and the new numbering, none close to the write
+    accepts = plan["accepts"]
+    old = [row for row in accepts if write is None or rcs.row_time(plan["preroll"], row) < write]
+    new = accepts[len(old):]
+    close = [row for row in accepts
+             if write is not None and abs(rcs.row_time(plan["preroll"], row) - write) < ACCEPT_CLEAR_PS]
+    kept = min(event + 2, len(old))
+
+    # The write inside the frame of event K, with K + 1 presented
+    frame = next((capture for capture, header in events if header["number"] == event and capture.start >= after),
+                 None)
+    level = level_at(valid, write) if write is not None else None
+    checks.add(WRITE_CHECK, write is not None and frame is not None and frame.start <= write <= frame.end
+               and level == 1 and not close,
+               "no CONTROL write after row %d" % reset["row"] if write is None else
+               "write at %.3f us, frame of event %d %s, utx1_valid %s%s" % (
+                   write / 1e6, event, "from %.3f to %.3f us" % (frame.start / 1e6, frame.end / 1e6)
+                   if frame else "not sent", "unlogged" if level is None else level,
+                   ", accepts at rows %s within 1 us of it" % short(close) if close else ""))
+
+    # The stop a set time after the reply to the write, and the reset
+    reply = None
+    if write is not None:
+        mac = bytes.fromhex(plan["client_mac"])
+        reply = next((capture for capture in sorted(phy.captures, key=lambda c: c.start)
+                      if capture.start > write and capture.parsed.kind == "udp" and capture.parsed.frame[:6] == mac
+                      and getattr(capture.parsed, "source_port", None) == ef.REGISTER_PORT), None)
+    delay = plan["reply_stop"]["delay_ps"]
+    reset_rise = next((time for time, value in resets if value == 1 and stop and time >= stop[0]), None)
+    reset_fall = next((time for time, value in resets if value == 0 and reset_rise and time > reset_rise), None)
+    ok = stop is not None and reply is not None and restart is not None and reset_fall is not None \
+        and abs(stop[2] - reply.end) <= REPLY_STOP_SLACK_PS and abs(stop[0] - stop[2] - delay) <= 1000
+    checks.add(REPLY_STOP_CHECK, ok, "no stop logged" if stop is None else
+               "reply %s, stopped at %.3f us, %d ns after the reply ended at %.3f us, reset from %s to %s" % (
+                   "from %.3f to %.3f us" % (reply.start / 1e6, reply.end / 1e6) if reply else "not captured",
+                   stop[0] / 1e6, (stop[0] - stop[2]) // 1000, stop[2] / 1e6,
+                   "%.3f us" % (reset_rise / 1e6) if reset_rise else "never",
+                   "%.3f us" % (reset_fall / 1e6) if reset_fall else "never"))
+
+    # Event numbers in time order: 0 to K + 1 of the old numbering, then
+    # the new numbering from 0
+    wanted = [(k, old[k]) for k in range(kept)] + [(k, row) for k, row in enumerate(new)]
+    got = [header["number"] for _, header in events]
+    wrong = []
+    if got != [number for number, _ in wanted]:
+        wrong.append("event numbers %s, expected %s" % (short(got), short([number for number, _ in wanted])))
+    for (_, header), (number, row) in zip(events, wanted):
+        want = numbers[row - DEFAULT_LATENCY] if 0 <= row - DEFAULT_LATENCY < len(numbers) else None
+        if header["number"] == number and want is not None and header["crossing"] != want:
+            wrong.append("event %d carries crossing %d, expected %d" % (number, header["crossing"], want))
+        if header["ecr"] or header["crossing"] != header["records"][1] or header["flags"] & 0xF1 \
+                or header["dropped"]:
+            wrong.append("event %d header or record numbers %s" % (header["number"], header))
+    checks.add(KEPT_CHECK, not wrong, "%d whole packets, %d accepts before the reset of which %d kept, %d after%s" % (
+        len(whole), len(old), kept, len(new), " (first: %s)" % wrong[0] if wrong else ""))
+    for line in wrong[1:eth_check.MAX_PRINTED]:
+        print("  " + line)
+
+    # Event K + 1 after the reset, once the link is up. The packets of the
+    # old numbering are those before the first accept of the new one.
+    link = next((int(fields[0]) for fields in phy.mdio
+                 if reset_fall and int(fields[0]) > reset_fall and fields[1] == "read" and fields[3] == "1"
+                 and int(fields[4], 16) & 0x24 == 0x24 and int(fields[4], 16) != 0xFFFF), None)
+    first_new = rcs.row_time(plan["preroll"], new[0]) if new else None
+    last_old = next((capture for capture, header in events if header["number"] == kept - 1
+                     and (first_new is None or capture.start < first_new)), None)
+    checks.add(RESENT_CHECK, last_old is not None and link is not None and last_old.start > link,
+               "link up again at %s, event %d %s" % (
+                   "%.3f us" % (link / 1e6) if link else "never", kept - 1,
+                   "sent from %.3f us" % (last_old.start / 1e6) if last_old else "not sent"))
+
+    # Readout words after both resets
+    words = final_words(phy, plan)
+    if words is None:
+        checks.add(FLUSH_CHECK, False, "final read not answered")
+        return
+    faults = []
+    if words["READOUT_STATUS"] & 0xFF06:
+        faults.append("READOUT_STATUS %08X" % words["READOUT_STATUS"])
+    for name, want in (("L1A_ACCEPTS", len(accepts)), ("EVENTS_SENT", kept + len(new)), ("EVENTS_DROPPED", 0),
+                       ("EVENTS_FLUSHED", len(old) - kept), ("NEXT_EVENT", len(new))):
+        if words[name] != want:
+            faults.append("%s %d, expected %d" % (name, words[name], want))
+    checks.add(FLUSH_CHECK, not faults, "; ".join(faults) if faults else ", ".join(
+        "%s %d" % (name, words[name]) for name in WORDS[1:5] + ("NEXT_EVENT",)) + ", no event waiting")

@@ -94,6 +94,7 @@ def apply_orbits(case, built):
 
 def bcr_frame_word(kind, value, next_word):
     """'number N': the data frame of the crossing after, carrying N.
+    'empty N': an empty data frame carrying N.
     'flip BIT': the training frame with that bit inverted."""
     if kind == "flip":
         if not 0 <= value < frames.FRAME_BITS:
@@ -101,6 +102,8 @@ def bcr_frame_word(kind, value, next_word):
         return frames.TRAINING_FRAME ^ (1 << value)
     if not 0 <= value < 128:
         raise CaseError("frame number %d outside 0 to 127" % value)
+    if kind == "empty":
+        return value << 44
     if frames.is_training(next_word) or (next_word >> 53) & 7 == 0:
         raise CaseError("the frame after a numbered BCR frame must carry hits")
     return (next_word & ~(0x7F << 44)) | (value << 44)

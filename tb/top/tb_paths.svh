@@ -82,6 +82,8 @@
 `define RST_RXL        dut.rxl_rst[0]
 `define RST_RXR        dut.rxr_rst[0]
 `define RST_ETH        dut.eth_rst[0]
+// Datagram valid of the readout on UDP port 1
+`define STATE_UTX1     dut.utx1_valid
 // Register bus of the protocol engine, for the Ethernet and monitoring checks
 `define BUS_CLK        dut.eth_clk
 `define BUS_REQ_VALID  dut.master_req.req

@@ -841,14 +841,19 @@ module tb_top #(
     // With +osc25_stop_packet=N the oscillator stops for +osc25_stop_ps once
     // the N-th UDP frame not from port 50001 that starts after
     // +osc25_stop_after_ps has left 150 bytes, so that the Ethernet PLL
-    // unlocks while that packet is on the wire. Bytes are taken at the TXC
-    // edges as in the PHY model.
+    // unlocks while that packet is on the wire. With +osc25_stop_reply=N it
+    // stops +osc25_stop_delay_ps after the end of the N-th register reply
+    // (from port 50001) that starts after that time. Bytes are taken at the
+    // TXC edges as in the PHY model.
     localparam int OSC25_STOP_BYTE = 150;
 
     longint      osc25_stop_after  = 0;
     int          osc25_stop_packet = 0;
+    int          osc25_stop_reply  = 0;
+    longint      osc25_stop_delay  = 0;
     longint      osc25_stop_ps     = 3000000;
     int          tx_packets        = 0;
+    int          tx_replies        = 0;
     int          tx_bytes          = 0;
     logic        tx_enable_seen    = 1'b0;
     logic [3:0]  tx_low_nibble     = '0;
@@ -857,11 +862,15 @@ module tb_top #(
 
     initial begin
         void'($value$plusargs("osc25_stop_packet=%d", osc25_stop_packet));
+        void'($value$plusargs("osc25_stop_reply=%d", osc25_stop_reply));
+        void'($value$plusargs("osc25_stop_delay_ps=%d", osc25_stop_delay));
         void'($value$plusargs("osc25_stop_after_ps=%d", osc25_stop_after));
         void'($value$plusargs("osc25_stop_ps=%d", osc25_stop_ps));
     end
 
     always @(posedge rgmii_txc) begin
+        if (!rgmii_tx_ctl && tx_bytes > 0 && osc25_stop_reply > 0)
+            reply_end();
         tx_enable_seen = rgmii_tx_ctl;
         tx_low_nibble  = rgmii_txd;
         if (!rgmii_tx_ctl)
@@ -869,7 +878,7 @@ module tb_top #(
     end
 
     always @(negedge rgmii_txc)
-        if (ready && osc25_stop_packet > 0 && tx_enable_seen) begin
+        if (ready && (osc25_stop_packet > 0 || osc25_stop_reply > 0) && tx_enable_seen) begin
             if (tx_bytes == 0)
                 tx_frame_start = $time;
             if (tx_bytes < 64)
@@ -877,20 +886,45 @@ module tb_top #(
             tx_bytes++;
             // Preamble and SFD, then EtherType 0x0800, protocol 17 and the
             // UDP source port
-            if (tx_bytes == OSC25_STOP_BYTE && tx_frame_start >= osc25_stop_after
+            if (osc25_stop_packet > 0 && tx_bytes == OSC25_STOP_BYTE && tx_frame_start >= osc25_stop_after
                     && {tx_header[20], tx_header[21]} == 16'h0800 && tx_header[31] == 8'd17
                     && {tx_header[42], tx_header[43]} != 16'd50001) begin
                 tx_packets++;
                 if (tx_packets == osc25_stop_packet)
-                    stop_osc25();
+                    stop_osc25($sformatf("in packet %0d from %0d ps", tx_packets, tx_frame_start));
             end
         end
 
-    task automatic stop_osc25();
+    // Register reply ended
+    task automatic reply_end();
+        longint ended;
+        if (tx_bytes > 44 && tx_frame_start >= osc25_stop_after
+                && {tx_header[20], tx_header[21]} == 16'h0800 && tx_header[31] == 8'd17
+                && {tx_header[42], tx_header[43]} == 16'd50001) begin
+            tx_replies++;
+            if (tx_replies == osc25_stop_reply) begin
+                ended = $time;
+                fork
+                    begin
+                        #(osc25_stop_delay);
+                        stop_osc25($sformatf("after reply %0d ending at %0d ps", osc25_stop_reply, ended));
+                    end
+                join_none
+            end
+        end
+    endtask
+
+    // Changes of the readout's datagram valid, with the reply stop only
+`ifdef STATE_UTX1
+    always @(`STATE_UTX1)
+        if (ready && osc25_stop_reply > 0)
+            $fwrite(fd_log, "state utx1_valid %0d %0d\n", $time, `STATE_UTX1);
+`endif
+
+    task automatic stop_osc25(input string cause);
         fork
             begin
-                $fwrite(fd_log, "osc25 stopped at %0d ps in packet %0d from %0d ps\n", $time, tx_packets,
-                        tx_frame_start);
+                $fwrite(fd_log, "osc25 stopped at %0d ps %0s\n", $time, cause);
                 osc25_run = 1'b0;
                 #(osc25_stop_ps);
                 osc25_run = 1'b1;

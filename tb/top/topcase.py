@@ -166,8 +166,8 @@ class Case:
                 raise CaseError("orbits needs a length of 4 to 4096 and a count of 1 or more")
             self.orbits.append((length, count))
         elif key == "bcr_frame":
-            if values[2] not in ("number", "flip"):
-                raise CaseError("bcr_frame kind %s, known: number, flip" % values[2])
+            if values[2] not in ("number", "empty", "flip"):
+                raise CaseError("bcr_frame kind %s, known: number, empty, flip" % values[2])
             self.bcr_frames.append((planes_of(values[0]), int(values[1]), values[2], int(values[3])))
         elif key == "counter_rise":
             self.counter_rises.append((values[0], planes_of(values[1]), int(values[2])))
