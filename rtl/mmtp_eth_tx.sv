@@ -90,6 +90,10 @@ module mmtp_eth_tx
     // protocol engine, so no logic may sit between them and the flip-flop.
     // The readout sender keeps each event until its frame is sent, so port 1
     // also reports whether its datagram was sent or discarded.
+    //
+    // Port 1 is passed over in the cycle of its discard pulse. The readout
+    // registers the pulse and withdraws the byte it presents only in the
+    // next cycle, so that byte must not be taken.
     always_ff @(posedge clk) begin
         write_en       <= 1'b0;
         utx0_ready     <= 1'b0;
@@ -109,7 +113,7 @@ module mmtp_eth_tx
                         fill_meta  <= utx0_meta;
                         fill_state <= F_FILL;
                         utx0_ready <= 1'b1;
-                    end else if (utx1_valid) begin
+                    end else if (utx1_valid && !utx1_discarded) begin
                         fill_port  <= 1'b1;
                         fill_meta  <= utx1_meta;
                         fill_state <= F_FILL;

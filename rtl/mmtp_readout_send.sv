@@ -124,7 +124,13 @@ module mmtp_readout_send
     // withdrawn byte is already filling for this port and is owed a
     // datagram, which then starts at once. The withdrawn event, when it was
     // presented or already kept, and the one sent again are kept through a
-    // readout reset.
+    // readout reset. An Ethernet reset keeps the pending event and the one
+    // under way in the same way, so a readout reset during or after it
+    // cannot skip them.
+    //
+    // The discard pulse is registered before use, because it comes from
+    // the far side of the die. The unit passes this port over in the pulse
+    // cycle, so the withdrawn byte is still never taken.
     typedef enum logic [1:0] {IDLE, FETCH, SEND, FINISH} state_t;
 
     state_t                state         = IDLE;
@@ -143,10 +149,12 @@ module mmtp_readout_send
     logic [31:0]           count_sent    = '0;
     logic [31:0]           count_flushed = '0;
     logic                  pending       = '0;
+    logic                  discard_seen  = '0;
     logic                  withdraw;
     logic                  owed          = '0;
     logic [1:0]            kept          = '0;
     logic                  keeping       = '0;
+    logic                  presented;
     logic                  abandon;
 
     logic link_seen = 1'b0;
@@ -162,8 +170,12 @@ module mmtp_readout_send
                         && (owed || (link_seen && (kept != '0 || !flush_wait)));
     assign flush_step = state == IDLE && flush_active && !flush_reached && waiting_events
                         && !pending && kept == '0;
-    assign withdraw   = pending && utx_discarded;
+    assign withdraw   = pending && discard_seen;
+    assign presented  = state != IDLE && (utx_valid || keeping);
     assign abandon    = flush_new && !keeping;
+
+    always_ff @(posedge clk)
+        discard_seen <= utx_discarded;
 
     // Header fields from the spare bits of the three rows
     logic [23:0] head_number;
@@ -229,17 +241,18 @@ module mmtp_readout_send
     end
 
     always_ff @(posedge clk) begin
+        if (rst || withdraw)
+            kept <= kept + 2'(pending) + 2'(presented);
+
         if (rst) begin
             state      <= IDLE;
             fetch_step <= '0;
             pending    <= 1'b0;
             owed       <= 1'b0;
-            kept       <= '0;
         end else if (withdraw) begin
             state   <= IDLE;
             pending <= 1'b0;
             owed    <= utx_valid;
-            kept    <= kept + 2'd1 + 2'(state != IDLE && (utx_valid || keeping));
         end else begin
             if (utx_sent)
                 pending <= 1'b0;

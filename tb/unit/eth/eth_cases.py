@@ -96,6 +96,7 @@ class Cases:
         self.reads = []
         self.mdio = []
         self.count = dict.fromkeys(COUNTERS, 0)
+        self.port1 = {"SENT": 0, "DISCARDED": 0}
         self.used = 0
 
     def data(self, length):
@@ -128,6 +129,8 @@ class Cases:
     def send(self, port, data, dst_port=50002, src_port=LOCAL_PORT, sent=True):
         meta = "%s %s %d %d" % (HOST_MAC.hex(), HOST_IP.hex(), dst_port, src_port)
         self.commands.append("S %d %s %d %s" % (port, meta, len(data), spaced(data)))
+        if port == 1:
+            self.port1["SENT" if sent else "DISCARDED"] += 1
         if sent:
             frame = ethernet(HOST_MAC, BOARD_MAC, 0x0800,
                              ipv4(BOARD_IP, HOST_IP, 17, udp(src_port, dst_port, data), ident=0))
@@ -240,6 +243,7 @@ def build(seed):
     cases.send(0, cases.data(1))
     cases.send(1, cases.data(1472))
     cases.send(1, cases.data(1473), sent=False)
+    cases.send(1, cases.data(60))
     c.append("Q")
 
     # Buffer overflow with the consumer stopped
@@ -426,14 +430,20 @@ def check(expect, log_lines):
     polled = {(int(m[2]), int(m[3])) for m in mdio if m[1] == "R"}
     result((1, 1) in polled and (1, 10) in polled, "registers 1 and 10 not polled")
 
-    # Timing figures from the testbench
+    # Timing figures and port 1 pulses from the testbench
     figures = {line.split()[0]: int(line.split()[1]) for line in log_lines
-               if len(line.split()) == 2 and line.split()[0] in ("GAP", "MDC", "RESET")
+               if len(line.split()) == 2
+               and line.split()[0] in ("GAP", "MDC", "RESET", "SENT", "DISCARDED", "HELD")
                and line.split()[1].isdigit()}
     result(figures.get("GAP", 0) >= 12, "smallest gap between frames %s bytes" % figures.get("GAP"))
     result(figures.get("MDC", 0) >= 400000, "shortest MDC period %s ps" % figures.get("MDC"))
     result(figures.get("RESET", 0) >= expect["reset_cycles"],
            "phy_reset_n low for %s cycles" % figures.get("RESET"))
+    for name, want in expect["port1"].items():
+        result(figures.get(name) == want, "port 1 %s pulses %s, expected %d"
+               % (name.lower(), figures.get(name), want))
+    result(figures.get("HELD", 0) >= 1,
+           "port 1 discard pulses met by a waiting datagram %s" % figures.get("HELD"))
 
     print("%d passed, %d failed" % (passed, failed))
     return failed == 0
@@ -458,7 +468,8 @@ def main():
             out.write("\n".join(cases.commands) + "\n")
         with open(args.expect, "w") as out:
             json.dump({"tx": cases.tx, "udp": cases.udp, "reads": cases.reads,
-                       "mdio": cases.mdio, "reset_cycles": args.reset_cycles}, out, indent=1)
+                       "mdio": cases.mdio, "port1": cases.port1,
+                       "reset_cycles": args.reset_cycles}, out, indent=1)
         return 0
 
     with open(args.expect) as handle:

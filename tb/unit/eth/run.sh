@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run.sh  Ethernet unit lint, testbench and checker self-test
+# run.sh  Ethernet unit lint, testbench, self-test and planted fault
 # ----------------------------------------------------------------------------
 # Usage: tb/unit/eth/run.sh
 #   BUILD  build folder, default build/eth
@@ -146,6 +146,40 @@ PYTHON
     fi
 else
     fail "checker self-test: no log"
+fi
+
+# ----------------------------------------------------------------------------
+# Planted fault
+# ----------------------------------------------------------------------------
+# Port 1 taken in the cycle of its discard pulse, in a copy of the RTL that
+# must hold the line exactly once; seed 1 must then fail on that rule
+planted=$build/planted
+original="end else if (utx1_valid && !utx1_discarded) begin"
+rm -rf "$planted"
+mkdir -p "$planted/rtl"
+cp $rtl "$planted/rtl/"
+if [ "$(grep -cF -- "$original" rtl/mmtp_eth_tx.sv)" != 1 ]; then
+    fail "planted_hold: line not found once"
+else
+    sed -i "s/utx1_valid \&\& !utx1_discarded/utx1_valid/" "$planted/rtl/mmtp_eth_tx.sv"
+    if ! verilator --binary --timing -j 2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
+            -CFLAGS -O1 --Mdir "$planted/sim" --top-module tb_eth -o tb_eth \
+            $here/lint.vlt ${rtl//rtl\//$planted/rtl/} $models $here/tb_eth.sv \
+            > "$build/logs/planted_build.log" 2>&1; then
+        fail "planted_hold: build, see $build/logs/planted_build.log"
+    else
+        rm -f "$build/planted.log"
+        timeout 600 "$planted/sim/tb_eth" +stim="$build/seed1.stim" +log="$build/planted.log" \
+            +verilator+seed+1 > "$build/logs/planted.sim" 2>&1
+        python3 $here/eth_cases.py check --expect "$build/seed1.json" --log "$build/planted.log" \
+            > "$build/logs/planted.check" 2>&1
+        if grep -q "port 1 ready in the cycle after its discard pulse" "$build/logs/planted.check"; then
+            echo "PASS planted_hold failed on: port 1 ready in the cycle after its discard pulse"
+            passed=$((passed + 1))
+        else
+            fail "planted_hold not reported, see $build/logs/planted.check"
+        fi
+    fi
 fi
 
 echo "eth: $passed passed, $failed failed"

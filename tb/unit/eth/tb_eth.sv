@@ -73,6 +73,8 @@ module tb_eth;
     logic        utx_last  [2];
     udp_meta_t   utx_meta  [2];
     logic        utx_ready [2];
+    logic        utx1_sent;
+    logic        utx1_discarded;
 
     bus_req_t    bus_req;
     bus_rsp_t    bus_rsp;
@@ -113,6 +115,8 @@ module tb_eth;
         .utx1_last       (utx_last[1]),
         .utx1_meta       (utx_meta[1]),
         .utx1_ready      (utx_ready[1]),
+        .utx1_sent       (utx1_sent),
+        .utx1_discarded  (utx1_discarded),
         .bus_req         (bus_req),
         .bus_rsp         (bus_rsp),
         .snapshot_toggle (snapshot_toggle),
@@ -377,9 +381,10 @@ module tb_eth;
             utx_data[p]  = '0;
             utx_last[p]  = 1'b0;
             utx_meta[p]  = '0;
+            // A datagram waiting behind another follows its last byte at once
             forever begin
                 @(negedge eth_clk);
-                if (meta_waiting(p) != 0) begin
+                while (meta_waiting(p) != 0) begin
                     utx_meta[p] = meta_next(p);
                     do begin
                         entry = byte_next(p);
@@ -395,11 +400,30 @@ module tb_eth;
                             @(negedge eth_clk);
                         end
                     end while (!entry[8]);
-                    utx_valid[p] = 1'b0;
-                    utx_last[p]  = 1'b0;
                 end
+                utx_valid[p] = 1'b0;
+                utx_last[p]  = 1'b0;
             end
         end
+    end
+
+    // Port 1 outcome. A port 1 byte presented during a discard pulse may be
+    // withdrawn in the next cycle, so ready must stay low then.
+    int   port1_sent      = 0;
+    int   port1_discarded = 0;
+    int   port1_held      = 0;
+    logic discard_seen    = 1'b0;
+
+    always @(posedge eth_clk) begin
+        discard_seen <= utx1_discarded && !eth_rst;
+        if (utx1_sent)
+            port1_sent <= port1_sent + 1;
+        if (utx1_discarded)
+            port1_discarded <= port1_discarded + 1;
+        if (utx1_discarded && utx_valid[1])
+            port1_held <= port1_held + 1;
+        if (discard_seen && utx_ready[1])
+            $fdisplay(log_file, "! port 1 ready in the cycle after its discard pulse");
     end
 
     // ------------------------------------------------------------------------
@@ -592,6 +616,9 @@ module tb_eth;
                     $fdisplay(log_file, "MDC %0d", mdc_min);
                     $fdisplay(log_file, "RESET %0d", reset_low);
                     $fdisplay(log_file, "RXC %0d", 2 * rxc_half);
+                    $fdisplay(log_file, "SENT %0d", port1_sent);
+                    $fdisplay(log_file, "DISCARDED %0d", port1_discarded);
+                    $fdisplay(log_file, "HELD %0d", port1_held);
                     $fdisplay(log_file, "END");
                     $fclose(log_file);
                     $finish;

@@ -110,9 +110,11 @@ expect_pass flush_drops_eth77 +scenario=flush_drops +seed=16 +eth_half=3850
 expect_pass discard          +scenario=discard +seed=17
 expect_pass discard_eth77    +scenario=discard +seed=18 +eth_half=3850 +other=10
 expect_pass reset_discard    +scenario=reset_discard +seed=19
+expect_pass reset_eth        +scenario=reset_eth +seed=22
+expect_pass reset_eth_eth77  +scenario=reset_eth +seed=23 +eth_half=3850 +other=10
 expect_pass pending          +scenario=pending +seed=20 +other=10
 expect_pass pending_eth86    +scenario=pending +seed=21 +other=20 +eth_half=4300
-for name in discard discard_eth77 reset_discard pending pending_eth86; do
+for name in discard discard_eth77 reset_discard reset_eth reset_eth_eth77 pending pending_eth86; do
     reached $name
 done
 
@@ -159,14 +161,17 @@ expect_fail() {
 }
 
 # Dropped count expected one packet late, flag bit 3 expected inverted, the
-# event behind a discarded one expected first, and a port that takes bytes
-# while its frame is pending
+# event behind a discarded one expected first, a port that takes bytes
+# while its frame is pending, and a port that fills in the cycle of its
+# discard pulse
 expect_fail break_drops "byte 7: got" +scenario=held +seed=11 +break=2
 expect_fail break_flag "flag bit 3 is" +scenario=busy_rise +seed=9 +break=3
 expect_fail break_resend "datagram after a discard starts with event" \
     +scenario=discard +seed=17 +break=4
 expect_fail break_pending "no byte handed over while a frame is pending" \
     +scenario=discard +seed=17 +break=5
+expect_fail break_hold "datagram after a discard starts with event" \
+    +scenario=discard +seed=17 +break=6
 
 # ----------------------------------------------------------------------------
 # Planted faults
@@ -260,10 +265,27 @@ if plant planted_drops_back rtl/mmtp_readout_send.sv \
     expect_fail planted_drops_back "dropped count" +scenario=discard +seed=17
 fi
 
-# The event presented behind a discarded one not kept for a readout reset
+# The event presented behind a discarded or cut one not kept for a readout
+# reset
 if plant planted_kept rtl/mmtp_readout_send.sv \
-        "kept    <= kept + 2'd1 + 2'(state != IDLE && (utx_valid || keeping));" "kept    <= 2'd1;"; then
+        "assign presented  = state != IDLE && (utx_valid || keeping);" \
+        "assign presented  = 1'b0;"; then
     expect_fail planted_kept "kept by the readout reset" +scenario=discard +seed=17
+fi
+
+# Discard pulse acted on in its own cycle, so the byte presented behind the
+# discarded packet is withdrawn while the port may still take it
+if plant planted_unregistered rtl/mmtp_readout_send.sv \
+        "assign withdraw   = pending && discard_seen;" \
+        "assign withdraw   = pending && utx_discarded;"; then
+    expect_fail planted_unregistered "byte held on the port until taken" +scenario=discard +seed=17
+fi
+
+# Kept events forgotten by an Ethernet reset
+if plant planted_kept_reset rtl/mmtp_readout_send.sv \
+        "kept <= kept + 2'(pending) + 2'(presented);" \
+        "kept <= rst ? 2'd0 : kept + 2'(pending) + 2'(presented);"; then
+    expect_fail planted_kept_reset "kept by the readout reset, never sent" +scenario=reset_eth +seed=22
 fi
 binary=$build/sim/tb_readout
 

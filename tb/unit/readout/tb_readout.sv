@@ -37,7 +37,8 @@ module tb_readout;
             seed = 1;
         // Wrong expectations: 1 crossing number, 2 dropped count one packet
         // late, 3 flag bit 3 inverted, 4 the event behind a discarded one
-        // sent first, 5 bytes taken while a frame is pending
+        // sent first, 5 bytes taken while a frame is pending, 6 a port that
+        // fills in the cycle of its discard pulse
         if (!$value$plusargs("break=%d", breaking))
             breaking = 0;
         if (!$value$plusargs("eth_half=%d", eth_half))
@@ -476,6 +477,8 @@ module tb_readout;
     int        resent        = 0;
 
     // Port rules
+    bit        discard_late   = 1'b0;
+    bit        reset_last     = 1'b1;
     bit        byte_due       = 1'b0;
     logic [8:0] byte_held     = '0;
     bit        owed_fill      = 1'b0;
@@ -495,6 +498,8 @@ module tb_readout;
     int        discards_flushing = 0;
     int        discards_filled   = 0;
     int        resets_next       = 0;
+    int        resets_flushing [6] = '{0, 0, 0, 0, 0, 0};
+    int        resets_before     = 0;
     int        owed_fills        = 0;
     int        owed_down         = 0;
     int        pulse_takes       = 0;
@@ -712,9 +717,40 @@ module tb_readout;
         end
     endtask
 
+    // The event in the pending frame, or in a discard pulse not yet acted
+    // on, then the one presented behind it
+    function automatic void keep_presented(input bit held);
+        int index;
+        index = (held ? 1 : 0) + (utx_valid ? 1 : 0) - 1;
+        if (index >= 0 && expected.size() > index && expected[index].crossing > kept_last)
+            kept_last = expected[index].crossing;
+    endfunction
+
+    // The sender state met by an Ethernet reset during a readout reset
+    function automatic void count_reset();
+        int state;
+        state = int'(dut.send.state);
+        if (!dut.send.flush_wait)
+            return;
+        if (dut.send.pending && (utx_discarded || discard_late))
+            resets_flushing[0]++;
+        else if (state == 1 && dut.send.keeping)
+            resets_flushing[1]++;
+        else if (state >= 2)
+            resets_flushing[2]++;
+        else if (dut.send.pending)
+            resets_flushing[3]++;
+        else if (dut.send.kept == 2'd1)
+            resets_flushing[4]++;
+        else if (dut.send.kept == 2'd2)
+            resets_flushing[5]++;
+    endfunction
+
     always @(posedge eth_clk) begin
         utx_sent      <= 1'b0;
         utx_discarded <= 1'b0;
+        discard_late  <= utx_discarded;
+        reset_last    <= eth_rst;
 
         // Handshake rules of the port
         if (!eth_rst && packet.size() > 0)
@@ -724,39 +760,46 @@ module tb_readout;
                   "byte held on the port until taken, withdrawn or reset");
         check(!(utx_valid && utx_ready) || port == PORT_FILL,
               "no byte handed over while a frame is pending");
-        byte_due  = !eth_rst && !utx_discarded && utx_valid && !utx_ready;
+        byte_due  = !eth_rst && !discard_late && utx_valid && !utx_ready;
         byte_held = {utx_last, utx_data};
 
-        // The sender withdraws at the end of the discard pulse. The discarded
-        // event and the one presented behind it count as presented for a
-        // readout reset until they are sent.
-        if (utx_discarded && !eth_rst) begin
+        // The sender registers the discard pulse and withdraws a cycle after
+        // it. The discarded event and the one presented behind it count as
+        // presented for a readout reset until they are sent.
+        if (discard_late && !eth_rst) begin
             if (utx_valid)
                 discards_next++;
             else if (int'(dut.send.state) == 1)
                 discards_fetching++;
             if (dut.send.flush_wait)
                 discards_flushing++;
-            if (expected.size() > (utx_valid ? 1 : 0)
-                    && expected[utx_valid ? 1 : 0].crossing > kept_last)
-                kept_last = expected[utx_valid ? 1 : 0].crossing;
+            keep_presented(1'b1);
         end
 
+        // A reset keeps the events presented, as a discard does
         if (eth_rst) begin
+            bit held;
+            held = pending || utx_discarded || discard_late;
             if (packet.size() > 0 || pending)
                 cut_packets++;
             if (pending && utx_valid)
                 resets_next++;
+            if (!reset_last)
+                count_reset();
             if (pending)
                 requeue_packet();
+            keep_presented(held);
             packet.delete();
             port      = PORT_FREE;
             owed_fill = 1'b0;
             utx_ready <= 1'b0;
         end else begin
             case (port)
+                // The unit passes the port over in the cycle of a discard
+                // pulse, and the byte it then finds is the withdrawn one
                 PORT_FREE:
-                    choose_client(utx_discarded);
+                    if (!utx_discarded || breaking == 6)
+                        choose_client(utx_discarded || discard_late);
 
                 PORT_FILL: begin
                     if (owed_fill && utx_valid) begin
@@ -903,9 +946,10 @@ module tb_readout;
     endtask
 
     // The request meets the packet whose first byte is out, if any, and the
-    // events kept by a discard. Those are completed and every other queued
-    // event is discarded. In the cycle of a discard pulse the discarded
-    // event is kept with the one presented behind it.
+    // events kept by a discard or an Ethernet reset. Those are completed and
+    // every other queued event is discarded. From a discard pulse until the
+    // sender acts on it, the discarded event is kept with the one presented
+    // behind it.
     task automatic readout_reset();
         int keep;
         int presented;
@@ -914,7 +958,7 @@ module tb_readout;
         #1;
         keep      = kept_last;
         presented = -1;
-        if (utx_discarded)
+        if (utx_discarded || discard_late)
             presented = utx_valid ? 1 : 0;
         else if (utx_valid || packet.size() > 0)
             presented = 0;
@@ -1001,6 +1045,54 @@ module tb_readout;
         repeat (cycles) @(posedge eth_clk);
         #1;
         link_up <= 1'b1;
+    endtask
+
+    // A pending frame with nothing queued behind it
+    task automatic wait_alone(output bit found);
+        found = 1'b0;
+        for (int i = 0; i < 400000 && !found; i++) begin
+            @(posedge eth_clk);
+            #1;
+            found = pending && port == PORT_FULL && pending_wait > 8 && !utx_valid
+                    && expected.size() == 0 && int'(dut.send.state) == 0;
+        end
+        check(found, "pending frame with no event behind it");
+    endtask
+
+    // Waits up to the given number of cycles for a condition on the sender,
+    // checked just after each edge
+    task automatic wait_sender(input int kind, input int limit, input int crossing,
+                               output bit found);
+        int steady;
+        found  = 1'b0;
+        steady = 0;
+        for (int i = 0; i < limit && !found; i++) begin
+            @(posedge eth_clk);
+            #1;
+            case (kind)
+                // Discard pulse seen
+                0: found = utx_discarded;
+                // Kept event being fetched
+                1: found = int'(dut.send.state) == 1 && dut.send.keeping;
+                // Next event presented with no frame pending
+                2: found = !pending && utx_valid && packet.size() > 20;
+                // Event of the given crossing taken whole and pending
+                3: found = pending && pending_wait > 8 && pending_event.crossing == crossing;
+                // Kept events waiting for the link
+                default: begin
+                    steady = int'(dut.send.state) == 0 && !dut.send.pending && dut.send.kept != '0
+                             && !dut.send.owed && !utx_valid ? steady + 1 : 0;
+                    found = steady == 50;
+                end
+            endcase
+        end
+        check(found, $sformatf("sender condition %0d reached", kind));
+    endtask
+
+    task automatic eth_reset();
+        eth_rst <= 1'b1;
+        repeat (20) @(posedge eth_clk);
+        eth_rst <= 1'b0;
     endtask
 
     function automatic void require(input int count, input string name);
@@ -1479,6 +1571,76 @@ module tb_readout;
                 check_registers();
             end
 
+            // Rounds of an Ethernet reset during a readout reset. The request
+            // meets a pending frame, mostly with the next event presented,
+            // and the reset then meets one sender state per kind: both events
+            // still there, the next one pending, the next one under way, a
+            // discard pulse not yet acted on, a kept event being fetched, and
+            // one or two kept events waiting for the link. In the last kind
+            // the Ethernet reset comes first and the request arrives while
+            // the link is down.
+            "reset_eth": begin
+                bit found;
+                plan_base(40000);
+                frame_least = 20;
+                frame_most  = 60;
+                wait_crossing(600);
+                for (int round = 0; round < 14; round++) begin
+                    int kind;
+                    bit alone;
+                    int behind;
+                    kind  = round % 7;
+                    alone = kind == 5 && round >= 7;
+                    burst(next_ttc + 10, alone ? 1 : 6);
+                    if (alone)
+                        wait_alone(found);
+                    else
+                        wait_pending(1'b1, found);
+                    behind = expected.size() > 0 ? expected[0].crossing : -1;
+                    if (kind == 6) begin
+                        link_up <= 1'b0;
+                        eth_reset();
+                        repeat ($urandom_range(600, 100)) @(posedge eth_clk);
+                        #1;
+                        if (dut.send.kept != '0)
+                            resets_before++;
+                        readout_reset();
+                        repeat ($urandom_range(600, 100)) @(posedge eth_clk);
+                        #1;
+                        link_up <= 1'b1;
+                    end else begin
+                        readout_reset();
+                        case (kind)
+                            0: repeat ($urandom_range(4)) @(posedge eth_clk);
+                            1: wait_sender(3, 4000, behind, found);
+                            2: wait_sender(2, 4000, 0, found);
+                            default: begin
+                                link_up <= 1'b0;
+                                wait_sender(kind == 3 ? 0 : kind == 4 ? 1 : 4, 4000, 0, found);
+                                if (kind == 3)
+                                    repeat (round / 7) @(posedge eth_clk);
+                            end
+                        endcase
+                        #1;
+                        eth_reset();
+                        if (!link_up) begin
+                            repeat ($urandom_range(2000, 200)) @(posedge eth_clk);
+                            #1;
+                            link_up <= 1'b1;
+                        end
+                    end
+                    drain(60);
+                end
+                require(resets_flushing[0], "an Ethernet reset before a discard is acted on");
+                require(resets_flushing[1], "an Ethernet reset with a kept event being fetched");
+                require(resets_flushing[2], "an Ethernet reset with an event presented");
+                require(resets_flushing[3], "an Ethernet reset with a frame pending");
+                require(resets_flushing[4], "an Ethernet reset with one kept event waiting");
+                require(resets_flushing[5], "an Ethernet reset with two kept events waiting");
+                require(resets_before, "a readout reset after an Ethernet reset, link down");
+                check_registers();
+            end
+
             // Random accepts, the unit shared with port 0, frames that wait
             // as long as a frame takes to send, and link outages of random
             // length at random times. One outage in ten is replaced by a
@@ -1521,6 +1683,10 @@ module tb_readout;
                  discards_flushing, "at the last byte", discards_filled);
         $display("Ethernet resets, next presented %0d; withdrawn bytes filled %0d, %s %0d; %s %0d",
                  resets_next, owed_fills, "link down", owed_down, "sent pulse takes", pulse_takes);
+        $display("Ethernet resets in a readout reset: %s %0d, %s %0d, %s %0d, %s %0d, %s %0d %0d; %s %0d",
+                 "discard pulse", resets_flushing[0], "kept fetched", resets_flushing[1],
+                 "presented", resets_flushing[2], "pending", resets_flushing[3],
+                 "kept 1 and 2", resets_flushing[4], resets_flushing[5], "before one", resets_before);
         $display("tb_readout: %0d passed, %0d failed", passed, failed);
         $finish;
     end
