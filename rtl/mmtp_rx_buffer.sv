@@ -85,142 +85,280 @@ module mmtp_rx_buffer
     // other crossing uses the entry of its two low number bits. No entry is
     // then used again within four crossings, whatever the orbit length.
     //
-    // A frame is written at the crossing that the sequence expects, not at
-    // its own number, so a frame carrying a wrong number cannot overwrite
-    // another crossing's frame. Two frames in a row that agree with each
-    // other and not with the sequence set it for the frames after them.
+    // The first store of a frame goes to the entry of the crossing that the
+    // sequence expects, the one after that of the frame before, and not to
+    // the entry of the number it carries, so a frame with a wrong number
+    // cannot overwrite another crossing's frame. Only the low 7 bits of the
+    // sequence are kept, and it reaches the entries of crossings 0 to 3 only
+    // through a located BCR.
     //
-    // The sequence counts the crossings since the last BCR frame. Once two
-    // orbits in a row have had the same length, the frame of the crossing
-    // that ends the next one is taken as its BCR frame, training frame or
-    // not, unless it is a data frame that carries the next number, which is
-    // a longer orbit.
+    // The write side cannot always tell the BCR frame at once, so a frame
+    // that may start an orbit opens a guess: a training frame, a frame out
+    // of step with the sequence, a malformed frame, or a frame numbered 0 to
+    // 3. Each frame of a guess gets a second store a tick later, at the
+    // entry of the crossing that the guess gives it, until a frame number
+    // fits only the guess (the BCR is located there) or only the sequence.
+    // Where both give the same numbers, as in an orbit of a multiple of 128
+    // crossings, both stores go on up to crossing 3, and the guess is then
+    // taken as located. A training frame while such a tie runs, or right
+    // after another training frame, leaves only a mark, and the frame after
+    // it tells by its number whether that training frame was the BCR.
     //
-    // Any other training frame after a data frame is either the BCR frame
-    // or stands in for the data frame of its own crossing. Such a frame and
-    // the data frames after it, up to crossing 3, are therefore written
-    // twice, at the entry that the BCR would give them and a tick later at
-    // the entry that the sequence gives them, until a frame number tells the
-    // two apart. The BCR entries are written first, because the BCR comes in
-    // every orbit. While both give the same numbers, a further training
-    // frame is written at both entries as well. A guess that is still tied
-    // after crossing 3 is taken as the BCR while the orbit length is not
-    // known, and as a stand-in once it is.
-    logic [11:0] position      = '0;
-    logic [11:0] orbit_length  = '0;
-    logic        located       = '0;
-    logic        orbit_known   = '0;
-    logic        early         = '0;
-    logic        due           = '0;
-    logic        guess         = '0;
-    logic [1:0]  guess_number  = '0;
-    logic        tied          = '0;
-    logic [6:0]  follow_number = '0;
-    logic        last_missed   = '0;
-    logic        last_train    = '0;
-    logic        to_mark;
-    logic        is_bcr;
-    logic        seen          = '0;
-    logic        seen_train    = '0;
-    logic        seen_bcr      = '0;
-    logic [6:0]  seen_number   = '0;
-    logic        in_step       = '0;
-    logic        in_guess      = '0;
-    logic        follows       = '0;
-    logic        adopt;
-    logic        bcr_taken;
-    logic        tie_taken;
-    logic        tie_train;
-    logic        identified;
-    logic [11:0] guess_start   = '0;
-    logic        at_length     = '0;
-    logic        start_length  = '0;
-    logic [6:0]  slip;
-    logic [7:0]  slip_step     = '0;
-    logic [11:0] step;
+    // A guess that takes the frame for the BCR frame clears the entries of
+    // crossings 1 to 3, so that a frame stored there by a guess a crossing
+    // or two before cannot stand in for a missing or marked crossing.
+    //
+    // A guess opened by a data frame waits until a BCR has been located once
+    // after the reset. None opens in crossings 0 to 3 after a located BCR,
+    // and a second store from a frame's own number is never made within two
+    // crossings of the frame of that crossing, so a bad frame there cannot
+    // overwrite a frame that is still to be read.
+    //
+    // After a run of training frames, the first store of the next frame
+    // waits for a BCR located once after the reset, because a receiver that
+    // aligned on continuous training has a sequence unrelated to the
+    // crossings, and that store could overwrite the entry of a crossing
+    // still to be read.
+    //
+    // Each decision is taken in the frame's own tick from its number and
+    // registered, and the sequence moves in the tick after. The first store
+    // then takes its entry from registers only.
+    logic [6:0] position      = '0;
+    logic       near          = '0;
+    logic       early         = '0;
+    logic       located       = '0;
+    logic       guess         = '0;
+    logic [1:0] guess_number  = '0;
+    logic       tied          = '0;
+    logic       guess_train   = '0;
+    logic       guess_weak    = '0;
+    logic       guess_content = '0;
+    logic       after_train   = '0;
+    logic       last_train    = '0;
+    logic       last_missed   = '0;
+    logic [6:0] follow_number = '0;
 
-    assign to_mark   = rx_train && last_train;
-    assign is_bcr    = due && (rx_train || rx_frame[50:44] != position[6:0]);
-    assign adopt     = !in_step && last_missed && follows;
-    assign bcr_taken = guess && in_guess && !in_step;
-    assign tie_taken = guess && in_guess && in_step && !orbit_known && guess_number == 2'd3;
-    assign tie_train = seen_train && tied;
-    assign slip      = rx_frame[50:44] - position[6:0];
+    logic [6:0] number;
+    logic       malformed_in;
+    logic       in_step;
+    logic       in_guess;
+    logic       low_number;
+    logic       follows;
+    logic       content_ok;
+    logic       to_mark;
 
-    assign identified = seen_bcr || (!seen_train && (bcr_taken || tie_taken))
-                        || (tie_train && !orbit_known && guess_number == 2'd3);
-    assign step       = adopt ? {{4{slip_step[7]}}, slip_step} : 12'd1;
+    assign number       = rx_frame[50:44];
+    assign malformed_in = rx_frame[55] && rx_frame[54:53] != 2'b00;
+    assign in_step      = !rx_train && number == position;
+    assign in_guess     = !rx_train && guess && number == {5'd0, guess_number};
+    assign low_number   = !malformed_in && number[6:2] == '0;
+    assign follows      = !rx_train && number == follow_number;
+    assign content_ok   = !near || {1'b0, number[1:0]} + 3'd3 <= position[2:0];
+    assign to_mark      = rx_train && (last_train || (guess && tied && guess_train));
 
-    // The sequence moves in the tick after the frame, and early and due a
-    // tick later, still before the next frame
+    // Decision in the frame tick
+    typedef enum logic [3:0] {
+        KEEP, MARK, TRAIN_OPEN, CONFIRM, CONFIRM_AFTER, TIE, REFUTE, CLOSE,
+        NEITHER, OPEN_NUMBER, OPEN_ZERO
+    } action_t;
+
+    action_t    action;
+    logic       reopen;
+    logic       adopt;
+    logic       second_write;
+    logic [1:0] second_low;
+
+    always_comb begin
+        action       = KEEP;
+        reopen       = !guess;
+        second_write = 1'b0;
+        second_low   = guess_number;
+
+        if (to_mark) begin
+            action = MARK;
+        end else if (rx_train) begin
+            if (!early) begin
+                action       = TRAIN_OPEN;
+                second_write = 1'b1;
+                second_low   = 2'd0;
+            end
+        end else if (after_train && number == 7'd1) begin
+            action       = CONFIRM_AFTER;
+            second_write = 1'b1;
+            second_low   = 2'd1;
+        end else begin
+            if (guess) begin
+                if (in_guess && !in_step) begin
+                    action       = CONFIRM;
+                    second_write = 1'b1;
+                end else if (in_guess) begin
+                    action       = TIE;
+                    second_write = 1'b1;
+                end else if (in_step && located) begin
+                    action       = REFUTE;
+                    reopen       = !guess_train;
+                    second_write = guess_train;
+                end else if (guess_weak || (guess_content && low_number && number[1:0] < guess_number)) begin
+                    action = CLOSE;
+                    reopen = 1'b1;
+                end else begin
+                    action       = NEITHER;
+                    second_write = 1'b1;
+                end
+            end
+
+            if (reopen) begin
+                if (low_number && located && content_ok) begin
+                    action       = OPEN_NUMBER;
+                    second_write = 1'b1;
+                    second_low   = number[1:0];
+                end else if ((malformed_in || !in_step) && located && (!near || position[2])) begin
+                    action       = OPEN_ZERO;
+                    second_write = 1'b1;
+                    second_low   = 2'd0;
+                end
+            end
+        end
+    end
+
+    assign adopt = !rx_train && !in_step && last_missed && follows;
+
+    // Frame tick registers
+    logic       seen        = '0;
+    action_t    seen_action = KEEP;
+    logic       seen_adopt  = '0;
+    logic       seen_step   = '0;
+    logic       seen_train  = '0;
+    logic [6:0] seen_number = '0;
+    logic       seen_clear  = '0;
+
     always_ff @(posedge sclk) begin
-        seen        <= rx_valid && !rx_rst;
+        seen        <= rx_valid && wr_enable && !rx_rst;
+        seen_action <= action;
+        seen_adopt  <= adopt;
+        seen_step   <= in_step;
         seen_train  <= rx_train;
-        seen_bcr    <= is_bcr;
-        seen_number <= rx_frame[50:44];
-        in_step     <= rx_frame[50:44] == position[6:0];
-        in_guess    <= rx_frame[50:44] == {5'd0, guess_number};
-        follows     <= rx_frame[50:44] == follow_number;
-        slip_step   <= {slip[6], slip} + 8'd1;
+        seen_number <= number;
+        seen_clear  <= rx_valid && wr_enable && !rx_rst && !near && action inside {TRAIN_OPEN, OPEN_ZERO};
+    end
+
+    // Sequence update in the tick after
+    logic [6:0] next_position;
+    logic       set_near;
+
+    always_comb begin
+        next_position = position + 7'd1;
+        set_near      = 1'b0;
+        case (seen_action)
+            CONFIRM: begin
+                next_position = {5'd0, guess_number} + 7'd1;
+                set_near      = 1'b1;
+            end
+            CONFIRM_AFTER: begin
+                next_position = 7'd2;
+                set_near      = 1'b1;
+            end
+            TIE: begin
+                if (guess_number == 2'd3) begin
+                    next_position = 7'd4;
+                    set_near      = 1'b1;
+                end
+            end
+            MARK: begin
+                if (guess && tied && guess_number == 2'd3) begin
+                    next_position = 7'd4;
+                    set_near      = 1'b1;
+                end
+            end
+            default: begin
+                if (seen_adopt)
+                    next_position = seen_number + 7'd1;
+            end
+        endcase
     end
 
     always_ff @(posedge sclk) begin
         if (rx_rst) begin
             position      <= '0;
-            orbit_length  <= '0;
+            near          <= 1'b0;
             located       <= 1'b0;
-            orbit_known   <= 1'b0;
             guess         <= 1'b0;
             guess_number  <= '0;
             tied          <= 1'b0;
-            follow_number <= '0;
-            last_missed   <= 1'b0;
+            guess_train   <= 1'b0;
+            guess_weak    <= 1'b0;
+            guess_content <= 1'b0;
+            after_train   <= 1'b0;
             last_train    <= 1'b0;
+            last_missed   <= 1'b0;
+            follow_number <= '0;
         end else if (seen) begin
-            last_train <= seen_train;
-            if (identified) begin
-                position     <= seen_bcr ? 12'd1 : {10'd0, guess_number} + 12'd1;
-                orbit_length <= seen_bcr ? position : guess_start;
-                orbit_known  <= located && (seen_bcr ? at_length : start_length);
-                located      <= 1'b1;
-                guess        <= 1'b0;
-                tied         <= 1'b0;
-                last_missed  <= 1'b0;
-            end else if (tie_train) begin
-                position     <= position + 12'd1;
-                guess        <= guess_number != 2'd3;
-                guess_number <= guess_number + 2'd1;
-                tied         <= guess_number != 2'd3;
-                last_missed  <= 1'b0;
-            end else if (seen_train) begin
-                position     <= position + 12'd1;
-                guess_start  <= position;
-                guess        <= !early;
-                guess_number <= 2'd1;
-                tied         <= 1'b0;
-                last_missed  <= 1'b0;
-            end else begin
-                position     <= position + step;
-                guess        <= guess && (in_guess || !in_step) && guess_number != 2'd3;
-                guess_number <= guess_number + 2'd1;
-                tied         <= guess && in_guess && in_step && guess_number != 2'd3;
-                last_missed  <= !in_step && !adopt;
-            end
-            if (!seen_train)
+            position    <= next_position;
+            near        <= (near || set_near) && next_position < 7'd6;
+            last_train  <= seen_train;
+            after_train <= seen_action == MARK;
+            if (set_near)
+                located <= 1'b1;
+            if (!seen_train) begin
                 follow_number <= seen_number + 7'd1;
+                last_missed   <= !seen_step && !seen_adopt;
+            end else if (seen_action != MARK) begin
+                last_missed   <= 1'b0;
+            end
+
+            case (seen_action)
+                MARK, NEITHER: begin
+                    guess_number <= guess_number + 2'd1;
+                    if (guess_number == 2'd3)
+                        guess <= 1'b0;
+                end
+                TRAIN_OPEN: begin
+                    guess         <= 1'b1;
+                    guess_number  <= 2'd1;
+                    tied          <= 1'b0;
+                    guess_train   <= 1'b1;
+                    guess_weak    <= 1'b0;
+                    guess_content <= 1'b0;
+                end
+                CONFIRM, CONFIRM_AFTER: begin
+                    guess <= 1'b0;
+                end
+                TIE: begin
+                    guess_number <= guess_number + 2'd1;
+                    tied         <= 1'b1;
+                    if (guess_number == 2'd3)
+                        guess <= 1'b0;
+                end
+                REFUTE, CLOSE: begin
+                    guess <= 1'b0;
+                end
+                OPEN_NUMBER: begin
+                    guess         <= seen_number[1:0] != 2'd3;
+                    guess_number  <= seen_number[1:0] + 2'd1;
+                    tied          <= 1'b0;
+                    guess_train   <= 1'b0;
+                    guess_weak    <= seen_step;
+                    guess_content <= !seen_step;
+                end
+                OPEN_ZERO: begin
+                    guess         <= 1'b1;
+                    guess_number  <= 2'd1;
+                    tied          <= 1'b0;
+                    guess_train   <= 1'b0;
+                    guess_weak    <= 1'b0;
+                    guess_content <= 1'b0;
+                end
+                default: ;
+            endcase
         end
     end
 
+    // Entry choice of the next frame, a tick after the sequence moves
     always_ff @(posedge sclk) begin
-        if (rx_rst) begin
-            early        <= 1'b0;
-            due          <= 1'b0;
-        end else begin
-            early        <= located && position[11:2] == '0;
-            due          <= orbit_known && position == orbit_length && !guess;
-            at_length    <= position == orbit_length;
-            start_length <= guess_start == orbit_length;
-        end
+        if (rx_rst)
+            early <= 1'b0;
+        else
+            early <= near && position[6:2] == '0;
     end
 
     // ------------------------------------------------------------------------
@@ -243,10 +381,9 @@ module mmtp_rx_buffer
     logic [3:0]         idle_tick    = '0;
     logic [3:0]         written [8];
     logic [7:0]         write_entry;
+    logic               frame_write;
     logic               wr_entry;
     logic               wr_mark;
-    logic               both;
-    logic [2:0]         sequence_addr;
     logic [2:0]         frame_addr;
     logic               second       = '0;
     logic [2:0]         second_addr  = '0;
@@ -267,12 +404,10 @@ module mmtp_rx_buffer
         for (int i = 0; i < 2; i++) mark_written[i] = '0;
     end
 
-    assign wr_entry      = rx_valid && wr_enable && !to_mark;
+    assign frame_write   = rx_valid && wr_enable && !to_mark;
+    assign wr_entry      = frame_write && (located || !after_train);
     assign wr_mark       = rx_valid && wr_enable && to_mark;
-    assign both          = !is_bcr && (rx_train ? !early : guess);
-    assign sequence_addr = {early, position[1:0]};
-    assign frame_addr    = is_bcr ? 3'b100 : !both ? sequence_addr
-                         : {1'b1, rx_train && !tied ? 2'd0 : guess_number};
+    assign frame_addr    = {early, position[1:0]};
 
     always_comb
         for (int a = 0; a < 8; a++)
@@ -286,8 +421,8 @@ module mmtp_rx_buffer
     end
 
     always_ff @(posedge sclk) begin
-        second       <= wr_entry && both && !rx_rst;
-        second_addr  <= sequence_addr;
+        second       <= frame_write && second_write && !rx_rst;
+        second_addr  <= {1'b1, second_low};
         second_train <= rx_train;
         if (rx_valid)
             second_frame <= rx_frame;
@@ -302,7 +437,7 @@ module mmtp_rx_buffer
             for (int a = 0; a < 8; a++) begin
                 if (write_entry[a])
                     filled[a] <= 1'b1;
-                else if (written[a] == idle_tick)
+                else if (written[a] == idle_tick || (seen_clear && a >= 5))
                     filled[a] <= 1'b0;
             end
         end

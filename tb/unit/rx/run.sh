@@ -80,6 +80,7 @@ compile() {
 }
 
 compile tb_plane_rx tb_plane_rx $models $receiver tb/unit/rx/tb_plane_rx.sv
+compile tb_rx_buffer tb_rx_buffer rtl/mmtp_rx_buffer.sv tb/unit/rx/tb_rx_buffer.sv
 for plane in 1 8; do
     compile "tb_hit_translator_p$plane" tb_hit_translator -GPLANE=$plane \
         -GTABLE_FILE="\"$tables/trans_p$plane.hex\"" \
@@ -154,6 +155,31 @@ run plane_full_skew6    tb_plane_rx +scenario=full +skew3=10714 +arrival=5000
 # flags were taken before the reset
 for after in $(seq 1500 1500 24000); do
     run "plane_full_reset$after" tb_plane_rx +scenario=full +reset_after=$after
+done
+
+# Receive buffer at its ports. The latest lane arrives on the window edges
+# and in its middle, stored 57.1 ns after it at the early edge and up to
+# 67.5 ns after it at the late edge, with sclk on both divider phases and a
+# seed of its own for every point.
+seed=0
+for point in early:-4000:57100:3150 middle:12500:58700:1000 late:29000:60350:3586; do
+    IFS=: read -r where arrival store offset <<< "$point"
+    for phase in 0 1; do
+        seed=$((seed + 1))
+        timing="+arrival=$arrival +store=$store +sclk_offset=$offset +sclk_phase=$phase +seed=$seed"
+        for scenario in changes lengths long short restart double; do
+            run "buffer_${scenario}_${where}_p$phase" tb_rx_buffer +scenario=$scenario $timing
+        done
+        for orbit in 3564 4096 128 7; do
+            run "buffer_steady${orbit}_${where}_p$phase" tb_rx_buffer +scenario=steady +orbit=$orbit $timing
+        done
+        for orbit in 100 128; do
+            run "buffer_training${orbit}_${where}_p$phase" tb_rx_buffer +scenario=training +orbit=$orbit $timing
+        done
+    done
+done
+for orbit in 4 5 6 256 3584 4095; do
+    run "buffer_steady$orbit" tb_rx_buffer +scenario=steady +orbit=$orbit
 done
 
 run translator_p1       tb_hit_translator_p1
