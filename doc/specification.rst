@@ -462,53 +462,59 @@ of their own, and every other crossing uses the entry given by the two
 low bits of its number, so for any orbit length from 4 to 4,096 crossings
 no entry is written again before its frame has been read.
 
-The entry of a frame is chosen by the crossing that the receiver expects,
-the one after that of the frame before it, and not by the number that the
-frame carries, so a frame with a wrong number never overwrites the frame
-of another crossing. Two frames in a row whose numbers follow each other
-but not the expected ones set the expected crossing for the frames after
-them. The expected crossing only chooses the entry. Every frame is judged
-by the number it carries against the number of the crossing read
-(Interface, section 3.4). A stale frame carrying the number of the
-crossing before, or the all-zero frame of a static link, is therefore bad
-in its own crossing, and the frames of other crossings are accepted as
-they were. Note that an all-zero frame in a crossing whose number is a
-multiple of 128 other than 0 matches as an empty frame and is accepted. A
-data frame numbered 0 in the BCR crossing is bad, because that crossing
-needs the training frame, but it is not stale. A rejected frame is counted
-and treated as absent.
+The first store of a frame goes to the entry of the crossing that the
+receiver expects, the one after that of the frame before it, and not to
+the entry of the number that the frame carries, so a frame with a wrong
+number never overwrites the frame of another crossing. Two frames in a
+row whose numbers follow each other but not the expected ones set the
+expected crossing for the frames after them. The expected crossing only
+chooses the entry. Every frame is judged by the number it carries
+against the number of the crossing read (Interface, section 3.4). A
+stale frame carrying the number of the crossing before, or the all-zero
+frame of a static link, is therefore bad in its own crossing, and the
+frames of other crossings are accepted as they were. Note that an
+all-zero frame in a crossing whose number is a multiple of 128 other
+than 0 matches as an empty frame and is accepted. A data frame numbered
+0 in the BCR crossing is bad, because that crossing needs the training
+frame, but it is not stale. A rejected frame is counted and treated as
+absent.
 
-The receiver counts the crossings since the last BCR frame, and knows the
-orbit length once two orbits in a row have had the same length. It then
-takes the frame that ends the next orbit of that length as the BCR frame,
-whatever the frame carries, except a data frame carrying the expected
-number, which shows a longer orbit. A data frame or a damaged training
-frame in the BCR crossing therefore costs only that crossing. In an orbit
-of a multiple of 128 crossings a data frame numbered 0 in the BCR crossing
-carries the expected number, so it also costs crossings 1 to 3.
+The receiver keeps no orbit length. It takes a frame that may be the BCR
+frame as the start of a guess: a training frame, a data frame out of
+step with the expected crossing, a malformed frame, or a data frame
+numbered 0 to 3. A data frame numbered 1 to 3 is taken as the frame of
+that crossing. Each frame of the guess is stored a second time, one sclk
+tick (7.1 ns) after the first store, in the entry that the guess gives
+it among those of crossings 0 to 3, until a frame number fits only the
+guess, which locates the BCR, or only the expected crossing. The second
+store is still 4.7 ns before the first read for an arrival at +29.0 ns.
+In an orbit of a multiple of 128 crossings both give the same numbers,
+so both stores go on up to crossing 3 and the guess is then taken as
+located. No guess opens in crossings 0 to 3 after a located BCR, a guess
+opened by a data frame waits until a BCR has been located once after a
+receiver reset, and a guess that takes a frame for the BCR frame clears
+the entries of crossings 1 to 3.
 
-Any other training frame that follows a data frame is either the BCR
-frame of an orbit of a new length or stands in for the data frame of its
-own crossing, and the receiver cannot tell the two apart at once. It is
-stored in the entry of crossing 0 and in the entry of the expected
-crossing, and each data frame after it up to crossing 3 is stored in the
-entries that both cases give, until a frame number fits only one of them.
-A further training frame while both cases give the same numbers, as after
-a training frame in a crossing whose number is a multiple of 128, is
-stored at both entries as well. The second store of a frame comes one sclk tick (7.1 ns) after the first,
-still 4.7 ns before the first read for an arrival at +29.0 ns. A training
-frame outside the BCR crossing therefore costs only its own crossing,
-which reads as a training frame and is absent but not bad (section 11.2).
-This holds for the first frame of continuous training after a
-concentrator reset, and for a training frame right after the BCR frame.
-Until the orbit length is known, which takes two orbits after an
-alignment or a change of length, two cases cost more: a training frame in
-crossing 1 also costs crossings 2 and 3, and a BCR frame that is not a
-training frame also costs crossings 1 to 3.
+A training frame that follows another, or one that arrives while both
+cases give the same numbers, leaves only a mark (see below), and the
+number of the next data frame tells whether it was the BCR frame. A
+training frame outside the BCR crossing therefore costs only its own
+crossing, which reads as a training frame and is absent but not bad
+(section 11.2). A data frame or a damaged training frame in the BCR
+crossing costs only that crossing, which is bad. This holds in every
+orbit, after an alignment and after a change of orbit length, and in
+orbits of a multiple of 128 crossings. A BCR data frame numbered 1 to 3,
+or one carrying the number that follows the last crossing of the orbit
+before, reads as absent or as a frame of another crossing, and is bad
+without being counted stale.
 
-The training frames of continuous training that follow leave only their
-stamps, and a crossing whose own frame is absent reads as a training
-frame while such a stamp is within the 10 ticks (section 11.2). Because
+A mark holds only the stamp of its training frame, as the training
+frames of continuous training after the first do, and a crossing whose
+own frame is absent reads as a training frame while such a stamp is
+within the 10 ticks (section 11.2). The first frame after continuous
+training is stored only once a BCR has been located after the receiver
+reset, because a receiver that aligned on continuous training expects no
+particular crossing. Because
 the window is wider than a crossing, a missing frame in one of the two
 crossings after the last frame of continuous training can therefore read
 as a training frame.

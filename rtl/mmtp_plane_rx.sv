@@ -863,6 +863,7 @@ module mmtp_plane_rx
         .rx_valid     (frame_valid),
         .rx_train     (frame_train),
         .rx_frame     (frame_rx),
+        .rx_head      ({head[0][13:11], head[0][8:2]}),
         .wr_enable    (rx_aligned),
         .clk          (clk),
         .rst          (rst),

@@ -15,6 +15,7 @@ module mmtp_rx_buffer
     input  logic               rx_valid,
     input  logic               rx_train,
     input  logic [FRAME_W-1:0] rx_frame,
+    input  logic [9:0]         rx_head,
     input  logic               wr_enable,
 
     // Core side
@@ -137,6 +138,32 @@ module mmtp_rx_buffer
     logic       last_train    = '0;
     logic       last_missed   = '0;
     logic [6:0] follow_number = '0;
+    logic       mark_next     = '0;
+    logic       store_next    = '1;
+
+    // Compares on the hit count and number of the next frame, a tick ahead
+    logic [6:0] head_number;
+    logic       head_malformed;
+    logic       head_step      = '0;
+    logic       head_guess     = '0;
+    logic       head_low       = '0;
+    logic       head_bad       = '0;
+    logic       head_follows   = '0;
+    logic       head_one       = '0;
+    logic       head_content   = '0;
+
+    assign head_number    = rx_head[6:0];
+    assign head_malformed = rx_head[9] && rx_head[8:7] != 2'b00;
+
+    always_ff @(posedge sclk) begin
+        head_step    <= head_number == position;
+        head_guess   <= guess && head_number == {5'd0, guess_number};
+        head_low     <= !head_malformed && head_number[6:2] == '0;
+        head_bad     <= head_malformed;
+        head_follows <= head_number == follow_number;
+        head_one     <= head_number == 7'd1;
+        head_content <= !near || {1'b0, head_number[1:0]} + 3'd3 <= position[2:0];
+    end
 
     logic [6:0] number;
     logic       malformed_in;
@@ -148,13 +175,13 @@ module mmtp_rx_buffer
     logic       to_mark;
 
     assign number       = rx_frame[50:44];
-    assign malformed_in = rx_frame[55] && rx_frame[54:53] != 2'b00;
-    assign in_step      = !rx_train && number == position;
-    assign in_guess     = !rx_train && guess && number == {5'd0, guess_number};
-    assign low_number   = !malformed_in && number[6:2] == '0;
-    assign follows      = !rx_train && number == follow_number;
-    assign content_ok   = !near || {1'b0, number[1:0]} + 3'd3 <= position[2:0];
-    assign to_mark      = rx_train && (last_train || (guess && tied && guess_train));
+    assign malformed_in = head_bad;
+    assign in_step      = !rx_train && head_step;
+    assign in_guess     = !rx_train && head_guess;
+    assign low_number   = head_low;
+    assign follows      = !rx_train && head_follows;
+    assign content_ok   = head_content;
+    assign to_mark      = rx_train && mark_next;
 
     // Decision in the frame tick
     typedef enum logic [3:0] {
@@ -182,7 +209,7 @@ module mmtp_rx_buffer
                 second_write = 1'b1;
                 second_low   = 2'd0;
             end
-        end else if (after_train && number == 7'd1) begin
+        end else if (after_train && head_one) begin
             action       = CONFIRM_AFTER;
             second_write = 1'b1;
             second_low   = 2'd1;
@@ -231,6 +258,7 @@ module mmtp_rx_buffer
     logic       seen_train  = '0;
     logic [6:0] seen_number = '0;
     logic       seen_clear  = '0;
+    logic       seen_low    = '0;
 
     always_ff @(posedge sclk) begin
         seen        <= rx_valid && wr_enable && !rx_rst;
@@ -239,6 +267,7 @@ module mmtp_rx_buffer
         seen_step   <= in_step;
         seen_train  <= rx_train;
         seen_number <= number;
+        seen_low    <= number < 7'd5;
         seen_clear  <= rx_valid && wr_enable && !rx_rst && !near && action inside {TRAIN_OPEN, OPEN_ZERO};
     end
 
@@ -294,7 +323,7 @@ module mmtp_rx_buffer
             follow_number <= '0;
         end else if (seen) begin
             position    <= next_position;
-            near        <= (near || set_near) && next_position < 7'd6;
+            near        <= set_near || (near && (seen_adopt ? seen_low : position < 7'd5));
             last_train  <= seen_train;
             after_train <= seen_action == MARK;
             if (set_near)
@@ -355,10 +384,15 @@ module mmtp_rx_buffer
 
     // Entry choice of the next frame, a tick after the sequence moves
     always_ff @(posedge sclk) begin
-        if (rx_rst)
-            early <= 1'b0;
-        else
-            early <= near && position[6:2] == '0;
+        if (rx_rst) begin
+            early      <= 1'b0;
+            mark_next  <= 1'b0;
+            store_next <= 1'b1;
+        end else begin
+            early      <= near && position[6:2] == '0;
+            mark_next  <= last_train || (guess && tied && guess_train);
+            store_next <= located || !after_train;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -405,7 +439,7 @@ module mmtp_rx_buffer
     end
 
     assign frame_write   = rx_valid && wr_enable && !to_mark;
-    assign wr_entry      = frame_write && (located || !after_train);
+    assign wr_entry      = frame_write && store_next;
     assign wr_mark       = rx_valid && wr_enable && to_mark;
     assign frame_addr    = {early, position[1:0]};
 
@@ -413,11 +447,12 @@ module mmtp_rx_buffer
         for (int a = 0; a < 8; a++)
             write_entry[a] = (wr_entry && frame_addr == 3'(a)) || (second && second_addr == 3'(a));
 
+    // The second store never meets a first store, as frames come at least
+    // three ticks apart, so it selects the data from a register
     always_ff @(posedge sclk) begin
-        if (wr_entry)
-            entry[frame_addr] <= {rx_train, rx_frame, stamp};
-        else if (second)
-            entry[second_addr] <= {second_train, second_frame, stamp};
+        if (wr_entry || second)
+            entry[second ? second_addr : frame_addr] <= second ? {second_train, second_frame, stamp}
+                                                              : {rx_train, rx_frame, stamp};
     end
 
     always_ff @(posedge sclk) begin

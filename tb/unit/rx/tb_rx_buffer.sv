@@ -760,6 +760,7 @@ module tb_rx_buffer;
     logic               rx_valid  = 1'b0;
     logic               rx_train  = 1'b0;
     logic [FRAME_W-1:0] rx_frame  = '0;
+    logic [9:0]         rx_head   = '0;
     logic               wr_enable = 1'b0;
     logic               rst       = 1'b1;
     logic [1:0]         phase     = 2'd0;
@@ -781,6 +782,7 @@ module tb_rx_buffer;
         .rx_valid     (rx_valid),
         .rx_train     (rx_train),
         .rx_frame     (rx_frame),
+        .rx_head      (rx_head),
         .wr_enable    (wr_enable),
         .clk          (clk),
         .rst          (rst),
@@ -865,6 +867,10 @@ module tb_rx_buffer;
                 frames_lost++;
             end
         end
+
+        // Hit count and number of the next frame, a tick ahead of its store
+        if (next_frame < crossings)
+            rx_head <= {frame[next_frame][55:53], frame[next_frame][50:44]};
     end
 
     // ------------------------------------------------------------------------
