@@ -433,3 +433,43 @@ set out as in section 1.
        client as its frame ends (Specification, section 12.6).
      - tb/top case readout_spacing; readout unit testbench discards with
        the next event presented.
+   * - F30
+     - Until the orbit length was known, and in orbits of a multiple of
+       128 crossings, a data frame in the BCR crossing or a training frame
+       in crossing 1 still cost crossings 1 to 3, and a 128-crossing orbit
+       after a change of length was never located.
+     - Serious
+     - The write side keeps no orbit length. A frame that may start an
+       orbit opens a guess whose frames get a second store in the entries
+       of crossings 0 to 3 until a number decides (Specification, section
+       9.2).
+     - tb/unit/rx tb_rx_buffer (78 runs, orbits of 4 to 4,096 and changes
+       of length); tb/top cases rx_bcr_empty_128, orbit_change_bcr_frame
+       and orbit_change_training.
+   * - F31
+     - In an orbit of 130 crossings the frame of crossing 129, stored a
+       second time in the entry of crossing 1, was read as crossing 1 when
+       that crossing carried a training frame that left only a mark, so a
+       frame of another crossing was accepted.
+     - Serious
+     - A guess that takes a frame for the BCR frame clears the entries of
+       crossings 1 to 3.
+     - tb_rx_buffer lengths scenario on the late window edge.
+   * - F32
+     - After alignment on continuous training, the first data frame was
+       stored by a sequence unrelated to the crossings and overwrote the
+       entry of a crossing still to be read, which counted a bad frame.
+     - Minor
+     - The first store after a training run waits for a BCR located once
+       after the receiver reset.
+     - tb/unit/rx run ``plane_window_p0_-3450`` (receiver with serial
+       lanes).
+   * - F33
+     - An Ethernet reset just after a readout reset cleared the count of
+       events kept through it, so the cut event was discarded with the
+       queued ones.
+     - Serious
+     - The Ethernet reset adds the pending and presented events to the
+       kept count (Specification, section 12.7).
+     - tb/top case readout_reset_eth_reset; readout unit testbench
+       reset_eth scenario.

@@ -860,8 +860,9 @@ datagram that the unit discards, because the link fell, is sent again from
 its slot. The next event is fetched and presented on the port while the
 frame before waits to leave, and the unit takes its first byte in the
 cycle after the sent pulse. When the unit discards the datagram instead,
-the event presented behind it is withdrawn, and the discarded event is
-presented again ahead of it. The unit may already have begun to fill for
+the event presented behind it is withdrawn a cycle after the discard
+pulse, and the discarded event is presented again ahead of it. The unit
+does not take a port 1 byte in the cycle of the pulse. The unit may already have begun to fill for
 port 1 on the withdrawn byte, so the discarded event is then presented at
 once, also while the link is down. The discarded event, and an event
 presented behind it, count as presented for a readout reset (section
@@ -936,7 +937,9 @@ stopped is written with a clear accept mask or with the trigger not
 running, and a crossing after the reset is marked as not running until
 the trigger runs again. An Ethernet reset cuts the packet being sent,
 which is sent again in full once the link is up after the reset, and
-loses no event. A loss of the crossing clock sets flag bit 1 in the event
+loses no event. The pending and presented events stay kept through a
+readout reset that the Ethernet reset meets, so they are sent before the
+discarded slots are skipped. A loss of the crossing clock sets flag bit 1 in the event
 of the next accept taken, so an event accepted before a loss and sent
 during it carries 0.
 

@@ -303,18 +303,23 @@ and from reading the design.
     and 2 UI late with TX_PHASE 0, so that setting must be chosen from the
     routed marker delay. The tick-2 marker bound of 1.19 ns is missed on
     every seed of the routed image (runs/pnr-10-mends.md).
-28. Receive buffer: the receiver knows the orbit length only after two
-    orbits of equal length, so for two orbits after an alignment or a
-    change of length a training frame in crossing 1 also costs crossings 2
-    and 3, and a BCR frame that is not a training frame also costs
-    crossings 1 to 3. In an orbit of a multiple of 128 crossings a data
-    frame numbered 0 in the BCR crossing does so always (Specification,
-    section 9.2). An all-zero frame from a static link in a crossing
-    numbered a nonzero multiple of 128 matches as an empty frame and is
-    accepted. The receiver with the eight entries and the orbit count
-    takes 1,560 LUT4 and 1,331 flip-flops per plane out of context, 57 LUT4
-    and 43 flip-flops more than without the orbit count (runs/ooc-rx.md
-    section 8, commit b8a26c0).
+28. Receive buffer: a data frame or a damaged training frame in the BCR
+    crossing, and a training frame in any other crossing, cost only their
+    own crossing in every orbit, including the orbits after an alignment
+    or a change of length and orbits of a multiple of 128 crossings
+    (tb_rx_buffer, 78 runs, and the top-level cases rx_bcr_empty_128,
+    orbit_change_bcr_frame and orbit_change_training, commit 56512ac). What
+    remains: a BCR data frame numbered 1 to 3, or one carrying the number
+    that follows the last crossing of the orbit before, reads as absent or
+    as another crossing's frame, so it is bad but never counted stale. Two
+    faults within a few crossings of each other can cost up to three
+    further crossings (reported by tb_rx_buffer, not judged). An all-zero
+    frame from a static link in a crossing numbered a nonzero multiple of
+    128 matches as an empty frame and is accepted (Specification, section
+    9.2). A crossing whose frame is missing altogether, with no rx_valid,
+    is driven only by the receiver testbench's link drop, not by
+    tb_rx_buffer. The receiver takes 1,522 LUT4 and 1,308 flip-flops per
+    plane out of context (runs/ooc-rx.md section 9).
 29. With BCR_OFFSET above 0 the crossing counter wraps after the orbit
     length measured between the last two BCRs, so in the first orbit of a
     new length crossing 0 comes early or late, and the planes read bad
@@ -331,13 +336,12 @@ and from reading the design.
     reaches a level of 24, and the draw of seed 1206 reached 32 and held
     BUSY for 68.9 us without a drop (runs/readout-rate.md). No draw
     approaches the 128 slots.
-31. Readout checks with known gaps. An Ethernet reset clears the
-    sender's count of packets kept through a readout reset, so a packet
-    presented before the request and cut by an Ethernet reset during it is
-    skipped with the discarded slots (read from the RTL, not simulated).
-    The readout unit testbench does not judge the dropped count of a
-    packet that took it before a readout reset while drops were still
-    crossing, and drives no Ethernet reset during a readout reset. When no
+31. Readout checks with known gaps. An Ethernet reset in the very cycle
+    of a sent pulse loses the pulse, so the event goes out twice on the
+    wire while EVENTS_SENT counts it once (read from the RTL and the
+    readout unit testbench's notes, not driven). The readout unit
+    testbench does not judge the dropped count of a packet that took it
+    before a readout reset while drops were still crossing. When no
     accept follows a readout reset, the top-level BUSY check lets BUSY
     fall up to 20 us after the reset's reply. tb/top/run_readout_breaks.sh
     fails on readout_relink, which writes no readout_plan.json.

@@ -110,3 +110,29 @@ cycle its frame ends, instead of passing through the free state first.
 `tb/unit/eth/ooc.sh 1 2` on the RTL of commit 4523b17 gave eth_clk
 167.64 and 172.21 MHz and rgmii_rxc 214.04 and 218.20 MHz on seeds 1 and
 2, against 167 MHz. eth_clk passes with 0.6 MHz to spare on seed 1.
+
+## 8 Port 1 Passed Over in Its Discard Pulse Cycle
+
+Port 1 is no longer chosen in the cycle of its own discard pulse, because
+the readout sender now withdraws the presented byte a cycle later (commit
+fd23c72). `tb/unit/eth/ooc.sh` was run on seeds 1 to 8 before (bd13055)
+and after, against 167 MHz. The figures are given in the following table.
+
+| Seed | eth_clk before | eth_clk after | rgmii_rxc after |
+|-----:|---------------:|--------------:|----------------:|
+| 1    | 167.64         | 160.82 (fail) | 197.43          |
+| 2    | 172.21         | 178.09        | 195.12          |
+| 3    | 170.85         | 171.23        | 208.46          |
+| 4    | 160.26 (fail)  | 164.77 (fail) | 203.33          |
+| 5    | 153.33 (fail)  | 170.10        | 203.17          |
+| 6    | 171.94         | 173.64        | 206.83          |
+| 7    | 162.97 (fail)  | 175.72        | 213.81          |
+| 8    | 157.95 (fail)  | 173.01        | 202.06          |
+
+eth_clk misses on four of eight seeds before and on two after, seed 1
+among them, so `tb/unit/eth/ooc.sh 1 2` fails on the RTL of fd23c72. The
+worst paths of the failing seeds are the transmit IPv4 checksum `sum`
+(6.22 ns on seed 1), the parser queue and the header lookup, none through
+the changed select. The unit was 1,929 LUT4 before and 1,926 after. The
+earlier sections ran seeds 1 and 2 only, which both passed, so the
+misses on seeds 4, 5, 7 and 8 of the committed RTL were not seen before.

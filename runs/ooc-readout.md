@@ -109,3 +109,32 @@ following figures against the targets of section 1.
 
 Both clocks pass on both seeds. The kept count of commit 223d4c8, a 2-bit
 addition in place of a constant, was not timed again.
+
+## 9 Registered Discard Pulse and Kept Count Through an Ethernet Reset
+
+The sender registers the Ethernet unit's discard pulse before use, and an
+Ethernet reset adds the pending and presented events to the kept count
+instead of clearing it (commit fd23c72). `tb/unit/readout/ooc.sh` was run
+on seeds 1 to 8 on the RTL before (bd13055) and after, against 160 MHz
+core_clk and 167 MHz eth_clk. The figures are given in the following
+table.
+
+| Seed | core_clk before | core_clk after | eth_clk before | eth_clk after |
+|-----:|----------------:|---------------:|---------------:|--------------:|
+| 1    | 177.78          | 180.02         | 168.55         | 181.55        |
+| 2    | 180.05          | 175.16         | 169.12         | 176.40        |
+| 3    | 179.44          | 177.87         | 173.97         | 183.52        |
+| 4    | 173.94          | 178.79         | 165.32 (fail)  | 169.61        |
+| 5    | 176.15          | 179.18         | 179.34         | 164.99 (fail) |
+| 6    | 176.09          | 181.49         | 149.05 (fail)  | 182.02        |
+| 7    | 180.05          | 173.88         | 155.04 (fail)  | 176.65        |
+| 8    | 176.03          | 175.13         | 176.24         | 173.79        |
+
+eth_clk misses on three of eight seeds before and on one after. In the
+synthesized netlist `utx_discarded` drives only the new register, where
+it drove two LUT4 before. The worst eth_clk paths after the change are
+the 592-bit record register enables from `part` and the block RAM output
+into `row_record` (about 6.1 ns on seed 5), none through the changed
+logic; seed 1's worst is the new kept update from `state` at 5.51 ns.
+Seeds 3 to 8 were not run before at earlier commits, so the spread of
+earlier records covers seeds 1 and 2 only.

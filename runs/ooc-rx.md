@@ -228,3 +228,47 @@ and clk at 160 MHz. The figures are given in the following table.
 Every clock passes on both seeds after the change. The eight planes add
 about 460 LUT4 and 340 flip-flops to the image. The translator was not
 changed (189.21 and 190.95 MHz on both commits).
+
+## 9 Guessed BCR Entries and Compares a Tick Ahead
+
+### 9.1 Cause and Fix
+
+The write side no longer keeps the orbit length. A frame that may start an
+orbit opens a guess whose frames get a second store in the entries of
+crossings 0 to 3 (Specification, section 9.2). The first version took
+every decision from `frame_rx` in the frame tick: the 7-bit compares with
+the position, the guess and the follow number, then a priority chain of
+about seven LUT levels into the registered action and `seen_clear`
+(6.42 ns on seed 3). The compares are now taken a tick ahead from the
+hit count and number of the receiver's lane 0 head (`rx_head`), which
+holds the next frame in the tick that pops it. Two further paths showed
+after that. The position update compared the next position with 6 through
+a carry chain for `near`, now replaced by a compare of the current
+position, and the entry data was selected by the first-store enable,
+which depended on the mark condition, now registered a tick ahead with
+the data selected by the second-store register (commits 1ba1b2a and
+56512ac).
+
+### 9.2 Results
+
+`tb/unit/rx/ooc.sh 1 2 3 4` was run four times, sclk at 187 MHz and clk
+at 160 MHz. The figures are given in the following table, the last
+column being the RTL of commit 56512ac.
+
+| Receiver, seed   | b8a26c0 | 1ba1b2a | Compares ahead | Near compare | 56512ac |
+|------------------|--------:|--------:|---------------:|-------------:|--------:|
+| sclk, 1 (MHz)    | 198.81  | 168.35  | 168.69         | 176.09       | 198.77  |
+| sclk, 2 (MHz)    | 199.40  | 162.05  | 175.69         | 179.89       | 187.86  |
+| sclk, 3 (MHz)    |         | 155.86  | 183.86         | 177.18       | 192.68  |
+| sclk, 4 (MHz)    |         | 160.75  | 173.76         | 177.97       | 203.67  |
+| clk, 1 (MHz)     | 176.58  | 176.62  | 181.52         | 179.21       | 180.12  |
+| LUT4 total, 1    | 1,560   | 1,513   |                |              | 1,522   |
+| DFF, 1           | 1,331   | 1,298   |                |              | 1,308   |
+
+Every clock passes on every seed at 56512ac, and the receiver is about 40
+LUT4 and 20 flip-flops smaller than at b8a26c0. The worst sclk paths are
+now the lane logic (`lane_path[0].match` to `pos`, 5.33 ns on seed 2) and
+the frame valid flag into the alignment step (5.04 ns on seed 1), with the
+buffer's decision into `seen_clear` at 5.19 ns on seed 3. Seeds 3 and 4
+were not run at b8a26c0. The translator did not change (189.21 to 190.95
+MHz).
