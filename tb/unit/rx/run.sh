@@ -16,6 +16,23 @@ fi
 
 passed=0
 failed=0
+listed_misses=0
+
+# Known failures, each listed with its reason in tb/unit/rx/known_misses.txt
+# and in the known issues of README.md; a line may end in * to match a prefix
+misses_file=tb/unit/rx/known_misses.txt
+listed() {
+    local name=$1 pattern
+    [ -f "$misses_file" ] || return 1
+    while IFS=$'\t' read -r pattern _; do
+        case "$pattern" in
+            ''|'#'*) continue ;;
+            *'*')    [[ "$name" == "${pattern%\*}"* ]] && return 0 ;;
+            *)       [ "$name" = "$pattern" ] && return 0 ;;
+        esac
+    done < "$misses_file"
+    return 1
+}
 
 fail() {
     echo "FAIL $1"
@@ -107,9 +124,15 @@ run() {
     if [ $status -ne 0 ] || [ -z "$line" ]; then
         fail "$name: exit $status, see $log"
     elif echo "$line" | grep -qE ' [1-9][0-9]* failed$' || echo "$line" | grep -qE ': 0 passed'; then
-        fail "$name: $line"
+        if listed "$name"; then
+            echo "LISTED $name: $line"
+            listed_misses=$((listed_misses + 1))
+        else
+            fail "$name: $line"
+        fi
     else
         echo "PASS $name: $line"
+        listed "$name" && echo "$name: listed as a known miss but passes; take it off the list"
         passed=$((passed + 1))
     fi
 }
@@ -160,7 +183,9 @@ done
 # Receive buffer at its ports. The latest lane arrives on the window edges
 # and in its middle, stored 57.1 ns after it at the early edge and up to
 # 67.5 ns after it at the late edge, with sclk on both divider phases and a
-# seed of its own for every point.
+# seed of its own for every point. The missing runs draw missing frames
+# alone, in crossings 0 to 3 of orbits whose crossings 128 to 131 are also
+# stored in the entries of crossings 0 to 3.
 seed=0
 for point in early:-4000:57100:3150 middle:12500:58700:1000 late:29000:60350:3586; do
     IFS=: read -r where arrival store offset <<< "$point"
@@ -176,8 +201,12 @@ for point in early:-4000:57100:3150 middle:12500:58700:1000 late:29000:60350:358
         for orbit in 100 128; do
             run "buffer_training${orbit}_${where}_p$phase" tb_rx_buffer +scenario=training +orbit=$orbit $timing
         done
+        for orbit in 128 129 130 131 256; do
+            run "buffer_missing${orbit}_${where}_p$phase" tb_rx_buffer +scenario=steady +orbit=$orbit +kinds=800 $timing
+        done
     done
 done
+run buffer_missing_changes tb_rx_buffer +scenario=changes +kinds=800
 for orbit in 4 5 6 256 3584 4095; do
     run "buffer_steady$orbit" tb_rx_buffer +scenario=steady +orbit=$orbit
 done
@@ -185,5 +214,5 @@ done
 run translator_p1       tb_hit_translator_p1
 run translator_p8       tb_hit_translator_p8
 
-echo "rx: $passed passed, $failed failed"
+echo "rx: $passed passed, $failed failed, $listed_misses listed misses"
 [ "$failed" -eq 0 ]

@@ -27,6 +27,9 @@ module tb_rx_buffer;
     localparam int     ARRIVAL_MAX   = 29000;
     localparam int     STORE_MIN     = 57100;
     localparam int     STORE_MAX     = 67500;
+    localparam int     AGE_MAX       = 10;
+    localparam longint TICK_PS       = 8333;
+    localparam longint FIRST_READ_PS = 108333;
 
     localparam logic [FRAME_W-1:0] TRAINING = {14'h3F80, 14'h3FC0, 14'h3FE0, 14'h3FF0};
 
@@ -97,7 +100,8 @@ module tb_rx_buffer;
     localparam int F_TRAIN_MID   = 8;
     localparam int F_STALE       = 9;
     localparam int F_NUMBER      = 10;
-    localparam int KINDS         = 10;
+    localparam int F_MISSING     = 11;
+    localparam int KINDS         = 11;
 
     function automatic string kind_name(input int kind);
         case (kind)
@@ -111,8 +115,31 @@ module tb_rx_buffer;
             F_TRAIN_MID:   return "training frame mid-orbit";
             F_STALE:       return "number of the crossing before";
             F_NUMBER:      return "random wrong number";
+            F_MISSING:     return "missing frame";
             default:       return "none";
         endcase
+    endfunction
+
+    // Places of a missing frame in its orbit: 0 for the BCR that ends it,
+    // 1 to 3, 4 for crossings 4 to L-4, and 5 to 7 for L-3 to L-1
+    localparam int PLACES = 8;
+
+    function automatic string place_name(input int place);
+        case (place)
+            4:       return "4 to L-4";
+            5, 6, 7: return $sformatf("L-%0d", 8 - place);
+            default: return $sformatf("%0d", place);
+        endcase
+    endfunction
+
+    // Orbits whose crossings 128 to 131, or a later four numbered alike,
+    // are stored a second time in the entries of crossings 0 to 3
+    function automatic int wrap_kind(input int length);
+        if (length > 128 && length % 128 >= 1 && length % 128 <= 3)
+            return 1;
+        if (length % 128 == 0)
+            return 2;
+        return 0;
     endfunction
 
     // Context of a crossing: orbits since the buffer started, the orbit
@@ -184,6 +211,8 @@ module tb_rx_buffer;
 
     int placed [CONTEXTS][5][KINDS + 1];
     int family [CONTEXTS][5];
+    int missing_at [PLACES];
+    int missing_wrap [3][4];
 
     // Run begins inside an orbit of the first length
     task automatic begin_run(input int length);
@@ -319,16 +348,55 @@ module tb_rx_buffer;
         return 1'b1;
     endfunction
 
-    // A fault in a BCR crossing or a training frame in crossing 1 needs the
-    // three BCR crossings before its own since the start or change, and
-    // their crossings 1, clean, so that it stands alone against the orbit
-    // count
+    // A fault in a BCR crossing, a training frame in crossing 1 or a frame
+    // missing from either needs the three BCR crossings before its own since
+    // the start or change, and their crossings 1, clean, so that it stands
+    // alone against the orbit count
     function automatic bit family_clear(input int o, input int first);
         for (int i = 1; i <= 3 && o - i >= first; i++)
             for (int k = orbit_start[o - i]; k <= orbit_start[o - i] + 1; k++)
-                if (fault[k] != F_NONE && fault[k] <= F_TRAIN_1)
+                if (fault[k] != F_NONE && (fault[k] <= F_TRAIN_1 || fault[k] == F_MISSING))
                     return 1'b0;
         return 1'b1;
+    endfunction
+
+    // A missing frame takes the place least served so far, and only
+    // crossings 0 to 3 in an orbit that stores crossings 128 to 131 twice.
+    // Crossings 1 to 3 are scarce in orbits 1 to 3, so a missing frame there
+    // waits until the training frame of that crossing, if drawn at all, has
+    // been placed once in the same context and orbit.
+    function automatic int missing_place(input int length, input bit keep_end, input int context_kind,
+                                         input int orbit_slot);
+        int start, best;
+        bit usable;
+        start = pick(0, PLACES - 1);
+        best  = -1;
+        for (int j = 0; j < PLACES; j++) begin
+            int place;
+            place = (start + j) % PLACES;
+            case (place)
+                0:       usable = !keep_end;
+                1, 2, 3: usable = placed[context_kind][orbit_slot][F_TRAIN_1 + place - 1] > 0 ||
+                                  kind_mask[F_TRAIN_1 + place - 1] == 1'b0;
+                4:       usable = length >= 8;
+                default: usable = !keep_end && length - (8 - place) >= 4;
+            endcase
+            if (wrap_kind(length) != 0 && place >= 4)
+                usable = 1'b0;
+            if (usable && (best < 0 || missing_at[place] < missing_at[best]))
+                best = place;
+        end
+        return best;
+    endfunction
+
+    function automatic int place_crossing(input int base, input int length, input int place);
+        case (place)
+            -1:      return -1;
+            0:       return base + length;
+            4:       return base + pick(4, length - 4);
+            5, 6, 7: return base + length - (8 - place);
+            default: return base + place;
+        endcase
     endfunction
 
     // ------------------------------------------------------------------------
@@ -484,7 +552,7 @@ module tb_rx_buffer;
         // Single faults, each orbit owning its crossings 1 to L - 1 and the
         // BCR that ends it
         for (int o = 0; o + 1 < orbits; o++) begin
-            int base, length, count, limit, at, context_kind, first;
+            int base, length, count, limit, at, context_kind, first, place;
             bit tried [KINDS + 1];
             bit clear_end, family_here, family_first, family_placed, steady_ahead;
             base         = orbit_start[o];
@@ -547,15 +615,27 @@ module tb_rx_buffer;
                     F_TRAIN_3:    at = base + 3;
                     F_TRAIN_LAST: at = length >= 5 ? base + length - 1 : -1;
                     F_TRAIN_MID:  at = length >= 6 ? base + pick(4, length - 2) : -1;
+                    F_MISSING: begin
+                        place = missing_place(length, clear_end && !family_here, context_kind, last_slot);
+                        at    = place_crossing(base, length, place);
+                    end
                     default:      at = base + pick(1, pick(0, 1) == 0 ? 3 : length - 1);
                 endcase
                 if (kind <= F_TRAIN_1 && !family_clear(kind == F_TRAIN_1 ? o : o + 1, reference_of[o]))
+                    at = -1;
+                if (kind == F_MISSING && place >= 0 && place <= 1 &&
+                        !family_clear(place == 1 ? o : o + 1, reference_of[o]))
                     at = -1;
                 if (at >= 0 && !can_place(at) && limit == 1)
                     break;
                 if (at >= 0 && can_place(at)) begin
                     apply_fault(at, kind);
                     placed[context_kind][last_slot][kind]++;
+                    if (kind == F_MISSING) begin
+                        missing_at[place]++;
+                        if (place < 4 && orbit_of[at - place - 1] >= 0)
+                            missing_wrap[wrap_kind(orbit_size[orbit_of[at - place - 1]])][place]++;
+                    end
                     if (kind <= F_TRAIN_1) begin
                         family[context_kind][last_slot]++;
                         family_placed = 1'b1;
@@ -809,6 +889,8 @@ module tb_rx_buffer;
     int     reset_edges     = RESET_EDGES;
     bit     divider_restart = 1'b0;
     int     frames_lost     = 0;
+    int     frames_withheld = 0;
+    longint stored_at [MAX_CROSSINGS];
     longint store_low       = 1000000;
     longint store_high      = -1000000;
     int     store_outside   = 0;
@@ -819,7 +901,7 @@ module tb_rx_buffer;
 
     always @(posedge sclk) begin
         longint now_ps, next_ps, store;
-        int     k;
+        int     k, ahead;
         now_ps = $time;
 
         // Receive reset, with sclk stopped for 20 ns in its middle and
@@ -839,7 +921,7 @@ module tb_rx_buffer;
 
         // Frames whose store edge has passed unseen
         while (next_frame < crossings && deadline(next_frame) <= now_ps) begin
-            if (enabled[next_frame] && !restart[next_frame])
+            if (enabled[next_frame] && !restart[next_frame] && fault[next_frame] != F_MISSING)
                 frames_lost++;
             next_frame++;
         end
@@ -853,7 +935,10 @@ module tb_rx_buffer;
                 reset_edges     = RESET_EDGES;
                 rx_rst    <= 1'b1;
                 wr_enable <= 1'b0;
+            end else if (fault[k] == F_MISSING) begin
+                frames_withheld++;
             end else if (reset_edges == 0) begin
+                stored_at[k] = next_ps;
                 rx_valid  <= 1'b1;
                 rx_frame  <= frame[k];
                 rx_train  <= train[k];
@@ -868,9 +953,13 @@ module tb_rx_buffer;
             end
         end
 
-        // Hit count and number of the next frame, a tick ahead of its store
-        if (next_frame < crossings)
-            rx_head <= {frame[next_frame][55:53], frame[next_frame][50:44]};
+        // Hit count and number of the next frame sent, a tick ahead of its
+        // store
+        ahead = next_frame;
+        while (ahead < crossings && fault[ahead] == F_MISSING)
+            ahead++;
+        if (ahead < crossings)
+            rx_head <= {frame[ahead][55:53], frame[ahead][50:44]};
     end
 
     // ------------------------------------------------------------------------
@@ -885,8 +974,39 @@ module tb_rx_buffer;
     int read_last      = -1;
     bit reads_done     = 1'b0;
     int groups [string];
+    int missing_reads [string];
+
+    // Crossing whose frame was read in place of a missing one, searched
+    // among the frames sent near it, nearest first, as a short orbit can
+    // repeat a frame without hits
+    function automatic string frame_source(input int n);
+        for (int d = 1; d <= GAP; d++)
+            for (int k = n + d; k >= n - d; k -= 2 * d)
+                if (k >= 0 && k < crossings && stored_at[k] != 0 && frame[k] == out_frame)
+                    return k > n ? $sformatf("of crossing +%0d", d) : $sformatf("of crossing -%0d", d);
+        return "of no crossing near";
+    endfunction
+
+    function automatic bit missing_judged(input int n);
+        return fault[n] == F_MISSING && break_check != 2;
+    endfunction
+
+    // A training read shows the training word when its entry holds a
+    // training frame, and an older word when only a mark was found
+    function automatic string missing_read(input int n);
+        if (!settled || out_bc != number[n] || bcr_crossing != (number[n] == 0))
+            return "wrong flags";
+        if (absent)
+            return "absent";
+        if (training)
+            return {out_frame == TRAINING ? "training frame" : "training mark",
+                    mark_near(n) ? "" : " without a training frame stored in the age window"};
+        return $sformatf("data frame %0s, %0s", frame_source(n), tag_mismatch || malformed ? "bad" : "accepted");
+    endfunction
 
     function automatic string miss_class(input int n, input logic [FRAME_W-1:0] expected);
+        if (missing_judged(n))
+            return missing_read(n);
         if (absent)
             return "absent";
         if (train[n] && training && out_frame != expected)
@@ -919,8 +1039,23 @@ module tb_rx_buffer;
         if (k < 0)
             return $sformatf("no fault, %0s, crossing %0s", where(n),
                              number[n] < 4 ? $sformatf("%0d", number[n]) : "4 to L-1");
-        return {kind_name(fault[k]), double_zone[k] ? " (double)" : "",
+        return {kind_name(fault[k]), double_zone[k] ? " (double)" : "", fault[k] == F_MISSING ? place_of(k) : "",
                 $sformatf(" in %0s, read at +%0d", where(k), n - k)};
+    endfunction
+
+    // Crossing of a missing frame within its orbit, and the orbit before
+    // crossings 0 to 3 where it stores crossings 128 to 131 twice
+    function automatic string place_of(input int k);
+        int length, previous;
+        length = orbit_size[orbit_of[number[k] == 0 ? k - 1 : k]];
+        if (number[k] >= 4 && number[k] >= length - 3)
+            return $sformatf(" in crossing L-%0d", length - number[k]);
+        if (number[k] >= 4)
+            return " in crossing 4 to L-4";
+        previous = orbit_size[orbit_of[k - number[k] - 1]];
+        if (wrap_kind(previous) != 0)
+            return $sformatf(" in crossing %0d after an orbit of %0d", number[k], previous);
+        return $sformatf(" in crossing %0d", number[k]);
     endfunction
 
     // Losses of the kinds that the written receiver rules permit, named in
@@ -930,9 +1065,24 @@ module tb_rx_buffer;
         k = fault_before(n);
         if (k < 0 || double_zone[k] || train_zone[n])
             return "";
-        if (k == n && train[n] && training && !absent)
+        if (k == n && train[n] && training && !absent && fault[n] != F_MISSING)
             return "allowed: training frame read as training, absent but not bad";
         return "";
+    endfunction
+
+    // A training frame stored no more than AGE_MAX core ticks before the
+    // first read of crossing n, or in the tick after it, may leave a mark
+    // through which n reads as a training frame. A tick is added for the
+    // rounding of the stamp.
+    function automatic bit mark_near(input int n);
+        longint first_read;
+        first_read = T0 + longint'(n) * CROSSING_PS + FIRST_READ_PS;
+        for (int k = n - 4; k <= n + 3; k++)
+            if (k >= 0 && k < crossings && k != n && train[k] && stored_at[k] != 0 &&
+                    stored_at[k] <= first_read + TICK_PS &&
+                    first_read - stored_at[k] <= longint'(AGE_MAX + 1) * TICK_PS)
+                return 1'b1;
+        return 1'b0;
     endfunction
 
     function automatic string show(input logic [FRAME_W-1:0] word, input bit is_training, input bit is_absent,
@@ -948,9 +1098,9 @@ module tb_rx_buffer;
     task automatic judge_read(input int n);
         logic [FRAME_W-1:0] expected;
         bit                 expected_tag, expected_malformed, ok;
-        string              key;
+        string              key, outcome;
 
-        expected           = frame[n] ^ (break_check != 0 && judge[n] == 1 ? 56'd1 : 56'd0);
+        expected           = frame[n] ^ (break_check == 1 && judge[n] == 1 ? 56'd1 : 56'd0);
         expected_tag       = !train[n] && frame[n][50:44] != number[n][6:0];
         expected_malformed = !train[n] && !expected_tag && frame[n][55:53] > 3'(NSLOT);
         // A training frame may be read through its mark, which carries no
@@ -964,7 +1114,20 @@ module tb_rx_buffer;
         // stored as such, so its own read can be absent or find another
         // frame, which is bad in the BCR crossing all the same
         if (fault_before(n) == n && fault[n] == F_BCR_NUMBER)
-            ok = settled && !training && out_bc == number[n] && bcr_crossing && break_check == 0;
+            ok = settled && !training && out_bc == number[n] && bcr_crossing && break_check != 1;
+
+        // A missing frame reads as absent, or as a training frame through a
+        // mark, and never as a data frame. With +break=2 it is judged as if
+        // its frame had been sent, and the other crossings as usual.
+        if (missing_judged(n))
+            ok = settled && out_bc == number[n] && bcr_crossing == (number[n] == 0) &&
+                 (absent || (training && !tag_mismatch && !malformed && mark_near(n))) && break_check == 0;
+
+        if (fault[n] == F_MISSING && judge[n] == 1) begin
+            outcome = {"missing frame", place_of(n), ": ", missing_read(n)};
+            missing_reads[outcome] = missing_reads.exists(outcome) ? missing_reads[outcome] + 1 : 1;
+        end
+
         if (!ok)
             key = allowance(n) == "" ? $sformatf("%0s | %0s", miss_class(n, expected), miss_context(n))
                                      : $sformatf("%0s | %0s | %0s", miss_class(n, expected), miss_context(n), allowance(n));
@@ -981,7 +1144,8 @@ module tb_rx_buffer;
                 if (misses <= miss_limit)
                     $display("MISS crossing %0d orbit %0d number %0d (%0s, %0s): expected %0s, read %0s",
                              n, orbit_of[n], number[n], miss_context(n), miss_class(n, expected),
-                             show(expected, train[n], 1'b0, 1'b1), show(out_frame, training, absent, settled));
+                             missing_judged(n) ? "absent" : show(expected, train[n], 1'b0, 1'b1),
+                             show(out_frame, training, absent, settled));
             end
         end else begin
             reported++;
@@ -1019,7 +1183,7 @@ module tb_rx_buffer;
     // ------------------------------------------------------------------------
     initial begin
         bit known;
-        int total;
+        int total, missing;
         string key;
 
         read_settings();
@@ -1048,6 +1212,19 @@ module tb_rx_buffer;
                     if (placed[c][1][kind] + placed[c][2][kind] + placed[c][3][kind] + placed[c][4][kind] > 0)
                         $display("  %0s, %0s: %0d %0d %0d %0d", context_name(c), kind_name(kind),
                                  placed[c][1][kind], placed[c][2][kind], placed[c][3][kind], placed[c][4][kind]);
+            $display("missing frames by crossing (%0s, %0s, %0s, %0s, %0s, %0s, %0s, %0s): %0d %0d %0d %0d %0d %0d %0d %0d",
+                     place_name(0), place_name(1), place_name(2), place_name(3), place_name(4), place_name(5),
+                     place_name(6), place_name(7), missing_at[0], missing_at[1], missing_at[2], missing_at[3],
+                     missing_at[4], missing_at[5], missing_at[6], missing_at[7]);
+            $display("missing frames in crossings 0 to 3 after an orbit of 128 k + 1 to 128 k + 3 crossings: %0d %0d %0d %0d, of 128 k: %0d %0d %0d %0d",
+                     missing_wrap[1][0], missing_wrap[1][1], missing_wrap[1][2], missing_wrap[1][3],
+                     missing_wrap[2][0], missing_wrap[2][1], missing_wrap[2][2], missing_wrap[2][3]);
+            if (missing_reads.size() > 0)
+                $display("reads of missing crossings:");
+            if (missing_reads.first(key))
+                do
+                    $display("  %5d  %0s", missing_reads[key], key);
+                while (missing_reads.next(key));
             if (groups.size() > 0)
                 $display("misses by class, nearest fault, context and crossing:");
             if (groups.first(key))
@@ -1057,6 +1234,11 @@ module tb_rx_buffer;
 
             check(judged > 0, "crossings judged");
             check(frames_lost == 0, $sformatf("stimulus: %0d enabled frames without a store edge", frames_lost));
+            missing = 0;
+            for (int p = 0; p < PLACES; p++)
+                missing += missing_at[p];
+            check(frames_withheld == missing,
+                  $sformatf("stimulus: %0d frames withheld for %0d missing frames placed", frames_withheld, missing));
             check(store_outside == 0 && store_low <= store_high,
                   $sformatf("stimulus: %0d stores outside 57.1 to 67.5 ns", store_outside));
             check(off_step == 0, $sformatf("out_phase 0 out of step with phase in %0d ticks", off_step));
@@ -1065,9 +1247,18 @@ module tb_rx_buffer;
                 context_kind = scenario == "restart" ? C_START : C_CHANGE;
                 for (int kind = 1; kind <= KINDS; kind++)
                     for (int s = 1; s <= 3; s++)
-                        check(placed[context_kind][s][kind] > 0,
-                              $sformatf("coverage: %0s in %0s", kind_name(kind), slot_name(context_kind, s)));
+                        if (kind_mask[kind])
+                            check(placed[context_kind][s][kind] > 0,
+                                  $sformatf("coverage: %0s in %0s", kind_name(kind), slot_name(context_kind, s)));
+                if (kind_mask[F_MISSING])
+                    for (int p = 0; p < PLACES; p++)
+                        check(missing_at[p] > 0,
+                              $sformatf("coverage: missing frame in crossing %0s", place_name(p)));
             end
+            if (scenario == "steady" && wrap_kind(orbit_length) != 0 && kind_mask == 1 << F_MISSING)
+                for (int p = 0; p < 4; p++)
+                    check(missing_wrap[wrap_kind(orbit_length)][p] > 0,
+                          $sformatf("coverage: missing frame in crossing %0d after an orbit of %0d", p, orbit_length));
             total = 0;
             for (int c = C_START; c < CONTEXTS; c++)
                 for (int s = 1; s <= 4; s++)

@@ -316,9 +316,14 @@ and from reading the design.
     further crossings (reported by tb_rx_buffer, not judged). An all-zero
     frame from a static link in a crossing numbered a nonzero multiple of
     128 matches as an empty frame and is accepted (Specification, section
-    9.2). A crossing whose frame is missing altogether, with no rx_valid,
-    is driven only by the receiver testbench's link drop, not by
-    tb_rx_buffer. The receiver takes 1,522 LUT4 and 1,308 flip-flops per
+    9.2). A frame missing altogether, with no rx_valid, moves the first
+    store of the next frames by one entry until two frames in a row set
+    the sequence again, so it costs the one or two crossings after it,
+    which read the next crossing's frame and are bad; a missing BCR frame
+    after an orbit of 129 or 130 crossings reads the frame of crossing 128
+    numbered 0, which the link monitor rejects only because the BCR
+    crossing needs the training frame. The 31 tb_rx_buffer runs with
+    missing frames are listed misses (tb/unit/rx/known_misses.txt). The receiver takes 1,522 LUT4 and 1,308 flip-flops per
     plane out of context (runs/ooc-rx.md section 9).
 29. With BCR_OFFSET above 0 the crossing counter wraps after the orbit
     length measured between the last two BCRs, so in the first orbit of a
