@@ -268,7 +268,7 @@ module mmtp_rx_buffer
         seen_train  <= rx_train;
         seen_number <= number;
         seen_low    <= number < 7'd5;
-        seen_clear  <= rx_valid && wr_enable && !rx_rst && !near && action inside {TRAIN_OPEN, OPEN_ZERO};
+        seen_clear  <= rx_valid && wr_enable && !rx_rst && !near && (action == TRAIN_OPEN || action == OPEN_ZERO);
     end
 
     // Sequence update in the tick after
