@@ -74,3 +74,19 @@ beside four place-and-route processes.
 The receive buffer is covered in full (240 of 240 lines) and the readout
 sender to 93.7% (222 of 237). The files below 90% are the five of
 section 4 with the same figures.
+
+## 6 RTL of 56512ac
+
+`make coverage` was run on the RTL of commit 56512ac, with the receive
+buffer's new write side and the readout mends, over the CI set with the
+four new cases (every case passed but the two listed misses of README
+known issue 27; the script counts 58 runs with coverage data), beside
+four place-and-route processes.
+
+    coverage: total 5377 of 5557 lines, 96.8% (limit 90%, 58 runs)
+
+The receive buffer is covered in full (336 of 336 lines), the receiver
+to 96.4% (403 of 418) and the readout sender to 94.6% (227 of 240). The
+files below 90% are the five of section 4: mmtp_regs 87.0%,
+mmtp_bus_bridge 84.4%, mmtp_bus_core 87.9%, mmtp_monitor 88.0% and
+mmtp_eth 87.6%.

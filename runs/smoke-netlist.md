@@ -87,3 +87,15 @@ Icarus build stopped at that flag, so the four-state run gave no result.
 
     PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 1 s, simulation 43 s
     PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 373 s, simulation 129 s
+
+## 9 Netlist with the New Buffer Write Side and Readout Mends
+
+`tb/top/run_smoke.sh` ran on the synthesis stage synth-ccba2f95516d5cda
+(RTL of commit 56512ac, the netlist of runs/pnr-11-writeside.md) with the
+four-state run on the RTL of commit ab5c6df, which differs
+from 56512ac only in a compare that Icarus builds and that Yosys proves
+equal. The first `make smoke` stopped at the Icarus build, which does not
+take an `inside` expression in the buffer.
+
+    PASS rtl: 3 passed, 0 failed, control outputs known after reset: 320 checks 0 unknown, 300 idle word pairs, build 0 s, simulation 54 s
+    PASS netlist (two-state): 5 passed, 0 failed, words equal the model: 512 crossings compared, 321 model candidates, 0 crossings differ, build 405 s, simulation 139 s
