@@ -75,19 +75,19 @@ CI test set passed; other figures name their own commit.
 | Register replay rule model-checked before its RTL | Met | 8 configurations, no error, 4 min 57 s (runs/model-murphi.md, commit 7ab5a52); the engine model was not run again for the RTL's choices (known issue 15) |
 | RTL matches the model candidate for candidate, latency 20 crossings to the bit | Met in simulation | tb/top CI set, every case compares its words with the model; first bit at t(N) + 500 ns within 0.4 ps with zero-delay primitive models, except the two listed misses whose marker lies beyond its bound (known issue 27) |
 | Ethernet, register protocol, register bus, tables loaded and read back through the pins | Met in simulation | tb/top eth_* cases: every protocol case file, ARP, ICMP, dropped frames, every configuration register, every table, resets of every domain with accesses in the first cycle after, clock loss |
-| Readout of level-1 accepts through the pins | Met in simulation, the rate for the committed draw only | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included, with a slot freed once its frame is sent (RTL of commit 94d0023), and the readout unit testbench passes its 16 runs with scenarios around a BUSY rise, drops while the sender is held, a core hold, link outages and drops across readout resets (commit 1301693); full-length run of 63 bursts of eight at random starts, one accept per 396.8 crossings: 504 packets, no BUSY at a highest level of 24 against BUSY_HIGH 24, no drop, 106.6 kHz, back-to-back packets 4.128 us apart (runs/readout-rate.md section 9, RTL of 4920ad9); the readout unit testbench passes its 41 runs with discards while the next event is presented, fetched or kept by a readout reset (commit de9785e); the draw of bursts seed 1206 asserts BUSY for 68.9 us without a drop (RTL of 0452aa4), and a queue estimate gives BUSY in 53% of such draws, because packets leave 4.128 us apart (known issues 6 and 30) |
+| Readout of level-1 accepts through the pins | Met in simulation, the rate for the committed draw only | readout_burst and readout_full pass all 36 checks each, flag bit 3 and the dropped count included, with a slot freed once its frame is sent (RTL of commit 94d0023), and the readout unit testbench passes its 16 runs with scenarios around a BUSY rise, drops while the sender is held, a core hold, link outages and drops across readout resets (commit 1301693); full-length run of 63 bursts of eight at random starts, one accept per 396.8 crossings: 504 packets, no BUSY at a highest level of 24 against BUSY_HIGH 24, no drop, 106.6 kHz, back-to-back packets 4.128 us apart (runs/readout-rate.md section 9, RTL of 4920ad9); the readout unit testbench passes its 41 runs with discards while the next event is presented, fetched or kept by a readout reset (commit de9785e), and its 46 runs with an Ethernet reset in every sender state during a readout reset and the registered discard pulse (commit fd23c72), and readout_reset_eth_reset sends the event cut by an Ethernet reset after a readout reset (EVENTS_SENT +5, EVENTS_FLUSHED +25); the draw of bursts seed 1206 asserts BUSY for 68.9 us without a drop (RTL of 0452aa4), and a queue estimate gives BUSY in 53% of such draws, because packets leave 4.128 us apart (known issues 6 and 30) |
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 81,551 (97.5%) packed at commit b8a26c0 (runs/pnr-10-mends.md), 683 more than f300262 because the receivers count the orbit; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
-| Each unit a third faster than its clock out of context | Met at the commits of the records | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again, and the receiver, readout and Ethernet unit again after the mends of b8a26c0 (runs/ooc-rx.md section 8, runs/ooc-readout.md section 8, runs/ooc-eth.md section 7); the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
+| Each unit a third faster than its clock out of context | Met at the commits of the records, except the Ethernet unit at fd23c72 (known issue 32) | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again, and the receiver, readout and Ethernet unit again after the mends of b8a26c0 (runs/ooc-rx.md section 8, runs/ooc-readout.md section 8, runs/ooc-eth.md section 7); at 56512ac and fd23c72 the receiver passes on seeds 1 to 4 (sclk 187.86 to 203.67 MHz, runs/ooc-rx.md section 9) and the readout on seven of eight seeds, while the Ethernet unit misses eth_clk on seeds 1 and 4 of 8 (160.82 and 164.77 MHz against 167) through its IPv4 checksum, unchanged logic (runs/ooc-eth.md section 8, runs/ooc-readout.md section 9); the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
 | Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of b8a26c0 routed on seeds 1 to 4 in 61 to 73 minutes each (runs/pnr-10-mends.md): core_clk 111.59, 113.51, 114.19 and 115.09 MHz, rxl_sclk 121.97, 126.23, 128.92 and 124.78 MHz, rxr_sclk 115.26, 129.55, 134.32 and 140.69 MHz (met on seed 4), eth_clk 125.55 (met on seed 1), 118.99, 121.09 and 114.22 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of b8a26c0: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.561 to 4.415 ns against 2.38 ns), and the marker on every seed (1.530 to 2.148 ns against its TX_MARKER_TICK 2 bound of 1.19 ns); the marker count meets its 16.67 ns bound at 1.124 to 1.418 ns (runs/pnr-10-mends.md) |
 | Bitstream packs | Met | ecppack packed seed 1 of b8a26c0 (runs/pnr-10-mends.md) |
-| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of b8a26c0 (stage synth-b4c40215ca516c3b, run at ed54a85), as before on f300262, fdcbb09, 3ef0296 and cfc02dd (runs/smoke-netlist.md) |
-| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, again at f300262 and at ed54a85) |
+| Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of 56512ac (stage synth-ccba2f95516d5cda, runs/smoke-netlist.md section 9), as before on b8a26c0, f300262, fdcbb09, 3ef0296 and cfc02dd |
+| Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, again at f300262, ed54a85 and ab5c6df) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,580 flip-flop bits without a reset lack an initial value at b8a26c0 (stage synth of the pnr-10 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
-| Line coverage of 90% | Met | 96.7% of the RTL lines with a coverage point (5,276 of 5,458) over the CI set (runs/coverage.md section 5, RTL of b8a26c0, run at ed54a85) |
+| Line coverage of 90% | Met | 96.8% of the RTL lines with a coverage point (5,377 of 5,557) over the CI set (runs/coverage.md section 6, RTL of 56512ac) |
 | Rotation correction (later release) | Not started | |
 
 ## Known Issues
@@ -350,3 +350,10 @@ and from reading the design.
     accept follows a readout reset, the top-level BUSY check lets BUSY
     fall up to 20 us after the reset's reply. tb/top/run_readout_breaks.sh
     fails on readout_relink, which writes no readout_plan.json.
+32. The Ethernet unit out of context misses eth_clk on seeds 1 and 4 of 8
+    at commit fd23c72 (160.82 and 164.77 MHz against 167), so
+    `tb/unit/eth/ooc.sh 1 2` fails there. The worst paths are the
+    transmit IPv4 checksum adder, the parser queue and the header lookup,
+    none changed by that commit; the committed RTL before it missed on
+    seeds 4, 5, 7 and 8, which the earlier records, run on seeds 1 and 2
+    only, did not show (runs/ooc-eth.md section 8).
