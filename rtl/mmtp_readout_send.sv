@@ -153,6 +153,7 @@ module mmtp_readout_send
     logic                  withdraw;
     logic                  owed          = '0;
     logic [1:0]            kept          = '0;
+    logic                  kept_taken    = '0;
     logic                  keeping       = '0;
     logic                  presented;
     logic                  abandon;
@@ -240,9 +241,16 @@ module mmtp_readout_send
         end
     end
 
+    // A kept event that starts is taken off the count a cycle later, which
+    // keeps the start decision off the count's update. Nothing reads the
+    // count in that cycle, because a start leaves the idle state.
     always_ff @(posedge clk) begin
+        kept_taken <= !rst && !withdraw && state == IDLE && start && kept != '0;
+
         if (rst || withdraw)
-            kept <= kept + 2'(pending) + 2'(presented);
+            kept <= kept + 2'(pending) + 2'(presented) - 2'(kept_taken);
+        else if (kept_taken)
+            kept <= kept - 2'd1;
 
         if (rst) begin
             state      <= IDLE;
@@ -268,8 +276,6 @@ module mmtp_readout_send
                         keeping  <= kept != '0;
                         utx_meta <= {readout_mac, readout_ip, readout_dst_port,
                                      readout_src_port, EVENT_BYTES};
-                        if (kept != '0)
-                            kept <= kept - 2'd1;
                     end
                 end
 

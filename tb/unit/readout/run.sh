@@ -283,8 +283,8 @@ fi
 
 # Kept events forgotten by an Ethernet reset
 if plant planted_kept_reset rtl/mmtp_readout_send.sv \
-        "kept <= kept + 2'(pending) + 2'(presented);" \
-        "kept <= rst ? 2'd0 : kept + 2'(pending) + 2'(presented);"; then
+        "kept <= kept + 2'(pending) + 2'(presented) - 2'(kept_taken);" \
+        "kept <= rst ? 2'd0 : kept + 2'(pending) + 2'(presented) - 2'(kept_taken);"; then
     expect_fail planted_kept_reset "kept by the readout reset, never sent" +scenario=reset_eth +seed=22
 fi
 binary=$build/sim/tb_readout
