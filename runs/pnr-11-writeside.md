@@ -99,4 +99,4 @@ and fabric enables of the Ethernet area.
 ## 7 Not Done
 
 No fix was applied within this run. The bitstream of seed 1 was packed by
-`flow/pnr.sh` with ecppack.
+`flow/pnr.sh` with ecppack (1,802,806 bytes).
