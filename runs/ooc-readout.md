@@ -138,3 +138,22 @@ into `row_record` (about 6.1 ns on seed 5), none through the changed
 logic; seed 1's worst is the new kept update from `state` at 5.51 ns.
 Seeds 3 to 8 were not run before at earlier commits, so the spread of
 earlier records covers seeds 1 and 2 only.
+
+## 10 Kept Count Taken a Cycle After a Start
+
+A kept event that starts is now taken off the kept count a cycle later
+(commit 66add2c), after the whole image of 56512ac showed the sender's
+start decision feeding the count's update as its worst eth_clk path on
+seed 3 (runs/pnr-11-writeside.md). `tb/unit/readout/ooc.sh 1 2 3 4` gave
+the following figures.
+
+| Seed | core_clk (MHz) | eth_clk (MHz) |
+|-----:|---------------:|--------------:|
+| 1    | 178.09         | 171.56        |
+| 2    | 173.01         | 166.64 (fail) |
+| 3    | 180.02         | 182.65        |
+| 4    | 180.02         | 173.58        |
+
+eth_clk misses by 0.36 MHz on seed 2. The worst eth_clk paths of seeds 1
+and 2 are the status read of the derandomizer level (`commit_bin` and
+`read_ptr`) into `bus_rsp`, 5.83 and 6.00 ns, not through the kept count.
