@@ -79,14 +79,14 @@ CI test set passed; other figures name their own commit.
 | Monitoring counters and histograms through the pins | Met in simulation | mon_counters: all 105 counter words, 773 strip bins and the delta-theta bins equal the stimulus and the model (runs/rx-aligned-fall.md, commit 4a9ef93); saturation of a bin and its flag in the release case mon_saturation; the check of a realigned plane depends on the phase of its realignment (known issue 7) |
 | No cut word at the pins | Met in simulation for the register transmit reset, the crossing clock loss and a TX_PHASE write | tx_reset_words (eight resets, six in mid-word of a candidate), r7_clock_loss, eth_clock_loss, eth_reset_lost, and eth_config for one TX_PHASE write, which cut an idle word before commit 234fb0c (runs/tx-phase-write.md); a transmit PLL that loses lock by itself and stops within 400 ns can still cut (known issue 4) |
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
-| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 81,551 (97.5%) packed at commit b8a26c0 (runs/pnr-10-mends.md), 683 more than f300262 because the receivers count the orbit; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
+| Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 81,188 (97.1%) packed at commit 56512ac (runs/pnr-11-writeside.md), 363 fewer than b8a26c0 because the receivers no longer count the orbit; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records, except the Ethernet unit at fd23c72 (known issue 32) | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again, and the receiver, readout and Ethernet unit again after the mends of b8a26c0 (runs/ooc-rx.md section 8, runs/ooc-readout.md section 8, runs/ooc-eth.md section 7); at 56512ac and fd23c72 the receiver passes on seeds 1 to 4 (sclk 187.86 to 203.67 MHz, runs/ooc-rx.md section 9) and the readout on seven of eight seeds, while the Ethernet unit misses eth_clk on seeds 1 and 4 of 8 (160.82 and 164.77 MHz against 167) through its IPv4 checksum, unchanged logic (runs/ooc-eth.md section 8, runs/ooc-readout.md section 9); the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of b8a26c0 routed on seeds 1 to 4 in 61 to 73 minutes each (runs/pnr-10-mends.md): core_clk 111.59, 113.51, 114.19 and 115.09 MHz, rxl_sclk 121.97, 126.23, 128.92 and 124.78 MHz, rxr_sclk 115.26, 129.55, 134.32 and 140.69 MHz (met on seed 4), eth_clk 125.55 (met on seed 1), 118.99, 121.09 and 114.22 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
-| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of b8a26c0: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.561 to 4.415 ns against 2.38 ns), and the marker on every seed (1.530 to 2.148 ns against its TX_MARKER_TICK 2 bound of 1.19 ns); the marker count meets its 16.67 ns bound at 1.124 to 1.418 ns (runs/pnr-10-mends.md) |
-| Bitstream packs | Met | ecppack packed seed 1 of b8a26c0 (runs/pnr-10-mends.md) |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of 56512ac routed on seeds 1 to 4 in 49 to 81 minutes each (runs/pnr-11-writeside.md): core_clk 112.25, 115.71, 111.48 and 96.88 MHz, rxl_sclk 127.70, 126.50, 127.73 and 121.04 MHz, rxr_sclk 144.55, 130.06, 143.80 and 140.69 MHz (met on seeds 1, 3 and 4), eth_clk 124.61, 120.92, 117.87 and 124.58 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
+| Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of 56512ac: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.323 to 4.562 ns against 2.38 ns), and the marker on seeds 1, 2 and 4 (1.384 to 2.974 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, 1.187 ns on seed 3); the marker count meets its 16.67 ns bound at 1.228 to 1.505 ns (runs/pnr-11-writeside.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of 56512ac, 1,802,806 bytes (runs/pnr-11-writeside.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of 56512ac (stage synth-ccba2f95516d5cda, runs/smoke-netlist.md section 9), as before on b8a26c0, f300262, fdcbb09, 3ef0296 and cfc02dd |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, again at f300262, ed54a85 and ab5c6df) |
-| Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,580 flip-flop bits without a reset lack an initial value at b8a26c0 (stage synth of the pnr-10 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
+| Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,490 flip-flop bits without a reset lack an initial value at 56512ac (stage synth-ccba2f95516d5cda of the pnr-11 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
 | Line coverage of 90% | Met | 96.8% of the RTL lines with a coverage point (5,377 of 5,557) over the CI set (runs/coverage.md section 6, RTL of 56512ac) |
 | Rotation correction (later release) | Not started | |
 
@@ -95,8 +95,8 @@ CI test set passed; other figures name their own commit.
 Each entry gives the reason. Entries come from runs, from the testbenches
 and from reading the design.
 
-1. The whole image packs into 81,551 TRELLIS_COMB (97.5%) at commit
-   b8a26c0, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
+1. The whole image packs into 81,188 TRELLIS_COMB (97.1%) at commit
+   56512ac, above the plan's ceiling of 71,000 (85%). nextpnr-ecp5 0.11.1
    places only flip-flops of one LSR net in a logic tile, and with 76% of
    the flip-flop sites in use the 695 LSR nets of the image at 70,126
    (83.8%) made the placer's legalisation add 60% to the wire length, so
@@ -106,25 +106,27 @@ and from reading the design.
    as before, and fewer than 64 (75,136) routed more slowly than the
    session allowed; removing resets that the datapath does not need, in
    the RTL, is the way back under the ceiling. The eight-entry receive
-   buffers added 716 TRELLIS_COMB (runs/pnr-08-mends.md) and their orbit
-   count 683 more (runs/pnr-10-mends.md). The
+   buffers added 716 TRELLIS_COMB (runs/pnr-08-mends.md), their orbit
+   count 683 more (runs/pnr-10-mends.md), and the write side without it
+   363 fewer (runs/pnr-11-writeside.md). The
    rotation-correction release (about 2,000 more cells) has no room in
    this image. The carry chains are rebuilt after synthesis by
    scripts/carry_chains.py, tested in simulation (runs/area-carry.md); no
    formal equivalence of the whole netlist was run.
-2. Timing closure is open. The image of b8a26c0 routed on seeds 1 to 4
-   (runs/pnr-10-mends.md): core_clk 111.59 to 115.09 MHz, rxl_sclk 121.97
-   to 128.92 MHz, rxr_sclk 115.26 to 140.69 MHz, eth_clk 114.22 to
-   125.55 MHz. The receive buffer's write side compares the frame number
-   with the expected crossing in the write tick, and that decision selects
-   the entry address and the filled-flag enables, which is the worst
-   receive path on seeds 1, 3 and 4; the compare can be made a tick
-   earlier from the lane heads. The Ethernet unit's discard pulse reaches
-   the readout sender's state in the same cycle (seed 3). The other worst
-   paths route over 30 to 80 tiles: the left planes' lane logic 70 tiles
-   from their input cells, the fitter write enables and table reads
-   across the core bus, and the protocol and fabric paths of the Ethernet
-   area. The floorplan with every block RAM and multiplier fixed (commit
+2. Timing closure is open. The image of 56512ac routed on seeds 1 to 4
+   (runs/pnr-11-writeside.md): core_clk 96.88 to 115.71 MHz, rxl_sclk
+   121.04 to 127.73 MHz, rxr_sclk 130.06 to 144.55 MHz (met on seeds 1, 3
+   and 4), eth_clk 117.87 to 124.61 MHz. The receive buffer's decision
+   is a registered path with slack on the right side, and the Ethernet
+   unit's discard pulse no longer reaches the readout sender's state.
+   Seed 3's eth_clk path from the sender's state through its start
+   decision into the kept count led to commit 66add2c, which takes the
+   count a cycle later. The other worst paths route over 30 to 80 tiles:
+   the left planes' lane logic far from their input cells, the fitter
+   write enables across the core bus, a plane's buffer status through the
+   translator into the monitor (seed 4, 10.5 ns against 8.33 ns), the
+   right receive reset copies, and the parser and fabric enables of the
+   Ethernet area. The floorplan with every block RAM and multiplier fixed (commit
    cc5a58d), which met rxl_sclk in a trial, and per-plane right receive
    reset copies are the next fixes. The crossing from the core clock to
    the transmitter's output cells misses its bound. The transmit phase
@@ -266,8 +268,8 @@ and from reading the design.
     monitor has the old loss input.
 25. The changes made after the image of fdcbb09 (monitoring groups, the
     loss count crossing, registered fitter write enables, translator
-    status and Ethernet compares) are in the routed image of b8a26c0
-    (runs/pnr-10-mends.md), where the fitter write enables and table reads
+    status and Ethernet compares) are in the routed image of 56512ac
+    (runs/pnr-11-writeside.md), where the fitter write enables and table reads
     and a plane's buffer status to its monitor still give the worst core
     paths, because of where the placer put them. PARITY_ERRORS steps two ticks after the plane's other
     counters, so one snapshot can hold a frame's good count without its
