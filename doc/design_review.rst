@@ -411,9 +411,9 @@ set out as in section 1.
        frame in crossing 1 moved the frames of crossings 2 and 3, so each
        cost up to four bad frames, masks and realigns.
      - Serious
-     - The receiver counts the crossings since the BCR frame and, with
-       the orbit length known, takes the frame ending the orbit as the
-       BCR frame (Specification, section 9.2).
+     - A frame that may be the BCR frame opens a guess whose frames get
+       a second store in the entries of crossings 0 to 3, as in F30
+       (Specification, section 9.2).
      - tb/top cases rx_bcr_frame, rx_bcr_frame_mask4, rx_training_1 and
        rx_training_128, with the plane counters read through the pins.
    * - F28
