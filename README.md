@@ -63,12 +63,12 @@ Build products go to `build/`, keyed on the content of their inputs
 
 The table gives each target of the requirements, its state and where its
 figure comes from. Figures name their run record and the commit it was run
-at. The simulation rows hold for the RTL of commit b8a26c0, on which the
+at. The simulation rows hold for the RTL of commit 66add2c, on which the
 CI test set passed; other figures name their own commit.
 
 | Target | State | Figure and source |
 |---|---|---|
-| CI test set (`make -j3 test`) | Met | all stages pass in 1,144 s from a clean clone with an empty HOME at commit 929eac4, with no place-and-route process sharing the machine; 54 top-level cases, of which 52 pass and 2 are listed misses (known issue 27), 9 unit testbenches, the carry chain re-packer tests, the start-state check and its failing cases, and the planted-bug table (12 caught, 1 equivalent) |
+| CI test set (`make -j3 test`) | Met | all stages pass in 1,579 s from a clean clone with an empty HOME at commit d75e3e7, beside four place-and-route processes (1,144 s alone at 929eac4); 61 top-level cases, of which 59 pass and 2 are listed misses (known issue 27), 9 unit testbenches (the receiver's with 31 listed misses of missing frames, known issue 28), the carry chain re-packer tests, the start-state check and its failing cases, and the planted-bug table (12 caught, 1 equivalent) |
 | Bit-exact model of translation, voting and fitting | Met | model/mmtp_model, 240 model tests pass |
 | Fixed-point delta-theta within 0.5 mrad of a double-precision fit for 99% of tracks | Met | 99.81% to 99.87% of fitted tracks on seeds 1 to 4, misses printed (runs/model-accuracy.md, commit ed497bd) |
 | Trigger efficiency per coincidence mode, on time and with late planes | Recorded | runs/model-late-planes.md (commit 2ba454c); two late precision planes cost about a third of the tracks in 2X modes (known issue 9) |
