@@ -81,9 +81,9 @@ CI test set passed; other figures name their own commit.
 | Every IDDRX2F and ODDRX2F on the edge clock of its own divider | Met | scripts/check_eclk.py on every pack (40 cells, 0 faults), fails on tests/cases/eclk/second_sync.v (runs/clock-reference-select.md) |
 | Whole image within 71,000 TRELLIS_COMB (85%) | Not met | 81,188 (97.1%) packed at commit 56512ac (runs/pnr-11-writeside.md), 363 fewer than b8a26c0 because the receivers no longer count the orbit; every synchronous set and reset is built in LUT4s (about 9,900) so that the image legalises and routes (runs/pnr-07-no-lsr.md); the image with LSR resets packed into 70,126 (83.8%) at 3ef0296 and did not route (runs/pnr-06-image.md). Resets of fewer than 16 flip-flops in LUTs gave 71,374 and legalised as badly as before, fewer than 64 gave 75,136 and routed more slowly than the session allowed; earlier steps: carry chains rebuilt (runs/area-carry.md), one coincidence per road (runs/area-finder-vote.md), bus pipeline (runs/ooc-bus.md), fitters (runs/area-fitter.md), receivers (runs/area-rx.md) |
 | Each unit a third faster than its clock out of context | Met at the commits of the records, except the Ethernet unit at fd23c72 (known issue 32) | runs/ooc-finder.md, area-finder-vote.md, area-fitter.md, area-rx.md, rx-aligned-fall.md, ooc-tx.md, ooc-eth.md, ooc-regproto.md, ooc-bus.md, ooc-readout.md, ooc-monitor.md; the receiver with its eight-entry buffer (runs/ooc-rx.md section 7), the Ethernet unit and the readout after their mends (runs/ooc-eth.md, runs/ooc-readout.md, last sections) and the transmitter with the core's marker logic (runs/ooc-tx.md section 5) were timed again, and the receiver, readout and Ethernet unit again after the mends of b8a26c0 (runs/ooc-rx.md section 8, runs/ooc-readout.md section 8, runs/ooc-eth.md section 7); at 56512ac and fd23c72 the receiver passes on seeds 1 to 4 (sclk 187.86 to 203.67 MHz, runs/ooc-rx.md section 9) and the readout on seven of eight seeds, while the Ethernet unit misses eth_clk on seeds 1 and 4 of 8 (160.82 and 164.77 MHz against 167) through its IPv4 checksum, unchanged logic (runs/ooc-eth.md section 8, runs/ooc-readout.md section 9); the finder, fitters and monitor were not timed again after the per-unit copies of 3ef0296 or the initial values |
-| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of 56512ac routed on seeds 1 to 4 in 49 to 81 minutes each (runs/pnr-11-writeside.md): core_clk 112.25, 115.71, 111.48 and 96.88 MHz, rxl_sclk 127.70, 126.50, 127.73 and 121.04 MHz, rxr_sclk 144.55, 130.06, 143.80 and 140.69 MHz (met on seeds 1, 3 and 4), eth_clk 124.61, 120.92, 117.87 and 124.58 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
+| Whole design meets every clock, setup and hold, on the committed seed and one of three others | Not met | The image of 66add2c on seeds 1, 2 and 4 (runs/pnr-12-kept.md, seed 3 not finished): core_clk 118.78, 109.08 and 110.82 MHz, rxl_sclk 124.91, 127.34 and 121.14 MHz, rxr_sclk 140.08 (met), 131.20 and 144.20 MHz (met), eth_clk 124.77, 125.87 (met) and 123.47 MHz, tx_sclk and rgmii_rxc met, hold met and no arc without an SDF value. The image of 56512ac routed on seeds 1 to 4 in 49 to 81 minutes each (runs/pnr-11-writeside.md): core_clk 112.25, 115.71, 111.48 and 96.88 MHz, rxl_sclk 127.70, 126.50, 127.73 and 121.04 MHz, rxr_sclk 144.55, 130.06, 143.80 and 140.69 MHz (met on seeds 1, 3 and 4), eth_clk 124.61, 120.92, 117.87 and 124.58 MHz, tx_sclk and rgmii_rxc met; OpenSTA gives hold met on every clock of every seed and no arc without an SDF value |
 | Every clock crossing listed, synchronized and bounded in the routed delays | Not met | flow/sta.sh on the four routed seeds of 56512ac: every crossing within its bound of doc/clocks_resets.rst except core_clk to tx_sclk, the transmitter's restart register to the LSR of the output DDR cells (3.323 to 4.562 ns against 2.38 ns), and the marker on seeds 1, 2 and 4 (1.384 to 2.974 ns against its TX_MARKER_TICK 2 bound of 1.19 ns, 1.187 ns on seed 3); the marker count meets its 16.67 ns bound at 1.228 to 1.505 ns (runs/pnr-11-writeside.md) |
-| Bitstream packs | Met | ecppack packed seed 1 of 56512ac, 1,802,806 bytes (runs/pnr-11-writeside.md) |
+| Bitstream packs | Met | ecppack packed seed 1 of 66add2c, 1,810,163 bytes (runs/pnr-12-kept.md), and of 56512ac (runs/pnr-11-writeside.md) |
 | Smoke test on the synthesized netlist | Met, two-state | Verilator run of the netlist with trained planes and tracks on background: 512 crossings, 321 candidates, every word equal to the model, on the netlist of 56512ac (stage synth-ccba2f95516d5cda, runs/smoke-netlist.md section 9), as before on b8a26c0, f300262, fdcbb09, 3ef0296 and cfc02dd |
 | Four-state run in Icarus shows no unknown control output after reset | Met | tb/top/run_smoke.sh, 320 checks, 0 unknown (runs/smoke-netlist.md, RTL of cfc02dd and of 3ef0296, again at f300262, ed54a85 and ab5c6df) |
 | Every flip-flop has a defined start after configuration | Met | scripts/check_start.py on every synthesis: 0 of the 53,490 flip-flop bits without a reset lack an initial value at 56512ac (stage synth-ccba2f95516d5cda of the pnr-11 run), fails on tests/cases/start; start_random_1 to 3 pass every check from random start states in CI, and release/start_random_4 to 8, which read every table word back, pass their 29 checks each at f300262 (runs/random-start.md, runs/start-state.md) |
@@ -121,7 +121,13 @@ and from reading the design.
    unit's discard pulse no longer reaches the readout sender's state.
    Seed 3's eth_clk path from the sender's state through its start
    decision into the kept count led to commit 66add2c, which takes the
-   count a cycle later. The other worst paths route over 30 to 80 tiles:
+   count a cycle later. Its image (runs/pnr-12-kept.md, seeds 1, 2 and
+   4; seed 3 was still routing when the session's run was recorded) gives
+   core_clk 109.08 to 118.78 MHz, rxl_sclk 121.14 to 127.34 MHz, rxr_sclk
+   met on seeds 1 and 4, eth_clk met on seed 2, and on seed 4 eth_clk
+   misses by 0.099 ns from the sender's state through its start decision
+   into the enable of `keeping`; registering the start decision a cycle
+   ahead is the next fix of that path. The other worst paths route over 30 to 80 tiles:
    the left planes' lane logic far from their input cells, the fitter
    write enables across the core bus, a plane's buffer status through the
    translator into the monitor (seed 4, 10.5 ns against 8.33 ns), the
